@@ -1,0 +1,490 @@
+Baize-TPMI specification
+========================
+
+Baize-TPMI is the uplink precoder selector slice of the base-station
+baseband. It takes channel estimates from the SRS channel estimator, tracks
+each UE's common phase and per-PRB phase slope, filters the channel over
+8-PRB groups, and chooses for each UE the best of the 16 coherent rank-1
+precoders of the 4-port uplink codebook, with hysteresis. The slice is eight
+identical hardened lanes (``tpmi_lane``, instances ``u_lane0`` to
+``u_lane7``) under a top (``tpmi_slice``), in ASAP7 at 1.0 GHz. The SoC
+carries four slices, one per 400 MHz carrier.
+
+What is seen at the slice's ports is in the interface document. This
+document says how the slice produces it, bit for bit, and how it is built.
+The reference model (``model/tpmi_model.py``) implements exactly the rules
+of the section "Lane processing" and the routing and configuration rules of
+the interface document.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domain
+     - func
+     - shift
+   * - ``clk_core``
+     - core: the slice top and every lane
+     - 1.0 ns
+     - 10 ns
+   * - ``clk_ing``
+     - write side of the ingress elastic buffer
+     - 1356.3 ps (737.28 MHz rounded down)
+     - 10 ns
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``shift`` both clocks run at 100 MHz from the tester, ``scan_en`` and
+``scan_mode`` are 1, and every clock gate is open.
+
+Each reset pin is synchronized into its own domain by a ``tpmi_sync``
+(three flops) and then used as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. ``scan_mode`` bypasses each synchronizer so
+that the tester controls the reset directly. Each reset is also synchronized
+into the other domain:
+
+- The core reset, seen in the ingress domain, holds the write side of the
+  elastic buffer in reset, so no beat is taken until the core is ready.
+- The ingress reset, seen in the core domain, resets the read side of the
+  elastic buffer and raises a flush. The flush returns the parser to waiting
+  for a packet start (counting the open packet as lost), closes every open
+  occasion in the router, empties the taps, and is carried to every lane as
+  ``abort``.
+
+While a domain's reset is asserted, every clock gate of that domain is
+forced open, so that gated flops are reset too.
+
+The core reset reaches the lanes through a pipeline of four flops, the same
+for every lane. The minimum reset length of 40 ns covers the longest chain
+that a reset must clear: three synchronizer stages in the other domain
+(4.1 ns of ``clk_ing``), the four-stage pipeline to the lanes, the lane's own
+two-stage input, and 16 ingress cycles (21.7 ns) to empty the buffer. After
+a reset rises, three synchronizer stages and the pipeline delay the first
+accepted beat by at most 30 core cycles, well inside the 100 ns of the
+interface document.
+
+Data flow
+---------
+
+A beat is captured on ``clk_ing`` and written into an 8-entry, 216-bit flop
+FIFO with Gray-coded pointers. The core side reads one beat a cycle whenever
+the FIFO is not empty. It never stalls, because the core cycle is shorter
+than the ingress cycle. A beat that finds the FIFO full is dropped and sets
+the overflow flag, which is synchronized into the core domain.
+
+The parser separates configuration beats from channel beats. Channel beats
+go to the router. At an occasion's first beat the router looks up the UE in
+the committed map, checks that the lane is free, and records the UE's lane
+and slot in a 64-entry open-occasion table. It then puts each beat of the
+occasion on the beat bus with its lane and slot.
+
+The beat bus runs east along the top, registered after every second lane.
+Each lane's tap catches the beats addressed to its lane into a four-row
+holding register (two beats) and feeds the lane one row at a time. A beat
+that finds fewer than two free rows in the tap is dropped and counted.
+
+Lane results go east on the result bus to a 16-entry results queue at the
+east end, which drives ``res_*``. Readback words enter the bus at its west
+end from a 32-word readback FIFO. A lane's word waits for an empty slot on
+the bus. A word that has waited 16 cycles raises an urgent bit, and while
+any urgent bit is set the readback FIFO inserts nothing, so that a long read
+cannot starve a lane. The queue's almost-full flag (eight or fewer free
+entries) is pipelined west and stops all new entries.
+
+The strobe, the committed configuration, the per-lane slot clear masks,
+``abort`` and the core reset reach every lane through pipelines of four
+flops, equal for all lanes.
+
+Lane partition interface
+------------------------
+
+Every lane port is registered on the lane side, and every top-side flop of
+a lane port is placed beside that lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's pipeline
+   * - ``row_valid``
+     - in
+     - 1
+     - a row is offered
+   * - ``row_data``
+     - in
+     - 118
+     - the row and its fields, below
+   * - ``row_ready``
+     - out
+     - 1
+     - the lane takes the row in this cycle
+   * - ``cfg_phase_gain``
+     - in
+     - 8
+     - committed ``kp``
+   * - ``cfg_slope_gain``
+     - in
+     - 8
+     - committed ``ks``
+   * - ``cfg_rate_gain``
+     - in
+     - 8
+     - committed ``kr``
+   * - ``cfg_weight``
+     - in
+     - 8
+     - committed ``w``
+   * - ``cfg_hysteresis``
+     - in
+     - 16
+     - committed hysteresis
+   * - ``cfg_clear``
+     - in
+     - 7
+     - one-cycle pulse per slot to forget its history
+   * - ``sym_strobe``
+     - in
+     - 1
+     - one-cycle pulse per symbol
+   * - ``abort``
+     - in
+     - 1
+     - level: abandon the open occasion and empty the row FIFO
+   * - ``result_valid``
+     - out
+     - 1
+     - a result is offered, held until taken
+   * - ``result_data``
+     - out
+     - 64
+     - the result word of the interface document
+   * - ``result_taken``
+     - in
+     - 1
+     - one-cycle pulse: the top has taken the result
+   * - ``result_drop``
+     - out
+     - 1
+     - one-cycle pulse: an occasion ended without a result
+   * - ``stat_busy``
+     - out
+     - 1
+     - an occasion is open
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+.. list-table:: ``row_data`` fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 117:112
+     - UE
+   * - 111:16
+     - row: port ``p`` in bits ``16+24p+23:16+24p``, I above Q
+   * - 15:13
+     - slot
+   * - 12:4
+     - PRB
+   * - 3:2
+     - receive stream
+   * - 1
+     - first row of the occasion (stream 0 of PRB 0)
+   * - 0
+     - last row of the occasion (stream 3 of PRB 263)
+
+The plan gave the feed 112 bits and left the top to name the UE of each
+result. The UE is carried with every row instead, so that the lane labels
+its own results. A tap-side list of pending UEs would have mislabelled a
+result whose slot was remapped while the result was still being computed.
+
+A row moves in every cycle in which ``row_valid`` and ``row_ready`` are both
+1. ``row_ready`` comes from a flop, so the lane raises it only while its
+8-row FIFO can take a row in this cycle and in the next.
+
+``result_valid`` stays 1 until the top pulses ``result_taken``. The lane
+lowers ``result_valid`` in the second cycle after the pulse, and the top
+takes no word from the lane in the two cycles after a pulse. A result that
+is ready while the previous one is still waiting is dropped, and the lane
+pulses ``result_drop``. ``result_drop`` is also pulsed when the lane
+abandons an open occasion because a new first row arrives. An abort drops
+the open occasion without a pulse, and keeps a result that is waiting.
+
+Port budgets, against the mean clock arrival at the lane's registers: every
+input arrives by 550 ps and every output is required by 550 ps. The top-side
+flop, a wire of up to 60 um and the lane-side flop use about 200 ps of that
+at the slow corner, which leaves both sides a margin for clock skew between
+the top's tree and the lane's.
+
+Lane processing
+---------------
+
+A lane serves seven UE slots, one occasion at a time. All arithmetic is
+two's complement. ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity. ``sat_n`` clamps to the ``n``-bit signed range. Phases are
+fractions of a turn: a 16-bit phase of ``x`` is ``x / 65536`` turn.
+
+Stored per slot
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - format
+     - place
+   * - valid
+     - 1 bit
+     - lane flop, cleared by reset and by a clear pulse at the next occasion
+   * - channel ``c[g][s][p]``
+     - I and Q, signed 8 bits, 33 groups, 4 streams, 4 ports
+     - channel store ``s``, address ``slot x 33 + g``, port ``p`` in bits
+       ``16p+15:16p``, I above Q
+   * - phase ``theta``
+     - 16 bits, a turn wraps
+     - state store address ``slot x 16``, bits 63:48
+   * - phase rate ``omega``
+     - signed 16 bits, 1/2^20 turn a symbol
+     - bits 47:32
+   * - slope ``tau``
+     - signed 16 bits, 1/2^20 turn a PRB
+     - bits 31:16
+   * - symbol stamp
+     - 12 bits
+     - bits 15:4
+   * - chosen precoder
+     - 4 bits
+     - bits 3:0
+   * - smoothed scores ``S[i]``
+     - unsigned 28 bits each
+     - state store addresses ``slot x 16 + 1 + i/2``, ``i`` even in bits
+       27:0, ``i`` odd in bits 59:32
+
+Words 9 to 15 of each slot and address 112 to 127 are not used. A slot's
+stored items are read only while its valid bit is 1.
+
+Occasion start
+~~~~~~~~~~~~~~
+
+At the first row of an occasion, accepted at ``row_ready``, the lane
+latches ``kp``, ``ks``, ``kr``, ``w`` and the hysteresis, the UE, and its
+12-bit symbol count ``n`` (strobes since reset, modulo 4096). A slot whose
+clear pulse has come since its previous occasion start is made not valid.
+The occasion is "new" if the slot is not valid, else "continuing".
+
+- New: ``theta0 = 0``, ``tau0 = 0``.
+- Continuing: ``d = (n - stamp) mod 4096``,
+  ``theta0 = (theta + ((omega * d) >>> 4)) mod 2^16``, ``tau0 = tau``.
+
+Tracking loop
+~~~~~~~~~~~~~
+
+Rows are numbered from 0 in the order the lane accepts them. Row ``k`` has
+stream ``s``, PRB ``b`` and offset ``off = b - 132`` (-132 to 131). The
+loop uses, for row ``k``, the estimates ``theta_k`` and ``tau_k`` that
+contain the updates of rows 0 to ``k - 3``. Rows 0, 1 and 2 use
+``theta0`` and ``tau0``. This three-row delay is the loop delay that the
+algorithm's stability margin assumes. It does not depend on when rows
+arrive.
+
+1. Rotation angle: ``phi = (theta_k + ((tau_k * off) >>> 4)) mod 2^16``.
+2. Rotator: ``a = phi[15:8]``, quadrant ``q = a[7:6]``, index
+   ``i = a[5:0]``. The table holds ``C[i] = round(511 cos(2 pi i / 256))``
+   and ``S[i] = round(511 sin(2 pi i / 256))`` for ``i`` of 0 to 63 (no value
+   falls on a half). The rotator ``(c, s)`` is ``(C, S)``, ``(-S, C)``,
+   ``(-C, -S)`` and ``(S, -C)`` for ``q`` of 0 to 3.
+3. Derotation, for each port: ``yI = sat12((hI c + hQ s + 256) >>> 9)``,
+   ``yQ = sat12((hQ c - hI s + 256) >>> 9)``.
+4. Correlation with the stored channel ``r = c[g][s][.]`` of the row's
+   group ``g = b / 8``, forced to 0 while the slot is new:
+   ``zI = sum over p of (yI rI + yQ rQ)``,
+   ``zQ = sum over p of (yQ rI - yI rQ)``, each exact in 23 bits.
+5. Phase detector: with ``m = |zI| OR |zQ|`` (bitwise) and ``L`` the index
+   of its highest set bit,
+
+   - ``e = 0`` if ``m = 0``,
+   - else ``e = +2047`` if ``zI < 0`` and ``zQ >= 0``, ``e = -2047`` if
+     ``zI < 0`` and ``zQ < 0``,
+   - else ``e = zQ >>> (L - 10)`` if ``L >= 10``, else
+     ``e = zQ << (10 - L)``.
+
+   ``e`` is a signed 12-bit phase error, about 1024 sin(error) scaled by the
+   correlation's size.
+6. Loop filter: ``dtheta = (e * kp) >>> 4`` and
+   ``dtau = (e * (ks * off)) >>> 12``.
+7. Accumulators: ``theta_{k+3}`` adds ``dtheta`` modulo 2^16, and
+   ``tau_{k+3}`` is ``sat16(tau + dtau)``, both counted over rows 0 to
+   ``k``.
+
+At the end of the occasion ``theta_end`` and ``tau_end`` hold the updates
+of every row.
+
+Filter
+~~~~~~
+
+For each stream the filter sums the derotated ``y`` of each port over the
+rows of the current group. The sums are cleared at the occasion's first row
+and after each group is written. A group is written when its closing row
+(stream 3 of PRB ``8g + 7``) has been filtered. For each stream and port:
+
+- ``avg = sat8((sum + 64) >>> 7)``, the mean of eight PRBs in the stored
+  8-bit scale,
+- new: ``c' = avg``,
+- continuing: ``c' = c + ((w * (avg - c) + 128) >>> 8)``.
+
+``c'`` is written to the channel store and passed to the scorer. If rows
+of a group are lost, its sums hold what arrived. If its closing row is
+lost, the group is not written and its sums carry into the next group.
+
+Scorer
+~~~~~~
+
+Precoder ``i`` (0 to 15) is ``W_i = [1, u, v, v u]`` with in-polarization
+phase ``u = j^(i mod 4)`` and cross-polarization co-phase
+``v = j^(i div 4)``. Ports 0 and 1 share one polarization and ports 2 and 3
+the other. For each written group, and each stream ``s``:
+``x = c'0 + u c'1 + v (c'2 + u c'3)``, and the group adds
+``|x|^2 = xI^2 + xQ^2`` to each precoder's occasion sum. The sums are 28
+bits and are cleared at the occasion start.
+
+At the end of the occasion, after its last row:
+
+- new: ``S'[i] = sum[i]``,
+- continuing: ``S'[i] = S[i] + ((w * (sum[i] - S[i]) + 128) >>> 8)``.
+
+``best`` is the index of the largest ``S'`` (the lowest index on a tie).
+For a new occasion the chosen precoder is ``best``. For a continuing one it
+stays the stored precoder ``cur``, unless ``S'[best] > S'[cur] +
+hysteresis``, and then it is ``best``. The runner-up is the index of the
+largest ``S'`` other than the chosen one (the lowest index on a tie).
+
+Occasion end
+~~~~~~~~~~~~
+
+The lane writes ``S'``, and the state word: ``theta_end``, ``omega'``,
+``tau_end``, stamp ``n`` and the chosen precoder, where
+
+- new: ``omega' = 0``,
+- continuing: ``omega' = sat16(omega + ((dphi * kr) >>> 8))``, with
+  ``dphi = theta_end - theta0`` as a signed 16-bit difference.
+
+The slot becomes valid, and the result word of the interface document
+leaves with the UE, the chosen and runner-up precoders, ``S'`` bits 26:15
+of both, ``theta_end`` bits 15:4, ``tau_end`` bits 15:4 and the new flag.
+
+An occasion ends at its last row. An occasion that is abandoned, by a new
+first row or by ``abort``, writes nothing and gives no result.
+
+Lane timing
+~~~~~~~~~~~
+
+The tracker takes ``P = 2`` ports a cycle, so a row occupies it for
+``R = 4 / P = 2`` cycles. The loop, from a row's first ports to an estimate
+that includes its update, is 11 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - rotation angle
+   * - 1
+     - rotator table
+   * - 2, 3
+     - derotation multiply
+   * - 4, 5
+     - correlation and the row's sum, for each half of the row
+   * - 6, 7
+     - phase detector, of the row's second half
+   * - 8
+     - loop filter
+   * - 9
+     - phase and slope accumulators
+   * - 10
+     - (the row's second half is one cycle behind its first)
+
+Row ``k + 3`` therefore starts at least 11 cycles after row ``k``, and
+each row at least 2 cycles after the one before. Three rows take 11 cycles,
+so a full-band occasion of 1,056 rows takes 3,872 cycles, within the
+accepted 1,056 to 4,224. ``P = 4`` closes the loop in 10 cycles (3,520 a
+occasion). ``P = 1`` would need 13 cycles per three rows, 4,576 an
+occasion, which is outside the accepted range, so ``P`` is 2 or 4. The
+sizing parameter is ``PORTS_PER_CYCLE`` in ``tpmi_pkg``.
+
+Upstream sends a UE one row per 4 ns, and the lane takes one per 3.67 ns.
+Between two occasions the lane may hold the next occasion's first row for
+at most 24 cycles, while the previous occasion's last updates finish and,
+for a repeated slot, its state passes straight from the accumulators to
+the new occasion. The scorer and the score write-back of the previous
+occasion then run alongside the new occasion's first group.
+
+The channel stores are read once a group, at the group's first row, into a
+reference register, and written once a group after its closing row. Each
+sees about one access every 58 cycles at the full rate. The state store is
+read at an occasion's start and read and written at its end.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - wrapper
+     - per lane
+   * - channel store
+     - ``fakeram_256x64``
+     - ``tpmi_sram_256x64``
+     - 4, one per receive stream
+   * - state store
+     - ``fakeram7_128x64``
+     - ``tpmi_sram_128x64``
+     - 1
+
+All are single-port, with a registered read: data of a read in cycle ``t``
+is on ``rd_out`` in cycle ``t + 1``. The wrappers drive ``ce_in`` only on an
+access. The project's own simulation models (``tb/models``) write the whole
+word, because the shipped 256x64 model ORs a write into the old word and the
+128x64 ships an empty stub. Both models are used for RTL and netlist
+simulation.
+
+Clock gating and scan
+---------------------
+
+Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``tpmi_clock_gate``,
+with ``scan_en`` on the test enable and the domain's reset forcing the
+enable. They gate the elastic buffer entries, the configuration shadows, the
+staging buffer and every lane pipeline that can idle.
+
+Scan is full. Chains are stitched by location and never cross a clock
+domain or a level. Each lane has four chains on its own ``scan_in`` and
+``scan_out``, which the slice wires to ``scan_in[4L+3:4L]`` and
+``scan_out[4L+3:4L]``. The top has six chains in the core domain
+(``scan_in[37:32]``) and two in the ingress domain (``scan_in[39:38]``). No
+chain ends on a synchronizer's first stage.
+
+Synchronizers are ``tpmi_sync`` (three flops).
