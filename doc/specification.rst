@@ -232,6 +232,11 @@ pulses ``result_drop``. ``result_drop`` is also pulsed when the lane
 abandons an open occasion because a new first row arrives. An abort drops
 the open occasion without a pulse, and keeps a result that is waiting.
 
+At the lane's ports, configuration values, clear pulses and strobes that
+come at least 8 cycles before an occasion's first row is offered apply to
+that occasion, and those that come after its first row is taken apply to
+later ones. The top's pipelines and the guard window keep to this.
+
 Port budgets, against the mean clock arrival at the lane's registers: every
 input arrives by 550 ps and every output is required by 550 ps. The top-side
 flop, a wire of up to 60 um and the lane-side flop use about 200 ps of that
