@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below is a fault that was shown with a failing case,
+with the fix now in the specification and the test or run that covers it.
+Rows DR-01 to DR-15 come from the first review of the plan. Rows R2-1 to
+R2-4 come from a second review, and R3-1 from the review of the lane
+partition interface while the specification was written.
+
+Test names are the benches' runs: ``lane/NAME`` is a lane bench case and
+``slice/NAME`` a slice bench case (``tests/cases``). A run named in the last
+column is one that exercises the case. Whether it passes is in the
+README's status table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - The kit's 256x64 simulation model ORs a write into the old word, so a
+       group blended from I = 0x12 to 0x0C reads back 0x1E, and every
+       bit-exact run fails from a UE's second occasion.
+     - serious
+     - Own models of both macros with a true write (``tb/models``), used for
+       RTL and netlist simulation and named as the macros' models in the
+       sign-off configuration.
+     - ``lane/basic``, ``lane/slots``, ``slice/workload`` (two or more
+       occasions of one UE)
+   * - DR-02
+     - A UE's first occasion correlates against unwritten SRAM, and an X
+       detector output poisons the slot for good.
+     - serious
+     - A per-slot valid bit. While it is clear the reference and the loop
+       update are forced to zero and the filter overwrites.
+     - ``lane/basic`` (first occasion), gate-level runs from random and
+       all-ones memory contents
+   * - DR-03
+     - Configuration and symbol count taken mid-occasion depend on arrival
+       cycles.
+     - serious
+     - Each lane latches the committed configuration and its symbol count at
+       an occasion's first row. The interface document states a guard
+       window around every strobe.
+     - ``lane/config_midway``, ``slice/config``
+   * - DR-04
+     - The slice testbench cannot drive a lane faster than the upstream
+       pace, so it cannot show the lane's capacity.
+     - serious
+     - The lane bench drives rows as fast as ``row_ready`` allows and prints
+       ``FIGURE occasion_cycles``. The slice workload prints
+       ``FIGURE rows_per_us`` and fails on any drop.
+     - ``lane/capacity``, ``slice/workload``
+   * - DR-05
+     - Back-to-back occasions of one UE overflow the tap while the lane
+       writes back and reloads the slot's state.
+     - serious
+     - An 8-row lane FIFO, a state bypass for a repeated slot, and at most
+       24 cycles of hold on a new occasion's first row.
+     - ``slice/adjacent``, ``lane/capacity``
+   * - DR-06
+     - A strobe can commit half a packet, and a map change can split an
+       occasion between two lanes.
+     - serious
+     - A strobe commits only complete packets. The router keeps a UE's lane
+       and slot from its first beat to its last.
+     - ``slice/config``
+   * - DR-07
+     - A reused slot inherits the previous UE's channel, state and
+       precoder.
+     - serious
+     - Each map commit sends a clear mask to the lanes. A lane forgets a
+       marked slot's history at its next occasion.
+     - ``slice/config``, ``lane/slots``
+   * - DR-08
+     - An ingress reset alone leaves the core mid-packet and mid-occasion,
+       and a short pulse can miss every ingress edge.
+     - serious
+     - Core-side flush on the ingress reset (parser, router, taps, lane
+       abort), a packet start bit in the tag, and a minimum reset length of
+       40 ns.
+     - ``slice/resets``, ``lane/abort_and_restart``
+   * - DR-09
+     - Synchronous resets do not reach flops behind closed clock gates, so
+       shadows keep random contents and the first strobe commits them.
+     - serious
+     - The domain's reset forces every clock gate open. Only shadows
+       written since reset are committed.
+     - four-state simulation from X, random-start gate-level runs
+   * - DR-10
+     - A readback has nowhere to wait while ``res_ready`` is low.
+     - minor
+     - A read is limited to the register file's 32 words, waits in a 32-word
+       readback buffer, and is dropped whole and flagged when it does not
+       fit. Waiting lane words take the next bus slot first.
+     - slice bench run holding ``res_ready`` low across reads
+   * - DR-11
+     - The slice's IR share fails at 2.2 W/mm2 with point sources and thin
+       M7 straps.
+     - serious
+     - Split of 0.6% to the lane and 2.4% to the slice, wide M8 and M9
+       straps, M7 strap pairs on free tracks, bumps modelled as pads, and the
+       slice's drop run at the floorplan.
+     - slice IR run at the floorplan
+   * - DR-12
+     - The lane outline reaches 54% only before layout growth.
+     - serious
+     - The lane is sized on routed area and derived again from the first
+       placed lane.
+     - lane placement run, utilization check
+   * - DR-13
+     - After the cede the slice is no longer about 3 to 1.
+     - serious
+     - Base at about 2.91 to 1 so that the ceded revision is about 3.10 to 1.
+     - slice outline check of both revisions
+   * - DR-14
+     - The plan's row delay rule fails at one port a cycle.
+     - minor
+     - Replaced by R2-2: a fixed three-row loop delay, which rules out
+       ``P = 1``.
+     - ``lane/capacity``
+   * - DR-15
+     - ``res_ready`` cannot be captured by a flop without presenting a word
+       twice.
+     - serious
+     - ``res_ready`` drives the output register's load enable directly and
+       the queue prefetches its next entry.
+     - ``slice/workload`` with ``res_ready`` toggling every cycle, placed
+       timing of that path
+   * - R2-1
+     - A tap with room for one beat drops the first beat of an occasion that
+       follows another UE's last beat on the same lane in the next ingress
+       cycle.
+     - serious
+     - Each tap holds two beats (four rows) and takes a beat while two rows
+       are free.
+     - ``slice/adjacent``
+   * - R2-2
+     - With ``P = 2`` the plan's loop closes in 12 cycles and the row rule
+       holds the update for six rows, 24 cycles at the real row rate. A loop
+       gain that is stable at the intended delay diverges.
+     - serious
+     - The row's sum is folded into the correlation so that the loop closes
+       in 11 cycles, and the loop delay is three rows at any rate. The lane
+       issues at most three rows per 11 cycles (3,872 cycles an occasion).
+     - ``lane/capacity``, ``lane/basic``
+   * - R2-3
+     - A map change can put two UEs into one lane at once: the router keeps
+       the old UE's lane until its last beat while a swapped UE starts
+       there.
+     - serious
+     - A lane is occupied from an occasion's first beat to its last. A first
+       beat for an occupied lane is dropped and counted as a conflict, and
+       the interface document tells upstream not to send one.
+     - ``slice/adjacent``
+   * - R2-4
+     - An unfinished write packet overwrites a complete one that waits for
+       its strobe, so a strobe commits part of a packet or loses the
+       complete one.
+     - serious
+     - A write's payload collects in a staging buffer and reaches the
+       shadows only when its last beat is parsed. A flush discards it.
+     - ``slice/config``, ``slice/resets``
+   * - R3-1
+     - With the UE left out of the row feed, the top had to label each
+       lane result from a list of pending UEs. A slot remapped while its
+       last result was still in the lane's pipeline gave that result the new
+       UE.
+     - serious
+     - The row feed carries the UE, 118 bits in place of 112, and the lane
+       labels its own results.
+     - ``slice/config`` (remap right after an occasion)
