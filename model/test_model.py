@@ -1,0 +1,231 @@
+"""Unit tests of the reference model against hand-worked values."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tpmi_model as model  # noqa: E402
+
+
+def header(op, first_register, length):
+    return (op << 30 | first_register << 16 | length << 8) << 160
+
+
+def config_tag(start):
+    return 1 << 23 | start << 22
+
+
+class ArithmeticTest(unittest.TestCase):
+
+    def test_rotator_table(self):
+        self.assertEqual(model.COS_TABLE[0], 511)
+        self.assertEqual(model.SIN_TABLE[0], 0)
+        # 511 cos(45 deg) = 361.33
+        self.assertEqual(model.COS_TABLE[32], 361)
+        self.assertEqual(model.SIN_TABLE[32], 361)
+        # 511 cos(67.5 deg) = 195.55, 511 sin(67.5 deg) = 472.10
+        self.assertEqual(model.COS_TABLE[48], 196)
+        self.assertEqual(model.SIN_TABLE[48], 472)
+        # 511 cos(88.59 deg) = 12.54
+        self.assertEqual(model.COS_TABLE[63], 13)
+        self.assertEqual(model.SIN_TABLE[63], 511)
+
+    def test_rotator_quadrants(self):
+        self.assertEqual(model.rotator(0x0000), (511, 0))
+        self.assertEqual(model.rotator(0x2000), (361, 361))
+        self.assertEqual(model.rotator(0x4000), (0, 511))
+        self.assertEqual(model.rotator(0x8000), (-511, 0))
+        self.assertEqual(model.rotator(0xC000), (0, -511))
+        # low byte of the phase is dropped
+        self.assertEqual(model.rotator(0x40FF), (0, 511))
+
+    def test_derotation(self):
+        # (-511000 + 256) / 512 = -997.55, rounded toward minus infinity
+        self.assertEqual(model.derotate([(1000, 0)], 0x4000), [(0, -998)])
+        # (511000 + 256) / 512 = 998.55
+        self.assertEqual(model.derotate([(0, 1000)], 0), [(0, 998)])
+        # 2 * 2047 * 361 / 512 = 2886.6 saturates
+        self.assertEqual(model.derotate([(2047, 2047)], 0x2000), [(2047, 0)])
+        self.assertEqual(model.derotate([(-2048, -2048)], 0x2000),
+                         [(-2048, 0)])
+
+    def test_correlation(self):
+        derotated = [(100, 20), (-3, 4), (0, 0), (7, -1)]
+        reference = [(10, -2), (5, 5), (127, 127), (-1, 3)]
+        # zI = 1000 - 40 - 15 + 20 + 0 - 7 - 3 = 955
+        # zQ = 200 + 200 + 20 + 15 + 0 + 1 - 21 = 415
+        self.assertEqual(model.correlate(derotated, reference), (955, 415))
+
+    def test_phase_detector(self):
+        self.assertEqual(model.phase_error(0, 0), 0)
+        self.assertEqual(model.phase_error(-5, 3), 2047)
+        self.assertEqual(model.phase_error(-5, 0), 2047)
+        self.assertEqual(model.phase_error(-5, -3), -2047)
+        # 1000 | 100 = 1004, highest bit 9: zQ << 1
+        self.assertEqual(model.phase_error(1000, 100), 200)
+        self.assertEqual(model.phase_error(0, -1), -1024)
+        self.assertEqual(model.phase_error(1, 0), 0)
+        # 63872 has its highest bit at 15: zQ >>> 5
+        self.assertEqual(model.phase_error(0, 63872), 1996)
+        self.assertEqual(model.phase_error(3 << 20, -(1 << 20)), -512)
+        self.assertEqual(model.phase_error(1 << 21, -1), -1)
+
+    def test_filter(self):
+        self.assertEqual(model.group_average(1000), 8)
+        # (-1000 + 64) / 128 = -7.31
+        self.assertEqual(model.group_average(-1000), -8)
+        self.assertEqual(model.group_average(20000), 127)
+        self.assertEqual(model.group_average(-20000), -128)
+        # 10 + (32 * 40 + 128) / 256 = 10 + 5.5
+        self.assertEqual(model.blend(10, 50, 32), 15)
+        # 10 + (32 * -60 + 128) / 256 = 10 - 7
+        self.assertEqual(model.blend(10, -50, 32), 3)
+        self.assertEqual(model.blend(-128, 127, 255), 126)
+        self.assertEqual(model.blend(100, 100, 200), 100)
+
+    def test_precoder_powers(self):
+        # c1 = j c0, c3 = j c2: u = -j (precoder 3) sums all four ports
+        group = [[(10, 0), (0, 10), (10, 0), (0, 10)]]
+        powers = model.precoder_powers(group)
+        self.assertEqual(powers[3], 40 * 40)
+        self.assertEqual(powers[0], 20 * 20 + 20 * 20)
+        self.assertEqual(powers[1], 0)
+        # v = -1 cancels the second polarization
+        self.assertEqual(powers[11], 0)
+        self.assertEqual(model.best_index(powers), 3)
+
+    def test_choice_and_hysteresis(self):
+        scores = [0] * 16
+        scores[5] = 1000
+        scores[2] = 1200
+        scores[9] = 1100
+        self.assertEqual(model.choose_precoder(scores, 5, 256, False), (5, 2))
+        self.assertEqual(model.choose_precoder(scores, 5, 100, False), (2, 9))
+        self.assertEqual(model.choose_precoder(scores, 5, 256, True), (2, 9))
+        self.assertEqual(model.choose_precoder(scores, 5, 200, False), (5, 2))
+        # lowest index on a tie
+        self.assertEqual(model.choose_precoder([7] * 16, 4, 0, True), (0, 1))
+        self.assertEqual(model.choose_precoder([7] * 16, 4, 0, False), (4, 0))
+
+    def test_phase_prediction(self):
+        # omega -320 over 4 symbols is -1280 / 16 = -80
+        self.assertEqual(model.predict_phase(0xFFF0, -320, 4), 0xFFA0)
+        self.assertEqual(model.predict_phase(0x0010, 100, 1), 0x0016)
+        self.assertEqual(model.predict_phase(0x0000, -1, 1), 0xFFFF)
+
+    def test_rate_update(self):
+        # 0x0010 - 0xFFF0 is +32 across the wrap
+        self.assertEqual(model.rate_update(7, 0xFFF0, 0x0010, 32), 11)
+        self.assertEqual(model.rate_update(7, 0x0010, 0xFFF0, 32), 3)
+        self.assertEqual(model.rate_update(32767, 0, 0x7FFF, 255), 32767)
+        self.assertEqual(model.rate_update(-32768, 0, 0x8000, 255), -32768)
+
+    def test_result_word(self):
+        word = model.result_word(ue=9, chosen=3, runner_up=12,
+                                 chosen_score=0x4000000,
+                                 runner_score=0x1238000, theta=0xABCD,
+                                 tau=-16, first=True)
+        expected = (9 << 57 | 3 << 53 | 12 << 49 | 0x800 << 37
+                    | 0x247 << 25 | 0xABC << 13 | 0xFFF << 1 | 1)
+        self.assertEqual(word, expected)
+        self.assertEqual(model.readback_word(5, 0x100), 0x8000000500000100)
+
+
+class LaneTest(unittest.TestCase):
+
+    def full_band(self, samples):
+        return [(prb, stream, samples) for prb in range(model.PRBS)
+                for stream in range(model.STREAMS)]
+
+    def test_silent_new_occasion(self):
+        lane = model.Lane()
+        word = lane.occasion(21, 3, self.full_band([(0, 0)] * 4))
+        self.assertEqual(word, 21 << 57 | 1 << 49 | 1)
+        self.assertTrue(lane.slots[3].valid)
+
+    def test_loop_delay(self):
+        lane = model.Lane()
+        state = lane.slots[0]
+        state.valid = True
+        state.channel = [[[(64, 0)] * 4 for _ in range(4)]
+                         for _ in range(model.GROUPS)]
+        samples = [(0, 1000), (0, 0), (0, 0), (0, 0)]
+        trace = []
+        for stream in range(4):
+            lane.accept(model.Row(7, samples, 0, 0, stream,
+                                  first=stream == 0))
+            trace.append((lane.open.theta, lane.open.tau))
+        # rows 0 to 2 use theta0: e = 1996, dtheta = 3992,
+        # dtau = 1996 * (16 * -132) / 4096 = -1029.2
+        self.assertEqual(trace[:3], [(3992, -1030), (7984, -2060),
+                                     (11976, -3090)])
+        # row 3 uses row 0's update: phi = 3992 + 8497 = 12489, table 48,
+        # y = (922, 383), z = (59008, 24512), e = 766
+        self.assertEqual(trace[3], (13508, -3485))
+
+    def test_clear_and_abandon(self):
+        lane = model.Lane()
+        band = self.full_band([(300, -200), (0, 50), (-70, 0), (5, 5)])
+        self.assertEqual(lane.occasion(4, 1, band) & 1, 1)
+        self.assertEqual(lane.occasion(4, 1, band) & 1, 0)
+        lane.clear(1 << 1)
+        lane.accept(model.Row(4, band[0][2], 1, 0, 0, first=True))
+        self.assertEqual(lane.occasion(4, 1, band) & 1, 1)
+        self.assertEqual(lane.dropped, 1)
+
+
+class SliceTest(unittest.TestCase):
+
+    def test_write_commit_read(self):
+        dut = model.Slice()
+        time = 300_000
+        data = header(model.OP_WRITE, 1, 2) | 0xABCD0028 << 128 | 7 << 96
+        dut.beat(time, config_tag(1), data)
+        data = header(model.OP_READ, 0, 3)
+        dut.beat(time + 2000, config_tag(1), data)
+        dut.strobe(time + 500_000)
+        dut.beat(time + 800_000, config_tag(1), data)
+        self.assertEqual(dut.words, [
+            model.readback_word(0, model.ID_VALUE),
+            model.readback_word(1, 32),
+            model.readback_word(2, 16),
+            model.readback_word(0, model.ID_VALUE),
+            model.readback_word(1, 0x28),
+            model.readback_word(2, 7),
+        ])
+
+    def test_multi_beat_write(self):
+        dut = model.Slice()
+        # 12 words: five in the first beat, six, then one
+        words = [0x80 | (n % 7) << 4 | n % 8 for n in range(12)]
+        first = header(model.OP_WRITE, 16, 12)
+        for k in range(5):
+            first |= words[k] << (128 - 32 * k)
+        second = 0
+        for k in range(6):
+            second |= words[5 + k] << (160 - 32 * k)
+        third = words[11] << 160
+        dut.beat(300_000, config_tag(1), first)
+        dut.strobe(600_000)
+        self.assertEqual(dut.committed[16], 0)
+        dut.beat(900_000, config_tag(0), second)
+        dut.beat(901_357, config_tag(0), third)
+        dut.strobe(1_200_000)
+        self.assertEqual(dut.committed[16:28], words)
+        self.assertEqual(dut.map_entry(4 * 11), (3, 4))
+        self.assertIsNone(dut.map_entry(4 * 11 + 1))
+
+    def test_bad_and_lost_packets(self):
+        dut = model.Slice()
+        dut.beat(300_000, config_tag(1), header(model.OP_WRITE, 30, 4))
+        dut.beat(301_356, config_tag(1), header(model.OP_WRITE, 16, 7))
+        dut.beat(302_712, config_tag(1), header(model.OP_WRITE, 1, 1))
+        self.assertEqual(dut.counters[model.REG_COUNT_LOST_PACKET], 2)
+        self.assertEqual(dut.flags, 1 << model.FLAG_BAD_PACKET
+                         | 1 << model.FLAG_PACKET_LOST)
+
+
+if __name__ == "__main__":
+    unittest.main()
