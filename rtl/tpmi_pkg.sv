@@ -73,4 +73,29 @@ package tpmi_pkg;
   localparam int ING_CHAINS = 2;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + CORE_CHAINS + ING_CHAINS;
 
+  // slice top
+  localparam int BUFFER_ENTRIES = 8;
+  localparam int BUFFER_POINTER_BITS = 4;
+  localparam int BEAT_ENTRY_BITS = TAG_BITS + BEAT_BITS;
+  localparam int BUS_BEAT_BITS = 216;
+  localparam int READBACK_WORDS = 32;
+  localparam int READ_REQUESTS = 4;
+  localparam int QUEUE_ENTRIES = 16;
+  localparam int QUEUE_ALMOST_FULL_COUNT = 8;
+  localparam int URGENT_WAIT_CYCLES = 16;
+  localparam int RESULT_TAKEN_HOLDOFF = 3;
+
+  // beat bus fields, above the 192 data bits
+  localparam int BUS_LANE_HI = 215;
+  localparam int BUS_LANE_LO = 213;
+  localparam int BUS_SLOT_HI = 212;
+  localparam int BUS_SLOT_LO = 210;
+  localparam int BUS_UE_HI = 209;
+  localparam int BUS_UE_LO = 204;
+  localparam int BUS_PRB_HI = 203;
+  localparam int BUS_PRB_LO = 195;
+  localparam int BUS_PAIR = 194;
+  localparam int BUS_FIRST = 193;
+  localparam int BUS_LAST = 192;
+
 endpackage

@@ -1,0 +1,31 @@
+// Status outputs and the lane events on their way west to the counters
+module tpmi_top_status
+  import tpmi_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [7:0]       status,
+  input  logic [LANES-1:0] lane_busy,
+  input  logic [LANES-1:0] lane_tap_drops,
+  input  logic [LANES-1:0] lane_result_drops,
+  output logic [7:0]       stat_flags,
+  output logic [LANES-1:0] stat_lane_busy,
+  output logic [LANES-1:0] tap_drops,
+  output logic [LANES-1:0] result_drops
+);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stat_flags <= '0;
+      stat_lane_busy <= '0;
+      tap_drops <= '0;
+      result_drops <= '0;
+    end else begin
+      stat_flags <= status;
+      stat_lane_busy <= lane_busy;
+      tap_drops <= lane_tap_drops;
+      result_drops <= lane_result_drops;
+    end
+  end
+
+endmodule

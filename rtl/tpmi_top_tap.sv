@@ -1,0 +1,130 @@
+// Lane tap: catches its lane's beats from the bus and feeds the lane by rows.
+// The four rows are held as a head row, which drives row_data straight from its
+// flops, the second row of the head beat, and one whole waiting beat. A beat is
+// taken only while at least two rows are free, otherwise it is dropped.
+module tpmi_top_tap
+  import tpmi_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     scan_en,
+  input  logic                     flush,
+  input  logic                     bus_valid,
+  input  logic [BUS_BEAT_BITS-1:0] bus_beat,
+  output logic                     row_valid,
+  output logic [117:0]             row_data,
+  input  logic                     row_ready,
+  output logic                     tap_drop
+);
+
+  logic                     arrive;
+  logic [2:0]               occupied;
+  logic                     accept;
+  logic                     take;
+  logic                     head_from_second;
+  logic                     head_from_waiting;
+  logic                     head_from_bus;
+  logic                     waiting_from_bus;
+  logic                     head_clk;
+  logic                     second_clk;
+  logic                     waiting_clk;
+  logic                     second_valid;
+  logic [ROW_BITS-1:0]      second_row;
+  logic                     second_last;
+  logic                     waiting_valid;
+  logic [BUS_BEAT_BITS-1:0] waiting;
+  logic [BUS_BEAT_BITS-1:0] source;
+
+  // A bus beat holds UE, slot, PRB, pair, first and last above its two rows;
+  // this builds the feed word of its first row.
+  function automatic logic [117:0] first_row_of(input logic [BUS_BEAT_BITS-1:0] bus_word);
+    return {bus_word[BUS_UE_HI:BUS_UE_LO],
+            bus_word[BEAT_BITS-1:ROW_BITS],
+            bus_word[BUS_SLOT_HI:BUS_SLOT_LO],
+            bus_word[BUS_PRB_HI:BUS_PRB_LO],
+            bus_word[BUS_PAIR],
+            1'b0,
+            bus_word[BUS_FIRST],
+            1'b0};
+  endfunction
+
+  // occupancy
+  assign arrive = bus_valid && bus_beat[BUS_LANE_HI:BUS_LANE_LO] == 3'(LANE) && !flush;
+  assign occupied = {2'd0, row_valid} + {2'd0, second_valid} + {1'b0, waiting_valid, 1'b0};
+  assign accept = arrive && occupied <= 3'd2;
+  assign take = row_valid & row_ready;
+
+  // moves
+  assign head_from_second = take & second_valid;
+  assign head_from_waiting = take & ~second_valid & waiting_valid;
+  assign head_from_bus = accept & (~row_valid | (take & ~second_valid));
+  assign waiting_from_bus = accept & ~head_from_bus;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      row_valid <= 1'b0;
+      second_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+      tap_drop <= 1'b0;
+    end else begin
+      row_valid <= (row_valid & ~take) | head_from_second | head_from_waiting | head_from_bus;
+      second_valid <= (second_valid & ~head_from_second) | head_from_waiting | head_from_bus;
+      waiting_valid <= (waiting_valid & ~head_from_waiting) | waiting_from_bus;
+      tap_drop <= arrive & ~accept;
+    end
+  end
+
+  // head row
+  assign source = head_from_waiting ? waiting : bus_beat;
+
+  tpmi_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_from_second | head_from_waiting | head_from_bus),
+    .rst_n    (reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_second) begin
+      row_data[117:112] <= row_data[117:112];
+      row_data[111:16] <= second_row;
+      row_data[15:4] <= row_data[15:4];
+      row_data[3:2] <= {row_data[3], 1'b1};
+      row_data[1] <= 1'b0;
+      row_data[0] <= second_last;
+    end else begin
+      row_data <= first_row_of(source);
+    end
+  end
+
+  // second row of the head beat
+  tpmi_clock_gate u_second_gate (
+    .clk      (clk),
+    .enable   (head_from_waiting | head_from_bus),
+    .rst_n    (reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_row <= source[ROW_BITS-1:0];
+    second_last <= source[BUS_LAST];
+  end
+
+  // waiting beat
+  tpmi_clock_gate u_waiting_gate (
+    .clk      (clk),
+    .enable   (waiting_from_bus),
+    .rst_n    (reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting <= bus_beat;
+  end
+
+endmodule
