@@ -1,0 +1,374 @@
+// Tracking loop. A row starts once the estimate holds the updates of every row up to three before it, and its
+// ports then pass PORTS_PER_CYCLE at a time through the rotation angle, rotator, derotation, correlation with
+// the stored channel, phase detector and loop filter. A finished update waits until the third row after its
+// own has started, so the loop delay is three rows at any row rate, and is applied at once while draining.
+module tpmi_lane_tracker
+  import tpmi_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             reset_n,
+  input  logic                             scan_en,
+
+  // next row
+  input  logic                             head_allowed,
+  input  logic [8:0]                       head_prb,
+  input  logic [1:0]                       head_stream,
+  output logic                             row_start,
+  input  logic [95:0]                      data_row,
+  output logic                             data_pop,
+
+  // channel reference and group closing
+  input  logic                             prefetch_hold,
+  output logic [3:0]                       prefetch_safe,
+  output logic                             close_start,
+  input  logic [255:0]                     reference,
+
+  // occasion
+  input  logic [7:0]                       phase_gain,
+  input  logic [7:0]                       slope_gain,
+  input  logic                             new_slot,
+  input  logic                             est_load,
+  input  logic [15:0]                      load_theta,
+  input  logic [15:0]                      load_tau,
+  input  logic                             drain,
+  output logic [15:0]                      est_theta,
+  output logic [15:0]                      est_tau,
+  output logic                             loop_idle,
+
+  // derotated ports for the filter
+  output logic                             beat_valid,
+  output logic [1:0]                       beat_stream,
+  output logic [1:0]                       beat_index,
+  output logic [24*PORTS_PER_CYCLE-1:0]    beat_y
+);
+
+  localparam int P = PORTS_PER_CYCLE;
+  localparam int R = CYCLES_PER_ROW;
+
+  // update from the loop filter: {dtheta, dtau}
+  typedef struct packed {
+    logic [15:0] theta;
+    logic [15:0] tau;
+  } update_t;
+
+  logic        gated_clk;
+  logic        pipeline_busy;
+
+  // row start
+  logic [3:0]  since_start;
+  logic [3:0]  since_close;
+  logic [3:0]  since_stream [4];
+  logic [1:0]  lead;
+  logic [1:0]  row_id;
+  logic        head_closing;
+  logic        stream_ready;
+  logic        close_ready;
+
+  // row tags, indexed by row number modulo four
+  logic [1:0]  tag_stream [4];
+  logic signed [17:0] tag_slope [4];
+
+  // angle and rotator
+  logic signed [9:0]  offset;
+  logic signed [25:0] slope_offset;
+  logic [19:0] angle_sum;
+  logic signed [18:0] slope_gain_offset;
+  logic        a_valid;
+  logic [1:0]  a_row;
+  logic [15:0] a_phi;
+  logic signed [9:0] rot_cosine;
+  logic signed [9:0] rot_sine;
+  logic signed [9:0] d_cosine;
+  logic signed [9:0] d_sine;
+
+  // derotation beats
+  logic        d_valid;
+  logic [1:0]  d_beat;
+  logic [1:0]  d_row;
+  logic        m_valid;
+  logic [1:0]  m_beat;
+  logic [1:0]  m_row;
+  logic        y_valid;
+  logic [1:0]  y_beat;
+  logic [1:0]  y_row;
+  logic signed [11:0] y_i [P];
+  logic signed [11:0] y_q [P];
+
+  // correlation
+  logic [1:0]  y_stream;
+  logic signed [7:0]  ref_i [P];
+  logic signed [7:0]  ref_q [P];
+  logic        c_valid;
+  logic [1:0]  c_beat;
+  logic [1:0]  c_row;
+  logic signed [19:0] prod_ii [P];
+  logic signed [19:0] prod_qq [P];
+  logic signed [19:0] prod_qi [P];
+  logic signed [19:0] prod_iq [P];
+  logic signed [22:0] corr_i;
+  logic signed [22:0] corr_q;
+  logic signed [22:0] row_i;
+  logic signed [22:0] row_q;
+  logic        z_valid;
+  logic [1:0]  z_row;
+
+  // detector and loop filter
+  logic        p_valid;
+  logic [1:0]  p_row;
+  logic        e_valid;
+  logic signed [11:0] error;
+  logic signed [17:0] e_slope;
+  logic signed [20:0] theta_product;
+  logic signed [29:0] tau_product;
+  logic        f_valid;
+  update_t     f_update;
+
+  // update queue and accumulators
+  logic        queue_valid [2];
+  update_t     queue [2];
+  logic        candidate_valid;
+  update_t     candidate;
+  logic        apply;
+  logic signed [16:0] tau_sum;
+
+  // start conditions
+  assign head_closing = head_stream == 2'd3 && head_prb[2:0] == 3'd7;
+  assign stream_ready = since_stream[head_stream] >= 4'(R + 1);
+  assign close_ready = head_closing ? (since_close >= 4'd8 && !prefetch_hold)
+                                    : (since_close >= 4'(head_stream) + 4'd2);
+  assign row_start = head_allowed && since_start >= 4'(R) && lead <= 2'd2
+                     && stream_ready && close_ready;
+  assign close_start = row_start && head_closing;
+
+  for (genvar s = 0; s < 4; s++) begin : g_safe
+    assign prefetch_safe[s] = since_stream[s] >= 4'(R + 2) && since_close >= 4'd8;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || est_load) begin
+      since_start <= 4'hf;
+      since_close <= 4'hf;
+      for (int s = 0; s < 4; s++)
+        since_stream[s] <= 4'hf;
+      row_id <= '0;
+    end else begin
+      since_start <= row_start ? 4'd1 : saturating(since_start);
+      since_close <= close_start ? 4'd1 : saturating(since_close);
+      for (int s = 0; s < 4; s++)
+        since_stream[s] <= (row_start && head_stream == 2'(s)) ? 4'd1 : saturating(since_stream[s]);
+      row_id <= row_id + 2'(row_start);
+    end
+  end
+
+  function automatic logic [3:0] saturating(logic [3:0] count);
+    return (count == 4'hf) ? count : count + 4'd1;
+  endfunction
+
+  // pipeline clock
+  assign pipeline_busy = row_start | a_valid | d_valid | m_valid | y_valid | c_valid | z_valid
+                         | p_valid | e_valid;
+
+  tpmi_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (pipeline_busy),
+    .rst_n    (reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // stage valids
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a_valid <= 1'b0;
+      d_valid <= 1'b0;
+      m_valid <= 1'b0;
+      y_valid <= 1'b0;
+      c_valid <= 1'b0;
+      z_valid <= 1'b0;
+      p_valid <= 1'b0;
+      e_valid <= 1'b0;
+      f_valid <= 1'b0;
+      d_beat <= '0;
+    end else begin
+      a_valid <= row_start;
+      if (a_valid) begin
+        d_valid <= 1'b1;
+        d_beat <= '0;
+      end else if (d_valid && d_beat != 2'(R - 1))
+        d_beat <= d_beat + 2'd1;
+      else
+        d_valid <= 1'b0;
+      m_valid <= d_valid;
+      y_valid <= m_valid;
+      c_valid <= y_valid;
+      z_valid <= c_valid && c_beat == 2'(R - 1);
+      p_valid <= z_valid;
+      e_valid <= p_valid;
+      f_valid <= e_valid;
+    end
+  end
+
+  // rotation angle: theta + (tau * offset) >>> 4
+  assign offset = $signed({1'b0, head_prb}) - 10'sd132;
+  assign slope_offset = $signed(est_tau) * offset;
+  assign angle_sum = {est_theta, 4'b0} + slope_offset[19:0];
+  assign slope_gain_offset = $signed({1'b0, slope_gain}) * offset;
+
+  always_ff @(posedge gated_clk) begin
+    a_phi <= angle_sum[19:4];
+    a_row <= row_id;
+    if (row_start) begin
+      tag_stream[row_id] <= head_stream;
+      tag_slope[row_id] <= slope_gain_offset[17:0];
+    end
+  end
+
+  // rotator
+  tpmi_lane_rotator u_rotator (
+    .angle (a_phi[15:8]),
+    .cosine(rot_cosine),
+    .sine  (rot_sine)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (a_valid) begin
+      d_cosine <= rot_cosine;
+      d_sine <= rot_sine;
+      d_row <= a_row;
+    end
+  end
+
+  // derotation
+  assign data_pop = d_valid && d_beat == 2'(R - 1);
+
+  for (genvar k = 0; k < P; k++) begin : g_port
+    tpmi_lane_derotator u_derotator (
+      .clk   (gated_clk),
+      .sample(data_row[24 * (int'(d_beat) * P + k) +: 24]),
+      .cosine(d_cosine),
+      .sine  (d_sine),
+      .out_i (y_i[k]),
+      .out_q (y_q[k])
+    );
+
+    assign beat_y[24 * k +: 24] = {y_i[k], y_q[k]};
+
+    // reference, zero while the slot has no history
+    assign ref_i[k] = new_slot ? 8'sd0
+                      : reference[64 * int'(y_stream) + 16 * (int'(y_beat) * P + k) + 8 +: 8];
+    assign ref_q[k] = new_slot ? 8'sd0
+                      : reference[64 * int'(y_stream) + 16 * (int'(y_beat) * P + k) +: 8];
+
+    always_ff @(posedge gated_clk) begin
+      prod_ii[k] <= y_i[k] * ref_i[k];
+      prod_qq[k] <= y_q[k] * ref_q[k];
+      prod_qi[k] <= y_q[k] * ref_i[k];
+      prod_iq[k] <= y_i[k] * ref_q[k];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    m_beat <= d_beat;
+    m_row <= d_row;
+    y_beat <= m_beat;
+    y_row <= m_row;
+    c_beat <= y_beat;
+    c_row <= y_row;
+  end
+
+  assign y_stream = tag_stream[y_row];
+  assign beat_valid = y_valid;
+  assign beat_stream = y_stream;
+  assign beat_index = y_beat;
+
+  // correlation and the row's sum
+  always_comb begin
+    corr_i = (c_beat == 2'd0) ? 23'sd0 : row_i;
+    corr_q = (c_beat == 2'd0) ? 23'sd0 : row_q;
+    for (int k = 0; k < P; k++) begin
+      corr_i = corr_i + 23'(prod_ii[k]) + 23'(prod_qq[k]);
+      corr_q = corr_q + 23'(prod_qi[k]) - 23'(prod_iq[k]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    row_i <= corr_i;
+    row_q <= corr_q;
+    z_row <= c_row;
+  end
+
+  // phase detector
+  tpmi_lane_detector u_detector (
+    .clk   (gated_clk),
+    .corr_i(row_i),
+    .corr_q(row_q),
+    .error (error)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    p_row <= z_row;
+    e_slope <= tag_slope[p_row];
+  end
+
+  // loop filter
+  assign theta_product = error * $signed({1'b0, phase_gain});
+  assign tau_product = error * e_slope;
+
+  always_ff @(posedge gated_clk) begin
+    f_update.theta <= theta_product[19:4];
+    f_update.tau <= tau_product[27:12];
+  end
+
+  // Finished updates wait here until the third row after theirs has started.
+  assign candidate_valid = queue_valid[0] | f_valid;
+  assign candidate = queue_valid[0] ? queue[0] : f_update;
+  assign apply = candidate_valid && (lead == 2'd3 || drain);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || est_load) begin
+      queue_valid[0] <= 1'b0;
+      queue_valid[1] <= 1'b0;
+    end else if (queue_valid[0]) begin
+      if (apply) begin
+        queue_valid[0] <= queue_valid[1] | f_valid;
+        queue[0] <= queue_valid[1] ? queue[1] : f_update;
+        queue_valid[1] <= queue_valid[1] & f_valid;
+        queue[1] <= f_update;
+      end else if (f_valid) begin
+        queue_valid[1] <= 1'b1;
+        queue[1] <= f_update;
+      end
+    end else if (f_valid && !apply) begin
+      queue_valid[0] <= 1'b1;
+      queue[0] <= f_update;
+    end
+  end
+
+  // accumulators
+  assign tau_sum = 17'($signed(est_tau)) + 17'($signed(candidate.tau));
+
+  always_ff @(posedge clk) begin
+    if (est_load) begin
+      est_theta <= load_theta;
+      est_tau <= load_tau;
+    end else if (apply) begin
+      est_theta <= est_theta + candidate.theta;
+      if (tau_sum > 17'sd32767)
+        est_tau <= 16'h7fff;
+      else if (tau_sum < -17'sd32768)
+        est_tau <= 16'h8000;
+      else
+        est_tau <= tau_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || est_load)
+      lead <= '0;
+    else
+      lead <= lead + 2'(row_start) - 2'(apply);
+  end
+
+  assign loop_idle = lead == 2'd0;
+
+endmodule
