@@ -227,5 +227,27 @@ class SliceTest(unittest.TestCase):
                          | 1 << model.FLAG_PACKET_LOST)
 
 
+class CaseFileTest(unittest.TestCase):
+
+    def test_committed_cases(self):
+        root = os.path.join(os.path.dirname(os.path.dirname(
+            os.path.abspath(__file__))), "tests", "cases")
+        runs = (("lane", model.parse_lane_record, model.run_lane),
+                ("slice", model.parse_slice_record,
+                 lambda events: model.Slice().run(events)))
+        checked = 0
+        for level, parse, run in runs:
+            for name in sorted(os.listdir(os.path.join(root, level))):
+                folder = os.path.join(root, level, name)
+                events = model.read_records(
+                    os.path.join(folder, "events.hex"), parse)
+                with open(os.path.join(folder, "expect.hex")) as lines:
+                    expected = [int(line, 16) for line in lines]
+                with self.subTest(case=level + "/" + name):
+                    self.assertEqual(run(events), expected)
+                checked += 1
+        self.assertEqual(checked, 9)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -393,7 +393,7 @@ class Lane:
 
     def _start(self, row):
         if self.open is not None:
-            if self.open.rows_since_write < LANE_GROUP_SETTLE_ROWS // 2:
+            if self.open.rows_since_write < LANE_GROUP_SETTLE_ROWS:
                 raise TimingHazard(
                     "occasion abandoned right after a group write")
             self.dropped += 1
@@ -528,6 +528,8 @@ def run_lane(records):
         if lead is not None:
             lead += gap
         if kind == LANE_ROW:
+            if lead is not None:
+                lead += 1
             row = Row.unpack(payload)
             if row.first and lead is not None \
                     and lead < LANE_CONFIG_LEAD_CYCLES:
