@@ -1,0 +1,699 @@
+"""Writes the lane and slice test cases and their expected words."""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+import tpmi_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+NS = 1000
+US = 1000 * NS
+BEATS = 2 * model.PRBS
+FULL_BAND = list(range(model.PRBS))
+# Groups 0 to 5 and 32 keep the first and last rows of a full band in about
+# a fifth of the cycles
+SHORT_BAND = list(range(48)) + list(range(256, 264))
+
+# Generator margins, a little wider than the model's own limits because the
+# bench moves a beat to the next ingress edge and a strobe to the next core
+# edge.
+GUARD_BEFORE_PS = model.GUARD_BEFORE_PS + 10 * NS
+GUARD_AFTER_PS = model.GUARD_AFTER_PS + 10 * NS
+
+
+# Channels
+
+def complex_gauss(rng, sigma):
+    return complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+
+
+def clip12(value):
+    return max(-2048, min(2047, round(value)))
+
+
+class UeChannel:
+    """Synthetic SRS channel of one UE with its own seeded PRNG.
+
+    Each receive stream sees a few delayed paths, so the channel varies
+    slowly over the band. The two polarizations (ports 0 and 1, ports 2 and
+    3) favour one codebook precoder, and their co-phase drifts from one
+    occasion to the next, so the best precoder can change. Common phase
+    noise walks between occasions with a frequency offset per symbol, and a
+    timing drift walks the phase slope over the PRBs."""
+
+    def __init__(self, name, level=None):
+        rng = random.Random(name)
+        self.rng = rng
+        self.precoder = rng.randrange(model.PRECODERS)
+        self.paths = [[(complex_gauss(rng, weight),
+                        rng.uniform(0, 3.0 / model.PRBS))
+                       for weight in (1.0, 0.5, 0.3)]
+                      for _ in range(model.STREAMS)]
+        self.scatter = [[(complex_gauss(rng, 0.25),
+                          rng.uniform(0, 2.0 / model.PRBS))
+                         for _ in range(model.PORTS)]
+                        for _ in range(model.STREAMS)]
+        self.cross_gain = rng.uniform(0.6, 1.0)
+        self.co_phase = rng.uniform(-0.125, 0.125)
+        self.frequency = rng.uniform(-0.004, 0.004)
+        self.phase = rng.random()
+        self.slope = rng.uniform(-0.0015, 0.0015)
+        self.snr_db = rng.uniform(18, 28)
+        self.level = rng.uniform(0.8, 0.95)
+        if level is not None:
+            self.level = level
+        self.scale = None
+        self.symbol = None
+
+    def turn(self, turns):
+        """Rotate the co-phase between the polarizations, as when the UE
+        turns in the hand."""
+        self.co_phase += turns
+
+    def occasion(self, symbol):
+        """Samples [prb][stream] of one occasion, each four (I, Q) pairs."""
+        rng = self.rng
+        if self.symbol is not None:
+            elapsed = (symbol - self.symbol) % model.SYMBOL_MODULUS
+            self.phase += self.frequency * elapsed + rng.gauss(0, 0.02)
+            self.slope += rng.gauss(0, 0.00005)
+            self.co_phase += rng.gauss(0, 0.03)
+        self.symbol = symbol
+
+        inner = (1j ** (self.precoder % 4)).conjugate()
+        cross = (1j ** (self.precoder // 4)).conjugate() * self.cross_gain \
+            * cmath.exp(-2j * math.pi * self.co_phase)
+        port_gains = (1, inner, cross, cross * inner)
+        clean = []
+        for prb in FULL_BAND:
+            common = cmath.exp(2j * math.pi * (
+                self.phase + self.slope * (prb - model.BAND_CENTRE)))
+            streams = []
+            for stream in range(model.STREAMS):
+                gain = sum(amplitude * cmath.exp(-2j * math.pi * prb * delay)
+                           for amplitude, delay in self.paths[stream])
+                ports = []
+                for port in range(model.PORTS):
+                    amplitude, delay = self.scatter[stream][port]
+                    value = gain * port_gains[port] + amplitude * cmath.exp(
+                        -2j * math.pi * prb * delay)
+                    ports.append(value * common)
+                streams.append(ports)
+            clean.append(streams)
+
+        # scale once, so that the first occasion peaks near full range
+        if self.scale is None:
+            peak = max(max(abs(value.real), abs(value.imag))
+                       for streams in clean for ports in streams
+                       for value in ports)
+            self.scale = self.level * 2047 / peak
+        sigma = self.scale * 10 ** (-self.snr_db / 20) / math.sqrt(2)
+        samples = []
+        for streams in clean:
+            rows = []
+            for ports in streams:
+                row = []
+                for value in ports:
+                    value = value * self.scale + complex_gauss(rng, sigma)
+                    row.append((clip12(value.real), clip12(value.imag)))
+                rows.append(tuple(row))
+            samples.append(rows)
+        return samples
+
+
+# Lane cases
+
+class LaneCase:
+
+    def __init__(self, name):
+        self.name = name
+        self.records = []
+        self.channels = {}
+        self.symbols = 0
+        self.lead = None
+
+    def channel(self, ue, level=None):
+        if ue not in self.channels:
+            self.channels[ue] = UeChannel("lane/%s/%d" % (self.name, ue),
+                                          level)
+        return self.channels[ue]
+
+    def add(self, kind, gap, payload=0):
+        self.records.append((kind, gap, payload))
+
+    def reset(self, cycles, gap=0):
+        self.add(model.LANE_RESET, gap, cycles)
+        self.symbols = 0
+
+    def configure(self, config, gap=2):
+        self.add(model.LANE_CONFIG, gap, model.config_payload(config))
+        self.lead = 0
+
+    def clear(self, mask, gap=2):
+        self.add(model.LANE_CLEAR, gap, mask)
+        self.lead = 0
+
+    def strobe(self, gap=3):
+        self.add(model.LANE_STROBE, gap)
+        self.symbols += 1
+        self.lead = 0
+
+    def abort(self, cycles, gap):
+        self.add(model.LANE_ABORT, gap, cycles)
+
+    def drain(self, gap=0):
+        self.add(model.LANE_DRAIN, gap)
+
+    def end(self, gap=1000):
+        self.add(model.LANE_END, gap)
+
+    def rows(self, ue, slot, band):
+        """All rows of a fresh occasion of ue over band."""
+        samples = self.channel(ue).occasion(self.symbols)
+        sequence = [(prb, stream) for prb in band
+                    for stream in range(model.STREAMS)]
+        return [model.Row(ue, samples[prb][stream], slot, prb, stream,
+                          first=index == 0, last=index == len(sequence) - 1)
+                for index, (prb, stream) in enumerate(sequence)]
+
+    def send(self, rows, gap, first_gap=None):
+        for index, row in enumerate(rows):
+            row_gap = gap
+            if index == 0 and first_gap is not None:
+                row_gap = first_gap
+            if row.first and self.lead is not None:
+                row_gap = max(row_gap,
+                              model.LANE_CONFIG_LEAD_CYCLES - self.lead)
+            if self.lead is not None:
+                self.lead += row_gap + 1
+            self.add(model.LANE_ROW, row_gap, row.pack())
+
+    def occasion(self, ue, slot, band, gap, rows=None, first_gap=None):
+        """One occasion, cut off after the given number of rows."""
+        self.send(self.rows(ue, slot, band)[:rows], gap, first_gap)
+
+    def start(self, config=model.RESET_CONFIG):
+        self.reset(40)
+        self.configure(config)
+
+    def expect(self):
+        return model.run_lane(self.records)
+
+
+def lane_basic():
+    case = LaneCase("basic")
+    case.start()
+    for _ in range(3):
+        case.occasion(17, 2, FULL_BAND, gap=0)
+    case.end()
+    return case
+
+
+def lane_capacity():
+    case = LaneCase("capacity")
+    case.start()
+    case.occasion(5, 0, FULL_BAND, gap=0)
+    case.occasion(46, 4, FULL_BAND, gap=0)
+    case.occasion(5, 0, FULL_BAND, gap=0)
+    case.end()
+    return case
+
+
+def lane_slots():
+    case = LaneCase("slots")
+    ues = {0: 8, 1: 19, 2: 26, 3: 33, 4: 47, 5: 52, 6: 61}
+    case.start()
+
+    # UE 8 is 20 dB weaker than the others, so that its score margin falls
+    # inside the hysteresis once both UE 8 and UE 33 turn by a quarter
+    case.channel(8, level=0.09)
+    rounds = ([3, 0, 5, 1, 6, 2, 4], [1, 3, 6, 0, 4, 2, 5], [3, 0, 6])
+    count = 0
+    for number, order in enumerate(rounds):
+        if number == 1:
+            case.configure(model.Config(16, 4, 64, 192, 0x4000))
+            case.clear(1 << 6)
+            case.channel(8).turn(0.25)
+            case.channel(33).turn(0.25)
+        for slot in order:
+            for _ in range(count % 3):
+                case.strobe()
+            case.occasion(ues[slot], slot, SHORT_BAND, gap=2)
+            count += 1
+    case.end()
+    return case
+
+
+def lane_config_midway():
+    case = LaneCase("config_midway")
+    case.start()
+    case.occasion(51, 5, FULL_BAND, gap=0)
+
+    # the change lands in the middle of the second occasion
+    rows = case.rows(51, 5, FULL_BAND)
+    case.send(rows[:500], gap=0)
+    case.configure(model.Config(64, 8, 96, 128, 64), gap=1)
+    case.strobe()
+    case.send(rows[500:], gap=0)
+
+    case.occasion(51, 5, FULL_BAND, gap=0)
+    case.end()
+    return case
+
+
+def lane_abort_and_restart():
+    case = LaneCase("abort_and_restart")
+    case.start()
+    case.occasion(23, 1, SHORT_BAND, gap=0)
+    case.strobe(gap=4)
+
+    # abort five PRBs after a group write
+    case.occasion(23, 1, SHORT_BAND, gap=0, rows=4 * 29)
+    case.abort(4, gap=5)
+    case.occasion(23, 1, SHORT_BAND, gap=0, first_gap=8)
+
+    # a new first row abandons the open occasion
+    case.occasion(46, 4, SHORT_BAND, gap=0, rows=4 * 13)
+    case.occasion(46, 4, SHORT_BAND, gap=0)
+    case.occasion(23, 1, SHORT_BAND, gap=0, rows=4 * 37)
+    case.occasion(23, 1, SHORT_BAND, gap=0)
+
+    # reset in mid-occasion, then the first possible row
+    case.drain()
+    case.strobe(gap=2)
+    case.occasion(23, 1, SHORT_BAND, gap=0, rows=4 * 21)
+    case.reset(40)
+    case.occasion(23, 1, SHORT_BAND, gap=0)
+    case.occasion(23, 1, SHORT_BAND, gap=0)
+    case.end()
+    return case
+
+
+# Slice cases
+
+def map_byte(lane, slot):
+    return 0x80 | slot << 4 | lane
+
+
+def map_registers(entries):
+    registers = [0] * 16
+    for ue, (lane, slot) in entries.items():
+        registers[ue // 4] |= map_byte(lane, slot) << (8 * (ue % 4))
+    return registers
+
+
+def config_tag(start):
+    return 1 << model.TAG_KIND | start << model.TAG_START
+
+
+def packet_header(op, first_register, length):
+    return (op << 30 | first_register << 16 | length << 8) << 160
+
+
+def write_beats(first_register, values, op=model.OP_WRITE):
+    beats = []
+    data = packet_header(op, first_register, len(values))
+    for k, value in enumerate(values[:5]):
+        data |= value << (128 - 32 * k)
+    beats.append((config_tag(1), data))
+    for start in range(5, len(values), 6):
+        data = 0
+        for k, value in enumerate(values[start:start + 6]):
+            data |= value << (160 - 32 * k)
+        beats.append((config_tag(0), data))
+    return beats
+
+
+def gain_values(config):
+    return [config.phase_gain, config.slope_gain, config.rate_gain,
+            config.weight, config.hysteresis]
+
+
+class SliceCase:
+
+    def __init__(self, name):
+        self.name = name
+        self.events = []
+        self.used = set()
+        self.last_cycle = {}
+        self.strobes = []
+        self.channels = {}
+        self.samples = {}
+
+    def channel(self, ue, level=None):
+        if ue not in self.channels:
+            self.channels[ue] = UeChannel("slice/%s/%d" % (self.name, ue),
+                                          level)
+        return self.channels[ue]
+
+    def symbols_before(self, time_ps):
+        return sum(1 for strobe in self.strobes if strobe < time_ps)
+
+    def in_guard(self, cycle):
+        time = model.ingress_time(cycle)
+        return any(strobe - GUARD_BEFORE_PS <= time
+                   <= strobe + GUARD_AFTER_PS for strobe in self.strobes)
+
+    def beat(self, cycle, tag, data, ue=None, first=False):
+        """Place a beat in the first free ingress cycle from cycle on."""
+        while cycle in self.used or (first and self.in_guard(cycle)):
+            cycle += 1
+        if ue is not None:
+            previous = self.last_cycle.get(ue)
+            if previous is not None \
+                    and cycle - previous < model.UE_BEAT_SPACING_CYCLES:
+                raise ValueError("UE %d paced too fast" % ue)
+            self.last_cycle[ue] = cycle
+        self.used.add(cycle)
+        self.events.append((model.ingress_time(cycle), model.SLICE_BEAT,
+                            tag << 192 | data))
+        return cycle
+
+    def packet(self, time_ps, beats):
+        cycle = model.ingress_cycle(time_ps)
+        for tag, data in beats:
+            cycle = self.beat(cycle, tag, data) + 1
+        return model.ingress_time(cycle - 1)
+
+    def write(self, time_ps, first_register, values):
+        return self.packet(time_ps, write_beats(first_register, values))
+
+    def read(self, time_ps, first_register, length):
+        data = packet_header(model.OP_READ, first_register, length)
+        return self.packet(time_ps, [(config_tag(1), data)])
+
+    def strobe(self, time_ps):
+        time_ps = -(-time_ps // model.CORE_PERIOD_PS) * model.CORE_PERIOD_PS
+        self.strobes.append(time_ps)
+        self.events.append((time_ps, model.SLICE_STROBE, 0))
+        return time_ps
+
+    def core_reset(self, time_ps, length_ps=model.RESET_MIN_PS):
+        self.events.append((time_ps, model.SLICE_CORE_RESET, length_ps))
+        return time_ps + length_ps
+
+    def ingress_reset(self, time_ps, length_ps=model.RESET_MIN_PS):
+        self.events.append((time_ps, model.SLICE_INGRESS_RESET, length_ps))
+        return time_ps + length_ps
+
+    def end(self, time_ps):
+        self.events.append((time_ps, model.SLICE_END, 0))
+
+    def occasion(self, ue, time_ps, spacing=model.UE_BEAT_SPACING_CYCLES,
+                 beats=(0, BEATS), samples=None):
+        """Place beats [from, to) of an occasion of ue, each at least
+        spacing ingress cycles after the one before, and return the time of
+        the ingress cycle after the last beat."""
+        cycle = model.ingress_cycle(time_ps)
+        if samples is None:
+            samples = self.channel(ue).occasion(
+                self.symbols_before(model.ingress_time(cycle)))
+        self.samples[ue] = samples
+        for index in range(*beats):
+            prb, pair = divmod(index, 2)
+            first = index == 0
+            last = index == BEATS - 1
+            tag = (ue << 16 | prb << 7 | pair << 6 | int(first) << 5
+                   | int(last) << 4)
+            upper = model.pack_samples(samples[prb][2 * pair])
+            lower = model.pack_samples(samples[prb][2 * pair + 1])
+            previous = self.last_cycle.get(ue)
+            if previous is not None:
+                cycle = max(cycle, previous + spacing)
+            cycle = self.beat(cycle, tag, upper << 96 | lower, ue=ue,
+                              first=first)
+        return model.ingress_time(cycle + 1)
+
+    def wave(self, ues, time_ps, spacing=None, beats=(0, BEATS)):
+        """Occasions of several UEs side by side, one beat of each in turn."""
+        if spacing is None:
+            spacing = max(model.UE_BEAT_SPACING_CYCLES, len(ues))
+        start = model.ingress_cycle(time_ps)
+        samples = {ue: self.channel(ue).occasion(
+            self.symbols_before(model.ingress_time(start))) for ue in ues}
+        for index in range(*beats):
+            for offset, ue in enumerate(ues):
+                self.occasion(ue, model.ingress_time(
+                    start + (index - beats[0]) * spacing + offset),
+                    spacing=spacing, beats=(index, index + 1),
+                    samples=samples[ue])
+        return model.ingress_time(max(self.last_cycle[ue] for ue in ues) + 1)
+
+    def sorted_events(self):
+        return [(kind, time, payload) for time, kind, payload
+                in sorted(self.events, key=lambda event: event[:2])]
+
+    def expect(self):
+        return model.Slice().run(self.sorted_events())
+
+
+def slice_workload():
+    case = SliceCase("workload")
+    rng = random.Random("slice/workload/map")
+    ues = sorted(rng.sample(range(model.UES), 16))
+    rng.shuffle(ues)
+    entries = {}
+    for lane in range(model.LANES):
+        entries[ues[lane]] = (lane, lane % 7)
+        entries[ues[8 + lane]] = (lane, (lane + 3) % 7)
+
+    # the second UE is 20 dB weaker than the others
+    case.channel(ues[1], level=0.09)
+
+    # configuration and its commit
+    case.write(300 * NS, model.REG_PHASE_GAIN,
+               gain_values(model.Config(16, 4, 48, 192, 0x2000)))
+    done = case.write(310 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(done + 300 * NS)
+
+    # four waves, each lane busy in every eighth ingress cycle
+    start = model.ingress_cycle(done + 500 * NS)
+    wave_cycles = BEATS * model.LANES
+    for wave in range(4):
+        case.strobe(model.ingress_time(start + wave * wave_cycles
+                                       + wave_cycles // 2))
+    for wave in range(4):
+        group = ues[:8] if wave % 2 == 0 else ues[8:]
+        if wave == 2:
+            case.channel(ues[0]).turn(0.25)
+            case.channel(ues[1]).turn(0.25)
+        end = case.wave(group, model.ingress_time(start + wave * wave_cycles),
+                        spacing=model.LANES)
+
+    done = case.read(end + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_config():
+    case = SliceCase("config")
+    entries = {9: (1, 3), 44: (2, 0), 12: (3, 2), 17: (0, 5)}
+
+    # a masked gain, a weight written twice, writes to read-only registers
+    case.write(300 * NS, model.REG_PHASE_GAIN,
+               [0xABCD0028, 12, 48, 64, 300])
+    case.write(310 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.write(320 * NS, model.REG_FILTER_WEIGHT, [40])
+    case.write(330 * NS, model.REG_HYSTERESIS, [300, 0xFF, 0x1234, 0x55])
+    case.write(340 * NS, model.REG_ID, [0x12345678])
+    case.strobe(700 * NS)
+    wave1 = [17, 9, 44, 12]
+    wave1_end = case.wave(wave1, 1000 * NS)
+
+    # a strobe after the first beat of a three-beat map write, which moves
+    # UE 9 in with beat 1 and UE 44 out with beat 3
+    swapped = dict(entries)
+    swapped.update({9: (2, 0), 44: (1, 3), 41: (3, 2)})
+    del swapped[12]
+    beats = write_beats(model.REG_MAP_FIRST, map_registers(swapped)[:12])
+    case.packet(2000 * NS, beats[:1])
+    case.strobe(2400 * NS)
+    case.packet(2700 * NS, beats[1:2])
+    case.packet(2900 * NS, beats[2:])
+    case.read(3300 * NS, model.REG_MAP_FIRST, 12)
+
+    # lost and bad packets
+    case.packet(4000 * NS, write_beats(model.REG_PHASE_GAIN,
+                                       [99, 99, 99, 99, 999, 0, 0, 0])[:1])
+    case.write(4200 * NS, model.REG_HYSTERESIS, [200])
+    case.read(4400 * NS, 30, 4)
+    case.packet(4500 * NS, write_beats(model.REG_PHASE_GAIN, [77],
+                                       op=0b01))
+
+    # remap right after the last beats, then reads among the results
+    remap = case.strobe(wave1_end + 30 * NS)
+    done = case.read(remap + 40 * NS, 0, 32)
+    case.read(done + 1, model.REG_MAP_FIRST, 8)
+
+    # UE 12 is unmapped now, and UE 17 moves to lane 5 during its occasion
+    wave2 = case.wave([17, 9, 44, 41], remap + 200 * NS)
+    case.occasion(12, remap + 210 * NS, beats=(0, 10))
+    moved = dict(swapped)
+    moved[17] = (5, 1)
+    case.write(6500 * NS, model.REG_PHASE_GAIN, [56, 12, 64])
+    case.write(6510 * NS, model.REG_MAP_FIRST + 4, [map_registers(moved)[4]])
+    case.strobe(7700 * NS)
+
+    case.strobe(wave2 + 2000 * NS)
+    wave3 = case.wave([17, 9, 44, 41], wave2 + 100 * NS)
+    done = case.read(wave3 + 600 * NS, 0, 32)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_adjacent():
+    case = SliceCase("adjacent")
+    entries = {5: (2, 0), 6: (2, 1), 9: (4, 2), 13: (2, 3), 20: (6, 4)}
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(600 * NS)
+    case.strobe(2800 * NS)
+    case.strobe(7000 * NS)
+    case.strobe(11600 * NS)
+
+    # UE 20 restarts its occasion in mid-band
+    case.occasion(20, 700 * NS, beats=(0, 104))
+    done = case.occasion(20, 0)
+    case.occasion(20, done + 200 * NS)
+
+    # UE 9 back to back, three times
+    following = 700 * NS
+    for _ in range(3):
+        following = case.occasion(9, following)
+
+    # UE 6 follows UE 5 on lane 2 in the next ingress cycle
+    after = case.occasion(5, 700 * NS)
+    case.occasion(13, 2000 * NS, beats=(0, 12))
+    if model.ingress_cycle(after) in case.used:
+        raise ValueError("UE 6 cannot follow UE 5 directly")
+    done = case.occasion(6, after)
+    done = case.occasion(13, done + 100 * NS)
+
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_resets():
+    case = SliceCase("resets")
+    entries = {2: (0, 1), 11: (1, 0), 27: (4, 6), 50: (7, 3)}
+    ues = [2, 11, 27, 50]
+    maps = map_registers(entries)
+    case.write(300 * NS, model.REG_PHASE_GAIN,
+               gain_values(model.Config(48, 8, 40, 56, 200)))
+    case.write(310 * NS, model.REG_MAP_FIRST, maps)
+    case.strobe(700 * NS)
+    case.strobe(3000 * NS)
+    done = case.wave(ues, 800 * NS)
+
+    # ingress reset with open occasions and an open packet
+    case.wave(ues, done + 100 * NS, beats=(0, 160))
+    case.packet(6400 * NS, write_beats(model.REG_PHASE_GAIN,
+                                       [1, 2, 3, 4, 5, 6, 7, 8])[:1])
+    stop = max(model.ingress_time(cycle) for cycle in case.used)
+    release = case.ingress_reset(stop + 150 * NS)
+    case.strobe(release + 1500 * NS)
+    case.wave([2, 11, 27], release + model.RESET_QUIET_PS)
+
+    # the rest of UE 50's interrupted occasion finds no open occasion
+    case.occasion(50, release + model.RESET_QUIET_PS + 3 * NS,
+                  beats=(160, 180), samples=case.samples[50])
+    done = case.occasion(50, release + 400 * NS)
+    case.read(9000 * NS, 0, 32)
+
+    # core reset alone
+    case.wave(ues, done + 100 * NS, beats=(0, 260))
+    stop = max(model.ingress_time(cycle) for cycle in case.used)
+    release = case.core_reset(stop + 150 * NS)
+    done = case.write(release + model.RESET_QUIET_PS, model.REG_MAP_FIRST,
+                      maps)
+    commit = case.strobe(done + 300 * NS)
+    done = case.wave(ues, commit + 100 * NS)
+    case.occasion(33, commit + 800 * NS, beats=(0, 5))
+    case.read(commit + 2500 * NS, 0, 32)
+
+    # both resets together
+    case.wave(ues, done + 100 * NS, beats=(0, 260))
+    stop = max(model.ingress_time(cycle) for cycle in case.used)
+    when = stop + 150 * NS
+    case.core_reset(when)
+    release = case.ingress_reset(when)
+    done = case.write(release + model.RESET_QUIET_PS, model.REG_MAP_FIRST,
+                      maps)
+    commit = case.strobe(done + 300 * NS)
+    done = case.wave(ues, commit + 100 * NS)
+
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
+              lane_abort_and_restart]
+SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets]
+
+
+def lane_cycles(records):
+    """Rough length of a lane case: a row takes its gap and transfer, and
+    the lane takes at most three rows in 11 cycles."""
+    cycles = 0
+    for kind, gap, payload in records:
+        if kind == model.LANE_ROW:
+            cycles += max(gap + 1, 11 / 3)
+        elif kind in (model.LANE_ABORT, model.LANE_RESET):
+            cycles += gap + payload
+        else:
+            cycles += gap + 1
+    return round(cycles)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as out:
+        for line in lines:
+            out.write(line + "\n")
+
+
+def main():
+    for build in LANE_CASES:
+        case = build()
+        words = case.expect()
+        folder = os.path.join(CASES, "lane", case.name)
+        os.makedirs(folder, exist_ok=True)
+        write_lines(os.path.join(folder, "events.hex"),
+                    [model.format_lane_record(*record)
+                     for record in case.records])
+        write_lines(os.path.join(folder, "expect.hex"),
+                    ["%016x" % word for word in words])
+        rows = sum(1 for record in case.records
+                   if record[0] == model.LANE_ROW)
+        print("lane/%-18s %6d records %5d rows %3d results %6d cycles"
+              % (case.name, len(case.records), rows, len(words),
+                 lane_cycles(case.records)))
+
+    for build in SLICE_CASES:
+        case = build()
+        events = case.sorted_events()
+        if events[0][1] < 300 * NS or events[-1][0] != model.SLICE_END:
+            raise ValueError("slice/%s starts too early or has no end"
+                             % case.name)
+        words = case.expect()
+        folder = os.path.join(CASES, "slice", case.name)
+        os.makedirs(folder, exist_ok=True)
+        write_lines(os.path.join(folder, "events.hex"),
+                    [model.format_slice_record(*event) for event in events])
+        write_lines(os.path.join(folder, "expect.hex"),
+                    ["%016x" % word for word in words])
+        beats = sum(1 for event in events if event[0] == model.SLICE_BEAT)
+        results = sum(1 for word in words if not word >> 63)
+        print("slice/%-17s %6d records %5d beats %3d results %3d readback"
+              " %6.2f us" % (case.name, len(events), beats, results,
+                             len(words) - results, events[-1][1] / US))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
