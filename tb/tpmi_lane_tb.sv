@@ -141,6 +141,20 @@ module tpmi_lane_tb;
     return 1'b1;
   endfunction
 
+  // a result word may be all zeros, so the expected words are counted by lines
+  function automatic int count_lines(string path);
+    int    handle;
+    int    lines;
+    string text;
+    handle = $fopen(path, "r");
+    lines = 0;
+    while ($fgets(text, handle) > 0)
+      if (text.len() > 1)
+        lines++;
+    $fclose(handle);
+    return lines;
+  endfunction
+
   task automatic load_case();
     for (int i = 0; i < MAX_EVENTS; i++)
       events[i] = '0;
@@ -157,11 +171,11 @@ module tpmi_lane_tb;
     else
       event_count++;
 
-    // an all-zero word never follows the last result
-    expected_count = 0;
-    while (expected_count < MAX_RESULTS && expected[expected_count] !== '0
-           && !$isunknown(expected[expected_count]))
-      expected_count++;
+    expected_count = count_lines(expect_path);
+    if (expected_count > MAX_RESULTS) begin
+      fail($sformatf("%s has more than %0d words", expect_path, MAX_RESULTS));
+      expected_count = MAX_RESULTS;
+    end
   endtask
 
   // bookkeeping shared by the driver and the monitor
