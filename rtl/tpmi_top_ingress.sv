@@ -71,12 +71,14 @@ module tpmi_top_ingress
     end
   end
 
-  // entries
+  // Entry gates open only under the pointer reset. The ingress reset acts here
+  // a few cycles before the read side stops, and entries opened by it would be
+  // overwritten while the reader still takes them.
   for (genvar i = 0; i < BUFFER_ENTRIES; i++) begin : g_entry
     tpmi_clock_gate u_gate (
       .clk      (clk_ing),
       .enable   (write_enable && write_binary[BUFFER_POINTER_BITS-2:0] == i),
-      .rst_n    (write_reset_n),
+      .rst_n    (buffer_reset_n),
       .scan_en  (scan_en),
       .gated_clk(entry_clk[i])
     );
