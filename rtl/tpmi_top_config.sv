@@ -53,6 +53,23 @@ module tpmi_top_config
     return total;
   endfunction
 
+  // Bit 3 of every map byte is reserved and reads 0, so it is not stored.
+  function automatic logic [27:0] map_kept(input logic [31:0] word);
+    logic [27:0] kept;
+    for (int i = 0; i < 4; i++) begin
+      kept[7*i +: 7] = {word[8*i + 4 +: 4], word[8*i +: 3]};
+    end
+    return kept;
+  endfunction
+
+  function automatic logic [31:0] map_word(input logic [27:0] kept);
+    logic [31:0] word;
+    for (int i = 0; i < 4; i++) begin
+      word[8*i +: 8] = {kept[7*i + 3 +: 4], 1'b0, kept[7*i +: 3]};
+    end
+    return word;
+  endfunction
+
   // strobe input
   always_ff @(posedge clk) begin
     strobe_in <= sym_strobe;
@@ -74,7 +91,7 @@ module tpmi_top_config
   for (genvar r = 0; r < REGISTERS; r++) begin : g_register
     localparam int WIDTH = (r >= REG_PHASE_GAIN && r <= REG_FILTER_WEIGHT) ? 8 :
                            (r == REG_HYSTERESIS) ? 16 :
-                           (r >= REG_MAP_FIRST) ? 32 : 0;
+                           (r >= REG_MAP_FIRST) ? 28 : 0;
     localparam logic [31:0] RESET_VALUE = (r == REG_PHASE_GAIN) ? 32'(RESET_PHASE_GAIN) :
                                           (r == REG_SLOPE_GAIN) ? 32'(RESET_SLOPE_GAIN) :
                                           (r == REG_RATE_GAIN) ? 32'(RESET_RATE_GAIN) :
@@ -91,8 +108,17 @@ module tpmi_top_config
       logic [WIDTH-1:0] staging;
       logic [WIDTH-1:0] shadow;
       logic [WIDTH-1:0] committed;
+      logic [WIDTH-1:0] written;
 
       assign hit = write_valid && 6'(r) >= write_low && 6'(r) < write_high;
+
+      if (r >= REG_MAP_FIRST) begin : g_map_bits
+        assign written = map_kept(write_words[32*(r%6) +: 32]);
+        assign committed_word[r] = map_word(committed);
+      end else begin : g_plain_bits
+        assign written = write_words[32*(r%6) +: WIDTH];
+        assign committed_word[r] = 32'(committed);
+      end
 
       // staging
       tpmi_clock_gate u_staging_gate (
@@ -104,7 +130,7 @@ module tpmi_top_config
       );
 
       always_ff @(posedge staging_clk) begin
-        staging <= write_words[32*(r%6) +: WIDTH];
+        staging <= written;
       end
 
       always_ff @(posedge clk) begin
@@ -152,8 +178,6 @@ module tpmi_top_config
           committed <= shadow;
         end
       end
-
-      assign committed_word[r] = 32'(committed);
     end else begin : g_fixed
       assign committed_word[r] = '0;
     end
