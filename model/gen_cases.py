@@ -135,7 +135,7 @@ class LaneCase:
         self.records = []
         self.channels = {}
         self.symbols = 0
-        self.lead = None
+        self.since_change = None
 
     def channel(self, ue, level=None):
         if ue not in self.channels:
@@ -152,16 +152,16 @@ class LaneCase:
 
     def configure(self, config, gap=2):
         self.add(model.LANE_CONFIG, gap, model.config_payload(config))
-        self.lead = 0
+        self.since_change = 0
 
     def clear(self, mask, gap=2):
         self.add(model.LANE_CLEAR, gap, mask)
-        self.lead = 0
+        self.since_change = 0
 
     def strobe(self, gap=3):
         self.add(model.LANE_STROBE, gap)
         self.symbols += 1
-        self.lead = 0
+        self.since_change = 0
 
     def abort(self, cycles, gap):
         self.add(model.LANE_ABORT, gap, cycles)
@@ -186,11 +186,11 @@ class LaneCase:
             row_gap = gap
             if index == 0 and first_gap is not None:
                 row_gap = first_gap
-            if row.first and self.lead is not None:
-                row_gap = max(row_gap,
-                              model.LANE_CONFIG_LEAD_CYCLES - self.lead)
-            if self.lead is not None:
-                self.lead += row_gap + 1
+            settle = model.LANE_CHANGE_SETTLE_CYCLES
+            if row.first and self.since_change is not None:
+                row_gap = max(row_gap, settle - self.since_change)
+            if self.since_change is not None:
+                self.since_change += row_gap + 1
             self.add(model.LANE_ROW, row_gap, row.pack())
 
     def occasion(self, ue, slot, band, gap, rows=None, first_gap=None):

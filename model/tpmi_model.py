@@ -95,7 +95,7 @@ SLICE_CORE_RESET = 3
 SLICE_INGRESS_RESET = 4
 SLICE_END = 255
 
-LANE_CONFIG_LEAD_CYCLES = 8
+LANE_CHANGE_SETTLE_CYCLES = 8
 LANE_ABORT_SETTLE_CYCLES = 64
 LANE_GROUP_SETTLE_ROWS = 16
 
@@ -523,26 +523,26 @@ def run_lane(records):
     lane = Lane()
     results = []
     settled = True
-    lead = None
+    since_change = None
     for kind, gap, payload in records:
-        if lead is not None:
-            lead += gap
+        if since_change is not None:
+            since_change += gap
         if kind == LANE_ROW:
-            if lead is not None:
-                lead += 1
+            if since_change is not None:
+                since_change += 1
             row = Row.unpack(payload)
-            if row.first and lead is not None \
-                    and lead < LANE_CONFIG_LEAD_CYCLES:
-                raise TimingHazard("first row %d cycles after a "
-                                   "configuration, clear or strobe" % lead)
+            if row.first and since_change is not None \
+                    and since_change < LANE_CHANGE_SETTLE_CYCLES:
+                raise TimingHazard("first row %d cycles after a configuration,"
+                                   " clear or strobe" % since_change)
             if row.first:
-                lead = None
+                since_change = None
             word = lane.accept(row)
             if word is not None:
                 results.append(word)
                 settled = False
         elif kind in (LANE_CONFIG, LANE_CLEAR, LANE_STROBE):
-            lead = 0
+            since_change = 0
             if kind == LANE_CONFIG:
                 lane.configure(config_from_payload(payload))
             elif kind == LANE_CLEAR:
