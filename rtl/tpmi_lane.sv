@@ -32,7 +32,6 @@ module tpmi_lane
   logic         reset_n;
   logic         row_offered;
   logic         ready_seen;
-  logic [117:0] row_data_q;
   logic [47:0]  cfg_q;
   logic [6:0]   clear_q;
   logic         strobe_q;
@@ -152,18 +151,16 @@ module tpmi_lane
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    row_data_q <= row_data;
+  always_ff @(posedge clk_core)
     cfg_q <= {cfg_phase_gain, cfg_slope_gain, cfg_rate_gain, cfg_weight, cfg_hysteresis};
-  end
 
   // row input
   tpmi_lane_row_input u_row_input (
     .clk         (clk_core),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
+    .row_data    (row_data),
     .in_valid    (row_offered & ready_seen),
-    .in_data     (row_data_q),
     .row_ready   (row_ready),
     .cfg_word    (cfg_q),
     .clear_pulse (clear_q),

@@ -4,9 +4,9 @@ module tpmi_lane_row_input (
   input  logic         reset_n,
   input  logic         scan_en,
 
-  // rows taken at the port
+  // row port
+  input  logic [117:0] row_data,
   input  logic         in_valid,
-  input  logic [117:0] in_data,
   output logic         row_ready,
 
   // registered lane inputs
@@ -37,70 +37,66 @@ module tpmi_lane_row_input (
 
   localparam int DEPTH = 8;
 
-  typedef struct packed {
-    logic        clear;
-    logic [2:0]  slot;
-    logic        first;
-    logic        last;
-    logic [1:0]  stream;
-    logic [8:0]  prb;
-    logic [95:0] row;
-  } entry_t;
-
-  entry_t      entry [DEPTH];
-  entry_t      incoming;
-  logic [3:0]  write_pointer;
-  logic [3:0]  start_pointer;
-  logic [3:0]  data_pointer;
-  logic [3:0]  write_next;
-  logic [3:0]  data_next;
-  logic [3:0]  count_next;
-  logic        write_row;
-  logic        take_first;
-  logic [6:0]  slot_mask;
-  logic [6:0]  clear_pending;
-  logic [11:0] symbol_count;
-  logic [DEPTH-1:0] entry_write;
+  logic [111:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_capture;
   logic [DEPTH-1:0] entry_clk;
+  logic [DEPTH-1:0] entry_clear;
+  logic [3:0]   write_pointer;
+  logic [3:0]   start_pointer;
+  logic [3:0]   data_pointer;
+  logic [3:0]   write_next;
+  logic [3:0]   start_next;
+  logic [3:0]   data_next;
+  logic [3:0]   count_next;
+  logic         write_row;
+  logic [5:0]   port_ue;
+  logic [2:0]   port_slot;
+  logic         port_first;
+  logic         take_first;
+  logic [6:0]   slot_mask;
+  logic [6:0]   clear_pending;
+  logic [11:0]  symbol_count;
+  logic [111:0] head_entry;
 
   assign write_row = in_valid & ~abort;
-  assign take_first = write_row & in_data[1];
-  assign slot_mask = 7'(8'b1 << in_data[15:13]);
 
-  // entry from the port's fields
-  assign incoming.clear = |((clear_pending | clear_pulse) & slot_mask);
-  assign incoming.slot = in_data[15:13];
-  assign incoming.first = in_data[1];
-  assign incoming.last = in_data[0];
-  assign incoming.stream = in_data[3:2];
-  assign incoming.prb = in_data[12:4];
-  assign incoming.row = in_data[111:16];
+  // The port writes the entry that comes next whenever row_ready is high, so a row lands in the FIFO in
+  // the cycle it is taken, and counts from the next cycle, when its registered valid arrives.
+  assign write_next = abort ? start_pointer : write_pointer + 4'(write_row);
+  assign start_next = start_pointer + 4'(head_pop);
+  assign data_next = data_pointer + 4'(data_pop);
+  assign count_next = write_next - data_next;
 
-  // storage, one clock gate an entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    entry_t stored;
+    logic [111:0] stored;
 
-    assign entry_write[i] = write_row && write_pointer[2:0] == 3'(i);
+    assign entry_capture[i] = row_ready && write_next[2:0] == 3'(i);
 
     tpmi_clock_gate u_gate (
       .clk      (clk),
-      .enable   (entry_write[i]),
+      .enable   (entry_capture[i]),
       .rst_n    (reset_n),
       .scan_en  (scan_en),
       .gated_clk(entry_clk[i])
     );
 
     always_ff @(posedge entry_clk[i])
-      stored <= incoming;
+      stored <= row_data[111:0];
 
     assign entry[i] = stored;
   end
 
-  // pointers and ready
-  assign write_next = abort ? start_pointer : write_pointer + 4'(write_row);
-  assign data_next = data_pointer + 4'(data_pop);
-  assign count_next = write_next - data_next;
+  // fields of the row taken last cycle
+  always_ff @(posedge clk) begin
+    port_ue <= row_data[117:112];
+    port_slot <= row_data[15:13];
+    port_first <= row_data[1];
+  end
 
+  assign take_first = write_row & port_first;
+  assign slot_mask = 7'(8'b1 << port_slot);
+
+  // pointers and ready
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
@@ -109,21 +105,27 @@ module tpmi_lane_row_input (
       row_ready <= 1'b0;
     end else begin
       write_pointer <= write_next;
-      start_pointer <= start_pointer + 4'(head_pop);
+      start_pointer <= start_next;
       data_pointer <= data_next;
       // A row taken in this cycle is not counted yet, so keep room for it too.
       row_ready <= ~abort && (count_next + 4'(row_ready)) < 4'(DEPTH);
     end
   end
 
+  // head, registered for the tracker's first stage
+  assign head_entry = entry[start_next[2:0]];
+
+  always_ff @(posedge clk) begin
+    head_prb <= head_entry[12:4];
+    head_stream <= head_entry[3:2];
+    head_first <= head_entry[1];
+    head_last <= head_entry[0];
+    head_slot <= head_entry[15:13];
+  end
+
   assign head_valid = write_pointer != start_pointer;
-  assign head_prb = entry[start_pointer[2:0]].prb;
-  assign head_stream = entry[start_pointer[2:0]].stream;
-  assign head_first = entry[start_pointer[2:0]].first;
-  assign head_last = entry[start_pointer[2:0]].last;
-  assign head_slot = entry[start_pointer[2:0]].slot;
-  assign head_clear = entry[start_pointer[2:0]].clear;
-  assign data_row = entry[data_pointer[2:0]].row;
+  assign head_clear = entry_clear[start_pointer[2:0]];
+  assign data_row = entry[data_pointer[2:0]][111:16];
 
   // symbols and clears
   always_ff @(posedge clk) begin
@@ -136,12 +138,17 @@ module tpmi_lane_row_input (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (write_row)
+      entry_clear[write_pointer[2:0]] <= |((clear_pending | clear_pulse) & slot_mask);
+  end
+
   // snapshot
   always_ff @(posedge clk) begin
     if (take_first) begin
       start_cfg <= cfg_word;
       start_symbol <= symbol_count;
-      start_ue <= in_data[117:112];
+      start_ue <= port_ue;
     end
   end
 

@@ -118,9 +118,7 @@ module tpmi_lane_scorer (
   logic [SCORE_BITS-1:0] e1_old;
   logic                  e2_valid;
   logic [3:0]            e2_index;
-  logic signed [37:0]    e2_low;
-  logic signed [33:0]    e2_high;
-  logic signed [37:0]    e3_total;
+  logic signed [37:0]    e2_total;
 
   // ranking and choice
   logic [3:0]            current;
@@ -130,13 +128,14 @@ module tpmi_lane_scorer (
   logic [3:0]            second_index;
   logic [SCORE_BITS-1:0] second_value;
   logic                  second_valid;
-  logic [SCORE_BITS-1:0] current_value;
+  logic [11:0]           current_field;
   logic [SCORE_BITS:0]   current_limit;
   logic                  switch_choice;
+  logic                  keep_second;
   logic [3:0]            chosen;
   logic [3:0]            runner;
-  logic [SCORE_BITS-1:0] chosen_value;
-  logic [SCORE_BITS-1:0] runner_value;
+  logic [11:0]           chosen_field;
+  logic [11:0]           runner_field;
 
   // job queue
   assign queue_empty = queue_write == queue_read;
@@ -406,7 +405,7 @@ module tpmi_lane_scorer (
     power_load <= x_load;
   end
 
-  // smoothing: S + ((w * (sum - S) + 128) >>> 8), the multiply split by nibbles of w
+  // smoothing: S + ((w * (sum - S) + 128) >>> 8)
   always_comb begin
     blend_in_valid = step == END_WORD_LOW || step == END_WORD_HIGH;
     blend_in_index = {index[2:0], step == END_WORD_HIGH};
@@ -427,11 +426,8 @@ module tpmi_lane_scorer (
     e1_delta <= $signed({1'b0, sums[blend_in_index]}) - $signed({1'b0, blend_in_old});
     e1_old <= blend_in_old;
     e2_index <= e1_index;
-    e2_low <= e1_delta * $signed({1'b0, end_weight[3:0]}) + $signed({2'b0, e1_old, 8'd0}) + 38'sd128;
-    e2_high <= e1_delta * $signed({1'b0, end_weight[7:4]});
+    e2_total <= e1_delta * $signed({1'b0, end_weight}) + $signed({2'b0, e1_old, 8'd0}) + 38'sd128;
   end
-
-  assign e3_total = e2_low + (38'(e2_high) <<< 4);
 
   // score sums
   assign clear_sums = step == END_START && job_flag;
@@ -443,7 +439,7 @@ module tpmi_lane_scorer (
       else if (power_valid && power_cophase == 2'(i / 4))
         sums[i] <= (power_load ? 28'd0 : sums[i]) + 28'(power[i % 4]);
       else if (e2_valid && e2_index == 4'(i))
-        sums[i] <= e3_total[35:8];
+        sums[i] <= e2_total[35:8];
     end
   end
 
@@ -471,22 +467,24 @@ module tpmi_lane_scorer (
       end
     end
     if (step == END_CURRENT_SCORE) begin
-      current_value <= sums[current];
+      current_field <= sums[current][26:15];
       current_limit <= {1'b0, sums[current]} + 29'(end_hysteresis);
     end
     if (step == END_DECIDE) begin
       chosen <= switch_choice ? best_index : current;
-      runner <= (switch_choice || current == best_index) ? second_index : best_index;
-      chosen_value <= switch_choice ? best_value : current_value;
-      runner_value <= (switch_choice || current == best_index) ? second_value : best_value;
+      runner <= keep_second ? second_index : best_index;
+      chosen_field <= switch_choice ? best_value[26:15] : current_field;
+      runner_field <= keep_second ? second_value[26:15] : best_value[26:15];
     end
   end
 
+  // The runner-up is the second best, unless the stored choice stays and is not the best.
   assign switch_choice = end_new || {1'b0, best_value} > current_limit;
+  assign keep_second = switch_choice || current == best_index;
 
   // result
   assign result_push = step == END_RESULT;
-  assign result_word = {1'b0, end_ue, chosen, runner, chosen_value[26:15], runner_value[26:15],
-                        end_theta[15:4], end_tau[15:4], end_new};
+  assign result_word = {1'b0, end_ue, chosen, runner, chosen_field, runner_field, end_theta[15:4],
+                        end_tau[15:4], end_new};
 
 endmodule

@@ -64,8 +64,7 @@ module tpmi_lane_tracker
   logic        stream_ready;
   logic        close_ready;
 
-  // row tags, indexed by row number modulo four
-  logic [1:0]  tag_stream [4];
+  // slope gain times offset of each row in flight, indexed by row number modulo four
   logic signed [17:0] tag_slope [4];
 
   // angle and rotator
@@ -75,6 +74,7 @@ module tpmi_lane_tracker
   logic signed [18:0] slope_gain_offset;
   logic        a_valid;
   logic [1:0]  a_row;
+  logic [1:0]  a_stream;
   logic [15:0] a_phi;
   logic signed [9:0] rot_cosine;
   logic signed [9:0] rot_sine;
@@ -82,12 +82,19 @@ module tpmi_lane_tracker
   logic signed [9:0] d_sine;
 
   // derotation beats
+  logic        fetch_valid;
+  logic [1:0]  fetch_beat;
+  logic        fetch_more;
+  logic [1:0]  fetch_next;
+  logic [24*P-1:0] d_samples;
   logic        d_valid;
   logic [1:0]  d_beat;
   logic [1:0]  d_row;
+  logic [1:0]  d_stream;
   logic        m_valid;
   logic [1:0]  m_beat;
   logic [1:0]  m_row;
+  logic [1:0]  m_stream;
   logic        y_valid;
   logic [1:0]  y_beat;
   logic [1:0]  y_row;
@@ -165,8 +172,8 @@ module tpmi_lane_tracker
   endfunction
 
   // pipeline clock
-  assign pipeline_busy = row_start | a_valid | d_valid | m_valid | y_valid | c_valid | z_valid
-                         | p_valid | e_valid;
+  assign pipeline_busy = row_start | a_valid | fetch_more | d_valid | m_valid | y_valid | c_valid
+                         | z_valid | p_valid | e_valid;
 
   tpmi_clock_gate u_gate (
     .clk      (clk),
@@ -180,6 +187,8 @@ module tpmi_lane_tracker
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       a_valid <= 1'b0;
+      fetch_more <= 1'b0;
+      fetch_next <= '0;
       d_valid <= 1'b0;
       m_valid <= 1'b0;
       y_valid <= 1'b0;
@@ -188,16 +197,11 @@ module tpmi_lane_tracker
       p_valid <= 1'b0;
       e_valid <= 1'b0;
       f_valid <= 1'b0;
-      d_beat <= '0;
     end else begin
       a_valid <= row_start;
-      if (a_valid) begin
-        d_valid <= 1'b1;
-        d_beat <= '0;
-      end else if (d_valid && d_beat != 2'(R - 1))
-        d_beat <= d_beat + 2'd1;
-      else
-        d_valid <= 1'b0;
+      fetch_more <= fetch_valid && fetch_beat != 2'(R - 1);
+      fetch_next <= fetch_beat + 2'd1;
+      d_valid <= fetch_valid;
       m_valid <= d_valid;
       y_valid <= m_valid;
       c_valid <= y_valid;
@@ -217,10 +221,9 @@ module tpmi_lane_tracker
   always_ff @(posedge gated_clk) begin
     a_phi <= angle_sum[19:4];
     a_row <= row_id;
-    if (row_start) begin
-      tag_stream[row_id] <= head_stream;
+    a_stream <= head_stream;
+    if (row_start)
       tag_slope[row_id] <= slope_gain_offset[17:0];
-    end
   end
 
   // rotator
@@ -235,16 +238,25 @@ module tpmi_lane_tracker
       d_cosine <= rot_cosine;
       d_sine <= rot_sine;
       d_row <= a_row;
+      d_stream <= a_stream;
     end
   end
 
-  // derotation
-  assign data_pop = d_valid && d_beat == 2'(R - 1);
+  // The ports of each beat are taken from the FIFO a cycle ahead of the derotators, in step with the rotator.
+  assign fetch_valid = a_valid | fetch_more;
+  assign fetch_beat = a_valid ? 2'd0 : fetch_next;
+  assign data_pop = fetch_valid && fetch_beat == 2'(R - 1);
 
+  always_ff @(posedge gated_clk) begin
+    d_beat <= fetch_beat;
+    d_samples <= data_row[24 * P * int'(fetch_beat) +: 24 * P];
+  end
+
+  // derotation
   for (genvar k = 0; k < P; k++) begin : g_port
     tpmi_lane_derotator u_derotator (
       .clk   (gated_clk),
-      .sample(data_row[24 * (int'(d_beat) * P + k) +: 24]),
+      .sample(d_samples[24 * k +: 24]),
       .cosine(d_cosine),
       .sine  (d_sine),
       .out_i (y_i[k]),
@@ -270,13 +282,14 @@ module tpmi_lane_tracker
   always_ff @(posedge gated_clk) begin
     m_beat <= d_beat;
     m_row <= d_row;
+    m_stream <= d_stream;
     y_beat <= m_beat;
     y_row <= m_row;
+    y_stream <= m_stream;
     c_beat <= y_beat;
     c_row <= y_row;
   end
 
-  assign y_stream = tag_stream[y_row];
   assign beat_valid = y_valid;
   assign beat_stream = y_stream;
   assign beat_index = y_beat;
