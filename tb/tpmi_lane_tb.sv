@@ -216,9 +216,10 @@ module tpmi_lane_tb;
   task automatic offer_row(logic [117:0] data);
     int waited;
 
-    if (random_gaps) begin
+    // mostly back to back, with a pause of up to 12 cycles before one row in four
+    if (random_gaps && $urandom_range(3) == 0) begin
       row_valid = 1'b0;
-      repeat ($urandom_range(3)) next_cycle();
+      repeat ($urandom_range(12, 1)) next_cycle();
     end
 
     // the occasion must show as open long after its first row
