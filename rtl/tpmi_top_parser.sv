@@ -49,6 +49,9 @@ module tpmi_top_parser
   logic [5:0]           beat_high;
   logic                 beat_done;
   logic                 beat_write;
+  logic [BEAT_BITS-1:0] rotate_one;
+  logic [BEAT_BITS-1:0] rotate_two;
+  logic [BEAT_BITS-1:0] rotate_four;
   logic [BEAT_BITS-1:0] rotated;
   logic                 words_clk;
 
@@ -89,14 +92,13 @@ module tpmi_top_parser
   assign beat_done = beat_window_end >= beat_packet_end;
   assign beat_write = (start_beat & ~header_bad & ~header_read) | (more_beat & open);
 
+  // rotate right by 1, 2 and 4 words in turn
   always_comb begin
+    rotate_one = beat_rotate[0] ? {data[31:0], data[BEAT_BITS-1:32]} : data;
+    rotate_two = beat_rotate[1] ? {rotate_one[63:0], rotate_one[BEAT_BITS-1:64]} : rotate_one;
+    rotate_four = beat_rotate[2] ? {rotate_two[127:0], rotate_two[BEAT_BITS-1:128]} : rotate_two;
     for (int m = 0; m < 6; m++) begin
-      rotated[32*m +: 32] = '0;
-      for (int k = 0; k < 6; k++) begin
-        if ((k + int'(beat_rotate)) % 6 == m) begin
-          rotated[32*m +: 32] = data[BEAT_BITS-32-32*k +: 32];
-        end
-      end
+      rotated[32*m +: 32] = rotate_four[BEAT_BITS-32-32*m +: 32];
     end
   end
 

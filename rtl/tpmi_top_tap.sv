@@ -1,7 +1,7 @@
 // Lane tap: catches its lane's beats from the bus and feeds the lane by rows.
-// The four rows are held as a head row, which drives row_data straight from its
-// flops, the second row of the head beat, and one whole waiting beat. A beat is
-// taken only while at least two rows are free, otherwise it is dropped.
+// The four rows are a head row, which drives row_data straight from its flops,
+// the second row of the head beat and one waiting beat, into which every taken
+// beat goes first. A beat is taken only while two rows are free, else dropped.
 module tpmi_top_tap
   import tpmi_pkg::*;
 #(
@@ -23,10 +23,9 @@ module tpmi_top_tap
   logic [2:0]               occupied;
   logic                     accept;
   logic                     take;
+  logic                     head_free;
   logic                     head_from_second;
   logic                     head_from_waiting;
-  logic                     head_from_bus;
-  logic                     waiting_from_bus;
   logic                     head_clk;
   logic                     second_clk;
   logic                     waiting_clk;
@@ -35,20 +34,6 @@ module tpmi_top_tap
   logic                     second_last;
   logic                     waiting_valid;
   logic [BUS_BEAT_BITS-1:0] waiting;
-  logic [BUS_BEAT_BITS-1:0] source;
-
-  // A bus beat holds UE, slot, PRB, pair, first and last above its two rows;
-  // this builds the feed word of its first row.
-  function automatic logic [117:0] first_row_of(input logic [BUS_BEAT_BITS-1:0] bus_word);
-    return {bus_word[BUS_UE_HI:BUS_UE_LO],
-            bus_word[BEAT_BITS-1:ROW_BITS],
-            bus_word[BUS_SLOT_HI:BUS_SLOT_LO],
-            bus_word[BUS_PRB_HI:BUS_PRB_LO],
-            bus_word[BUS_PAIR],
-            1'b0,
-            bus_word[BUS_FIRST],
-            1'b0};
-  endfunction
 
   // occupancy
   assign arrive = bus_valid && bus_beat[BUS_LANE_HI:BUS_LANE_LO] == 3'(LANE) && !flush;
@@ -57,10 +42,9 @@ module tpmi_top_tap
   assign take = row_valid & row_ready;
 
   // moves
-  assign head_from_second = take & second_valid;
-  assign head_from_waiting = take & ~second_valid & waiting_valid;
-  assign head_from_bus = accept & (~row_valid | (take & ~second_valid));
-  assign waiting_from_bus = accept & ~head_from_bus;
+  assign head_free = ~row_valid | take;
+  assign head_from_second = head_free & second_valid;
+  assign head_from_waiting = head_free & ~second_valid & waiting_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
@@ -69,19 +53,17 @@ module tpmi_top_tap
       waiting_valid <= 1'b0;
       tap_drop <= 1'b0;
     end else begin
-      row_valid <= (row_valid & ~take) | head_from_second | head_from_waiting | head_from_bus;
-      second_valid <= (second_valid & ~head_from_second) | head_from_waiting | head_from_bus;
-      waiting_valid <= (waiting_valid & ~head_from_waiting) | waiting_from_bus;
+      row_valid <= ~head_free | head_from_second | head_from_waiting;
+      second_valid <= head_from_waiting;
+      waiting_valid <= (waiting_valid & ~head_from_waiting) | accept;
       tap_drop <= arrive & ~accept;
     end
   end
 
   // head row
-  assign source = head_from_waiting ? waiting : bus_beat;
-
   tpmi_clock_gate u_head_gate (
     .clk      (clk),
-    .enable   (head_from_second | head_from_waiting | head_from_bus),
+    .enable   (head_from_second | head_from_waiting),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
     .gated_clk(head_clk)
@@ -96,28 +78,34 @@ module tpmi_top_tap
       row_data[1] <= 1'b0;
       row_data[0] <= second_last;
     end else begin
-      row_data <= first_row_of(source);
+      row_data[117:112] <= waiting[BUS_UE_HI:BUS_UE_LO];
+      row_data[111:16] <= waiting[BEAT_BITS-1:ROW_BITS];
+      row_data[15:13] <= waiting[BUS_SLOT_HI:BUS_SLOT_LO];
+      row_data[12:4] <= waiting[BUS_PRB_HI:BUS_PRB_LO];
+      row_data[3:2] <= {waiting[BUS_PAIR], 1'b0};
+      row_data[1] <= waiting[BUS_FIRST];
+      row_data[0] <= 1'b0;
     end
   end
 
   // second row of the head beat
   tpmi_clock_gate u_second_gate (
     .clk      (clk),
-    .enable   (head_from_waiting | head_from_bus),
+    .enable   (head_from_waiting),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
     .gated_clk(second_clk)
   );
 
   always_ff @(posedge second_clk) begin
-    second_row <= source[ROW_BITS-1:0];
-    second_last <= source[BUS_LAST];
+    second_row <= waiting[ROW_BITS-1:0];
+    second_last <= waiting[BUS_LAST];
   end
 
   // waiting beat
   tpmi_clock_gate u_waiting_gate (
     .clk      (clk),
-    .enable   (waiting_from_bus),
+    .enable   (accept),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
     .gated_clk(waiting_clk)
