@@ -158,6 +158,7 @@ module tpmi_lane
   tpmi_lane_row_input u_row_input (
     .clk         (clk_core),
     .reset_n     (reset_n),
+    .port_reset_n(reset_stage),
     .scan_en     (scan_en),
     .row_data    (row_data),
     .in_valid    (row_offered & ready_seen),

@@ -2,6 +2,7 @@
 module tpmi_lane_row_input (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         scan_en,
 
   // row port
@@ -107,8 +108,9 @@ module tpmi_lane_row_input (
       write_pointer <= write_next;
       start_pointer <= start_next;
       data_pointer <= data_next;
-      // A row taken in this cycle is not counted yet, so keep room for it too.
-      row_ready <= ~abort && (count_next + 4'(row_ready)) < 4'(DEPTH);
+      // A row taken in this cycle is not counted yet, so keep room for it too. The first reset stage
+      // closes the port at once, so that no row is taken while the reset passes the second.
+      row_ready <= port_reset_n && !abort && (count_next + 4'(row_ready)) < 4'(DEPTH);
     end
   end
 

@@ -149,6 +149,10 @@ module tpmi_lane_scorer (
     end
   end
 
+  // Groups come at least a hundred cycles apart and an occasion waits for the last end job.
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   (group_push || end_push) |-> queue_write - queue_read != 3'(QUEUE_DEPTH));
+
   always_ff @(posedge clk) begin
     if (group_push)
       queue[queue_write[1:0]] <= '{is_end: 1'b0, flag: group_first, addr: group_addr};

@@ -357,6 +357,9 @@ module tpmi_lane_tracker
     end
   end
 
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !(f_valid && queue_valid[0] && queue_valid[1] && !apply));
+
   // accumulators
   assign tau_sum = 17'($signed(est_tau)) + 17'($signed(candidate.tau));
 
