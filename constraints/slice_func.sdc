@@ -1,0 +1,73 @@
+# tpmi_slice, functional mode (ps, fF)
+
+# clocks
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_ing -period 1356.3 [get_ports clk_ing]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_clock_uncertainty -setup 40 [get_clocks clk_ing]
+set_clock_uncertainty -hold 8 [get_clocks clk_ing]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test inputs are held at 0 in this mode. The implementation flow sets
+# SLICE_SCAN_FREE to leave them free, so that it also repairs hold on the
+# scan paths, which only the shift mode times otherwise.
+if {![info exists ::env(SLICE_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ingress stream
+set ingress_edge [at_mean_arrival clk_ing]
+set ingress_ports [get_ports {ing_valid ing_data[*] ing_tag[*]}]
+set_input_delay {*}$ingress_edge -max 650 $ingress_ports
+set_input_delay {*}$ingress_edge -min 0 $ingress_ports
+
+# results and scheduler ready
+set core_edge [at_mean_arrival clk_core]
+set_input_delay {*}$core_edge -max 500 [get_ports res_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
+set_output_delay {*}$core_edge -max 450 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_data[*]}]
+
+# symbol strobe
+set_input_delay {*}$core_edge -max 400 [get_ports sym_strobe]
+set_input_delay {*}$core_edge -min 0 [get_ports sym_strobe]
+
+# Status flags are read by a register of the chip's status block one cycle
+# later. A port flop and 100 um of wire take under 200 ps at the slow corner,
+# so half of the period is left to the receiving side.
+set_output_delay {*}$core_edge -max 500 [get_ports {stat_flags[*] stat_lane_busy[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {stat_flags[*] stat_lane_busy[*]}]
+
+# Scan pins carry data only in shift mode, where the shift constraints time
+# them. Functional timing leaves them out.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# clock crossings
+# The only paths between the clocks are the elastic buffer (entries and
+# Gray pointers, read behind three-flop synchronizers) and the resets carried
+# into the other domain through synchronizers. Each needs only a bounded
+# delay, so setup is bounded to one core period and hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ing] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ing] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ing]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ing]
+
+# asynchronous resets
+# Both reset pins are asynchronous and enter their first synchronizer stage
+# (or, with scan_mode free, the bypass mux). A bounded delay is all they need.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ing_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ing_n}]

@@ -1,0 +1,39 @@
+# Slice top tpmi_slice, eight tpmi_lane macros, ASAP7
+
+SLICE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(SLICE_HOME)/../..)
+
+export DESIGN_NAME = tpmi_slice
+export DESIGN_NICKNAME = slice
+export PLATFORM = asap7
+export FLOW_VARIANT = $(SLICE_REVISION)
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/slice_func.sdc
+export SLICE_SCAN_FREE = 1
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(SLICE_LANE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LANE_LIB)
+
+# floorplan
+export DIE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION))
+export CORE_AREA := $(DIE_AREA)
+export FOOTPRINT_TCL = $(SLICE_HOME)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_HOME)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_HOME)/lanes.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(SLICE_HOME)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_HOME)/m7_reserve.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(SLICE_HOME)/scan_stitch.tcl
+export PLACE_DENSITY = 0.30
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export NUM_CORES = $(SLICE_THREADS)
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,125 @@
+# Static IR drop of the slice grid at the floorplan, fed by the bump array
+
+source [file join [file dirname [info script]] outline.tcl]
+
+# typical corner, as the sign-off power corner
+foreach threshold {RVT LVT SLVT} {
+  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${threshold}_TT_nldm_*.lib*] {
+    read_liberty $library
+  }
+}
+read_liberty $::env(SLICE_LANE_LIB_TYPICAL)
+read_db $::env(SLICE_DATABASE)
+read_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# M8 and M9 have no resistance in the platform's values; these are the
+# sign-off command's.
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+
+# rough placement of the top's cells
+# The floorplan has no cells in place yet. A quick spread puts their
+# current near where it will be drawn.
+global_placement -density 0.5
+detailed_placement
+
+# power of the top's cells
+set_power_activity -global -activity 0.2
+set top_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    incr top_cells
+  }
+}
+set top_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+set cell_power [expr {$top_power / $top_cells}]
+
+# power of a lane
+# The lane is a block with no power in its view. It gets its five SRAMs at
+# the specification's figures (four 256x64 at 4 mW, one 128x64 at 2 mW)
+# and its 28,000 cells at the mean power of a top cell.
+set lane_cells 28000
+set lane_power [expr {4 * 4e-3 + 2e-3 + $lane_cells * $cell_power}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "tpmi_lane"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $lane_power
+  }
+}
+
+# bump array
+# Bumps stand on a square grid, VDD and VSS alternating in a checkerboard.
+# Each bump is modelled as its pad: source points on the M9 straps of its
+# net wherever they pass under the pad.
+set bump_pitch 40.0
+set pad_size 16.0
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($units)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($units)}]
+set supply 0.7
+
+set source_count [dict create VDD 0 VSS 0]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}] \
+          [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+      }
+    }
+  }
+  set source_file $::env(SLICE_REPORTS)/ir_$net_name.sources
+  set stream [open $source_file w]
+  set volts [expr {$net_name eq "VDD" ? $supply : 0.0}]
+  set rows [expr {int(floor($die_height / $bump_pitch))}]
+  set columns [expr {int(floor($die_width / $bump_pitch))}]
+  set x_start [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+  set y_start [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      if {(($row + $column) % 2 == 0) != ($net_name eq "VDD")} continue
+      set bump_x [expr {$x_start + $column * $bump_pitch}]
+      set bump_y [expr {$y_start + $row * $bump_pitch}]
+      foreach strap $straps {
+        lassign $strap left right bottom top
+        set width [expr {$right - $left}]
+        set centre [expr {($left + $right) / 2.0}]
+        if {abs($centre - $bump_x) > ($pad_size - $width) / 2.0} continue
+        for {set y [expr {$bump_y - ($pad_size - $width) / 2.0}]} {$y <= $bump_y + ($pad_size - $width) / 2.0 + 1e-6} {set y [expr {$y + $width}]} {
+          if {$y < $bottom || $y > $top} continue
+          puts $stream [format "%.3f, %.3f, %.3f, %.3f" $centre $y $width $volts]
+          dict incr source_count $net_name
+        }
+      }
+    }
+  }
+  close $stream
+}
+
+# analysis
+set report [open $::env(SLICE_REPORTS)/ir.txt w]
+puts $report [format "top cells %d, %.2f uW each at activity 0.2; lane %.2f mW; total %.1f mW" \
+  $top_cells [expr {$cell_power * 1e6}] [expr {$lane_power * 1e3}] [expr {($top_power + 8 * $lane_power) * 1e3}]]
+puts $report [format "bumps %.0f um apart, pads %.0f um, %d VDD and %d VSS source points" \
+  $bump_pitch $pad_size [dict get $source_count VDD] [dict get $source_count VSS]]
+foreach net_name {VDD VSS} {
+  set voltage_file $::env(SLICE_REPORTS)/ir_$net_name.voltage.csv
+  analyze_power_grid -net $net_name -vsrc $::env(SLICE_REPORTS)/ir_$net_name.sources -voltage_file $voltage_file
+  set worst 0.0
+  set stream [open $voltage_file]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_line $line
+    }
+  }
+  close $stream
+  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V (%s)" $net_name [expr {$worst * 1e3}] \
+    [expr {100 * $worst / $supply}] $supply $worst_line]
+}
+close $report

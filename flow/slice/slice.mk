@@ -1,0 +1,79 @@
+# Slice top: synthesis, floorplan with its IR drop, placement, target check
+
+include tools/slice-tools.mk
+
+SLICE_THREADS := 4
+SLICE_REVISION ?= base
+SLICE_BUILD := $(CURDIR)/build/slice
+
+# lane views from the lane's placed stage (make lane-views)
+SLICE_LANE_VIEWS ?= $(CURDIR)/build/lane/views
+SLICE_LANE_LEF ?= $(SLICE_LANE_VIEWS)/tpmi_lane.lef
+SLICE_LANE_LIB ?= $(SLICE_LANE_VIEWS)/tpmi_lane_SS.lib
+SLICE_LANE_LIB_TYPICAL ?= $(SLICE_LANE_VIEWS)/tpmi_lane_TT.lib
+
+SLICE_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv \
+  $(filter-out rtl/tpmi_top_pkg.sv,$(wildcard rtl/tpmi_top_*.sv)) rtl/tpmi_slice.sv
+SLICE_NETLIST := $(SLICE_BUILD)/synth/tpmi_slice.v
+
+# The platform's own list of barred cells is set with '=', so ours goes on
+# the command line. DFFHQx4 and DFFLQx4 have no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE_BUILD)/orfs \
+  SLICE_REVISION=$(1) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_THREADS=$(SLICE_THREADS) \
+  SLICE_LANE_LEF=$(SLICE_LANE_LEF) SLICE_LANE_LIB=$(SLICE_LANE_LIB) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' $(SLICE_ORFS_TOOLS)
+SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/slice/$(1)
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+
+# environment of the slice's own scripts
+SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) \
+  SLICE_LANE_LEF=$(SLICE_LANE_LEF) SLICE_LANE_LIB=$(SLICE_LANE_LIB) \
+  SLICE_LANE_LIB_TYPICAL=$(SLICE_LANE_LIB_TYPICAL) SLICE_REPORTS=$(SLICE_REPORTS)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check
+
+slice-synth: $(SLICE_NETLIST)
+
+# The lane views come together with their LEF.
+$(SLICE_NETLIST): $(SLICE_RTL) constraints/slice_func.sdc tools/slice-synth.tcl tools/slice-tools.mk $(SLICE_LANE_LEF)
+	mkdir -p $(SLICE_BUILD)/synth
+	$(call slice_synthesize,constraints/slice_func.sdc,$(SLICE_BUILD)/synth)
+	grep -E '^(cells|registers|area|worst slack)' $(SLICE_BUILD)/synth/synth.log
+
+slice-floorplan: $(SLICE_NETLIST)
+	mkdir -p $(SLICE_REPORTS)
+	$(call SLICE_ORFS,$(SLICE_REVISION)) synth
+	$(call SLICE_ORFS,$(SLICE_REVISION)) do-floorplan
+	$(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/2_floorplan.odb \
+	  $(call slice_pnr_script,flow/slice/ir.tcl) > $(SLICE_REPORTS)/ir.log 2>&1
+	cat $(SLICE_REPORTS)/ir.txt
+
+slice-place:
+	mkdir -p $(SLICE_REPORTS)
+	$(call SLICE_ORFS,$(SLICE_REVISION)) do-place
+	$(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/3_place.odb \
+	  $(call slice_pnr_script,flow/slice/place_timing.tcl) > $(SLICE_REPORTS)/place_timing.log 2>&1
+	cat $(SLICE_REPORTS)/place_timing.txt
+
+# One revision's database against the targets: the result lines are shown
+# and the status is that of the check.
+slice_check_revision = { $(SLICE_SCRIPT_ENV) SLICE_REVISION=$(1) SLICE_DATABASE=$(call SLICE_RESULTS,$(1))/$(2).odb \
+  $(call slice_pnr_script,flow/slice/check_targets.tcl) > $(SLICE_REPORTS)/check_$(1).txt 2>&1; \
+  result=$$?; grep -E '^(PASS|FAIL|Error|[0-9]+ passed)' $(SLICE_REPORTS)/check_$(1).txt; test $$result -eq 0; }
+
+# Flow through global placement of the base revision and the floorplan of
+# the ceded one, each held to the targets.
+slice-check: $(SLICE_NETLIST)
+	mkdir -p $(SLICE_REPORTS)
+	rm -f $(SLICE_REPORTS)/pins_base.txt $(SLICE_REPORTS)/pins_ceded.txt
+	$(call SLICE_ORFS,base) synth
+	$(call SLICE_ORFS,base) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call SLICE_ORFS,ceded) synth
+	$(call SLICE_ORFS,ceded) do-floorplan
+	status=0; \
+	$(call slice_check_revision,base,3_3_place_gp) || status=1; \
+	$(call slice_check_revision,ceded,2_floorplan) || status=1; \
+	exit $$status
