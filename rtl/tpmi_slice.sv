@@ -29,6 +29,8 @@ module tpmi_slice
   logic buffer_reset_n;
 
   // ingress and parser
+  logic                       next_valid;
+  logic [5:0]                 next_ue;
   logic                       beat_valid;
   logic [BEAT_ENTRY_BITS-1:0] beat;
   logic                       overflow_seen;
@@ -124,6 +126,8 @@ module tpmi_slice
     .ing_valid     (ing_valid),
     .ing_data      (ing_data),
     .ing_tag       (ing_tag),
+    .next_valid    (next_valid),
+    .next_ue       (next_ue),
     .beat_valid    (beat_valid),
     .beat          (beat),
     .overflow_seen (overflow_seen)
@@ -199,6 +203,8 @@ module tpmi_slice
     .reset_n      (core_reset_n),
     .scan_en      (scan_en),
     .flush        (flush),
+    .next_valid   (next_valid),
+    .next_ue      (next_ue),
     .beat_valid   (beat_valid),
     .beat         (beat),
     .map          (map),

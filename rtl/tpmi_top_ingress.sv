@@ -15,6 +15,8 @@ module tpmi_top_ingress
   input  logic                       ing_valid,
   input  logic [BEAT_BITS-1:0]       ing_data,
   input  logic [TAG_BITS-1:0]        ing_tag,
+  output logic                       next_valid,
+  output logic [5:0]                 next_ue,
   output logic                       beat_valid,
   output logic [BEAT_ENTRY_BITS-1:0] beat,
   output logic                       overflow_seen
@@ -37,6 +39,7 @@ module tpmi_top_ingress
   logic [BUFFER_POINTER_BITS-1:0]    read_binary_next;
   logic                       read_enable;
   logic                       beat_clk;
+  logic [BEAT_ENTRY_BITS-1:0] read_entry;
 
   // capture
   always_ff @(posedge clk_ing) begin
@@ -124,9 +127,15 @@ module tpmi_top_ingress
     .gated_clk(beat_clk)
   );
 
+  assign read_entry = entry[read_binary[BUFFER_POINTER_BITS-2:0]];
+
   always_ff @(posedge beat_clk) begin
-    beat <= entry[read_binary[BUFFER_POINTER_BITS-2:0]];
+    beat <= read_entry;
   end
+
+  // the router looks up the UE while its beat is read
+  assign next_valid = read_enable;
+  assign next_ue = read_entry[BEAT_BITS+TAG_UE_HI:BEAT_BITS+TAG_UE_LO];
 
   // overflow flag into the core
   tpmi_sync u_overflow_sync (

@@ -83,11 +83,11 @@ module tpmi_top_parser
     endcase
   end
 
-  // window of this beat
-  assign beat_rotate = start_beat ? start_rotate : rotate;
-  assign beat_low = start_beat ? header_register[5:0] : next_low;
-  assign beat_window_end = start_beat ? header_register[5:0] + 6'd5 : next_low + 6'd6;
-  assign beat_packet_end = start_beat ? header_end[5:0] : packet_end;
+  // window of this beat, chosen by the tag alone to keep valid and flush off the select
+  assign beat_rotate = tag[TAG_START] ? start_rotate : rotate;
+  assign beat_low = tag[TAG_START] ? header_register[5:0] : next_low;
+  assign beat_window_end = tag[TAG_START] ? header_register[5:0] + 6'd5 : next_low + 6'd6;
+  assign beat_packet_end = tag[TAG_START] ? header_end[5:0] : packet_end;
   assign beat_high = beat_window_end < beat_packet_end ? beat_window_end : beat_packet_end;
   assign beat_done = beat_window_end >= beat_packet_end;
   assign beat_write = (start_beat & ~header_bad & ~header_read) | (more_beat & open);

@@ -39,6 +39,8 @@ module tpmi_top_readback
   logic [1:0]           request_read;
   logic [2:0]           request_count;
   logic [6:0]           reserved;
+  logic [6:0]           reserved_added;
+  logic [6:0]           reserved_taken;
   logic                 accept;
   logic                 start;
 
@@ -52,6 +54,8 @@ module tpmi_top_readback
   logic [4:0]           write_pointer;
   logic [4:0]           read_pointer;
   logic [5:0]           stored;
+  logic [5:0]           stored_kept;
+  logic [5:0]           stored_unloaded;
   logic                 unload;
   logic                 head_valid;
   logic [36:0]          head;
@@ -93,7 +97,7 @@ module tpmi_top_readback
       request_count <= '0;
     end else begin
       read_drop <= read_valid & ~accept;
-      reserved <= reserved + (accept ? {1'b0, read_length} : 7'd0) - {6'd0, word_valid};
+      reserved <= word_valid ? reserved_taken : reserved_added;
       if (accept) begin
         request_write <= request_write + 1'b1;
       end
@@ -103,6 +107,10 @@ module tpmi_top_readback
       request_count <= request_count + {2'd0, accept} - {2'd0, start};
     end
   end
+
+  // The bus stop arrives late in the cycle, so it only selects between two sums.
+  assign reserved_added = reserved + (accept ? {1'b0, read_length} : 7'd0);
+  assign reserved_taken = reserved_added - 7'd1;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -162,6 +170,8 @@ module tpmi_top_readback
   end
 
   assign unload = (~head_valid | word_valid) & (stored != 6'd0);
+  assign stored_kept = stored + {5'd0, copy_active};
+  assign stored_unloaded = stored_kept - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -176,7 +186,7 @@ module tpmi_top_readback
       if (unload) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      stored <= stored + {5'd0, copy_active} - {5'd0, unload};
+      stored <= unload ? stored_unloaded : stored_kept;
       head_valid <= unload | (head_valid & ~word_valid);
     end
   end

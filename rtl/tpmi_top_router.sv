@@ -1,8 +1,8 @@
 // Channel beat router with the 64-entry open-occasion table.
-// The first stage looks up the UE's committed map byte and its table entry,
-// taking the entry just written by the second stage when the UE repeats. The
-// second stage opens, continues or closes the occasion, checks lane occupancy,
-// and puts the beat on the bus with its lane and slot or drops and counts it.
+// The UE of the beat that the elastic buffer is reading looks up its committed
+// map byte and table entry, registered beside the beat, and takes the entry
+// just written when the UE repeats. The next cycle opens, continues or closes
+// the occasion, checks lane occupancy, and drives the beat bus or drops the beat.
 module tpmi_top_router
   import tpmi_pkg::*;
 (
@@ -10,6 +10,8 @@ module tpmi_top_router
   input  logic                       reset_n,
   input  logic                       scan_en,
   input  logic                       flush,
+  input  logic                       next_valid,
+  input  logic [5:0]                 next_ue,
   input  logic                       beat_valid,
   input  logic [BEAT_ENTRY_BITS-1:0] beat,
   input  logic [32*16-1:0]           map,
@@ -21,25 +23,21 @@ module tpmi_top_router
 
   logic [TAG_BITS-1:0]  tag;
   logic                 channel_beat;
-  logic [5:0]           beat_ue;
+  logic [5:0]           ue;
+  logic                 first;
+  logic                 last;
 
   logic [UES-1:0]       table_open;
   logic [2:0]           table_lane [UES];
   logic [2:0]           table_slot [UES];
   logic [LANES-1:0]     lane_busy;
 
-  logic                 lookup_valid;
-  logic [5:0]           lookup_ue;
-  logic [8:0]           lookup_prb;
-  logic                 lookup_pair;
-  logic                 lookup_first;
-  logic                 lookup_last;
-  logic [BEAT_BITS-1:0] lookup_data;
   logic [6:0]           lookup_map;
   logic                 lookup_open;
   logic [2:0]           lookup_lane;
   logic [2:0]           lookup_slot;
   logic                 lookup_clk;
+  logic                 bypass;
 
   logic                 map_valid;
   logic [2:0]           map_lane;
@@ -51,51 +49,36 @@ module tpmi_top_router
   logic [2:0]           forward_slot;
   logic                 table_write;
   logic                 next_open;
-  logic [2:0]           next_lane;
-  logic [2:0]           next_slot;
   logic                 release_old;
-  logic                 bypass;
   logic                 bus_clk;
 
   assign tag = beat[BEAT_ENTRY_BITS-1:BEAT_BITS];
   assign channel_beat = beat_valid & ~tag[TAG_KIND] & ~flush;
-  assign beat_ue = tag[TAG_UE_HI:TAG_UE_LO];
+  assign ue = tag[TAG_UE_HI:TAG_UE_LO];
+  assign first = tag[TAG_FIRST];
+  assign last = tag[TAG_LAST];
 
   // lookup
-  assign bypass = lookup_valid && table_write && lookup_ue == beat_ue;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lookup_valid <= 1'b0;
-    end else begin
-      lookup_valid <= channel_beat;
-    end
-  end
+  assign bypass = table_write && ue == next_ue;
 
   tpmi_clock_gate u_lookup_gate (
     .clk      (clk),
-    .enable   (channel_beat),
+    .enable   (next_valid),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
     .gated_clk(lookup_clk)
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup_ue <= beat_ue;
-    lookup_prb <= tag[TAG_PRB_HI:TAG_PRB_LO];
-    lookup_pair <= tag[TAG_PAIR];
-    lookup_first <= tag[TAG_FIRST];
-    lookup_last <= tag[TAG_LAST];
-    lookup_data <= beat[BEAT_BITS-1:0];
-    lookup_map <= {map[8*beat_ue + 4 +: 4], map[8*beat_ue +: 3]};
+    lookup_map <= {map[8*next_ue + 4 +: 4], map[8*next_ue +: 3]};
     if (bypass) begin
       lookup_open <= next_open;
-      lookup_lane <= next_lane;
-      lookup_slot <= next_slot;
+      lookup_lane <= map_lane;
+      lookup_slot <= map_slot;
     end else begin
-      lookup_open <= table_open[beat_ue];
-      lookup_lane <= table_lane[beat_ue];
-      lookup_slot <= table_slot[beat_ue];
+      lookup_open <= table_open[next_ue];
+      lookup_lane <= table_lane[next_ue];
+      lookup_slot <= table_slot[next_ue];
     end
   end
 
@@ -103,16 +86,14 @@ module tpmi_top_router
   assign map_valid = lookup_map[6] && lookup_map[5:3] != 3'd7;
   assign map_lane = lookup_map[2:0];
   assign map_slot = lookup_map[5:3];
-  assign conflict = lookup_first && map_valid && lane_busy[map_lane] && !(lookup_open && lookup_lane == map_lane);
-  assign accept = lookup_first & map_valid & ~conflict;
-  assign forward = lookup_valid & (accept | (~lookup_first & lookup_open));
-  assign forward_lane = lookup_first ? map_lane : lookup_lane;
-  assign forward_slot = lookup_first ? map_slot : lookup_slot;
+  assign conflict = first && map_valid && lane_busy[map_lane] && !(lookup_open && lookup_lane == map_lane);
+  assign accept = first & map_valid & ~conflict;
+  assign forward = channel_beat & (accept | (~first & lookup_open));
+  assign forward_lane = first ? map_lane : lookup_lane;
+  assign forward_slot = first ? map_slot : lookup_slot;
 
-  assign table_write = lookup_valid & (lookup_first | (lookup_last & lookup_open));
-  assign next_open = accept & ~lookup_last;
-  assign next_lane = map_lane;
-  assign next_slot = map_slot;
+  assign table_write = channel_beat & (first | (last & lookup_open));
+  assign next_open = accept & ~last;
   assign release_old = table_write & lookup_open;
 
   // table and lane occupancy
@@ -121,7 +102,7 @@ module tpmi_top_router
       table_open <= '0;
       lane_busy <= '0;
     end else if (table_write) begin
-      table_open[lookup_ue] <= next_open;
+      table_open[ue] <= next_open;
       for (int l = 0; l < LANES; l++) begin
         if (next_open && map_lane == 3'(l)) begin
           lane_busy[l] <= 1'b1;
@@ -134,8 +115,8 @@ module tpmi_top_router
 
   always_ff @(posedge clk) begin
     if (table_write && next_open) begin
-      table_lane[lookup_ue] <= next_lane;
-      table_slot[lookup_ue] <= next_slot;
+      table_lane[ue] <= map_lane;
+      table_slot[ue] <= map_slot;
     end
   end
 
@@ -147,8 +128,8 @@ module tpmi_top_router
       conflict_drop <= 1'b0;
     end else begin
       bus_valid <= forward;
-      unmapped_drop <= lookup_valid & ~forward & ~conflict;
-      conflict_drop <= lookup_valid & conflict;
+      unmapped_drop <= channel_beat & ~forward & ~conflict;
+      conflict_drop <= channel_beat & conflict;
     end
   end
 
@@ -161,7 +142,7 @@ module tpmi_top_router
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_beat <= {forward_lane, forward_slot, lookup_ue, lookup_prb, lookup_pair, lookup_first, lookup_last, lookup_data};
+    bus_beat <= {forward_lane, forward_slot, ue, tag[TAG_PRB_HI:TAG_PRB_LO], tag[TAG_PAIR], first, last, beat[BEAT_BITS-1:0]};
   end
 
 endmodule
