@@ -15,7 +15,7 @@ module tpmi_slice_tb;
   localparam longint DRAIN_LIMIT_PS = 20000000;
   localparam longint EXTRA_WAIT_PS = 1000000;
   localparam longint CHECK_FROM_PS = 40000;
-  localparam int RESET_SETTLE_CYCLES = 12;
+  localparam int RESET_SETTLE_CYCLES = 16;
 
   localparam logic [7:0] EVENT_BEAT = 8'd1;
   localparam logic [7:0] EVENT_STROBE = 8'd2;
@@ -680,9 +680,10 @@ module tpmi_slice_tb;
   endtask
 
   // Each step commits a known configuration, sends a read whose beat is crossing the
-  // elastic buffer as a minimum-length reset arrives, then accesses the ports in the
-  // first cycle after the reset and reads everything back 100 ns later. Steps move
-  // the reset across the crossing in 0.55 ns steps.
+  // elastic buffer as a minimum-length reset arrives, sends another read while the
+  // reset is low, accesses the ports in the first cycle after the reset and reads
+  // everything back 100 ns later. Steps move the reset across the crossing in 0.55 ns
+  // steps.
   localparam int RESET_STEPS = 28;
 
   task automatic run_reset_steps(bit core, bit ingress);
@@ -726,6 +727,9 @@ module tpmi_slice_tb;
         rst_ing_n = 1'b0;
       if (core)
         reset_committed();
+
+      // no port takes a beat in reset, so this read must never come back
+      void'(queue_beat(read_beat(16, 3), reset_ps + MIN_RESET_PS / 2));
 
       // first-cycle accesses on both clocks
       wait_until_ps(release_ps);
