@@ -743,9 +743,9 @@ module tpmi_slice_tb;
       expect_read(13, 3, first_access);
 
       wait_until_ps(release_ps + RECOVERY_PS);
-      send_beat(read_beat(0, 13));
-      expect_read(0, 13, after);
-      wait_words(got_count + 13, 2000000);
+      send_beat(read_beat(0, 32));
+      expect_read(0, 32, after);
+      wait_words(got_count + 32, 2000000);
       #30;
 
       if (beat_edge[index] != edge_ps)
@@ -755,7 +755,7 @@ module tpmi_slice_tb;
     end
   endtask
 
-  // The last 13 words must be the late read. Before them the first-cycle read may come
+  // The last 32 words must be the late read. Before them the first-cycle read may come
   // whole or not at all, and before that the crossing read may come whole or not at all,
   // or cut short by a core reset.
   function automatic void check_reset_step(string name, int step, int from,

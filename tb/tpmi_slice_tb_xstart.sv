@@ -139,7 +139,8 @@ module tpmi_slice_tb_xstart;
         send_channel(prb, pair);
     send_beat(24'h050000, '0);
     #600;
-    send_read(0, 13);
+    // every register again, so that a shadow committed without a write shows as unknown
+    send_read(0, 32);
     #2000;
 
     if (words == 0)
