@@ -51,8 +51,26 @@ set_input_delay {*}$core_edge -min 0 [get_ports sym_strobe]
 set_output_delay {*}$core_edge -max 500 [get_ports {stat_flags[*] stat_lane_busy[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {stat_flags[*] stat_lane_busy[*]}]
 
+# scan pins, at their shift budgets
+set core_chains {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set ingress_scan_in [get_ports {scan_in[38] scan_in[39]}]
+set ingress_scan_out [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$core_edge -max 2000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 2000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$ingress_edge -max 2000 $ingress_scan_in
+set_input_delay {*}$ingress_edge -min 0 $ingress_scan_in
+set_output_delay {*}$ingress_edge -max 2000 $ingress_scan_out
+set_output_delay {*}$ingress_edge -min 0 $ingress_scan_out
+
 # Scan pins carry data only in shift mode, where the shift constraints time
-# them. Functional timing leaves them out.
+# them at 100 MHz. Functional timing leaves them out.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 

@@ -25,40 +25,29 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# scan chains
-# Chains 38 and 39 hold the ingress domain's flops, every other chain the
-# core domain's (the lanes' chains included).
+# ports
+# The tester drives and samples every port at 100 MHz with 2 ns on either
+# side. Chains 38 and 39 hold the ingress domain's flops, and the ingress
+# stream belongs to that clock too; every other port is timed on clk_core.
 set core_edge [at_mean_arrival clk_core]
 set ingress_edge [at_mean_arrival clk_ing]
 set core_chains {}
 for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_chains $chain
 }
-set core_scan_in [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
-set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
-set ingress_scan_in [get_ports {scan_in[38] scan_in[39]}]
-set ingress_scan_out [get_ports {scan_out[38] scan_out[39]}]
-set_input_delay {*}$core_edge -max 2000 $core_scan_in
-set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 2000 $core_scan_out
-set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$ingress_edge -max 2000 $ingress_scan_in
-set_input_delay {*}$ingress_edge -min 0 $ingress_scan_in
-set_output_delay {*}$ingress_edge -max 2000 $ingress_scan_out
-set_output_delay {*}$ingress_edge -min 0 $ingress_scan_out
-
-# functional ports, at their functional budgets
-set ingress_ports [get_ports {ing_valid ing_data[*] ing_tag[*]}]
-set_input_delay {*}$ingress_edge -max 650 $ingress_ports
-set_input_delay {*}$ingress_edge -min 0 $ingress_ports
-set_input_delay {*}$core_edge -max 500 [get_ports res_ready]
-set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
-set_input_delay {*}$core_edge -max 400 [get_ports sym_strobe]
-set_input_delay {*}$core_edge -min 0 [get_ports sym_strobe]
-set_output_delay {*}$core_edge -max 450 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core_edge -max 500 [get_ports {stat_flags[*] stat_lane_busy[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {stat_flags[*] stat_lane_busy[*]}]
+set core_inputs [get_ports [concat res_ready sym_strobe [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]]
+set core_outputs [get_ports [concat res_valid {res_data[*]} {stat_flags[*]} {stat_lane_busy[*]} \
+  [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]]
+set ingress_inputs [get_ports {ing_valid ing_data[*] ing_tag[*] scan_in[38] scan_in[39]}]
+set ingress_outputs [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$core_edge -max 2000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 2000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+set_input_delay {*}$ingress_edge -max 2000 $ingress_inputs
+set_input_delay {*}$ingress_edge -min 0 $ingress_inputs
+set_output_delay {*}$ingress_edge -max 2000 $ingress_outputs
+set_output_delay {*}$ingress_edge -min 0 $ingress_outputs
 
 # clock crossings
 # Shift chains never cross a domain. What remains between the clocks is the
