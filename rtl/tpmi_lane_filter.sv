@@ -114,7 +114,7 @@ module tpmi_lane_filter
       group <= close_group;
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) close_start |-> blend_step == 3'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) close_start |-> blend_step == 3'd0);
 
   assign blend_active = blend_step[2];
   assign blend_stream = blend_step[1:0];

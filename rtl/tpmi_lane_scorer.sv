@@ -150,7 +150,7 @@ module tpmi_lane_scorer (
   end
 
   // Groups come at least a hundred cycles apart and an occasion waits for the last end job.
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    (group_push || end_push) |-> queue_write - queue_read != 3'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin

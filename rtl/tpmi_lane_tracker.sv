@@ -357,7 +357,7 @@ module tpmi_lane_tracker
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    !(f_valid && queue_valid[0] && queue_valid[1] && !apply));
 
   // accumulators
