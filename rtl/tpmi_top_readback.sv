@@ -1,8 +1,8 @@
 // Register readback into the west end of the result bus.
-// A read is accepted only if its words fit in the 32-word buffer together with
-// every word already reserved, else it is dropped whole. Accepted reads wait in
-// a short request queue. Each one copies the whole register view into a frame in
-// one cycle and then moves its words from the frame into the buffer, one a cycle.
+// A read is taken only if its words fit in the 32-word buffer beside every word
+// already reserved, else it is dropped whole. Each taken read copies the whole
+// register view into a frame in one cycle, then moves its words into the buffer
+// one a cycle, while later reads wait in a short request queue.
 module tpmi_top_readback
   import tpmi_pkg::*;
 (
@@ -65,19 +65,23 @@ module tpmi_top_readback
   function automatic logic [31:0] value_of(input logic [VIEW_BITS-1:0] view_bits, input logic [4:0] address);
     logic [31:0] value;
     value = '0;
-    if (address == 5'(REG_ID)) begin
-      value = ID_VALUE;
-    end else if (address >= 5'(REG_PHASE_GAIN) && address <= 5'(REG_FILTER_WEIGHT)) begin
-      value[7:0] = view_bits[8*(int'(address) - REG_PHASE_GAIN) +: 8];
-    end else if (address == 5'(REG_HYSTERESIS)) begin
-      value[15:0] = view_bits[32 +: 16];
-    end else if (address == 5'(REG_STATUS)) begin
-      value[7:0] = view_bits[48 +: 8];
-    end else if (address >= 5'(REG_COUNT_UNMAPPED) && address <= 5'(REG_COUNT_READ_DROP)) begin
-      value[15:0] = view_bits[56 + 16*(int'(address) - REG_COUNT_UNMAPPED) +: 16];
-    end else if (address >= 5'(REG_MAP_FIRST)) begin
-      value = view_bits[152 + 32*(int'(address) - REG_MAP_FIRST) +: 32];
-    end
+    case (address)
+      5'd0: value = ID_VALUE;
+      5'd1: value[7:0] = view_bits[0 +: 8];
+      5'd2: value[7:0] = view_bits[8 +: 8];
+      5'd3: value[7:0] = view_bits[16 +: 8];
+      5'd4: value[7:0] = view_bits[24 +: 8];
+      5'd5: value[15:0] = view_bits[32 +: 16];
+      5'd6: value[7:0] = view_bits[48 +: 8];
+      5'd7: value[15:0] = view_bits[56 +: 16];
+      5'd8: value[15:0] = view_bits[72 +: 16];
+      5'd9: value[15:0] = view_bits[88 +: 16];
+      5'd10: value[15:0] = view_bits[104 +: 16];
+      5'd11: value[15:0] = view_bits[120 +: 16];
+      5'd12: value[15:0] = view_bits[136 +: 16];
+      5'd13, 5'd14, 5'd15: value = '0;
+      default: value = view_bits[152 + 32*(int'(address[3:0])) +: 32];
+    endcase
     return value;
   endfunction
 
@@ -118,6 +122,8 @@ module tpmi_top_readback
       request_length[request_write] <= read_length;
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserved <= 7'(READBACK_WORDS));
 
   // frame and copy
   tpmi_clock_gate u_frame_gate (

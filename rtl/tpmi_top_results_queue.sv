@@ -73,6 +73,9 @@ module tpmi_top_results_queue
     assign entry[i] = held;
   end
 
+  // The bus stops at eight free entries, and at most eight words are then on it.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(store && count == 5'(QUEUE_ENTRIES) && !unload));
+
   // output register
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -60,6 +60,8 @@ module tpmi_top_tap
     end
   end
 
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(accept && waiting_valid && !head_from_waiting));
+
   // head row
   tpmi_clock_gate u_head_gate (
     .clk      (clk),
