@@ -45,19 +45,19 @@ module tpmi_lane_filter
 
   logic signed [SUM_BITS-1:0] sum_i [4][4];
   logic signed [SUM_BITS-1:0] sum_q [4][4];
-  logic [3:0]  clear;
-  logic [2:0]  blend_step;
-  logic [5:0]  group;
-  logic        blend_active;
-  logic [1:0]  blend_stream;
-  logic        blend_clk;
+  logic [3:0]                 clear;
+  logic [2:0]                 blend_step;
+  logic [5:0]                 group;
+  logic                       blend_active;
+  logic [1:0]                 blend_stream;
+  logic                       blend_clk;
 
-  // blend stage registers
-  logic        b_valid;
-  logic [1:0]  b_stream;
-  logic [7:0]  b_addr;
-  logic signed [7:0] base [8];
-  logic signed [8:0] delta [8];
+  // weighing stage
+  logic                       weigh_valid;
+  logic [1:0]                 weigh_stream;
+  logic [7:0]                 weigh_addr;
+  logic signed [7:0]          base [8];
+  logic signed [8:0]          delta [8];
 
   // sums, one clock gate for each stream and beat
   for (genvar s = 0; s < 4; s++) begin : g_stream
@@ -121,7 +121,7 @@ module tpmi_lane_filter
 
   tpmi_clock_gate u_blend_gate (
     .clk      (clk),
-    .enable   (blend_active | b_valid),
+    .enable   (blend_active | weigh_valid),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
     .gated_clk(blend_clk)
@@ -140,7 +140,7 @@ module tpmi_lane_filter
 
     assign total = IS_I ? sum_i[blend_stream][PORT] : sum_q[blend_stream][PORT];
     assign rounded = 14'((total + 21'sd64) >>> 7);
-    assign average = (rounded > 14'sd127) ? 8'sd127 : (rounded < -14'sd128) ? -8'sd128 : rounded[7:0];
+    assign average = saturate(rounded);
     assign stored = IS_I ? reference[64 * int'(blend_stream) + 16 * PORT + 8 +: 8]
                          : reference[64 * int'(blend_stream) + 16 * PORT +: 8];
 
@@ -159,19 +159,19 @@ module tpmi_lane_filter
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      b_valid <= 1'b0;
+      weigh_valid <= 1'b0;
     else
-      b_valid <= blend_active;
-    b_stream <= blend_stream;
-    b_addr <= slot_base + 8'(group);
+      weigh_valid <= blend_active;
+    weigh_stream <= blend_stream;
+    weigh_addr <= slot_base + 8'(group);
   end
 
-  assign write_request = b_valid ? 4'(4'b1 << b_stream) : 4'b0;
-  assign write_addr = b_addr;
+  assign write_request = weigh_valid ? 4'(4'b1 << weigh_stream) : 4'b0;
+  assign write_addr = weigh_addr;
 
   // the group goes to the scorer with its last stream's write
-  assign job_push = b_valid && b_stream == 2'd3;
-  assign job_addr = b_addr;
+  assign job_push = weigh_valid && weigh_stream == 2'd3;
+  assign job_addr = weigh_addr;
   assign job_first = no_group_yet;
 
   always_ff @(posedge clk) begin
@@ -181,6 +181,14 @@ module tpmi_lane_filter
       no_group_yet <= 1'b0;
   end
 
-  assign blend_idle = blend_step == 3'd0 && !b_valid;
+  assign blend_idle = blend_step == 3'd0 && !weigh_valid;
+
+  function automatic logic signed [7:0] saturate(logic signed [13:0] value);
+    if (value > 14'sd127)
+      return 8'sd127;
+    if (value < -14'sd128)
+      return -8'sd128;
+    return value[7:0];
+  endfunction
 
 endmodule

@@ -63,7 +63,7 @@ module tpmi_lane_scorer (
     END_WORD_WAIT,
     END_WORD_LOW,
     END_WORD_HIGH,
-    END_BLEND_DRAIN,
+    END_SMOOTH_DRAIN,
     END_RANK,
     END_CURRENT_SCORE,
     END_DECIDE,
@@ -108,17 +108,17 @@ module tpmi_lane_scorer (
   logic [19:0]        power [4];
 
   // smoothing pipeline
-  logic                  blend_in_valid;
-  logic [3:0]            blend_in_index;
-  logic [SCORE_BITS-1:0] blend_in_old;
+  logic                  smooth_valid;
+  logic [3:0]            smooth_index;
+  logic [SCORE_BITS-1:0] smooth_old;
   logic [SCORE_BITS-1:0] old_high;
-  logic                  e1_valid;
-  logic [3:0]            e1_index;
-  logic signed [28:0]    e1_delta;
-  logic [SCORE_BITS-1:0] e1_old;
-  logic                  e2_valid;
-  logic [3:0]            e2_index;
-  logic signed [37:0]    e2_total;
+  logic                  difference_valid;
+  logic [3:0]            difference_index;
+  logic signed [28:0]    difference;
+  logic [SCORE_BITS-1:0] difference_old;
+  logic                  smoothed_valid;
+  logic [3:0]            smoothed_index;
+  logic signed [37:0]    smoothed;
 
   // ranking and choice
   logic [3:0]            current;
@@ -225,9 +225,9 @@ module tpmi_lane_scorer (
           step <= END_WORD_HIGH;
 
         END_WORD_HIGH:
-          step <= (index[2:0] == 3'd7) ? END_BLEND_DRAIN : END_WORD_READ;
+          step <= (index[2:0] == 3'd7) ? END_SMOOTH_DRAIN : END_WORD_READ;
 
-        END_BLEND_DRAIN:
+        END_SMOOTH_DRAIN:
           if (drain_count == 2'd2)
             step <= END_RANK;
 
@@ -270,7 +270,7 @@ module tpmi_lane_scorer (
         if (cophase == 2'd3)
           stream <= stream + 2'd1;
       end
-      GROUP_DRAIN, END_BLEND_DRAIN:
+      GROUP_DRAIN, END_SMOOTH_DRAIN:
         drain_count <= drain_count + 2'd1;
       END_WORD_HIGH:
         index <= (index[2:0] == 3'd7) ? 4'd0 : index + 4'd1;
@@ -411,26 +411,26 @@ module tpmi_lane_scorer (
 
   // smoothing: S + ((w * (sum - S) + 128) >>> 8)
   always_comb begin
-    blend_in_valid = step == END_WORD_LOW || step == END_WORD_HIGH;
-    blend_in_index = {index[2:0], step == END_WORD_HIGH};
-    blend_in_old = (step == END_WORD_HIGH) ? old_high : state_read_data[27:0];
+    smooth_valid = step == END_WORD_LOW || step == END_WORD_HIGH;
+    smooth_index = {index[2:0], step == END_WORD_HIGH};
+    smooth_old = (step == END_WORD_HIGH) ? old_high : state_read_data[27:0];
   end
 
   always_ff @(posedge score_clk) begin
     if (step == END_WORD_LOW)
       old_high <= state_read_data[59:32];
     if (!reset_n) begin
-      e1_valid <= 1'b0;
-      e2_valid <= 1'b0;
+      difference_valid <= 1'b0;
+      smoothed_valid <= 1'b0;
     end else begin
-      e1_valid <= blend_in_valid;
-      e2_valid <= e1_valid;
+      difference_valid <= smooth_valid;
+      smoothed_valid <= difference_valid;
     end
-    e1_index <= blend_in_index;
-    e1_delta <= $signed({1'b0, sums[blend_in_index]}) - $signed({1'b0, blend_in_old});
-    e1_old <= blend_in_old;
-    e2_index <= e1_index;
-    e2_total <= e1_delta * $signed({1'b0, end_weight}) + $signed({2'b0, e1_old, 8'd0}) + 38'sd128;
+    difference_index <= smooth_index;
+    difference <= $signed({1'b0, sums[smooth_index]}) - $signed({1'b0, smooth_old});
+    difference_old <= smooth_old;
+    smoothed_index <= difference_index;
+    smoothed <= difference * $signed({1'b0, end_weight}) + $signed({2'b0, difference_old, 8'd0}) + 38'sd128;
   end
 
   // score sums
@@ -442,8 +442,8 @@ module tpmi_lane_scorer (
         sums[i] <= '0;
       else if (power_valid && power_cophase == 2'(i / 4))
         sums[i] <= (power_load ? 28'd0 : sums[i]) + 28'(power[i % 4]);
-      else if (e2_valid && e2_index == 4'(i))
-        sums[i] <= e2_total[35:8];
+      else if (smoothed_valid && smoothed_index == 4'(i))
+        sums[i] <= smoothed[35:8];
     end
   end
 

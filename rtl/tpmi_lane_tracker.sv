@@ -45,97 +45,97 @@ module tpmi_lane_tracker
   localparam int P = PORTS_PER_CYCLE;
   localparam int R = CYCLES_PER_ROW;
 
-  // update from the loop filter: {dtheta, dtau}
+  // loop filter update
   typedef struct packed {
     logic [15:0] theta;
     logic [15:0] tau;
   } update_t;
 
-  logic        gated_clk;
-  logic        pipeline_busy;
+  logic               gated_clk;
+  logic               pipeline_busy;
 
   // row start
-  logic [3:0]  since_start;
-  logic [3:0]  since_close;
-  logic [3:0]  since_stream [4];
-  logic [1:0]  lead;
-  logic [1:0]  row_id;
-  logic        head_closing;
-  logic        stream_ready;
-  logic        close_ready;
+  logic [3:0]         since_start;
+  logic [3:0]         since_close;
+  logic [3:0]         since_stream [4];
+  logic [1:0]         lead;
+  logic [1:0]         row_id;
+  logic               head_closing;
+  logic               stream_ready;
+  logic               close_ready;
 
-  // slope gain times offset of each row in flight, indexed by row number modulo four
+  // slope gain times offset of each row in flight, by row number modulo four
   logic signed [17:0] tag_slope [4];
 
   // angle and rotator
   logic signed [9:0]  offset;
   logic signed [25:0] slope_offset;
-  logic [19:0] angle_sum;
+  logic [19:0]        angle_sum;
   logic signed [18:0] slope_gain_offset;
-  logic        a_valid;
-  logic [1:0]  a_row;
-  logic [1:0]  a_stream;
-  logic [15:0] a_phi;
-  logic signed [9:0] rot_cosine;
-  logic signed [9:0] rot_sine;
-  logic signed [9:0] d_cosine;
-  logic signed [9:0] d_sine;
+  logic               angle_valid;
+  logic [1:0]         angle_row;
+  logic [1:0]         angle_stream;
+  logic [15:0]        angle_phi;
+  logic signed [9:0]  rotator_cosine;
+  logic signed [9:0]  rotator_sine;
 
   // derotation beats
-  logic        fetch_valid;
-  logic [1:0]  fetch_beat;
-  logic        fetch_more;
-  logic [1:0]  fetch_next;
-  logic [24*P-1:0] d_samples;
-  logic        d_valid;
-  logic [1:0]  d_beat;
-  logic [1:0]  d_row;
-  logic [1:0]  d_stream;
-  logic        m_valid;
-  logic [1:0]  m_beat;
-  logic [1:0]  m_row;
-  logic [1:0]  m_stream;
-  logic        y_valid;
-  logic [1:0]  y_beat;
-  logic [1:0]  y_row;
+  logic               fetch_valid;
+  logic [1:0]         fetch_beat;
+  logic               fetch_more;
+  logic [1:0]         fetch_next;
+  logic               derotate_valid;
+  logic [1:0]         derotate_beat;
+  logic [1:0]         derotate_row;
+  logic [1:0]         derotate_stream;
+  logic signed [9:0]  derotate_cosine;
+  logic signed [9:0]  derotate_sine;
+  logic [24*P-1:0]    derotate_samples;
+  logic               round_valid;
+  logic [1:0]         round_beat;
+  logic [1:0]         round_row;
+  logic [1:0]         round_stream;
   logic signed [11:0] y_i [P];
   logic signed [11:0] y_q [P];
 
   // correlation
-  logic [1:0]  y_stream;
+  logic               correlate_valid;
+  logic [1:0]         correlate_beat;
+  logic [1:0]         correlate_row;
+  logic [1:0]         correlate_stream;
   logic signed [7:0]  ref_i [P];
   logic signed [7:0]  ref_q [P];
-  logic        c_valid;
-  logic [1:0]  c_beat;
-  logic [1:0]  c_row;
   logic signed [19:0] prod_ii [P];
   logic signed [19:0] prod_qq [P];
   logic signed [19:0] prod_qi [P];
   logic signed [19:0] prod_iq [P];
+  logic               sum_valid;
+  logic [1:0]         sum_beat;
+  logic [1:0]         sum_row;
   logic signed [22:0] corr_i;
   logic signed [22:0] corr_q;
   logic signed [22:0] row_i;
   logic signed [22:0] row_q;
-  logic        z_valid;
-  logic [1:0]  z_row;
 
   // detector and loop filter
-  logic        p_valid;
-  logic [1:0]  p_row;
-  logic        e_valid;
+  logic               detect_valid;
+  logic [1:0]         detect_row;
+  logic               normalise_valid;
+  logic [1:0]         normalise_row;
+  logic               filter_valid;
   logic signed [11:0] error;
-  logic signed [17:0] e_slope;
+  logic signed [17:0] filter_slope;
   logic signed [20:0] theta_product;
   logic signed [29:0] tau_product;
-  logic        f_valid;
-  update_t     f_update;
+  logic               update_valid;
+  update_t            update;
 
   // update queue and accumulators
-  logic        queue_valid [2];
-  update_t     queue [2];
-  logic        candidate_valid;
-  update_t     candidate;
-  logic        apply;
+  logic               queue_valid [2];
+  update_t            queue [2];
+  logic               candidate_valid;
+  update_t            candidate;
+  logic               apply;
   logic signed [16:0] tau_sum;
 
   // start conditions
@@ -172,8 +172,8 @@ module tpmi_lane_tracker
   endfunction
 
   // pipeline clock
-  assign pipeline_busy = row_start | a_valid | fetch_more | d_valid | m_valid | y_valid | c_valid
-                         | z_valid | p_valid | e_valid;
+  assign pipeline_busy = row_start | angle_valid | fetch_more | derotate_valid | round_valid | correlate_valid | sum_valid
+                         | detect_valid | normalise_valid | filter_valid;
 
   tpmi_clock_gate u_gate (
     .clk      (clk),
@@ -186,29 +186,29 @@ module tpmi_lane_tracker
   // stage valids
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      a_valid <= 1'b0;
+      angle_valid <= 1'b0;
       fetch_more <= 1'b0;
       fetch_next <= '0;
-      d_valid <= 1'b0;
-      m_valid <= 1'b0;
-      y_valid <= 1'b0;
-      c_valid <= 1'b0;
-      z_valid <= 1'b0;
-      p_valid <= 1'b0;
-      e_valid <= 1'b0;
-      f_valid <= 1'b0;
+      derotate_valid <= 1'b0;
+      round_valid <= 1'b0;
+      correlate_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      detect_valid <= 1'b0;
+      normalise_valid <= 1'b0;
+      filter_valid <= 1'b0;
+      update_valid <= 1'b0;
     end else begin
-      a_valid <= row_start;
+      angle_valid <= row_start;
       fetch_more <= fetch_valid && fetch_beat != 2'(R - 1);
       fetch_next <= fetch_beat + 2'd1;
-      d_valid <= fetch_valid;
-      m_valid <= d_valid;
-      y_valid <= m_valid;
-      c_valid <= y_valid;
-      z_valid <= c_valid && c_beat == 2'(R - 1);
-      p_valid <= z_valid;
-      e_valid <= p_valid;
-      f_valid <= e_valid;
+      derotate_valid <= fetch_valid;
+      round_valid <= derotate_valid;
+      correlate_valid <= round_valid;
+      sum_valid <= correlate_valid;
+      detect_valid <= sum_valid && sum_beat == 2'(R - 1);
+      normalise_valid <= detect_valid;
+      filter_valid <= normalise_valid;
+      update_valid <= filter_valid;
     end
   end
 
@@ -219,46 +219,46 @@ module tpmi_lane_tracker
   assign slope_gain_offset = $signed({1'b0, slope_gain}) * offset;
 
   always_ff @(posedge gated_clk) begin
-    a_phi <= angle_sum[19:4];
-    a_row <= row_id;
-    a_stream <= head_stream;
+    angle_phi <= angle_sum[19:4];
+    angle_row <= row_id;
+    angle_stream <= head_stream;
     if (row_start)
       tag_slope[row_id] <= slope_gain_offset[17:0];
   end
 
   // rotator
   tpmi_lane_rotator u_rotator (
-    .angle (a_phi[15:8]),
-    .cosine(rot_cosine),
-    .sine  (rot_sine)
+    .angle (angle_phi[15:8]),
+    .cosine(rotator_cosine),
+    .sine  (rotator_sine)
   );
 
   always_ff @(posedge gated_clk) begin
-    if (a_valid) begin
-      d_cosine <= rot_cosine;
-      d_sine <= rot_sine;
-      d_row <= a_row;
-      d_stream <= a_stream;
+    if (angle_valid) begin
+      derotate_cosine <= rotator_cosine;
+      derotate_sine <= rotator_sine;
+      derotate_row <= angle_row;
+      derotate_stream <= angle_stream;
     end
   end
 
   // The ports of each beat are taken from the FIFO a cycle ahead of the derotators, in step with the rotator.
-  assign fetch_valid = a_valid | fetch_more;
-  assign fetch_beat = a_valid ? 2'd0 : fetch_next;
+  assign fetch_valid = angle_valid | fetch_more;
+  assign fetch_beat = angle_valid ? 2'd0 : fetch_next;
   assign data_pop = fetch_valid && fetch_beat == 2'(R - 1);
 
   always_ff @(posedge gated_clk) begin
-    d_beat <= fetch_beat;
-    d_samples <= data_row[24 * P * int'(fetch_beat) +: 24 * P];
+    derotate_beat <= fetch_beat;
+    derotate_samples <= data_row[24 * P * int'(fetch_beat) +: 24 * P];
   end
 
   // derotation
   for (genvar k = 0; k < P; k++) begin : g_port
     tpmi_lane_derotator u_derotator (
       .clk   (gated_clk),
-      .sample(d_samples[24 * k +: 24]),
-      .cosine(d_cosine),
-      .sine  (d_sine),
+      .sample(derotate_samples[24 * k +: 24]),
+      .cosine(derotate_cosine),
+      .sine  (derotate_sine),
       .out_i (y_i[k]),
       .out_q (y_q[k])
     );
@@ -267,9 +267,9 @@ module tpmi_lane_tracker
 
     // reference, zero while the slot has no history
     assign ref_i[k] = new_slot ? 8'sd0
-                      : reference[64 * int'(y_stream) + 16 * (int'(y_beat) * P + k) + 8 +: 8];
+                      : reference[64 * int'(correlate_stream) + 16 * (int'(correlate_beat) * P + k) + 8 +: 8];
     assign ref_q[k] = new_slot ? 8'sd0
-                      : reference[64 * int'(y_stream) + 16 * (int'(y_beat) * P + k) +: 8];
+                      : reference[64 * int'(correlate_stream) + 16 * (int'(correlate_beat) * P + k) +: 8];
 
     always_ff @(posedge gated_clk) begin
       prod_ii[k] <= y_i[k] * ref_i[k];
@@ -280,24 +280,24 @@ module tpmi_lane_tracker
   end
 
   always_ff @(posedge gated_clk) begin
-    m_beat <= d_beat;
-    m_row <= d_row;
-    m_stream <= d_stream;
-    y_beat <= m_beat;
-    y_row <= m_row;
-    y_stream <= m_stream;
-    c_beat <= y_beat;
-    c_row <= y_row;
+    round_beat <= derotate_beat;
+    round_row <= derotate_row;
+    round_stream <= derotate_stream;
+    correlate_beat <= round_beat;
+    correlate_row <= round_row;
+    correlate_stream <= round_stream;
+    sum_beat <= correlate_beat;
+    sum_row <= correlate_row;
   end
 
-  assign beat_valid = y_valid;
-  assign beat_stream = y_stream;
-  assign beat_index = y_beat;
+  assign beat_valid = correlate_valid;
+  assign beat_stream = correlate_stream;
+  assign beat_index = correlate_beat;
 
   // correlation and the row's sum
   always_comb begin
-    corr_i = (c_beat == 2'd0) ? 23'sd0 : row_i;
-    corr_q = (c_beat == 2'd0) ? 23'sd0 : row_q;
+    corr_i = (sum_beat == 2'd0) ? 23'sd0 : row_i;
+    corr_q = (sum_beat == 2'd0) ? 23'sd0 : row_q;
     for (int k = 0; k < P; k++) begin
       corr_i = corr_i + 23'(prod_ii[k]) + 23'(prod_qq[k]);
       corr_q = corr_q + 23'(prod_qi[k]) - 23'(prod_iq[k]);
@@ -307,7 +307,7 @@ module tpmi_lane_tracker
   always_ff @(posedge gated_clk) begin
     row_i <= corr_i;
     row_q <= corr_q;
-    z_row <= c_row;
+    detect_row <= sum_row;
   end
 
   // phase detector
@@ -319,22 +319,22 @@ module tpmi_lane_tracker
   );
 
   always_ff @(posedge gated_clk) begin
-    p_row <= z_row;
-    e_slope <= tag_slope[p_row];
+    normalise_row <= detect_row;
+    filter_slope <= tag_slope[normalise_row];
   end
 
   // loop filter
   assign theta_product = error * $signed({1'b0, phase_gain});
-  assign tau_product = error * e_slope;
+  assign tau_product = error * filter_slope;
 
   always_ff @(posedge gated_clk) begin
-    f_update.theta <= theta_product[19:4];
-    f_update.tau <= tau_product[27:12];
+    update.theta <= theta_product[19:4];
+    update.tau <= tau_product[27:12];
   end
 
   // Finished updates wait here until the third row after theirs has started.
-  assign candidate_valid = queue_valid[0] | f_valid;
-  assign candidate = queue_valid[0] ? queue[0] : f_update;
+  assign candidate_valid = queue_valid[0] | update_valid;
+  assign candidate = queue_valid[0] ? queue[0] : update;
   assign apply = candidate_valid && (lead == 2'd3 || drain);
 
   always_ff @(posedge clk) begin
@@ -343,22 +343,22 @@ module tpmi_lane_tracker
       queue_valid[1] <= 1'b0;
     end else if (queue_valid[0]) begin
       if (apply) begin
-        queue_valid[0] <= queue_valid[1] | f_valid;
-        queue[0] <= queue_valid[1] ? queue[1] : f_update;
-        queue_valid[1] <= queue_valid[1] & f_valid;
-        queue[1] <= f_update;
-      end else if (f_valid) begin
+        queue_valid[0] <= queue_valid[1] | update_valid;
+        queue[0] <= queue_valid[1] ? queue[1] : update;
+        queue_valid[1] <= queue_valid[1] & update_valid;
+        queue[1] <= update;
+      end else if (update_valid) begin
         queue_valid[1] <= 1'b1;
-        queue[1] <= f_update;
+        queue[1] <= update;
       end
-    end else if (f_valid && !apply) begin
+    end else if (update_valid && !apply) begin
       queue_valid[0] <= 1'b1;
-      queue[0] <= f_update;
+      queue[0] <= update;
     end
   end
 
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                   !(f_valid && queue_valid[0] && queue_valid[1] && !apply));
+                   !(update_valid && queue_valid[0] && queue_valid[1] && !apply));
 
   // accumulators
   assign tau_sum = 17'($signed(est_tau)) + 17'($signed(candidate.tau));
