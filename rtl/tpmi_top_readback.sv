@@ -20,7 +20,7 @@ module tpmi_top_readback
   input  logic [7:0]             status,
   input  logic [16*6-1:0]        counts,
   input  logic [32*16-1:0]       map,
-  input  logic                   stop,
+  input  logic                   almost_full,
   input  logic                   urgent,
   output logic                   word_valid,
   output logic [RESULT_BITS-1:0] word,
@@ -39,8 +39,6 @@ module tpmi_top_readback
   logic [1:0]           request_read;
   logic [2:0]           request_count;
   logic [6:0]           reserved;
-  logic [6:0]           reserved_added;
-  logic [6:0]           reserved_taken;
   logic                 accept;
   logic                 start;
 
@@ -54,12 +52,11 @@ module tpmi_top_readback
   logic [4:0]           write_pointer;
   logic [4:0]           read_pointer;
   logic [5:0]           stored;
-  logic [5:0]           stored_kept;
-  logic [5:0]           stored_unloaded;
   logic                 unload;
   logic                 head_valid;
   logic [36:0]          head;
   logic                 head_clk;
+  logic                 stop;
 
   // Register value from a frame of the view, by address.
   function automatic logic [31:0] value_of(input logic [VIEW_BITS-1:0] view_bits, input logic [4:0] address);
@@ -101,7 +98,7 @@ module tpmi_top_readback
       request_count <= '0;
     end else begin
       read_drop <= read_valid & ~accept;
-      reserved <= word_valid ? reserved_taken : reserved_added;
+      reserved <= reserved + (accept ? {1'b0, read_length} : 7'd0) - {6'd0, word_valid};
       if (accept) begin
         request_write <= request_write + 1'b1;
       end
@@ -111,10 +108,6 @@ module tpmi_top_readback
       request_count <= request_count + {2'd0, accept} - {2'd0, start};
     end
   end
-
-  // The bus stop arrives late in the cycle, so it only selects between two sums.
-  assign reserved_added = reserved + (accept ? {1'b0, read_length} : 7'd0);
-  assign reserved_taken = reserved_added - 7'd1;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -176,8 +169,6 @@ module tpmi_top_readback
   end
 
   assign unload = (~head_valid | word_valid) & (stored != 6'd0);
-  assign stored_kept = stored + {5'd0, copy_active};
-  assign stored_unloaded = stored_kept - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -185,14 +176,16 @@ module tpmi_top_readback
       read_pointer <= '0;
       stored <= '0;
       head_valid <= 1'b0;
+      stop <= 1'b0;
     end else begin
+      stop <= almost_full;
       if (copy_active) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (unload) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      stored <= unload ? stored_unloaded : stored_kept;
+      stored <= stored + {5'd0, copy_active} - {5'd0, unload};
       head_valid <= unload | (head_valid & ~word_valid);
     end
   end

@@ -9,7 +9,7 @@ module tpmi_top_result_stage
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   scan_en,
-  input  logic                   stop,
+  input  logic                   almost_full,
   input  logic                   in_valid,
   input  logic [RESULT_BITS-1:0] in_word,
   output logic                   out_valid,
@@ -24,6 +24,7 @@ module tpmi_top_result_stage
   output logic                   busy_seen
 );
 
+  logic       stop;
   logic       blocked;
   logic       take;
   logic [1:0] holdoff;
@@ -35,6 +36,7 @@ module tpmi_top_result_stage
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      stop <= 1'b0;
       out_valid <= 1'b0;
       result_taken <= 1'b0;
       holdoff <= '0;
@@ -43,6 +45,7 @@ module tpmi_top_result_stage
       drop_seen <= 1'b0;
       busy_seen <= 1'b0;
     end else begin
+      stop <= almost_full;
       out_valid <= in_valid | take;
       result_taken <= take;
       drop_seen <= result_drop;

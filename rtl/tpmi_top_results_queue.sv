@@ -35,13 +35,17 @@ module tpmi_top_results_queue
   assign store = in_valid & ~bypass;
   assign count_next = count + {4'd0, store} - {4'd0, unload};
 
+  // The flag leaves res_ready out and counts the arriving word as stored, so it
+  // may rise a cycle early but never late. Each bus stage registers it, which
+  // gives the wire west a whole cycle.
+  assign almost_full = count >= 5'(QUEUE_ALMOST_FULL_COUNT) || (count == 5'(QUEUE_ALMOST_FULL_COUNT - 1) && in_valid);
+
   // pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      almost_full <= 1'b0;
     end else begin
       if (store) begin
         write_pointer <= write_pointer + 1'b1;
@@ -50,7 +54,6 @@ module tpmi_top_results_queue
         read_pointer <= read_pointer + 1'b1;
       end
       count <= count_next;
-      almost_full <= count_next >= 5'(QUEUE_ALMOST_FULL_COUNT);
     end
   end
 
@@ -73,7 +76,8 @@ module tpmi_top_results_queue
     assign entry[i] = held;
   end
 
-  // The bus stops at eight free entries, and at most eight words are then on it.
+  // The stages stop when eight entries are full or about to be, and at most
+  // eight words are then on the bus.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(store && count == 5'(QUEUE_ENTRIES) && !unload));
 
   // output register
