@@ -96,7 +96,8 @@ verdict lanes/order [expr {$names eq {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_
   "west to east: $names"
 set orientations [lsort -unique [lmap lane $lanes {[lindex $lane 2] getOrient}]]
 set statuses [lsort -unique [lmap lane $lanes {[lindex $lane 2] getPlacementStatus}]]
-verdict lanes/orientation [expr {$orientations eq "R0"}] "orientations $orientations, status $statuses"
+verdict lanes/orientation [expr {$orientations eq "R0" && [llength [lsearch -all -inline -not -regexp $statuses {^(FIRM|FIXED|LOCKED)$}]] == 0}] \
+  "orientations $orientations, status $statuses"
 set rows [lsort -unique [lmap lane $lanes {[lindex $lane 2] getLocation}]]
 set bottoms [lsort -unique [lmap lane $lanes {lindex [[lindex $lane 2] getLocation] 1}]]
 verdict lanes/row [expr {[llength $bottoms] == 1}] "lane bottoms at [lmap y $bottoms {microns $y}] um"
@@ -300,6 +301,20 @@ foreach net_name {VDD VSS} {
   }
 }
 verdict m7/grid [expr {$intruders == 0 && $m7_shapes > 0}] "$m7_shapes M7 supply shapes, $intruders on reserved tracks"
+
+# threshold mix
+set cells 0
+set super_low 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr super_low
+  }
+}
+set share [expr {$cells ? 100.0 * $super_low / $cells : 0.0}]
+verdict cells/slvt [expr {$cells > 0 && $share <= 32.0}] [format "%d of %d cells SLVT, %.1f%%, limit 32%%" $super_low $cells $share]
 
 # scan chains
 # The stitch happens after global placement, so only a placed database

@@ -35,6 +35,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 set top_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 set cell_power [expr {$top_power / $top_cells}]
 
+# clock gates
+# The switching power of a gated clock net lands on its gate here, but the
+# clock tree will draw it from buffers among the gated flops. It is moved
+# onto those flops in equal shares, so that no single gate stands out as a
+# hot spot that the layout will not have.
+set scene [sta::cmd_scene]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lassign [sta::instance_power $gate $scene] internal switching leakage
+  set sinks [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] -filter "direction == input"]]
+  if {![llength $sinks]} continue
+  set_pdnsim_inst_power -inst [get_full_name $gate] -power [expr {$internal + $leakage}]
+  set share [expr {$switching / [llength $sinks]}]
+  foreach sink $sinks {
+    set_pdnsim_inst_power -inst [get_full_name $sink] -power [expr {[lindex [sta::instance_power $sink $scene] 3] + $share}]
+  }
+}
+
 # power of a lane
 # The lane is a block with no power in its view. It gets its five SRAMs at
 # the specification's figures (four 256x64 at 4 mW, one 128x64 at 2 mW)
@@ -48,17 +65,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # bump array
-# Bumps stand on a square grid, VDD and VSS alternating in a checkerboard.
-# Each bump is modelled as its pad: source points on the M9 straps of its
-# net wherever they pass under the pad.
+# Bumps stand on a 40 um grid from (20, 20), VDD and VSS alternating in a
+# checkerboard, on 20 um pads. Each bump is modelled as its pad: source
+# points on the M9 straps of its net wherever they pass under the pad.
 set bump_pitch 40.0
-set pad_size 16.0
+set bump_first 20.0
+set pad_size 20.0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($units)}]
 set die_height [expr {[[$block getDieArea] yMax] / double($units)}]
 set supply 0.7
 
+# The same points, for the sign-off configuration's power sources
+set sources_toml [open $::env(SLICE_REPORTS)/power_sources.toml w]
+puts $sources_toml "\[power.sources\]"
 set source_count [dict create VDD 0 VSS 0]
 foreach net_name {VDD VSS} {
   set straps {}
@@ -72,11 +93,12 @@ foreach net_name {VDD VSS} {
   }
   set source_file $::env(SLICE_REPORTS)/ir_$net_name.sources
   set stream [open $source_file w]
+  set points {}
   set volts [expr {$net_name eq "VDD" ? $supply : 0.0}]
-  set rows [expr {int(floor($die_height / $bump_pitch))}]
-  set columns [expr {int(floor($die_width / $bump_pitch))}]
-  set x_start [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
-  set y_start [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+  set rows [expr {int(floor(($die_height - $bump_first - $pad_size / 2) / $bump_pitch)) + 1}]
+  set columns [expr {int(floor(($die_width - $bump_first - $pad_size / 2) / $bump_pitch)) + 1}]
+  set x_start $bump_first
+  set y_start $bump_first
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       if {(($row + $column) % 2 == 0) != ($net_name eq "VDD")} continue
@@ -90,13 +112,16 @@ foreach net_name {VDD VSS} {
         for {set y [expr {$bump_y - ($pad_size - $width) / 2.0}]} {$y <= $bump_y + ($pad_size - $width) / 2.0 + 1e-6} {set y [expr {$y + $width}]} {
           if {$y < $bottom || $y > $top} continue
           puts $stream [format "%.3f, %.3f, %.3f, %.3f" $centre $y $width $volts]
+          lappend points [format {["M9", %.3f, %.3f]} $centre $y]
           dict incr source_count $net_name
         }
       }
     }
   }
   close $stream
+  puts $sources_toml "$net_name = \[[join $points {, }]\]"
 }
+close $sources_toml
 
 # analysis
 set report [open $::env(SLICE_REPORTS)/ir.txt w]
@@ -119,7 +144,7 @@ foreach net_name {VDD VSS} {
     }
   }
   close $stream
-  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V (%s)" $net_name [expr {$worst * 1e3}] \
-    [expr {100 * $worst / $supply}] $supply $worst_line]
+  puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V, %.2f%% of 0.63 V (%s)" $net_name [expr {$worst * 1e3}] \
+    [expr {100 * $worst / $supply}] $supply [expr {100 * $worst / 0.63}] $worst_line]
 }
 close $report
