@@ -141,9 +141,11 @@ module tpmi_top_parser
     end
   end
 
+  // Words load on every configuration beat, which keeps the header checks out
+  // of the gate's enable.
   tpmi_clock_gate u_words_gate (
     .clk      (clk),
-    .enable   (beat_write),
+    .enable   (config_beat),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
     .gated_clk(words_clk)
