@@ -17,10 +17,10 @@ proc lane_size_from_lef {lef} {
   list $width $height
 }
 
-# The height puts both revisions equally far from 3:1, at
-# 3 x sqrt(1 - cede) and 3 / sqrt(1 - cede), in whole rows. Lane origins
-# and the die width sit on a 0.432 um grid, so that the lane's own tracks
-# of M1 to M5 continue the top's.
+# Lane origins, their pitch and the die width sit on a 0.432 um grid (a
+# whole number of sites and of M1 to M5 tracks), so that the lane's own
+# tracks continue the top's. The height puts both revisions equally far
+# from 3:1, at 3 x sqrt(1 - cede) and 3 / sqrt(1 - cede), in whole rows.
 proc slice_outline {lane_width lane_height} {
   set lane_count 8
   set margin 5.0
@@ -29,18 +29,19 @@ proc slice_outline {lane_width lane_height} {
   set cede_share 0.06
   set lane_grid 0.432
 
-  set lanes_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
-  set die_width [snap_up [expr {2 * $margin + $lanes_width}] $lane_grid]
+  set first_lane [snap_up $margin $lane_grid]
+  set lane_pitch [snap_up [expr {$lane_width + $channel}] $lane_grid]
+  set lane_x {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lappend lane_x [expr {$first_lane + $lane * $lane_pitch}]
+  }
+  set die_width [snap_up [expr {[lindex $lane_x end] + $lane_width + $margin}] $lane_grid]
   set die_height [snap_up [expr {$die_width / (3.0 * sqrt(1.0 - $cede_share))}] $row_height]
   set cede_height [expr {round($cede_share * $die_height / $row_height) * $row_height}]
   set lane_y [snap_up $margin $row_height]
-  set lane_x {}
-  for {set lane 0} {$lane < $lane_count} {incr lane} {
-    lappend lane_x [snap_up [expr {$margin + $lane * ($lane_width + $channel)}] $lane_grid]
-  }
   dict create die_width $die_width die_height $die_height cede_height $cede_height \
     lane_x $lane_x lane_y $lane_y lane_width $lane_width lane_height $lane_height \
-    margin $margin channel $channel
+    lane_pitch $lane_pitch margin $margin
 }
 
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
