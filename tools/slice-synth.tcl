@@ -30,6 +30,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The reset block stays whole, so that its scan bypass muxes remain cells
+# at its border. Case analysis on scan_mode then stops the reset pins at
+# those muxes in functional timing, where merged logic would let the pins
+# reach every reset flop.
+set_keep_hierarchy tpmi_top_reset
+
 read_rtl -top tpmi_slice {*}$::env(SLICE_RTL)
 read_sdc -read_dir /opt/signoff $::env(SLICE_SDC)
 
@@ -39,4 +45,4 @@ report_results
 report_cell_usage > $::env(SLICE_SYNTH_DIR)/cells.txt
 report_estimate -path_count 4 > $::env(SLICE_SYNTH_DIR)/estimate.txt
 report_checks -path_count 20 > $::env(SLICE_SYNTH_DIR)/paths.txt
-write_netlist $::env(SLICE_SYNTH_DIR)/tpmi_slice.v
+write_netlist -flat $::env(SLICE_SYNTH_DIR)/tpmi_slice.v
