@@ -1,6 +1,6 @@
 // Per-lane slot clear masks of a map commit.
 // The commit keeps a copy of the old map entries, then walks the sixteen MAP
-// registers one a cycle, comparing each UE's old and new lane and slot and
+// registers two a cycle, comparing each UE's old and new lane and slot and
 // marking both where they differ. The masks leave as one pulse when the walk ends.
 module tpmi_top_clear_masks
   import tpmi_pkg::*;
@@ -35,11 +35,11 @@ module tpmi_top_clear_masks
   logic                   previous_clk;
   logic [5:0]             previous [UES];
   logic                   walking;
-  logic [3:0]             step;
+  logic [2:0]             step;
   logic                   select_valid;
   logic                   select_last;
-  logic [5:0]             select_old [4];
-  logic [5:0]             select_new [4];
+  logic [5:0]             select_old [8];
+  logic [5:0]             select_new [8];
   logic [LANES*SLOTS-1:0] marks;
   logic [LANES*SLOTS-1:0] gathered;
 
@@ -58,7 +58,8 @@ module tpmi_top_clear_masks
     end
   end
 
-  // walk
+  // The walk takes eight cycles so that the masks reach the lanes at least
+  // eight cycles before the first row of a beat that came 20 ns after the strobe.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walking <= 1'b0;
@@ -67,33 +68,33 @@ module tpmi_top_clear_masks
       walking <= 1'b1;
       step <= '0;
     end else if (walking) begin
-      walking <= step != 4'd15;
+      walking <= step != 3'd7;
       step <= step + 1'b1;
     end
   end
 
-  // select one register
+  // select two registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       select_valid <= 1'b0;
       select_last <= 1'b0;
     end else begin
       select_valid <= walking & ~map_commit;
-      select_last <= walking & ~map_commit & (step == 4'd15);
+      select_last <= walking & ~map_commit & (step == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      select_old[k] <= previous[4*step + k];
-      select_new[k] <= entry_of({map[32*step + 8*k + 4 +: 4], map[32*step + 8*k +: 3]});
+    for (int k = 0; k < 8; k++) begin
+      select_old[k] <= previous[8*step + k];
+      select_new[k] <= entry_of({map[64*step + 8*k + 4 +: 4], map[64*step + 8*k +: 3]});
     end
   end
 
   // mark old and new places of changed UEs
   always_comb begin
     marks = '0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       if (select_old[k] != select_new[k]) begin
         marks = marks | mark_of(select_old[k]) | mark_of(select_new[k]);
       end
