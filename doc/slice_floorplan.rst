@@ -1,0 +1,282 @@
+Slice floorplan
+===============
+
+The slice is a wide, low rectangle. The eight lanes stand side by side along
+its south part, ``u_lane0`` at the west and every lane in R0, and a strip the
+full width of the slice above them holds the top. Ingress enters at the west
+end of the strip and results leave at the east end, so the beat bus and the
+result bus both run east along the strip, and each lane's tap and result
+stage sit just above that lane's north edge, where all of its pins are.
+
+The numbers below are for the lane outline of 85.32 by 170.64 um. The
+floorplan scripts read the lane's size from its LEF and derive everything
+again, so a new lane outline changes the figures but not the rules. The
+derivation is in ``flow/slice/outline.tcl``, and ``make slice-check`` holds
+the result to the targets.
+
+Outline
+-------
+
+Width comes from the lanes. With margins of 5 um at the west, east and south
+edges and channels of at least 10 um, the lanes take::
+
+    width = 5 + 7 x pitch + 85.32 + 5,   pitch = 85.32 + 10 -> 95.472
+
+The lane pitch, the first lane origin and the die width are rounded up to a
+multiple of 0.432 um, which is a whole number of placement sites (0.054 um)
+and of M1 to M5 tracks (0.036 and 0.048 um). The lane's own tracks and its M5
+pins then line up with the top's, so the router reaches every lane pin on a
+track. The width comes to 764.208 um and every channel to 10.152 um.
+
+Height comes from the aspect ratio. The requirements want about 3:1 both
+before and after a strip of 6% of the height is ceded along the north edge.
+We put the two revisions equally far from 3:1 on either side::
+
+    base:   W / H        = 3 x sqrt(0.94) = 2.909
+    ceded:  W / 0.94 H   = 3 / sqrt(0.94) = 3.094
+
+so H = W / 2.909, rounded up to whole rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - die (um)
+     - aspect
+     - strip above the lanes (um)
+   * - base
+     - 764.208 x 262.980
+     - 2.906
+     - 87.21
+   * - ceded
+     - 764.208 x 247.320
+     - 3.090
+     - 71.55
+
+The cede is 58 rows, 15.66 um (5.95% of the base height). It is taken from
+the top of the strip, so the lanes, the west, east and south pins and the
+grid below the cut keep their places, and only the north pins move down with
+the edge. Nothing fixed is placed in the top 20 um of the base strip.
+
+Lanes, channels and rows
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - lane origins (x, um)
+     - 5.184 + n x 95.472, n = 0 to 7
+   * - lane origin (y, um)
+     - 5.13 (19 rows)
+   * - channels
+     - 10.152 um each, limit 12 um
+   * - margins
+     - west 5.184, east 5.400, south 5.130 um
+   * - strip
+     - 87.21 um, from y = 175.77 to the north edge
+
+The channels carry no cells. Rows exist only in the strip: a row beside a
+lane would be a piece of under 10 um, too short for a well tap, so the rows
+of the lane band are removed before the taps go in. The channel between
+``u_lane3`` and ``u_lane4`` carries the core clock, reset and strobe from the
+south edge up to the strip, and the west margin carries the ingress clock and
+reset.
+
+The top holds about 31,500 cells after synthesis and 35,600 after placement
+(7,050 um2 with taps and repair buffers), so the strip is only about 11%
+full. Its size is set by the aspect ratio and by the wires that
+cross it, not by the cells: the 216-bit beat bus, the eight 118-bit row feeds
+and the result bus all run east and west in the strip, because the lanes
+block M1 to M6 below it.
+
+Pins
+----
+
+Every pin is placed by ``flow/slice/pins.tcl`` and fixed, six tracks
+(0.288 um) apart. West and east pins are on M4, south and north pins on M5.
+Each group is centred on the point given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, in order
+     - centred on
+   * - west, top down
+     - ``ing_valid``, ``ing_tag[23:0]``, ``ing_data[191:0]``
+     - middle of the band from the strip's bottom (175.77) to 20 um below
+       the base north edge (242.98)
+   * - east, top down
+     - ``res_ready``, ``res_valid``, ``res_data[63:0]``
+     - the same band
+   * - south, west to east
+     - ``clk_ing``, ``rst_ing_n``
+     - middle of the west margin
+   * - south, west to east
+     - ``rst_core_n``, ``clk_core``, ``sym_strobe``
+     - middle of the channel between ``u_lane3`` and ``u_lane4``
+   * - north, west to east
+     - ``scan_in[38]``, ``scan_out[38]``, ``scan_in[39]``, ``scan_out[39]``
+     - middle of the west margin
+   * - north, west to east
+     - for lane L: ``scan_in[4L+3:4L]``, ``scan_out[4L+3:4L]``,
+       ``stat_lane_busy[L]``
+     - middle of lane L
+   * - north, west to east
+     - ``scan_in[32+C]``, ``scan_out[32+C]`` for channel C of 0 to 5,
+       with ``scan_en`` and ``scan_mode`` after chain 35
+     - middle of channel C (between lane C and lane C+1)
+   * - north, west to east
+     - ``stat_flags[7:0]``
+     - middle of the channel between ``u_lane6`` and ``u_lane7``
+
+The 217 ingress pins span 62.2 um of the 67.2 um band. West and east pins
+sit in the strip and below its top 20 um, so the ceded revision keeps them
+exactly. Each lane's scan ports go straight up to its own north pins.
+
+M7 reservation
+--------------
+
+Signals route on M2 to M7. M7 is vertical, and every third M7 track across
+the whole slice is kept free for chip routes that cross it. Counting the M7
+tracks from the west edge (the first at x = 0.016 um, then every 0.064 um),
+tracks 2, 5, 8 and so on are reserved: 3,980 tracks, each covered by a
+routing blockage over the full height (``flow/slice/m7_reserve.tcl``). The
+blockages go in after the power grid, whose M7 straps are placed on the free
+tracks by construction, and the target check shows that no M7 shape of the
+grid touches a reserved track. The slice's pins use only M4 and M5. M8 and M9
+carry only power.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - where
+   * - M1, M2
+     - 0.018 um rails on every row
+     - strip
+   * - M5
+     - 0.12 um, a pair every 5.4 um
+     - strip and channels
+   * - M6
+     - 0.288 um, a pair every 5.4 um
+     - strip and channels
+   * - M7
+     - 0.032 um pairs (VSS on the first track of a group of three, VDD on
+       the second), a pair every 1.152 um
+     - whole slice
+   * - M7
+     - the same pairs every 0.384 um
+     - over the 20 um SRAM column at the west and east edge of each lane
+   * - M8
+     - 2.0 um, a strap of each net every 10 um
+     - whole slice
+   * - M9
+     - 2.0 um, a strap of each net every 10 um; the slice's supply pins
+     - whole slice
+
+M7 can only hold minimum-width straps, because anything wider would cover a
+reserved track. The pairs reach the lanes' M6 supply straps through V6 and
+the M8 straps through V7. The vias from M6 to M7 and from M8 to M9 have a
+cut pitch (0.078 and 0.114 um), since the default via arrays break the
+spacing rules of V6 and V8. Over each lane the channel SRAMs stand in a
+column against its west and east edges, so the pairs are three times as
+dense there as elsewhere.
+
+The M7 pairs are not the weak part of the path. Over one lane about 140 VDD
+straps cross 31 of the lane's M6 VDD straps, so some 4,000 short segments of
+M7 share the lane's 85 mA, and together they drop well under 1 mV.
+
+Bump array
+----------
+
+The supply comes from a regular bump array above the slice: bumps 40 um
+apart in x and y, starting at (20, 20) from the slice's south-west corner,
+VDD and VSS alternating in a checkerboard, each on a 20 um pad. The slice
+holds 19 columns and 6 rows, 57 bumps of each net, and the same array serves
+the ceded revision, whose top pad row ends at 230 um.
+
+The M8 and M9 grid is laid out around the bumps. The VSS straps stand 2.5 um
+off each bump column (and row), the VDD straps 7.5 um off, so every pad
+covers two straps of its own net. In the drop analysis each bump is its pad:
+source points on each M9 strap of the bump's net under the pad, one per 2 um
+of strap (1,140 points a net).
+
+IR drop
+-------
+
+The requirements allow 3% of static drop per rail in the hierarchy. The
+split is 0.6% for the lane, fed from its own M6 straps, and 2.4% for the
+slice grid above them. ``make slice-floorplan`` runs the slice's share at the
+floorplan (``flow/slice/ir.tcl``), before any routing, at the typical corner
+(0.7 V), which the sign-off power check uses:
+
+- SRAMs at the specification's figures, 4 mW per 256x64 and 2 mW per
+  128x64, five in each lane (18 mW a lane, 144 mW for the 40).
+- The top's cells spread by a quick placement, with their power from the
+  timer at an activity of 0.2 on every net.
+- A gated clock's switching power is moved from its clock gate onto the flops
+  behind it, since the clock tree will draw it there. Left on the gate, it
+  made a hot spot of one cell that the layout will not have.
+- Each lane's 28,000 cells at the mean power of a top cell (1.45 uW), plus
+  its SRAMs: 58.7 mW a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - share of 0.7 V
+     - share of 0.63 V
+   * - VDD
+     - 5.2 mV
+     - 0.74%
+     - 0.82%
+   * - VSS
+     - 6.3 mV
+     - 0.90%
+     - 1.00%
+
+The total is 516 mW, 2.6 W/mm2, above the plan's 2.2 W/mm2 because the top
+has 1.75 times the planned 18,000 cells. The worst nodes are the lanes' connections
+in the middle of the slice's height, where current from the M6 straps meets
+the bump array. These figures are estimates: the lane's power is not yet its
+own run's, and the lane's M6 straps were taken from its grid plan (a pair
+every 5.4 um). The run writes the bump points for the sign-off configuration
+as ``power_sources.toml`` beside its report.
+
+Scan
+----
+
+The top's own flops are swapped for scan flops after the floorplan and
+stitched after the first global placement. The core domain's flops form six
+chains on ``scan_in[37:32]`` and the ingress domain's two chains on
+``scan_in[39:38]``, never mixed. Each domain's flops are sorted west to east
+and cut into chains of equal length, and within a chain the walk goes down
+and up in turn through columns 10 um wide, starting at the north edge where
+the scan pins are. A synchronizer's three stages are kept together and in
+order, so its first stage feeds only its second, in shift as in function,
+and no chain ends on a first stage. The chains invert, because the kit's scan
+flop has only QN. Each lane's four chains run from ``scan_in[4L+3:4L]`` to
+``scan_out[4L+3:4L]``.
+
+Checks
+------
+
+``make slice-check`` runs the flow through global placement for the base
+revision and through the floorplan for the ceded one, and holds each to its
+targets (``flow/slice/check_targets.tcl``): routing layers M2 to M7 in the
+flow settings, supply shapes up to M9 and pins on M4 and M5 only; the aspect
+ratio (2.85 to 3.15) and height of each revision and the cede of 6%; lanes
+west to east, all R0, fixed, in one row, with channels of at most 12 um and
+margins of at least 5 um; every pin on its edge, in its order, fixed, and the
+west and east pins in their band; pins unmoved between the revisions; a
+blockage over every reserved M7 track and no grid shape on one; SLVT at most
+32% of the cells; and every scan chain, followed pin by pin from its
+``scan_in`` to its ``scan_out``.
