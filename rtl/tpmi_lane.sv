@@ -48,6 +48,7 @@ module tpmi_lane
   logic         head_clear;
   logic         head_allowed;
   logic         head_discard;
+  logic         tail_has_last;
   logic [95:0]  data_row;
   logic         data_pop;
   logic [47:0]  start_cfg;
@@ -175,6 +176,7 @@ module tpmi_lane
     .head_slot   (head_slot),
     .head_clear  (head_clear),
     .head_pop    (row_start | head_discard),
+    .tail_has_last(tail_has_last),
     .data_row    (data_row),
     .data_pop    (data_pop | head_discard),
     .start_cfg   (start_cfg),
@@ -187,6 +189,7 @@ module tpmi_lane
     .clk            (clk_core),
     .reset_n        (reset_n),
     .abort          (abort_q),
+    .tail_has_last  (tail_has_last),
     .head_valid     (head_valid),
     .head_first     (head_first),
     .head_last      (head_last),

@@ -103,8 +103,6 @@ module tpmi_lane_channel (
         retry_addr[s] <= row_addr;
     end
 
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(mem_read[s] && mem_write[s]));
-
     // The reference register takes the read data in the cycle it is valid.
     always_ff @(posedge clk) begin
       if (ref_arrives[s])

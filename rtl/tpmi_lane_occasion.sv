@@ -6,6 +6,7 @@ module tpmi_lane_occasion (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        abort,
+  input  logic        tail_has_last,
 
   // head of the row FIFO
   input  logic        head_valid,
@@ -88,6 +89,7 @@ module tpmi_lane_occasion (
   logic        first_started;
   logic        valid_after_clear;
   logic        bypass;
+  logic        abort_open;
 
   logic [47:0] occ_cfg;
   logic [11:0] occ_symbol;
@@ -116,6 +118,9 @@ module tpmi_lane_occasion (
   assign hysteresis = occ_cfg[15:0];
   assign slot_base = {occ_slot, 5'b0} + 8'(occ_slot);
 
+  // An abort leaves an occasion whose last row is already in the FIFO, because it has ended at the port.
+  assign abort_open = abort && !tail_has_last;
+
   assign valid_after_clear = slot_valid[head_slot] & ~head_clear;
   assign bypass = end_available && end_slot == head_slot;
 
@@ -133,9 +138,9 @@ module tpmi_lane_occasion (
 
     case (step)
       IDLE: begin
-        if (!abort && head_valid && !head_first)
+        if (!abort_open && head_valid && !head_first)
           head_discard = 1'b1;
-        else if (!abort && head_valid) begin
+        else if (!abort_open && head_valid) begin
           if (!valid_after_clear || bypass)
             step_next = DELTA;
           else begin
@@ -146,26 +151,26 @@ module tpmi_lane_occasion (
       end
 
       READ:
-        step_next = abort ? ABANDON : CAPTURE;
+        step_next = abort_open ? ABANDON : CAPTURE;
 
       CAPTURE:
-        step_next = abort ? ABANDON : DELTA;
+        step_next = abort_open ? ABANDON : DELTA;
 
       DELTA:
-        step_next = abort ? ABANDON : DRIFT;
+        step_next = abort_open ? ABANDON : DRIFT;
 
       DRIFT:
-        step_next = abort ? ABANDON : LOAD;
+        step_next = abort_open ? ABANDON : LOAD;
 
       LOAD: begin
         est_load = 1'b1;
         occasion_start = 1'b1;
-        step_next = abort ? ABANDON : RUN;
+        step_next = abort_open ? ABANDON : RUN;
       end
 
       RUN: begin
-        head_allowed = head_valid && !abort && !(head_first && first_started);
-        if (abort)
+        head_allowed = head_valid && !abort_open && !(head_first && first_started);
+        if (abort_open)
           step_next = ABANDON;
         else if (head_valid && head_first && first_started) begin
           abandon_drop = 1'b1;

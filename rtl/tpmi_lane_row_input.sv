@@ -25,6 +25,7 @@ module tpmi_lane_row_input (
   output logic [2:0]   head_slot,
   output logic         head_clear,
   input  logic         head_pop,
+  output logic         tail_has_last,
 
   // oldest row still feeding the derotators
   output logic [95:0]  data_row,
@@ -58,12 +59,15 @@ module tpmi_lane_row_input (
   logic [6:0]   clear_pending;
   logic [11:0]  symbol_count;
   logic [111:0] head_entry;
+  logic [3:0]   waiting;
+  logic [3:0]   keep;
+  logic [6:0]   clear_restore;
 
   assign write_row = in_valid & ~abort;
 
   // The port writes the entry that comes next whenever row_ready is high, so a row lands in the FIFO in
   // the cycle it is taken, and counts from the next cycle, when its registered valid arrives.
-  assign write_next = abort ? start_pointer : write_pointer + 4'(write_row);
+  assign write_next = abort ? start_pointer + keep : write_pointer + 4'(write_row);
   assign start_next = start_pointer + 4'(head_pop);
   assign data_next = data_pointer + 4'(data_pop);
   assign count_next = write_next - data_next;
@@ -129,6 +133,27 @@ module tpmi_lane_row_input (
   assign head_clear = entry_clear[start_pointer[2:0]];
   assign data_row = entry[data_pointer[2:0]][111:16];
 
+  // An abort drops the rows of the occasion that is still open at the port, which are those after the
+  // last row of an occasion that has ended there. A dropped first row gives its clear back to its slot,
+  // because the occasion started at the port and the slot loses its history all the same.
+  assign waiting = write_pointer - start_pointer;
+
+  always_comb begin
+    keep = '0;
+    clear_restore = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      if (4'(j) < waiting && entry[3'(start_pointer[2:0] + 3'(j))][0])
+        keep = 4'(j + 1);
+    end
+    for (int j = 0; j < DEPTH; j++) begin
+      if (4'(j) < waiting && 4'(j) >= keep && entry[3'(start_pointer[2:0] + 3'(j))][1]
+          && entry_clear[3'(start_pointer[2:0] + 3'(j))])
+        clear_restore = clear_restore | 7'(8'b1 << entry[3'(start_pointer[2:0] + 3'(j))][15:13]);
+    end
+  end
+
+  assign tail_has_last = keep != 4'd0;
+
   // symbols and clears
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -136,7 +161,8 @@ module tpmi_lane_row_input (
       clear_pending <= '0;
     end else begin
       symbol_count <= symbol_count + 12'(strobe);
-      clear_pending <= (clear_pending | clear_pulse) & ~(take_first ? slot_mask : 7'd0);
+      clear_pending <= ((clear_pending | clear_pulse) & ~(take_first ? slot_mask : 7'd0))
+                       | (abort ? clear_restore : 7'd0);
     end
   end
 
