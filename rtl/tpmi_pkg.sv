@@ -79,7 +79,7 @@ package tpmi_pkg;
   localparam int BEAT_ENTRY_BITS = TAG_BITS + BEAT_BITS;
   localparam int BUS_BEAT_BITS = 216;
   localparam int READBACK_WORDS = 32;
-  localparam int READ_REQUESTS = 4;
+  localparam int READ_REQUESTS = 16;
   localparam int QUEUE_ENTRIES = 16;
   localparam int QUEUE_ALMOST_FULL_COUNT = 8;
   localparam int URGENT_WAIT_CYCLES = 16;

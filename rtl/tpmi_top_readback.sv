@@ -35,9 +35,10 @@ module tpmi_top_readback
 
   logic [4:0]           request_first [READ_REQUESTS];
   logic [5:0]           request_length [READ_REQUESTS];
-  logic [1:0]           request_write;
-  logic [1:0]           request_read;
-  logic [2:0]           request_count;
+  logic [3:0]           request_write;
+  logic [3:0]           request_read;
+  logic [4:0]           request_count;
+  logic                 fits;
   logic [6:0]           reserved;
   logic                 accept;
   logic                 start;
@@ -85,8 +86,9 @@ module tpmi_top_readback
   assign view = {map, counts, status, hysteresis, filter_weight, rate_gain, slope_gain, phase_gain};
 
   // admission
-  assign accept = read_valid && request_count != 3'(READ_REQUESTS) && reserved + {1'b0, read_length} <= 7'(READBACK_WORDS);
-  assign start = request_count != 3'd0 && (!copy_active || copy_last);
+  assign fits = reserved + {1'b0, read_length} <= 7'(READBACK_WORDS);
+  assign accept = read_valid && fits && request_count != 5'(READ_REQUESTS);
+  assign start = request_count != 5'd0 && (!copy_active || copy_last);
   assign copy_last = copy_active && copy_left == 6'd1;
 
   always_ff @(posedge clk) begin
@@ -105,7 +107,7 @@ module tpmi_top_readback
       if (start) begin
         request_read <= request_read + 1'b1;
       end
-      request_count <= request_count + {2'd0, accept} - {2'd0, start};
+      request_count <= request_count + {4'd0, accept} - {4'd0, start};
     end
   end
 
@@ -116,7 +118,10 @@ module tpmi_top_readback
     end
   end
 
+  // Reads come at most one an ingress cycle and each copy moves a word a cycle,
+  // so sixteen waiting requests are more than a full buffer can queue.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserved <= 7'(READBACK_WORDS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_valid && fits && request_count == 5'(READ_REQUESTS)));
 
   // frame and copy
   tpmi_clock_gate u_frame_gate (
