@@ -79,6 +79,8 @@ module tpmi_lane_tb;
   bit    taken_slow;
   bit    random_gaps;
   int    max_cycles;
+  int    seed;
+  int    first_gap;
 
   initial begin
     string option;
@@ -96,8 +98,14 @@ module tpmi_lane_tb;
     void'($value$plusargs("gaps=%s", option));
     random_gaps = (option == "random");
 
+    first_gap = 0;
+    void'($value$plusargs("first_gap=%d", first_gap));
+
     max_cycles = 2000000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
   end
 
   // core clock
@@ -220,6 +228,13 @@ module tpmi_lane_tb;
     if (random_gaps && $urandom_range(3) == 0) begin
       row_valid = 1'b0;
       repeat ($urandom_range(12, 1)) next_cycle();
+    end
+
+    // A random pause before a first row moves the new occasion's start across the end of
+    // the previous one, where both want the state store.
+    if (first_gap > 0 && data[ROW_FIRST]) begin
+      row_valid = 1'b0;
+      repeat ($urandom_range(first_gap)) next_cycle();
     end
 
     // the occasion must show as open long after its first row
