@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] outline.tcl]
 
 # typical corner, as the sign-off power corner
 foreach threshold {RVT LVT SLVT} {
-  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${threshold}_TT_nldm_*.lib*] {
-    read_liberty $library
+  foreach family {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_TT_nldm_*.lib*]
   }
 }
 read_liberty $::env(SLICE_LANE_LIB_TYPICAL)

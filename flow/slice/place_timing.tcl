@@ -1,8 +1,8 @@
 # Functional timing of the placed slice at the slow corner, ideal clocks
 
 foreach threshold {RVT LVT SLVT} {
-  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${threshold}_SS_nldm_*.lib*] {
-    read_liberty $library
+  foreach family {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_SS_nldm_*.lib*]
   }
 }
 read_liberty $::env(SLICE_LANE_LIB)

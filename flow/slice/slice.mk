@@ -33,7 +33,7 @@ SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURD
   SLICE_LANE_LEF=$(SLICE_LANE_LEF) SLICE_LANE_LIB=$(SLICE_LANE_LIB) \
   SLICE_LANE_LIB_TYPICAL=$(SLICE_LANE_LIB_TYPICAL) SLICE_REPORTS=$(SLICE_REPORTS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -77,3 +77,11 @@ slice-check: $(SLICE_NETLIST)
 	$(call slice_check_revision,base,3_3_place_gp) || status=1; \
 	$(call slice_check_revision,ceded,2_floorplan) || status=1; \
 	exit $$status
+
+# Constraints and taps of the placed slice, by the sign-off command's early
+# run on a DEF of the base revision at global placement (after slice-check).
+slice-early:
+	mkdir -p $(SLICE_BUILD)/early
+	SLICE_DATABASE=$(call SLICE_RESULTS,base)/3_3_place_gp.odb SLICE_DEF=$(SLICE_BUILD)/early/tpmi_slice.def \
+	  $(call slice_pnr_script,flow/slice/write_def.tcl) > $(SLICE_BUILD)/early/write_def.log 2>&1
+	signoff run signoff/slice.toml --early $(SLICE_BUILD)/early/tpmi_slice.def --out $(SLICE_BUILD)/early/signoff
