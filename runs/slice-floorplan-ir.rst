@@ -1,0 +1,86 @@
+Slice IR drop at the floorplan
+==============================
+
+``make slice-floorplan`` with the top's RTL as first delivered and a
+placeholder lane of 85.32 by 170.64 um (the lane flow's outline, with M6
+supply straps in the lane grid's pattern, a pair every 5.4 um). The lane's
+own views were not ready, so the lane's power and M6 straps are estimates.
+The run is at 0.7 V (typical corner), with 40 SRAMs at 4 and 2 mW and cell
+power at an activity of 0.2.
+
+First run
+---------
+
+The bumps stood on a 40 um checkerboard centred in the die, on 16 um pads,
+and the M8/M9 straps started 1 um from the edge without regard to them::
+
+    bumps 40 um apart, pads 16 um, 912 VDD and 456 VSS source points
+    VDD worst drop 12.39 mV, 1.77% of 0.70 V (u_readback.u_frame_gate.u_icg,VDD,M1,269.1900,183.8700,0.687608)
+    VSS worst drop 15.16 mV, 2.17% of 0.70 V (u_readback.u_frame_gate.u_icg,VSS,M1,269.1900,183.6000,0.015159)
+
+Two things were wrong. A 16 um pad covered one or two straps of its net
+depending on where it fell against the 10 um strap pattern, so VSS had half
+the source points of VDD. And the worst node of both nets was one clock
+gate.
+
+Bumps and straps
+----------------
+
+We fixed the bump array at (20, 20) from the south-west corner, 40 um apart
+with 20 um pads, and moved the M8 and M9 straps so that VSS runs 2.5 um and
+VDD 7.5 um off each bump column and row. Every pad now covers two straps of
+its own net, 1,140 points a net. The drop did not improve, because the hot
+spot stayed::
+
+    VDD worst drop 15.53 mV, 2.22% of 0.70 V (u_readback.u_frame_gate.u_icg,VDD,M1,256.6080,206.0100,0.684469)
+    pins over 12 mV: 2, over 10 mV: 5, over 8 mV: 14
+
+Clock gate hot spot
+-------------------
+
+The timer books the switching power of a gated clock net on the gate that
+drives it. ``u_readback.u_frame_gate`` clocks the readback frame, some
+hundreds of flops, so one cell drew milliwatts from two M1 rails. After the
+tree is built that power is drawn by buffers spread among those flops. The
+IR script now moves each gate's switching power onto its gated flops in
+equal shares and leaves the gate its own internal and leakage power.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst node
+   * - first (16 um pads, straps unaligned)
+     - 12.39 mV, 1.77%
+     - 15.16 mV, 2.17%
+     - clock gate in the strip
+   * - pads 20 um, straps aligned to bumps
+     - 15.53 mV, 2.22%
+     - 15.25 mV, 2.18%
+     - the same clock gate
+   * - gated clock power on the flops
+     - 5.16 mV, 0.74%
+     - 6.32 mV, 0.90%
+     - lane connections mid-slice
+
+The last run, with 31,541 top cells at 1.45 uW and 58.7 mW a lane (516 mW,
+2.6 W/mm2)::
+
+    VDD worst drop 5.16 mV, 0.74% of 0.70 V, 0.82% of 0.63 V (u_lane1,VDD,M1,143.3160,89.1870,0.694841)
+    VSS worst drop 6.32 mV, 0.90% of 0.70 V, 1.00% of 0.63 V (u_lane7,VSS,M1,716.1480,88.8030,0.006323)
+
+That is well inside the slice's 2.4%.
+
+Not checked
+-----------
+
+The lane's own power and its real M6 straps (the placeholder stands in for
+both). The activity of 0.2 is a guess, not the workload's. The sign-off
+command's drop check needs a routed DEF and the bump points in the sign-off
+configuration, so it has not run; the points are written to
+``build/slice/reports/power_sources.toml``.
