@@ -80,26 +80,26 @@ module tpmi_slice
   logic                   urgent_seen;
 
   // lane ports
-  logic [LANES-1:0]         lane_reset_n;
-  logic [LANES-1:0]         lane_strobe;
-  logic [LANES-1:0]         lane_abort;
-  logic [LANES*8-1:0]       lane_phase_gain;
-  logic [LANES*8-1:0]       lane_slope_gain;
-  logic [LANES*8-1:0]       lane_rate_gain;
-  logic [LANES*8-1:0]       lane_filter_weight;
-  logic [LANES*16-1:0]      lane_hysteresis;
-  logic [LANES*SLOTS-1:0]   lane_clear;
-  logic [LANES-1:0]         row_valid;
-  logic [117:0]             row_data [LANES];
-  logic [LANES-1:0]         row_ready;
-  logic [LANES-1:0]         result_valid;
-  logic [RESULT_BITS-1:0]   result_data [LANES];
-  logic [LANES-1:0]         result_taken;
-  logic [LANES-1:0]         result_drop;
-  logic [LANES-1:0]         stat_busy;
-  logic [LANES-1:0]         lane_tap_drops;
-  logic [LANES-1:0]         lane_result_drops;
-  logic [LANES-1:0]         lane_busy;
+  logic [LANES-1:0]       lane_reset_n;
+  logic [LANES-1:0]       lane_strobe;
+  logic [LANES-1:0]       lane_abort;
+  logic [LANES*8-1:0]     lane_phase_gain;
+  logic [LANES*8-1:0]     lane_slope_gain;
+  logic [LANES*8-1:0]     lane_rate_gain;
+  logic [LANES*8-1:0]     lane_filter_weight;
+  logic [LANES*16-1:0]    lane_hysteresis;
+  logic [LANES*SLOTS-1:0] lane_clear;
+  logic [LANES-1:0]       row_valid;
+  logic [117:0]           row_data [LANES];
+  logic [LANES-1:0]       row_ready;
+  logic [LANES-1:0]       result_valid;
+  logic [RESULT_BITS-1:0] result_data [LANES];
+  logic [LANES-1:0]       result_taken;
+  logic [LANES-1:0]       result_drop;
+  logic [LANES-1:0]       stat_busy;
+  logic [LANES-1:0]       lane_tap_drops;
+  logic [LANES-1:0]       lane_result_drops;
+  logic [LANES-1:0]       lane_busy;
 
   // resets
   tpmi_top_reset u_reset (

@@ -37,12 +37,12 @@ module tpmi_top_config
   output logic [16*6-1:0]        counts
 );
 
-  logic             strobe_in;
-  logic             copy;
-  logic [15:0]      map_pending;
-  logic [31:0]      committed_word [REGISTERS];
-  logic [3:0]       count_increment [6];
-  logic [7:0]       status_set;
+  logic        strobe_in;
+  logic        copy;
+  logic [15:0] map_pending;
+  logic [31:0] committed_word [REGISTERS];
+  logic [3:0]  count_increment [6];
+  logic [7:0]  status_set;
 
   function automatic logic [3:0] count_ones(input logic [LANES-1:0] bits);
     logic [3:0] total;

@@ -22,24 +22,24 @@ module tpmi_top_ingress
   output logic                       overflow_seen
 );
 
-  logic                       capture_valid;
-  logic [BEAT_ENTRY_BITS-1:0] capture_beat;
-  logic [BEAT_ENTRY_BITS-1:0] entry [BUFFER_ENTRIES];
-  logic [BUFFER_ENTRIES-1:0]  entry_clk;
-  logic [BUFFER_POINTER_BITS-1:0]    write_binary;
-  logic [BUFFER_POINTER_BITS-1:0]    write_gray;
-  logic [BUFFER_POINTER_BITS-1:0]    read_gray_synced;
-  logic                       full;
-  logic                       write_enable;
-  logic                       overflow;
-  logic                       overflow_flag;
-  logic [BUFFER_POINTER_BITS-1:0]    read_binary;
-  logic [BUFFER_POINTER_BITS-1:0]    read_gray;
-  logic [BUFFER_POINTER_BITS-1:0]    write_gray_synced;
-  logic [BUFFER_POINTER_BITS-1:0]    read_binary_next;
-  logic                       read_enable;
-  logic                       beat_clk;
-  logic [BEAT_ENTRY_BITS-1:0] read_entry;
+  logic                           capture_valid;
+  logic [BEAT_ENTRY_BITS-1:0]     capture_beat;
+  logic [BEAT_ENTRY_BITS-1:0]     entry [BUFFER_ENTRIES];
+  logic [BUFFER_ENTRIES-1:0]      entry_clk;
+  logic [BUFFER_POINTER_BITS-1:0] write_binary;
+  logic [BUFFER_POINTER_BITS-1:0] write_gray;
+  logic [BUFFER_POINTER_BITS-1:0] read_gray_synced;
+  logic                           full;
+  logic                           write_enable;
+  logic                           overflow;
+  logic                           overflow_flag;
+  logic [BUFFER_POINTER_BITS-1:0] read_binary;
+  logic [BUFFER_POINTER_BITS-1:0] read_gray;
+  logic [BUFFER_POINTER_BITS-1:0] write_gray_synced;
+  logic [BUFFER_POINTER_BITS-1:0] read_binary_next;
+  logic                           read_enable;
+  logic                           beat_clk;
+  logic [BEAT_ENTRY_BITS-1:0]     read_entry;
 
   // capture
   always_ff @(posedge clk_ing) begin

@@ -33,31 +33,31 @@ module tpmi_top_readback
   logic [VIEW_BITS-1:0] frame;
   logic                 frame_clk;
 
-  logic [4:0]           request_first [READ_REQUESTS];
-  logic [5:0]           request_length [READ_REQUESTS];
-  logic [3:0]           request_write;
-  logic [3:0]           request_read;
-  logic [4:0]           request_count;
-  logic                 fits;
-  logic [6:0]           reserved;
-  logic                 accept;
-  logic                 start;
+  logic [4:0] request_first [READ_REQUESTS];
+  logic [5:0] request_length [READ_REQUESTS];
+  logic [3:0] request_write;
+  logic [3:0] request_read;
+  logic [4:0] request_count;
+  logic       fits;
+  logic [6:0] reserved;
+  logic       accept;
+  logic       start;
 
-  logic                 copy_active;
-  logic [4:0]           copy_address;
-  logic [5:0]           copy_left;
-  logic                 copy_last;
+  logic       copy_active;
+  logic [4:0] copy_address;
+  logic [5:0] copy_left;
+  logic       copy_last;
 
-  logic [36:0]          entry [READBACK_WORDS];
+  logic [36:0]               entry [READBACK_WORDS];
   logic [READBACK_WORDS-1:0] entry_clk;
-  logic [4:0]           write_pointer;
-  logic [4:0]           read_pointer;
-  logic [5:0]           stored;
-  logic                 unload;
-  logic                 head_valid;
-  logic [36:0]          head;
-  logic                 head_clk;
-  logic                 stop;
+  logic [4:0]                write_pointer;
+  logic [4:0]                read_pointer;
+  logic [5:0]                stored;
+  logic                      unload;
+  logic                      head_valid;
+  logic [36:0]               head;
+  logic                      head_clk;
+  logic                      stop;
 
   // Register value from a frame of the view, by address.
   function automatic logic [31:0] value_of(input logic [VIEW_BITS-1:0] view_bits, input logic [4:0] address);

@@ -17,17 +17,17 @@ module tpmi_top_results_queue
   output logic                   almost_full
 );
 
-  logic [RESULT_BITS-1:0] entry [QUEUE_ENTRIES];
+  logic [RESULT_BITS-1:0]   entry [QUEUE_ENTRIES];
   logic [QUEUE_ENTRIES-1:0] entry_clk;
-  logic [3:0]             write_pointer;
-  logic [3:0]             read_pointer;
-  logic [4:0]             count;
-  logic [4:0]             count_next;
-  logic                   load;
-  logic                   unload;
-  logic                   bypass;
-  logic                   store;
-  logic                   output_clk;
+  logic [3:0]               write_pointer;
+  logic [3:0]               read_pointer;
+  logic [4:0]               count;
+  logic [4:0]               count_next;
+  logic                     load;
+  logic                     unload;
+  logic                     bypass;
+  logic                     store;
+  logic                     output_clk;
 
   assign load = ~res_valid | res_ready;
   assign unload = load & (count != 5'd0);

@@ -21,36 +21,36 @@ module tpmi_top_router
   output logic                       conflict_drop
 );
 
-  logic [TAG_BITS-1:0]  tag;
-  logic                 channel_beat;
-  logic [5:0]           ue;
-  logic                 first;
-  logic                 last;
+  logic [TAG_BITS-1:0] tag;
+  logic                channel_beat;
+  logic [5:0]          ue;
+  logic                first;
+  logic                last;
 
-  logic [UES-1:0]       table_open;
-  logic [2:0]           table_lane [UES];
-  logic [2:0]           table_slot [UES];
-  logic [LANES-1:0]     lane_busy;
+  logic [UES-1:0]   table_open;
+  logic [2:0]       table_lane [UES];
+  logic [2:0]       table_slot [UES];
+  logic [LANES-1:0] lane_busy;
 
-  logic [6:0]           lookup_map;
-  logic                 lookup_open;
-  logic [2:0]           lookup_lane;
-  logic [2:0]           lookup_slot;
-  logic                 lookup_clk;
-  logic                 bypass;
+  logic [6:0] lookup_map;
+  logic       lookup_open;
+  logic [2:0] lookup_lane;
+  logic [2:0] lookup_slot;
+  logic       lookup_clk;
+  logic       bypass;
 
-  logic                 map_valid;
-  logic [2:0]           map_lane;
-  logic [2:0]           map_slot;
-  logic                 conflict;
-  logic                 accept;
-  logic                 forward;
-  logic [2:0]           forward_lane;
-  logic [2:0]           forward_slot;
-  logic                 table_write;
-  logic                 next_open;
-  logic                 release_old;
-  logic                 bus_clk;
+  logic       map_valid;
+  logic [2:0] map_lane;
+  logic [2:0] map_slot;
+  logic       conflict;
+  logic       accept;
+  logic       forward;
+  logic [2:0] forward_lane;
+  logic [2:0] forward_slot;
+  logic       table_write;
+  logic       next_open;
+  logic       release_old;
+  logic       bus_clk;
 
   assign tag = beat[BEAT_ENTRY_BITS-1:BEAT_BITS];
   assign channel_beat = beat_valid & ~tag[TAG_KIND] & ~flush;
