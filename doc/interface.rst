@@ -269,12 +269,12 @@ All registers are 32 bits. Unused bits read 0.
    * - 1
      - PHASE_GAIN
      - write, read
-     - 32
+     - 16
      - [7:0] loop gain of the phase, ``kp``
    * - 2
      - SLOPE_GAIN
      - write, read
-     - 16
+     - 4
      - [7:0] loop gain of the slope, ``ks``
    * - 3
      - RATE_GAIN
@@ -290,7 +290,7 @@ All registers are 32 bits. Unused bits read 0.
      - HYSTERESIS
      - write, read
      - 256
-     - [15:0] score margin before the precoder changes
+     - [15:0] score margin before the precoder changes, in units of 256 score steps
    * - 6
      - STATUS
      - read

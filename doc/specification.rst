@@ -161,7 +161,7 @@ a lane port is placed beside that lane.
    * - ``abort``
      - in
      - 1
-     - level: abandon the open occasion and empty the row FIFO
+     - level: abandon the occasion that is open at the row port
    * - ``result_valid``
      - out
      - 1
@@ -381,7 +381,7 @@ At the end of the occasion, after its last row:
 
 ``best`` is the index of the largest ``S'`` (the lowest index on a tie).
 For a new occasion the chosen precoder is ``best``. For a continuing one it
-stays the stored precoder ``cur``, unless ``S'[best] > S'[cur] +
+stays the stored precoder ``cur``, unless ``S'[best] > S'[cur] + 256 x
 hysteresis``, and then it is ``best``. The runner-up is the index of the
 largest ``S'`` other than the chosen one (the lowest index on a tie).
 
@@ -400,7 +400,22 @@ leaves with the UE, the chosen and runner-up precoders, ``S'`` bits 26:15
 of both, ``theta_end`` bits 15:4, ``tau_end`` bits 15:4 and the new flag.
 
 An occasion ends at its last row. An occasion that is abandoned, by a new
-first row or by ``abort``, writes nothing and gives no result.
+first row or by ``abort``, writes no state word and no scores, leaves the
+valid bit as it was and gives no result. Groups that it has already closed
+stay written in the channel store.
+
+``abort`` acts at the row port. Rows in the row FIFO up to the last row of
+an occasion that has already ended there are kept and processed, and that
+occasion's result leaves as usual. Rows of the occasion still open at the
+port are dropped, and rows offered while ``abort`` is high are not taken. A
+first row dropped this way keeps its slot's pending clear for the slot's
+next occasion.
+
+A group whose closing row is lost in a slot's new occasion is never written,
+and the slot's next occasion then correlates against that group's unwritten
+contents. Rows are lost only after a dropped beat, which is counted and
+flagged. The lane does not guard against this, and the case stays open in
+the README.
 
 Lane timing
 ~~~~~~~~~~~

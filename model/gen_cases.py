@@ -236,7 +236,7 @@ def lane_slots():
     count = 0
     for number, order in enumerate(rounds):
         if number == 1:
-            case.configure(model.Config(16, 4, 64, 192, 0x4000))
+            case.configure(model.Config(16, 4, 64, 192, 0x40))
             case.clear(1 << 6)
             case.channel(8).turn(0.25)
             case.channel(33).turn(0.25)
@@ -467,7 +467,7 @@ def slice_workload():
 
     # configuration and its commit
     case.write(300 * NS, model.REG_PHASE_GAIN,
-               gain_values(model.Config(16, 4, 48, 192, 0x2000)))
+               gain_values(model.Config(16, 4, 48, 192, 0x20)))
     done = case.write(310 * NS, model.REG_MAP_FIRST, map_registers(entries))
     case.strobe(done + 300 * NS)
 

@@ -98,9 +98,9 @@ class ArithmeticTest(unittest.TestCase):
 
     def test_choice_and_hysteresis(self):
         scores = [0] * 16
-        scores[5] = 1000
-        scores[2] = 1200
-        scores[9] = 1100
+        scores[5] = 1000 * 256
+        scores[2] = 1200 * 256
+        scores[9] = 1100 * 256
         self.assertEqual(model.choose_precoder(scores, 5, 256, False), (5, 2))
         self.assertEqual(model.choose_precoder(scores, 5, 100, False), (2, 9))
         self.assertEqual(model.choose_precoder(scores, 5, 256, True), (2, 9))
@@ -147,6 +147,8 @@ class LaneTest(unittest.TestCase):
 
     def test_loop_delay(self):
         lane = model.Lane()
+        lane.configure(model.Config(phase_gain=32, slope_gain=16,
+                                    rate_gain=32, weight=32, hysteresis=256))
         state = lane.slots[0]
         state.valid = True
         state.channel = [[[(64, 0)] * 4 for _ in range(4)]
@@ -189,8 +191,8 @@ class SliceTest(unittest.TestCase):
         dut.beat(time + 800_000, config_tag(1), data)
         self.assertEqual(dut.words, [
             model.readback_word(0, model.ID_VALUE),
-            model.readback_word(1, 32),
-            model.readback_word(2, 16),
+            model.readback_word(1, 16),
+            model.readback_word(2, 4),
             model.readback_word(0, model.ID_VALUE),
             model.readback_word(1, 0x28),
             model.readback_word(2, 7),

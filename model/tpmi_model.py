@@ -16,6 +16,7 @@ BAND_CENTRE = 132
 LOOP_ROWS = 3
 SYMBOL_MODULUS = 4096
 SCORE_BITS = 28
+HYSTERESIS_SHIFT = 8
 
 # Slice timing (ps)
 INGRESS_PERIOD_TENTHS = 13563
@@ -107,7 +108,7 @@ class TimingHazard(Exception):
 Config = collections.namedtuple(
     "Config", "phase_gain slope_gain rate_gain weight hysteresis")
 
-RESET_CONFIG = Config(phase_gain=32, slope_gain=16, rate_gain=32, weight=32,
+RESET_CONFIG = Config(phase_gain=16, slope_gain=4, rate_gain=32, weight=32,
                       hysteresis=256)
 
 
@@ -217,7 +218,7 @@ def best_index(scores, skip=None):
 def choose_precoder(scores, current, hysteresis, new):
     best = best_index(scores)
     chosen = best
-    if not new and not scores[best] > scores[current] + hysteresis:
+    if not new and not scores[best] > scores[current] + (hysteresis << HYSTERESIS_SHIFT):
         chosen = current
     return chosen, best_index(scores, skip=chosen)
 

@@ -472,7 +472,7 @@ module tpmi_lane_scorer (
     end
     if (step == END_CURRENT_SCORE) begin
       current_field <= sums[current][26:15];
-      current_limit <= {1'b0, sums[current]} + 29'(end_hysteresis);
+      current_limit <= {1'b0, sums[current]} + 29'({end_hysteresis, 8'd0});
     end
     if (step == END_DECIDE) begin
       chosen <= switch_choice ? best_index : current;

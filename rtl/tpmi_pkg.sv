@@ -61,8 +61,8 @@ package tpmi_pkg;
   localparam logic [31:0] ID_VALUE = 32'h7e4d_0001;
 
   // committed configuration after reset
-  localparam logic [7:0] RESET_PHASE_GAIN = 8'd32;
-  localparam logic [7:0] RESET_SLOPE_GAIN = 8'd16;
+  localparam logic [7:0] RESET_PHASE_GAIN = 8'd16;
+  localparam logic [7:0] RESET_SLOPE_GAIN = 8'd4;
   localparam logic [7:0] RESET_RATE_GAIN = 8'd32;
   localparam logic [7:0] RESET_FILTER_WEIGHT = 8'd32;
   localparam logic [15:0] RESET_HYSTERESIS = 16'd256;
