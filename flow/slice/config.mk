@@ -23,6 +23,7 @@ export CORE_AREA := $(DIE_AREA)
 export FOOTPRINT_TCL = $(SLICE_HOME)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_HOME)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_HOME)/lanes.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_HOME)/regions.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54

@@ -53,8 +53,8 @@ slice-floorplan: $(SLICE_NETLIST)
 
 slice-place:
 	mkdir -p $(SLICE_REPORTS)
-	$(call SLICE_ORFS,$(SLICE_REVISION)) do-place
-	$(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/3_place.odb \
+	$(call SLICE_ORFS,$(SLICE_REVISION)) do-place do-3_6_place_repair_timing
+	$(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/3_6_place_repair_timing.odb \
 	  $(call slice_pnr_script,flow/slice/place_timing.tcl) > $(SLICE_REPORTS)/place_timing.log 2>&1
 	cat $(SLICE_REPORTS)/place_timing.txt
 
