@@ -84,6 +84,15 @@ of the lane band are removed before the taps go in. The channel between
 south edge up to the strip, and the west margin carries the ingress clock and
 reset.
 
+The placer gets regions that follow the data flow (``flow/slice/regions.tcl``).
+Each lane's tap, its result stage and every top cell wired straight to that
+lane's ports stand in a 12 um band just above the lane, so that each path
+across the lane edge is a flop, a short wire and a flop. The elastic buffer
+and the parser sit over the first two lanes at the west end, next to the
+ingress pins, and the results queue over the last lane, next to the results
+pins. The regions are inclusive, so other cells and later buffers may share
+them, and all of them stay below the top 20 um of the strip.
+
 The top holds about 31,500 cells after synthesis and 35,600 after placement
 (7,050 um2 with taps and repair buffers), so the strip is only about 11%
 full. Its size is set by the aspect ratio and by the wires that

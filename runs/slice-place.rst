@@ -45,23 +45,90 @@ and case analysis stops the pins at them.
      - 0
      - ``stat_flags[4]`` (output, 500 ps budget)
 
+Taps far from their lanes
+-------------------------
+
+With the reset fixed the placement met timing, but the placer had put the
+taps where their inputs pulled them, not beside their lanes: ``g_tap[0]``
+averaged x = 135 um over a lane that ends at 90 um, and ``g_tap[6]`` and
+``g_tap[7]`` sat together at x = 562 to 564 um, 110 um short of lane 7. The
+elastic buffer had drifted to x = 172 um and the parser to 282 um. Each row
+feed then crossed up to 150 um of wire between the tap's flop and the lane's.
+
+``flow/slice/regions.tcl`` now puts each lane's tap, result stage and every
+top cell wired to that lane's ports in a 12 um band above the lane, the
+elastic buffer and parser over the first two lanes, and the results queue
+over the last. The regions are inclusive, so other cells may share them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - mean x before (um)
+     - mean x after (um)
+     - its lane or pins (um)
+   * - ``g_tap[0]``
+     - 135.5
+     - 38.1
+     - 5.2 to 90.5
+   * - ``g_tap[7]``
+     - 564.5
+     - 714.5
+     - 673.5 to 758.8
+   * - ``u_ingress``
+     - 172.0
+     - 118.2
+     - west edge
+   * - ``u_results_queue``
+     - 740.5
+     - 731.9
+     - east edge
+
+The taps being where they belong, the reset pins now had to reach lane 0
+from the middle of the strip, and before any repair the bound on them missed::
+
+    worst slack max -108.5
+    tns max -269.5
+    Startpoint: rst_ing_n (input port)
+    Endpoint: g_tap[0].u_tap.waiting_valid$_SDFF_PP0_
+
+The path is the reset tree through the bypass that the flow leaves open
+(``scan_mode`` is free in the flow), 22 cells of unrepaired buffering. The
+placement step ends with the flow's setup repair, which takes it in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+   * - regions, before repair
+     - -108.5
+     - -269.5
+     - ``g_tap[0].u_tap.waiting_valid`` from ``rst_ing_n``
+   * - regions, after repair
+     - +73.1
+     - 0
+     - ``u_router.lookup_lane[0]``
+
 Worst paths now
 ---------------
 
 ::
 
-    stat_flags[4] (output)                470.0  384.9   85.1 (MET)
-    stat_flags[1] (output)                470.0  373.9   96.1 (MET)
-    g_result_stage[7].u_result_stage.wait_cycles[0]$_DFFE_PP_/D  939.1  843.7   95.4 (MET)
-    u_readback.reserved[6]$_DFF_P_/D      936.5  828.7  107.8 (MET)
+    u_router.lookup_lane[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  935.2  862.1   73.1 (MET)
+    u_router.lookup_slot[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  935.8  861.7   74.1 (MET)
+    u_router.lookup_slot[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  933.7  855.4   78.3 (MET)
+    u_readback.reserved[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  928.2  847.2   81.0 (MET)
 
-Timing at placement is within the 5% (50 ps) target with margin. The status
-outputs are the closest; they leave ``u_status`` in the middle of the strip
-and run to the north pins above the channel between ``u_lane6`` and
-``u_lane7``.
+Timing at placement is within the 5% (50 ps) target with margin. The
+router's lookup is the closest: the map read for a first beat, which now
+runs from the router in the west half to the taps across the strip.
 
 Not checked
 -----------
 
 The lane ports (placeholder Liberty), hold (ideal clocks), and the shift
-mode. The placed top has 35,612 cells, 7,051 um2, 10.6% of the strip's rows.
+mode. The placed top has about 35,600 cells, 7,050 um2, 10.6% of the strip's
+rows.
