@@ -284,7 +284,8 @@ targets (``flow/slice/check_targets.tcl``): routing layers M2 to M7 in the
 flow settings, supply shapes up to M9 and pins on M4 and M5 only; the aspect
 ratio (2.85 to 3.15) and height of each revision and the cede of 6%; lanes
 west to east, all R0, fixed, in one row, with channels of at most 12 um and
-margins of at least 5 um; every pin on its edge, in its order, fixed, and the
+margins of at least 5 um; the placement regions, with no cell outside its
+own; every pin on its edge, in its order, fixed, and the
 west and east pins in their band; pins unmoved between the revisions; a
 blockage over every reserved M7 track and no grid shape on one; SLVT at most
 32% of the cells; and every scan chain, followed pin by pin from its

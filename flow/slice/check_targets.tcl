@@ -302,6 +302,28 @@ foreach net_name {VDD VSS} {
 }
 verdict m7/grid [expr {$intruders == 0 && $m7_shapes > 0}] "$m7_shapes M7 supply shapes, $intruders on reserved tracks"
 
+# placement regions
+# Each lane's band above it, the ingress at the west end and the results
+# queue at the east end. A placed cell of a region must lie inside it.
+set regions {}
+set strays 0
+foreach region [$block getRegions] {
+  lappend regions [$region getName]
+  set box [lindex [$region getBoundaries] 0]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {![$inst isPlaced]} continue
+      lassign [$inst getLocation] x y
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+        incr strays
+      }
+    }
+  }
+}
+set expected [list ingress results {*}[lmap lane {0 1 2 3 4 5 6 7} {string cat u_lane $lane _ports}]]
+verdict placement/regions [expr {[lsort $regions] eq [lsort $expected] && $strays == 0}] \
+  "[llength $regions] regions, $strays cells outside their own"
+
 # threshold mix
 set cells 0
 set super_low 0
