@@ -9,8 +9,8 @@ SLICE_BUILD := $(CURDIR)/build/slice
 # lane views from the lane's placed stage (make lane-views)
 SLICE_LANE_VIEWS ?= $(CURDIR)/build/lane/views
 SLICE_LANE_LEF ?= $(SLICE_LANE_VIEWS)/tpmi_lane.lef
-SLICE_LANE_LIB ?= $(SLICE_LANE_VIEWS)/tpmi_lane_SS.lib
-SLICE_LANE_LIB_TYPICAL ?= $(SLICE_LANE_VIEWS)/tpmi_lane_TT.lib
+SLICE_LANE_LIB ?= $(SLICE_LANE_VIEWS)/tpmi_lane_place_ss.lib
+SLICE_LANE_LIB_TYPICAL ?= $(SLICE_LANE_VIEWS)/tpmi_lane_place_tt.lib
 
 SLICE_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv \
   $(filter-out rtl/tpmi_top_pkg.sv,$(wildcard rtl/tpmi_top_*.sv)) rtl/tpmi_slice.sv
