@@ -14,14 +14,20 @@ module tpmi_top_status
   output logic [LANES-1:0] result_drops
 );
 
+  logic [7:0] flags_midway;
+
+  // The flags pass a second flop, because their pins may lie at the far end of
+  // the strip from the registers. A sticky flag can arrive a cycle later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      flags_midway <= '0;
       stat_flags <= '0;
       stat_lane_busy <= '0;
       tap_drops <= '0;
       result_drops <= '0;
     end else begin
-      stat_flags <= status;
+      flags_midway <= status;
+      stat_flags <= flags_midway;
       stat_lane_busy <= lane_busy;
       tap_drops <= lane_tap_drops;
       result_drops <= lane_result_drops;
