@@ -66,6 +66,9 @@ set synchronizers [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set domain [clock_domain [$inst findITerm CLK]]
+  if {$domain ni {clk_core clk_ing}} {
+    error "scan stitch: [$inst getName] is clocked from $domain"
+  }
   if {[regexp {^(.*)\.stage([123])(\[[0-9]+\])?\$} [string map {\\ {}} [$inst getName]] -> owner stage bit]} {
     dict set synchronizers "$domain $owner$bit" $stage $inst
     continue
@@ -126,7 +129,6 @@ proc order_chains {units chain_count column_width} {
   return $ordered
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_ports [dict create clk_core {32 33 34 35 36 37} clk_ing {38 39}]
 set column_width [expr {10 * $units}]
 dict for {domain ports} $chain_ports {
