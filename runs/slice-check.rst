@@ -36,7 +36,7 @@ To see the check fail, a copy of the placed database had ``u_lane3`` moved
     21 passed, 3 failed
 
 and the check ended with status 1. A run pointed at a database that does not
-exist ended with status 1 too (``ORD-0007``).
+exist ended with status 1 too.
 
 Current result
 --------------
