@@ -49,7 +49,8 @@ Ports
      - 1
      - ``clk_core``
      - south
-     - one-cycle pulse at each symbol; commits pending configuration
+     - one-cycle pulse at each symbol, at least 16 cycles apart; commits
+       pending configuration
    * - ``ing_valid``
      - in
      - 1
@@ -242,7 +243,11 @@ Rules that decide the outcome where packets meet:
   packet as lost (counted, nothing of it is kept) and begins the new one.
 - Writes to read-only registers (ID, STATUS, the counters) are ignored.
 - A read returns committed values, never shadows, staged words or pending
-  writes. The words of a read are snapshot together in one cycle.
+  writes. The words of a read are snapshot together in one cycle, the cycle
+  in which the read starts to be copied into the readback buffer. That is
+  the cycle after the read is parsed, or up to 32 cycles later while earlier
+  reads are still being copied. A strobe in that time may or may not show
+  in the read.
 - A read of ``L`` words needs ``L`` free entries in the 32-word readback
   buffer. If they are not free, the whole read is dropped, counted and
   flagged. Nothing of it is returned.

@@ -54,7 +54,16 @@ into the other domain:
   ``abort``.
 
 While a domain's reset is asserted, every clock gate of that domain is
-forced open, so that gated flops are reset too.
+forced open, so that gated flops are reset too. The elastic buffer's entry
+gates are the exception. They open only while the write pointer itself is
+reset, because during an ingress reset the read side can still be taking
+beats that idle port data would otherwise overwrite. The entries hold no
+state that a reset must clear, since the pointers decide what is read.
+
+The buffer is emptied by resetting both pointers. The read side resets with
+either reset seen in the core domain. The write side resets with the
+ingress reset, and also once it sees the read side in reset through its
+synchronizer, so a core reset alone empties the buffer too.
 
 The core reset reaches the lanes through a pipeline of four flops, the same
 for every lane. The minimum reset length of 40 ns covers the longest chain
@@ -91,7 +100,11 @@ end from a 32-word readback FIFO. A lane's word waits for an empty slot on
 the bus. A word that has waited 16 cycles raises an urgent bit, and while
 any urgent bit is set the readback FIFO inserts nothing, so that a long read
 cannot starve a lane. The queue's almost-full flag (eight or fewer free
-entries) is pipelined west and stops all new entries.
+entries) is pipelined west and stops all new entries. Each result stage
+registers the flag itself. The flag does not look at ``res_ready``, so it
+can rise a cycle before the queue is really that full, which only costs
+a cycle of bus time. A beat waits one cycle in its tap before its first row
+is offered to the lane.
 
 The strobe, the committed configuration, the per-lane slot clear masks,
 ``abort`` and the core reset reach every lane through pipelines of four
