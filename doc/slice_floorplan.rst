@@ -258,7 +258,7 @@ in the middle of the slice's height, where current from the M6 straps meets
 the bump array. These figures are estimates: the lane's power is not yet its
 own run's, and the lane's M6 straps were taken from its grid plan (a pair
 every 5.4 um). The run writes the bump points for the sign-off configuration
-as ``power_sources.toml`` beside its report.
+as ``power_sources.toml`` beside its report (``build/slice/reports/base``).
 
 Scan
 ----

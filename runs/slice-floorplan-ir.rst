@@ -83,4 +83,4 @@ The lane's own power and its real M6 straps (the placeholder stands in for
 both). The activity of 0.2 is a guess, not the workload's. The sign-off
 command's drop check needs a routed DEF and the bump points in the sign-off
 configuration, so it has not run; the points are written to
-``build/slice/reports/power_sources.toml``.
+``build/slice/reports/base/power_sources.toml``.

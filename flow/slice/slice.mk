@@ -44,19 +44,21 @@ $(SLICE_NETLIST): $(SLICE_RTL) constraints/slice_func.sdc tools/slice-synth.tcl 
 	grep -E '^(cells|registers|area|worst slack)' $(SLICE_BUILD)/synth/synth.log
 
 slice-floorplan: $(SLICE_NETLIST)
-	mkdir -p $(SLICE_REPORTS)
+	mkdir -p $(SLICE_REPORTS)/$(SLICE_REVISION)
 	$(call SLICE_ORFS,$(SLICE_REVISION)) synth
 	$(call SLICE_ORFS,$(SLICE_REVISION)) do-floorplan
-	$(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/2_floorplan.odb \
-	  $(call slice_pnr_script,flow/slice/ir.tcl) > $(SLICE_REPORTS)/ir.log 2>&1
-	cat $(SLICE_REPORTS)/ir.txt
+	$(SLICE_SCRIPT_ENV) SLICE_REPORTS=$(SLICE_REPORTS)/$(SLICE_REVISION) \
+	  SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/2_floorplan.odb \
+	  $(call slice_pnr_script,flow/slice/ir.tcl) > $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.log 2>&1
+	cat $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.txt
 
 slice-place:
-	mkdir -p $(SLICE_REPORTS)
+	mkdir -p $(SLICE_REPORTS)/$(SLICE_REVISION)
 	$(call SLICE_ORFS,$(SLICE_REVISION)) do-place do-3_6_place_repair_timing
-	$(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/3_6_place_repair_timing.odb \
-	  $(call slice_pnr_script,flow/slice/place_timing.tcl) > $(SLICE_REPORTS)/place_timing.log 2>&1
-	cat $(SLICE_REPORTS)/place_timing.txt
+	$(SLICE_SCRIPT_ENV) SLICE_REPORTS=$(SLICE_REPORTS)/$(SLICE_REVISION) \
+	  SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/3_6_place_repair_timing.odb \
+	  $(call slice_pnr_script,flow/slice/place_timing.tcl) > $(SLICE_REPORTS)/$(SLICE_REVISION)/place_timing.log 2>&1
+	head -2 $(SLICE_REPORTS)/$(SLICE_REVISION)/place_timing.txt
 
 # One revision's database against the targets: the result lines are shown
 # and the status is that of the check.
