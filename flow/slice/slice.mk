@@ -6,8 +6,9 @@ SLICE_THREADS := 4
 SLICE_REVISION ?= base
 SLICE_BUILD := $(CURDIR)/build/slice
 
-# lane views from the lane's placed stage (make lane-views)
-SLICE_LANE_VIEWS ?= $(CURDIR)/build/lane/views
+# lane views from the lane's placed stage (make lane-views), named as the
+# lane's rule names them so that make finds that rule
+SLICE_LANE_VIEWS ?= build/lane/views
 SLICE_LANE_LEF ?= $(SLICE_LANE_VIEWS)/tpmi_lane.lef
 SLICE_LANE_LIB ?= $(SLICE_LANE_VIEWS)/tpmi_lane_place_ss.lib
 SLICE_LANE_LIB_TYPICAL ?= $(SLICE_LANE_VIEWS)/tpmi_lane_place_tt.lib
@@ -23,15 +24,15 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE_BUILD)/orfs \
   SLICE_REVISION=$(1) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_THREADS=$(SLICE_THREADS) \
-  SLICE_LANE_LEF=$(SLICE_LANE_LEF) SLICE_LANE_LIB=$(SLICE_LANE_LIB) \
+  SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' $(SLICE_ORFS_TOOLS)
 SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/slice/$(1)
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 
 # environment of the slice's own scripts
 SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) \
-  SLICE_LANE_LEF=$(SLICE_LANE_LEF) SLICE_LANE_LIB=$(SLICE_LANE_LIB) \
-  SLICE_LANE_LIB_TYPICAL=$(SLICE_LANE_LIB_TYPICAL) SLICE_REPORTS=$(SLICE_REPORTS)
+  SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
+  SLICE_LANE_LIB_TYPICAL=$(abspath $(SLICE_LANE_LIB_TYPICAL)) SLICE_REPORTS=$(SLICE_REPORTS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-early
 
