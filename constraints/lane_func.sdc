@@ -1,0 +1,27 @@
+# Lane, functional mode (ps, fF)
+
+# clk_core
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Scan shift is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# port electrical
+set lane_inputs [all_inputs -no_clocks]
+set lane_outputs [all_outputs]
+set_load 4 $lane_outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 550 $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max 450 $lane_outputs
+set_output_delay {*}$outside -min 0 $lane_outputs
