@@ -543,8 +543,8 @@ module tpmi_slice_tb;
   function automatic logic [31:0] reset_value(int address);
     case (address)
       0: return ID_VALUE;
-      1: return 32'd32;
-      2: return 32'd16;
+      1: return 32'd16;
+      2: return 32'd4;
       3: return 32'd32;
       4: return 32'd32;
       5: return 32'd256;
