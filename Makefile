@@ -1,0 +1,165 @@
+# Baize-TPMI build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := lane-place
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Content stamps: a stage is redone when the bytes of its inputs change, not their dates.
+# $(call stamp,STAMP_FILE,INPUT_FILES,SETTINGS)
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ---------------------------------------------------------------- lane
+
+LANE_BUILD := build/lane
+LANE_REAL := $(realpath build)/lane
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_SDC := constraints/lane_func.sdc
+LANE_SHIFT_SDC := constraints/lane_shift.sdc
+LANE_RTL_TOP ?= rtl/tpmi_lane.sv
+LANE_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv rtl/tpmi_sram_256x64.sv \
+  rtl/tpmi_sram_128x64.sv $(sort $(wildcard rtl/tpmi_lane_*.sv)) $(LANE_RTL_TOP)
+
+# synthesis
+LANE_NETLIST := $(LANE_BUILD)/synth/tpmi_lane.v
+
+$(LANE_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(LANE_RTL) $(LANE_SDC) tools/lane_synth.tcl tools/tools.mk,$(LANE_RTL))
+
+$(LANE_NETLIST): $(LANE_STAMPS)/synth
+	@mkdir -p $(@D)
+	$(call synthesize_lane,$(@D),$(LANE_SDC),$(LANE_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area)' $(@D)/synth.log
+
+.PHONY: lane-synth
+lane-synth: $(LANE_NETLIST)
+
+# Cell counts at two and four ports a cycle, each from a copy of the package
+LANE_SIZING := $(LANE_BUILD)/sizing
+
+$(LANE_SIZING)/p%/tpmi_lane.v: $(LANE_STAMPS)/synth
+	@mkdir -p $(@D)
+	sed -E 's/(PORTS_PER_CYCLE = )[0-9]+/\1$*/' rtl/tpmi_pkg.sv > $(@D)/tpmi_pkg.sv
+	$(call synthesize_lane,$(@D),$(LANE_SDC),$(@D)/tpmi_pkg.sv $(filter-out rtl/tpmi_pkg.sv,$(LANE_RTL))) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: lane-sizing
+lane-sizing: $(LANE_SIZING)/p2/tpmi_lane.v $(LANE_SIZING)/p4/tpmi_lane.v
+	@for p in 2 4; do echo "PORTS_PER_CYCLE=$$p"; grep -E '^(cells|registers|area|worst)' $(LANE_SIZING)/p$$p/synth.log; done
+
+# floorplan and placement in the make flow of OpenROAD-flow-scripts
+LANE_ORFS := $(LANE_BUILD)/orfs
+LANE_RESULTS := $(LANE_ORFS)/results/asap7/lane/base
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+  LANE_NETLIST=$(CURDIR)/$(LANE_NETLIST) LANE_WORK=$(CURDIR)/$(LANE_ORFS) $(FLOW_TOOL_VARS) \
+  "DONT_USE_CELLS=$(LANE_DONT_USE)"
+LANE_FLOORPLAN_FILES := flow/lane/config.mk flow/lane/pins.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl \
+  flow/lane/macros.tcl flow/lane/pdn.tcl tools/tools.mk
+
+$(LANE_STAMPS)/floorplan: $(LANE_NETLIST) FORCE
+	$(call stamp,$@,$(LANE_NETLIST) $(LANE_SDC) $(LANE_FLOORPLAN_FILES),$(LANE_DONT_USE))
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
+	@mkdir -p $(@D)
+	cp $(LANE_NETLIST) $(@D)/1_2_yosys.v
+	cp $(LANE_SDC) $(@D)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth do-floorplan > $(LANE_BUILD)/floorplan.log 2>&1 || { tail -20 $(LANE_BUILD)/floorplan.log; exit 1; }
+
+$(LANE_STAMPS)/global_place: $(LANE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/2_floorplan.odb flow/lane/config.mk flow/lane/scan_stitch.tcl,)
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/global_place
+	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(LANE_BUILD)/global_place.log 2>&1 || { tail -20 $(LANE_BUILD)/global_place.log; exit 1; }
+
+$(LANE_STAMPS)/place: $(LANE_RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/config.mk flow/lane/repair.tcl,)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
+	$(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(LANE_BUILD)/place.log 2>&1 || { tail -20 $(LANE_BUILD)/place.log; exit 1; }
+
+LANE_PLACE_REPORTS := $(LANE_BUILD)/reports/place
+
+$(LANE_STAMPS)/place_report: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl,)
+
+$(LANE_PLACE_REPORTS)/summary.txt: $(LANE_STAMPS)/place_report
+	@mkdir -p $(@D)
+	LANE_DB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_REPORTS=$(CURDIR)/$(@D) \
+	  $(call run_layout_script,flow/lane/report_place.tcl) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+.PHONY: lane-place
+lane-place: $(LANE_PLACE_REPORTS)/summary.txt
+	@cat $<
+
+# views of the placed lane for the slice, one corner a session
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_CORNERS := SS TT FF
+
+$(LANE_STAMPS)/views: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/views_tree.tcl flow/lane/views.tcl flow/lane/corner.tcl,$(LANE_CORNERS))
+
+# The placed lane has ideal clocks, so a trial tree, kept only here, gives the views an estimated insertion delay.
+$(LANE_VIEWS)/tpmi_lane.lef: $(LANE_STAMPS)/views
+	@mkdir -p $(@D)
+	LANE_DB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) \
+	  $(call run_layout_script,flow/lane/views_tree.tcl) > $(@D)/trial_tree.log 2>&1 || { tail -20 $(@D)/trial_tree.log; exit 1; }
+	for corner in $(LANE_CORNERS); do \
+	  LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) LANE_CORNER=$$corner \
+	    $(call run_layout_script,flow/lane/views.tcl) > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)/tpmi_lane.lef
+	@ls $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib
+
+# CI: the flow through global placement, held to the constraints and the floorplan and scan targets
+LANE_CHECKS := $(LANE_BUILD)/reports/checks
+
+.PHONY: lane-gpl-check
+lane-gpl-check: $(LANE_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(LANE_CHECKS)
+	@status=0; \
+	for sdc in $(LANE_SDC) $(LANE_SHIFT_SDC); do \
+	  LANE_DB=$(CURDIR)/$< LANE_SDC=$(CURDIR)/$$sdc LANE_REPORTS=$(CURDIR)/$(LANE_CHECKS) \
+	    $(call run_layout_script,flow/lane/check_constraints.tcl) > $(LANE_CHECKS)/$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|Error' $(LANE_CHECKS)/$$(basename $$sdc .sdc).log || status=1; \
+	done; \
+	LANE_DB=$(CURDIR)/$< LANE_REPORTS=$(CURDIR)/$(LANE_CHECKS) \
+	  $(call run_layout_script,flow/lane/check_targets.tcl) > $(LANE_CHECKS)/targets.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)|Error' $(LANE_CHECKS)/targets.log || status=1; \
+	exit $$status
+
+# CI: the netlist at global placement against the RTL
+LANE_EQUIV := $(LANE_REAL)/equivalence
+LANE_REF_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+.PHONY: lane-eqcheck
+lane-eqcheck: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
+	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in
+	$(call reference_lane,$(LANE_EQUIV)/in/ref.v,$(LANE_RTL)) > $(LANE_EQUIV)/reference.log 2>&1
+	LANE_DB=$(CURDIR)/$< LANE_NETLIST_OUT=$(LANE_EQUIV)/in/placed_full.v \
+	  $(call run_layout_script,flow/lane/write_netlist.tcl) > $(LANE_EQUIV)/netlist.log 2>&1
+	tclsh flow/lane/drop_scan_out.tcl $(LANE_EQUIV)/in/placed_full.v $(LANE_EQUIV)/in/placed.v
+	cp -r $(LANE_BUILD)/synth/stages $(LANE_EQUIV)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LANE_REF_LIBS)))|' tools/lane_equivalence.yaml > $(LANE_EQUIV)/lane.yaml
+	$(call check_equivalence,$(LANE_EQUIV)/lane.yaml,$(LANE_EQUIV))
+
+# ---------------------------------------------------------------- slice
+
+# The slice's targets live in its own make include.
+include flow/slice/slice.mk
