@@ -24,7 +24,6 @@ module tpmi_slice_tb;
   localparam logic [7:0] EVENT_END = 8'd255;
 
   // registers
-  localparam int REG_ID = 0;
   localparam int REG_STATUS = 6;
   localparam int REG_COUNT_READ_DROP = 12;
   localparam logic [31:0] ID_VALUE = 32'h7e4d_0001;
@@ -142,13 +141,6 @@ module tpmi_slice_tb;
       clk_ing = (k % 2 == 1);
     end
   end
-
-  longint cycle;
-
-  initial cycle = 0;
-
-  always @(posedge clk_core)
-    cycle <= cycle + 1;
 
   // error reporting
   int errors;
@@ -390,6 +382,8 @@ module tpmi_slice_tb;
 
     for (int i = 0; i < event_count; i++) begin
       {kind, time_ps, payload} = events[i];
+      if (i > 0 && time_ps < events[i - 1][255:216])
+        fail($sformatf("event %0d is earlier than the one before", i));
       case (kind)
         EVENT_BEAT: begin
           beat_time[beat_count] = longint'(time_ps);
@@ -480,17 +474,18 @@ module tpmi_slice_tb;
       fail($sformatf("%0d of %0d expected words matched", matched, expected_count));
   endtask
 
-  function automatic logic [63:0] last_expected_status();
-    logic [63:0] status;
-    status = 'x;
+  // index of the last STATUS word expected, or -1
+  function automatic int last_expected_status();
+    int index;
+    index = -1;
     for (int e = 0; e < expected_count; e++)
       if (expected[e][63] && expected[e][39:32] == REG_STATUS)
-        status = expected[e];
-    return status;
+        index = e;
+    return index;
   endfunction
 
   task automatic run_case();
-    logic [63:0] status;
+    int status;
 
     load_case();
     split_events();
@@ -516,8 +511,9 @@ module tpmi_slice_tb;
     compare_case_words();
 
     status = last_expected_status();
-    if (!$isunknown(status) && stat_flags !== status[7:0])
-      fail($sformatf("stat_flags %02h at the end, last STATUS expected %02h", stat_flags, status[7:0]));
+    if (status >= 0 && stat_flags !== expected[status][7:0])
+      fail($sformatf("stat_flags %02h at the end, last STATUS expected %02h", stat_flags,
+                     expected[status][7:0]));
 
     if (case_name == "workload") begin
       real window_us;
@@ -682,9 +678,9 @@ module tpmi_slice_tb;
   // Each step commits a known configuration, sends a read whose beat is crossing the
   // elastic buffer as a minimum-length reset arrives, sends another read while the
   // reset is low, accesses the ports in the first cycle after the reset and reads
-  // everything back 100 ns later. Steps move the reset across the crossing in 0.55 ns
-  // steps.
-  localparam int RESET_STEPS = 28;
+  // everything back 100 ns later. The steps move the reset from before the beat is taken
+  // to after the read's first words have left, 0.6 ns at a time.
+  localparam int RESET_STEPS = 40;
 
   task automatic run_reset_steps(bit core, bit ingress);
     string name;
@@ -717,7 +713,7 @@ module tpmi_slice_tb;
       @(negedge clk_ing);
       edge_ps = ing_edge_ps(ing_next_rise_index + 4);
       index = queue_beat(read_beat(0, 6), edge_ps - 300);
-      reset_ps = edge_ps - 3000 + step * 550;
+      reset_ps = edge_ps - 3000 + step * 600;
       release_ps = reset_ps + MIN_RESET_PS;
 
       wait_until_ps(reset_ps);
@@ -731,11 +727,11 @@ module tpmi_slice_tb;
       // no port takes a beat in reset, so this read must never come back
       void'(queue_beat(read_beat(16, 3), reset_ps + MIN_RESET_PS / 2));
 
-      // first-cycle accesses on both clocks
-      wait_until_ps(release_ps);
+      // first-cycle accesses on both clocks, queued early so that they meet the first edges
       void'(queue_beat(read_beat(13, 3), release_ps));
       strobe_time[strobe_count] = release_ps;
       strobe_count++;
+      wait_until_ps(release_ps);
       if (core)
         rst_core_n = 1'b1;
       if (ingress)
