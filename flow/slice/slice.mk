@@ -38,13 +38,20 @@ SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURD
 
 slice-synth: $(SLICE_NETLIST)
 
-# The lane views come together with their LEF.
-$(SLICE_NETLIST): $(SLICE_RTL) constraints/slice_func.sdc tools/slice-synth.tcl tools/slice-tools.mk $(SLICE_LANE_LEF)
+# The lane views are read as they stand and never rebuilt from here, so
+# that no slice target starts the lane's flow under its owner; make
+# lane-views comes first.
+slice_lane_views = test -f $(SLICE_LANE_LEF) -a -f $(SLICE_LANE_LIB) -a -f $(SLICE_LANE_LIB_TYPICAL) || \
+  { echo "slice: lane views missing in $(SLICE_LANE_VIEWS); run make lane-views first"; exit 1; }
+
+$(SLICE_NETLIST): $(SLICE_RTL) constraints/slice_func.sdc tools/slice-synth.tcl tools/slice-tools.mk
+	$(slice_lane_views)
 	mkdir -p $(SLICE_BUILD)/synth
 	$(call slice_synthesize,constraints/slice_func.sdc,$(SLICE_BUILD)/synth)
 	grep -E '^(cells|registers|area|worst slack)' $(SLICE_BUILD)/synth/synth.log
 
 slice-floorplan: $(SLICE_NETLIST)
+	$(slice_lane_views)
 	mkdir -p $(SLICE_REPORTS)/$(SLICE_REVISION)
 	$(call SLICE_ORFS,$(SLICE_REVISION)) synth
 	$(call SLICE_ORFS,$(SLICE_REVISION)) do-floorplan
@@ -54,6 +61,7 @@ slice-floorplan: $(SLICE_NETLIST)
 	cat $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.txt
 
 slice-place:
+	$(slice_lane_views)
 	mkdir -p $(SLICE_REPORTS)/$(SLICE_REVISION)
 	$(call SLICE_ORFS,$(SLICE_REVISION)) do-place do-3_6_place_repair_timing
 	$(SLICE_SCRIPT_ENV) SLICE_REPORTS=$(SLICE_REPORTS)/$(SLICE_REVISION) \
@@ -70,6 +78,7 @@ slice_check_revision = { $(SLICE_SCRIPT_ENV) SLICE_REVISION=$(1) SLICE_DATABASE=
 # Flow through global placement of the base revision and the floorplan of
 # the ceded one, each held to the targets.
 slice-check: $(SLICE_NETLIST)
+	$(slice_lane_views)
 	mkdir -p $(SLICE_REPORTS)
 	rm -f $(SLICE_REPORTS)/pins_base.txt $(SLICE_REPORTS)/pins_ceded.txt
 	$(call SLICE_ORFS,base) synth
