@@ -26,6 +26,9 @@ endef
 LANE_BUILD := build/lane
 LANE_REAL := $(realpath build)/lane
 LANE_STAMPS := $(LANE_BUILD)/stamps
+
+# The slice's rules can start lane stages too. One lock keeps two makes from writing the same stage at once.
+LANE_LOCK = flock $(LANE_BUILD)/.lock
 LANE_SDC := constraints/lane_func.sdc
 LANE_SHIFT_SDC := constraints/lane_shift.sdc
 LANE_RTL_TOP ?= rtl/tpmi_lane.sv
@@ -40,7 +43,7 @@ $(LANE_STAMPS)/synth: FORCE
 
 $(LANE_NETLIST): $(LANE_STAMPS)/synth
 	@mkdir -p $(@D)
-	$(call synthesize_lane,$(@D),$(LANE_SDC),$(LANE_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(LANE_LOCK) $(call synthesize_lane,$(@D),$(LANE_SDC),$(LANE_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(@D)/synth.log
 
 .PHONY: lane-synth
@@ -62,7 +65,7 @@ lane-sizing: $(LANE_SIZING)/p2/tpmi_lane.v $(LANE_SIZING)/p4/tpmi_lane.v
 LANE_ORFS := $(LANE_BUILD)/orfs
 LANE_RESULTS := $(LANE_ORFS)/results/asap7/lane/base
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+LANE_FLOW = $(LANE_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
   LANE_NETLIST=$(CURDIR)/$(LANE_NETLIST) LANE_WORK=$(CURDIR)/$(LANE_ORFS) $(FLOW_TOOL_VARS) \
   "DONT_USE_CELLS=$(LANE_DONT_USE)"
 LANE_FLOORPLAN_FILES := flow/lane/config.mk flow/lane/pins.tcl flow/lane/floorplan.tcl flow/lane/scan_swap.tcl \
@@ -92,16 +95,19 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
 LANE_PLACE_REPORTS := $(LANE_BUILD)/reports/place
 
 $(LANE_STAMPS)/place_report: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl,)
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl flow/lane/check_targets.tcl,)
 
 $(LANE_PLACE_REPORTS)/summary.txt: $(LANE_STAMPS)/place_report
 	@mkdir -p $(@D)
 	LANE_DB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_REPORTS=$(CURDIR)/$(@D) \
-	  $(call run_layout_script,flow/lane/report_place.tcl) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	  $(LANE_LOCK) $(call run_layout_script,flow/lane/report_place.tcl) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	LANE_DB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb LANE_REPORTS=$(CURDIR)/$(@D) \
+	  $(call run_layout_script,flow/lane/check_targets.tcl) > $(@D)/targets.log 2>&1 || { grep FAIL $(@D)/targets.log; exit 1; }
 
 .PHONY: lane-place
 lane-place: $(LANE_PLACE_REPORTS)/summary.txt
 	@cat $<
+	@tail -1 $(LANE_PLACE_REPORTS)/targets.log
 
 # views of the placed lane for the slice, one corner a session
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -114,10 +120,10 @@ $(LANE_STAMPS)/views: $(LANE_RESULTS)/3_place.odb FORCE
 $(LANE_VIEWS)/tpmi_lane.lef: $(LANE_STAMPS)/views
 	@mkdir -p $(@D)
 	LANE_DB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) \
-	  $(call run_layout_script,flow/lane/views_tree.tcl) > $(@D)/trial_tree.log 2>&1 || { tail -20 $(@D)/trial_tree.log; exit 1; }
+	  $(LANE_LOCK) $(call run_layout_script,flow/lane/views_tree.tcl) > $(@D)/trial_tree.log 2>&1 || { tail -20 $(@D)/trial_tree.log; exit 1; }
 	for corner in $(LANE_CORNERS); do \
 	  LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) LANE_CORNER=$$corner \
-	    $(call run_layout_script,flow/lane/views.tcl) > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	    $(LANE_LOCK) $(call run_layout_script,flow/lane/views.tcl) > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
 
 .PHONY: lane-views

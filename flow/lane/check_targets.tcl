@@ -205,30 +205,33 @@ foreach net {VDD VSS} {
 }
 
 # scan: every flop a scan flop, exactly four chains from scan_in to scan_out, balanced
-proc through_buffers {net} {
+# Loads of a net through buffers and inverters, each with the number of inversions on its way
+proc through_buffers {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend loads {*}[through_buffers [[$inst findITerm Y] getNet]]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master_name]} {
+      lappend loads {*}[through_buffers [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[string match INV* $master_name]} {
+      lappend loads {*}[through_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     } else {
-      lappend loads $iterm
+      lappend loads [list $iterm $inverted]
     }
   }
   return $loads
 }
-proc driven_port {net} {
-  foreach bterm [$net getBTerms] { return [$bterm getName] }
+proc driven_ports {net} {
+  set ports [lmap bterm [$net getBTerms] { $bterm getName }]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set port [driven_port [[$inst findITerm Y] getNet]]
-      if {$port ne ""} { return $port }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      lappend ports {*}[driven_ports [[$inst findITerm Y] getNet]]
     }
   }
-  return ""
+  return $ports
 }
 
 set flops {}
@@ -248,7 +251,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set length 0
   set end ""
   while {1} {
-    set next [lmap iterm [through_buffers $net] { if {[[$iterm getMTerm] getName] eq "SI"} { set iterm } else continue }]
+    set next [lmap load [through_buffers $net] { if {[[[lindex $load 0] getMTerm] getName] eq "SI"} { lindex $load 0 } else continue }]
     if {[llength $next] != 1} break
     set inst [[lindex $next 0] getInst]
     if {[dict exists $chained [$inst getName]]} break
@@ -258,8 +261,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   lappend lengths $length
-  set port [expr {$end eq "" ? "" : [driven_port [[$end findITerm QN] getNet]]}]
-  if {$port ne "scan_out\[$chain\]"} { lappend bad_ends "chain $chain ends at '$port'" }
+  set ports [expr {$end eq "" ? "" : [driven_ports [[$end findITerm QN] getNet]]}]
+  if {"scan_out\[$chain\]" ni $ports} { lappend bad_ends "chain $chain does not reach scan_out\[$chain\]" }
   if {$end ne "" && [string match *stage1* [$end getName]]} { lappend bad_ends "chain $chain ends on [$end getName]" }
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
@@ -267,9 +270,21 @@ verdict [expr {[dict size $chained] == [llength $flops] && [llength $bad_ends] =
   "4 chains of $lengths flops, [expr {[llength $flops] - [dict size $chained]}] flops outside them [join $bad_ends {, }]"
 verdict [expr {$spread <= 2}] scan_balance "lengths differ by $spread"
 
-# scan_en reaches every SE pin through buffers alone, none loaded beyond 32 pins
+# scan_en reaches every SE pin, true, through buffers and inverters alone, none loaded beyond 32 pins
 set enable_loads [through_buffers [[$block findBTerm scan_en] getNet]]
-set enable_pins [llength [lmap iterm $enable_loads { if {[[$iterm getMTerm] getName] eq "SE"} { set iterm } else continue }]]
+set enable_pins 0
+set inverted_pins 0
+set other_loads 0
+foreach load $enable_loads {
+  lassign $load iterm inverted
+  if {[[$iterm getMTerm] getName] ne "SE"} {
+    incr other_loads
+  } elseif {$inverted} {
+    incr inverted_pins
+  } else {
+    incr enable_pins
+  }
+}
 set expected 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SE] ne "NULL"} { incr expected }
@@ -282,11 +297,11 @@ while {[llength $pending]} {
   set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   set widest [expr {max($widest, [llength $loads])}]
   foreach iterm $loads {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend pending [[[$iterm getInst] findITerm Y] getNet] }
+    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend pending [[[$iterm getInst] findITerm Y] getNet] }
   }
 }
-verdict [expr {$enable_pins == $expected && [llength $enable_loads] == $expected && $widest <= 32}] scan_enable_tree \
-  "$enable_pins of $expected SE pins on the tree, [expr {[llength $enable_loads] - $enable_pins}] other loads, widest net $widest"
+verdict [expr {$enable_pins == $expected && $inverted_pins == 0 && $other_loads == 0 && $widest <= 32}] scan_enable_tree \
+  "$enable_pins of $expected SE pins on the tree, $inverted_pins inverted, $other_loads other loads, widest net $widest"
 
 if {$failures} {
   puts "FAIL $failures targets missed"
