@@ -1,0 +1,269 @@
+Lane floorplan
+==============
+
+The lane is an upright rectangle, twice as high as it is wide, with all of
+its signal and clock pins on the north edge, where the slice's tap and result
+stage sit. The four channel stores stand in two columns from the south edge
+up, and the state store sits on top of the west column. The tracker, filter
+and scorer fill the space between the columns and the northern part of the
+lane, and the row input and result logic end up near the pins. The lane
+routes on M1 to M6, and its supply pins are its M6 straps.
+
+``flow/lane/`` holds the scripts and ``flow/lane/config.mk`` the settings.
+``make lane-place`` builds the placed lane, and ``make lane-gpl-check`` holds
+the flow through global placement to the targets below.
+
+Outline
+-------
+
+The plan sized the lane at about 85 by 170 um. We built that outline first
+and placed the first RTL in it. At global placement the cells, taps and SRAMs
+already took 54.5% of the core, before the clock tree, hold buffers and
+routing repair had added anything, so the outline had to grow.
+
+We size the core on the routed area, as the design review asked (DR-12),
+starting from the first placed lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - basis
+   * - standard cells of the scan netlist
+     - 4,200
+     - 26,839 cells after the scan swap, 4,691 of them scan flops
+   * - growth to the routed lane, 20%
+     - 840
+     - port buffers, the scan_en tree, repair, the clock tree, about 1,300
+       hold buffers on flop paths and 1,845 on the SRAM inputs
+   * - taps and end caps
+     - 56
+     -
+   * - SRAMs
+     - 3,170
+     - four 16.72 x 42.0 and one 16.72 x 21.6
+   * - total once routed
+     - 8,266
+     -
+
+At 54% this needs 15,307 um2 of core. With the core twice as high as it is
+wide, it is 87.48 by 174.96 um, which is 1,620 sites of 0.054 um and 648 rows
+of 0.27 um. A margin of 1.08 um (20 sites) at the west and east and 2.16 um
+(8 rows) at the south and north gives the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+   * - die
+     - 0, 0
+     - 89.64, 179.28
+   * - core
+     - 1.08, 2.16
+     - 88.56, 177.12
+
+The outline stays fixed while the RTL changes, so that the slice can rely on
+it. The RTL of the placed lane has grown to 27,690 cells and 4,276 um2 in the
+scan netlist.
+
+Placement has already added part of the growth (4,276 to 4,387 um2 with port
+buffers, the scan_en tree and setup repair), so the target check takes the
+placed cell area times 1.17 as the routed area. The placed lane fills 49.7% of
+the core, and 54.6% is expected once routed.
+``check_targets.tcl`` accepts 51 to 57% for that estimate.
+
+The 20% is a middle figure. Scan netlists on ASAP7 have grown 8 to 24% on
+their way to routing, more where timing was missed by far. This lane meets
+timing at placement, but its 369 SRAM inputs each need several hold buffers.
+Once the lane is routed we compare the figure with the real one.
+
+SRAMs
+-----
+
+The SRAMs are found by their master names (``fakeram_256x64``,
+``fakeram7_128x64``), never by instance names, and the channel stores are
+taken in name order. Their pins are all on one edge, on M4, so each column
+turns its pins towards the middle of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - place
+     - orientation
+     - lower left (um)
+   * - first channel store
+     - west column, bottom
+     - MY
+     - 1.08, 2.16
+   * - second channel store
+     - west column, middle
+     - MY
+     - 1.08, 45.36
+   * - state store
+     - west column, top
+     - MY
+     - 1.08, 88.56
+   * - third channel store
+     - east column, bottom
+     - R0
+     - 71.82, 2.16
+   * - fourth channel store
+     - east column, middle
+     - R0
+     - 71.82, 45.36
+
+Each SRAM stands flush with the edge of the core. A row beside a macro that
+is shorter than 14 um gets no tap, and flush placement leaves no such row.
+The bottom edge of every SRAM is a multiple of 2.16 um above the die's origin.
+That is 8 rows and 45 M4 tracks, so the SRAM's M4 pins lie on the lane's M4
+tracks. Between two SRAMs of one column this leaves a gap of 1.2 um, which
+the 2 um row halo keeps free of cells.
+
+The columns stand 54.0 um apart, wider than the 45 um of the plan, because
+the core width follows from the area and the aspect ratio.
+
+Every SRAM input needs about five hold buffers beside its pins. A channel
+store has 74 inputs besides its clock, so about 370 buffers of 0.073 um2, or
+27 um2. In front of each pin edge, from 2.5 to 8.5 um out, a placement
+blockage limits the cell density to 50%. It holds about 125 um2 free beside
+each channel store. The band starts past the row halo and the end caps
+because the detailed placer refuses fixed cells under a blockage.
+
+Pins
+----
+
+All 256 signal and clock pins stand on the north edge, on M5, six tracks
+(0.288 um) apart and centred on the edge. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - x of the first pin (um)
+   * - scan inputs
+     - ``scan_in[0]`` to ``scan_in[3]``, ``scan_en``
+     - 8.124
+   * - row feed
+     - ``row_valid``, ``row_ready``, ``row_data[0]`` to ``row_data[117]``
+     - 9.564
+   * - clock and reset
+     - ``clk_core``, ``rst_core_n``
+     - 44.124
+   * - strobe and abort
+     - ``sym_strobe``, ``abort``
+     - 44.700
+   * - configuration
+     - ``cfg_phase_gain``, ``cfg_slope_gain``, ``cfg_rate_gain``,
+       ``cfg_weight`` (bit 0 first), ``cfg_hysteresis``, ``cfg_clear``
+     - 45.276
+   * - result
+     - ``result_valid``, ``result_taken``, ``result_drop``,
+       ``result_data[0]`` to ``result_data[63]``
+     - 61.116
+   * - status and scan outputs
+     - ``stat_busy``, ``scan_out[0]`` to ``scan_out[3]``
+     - 80.412
+
+The clock enters in the middle of the edge, so the tree reaches both columns
+alike. ``pins.tcl`` writes this order and stops if the netlist's ports differ
+from it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, VDD and VSS in pairs
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, the lane's supply pins
+     - 0.288
+     - 5.4
+
+The SRAMs' own supply rails run on M4 across their whole width, and the M5
+straps that cross them connect to them. The slice feeds the lane through its
+M6 straps. The lane's share of the static drop is 0.6%, which has not been
+analysed yet.
+
+Scan
+----
+
+Every flop of the netlist is a ``DFFHQNx1`` to ``DFFHQNx3`` (synthesis bars
+``DFFHQx4``, which has no scan twin). After the floorplan ``scan_swap.tcl``
+replaces each with the ``SDFHx`` of the same drive and threshold, keeping its
+name, and ties its SE pin to ``scan_en``. The scan flops have only QN, so the
+chains invert from flop to flop.
+
+After the first global placement ``scan_stitch.tcl`` cuts the flops, in
+order of x, into four stripes of equal count. Each chain starts at its
+``scan_in`` pin, runs down the west half of its stripe in a serpentine of
+4.32 um bands and back up the east half, and ends at its ``scan_out`` pin,
+so both ends are near the north edge. Each scan port gets its own buffer. The
+chains hold 1,172, 1,173, 1,173 and 1,173 flops. The lane has no
+synchronizer, but the stitch still keeps a synchronizer's first stage off the
+end of a chain.
+
+The timing-driven global placement buffers ``scan_en`` by itself, with
+inverters. The stitch takes that out and builds the tree again by location:
+groups of at most 24 sinks, then 24 of those, up to one root buffer at the
+port, 191 ``BUFx4`` in three levels for 4,710 SE pins.
+
+Clocks
+------
+
+The lane has one clock, ``clk_core``, and no crossing. Its 19 clock gates are
+the kit's ``ICGx1`` inside ``tpmi_clock_gate``, with ``scan_en`` on their
+test enable. At placement the clock is ideal. The views for the slice carry
+an insertion delay from a trial tree built on the placed lane and thrown away
+afterwards, 208 to 264 ps at SS, 149 to 189 ps at TT and 114 to 147 ps at FF.
+The lane's real tree is built after placement.
+
+Timing at placement
+-------------------
+
+At the slow corner, with scan flops, clock gates, 5% derates and 30 ps of
+uncertainty, detailed placement left 7 endpoints failing, worst -56.0 ps. The
+setup repair that follows detailed placement (``repair.tcl``) brings the lane
+to +22.1 ps with no failing endpoint. The run record on placement timing
+has the paths.
+
+Checks
+------
+
+``check_targets.tcl`` reads the database at global placement (or any later
+one) and prints a PASS or FAIL line for each of these targets:
+
+- outline between 1.8 and 2.2 times as high as wide,
+- utilization expected once routed between 51 and 57%,
+- five SRAMs, fixed, inside the core, on the 2.16 um grid, not overlapping,
+- west column in MY and east column in R0, each flush with the core,
+  40 to 55 um apart, the state store in the west column,
+- no row within 2 um of an SRAM, and a half-density band for each SRAM,
+- a tap in every row, and no row shorter than 14 um,
+- every signal pin on the north edge on M5, supply pins on M6, nothing
+  above M6, and a top routing layer of M6 in ``config.mk``,
+- every supply pin of every instance on VDD or VSS, and each grid joined,
+- every flop a scan flop, four chains from ``scan_in`` to ``scan_out`` that
+  hold every scan flop and differ by at most two flops,
+- every SE pin on the ``scan_en`` tree, through buffers only, no net of the
+  tree loaded with more than 32 pins.
+
+``check_constraints.tcl`` reads each mode's constraints on the same database
+and fails on a query that finds nothing and on anything that ``check_setup``
+reports, which includes unconstrained endpoints.
