@@ -32,6 +32,7 @@ export POST_PDN_TCL = $(SLICE_HOME)/m7_reserve.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_HOME)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SLICE_HOME)/place_repair.tcl
 export PLACE_DENSITY = 0.30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
