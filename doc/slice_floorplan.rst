@@ -8,9 +8,10 @@ end of the strip and results leave at the east end, so the beat bus and the
 result bus both run east along the strip, and each lane's tap and result
 stage sit just above that lane's north edge, where all of its pins are.
 
-The numbers below are for the lane outline of 85.32 by 170.64 um. The
-floorplan scripts read the lane's size from its LEF and derive everything
-again, so a new lane outline changes the figures but not the rules. The
+The numbers below are for the lane's outline at its first placement, 89.64
+by 179.28 um (the plan had about 85 by 170). The floorplan scripts read the
+lane's size from its LEF and derive everything again, so a new lane outline
+changes the figures but not the rules. The
 derivation is in ``flow/slice/outline.tcl``, and ``make slice-check`` holds
 the result to the targets.
 
@@ -20,13 +21,13 @@ Outline
 Width comes from the lanes. With margins of 5 um at the west, east and south
 edges and channels of at least 10 um, the lanes take::
 
-    width = 5 + 7 x pitch + 85.32 + 5,   pitch = 85.32 + 10 -> 95.472
+    width = 5 + 7 x pitch + 89.64 + 5,   pitch = 89.64 + 10 -> 99.792
 
 The lane pitch, the first lane origin and the die width are rounded up to a
 multiple of 0.432 um, which is a whole number of placement sites (0.054 um)
 and of M1 to M5 tracks (0.036 and 0.048 um). The lane's own tracks and its M5
 pins then line up with the top's, so the router reaches every lane pin on a
-track. The width comes to 764.208 um and every channel to 10.152 um.
+track. The width comes to 798.768 um and every channel to 10.152 um.
 
 Height comes from the aspect ratio. The requirements want about 3:1 both
 before and after a strip of 6% of the height is ceded along the north edge.
@@ -45,15 +46,15 @@ so H = W / 2.909, rounded up to whole rows of 0.27 um.
      - aspect
      - strip above the lanes (um)
    * - base
-     - 764.208 x 262.980
+     - 798.768 x 274.860
      - 2.906
-     - 87.21
+     - 90.45
    * - ceded
-     - 764.208 x 247.320
-     - 3.090
-     - 71.55
+     - 798.768 x 258.390
+     - 3.091
+     - 73.98
 
-The cede is 58 rows, 15.66 um (5.95% of the base height). It is taken from
+The cede is 61 rows, 16.47 um (5.99% of the base height). It is taken from
 the top of the strip, so the lanes, the west, east and south pins and the
 grid below the cut keep their places, and only the north pins move down with
 the edge. Nothing fixed is placed in the top 20 um of the base strip.
@@ -67,7 +68,7 @@ Lanes, channels and rows
    * - item
      - value
    * - lane origins (x, um)
-     - 5.184 + n x 95.472, n = 0 to 7
+     - 5.184 + n x 99.792, n = 0 to 7
    * - lane origin (y, um)
      - 5.13 (19 rows)
    * - channels
@@ -75,7 +76,7 @@ Lanes, channels and rows
    * - margins
      - west 5.184, east 5.400, south 5.130 um
    * - strip
-     - 87.21 um, from y = 175.77 to the north edge
+     - 90.45 um, from y = 184.41 to the north edge
 
 The channels carry no cells. Rows exist only in the strip: a row beside a
 lane would be a piece of under 10 um, too short for a well tap, so the rows
@@ -93,8 +94,8 @@ ingress pins, and the results queue over the last lane, next to the results
 pins. The regions are inclusive, so other cells and later buffers may share
 them, and all of them stay below the top 20 um of the strip.
 
-The top holds about 31,500 cells after synthesis and 35,600 after placement
-(7,050 um2 with taps and repair buffers), so the strip is only about 11%
+The top holds about 32,900 cells after synthesis and 38,500 after placement
+(7,420 um2 with taps and repair buffers), so the strip is only about 10%
 full. Its size is set by the aspect ratio and by the wires that
 cross it, not by the cells: the 216-bit beat bus, the eight 118-bit row feeds
 and the result bus all run east and west in the strip, because the lanes
@@ -115,8 +116,8 @@ Each group is centred on the point given.
      - centred on
    * - west, top down
      - ``ing_valid``, ``ing_tag[23:0]``, ``ing_data[191:0]``
-     - middle of the band from the strip's bottom (175.77) to 20 um below
-       the base north edge (242.98)
+     - middle of the band from the strip's bottom (184.41) to 20 um below
+       the base north edge (254.86)
    * - east, top down
      - ``res_ready``, ``res_valid``, ``res_data[63:0]``
      - the same band
@@ -141,7 +142,7 @@ Each group is centred on the point given.
      - ``stat_flags[7:0]``
      - middle of the channel between ``u_lane6`` and ``u_lane7``
 
-The 217 ingress pins span 62.2 um of the 67.2 um band. West and east pins
+The 217 ingress pins span 62.2 um of the 70.45 um band. West and east pins
 sit in the strip and below its top 20 um, so the ceded revision keeps them
 exactly. Each lane's scan ports go straight up to its own north pins.
 
@@ -151,7 +152,7 @@ M7 reservation
 Signals route on M2 to M7. M7 is vertical, and every third M7 track across
 the whole slice is kept free for chip routes that cross it. Counting the M7
 tracks from the west edge (the first at x = 0.016 um, then every 0.064 um),
-tracks 2, 5, 8 and so on are reserved: 3,980 tracks, each covered by a
+tracks 2, 5, 8 and so on are reserved: 4,160 tracks, each covered by a
 routing blockage over the full height (``flow/slice/m7_reserve.tcl``). The
 blockages go in after the power grid, whose M7 straps are placed on the free
 tracks by construction, and the target check shows that no M7 shape of the
@@ -198,24 +199,25 @@ spacing rules of V6 and V8. Over each lane the channel SRAMs stand in a
 column against its west and east edges, so the pairs are three times as
 dense there as elsewhere.
 
-The M7 pairs are not the weak part of the path. Over one lane about 140 VDD
-straps cross 31 of the lane's M6 VDD straps, so some 4,000 short segments of
-M7 share the lane's 85 mA, and together they drop well under 1 mV.
+The M7 pairs are not the weak part of the path. Over one lane about 150 VDD
+straps cross 32 of the lane's M6 VDD straps, so some 4,800 short segments of
+M7 share the lane's 83 mA, and together they drop well under 1 mV.
 
 Bump array
 ----------
 
 The supply comes from a regular bump array above the slice: bumps 40 um
 apart in x and y, starting at (20, 20) from the slice's south-west corner,
-VDD and VSS alternating in a checkerboard, each on a 20 um pad. The slice
-holds 19 columns and 6 rows, 57 bumps of each net, and the same array serves
-the ceded revision, whose top pad row ends at 230 um.
+VDD and VSS alternating in a checkerboard, each on a 20 um pad. The base
+slice holds 20 columns and 7 rows, 70 bumps of each net. The ceded revision
+loses the top row (at y = 260 um), whose pads would cross its north edge,
+and keeps 60 of each.
 
 The M8 and M9 grid is laid out around the bumps. The VSS straps stand 2.5 um
 off each bump column (and row), the VDD straps 7.5 um off, so every pad
 covers two straps of its own net. In the drop analysis each bump is its pad:
 source points on each M9 strap of the bump's net under the pad, one per 2 um
-of strap (1,140 points a net).
+of strap (1,400 points a net in the base revision).
 
 IR drop
 -------
@@ -233,32 +235,49 @@ floorplan (``flow/slice/ir.tcl``), before any routing, at the typical corner
 - A gated clock's switching power is moved from its clock gate onto the flops
   behind it, since the clock tree will draw it there. Left on the gate, it
   made a hot spot of one cell that the layout will not have.
-- Each lane's 28,000 cells at the mean power of a top cell (1.45 uW), plus
-  its SRAMs: 58.7 mW a lane.
+- Each lane's 28,000 cells at the mean power of a top cell (1.42 uW), plus
+  its SRAMs: 57.8 mW a lane.
 
 .. list-table::
    :header-rows: 1
 
-   * - net
+   * - revision
+     - net
      - worst drop
      - share of 0.7 V
      - share of 0.63 V
-   * - VDD
-     - 5.2 mV
-     - 0.74%
-     - 0.82%
-   * - VSS
+   * - base
+     - VDD
+     - 4.8 mV
+     - 0.69%
+     - 0.77%
+   * - base
+     - VSS
+     - 4.5 mV
+     - 0.64%
+     - 0.71%
+   * - ceded
+     - VDD
+     - 7.0 mV
+     - 1.00%
+     - 1.12%
+   * - ceded
+     - VSS
      - 6.3 mV
      - 0.90%
      - 1.00%
 
-The total is 516 mW, 2.6 W/mm2, above the plan's 2.2 W/mm2 because the top
-has 1.75 times the planned 18,000 cells. The worst nodes are the lanes' connections
-in the middle of the slice's height, where current from the M6 straps meets
-the bump array. These figures are estimates: the lane's power is not yet its
-own run's, and the lane's M6 straps were taken from its grid plan (a pair
-every 5.4 um). The run writes the bump points for the sign-off configuration
-as ``power_sources.toml`` beside its report (``build/slice/reports/base``).
+The total is 510 mW, 2.3 W/mm2 over the base die, a little above the plan's
+2.2 W/mm2 because the top has 1.8 times the planned 18,000 cells. In the base
+revision the worst nodes are top cells at the foot of the strip, over the
+lanes' tops. The ceded revision is worse at its north edge, which lies 28 um
+beyond its last row of pads. Both stay well inside the slice's 2.4%.
+
+These figures are estimates: the lane's power is ours, not yet that of its
+own run, and its activity of 0.2 is a guess, not the workload's. The lane's
+M6 straps are those of its LEF at the first placement. The run writes the
+bump points for the sign-off configuration as ``power_sources.toml`` beside
+its report (``build/slice/reports/base``).
 
 Scan
 ----
