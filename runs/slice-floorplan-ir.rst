@@ -76,11 +76,23 @@ The last run, with 31,541 top cells at 1.45 uW and 58.7 mW a lane (516 mW,
 
 That is well inside the slice's 2.4%.
 
+With the lane's own LEF (89.64 by 179.28 um, its M6 straps a pair every
+5.4 um) the die grew to 798.768 by 274.860 um and the bump array to 20 by 7
+bumps. Our lane power estimate stayed (57.8 mW a lane, 510 mW in all)::
+
+    base   VDD worst drop 4.84 mV, 0.69% of 0.70 V, 0.77% of 0.63 V
+    base   VSS worst drop 4.49 mV, 0.64% of 0.70 V, 0.71% of 0.63 V
+    ceded  VDD worst drop 7.03 mV, 1.00% of 0.70 V, 1.12% of 0.63 V
+    ceded  VSS worst drop 6.29 mV, 0.90% of 0.70 V, 1.00% of 0.63 V
+
+The ceded revision loses its top bump row, so its worst nodes sit at its new
+north edge, 28 um beyond the last row of pads.
+
 Not checked
 -----------
 
-The lane's own power and its real M6 straps (the placeholder stands in for
-both). The activity of 0.2 is a guess, not the workload's. The sign-off
-command's drop check needs a routed DEF and the bump points in the sign-off
-configuration, so it has not run; the points are written to
+The lane's own power (our estimate stands in for it). The activity of 0.2 is
+a guess, not the workload's. The sign-off command's drop check needs a
+routed DEF and the bump points in the sign-off configuration, so it has not
+run; the points are written to
 ``build/slice/reports/base/power_sources.toml``.

@@ -112,23 +112,64 @@ placement step ends with the flow's setup repair, which takes it in:
      - 0
      - ``u_router.lookup_lane[0]``
 
+With the lane's own views
+-------------------------
+
+Once the lane's placed-stage views came (LEF of 89.64 by 179.28 um and
+Liberty per corner, with estimated clocks), the outline grew to 798.768 by
+274.860 um and the run gave::
+
+    worst slack max 38.7
+    tns max 0.0
+
+with three pins over the slew limit, on a net that the setup repair had
+driven from an ``INVxp67``. The flow's repair step after placement does not
+apply the list of barred cells, so its rebuilt logic brought in 116 of the
+small xp cells that synthesis and every other step keep out. A hook now
+applies the list before that repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - xp cells
+     - slew misses
+   * - lane views, repair without the list
+     - +38.7
+     - 0
+     - 116
+     - 3
+   * - lane views, repair with the list
+     - +34.8
+     - 0
+     - 0
+     - 0
+
 Worst paths now
 ---------------
 
 ::
 
-    u_router.lookup_lane[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  935.2  862.1   73.1 (MET)
-    u_router.lookup_slot[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  935.8  861.7   74.1 (MET)
-    u_router.lookup_slot[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  933.7  855.4   78.3 (MET)
-    u_readback.reserved[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  928.2  847.2   81.0 (MET)
+    u_router.lookup_map[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  940.6  905.8   34.8 (MET)
+    u_router.lookup_map[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  938.7  903.3   35.4 (MET)
+    u_router.lookup_map[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  939.5  899.9   39.7 (MET)
+    u_router.lookup_lane[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  938.9  889.0   49.9 (MET)
 
-Timing at placement is within the 5% (50 ps) target with margin. The
-router's lookup is the closest: the map read for a first beat, which now
-runs from the router in the west half to the taps across the strip.
+All of them start at the elastic buffer's read pointer
+(``u_ingress.read_binary[2]`` and ``[0]``): the pointer selects one of the
+eight entries, the entry's UE field indexes the committed map, and the map
+entry is registered in the router, all in one core cycle. The next closest
+is ``res_ready`` to ``u_results_queue.count[4]`` (51 ps). Timing at placement
+is within the 5% (50 ps) target with margin, but the read-pointer path is
+the one to shorten in the RTL if the tree or the wires take more than
+expected, for example by registering the UE field of the entry before the
+map read.
 
 Not checked
 -----------
 
-The lane ports (placeholder Liberty), hold (ideal clocks), and the shift
-mode. The placed top has about 35,600 cells, 7,050 um2, 10.6% of the strip's
-rows.
+Hold (ideal clocks) and the shift mode. The lane's views come from its first
+placement with an estimated tree, so lane-port paths are estimates. The
+placed top has 38,503 cells, 7,422 um2, 10.3% of the strip's rows.
