@@ -41,6 +41,8 @@ exist ended with status 1 too.
 Current result
 --------------
 
+With the lane's placed-stage views (89.64 by 179.28 um):
+
 .. list-table::
    :header-rows: 1
 
@@ -49,11 +51,18 @@ Current result
      - result
    * - base
      - global placement
-     - 24 passed, 0 failed
+     - 25 passed, 0 failed
    * - ceded
      - floorplan
-     - 19 passed, 0 failed
+     - 20 passed, 0 failed
 
-With the lane placeholder the chains are 2,035 (five), 2,033 and 968 (two)
-flops long. The lane outline and the top's RTL are still moving, so the
-figures will change; the rules will not.
+::
+
+    PASS outline/aspect: base revision 798.768 x 274.860 um, 2.906 to 1
+    PASS outline/aspect: ceded revision 798.768 x 258.390 um, 3.091 to 1
+    PASS outline/cede: 16.47 um ceded, 5.99% of the base height
+    PASS lanes/channels: channels 10.152 10.152 10.152 10.152 10.152 10.152 10.152 um, limit 12
+    PASS m7/blockages: 4160 of 4160 reserved tracks blocked over the full height
+    PASS scan/chains: eight chains from scan_in[32..39] to their scan_out, lengths 2059 2059 2059 2059 2059 2059 968 968
+
+The whole target takes about 30 s after synthesis.
