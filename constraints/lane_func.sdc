@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# The SRAMs have a typical view only, so their own delays take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
 # Scan shift is off in this mode.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -23,5 +27,5 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 550 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
-set_output_delay {*}$outside -max 450 $lane_outputs
+set_output_delay {*}$outside -max 550 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
