@@ -104,8 +104,15 @@ $(LANE_PLACE_REPORTS)/summary.txt: $(LANE_STAMPS)/place_report
 	LANE_DB=$(CURDIR)/$(LANE_RESULTS)/3_place.odb LANE_REPORTS=$(CURDIR)/$(@D) \
 	  $(call run_layout_script,flow/lane/check_targets.tcl) > $(@D)/targets.log 2>&1 || { grep FAIL $(@D)/targets.log; exit 1; }
 
+# DEF copies for readers of the layout other than the router
+LANE_DEFS := $(LANE_BUILD)/defs
+
+$(LANE_DEFS)/%.def: $(LANE_RESULTS)/%.odb flow/lane/write_def.tcl
+	@mkdir -p $(@D)
+	LANE_DB=$(CURDIR)/$< LANE_DEF_OUT=$(CURDIR)/$@ $(LANE_LOCK) $(call run_layout_script,flow/lane/write_def.tcl) > $@.log 2>&1
+
 .PHONY: lane-place
-lane-place: $(LANE_PLACE_REPORTS)/summary.txt
+lane-place: $(LANE_PLACE_REPORTS)/summary.txt $(LANE_DEFS)/3_place.def
 	@cat $<
 	@tail -1 $(LANE_PLACE_REPORTS)/targets.log
 
@@ -134,7 +141,7 @@ lane-views: $(LANE_VIEWS)/tpmi_lane.lef
 LANE_CHECKS := $(LANE_BUILD)/reports/checks
 
 .PHONY: lane-gpl-check
-lane-gpl-check: $(LANE_RESULTS)/3_3_place_gp.odb
+lane-gpl-check: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_DEFS)/3_3_place_gp.def
 	@mkdir -p $(LANE_CHECKS)
 	@status=0; \
 	for sdc in $(LANE_SDC) $(LANE_SHIFT_SDC); do \
