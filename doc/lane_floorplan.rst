@@ -66,13 +66,13 @@ of 0.27 um. A margin of 1.08 um (20 sites) at the west and east and 2.16 um
      - 88.56, 177.12
 
 The outline stays fixed while the RTL changes, so that the slice can rely on
-it. The RTL of the placed lane has grown to 27,690 cells and 4,276 um2 in the
-scan netlist.
+it. The placed lane comes from 27,253 cells and 4,239 um2 in the scan
+netlist.
 
-Placement has already added part of the growth (4,276 to 4,387 um2 with port
+Placement has already added part of the growth (4,239 to 4,346 um2 with port
 buffers, the scan_en tree and setup repair), so the target check takes the
-placed cell area times 1.17 as the routed area. The placed lane fills 49.7% of
-the core, and 54.6% is expected once routed.
+placed cell area times 1.17 as the routed area. The placed lane fills 49.5% of
+the core, and 54.3% is expected once routed.
 ``check_targets.tcl`` accepts 51 to 57% for that estimate.
 
 The 20% is a middle figure. Scan netlists on ASAP7 have grown 8 to 24% on
@@ -231,16 +231,16 @@ The lane has one clock, ``clk_core``, and no crossing. Its 19 clock gates are
 the kit's ``ICGx1`` inside ``tpmi_clock_gate``, with ``scan_en`` on their
 test enable. At placement the clock is ideal. The views for the slice carry
 an insertion delay from a trial tree built on the placed lane and thrown away
-afterwards, 208 to 264 ps at SS, 149 to 189 ps at TT and 114 to 147 ps at FF.
+afterwards, 209 to 262 ps at SS, 148 to 188 ps at TT and 112 to 146 ps at FF.
 The lane's real tree is built after placement.
 
 Timing at placement
 -------------------
 
-At the slow corner, with scan flops, clock gates, 5% derates and 30 ps of
-uncertainty, detailed placement left 7 endpoints failing, worst -56.0 ps. The
-setup repair that follows detailed placement (``repair.tcl``) brings the lane
-to +22.1 ps with no failing endpoint. The run record on placement timing
+At the slow corner, with scan flops, clock gates, 5% derates (10% on the
+SRAMs) and 30 ps of uncertainty, detailed placement leaves 2 endpoints
+failing, worst -12.8 ps. The setup repair that follows detailed placement
+(``repair.tcl``) brings the lane to +21.2 ps with no failing endpoint. The run record on placement timing
 has the paths.
 
 Checks

@@ -90,7 +90,7 @@ Current result
 
 The database at global placement passes every target::
 
-    PASS utilization: 49.7% placed, 54.6% expected once routed, of 15306 um2
+    PASS utilization: 49.5% placed, 54.3% expected once routed, of 15306 um2
     PASS column_spacing: 54.0 um between the columns
     PASS taps: 648 rows, 0 without a tap, 0 under 14 um
     PASS scan_chains: 4 chains of 1172 1173 1173 1173 flops, 0 flops outside them

@@ -44,28 +44,26 @@ Before and after
      - core (um2)
      - placed utilization
      - expected once routed
-     - WNS after detailed placement (ps)
      - column spacing (um)
    * - plan
      - 85.32 x 170.64
      - 13,831
      - 54.5% (global placement)
      - about 60%
-     - -40.3 (no setup repair)
      - 49.7
    * - derived
      - 89.64 x 179.28
      - 15,306
-     - 49.7%
-     - 54.6%
-     - -56.0 before repair, +22.1 after
+     - 49.5%
+     - 54.3%
      - 54.0
 
-The first row was run on the first RTL, the second on the RTL of the placed
-lane, which has 27,690 cells in the scan netlist. The larger outline did not
-help timing before repair: the worst path
-(reference select and multiply in the tracker) is mostly logic, and its
-cells spread further apart. Setup repair at placement closes it, as the
+The first row was run on the first RTL, the second on the RTL and constraints
+of the placed lane (27,253 cells in the scan netlist). At the plan's outline
+the first RTL reached -40.3 ps after detailed placement, with no setup repair
+yet. At the derived outline a later RTL reached -56.0 ps. Its worst path (a
+reference select and a multiply in the tracker) is mostly logic, and the
+larger outline spread its cells further apart. Setup repair at placement closes it, as the
 placement timing record shows.
 
 Open

@@ -60,44 +60,71 @@ not read the list of barred cells, so repair saw none. ``repair.tcl`` now sets
 that list first, and the check follows chains through buffers and inverters
 of any kind.
 
+Constraints
+-----------
+
+The early sign-off run then showed two faults in the constraints: the SRAMs,
+which have a typical view only, need 10% derates, and the lane's port limits
+read an output budget of 550 ps as ``set_output_delay -max 550``, where we had
+written 450. With both fixed, synthesis gave a different netlist (27,258 cells
+against 27,695), and detailed placement left 2 endpoints failing in the filter,
+worst -12.8 ps. Setup repair closed them.
+
 Before and after
 ----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - constraints
+     - stage
      - WNS (ps)
      - TNS (ps)
      - failing endpoints
      - hold WNS, ideal clock (ps)
      - standard cell area (um2)
-   * - after detailed placement
+   * - first
+     - after detailed placement
      - -56.0
      - -199.9
      - 7
      - 9.9
      - 4,309
-   * - after setup repair
+   * - first
+     - after setup repair
      - +22.1
      - 0
      - 0
      - 18.1
      - 4,387
+   * - current
+     - after detailed placement
+     - -12.8
+     - -23.4
+     - 2
+     - not measured
+     - 4,349
+   * - current
+     - after setup repair
+     - +21.2
+     - 0
+     - 0
+     - 9.9
+     - 4,346
 
-The worst paths after repair, from ``build/lane/reports/place/setup.rpt``::
+The worst paths of the placed lane, from ``build/lane/reports/place/setup.rpt``::
 
-    u_tracker.derotate_samples[39] -> u_tracker.g_port[1].u_derotator.i_sin[20]   22.1 (MET)
-    u_occasion.end_weight[4]       -> u_scorer.smoothed[27]                        23.7 (MET)
-    u_occasion.end_weight[4]       -> u_scorer.smoothed[34]                        23.7 (MET)
+    u_occasion.occ_cfg[35]      -> u_tracker.tag_slope[3][17]                 21.2 (MET)
+    u_tracker.derotate_sine[2]  -> u_tracker.g_port[0].u_derotator.i_sin[20]  22.0 (MET)
+    u_tracker.derotate_sine[1]  -> u_tracker.g_port[1].u_derotator.q_sin[20]  22.3 (MET)
 
-Repair resized 10,743 cells, 9,067 of them to another threshold, removed 264
-buffers and inserted 259. SLVT cells are 2,282 of the 29,022 placed cells (7.9%), under the
-32% limit.
+The last repair resized 13 cells, removed 273 buffers and inserted 200. SLVT
+cells are 3,469 of the 28,570 placed cells (12.1%), under the 32% limit.
 
-A path from ``correlate_stream`` that pre-selects the reference bytes a cycle
-earlier in the RTL would leave repair less to do, and it would help the
-fast-corner and routed timing.
+The tracker's reference select and multiply (from ``correlate_stream`` to
+``prod_*``) and the derotator multiplies stay the paths with the least margin.
+Selecting the reference bytes a cycle earlier in the RTL would leave repair
+less to do there once the tree and the wires are real.
 
 Not checked
 -----------

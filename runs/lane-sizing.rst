@@ -39,22 +39,22 @@ last two rows. The synthesis logs are among the log excerpts under
      - 3,584 above
    * - placed
      - 2
-     - 27,695
+     - 27,258
      - 4,691
-     - 7,030
-     - 305 below
+     - 6,993
+     - 742 below
    * - placed
      - 4
-     - 31,342
+     - 31,400
      - 5,123
-     - 7,578
-     - 3,342 above
+     - 7,580
+     - 3,400 above
 
 Two ports a cycle is nearer, and the package keeps ``PORTS_PER_CYCLE = 2``.
-The placed lane at two ports has 29,022 cells once scan flops, port buffers,
+The placed lane at two ports has 28,570 cells once scan flops, port buffers,
 the scan_en tree and setup repair are in.
 
-Every build met the clock by the synthesis estimate, with 0 to 4 ps to spare.
+Every build met the clock by the synthesis estimate, with 0 to 2 ps to spare.
 
 Notes
 -----
