@@ -50,6 +50,18 @@ set power_layers [lsort -unique $power_layers]
 verdict routing/supply [expr {"M9" in $power_layers && "M8" in $power_layers && "Pad" ni $power_layers}] \
   "supply shapes on [join $power_layers {, }]"
 
+# Every shape of each supply net, the lanes' supply pins included, must
+# hang together. Cells are not judged, since they are legal only after
+# detailed placement.
+set loose_nets {}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -floorplanning}]} {
+    lappend loose_nets $net_name
+  }
+}
+verdict grid/connected [expr {![llength $loose_nets]}] \
+  [expr {[llength $loose_nets] ? "parts cut off on $loose_nets" : "VDD and VSS each in one piece"}]
+
 set signal_top {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
