@@ -300,7 +300,8 @@ Checks
 ``make slice-check`` runs the flow through global placement for the base
 revision and through the floorplan for the ceded one, and holds each to its
 targets (``flow/slice/check_targets.tcl``): routing layers M2 to M7 in the
-flow settings, supply shapes up to M9 and pins on M4 and M5 only; the aspect
+flow settings, supply shapes up to M9 and pins on M4 and M5 only; each
+supply net in one piece, the lanes' supply pins included; the aspect
 ratio (2.85 to 3.15) and height of each revision and the cede of 6%; lanes
 west to east, all R0, fixed, in one row, with channels of at most 12 um and
 margins of at least 5 um; the placement regions, with no cell outside its
