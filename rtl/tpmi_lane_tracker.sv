@@ -44,6 +44,7 @@ module tpmi_lane_tracker
 
   localparam int P = PORTS_PER_CYCLE;
   localparam int R = CYCLES_PER_ROW;
+  localparam int ROW_BEAT_BITS = (R > 1) ? $clog2(R) : 1;
 
   // loop filter update
   typedef struct packed {
@@ -247,9 +248,16 @@ module tpmi_lane_tracker
   assign fetch_beat = angle_valid ? 2'd0 : fetch_next;
   assign data_pop = fetch_valid && fetch_beat == 2'(R - 1);
 
+  // Beat numbers are two bits for every P, so only the bits that a row can use select the ports.
+  logic [ROW_BEAT_BITS-1:0] fetch_slot;
+  logic [ROW_BEAT_BITS-1:0] correlate_slot;
+
+  assign fetch_slot = (R > 1) ? fetch_beat[ROW_BEAT_BITS-1:0] : '0;
+  assign correlate_slot = (R > 1) ? correlate_beat[ROW_BEAT_BITS-1:0] : '0;
+
   always_ff @(posedge gated_clk) begin
     derotate_beat <= fetch_beat;
-    derotate_samples <= data_row[24 * P * int'(fetch_beat) +: 24 * P];
+    derotate_samples <= data_row[24 * P * int'(fetch_slot) +: 24 * P];
   end
 
   // derotation
@@ -267,9 +275,9 @@ module tpmi_lane_tracker
 
     // reference, zero while the slot has no history
     assign ref_i[k] = new_slot ? 8'sd0
-                      : reference[64 * int'(correlate_stream) + 16 * (int'(correlate_beat) * P + k) + 8 +: 8];
+                      : reference[64 * int'(correlate_stream) + 16 * (int'(correlate_slot) * P + k) + 8 +: 8];
     assign ref_q[k] = new_slot ? 8'sd0
-                      : reference[64 * int'(correlate_stream) + 16 * (int'(correlate_beat) * P + k) +: 8];
+                      : reference[64 * int'(correlate_stream) + 16 * (int'(correlate_slot) * P + k) +: 8];
 
     always_ff @(posedge gated_clk) begin
       prod_ii[k] <= y_i[k] * ref_i[k];
