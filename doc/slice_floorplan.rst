@@ -78,8 +78,8 @@ Lanes, channels and rows
    * - strip
      - 90.45 um, from y = 184.41 to the north edge
 
-The channels carry no cells. Rows exist only in the strip: a row beside a
-lane would be a piece of under 10 um, too short for a well tap, so the rows
+The channels carry no cells, and rows exist only in the strip. A row beside
+a lane would be a piece of under 10 um, too short for a well tap, so the rows
 of the lane band are removed before the taps go in. The channel between
 ``u_lane3`` and ``u_lane4`` carries the core clock, reset and strobe from the
 south edge up to the strip, and the west margin carries the ingress clock and
@@ -94,12 +94,12 @@ ingress pins, and the results queue over the last lane, next to the results
 pins. The regions are inclusive, so other cells and later buffers may share
 them, and all of them stay below the top 20 um of the strip.
 
-The top holds about 32,900 cells after synthesis and 38,500 after placement
+The top holds about 32,300 cells after synthesis and 38,500 after placement
 (7,420 um2 with taps and repair buffers), so the strip is only about 10%
-full. Its size is set by the aspect ratio and by the wires that
-cross it, not by the cells: the 216-bit beat bus, the eight 118-bit row feeds
-and the result bus all run east and west in the strip, because the lanes
-block M1 to M6 below it.
+full. Its size is set by the aspect ratio and by the wires that cross it,
+not by the cells. The 216-bit beat bus, the eight 118-bit row feeds and the
+result bus all run east and west in the strip, because the lanes block M1 to
+M6 below it.
 
 Pins
 ----
@@ -152,7 +152,7 @@ M7 reservation
 Signals route on M2 to M7. M7 is vertical, and every third M7 track across
 the whole slice is kept free for chip routes that cross it. Counting the M7
 tracks from the west edge (the first at x = 0.016 um, then every 0.064 um),
-tracks 2, 5, 8 and so on are reserved: 4,160 tracks, each covered by a
+tracks 2, 5, 8 and so on are reserved. That is 4,160 tracks, each covered by a
 routing blockage over the full height (``flow/slice/m7_reserve.tcl``). The
 blockages go in after the power grid, whose M7 straps are placed on the free
 tracks by construction, and the target check shows that no M7 shape of the
@@ -206,7 +206,7 @@ M7 share the lane's 83 mA, and together they drop well under 1 mV.
 Bump array
 ----------
 
-The supply comes from a regular bump array above the slice: bumps 40 um
+The supply comes from a regular bump array above the slice, with bumps 40 um
 apart in x and y, starting at (20, 20) from the slice's south-west corner,
 VDD and VSS alternating in a checkerboard, each on a 20 um pad. The base
 slice holds 20 columns and 7 rows, 70 bumps of each net. The ceded revision
@@ -273,8 +273,8 @@ revision the worst nodes are top cells at the foot of the strip, over the
 lanes' tops. The ceded revision is worse at its north edge, which lies 28 um
 beyond its last row of pads. Both stay well inside the slice's 2.4%.
 
-These figures are estimates: the lane's power is ours, not yet that of its
-own run, and its activity of 0.2 is a guess, not the workload's. The lane's
+These figures are estimates. The lane's power is ours, not yet that of its
+own run, and the activity of 0.2 is a guess, not the workload's. The lane's
 M6 straps are those of its LEF at the first placement. The run writes the
 bump points for the sign-off configuration as ``power_sources.toml`` beside
 its report (``build/slice/reports/base``).
@@ -299,14 +299,22 @@ Checks
 
 ``make slice-check`` runs the flow through global placement for the base
 revision and through the floorplan for the ceded one, and holds each to its
-targets (``flow/slice/check_targets.tcl``): routing layers M2 to M7 in the
-flow settings, supply shapes up to M9 and pins on M4 and M5 only; each
-supply net in one piece, the lanes' supply pins included; the aspect
-ratio (2.85 to 3.15) and height of each revision and the cede of 6%; lanes
-west to east, all R0, fixed, in one row, with channels of at most 12 um and
-margins of at least 5 um; the placement regions, with no cell outside its
-own; every pin on its edge, in its order, fixed, and the
-west and east pins in their band; pins unmoved between the revisions; a
-blockage over every reserved M7 track and no grid shape on one; SLVT at most
-32% of the cells; and every scan chain, followed pin by pin from its
-``scan_in`` to its ``scan_out``.
+targets (``flow/slice/check_targets.tcl``):
+
+- signal routing on M2 to M7 in the flow settings, supply shapes up to M9,
+  and pins on M4 and M5 only
+- each supply net in one piece, the lanes' supply pins included
+- the aspect ratio (2.85 to 3.15) and height of each revision, and a cede
+  of 6%
+- lanes west to east, all R0 and fixed, in one row, with channels of at most
+  12 um and margins of at least 5 um
+- the placement regions, with no cell outside its own
+- every pin on its edge, in its order and fixed, the west and east pins in
+  their band, and no pin moved between the revisions
+- a blockage over every reserved M7 track, and no grid shape on one
+- SLVT at most 32% of the cells
+- every scan chain, followed pin by pin from its ``scan_in`` to its
+  ``scan_out``, within one domain, with each synchronizer's stages in order
+
+It prints a line for each target and ends with the count passed and failed,
+and fails the make target if any target fails or the check cannot run.
