@@ -176,3 +176,4 @@ lane-eqcheck: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 
 # The slice's targets live in its own make include.
 include flow/slice/slice.mk
+include ci.mk

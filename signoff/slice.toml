@@ -20,7 +20,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "tpmi_lane"
 lef = "build/lane/views/tpmi_lane.lef"
 gds = "build/lane/final/tpmi_lane.gds"
-lib = { slow = "build/lane/views/tpmi_lane_SS.lib", typical = "build/lane/views/tpmi_lane_TT.lib", fast = "build/lane/views/tpmi_lane_FF.lib" }
+lib = { slow = "build/lane/views/tpmi_lane_place_ss.lib", typical = "build/lane/views/tpmi_lane_place_tt.lib", fast = "build/lane/views/tpmi_lane_place_ff.lib" }
 
 # modes
 [[mode]]
@@ -36,6 +36,19 @@ sdc = ["constraints/slice_shift.sdc"]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# status flags, registered, read by the chip's status collector
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+# tester budget in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # scan is stitched after placement
 [[inserted]]

@@ -1,0 +1,33 @@
+# Landing checks: model, benches, mutants and coverage, the lane through
+# global placement with its equivalence proof, early constraint checks of
+# both levels, and the floorplan targets. `make ci` is the test command.
+
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+CI_JOBS ?= 8
+
+.PHONY: ci model-test bench-lane bench-slice function-lane function-slice early-lane early-slice
+
+ci: model-test bench-lane bench-slice function-lane function-slice lane-gpl-check lane-eqcheck early-lane lane-views slice-check early-slice
+	@echo "ci: every landing check passed"
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+bench-lane:
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/lane-bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/slice-bench
+
+function-lane:
+	$(SIGNOFF) run signoff/lane.toml --only coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lane-function
+
+function-slice:
+	$(SIGNOFF) run signoff/slice.toml --only coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice-function
+
+early-lane: lane-gpl-check
+	$(SIGNOFF) run signoff/lane.toml --early $(LANE_DEFS)/3_3_place_gp.def -j $(CI_JOBS) --out $(CI_OUT)/lane-early
+
+early-slice: lane-views
+	$(MAKE) --no-print-directory slice-early
