@@ -9,6 +9,7 @@ module tpmi_slice_tb;
   localparam int MAX_REPORTS = 20;
 
   localparam longint ING_PERIOD_FS = 1356300;
+  localparam longint OVERFLOW_PERIOD_FS = 700000;
   localparam longint START_RESET_PS = 50000;
   localparam longint MIN_RESET_PS = 40000;
   localparam longint RECOVERY_PS = 100000;
@@ -25,9 +26,12 @@ module tpmi_slice_tb;
 
   // registers
   localparam int REG_STATUS = 6;
+  localparam int REG_COUNT_UNMAPPED = 7;
   localparam int REG_COUNT_READ_DROP = 12;
   localparam logic [31:0] ID_VALUE = 32'h7e4d_0001;
+  localparam logic [7:0] FLAG_OVERFLOW = 8'h01;
   localparam logic [7:0] FLAG_READ_DROP = 8'h04;
+  localparam logic [7:0] FLAG_UNMAPPED = 8'h08;
 
   logic         clk_core;
   logic         clk_ing;
@@ -72,6 +76,7 @@ module tpmi_slice_tb;
   string  ready_mode;
   real    period_ns;
   longint ing_phase_ps;
+  longint ing_period_fs;
 
   initial begin
     case_name = "workload";
@@ -82,6 +87,9 @@ module tpmi_slice_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     ing_phase_ps = 317;
     void'($value$plusargs("ing_phase_ps=%d", ing_phase_ps));
+
+    // only the overflow check runs the writer faster than the reader
+    ing_period_fs = (case_name == "overflow") ? OVERFLOW_PERIOD_FS : ING_PERIOD_FS;
   end
 
   // The time goes through a real variable first, because Verilator rounds $realtime to
@@ -110,7 +118,7 @@ module tpmi_slice_tb;
   endfunction
 
   function automatic longint ing_edge_ps(longint index);
-    return (ing_phase_ps * 1000 + index * (ING_PERIOD_FS / 2) + 500) / 1000;
+    return (ing_phase_ps * 1000 + index * (ing_period_fs / 2) + 500) / 1000;
   endfunction
 
   initial begin
@@ -525,7 +533,7 @@ module tpmi_slice_tb;
       if (channel_beats == 0)
         fail("workload drove no channel beats");
       else begin
-        window_us = real'(last_channel_ps - first_channel_ps + ING_PERIOD_FS / 1000) / 1.0e6;
+        window_us = real'(last_channel_ps - first_channel_ps + ing_period_fs / 1000) / 1.0e6;
         $display("FIGURE rows_per_us %0.2f", 2.0 * channel_beats / window_us);
         $display("FIGURE traffic_start_ns %0d", first_channel_ps / 1000);
         $display("FIGURE traffic_end_ns %0d", last_channel_ps / 1000);
@@ -576,7 +584,7 @@ module tpmi_slice_tb;
     tag[22] = 1'b1;
     data = '0;
     data[191:160] = {2'b10, 6'd0, 8'(first), 8'(length), 8'd0};
-    for (int k = 0; k < length; k++)
+    for (int k = 0; k < 5; k++)
       data[159 - 32 * k -: 32] = words[k];
     return {tag, data};
   endfunction
@@ -603,13 +611,57 @@ module tpmi_slice_tb;
     @(posedge clk_core);
   endtask
 
-  task automatic write_config(logic [31:0] words [5]);
-    send_beat(write_beat(1, 5, words));
+  // bits that a register keeps, 0 for one that ignores writes
+  function automatic logic [31:0] write_mask(int address);
+    if (address >= 1 && address <= 4)
+      return 32'h0000_00ff;
+    if (address == 5)
+      return 32'h0000_ffff;
+    if (address >= 16)
+      return 32'hf7f7_f7f7;
+    return 32'h0;
+  endfunction
+
+  // A write of more than five words continues in beats of six words without the start bit.
+  task automatic write_registers(int first, logic [31:0] words [$]);
+    logic [23:0]  tag;
+    logic [191:0] data;
+    logic [31:0]  head [5];
+
+    for (int k = 0; k < 5; k++)
+      head[k] = (k < words.size()) ? words[k] : $urandom;
+    send_beat(write_beat(first, words.size(), head));
+    for (int beat = 0; 5 + 6 * beat < words.size(); beat++) begin
+      tag = '0;
+      tag[23] = 1'b1;
+      for (int k = 0; k < 6; k++)
+        data[191 - 32 * k -: 32] = (5 + 6 * beat + k < words.size()) ? words[5 + 6 * beat + k] : $urandom;
+      send_beat({tag, data});
+    end
+  endtask
+
+  function automatic void commit_words(int first, logic [31:0] words [$]);
+    for (int k = 0; k < words.size(); k++)
+      if (write_mask(first + k) != 0)
+        committed[first + k] = words[k] & write_mask(first + k);
+  endfunction
+
+  // loop settings, then a window of other registers, read-only ones included, then the strobe
+  task automatic write_config(logic [31:0] gains [5], int first, int length);
+    logic [31:0] words [$];
+    logic [31:0] window [$];
+
+    for (int k = 0; k < 5; k++)
+      words.push_back(gains[k]);
+    for (int k = 0; k < length; k++)
+      window.push_back($urandom);
+    write_registers(1, words);
+    write_registers(first, window);
     #30;
     send_strobe();
     #30;
-    for (int k = 0; k < 5; k++)
-      committed[1 + k] = words[k];
+    commit_words(1, words);
+    commit_words(first, window);
   endtask
 
   task automatic expect_read(int first, int length, ref logic [63:0] list [$]);
@@ -675,6 +727,62 @@ module tpmi_slice_tb;
       fail($sformatf("stat_flags %02h, expected only the read-drop flag", stat_flags));
   endtask
 
+  // With the writer at 700 ps against a 1 ns reader the elastic buffer fills, and beats
+  // that find it full are dropped and flagged. Unmapped channel beats are counted as they
+  // are read, so the count shows how many got through, and a read afterwards must be
+  // whole and correct.
+  localparam int OVERFLOW_BEATS = 64;
+
+  task automatic run_overflow();
+    logic [63:0] list [$];
+    int          from;
+    int          status_index;
+    int          count_index;
+    int          unmapped;
+
+    reset_committed();
+    wait_until_ps(START_RESET_PS + RECOVERY_PS + 50000);
+
+    for (int b = 0; b < OVERFLOW_BEATS; b++)
+      void'(queue_beat({24'h3f0000 | 24'(b % 8) << 7, {6{$urandom}}}, now_ps()));
+    wait (beat_next == beat_count);
+    #300;
+
+    from = got_count;
+    send_beat(read_beat(REG_STATUS, 7));
+    wait_words(from + 7, 2000000);
+    #(EXTRA_WAIT_PS / 1000.0);
+    if (got_count - from != 7) begin
+      fail($sformatf("overflow: %0d words for a read of 7", got_count - from));
+      return;
+    end
+
+    status_index = from;
+    count_index = from + REG_COUNT_UNMAPPED - REG_STATUS;
+    unmapped = got_word[count_index][31:0];
+    if (got_word[status_index] !== readback_word(REG_STATUS, FLAG_OVERFLOW | FLAG_UNMAPPED))
+      fail($sformatf("overflow: STATUS word %016h, expected flags %02h", got_word[status_index],
+                     FLAG_OVERFLOW | FLAG_UNMAPPED));
+    if (got_word[count_index][63:32] !== readback_word(REG_COUNT_UNMAPPED, 0) >> 32
+        || unmapped < 8 || unmapped >= OVERFLOW_BEATS)
+      fail($sformatf("overflow: COUNT_UNMAPPED word %016h, expected 8 to %0d beats", got_word[count_index],
+                     OVERFLOW_BEATS - 1));
+    for (int a = REG_STATUS + 1; a <= REG_COUNT_READ_DROP; a++)
+      if (a != REG_COUNT_UNMAPPED && got_word[from + a - REG_STATUS] !== readback_word(a, 0))
+        fail($sformatf("overflow: word %016h, expected a zero count", got_word[from + a - REG_STATUS]));
+    if (stat_flags !== (FLAG_OVERFLOW | FLAG_UNMAPPED))
+      fail($sformatf("overflow: stat_flags %02h", stat_flags));
+
+    // the buffer still passes a read whole after an overflow
+    from = got_count;
+    send_beat(read_beat(0, 6));
+    expect_read(0, 6, list);
+    wait_words(from + list.size(), 2000000);
+    #(EXTRA_WAIT_PS / 1000.0);
+    compare_words(from, list, "overflow");
+    $display("overflow: %0d of %0d beats got through", unmapped, OVERFLOW_BEATS);
+  endtask
+
   // Each step commits a known configuration, sends a read whose beat is crossing the
   // elastic buffer as a minimum-length reset arrives, sends another read while the
   // reset is low, accesses the ports in the first cycle after the reset and reads
@@ -699,13 +807,19 @@ module tpmi_slice_tb;
       longint      release_ps;
       int          from;
       int          index;
+      int          window_first;
+      int          window_length;
 
       for (int k = 0; k < 5; k++)
-        words[k] = 32'(step * 5 + k + 1) | (k == 4 ? 32'h0100 : 32'h0);
+        words[k] = 32'(step * 5 + k + 1) | 32'h5a00_0000 | (k == 4 ? 32'h0100 : 32'h0);
       crossing.delete();
       first_access.delete();
       after.delete();
-      write_config(words);
+      window_first = 6 + (step * 7) % 26;
+      window_length = 1 + (step * 5) % 12;
+      if (window_first + window_length > 32)
+        window_length = 32 - window_first;
+      write_config(words, window_first, window_length);
       expect_read(0, 6, crossing);
 
       // crossing beat two ingress periods ahead, so the earliest reset is still to come
@@ -824,6 +938,8 @@ module tpmi_slice_tb;
     case (case_name)
       "hold_ready":
         run_hold_ready();
+      "overflow":
+        run_overflow();
       "reset_core":
         run_reset_steps(1'b1, 1'b0);
       "reset_ingress":
