@@ -31,3 +31,5 @@ early-lane: lane-gpl-check
 
 early-slice: lane-views
 	$(MAKE) --no-print-directory slice-early
+
+include pictures.mk
