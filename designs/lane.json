@@ -48,7 +48,10 @@
       "+case=slots",
       "+case=config_midway",
       "+case=abort_and_restart",
-      "+case=basic +taken=slow"
+      "+case=basic +taken=slow",
+      "+case=faint",
+      "+case=abort_tail",
+      "+case=store_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,9 @@ FULL_BAND = list(range(model.PRBS))
 # Groups 0 to 5 and 32 keep the first and last rows of a full band in about
 # a fifth of the cycles
 SHORT_BAND = list(range(48)) + list(range(256, 264))
+# The first and last PRB alone: eight rows, one group written, and a result
+# within a hundred cycles
+EDGE_BAND = [0, model.PRBS - 1]
 
 # Generator margins, a little wider than the model's own limits because the
 # bench moves a beat to the next ingress edge and a strobe to the next core
@@ -46,7 +49,7 @@ class UeChannel:
     noise walks between occasions with a frequency offset per symbol, and a
     timing drift walks the phase slope over the PRBs."""
 
-    def __init__(self, name, level=None):
+    def __init__(self, name, level=None, snr_db=None):
         rng = random.Random(name)
         self.rng = rng
         self.precoder = rng.randrange(model.PRECODERS)
@@ -67,6 +70,8 @@ class UeChannel:
         self.level = rng.uniform(0.8, 0.95)
         if level is not None:
             self.level = level
+        if snr_db is not None:
+            self.snr_db = snr_db
         self.scale = None
         self.symbol = None
 
@@ -137,10 +142,10 @@ class LaneCase:
         self.symbols = 0
         self.since_change = None
 
-    def channel(self, ue, level=None):
+    def channel(self, ue, level=None, snr_db=None):
         if ue not in self.channels:
             self.channels[ue] = UeChannel("lane/%s/%d" % (self.name, ue),
-                                          level)
+                                          level, snr_db)
         return self.channels[ue]
 
     def add(self, kind, gap, payload=0):
@@ -290,6 +295,67 @@ def lane_abort_and_restart():
     case.reset(40)
     case.occasion(23, 1, SHORT_BAND, gap=0)
     case.occasion(23, 1, SHORT_BAND, gap=0)
+    case.end()
+    return case
+
+
+def lane_faint():
+    case = LaneCase("faint")
+    case.start()
+
+    # Correlations of a few tens put the detector's leading one in its
+    # lowest bits, where the sign handling of a small negative zQ counts.
+    case.channel(9, level=0.012, snr_db=0)
+    for _ in range(4):
+        case.occasion(9, 3, SHORT_BAND, gap=0)
+    case.end()
+    return case
+
+
+def lane_abort_tail():
+    case = LaneCase("abort_tail")
+    case.start()
+    case.occasion(61, 6, SHORT_BAND, gap=0)
+    case.clear(1 << 6)
+
+    # The abort finds the end of UE 30's occasion still in the row FIFO,
+    # with slot 6's first row behind it. The first row takes its pending
+    # clear back, so slot 6 starts new afterwards.
+    case.occasion(30, 2, SHORT_BAND, gap=0)
+    case.occasion(61, 6, SHORT_BAND, gap=0, rows=1)
+    case.abort(4, gap=1)
+    case.occasion(61, 6, SHORT_BAND, gap=0, first_gap=8)
+    case.occasion(30, 2, SHORT_BAND, gap=0)
+
+    # The same on the edge band. The pause before slot 6's first row moves
+    # it from behind five of UE 30's rows to an empty FIFO, one position at
+    # a time.
+    for pause in range(64, 100):
+        case.clear(1 << 6)
+        case.occasion(30, 2, EDGE_BAND, gap=4)
+        case.occasion(61, 6, EDGE_BAND, gap=0, rows=1, first_gap=pause)
+        case.abort(4, gap=0)
+        case.occasion(61, 6, EDGE_BAND, gap=0, first_gap=8)
+    case.end()
+    return case
+
+
+def lane_store_timing():
+    case = LaneCase("store_timing")
+    case.start()
+
+    # Two slots take turns, so that every start reads the state store. The
+    # first occasions write group 0, which the edge band never closes. An
+    # edge-band occasion fits the row FIFO, so up to about 110 cycles the
+    # pause before a first row is hidden behind the lane's backlog, and the
+    # longer ones walk the start across the scorer's reads and writes of
+    # the occasion before.
+    slots = ((14, 0), (39, 1))
+    for ue, slot in slots:
+        case.occasion(ue, slot, SHORT_BAND, gap=0)
+    for pause in range(240):
+        ue, slot = slots[pause % 2]
+        case.occasion(ue, slot, EDGE_BAND, gap=0, first_gap=pause)
     case.end()
     return case
 
@@ -633,7 +699,8 @@ def slice_resets():
 
 
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
-              lane_abort_and_restart]
+              lane_abort_and_restart, lane_faint, lane_abort_tail,
+              lane_store_timing]
 SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets]
 
 
