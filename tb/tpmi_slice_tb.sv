@@ -213,12 +213,16 @@ module tpmi_slice_tb;
     end
   end
 
-  bit hold_ready;
-  bit toggle_state;
+  bit     hold_ready;
+  bit     toggle_state;
+  longint stall_from_ps;
+  longint stall_to_ps;
 
   initial begin
     hold_ready = 1'b0;
     toggle_state = 1'b0;
+    stall_from_ps = 0;
+    stall_to_ps = 0;
   end
 
   always @(negedge clk_core) begin
@@ -230,7 +234,7 @@ module tpmi_slice_tb;
       sym_strobe = 1'b0;
 
     toggle_state = ~toggle_state;
-    if (hold_ready)
+    if (hold_ready || (now_ps() >= stall_from_ps && now_ps() < stall_to_ps))
       res_ready = 1'b0;
     else if (ready_mode == "toggle")
       res_ready = toggle_state;
@@ -435,8 +439,15 @@ module tpmi_slice_tb;
   endtask
 
   // Precoder results are matched in order within each UE, readback words in order among
-  // themselves, as the interface leaves the order between the two kinds free.
-  task automatic compare_case_words();
+  // themselves, as the interface leaves the order between the two kinds free. Where the
+  // ready pattern stalls the results, a UE's results may skip expected words, which the
+  // lanes must have dropped and counted.
+  localparam logic [7:0] FLAG_RESULT_DROP = 8'h40;
+  localparam int REG_COUNT_RESULT_DROP = 10;
+
+  int result_drops;
+
+  task automatic compare_case_words(bit drops_allowed);
     int next_readback;
     int next_result [64];
     int matched;
@@ -445,41 +456,99 @@ module tpmi_slice_tb;
     for (int u = 0; u < 64; u++)
       next_result[u] = 0;
     matched = 0;
+    result_drops = 0;
 
+    // precoder results
     for (int g = 0; g < got_count && g < MAX_WORDS; g++) begin
       logic [63:0] word;
       int          index;
+      int          skipped;
 
       word = got_word[g];
+      if (word[63])
+        continue;
       index = -1;
-      if (word[63]) begin
-        for (int e = next_readback; e < expected_count && index < 0; e++)
-          if (expected[e][63])
+      skipped = 0;
+      for (int e = next_result[word[62:57]]; e < expected_count && index < 0; e++)
+        if (!expected[e][63] && expected[e][62:57] == word[62:57]) begin
+          if (!drops_allowed || expected[e] === word)
             index = e;
-        if (index >= 0)
-          next_readback = index + 1;
-      end
-      else begin
-        for (int e = next_result[word[62:57]]; e < expected_count && index < 0; e++)
-          if (!expected[e][63] && expected[e][62:57] == word[62:57])
-            index = e;
-        if (index >= 0)
-          next_result[word[62:57]] = index + 1;
-      end
+          else
+            skipped++;
+        end
 
       if (index < 0)
         fail($sformatf("extra word %016h at %0d ps", word, got_time[g]));
-      else if (word !== expected[index])
+      else begin
+        next_result[word[62:57]] = index + 1;
+        result_drops += skipped;
+        if (word !== expected[index])
+          fail($sformatf("word %016h at %0d ps, expected %016h (line %0d)", word, got_time[g],
+                         expected[index], index + 1));
+        else
+          matched++;
+      end
+    end
+    for (int u = 0; u < 64; u++)
+      for (int e = next_result[u]; drops_allowed && e < expected_count; e++)
+        if (!expected[e][63] && expected[e][62:57] == u)
+          result_drops++;
+
+    // readback words, with the drops counted in where results were allowed to drop
+    for (int g = 0; g < got_count && g < MAX_WORDS; g++) begin
+      logic [63:0] word;
+      logic [63:0] want;
+      int          index;
+
+      word = got_word[g];
+      if (!word[63])
+        continue;
+      index = -1;
+      for (int e = next_readback; e < expected_count && index < 0; e++)
+        if (expected[e][63])
+          index = e;
+      if (index < 0) begin
+        fail($sformatf("extra word %016h at %0d ps", word, got_time[g]));
+        continue;
+      end
+      next_readback = index + 1;
+      want = expected[index];
+      if (drops_allowed && want[39:32] == REG_STATUS && result_drops > 0)
+        want[7:0] = want[7:0] | FLAG_RESULT_DROP;
+      if (drops_allowed && want[39:32] == REG_COUNT_RESULT_DROP)
+        want[15:0] = want[15:0] + 16'(result_drops);
+      if (word !== want)
         fail($sformatf("word %016h at %0d ps, expected %016h (line %0d)", word, got_time[g],
-                       expected[index], index + 1));
+                       want, index + 1));
       else
         matched++;
     end
 
     if (got_count > MAX_WORDS)
       fail($sformatf("%0d words received, more than the bench keeps", got_count));
-    if (matched != expected_count)
-      fail($sformatf("%0d of %0d expected words matched", matched, expected_count));
+    if (matched + result_drops != expected_count)
+      fail($sformatf("%0d of %0d expected words matched, %0d results dropped", matched,
+                     expected_count, result_drops));
+  endtask
+
+  // Holds res_ready low from 1 us into the channel traffic until 2 us before its end, so
+  // that the results queue fills and lanes must drop results. The case's reads must come
+  // after the stall.
+  task automatic plan_stall();
+    longint first;
+    longint last;
+
+    first = -1;
+    last = -1;
+    for (int b = 0; b < beat_count; b++)
+      if (!beat_payload[b][215]) begin
+        if (first < 0)
+          first = beat_time[b];
+        last = beat_time[b];
+      end
+    stall_from_ps = first + 1000000;
+    stall_to_ps = last - 2000000;
+    $display("res_ready held low from %0d to %0d ps", stall_from_ps, stall_to_ps);
   endtask
 
   // index of the last STATUS word expected, or -1
@@ -500,7 +569,9 @@ module tpmi_slice_tb;
     $display("case %s: %0d beats, %0d strobes, %0d resets, %0d words expected, ready %s",
              case_name, beat_count, strobe_count, core_reset_time.size() + ing_reset_time.size(),
              expected_count, ready_mode);
-    flags_must_stay_clear = (case_name == "workload");
+    flags_must_stay_clear = (case_name == "workload" && ready_mode != "stall");
+    if (ready_mode == "stall")
+      plan_stall();
 
     fork
       replay_core_resets();
@@ -516,12 +587,14 @@ module tpmi_slice_tb;
       #100;
     wait_until_ps(now_ps() + EXTRA_WAIT_PS);
 
-    compare_case_words();
+    compare_case_words(ready_mode == "stall");
+    if (ready_mode == "stall")
+      $display("%0d results dropped while res_ready was held low", result_drops);
 
     status = last_expected_status();
-    if (status >= 0 && stat_flags !== expected[status][7:0])
-      fail($sformatf("stat_flags %02h at the end, last STATUS expected %02h", stat_flags,
-                     expected[status][7:0]));
+    if (status >= 0 && stat_flags !== (expected[status][7:0] | (result_drops > 0 ? FLAG_RESULT_DROP : 8'h0)))
+      fail($sformatf("stat_flags %02h at the end, last STATUS expected %02h with %0d results dropped",
+                     stat_flags, expected[status][7:0], result_drops));
 
     if (case_name == "workload") begin
       real window_us;
@@ -532,7 +605,7 @@ module tpmi_slice_tb;
         fail($sformatf("stat_lane_busy showed only lanes %02h busy", busy_seen));
       if (channel_beats == 0)
         fail("workload drove no channel beats");
-      else begin
+      else if (ready_mode == "always") begin
         window_us = real'(last_channel_ps - first_channel_ps + ing_period_fs / 1000) / 1.0e6;
         $display("FIGURE rows_per_us %0.2f", 2.0 * channel_beats / window_us);
         $display("FIGURE traffic_start_ns %0d", first_channel_ps / 1000);
