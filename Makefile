@@ -137,6 +137,100 @@ $(LANE_VIEWS)/tpmi_lane.lef: $(LANE_STAMPS)/views
 lane-views: $(LANE_VIEWS)/tpmi_lane.lef
 	@ls $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib
 
+# clock tree, hold and setup repair at both corners
+$(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/config.mk flow/lane/clock_tree.tcl flow/lane/post_tree.tcl tools/tools.mk,)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
+	$(LANE_FLOW) $(LANE_TREE_VARS) do-cts > $(LANE_BUILD)/cts.log 2>&1 || { tail -20 $(LANE_BUILD)/cts.log; exit 1; }
+
+# global route, with the flow's repairs on its wires
+$(LANE_STAMPS)/global_route: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SDC) flow/lane/config.mk flow/lane/global_route.tcl,)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/global_route
+	$(LANE_FLOW) do-5_1_grt > $(LANE_BUILD)/global_route.log 2>&1 || { tail -20 $(LANE_BUILD)/global_route.log; exit 1; }
+
+# detailed route and filler
+$(LANE_STAMPS)/route: $(LANE_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/5_1_grt.odb $(LANE_SDC) flow/lane/config.mk flow/lane/detail_route.tcl,)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LANE_BUILD)/route.log 2>&1 || { tail -20 $(LANE_BUILD)/route.log; exit 1; }
+
+# final database, DEF before extraction, and the GDS streamed with the platform's layer map
+$(LANE_STAMPS)/finish: $(LANE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/5_route.odb flow/lane/config.mk,)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/finish
+	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(LANE_BUILD)/finish.log 2>&1 || { tail -20 $(LANE_BUILD)/finish.log; exit 1; }
+
+# timing of each stage, one corner a session
+LANE_REPORTS := $(LANE_BUILD)/reports
+LANE_STAGE_CORNERS := SS FF
+lane_stage_db = $(LANE_RESULTS)/$(if $(filter cts,$(1)),4_cts,$(if $(filter global_route,$(1)),5_1_grt,6_final)).odb
+lane_stage_wires = $(if $(filter cts,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,extracted))
+
+$(LANE_REPORTS)/%/summary.txt: $(LANE_STAMPS)/% flow/lane/report_stage.tcl flow/lane/corner.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	for corner in $(LANE_STAGE_CORNERS); do \
+	  LANE_DB=$(CURDIR)/$(call lane_stage_db,$*) LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_REPORTS=$(CURDIR)/$(@D) \
+	    LANE_CORNER=$$corner LANE_WIRES=$(call lane_stage_wires,$*) \
+	    $(LANE_LOCK) $(call run_layout_script,flow/lane/report_stage.tcl) > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(LANE_STAGE_CORNERS),$(@D)/summary_$(corner).txt) > $@
+
+$(LANE_REPORTS)/cts/summary.txt: $(LANE_RESULTS)/4_cts.odb
+$(LANE_REPORTS)/global_route/summary.txt: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_REPORTS)/finish/summary.txt: $(LANE_RESULTS)/6_final.gds
+
+.PHONY: lane-cts lane-grt lane-route
+lane-cts: $(LANE_REPORTS)/cts/summary.txt
+	@cat $<
+
+lane-grt: $(LANE_REPORTS)/global_route/summary.txt
+	@cat $<
+	@grep -E 'overflow|Total' $(LANE_ORFS)/logs/asap7/lane/base/5_1_grt.log | tail -3
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+# the lane's final files, where sign-off and the slice read them
+LANE_FINAL := $(LANE_BUILD)/final
+
+# The slice's make include keeps its own rule for the GDS, which only reports it missing, so the DEF stands for all three here.
+$(LANE_FINAL)/tpmi_lane.def: $(LANE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.odb $(@D)/tpmi_lane.odb
+	cp $< $(@D)/tpmi_lane.gds
+	cp $(LANE_RESULTS)/6_final.def $@
+
+.PHONY: lane-final
+lane-final: $(LANE_FINAL)/tpmi_lane.def $(LANE_REPORTS)/finish/summary.txt
+	@cat $(LANE_REPORTS)/finish/summary.txt
+
+# views of the routed lane for the slice, one corner a session, with extracted wires and the real tree
+$(LANE_STAMPS)/final_views: $(LANE_FINAL)/tpmi_lane.def FORCE
+	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_SDC) flow/lane/final_views.tcl flow/lane/corner.tcl,$(LANE_CORNERS))
+
+$(LANE_VIEWS)/tpmi_lane_ss.lib: $(LANE_STAMPS)/final_views
+	@mkdir -p $(@D)
+	for corner in $(LANE_CORNERS); do \
+	  LANE_DB=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) LANE_CORNER=$$corner \
+	    $(LANE_LOCK) $(call run_layout_script,flow/lane/final_views.tcl) > $(@D)/final_$$corner.log 2>&1 || { tail -20 $(@D)/final_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: lane-final-views
+lane-final-views: $(LANE_VIEWS)/tpmi_lane_ss.lib
+	@ls $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tpmi_lane_$(corner).lib)
+
+# whole sign-off of the routed lane; build/signoff.lock holds the run's process id while it goes
+.PHONY: lane-signoff
+lane-signoff: $(LANE_FINAL)/tpmi_lane.def $(LANE_NETLIST)
+	@while [ -e build/signoff.lock ]; do echo "lane-signoff: waiting for the run of process $$(cat build/signoff.lock)"; sleep 60; done
+	echo $$$$ > build/signoff.lock; status=0; \
+	$(SIGNOFF) run signoff/lane.toml -j 4 --out build/signoff/lane || status=$$?; \
+	rm -f build/signoff.lock; exit $$status
+
 # CI: the flow through global placement, held to the constraints and the floorplan and scan targets
 LANE_CHECKS := $(LANE_BUILD)/reports/checks
 

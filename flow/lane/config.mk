@@ -44,3 +44,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lane/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/lane/repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# From the clock tree on, repairs see the slow and the fast corner and keep margins. The stages up to
+# placement take none of this, so that their databases stay as the placement record has them.
+ifneq ($(filter do-cts do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
+endif
+
+# clock tree
+# The flow's own SDC variable is gone by the clock tree step, so the hook reads the constraints under this name.
+export LANE_FLOW_SDC = $(PROJECT)/constraints/lane_func.sdc
+export LANE_SHIFT_SDC = $(PROJECT)/constraints/lane_shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT)/flow/lane/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/lane/post_tree.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/lane/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/lane/detail_route.tcl
