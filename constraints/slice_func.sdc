@@ -70,22 +70,33 @@ set_output_delay {*}$ingress_edge -max 2000 $ingress_scan_out
 set_output_delay {*}$ingress_edge -min 0 $ingress_scan_out
 
 # Scan pins carry data only in shift mode, where the shift constraints time
-# them at 100 MHz. Functional timing leaves them out.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# them at 100 MHz. Functional timing leaves them out. The implementation
+# flow keeps their hold check, the same as in shift, so that it repairs it.
+if {[info exists ::env(SLICE_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+} else {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # clock crossings
 # The only paths between the clocks are the elastic buffer (entries and
 # Gray pointers, read behind three-flop synchronizers) and the resets carried
 # into the other domain through synchronizers. Each needs only a bounded
 # delay, so setup is bounded to one core period and hold is not checked.
+# ingress to core: buffer entries, write pointer, flag and ingress reset
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ing] -to [get_clocks clk_core]
+# ingress to core: no hold check, each path ends at a synchronizer or a settled entry
 set_false_path -hold -from [get_clocks clk_ing] -to [get_clocks clk_core]
+# core to ingress: read pointer and the buffer's read-side reset
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ing]
+# core to ingress: no hold check, each path ends at a synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ing]
 
 # asynchronous resets
 # Both reset pins are asynchronous and enter their first synchronizer stage
 # (or, with scan_mode free, the bypass mux). A bounded delay is all they need.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ing_n}]
+# reset pins: no hold check into the first synchronizer stage
 set_false_path -hold -from [get_ports {rst_core_n rst_ing_n}]

@@ -52,13 +52,18 @@ set_output_delay {*}$ingress_edge -min 0 $ingress_outputs
 # clock crossings
 # Shift chains never cross a domain. What remains between the clocks is the
 # elastic buffer and the reset crossings, bounded as in functional mode.
+# ingress to core: buffer entries, write pointer, flag and ingress reset
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ing] -to [get_clocks clk_core]
+# ingress to core: no hold check, each path ends at a synchronizer or a settled entry
 set_false_path -hold -from [get_clocks clk_ing] -to [get_clocks clk_core]
+# core to ingress: read pointer and the buffer's read-side reset
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ing]
+# core to ingress: no hold check, each path ends at a synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ing]
 
 # asynchronous resets
 # With scan_mode at 1 the reset pins reach the reset logic directly, but the
 # tester holds them still while it shifts. A bounded delay is all they need.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ing_n}]
+# reset pins: no hold check into the first synchronizer stage
 set_false_path -hold -from [get_ports {rst_core_n rst_ing_n}]
