@@ -39,3 +39,30 @@ export MAX_ROUTING_LAYER = M7
 export NUM_CORES = $(SLICE_THREADS)
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The tree is built on the repaired placement. Timing repair waits for the
+# hook, which reads the constraints again so that port delays count from
+# the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_HOME)/cts_repair.tcl
+export SLICE_SDC = $(PROJECT_ROOT)/constraints/slice_func.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# Both corners from the tree on, so that hold is repaired at FF while setup
+# is kept at SS. Earlier stages stay on the slow corner alone.
+ifeq ($(SLICE_CORNERS),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LANE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LANE_LIB_FAST)
+endif
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_HOME)/route_capacity.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_HOME)/route_repair.tcl
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(SLICE_HOME)/final_layers.tcl
+export ADDITIONAL_GDS = $(SLICE_LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -6,12 +6,16 @@ SLICE_THREADS := 4
 SLICE_REVISION ?= base
 SLICE_BUILD := $(CURDIR)/build/slice
 
-# lane views from the lane's placed stage (make lane-views), named as the
-# lane's rule names them so that make finds that rule
+# Lane views, named as the lane's rules name them so that make finds those
+# rules: the routed lane's where they exist, else the placed stage's (make
+# lane-views).
 SLICE_LANE_VIEWS ?= build/lane/views
+SLICE_LANE_STAGE ?= $(if $(wildcard $(SLICE_LANE_VIEWS)/tpmi_lane_ss.lib),,place_)
 SLICE_LANE_LEF ?= $(SLICE_LANE_VIEWS)/tpmi_lane.lef
-SLICE_LANE_LIB ?= $(SLICE_LANE_VIEWS)/tpmi_lane_place_ss.lib
-SLICE_LANE_LIB_TYPICAL ?= $(SLICE_LANE_VIEWS)/tpmi_lane_place_tt.lib
+SLICE_LANE_LIB ?= $(SLICE_LANE_VIEWS)/tpmi_lane_$(SLICE_LANE_STAGE)ss.lib
+SLICE_LANE_LIB_TYPICAL ?= $(SLICE_LANE_VIEWS)/tpmi_lane_$(SLICE_LANE_STAGE)tt.lib
+SLICE_LANE_LIB_FAST ?= $(SLICE_LANE_VIEWS)/tpmi_lane_$(SLICE_LANE_STAGE)ff.lib
+SLICE_LANE_GDS ?= build/lane/final/tpmi_lane.gds
 
 SLICE_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv \
   $(filter-out rtl/tpmi_top_pkg.sv,$(wildcard rtl/tpmi_top_*.sv)) rtl/tpmi_slice.sv
@@ -26,6 +30,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_REVISION=$(1) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_THREADS=$(SLICE_THREADS) \
   SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' $(SLICE_ORFS_TOOLS)
+SLICE_ORFS_LATE = $(call SLICE_ORFS,base) SLICE_CORNERS=1 SLICE_LANE_LIB_FAST=$(abspath $(SLICE_LANE_LIB_FAST)) \
+  SLICE_LANE_GDS=$(abspath $(SLICE_LANE_GDS))
 SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/slice/$(1)
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 
@@ -34,7 +40,7 @@ SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURD
   SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   SLICE_LANE_LIB_TYPICAL=$(abspath $(SLICE_LANE_LIB_TYPICAL)) SLICE_REPORTS=$(SLICE_REPORTS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early
+.PHONY: slice-synth slice-floorplan slice-power-sources slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-signoff
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -59,6 +65,10 @@ slice-floorplan: $(SLICE_NETLIST)
 	  SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/2_floorplan.odb \
 	  $(call slice_pnr_script,flow/slice/ir.tcl) > $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.log 2>&1
 	cat $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.txt
+
+# Bump points of the IR run, as the sign-off configuration's power sources
+slice-power-sources: slice-floorplan
+	tclsh flow/slice/power_sources.tcl $(SLICE_REPORTS)/base/power_sources.toml signoff/slice_power.toml
 
 slice-place:
 	$(slice_lane_views)
@@ -97,3 +107,74 @@ slice-early:
 	SLICE_DATABASE=$(call SLICE_RESULTS,base)/3_3_place_gp.odb SLICE_DEF=$(SLICE_BUILD)/early/tpmi_slice.def \
 	  $(call slice_pnr_script,flow/slice/write_def.tcl) > $(SLICE_BUILD)/early/write_def.log 2>&1
 	signoff run signoff/slice.toml --early $(SLICE_BUILD)/early/tpmi_slice.def --out $(SLICE_BUILD)/early/signoff
+
+# ---------------------------------------------------------------- tree to GDS
+# Base revision. Each stage starts from the database that the one before
+# saved, so a change redoes only the stages behind it.
+
+SLICE_BASE := $(call SLICE_RESULTS,base)
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_STAGE_REPORTS := $(SLICE_REPORTS)/base
+SLICE_LATE_FILES := flow/slice/config.mk tools/slice-tools.mk constraints/slice_func.sdc
+
+# One stage's timing at the three corners, each in a session of its own.
+# $(call slice_stage_timing,DATABASE,PARASITICS,NAME)
+define slice_stage_timing
+	for corner in SS TT FF; do \
+	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; TT) lib=$(SLICE_LANE_LIB_TYPICAL);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
+	  $(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(1) SLICE_PARASITICS=$(2) SLICE_CORNER=$$corner \
+	    SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_STAGE_REPORTS)/$(3)_$$corner.txt \
+	    $(call slice_pnr_script,flow/slice/stage_timing.tcl) > $(SLICE_STAGE_REPORTS)/$(3)_$$corner.log 2>&1 \
+	    || { tail -5 $(SLICE_STAGE_REPORTS)/$(3)_$$corner.log; exit 1; }; \
+	  head -3 $(SLICE_STAGE_REPORTS)/$(3)_$$corner.txt; \
+	done
+endef
+
+$(SLICE_BASE)/3_6_place_repair_timing.odb:
+	$(MAKE) --no-print-directory slice-place
+
+# The tree starts from the placement after its setup repair.
+$(SLICE_BASE)/4_cts.odb: $(SLICE_BASE)/3_6_place_repair_timing.odb flow/slice/cts_repair.tcl $(SLICE_LATE_FILES)
+	$(slice_lane_views)
+	mkdir -p $(SLICE_STAGE_REPORTS)
+	cp $(SLICE_BASE)/3_6_place_repair_timing.odb $(SLICE_BASE)/3_place.odb
+	$(SLICE_ORFS_LATE) do-cts
+	$(call slice_stage_timing,$@,placement,cts)
+
+$(SLICE_BASE)/5_1_grt.odb: $(SLICE_BASE)/4_cts.odb flow/slice/route_capacity.tcl flow/slice/route_repair.tcl $(SLICE_LATE_FILES)
+	$(SLICE_ORFS_LATE) do-grt
+	grep -E 'Total|overflow' $(SLICE_BUILD)/orfs/logs/asap7/slice/base/5_1_grt.log | tail -4
+	$(call slice_stage_timing,$@,global_routing,grt)
+
+$(SLICE_BASE)/5_route.odb: $(SLICE_BASE)/5_1_grt.odb $(SLICE_LATE_FILES)
+	$(SLICE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'Number of violations|Total wire length' $(SLICE_BUILD)/orfs/logs/asap7/slice/base/5_2_route.log | tail -3
+	$(call slice_stage_timing,$@,extracted,route)
+
+slice-cts: $(SLICE_BASE)/4_cts.odb
+slice-grt: $(SLICE_BASE)/5_1_grt.odb
+slice-route: $(SLICE_BASE)/5_route.odb
+
+# The GDS holds the lane's own layout, which the lane's flow writes.
+$(SLICE_FINAL)/tpmi_slice.def: $(SLICE_BASE)/5_route.odb flow/slice/final_layers.tcl $(SLICE_LANE_GDS)
+	$(SLICE_ORFS_LATE) do-finish
+	$(SLICE_ORFS_LATE) do-gds
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_BASE)/6_final.odb $(SLICE_FINAL)/tpmi_slice.odb
+	cp $(SLICE_BASE)/6_final.gds $(SLICE_FINAL)/tpmi_slice.gds
+	cp $(SLICE_BASE)/6_final.def $@
+	$(call slice_stage_timing,$(SLICE_FINAL)/tpmi_slice.odb,extracted,final)
+
+$(SLICE_LANE_GDS):
+	@echo "slice: $@ is missing; the lane's flow writes it"; exit 1
+
+slice-final: $(SLICE_FINAL)/tpmi_slice.def
+
+# Whole sign-off of the slice. Only one whole run goes on the machine at a
+# time: build/signoff.lock holds the process id of the run under way.
+SLICE_SIGNOFF_LOCK := build/signoff.lock
+slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
+	while test -e $(SLICE_SIGNOFF_LOCK); do sleep 30; done
+	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
+	signoff run signoff/slice.toml --out build/signoff/slice -j $(SLICE_THREADS) || status=$$?; \
+	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
