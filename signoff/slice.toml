@@ -1,4 +1,4 @@
-include = "signoff/slice.limits.toml"
+include = ["signoff/slice.limits.toml", "signoff/slice_power.toml"]
 design = "design.json"
 
 [files]
@@ -20,7 +20,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 name = "tpmi_lane"
 lef = "build/lane/views/tpmi_lane.lef"
 gds = "build/lane/final/tpmi_lane.gds"
-lib = { slow = "build/lane/views/tpmi_lane_place_ss.lib", typical = "build/lane/views/tpmi_lane_place_tt.lib", fast = "build/lane/views/tpmi_lane_place_ff.lib" }
+lib = { slow = "build/lane/views/tpmi_lane_ss.lib", typical = "build/lane/views/tpmi_lane_tt.lib", fast = "build/lane/views/tpmi_lane_ff.lib" }
 
 # modes
 [[mode]]
@@ -49,6 +49,34 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray", "u_ingress.read_gray", "u_ingress.overflow_flag"]
+reason = "the elastic buffer's Gray-coded write and read pointers, one bit changing a step, and its sticky overflow flag, a level; each bit enters a three-flop tpmi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.g_entry[*].held"]
+reason = "buffer entries are written on clk_ing and read on clk_core only once the synchronized write pointer has passed them, so an entry is still while it is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ing_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released into its own domain through a three-flop tpmi_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_ing_sync.stage3", "u_reset.read_reset_q_n"]
+reason = "the ingress reset as the core sees it and the buffer's read-side reset as the ingress domain sees it, each through its own three-flop tpmi_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan data, which the lanes take only in shift mode; functional mode holds scan_en at 0"
 
 # scan is stitched after placement
 [[inserted]]
