@@ -73,7 +73,10 @@
       "+case=workload +ready=toggle",
       "+case=config +ready=random",
       "+case=adjacent +ready=always",
-      "+case=resets +ready=random"
+      "+case=resets +ready=random",
+      "+case=handover +ready=random",
+      "+case=sparse +ready=toggle",
+      "+case=overflow +ready=random"
     ]
   },
   "spec": "doc/specification.rst",

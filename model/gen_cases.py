@@ -471,16 +471,19 @@ class SliceCase:
         self.events.append((time_ps, model.SLICE_END, 0))
 
     def occasion(self, ue, time_ps, spacing=model.UE_BEAT_SPACING_CYCLES,
-                 beats=(0, BEATS), samples=None):
-        """Place beats [from, to) of an occasion of ue, each at least
-        spacing ingress cycles after the one before, and return the time of
-        the ingress cycle after the last beat."""
+                 beats=(0, BEATS), samples=None, indices=None):
+        """Place beats [from, to) of an occasion of ue, or the beats of the
+        given indices, each at least spacing ingress cycles after the one
+        before, and return the time of the ingress cycle after the last
+        beat."""
         cycle = model.ingress_cycle(time_ps)
         if samples is None:
             samples = self.channel(ue).occasion(
                 self.symbols_before(model.ingress_time(cycle)))
         self.samples[ue] = samples
-        for index in range(*beats):
+        if indices is None:
+            indices = range(*beats)
+        for index in indices:
             prb, pair = divmod(index, 2)
             first = index == 0
             last = index == BEATS - 1
@@ -698,10 +701,84 @@ def slice_resets():
     return case
 
 
+def slice_handover():
+    case = SliceCase("handover")
+    entries = {3: (0, 2), 21: (1, 4), 29: (6, 0), 40: (5, 1), 58: (7, 6)}
+
+    # a write that starts above register 23 and leaves it alone
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.write(310 * NS, model.REG_MAP_FIRST + 8, [0x00B60000])
+    case.strobe(700 * NS)
+    first = case.wave([3, 21, 40, 58], 1000 * NS)
+
+    # UE 21, UE 40 and UE 58 follow on at once, UE 58 turned by a quarter,
+    # so that its fresh scores stand far from the stored ones. Halfway, a
+    # new weight and a map that gives UE 3's slot to UE 27 and puts UE 12
+    # beside UE 58 in its slot, which marks that slot while UE 58 is in
+    # mid-occasion.
+    moved = dict(entries)
+    moved.update({3: (0, 4), 27: (0, 2), 12: (7, 6)})
+    case.write(first + 500 * NS, model.REG_FILTER_WEIGHT, [160])
+    case.write(first + 510 * NS, model.REG_MAP_FIRST, map_registers(moved))
+    case.strobe(first + 2000 * NS)
+    case.channel(58).turn(0.25)
+    second = case.wave([21, 58, 40], first)
+
+    # UE 58 starts new right after its last beat, while the scorer still
+    # blends the occasion before with the old weight. UE 27 starts new in
+    # UE 3's old slot.
+    third = case.wave([58, 27], second)
+
+    # Seven strobes take lane 5's symbol count past 8 before UE 40's third
+    # occasion, whose phase prediction spans them.
+    for k in range(7):
+        last = case.strobe(second + (300 + 100 * k) * NS)
+    done = case.occasion(40, last + 50 * NS)
+
+    done = case.read(max(done, third) + 600 * NS, 0, 32)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_sparse():
+    case = SliceCase("sparse")
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers({45: (1, 3)}))
+    case.write(310 * NS, model.REG_FILTER_WEIGHT, [128])
+    case.strobe(700 * NS)
+
+    # Beats go missing as after drops upstream. The first occasion writes
+    # group 1 from PRBs 8 and 15 alone, so its stored channel is far from
+    # group 0's.
+    weak = [index for index in range(BEATS) if not 18 <= index < 30]
+    done = case.occasion(45, 1000 * NS, indices=weak)
+
+    # A short occasion right behind it waits for the scorer of the first,
+    # and the rows of the next pile up in the lane meanwhile. That backlog
+    # runs at the full row rate through group 0's closing row, which is
+    # followed by streams 2 and 3 of PRB 8, while group 0 is blended with
+    # its stored channel.
+    done = case.occasion(45, done, indices=list(range(7)) + [BEATS - 1])
+    done = case.occasion(45, done, indices=list(range(16)) + [17, BEATS - 1])
+
+    # Pairs of short occasions, the second starting one ingress cycle later
+    # each time, up to well after the scorer has written the first one's
+    # state.
+    short = list(range(7)) + [BEATS - 1]
+    for delay in range(32):
+        done = case.occasion(45, done + 300 * NS, indices=short)
+        done = case.occasion(45, done + model.ingress_time(5 + delay),
+                             indices=short)
+
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
               lane_abort_and_restart, lane_faint, lane_abort_tail,
               lane_store_timing]
-SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets]
+SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
+               slice_handover, slice_sparse]
 
 
 def lane_cycles(records):
