@@ -47,6 +47,7 @@ define scan_shift
 	@mkdir -p $(SCAN_BUILD)/$(1)
 	@rm -f $(SCAN_BUILD)/$(1)/chains.txt $(SCAN_BUILD)/$(1)/shift.log
 	@echo "scan shift $(1): $(3)"
+	@sha256sum $(3) > $(SCAN_BUILD)/$(1)/inputs.txt
 	@status=0; \
 	python3 scripts/scan_chains.py --top $(2) --out $(SCAN_BUILD)/$(1)/chains.txt $(3) > $(SCAN_BUILD)/$(1)/chains.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|tpmi_)' $(SCAN_BUILD)/$(1)/chains.log || { tail -3 $(SCAN_BUILD)/$(1)/chains.log; status=1; }; \
@@ -78,19 +79,23 @@ FLAT_CORNERS := SS FF
 
 flat-timing: $(FLAT_LANE_NETLIST) $(FLAT_SLICE_NETLIST)
 	@mkdir -p $(FLAT_BUILD)
+	@sha256sum $(FLAT_SLICE_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_LANE_SPEF) > $(FLAT_BUILD)/inputs.txt
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    report=$(CURDIR)/$(FLAT_BUILD)/$${mode}_$$corner.txt; \
 	    echo "flat timing $$mode $$corner"; \
+	    log=$(FLAT_BUILD)/$${mode}_$$corner.log; \
+	    session=0; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/slice_$$mode.sdc FLAT_REPORT=$$report \
 	      FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	      FLAT_LANE_SPEF="$(FLAT_LANE_SPEF)" FLAT_SLICE_SPEF="$(FLAT_SLICE_SPEF)" \
-	      $(flat_timing_session) > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
+	      $(flat_timing_session) > $$log 2>&1 || session=1; \
 	    if test -f $$report; then \
-	      grep -E '^(PASS|FAIL|parasitics|setup over|hold over)' $$report; \
-	    else \
-	      echo "FAIL $$mode $$corner: no report"; tail -3 $(FLAT_BUILD)/$${mode}_$$corner.log; status=1; \
+	      grep -E '^(PASS|FAIL|parasitics|setup over|hold over)' $$report || true; \
+	    fi; \
+	    if test $$session -ne 0; then \
+	      echo "FAIL $$mode $$corner, log $$log"; tail -1 $$log; status=1; \
 	    fi; \
 	  done; \
 	done; \

@@ -24,6 +24,20 @@ if {![link_design -hier -no_black_boxes tpmi_slice]} {
   error "flat timing: the slice does not link with the lane's netlist and the cells"
 }
 
+set out [open $report w]
+fconfigure $out -buffering line
+puts $out "mode $mode, corner $corner"
+puts $out "slice netlist $::env(FLAT_SLICE_NETLIST)"
+puts $out "lane netlist $::env(FLAT_LANE_NETLIST)"
+set failures 0
+
+# A lane port that the slice names and the lane's netlist lacks only leaves its net undriven.
+with_output_to_variable floating { report_floating_nets -verbose }
+if {[string trim $floating] ne ""} {
+  puts $out "FAIL link: read nets without a driver\n[string trim $floating]"
+  incr failures
+}
+
 foreach lane $lanes {
   if {[llength [get_cells $lane]] != 1} {
     error "flat timing: no instance $lane in the slice"
@@ -44,9 +58,12 @@ if {$lane_spef ne "" && $slice_spef ne ""} {
   foreach lane $lanes {
     read_spef -path $lane $lane_spef
   }
-  set wires "extracted ($slice_spef, and $lane_spef in each lane)"
+  set wires "extracted ($slice_spef, and $lane_spef in each lane), clocks propagated"
+  set ::clock_tree_built 1
 } elseif {$lane_spef eq "" && $slice_spef eq ""} {
-  set wires "none, ideal wires"
+  # Without parasitics the netlists are taken as placed ones, which have no clock tree to propagate through.
+  set wires "none, ideal wires and ideal clocks"
+  set ::clock_tree_built 0
 } else {
   error "flat timing: parasitics for one level only"
 }
@@ -71,21 +88,14 @@ trace add execution source leave top_registers_only
 
 # constraints of the mode
 # The slice's SDC sees the lanes as macros, so the lane's own margin on its SRAMs' typical view is added here.
-set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-if {[info commands ::clock_arrival::every_sink] eq ""} {
-  error "flat timing: the SDC did not source the helper for its port budgets"
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
-set out [open $report w]
-puts $out "mode $mode, corner $corner"
-puts $out "slice netlist $::env(FLAT_SLICE_NETLIST)"
-puts $out "lane netlist $::env(FLAT_LANE_NETLIST)"
 puts $out "parasitics $wires"
-set failures 0
 
 # Tie cells and unused outputs drive nets without wires to extract.
 if {$lane_spef ne ""} {

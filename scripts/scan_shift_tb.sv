@@ -145,7 +145,11 @@ module scan_shift_tb;
         end
       end
       if (traced_length[chain] < 0) begin
-        $display("SCAN FAIL chain %0d: not in the traced list", chain);
+        if (measured < 0) begin
+          $display("SCAN FAIL chain %0d: not traced, and scan_out never carries the pattern", chain);
+        end else begin
+          $display("SCAN FAIL chain %0d: not traced, though scan_out carries the pattern after %0d cycles", chain, measured);
+        end
         failures++;
       end else if (measured < 0) begin
         $display("SCAN FAIL chain %0d: scan_out never carries the pattern (traced %0d flops)",
