@@ -346,15 +346,16 @@ def lane_store_timing():
 
     # Two slots take turns, so that every start reads the state store. The
     # first occasions write group 0, which the edge band never closes. An
-    # edge-band occasion fits the row FIFO, so up to about 110 cycles the
-    # pause before a first row is hidden behind the lane's backlog, and the
+    # edge-band occasion fits the row FIFO, so up to about 100 cycles the
+    # pause before a first row is hidden behind the lane's backlog. The
     # longer ones walk the start across the scorer's reads and writes of
-    # the occasion before.
+    # the occasion before, one cycle at a time.
     slots = ((14, 0), (39, 1))
     for ue, slot in slots:
         case.occasion(ue, slot, SHORT_BAND, gap=0)
-    for pause in range(240):
-        ue, slot = slots[pause % 2]
+    pauses = list(range(0, 100, 10)) + list(range(100, 180))
+    for number, pause in enumerate(pauses):
+        ue, slot = slots[number % 2]
         case.occasion(ue, slot, EDGE_BAND, gap=0, first_gap=pause)
     case.end()
     return case
