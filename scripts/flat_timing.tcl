@@ -75,13 +75,13 @@ if {$lane_spef ne "" && $slice_spef ne ""} {
 }
 
 # Port budgets count from the mean clock arrival at the slice's own registers, as in the slice's run, where the
-# lanes are macros. The mean of the SDC's helper is held to those registers here, once the SDC has sourced it.
+# lanes are macros. The sign-off procedures that the SDC sources take their mean over those registers alone here.
 proc top_registers_only {command code result operation} {
   if {![string match */signoff/sdc.tcl [lindex $command end]] || [info commands ::clock_arrival::every_sink] ne ""} {
     return
   }
   if {[info commands ::clock_arrival::sinks] eq ""} {
-    error "flat timing: the SDC helper has no ::clock_arrival::sinks to restrict"
+    error "flat timing: the sign-off SDC procedures have no ::clock_arrival::sinks to restrict"
   }
   rename ::clock_arrival::sinks ::clock_arrival::every_sink
   proc ::clock_arrival::sinks {clock} {
