@@ -33,3 +33,4 @@ early-slice: lane-views
 	$(MAKE) --no-print-directory slice-early
 
 include pictures.mk
+include scan.mk
