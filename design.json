@@ -76,7 +76,11 @@
       "+case=resets +ready=random",
       "+case=handover +ready=random",
       "+case=sparse +ready=toggle",
-      "+case=overflow +ready=random"
+      "+case=hold_ready +ready=toggle",
+      "+case=overflow +ready=random",
+      "+case=reset_core +ready=random",
+      "+case=reset_ingress +ready=always",
+      "+case=reset_both +ready=random"
     ]
   },
   "spec": "doc/specification.rst",

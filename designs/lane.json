@@ -48,10 +48,13 @@
       "+case=slots",
       "+case=config_midway",
       "+case=abort_and_restart",
-      "+case=basic +taken=slow",
       "+case=faint",
       "+case=abort_tail",
-      "+case=store_timing"
+      "+case=store_timing",
+      "+case=basic +taken=slow",
+      "+case=slots +gaps=random +first_gap=150 +seed=2",
+      "+case=abort_and_restart +taken=slow +gaps=random +first_gap=150 +seed=4",
+      "+case=config_midway +taken=slow +gaps=random +first_gap=150 +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
