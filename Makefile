@@ -223,12 +223,15 @@ $(LANE_VIEWS)/tpmi_lane_ss.lib: $(LANE_STAMPS)/final_views
 lane-final-views: $(LANE_VIEWS)/tpmi_lane_ss.lib
 	@ls $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tpmi_lane_$(corner).lib)
 
-# whole sign-off of the routed lane; build/signoff.lock holds the run's process id while it goes
+# Whole sign-off of the routed lane. build/signoff.lock holds the run's process id while it goes.
+# LANE_SIGNOFF_FLAGS=--record renews the lane's row in runs/signoff.csv.
+LANE_SIGNOFF_FLAGS ?=
+
 .PHONY: lane-signoff
 lane-signoff: $(LANE_FINAL)/tpmi_lane.def $(LANE_NETLIST)
 	@while [ -e build/signoff.lock ]; do echo "lane-signoff: waiting for the run of process $$(cat build/signoff.lock)"; sleep 60; done
 	echo $$$$ > build/signoff.lock; status=0; \
-	$(SIGNOFF) run signoff/lane.toml -j 4 --out build/signoff/lane || status=$$?; \
+	$(SIGNOFF) run signoff/lane.toml -j 4 $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \
 	rm -f build/signoff.lock; exit $$status
 
 # CI: the flow through global placement, held to the constraints and the floorplan and scan targets
