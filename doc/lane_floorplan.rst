@@ -78,7 +78,15 @@ the core, and 54.3% is expected once routed.
 The 20% is a middle figure. Scan netlists on ASAP7 have grown 8 to 24% on
 their way to routing, more where timing was missed by far. This lane meets
 timing at placement, but its 369 SRAM inputs each need several hold buffers.
-Once the lane is routed we compare the figure with the real one.
+
+The routed lane came out smaller than that. Its standard cells take
+4,532 um2, 6.9% over the scan netlist's 4,239 um2, and the lane fills 50.7%
+of the core instead of 54%. Two guesses were high. Timing was met at every
+stage, so repair added little, and the SRAM inputs took 249 hold buffers, not
+the 1,845 of the estimate. The SRAMs are clocked from the register tree
+(see Clocks), so most of their inputs already arrive late enough. We keep the
+outline, since the slice is built around it. The spare 3.3 points leave room
+for RTL changes and ECOs.
 
 SRAMs
 -----
@@ -198,8 +206,10 @@ Power grid
 
 The SRAMs' own supply rails run on M4 across their whole width, and the M5
 straps that cross them connect to them. The slice feeds the lane through its
-M6 straps. The lane's share of the static drop is 0.6%, which has not been
-analysed yet.
+M6 straps. The lane's share of the static drop is 0.6%. With the lane's own
+M6 pins as the only sources, the SRAMs at 4 and 2 mW and the bench's
+workload, sign-off reads 0.55% (3.8 mV of 700 mV at TT), so the grid is just
+wide enough.
 
 Scan
 ----
@@ -229,19 +239,36 @@ Clocks
 
 The lane has one clock, ``clk_core``, and no crossing. Its 19 clock gates are
 the kit's ``ICGx1`` inside ``tpmi_clock_gate``, with ``scan_en`` on their
-test enable. At placement the clock is ideal. The views for the slice carry
-an insertion delay from a trial tree built on the placed lane and thrown away
+test enable. At placement the clock is ideal. The placed-stage views carry an
+insertion delay from a trial tree built on the placed lane and thrown away
 afterwards, 209 to 262 ps at SS, 148 to 188 ps at TT and 112 to 146 ps at FF.
-The lane's real tree is built after placement.
+
+The real tree is built after placement from ``BUFx4``, ``BUFx8`` and
+``BUFx12`` (RVT) with a ``BUFx12`` root. Its estimates use M5's wire values,
+since the platform's default clock wire is almost three times as resistive.
+The skew is bounded at 25 ps and the clock slew aimed at 50 ps at SS. The
+tree has 238 buffers in four to five levels for 4,691 flops.
+
+The tree builder would put the five SRAMs on a tree of their own, which on
+ASAP7 clocks them well before the flops and costs many hold buffers. So
+their clock pins come off the clock net before the tree is built
+(``clock_tree.tcl``). Afterwards (``post_tree.tcl``) each SRAM gets a buffer
+of its own, fed from the net that feeds the leaf buffer of the nearest flop.
+The SRAM is then clocked with the flops around it. Sign-off reads a mean
+register arrival of 258 ps at SS, 179 ps at TT and 135 ps at FF, 30 ps of
+skew and at most 36 ps of clock slew at TT. The routed views publish this
+tree.
 
 Timing at placement
 -------------------
 
 At the slow corner, with scan flops, clock gates, 5% derates (10% on the
-SRAMs) and 30 ps of uncertainty, detailed placement leaves 2 endpoints
-failing, worst -12.8 ps. The setup repair that follows detailed placement
-(``repair.tcl``) brings the lane to +21.2 ps with no failing endpoint. The run record on placement timing
-has the paths.
+SRAMs) and 30 ps of uncertainty, detailed placement leaves 5 endpoints
+failing, worst -51.0 ps. The setup repair that follows detailed placement
+(``repair.tcl``) brings the lane to +24.8 ps with no failing endpoint. It
+leaves the ``scan_en`` tree alone, since it sees that net as a constant. The
+run record on placement timing has the paths, and the routing record has the
+timing of the later stages.
 
 Checks
 ------

@@ -111,6 +111,20 @@ Before and after
      - 0
      - 9.9
      - 4,346
+   * - current RTL, ``scan_en`` tree held
+     - after detailed placement
+     - -51.0
+     - -75.7
+     - 5
+     - not measured
+     - not measured
+   * - current RTL, ``scan_en`` tree held
+     - after setup repair
+     - +24.8
+     - 0
+     - 0
+     - 20.1
+     - 4,319
 
 The worst paths of the placed lane, from ``build/lane/reports/place/setup.rpt``::
 
@@ -125,6 +139,21 @@ The tracker's reference select and multiply (from ``correlate_stream`` to
 ``prod_*``) and the derotator multiplies stay the paths with the least margin.
 Selecting the reference bytes a cycle earlier in the RTL would leave repair
 less to do there once the tree and the wires are real.
+
+Scan enable tree
+----------------
+
+Later RTL changes gave a netlist on which the placed lane failed its target
+check, while the lane at global placement still passed::
+
+    FAIL scan_enable_tree: 4710 of 4710 SE pins on the tree, 0 inverted, 0 other loads, widest net 44
+
+Setup repair runs with ``scan_en`` held at 0, so it sees the enable tree as a
+constant net and took some of its buffers out. The
+tree's nets may carry 32 SE pins at most. ``repair.tcl`` now marks the
+tree's buffers as untouchable for the repair and frees them afterwards. The
+widest net is back to 24 pins and every target passes. The last two rows of
+the table are that run.
 
 Not checked
 -----------

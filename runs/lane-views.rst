@@ -48,10 +48,60 @@ every arc. Each Liberty file carries the clock tree paths of the trial tree.
      - 112
      - 146
 
+Views of the routed lane
+------------------------
+
+``make lane-final-views`` writes the views of the routed lane into the same
+folder, from ``build/lane/final/tpmi_lane.odb``. ``final_views.tcl`` reads
+one corner's Liberty a session, the functional constraints without their
+``set_driving_cell`` lines, and the real clock tree. It extracts the wires
+and reads them back as a SPEF before it writes the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tpmi_lane.lef``
+     - the same abstract as at placement, since outline, pins and grid
+       have not moved (the two files are equal byte for byte)
+   * - ``tpmi_lane_ss.lib``
+     - slow corner, routed
+   * - ``tpmi_lane_tt.lib``
+     - typical corner, routed
+   * - ``tpmi_lane_ff.lib``
+     - fast corner, routed
+
+The placed-stage Liberty files keep their names, and ``make lane-views``
+still writes them and the LEF for CI.
+
+.. list-table:: Insertion delay of the routed lane, clock pin driven by an ideal edge
+   :header-rows: 1
+
+   * - corner
+     - earliest register (ps)
+     - latest register (ps)
+     - placed-stage views (ps)
+   * - SS
+     - 212
+     - 259
+     - 209 to 262
+   * - TT
+     - 150
+     - 183
+     - 148 to 188
+   * - FF
+     - 115
+     - 140
+     - 112 to 146
+
+These are the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of
+each file at an input slew of 0, derates included. At 40 ps of input slew
+the SS figures are 227 and 274 ps. The real tree came out within 6 ps
+of the trial one.
+
 Not checked
 -----------
 
-The trial tree is not the lane's final tree, and the wires are estimated, so
-the insertion delay and the arcs will move once the lane is routed. Nothing
-compares the views with the layout yet, and the slice has not yet been timed
-flat against the lane's netlist.
+Nothing compares the arcs of the routed views with flat timing of the routed
+lane, and the slice has not yet been timed flat against the lane's netlist.
