@@ -34,3 +34,14 @@ early-slice: lane-views
 
 include pictures.mk
 include scan.mk
+
+# Whole sign-off of both levels from a clean checkout, with the project's own
+# checks beside it: four-state start, scan shift through every chain, flat
+# timing across the hierarchy and the floorplan targets of both levels.
+.PHONY: four-state signoff
+
+four-state:
+	python3 tools/sim/four_state.py
+
+signoff: lane-gpl-check lane-signoff lane-final-views four-state scan-shift-lane slice-check slice-signoff scan-shift-slice flat-timing
+	@echo "signoff: both levels and the own checks ran; see build/signoff/*/report.json"
