@@ -294,6 +294,92 @@ and no chain ends on a first stage. The chains invert, because the kit's scan
 flop has only QN. Each lane's four chains run from ``scan_in[4L+3:4L]`` to
 ``scan_out[4L+3:4L]``.
 
+Clock trees
+-----------
+
+Each clock gets one tree from its south pin. ``clk_core`` enters between
+``u_lane3`` and ``u_lane4`` and ``clk_ing`` at the west margin. The lanes'
+clock pins sit on their north edges, at the foot of the strip, so the core
+tree runs up the middle channel and then east and west along the strip.
+
+A lane publishes its own clock insertion delay in its Liberty view (as
+minimum and maximum clock tree paths), and the top's tree reaches each
+lane's ``clk_core`` pin earlier than the top's own flops by that amount.
+The tree builder reads those paths and balances the lanes against the
+flops, so we give it no special handling. A flop on the top side of a lane
+port and a flop inside the lane then see the same edge within the skew of
+the two trees. On the routed slice:
+
+.. list-table:: Clock arrival on the routed slice (ps)
+   :header-rows: 1
+
+   * - corner
+     - top flops, clk_core (mean)
+     - lane clk_core pins
+     - pins ahead of the flops
+     - lane's own insertion (minimum to maximum path)
+     - top flops, clk_ing (mean)
+   * - SS
+     - 585
+     - 303 to 368
+     - 217 to 282
+     - 212 to 330
+     - 489
+   * - TT
+     - 430
+     - 225 to 286
+     - 143 to 205
+     - 150 to 235
+     - 364
+   * - FF
+     - 340
+     - 179 to 237
+     - 103 to 161
+     - 115 to 176
+     - 290
+
+The lane's insertion spans a range because it depends on the slew at its
+pin. The eastern lanes are reached first (``u_lane6`` at 303 ps at SS) and
+``u_lane0`` last (368 ps).
+
+The core tree is long because the lanes fix its shape. Reaching the far
+lanes takes about 300 ps at SS, so the top's flops can come no earlier than
+that plus the lanes' insertion. Because of it, setup and hold are repaired
+only after the tree, with the constraints read again so that port budgets
+count from the mean arrival at the top's flops.
+
+Flops behind clock gates come out up to about 150 ps later than the free
+ones, and the worst hold endpoints are scan inputs of tap flops, whose
+neighbours in a chain sit on other branches. Hold repair pays for that with
+about 16,000 buffers, most of them on scan paths. This is the first place
+to look if the top's area or power matters.
+
+Timing repair
+-------------
+
+The implementation flow repairs setup at SS and hold at SS and FF in one
+session from the tree on. Its constraints leave ``scan_en`` and
+``scan_mode`` free and keep the hold checks of the scan pins, so that the
+repair sees the shift paths as well. The margins are 10 ps for setup and
+20 ps for hold. Every input pin drives a single buffer and every output pin
+is driven by one. The scan stitch joins the scan pins after the flow has
+buffered the ports, so the buffers of those pins are added after the tree.
+
+Routing
+-------
+
+Signals route on M2 to M7 and never on M8 or M9. The reserved M7 tracks
+carry routing blockages, so M7 signal wires use the two free tracks of each
+group. The lanes block M1 to M6, so every east-west wire runs in the strip.
+
+The global router keeps 5% of each layer's tracks in reserve, where the
+platform keeps 25%. The only crowded spot is the west end of
+``u_lane1``'s tap band (x about 104 um, just above the lane's pins), where
+the feed of lane 1 and the beat bus to the other taps meet. With the
+platform's reserve about 120 edges there exceeded their capacity while the
+router still found free tracks, and the detailed router cleared every
+violation in all runs. With 5% the global route ends without overflow.
+
 Checks
 ------
 
