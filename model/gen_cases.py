@@ -775,11 +775,39 @@ def slice_sparse():
     return case
 
 
+def slice_backlog():
+    case = SliceCase("backlog")
+    plan = [(45, 1, 16, 7), (12, 2, 24, 5), (30, 5, 16, 7), (51, 6, 24, 5)]
+    entries = {ue: (lane, 3) for ue, lane, _, _ in plan}
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.write(320 * NS, model.REG_FILTER_WEIGHT, [128])
+    case.strobe(700 * NS)
+
+    # Each UE sends a short occasion, a shorter one of a few beats and a
+    # third, all back to back. The third's first row waits in the lane until
+    # the scorer has finished the first occasion, so the row FIFO fills and
+    # row_ready drops while the tap holds both rows of a beat. Every beat
+    # must still reach the lane, and none is dropped at the tap.
+    third = list(range(16)) + [17, BEATS - 1]
+    ends = []
+    for (ue, _, opening, short), start in zip(plan, (0, 2, 4, 6)):
+        done = 1000 * NS + model.ingress_time(start)
+        done = case.occasion(ue, done, indices=list(range(opening))
+                             + [BEATS - 2, BEATS - 1])
+        done = case.occasion(ue, done,
+                             indices=list(range(short - 1)) + [BEATS - 1])
+        ends.append(case.occasion(ue, done, indices=third))
+
+    done = case.read(max(ends) + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
               lane_abort_and_restart, lane_faint, lane_abort_tail,
               lane_store_timing]
 SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
-               slice_handover, slice_sparse]
+               slice_handover, slice_sparse, slice_backlog]
 
 
 def lane_cycles(records):

@@ -248,7 +248,7 @@ class CaseFileTest(unittest.TestCase):
                 with self.subTest(case=level + "/" + name):
                     self.assertEqual(run(events), expected)
                 checked += 1
-        self.assertEqual(checked, 14)
+        self.assertEqual(checked, 15)
 
 
 if __name__ == "__main__":
