@@ -70,9 +70,9 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload +ready=always",
-      "+case=workload +ready=toggle",
+      "+case=adjacent +ready=toggle",
+      "+case=backlog +ready=always",
       "+case=config +ready=random",
-      "+case=adjacent +ready=always",
       "+case=resets +ready=random",
       "+case=handover +ready=random",
       "+case=sparse +ready=toggle",

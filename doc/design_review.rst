@@ -130,7 +130,7 @@ README's status table.
      - serious
      - ``res_ready`` drives the output register's load enable directly and
        the queue prefetches its next entry.
-     - ``slice/workload`` with ``res_ready`` toggling every cycle, placed
+     - ``slice/adjacent`` with ``res_ready`` toggling every cycle, placed
        timing of that path
    * - R2-1
      - A tap with room for one beat drops the first beat of an occasion that

@@ -54,7 +54,7 @@ module tpmi_top_tap
       tap_drop <= 1'b0;
     end else begin
       row_valid <= ~head_free | head_from_second | head_from_waiting;
-      second_valid <= head_from_waiting;
+      second_valid <= (second_valid & ~head_from_second) | head_from_waiting;
       waiting_valid <= (waiting_valid & ~head_from_waiting) | accept;
       tap_drop <= arrive & ~accept;
     end
