@@ -474,6 +474,14 @@ for a repeated slot, its state passes straight from the accumulators to
 the new occasion. The scorer and the score write-back of the previous
 occasion then run alongside the new occasion's first group.
 
+The 24-cycle bound holds for full-band occasions, which is all the
+interface allows. An occasion of only a few PRBs ends before the scorer has
+finished the occasion before it, and the next first row then waits for the
+scorer, up to about 60 cycles. At the upstream pace the tap can overflow
+during that wait, and the beats it drops are counted and flagged. The
+reference model follows no tap capacity, so the test cases keep short
+occasions far enough apart.
+
 The channel stores are read once a group, at the group's first row, into a
 reference register, and written once a group after its closing row. Each
 sees about one access every 58 cycles at the full rate. The state store is
