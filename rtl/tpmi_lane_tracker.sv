@@ -365,7 +365,17 @@ module tpmi_lane_tracker
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // In the slice, reset_n comes through the top's pipeline, which a random start can leave
+  // high with nothing reset yet, so the check waits until reset has been seen low. Only the
+  // assertion reads this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
                    !(update_valid && queue_valid[0] && queue_valid[1] && !apply));
 
   // accumulators

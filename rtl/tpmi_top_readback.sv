@@ -118,10 +118,20 @@ module tpmi_top_readback
     end
   end
 
+  // A random start state can break these checks before reset has acted, and reset_n
+  // can start high, so they wait until it has been seen low. Only the assertions read
+  // this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // Reads come at most one an ingress cycle and each copy moves a word a cycle,
   // so sixteen waiting requests are more than a full buffer can queue.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reserved <= 7'(READBACK_WORDS));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_valid && fits && request_count == 5'(READ_REQUESTS)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) reserved <= 7'(READBACK_WORDS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(read_valid && fits && request_count == 5'(READ_REQUESTS)));
 
   // frame and copy
   tpmi_clock_gate u_frame_gate (
