@@ -150,6 +150,13 @@ dict for {domain ports} $chain_ports {
     set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
+
+    # The tie that held the pin low can still feed other constant inputs.
+    # Its net would keep the pin's name, and a netlist written from the
+    # layout would then give the pin two drivers.
+    if {[llength [$old_net getITerms]] > 1} {
+      $old_net rename "scan_out_${port}_tie"
+    }
     remove_dead_driver $old_net
     puts "scan chain $port ($domain): [llength $chain] flops"
   }
