@@ -50,6 +50,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# reserved tag bits
+[[allow]]
+what = "unread_input"
+names = ["ing_tag[0]", "ing_tag[1]", "ing_tag[2]", "ing_tag[3]"]
+reason = "tag bits 3:0 are reserved and sent as 0 by the interface, so no logic reads them"
+
 # clock crossings
 [[crossing]]
 scheme = "synchroniser"
