@@ -25,7 +25,9 @@ module tpmi_lane_tb;
   localparam int ROW_FIRST = 1;
   localparam int ROW_LAST = 0;
 
-  logic         clk_core;
+  // The clock starts low in its declaration, because a random start could otherwise
+  // give it an edge at time 0, before the bench's own variables are set.
+  logic         clk_core = 1'b0;
   logic         rst_core_n;
   logic         row_valid;
   logic [117:0] row_data;
@@ -104,6 +106,7 @@ module tpmi_lane_tb;
     max_cycles = 2000000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
 
+    seed = 0;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
   end
@@ -112,7 +115,6 @@ module tpmi_lane_tb;
   initial begin
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    clk_core = 1'b0;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 

@@ -7,7 +7,7 @@ module tpmi_lane_tb_xstart;
   localparam int RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 1500;
 
-  logic         clk_core;
+  logic         clk_core = 1'b0;
   logic         rst_core_n;
   logic         row_valid;
   logic [117:0] row_data;
@@ -53,10 +53,8 @@ module tpmi_lane_tb_xstart;
     .scan_out      (scan_out)
   );
 
-  initial begin
-    clk_core = 1'b0;
+  initial
     forever #0.5 clk_core = ~clk_core;
-  end
 
   int  errors;
   int  results;

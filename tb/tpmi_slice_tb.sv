@@ -15,7 +15,6 @@ module tpmi_slice_tb;
   localparam longint RECOVERY_PS = 100000;
   localparam longint DRAIN_LIMIT_PS = 20000000;
   localparam longint EXTRA_WAIT_PS = 1000000;
-  localparam longint CHECK_FROM_PS = 40000;
   localparam int RESET_SETTLE_CYCLES = 16;
 
   localparam logic [7:0] EVENT_BEAT = 8'd1;
@@ -33,8 +32,10 @@ module tpmi_slice_tb;
   localparam logic [7:0] FLAG_READ_DROP = 8'h04;
   localparam logic [7:0] FLAG_UNMAPPED = 8'h08;
 
-  logic         clk_core;
-  logic         clk_ing;
+  // The clocks start low in their declarations, because a random start could otherwise
+  // give a falling edge at time 0, before the bench's own variables are set.
+  logic         clk_core = 1'b0;
+  logic         clk_ing = 1'b0;
   logic         rst_core_n;
   logic         rst_ing_n;
   logic         sym_strobe;
@@ -122,7 +123,6 @@ module tpmi_slice_tb;
   endfunction
 
   initial begin
-    clk_core = 1'b0;
     core_next_rise_ps = 0;
     #0;
     core_next_rise_ps = core_edge_ps(1);
@@ -135,8 +135,8 @@ module tpmi_slice_tb;
   end
 
   initial begin
-    clk_ing = 1'b0;
     ing_next_rise_ps = 0;
+    ing_next_rise_index = 0;
     #0;
     ing_next_rise_index = 1;
     ing_next_rise_ps = ing_edge_ps(1);
@@ -173,6 +173,12 @@ module tpmi_slice_tb;
   bit            traffic_stopped;
 
   initial begin
+    for (int i = 0; i < MAX_EVENTS; i++) begin
+      beat_time[i] = 0;
+      beat_payload[i] = '0;
+      beat_edge[i] = 0;
+      strobe_time[i] = 0;
+    end
     beat_count = 0;
     beat_next = 0;
     strobe_count = 0;
@@ -249,7 +255,36 @@ module tpmi_slice_tb;
   longint      got_time [MAX_WORDS];
   int          got_count;
 
-  initial got_count = 0;
+  initial begin
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      got_word[i] = '0;
+      got_time[i] = 0;
+    end
+    got_count = 0;
+  end
+
+  // Random and all-ones starts leave the outputs meaningless until reset has acted, so
+  // nothing at the ports is kept, counted or judged before both resets have been
+  // applied and released once.
+  bit core_reset_done;
+  bit ing_reset_done;
+  bit checking;
+
+  initial begin
+    core_reset_done = 1'b0;
+    wait (rst_core_n === 1'b0);
+    wait (rst_core_n === 1'b1);
+    core_reset_done = 1'b1;
+  end
+
+  initial begin
+    ing_reset_done = 1'b0;
+    wait (rst_ing_n === 1'b0);
+    wait (rst_ing_n === 1'b1);
+    ing_reset_done = 1'b1;
+  end
+
+  assign checking = core_reset_done && ing_reset_done;
 
   // port monitor
   logic       last_valid;
@@ -269,10 +304,6 @@ module tpmi_slice_tb;
   end
 
   always @(posedge clk_core) begin
-    bit checking;
-
-    checking = now_ps() >= CHECK_FROM_PS;
-
     if (!rst_core_n)
       core_low_cycles <= core_low_cycles + 1;
     else
@@ -305,7 +336,7 @@ module tpmi_slice_tb;
     if (checking && !$isunknown(stat_lane_busy))
       busy_seen <= busy_seen | stat_lane_busy;
 
-    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+    if (checking && res_valid === 1'b1 && res_ready === 1'b1) begin
       if (got_count < MAX_WORDS) begin
         got_word[got_count] = res_data;
         got_time[got_count] = now_ps();
@@ -313,7 +344,7 @@ module tpmi_slice_tb;
       got_count++;
     end
 
-    last_valid <= (res_valid === 1'b1) && (res_ready !== 1'b1);
+    last_valid <= checking && (res_valid === 1'b1) && (res_ready !== 1'b1);
     last_data <= res_data;
   end
 
@@ -323,6 +354,16 @@ module tpmi_slice_tb;
   int           event_count;
   int           expected_count;
   longint       end_ps;
+
+  initial begin
+    for (int i = 0; i < MAX_EVENTS; i++)
+      events[i] = '0;
+    for (int i = 0; i < MAX_WORDS; i++)
+      expected[i] = '0;
+    event_count = 0;
+    expected_count = 0;
+    end_ps = 0;
+  end
 
   function automatic bit file_exists(string path);
     int handle;
@@ -358,10 +399,6 @@ module tpmi_slice_tb;
       finish_run();
     end
 
-    for (int i = 0; i < MAX_EVENTS; i++)
-      events[i] = '0;
-    for (int i = 0; i < MAX_WORDS; i++)
-      expected[i] = '0;
     $readmemh(events_path, events);
     $readmemh(expect_path, expected);
 
@@ -616,6 +653,10 @@ module tpmi_slice_tb;
 
   // configuration packets
   logic [31:0] committed [32];
+
+  initial
+    for (int a = 0; a < 32; a++)
+      committed[a] = '0;
 
   function automatic logic [31:0] reset_value(int address);
     case (address)

@@ -7,8 +7,8 @@ module tpmi_slice_tb_xstart;
   localparam real RESET_NS = 40.0;
   localparam real ING_HALF_NS = 0.67815;
 
-  logic         clk_core;
-  logic         clk_ing;
+  logic         clk_core = 1'b0;
+  logic         clk_ing = 1'b0;
   logic         rst_core_n;
   logic         rst_ing_n;
   logic         sym_strobe;
@@ -45,13 +45,10 @@ module tpmi_slice_tb_xstart;
     .stat_lane_busy(stat_lane_busy)
   );
 
-  initial begin
-    clk_core = 1'b0;
+  initial
     forever #0.5 clk_core = ~clk_core;
-  end
 
   initial begin
-    clk_ing = 1'b0;
     #0.317;
     forever #(ING_HALF_NS) clk_ing = ~clk_ing;
   end
