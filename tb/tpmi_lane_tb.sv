@@ -477,7 +477,7 @@ module tpmi_lane_tb;
 
     result_taken <= pulse;
     pulse_history <= {pulse_history[1:0], pulse};
-    last_valid <= (result_valid === 1'b1) && rst_core_n;
+    last_valid <= checking && (result_valid === 1'b1) && rst_core_n;
     last_data <= result_data;
 
     if (cycle > max_cycles) begin
