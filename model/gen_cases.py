@@ -787,8 +787,10 @@ def slice_backlog():
     # third, all back to back. The third's first row waits in the lane until
     # the scorer has finished the first occasion, so the row FIFO fills and
     # row_ready drops while the tap holds both rows of a beat. Every beat
-    # must still reach the lane, and none is dropped at the tap.
-    third = list(range(16)) + [17, BEATS - 1]
+    # must still reach the lane, and none is dropped at the tap. The third
+    # stays in groups that the first one wrote, so no stored channel is read
+    # before it is written.
+    third = list(range(16)) + [BEATS - 1]
     ends = []
     for (ue, _, opening, short), start in zip(plan, (0, 2, 4, 6)):
         done = 1000 * NS + model.ingress_time(start)

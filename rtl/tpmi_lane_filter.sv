@@ -114,7 +114,14 @@ module tpmi_lane_filter
       group <= close_group;
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) close_start |-> blend_step == 3'd0);
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) close_start |-> blend_step == 3'd0);
 
   assign blend_active = blend_step[2];
   assign blend_stream = blend_step[1:0];

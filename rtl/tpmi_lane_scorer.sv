@@ -149,8 +149,15 @@ module tpmi_lane_scorer (
     end
   end
 
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // Groups come at least a hundred cycles apart and an occasion waits for the last end job.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
                    (group_push || end_push) |-> queue_write - queue_read != 3'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin

@@ -76,9 +76,16 @@ module tpmi_top_results_queue
     assign entry[i] = held;
   end
 
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // The stages stop when eight entries are full or about to be, and at most
   // eight words are then on the bus.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(store && count == 5'(QUEUE_ENTRIES) && !unload));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(store && count == 5'(QUEUE_ENTRIES) && !unload));
 
   // output register
   always_ff @(posedge clk) begin

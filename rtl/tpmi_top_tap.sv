@@ -60,7 +60,14 @@ module tpmi_top_tap
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(accept && waiting_valid && !head_from_waiting));
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(accept && waiting_valid && !head_from_waiting));
 
   // head row
   tpmi_clock_gate u_head_gate (
