@@ -1,0 +1,130 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) for setup and the worse of SS and FF for hold, in the
+functional mode, in ps. Placed rows use ideal clocks and estimated wires.
+The records beside this page hold the report lines, the diagnosis and the
+figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane sizing, P = 2 and 4
+     - synthesis
+     - met (estimate)
+     - 0
+     -
+     -
+     -
+     - 6,954 and 7,593 with SRAMs
+     - ``lane-sizing.rst``
+   * - lane, 85 x 170 um outline
+     - global placement
+     - 
+     - 
+     -
+     -
+     -
+     - utilization 54.5%, check failed
+     - ``lane-outline.rst``
+   * - lane, first constraints
+     - detailed placement
+     - -56.0
+     - -199.9
+     - +9.9
+     -
+     -
+     - 4,309 cells
+     - ``lane-place.rst``
+   * - lane, setup repair at placement
+     - placement
+     - +24.8
+     - 0
+     - +20.1
+     -
+     -
+     - 4,346 cells
+     - ``lane-place.rst``
+   * - lane, tree and repair
+     - clock tree
+     - +18.2
+     - 0
+     - +12.0
+     -
+     -
+     -
+     - ``lane-route.rst``
+   * - lane, routed
+     - GDS, whole sign-off
+     - +39.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,532 cells, 16,071 die, 50.7%
+     - ``lane-route.rst``
+   * - slice, first placement
+     - placement
+     - -108.5
+     - -269.5
+     -
+     -
+     -
+     -
+     - ``slice-place.rst``
+   * - slice, repair with the barred cells
+     - placement
+     - +34.8
+     - 0
+     -
+     -
+     -
+     - 7,422 cells
+     - ``slice-place.rst``
+   * - slice, tree and repair
+     - clock tree
+     - +18.3
+     - 0
+     - +17.0
+     -
+     -
+     -
+     - ``slice-route.rst``
+   * - slice, global route
+     - global route
+     - -61.7
+     - -216.1
+     - -32.7
+     - 0
+     -
+     -
+     - ``slice-route.rst``
+   * - slice, routed
+     - GDS
+     - +20.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9,386 cells, 219,549 die
+     - ``slice-route.rst``
+
+The slice rows from the tree on were run on the RTL before the tap's
+second-row fix (commit "Tap: hold a beat's second row while the lane is
+not ready").
+
+Other records: ``lane-views.rst`` (the lane's timing views),
+``lane-gpl-check.rst`` and ``slice-check.rst`` (the landing checks, and the
+bad inputs each was seen to fail on), ``slice-floorplan-ir.rst`` (the IR
+run at the floorplan), ``scan-shift.rst`` and ``flat-timing.rst`` (the
+project's own checks). ``signoff.csv`` holds the recorded sign-off figures.
