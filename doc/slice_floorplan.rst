@@ -276,8 +276,18 @@ beyond its last row of pads. Both stay well inside the slice's 2.4%.
 These figures are estimates. The lane's power is ours, not yet that of its
 own run, and the activity of 0.2 is a guess, not the workload's. The lane's
 M6 straps are those of its LEF at the first placement. The run writes the
-bump points for the sign-off configuration as ``power_sources.toml`` beside
-its report (``build/slice/reports/base``).
+bump points as ``power_sources.toml`` beside its report
+(``build/slice/reports/base``), and ``make slice-power-sources`` turns them
+into the sign-off configuration's power sources
+(``signoff/slice_power.toml``).
+
+The sign-off command's drop check on the routed slice uses the same bump
+points, the workload's activity and each lane's power from the lane's own
+sign-off run (39.06 mW). The slice then draws 327 mW, and the worst drop is
+7.7 mV on VDD (1.10%) and 7.0 mV on VSS (1.00%), inside the slice's 2.4%.
+That is more than the floorplan estimate although the power is lower. We
+have not traced the difference. The two runs differ in where the cells
+stand, in the activity and in the layer resistances that each one takes.
 
 Scan
 ----
@@ -310,7 +320,7 @@ flops, so we give it no special handling. A flop on the top side of a lane
 port and a flop inside the lane then see the same edge within the skew of
 the two trees. On the routed slice:
 
-.. list-table:: Clock arrival on the routed slice (ps)
+.. list-table:: Clock arrival on the routed slice, tree with the builder's own slew aim (ps)
    :header-rows: 1
 
    * - corner
@@ -351,7 +361,7 @@ count from the mean arrival at the top's flops.
 Flops behind clock gates come out up to about 150 ps later than the free
 ones, and the worst hold endpoints are scan inputs of tap flops, whose
 neighbours in a chain sit on other branches. Hold repair pays for that with
-about 16,000 buffers, most of them on scan paths. This is the first place
+14,000 to 16,000 buffers, most of them on scan paths. This is the first place
 to look if the top's area or power matters.
 
 Timing repair

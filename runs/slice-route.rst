@@ -124,7 +124,10 @@ The builder reported 198 ps of skew for ``clk_core``, said that this passed
 the bound, and the repair at global route added 10,652 hold buffers on top
 of 7,942 behind the tree. With the builder's defaults the tree came out
 alike (416 ps from the earliest lane pin to the latest flop) and the flow
-needed about 16,000 hold buffers in all (16,296 on the final layout). We kept the defaults. Most hold endpoints
+needed about 16,000 hold buffers in all (16,296 on the layout above). We
+kept the defaults until the sign-off clock check found 21 clock pins 1.4 ps
+over its slew limit at TT, and now give the leaves an aim of 45 ps at SS
+(``runs/slice-signoff.rst``).  Most hold endpoints
 are scan inputs of tap flops behind clock gates, whose branches come out up
 to about 150 ps later than the free ones.
 
@@ -231,10 +234,35 @@ figures had no wires at all. With the SPEF read back the same layout read
 +20.4 ps of hold and 566 ps of arrival. The report script now always does
 so.
 
+Last layout
+-----------
+
+The RTL of the tap changed after the layout above, so the slice was
+synthesized and laid out again, with the tree's new slew aim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - SS
+     - +19.3
+     - +30.8
+   * - TT
+     - +153.1
+     - +14.2
+   * - FF
+     - +218.0
+     - +2.0
+
+Routed extracted, no TNS at any corner, no global route overflow and no
+router violation, with 14,476 hold buffers (9,054 behind the tree, 5,422
+at global route). Hold at FF has only 2 ps of margin on our extraction.
+
 Not checked here
 ----------------
 
 The ceded revision was not routed. The stage reports time the functional
-mode only, the shift mode is left to the sign-off command. Hold at FF has
-4.2 ps of margin on our extraction. The sign-off runs are in
+mode only, the shift mode is left to the sign-off command. The sign-off runs are in
 ``runs/slice-signoff.rst``.
