@@ -119,7 +119,35 @@ figures before and after.
      - 9,386 cells, 219,549 die
      - ``slice-route.rst``
 
-The slice rows from the tree on were run on the RTL before the tap's
+   * - lane, whole sign-off on the current RTL
+     - GDS, SIGNOFF PASS
+     - +39.4
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,532 cells, 50.7%
+     - ``lane-route.rst``
+   * - slice, second whole sign-off
+     - GDS, DRC unfinished
+     - +34.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (router), deck stopped at 194 of 448 windows
+     - 65,393 cells
+     - ``slice-signoff.rst``
+   * - slice, current RTL, leaves aimed at 45 ps
+     - GDS
+     - +19.3
+     - 0
+     - +2.0
+     - 0
+     - 0 (router)
+     -
+     - ``slice-signoff.rst``
+
+The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
 not ready").
 
