@@ -16,3 +16,8 @@ $(SLICE_PLACED_DEF): $(call SLICE_RESULTS,base)/3_place.odb flow/slice/write_def
 pictures: $(LANE_DEFS)/3_place.def $(SLICE_PLACED_DEF)
 	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(PICTURE_SRAM_LEFS),$(LANE_DEFS)/3_place.def,runs/lane-placed.png,0.25)
 	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),$(SLICE_PLACED_DEF),runs/slice-placed.png,0.8)
+
+.PHONY: pictures-routed
+pictures-routed: build/lane/final/tpmi_lane.def build/slice/final/tpmi_slice.def
+	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(PICTURE_SRAM_LEFS),build/lane/final/tpmi_lane.def,runs/lane-routed.png,0.25)
+	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),build/slice/final/tpmi_slice.def,runs/slice-routed.png,0.8)
