@@ -258,8 +258,8 @@ LANE_REF_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 
-.PHONY: lane-eqcheck
-lane-eqcheck: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
+.PHONY: lane-equivalence
+lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in
 	$(call reference_lane,$(LANE_EQUIV)/in/ref.v,$(LANE_RTL)) > $(LANE_EQUIV)/reference.log 2>&1
 	LANE_DB=$(CURDIR)/$< LANE_NETLIST_OUT=$(LANE_EQUIV)/in/placed_full.v \

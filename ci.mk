@@ -8,7 +8,7 @@ CI_JOBS ?= 8
 
 .PHONY: ci model-test bench-lane bench-slice function-lane function-slice early-lane early-slice
 
-ci: model-test bench-lane bench-slice function-lane function-slice lane-gpl-check lane-eqcheck early-lane lane-views slice-check early-slice
+ci: model-test bench-lane bench-slice function-lane function-slice lane-gpl-check lane-equivalence early-lane lane-views slice-check early-slice
 	@echo "ci: every landing check passed"
 
 model-test:

@@ -4,7 +4,7 @@ Lane CI checks: flow through global placement and equivalence
 ``make lane-gpl-check`` runs the lane from synthesis through global placement
 and then reads the database three times: once with each mode's constraints
 (``check_constraints.tcl``) and once against the floorplan and scan targets
-(``check_targets.tcl``). ``make lane-eqcheck`` proves the netlist of that
+(``check_targets.tcl``). ``make lane-equivalence`` proves the netlist of that
 database against the RTL. Both ran in well under the time CI allows, from an
 empty build folder on four threads:
 
@@ -17,7 +17,7 @@ empty build folder on four threads:
    * - ``lane-gpl-check``
      - 16 s
      - synthesis, floorplan, global placement, stitch, three checks
-   * - ``lane-eqcheck``
+   * - ``lane-equivalence``
      - 11 to 27 s
      - reference, netlist, proof
    * - ``lane-place``, after the above
