@@ -25,6 +25,7 @@
     "rtl/tpmi_top_ingress.sv",
     "rtl/tpmi_top_parser.sv",
     "rtl/tpmi_top_readback.sv",
+    "rtl/tpmi_top_reset_bypass.sv",
     "rtl/tpmi_top_reset.sv",
     "rtl/tpmi_top_result_stage.sv",
     "rtl/tpmi_top_results_queue.sv",

@@ -42,8 +42,12 @@ The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
 Each reset pin is synchronized into its own domain by a ``tpmi_sync``
 (three flops) and then used as a synchronous reset, because no ASAP7 scan
 flop has an asynchronous reset. ``scan_mode`` bypasses each synchronizer so
-that the tester controls the reset directly. Each reset is also synchronized
-into the other domain:
+that the tester controls the reset directly. Each bypass is a kit AND-OR
+cell with its own inverter on ``scan_mode`` (``tpmi_top_reset_bypass``),
+instanced in the RTL so that synthesis keeps it as it is: with ``scan_mode``
+held at 0 the pin's term is constant, and the functional reset is the
+synchronizer's alone. Each reset is also synchronized into the other
+domain:
 
 - The core reset, seen in the ingress domain, holds the write side of the
   elastic buffer in reset, so no beat is taken until the core is ready.

@@ -1,5 +1,6 @@
 // Reset synchronizers and cross-domain reset views of the elastic buffer.
-// Each pin is synchronized into its own domain and bypassed in scan mode.
+// Each pin is synchronized into its own domain and bypassed in scan mode
+// by a kept bypass cell (tpmi_top_reset_bypass).
 // The read side of the buffer is held while either reset is seen in the core,
 // and the write side is held until the ingress domain sees the read side free,
 // so no beat is written while either side is in reset.
@@ -23,6 +24,7 @@ module tpmi_top_reset (
   logic ing_reset_n;
   logic ing_seen_n;
   logic read_reset_q_n;
+  logic both_test_n;
 
   // own domains
   tpmi_sync u_core_sync (
@@ -37,8 +39,19 @@ module tpmi_top_reset (
     .q  (ing_synced_n)
   );
 
-  assign core_reset_n = scan_mode ? rst_core_n : core_synced_n;
-  assign ing_reset_n = scan_mode ? rst_ing_n : ing_synced_n;
+  tpmi_top_reset_bypass u_core_bypass (
+    .scan_mode(scan_mode),
+    .test_n   (rst_core_n),
+    .func_n   (core_synced_n),
+    .reset_n  (core_reset_n)
+  );
+
+  tpmi_top_reset_bypass u_ing_bypass (
+    .scan_mode(scan_mode),
+    .test_n   (rst_ing_n),
+    .func_n   (ing_synced_n),
+    .reset_n  (ing_reset_n)
+  );
 
   // ingress reset seen in the core
   tpmi_sync u_ing_seen_sync (
@@ -47,7 +60,12 @@ module tpmi_top_reset (
     .q  (ing_seen_synced_n)
   );
 
-  assign ing_seen_n = scan_mode ? rst_ing_n : ing_seen_synced_n;
+  tpmi_top_reset_bypass u_ing_seen_bypass (
+    .scan_mode(scan_mode),
+    .test_n   (rst_ing_n),
+    .func_n   (ing_seen_synced_n),
+    .reset_n  (ing_seen_n)
+  );
   assign flush = ~ing_seen_n;
 
   // read side of the buffer
@@ -55,7 +73,14 @@ module tpmi_top_reset (
     read_reset_q_n <= core_reset_n & ing_seen_n;
   end
 
-  assign read_reset_n = scan_mode ? (rst_core_n & rst_ing_n) : read_reset_q_n;
+  assign both_test_n = rst_core_n & rst_ing_n;
+
+  tpmi_top_reset_bypass u_read_bypass (
+    .scan_mode(scan_mode),
+    .test_n   (both_test_n),
+    .func_n   (read_reset_q_n),
+    .reset_n  (read_reset_n)
+  );
 
   // read side seen in the ingress domain
   tpmi_sync u_read_seen_sync (
@@ -64,7 +89,12 @@ module tpmi_top_reset (
     .q  (read_seen_synced_n)
   );
 
-  assign buffer_reset_n = scan_mode ? (rst_core_n & rst_ing_n) : read_seen_synced_n;
+  tpmi_top_reset_bypass u_buffer_bypass (
+    .scan_mode(scan_mode),
+    .test_n   (both_test_n),
+    .func_n   (read_seen_synced_n),
+    .reset_n  (buffer_reset_n)
+  );
   assign write_reset_n = ing_reset_n & buffer_reset_n;
 
 endmodule
