@@ -10,7 +10,8 @@ import time
 import tomllib
 
 MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_128x64.v",
-          "tb/models/ICGx1_ASAP7_75t_R.v"]
+          "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/INVx1_ASAP7_75t_R.v",
+          "tb/models/AO22x1_ASAP7_75t_R.v"]
 
 
 def design_of(level):
