@@ -7,6 +7,30 @@ read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# slow tree cells
+# The tree builder left a few weak cells in the tree, each driving one
+# long wire: a BUFx2 with a 110 ps edge at SS ahead of a leaf put the port
+# register u_status.stat_lane_busy[0] 58 ps after the port registers' mean
+# arrival, where sign-off allows 50. Every tree cell whose output edge is
+# slower than 70 ps at the slow corner takes the next size of its kind.
+estimate_parasitics -placement
+set stronger_cell {
+  BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
+  BUFx8 BUFx10 BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f
+  INVx1 INVx2 INVx2 INVx3 INVx3 INVx5 INVx4 INVx5 INVx5 INVx8 INVx6 INVx8 INVx8 INVx11
+}
+set upsized 0
+foreach cell [get_cells clkbuf_*] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind flavour]} continue
+  if {![dict exists $stronger_cell $kind]} continue
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $output slew_max] <= 70.0} continue
+  replace_cell $cell [dict get $stronger_cell $kind]_$flavour
+  incr upsized
+}
+puts "slow tree cells upsized: $upsized"
+
 # port buffers
 # The flow buffers the ports before the scan stitch, which then joins each
 # chain's scan_in pin straight to its first flop and its last flop straight

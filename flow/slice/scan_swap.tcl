@@ -38,3 +38,20 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
   error "scan swap: flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
+
+# kept cells
+# The reset block's scan bypass cells stay as synthesis left them: timing
+# repair at placement had merged the core reset's bypass into the gates
+# behind it (an OAI21 that also takes the reset pin), and the pin then
+# reached every register of the core reset in functional mode.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match u_reset.u_*_bypass.u_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != 10} {
+  error "kept cells: $kept bypass cells found in the reset block, 10 expected"
+}
+puts "kept cells: $kept"
