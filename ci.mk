@@ -43,5 +43,19 @@ include scan.mk
 four-state:
 	python3 tools/sim/four_state.py
 
-signoff: lane-gpl-check lane-signoff lane-final-views four-state scan-shift-lane slice-check slice-signoff scan-shift-slice flat-timing
-	@echo "signoff: both levels and the own checks ran; see build/signoff/*/report.json"
+# Each step runs whatever the steps before it gave, so that one miss does
+# not hide the others; build/signoff/steps.txt lists each step's result and
+# the target fails if any step did.
+SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-final-views four-state scan-shift-lane \
+  slice-check slice-signoff scan-shift-slice flat-timing
+
+signoff:
+	@mkdir -p build/signoff
+	@status=0; : > build/signoff/steps.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; status=1; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a build/signoff/steps.txt; \
+	done; \
+	echo "signoff: every step ran; results in build/signoff/steps.txt and build/signoff/*/report.json"; \
+	exit $$status

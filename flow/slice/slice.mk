@@ -34,6 +34,9 @@ SLICE_ORFS_LATE = $(call SLICE_ORFS,base) SLICE_CORNERS=1 SLICE_LANE_LIB_FAST=$(
   SLICE_LANE_GDS=$(abspath $(SLICE_LANE_GDS))
 SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/slice/$(1)
 SLICE_REPORTS := $(SLICE_BUILD)/reports
+# content stamps of the stages (the lane's `stamp`): a stage is redone when
+# the bytes of its inputs or its settings change, not their dates
+SLICE_STAMPS := $(SLICE_BUILD)/stamps
 
 # environment of the slice's own scripts
 SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) \
@@ -50,7 +53,10 @@ slice-synth: $(SLICE_NETLIST)
 slice_lane_views = test -f $(SLICE_LANE_LEF) -a -f $(SLICE_LANE_LIB) -a -f $(SLICE_LANE_LIB_TYPICAL) || \
   { echo "slice: lane views missing in $(SLICE_LANE_VIEWS); run make lane-views first"; exit 1; }
 
-$(SLICE_NETLIST): $(SLICE_RTL) constraints/slice_func.sdc tools/slice-synth.tcl tools/slice-tools.mk
+$(SLICE_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(SLICE_RTL) constraints/slice_func.sdc tools/slice-synth.tcl tools/slice-tools.mk $(SLICE_LANE_LIB) $(SLICE_LANE_LEF),$(SLICE_THREADS))
+
+$(SLICE_NETLIST): $(SLICE_STAMPS)/synth
 	$(slice_lane_views)
 	mkdir -p $(SLICE_BUILD)/synth
 	$(call slice_synthesize,constraints/slice_func.sdc,$(SLICE_BUILD)/synth)
@@ -130,23 +136,41 @@ define slice_stage_timing
 	done
 endef
 
-$(SLICE_BASE)/3_6_place_repair_timing.odb:
-	$(MAKE) --no-print-directory slice-place
+SLICE_PLACE_FILES := flow/slice/config.mk flow/slice/outline.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl \
+  flow/slice/scan_swap.tcl flow/slice/lanes.tcl flow/slice/regions.tcl flow/slice/pdn.tcl flow/slice/m7_reserve.tcl \
+  flow/slice/ir.tcl flow/slice/scan_stitch.tcl flow/slice/place_repair.tcl flow/slice/place_timing.tcl \
+  constraints/slice_func.sdc tools/slice-tools.mk
+
+$(SLICE_STAMPS)/place: $(SLICE_NETLIST) FORCE
+	$(call stamp,$@,$(SLICE_NETLIST) $(SLICE_PLACE_FILES) $(SLICE_LANE_LEF) $(SLICE_LANE_LIB),$(SLICE_DONT_USE) $(SLICE_THREADS))
+
+$(SLICE_BASE)/3_6_place_repair_timing.odb: $(SLICE_STAMPS)/place
+	$(MAKE) --no-print-directory slice-floorplan SLICE_REVISION=base
+	$(MAKE) --no-print-directory slice-place SLICE_REVISION=base
 
 # The tree starts from the placement after its setup repair.
-$(SLICE_BASE)/4_cts.odb: $(SLICE_BASE)/3_6_place_repair_timing.odb flow/slice/cts_repair.tcl $(SLICE_LATE_FILES)
+$(SLICE_STAMPS)/cts: $(SLICE_BASE)/3_6_place_repair_timing.odb FORCE
+	$(call stamp,$@,$(SLICE_BASE)/3_6_place_repair_timing.odb flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST),)
+
+$(SLICE_BASE)/4_cts.odb: $(SLICE_STAMPS)/cts
 	$(slice_lane_views)
 	mkdir -p $(SLICE_STAGE_REPORTS)
 	cp $(SLICE_BASE)/3_6_place_repair_timing.odb $(SLICE_BASE)/3_place.odb
 	$(SLICE_ORFS_LATE) do-cts
 	$(call slice_stage_timing,$@,placement,cts)
 
-$(SLICE_BASE)/5_1_grt.odb: $(SLICE_BASE)/4_cts.odb flow/slice/route_capacity.tcl flow/slice/route_repair.tcl $(SLICE_LATE_FILES)
+$(SLICE_STAMPS)/grt: $(SLICE_BASE)/4_cts.odb FORCE
+	$(call stamp,$@,$(SLICE_BASE)/4_cts.odb flow/slice/route_capacity.tcl flow/slice/route_repair.tcl $(SLICE_LATE_FILES),)
+
+$(SLICE_BASE)/5_1_grt.odb: $(SLICE_STAMPS)/grt
 	$(SLICE_ORFS_LATE) do-grt
 	grep -E 'Total|overflow' $(SLICE_BUILD)/orfs/logs/asap7/slice/base/5_1_grt.log | tail -4
 	$(call slice_stage_timing,$@,global_routing,grt)
 
-$(SLICE_BASE)/5_route.odb: $(SLICE_BASE)/5_1_grt.odb $(SLICE_LATE_FILES)
+$(SLICE_STAMPS)/route: $(SLICE_BASE)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(SLICE_BASE)/5_1_grt.odb $(SLICE_LATE_FILES),)
+
+$(SLICE_BASE)/5_route.odb: $(SLICE_STAMPS)/route
 	$(SLICE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E 'Number of violations|Total wire length' $(SLICE_BUILD)/orfs/logs/asap7/slice/base/5_2_route.log | tail -3
 	$(call slice_stage_timing,$@,extracted,route)
@@ -156,7 +180,10 @@ slice-grt: $(SLICE_BASE)/5_1_grt.odb
 slice-route: $(SLICE_BASE)/5_route.odb
 
 # The GDS holds the lane's own layout, which the lane's flow writes.
-$(SLICE_FINAL)/tpmi_slice.def: $(SLICE_BASE)/5_route.odb flow/slice/final_layers.tcl $(SLICE_LANE_GDS)
+$(SLICE_STAMPS)/final: $(SLICE_BASE)/5_route.odb $(SLICE_LANE_GDS) FORCE
+	$(call stamp,$@,$(SLICE_BASE)/5_route.odb flow/slice/final_layers.tcl $(SLICE_LANE_GDS) $(SLICE_LATE_FILES),)
+
+$(SLICE_FINAL)/tpmi_slice.def: $(SLICE_STAMPS)/final
 	$(SLICE_ORFS_LATE) do-finish
 	$(SLICE_ORFS_LATE) do-gds
 	mkdir -p $(SLICE_FINAL)
@@ -173,8 +200,10 @@ slice-final: $(SLICE_FINAL)/tpmi_slice.def
 # Whole sign-off of the slice. Only one whole run goes on the machine at a
 # time: build/signoff.lock holds the process id of the run under way.
 SLICE_SIGNOFF_LOCK := build/signoff.lock
+# jobs of the slice's whole run; its DRC windows run one a job
+SLICE_SIGNOFF_JOBS ?= 4
 slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
 	while test -e $(SLICE_SIGNOFF_LOCK); do sleep 30; done
 	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
-	signoff run signoff/slice.toml --out build/signoff/slice -j $(SLICE_THREADS) || status=$$?; \
+	signoff run signoff/slice.toml --out build/signoff/slice -j $(SLICE_SIGNOFF_JOBS) || status=$$?; \
 	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
