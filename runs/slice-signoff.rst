@@ -230,3 +230,72 @@ strip by ``u_lane0`` and in the channel beside it, near the lane's pins. The
 levels check, which needs the lane's whole run to have passed on the same
 GDS and RTL, did not run either. The lane's whole run passed, but the lane
 RTL has changed since (assertions of the tracker, filter and scorer).
+
+The DRC markers traced
+----------------------
+
+Each window's deck runs on the window and a margin of 0.6 um round it, and
+the sign-off command counts only markers that touch the window itself. The
+tally above read every marker of the 194 report files, margins included.
+Each window's square was then matched to its file (the square that best
+covers the file's cell outlines) and the markers held to it: of the rules
+outside the stock set, none touches its window. The GCUT.AUX.1 markers lie
+on DECAPx10 cells cut at the margin, whose gate shapes fall outside it; the
+M4.W.5 and M5.W.5 markers are wire ends cut at the margin. The lane's own
+report files hold the same rules (GCUT.AUX.1 46, M4.W.5 8, M5.W.5 2) and
+its whole run passed DRC with none counted. So the markers were no fault of
+the layout; the check needed only its time. The slice's whole run now gives
+the deck one job a window on eleven jobs (``SLICE_SIGNOFF_JOBS``).
+
+Third layout: kept bypass cells and a faster tree edge
+------------------------------------------------------
+
+Reset crossing. The reset block now builds each scan bypass from two kit
+cells instanced in the RTL (``tpmi_top_reset_bypass``: an AO22 with its own
+inverter on ``scan_mode``). The first layout with them still failed, with
+1,170 endpoints in place of 1,601::
+
+    fail reset/rst_core_n: rst_core_n reaches g_beat_stage[1].u_beat_stage.u_beat_gate.u_icg.ENA, which is no flip-flop, ... and 1167 more
+
+Tracing the pin's fan-out in the routed database showed the core reset's
+AO22 gone: timing repair at placement had remapped it with the gates behind
+it into an OAI21 (``remap6566``) that takes the reset pin itself. The
+floorplan hook now marks the ten bypass cells do-not-touch, and checks that
+it found ten. On the next layout the crossing passes (``reset/rst_core_n``:
+2 crossings, both into the synchronizer).
+
+Port skew. With the builder's leaves aimed at 45 ps, the register
+``u_status.stat_lane_busy[0]`` was clocked 58 ps after the port registers'
+mean at SS (limit 50). Its clock path held a BUFx2 in the tree
+(``clkbuf_9_1__f_clk_core``) with a 110 ps edge at SS into the next leaf
+buffer, 70 ps and 73 ps for the two stages. Six tree cells of that tree had
+an edge over 70 ps at SS, each a small cell driving one long wire. The step
+after the tree now gives each tree cell with an edge over 70 ps at the slow
+corner the next size of its kind (one cell on this layout). Port skew is
+then 29 ps at SS, 21 ps at TT and 17 ps at FF, and the clock slew at TT
+58.0 ps (limit 60).
+
+.. list-table:: Group run of crossings, clocks and slack on the third layout
+   :header-rows: 1
+
+   * - check
+     - second layout
+     - third layout
+   * - ``reset/rst_core_n``
+     - 1,601 endpoints
+     - pass, 2 crossings
+   * - port skew at SS, ``clk_core``
+     - 58.0 ps
+     - 29.3 ps
+   * - clock slew at TT
+     - met (aim 45)
+     - 58.0 ps
+   * - setup at SS
+     - +19.3 ps (flow's extraction)
+     - +43.4 ps
+   * - hold, worst corner
+     - +2.0 ps at FF (flow's extraction)
+     - +3.8 ps (shift, FF); +4.8 ps func FF
+
+The flow's own extraction gave +39.2 ps of setup at SS and +3.6 ps of hold
+at FF on the same layout. Hold at FF is the thinnest margin of the slice.
