@@ -21,3 +21,7 @@ pictures: $(LANE_DEFS)/3_place.def $(SLICE_PLACED_DEF)
 pictures-routed: build/lane/final/tpmi_lane.def build/slice/final/tpmi_slice.def
 	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(PICTURE_SRAM_LEFS),build/lane/final/tpmi_lane.def,runs/lane-routed.png,0.25)
 	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),build/slice/final/tpmi_slice.def,runs/slice-routed.png,0.8)
+
+.PHONY: pictures-ceded
+pictures-ceded: build/slice/final_ceded/tpmi_slice.def
+	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),build/slice/final_ceded/tpmi_slice.def,runs/slice-ceded-routed.png,0.8)

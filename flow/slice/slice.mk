@@ -30,8 +30,6 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_REVISION=$(1) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_THREADS=$(SLICE_THREADS) \
   SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' $(SLICE_ORFS_TOOLS)
-SLICE_ORFS_LATE = $(call SLICE_ORFS,base) SLICE_CORNERS=1 SLICE_LANE_LIB_FAST=$(abspath $(SLICE_LANE_LIB_FAST)) \
-  SLICE_LANE_GDS=$(abspath $(SLICE_LANE_GDS))
 SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/slice/$(1)
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 # content stamps of the stages (the lane's `stamp`): a stage is redone when
@@ -43,7 +41,7 @@ SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURD
   SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   SLICE_LANE_LIB_TYPICAL=$(abspath $(SLICE_LANE_LIB_TYPICAL)) SLICE_REPORTS=$(SLICE_REPORTS)
 
-.PHONY: slice-synth slice-floorplan slice-power-sources slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-signoff
+.PHONY: slice-synth slice-floorplan slice-power-sources slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-ceded-final slice-signoff
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -120,19 +118,20 @@ slice-early:
 
 SLICE_BASE := $(call SLICE_RESULTS,base)
 SLICE_FINAL := $(SLICE_BUILD)/final
-SLICE_STAGE_REPORTS := $(SLICE_REPORTS)/base
 SLICE_LATE_FILES := flow/slice/config.mk tools/slice-tools.mk constraints/slice_func.sdc
+SLICE_ORFS_REVISION = $(call SLICE_ORFS,$(1)) SLICE_CORNERS=1 SLICE_LANE_LIB_FAST=$(abspath $(SLICE_LANE_LIB_FAST)) \
+  SLICE_LANE_GDS=$(abspath $(SLICE_LANE_GDS))
 
 # One stage's timing at the three corners, each in a session of its own.
-# $(call slice_stage_timing,DATABASE,PARASITICS,NAME)
+# $(call slice_stage_timing,DATABASE,PARASITICS,NAME,REVISION)
 define slice_stage_timing
 	for corner in SS TT FF; do \
 	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; TT) lib=$(SLICE_LANE_LIB_TYPICAL);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
 	  $(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(1) SLICE_PARASITICS=$(2) SLICE_CORNER=$$corner \
-	    SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_STAGE_REPORTS)/$(3)_$$corner.txt \
-	    $(call slice_pnr_script,flow/slice/stage_timing.tcl) > $(SLICE_STAGE_REPORTS)/$(3)_$$corner.log 2>&1 \
-	    || { tail -5 $(SLICE_STAGE_REPORTS)/$(3)_$$corner.log; exit 1; }; \
-	  head -3 $(SLICE_STAGE_REPORTS)/$(3)_$$corner.txt; \
+	    SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_REPORTS)/$(4)/$(3)_$$corner.txt \
+	    $(call slice_pnr_script,flow/slice/stage_timing.tcl) > $(SLICE_REPORTS)/$(4)/$(3)_$$corner.log 2>&1 \
+	    || { tail -5 $(SLICE_REPORTS)/$(4)/$(3)_$$corner.log; exit 1; }; \
+	  head -3 $(SLICE_REPORTS)/$(4)/$(3)_$$corner.txt; \
 	done
 endef
 
@@ -141,61 +140,69 @@ SLICE_PLACE_FILES := flow/slice/config.mk flow/slice/outline.tcl flow/slice/floo
   flow/slice/ir.tcl flow/slice/scan_stitch.tcl flow/slice/place_repair.tcl flow/slice/place_timing.tcl \
   constraints/slice_func.sdc tools/slice-tools.mk
 
-$(SLICE_STAMPS)/place: $(SLICE_NETLIST) FORCE
-	$(call stamp,$@,$(SLICE_NETLIST) $(SLICE_PLACE_FILES) $(SLICE_LANE_LEF) $(SLICE_LANE_LIB),$(SLICE_DONT_USE) $(SLICE_THREADS))
+# Placement to GDS of one revision, each stage from the database that the
+# one before saved. $(eval $(call slice_revision_rules,REVISION,FINAL_FOLDER))
+define slice_revision_rules
+$(SLICE_STAMPS)/$(1)_place: $(SLICE_NETLIST) FORCE
+	$$(call stamp,$$@,$(SLICE_NETLIST) $(SLICE_PLACE_FILES) $(SLICE_LANE_LEF) $(SLICE_LANE_LIB),$(SLICE_DONT_USE) $(SLICE_THREADS))
 
-$(SLICE_BASE)/3_6_place_repair_timing.odb: $(SLICE_STAMPS)/place
-	$(MAKE) --no-print-directory slice-floorplan SLICE_REVISION=base
-	$(MAKE) --no-print-directory slice-place SLICE_REVISION=base
+$(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb: $(SLICE_STAMPS)/$(1)_place
+	$$(MAKE) --no-print-directory slice-floorplan SLICE_REVISION=$(1)
+	$$(MAKE) --no-print-directory slice-place SLICE_REVISION=$(1)
 
 # The tree starts from the placement after its setup repair.
-$(SLICE_STAMPS)/cts: $(SLICE_BASE)/3_6_place_repair_timing.odb FORCE
-	$(call stamp,$@,$(SLICE_BASE)/3_6_place_repair_timing.odb flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST),)
+$(SLICE_STAMPS)/$(1)_cts: $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb FORCE
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST),)
 
-$(SLICE_BASE)/4_cts.odb: $(SLICE_STAMPS)/cts
-	$(slice_lane_views)
-	mkdir -p $(SLICE_STAGE_REPORTS)
-	cp $(SLICE_BASE)/3_6_place_repair_timing.odb $(SLICE_BASE)/3_place.odb
-	$(SLICE_ORFS_LATE) do-cts
-	$(call slice_stage_timing,$@,placement,cts)
+$(call SLICE_RESULTS,$(1))/4_cts.odb: $(SLICE_STAMPS)/$(1)_cts
+	$$(slice_lane_views)
+	mkdir -p $(SLICE_REPORTS)/$(1)
+	cp $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb $(call SLICE_RESULTS,$(1))/3_place.odb
+	$(call SLICE_ORFS_REVISION,$(1)) do-cts
+	$$(call slice_stage_timing,$$@,placement,cts,$(1))
 
-$(SLICE_STAMPS)/grt: $(SLICE_BASE)/4_cts.odb FORCE
-	$(call stamp,$@,$(SLICE_BASE)/4_cts.odb flow/slice/route_capacity.tcl flow/slice/route_repair.tcl $(SLICE_LATE_FILES),)
+$(SLICE_STAMPS)/$(1)_grt: $(call SLICE_RESULTS,$(1))/4_cts.odb FORCE
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/4_cts.odb flow/slice/route_capacity.tcl flow/slice/route_repair.tcl $(SLICE_LATE_FILES),)
 
-$(SLICE_BASE)/5_1_grt.odb: $(SLICE_STAMPS)/grt
-	$(SLICE_ORFS_LATE) do-grt
-	grep -E 'Total|overflow' $(SLICE_BUILD)/orfs/logs/asap7/slice/base/5_1_grt.log | tail -4
-	$(call slice_stage_timing,$@,global_routing,grt)
+$(call SLICE_RESULTS,$(1))/5_1_grt.odb: $(SLICE_STAMPS)/$(1)_grt
+	$(call SLICE_ORFS_REVISION,$(1)) do-grt
+	grep -E 'Total|overflow' $(SLICE_BUILD)/orfs/logs/asap7/slice/$(1)/5_1_grt.log | tail -4
+	$$(call slice_stage_timing,$$@,global_routing,grt,$(1))
 
-$(SLICE_STAMPS)/route: $(SLICE_BASE)/5_1_grt.odb FORCE
-	$(call stamp,$@,$(SLICE_BASE)/5_1_grt.odb $(SLICE_LATE_FILES),)
+$(SLICE_STAMPS)/$(1)_route: $(call SLICE_RESULTS,$(1))/5_1_grt.odb FORCE
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_1_grt.odb $(SLICE_LATE_FILES),)
 
-$(SLICE_BASE)/5_route.odb: $(SLICE_STAMPS)/route
-	$(SLICE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	grep -E 'Number of violations|Total wire length' $(SLICE_BUILD)/orfs/logs/asap7/slice/base/5_2_route.log | tail -3
-	$(call slice_stage_timing,$@,extracted,route)
+$(call SLICE_RESULTS,$(1))/5_route.odb: $(SLICE_STAMPS)/$(1)_route
+	$(call SLICE_ORFS_REVISION,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'Number of violations|Total wire length' $(SLICE_BUILD)/orfs/logs/asap7/slice/$(1)/5_2_route.log | tail -3
+	$$(call slice_stage_timing,$$@,extracted,route,$(1))
+
+# The GDS holds the lane's own layout, which the lane's flow writes.
+$(SLICE_STAMPS)/$(1)_final: $(call SLICE_RESULTS,$(1))/5_route.odb $(SLICE_LANE_GDS) FORCE
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_route.odb flow/slice/final_layers.tcl $(SLICE_LANE_GDS) $(SLICE_LATE_FILES),)
+
+$(2)/tpmi_slice.def: $(SLICE_STAMPS)/$(1)_final
+	$(call SLICE_ORFS_REVISION,$(1)) do-finish
+	$(call SLICE_ORFS_REVISION,$(1)) do-gds
+	mkdir -p $(2)
+	cp $(call SLICE_RESULTS,$(1))/6_final.odb $(2)/tpmi_slice.odb
+	cp $(call SLICE_RESULTS,$(1))/6_final.gds $(2)/tpmi_slice.gds
+	cp $(call SLICE_RESULTS,$(1))/6_final.def $$@
+	$$(call slice_stage_timing,$(2)/tpmi_slice.odb,extracted,final,$(1))
+endef
+
+$(eval $(call slice_revision_rules,base,$(SLICE_FINAL)))
+$(eval $(call slice_revision_rules,ceded,$(SLICE_BUILD)/final_ceded))
 
 slice-cts: $(SLICE_BASE)/4_cts.odb
 slice-grt: $(SLICE_BASE)/5_1_grt.odb
 slice-route: $(SLICE_BASE)/5_route.odb
-
-# The GDS holds the lane's own layout, which the lane's flow writes.
-$(SLICE_STAMPS)/final: $(SLICE_BASE)/5_route.odb $(SLICE_LANE_GDS) FORCE
-	$(call stamp,$@,$(SLICE_BASE)/5_route.odb flow/slice/final_layers.tcl $(SLICE_LANE_GDS) $(SLICE_LATE_FILES),)
-
-$(SLICE_FINAL)/tpmi_slice.def: $(SLICE_STAMPS)/final
-	$(SLICE_ORFS_LATE) do-finish
-	$(SLICE_ORFS_LATE) do-gds
-	mkdir -p $(SLICE_FINAL)
-	cp $(SLICE_BASE)/6_final.odb $(SLICE_FINAL)/tpmi_slice.odb
-	cp $(SLICE_BASE)/6_final.gds $(SLICE_FINAL)/tpmi_slice.gds
-	cp $(SLICE_BASE)/6_final.def $@
-	$(call slice_stage_timing,$(SLICE_FINAL)/tpmi_slice.odb,extracted,final)
+slice-final: $(SLICE_FINAL)/tpmi_slice.def
+# the ceded-strip revision, to GDS in build/slice/final_ceded
+slice-ceded-final: $(SLICE_BUILD)/final_ceded/tpmi_slice.def
 
 $(SLICE_LANE_GDS):
 	@echo "slice: $@ is missing; the lane's flow writes it"; exit 1
-
-slice-final: $(SLICE_FINAL)/tpmi_slice.def
 
 # Whole sign-off of the slice. Only one whole run goes on the machine at a
 # time: build/signoff.lock holds the process id of the run under way.

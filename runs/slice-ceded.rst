@@ -1,0 +1,49 @@
+Ceded-strip revision, routed
+============================
+
+``make slice-ceded-final`` takes the ceded revision (``SLICE_REVISION =
+ceded``) from placement to GDS with the same rules, scripts and settings as
+the base revision, into ``build/slice/final_ceded``. The revision keeps the
+width and gives up 16.47 um of the top strip (``doc/slice_floorplan.rst``).
+Run on the netlist of commit ``a1bf1a7`` (kept reset bypass cells), four
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (third layout)
+     - ceded
+   * - die
+     - 798.768 x 274.860 um, 219,549 um2, 2.906
+     - 798.768 x 258.390 um, 206,394 um2, 3.091
+   * - placed setup at SS (ideal clocks)
+     -
+     - +78.7 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - setup at SS, routed (flow's extraction)
+     - +39.2 ps
+     - +36.7 ps
+   * - hold at FF, routed (flow's extraction)
+     - +3.6 ps
+     - +8.5 ps
+   * - tree cells upsized after the tree
+     - 1
+     - 2
+   * - static drop at the floorplan (flow's estimate)
+     - ``runs/slice-floorplan-ir.rst``
+     - 0.92% VDD, 1.05% VSS of 0.63 V
+
+The routed ceded revision has 270,823 instances (210,202 of them fill)
+and 187,227 um2 of cells. Its picture is ``runs/slice-ceded-routed.png``
+(``make pictures-ceded``).
+
+Not run on it: the sign-off command. The slice's sign-off configuration
+names the base revision's files, and the power sources of its drop check
+are the base revision's bump points; a ceded run needs its own files and
+bump points.
