@@ -18,7 +18,7 @@ threads.
      - 798.768 x 274.860 um, 219,549 um2, 2.906
      - 798.768 x 258.390 um, 206,394 um2, 3.091
    * - placed setup at SS (ideal clocks)
-     -
+     - +34.2 ps
      - +78.7 ps
    * - global route overflow
      - 0
@@ -39,7 +39,9 @@ threads.
      - ``runs/slice-floorplan-ir.rst``
      - 0.92% VDD, 1.05% VSS of 0.63 V
 
-The routed ceded revision has 270,823 instances (210,202 of them fill)
+The base revision's DEF from these rules is byte for byte the one that the
+clean-checkout ``make signoff`` run built from commit ``a1bf1a7``. The
+routed ceded revision has 270,823 instances (210,202 of them fill)
 and 187,227 um2 of cells. Its picture is ``runs/slice-ceded-routed.png``
 (``make pictures-ceded``).
 
