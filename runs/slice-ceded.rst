@@ -45,7 +45,24 @@ routed ceded revision has 270,823 instances (210,202 of them fill)
 and 187,227 um2 of cells. Its picture is ``runs/slice-ceded-routed.png``
 (``make pictures-ceded``).
 
-Not run on it: the sign-off command. The slice's sign-off configuration
-names the base revision's files, and the power sources of its drop check
-are the base revision's bump points; a ceded run needs its own files and
-bump points.
+Group run
+---------
+
+The sign-off configuration now takes the routed folder as a variable, so
+the groups structure, crossings, electrical, slack, routing and clocks ran
+on this layout (``signoff run signoff/slice.toml -D layout=final_ceded
+--only ...``). All passed but one clock slew::
+
+    fail slew/func/TT: 63.961 ps (at most 60), g_tap[1].u_tap.waiting[66]$_DFF_P_/CLK; 64 of 14290 pins over
+
+Setup is +35.1 ps and hold +8.3 ps at the worst mode and corner. The pin
+sits on a gated branch of a tap's ``waiting`` bank: the leaf buffer
+``clkbuf_leaf_3__14913_`` (BUFx24) drives 37 clock pins with an edge of
+15 ps at its output and 84 ps at the far pin (flow's estimate at TT), so
+the wire, not the cell, makes the edge, and upsizing cannot mend it. The
+same branch is the base revision's slowest (58.0 ps). A tree whose leaf
+clusters are held to a smaller span would mend it; that changes the base
+revision's tree too, so it waits for the ceded revision's own sign-off.
+
+Not run on it: the other sign-off groups. The power sources of the drop
+check are the base revision's bump points, and a ceded run needs its own.

@@ -1,10 +1,15 @@
 include = ["signoff/slice.limits.toml", "signoff/slice_power.toml"]
 design = "design.json"
 
+# the routed revision's folder: final for the base revision, final_ceded
+# for the ceded one (-D layout=final_ceded)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/slice/synth/tpmi_slice.v"
-def = "build/slice/final/tpmi_slice.def"
-gds = "build/slice/final/tpmi_slice.gds"
+def = "build/slice/$layout/tpmi_slice.def"
+gds = "build/slice/$layout/tpmi_slice.gds"
 
 # memories inside the lanes, with the project's true-write models
 [[macro]]
