@@ -23,7 +23,11 @@ add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 set m7_pitch 0.064
 set first_track 0.016
 set group [expr {3 * $m7_pitch}]
-add_pdn_stripe -grid slice -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {6 * $group}] -offset $first_track
+# The pairs run to the die's edges: trimmed at the top M8 strap, each
+# strap's last V7 cut kept only 9 nm of M7 above it, where the rules want
+# 11 nm on two opposite sides (V7.M7.EN.1, 288 markers at y = 273.48).
+add_pdn_stripe -grid slice -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {6 * $group}] -offset $first_track \
+  -extend_to_boundary
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -36,7 +40,7 @@ foreach inst [$block getInsts] {
     set groups [expr {ceil(($column_left - $first_track) / $group - 1e-6)}]
     set offset [expr {$first_track + $groups * $group}]
     add_pdn_stripe -grid slice -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {2 * $group}] \
-      -offset [format %.3f $offset] -number_of_straps [expr {int($sram_column / (2 * $group))}]
+      -offset [format %.3f $offset] -number_of_straps [expr {int($sram_column / (2 * $group))}] -extend_to_boundary
   }
 }
 

@@ -209,8 +209,10 @@ $(SLICE_LANE_GDS):
 SLICE_SIGNOFF_LOCK := build/signoff.lock
 # jobs of the slice's whole run; its DRC windows run one a job
 SLICE_SIGNOFF_JOBS ?= 4
+# SLICE_SIGNOFF_FLAGS=--record renews the slice's row in runs/signoff.csv.
+SLICE_SIGNOFF_FLAGS ?=
 slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
 	while test -e $(SLICE_SIGNOFF_LOCK); do sleep 30; done
 	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
-	signoff run signoff/slice.toml --out build/signoff/slice -j $(SLICE_SIGNOFF_JOBS) || status=$$?; \
+	signoff run signoff/slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SLICE_SIGNOFF_FLAGS) --out build/signoff/slice || status=$$?; \
 	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
