@@ -16,6 +16,15 @@ The reference model (``model/tpmi_model.py``) implements exactly the rules
 of the section "Lane processing" and the routing and configuration rules of
 the interface document.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``6d93ca2`` (the reset block's
+kept bypass cells), from which both levels were laid out to GDS and run
+through the sign-off command from a clean checkout. A later change of any
+file under ``rtl/`` needs a reason from a sign-off or run report, a design
+review finding or a failing test, and its commit names that reason.
+
 Clocks, modes and resets
 ------------------------
 
