@@ -1,0 +1,77 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` builds both levels from a clean checkout to GDS and runs
+the whole sign-off run of each level and the project's own checks, each
+step whatever the one before gave. Each run below was made in a fresh
+clone with ``build/`` linked to an empty folder and an empty ``HOME``, with
+``make signoff SLICE_SIGNOFF_JOBS=11`` (the slice's DRC windows run one a
+job). ``build/signoff/steps.txt`` lists each step's result and time.
+
+First run, commit ``a1bf1a7``
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check (lane to global placement, its targets)
+     - passed
+     - 18
+   * - lane-signoff (whole run)
+     - passed, SIGNOFF PASS
+     - 895
+   * - lane-final-views
+     - passed
+     - 10
+   * - four-state
+     - passed
+     - 0
+   * - scan-shift-lane
+     - passed
+     - 1
+   * - slice-check (both revisions' targets)
+     - passed
+     - 33
+   * - slice-signoff (slice to GDS, whole run)
+     - failed, SIGNOFF FAIL
+     - 2,723
+   * - scan-shift-slice
+     - passed
+     - 4
+   * - flat-timing
+     - passed
+     - 38
+
+The lane's run: ``SIGNOFF PASS lane: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. Setup +39.4 ps at SS, hold +33.5 ps at
+SS and +10.9 ps at FF, static drop 0.55%, utilization 50.7%, 89.64 x 179.28
+um (16,071 um2), 27,027 synthesized cells, lines 97.9%, branches 96.4%,
+mutants 90% and 90% in control. The lane's DEF is byte for byte that of the
+working build.
+
+The slice's run: ``SIGNOFF FAIL slice (not signed off): 27 passed; failed:
+drc, record; not applicable: frozen, antenna, rebuilt, goals, faults``.
+Every timing, clock, crossing, electrical, equivalence, gate-level, LVS,
+grid, drop, power and level check passed::
+
+    fail rule/V7.M7.EN.1: 288 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (226.96, 273.48) in tpmi_slice, (222.35, 273.48) in tpmi_slice, (222.54, 273.48) in tpmi_slice and 285 more; stock blocks have none
+    error run: runs/signoff.csv has no row for slice: run once with --record, and commit it
+
+DRC ran on all 448 drawn windows in 41 minutes. Every V7.M7.EN.1 marker
+lies at y = 273.48, at the top M8 strap: the grid builder trimmed each M7
+strap at that strap's top edge, so the last V7 cut kept 9 nm of M7 above it
+and none beside it (the strap is as wide as the cut). The window margins
+hold the other rules that the earlier tally counted, and none of them
+counted. Commit ``831b9d3`` runs the M7 straps to the die's edges, and the
+next run records the slice's figures (``SLICE_SIGNOFF_FLAGS=--record``).
+
+Slice figures of this run: setup +43.4 ps at SS, hold +3.8 ps (shift, FF)
+and +4.8 ps (func, FF), port skew 29.3 ps at SS, clock slew 58.0 ps at TT,
+static drop 1.10% (7.7 mV), 327 mW, 32,255 synthesized cells and 60,892
+placed in the top, 248,422 cells at all levels, lines 98.5%, branches
+96.8%, mutants 86.7% and 80% in control. Flat timing across the hierarchy:
+setup +58.1 ps and hold +34.2 ps at the worst lane boundary. Scan shift: 40
+chains traced, 0 faults.
