@@ -12,3 +12,19 @@ lane,setup_slack_ns,0.039424
 lane,synth_cells,27027
 lane,timed_endpoints,19684
 lane,wire_length_um,177736
+slice,bench_rows_per_us,1474.6
+slice,bench_traffic_end_ns,23729
+slice,bench_traffic_start_ns,814
+slice,cell_area_um2,9316.05
+slice,core_area_um2,71817.2
+slice,die_area_um2,219549
+slice,excepted_endpoints,4934
+slice,exceptions,18
+slice,hold_slack_ns,0.004819
+slice,max_delays_ns,1
+slice,period_ns,1
+slice,power_mw,327.059
+slice,setup_slack_ns,0.043389
+slice,synth_cells,32255
+slice,timed_endpoints,60435
+slice,wire_length_um,819137
