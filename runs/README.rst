@@ -146,6 +146,42 @@ figures before and after.
      - 0 (router)
      -
      - ``slice-signoff.rst``
+   * - slice, third layout: kept bypass cells, tree cells upsized
+     - GDS, group run of crossings, clocks, slack
+     - +43.4
+     - 0
+     - +3.8
+     - 0
+     - 0 (router)
+     -
+     - ``slice-signoff.rst``
+   * - slice, ceded-strip revision
+     - GDS, group run (clock slew missed)
+     - +35.1
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - 206,394 um2 die
+     - ``slice-ceded.rst``
+   * - make signoff, clean checkout, commit a1bf1a7
+     - lane SIGNOFF PASS; slice SIGNOFF FAIL (DRC V7.M7.EN.1, record)
+     - +43.4
+     - 0
+     - +3.8
+     - 0
+     - 288 markers of one rule
+     - 60,892 cells in the top
+     - ``make-signoff.rst``
+   * - make signoff, clean checkout, commit 831b9d3
+     - lane and slice SIGNOFF PASS
+     - +43.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 60,892 cells in the top
+     - ``make-signoff.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

@@ -75,3 +75,66 @@ placed in the top, 248,422 cells at all levels, lines 98.5%, branches
 96.8%, mutants 86.7% and 80% in control. Flat timing across the hierarchy:
 setup +58.1 ps and hold +34.2 ps at the worst lane boundary. Scan shift: 40
 chains traced, 0 faults.
+
+Second run, commit ``831b9d3``
+------------------------------
+
+Same procedure, with ``SLICE_SIGNOFF_FLAGS=--record`` so that the slice's
+run wrote its figures to ``runs/signoff.csv`` (committed from that clone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 25
+   * - lane-signoff
+     - passed, SIGNOFF PASS
+     - 1,066
+   * - lane-final-views
+     - passed
+     - 14
+   * - four-state
+     - passed
+     - 1
+   * - scan-shift-lane
+     - passed
+     - 2
+   * - slice-check
+     - passed
+     - 47
+   * - slice-signoff
+     - passed, SIGNOFF PASS
+     - 3,056
+   * - scan-shift-slice
+     - passed
+     - 3
+   * - flat-timing
+     - passed
+     - 34
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2671 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    PASS 40 chains traced, 0 faults
+
+The lane's figures equal the first run's. The slice's: setup +43.4 ps at
+SS, hold +7.7 ps at SS and +4.8 ps at FF (func and shift), port skew 29.3
+ps at SS (``u_status.stat_flags[6]``), clock slew 58.0 ps at TT
+(``g_tap[1].u_tap.waiting[170]``), static drop 1.10% (7.7 mV), 327 mW, DRC
+0 markers outside the stock rules on 448 windows (557,164 stock markers
+not judged), lines 98.5%, branches 96.9%, mutants 86.7% and 75% in
+control. The level check found the lane's whole run passed
+(``build/signoff/lane/report.json says PASS``). Flat timing: setup +58.1
+ps out of the lanes at SS, hold +34.4 ps into the lanes in shift at FF,
++37.7 ps in func at FF.
+
+The record check is N/A in a run that writes the figures; the next whole
+run of each level compares its figures with these rows.

@@ -64,5 +64,17 @@ same branch is the base revision's slowest (58.0 ps). A tree whose leaf
 clusters are held to a smaller span would mend it; that changes the base
 revision's tree too, so it waits for the ceded revision's own sign-off.
 
+One trial tree, not in the committed flow: the same ceded layout with the
+tree builder's leaf clusters held to a span of 30 um
+(``-sink_clustering_max_diameter 30`` added to the builder's arguments on
+make's command line), then the clocks group alone. Every clock item
+passed: clock slew at TT 57.7 ps (limit 60), port skew at SS 40.6 ps
+(limit 50, ``u_status.stat_lane_busy[1]``), against 29.3 ps on the base
+revision with the committed tree. The flow's extraction gave hold +7.1 ps
+at FF. The trial narrows the port-skew margin, and the base revision would
+need its own runs with it, so it stays out of the committed flow until the
+ceded revision is signed off. ``build/slice/final_ceded`` holds the trial
+layout until the ceded rules are run again.
+
 Not run on it: the other sign-off groups. The power sources of the drop
 check are the base revision's bump points, and a ceded run needs its own.
