@@ -195,7 +195,10 @@ M7 can only hold minimum-width straps, because anything wider would cover a
 reserved track. The pairs reach the lanes' M6 supply straps through V6 and
 the M8 straps through V7. The vias from M6 to M7 and from M8 to M9 have a
 cut pitch (0.078 and 0.114 um), since the default via arrays break the
-spacing rules of V6 and V8. Over each lane the channel SRAMs stand in a
+spacing rules of V6 and V8. The pairs run from the die's south edge to
+its north edge: trimmed at the top M8 strap, as the grid builder does by
+default, each strap's last V7 cut had only 9 nm of M7 above it, where the
+rules want 11 nm on two opposite sides. Over each lane the channel SRAMs stand in a
 column against its west and east edges, so the pairs are three times as
 dense there as elsewhere.
 
