@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 4224
+
+# outline at 54% utilization, about 1:2 (at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 15150

@@ -59,3 +59,13 @@ output_ns = [0.0, 0.450]
 name = "sym_strobe"
 modes = ["func"]
 input_ns = [0.0, 0.400]
+
+# sustained ingress rate, two rows a beat at 737.28 MHz, no drop
+[[goal]]
+figure = "bench_rows_per_us"
+min = 1474
+
+# outline of eight 54% lanes with their channels, about 3:1 (at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 208500
