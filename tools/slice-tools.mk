@@ -5,9 +5,12 @@ SLICE_SYNTH_TOOL := gatesyn
 SLICE_PNR_TOOL := /usr/local/bin/laypnr
 # The tree builder's leaves aim at 45 ps at SS, which keeps the clock pins
 # under sign-off's 60 ps at TT. Left to the libraries' pace, 21 pins of a
-# tap's gated branch came out at 61 ps.
-SLICE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 45
-SLICE_ORFS_TOOLS := OPENROAD_EXE=$(SLICE_PNR_TOOL) CTS_ARGS='$(SLICE_CTS_ARGS)'
+# tap's gated branch came out at 61 ps. flow/slice/clock_tree.tcl builds the
+# region and gated trees with these arguments (SLICE_TREE_ARGS) ahead of the
+# stage's own tree step, which laypnr's -keep_tree then leaves as it is.
+SLICE_TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 45
+SLICE_CTS_ARGS := -keep_tree
+SLICE_ORFS_TOOLS := OPENROAD_EXE=$(SLICE_PNR_TOOL) CTS_ARGS='$(SLICE_CTS_ARGS)' SLICE_TREE_ARGS='$(SLICE_TREE_ARGS)'
 
 # synthesis of the top, lanes as their Liberty cells
 define slice_synthesize
