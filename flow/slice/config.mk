@@ -41,9 +41,12 @@ export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The tree is built on the repaired placement. Timing repair waits for the
-# hook, which reads the constraints again so that port delays count from
-# the tree's mean arrival.
+# The tree is built on the repaired placement by the hook ahead of the
+# stage: trunk and spine placed by script, region and gated trees by the
+# tree builder, then balanced. The stage's own tree step keeps that tree.
+# Timing repair waits for the hook behind, which reads the constraints
+# again so that port delays count from the tree's mean arrival.
+export PRE_CTS_TCL = $(SLICE_HOME)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_HOME)/cts_repair.tcl
 export SLICE_SDC = $(PROJECT_ROOT)/constraints/slice_func.sdc

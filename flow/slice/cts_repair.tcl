@@ -31,6 +31,10 @@ foreach cell [get_cells clkbuf_*] {
 }
 puts "slow tree cells upsized: $upsized"
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # port buffers
 # The flow buffers the ports before the scan stitch, which then joins each
 # chain's scan_in pin straight to its first flop and its last flop straight

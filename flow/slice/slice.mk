@@ -135,7 +135,22 @@ define slice_stage_timing
 	done
 endef
 
-SLICE_PLACE_FILES := flow/slice/config.mk flow/slice/outline.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl \
+# Clock tree figures of one stage at SS and FF, each in a session of its own.
+# $(call slice_clock_report,DATABASE,PARASITICS,NAME,REVISION)
+define slice_clock_report
+	for corner in SS FF; do \
+	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
+	  $(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(1) SLICE_PARASITICS=$(2) SLICE_CORNER=$$corner \
+	    SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt \
+	    $(call slice_pnr_script,flow/slice/clock_report.tcl) > $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.log 2>&1 \
+	    || { tail -5 $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.log; exit 1; }; \
+	  grep -E '^(clk_core|hold|worst)' $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt; \
+	done
+endef
+
+SLICE_TREE_FILES := flow/slice/clock_tree.tcl flow/slice/clock_balance.tcl flow/slice/clock_regions.tcl \
+  flow/slice/lane_insertion.tcl
+SLICE_PLACE_FILES := flow/slice/config.mk flow/slice/clock_regions.tcl flow/slice/outline.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl \
   flow/slice/scan_swap.tcl flow/slice/lanes.tcl flow/slice/regions.tcl flow/slice/pdn.tcl flow/slice/m7_reserve.tcl \
   flow/slice/ir.tcl flow/slice/scan_stitch.tcl flow/slice/place_repair.tcl flow/slice/place_timing.tcl \
   constraints/slice_func.sdc tools/slice-tools.mk
@@ -152,7 +167,7 @@ $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb: $(SLICE_STAMPS)/$(1)_pla
 
 # The tree starts from the placement after its setup repair.
 $(SLICE_STAMPS)/$(1)_cts: $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb FORCE
-	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST),)
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb $(SLICE_TREE_FILES) flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST) flow/slice/clock_report.tcl,)
 
 $(call SLICE_RESULTS,$(1))/4_cts.odb: $(SLICE_STAMPS)/$(1)_cts
 	$$(slice_lane_views)
@@ -160,6 +175,7 @@ $(call SLICE_RESULTS,$(1))/4_cts.odb: $(SLICE_STAMPS)/$(1)_cts
 	cp $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb $(call SLICE_RESULTS,$(1))/3_place.odb
 	$(call SLICE_ORFS_REVISION,$(1)) do-cts
 	$$(call slice_stage_timing,$$@,placement,cts,$(1))
+	$$(call slice_clock_report,$$@,placement,cts,$(1))
 
 $(SLICE_STAMPS)/$(1)_grt: $(call SLICE_RESULTS,$(1))/4_cts.odb FORCE
 	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/4_cts.odb flow/slice/route_capacity.tcl flow/slice/route_repair.tcl $(SLICE_LATE_FILES),)
@@ -189,6 +205,7 @@ $(2)/tpmi_slice.def: $(SLICE_STAMPS)/$(1)_final
 	cp $(call SLICE_RESULTS,$(1))/6_final.gds $(2)/tpmi_slice.gds
 	cp $(call SLICE_RESULTS,$(1))/6_final.def $$@
 	$$(call slice_stage_timing,$(2)/tpmi_slice.odb,extracted,final,$(1))
+	$$(call slice_clock_report,$(2)/tpmi_slice.odb,extracted,final,$(1))
 endef
 
 $(eval $(call slice_revision_rules,base,$(SLICE_FINAL)))

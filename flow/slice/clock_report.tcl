@@ -1,0 +1,116 @@
+# Clock tree figures of a slice database at one corner: insertion, skew by
+# region, gated against free branches, lane pins against their region, and
+# the hold buffers
+
+set corner $::env(SLICE_CORNER)
+foreach threshold {RVT LVT SLVT} {
+  foreach family {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_*.lib*]
+  }
+}
+read_liberty $::env(SLICE_LANE_LIB_CORNER)
+read_db $::env(SLICE_DATABASE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
+set_propagated_clock [all_clocks]
+if {$::env(SLICE_PARASITICS) eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(SLICE_REPORT).spef
+  read_spef $::env(SLICE_REPORT).spef
+} else {
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set lanes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tpmi_lane"} continue
+  list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]
+}]]
+source [file join [file dirname [info script]] clock_regions.tcl]
+set region_edges [clock_region_edges $block]
+
+# The clock gate behind a register's clock pin, or "free".
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return free
+}
+
+source [file join [file dirname [info script]] lane_insertion.tcl]
+set lane_delay [lane_insertion $::env(SLICE_LANE_LIB_CORNER)]
+
+proc summary {values} {
+  if {![llength $values]} {
+    return [list 0 0 0 0]
+  }
+  set sorted [lsort -real $values]
+  list [llength $values] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
+}
+
+set report [open $::env(SLICE_REPORT) w]
+puts $report "corner $corner, $::env(SLICE_PARASITICS) parasitics, clock arrivals at register clock pins (ps, rising edge, late)"
+puts $report "lane insertion from its timing view: [format %.1f $lane_delay] ps"
+
+foreach clock {clk_core clk_ing} {
+  set free [dict create]
+  set gated [dict create]
+  set all [dict create]
+  set everything {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock == 1"] {
+    set instance [get_property $pin instance]
+    if {[get_property $instance ref_name] eq "tpmi_lane"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set region [clock_region $region_edges $x]
+    dict lappend all $region $arrival
+    lappend everything $arrival
+    if {[branch_of $iterm] eq "free"} {
+      dict lappend free $region $arrival
+    } else {
+      dict lappend gated $region $arrival
+    }
+  }
+  lassign [summary $everything] count low mean high
+  puts $report [format "%s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f" $clock $count $low $high $mean [expr {$high - $low}]]
+  puts $report [format "%-8s %6s %8s %8s %8s %8s %8s %8s %8s %10s" region regs skew free_min free_max gated_min gated_max gated-free lane_pin lane+ins]
+  foreach region [lsort -integer [dict keys $all]] {
+    lassign [summary [dict get $all $region]] count low mean high
+    lassign [summary [expr {[dict exists $free $region] ? [dict get $free $region] : {}}]] free_count free_low free_mean free_high
+    lassign [summary [expr {[dict exists $gated $region] ? [dict get $gated $region] : {}}]] gated_count gated_low gated_mean gated_high
+    set lane_pin "-"
+    set lane_total "-"
+    if {$clock eq "clk_core"} {
+      set lane [lindex $lanes $region 2]
+      set arrival [get_property [get_pins $lane/clk_core] arrival_max_rise]
+      set lane_pin [format %.1f $arrival]
+      set lane_total [format %.1f [expr {$arrival + $lane_delay}]]
+    }
+    set difference [expr {$free_count && $gated_count ? [format %.1f [expr {$gated_mean - $free_mean}]] : "-"}]
+    puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8s %8s %10s" $region $count [expr {$high - $low}] \
+      $free_low $free_high $gated_low $gated_high $difference $lane_pin $lane_total]
+  }
+}
+
+# hold buffers
+# The repair names the buffers that it adds for hold after their purpose.
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts $report "hold buffers in the top: $hold_buffers"
+puts $report [format "worst hold slack %.1f ps, worst setup slack %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+close $report
