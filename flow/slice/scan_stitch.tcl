@@ -1,4 +1,5 @@
-# Scan stitch by location: six core chains and two ingress chains for the top's flops
+# Scan stitch by clock branch, then by location: six core chains and two
+# ingress chains for the top's flops
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -28,6 +29,22 @@ proc clock_domain {iterm} {
     }
   }
   error "scan stitch: no clock port found behind [[$iterm getInst] getName]"
+}
+
+# The branch that will clock a flop: its clock region and its clock gate.
+# Chains run through one branch at a time, so that neighbours in a chain
+# share a branch of the tree and a shift path between branches is rare.
+source [file join [file dirname [info script]] clock_regions.tcl]
+set ::scan_region_edges [clock_region_edges $block]
+
+proc clock_branch {inst} {
+  lassign [$inst getLocation] x y
+  set gate free
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [[$driver getInst] getName]
+  }
+  list [clock_region $::scan_region_edges $x] $gate
 }
 
 # Removes a cell whose output no longer drives anything, and its driver in
@@ -74,7 +91,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend units_by_domain $domain [list $x $y [list $inst]]
+  dict lappend units_by_domain $domain [list $x $y [list $inst] [clock_branch $inst]]
 }
 dict for {key stages} $synchronizers {
   set domain [lindex $key 0]
@@ -82,51 +99,58 @@ dict for {key stages} $synchronizers {
     error "scan stitch: synchronizer [lindex $key 1] does not have stages 1 to 3"
   }
   lassign [[dict get $stages 1] getLocation] x y
-  dict lappend units_by_domain $domain [list $x $y [list [dict get $stages 1] [dict get $stages 2] [dict get $stages 3]]]
+  dict lappend units_by_domain $domain [list $x $y [list [dict get $stages 1] [dict get $stages 2] [dict get $stages 3]] \
+    [clock_branch [dict get $stages 1]]]
 }
 
-# Orders the units of one domain into chains of about equal length: sliced
-# west to east, and within a slice in columns of 10 um walked down and up in
-# turn from the north edge, where the scan pins are.
+# Orders the units of one domain into chains of about equal length. The
+# branches are taken west to east by region, the free flops of a region
+# first and then each gate's in turn from the west, and each branch is
+# walked in columns of 10 um, down and up in turn from the north edge,
+# where the scan pins are.
 proc order_chains {units chain_count column_width} {
-  set flop_count 0
+  set branches [dict create]
   foreach unit $units {
-    incr flop_count [llength [lindex $unit 2]]
+    dict lappend branches [lindex $unit 3] $unit
   }
-  set target [expr {double($flop_count) / $chain_count}]
-  set chains {}
-  set chain {}
-  set chain_flops 0
-  set chain_index 0
-  foreach unit [lsort -integer -index 0 $units] {
-    lappend chain $unit
-    incr chain_flops [llength [lindex $unit 2]]
-    if {$chain_index < $chain_count - 1 && $chain_flops >= $target} {
-      lappend chains $chain
-      set chain {}
-      set chain_flops 0
-      incr chain_index
-    }
+  set keys {}
+  dict for {branch members} $branches {
+    lassign $branch region gate
+    set west [tcl::mathfunc::min {*}[lmap unit $members {lindex $unit 0}]]
+    lappend keys [list $region [expr {$gate eq "free" ? 0 : 1}] $west $branch]
   }
-  lappend chains $chain
-  set ordered {}
-  foreach chain $chains {
+  set walk {}
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keys]]] {
     set columns [dict create]
-    foreach unit $chain {
+    foreach unit [dict get $branches [lindex $key 3]] {
       dict lappend columns [expr {int([lindex $unit 0] / $column_width)}] $unit
     }
-    set walk {}
     set downward 1
     foreach column [lsort -integer [dict keys $columns]] {
       set order [expr {$downward ? "-decreasing" : "-increasing"}]
       foreach unit [lsort -integer $order -index 1 [dict get $columns $column]] {
-        lappend walk {*}[lindex $unit 2]
+        lappend walk [lindex $unit 2]
       }
       set downward [expr {!$downward}]
     }
-    lappend ordered $walk
   }
-  return $ordered
+
+  set flop_count 0
+  foreach unit $walk {
+    incr flop_count [llength $unit]
+  }
+  set target [expr {double($flop_count) / $chain_count}]
+  set chains {}
+  set chain {}
+  foreach unit $walk {
+    lappend chain {*}$unit
+    if {[llength $chains] < $chain_count - 1 && [llength $chain] >= $target} {
+      lappend chains $chain
+      set chain {}
+    }
+  }
+  lappend chains $chain
+  return $chains
 }
 
 set chain_ports [dict create clk_core {32 33 34 35 36 37} clk_ing {38 39}]
