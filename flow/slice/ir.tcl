@@ -12,6 +12,10 @@ read_liberty $::env(SLICE_LANE_LIB_TYPICAL)
 read_db $::env(SLICE_DATABASE)
 read_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+set lane_master [[ord::get_db] findMaster tpmi_lane]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [slice_outline [expr {[$lane_master getWidth] / double($units)}] \
+  [expr {[$lane_master getHeight] / double($units)}]]
 
 # M8 and M9 have no resistance in the platform's values; these are the
 # sign-off command's.
@@ -65,70 +69,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # bump array
-# Bumps stand on a 40 um grid from (20, 20), VDD and VSS alternating in a
-# checkerboard, on 20 um pads. Each bump is modelled as its pad: source
-# points on the M9 straps of its net wherever they pass under the pad.
-set bump_pitch 40.0
-set bump_first 20.0
-set pad_size 20.0
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] xMax] / double($units)}]
-set die_height [expr {[[$block getDieArea] yMax] / double($units)}]
+# The sources are the bump points that bumps.tcl derived from this
+# floorplan, the same points as the sign-off configuration's.
 set supply 0.7
-
-# The same points, for the sign-off configuration's power sources
-set sources_toml [open $::env(SLICE_REPORTS)/power_sources.toml w]
-puts $sources_toml "\[power.sources\]"
-set source_count [dict create VDD 0 VSS 0]
+set source_count [dict create]
 foreach net_name {VDD VSS} {
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}] \
-          [expr {[$box yMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
-      }
-    }
-  }
-  set source_file $::env(SLICE_REPORTS)/ir_$net_name.sources
-  set stream [open $source_file w]
-  set points {}
-  set volts [expr {$net_name eq "VDD" ? $supply : 0.0}]
-  set rows [expr {int(floor(($die_height - $bump_first - $pad_size / 2) / $bump_pitch)) + 1}]
-  set columns [expr {int(floor(($die_width - $bump_first - $pad_size / 2) / $bump_pitch)) + 1}]
-  set x_start $bump_first
-  set y_start $bump_first
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      if {(($row + $column) % 2 == 0) != ($net_name eq "VDD")} continue
-      set bump_x [expr {$x_start + $column * $bump_pitch}]
-      set bump_y [expr {$y_start + $row * $bump_pitch}]
-      foreach strap $straps {
-        lassign $strap left right bottom top
-        set width [expr {$right - $left}]
-        set centre [expr {($left + $right) / 2.0}]
-        if {abs($centre - $bump_x) > ($pad_size - $width) / 2.0} continue
-        for {set y [expr {$bump_y - ($pad_size - $width) / 2.0}]} {$y <= $bump_y + ($pad_size - $width) / 2.0 + 1e-6} {set y [expr {$y + $width}]} {
-          if {$y < $bottom || $y > $top} continue
-          puts $stream [format "%.3f, %.3f, %.3f, %.3f" $centre $y $width $volts]
-          lappend points [format {["M9", %.3f, %.3f]} $centre $y]
-          dict incr source_count $net_name
-        }
-      }
-    }
-  }
+  set stream [open $::env(SLICE_REPORTS)/ir_$net_name.sources]
+  dict set source_count $net_name [llength [split [string trim [read $stream]] \n]]
   close $stream
-  puts $sources_toml "$net_name = \[[join $points {, }]\]"
 }
-close $sources_toml
+set stream [open $::env(SLICE_REPORTS)/bumps.txt]
+set bump_count [llength [split [string trim [read $stream]] \n]]
+close $stream
 
 # analysis
+# The slice's share of the drop is its locked limit.
+set stream [open $::env(PROJECT_ROOT)/signoff/slice.limits.toml]
+if {![regexp {\nir_drop_pct\s*=\s*([0-9.]+)} [read $stream] -> limit]} {
+  error "no ir_drop_pct in signoff/slice.limits.toml"
+}
+close $stream
+set over {}
 set report [open $::env(SLICE_REPORTS)/ir.txt w]
 puts $report [format "top cells %d, %.2f uW each at activity 0.2; lane %.2f mW; total %.1f mW" \
   $top_cells [expr {$cell_power * 1e6}] [expr {$lane_power * 1e3}] [expr {($top_power + 8 * $lane_power) * 1e3}]]
-puts $report [format "bumps %.0f um apart, pads %.0f um, %d VDD and %d VSS source points" \
-  $bump_pitch $pad_size [dict get $source_count VDD] [dict get $source_count VSS]]
+puts $report [format "%d bumps %.0f um apart, pads %.0f um, %d VDD and %d VSS source points" $bump_count \
+  [dict get $outline bump_pitch] [dict get $outline pad_size] [dict get $source_count VDD] [dict get $source_count VSS]]
 foreach net_name {VDD VSS} {
   set voltage_file $::env(SLICE_REPORTS)/ir_$net_name.voltage.csv
   analyze_power_grid -net $net_name -vsrc $::env(SLICE_REPORTS)/ir_$net_name.sources -voltage_file $voltage_file
@@ -146,5 +112,12 @@ foreach net_name {VDD VSS} {
   close $stream
   puts $report [format "%s worst drop %.2f mV, %.2f%% of %.2f V, %.2f%% of 0.63 V (%s)" $net_name [expr {$worst * 1e3}] \
     [expr {100 * $worst / $supply}] $supply [expr {100 * $worst / 0.63}] $worst_line]
+  if {100 * $worst / $supply > $limit} {
+    lappend over $net_name
+  }
 }
+puts $report [expr {[llength $over] ? "FAIL drop over $limit% on $over" : "PASS drop within $limit% on VDD and VSS"}]
 close $report
+if {[llength $over]} {
+  exit 1
+}

@@ -1,5 +1,7 @@
 # Slice power grid: rails and M5/M6 in the strip, M7 strap pairs down to the lanes, wide M8/M9
 
+source [file join [file dirname [info script]] outline.tcl]
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -45,12 +47,17 @@ foreach inst [$block getInsts] {
 }
 
 # M8 and M9
-# The bumps stand 40 um apart from (20, 20), VDD and VSS in a
-# checkerboard. With a strap of each net every 10 um and the VSS straps
-# 2.5 um off each bump column and row, every 20 um pad covers two straps
-# of its own net.
-add_pdn_stripe -grid slice -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid slice -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+# A strap of each net every 10 um, placed from the bump array of
+# outline.tcl: the straps of both nets stand 2.5 and 7.5 um off every bump
+# column and row, so each 20 um pad covers two straps of its own net.
+set lane_master [[ord::get_db] findMaster tpmi_lane]
+set outline [slice_outline [expr {[$lane_master getWidth] / double($units)}] \
+  [expr {[$lane_master getHeight] / double($units)}]]
+set strap_pitch 10.0
+set m9_offset [format %.3f [expr {fmod([dict get $outline bump_x] + 2.5, $strap_pitch)}]]
+set m8_offset [format %.3f [expr {fmod([dict get $outline bump_y] + 2.5, $strap_pitch)}]]
+add_pdn_stripe -grid slice -layer M8 -width 2.0 -spacing 3.0 -pitch $strap_pitch -offset $m8_offset
+add_pdn_stripe -grid slice -layer M9 -width 2.0 -spacing 3.0 -pitch $strap_pitch -offset $m9_offset
 
 # Vias above M6 need a cut pitch, or pdngen's arrays break the spacing
 # rules of V6 and V8.

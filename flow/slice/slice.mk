@@ -41,7 +41,7 @@ SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURD
   SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   SLICE_LANE_LIB_TYPICAL=$(abspath $(SLICE_LANE_LIB_TYPICAL)) SLICE_REPORTS=$(SLICE_REPORTS)
 
-.PHONY: slice-synth slice-floorplan slice-power-sources slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-ceded-final slice-signoff
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-ceded-final slice-signoff
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -65,14 +65,51 @@ slice-floorplan: $(SLICE_NETLIST)
 	mkdir -p $(SLICE_REPORTS)/$(SLICE_REVISION)
 	$(call SLICE_ORFS,$(SLICE_REVISION)) synth
 	$(call SLICE_ORFS,$(SLICE_REVISION)) do-floorplan
+	$(call slice_bumps,$(SLICE_REVISION),)
 	$(SLICE_SCRIPT_ENV) SLICE_REPORTS=$(SLICE_REPORTS)/$(SLICE_REVISION) \
 	  SLICE_DATABASE=$(call SLICE_RESULTS,$(SLICE_REVISION))/2_floorplan.odb \
-	  $(call slice_pnr_script,flow/slice/ir.tcl) > $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.log 2>&1
+	  $(call slice_pnr_script,flow/slice/ir.tcl) > $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.log 2>&1 \
+	  || { cat $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.txt; tail -5 $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.log; exit 1; }
 	cat $(SLICE_REPORTS)/$(SLICE_REVISION)/ir.txt
+	$(call slice_power_check,$(SLICE_REVISION))
 
-# Bump points of the IR run, as the sign-off configuration's power sources
-slice-power-sources: slice-floorplan
-	tclsh flow/slice/power_sources.tcl $(SLICE_REPORTS)/base/power_sources.toml signoff/slice_power.toml
+# Power sources of each revision's sign-off configuration. The bump array
+# and its points are derived from the revision's floorplan in every build,
+# and the committed file must equal them; slice-power-renew writes it.
+SLICE_POWER_FILE_base := signoff/slice_power.toml
+SLICE_POWER_FILE_ceded := signoff/slice_ceded_power.toml
+
+# $(call slice_bumps,REVISION,SETTINGS): the bump points on the floorplan,
+# each pad on the die and each point on a strap of its net
+define slice_bumps
+	@test -f $(call SLICE_RESULTS,$(1))/2_floorplan.odb || \
+	  { echo "slice: no floorplan of the $(1) revision; run make slice-floorplan or slice-check first"; exit 1; }
+	mkdir -p $(SLICE_REPORTS)/$(1)
+	status=0; \
+	$(SLICE_SCRIPT_ENV) SLICE_REVISION=$(1) SLICE_REPORTS=$(SLICE_REPORTS)/$(1) \
+	  SLICE_DATABASE=$(call SLICE_RESULTS,$(1))/2_floorplan.odb $(2) \
+	  $(call slice_pnr_script,flow/slice/bumps.tcl) > $(SLICE_REPORTS)/$(1)/bumps.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|Error|\[ERROR|[0-9]+ passed)' $(SLICE_REPORTS)/$(1)/bumps.log || status=1; \
+	$(3) \
+	exit $$status
+endef
+
+# the committed file's points on the floorplan, and the file equal to the derived one
+slice_power_check = $(call slice_bumps,$(1),SLICE_POWER_FILE=$(SLICE_POWER_FILE_$(1)), \
+  if cmp -s $(SLICE_REPORTS)/$(1)/power_sources.toml $(SLICE_POWER_FILE_$(1)); \
+  then echo "PASS sources/derived: $(SLICE_POWER_FILE_$(1)) equals the bump points of the $(1) floorplan"; \
+  else echo "FAIL sources/derived: $(SLICE_POWER_FILE_$(1)) differs from the bump points of the $(1) floorplan (make slice-power-renew-$(1))"; status=1; fi;)
+
+.PHONY: slice-power-sources slice-power-renew
+slice-power-sources: slice-power-sources-base slice-power-sources-ceded
+slice-power-renew: slice-power-renew-base slice-power-renew-ceded
+
+slice-power-sources-%:
+	$(call slice_power_check,$*)
+
+slice-power-renew-%:
+	$(call slice_bumps,$*,)
+	cp $(SLICE_REPORTS)/$*/power_sources.toml $(SLICE_POWER_FILE_$*)
 
 slice-place:
 	$(slice_lane_views)
@@ -102,6 +139,7 @@ slice-check: $(SLICE_NETLIST)
 	status=0; \
 	$(call slice_check_revision,base,3_3_place_gp) || status=1; \
 	$(call slice_check_revision,ceded,2_floorplan) || status=1; \
+	$(MAKE) -k --no-print-directory slice-power-sources || status=1; \
 	exit $$status
 
 # Constraints and taps of the placed slice, by the sign-off command's early
@@ -212,6 +250,7 @@ SLICE_SIGNOFF_JOBS ?= 4
 # SLICE_SIGNOFF_FLAGS=--record renews the slice's row in runs/signoff.csv.
 SLICE_SIGNOFF_FLAGS ?=
 slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
+	$(MAKE) --no-print-directory slice-power-sources-base
 	while test -e $(SLICE_SIGNOFF_LOCK); do sleep 30; done
 	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
 	signoff run signoff/slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SLICE_SIGNOFF_FLAGS) --out build/signoff/slice || status=$$?; \
