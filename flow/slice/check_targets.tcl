@@ -91,9 +91,35 @@ verdict outline/height [expr {abs($height - $expected_height) < 0.001}] \
   [format "%.3f um, %.3f expected for the %s revision" $height $expected_height $revision]
 if {$revision eq "ceded"} {
   set cede [expr {$base_height - $height}]
-  verdict outline/cede [expr {abs($cede / $base_height - 0.06) < 0.27 / $base_height}] \
-    [format "%.2f um ceded, %.2f%% of the base height" $cede [expr {100 * $cede / $base_height}]]
+  set row_height [dict get $outline row_height]
+  verdict outline/cede [expr {$height <= 0.94 * $base_height + 1e-6 && $cede < 0.06 * $base_height + $row_height}] \
+    [format "%.2f um ceded, %.2f%% of the base height, ceded die at %.2f%% of it" $cede \
+      [expr {100 * $cede / $base_height}] [expr {100 * $height / $base_height}]]
 }
+
+# area goals
+# The locked goals on die area are held here at the floorplan as well, so
+# that a rounding step that breaks one fails long before sign-off.
+proc area_goal {limits_file} {
+  set stream [open $::env(PROJECT_ROOT)/$limits_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $text -> goal]} {
+    error "no die_area_um2 goal in $limits_file"
+  }
+  return $goal
+}
+lassign [lane_size_from_lef $::env(SLICE_LANE_LEF)] lef_width lef_height
+set lane_area [expr {$lef_width * $lef_height}]
+set lane_goal [area_goal signoff/lane.limits.toml]
+verdict outline/lane_area [expr {$lane_area <= $lane_goal
+    && abs($lef_width - [microns [$lane_master getWidth]]) < 0.001 && abs($lef_height - [microns [$lane_master getHeight]]) < 0.001}] \
+  [format "lane %.3f x %.3f um from %s, %.0f um2, goal %.0f" $lef_width $lef_height \
+    [file tail $::env(SLICE_LANE_LEF)] $lane_area $lane_goal]
+set slice_area [expr {$width * $height}]
+set slice_goal [area_goal signoff/slice.limits.toml]
+verdict outline/slice_area [expr {$slice_area <= $slice_goal}] \
+  [format "%s revision %.0f um2, goal %.0f" $revision $slice_area $slice_goal]
 
 # lanes
 set lanes {}
