@@ -11,6 +11,11 @@ synth = "build/slice/synth/tpmi_slice.v"
 def = "build/slice/$layout/tpmi_slice.def"
 gds = "build/slice/$layout/tpmi_slice.gds"
 
+# power sources, which make derives from the base revision's floorplan
+[[rebuilt]]
+committed = "signoff/slice_power.toml"
+built = "build/slice/reports/base/power_sources.toml"
+
 # memories inside the lanes, with the project's true-write models
 [[macro]]
 name = "fakeram_256x64"
