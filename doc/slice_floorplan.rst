@@ -8,10 +8,10 @@ end of the strip and results leave at the east end, so the beat bus and the
 result bus both run east along the strip, and each lane's tap and result
 stage sit just above that lane's north edge, where all of its pins are.
 
-The numbers below are for the lane's outline at its first placement, 89.64
-by 179.28 um (the plan had about 85 by 170). The floorplan scripts read the
-lane's size from its LEF and derive everything again, so a new lane outline
-changes the figures but not the rules. The
+The numbers below are for the lane's outline at 54%, 86.94 by 173.88 um
+(15,117 um2). The floorplan scripts read the lane's size from its LEF and
+derive everything again, the bump array and the power sources of sign-off
+included, so a new lane outline changes the figures but not the rules. The
 derivation is in ``flow/slice/outline.tcl``, and ``make slice-check`` holds
 the result to the targets.
 
@@ -21,43 +21,55 @@ Outline
 Width comes from the lanes. With margins of 5 um at the west, east and south
 edges and channels of at least 10 um, the lanes take::
 
-    width = 5 + 7 x pitch + 89.64 + 5,   pitch = 89.64 + 10 -> 99.792
+    width = 5.184 + 7 x pitch + 86.94 + 5,   pitch = 86.94 + 10 -> 97.2
 
 The lane pitch, the first lane origin and the die width are rounded up to a
 multiple of 0.432 um, which is a whole number of placement sites (0.054 um)
 and of M1 to M5 tracks (0.036 and 0.048 um). The lane's own tracks and its M5
 pins then line up with the top's, so the router reaches every lane pin on a
-track. The width comes to 798.768 um and every channel to 10.152 um.
+track. The sum is 777.524 um, so the width comes to 777.6 um and every
+channel to 10.26 um.
 
 Height comes from the aspect ratio. The requirements want about 3:1 both
 before and after a strip of 6% of the height is ceded along the north edge.
-We put the two revisions equally far from 3:1 on either side::
+We put the two revisions about equally far from 3:1 on either side::
 
     base:   W / H        = 3 x sqrt(0.94) = 2.909
     ceded:  W / 0.94 H   = 3 / sqrt(0.94) = 3.094
 
-so H = W / 2.909, rounded up to whole rows of 0.27 um.
+so H = 777.6 / 2.909 = 267.34 um, rounded to the nearest row of 0.27 um
+(990 rows, 267.3 um). Rounding up would give 991 rows and 208,062 um2, over
+the 208,000 um2 that the goal first allowed (review finding RF-01). The cede
+is 6% of the base height rounded up to whole rows, here 59.4 rows to 60
+(16.2 um), so the ceded die is never more than 94% of the base's height.
 
 .. list-table::
    :header-rows: 1
 
    * - revision
      - die (um)
+     - area (um2)
      - aspect
      - strip above the lanes (um)
    * - base
-     - 798.768 x 274.860
-     - 2.906
-     - 90.45
+     - 777.6 x 267.3
+     - 207,852
+     - 2.909
+     - 88.29
    * - ceded
-     - 798.768 x 258.390
-     - 3.091
-     - 73.98
+     - 777.6 x 251.1
+     - 195,255
+     - 3.097
+     - 72.09
 
-The cede is 61 rows, 16.47 um (5.99% of the base height). It is taken from
-the top of the strip, so the lanes, the west, east and south pins and the
-grid below the cut keep their places, and only the north pins move down with
-the edge. Nothing fixed is placed in the top 20 um of the base strip.
+The locked goals are 208,500 um2 for the slice die and 15,150 um2 for the
+lane's. The outline check holds both at the floorplan (see Checks), so a
+rounding step that breaks one fails there and not at sign-off.
+
+The cede is taken from the top of the strip, so the lanes, the west, east
+and south pins and the grid below the cut keep their places, and only the
+north pins move down with the edge. Nothing fixed is placed in the top 20 um
+of the base strip.
 
 Lanes, channels and rows
 ------------------------
@@ -68,15 +80,15 @@ Lanes, channels and rows
    * - item
      - value
    * - lane origins (x, um)
-     - 5.184 + n x 99.792, n = 0 to 7
+     - 5.184 + n x 97.2, n = 0 to 7
    * - lane origin (y, um)
      - 5.13 (19 rows)
    * - channels
-     - 10.152 um each, limit 12 um
+     - 10.26 um each, limit 12 um
    * - margins
-     - west 5.184, east 5.400, south 5.130 um
+     - west 5.184, east 5.076, south 5.130 um
    * - strip
-     - 90.45 um, from y = 184.41 to the north edge
+     - 88.29 um, from y = 179.01 to the north edge
 
 The channels carry no cells, and rows exist only in the strip. A row beside
 a lane would be a piece of under 10 um, too short for a well tap, so the rows
@@ -94,9 +106,9 @@ ingress pins, and the results queue over the last lane, next to the results
 pins. The regions are inclusive, so other cells and later buffers may share
 them, and all of them stay below the top 20 um of the strip.
 
-The top holds about 32,300 cells after synthesis and 38,500 after placement
-(7,420 um2 with taps and repair buffers), so the strip is only about 10%
-full. Its size is set by the aspect ratio and by the wires that cross it,
+The top holds about 32,300 cells after synthesis and 37,100 at global
+placement (7,310 um2 with taps and repair buffers after placement), so the
+strip is only about 11% full. Its size is set by the aspect ratio and by the wires that cross it,
 not by the cells. The 216-bit beat bus, the eight 118-bit row feeds and the
 result bus all run east and west in the strip, because the lanes block M1 to
 M6 below it.
@@ -116,8 +128,8 @@ Each group is centred on the point given.
      - centred on
    * - west, top down
      - ``ing_valid``, ``ing_tag[23:0]``, ``ing_data[191:0]``
-     - middle of the band from the strip's bottom (184.41) to 20 um below
-       the base north edge (254.86)
+     - middle of the band from the strip's bottom (179.01) to 20 um below
+       the base north edge (247.30)
    * - east, top down
      - ``res_ready``, ``res_valid``, ``res_data[63:0]``
      - the same band
@@ -142,7 +154,7 @@ Each group is centred on the point given.
      - ``stat_flags[7:0]``
      - middle of the channel between ``u_lane6`` and ``u_lane7``
 
-The 217 ingress pins span 62.2 um of the 70.45 um band. West and east pins
+The 217 ingress pins span 62.2 um of the 68.29 um band. West and east pins
 sit in the strip and below its top 20 um, so the ceded revision keeps them
 exactly. Each lane's scan ports go straight up to its own north pins.
 
@@ -152,7 +164,7 @@ M7 reservation
 Signals route on M2 to M7. M7 is vertical, and every third M7 track across
 the whole slice is kept free for chip routes that cross it. Counting the M7
 tracks from the west edge (the first at x = 0.016 um, then every 0.064 um),
-tracks 2, 5, 8 and so on are reserved. That is 4,160 tracks, each covered by a
+tracks 2, 5, 8 and so on are reserved. That is 4,050 tracks, each covered by a
 routing blockage over the full height (``flow/slice/m7_reserve.tcl``). The
 blockages go in after the power grid, whose M7 straps are placed on the free
 tracks by construction, and the target check shows that no M7 shape of the
@@ -185,10 +197,11 @@ Power grid
      - the same pairs every 0.384 um
      - over the 20 um SRAM column at the west and east edge of each lane
    * - M8
-     - 2.0 um, a strap of each net every 10 um
+     - 2.0 um, a strap of each net every 10 um, placed from the bump rows
      - whole slice
    * - M9
-     - 2.0 um, a strap of each net every 10 um; the slice's supply pins
+     - 2.0 um, a strap of each net every 10 um, placed from the bump
+       columns, the slice's supply pins
      - whole slice
 
 M7 can only hold minimum-width straps, because anything wider would cover a
@@ -209,18 +222,96 @@ M7 share the lane's 83 mA, and together they drop well under 1 mV.
 Bump array
 ----------
 
-The supply comes from a regular bump array above the slice, with bumps 40 um
-apart in x and y, starting at (20, 20) from the slice's south-west corner,
-VDD and VSS alternating in a checkerboard, each on a 20 um pad. The base
-slice holds 20 columns and 7 rows, 70 bumps of each net. The ceded revision
-loses the top row (at y = 260 um), whose pads would cross its north edge,
-and keeps 60 of each.
+The supply comes from a regular bump array above the slice: bumps 40 um
+apart in x and y, VDD and VSS alternating in a checkerboard, each on a
+20 um pad. The array is derived from the base outline in
+``flow/slice/outline.tcl``. It takes as many columns and rows as fit on the
+die and is centred on it, so the margins beyond the last pads are equal on
+opposite edges.
 
-The M8 and M9 grid is laid out around the bumps. The VSS straps stand 2.5 um
-off each bump column (and row), the VDD straps 7.5 um off, so every pad
-covers two straps of its own net. In the drop analysis each bump is its pad:
-source points on each M9 strap of the bump's net under the pad, one per 2 um
-of strap (1,400 points a net in the base revision).
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - bumps
+     - first bump (um)
+     - pad edge to die edge (um)
+   * - base
+     - 19 columns by 7 rows, 67 VDD and 66 VSS
+     - (28.8, 13.65), VDD
+     - 18.8 west and east, 3.65 south and north
+   * - ceded
+     - 19 columns by 6 rows, 57 of each
+     - (28.8, 13.65), VDD
+     - 18.8 west and east, 3.65 south, 27.45 north
+
+The ceded revision keeps the base's sites, so that its grid below the cut
+is the base's, and loses the top row (y = 253.65 um), whose pads would
+cross its new north edge.
+
+The M8 and M9 grid is laid out around the bumps. ``flow/slice/pdn.tcl``
+places the M9 straps from the bump columns and the M8 straps from the bump
+rows, so that the straps of both nets stand 2.5 and 7.5 um off every bump.
+Every pad then covers two straps of its own net. For the base outline the
+first M9 strap lies at x = 1.3 um and the first M8 strap at y = 6.15 um. In
+the drop analysis and in sign-off each bump is its pad: source points on
+each M9 strap of the bump's net under the pad, one per 2 um of strap, 20 a
+bump.
+
+Power sources in the build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump points are derived from each revision's floorplan by
+``flow/slice/bumps.tcl``, which make runs on the floorplan database. It
+writes the bump list, the drop run's source files and the power sources of
+the sign-off configuration (``power_sources.toml``, beside the revision's
+drop report), and it fails when a pad lies partly off the die, when a pad
+does not cover two M9 straps of its net, or when a point lies on no M9
+strap of its net.
+
+The sign-off configuration reads committed files, so each revision has one,
+generated by that script and saying so in its first lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - file
+     - points
+   * - base
+     - ``signoff/slice_power.toml``, included by ``signoff/slice.toml``
+     - 1,340 VDD and 1,320 VSS
+   * - ceded
+     - ``signoff/slice_ceded_power.toml``, for the ceded revision's own
+       configuration
+     - 1,140 of each
+
+In every build the committed file is checked against the floorplan: each of
+its points must lie on the die and on an M9 strap of its net, and the file
+must equal the one just derived, byte for byte. A file that differs fails
+the build, so a changed outline never meets a stale source file. The check
+runs in these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - revisions
+   * - ``make slice-floorplan``, also inside ``make slice-final``
+     - the one built, after its drop run
+   * - ``make slice-check``, so also in CI and in ``make signoff``
+     - both
+   * - ``make slice-signoff``
+     - base, before the sign-off run
+   * - ``make slice-power-sources``
+     - both, on the floorplans already built
+
+The sign-off configuration also lists the base file as a rebuilt view, so
+the sign-off run compares it with the derived file too. After an intended
+change of the outline or the grid, ``make slice-power-renew`` copies the
+derived files over the committed ones (``slice-power-renew-base`` or
+``-ceded`` for one revision), and they are committed with the change that
+caused them.
 
 IR drop
 -------
@@ -238,8 +329,12 @@ floorplan (``flow/slice/ir.tcl``), before any routing, at the typical corner
 - A gated clock's switching power is moved from its clock gate onto the flops
   behind it, since the clock tree will draw it there. Left on the gate, it
   made a hot spot of one cell that the layout will not have.
-- Each lane's 28,000 cells at the mean power of a top cell (1.42 uW), plus
-  its SRAMs: 57.8 mW a lane.
+- Each lane's 28,000 cells at the mean power of a top cell (1.45 uW), plus
+  its SRAMs: 58.5 mW a lane.
+
+The run reads the bump points that ``flow/slice/bumps.tcl`` derived from
+the same floorplan, and fails when either net drops more than the locked
+2.4% of 0.7 V. On the outline above (run record ``slice-floorplan-ir.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -251,46 +346,45 @@ floorplan (``flow/slice/ir.tcl``), before any routing, at the typical corner
      - share of 0.63 V
    * - base
      - VDD
-     - 4.8 mV
-     - 0.69%
-     - 0.77%
+     - 5.3 mV
+     - 0.76%
+     - 0.84%
    * - base
      - VSS
-     - 4.5 mV
-     - 0.64%
-     - 0.71%
+     - 6.3 mV
+     - 0.90%
+     - 1.00%
    * - ceded
      - VDD
-     - 7.0 mV
-     - 1.00%
-     - 1.12%
+     - 7.2 mV
+     - 1.03%
+     - 1.15%
    * - ceded
      - VSS
      - 6.3 mV
      - 0.90%
      - 1.00%
 
-The total is 510 mW, 2.3 W/mm2 over the base die, a little above the plan's
-2.2 W/mm2 because the top has 1.8 times the planned 18,000 cells. In the base
-revision the worst nodes are top cells at the foot of the strip, over the
-lanes' tops. The ceded revision is worse at its north edge, which lies 28 um
-beyond its last row of pads. Both stay well inside the slice's 2.4%.
+The total is 515 mW, 2.5 W/mm2 over the base die, above the plan's
+2.2 W/mm2 because the top has 1.8 times the planned 18,000 cells and the die
+is smaller. In the base revision the worst nodes are the supply connections
+of the end lanes (``u_lane0`` for VDD, ``u_lane7`` for VSS). The ceded
+revision is worse on VDD at its north-east corner, which lies 27.45 um beyond
+its last row of pads. Both stay well inside the slice's 2.4%.
 
-These figures are estimates. The lane's power is ours, not yet that of its
-own run, and the activity of 0.2 is a guess, not the workload's. The lane's
-M6 straps are those of its LEF at the first placement. The run writes the
-bump points as ``power_sources.toml`` beside its report
-(``build/slice/reports/base``), and ``make slice-power-sources`` turns them
-into the sign-off configuration's power sources
-(``signoff/slice_power.toml``).
+These figures are estimates. The lane's power is ours, not that of its own
+run, and the activity of 0.2 is a guess, not the workload's. The lane's M6
+straps are those of its 54% LEF.
 
-The sign-off command's drop check on the routed slice uses the same bump
-points, the workload's activity and each lane's power from the lane's own
-sign-off run (39.06 mW). The slice then draws 327 mW, and the worst drop is
-7.7 mV on VDD (1.10%) and 7.0 mV on VSS (1.00%), inside the slice's 2.4%.
-That is more than the floorplan estimate although the power is lower. We
-have not traced the difference. The two runs differ in where the cells
-stand, in the activity and in the layer resistances that each one takes.
+The sign-off command's drop check has run only on the first pass's routed
+slice (798.768 x 274.860 um, bumps from (20, 20)). It used the bump points
+of that pass, the workload's activity and each lane's power from the lane's
+own sign-off run (39.06 mW). The slice then drew 327 mW, and the worst drop
+was 7.7 mV on VDD (1.10%) and 7.0 mV on VSS (1.00%), more than the
+floorplan estimate of that pass (4.8 and 4.5 mV) although the power was
+lower. We have not traced the difference. The two runs differ in where the
+cells stand, in the activity and in the layer resistances that each one
+takes.
 
 Scan
 ----
@@ -404,7 +498,11 @@ targets (``flow/slice/check_targets.tcl``):
   and pins on M4 and M5 only
 - each supply net in one piece, the lanes' supply pins included
 - the aspect ratio (2.85 to 3.15) and height of each revision, and a cede
-  of 6%
+  of 6% rounded up to whole rows, with the ceded die at most 94% of the base
+  height
+- the area goals of the locked limits (``die_area_um2``): the lane's die as
+  its LEF gives it, which must also be the lane in the database, and the
+  slice die of each revision
 - lanes west to east, all R0 and fixed, in one row, with channels of at most
   12 um and margins of at least 5 um
 - the placement regions, with no cell outside its own
@@ -415,5 +513,6 @@ targets (``flow/slice/check_targets.tcl``):
 - every scan chain, followed pin by pin from its ``scan_in`` to its
   ``scan_out``, within one domain, with each synchronizer's stages in order
 
-It prints a line for each target and ends with the count passed and failed,
-and fails the make target if any target fails or the check cannot run.
+It prints a line for each target and ends with the count passed and failed.
+The target then checks both revisions' power sources (see Bump array), and
+fails if any target fails or the check cannot run.
