@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault that was shown with a failing case,
 with the fix now in the specification and the test or run that covers it.
 Rows DR-01 to DR-15 come from the first review of the plan. Rows R2-1 to
-R2-4 come from a second review, and R3-1 from the review of the lane
-partition interface while the specification was written.
+R2-4 come from a second review, R3-1 from the review of the lane
+partition interface while the specification was written, and the RF rows
+from the review of the revision at RTL freeze.
 
 Test names are the benches' runs: ``lane/NAME`` is a lane bench case and
 ``slice/NAME`` a slice bench case (``tests/cases``). A run named in the last
@@ -175,3 +176,32 @@ README's status table.
      - The row feed carries the UE, 118 bits in place of 112, and the lane
        labels its own results.
      - ``slice/config`` (remap right after an occasion)
+   * - RF-01
+     - A lane of 86.94 x 173.88 um, with the lane pitch and the die width
+       rounded up to 0.432 um and the height rounded up to whole rows,
+       gives a slice die of 777.600 x 267.570 um (208,062 um2), over the
+       goal of 208,000 um2. The lane at 15,117 um2 had no room for one more
+       row under its goal of 15,120.
+     - serious
+     - Goals of 15,150 um2 for the lane and 208,500 um2 for the slice. The
+       height is rounded to the nearest row (777.6 x 267.3 um,
+       207,852 um2). The outline check holds both goals at the floorplan.
+     - ``make slice-check`` (``outline/lane_area``,
+       ``outline/slice_area``) on both revisions, seen to fail on the first
+       pass's lane LEF (``runs/slice-check.rst``)
+   * - RF-04
+     - The power sources go stale when the outline changes. At 777.6 x
+       267.6 um the bump column at x = 780 and the row at y = 260 fall off
+       the die, the committed file keeps points up to x = 787.5 and
+       y = 269 that lie on no strap, and the north edge sits 37.6 um beyond
+       the last pads.
+     - serious
+     - The bump array is centred on the die, and make derives it and the
+       power sources from each revision's floorplan in every build,
+       ``make signoff`` included. A pad off the die, a point on no strap of
+       its net, or a committed file that differs from the derived one fails
+       the build.
+     - drop run at the floorplan of both revisions and
+       ``make slice-power-sources`` (``runs/slice-floorplan-ir.rst``), seen
+       to fail on the first pass's source file and on the base array over
+       the ceded die. The drop at sign-off has not run on the new outline.
