@@ -182,6 +182,42 @@ figures before and after.
      - 0
      - 60,892 cells in the top
      - ``make-signoff.rst``
+   * - slice, 54% lane outline, target check, first pass's lane LEF
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - 219,334 um2 die, area goals failed
+     - ``slice-check.rst``
+   * - slice, 54% lane outline, drop at the floorplan
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 207,852 um2 die; drop 0.90% base, 1.03% ceded
+     - ``slice-floorplan-ir.rst``
+   * - slice, 54% lane outline, target check
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     - 207,852 um2 die, 28 and 23 targets passed
+     - ``slice-check.rst``
+   * - slice, 54% lane outline, placement
+     - placement
+     - +78.7
+     - 0
+     -
+     -
+     -
+     - 37,616 cells, 7,303 um2 in the top
+     - ``slice-place.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

@@ -173,3 +173,48 @@ Not checked
 Hold (ideal clocks) and the shift mode. The lane's views come from its first
 placement with an estimated tree, so lane-port paths are estimates. The
 placed top has 38,503 cells, 7,422 um2, 10.3% of the strip's rows.
+
+Outline for the 54% lane
+------------------------
+
+``make slice-place`` for the base revision on the new outline (777.6 by
+267.3 um) and the lane's 54% views, whose Liberty comes from the lane's
+routed run. Slow corner, ideal clocks, the same settings as above::
+
+    worst slack max 78.7
+    tns max 0.0
+    u_results_queue.count[4]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  937.0  858.3   78.7 (MET)
+    u_readback.reserved[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  929.7  848.1   81.6 (MET)
+    u_router.lookup_lane[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  932.8  847.4   85.4 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core WNS (ps)
+     - TNS (ps)
+     - clk_ing WNS (ps)
+     - crossing bounds (ps)
+     - top cells, area
+   * - first pass's outline and placed lane views
+     - +34.8
+     - 0
+     -
+     -
+     - 38,503, 7,422 um2
+   * - 54% outline and routed lane views
+     - +78.7
+     - 0
+     - +485.9
+     - +185.9
+     - 37,616, 7,303 um2
+
+The worst path is now ``res_ready`` to the results queue's count, and the
+read-pointer paths into the router follow within 7 ps. They gained about
+50 ps. We have not split the gain between the shorter strip and the lane's
+routed views, which replaced the placed views of the first pass. The
+placement leaves no slew, capacitance or fanout miss, and timing at
+placement is inside the 5% (50 ps) target with margin.
+
+Not checked: hold (ideal clocks), the shift mode and the ceded revision's
+placement. The run took 18 s.
