@@ -20,8 +20,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # outline, derived in the lane floorplan document
-export DIE_AREA = 0 0 89.64 179.28
-export CORE_AREA = 1.08 2.16 88.56 177.12
+export DIE_AREA = 0 0 86.94 173.88
+export CORE_AREA = 1.08 2.16 85.86 171.72
 
 # floorplan hooks
 export FOOTPRINT_TCL = $(PROJECT)/flow/lane/pins.tcl
