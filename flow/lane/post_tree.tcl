@@ -66,6 +66,12 @@ read_sdc $::env(LANE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The scan_en tree stays as stitched. Repair after the tree merged two of its buffers into their
+# neighbours, which left nets of 44 SE pins on the routed lane.
+source [file join [file dirname [info script]] scan_enable.tcl]
+set enable_tree [scan_enable_buffers $block]
+foreach inst $enable_tree { $inst setDoNotTouch 1 }
+
 # functional mode, setup and hold
 repair_timing_helper
 
@@ -73,6 +79,7 @@ repair_timing_helper
 read_sdc $::env(LANE_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst $enable_tree { $inst setDoNotTouch 0 }
 
 read_sdc $::env(LANE_FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -4,20 +4,8 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Setup repair sees scan_en as a constant and took buffers out of its tree, leaving nets of 44 SE pins.
-set block [ord::get_db_block]
-set enable_tree {}
-set pending [list [[$block findBTerm scan_en] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend enable_tree $inst
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
+source [file join [file dirname [info script]] scan_enable.tcl]
+set enable_tree [scan_enable_buffers [ord::get_db_block]]
 foreach inst $enable_tree { $inst setDoNotTouch 1 }
 
 repair_timing -setup -repair_tns 100
