@@ -87,7 +87,7 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/global_place
 	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(LANE_BUILD)/global_place.log 2>&1 || { tail -20 $(LANE_BUILD)/global_place.log; exit 1; }
 
 $(LANE_STAMPS)/place: $(LANE_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/config.mk flow/lane/repair.tcl,)
+	$(call stamp,$@,$(LANE_RESULTS)/3_3_place_gp.odb flow/lane/config.mk flow/lane/repair.tcl flow/lane/scan_enable.tcl,)
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
 	$(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(LANE_BUILD)/place.log 2>&1 || { tail -20 $(LANE_BUILD)/place.log; exit 1; }
@@ -139,7 +139,7 @@ lane-views: $(LANE_VIEWS)/tpmi_lane.lef
 
 # clock tree, hold and setup repair at both corners
 $(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/config.mk flow/lane/clock_tree.tcl flow/lane/post_tree.tcl tools/tools.mk,)
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/config.mk flow/lane/clock_tree.tcl flow/lane/post_tree.tcl flow/lane/scan_enable.tcl tools/tools.mk,)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(LANE_FLOW) $(LANE_TREE_VARS) do-cts > $(LANE_BUILD)/cts.log 2>&1 || { tail -20 $(LANE_BUILD)/cts.log; exit 1; }
