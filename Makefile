@@ -95,7 +95,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
 LANE_PLACE_REPORTS := $(LANE_BUILD)/reports/place
 
 $(LANE_STAMPS)/place_report: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl flow/lane/check_targets.tcl,)
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl flow/lane/check_targets.tcl signoff/lane.limits.toml,)
 
 $(LANE_PLACE_REPORTS)/summary.txt: $(LANE_STAMPS)/place_report
 	@mkdir -p $(@D)
@@ -207,6 +207,18 @@ $(LANE_FINAL)/tpmi_lane.def: $(LANE_RESULTS)/6_final.gds
 .PHONY: lane-final
 lane-final: $(LANE_FINAL)/tpmi_lane.def $(LANE_REPORTS)/finish/summary.txt
 	@cat $(LANE_REPORTS)/finish/summary.txt
+
+# The routed lane against the floorplan and scan targets, with its utilization measured, not estimated
+LANE_ROUTED_CHECKS := $(LANE_REPORTS)/routed
+
+.PHONY: lane-routed-check
+lane-routed-check: $(LANE_FINAL)/tpmi_lane.def
+	@mkdir -p $(LANE_ROUTED_CHECKS)
+	@status=0; \
+	LANE_STAGE=routed LANE_DB=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb LANE_REPORTS=$(CURDIR)/$(LANE_ROUTED_CHECKS) \
+	  $(LANE_LOCK) $(call run_layout_script,flow/lane/check_targets.tcl) > $(LANE_ROUTED_CHECKS)/targets.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)|Error' $(LANE_ROUTED_CHECKS)/targets.log || status=1; \
+	exit $$status
 
 # views of the routed lane for the slice, one corner a session, with extracted wires and the real tree
 $(LANE_STAMPS)/final_views: $(LANE_FINAL)/tpmi_lane.def FORCE

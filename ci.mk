@@ -37,7 +37,8 @@ include scan.mk
 
 # Whole sign-off of both levels from a clean checkout, with the project's own
 # checks beside it: four-state start, scan shift through every chain, flat
-# timing across the hierarchy and the floorplan targets of both levels.
+# timing across the hierarchy, the floorplan targets of both levels and the
+# routed lane's targets with its measured utilization.
 .PHONY: four-state signoff
 
 four-state:
@@ -46,7 +47,7 @@ four-state:
 # Each step runs whatever the steps before it gave, so that one miss does
 # not hide the others; build/signoff/steps.txt lists each step's result and
 # the target fails if any step did.
-SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-final-views four-state scan-shift-lane \
+SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-routed-check lane-final-views four-state scan-shift-lane \
   slice-check slice-signoff scan-shift-slice flat-timing
 
 signoff:

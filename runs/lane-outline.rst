@@ -66,9 +66,56 @@ reference select and a multiply in the tracker) is mostly logic, and the
 larger outline spread its cells further apart. Setup repair at placement closes it, as the
 placement timing record shows.
 
-Open
-----
+The 20% growth was an estimate made before the clock tree, hold repair and
+routing had run. The next section replaces it with the routed figure.
 
-The 20% growth is an estimate. The clock tree, hold repair and routing have
-not been run, so the routed utilization is not measured yet. The slice reads
-the new outline from the lane's LEF.
+Derived again from the routed lane
+----------------------------------
+
+The routed lane on 89.64 by 179.28 um filled 50.7% of its core (the routing
+record), against the target of 54%. Its cells grew 7% from the scan netlist,
+not 20%. We read its standard cells, taps and SRAMs from its final database
+(4,532 + 56 + 3,170 = 7,758 um2) and sized the core for 54% of them at 1 to
+2, rounded to whole sites and rows: 84.78 by 169.56 um, in a die of 86.94 by
+173.88 um (15,117 um2, within the goal of 15,150). The lane floorplan
+document has the derivation and what moved.
+
+The target check estimated the routed utilization from the placed cells, so
+it could not see this miss. It now measures the routed database
+(``make lane-routed-check``), counting as sign-off does, and holds it to 53
+to 55%. It also holds the die to the area goal of the lane's sign-off
+limits. On the first pass's final database it failed, with status 1::
+
+    PASS outline: 89.64 x 179.28 um, height 2.00 times width
+    FAIL die_area: 16070.7 um2, goal at most 15150 um2
+    FAIL utilization: 50.69% routed, 7758.1 um2 of cells, taps and SRAMs in 15305.5 um2 of core, 33553 routed nets
+    ...
+    FAIL scan_enable_tree: 4710 of 4710 SE pins on the tree, 0 inverted, 0 other loads, widest net 44
+    FAIL 3 targets missed
+
+Sign-off had passed that database with 50.69%, the same figure
+(cell area 4,532.43 um2 and core 15,305.5 um2 in its record). Given the
+placed database of the new outline as if it were routed, the check failed
+on ``0 routed nets``, and a stage name other than ``placed`` or ``routed``
+stops it with an error.
+
+The third miss was a real fault that no check had looked for on the routed
+lane. The repair after the clock tree had merged two buffers of the
+``scan_en`` tree into their neighbours, leaving three nets of 37 to 44 SE
+pins, where the project's bound is 32. Sign-off's electrical check passed
+them, since they stay within the library's limits. ``post_tree.tcl`` now
+holds the tree fixed during that repair, as ``repair.tcl`` already did at
+placement, and the widest net of the routed lane is 24 pins again.
+
+On the new outline the same check passes every target::
+
+    PASS die_area: 15117.1 um2, goal at most 15150 um2
+    PASS utilization: 53.94% routed, 7753.7 um2 of cells, taps and SRAMs in 14375.3 um2 of core, 33560 routed nets
+    PASS column_spacing: 51.3 um between the columns
+    PASS taps: 628 rows, 0 without a tap, 0 under 14 um
+    PASS scan_enable_tree: 4710 of 4710 SE pins on the tree, 0 inverted, 0 other loads, widest net 24
+    PASS every target
+
+The placed estimate now takes the cells 5% larger, the growth of the first
+routed lane from global placement (4,316 to 4,532 um2), and reads 53.9% at
+global placement on the new outline.

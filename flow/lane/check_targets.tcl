@@ -29,29 +29,55 @@ set die_height [um [$die dy]]
 set ratio [expr {$die_height / $die_width}]
 verdict [expr {$ratio >= 1.8 && $ratio <= 2.2}] outline [format "%.2f x %.2f um, height %.2f times width" $die_width $die_height $ratio]
 
-# Utilization, about 54% once routed. The clock tree, hold buffers and repair are taken to add 17% to the
-# placed cell area, as derived in the lane floorplan document.
-set growth 1.17
+# die area within the goal of the lane's sign-off limits
+set limits [open [file join [file dirname [info script]] ../../signoff/lane.limits.toml]]
+set limit_text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limit_text -> area_goal]} {
+  set area_goal 0
+}
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {$area_goal > 0 && $die_area <= $area_goal}] die_area [format "%.1f um2, goal at most %s um2" $die_area $area_goal]
+
+# Utilization as sign-off counts it: standard cells, taps and SRAMs over the core, no filler or decap.
+# On the routed lane (LANE_STAGE routed) it is measured and held to 53 to 55%. At placement the clock tree,
+# hold buffers and repair are still to come, so the cell area is taken 5% larger, as the first routed lane
+# grew from global placement, and the estimate is held to 52 to 56%.
+set stage [expr {[info exists ::env(LANE_STAGE)] ? $::env(LANE_STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  utl::error FLW 951 "LANE_STAGE must be placed or routed, not $stage"
+}
 set cell_area 0
 set fixed_area 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-    set fixed_area [expr {$fixed_area + $area}]
-  } elseif {[string match TAPCELL* [$master getName]]} {
-    set fixed_area [expr {$fixed_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+  switch [$master getType] {
+    BLOCK {
+      lappend macros $inst
+      set fixed_area [expr {$fixed_area + $area}]
+    }
+    CORE_WELLTAP { set fixed_area [expr {$fixed_area + $area}] }
+    CORE_SPACER {}
+    default { set cell_area [expr {$cell_area + $area}] }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set placed [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]
-set routed [expr {100.0 * ($cell_area * $growth + $fixed_area) / $core_area}]
-verdict [expr {$routed >= 51.0 && $routed <= 57.0}] utilization \
-  [format "%.1f%% placed, %.1f%% expected once routed, of %.0f um2" $placed $routed $core_area]
+set utilization [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]
+if {$stage eq "routed"} {
+  set routed_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr routed_nets }
+  }
+  verdict [expr {$routed_nets > 0 && $utilization >= 53.0 && $utilization <= 55.0}] utilization \
+    [format "%.2f%% routed, %.1f um2 of cells, taps and SRAMs in %.1f um2 of core, %d routed nets" \
+      $utilization [expr {$cell_area + $fixed_area}] $core_area $routed_nets]
+} else {
+  set expected [expr {100.0 * ($cell_area * 1.05 + $fixed_area) / $core_area}]
+  verdict [expr {$expected >= 52.0 && $expected <= 56.0}] utilization \
+    [format "%.1f%% placed, %.1f%% expected once routed, of %.0f um2" $utilization $expected $core_area]
+}
 
 # macros: four channel stores and one state store, fixed, inside the core, on the 2.16 um grid
 set channel {}
