@@ -111,8 +111,8 @@ README's status table.
      - The lane outline reaches 54% only before layout growth.
      - serious
      - The lane is sized on routed area and derived again from the first
-       placed lane.
-     - lane placement run, utilization check
+       routed lane.
+     - routed utilization held to 53 to 55% by ``make lane-routed-check``
    * - DR-13
      - After the cede the slice is no longer about 3 to 1.
      - serious

@@ -16,13 +16,12 @@ the flow through global placement to the targets below.
 Outline
 -------
 
-The plan sized the lane at about 85 by 170 um. We built that outline first
-and placed the first RTL in it. At global placement the cells, taps and SRAMs
-already took 54.5% of the core, before the clock tree, hold buffers and
-routing repair had added anything, so the outline had to grow.
-
-We size the core on the routed area, as the design review asked (DR-12),
-starting from the first placed lane:
+The outline is sized on the routed lane, as the design review asked (DR-12).
+The first routed lane stood on a larger outline (89.64 by 179.28 um), sized
+on the scan netlist with 20% of growth to routing. Its cells grew only 7%,
+so it filled 50.7% of its core. We take the area that the routed lane
+really needs from that layout's final database and size the core for 54% of
+it:
 
 .. list-table::
    :header-rows: 1
@@ -30,27 +29,26 @@ starting from the first placed lane:
    * - item
      - area (um2)
      - basis
-   * - standard cells of the scan netlist
-     - 4,200
-     - 26,839 cells after the scan swap, 4,691 of them scan flops
-   * - growth to the routed lane, 20%
-     - 840
-     - port buffers, the scan_en tree, repair, the clock tree, about 1,300
-       hold buffers on flop paths and 1,845 on the SRAM inputs
-   * - taps and end caps
+   * - standard cells of the routed lane
+     - 4,532
+     - 30,618 cells, about 2,000 of them hold buffers, filler and decap not
+       counted
+   * - taps
      - 56
-     -
+     - 1,907 tap cells
    * - SRAMs
      - 3,170
      - four 16.72 x 42.0 and one 16.72 x 21.6
-   * - total once routed
-     - 8,266
+   * - total
+     - 7,758
      -
 
-At 54% this needs 15,307 um2 of core. With the core twice as high as it is
-wide, it is 87.48 by 174.96 um, which is 1,620 sites of 0.054 um and 648 rows
-of 0.27 um. A margin of 1.08 um (20 sites) at the west and east and 2.16 um
-(8 rows) at the south and north gives the die:
+At 54% this needs 14,367 um2 of core. With the core twice as high as it is
+wide, it is 84.76 by 169.52 um. Rounded up to whole sites of 0.054 um and
+rows of 0.27 um, it is 1,570 sites by 628 rows, or 84.78 by 169.56 um
+(14,375 um2, 53.97% for the same cells). The margins stay at 1.08 um
+(20 sites) at the west and east and 2.16 um (8 rows) at the south and
+north, which gives the die:
 
 .. list-table::
    :header-rows: 1
@@ -60,33 +58,26 @@ of 0.27 um. A margin of 1.08 um (20 sites) at the west and east and 2.16 um
      - upper right (um)
    * - die
      - 0, 0
-     - 89.64, 179.28
+     - 86.94, 173.88
    * - core
      - 1.08, 2.16
-     - 88.56, 177.12
+     - 85.86, 171.72
 
-The outline stays fixed while the RTL changes, so that the slice can rely on
-it. The placed lane comes from 27,253 cells and 4,239 um2 in the scan
-netlist.
+The die is 15,117 um2, within the sign-off goal of 15,150 um2. It lost
+2.70 um of width and 5.40 um of height. The SRAMs keep their places, except
+that the east column moved 2.70 um west with the core's east edge, so the
+columns now stand 51.3 um apart instead of 54.0. The pins moved 1.392 um
+west, which keeps them centred on the narrower north edge to the nearest M5
+track, in the same order. The grid is written from the
+core by pitch, so it simply has fewer straps (64 M6 supply pin shapes
+instead of 66).
 
-Placement has already added part of the growth (4,239 to 4,346 um2 with port
-buffers, the scan_en tree and setup repair), so the target check takes the
-placed cell area times 1.17 as the routed area. The placed lane fills 49.5% of
-the core, and 54.3% is expected once routed.
-``check_targets.tcl`` accepts 51 to 57% for that estimate.
-
-The 20% is a middle figure. Scan netlists on ASAP7 have grown 8 to 24% on
-their way to routing, more where timing was missed by far. This lane meets
-timing at placement, but its 369 SRAM inputs each need several hold buffers.
-
-The routed lane came out smaller than that. Its standard cells take
-4,532 um2, 6.9% over the scan netlist's 4,239 um2, and the lane fills 50.7%
-of the core instead of 54%. Two guesses were high. Timing was met at every
-stage, so repair added little, and the SRAM inputs took 249 hold buffers, not
-the 1,845 of the estimate. The SRAMs are clocked from the register tree
-(see Clocks), so most of their inputs already arrive late enough. We keep the
-outline, since the slice is built around it. The spare 3.3 points leave room
-for RTL changes and ECOs.
+The outline stays fixed while the lane is built, so that the slice can rely
+on it. On this outline the routed lane has 30,625 cells of 4,530 um2 and
+fills 53.94% of its core. The routed utilization is measured on the final
+database and held to 53 to 55% (see Checks). At global placement the cells
+take 4,314 um2, and the first routed lane's cells grew 5% from there, so the
+placement check takes that growth as its estimate.
 
 SRAMs
 -----
@@ -118,11 +109,11 @@ turns its pins towards the middle of the lane.
    * - third channel store
      - east column, bottom
      - R0
-     - 71.82, 2.16
+     - 69.12, 2.16
    * - fourth channel store
      - east column, middle
      - R0
-     - 71.82, 45.36
+     - 69.12, 45.36
 
 Each SRAM stands flush with the edge of the core. A row beside a macro that
 is shorter than 14 um gets no tap, and flush placement leaves no such row.
@@ -131,7 +122,7 @@ That is 8 rows and 45 M4 tracks, so the SRAM's M4 pins lie on the lane's M4
 tracks. Between two SRAMs of one column this leaves a gap of 1.2 um, which
 the 2 um row halo keeps free of cells.
 
-The columns stand 54.0 um apart, wider than the 45 um of the plan, because
+The columns stand 51.3 um apart, wider than the 45 um of the plan, because
 the core width follows from the area and the aspect ratio.
 
 Every SRAM input needs about five hold buffers beside its pins. A channel
@@ -155,27 +146,27 @@ All 256 signal and clock pins stand on the north edge, on M5, six tracks
      - x of the first pin (um)
    * - scan inputs
      - ``scan_in[0]`` to ``scan_in[3]``, ``scan_en``
-     - 8.124
+     - 6.732
    * - row feed
      - ``row_valid``, ``row_ready``, ``row_data[0]`` to ``row_data[117]``
-     - 9.564
+     - 8.172
    * - clock and reset
      - ``clk_core``, ``rst_core_n``
-     - 44.124
+     - 42.732
    * - strobe and abort
      - ``sym_strobe``, ``abort``
-     - 44.700
+     - 43.308
    * - configuration
      - ``cfg_phase_gain``, ``cfg_slope_gain``, ``cfg_rate_gain``,
        ``cfg_weight`` (bit 0 first), ``cfg_hysteresis``, ``cfg_clear``
-     - 45.276
+     - 43.884
    * - result
      - ``result_valid``, ``result_taken``, ``result_drop``,
        ``result_data[0]`` to ``result_data[63]``
-     - 61.116
+     - 59.724
    * - status and scan outputs
      - ``stat_busy``, ``scan_out[0]`` to ``scan_out[3]``
-     - 80.412
+     - 79.020
 
 The clock enters in the middle of the edge, so the tree reaches both columns
 alike. ``pins.tcl`` writes this order and stops if the netlist's ports differ
@@ -208,8 +199,9 @@ The SRAMs' own supply rails run on M4 across their whole width, and the M5
 straps that cross them connect to them. The slice feeds the lane through its
 M6 straps. The lane's share of the static drop is 0.6%. With the lane's own
 M6 pins as the only sources, the SRAMs at 4 and 2 mW and the bench's
-workload, sign-off reads 0.55% (3.8 mV of 700 mV at TT), so the grid is just
-wide enough.
+workload, sign-off reads 0.55% (3.85 mV of 700 mV at TT) on the routed lane,
+so the grid is just wide enough. The smaller outline did not change that
+figure, since the power and the strap pitch stayed the same.
 
 Scan
 ----
@@ -247,7 +239,7 @@ The real tree is built after placement from ``BUFx4``, ``BUFx8`` and
 ``BUFx12`` (RVT) with a ``BUFx12`` root. Its estimates use M5's wire values,
 since the platform's default clock wire is almost three times as resistive.
 The skew is bounded at 25 ps and the clock slew aimed at 50 ps at SS. The
-tree has 238 buffers in four to five levels for 4,691 flops.
+tree has 269 buffers for 4,691 flops.
 
 The tree builder would put the five SRAMs on a tree of their own, which on
 ASAP7 clocks them well before the flops and costs many hold buffers. So
@@ -255,29 +247,36 @@ their clock pins come off the clock net before the tree is built
 (``clock_tree.tcl``). Afterwards (``post_tree.tcl``) each SRAM gets a buffer
 of its own, fed from the net that feeds the leaf buffer of the nearest flop.
 The SRAM is then clocked with the flops around it. Sign-off reads a mean
-register arrival of 258 ps at SS, 179 ps at TT and 135 ps at FF, 30 ps of
-skew and at most 36 ps of clock slew at TT. The routed views publish this
+register arrival of 254 ps at SS, 177 ps at TT and 134 ps at FF, 22 ps of
+skew and at most 32 ps of clock slew at TT. The routed views publish this
 tree.
 
 Timing at placement
 -------------------
 
 At the slow corner, with scan flops, clock gates, 5% derates (10% on the
-SRAMs) and 30 ps of uncertainty, detailed placement leaves 5 endpoints
-failing, worst -51.0 ps. The setup repair that follows detailed placement
-(``repair.tcl``) brings the lane to +24.8 ps with no failing endpoint. It
-leaves the ``scan_en`` tree alone, since it sees that net as a constant. The
-run record on placement timing has the paths, and the routing record has the
-timing of the later stages.
+SRAMs) and 30 ps of uncertainty, detailed placement leaves 8 endpoints
+failing, worst -73.9 ps (a product register of the derotation multiply,
+``u_tracker.prod_qi``). The setup repair that follows detailed placement
+(``repair.tcl``) brings the lane to +22.2 ps with no failing endpoint. It
+leaves the ``scan_en`` tree alone, since it sees that net as a constant, and
+so does the repair after the clock tree (``post_tree.tcl``). The run record
+on placement timing has the paths of the first outline, and the routing
+record has the timing of the later stages.
 
 Checks
 ------
 
-``check_targets.tcl`` reads the database at global placement (or any later
-one) and prints a PASS or FAIL line for each of these targets:
+``check_targets.tcl`` reads the database at global placement, at detailed
+placement or once routed, and prints a PASS or FAIL line for each of these
+targets:
 
 - outline between 1.8 and 2.2 times as high as wide,
-- utilization expected once routed between 51 and 57%,
+- die area within the goal of the lane's sign-off limits,
+- utilization, counted as sign-off counts it (standard cells, taps and SRAMs
+  over the core, filler and decap left out): on the routed lane, measured,
+  between 53 and 55%; on a placed lane, with its cells taken 5% larger,
+  between 52 and 56%,
 - five SRAMs, fixed, inside the core, on the 2.16 um grid, not overlapping,
 - west column in MY and east column in R0, each flush with the core,
   40 to 55 um apart, the state store in the west column,
@@ -290,6 +289,12 @@ one) and prints a PASS or FAIL line for each of these targets:
   hold every scan flop and differ by at most two flops,
 - every SE pin on the ``scan_en`` tree, through buffers only, no net of the
   tree loaded with more than 32 pins.
+
+``make lane-gpl-check`` runs it at global placement, ``make lane-place`` at
+detailed placement and ``make lane-routed-check`` on the final database. The
+routed check also fails on a database without routed nets. Only the routed
+figure decides the outline, because the estimate at placement rests on the
+growth of one earlier layout.
 
 ``check_constraints.tcl`` reads each mode's constraints on the same database
 and fails on a query that finds nothing and on anything that ``check_setup``
