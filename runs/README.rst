@@ -182,6 +182,24 @@ figures before and after.
      - 0
      - 60,892 cells in the top
      - ``make-signoff.rst``
+   * - lane, routed target check on the first outline
+     - GDS, check failed (utilization, die area, scan enable tree)
+     -
+     -
+     -
+     -
+     -
+     - 16,071 die, 50.69%
+     - ``lane-outline.rst``
+   * - lane, outline derived at 54%
+     - GDS, whole sign-off (FAIL on record and a stale pending row only)
+     - +30.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,530 cells, 15,117 die, 53.94%
+     - ``lane-outline.rst``, ``lane-route.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

@@ -119,3 +119,35 @@ On the new outline the same check passes every target::
 The placed estimate now takes the cells 5% larger, the growth of the first
 routed lane from global placement (4,316 to 4,532 um2), and reads 53.9% at
 global placement on the new outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die (um)
+     - die area (um2)
+     - core (um2)
+     - routed utilization
+     - column spacing (um)
+     - sign-off setup / hold (ps)
+   * - first routed lane
+     - 89.64 x 179.28
+     - 16,071
+     - 15,306
+     - 50.69%
+     - 54.0
+     - +39.4 / +10.9
+   * - derived from it
+     - 86.94 x 173.88
+     - 15,117
+     - 14,375
+     - 53.94%
+     - 51.3
+     - +30.5 / +8.5
+
+Both utilization figures are the check's and agree with sign-off's
+(``utilisation_pct`` 53.938 in the whole run of the new outline). The
+routing record has the rest of that run. Its verdict was FAIL on the record
+check alone, apart from the pending row that it asked us to remove: the
+recorded areas are the first outline's, and the lane's row has not been
+recorded again.

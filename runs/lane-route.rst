@@ -276,3 +276,121 @@ paths through them are estimates, and their GDS cells are empty in the
 platform. Sign-off takes them as black boxes. The lane has not been timed
 flat inside the slice, and its routed views have not been compared with such
 a run.
+
+On the outline derived at 54%
+-----------------------------
+
+The lane was built again on its new outline, 86.94 by 173.88 um (the outline
+record), from the same netlist and scripts, with one fix: the repair after
+the clock tree now leaves the ``scan_en`` tree alone (the outline record has
+the cause). ``make lane-final`` took under a minute, and
+``make lane-signoff`` ran the whole sign-off on four jobs in 14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - placed, ideal clock
+     - SS
+     - +22.2
+     - +17.6
+   * - clock tree and repair
+     - SS / FF
+     - +26.8 / +282.7
+     - +27.7 / +12.0
+   * - global route and repair
+     - SS / FF
+     - +19.7 / +276.6
+     - +27.1 / +12.1
+   * - routed, extracted
+     - SS / FF
+     - +25.0 / +280.8
+     - +27.0 / +11.1
+   * - sign-off
+     - SS / TT / FF
+     - +30.5 / +242.8 / +287.5
+     - +26.5 / +17.7 / +8.5
+
+TNS is 0 at every stage. The tree builder reports::
+
+    [INFO CTS-0901]  Latency 278.8 - 287.9 ps, skew 9.2 ps, largest slew at a register 48.1 ps, wire 9014 um
+
+Hold repair added 1,382 and 45 buffers after the tree (functional and shift
+mode) and 571 at global route, 1,998 in all against 1,975 on the first
+outline. Global route has no overflow, its tightest spot at 92%, and
+detailed route went from 2,770 violations to 0 in its sixth iteration.
+
+Sign-off's worst setup path at SS now runs inside the occasion logic, from
+``u_occasion.source_omega[2]`` to ``u_occasion.drift[13]`` (+30.5 ps). Its
+worst hold path at FF (+8.5 ps, in both modes) runs from the ``scan_in[3]``
+port through its port buffer and one hold buffer to the first flop of the
+chain (``u_result.result_drop``). The port's input delay counts from a
+reference register, and this flop is clocked 18 ps after it. On the first
+outline the worst hold path was a row input path at +10.9 ps. The
+flow's own extracted report read +11.1 ps at FF, 2.6 ps more than sign-off.
+The margin stays above the 4 to 6 ps that a block's hold is known to lose
+in flat timing of the top, so we left the hold margin at 12 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - first outline
+     - outline at 54%
+   * - die
+     - 89.64 x 179.28 um, 16,071 um2
+     - 86.94 x 173.88 um, 15,117 um2
+   * - utilization
+     - 50.7%
+     - 53.94%
+   * - placed cells, standard cell area
+     - 30,618, 4,532 um2
+     - 30,625, 4,530 um2
+   * - setup slack, worst mode and corner
+     - +39.4 ps
+     - +30.5 ps
+   * - hold slack, worst mode and corner
+     - +10.9 ps
+     - +8.5 ps
+   * - mean register arrival, SS / TT / FF
+     - 258 / 179 / 135 ps
+     - 254 / 177 / 134 ps
+   * - clock skew, port skew
+     - 30.1 ps, 8.5 ps
+     - 21.9 ps, 7.5 ps
+   * - clock slew at TT
+     - 36.2 ps
+     - 32.4 ps
+   * - static IR drop
+     - 0.55%
+     - 0.55% (3.85 mV)
+   * - power at TT, bench workload
+     - 39.1 mW
+     - 39.1 mW
+   * - signal wire
+     - 177,736 um
+     - 176,991 um
+   * - router violations, DRC markers judged
+     - 0, 0
+     - 0, 0
+
+Every check of the whole run passed but two, and neither is about the
+layout::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row lane:goals:die_area_um2: remove the row
+    FAIL  record       13 of 15 items passed, 0 s
+            fail core_area_um2: 14375, recorded as 15306 (within 306)
+            fail die_area_um2: 15117, recorded as 16071 (within 321)
+    SIGNOFF FAIL lane (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The die area goal itself passed (15,117 against 15,150), and its pending row
+has gone. A group run of the lock, design, bench, placement and goals checks
+afterwards passed goals, 2 of 2. The recorded figures in ``signoff.csv`` are still the first
+outline's, so the record check fails on the two areas until a run with
+``--record`` writes the lane's row again. That run has not been made here.
+The DRC deck ran on 36 of the 162 windows, as before, and the SRAMs were
+taken as black boxes in DRC and LVS.

@@ -100,6 +100,40 @@ each file at an input slew of 0, derates included. At 40 ps of input slew
 the SS figures are 227 and 274 ps. The real tree came out within 6 ps
 of the trial one.
 
+Views of the routed lane on the outline at 54%
+---------------------------------------------
+
+``make lane-final-views`` wrote the views again from the lane routed on its
+new outline, with the same script, one corner a session (each log reads
+only that corner's 15 cell libraries) and the functional constraints
+without their ``set_driving_cell`` line. The LEF is now 86.94 by 173.88 um
+with the same 256 signal pins in the same order, 1.392 um further west.
+
+.. list-table:: Insertion delay, clock pin driven by an ideal edge
+   :header-rows: 1
+
+   * - corner
+     - earliest register (ps)
+     - latest register (ps)
+     - first outline (ps)
+   * - SS
+     - 217
+     - 261
+     - 212 to 259
+   * - TT
+     - 153
+     - 186
+     - 150 to 183
+   * - FF
+     - 115
+     - 144
+     - 115 to 140
+
+The placed-stage views of ``make lane-views`` were written again from the
+new placed lane as well. Its LEF and the routed lane's are equal byte for
+byte, and a second SS session on the routed lane gave the same LEF and
+Liberty files again.
+
 Not checked
 -----------
 
