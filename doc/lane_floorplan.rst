@@ -66,11 +66,12 @@ north, which gives the die:
 The die is 15,117 um2, within the sign-off goal of 15,150 um2. It lost
 2.70 um of width and 5.40 um of height. The SRAMs keep their places, except
 that the east column moved 2.70 um west with the core's east edge, so the
-columns now stand 51.3 um apart instead of 54.0. The pins moved 1.392 um
-west, which keeps them centred on the narrower north edge to the nearest M5
-track, in the same order. The grid is written from the
-core by pitch, so it simply has fewer straps (64 M6 supply pin shapes
-instead of 66).
+columns now stand 51.3 um apart instead of 54.0. The half-density bands in
+front of their pin edges keep their 6 um, and 34.3 um of full density stays
+between them. The 256 pins take 73.44 um of the 86.94 um north edge. They
+moved 1.392 um west, which keeps them centred to the nearest M5 track, in
+the same order. The grid is written from the core by pitch, so it has fewer
+straps (64 M6 supply pin shapes instead of 66).
 
 The outline stays fixed while the lane is built, so that the slice can rely
 on it. On this outline the routed lane has 30,625 cells of 4,530 um2 and
