@@ -28,8 +28,10 @@ set group [expr {3 * $m7_pitch}]
 # The pairs run to the die's edges: trimmed at the top M8 strap, each
 # strap's last V7 cut kept only 9 nm of M7 above it, where the rules want
 # 11 nm on two opposite sides (V7.M7.EN.1, 288 markers at y = 273.48).
-add_pdn_stripe -grid slice -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {6 * $group}] -offset $first_track \
-  -extend_to_boundary
+# The first pair stands one group in from the west edge, since a pair on
+# the edge's first track put its V6 and V7 enclosures 11 nm outside the die.
+add_pdn_stripe -grid slice -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {6 * $group}] \
+  -offset [expr {$first_track + $group}] -extend_to_boundary
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
