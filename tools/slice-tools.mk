@@ -10,7 +10,10 @@ SLICE_PNR_TOOL := /usr/local/bin/laypnr
 # stage's own tree step, which laypnr's -keep_tree then leaves as it is.
 SLICE_TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 45
 SLICE_CTS_ARGS := -keep_tree
-SLICE_ORFS_TOOLS := OPENROAD_EXE=$(SLICE_PNR_TOOL) CTS_ARGS='$(SLICE_CTS_ARGS)' SLICE_TREE_ARGS='$(SLICE_TREE_ARGS)'
+# The last repair on extracted wires runs at the end of detailed routing.
+SLICE_ROUTE_ECO := $(CURDIR)/tools/slice-route-eco.tcl
+SLICE_ORFS_TOOLS := OPENROAD_EXE=$(SLICE_PNR_TOOL) CTS_ARGS='$(SLICE_CTS_ARGS)' SLICE_TREE_ARGS='$(SLICE_TREE_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(SLICE_ROUTE_ECO)
 
 # synthesis of the top, lanes as their Liberty cells
 define slice_synthesize
