@@ -220,6 +220,21 @@ lane-routed-check: $(LANE_FINAL)/tpmi_lane.def
 	grep -E '^(PASS|FAIL)|Error' $(LANE_ROUTED_CHECKS)/targets.log || status=1; \
 	exit $$status
 
+# Clock tree figures of the routed lane at SS and FF, one corner a session
+LANE_CLOCK_REPORTS := $(LANE_REPORTS)/clock
+
+.PHONY: lane-clock-report
+lane-clock-report: $(LANE_FINAL)/tpmi_lane.def
+	@mkdir -p $(LANE_CLOCK_REPORTS)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_DATABASE=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb CLOCK_PARASITICS=extracted \
+	    CLOCK_CORNER=$$corner CLOCK_SDC=$(CURDIR)/$(LANE_SDC) CLOCK_REPORT=$(CURDIR)/$(LANE_CLOCK_REPORTS)/clock_final_$$corner.txt \
+	    CLOCK_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" \
+	    $(call run_layout_script,flow/clock_report.tcl) > $(LANE_CLOCK_REPORTS)/clock_final_$$corner.log 2>&1 \
+	    || { tail -5 $(LANE_CLOCK_REPORTS)/clock_final_$$corner.log; exit 1; }; \
+	  cat $(LANE_CLOCK_REPORTS)/clock_final_$$corner.txt; \
+	done
+
 # views of the routed lane for the slice, one corner a session, with extracted wires and the real tree
 $(LANE_STAMPS)/final_views: $(LANE_FINAL)/tpmi_lane.def FORCE
 	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_SDC) flow/lane/final_views.tcl flow/lane/corner.tcl,$(LANE_CORNERS))

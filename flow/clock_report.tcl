@@ -1,23 +1,26 @@
-# Clock tree figures of a slice database at one corner: insertion, skew by
-# region, gated against free branches, lane pins against their region, and
-# the hold buffers
+# Clock tree figures of a routed or placed level at one corner: insertion,
+# skew by region, gated against free branches, lane pins against their
+# region, and the hold buffers. At the slice a region is the strip above
+# one lane; the lane is one region.
 
-set corner $::env(SLICE_CORNER)
+set corner $::env(CLOCK_CORNER)
 foreach threshold {RVT LVT SLVT} {
   foreach family {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_*.lib*]] 0]
   }
 }
-read_liberty $::env(SLICE_LANE_LIB_CORNER)
-read_db $::env(SLICE_DATABASE)
+foreach liberty $::env(CLOCK_LIBS) {
+  read_liberty $liberty
+}
+read_db $::env(CLOCK_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
+read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(SLICE_PARASITICS) eq "extracted"} {
+if {$::env(CLOCK_PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(SLICE_REPORT).spef
-  read_spef $::env(SLICE_REPORT).spef
+  write_spef $::env(CLOCK_REPORT).spef
+  read_spef $::env(CLOCK_REPORT).spef
 } else {
   estimate_parasitics -placement
 }
@@ -27,8 +30,14 @@ set lanes [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tpmi_lane"} continue
   list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [$inst getName]
 }]]
-source [file join [file dirname [info script]] clock_regions.tcl]
-set region_edges [clock_region_edges $block]
+source [file join [file dirname [info script]] slice clock_regions.tcl]
+set region_edges {}
+set lane_delay 0.0
+if {[llength $lanes]} {
+  source [file join [file dirname [info script]] slice lane_insertion.tcl]
+  set region_edges [clock_region_edges $block]
+  set lane_delay [lane_insertion [lindex $::env(CLOCK_LIBS) 0]]
+}
 
 # The clock gate behind a register's clock pin, or "free".
 proc branch_of {iterm} {
@@ -47,8 +56,6 @@ proc branch_of {iterm} {
   return free
 }
 
-source [file join [file dirname [info script]] lane_insertion.tcl]
-set lane_delay [lane_insertion $::env(SLICE_LANE_LIB_CORNER)]
 
 proc summary {values} {
   if {![llength $values]} {
@@ -58,11 +65,13 @@ proc summary {values} {
   list [llength $values] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
 }
 
-set report [open $::env(SLICE_REPORT) w]
-puts $report "corner $corner, $::env(SLICE_PARASITICS) parasitics, clock arrivals at register clock pins (ps, rising edge, late)"
-puts $report "lane insertion from its timing view: [format %.1f $lane_delay] ps"
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "corner $corner, $::env(CLOCK_PARASITICS) parasitics, clock arrivals at register clock pins (ps, rising edge, late)"
+if {[llength $lanes]} {
+  puts $report "lane insertion from its timing view: [format %.1f $lane_delay] ps"
+}
 
-foreach clock {clk_core clk_ing} {
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set free [dict create]
   set gated [dict create]
   set all [dict create]
@@ -91,7 +100,7 @@ foreach clock {clk_core clk_ing} {
     lassign [summary [expr {[dict exists $gated $region] ? [dict get $gated $region] : {}}]] gated_count gated_low gated_mean gated_high
     set lane_pin "-"
     set lane_total "-"
-    if {$clock eq "clk_core"} {
+    if {$clock eq "clk_core" && [llength $lanes]} {
       set lane [lindex $lanes $region 2]
       set arrival [get_property [get_pins $lane/clk_core] arrival_max_rise]
       set lane_pin [format %.1f $arrival]
@@ -111,6 +120,5 @@ foreach inst [$block getInsts] {
     incr hold_buffers
   }
 }
-puts $report "hold buffers in the top: $hold_buffers"
-puts $report [format "worst hold slack %.1f ps, worst setup slack %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $report "hold buffers: $hold_buffers"
 close $report

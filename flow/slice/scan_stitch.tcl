@@ -162,7 +162,22 @@ dict for {domain ports} $chain_ports {
       error "scan stitch: chain $port of $domain is empty"
     }
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set branch {}
+    set regions {}
+    set branch_changes 0
+    set region_changes 0
     foreach flop $chain {
+      set flop_branch [clock_branch $flop]
+      if {[llength $branch] && $flop_branch ne $branch} {
+        incr branch_changes
+        if {[lindex $flop_branch 0] != [lindex $branch 0]} {
+          incr region_changes
+        }
+      }
+      set branch $flop_branch
+      if {[lindex $branch 0] ni $regions} {
+        lappend regions [lindex $branch 0]
+      }
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
       if {[$output getNet] eq "NULL"} {
@@ -182,6 +197,7 @@ dict for {domain ports} $chain_ports {
       $old_net rename "scan_out_${port}_tie"
     }
     remove_dead_driver $old_net
-    puts "scan chain $port ($domain): [llength $chain] flops"
+    puts "scan chain $port ($domain): [llength $chain] flops, regions [join $regions {, }],\
+      $branch_changes changes of branch, $region_changes of region"
   }
 }

@@ -178,11 +178,12 @@ endef
 define slice_clock_report
 	for corner in SS FF; do \
 	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
-	  $(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(1) SLICE_PARASITICS=$(2) SLICE_CORNER=$$corner \
-	    SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt \
-	    $(call slice_pnr_script,flow/slice/clock_report.tcl) > $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.log 2>&1 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_DATABASE=$(1) CLOCK_PARASITICS=$(2) CLOCK_CORNER=$$corner \
+	    CLOCK_LIBS=$(abspath $$lib) CLOCK_SDC=$(CURDIR)/constraints/slice_func.sdc \
+	    CLOCK_REPORT=$(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt \
+	    $(call slice_pnr_script,flow/clock_report.tcl) > $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.log 2>&1 \
 	    || { tail -5 $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.log; exit 1; }; \
-	  grep -E '^(clk_core|hold|worst)' $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt; \
+	  grep -E '^(clk_core|hold)' $(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt; \
 	done
 endef
 
@@ -205,7 +206,7 @@ $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb: $(SLICE_STAMPS)/$(1)_pla
 
 # The tree starts from the placement after its setup repair.
 $(SLICE_STAMPS)/$(1)_cts: $(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb FORCE
-	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb $(SLICE_TREE_FILES) flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST) flow/slice/clock_report.tcl,)
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/3_6_place_repair_timing.odb $(SLICE_TREE_FILES) flow/slice/cts_repair.tcl flow/slice/stage_timing.tcl $(SLICE_LATE_FILES) $(SLICE_LANE_LIB_FAST) flow/clock_report.tcl,)
 
 $(call SLICE_RESULTS,$(1))/4_cts.odb: $(SLICE_STAMPS)/$(1)_cts
 	$$(slice_lane_views)
@@ -224,7 +225,7 @@ $(call SLICE_RESULTS,$(1))/5_1_grt.odb: $(SLICE_STAMPS)/$(1)_grt
 	$$(call slice_stage_timing,$$@,global_routing,grt,$(1))
 
 $(SLICE_STAMPS)/$(1)_route: $(call SLICE_RESULTS,$(1))/5_1_grt.odb FORCE
-	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_1_grt.odb $(SLICE_LATE_FILES),)
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_1_grt.odb $(SLICE_ROUTE_ECO) $(SLICE_LATE_FILES),)
 
 $(call SLICE_RESULTS,$(1))/5_route.odb: $(SLICE_STAMPS)/$(1)_route
 	$(call SLICE_ORFS_REVISION,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
