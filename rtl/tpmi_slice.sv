@@ -89,6 +89,8 @@ module tpmi_slice
   logic [LANES*8-1:0]     lane_filter_weight;
   logic [LANES*16-1:0]    lane_hysteresis;
   logic [LANES*SLOTS-1:0] lane_clear;
+  logic [LANES*SLOTS-1:0] tap_clears;
+  logic [LANES*SLOTS-1:0] slot_clears;
   logic [LANES-1:0]       row_valid;
   logic [117:0]           row_data [LANES];
   logic [LANES-1:0]       row_ready;
@@ -238,9 +240,13 @@ module tpmi_slice
       .row_valid(row_valid[l]),
       .row_data (row_data[l]),
       .row_ready(row_ready[l]),
-      .tap_drop (lane_tap_drops[l])
+      .tap_drop (lane_tap_drops[l]),
+      .slot_clear(tap_clears[SLOTS*l +: SLOTS])
     );
   end
+
+  // A slot is cleared by a map commit or by a beat dropped at its lane's tap.
+  assign slot_clears = lane_clear | tap_clears;
 
   // readback and the result bus
   always_ff @(posedge clk_core) begin
@@ -344,7 +350,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[7:0]),
     .cfg_weight    (lane_filter_weight[7:0]),
     .cfg_hysteresis(lane_hysteresis[15:0]),
-    .cfg_clear     (lane_clear[6:0]),
+    .cfg_clear     (slot_clears[6:0]),
     .sym_strobe    (lane_strobe[0]),
     .abort         (lane_abort[0]),
     .result_valid  (result_valid[0]),
@@ -368,7 +374,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[15:8]),
     .cfg_weight    (lane_filter_weight[15:8]),
     .cfg_hysteresis(lane_hysteresis[31:16]),
-    .cfg_clear     (lane_clear[13:7]),
+    .cfg_clear     (slot_clears[13:7]),
     .sym_strobe    (lane_strobe[1]),
     .abort         (lane_abort[1]),
     .result_valid  (result_valid[1]),
@@ -392,7 +398,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[23:16]),
     .cfg_weight    (lane_filter_weight[23:16]),
     .cfg_hysteresis(lane_hysteresis[47:32]),
-    .cfg_clear     (lane_clear[20:14]),
+    .cfg_clear     (slot_clears[20:14]),
     .sym_strobe    (lane_strobe[2]),
     .abort         (lane_abort[2]),
     .result_valid  (result_valid[2]),
@@ -416,7 +422,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[31:24]),
     .cfg_weight    (lane_filter_weight[31:24]),
     .cfg_hysteresis(lane_hysteresis[63:48]),
-    .cfg_clear     (lane_clear[27:21]),
+    .cfg_clear     (slot_clears[27:21]),
     .sym_strobe    (lane_strobe[3]),
     .abort         (lane_abort[3]),
     .result_valid  (result_valid[3]),
@@ -440,7 +446,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[39:32]),
     .cfg_weight    (lane_filter_weight[39:32]),
     .cfg_hysteresis(lane_hysteresis[79:64]),
-    .cfg_clear     (lane_clear[34:28]),
+    .cfg_clear     (slot_clears[34:28]),
     .sym_strobe    (lane_strobe[4]),
     .abort         (lane_abort[4]),
     .result_valid  (result_valid[4]),
@@ -464,7 +470,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[47:40]),
     .cfg_weight    (lane_filter_weight[47:40]),
     .cfg_hysteresis(lane_hysteresis[95:80]),
-    .cfg_clear     (lane_clear[41:35]),
+    .cfg_clear     (slot_clears[41:35]),
     .sym_strobe    (lane_strobe[5]),
     .abort         (lane_abort[5]),
     .result_valid  (result_valid[5]),
@@ -488,7 +494,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[55:48]),
     .cfg_weight    (lane_filter_weight[55:48]),
     .cfg_hysteresis(lane_hysteresis[111:96]),
-    .cfg_clear     (lane_clear[48:42]),
+    .cfg_clear     (slot_clears[48:42]),
     .sym_strobe    (lane_strobe[6]),
     .abort         (lane_abort[6]),
     .result_valid  (result_valid[6]),
@@ -512,7 +518,7 @@ module tpmi_slice
     .cfg_rate_gain (lane_rate_gain[63:56]),
     .cfg_weight    (lane_filter_weight[63:56]),
     .cfg_hysteresis(lane_hysteresis[127:112]),
-    .cfg_clear     (lane_clear[55:49]),
+    .cfg_clear     (slot_clears[55:49]),
     .sym_strobe    (lane_strobe[7]),
     .abort         (lane_abort[7]),
     .result_valid  (result_valid[7]),

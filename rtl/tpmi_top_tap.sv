@@ -2,6 +2,8 @@
 // The four rows are a head row, which drives row_data straight from its flops,
 // the second row of the head beat and one waiting beat, into which every taken
 // beat goes first. A beat is taken only while two rows are free, else dropped.
+// A dropped beat marks its slot on the waiting beat, and once that beat's first
+// row has been taken the slot is cleared, so that its next occasion starts new.
 module tpmi_top_tap
   import tpmi_pkg::*;
 #(
@@ -16,7 +18,8 @@ module tpmi_top_tap
   output logic                     row_valid,
   output logic [117:0]             row_data,
   input  logic                     row_ready,
-  output logic                     tap_drop
+  output logic                     tap_drop,
+  output logic [SLOTS-1:0]         slot_clear
 );
 
   logic                     arrive;
@@ -34,12 +37,18 @@ module tpmi_top_tap
   logic                     second_last;
   logic                     waiting_valid;
   logic [BUS_BEAT_BITS-1:0] waiting;
+  logic                     drop;
+  logic [SLOTS-1:0]         drop_mask;
+  logic [SLOTS-1:0]         waiting_mask;
+  logic [SLOTS-1:0]         head_mask;
 
   // occupancy
   assign arrive = bus_valid && bus_beat[BUS_LANE_HI:BUS_LANE_LO] == 3'(LANE) && !flush;
   assign occupied = {2'd0, row_valid} + {2'd0, second_valid} + {1'b0, waiting_valid, 1'b0};
   assign accept = arrive && occupied <= 3'd2;
   assign take = row_valid & row_ready;
+  assign drop = arrive & ~accept;
+  assign drop_mask = drop ? SLOTS'(8'b1 << bus_beat[BUS_SLOT_HI:BUS_SLOT_LO]) : '0;
 
   // moves
   assign head_free = ~row_valid | take;
@@ -56,7 +65,21 @@ module tpmi_top_tap
       row_valid <= ~head_free | head_from_second | head_from_waiting;
       second_valid <= (second_valid & ~head_from_second) | head_from_waiting;
       waiting_valid <= (waiting_valid & ~head_from_waiting) | accept;
-      tap_drop <= arrive & ~accept;
+      tap_drop <= drop;
+    end
+  end
+
+  // slots to clear after a drop
+  // A drop always finds the waiting beat full, so its slot is marked there. The
+  // clear leaves in the cycle after that beat's first row is taken, which is too
+  // late for every first row ahead of it and in time for every one behind it.
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      waiting_mask <= '0;
+      slot_clear <= '0;
+    end else begin
+      waiting_mask <= (accept | head_from_waiting) ? '0 : waiting_mask | drop_mask;
+      slot_clear <= take ? head_mask : '0;
     end
   end
 
@@ -86,6 +109,7 @@ module tpmi_top_tap
       row_data[3:2] <= {row_data[3], 1'b1};
       row_data[1] <= 1'b0;
       row_data[0] <= second_last;
+      head_mask <= '0;
     end else begin
       row_data[117:112] <= waiting[BUS_UE_HI:BUS_UE_LO];
       row_data[111:16] <= waiting[BEAT_BITS-1:ROW_BITS];
@@ -94,6 +118,7 @@ module tpmi_top_tap
       row_data[3:2] <= {waiting[BUS_PAIR], 1'b0};
       row_data[1] <= waiting[BUS_FIRST];
       row_data[0] <= 1'b0;
+      head_mask <= waiting_mask | drop_mask;
     end
   end
 
