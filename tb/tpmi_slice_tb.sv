@@ -351,8 +351,10 @@ module tpmi_slice_tb;
   // case files
   logic [263:0] events [MAX_EVENTS];
   logic [63:0]  expected [MAX_WORDS];
+  logic [15:0]  slack_words [1];
   int           event_count;
   int           expected_count;
+  int           tap_slack;
   longint       end_ps;
 
   initial begin
@@ -360,8 +362,10 @@ module tpmi_slice_tb;
       events[i] = '0;
     for (int i = 0; i < MAX_WORDS; i++)
       expected[i] = '0;
+    slack_words[0] = '0;
     event_count = 0;
     expected_count = 0;
+    tap_slack = 0;
     end_ps = 0;
   end
 
@@ -391,6 +395,7 @@ module tpmi_slice_tb;
   task automatic load_case();
     string events_path;
     string expect_path;
+    string slack_path;
 
     events_path = {"tests/cases/slice/", case_name, "/events.hex"};
     expect_path = {"tests/cases/slice/", case_name, "/expect.hex"};
@@ -415,6 +420,14 @@ module tpmi_slice_tb;
     if (expected_count > MAX_WORDS) begin
       fail($sformatf("%s has more than %0d words", expect_path, MAX_WORDS));
       expected_count = MAX_WORDS;
+    end
+
+    // A case with beats sent faster than the pace gives the least count of tap
+    // drops in its expected words, and here how many more the tap may drop.
+    slack_path = {"tests/cases/slice/", case_name, "/tap_slack.hex"};
+    if (file_exists(slack_path)) begin
+      $readmemh(slack_path, slack_words);
+      tap_slack = int'(slack_words[0]);
     end
   endtask
 
@@ -480,6 +493,7 @@ module tpmi_slice_tb;
   // ready pattern stalls the results, a UE's results may skip expected words, which the
   // lanes must have dropped and counted.
   localparam logic [7:0] FLAG_RESULT_DROP = 8'h40;
+  localparam int REG_COUNT_TAP_DROP = 9;
   localparam int REG_COUNT_RESULT_DROP = 10;
 
   int result_drops;
@@ -554,6 +568,12 @@ module tpmi_slice_tb;
         want[7:0] = want[7:0] | FLAG_RESULT_DROP;
       if (drops_allowed && want[39:32] == REG_COUNT_RESULT_DROP)
         want[15:0] = want[15:0] + 16'(result_drops);
+      if (want[39:32] == REG_COUNT_TAP_DROP && word[63:16] === want[63:16]
+          && word[15:0] >= want[15:0] && int'(word[15:0]) <= int'(want[15:0]) + tap_slack) begin
+        $display("COUNT_TAP_DROP %0d, %0d to %0d allowed", word[15:0], want[15:0],
+                 int'(want[15:0]) + tap_slack);
+        want[15:0] = word[15:0];
+      end
       if (word !== want)
         fail($sformatf("word %016h at %0d ps, expected %016h (line %0d)", word, got_time[g],
                        want, index + 1));
