@@ -426,14 +426,14 @@ class SliceCase:
         return any(strobe - GUARD_BEFORE_PS <= time
                    <= strobe + GUARD_AFTER_PS for strobe in self.strobes)
 
-    def beat(self, cycle, tag, data, ue=None, first=False):
+    def beat(self, cycle, tag, data, ue=None, first=False,
+             spacing=model.UE_BEAT_SPACING_CYCLES):
         """Place a beat in the first free ingress cycle from cycle on."""
         while cycle in self.used or (first and self.in_guard(cycle)):
             cycle += 1
         if ue is not None:
             previous = self.last_cycle.get(ue)
-            if previous is not None \
-                    and cycle - previous < model.UE_BEAT_SPACING_CYCLES:
+            if previous is not None and cycle - previous < spacing:
                 raise ValueError("UE %d paced too fast" % ue)
             self.last_cycle[ue] = cycle
         self.used.add(cycle)
@@ -496,7 +496,7 @@ class SliceCase:
             if previous is not None:
                 cycle = max(cycle, previous + spacing)
             cycle = self.beat(cycle, tag, upper << 96 | lower, ue=ue,
-                              first=first)
+                              first=first, spacing=spacing)
         return model.ingress_time(cycle + 1)
 
     def wave(self, ues, time_ps, spacing=None, beats=(0, BEATS)):
@@ -519,7 +519,10 @@ class SliceCase:
                 in sorted(self.events, key=lambda event: event[:2])]
 
     def expect(self):
-        return model.Slice().run(self.sorted_events())
+        model_slice = model.Slice()
+        words = model_slice.run(self.sorted_events())
+        self.tap_drop_slack = model_slice.tap_drop_slack
+        return words
 
 
 def slice_workload():
@@ -743,7 +746,8 @@ def slice_handover():
 
 def slice_sparse():
     case = SliceCase("sparse")
-    case.write(300 * NS, model.REG_MAP_FIRST, map_registers({45: (1, 3)}))
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({45: (1, 3), 22: (6, 2)}))
     case.write(310 * NS, model.REG_FILTER_WEIGHT, [128])
     case.strobe(700 * NS)
 
@@ -769,6 +773,21 @@ def slice_sparse():
         done = case.occasion(45, done + 300 * NS, indices=short)
         done = case.occasion(45, done + model.ingress_time(5 + delay),
                              indices=short)
+
+    # UE 22's first occasion sends groups 4 to 6 as zero rows in a burst, one
+    # beat every ingress cycle, which overflows lane 6's tap. The result does
+    # not depend on which zero rows are lost, but closing beats are among
+    # them, so the slot's next occasion must start new.
+    samples = case.channel(22).occasion(case.symbols_before(done))
+    for prb in range(32, 56):
+        samples[prb] = [((0, 0),) * model.PORTS] * model.STREAMS
+    done = case.occasion(22, done + 300 * NS, indices=range(64),
+                         samples=samples)
+    done = case.occasion(22, done + 300 * NS, indices=range(64, 112),
+                         samples=samples, spacing=1)
+    done = case.occasion(22, done + 300 * NS, indices=range(112, BEATS),
+                         samples=samples)
+    done = case.occasion(22, done)
 
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
@@ -862,6 +881,11 @@ def main():
                     [model.format_slice_record(*event) for event in events])
         write_lines(os.path.join(folder, "expect.hex"),
                     ["%016x" % word for word in words])
+        slack_path = os.path.join(folder, "tap_slack.hex")
+        if case.tap_drop_slack:
+            write_lines(slack_path, ["%04x" % case.tap_drop_slack])
+        elif os.path.exists(slack_path):
+            os.remove(slack_path)
         beats = sum(1 for event in events if event[0] == model.SLICE_BEAT)
         results = sum(1 for word in words if not word >> 63)
         print("slice/%-17s %6d records %5d beats %3d results %3d readback"

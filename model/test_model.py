@@ -228,15 +228,53 @@ class SliceTest(unittest.TestCase):
         self.assertEqual(dut.flags, 1 << model.FLAG_BAD_PACKET
                          | 1 << model.FLAG_PACKET_LOST)
 
+    def burst(self, data=0):
+        """UE 5 on lane 2 slot 0: two paced beats, then 48 beats of zero
+        rows in consecutive ingress cycles from cycle 1000."""
+        dut = model.Slice()
+        dut.beat(300_000, config_tag(1),
+                 header(model.OP_WRITE, 17, 1) | 0x82 << 136)
+        dut.strobe(600_000)
+        tag = 5 << 16
+        dut.beat(model.ingress_time(700), tag | 1 << model.TAG_FIRST, 1)
+        dut.beat(model.ingress_time(706), tag | 1 << 6, 1)
+        for index in range(48):
+            dut.beat(model.ingress_time(1000 + index),
+                     tag | (1 + index // 2) << 7 | (index % 2) << 6,
+                     data if index == 20 else 0)
+        return dut
+
+    def test_burst_bounds(self):
+        # 47 ingress periods and 3 ns of spread are 66.7 ns, seven windows
+        # of 11 cycles, so the tap and the lane take at most 12 + 21 rows
+        # (17 beats): at least 31 of 48 beats and at most 46 are dropped.
+        dut = self.burst()
+        dut.strobe(model.ingress_time(1047) + 300_000)
+        self.assertEqual(dut.counters[model.REG_COUNT_TAP_DROP], 31)
+        self.assertEqual(dut.tap_drop_slack, 15)
+        self.assertTrue(dut.flags >> model.FLAG_TAP_DROP & 1)
+        self.assertTrue(dut.lanes[2].slots[0].clear_pending)
+
+    def test_burst_with_data(self):
+        with self.assertRaises(model.TimingHazard):
+            self.burst(data=1)
+
 
 class CaseFileTest(unittest.TestCase):
 
     def test_committed_cases(self):
         root = os.path.join(os.path.dirname(os.path.dirname(
             os.path.abspath(__file__))), "tests", "cases")
+        slacks = {}
+
+        def run_slice(events):
+            dut = model.Slice()
+            words = dut.run(events)
+            slacks[name] = dut.tap_drop_slack
+            return words
+
         runs = (("lane", model.parse_lane_record, model.run_lane),
-                ("slice", model.parse_slice_record,
-                 lambda events: model.Slice().run(events)))
+                ("slice", model.parse_slice_record, run_slice))
         checked = 0
         for level, parse, run in runs:
             for name in sorted(os.listdir(os.path.join(root, level))):
@@ -245,8 +283,14 @@ class CaseFileTest(unittest.TestCase):
                     os.path.join(folder, "events.hex"), parse)
                 with open(os.path.join(folder, "expect.hex")) as lines:
                     expected = [int(line, 16) for line in lines]
+                slack_path = os.path.join(folder, "tap_slack.hex")
+                slack = 0
+                if os.path.exists(slack_path):
+                    with open(slack_path) as lines:
+                        slack = int(lines.read(), 16)
                 with self.subTest(case=level + "/" + name):
                     self.assertEqual(run(events), expected)
+                    self.assertEqual(slacks.get(name, 0), slack)
                 checked += 1
         self.assertEqual(checked, 15)
 

@@ -33,6 +33,13 @@ COUNT_SETTLE_PS = 500_000
 READ_SNAPSHOT_PS = 50_000
 READBACK_DEPTH = 32
 
+# Beats faster than the pace, and what a tap and its lane can hold of them
+TAP_ROWS = 4
+LANE_FIFO_ROWS = 8
+LANE_LOOP_CYCLES = 11
+BURST_QUIET_PS = 200_000
+BURST_ARRIVAL_SPREAD_PS = 3_000
+
 # Registers
 REG_ID = 0
 REG_PHASE_GAIN = 1
@@ -615,6 +622,9 @@ class Slice:
         self.core_quiet_until = 0
         self.ue_cycles = {}
         self.port_cycle = None
+        self.lane_beats = {}
+        self.bursts = {}
+        self.tap_drop_slack = 0
         self.time = 0
         self._core_reset()
 
@@ -670,18 +680,20 @@ class Slice:
             return self.counters[register]
         return self.committed[register]
 
-    def _count(self, register, flag, parser=False):
+    def _count(self, register, flag, parser=False, amount=1, time=None):
         """Count an event; parser events keep their order against reads,
         later units count a few cycles after the beat."""
+        if time is None:
+            time = self.time
         if register is not None:
-            self.counters[register] = min(self.counters[register] + 1,
+            self.counters[register] = min(self.counters[register] + amount,
                                           0xFFFF)
         self.flags |= 1 << flag
         if not parser and self.last_status_read is not None \
-                and self.time - self.last_status_read < READ_SNAPSHOT_PS:
+                and time - self.last_status_read < READ_SNAPSHOT_PS:
             raise TimingHazard("count right after a status read at %d ps"
-                               % self.time)
-        self.last_count = self.time
+                               % time)
+        self.last_count = time
 
     def _strobe(self):
         old_entries = [self.map_entry(ue) for ue in range(UES)]
@@ -778,7 +790,7 @@ class Slice:
 
     # channel beats
 
-    def _channel_beat(self, tag, data):
+    def _channel_beat(self, tag, data, fast=False):
         ue = (tag >> 16) & 0x3F
         prb = (tag >> 7) & 0x1FF
         pair = (tag >> 6) & 1
@@ -808,6 +820,7 @@ class Slice:
             return
         lane_index, slot = self.open[ue]
         lane = self.lanes[lane_index]
+        self._track_burst(lane_index, slot, fast, first or last, data)
 
         # the lane takes both rows
         dropped = lane.dropped
@@ -828,26 +841,86 @@ class Slice:
             self.last_occasion_end = self.time
 
     def _check_beat_timing(self, ue, channel):
+        """Check the port rules, and tell whether a channel beat comes
+        sooner after its UE's last beat than the pace allows."""
         if self.time < self.quiet_until:
             raise TimingHazard("beat at %d ps near a reset" % self.time)
         cycle = ingress_cycle(self.time)
         if self.port_cycle is not None and cycle <= self.port_cycle:
             raise TimingHazard("two beats in ingress cycle %d" % cycle)
         self.port_cycle = cycle
+        fast = False
         if channel:
             previous = self.ue_cycles.get(ue)
-            if previous is not None \
-                    and cycle - previous < UE_BEAT_SPACING_CYCLES:
-                raise TimingHazard("UE %d beats %d ingress cycles apart"
-                                   % (ue, cycle - previous))
+            fast = previous is not None \
+                and cycle - previous < UE_BEAT_SPACING_CYCLES
             self.ue_cycles[ue] = cycle
+        return fast
+
+    # bursts
+
+    def _track_burst(self, lane_index, slot, fast, edge, data):
+        """Follow beats that reach a lane faster than the pace.  The tap may
+        drop any of them, so the model takes only bursts whose outcome does
+        not depend on which: zero rows inside one new occasion, into a lane
+        that is idle before and after."""
+        previous = self.lane_beats.get(lane_index)
+        burst = self.bursts.get(lane_index)
+        if fast:
+            lane = self.lanes[lane_index]
+            if burst is None:
+                if previous is None:
+                    raise TimingHazard("burst with no beat before it")
+                opening, before, opening_zero = previous
+                if before is not None and opening - before < BURST_QUIET_PS:
+                    raise TimingHazard("burst into lane %d while it is busy"
+                                       % lane_index)
+                if not opening_zero:
+                    raise TimingHazard("burst opened by a beat with data")
+                burst = {"slot": slot, "start": opening, "beats": 1}
+                self.bursts[lane_index] = burst
+            if edge or data or lane.open is None or not lane.open.new \
+                    or lane.open.slot != burst["slot"]:
+                raise TimingHazard("beat that the tap may drop changes the"
+                                   " outcome at %d ps" % self.time)
+            burst["beats"] += 1
+            burst["end"] = self.time
+        elif burst is not None:
+            raise TimingHazard("beat for lane %d right after a burst"
+                               % lane_index)
+        self.lane_beats[lane_index] = (
+            self.time, previous[0] if previous else None, data == 0)
+
+    def _close_bursts(self, time_ps, final=False):
+        """Settle every burst that has been quiet long enough: the count of
+        dropped beats lies between the least and the most that a tap and its
+        lane allow, and the slot starts new at its next occasion."""
+        for lane_index, burst in list(self.bursts.items()):
+            if time_ps - burst["end"] < BURST_QUIET_PS and not final:
+                continue
+            del self.bursts[lane_index]
+            span = burst["end"] - burst["start"] + BURST_ARRIVAL_SPREAD_PS
+            windows = -(-span // (LANE_LOOP_CYCLES * CORE_PERIOD_PS))
+            held = TAP_ROWS + LANE_FIFO_ROWS + LOOP_ROWS * windows
+            least = burst["beats"] - -(-held // 2)
+            most = burst["beats"] - TAP_ROWS // 2
+            if most <= 0:
+                continue
+            if least <= 0:
+                raise TimingHazard("burst of %d beats may lose none"
+                                   % burst["beats"])
+            self._count(REG_COUNT_TAP_DROP, FLAG_TAP_DROP, amount=least,
+                        time=burst["end"])
+            self.tap_drop_slack += most - least
+            self.lanes[lane_index].clear(1 << burst["slot"])
 
     # events
 
     def beat(self, time_ps, tag, data):
+        self._close_bursts(time_ps)
         self.time = time_ps
         configuration = (tag >> TAG_KIND) & 1
-        self._check_beat_timing((tag >> 16) & 0x3F, not configuration)
+        fast = self._check_beat_timing((tag >> 16) & 0x3F, not configuration)
         self.last_beat_time = time_ps
         if configuration:
             if self.strobe_times \
@@ -856,9 +929,10 @@ class Slice:
             self.config_beat_times.append(time_ps)
             self._config_beat(tag, data)
         else:
-            self._channel_beat(tag, data)
+            self._channel_beat(tag, data, fast)
 
     def strobe(self, time_ps):
+        self._close_bursts(time_ps)
         self.time = time_ps
         if time_ps < self.core_quiet_until:
             raise TimingHazard("strobe at %d ps near a core reset" % time_ps)
@@ -888,6 +962,9 @@ class Slice:
         self._flush()
 
     def _check_reset(self, time_ps, length_ps):
+        self._close_bursts(time_ps)
+        if self.bursts:
+            raise TimingHazard("reset right after a burst")
         self.time = time_ps
         if length_ps < RESET_MIN_PS:
             raise TimingHazard("reset of %d ps" % length_ps)
@@ -915,6 +992,7 @@ class Slice:
             elif kind == SLICE_INGRESS_RESET:
                 self.ingress_reset(time_ps, payload & 0xFFFFFFFF)
             elif kind == SLICE_END:
+                self._close_bursts(time_ps, final=True)
                 break
             else:
                 raise ValueError("slice record kind %d" % kind)
