@@ -37,9 +37,11 @@ README's status table.
        detector output poisons the slot for good.
      - serious
      - A per-slot valid bit. While it is clear the reference and the loop
-       update are forced to zero and the filter overwrites.
-     - ``lane/basic`` (first occasion), gate-level runs from random and
-       all-ones memory contents
+       update are forced to zero and the filter overwrites. A beat dropped at
+       a tap also clears its slot, because a closing row lost in the first
+       occasion would leave its group unwritten behind a valid bit.
+     - ``lane/basic`` (first occasion), ``slice/sparse`` (beats lost at a
+       tap), gate-level runs from random and all-ones memory contents
    * - DR-03
      - Configuration and symbol count taken mid-occasion depend on arrival
        cycles.

@@ -377,7 +377,8 @@ Map commit and slot clearing
 At a strobe that commits MAP registers, every UE whose entry changes marks
 its old (lane, slot) and its new (lane, slot) for clearing, where valid.
 Each lane then forgets a marked slot's history at that slot's next occasion:
-its first result has the ``first`` bit set, exactly as after reset.
+its first result has the ``first`` bit set, exactly as after reset. A beat
+dropped at a lane's tap clears its slot in the same way (below).
 
 Routing
 ~~~~~~~
@@ -396,6 +397,57 @@ next occasion.
   occasion and opens the new one. The old occasion gives no result. Its lane
   abandons it when that lane next receives a first row, and counts it then
   as a dropped result.
+
+Lost beats
+~~~~~~~~~~
+
+Each lane's tap holds two beats on their way into the lane. At the upstream
+pace, and with full-band occasions, the lane empties its tap faster than
+beats arrive, so no beat is lost there. When a UE sends faster than the
+pace, or short occasions follow each other, a beat can reach its tap while
+the tap holds more than two rows. That beat is dropped whole, counts once
+in COUNT_TAP_DROP and sets STATUS bit 5. Which beats of a burst are dropped
+depends on timing, and the outcome is as follows.
+
+- The lane processes the rows that reach it by the rules of the
+  specification, so the result is the one that the reference model gives
+  with the dropped beats left out. The result word carries the scores and
+  the estimates only in their upper bits, so a lost row need not change it.
+  The count shows every lost beat.
+- A dropped beat clears its slot, as a map change does. The slot's first
+  occasion whose first beat arrives after the dropped beat starts new, and
+  its result has the ``first`` bit set. In a new occasion a group whose
+  closing beat is lost is never written, and this keeps the slot's later
+  occasions from correlating against it.
+- If the dropped beat is an occasion's first beat, the occasion does not
+  open in the lane. The lane discards its other rows and gives no result,
+  and nothing but the tap drop is counted.
+- If the dropped beat is an occasion's last beat, the occasion stays open in
+  the lane, with its ``stat_lane_busy`` bit set, until the lane's next first
+  row abandons it. That counts a dropped result (COUNT_RESULT_DROP and
+  STATUS bit 6), and the occasion writes no state.
+- If an occasion's last beat and the next first beat for the same lane are
+  both dropped, the lane takes the second occasion's rows as the rest of the
+  first and gives one result for both, with the first occasion's UE. Both
+  slots are cleared.
+- An ingress reset empties the taps, and with them a clear that has not yet
+  reached the lane. The lane then abandons its open occasion as under
+  Resets, so no slot is left with a group that it has not written.
+
+A lane starts at most three rows in any 11 cycles, and its tap and row FIFO
+hold 12 rows. A burst of ``B`` beats that reaches an idle lane over ``T``
+ns at the port therefore loses at least ``B - ceil((12 + 3 ceil((T + 3) /
+11)) / 2)`` beats, where 3 ns covers the spread of arrival times through the
+ingress buffer. It loses at most ``B - 2``, because the empty tap takes the
+first two. For example, 48 beats in consecutive ingress cycles (63.7 ns)
+lose 31 to 46 beats.
+
+Beats lost before the taps, in the ingress buffer (only when ``clk_ing``
+runs faster than stated) or never sent by upstream, have the same effect on
+the rows but clear nothing. Upstream must send every closing beat (pair 1
+of PRB ``8g + 7``) of a slot's first occasion. Where one is missing, that
+group stays unwritten, and the slot's results are not defined from its next
+occasion until its history is cleared.
 
 Results
 -------

@@ -105,7 +105,13 @@ occasion on the beat bus with its lane and slot.
 The beat bus runs east along the top, registered after every second lane.
 Each lane's tap catches the beats addressed to its lane into a four-row
 holding register (two beats) and feeds the lane one row at a time. A beat
-that finds fewer than two free rows in the tap is dropped and counted.
+that finds fewer than two free rows in the tap is dropped and counted, and
+its slot is cleared. A drop always finds the tap's waiting beat full, so the
+tap marks that beat with the slot, and pulses the slot's clear in the cycle
+after the marked beat's first row is taken. The pulse is ORed with the map
+commit's clear masks at the lane's ``cfg_clear``. It is therefore too late
+for every first row that came before the drop and in time for every one
+after it.
 
 Lane results go east on the result bus to a 16-entry results queue at the
 east end, which drives ``res_*``. Readback words enter the bus at its west
@@ -261,7 +267,10 @@ the open occasion without a pulse, and keeps a result that is waiting.
 At the lane's ports, configuration values, clear pulses and strobes that
 come at least 8 cycles before an occasion's first row is offered apply to
 that occasion, and those that come after its first row is taken apply to
-later ones. The top's pipelines and the guard window keep to this.
+later ones. The top's pipelines and the guard window keep to this. A clear
+pulse is also exact to the cycle: it applies to a first row of its slot
+that is taken in the same cycle or later, and to none taken earlier. The
+tap's clears rely on this.
 
 Port budgets, against the mean clock arrival at the lane's registers: every
 input arrives by 550 ps and every output is required by 550 ps. The top-side
@@ -437,11 +446,13 @@ port are dropped, and rows offered while ``abort`` is high are not taken. A
 first row dropped this way keeps its slot's pending clear for the slot's
 next occasion.
 
-A group whose closing row is lost in a slot's new occasion is never written,
-and the slot's next occasion then correlates against that group's unwritten
-contents. Rows are lost only after a dropped beat, which is counted and
-flagged. The lane does not guard against this, and the case stays open in
-the README.
+A group whose closing row is lost in a slot's new occasion is never written.
+The lane does not guard against this, and a later occasion of the slot would
+correlate against the group's unwritten contents. With ``clk_ing`` at its
+stated frequency a row can be lost inside the slice only at a tap, and the
+tap then clears the slot, so its next occasion starts new and never reads
+the group. A closing beat that never
+reaches the slice is the interface's case ("Lost beats").
 
 Lane timing
 ~~~~~~~~~~~
@@ -491,9 +502,10 @@ The 24-cycle bound holds for full-band occasions, which is all the
 interface allows. An occasion of only a few PRBs ends before the scorer has
 finished the occasion before it, and the next first row then waits for the
 scorer, up to about 60 cycles. At the upstream pace the tap can overflow
-during that wait, and the beats it drops are counted and flagged. The
-reference model follows no tap capacity, so the test cases keep short
-occasions far enough apart.
+during that wait, and the beats it drops are counted, flagged and clear
+their slot. The reference model follows the tap only through bursts of zero
+rows, whose outcome does not depend on which beats are lost, so the test
+cases keep short occasions far enough apart.
 
 The channel stores are read once a group, at the group's first row, into a
 reference register, and written once a group after its closing row. Each
