@@ -47,7 +47,7 @@ four-state:
 # Each step runs whatever the steps before it gave, so that one miss does
 # not hide the others; build/signoff/steps.txt lists each step's result and
 # the target fails if any step did.
-SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-routed-check lane-final-views four-state scan-shift-lane \
+SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-routed-check lane-final-views lane-clock-report four-state scan-shift-lane \
   slice-check slice-signoff scan-shift-slice flat-timing
 
 signoff:
