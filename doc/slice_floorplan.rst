@@ -392,74 +392,164 @@ Scan
 The top's own flops are swapped for scan flops after the floorplan and
 stitched after the first global placement. The core domain's flops form six
 chains on ``scan_in[37:32]`` and the ingress domain's two chains on
-``scan_in[39:38]``, never mixed. Each domain's flops are sorted west to east
-and cut into chains of equal length, and within a chain the walk goes down
-and up in turn through columns 10 um wide, starting at the north edge where
-the scan pins are. A synchronizer's three stages are kept together and in
-order, so its first stage feeds only its second, in shift as in function,
-and no chain ends on a first stage. The chains invert, because the kit's scan
-flop has only QN. Each lane's four chains run from ``scan_in[4L+3:4L]`` to
-``scan_out[4L+3:4L]``.
+``scan_in[39:38]``, never mixed. A synchronizer's three stages are kept
+together and in order, so its first stage feeds only its second, in shift as
+in function, and no chain ends on a first stage. The chains invert, because
+the kit's scan flop has only QN. Each lane's four chains run from
+``scan_in[4L+3:4L]`` to ``scan_out[4L+3:4L]``.
+
+The chains follow the clock tree, which does not exist yet when they are
+stitched, so the stitch works out each flop's future branch from the same
+rules that the tree uses: its clock region (the strip above the lane below
+it, see Clock trees) and the clock gate that drives it, or none. The flops
+are taken region by region from the west, and within a region the free flops
+first and then each gate's flops in turn. Inside one branch the walk goes
+down and up through columns 10 um wide, starting at the north edge where the
+scan pins are. The sequence is then cut into chains of equal length.
+Neighbours in a chain therefore share a branch almost everywhere. On the
+routed base revision, the stitch reports:
+
+.. list-table:: Branch changes along the top's chains
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+     - regions
+     - changes of branch
+     - changes of region
+   * - 32
+     - core
+     - 2,087
+     - 0, 1, 2
+     - 16
+     - 2
+   * - 33
+     - core
+     - 2,087
+     - 2
+     - 49
+     - 0
+   * - 34
+     - core
+     - 2,087
+     - 2, 3
+     - 28
+     - 1
+   * - 35
+     - core
+     - 2,087
+     - 3
+     - 51
+     - 0
+   * - 36
+     - core
+     - 2,087
+     - 3, 4, 5, 6
+     - 18
+     - 3
+   * - 37
+     - core
+     - 2,087
+     - 6, 7
+     - 25
+     - 1
+   * - 38
+     - ingress
+     - 968
+     - 0, 1, 2
+     - 12
+     - 3
+   * - 39
+     - ingress
+     - 968
+     - 1, 2
+     - 7
+     - 1
+
+No chain has a lockup latch. The tree is balanced across branches and
+regions to the skew given below, which is less than a hold buffer or two can
+cover, so each of the 200 or so branch changes gets at most a hold cell from
+the hold repair, like any other short path. A lockup latch would cost a kit
+latch on the allowed list and a place fixed before the tree exists, for no
+gain in shift timing at 100 MHz.
 
 Clock trees
 -----------
 
-Each clock gets one tree from its south pin. ``clk_core`` enters between
-``u_lane3`` and ``u_lane4`` and ``clk_ing`` at the west margin. The lanes'
-clock pins sit on their north edges, at the foot of the strip, so the core
-tree runs up the middle channel and then east and west along the strip.
+``clk_core`` enters at the middle of the south edge, between ``u_lane3``
+and ``u_lane4``, and ``clk_ing`` at the west end. There are no rows in the
+channels, so each pin's wire runs up its channel (the middle one, or the west
+margin) to a root driver in the first rows of the strip. Everything below
+the root is built by ``flow/slice/clock_tree.tcl``, ahead of the flow's tree
+stage, and balanced by ``flow/slice/clock_balance.tcl`` behind it.
 
-A lane publishes its own clock insertion delay in its Liberty view (as
-minimum and maximum clock tree paths), and the top's tree reaches each
-lane's ``clk_core`` pin earlier than the top's own flops by that amount.
-The tree builder reads those paths and balances the lanes against the
-flops, so we give it no special handling. A flop on the top side of a lane
-port and a flop inside the lane then see the same edge within the skew of
-the two trees. On the routed slice:
+**Spine.** From the ``clk_core`` root a binary tree of BUFx24 drivers runs
+east and west along the foot of the strip to one driver above the middle of
+each lane (the region driver). Every path from the root has the same cells
+and the same lengths of wire: two lane pitches to the quarter points with a
+repeater half way, one pitch to the eighth points and half a pitch to the
+lane centres. The spine's 17 cells are placed by the script on the row grid,
+clear of taps, and kept from repair. On the routed slice the eight region
+drivers switch within a few picoseconds of each other.
 
-.. list-table:: Clock arrival on the routed slice, tree with the builder's own slew aim (ps)
+**Regions.** A region is the part of the strip above one lane, the channels
+split in half. Every register, clock gate and lane clock pin of ``clk_core``
+is moved onto the driver of its region. Each lane's region holds its tap,
+its result stage and their clock gates, and the end regions hold the
+elastic buffer's read side and parser (west) and the results queue (east).
+Before the trees are built, each clock gate is moved to the middle of the
+registers it clocks, so that it stands with its sinks.
+
+**Region trees.** The tree builder builds the gated branches first (every
+clock gate's output net) and then each region's tree from its driver. The
+region tree counts the time behind each gate as the gate's insertion delay,
+as it counts a lane's published insertion (its minimum and maximum clock
+tree paths), so the lane pin is reached early by the lane's insertion and
+the gated branches land with the free registers. The builder's leaves aim at
+a 45 ps edge at SS (``tools/``), which keeps every clock pin under the 60 ps
+limit at TT.
+
+**Balance.** The builder meets the lanes and gates only roughly, and each
+region ends at a latency of its own. After the tree stage has given the tree
+its wire rules, a balancing pass works down from the region drivers: a clock
+net whose registers are all earlier than the clock's latest register by more
+than 10 ps gets a buffer behind its driver, round by round and level by
+level, and a lane pin that is early by more than half a buffer (about 30 ps)
+gets one of its own. ``clk_ing`` is balanced the same way from its root.
+About 170 buffers go in this way.
+
+The result on the routed base revision (``flow/clock_report.tcl``, run by
+make after the tree and at the end, one corner a session):
+
+.. list-table:: Routed base revision, ``clk_core`` at the top's registers (ps)
    :header-rows: 1
 
    * - corner
-     - top flops, clk_core (mean)
-     - lane clk_core pins
-     - pins ahead of the flops
-     - lane's own insertion (minimum to maximum path)
-     - top flops, clk_ing (mean)
+     - insertion, mean
+     - skew, whole clock
+     - skew in a region, worst
+     - gated against free, worst region mean
+     - lane pin plus insertion, against region mean
    * - SS
-     - 585
-     - 303 to 368
-     - 217 to 282
-     - 212 to 330
-     - 489
-   * - TT
-     - 430
-     - 225 to 286
-     - 143 to 205
-     - 150 to 235
-     - 364
+     - 709
+     - 52
+     - 40 (region 1)
+     - 7
+     - -16 to +3
    * - FF
-     - 340
-     - 179 to 237
-     - 103 to 161
-     - 115 to 176
-     - 290
+     - 429
+     - 62
+     - 48 (region 1)
+     - 17
+     - -15 to -6
 
-The lane's insertion spans a range because it depends on the slew at its
-pin. The eastern lanes are reached first (``u_lane6`` at 303 ps at SS) and
-``u_lane0`` last (368 ps).
-
-The core tree is long because the lanes fix its shape. Reaching the far
-lanes takes about 300 ps at SS, so the top's flops can come no earlier than
-that plus the lanes' insertion. Because of it, setup and hold are repaired
-only after the tree, with the constraints read again so that port budgets
-count from the mean arrival at the top's flops.
-
-Flops behind clock gates come out up to about 150 ps later than the free
-ones, and the worst hold endpoints are scan inputs of tap flops, whose
-neighbours in a chain sit on other branches. Hold repair pays for that with
-14,000 to 16,000 buffers, most of them on scan paths. This is the first place
-to look if the top's area or power matters.
+The tree is balanced at SS, where setup is timed. At FF the gate and the
+short wires of a gated branch weigh more against the long wires of the
+spine, so gated branches come out 5 to 17 ps later than the free flops of
+their region, and the regions' worst skew rises from 40 to 48 ps. The whole
+insertion is about 100 ps longer than the builder's own tree of the first
+pass, because every branch now waits for the latest one.
 
 Timing repair
 -------------
@@ -468,9 +558,17 @@ The implementation flow repairs setup at SS and hold at SS and FF in one
 session from the tree on. Its constraints leave ``scan_en`` and
 ``scan_mode`` free and keep the hold checks of the scan pins, so that the
 repair sees the shift paths as well. The margins are 10 ps for setup and
-20 ps for hold. Every input pin drives a single buffer and every output pin
-is driven by one. The scan stitch joins the scan pins after the flow has
-buffered the ports, so the buffers of those pins are added after the tree.
+20 ps for hold. Every input pin drives a single buffer and every
+output pin is driven by one. The scan stitch joins the scan pins after the
+flow has buffered the ports, so the buffers of those pins are added after
+the tree.
+
+The detailed routing stage ends with a last repair on extracted wires
+(``tools/``), with 5 ps of setup and 12 ps of hold margin, which routes the
+nets it changed again. On the routed base revision it found two hold
+endpoints under the margin (the worst at -8.7 ps, ``sym_strobe`` into
+``u_config.strobe_in``) and mended them with one buffer and one resized
+cell.
 
 Routing
 -------
