@@ -546,11 +546,19 @@ with ``scan_en`` on the test enable and the domain's reset forcing the
 enable. They gate the elastic buffer entries, the configuration shadows, the
 staging buffer and every lane pipeline that can idle.
 
-Scan is full. Chains are stitched by location and never cross a clock
-domain or a level. Each lane has four chains on its own ``scan_in`` and
-``scan_out``, which the slice wires to ``scan_in[4L+3:4L]`` and
-``scan_out[4L+3:4L]``. The top has six chains in the core domain
-(``scan_in[37:32]``) and two in the ingress domain (``scan_in[39:38]``). No
-chain ends on a synchronizer's first stage.
+Scan is full. Chains never cross a clock domain or a level. Each lane has
+four chains on its own ``scan_in`` and ``scan_out``, stitched by location,
+which the slice wires to ``scan_in[4L+3:4L]`` and ``scan_out[4L+3:4L]``.
+The top has six chains in the core domain (``scan_in[37:32]``) and two in
+the ingress domain (``scan_in[39:38]``), stitched in order of clock branch:
+region by region from the west, and within a region the free flops and then
+each clock gate's flops, so that neighbours in a chain share a branch of the
+tree. No chain ends on a synchronizer's first stage.
+
+No chain has a lockup latch. The top's chains change branch about 200 times
+in all and region 11 times (slice floorplan document, "Scan"), and the tree
+is balanced across branches and regions to within about 50 ps at FF, which
+the hold repair covers with a hold cell or two at a change, as on any other
+short path. Shift hold passes at every corner in the slice's sign-off run.
 
 Synchronizers are ``tpmi_sync`` (three flops).
