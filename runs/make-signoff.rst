@@ -138,3 +138,82 @@ ps out of the lanes at SS, hold +34.4 ps into the lanes in shift at FF,
 
 The record check is N/A in a run that writes the figures; the next whole
 run of each level compares its figures with these rows.
+
+Third run, commit ``a6dbf21``
+-----------------------------
+
+The third run builds the lane on its outline at 54% (86.94 x 173.88 um),
+the slice around it (777.6 x 267.3 um), the designed top clock tree, the
+scan chains in order of clock branch, the last repair on extracted wires,
+and the top with the tap's slot clear. It ran with
+``LANE_SIGNOFF_FLAGS=--record SLICE_SIGNOFF_FLAGS=--record`` and
+``SLICE_SIGNOFF_JOBS=11``, and every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 13
+   * - lane-signoff (lane to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 740
+   * - lane-routed-check (utilization and die area on the routed lane)
+     - passed
+     - 0
+   * - lane-final-views
+     - passed
+     - 9
+   * - lane-clock-report
+     - passed
+     - 4
+   * - four-state
+     - passed
+     - 0
+   * - scan-shift-lane
+     - passed
+     - 1
+   * - slice-check (targets of both revisions, power sources)
+     - passed
+     - 32
+   * - slice-signoff (slice to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 2,366
+   * - scan-shift-slice
+     - passed
+     - 3
+   * - flat-timing
+     - passed
+     - 34
+
+::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS sources/derived: signoff/slice_power.toml equals the bump points of the base floorplan
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2146 s
+            note: the deck ran on 422 of the die's 2106 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS slice: 30 passed; not applicable: frozen, antenna, faults, record
+    PASS 40 chains traced, 0 faults
+    PASS hold out of the lanes: worst slack 24.0 ps, u_lane7/u_result.result_data[61]$_DFFE_PP_/QN to g_result_stage[7].u_result_stage.out_word[61]$_DFF_P_/D
+
+The lane: setup +30.5 ps at SS, hold +26.5 ps at SS and +8.5 ps at FF,
+static drop 0.55%, utilization 53.94%, die 15,117 um2 (goal 15,150), port
+skew 7.5 ps, clock slew 32.4 ps at TT, 27,027 synthesized cells, lines 97.9%,
+branches 96.4%, mutants 90% and 90% in control.
+
+The slice: setup +37.9 ps at SS, hold +31.5 ps at SS, +25.7 ps at TT and
++15.6 ps at FF (func and shift alike), port skew 27.7 ps at SS, clock skew
+72 ps, clock slew 46.5 ps at TT, static drop 1.17% (8.2 mV), 328.6 mW, die
+207,852 um2 (goal 208,500), 1,474.6 rows/us in the workload (goal 1,474),
+DRC 0 markers outside the stock rules on 422 windows (539,296 stock markers
+not judged), LVS clean, 32,698 synthesized cells and 49,760 placed in the
+top, lines 98.5%, branches 97.0%, mutants 86.7% and 80% in control. Flat
+timing across the hierarchy: setup +49.6 ps out of the lanes at SS, hold
++24.0 ps out of the lanes at FF. The slice's routed DEF is byte for byte
+that of the working build. Both levels' figures are recorded in
+``runs/signoff.csv``.
