@@ -266,3 +266,31 @@ Not checked here
 The ceded revision was not routed. The stage reports time the functional
 mode only, the shift mode is left to the sign-off command. The sign-off runs are in
 ``runs/slice-signoff.rst``.
+
+Derived outline and designed tree
+---------------------------------
+
+On the 777.6 x 267.3 um outline with the designed tree (build of commit
+``a6dbf21``, the same layout that the third clean-checkout run signed off),
+we read the paths and the congestion at each stage:
+
+- Global route: 9.3% of the tracks used, 11 gcell edges one track over
+  their adjusted capacity, each with free tracks beside it; the picture shows
+  the top's wiring packed into the strip above ``u_lane2`` and ``u_lane3``,
+  where the configuration and readback logic sits. Timing on the global
+  route's estimate was -24.7 ps of setup at SS, which detailed routing
+  turned into +36.8 ps. The global estimate prices the long east-west nets
+  of the beat and result buses on slow layers.
+- After routing, two runs of the group checks found the last misses. A
+  shift-mode path from ``rst_ing_n`` through the reset bypass to
+  ``g_tap[0].u_tap.row_valid`` missed its 1 ns bound by 13.5 ps at SS, and
+  ``sym_strobe`` into ``u_config.strobe_in`` kept only 3.9 ps of hold at FF
+  (-8.7 ps on the last repair's own extraction with its margin). Both lie on
+  long wires from a south pin into the strip, which the global route
+  priced short. The last repair on extracted wires at the end of detailed
+  routing now mends both (one buffer and one resized cell), and the signed
+  off slice has +37.9 ps of setup at SS and +15.6 ps of hold at FF.
+
+Router violations were 0 on the final route. A first route on this outline
+showed 77 markers outside the die, from the first M7 strap pair on the
+west edge, and the grid now starts one group in.
