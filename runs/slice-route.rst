@@ -276,7 +276,7 @@ we read the paths and the congestion at each stage:
 
 - Global route: 9.3% of the tracks used, 11 gcell edges one track over
   their adjusted capacity, each with free tracks beside it; the picture shows
-  the top's wiring packed into the strip above ``u_lane2`` and ``u_lane3``,
+  the top's wiring densest in the strip above the western lanes,
   where the configuration and readback logic sits. Timing on the global
   route's estimate was -24.7 ps of setup at SS, which detailed routing
   turned into +36.8 ps. The global estimate prices the long east-west nets
