@@ -376,15 +376,14 @@ These figures are estimates. The lane's power is ours, not that of its own
 run, and the activity of 0.2 is a guess, not the workload's. The lane's M6
 straps are those of its 54% LEF.
 
-The sign-off command's drop check has run only on the first pass's routed
-slice (798.768 x 274.860 um, bumps from (20, 20)). It used the bump points
-of that pass, the workload's activity and each lane's power from the lane's
-own sign-off run (39.06 mW). The slice then drew 327 mW, and the worst drop
-was 7.7 mV on VDD (1.10%) and 7.0 mV on VSS (1.00%), more than the
-floorplan estimate of that pass (4.8 and 4.5 mV) although the power was
-lower. We have not traced the difference. The two runs differ in where the
-cells stand, in the activity and in the layer resistances that each one
-takes.
+The sign-off command's drop check on the routed base revision (the
+clean-checkout run at ``a6dbf21``) reads the derived bump points, the
+workload's activity and each lane's power from the lane's own sign-off run
+(39.07 mW). The slice draws 328.6 mW, and the worst drop is 8.2 mV (1.17%),
+against 7.7 mV (1.10%) on the first pass's larger die. Both are above the
+floorplan estimates (5.3 and 6.3 mV here) although the power is lower. We
+have not traced the difference. The two runs differ in where the cells
+stand, in the activity and in the layer resistances that each one takes.
 
 Scan
 ----
