@@ -206,4 +206,6 @@ README's status table.
      - drop run at the floorplan of both revisions and
        ``make slice-power-sources`` (``runs/slice-floorplan-ir.rst``), seen
        to fail on the first pass's source file and on the base array over
-       the ceded die. The drop at sign-off has not run on the new outline.
+       the ceded die. The drop at sign-off on the routed base revision passed
+       at 1.17% (clean-checkout ``make signoff`` at ``a6dbf21``); the ceded
+       revision's has not run.
