@@ -107,6 +107,10 @@ Open:
   at a tap is specified but no bench run exercises it.
 - The stall run (results dropped while the results queue is full) runs as
   an extra bench in the coverage and mutant checks, not in the bench check.
+- The slice's M9 supply pins end 9 nm past the die's north and south
+  edges, as the grid generator draws them. The first pass had the same and
+  both sign-off runs passed, but the ceded revision's check for shapes
+  outside the die will need them trimmed.
 - `signoff/pending` is empty.
 
 ## Building and testing
