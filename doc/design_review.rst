@@ -191,6 +191,19 @@ README's status table.
      - ``make slice-check`` (``outline/lane_area``,
        ``outline/slice_area``) on both revisions, seen to fail on the first
        pass's lane LEF (``runs/slice-check.rst``)
+   * - RF-02
+     - The slice abstract blocks the reserved M7 tracks. The reservation is a
+       routing blockage on every reserved track, which an abstract writer
+       puts into the LEF as obstructions, and a bloated M7 covers the whole
+       die.
+     - serious
+     - The abstract is written with each layer's real shapes and without
+       the reservation's blockages. A check reads the abstract and fails if
+       any reserved M7 track is obstructed.
+     - ``make slice-abstract`` on the routed base revision (4,050 of 4,050
+       reserved tracks free), seen to fail on an abstract with the
+       blockages kept and on a bloated one (``runs/slice-abstract.rst``).
+       The ceded revision's abstract is not written yet.
    * - RF-04
      - The power sources go stale when the outline changes. At 777.6 x
        267.6 um the bump column at x = 780 and the row at y = 260 fall off

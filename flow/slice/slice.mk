@@ -273,3 +273,15 @@ slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
 	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
 	signoff run signoff/slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SLICE_SIGNOFF_FLAGS) --out build/signoff/slice || status=$$?; \
 	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
+
+# The slice's LEF abstract for the chip, held to the M7 reservation: every
+# reserved track must be free of obstructions in it.
+SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_FINAL)/tpmi_slice.def
+	mkdir -p $(SLICE_ABSTRACT)
+	SLICE_DATABASE=$(abspath $(SLICE_FINAL))/tpmi_slice.odb SLICE_ABSTRACT=$(SLICE_ABSTRACT)/tpmi_slice.lef \
+	  $(call slice_pnr_script,flow/slice/write_abstract.tcl) > $(SLICE_ABSTRACT)/write.log 2>&1 \
+	  || { tail -5 $(SLICE_ABSTRACT)/write.log; exit 1; }
+	python3 flow/slice/check_abstract.py $(SLICE_ABSTRACT)/tpmi_slice.lef $(SLICE_FINAL)/tpmi_slice.def
