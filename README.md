@@ -97,7 +97,9 @@ Open:
   the base revision's routed database, with its own sign-off configuration,
   and the hand-off views of both revisions are not built yet. Its floorplan
   is checked (3.097 to 1, 195,255 um2) and its bump points and power sources
-  are derived, but it is not routed on the new outline.
+  are derived, but it is not routed on the new outline. Of the hand-off
+  views, only the base revision's abstract and its M7 check exist
+  (`runs/slice-abstract.rst`).
 - Two aims of the top's clock tree stay off: 4,730 hold buffers against
   4,000, and 48 ps of skew in a region at FF against 40 (the tree is
   balanced at SS). Causes in `runs/slice-clock-tree.rst`.
@@ -124,6 +126,7 @@ platform. `build/` holds every output.
 |---|---|
 | `make ci` | the test command: model tests, both benches, coverage and mutants, the lane through global placement with its equivalence proof, early constraint checks of both levels, floorplan targets |
 | `make lane-final`, `make slice-final` | each level to GDS |
+| `make slice-abstract` | the base revision's LEF abstract, held to the M7 reservation (every reserved track free) |
 | `make lane-clock-report` | the routed lane's clock figures at SS and FF (the slice's are written by `make slice-final`) |
 | `make slice-ceded-final` | the ceded-strip revision to GDS |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks (routed lane utilization, outline and power sources, clock figures), every step run and listed in `build/signoff/steps.txt`; `SLICE_SIGNOFF_JOBS` sets the slice run's jobs, `LANE_SIGNOFF_FLAGS` and `SLICE_SIGNOFF_FLAGS` pass `--record` |
