@@ -23,5 +23,5 @@ pictures-routed: build/lane/final/tpmi_lane.def build/slice/final/tpmi_slice.def
 	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),build/slice/final/tpmi_slice.def,runs/slice-routed.png,0.8)
 
 .PHONY: pictures-ceded
-pictures-ceded: build/slice/final_ceded/tpmi_slice.def
-	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),build/slice/final_ceded/tpmi_slice.def,runs/slice-ceded-routed.png,0.8)
+pictures-ceded: build/eco/final/tpmi_slice.def
+	$(call draw_picture,$(PICTURE_PLATFORM_LEFS) $(SLICE_LANE_LEF),build/eco/final/tpmi_slice.def,runs/slice-ceded-routed.png,0.8)

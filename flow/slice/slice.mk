@@ -41,7 +41,7 @@ SLICE_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURD
   SLICE_LANE_LEF=$(abspath $(SLICE_LANE_LEF)) SLICE_LANE_LIB=$(abspath $(SLICE_LANE_LIB)) \
   SLICE_LANE_LIB_TYPICAL=$(abspath $(SLICE_LANE_LIB_TYPICAL)) SLICE_REPORTS=$(SLICE_REPORTS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-ceded-final slice-signoff
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-early slice-cts slice-grt slice-route slice-final slice-signoff
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -79,15 +79,20 @@ slice-floorplan: $(SLICE_NETLIST)
 SLICE_POWER_FILE_base := signoff/slice_power.toml
 SLICE_POWER_FILE_ceded := signoff/slice_ceded_power.toml
 
+# The ceded revision's floorplan is the engineering change's database with
+# the new outline, grid and pins (eco/eco.mk).
+SLICE_POWER_DATABASE_base = $(call SLICE_RESULTS,base)/2_floorplan.odb
+SLICE_POWER_DATABASE_ceded = $(ECO_BUILD)/1_outline.odb
+
 # $(call slice_bumps,REVISION,SETTINGS): the bump points on the floorplan,
 # each pad on the die and each point on a strap of its net
 define slice_bumps
-	@test -f $(call SLICE_RESULTS,$(1))/2_floorplan.odb || \
-	  { echo "slice: no floorplan of the $(1) revision; run make slice-floorplan or slice-check first"; exit 1; }
+	@test -f $(SLICE_POWER_DATABASE_$(1)) || \
+	  { echo "slice: no floorplan of the $(1) revision; run make slice-floorplan, slice-check or eco-ceded first"; exit 1; }
 	mkdir -p $(SLICE_REPORTS)/$(1)
 	status=0; \
 	$(SLICE_SCRIPT_ENV) SLICE_REVISION=$(1) SLICE_REPORTS=$(SLICE_REPORTS)/$(1) \
-	  SLICE_DATABASE=$(call SLICE_RESULTS,$(1))/2_floorplan.odb $(2) \
+	  SLICE_DATABASE=$(SLICE_POWER_DATABASE_$(1)) $(2) \
 	  $(call slice_pnr_script,flow/slice/bumps.tcl) > $(SLICE_REPORTS)/$(1)/bumps.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|Error|\[ERROR|[0-9]+ passed)' $(SLICE_REPORTS)/$(1)/bumps.log || status=1; \
 	$(3) \
@@ -139,7 +144,7 @@ slice-check: $(SLICE_NETLIST)
 	status=0; \
 	$(call slice_check_revision,base,3_3_place_gp) || status=1; \
 	$(call slice_check_revision,ceded,2_floorplan) || status=1; \
-	$(MAKE) -k --no-print-directory slice-power-sources || status=1; \
+	$(MAKE) -k --no-print-directory slice-power-sources-base || status=1; \
 	exit $$status
 
 # Constraints and taps of the placed slice, by the sign-off command's early
@@ -248,14 +253,11 @@ $(2)/tpmi_slice.def: $(SLICE_STAMPS)/$(1)_final
 endef
 
 $(eval $(call slice_revision_rules,base,$(SLICE_FINAL)))
-$(eval $(call slice_revision_rules,ceded,$(SLICE_BUILD)/final_ceded))
 
 slice-cts: $(SLICE_BASE)/4_cts.odb
 slice-grt: $(SLICE_BASE)/5_1_grt.odb
 slice-route: $(SLICE_BASE)/5_route.odb
 slice-final: $(SLICE_FINAL)/tpmi_slice.def
-# the ceded-strip revision, to GDS in build/slice/final_ceded
-slice-ceded-final: $(SLICE_BUILD)/final_ceded/tpmi_slice.def
 
 $(SLICE_LANE_GDS):
 	@echo "slice: $@ is missing; the lane's flow writes it"; exit 1
