@@ -236,6 +236,15 @@ figures before and after.
      - 0
      - 4,530 cells, 15,117 die, 53.94%
      - ``lane-outline.rst``, ``lane-route.rst``
+   * - slice, ceded strip as an engineering change on the base revision
+     - GDS, group run of the timing checks
+     - +36.6
+     - 0
+     - +11.5
+     - 0
+     - 0 (router)
+     - 195,255 um2 die, 13 buffers added
+     - ``ceded-eco.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
