@@ -258,7 +258,7 @@ LANE_SIGNOFF_FLAGS ?=
 lane-signoff: $(LANE_FINAL)/tpmi_lane.def $(LANE_NETLIST)
 	@while [ -e build/signoff.lock ]; do echo "lane-signoff: waiting for the run of process $$(cat build/signoff.lock)"; sleep 60; done
 	echo $$$$ > build/signoff.lock; status=0; \
-	$(SIGNOFF) run signoff/lane.toml -j 4 $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \
+	$(SIGNOFF) run signoff/lane.toml -j 4 $(SIGNOFF_RELEASE) $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \
 	rm -f build/signoff.lock; exit $$status
 
 # CI: the flow through global placement, held to the constraints and the floorplan and scan targets

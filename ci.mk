@@ -47,15 +47,17 @@ four-state:
 # Each step runs whatever the steps before it gave, so that one miss does
 # not hide the others; build/signoff/steps.txt lists each step's result and
 # the target fails if any step did.
+# The sign-off runs are release runs: every check, nothing open.
 SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-routed-check lane-final-views lane-clock-report four-state scan-shift-lane \
-  slice-check slice-signoff scan-shift-slice flat-timing
+  slice-check slice-signoff scan-shift-slice flat-timing \
+  eco-ceded ceded-signoff scan-shift-ceded flat-timing-ceded
 
 signoff:
 	@mkdir -p build/signoff
 	@status=0; : > build/signoff/steps.txt; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; status=1; fi; \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_RELEASE=--release; then result=passed; else result=failed; status=1; fi; \
 	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a build/signoff/steps.txt; \
 	done; \
 	echo "signoff: every step ran; results in build/signoff/steps.txt and build/signoff/*/report.json"; \

@@ -51,3 +51,23 @@ $(ECO_FINAL)/tpmi_slice.def: $(ECO_RESULTS)/6_1_fill.odb $(SLICE_LANE_GDS)
 
 .PHONY: eco-ceded
 eco-ceded: $(ECO_FINAL)/tpmi_slice.def
+
+# Whole sign-off of the ceded revision, one whole run on the machine at a
+# time as for the base revision. The power sources are derived first.
+CEDED_SIGNOFF_FLAGS ?=
+
+.PHONY: ceded-signoff scan-shift-ceded flat-timing-ceded
+ceded-signoff: $(ECO_FINAL)/tpmi_slice.def
+	$(MAKE) --no-print-directory slice-power-sources-ceded
+	while test -e $(SLICE_SIGNOFF_LOCK); do sleep 30; done
+	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
+	$(SIGNOFF) run signoff/slice_ceded.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(CEDED_SIGNOFF_FLAGS) \
+	  --out build/signoff/slice_ceded || status=$$?; \
+	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
+
+# scan shift and flat timing on the ceded revision's routed netlist
+scan-shift-ceded: $(ECO_FINAL)/tpmi_slice.def
+	$(MAKE) --no-print-directory scan-shift-slice SCAN_SLICE_LAYOUT=$(ECO_RESULTS) SCAN_BUILD=build/scan-ceded
+
+flat-timing-ceded: $(ECO_FINAL)/tpmi_slice.def
+	$(MAKE) --no-print-directory flat-timing SCAN_SLICE_LAYOUT=$(ECO_RESULTS) FLAT_BUILD=build/flat-timing-ceded

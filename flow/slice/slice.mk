@@ -273,7 +273,7 @@ slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
 	$(MAKE) --no-print-directory slice-power-sources-base
 	while test -e $(SLICE_SIGNOFF_LOCK); do sleep 30; done
 	echo $$$$ > $(SLICE_SIGNOFF_LOCK); status=0; \
-	signoff run signoff/slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SLICE_SIGNOFF_FLAGS) --out build/signoff/slice || status=$$?; \
+	$(SIGNOFF) run signoff/slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SLICE_SIGNOFF_FLAGS) --out build/signoff/slice || status=$$?; \
 	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
 
 # The slice's LEF abstract for the chip, held to the M7 reservation: every
