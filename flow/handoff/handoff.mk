@@ -1,0 +1,135 @@
+# Hand-off folders for chip integration, one a revision
+
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_STAMPS := $(HANDOFF_BUILD)/stamps
+HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/extract.tcl \
+  flow/handoff/constraints.tcl flow/handoff/timing_model.tcl flow/handoff/read_back.tcl \
+  flow/slice/write_abstract.tcl flow/slice/check_abstract.py
+HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+# Final folder of each revision's routed slice. These, like the lane's files,
+# are read as they stand and never rebuilt from here, so that no hand-off
+# target starts a layout flow: make slice-final, or the engineering change
+# for the ceded revision, comes first.
+HANDOFF_FINAL_base := $(SLICE_FINAL)
+HANDOFF_FINAL_ceded := build/eco/final
+HANDOFF_WRITER_base := make slice-final
+HANDOFF_WRITER_ceded := the engineering change
+
+# $(call handoff_inputs,FILES,WHAT_WRITES_THEM)
+handoff_inputs = for file in $(1); do test -f $$file || { echo "handoff: $$file is missing; $(2) writes it"; exit 1; }; done
+
+.PHONY: handoff handoff-base handoff-ceded handoff-read-back
+handoff: handoff-base handoff-ceded
+
+# lane
+# Both revisions carry the same lane files. The netlist and parasitics are
+# written once here, the rest are the lane's own routed views.
+HANDOFF_LANE := $(HANDOFF_BUILD)/lane
+HANDOFF_LANE_VIEWS := $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tpmi_lane_$(corner).lib) \
+  $(LANE_FINAL)/tpmi_lane.gds
+
+$(HANDOFF_STAMPS)/lane: FORCE
+	@$(call handoff_inputs,$(LANE_FINAL)/tpmi_lane.odb $(HANDOFF_LANE_VIEWS),make lane-final lane-final-views)
+	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb flow/handoff/extract.tcl,)
+
+$(HANDOFF_LANE)/tpmi_lane.spef: $(HANDOFF_STAMPS)/lane
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/tpmi_lane.v
+	$(HANDOFF_ENV) HANDOFF_DATABASE=$(abspath $(LANE_FINAL))/tpmi_lane.odb HANDOFF_NETLIST=$(abspath $(@D))/tpmi_lane.v \
+	  HANDOFF_SPEF=$(abspath $@) $(call slice_pnr_script,flow/handoff/extract.tcl) > $(@D)/extract.log 2>&1 \
+	  || { tail -5 $(@D)/extract.log; exit 1; }
+
+# read-back
+# Each level of a folder is read in sessions of one corner, the slice in
+# each mode. $(call handoff_read_back,FOLDER,LOG_FOLDER)
+HANDOFF_SESSIONS := slice:func:SS slice:func:TT slice:func:FF slice:shift:SS slice:shift:TT slice:shift:FF lane:-:SS lane:-:TT lane:-:FF
+
+define handoff_read_back
+	mkdir -p $(2)
+	status=0; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  IFS=: read level mode corner <<< "$$session"; \
+	  log=$(2)/read_back_$${level}_$${mode}_$$corner.log; \
+	  $(HANDOFF_ENV) HANDOFF_FOLDER=$(abspath $(1)) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(call slice_pnr_script,flow/handoff/read_back.tcl) > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO)' $$log || { tail -3 $$log; status=1; }; \
+	  grep -q '^PASS .* messages:' $$log || status=1; \
+	done; \
+	exit $$status
+endef
+
+# Any folder, read back alone: make handoff-read-back HANDOFF_FOLDER=DIR
+handoff-read-back:
+	@test -n "$(HANDOFF_FOLDER)" || { echo "handoff-read-back: set HANDOFF_FOLDER"; exit 1; }
+	$(call handoff_read_back,$(HANDOFF_FOLDER),$(HANDOFF_BUILD)/logs/$(notdir $(abspath $(HANDOFF_FOLDER))))
+
+# one revision
+# The folder is written under a new name, read back there, and takes its
+# own name only once every check has passed.
+# $(eval $(call handoff_revision,REVISION))
+define handoff_revision
+$(HANDOFF_STAMPS)/$(1): $(HANDOFF_LANE)/tpmi_lane.spef FORCE
+	@$$(call handoff_inputs,$(addprefix $(HANDOFF_FINAL_$(1))/tpmi_slice.,odb def gds),$(HANDOFF_WRITER_$(1)))
+	$$(call stamp,$$@,$(addprefix $(HANDOFF_FINAL_$(1))/tpmi_slice.,odb def gds) $(HANDOFF_LANE_VIEWS) \
+	  $(HANDOFF_LANE)/tpmi_lane.spef $(HANDOFF_LANE)/tpmi_lane.v $(HANDOFF_SCRIPTS) constraints/slice_func.sdc constraints/slice_shift.sdc,)
+
+$(HANDOFF_BUILD)/$(1)/SHA256SUMS: $(HANDOFF_STAMPS)/$(1)
+	$$(call handoff_folder,$(1),$(abspath $(HANDOFF_FINAL_$(1))),$(abspath $(HANDOFF_BUILD)/$(1).new),$(HANDOFF_BUILD)/logs/$(1))
+
+handoff-$(1): $(HANDOFF_BUILD)/$(1)/SHA256SUMS
+	@grep -hE '^(PASS|FAIL)|insertion' $(HANDOFF_BUILD)/logs/$(1)/read_back_*.log
+endef
+
+# $(call handoff_folder,REVISION,FINAL_FOLDER,NEW_FOLDER,LOG_FOLDER)
+define handoff_folder
+	rm -rf $(3) $(4)
+	mkdir -p $(3) $(4)
+
+	# layout and abstract
+	cp $(2)/tpmi_slice.gds $(3)/
+	SLICE_DATABASE=$(2)/tpmi_slice.odb SLICE_ABSTRACT=$(3)/tpmi_slice.lef \
+	  $(call slice_pnr_script,flow/slice/write_abstract.tcl) > $(4)/abstract.log 2>&1 || { tail -5 $(4)/abstract.log; exit 1; }
+	python3 flow/slice/check_abstract.py $(3)/tpmi_slice.lef $(2)/tpmi_slice.def | tee $(4)/abstract_check.txt
+
+	# netlist and parasitics
+	# The kit has one set of extraction rules, which sign-off uses at every
+	# corner, so the three SPEF files are one extraction.
+	$(HANDOFF_ENV) HANDOFF_DATABASE=$(2)/tpmi_slice.odb HANDOFF_NETLIST=$(3)/tpmi_slice.v HANDOFF_SPEF=$(3)/tpmi_slice_ss.spef \
+	  $(call slice_pnr_script,flow/handoff/extract.tcl) > $(4)/extract.log 2>&1 || { tail -5 $(4)/extract.log; exit 1; }
+	cp $(3)/tpmi_slice_ss.spef $(3)/tpmi_slice_tt.spef
+	cp $(3)/tpmi_slice_ss.spef $(3)/tpmi_slice_ff.spef
+
+	# stand-alone constraints of each mode
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) HANDOFF_REVISION=$(1) HANDOFF_DATABASE=$(2)/tpmi_slice.odb HANDOFF_SPEF=$(3)/tpmi_slice_ss.spef \
+	    $(foreach corner,ss tt ff,HANDOFF_LANE_LIB_$(corner)=$(abspath $(LANE_VIEWS))/tpmi_lane_$(corner).lib) \
+	    HANDOFF_SDC=$(CURDIR)/constraints/slice_$$mode.sdc HANDOFF_SDC_OUT=$(3)/tpmi_slice_$$mode.sdc \
+	    $(call slice_pnr_script,flow/handoff/constraints.tcl) > $(4)/constraints_$$mode.log 2>&1 \
+	    || { tail -5 $(4)/constraints_$$mode.log; exit 1; }; \
+	done
+
+	# timing models, one mode and corner a session
+	for view in func:SS func:TT func:FF shift:SS shift:TT shift:FF; do \
+	  IFS=: read mode corner <<< "$$view"; \
+	  tag=$$(tr A-Z a-z <<< $$corner); \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DATABASE=$(2)/tpmi_slice.odb \
+	    HANDOFF_SPEF=$(3)/tpmi_slice_$$tag.spef HANDOFF_LANE_LIB=$(abspath $(LANE_VIEWS))/tpmi_lane_$$tag.lib \
+	    HANDOFF_SDC=$(3)/tpmi_slice_$$mode.sdc HANDOFF_MODEL_SDC=$(abspath $(4))/model_$${mode}_$$tag.sdc \
+	    HANDOFF_LIB_OUT=$(3)/tpmi_slice_$${mode}_$$tag.lib \
+	    $(call slice_pnr_script,flow/handoff/timing_model.tcl) > $(4)/model_$${mode}_$$tag.log 2>&1 \
+	    || { tail -5 $(4)/model_$${mode}_$$tag.log; exit 1; }; \
+	done
+
+	# lane
+	cp $(HANDOFF_LANE_VIEWS) $(HANDOFF_LANE)/tpmi_lane.v $(3)/
+	for corner in ss tt ff; do cp $(HANDOFF_LANE)/tpmi_lane.spef $(3)/tpmi_lane_$$corner.spef; done
+
+	$(call handoff_read_back,$(3),$(4))
+	cd $(3) && sha256sum * > SHA256SUMS
+	rm -rf $(HANDOFF_BUILD)/$(1)
+	mv $(3) $(HANDOFF_BUILD)/$(1)
+endef
+
+$(eval $(call handoff_revision,base))
+$(eval $(call handoff_revision,ceded))
