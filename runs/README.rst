@@ -245,4 +245,5 @@ Other records: ``lane-views.rst`` (the lane's timing views),
 ``lane-gpl-check.rst`` and ``slice-check.rst`` (the landing checks, and the
 bad inputs each was seen to fail on), ``slice-floorplan-ir.rst`` (the IR
 run at the floorplan), ``scan-shift.rst`` and ``flat-timing.rst`` (the
-project's own checks). ``signoff.csv`` holds the recorded sign-off figures.
+project's own checks), ``handoff.rst`` (the hand-off folder and its
+read-back). ``signoff.csv`` holds the recorded sign-off figures.
