@@ -127,6 +127,7 @@ platform. `build/` holds every output.
 | `make ci` | the test command: model tests, both benches, coverage and mutants, the lane through global placement with its equivalence proof, early constraint checks of both levels, floorplan targets |
 | `make lane-final`, `make slice-final` | each level to GDS |
 | `make slice-abstract` | the base revision's LEF abstract, held to the M7 reservation (every reserved track free) |
+| `make handoff`, `make handoff-base`, `make handoff-ceded` | each revision's hand-off folder in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC), read back in both modes at every corner; the ceded one reads the engineering change's database |
 | `make lane-clock-report` | the routed lane's clock figures at SS and FF (the slice's are written by `make slice-final`) |
 | `make slice-ceded-final` | the ceded-strip revision to GDS |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks (routed lane utilization, outline and power sources, clock figures), every step run and listed in `build/signoff/steps.txt`; `SLICE_SIGNOFF_JOBS` sets the slice run's jobs, `LANE_SIGNOFF_FLAGS` and `SLICE_SIGNOFF_FLAGS` pass `--record` |
