@@ -138,10 +138,13 @@ for the slice in the functional mode at SS:
 
 ::
 
-    FAIL slice func SS constraints: 2 warnings or errors, the first: [...] port 'sym_strobe_n' not found. Near it: sym_strobe.
-    FAIL slice func SS SPEF: 1 warnings or errors, the first: [...] tpmi_slice_ss.spef line 1864759, syntax error at the end of the file.
+    FAIL slice func SS constraints: warnings or errors printed (2), the first: [...]
+    FAIL slice func SS SPEF: warnings or errors printed (1), the first: [...]
 
-The tools' own lines are in ``tools/handoff_log_excerpts.rst``.
+The truncated SPEF also gave a second FAIL line with the error that stopped
+the session. The router's own lines, left out here, are in
+``tools/handoff_log_excerpts.rst``. Each time ``make`` ended with exit
+status 2.
 
 Not done
 --------

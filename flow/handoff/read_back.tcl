@@ -27,7 +27,7 @@ proc step {name body} {
   set found [regexp -all -inline -line {^\[(?:WARNING|ERROR|CRITICAL)[^\n]*} $printed]
   if {[llength $found]} {
     incr ::messages [llength $found]
-    report FAIL "$name: [llength $found] warnings or errors, the first: [lindex $found 0]"
+    report FAIL "$name: warnings or errors printed ([llength $found]), the first: [lindex $found 0]"
   }
   if {$stopped} {
     report FAIL "$name: $error"
