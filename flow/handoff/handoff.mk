@@ -43,14 +43,14 @@ $(HANDOFF_LANE)/tpmi_lane.spef: $(HANDOFF_STAMPS)/lane
 # read-back
 # Each level of a folder is read in sessions of one corner, the slice in
 # each mode. $(call handoff_read_back,FOLDER,LOG_FOLDER)
-HANDOFF_SESSIONS := slice:func:SS slice:func:TT slice:func:FF slice:shift:SS slice:shift:TT slice:shift:FF lane:-:SS lane:-:TT lane:-:FF
+HANDOFF_SESSIONS := slice:func:SS slice:func:TT slice:func:FF slice:shift:SS slice:shift:TT slice:shift:FF lane::SS lane::TT lane::FF
 
 define handoff_read_back
 	mkdir -p $(2)
 	status=0; \
 	for session in $(HANDOFF_SESSIONS); do \
 	  IFS=: read level mode corner <<< "$$session"; \
-	  log=$(2)/read_back_$${level}_$${mode}_$$corner.log; \
+	  log=$(2)/read_back_$$level$${mode:+_$$mode}_$$corner.log; \
 	  $(HANDOFF_ENV) HANDOFF_FOLDER=$(abspath $(1)) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    $(call slice_pnr_script,flow/handoff/read_back.tcl) > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|INFO)' $$log || { tail -3 $$log; status=1; }; \
