@@ -1,10 +1,12 @@
 # Base revision's routed database with both corners and the functional constraints
 
+# The RVT SIMPLE cells have two FF releases. The flow and sign-off read the
+# older one, so the first file of each family is taken.
 define_corners slow fast
 foreach {corner process lane_lib} [list slow SS $::env(SLICE_LANE_LIB) fast FF $::env(SLICE_LANE_LIB_FAST)] {
   foreach threshold {RVT LVT SLVT} {
     foreach family {SEQ INVBUF SIMPLE AO OA} {
-      read_liberty -corner $corner [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${process}_nldm_*.lib*]
+      read_liberty -corner $corner [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${process}_nldm_*.lib*]] 0]
     }
   }
   read_liberty -corner $corner $lane_lib

@@ -3,7 +3,7 @@
 set corner $::env(SLICE_CORNER)
 foreach threshold {RVT LVT SLVT} {
   foreach family {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $::env(SLICE_LANE_LIB_CORNER)
