@@ -1,0 +1,293 @@
+Integration notes
+=================
+
+A Baize-TPMI slice (``tpmi_slice``) is a hard macro of eight lanes and a
+top, closed at 1.0 GHz in ASAP7. The chip carries four of them, one for each
+400 MHz carrier. This page gives what the chip needs to place, route, power
+and time a slice. Figures name the run that made them. The interface itself
+(protocols, registers, lost beats) is in the interface document, and the
+design in the specification.
+
+Two revisions exist. The base revision is the signed-off layout. The ceded
+revision is the base revision with a full-width strip of 16.2 um taken from
+its north edge for the neighbouring slice, made as an engineering change on
+the base revision's routed database (``eco/``). Both have the same ports,
+the same lanes and, but for 13 buffers and 12 resized buffers, the same
+netlist.
+
+Hand-off folder
+---------------
+
+``make handoff`` writes one folder for each revision, ``build/handoff/base``
+and ``build/handoff/ceded``, and reads each back the way the chip's tools
+would. The folder's files are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - ``tpmi_slice.gds``
+     - merged layout, lanes included
+   * - ``tpmi_slice.lef``
+     - abstract for placement and routing, with the pins and the real shapes
+       of every layer as obstructions
+   * - ``tpmi_slice_func_{ss,tt,ff}.lib``
+     - timing models in the functional mode
+   * - ``tpmi_slice_shift_{ss,tt,ff}.lib``
+     - timing models in scan shift, with arcs on the scan pins, ``scan_en``
+       and ``scan_mode``
+   * - ``tpmi_slice_func.sdc``, ``tpmi_slice_shift.sdc``
+     - stand-alone constraints of each mode, for timing the slice flat in the
+       chip
+   * - ``tpmi_slice.v``, ``tpmi_lane.v``
+     - netlists of both levels, without taps, fillers and decaps
+   * - ``tpmi_slice_{ss,tt,ff}.spef``, ``tpmi_lane_{ss,tt,ff}.spef``
+     - parasitics of both levels
+   * - ``tpmi_lane.lef``, ``tpmi_lane_{ss,tt,ff}.lib``, ``tpmi_lane.gds``
+     - the lane's views, the same files in both revisions
+   * - ``SHA256SUMS``
+     - checksums
+
+Each model was written in a session with one corner loaded, from
+constraints without a driving cell. SS is 0.63 V and 100 C, TT 0.7 V and
+25 C, FF 0.77 V and 0 C. The kit has one set of extraction rules, so the
+three SPEF files of a level hold one extraction.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ceded
+   * - die (um)
+     - 777.6 x 267.3
+     - 777.6 x 251.1
+   * - area (um2)
+     - 207,852
+     - 195,255
+   * - aspect
+     - 2.91 to 1
+     - 3.10 to 1
+   * - rows
+     - 325, from 179.55 to 267.3 um
+     - 264, from 179.55 to 250.83 um
+
+The slice is meant to be placed in R0, with the lanes along its south
+part, since its pins are laid out for their edges. Its origin is the
+south-west corner of the die, and its rows lie only above the lanes. The ceded revision has no row in its top 0.27 um, so
+that no rail or cell pin reaches past its north edge.
+
+Pins
+----
+
+Signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east
+edges and on M5 on the south and north edges, 0.288 um apart within each
+group. West, east and south pins are the same in both revisions. Every
+north pin is 16.2 um lower in the ceded revision, with the same x, layer and
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - position (um)
+   * - west, M4, from the top down
+     - ``ing_valid``, ``ing_tag[23:0]``, ``ing_data[191:0]``
+     - y from 244.236 down to 182.028
+   * - east, M4, from the top down
+     - ``res_ready``, ``res_valid``, ``res_data[63:0]``
+     - y from 222.492 down to 203.772
+   * - south, M5, west to east
+     - ``clk_ing``, ``rst_ing_n``
+     - x 2.460 and 2.748
+   * - south, M5, west to east
+     - ``rst_core_n``, ``clk_core``, ``sym_strobe``
+     - x 388.572, 388.860, 389.148 (the channel between ``u_lane3`` and
+       ``u_lane4``)
+   * - north, M5, west to east
+     - scan and status groups (below)
+     - y 267.258 (base), 251.058 (ceded) at the pin centre
+
+The north groups, west to east (x of the first and last pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - pins
+   * - 2.172 to 3.036
+     - ``scan_in[38]``, ``scan_out[38]``, ``scan_in[39]``, ``scan_out[39]``
+   * - above lane N (N = 0 to 7), 47.484 + 97.2 N to 49.788 + 97.2 N
+     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``, ``stat_lane_busy[N]``
+   * - above channel C (C = 0 to 2, 4 and 5), 97.116 + 97.2 C to
+       97.404 + 97.2 C
+     - ``scan_in[32+C]``, ``scan_out[32+C]``
+   * - 388.428 to 389.292
+     - ``scan_in[35]``, ``scan_out[35]``, ``scan_en``, ``scan_mode``
+   * - 679.452 to 681.468
+     - ``stat_flags[7:0]``
+
+Clocks
+------
+
+.. list-table:: Insertion delay at the clock pins, earliest to latest tree path, as the base revision's models give it at 0 ps input transition (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, 1.0 GHz
+     - 588.5 to 662.8
+     - 440.6 to 511.0
+     - 350.0 to 435.8
+   * - ``clk_ing``, 737.28 MHz
+     - 270.6 to 313.2
+     - 213.4 to 257.0
+     - 178.3 to 225.5
+
+The ceded revision's figures lie within 3 ps of these (its read-back prints
+them). The mean arrival at the slice's registers, which the port budgets
+count from, is 664.5, 497.6 and 401.5 ps for ``clk_core`` and 332.6, 260.4
+and 221.1 ps for ``clk_ing`` at SS, TT and FF. The chip should balance its
+own registers that talk to the slice against these arrivals. The two clocks
+are asynchronous to each other. Skew at the slice's registers was 72 ps and
+the clock slew 46.5 ps at TT at sign-off.
+
+Ports and budgets
+-----------------
+
+Every input assumes a BUFx4 driver, and every output a 4 fF load. Budgets
+are in ps of the slice's clock at the mean arrival above. The stand-alone
+SDC writes each budget against a reference pin inside the slice whose
+clock arrival lies within 1 ps of that mean, so one file is right at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional budget
+   * - ``ing_valid``, ``ing_tag``, ``ing_data``
+     - ``clk_ing``
+     - input, arrives by 650 ps
+   * - ``res_ready``
+     - ``clk_core``
+     - input, arrives by 500 ps
+   * - ``res_valid``, ``res_data``
+     - ``clk_core``
+     - output, 450 ps left to the receiver
+   * - ``sym_strobe``
+     - ``clk_core``
+     - input, arrives by 400 ps
+   * - ``stat_flags``, ``stat_lane_busy``
+     - ``clk_core``
+     - output, 500 ps left to the receiver
+
+In scan shift both clocks run at 100 MHz, and every scan pin has 2.0 ns in
+and 2.0 ns out.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ing_n`` are asynchronous and active low. Each must be held
+low for at least 40 ns, and either may be asserted at any time. Each is
+synchronized into its own domain by three flops and then acts as a
+synchronous reset. The only timing on them is a 1.0 ns bound to the first
+synchronizer stage. ``scan_mode`` bypasses the synchronizers so that the
+tester drives the resets directly.
+
+Scan
+----
+
+``scan_en`` selects shift, and ``scan_mode`` must be 1 for the whole test.
+There are 40 chains. Chains 0 to 31 run through the lanes, four a lane, and
+32 to 39 through the top. Every scan flop has only an inverted output, so a
+chain inverts as often as it has flops and inverters. The chain lengths,
+from the trace of the ceded revision's netlist (``make scan-shift-ceded``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops
+   * - 0 to 31 (``u_laneN`` chain ``k`` is chain 4N + k)
+     - ``clk_core``
+     - 1,172 or 1,173
+   * - 32 to 37
+     - ``clk_core``
+     - 2,087
+   * - 38 and 39
+     - ``clk_ing``
+     - 968
+
+A load therefore takes 2,087 shift cycles.
+
+Power
+-----
+
+The supply pins are the M9 straps, 2.0 um wide, one of each net every 10 um
+across the die, VDD and VSS 5 um apart. M8 straps of the same size run
+east-west under them. The bump array that sign-off assumes has 20 um pads at
+a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
+the first column at x = 28.8 um and the first row at y = 13.65 um. The base
+revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
+loses the top row (57 and 57). Each pad covers two M9 straps of its own
+net. The static drop at sign-off was 8.2 mV (1.17%) for the base
+revision, within the slice's share of 2.4%.
+
+Routing over the slice
+----------------------
+
+The slice routes on M1 to M7, and M8 and M9 carry its power. The chip may
+route over it only on M7, and only on the reserved tracks: every third M7
+track, counted from the first M7 track at x = 0.016 um, that is x = 0.144 +
+0.192 k um, 4,050 tracks, running the full height of the die. The abstract
+leaves all of them free, and ``flow/slice/check_abstract.py`` checks that in
+both revisions' LEFs. No chip wire may cross the slice on M1 to M6 or on
+the unreserved M7 tracks.
+
+Keep-outs
+---------
+
+Pins sit within 0.084 um of the die edge, and the M7 and M9 straps reach it,
+so the chip's own cells and wires should keep a routing spacing from the
+edge. The west and east pins lie between 182 and 245 um, below the ceded
+strip, so the ceded revision keeps them where the base revision has them.
+Nothing of the ceded revision lies above 251.1 um. The neighbouring slice
+may use that strip.
+
+What changed between the revisions
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change in the ceded revision
+   * - die
+     - north edge 16.2 um lower (60 rows, 6% of 267.3 um rounded up to
+       rows)
+   * - north pins
+     - all 98 moved down by 16.2 um, same x, layer and order
+   * - west, east and south pins
+     - unchanged
+   * - lanes
+     - the same netlist, GDS, LEF and Liberty, in the same places
+   * - top netlist
+     - 13 buffers added (10 BUFx2, 1 BUFx3, 2 HB1xp67) and 12 buffers
+       resized; proved equal to the base revision's
+   * - top cells
+     - 5,276 cells of the ceded band placed again below it
+   * - power
+     - grid, bumps and supply pins end at the new edge; one bump row fewer
+   * - timing
+     - setup +36.6 ps at SS, hold +15.2 ps at FF in the functional mode
+       (sign-off's timing groups, ``runs/ceded-eco.rst``)
