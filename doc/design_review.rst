@@ -203,7 +203,24 @@ README's status table.
      - ``make slice-abstract`` on the routed base revision (4,050 of 4,050
        reserved tracks free), seen to fail on an abstract with the
        blockages kept and on a bloated one (``runs/slice-abstract.rst``).
-       The ceded revision's abstract is not written yet.
+       ``make handoff`` runs the same check on both revisions' abstracts
+       (ceded: 7,955 M7 obstructions, 4,050 of 4,050 reserved tracks free).
+   * - RF-03
+     - The hand-off timing views cover only the functional mode, at one
+       corner's arrival. Views written from the functional constraints
+       carry no arcs for the 80 scan pins, ``scan_en`` or ``scan_mode``,
+       and one numeric SDC a mode is right at only one corner, since the
+       port budgets count from the mean clock arrival (585, 430 and 340 ps
+       at SS, TT and FF on the first tree).
+     - serious
+     - Each revision's hand-off folder has Liberty for scan shift beside the
+       functional views, and stand-alone SDC whose budgets count from a
+       reference pin inside the slice at the mean arrival, right at every
+       corner.
+     - ``make handoff``: the read-back of each folder in both modes at SS,
+       TT and FF (every one of the 82 scan pins has an arc in each shift
+       model), seen to fail on an SDC naming a missing port and on a cut
+       SPEF (``runs/handoff.rst``)
    * - RF-04
      - The power sources go stale when the outline changes. At 777.6 x
        267.6 um the bump column at x = 780 and the row at y = 260 fall off
