@@ -300,4 +300,5 @@ lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 
 # The slice's targets live in its own make include.
 include flow/slice/slice.mk
+include flow/ceded/checks.mk
 include ci.mk

@@ -120,6 +120,11 @@ set slice_area [expr {$width * $height}]
 set slice_goal [area_goal signoff/slice.limits.toml]
 verdict outline/slice_area [expr {$slice_area <= $slice_goal}] \
   [format "%s revision %.0f um2, goal %.0f" $revision $slice_area $slice_goal]
+if {$revision eq "ceded"} {
+  set ceded_goal [area_goal signoff/slice_ceded.toml]
+  verdict outline/ceded_area [expr {$slice_area <= $ceded_goal}] \
+    [format "ceded revision %.0f um2, its own goal %.0f" $slice_area $ceded_goal]
+}
 
 # lanes
 set lanes {}
