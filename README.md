@@ -131,6 +131,7 @@ platform. `build/` holds every output.
 | `make slice-ceded-final` | the ceded-strip revision to GDS |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's own checks (routed lane utilization, outline and power sources, clock figures), every step run and listed in `build/signoff/steps.txt`; `SLICE_SIGNOFF_JOBS` sets the slice run's jobs, `LANE_SIGNOFF_FLAGS` and `SLICE_SIGNOFF_FLAGS` pass `--record` |
 | `make pictures`, `make pictures-routed`, `make pictures-ceded` | the layout pictures in `runs/` |
+| `make ceded-checks` | the ceded revision in `CEDED_FINAL` (default `build/eco/final`) against the base revision: the same lane files and lane layout, no shape outside the die, its routed targets, pins and drop, and its top netlist proved equal to the base one (`runs/ceded-checks.rst`) |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 ## Documents
