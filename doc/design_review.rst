@@ -239,3 +239,20 @@ README's status table.
        the ceded die. The drop at sign-off on the routed base revision passed
        at 1.17% (clean-checkout ``make signoff`` at ``a6dbf21``); the ceded
        revision's has not run.
+   * - RF-05
+     - The ceded change re-routes too little. East-west wires of the beat
+       bus, the row feeds and the result bus run up to the base revision's
+       north edge, and 98 north pins move. Re-routing only the nets of moved
+       cells leaves wires outside the new die, so routing, DRC and LVS fail.
+     - serious
+     - The change (``eco/ceded.tcl``) routes again every net with a wire or
+       via above the new edge or within 1 um below it, every net of a moved
+       pin and every net of a moved cell (8,438 nets). The rows stop one row
+       below the new edge, so that no rail or cell pin reaches past it, and
+       the grid's pins are cut at the die's edges. No shape may lie outside
+       the die.
+     - ``make ceded-checks`` (``ceded-die``: DEF, database and GDS inside
+       the die), seen to fail on the base revision (M9 pins, the top row
+       and grid vias 9 to 23 nm past its edges) and on a DEF with one wire
+       pushed past the edge (``runs/ceded-checks.rst``); the ceded
+       revision's whole sign-off run in ``make signoff``

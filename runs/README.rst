@@ -245,6 +245,15 @@ figures before and after.
      - 0 (router)
      - 195,255 um2 die, 13 buffers added
      - ``ceded-eco.rst``
+   * - slice, ceded revision, its own checks against the base revision
+     - routed, ``make ceded-checks``
+     -
+     -
+     -
+     -
+     -
+     - 195,255 um2 die, lanes identical, nothing outside the die, netlists equivalent
+     - ``ceded-checks.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
