@@ -15,10 +15,17 @@ MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_128x64.v",
 
 
 def design_of(level):
-    with open(f"signoff/{level}.toml", "rb") as handle:
-        config = tomllib.load(handle)
-    with open(config["design"]) as handle:
-        return json.load(handle)
+    # The design file may be named in the configuration or in a file that it includes.
+    pending = [f"signoff/{level}.toml"]
+    while pending:
+        with open(pending.pop(0), "rb") as handle:
+            config = tomllib.load(handle)
+        if "design" in config:
+            with open(config["design"]) as handle:
+                return json.load(handle)
+        include = config.get("include", [])
+        pending += [include] if isinstance(include, str) else include
+    raise SystemExit(f"signoff/{level}.toml names no design file")
 
 
 def file_list(design, rtl_dir, bench_files):
