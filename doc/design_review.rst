@@ -237,8 +237,9 @@ README's status table.
        ``make slice-power-sources`` (``runs/slice-floorplan-ir.rst``), seen
        to fail on the first pass's source file and on the base array over
        the ceded die. The drop at sign-off on the routed base revision passed
-       at 1.17% (clean-checkout ``make signoff`` at ``a6dbf21``); the ceded
-       revision's has not run.
+       at 1.17% (clean-checkout ``make signoff`` at ``a6dbf21``), and the
+       ceded revision's, from its own bump array, at 1.17% (release run at
+       ``f3c84dc``).
    * - RF-05
      - The ceded change re-routes too little. East-west wires of the beat
        bus, the row feeds and the result bus run up to the base revision's

@@ -13,7 +13,9 @@ revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
 the same lanes and, but for 13 buffers and 12 resized buffers, the same
-netlist.
+netlist. Figures marked "release run" come from the clean-checkout ``make
+signoff`` of release 1.0 (commit ``f3c84dc``), in which every level and
+both revisions passed sign-off.
 
 Hand-off folder
 ---------------
@@ -240,8 +242,9 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.2 mV (1.17%) for the base
-revision, within the slice's share of 2.4%.
+net. The static drop at sign-off was 8.2 mV (1.17%) in each revision
+(release run), within the slice's share of 2.4%. The slice draws about
+329 mW in the sign-off workload, 313 mW of it in the lanes.
 
 Routing over the slice
 ----------------------
@@ -290,4 +293,4 @@ What changed between the revisions
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
      - setup +36.6 ps at SS, hold +15.2 ps at FF in the functional mode
-       (sign-off's timing groups, ``runs/ceded-eco.rst``)
+       (release run)

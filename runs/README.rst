@@ -254,6 +254,15 @@ figures before and after.
      -
      - 195,255 um2 die, lanes identical, nothing outside the die, netlists equivalent
      - ``ceded-checks.rst``
+   * - make signoff, clean checkout, commit f3c84dc (release 1.0)
+     - lane, base slice and ceded slice SIGNOFF PASS with ``--release``
+     - +30.5 / +37.9 / +36.6
+     - 0
+     - +8.5 / +15.6 / +11.5
+     - 0
+     - 0
+     - 207,852 and 195,255 um2 dies
+     - ``make-signoff.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

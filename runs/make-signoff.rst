@@ -217,3 +217,105 @@ timing across the hierarchy: setup +49.6 ps out of the lanes at SS, hold
 +24.0 ps out of the lanes at FF. The slice's routed DEF is byte for byte
 that of the working build. Both levels' figures are recorded in
 ``runs/signoff.csv``.
+
+First release attempt, commit ``17b02d2``
+-----------------------------------------
+
+The first ``make signoff`` with the ceded revision and release runs,
+``make signoff SLICE_SIGNOFF_JOBS=11 LANE_SIGNOFF_FLAGS=--record
+SLICE_SIGNOFF_FLAGS=--record CEDED_SIGNOFF_FLAGS=--record``, stopped every
+sign-off run at once and the four-state step:
+
+::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+    File "tools/sim/bench.py", line 20, in design_of
+    KeyError: 'design'
+
+A release run compares its figures with ``runs/signoff.csv`` and refuses
+``--record``. The lane and base slice rows of the third run still hold,
+since both layouts are built again byte for byte, but the ceded revision
+had none. Its whole run without ``--release`` and with ``--record`` passed
+in the working build (``SIGNOFF PASS slice_ceded: 31 passed``) and wrote its
+row, committed as ``f3c84dc``. The four-state runner read the design file
+from the slice's configuration, which now takes it from the shared settings
+file, and it follows the includes since. Every other step passed: the
+lane's and the slice's flows, the engineering change, the ceded revision's
+own checks, scan shift and flat timing of both revisions, and both hand-off
+folders with their read-back.
+
+Release run, commit ``f3c84dc`` (release 1.0)
+---------------------------------------------
+
+``make signoff SLICE_SIGNOFF_JOBS=11`` in a fresh clone, with ``build/``
+linked to an empty folder and an empty ``HOME``. Every sign-off run used
+``--release``, and every step passed in 105 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 16
+   * - lane-signoff (lane to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 859
+   * - lane-routed-check, lane-final-views, lane-clock-report
+     - passed
+     - 16
+   * - four-state, scan-shift-lane
+     - passed
+     - 3
+   * - slice-check
+     - passed
+     - 37
+   * - slice-signoff (base revision to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 2,460
+   * - scan-shift-slice, flat-timing
+     - passed
+     - 33
+   * - eco-ceded (the engineering change)
+     - passed
+     - 110
+   * - ceded-checks
+     - passed
+     - 68
+   * - ceded-signoff (whole run)
+     - passed, SIGNOFF PASS
+     - 2,468
+   * - scan-shift-ceded, flat-timing-ceded
+     - passed
+     - 60
+   * - handoff (both folders, read back)
+     - passed
+     - 188
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slice: 31 passed; not applicable: frozen, antenna, faults
+    PASS  frozen       5 of 5 items passed, 257 s
+            note: pins: frozen.except allows 98 changes
+    PASS  drc          3 of 3 items passed, 2442 s
+            note: the deck ran on 406 of the die's 2028 windows; --seed draws others
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS slice_ceded: 32 passed; not applicable: antenna, faults
+    PASS abstract/m7_reserved: all 4050 reserved tracks free of obstructions
+
+The lane and the base slice gave the third run's figures again, and their
+routed DEFs equal the working build's byte for byte, as does the ceded
+revision's. The ceded revision: setup +36.6 ps at SS, hold +32.6 ps at SS,
++15.2 ps at FF (func) and +11.5 ps at FF (shift), port skew 26.2 ps, clock
+skew 73 ps, clock slew 46.5 ps at TT, static drop 1.17% (8.2 mV), 328.8 mW,
+die 777.6 x 251.1 um (195,255 um2, 3.097 to 1), DRC 0 markers outside the
+stock rules on 406 windows, LVS clean, 49,773 cells placed in the top,
+lines 98.5%, branches 96.8%, mutants 86.7% and 80% in control. Flat timing
+of the ceded revision: setup +48.6 ps out of the lanes at SS, hold +11.1 ps
+over the flat slice at FF. The record check compared every
+revision's figures with ``runs/signoff.csv``, which the run left unchanged.
+The DRC deck, as in every run, covers a fifth of the die's windows.
