@@ -302,5 +302,6 @@ lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 include flow/slice/slice.mk
 include eco/eco.mk
 include flow/handoff/handoff.mk
+include flow/die/die.mk
 include flow/ceded/checks.mk
 include ci.mk

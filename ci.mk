@@ -50,7 +50,7 @@ four-state:
 # The sign-off runs are release runs: every check, nothing open.
 SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-routed-check lane-final-views lane-clock-report four-state scan-shift-lane \
   slice-check slice-signoff scan-shift-slice flat-timing \
-  eco-ceded ceded-checks ceded-signoff scan-shift-ceded flat-timing-ceded handoff
+  eco-ceded die-checks ceded-checks ceded-signoff scan-shift-ceded flat-timing-ceded handoff
 
 signoff:
 	@mkdir -p build/signoff

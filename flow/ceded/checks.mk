@@ -28,20 +28,9 @@ ceded-lanes:
 	python3 flow/ceded/check_lanes.py signoff/slice.toml signoff/slice_ceded.toml -D ceded:layout=$(CEDED_LAYOUT)
 
 # no shape outside the die, in the DEF, the database and the GDS
-CEDED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LANE_LEF))
-
 ceded-die:
 	$(ceded_inputs)
-	mkdir -p $(CEDED_CHECKS)
-	@status=0; \
-	for layout in tpmi_slice.def tpmi_slice.odb; do \
-	  CHECK_LEFS="$(CEDED_LEFS)" CHECK_LAYOUT=$(abspath $(CEDED_FINAL))/$$layout CHECK_REPORT=$(abspath $(CEDED_CHECKS))/outside_$$layout.txt \
-	    $(call slice_pnr_script,flow/ceded/outside_die.tcl) > $(CEDED_CHECKS)/outside_$$layout.log 2>&1 || status=1; \
-	  echo "$$layout:"; grep -E '^(PASS|FAIL)|ERROR|Error' $(CEDED_CHECKS)/outside_$$layout.log || status=1; \
-	done; \
-	python3 flow/ceded/gds_die.py $(CEDED_FINAL)/tpmi_slice.gds $(CEDED_FINAL)/tpmi_slice.def || status=1; \
-	exit $$status
+	$(call die_check,ceded,$(CEDED_FINAL),tpmi_slice,$(DIE_LEFS_slice))
 
 # targets of the routed revision, its pins against the base revision's, and
 # its drop from the bump array that its sign-off configuration names

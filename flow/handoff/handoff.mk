@@ -4,7 +4,7 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_STAMPS := $(HANDOFF_BUILD)/stamps
 HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/extract.tcl \
   flow/handoff/constraints.tcl flow/handoff/timing_model.tcl flow/handoff/read_back.tcl \
-  flow/slice/write_abstract.tcl flow/slice/check_abstract.py
+  flow/slice/write_abstract.tcl flow/slice/check_abstract.py flow/die/lef_die.py
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 # Final folder of each revision's routed slice. These, like the lane's files,
@@ -124,6 +124,9 @@ define handoff_folder
 	# lane
 	cp $(HANDOFF_LANE_VIEWS) $(HANDOFF_LANE)/tpmi_lane.v $(3)/
 	for corner in ss tt ff; do cp $(HANDOFF_LANE)/tpmi_lane.spef $(3)/tpmi_lane_$$corner.spef; done
+
+	# both abstracts, pins and obstructions inside their boxes
+	python3 flow/die/lef_die.py $(3)/tpmi_slice.lef $(3)/tpmi_lane.lef | tee $(4)/abstract_die.txt
 
 	$(call handoff_read_back,$(3),$(4))
 	cd $(3) && sha256sum * > SHA256SUMS

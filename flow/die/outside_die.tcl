@@ -1,4 +1,4 @@
-# Shapes of a routed slice that lie outside its die
+# Shapes of a routed layout that lie outside its die
 
 set layout $::env(CHECK_LAYOUT)
 if {[file extension $layout] eq ".odb"} {
@@ -175,7 +175,7 @@ foreach kind {instance pin special_wire special_via routed_net fill obstruction 
   }
 }
 
-# Objects that a routed slice must have: a DEF that lost a section is no pass.
+# Objects that a routed layout must have: a DEF that lost a section is no pass.
 set empty {}
 foreach kind {instance pin special_wire special_via routed_net row} {
   if {[dict get $::kinds $kind seen] == 0} {
