@@ -95,7 +95,7 @@ foreach row [$block getRows] {
 }
 $block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] $new_top]
 set core [$block getCoreArea]
-$block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] [expr {min([$core yMax], $new_top)}]]
+$block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] [expr {min([$core yMax], $rows_top)}]]
 
 # north pins, down with the edge
 # Each pin's shapes move down by the cede and nothing else, so order,
@@ -118,51 +118,7 @@ foreach bpin $north {
 pdngen -ripup
 source $::env(PROJECT_ROOT)/flow/slice/pdn.tcl
 pdngen
-source $::env(PROJECT_ROOT)/flow/slice/m7_reserve.tcl
-
-# Pins and straps that pdngen lets run past the die are cut at its edge.
-set die [$block getDieArea]
-proc clipped {box die} {
-  list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
-    [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
-}
-proc outside {box die} {
-  expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}
-}
-set clipped_count 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![outside $sbox $die]} continue
-      if {[$sbox isVia]} {
-        error "grid via outside the die on [$net getName] at [$sbox xMin] [$sbox yMin]"
-      }
-      set layer [$sbox getTechLayer]
-      set shape [$sbox getWireShapeType]
-      set direction [$sbox getDirection]
-      set box [clipped $sbox $die]
-      odb::dbSBox_destroy $sbox
-      odb::dbSBox_create $swire $layer {*}$box $shape $direction
-      incr clipped_count
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set boxes [$bpin getBoxes]
-    if {![llength [lmap box $boxes {if {[outside $box $die]} {set box} else continue}]]} continue
-    set shapes [lmap box $boxes {list [$box getTechLayer] {*}[clipped $box $die]}]
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set bpin [odb::dbBPin_create $bterm]
-    foreach shape $shapes {
-      odb::dbBox_create $bpin {*}$shape
-    }
-    $bpin setPlacementStatus $status
-    incr clipped_count
-  }
-}
-puts "shapes cut at the die's edge: $clipped_count"
+source $::env(PROJECT_ROOT)/flow/slice/grid_edges.tcl
 write_db $::env(ECO_BUILD)/1_outline.odb
 
 # cells of the band

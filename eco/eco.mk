@@ -15,13 +15,13 @@ ECO_LOAD_FILES := eco/load.tcl constraints/slice_func.sdc $(SLICE_LANE_LIB) $(SL
 # outline, grid, pins, band cells and the routes of the nets they touch
 $(ECO_STAMPS)/route: $(SLICE_FINAL)/tpmi_slice.def FORCE
 	$(call stamp,$@,$(ECO_START) $(ECO_LOAD_FILES) eco/ceded.tcl flow/slice/outline.tcl flow/slice/pdn.tcl \
-	  flow/slice/m7_reserve.tcl flow/slice/route_capacity.tcl,$(SLICE_THREADS))
+	  flow/slice/m7_reserve.tcl flow/slice/grid_edges.tcl flow/slice/route_capacity.tcl,$(SLICE_THREADS))
 
 $(ECO_BUILD)/3_route.odb: $(ECO_STAMPS)/route
 	mkdir -p $(ECO_BUILD)
 	$(ECO_SCRIPT_ENV) ECO_DATABASE=$(abspath $(ECO_START)) \
 	  $(call slice_pnr_script,eco/ceded.tcl) > $(ECO_BUILD)/ceded.log 2>&1 || { tail -20 $(ECO_BUILD)/ceded.log; exit 1; }
-	grep -E '^(cede|band|north pins|nets to|shapes cut|band cells)|Number of violations' $(ECO_BUILD)/ceded.log | tail -8
+	grep -E '^(cede|band|north pins|nets to|grid shapes cut|band cells)|Number of violations' $(ECO_BUILD)/ceded.log | tail -8
 
 # The ceded floorplan: the new outline, grid and pins, written before any
 # cell moves. The ceded power sources are derived from it.

@@ -18,8 +18,8 @@ export ADDITIONAL_LEFS = $(SLICE_LANE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LANE_LIB)
 
 # floorplan
-export DIE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION))
-export CORE_AREA := $(DIE_AREA)
+export DIE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION) die)
+export CORE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION) core)
 export FOOTPRINT_TCL = $(SLICE_HOME)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_HOME)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_HOME)/lanes.tcl
@@ -28,7 +28,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(SLICE_HOME)/pdn.tcl
-export POST_PDN_TCL = $(SLICE_HOME)/m7_reserve.tcl
+export POST_PDN_TCL = $(SLICE_HOME)/grid_edges.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_HOME)/scan_stitch.tcl

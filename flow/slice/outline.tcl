@@ -1,8 +1,8 @@
 # Slice outline and bump array from the lane's outline, for both revisions (um)
 #
 # Sourced by the floorplan hooks, the bump and drop scripts and the target
-# check. Run by tclsh, it prints the die of the revision named:
-#   tclsh outline.tcl LANE.lef base|ceded
+# check. Run by tclsh, it prints the die or the core of the revision named:
+#   tclsh outline.tcl LANE.lef base|ceded die|core
 
 proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
@@ -93,7 +93,16 @@ proc bump_sites {outline revision} {
 }
 
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
-  lassign $argv lef revision
+  lassign $argv lef revision area
   set outline [slice_outline {*}[lane_size_from_lef $lef]]
-  puts [format "0 0 %.3f %.3f" [dict get $outline die_width] [revision_height $outline $revision]]
+  set height [revision_height $outline $revision]
+
+  # The core leaves the top row empty, because the rails and the cells'
+  # supply pins reach half a rail past a row's edge.
+  switch $area {
+    die {}
+    core {set height [expr {$height - [dict get $outline row_height]}]}
+    default {error "outline.tcl: name die or core, not '$area'"}
+  }
+  puts [format "0 0 %.3f %.3f" [dict get $outline die_width] $height]
 }
