@@ -219,6 +219,36 @@ The M7 pairs are not the weak part of the path. Over one lane about 150 VDD
 straps cross 32 of the lane's M6 VDD straps, so some 4,800 short segments of
 M7 share the lane's 83 mA, and together they drop well under 1 mV.
 
+Die edges
+---------
+
+The slice abuts other blocks on every side, so nothing of it may reach past
+its die, not even by a rail's half width. Two rules keep it inside:
+
+- The core stops one row (0.27 um) below the die's north edge, and the top
+  row stays empty. A cell's supply pins, and the rails that pdngen draws
+  along a row, reach 9 nm past the row's edge, so a row that ends on the
+  die's edge puts them outside.
+- ``flow/slice/grid_edges.tcl`` runs after the grid and the M7 reservation.
+  It cuts every strap and supply pin that reaches past the die at the edge,
+  and stops the flow if a grid via would stand outside it.
+
+Both revisions follow these rules. Release 1.0's base revision did not: its
+top row ended on the north edge, and 764 cells of that row, the row's rails
+and V1 cuts, the via stacks that joined the M5 straps to the top rail, and
+the M9 straps and supply pins reached 9 to 23 nm past the die (the record
+in ``runs/die-check.rst``). The ceded revision already left its top row
+empty, and its engineering change now runs the same grid script.
+
+The cost is one row of 777.6 um, 210 um2 or 0.3% of the strip's rows (324
+rows in place of 325). The 156 M9 straps and the supply pins on them are
+cut at the south edge and end 9 nm above the top row at the north, so each
+supply pin is 0.27 um shorter than in 1.0. The drop that sign-off reads from the bump array is given
+with the run's figures in the README. The placement is redone from the new
+core, so the tree and the repairs come out differently: sign-off's setup
+slack at SS went from +37.9 to +16.7 ps, for the same constraints and tree
+settings (the timing run of ``runs/die-check.rst``).
+
 Bump array
 ----------
 

@@ -4,7 +4,7 @@
 CEDED_FINAL ?= build/eco/final
 CEDED_LAYOUT = $(patsubst build/%,%,$(patsubst $(CURDIR)/%,%,$(CEDED_FINAL)))
 CEDED_CHECKS := build/ceded-checks
-CEDED_STEPS := ceded-lanes ceded-die ceded-targets ceded-equivalence
+CEDED_STEPS := ceded-lanes ceded-die ceded-targets ceded-equivalence ceded-netlist-diff
 
 .PHONY: ceded-checks $(CEDED_STEPS)
 
@@ -71,3 +71,9 @@ ceded-equivalence:
 	$(call check_equivalence,$(CEDED_EQUIV)/ceded.yaml,$(CEDED_EQUIV)) > $(CEDED_EQUIV)/run.log 2>&1 \
 	  || { tail -5 $(CEDED_EQUIV)/equivalence.log; echo "FAIL equivalence: the ceded top netlist differs from the base one"; exit 1; }
 	@echo "PASS equivalence: the ceded top netlist equals the base one, register by register ($(CEDED_EQUIV)/equivalence.log)"
+
+# what the change did to the top's cells, by name, master and place
+ceded-netlist-diff:
+	$(ceded_inputs)
+	mkdir -p $(CEDED_CHECKS)
+	python3 eco/netlist_diff.py $(SLICE_FINAL)/tpmi_slice.def $(CEDED_FINAL)/tpmi_slice.def | tee $(CEDED_CHECKS)/netlist_diff.txt
