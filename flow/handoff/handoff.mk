@@ -2,10 +2,15 @@
 
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_STAMPS := $(HANDOFF_BUILD)/stamps
-HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/extract.tcl \
+HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/netlist.tcl flow/handoff/extract.tcl \
   flow/handoff/constraints.tcl flow/handoff/timing_model.tcl flow/handoff/read_back.tcl \
   flow/slice/write_abstract.tcl flow/slice/check_abstract.py
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+# Physical views that the extraction reads beside the kit's cells, as
+# sign-off does: the SRAMs in the lane, the lane's abstract in the slice.
+HANDOFF_LEFS_lane := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+HANDOFF_LEFS_slice := $(HANDOFF_LEFS_lane) $(abspath $(LANE_VIEWS))/tpmi_lane.lef
 
 # Final folder of each revision's routed slice. These, like the lane's files,
 # are read as they stand and never rebuilt from here, so that no hand-off
@@ -31,14 +36,15 @@ HANDOFF_LANE_VIEWS := $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LA
 
 $(HANDOFF_STAMPS)/lane: FORCE
 	@$(call handoff_inputs,$(LANE_FINAL)/tpmi_lane.odb $(HANDOFF_LANE_VIEWS),make lane-final lane-final-views)
-	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb flow/handoff/extract.tcl,)
+	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_FINAL)/tpmi_lane.def flow/handoff/netlist.tcl flow/handoff/extract.tcl,)
 
 $(HANDOFF_LANE)/tpmi_lane.spef: $(HANDOFF_STAMPS)/lane
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/tpmi_lane.v
 	$(HANDOFF_ENV) HANDOFF_DATABASE=$(abspath $(LANE_FINAL))/tpmi_lane.odb HANDOFF_NETLIST=$(abspath $(@D))/tpmi_lane.v \
-	  HANDOFF_SPEF=$(abspath $@) $(call slice_pnr_script,flow/handoff/extract.tcl) > $(@D)/extract.log 2>&1 \
-	  || { tail -5 $(@D)/extract.log; exit 1; }
+	  $(call slice_pnr_script,flow/handoff/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_DEF=$(abspath $(LANE_FINAL))/tpmi_lane.def HANDOFF_LEFS="$(HANDOFF_LEFS_lane)" HANDOFF_SPEF=$(abspath $@) \
+	  $(call handoff_extract_script,flow/handoff/extract.tcl) > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
 
 # read-back
 # Each level of a folder is read in sessions of one corner, the slice in
@@ -93,10 +99,13 @@ define handoff_folder
 	python3 flow/slice/check_abstract.py $(3)/tpmi_slice.lef $(2)/tpmi_slice.def | tee $(4)/abstract_check.txt
 
 	# netlist and parasitics
-	# The kit has one set of extraction rules, which sign-off uses at every
-	# corner, so the three SPEF files are one extraction.
-	$(HANDOFF_ENV) HANDOFF_DATABASE=$(2)/tpmi_slice.odb HANDOFF_NETLIST=$(3)/tpmi_slice.v HANDOFF_SPEF=$(3)/tpmi_slice_ss.spef \
-	  $(call slice_pnr_script,flow/handoff/extract.tcl) > $(4)/extract.log 2>&1 || { tail -5 $(4)/extract.log; exit 1; }
+	# The parasitics are extracted from the DEF that sign-off reads, with its
+	# extractor and settings. The kit has one set of extraction rules, which
+	# sign-off uses at every corner, so the three SPEF files are one extraction.
+	$(HANDOFF_ENV) HANDOFF_DATABASE=$(2)/tpmi_slice.odb HANDOFF_NETLIST=$(3)/tpmi_slice.v \
+	  $(call slice_pnr_script,flow/handoff/netlist.tcl) > $(4)/netlist.log 2>&1 || { tail -5 $(4)/netlist.log; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_DEF=$(2)/tpmi_slice.def HANDOFF_LEFS="$(HANDOFF_LEFS_slice)" HANDOFF_SPEF=$(3)/tpmi_slice_ss.spef \
+	  $(call handoff_extract_script,flow/handoff/extract.tcl) > $(4)/extract.log 2>&1 || { tail -5 $(4)/extract.log; exit 1; }
 	cp $(3)/tpmi_slice_ss.spef $(3)/tpmi_slice_tt.spef
 	cp $(3)/tpmi_slice_ss.spef $(3)/tpmi_slice_ff.spef
 
@@ -133,3 +142,11 @@ endef
 
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,ceded))
+
+# A folder's slice parasitics against those of a sign-off run of the same
+# revision, by class of net:
+#   make handoff-compare-base HANDOFF_SIGNOFF=OUT   (OUT of signoff run --only timing)
+handoff-compare-%:
+	@test -n "$(HANDOFF_SIGNOFF)" || { echo "handoff-compare: set HANDOFF_SIGNOFF to a sign-off run's folder"; exit 1; }
+	python3 flow/handoff/compare_spef.py $(HANDOFF_BUILD)/$*/tpmi_slice_ss.spef $(HANDOFF_SIGNOFF)/parasitics/SS.spef \
+	  $(HANDOFF_FINAL_$*)/tpmi_slice.def
