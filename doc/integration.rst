@@ -56,6 +56,21 @@ constraints without a driving cell. SS is 0.63 V and 100 C, TT 0.7 V and
 25 C, FF 0.77 V and 0 C. The kit has one set of extraction rules, so the
 three SPEF files of a level hold one extraction.
 
+The SPEF files are the extraction that sign-off times the slice with. They
+are extracted from the routed DEF with OpenRCX, the platform's
+``rcx_patterns.rules`` and the kit's via resistances, as sign-off does, and
+the slice's files equal sign-off's net for net. The slice's timing models
+were written on them. The lane's Liberty views are an exception, since the
+lane's own flow wrote them on the router's extraction, which gives the
+lane's nets about 15% more capacitance at the median. Timed with those
+views, the lane's arcs are slightly slower than its SPEF would make them.
+
+The stand-alone SDC counts each clock's port budgets from one register
+near the mean clock arrival. A timer that takes that register's late
+arrival in a hold check of an output delay (as the router's does) reads
+about 46 ps less hold at the status outputs at FF than sign-off, which
+takes the early arrival.
+
 Outline and placement
 ---------------------
 

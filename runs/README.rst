@@ -263,6 +263,16 @@ figures before and after.
      - 0
      - 207,852 and 195,255 um2 dies
      - ``make-signoff.rst``
+   * - hand-off folders of both revisions, parasitics from sign-off's
+       extractor (commit 2399f12, release 1.0 layouts)
+     - hand-off, read back in both modes at every corner
+     - +37.7 / +36.1
+     - 
+     - +7.2 / +15.3
+     -
+     -
+     - SPEF equal to sign-off's (router's: 14% more capacitance)
+     - ``handoff.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

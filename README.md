@@ -89,9 +89,14 @@ Open:
 - The skew among the top's flops of one clock region is 48 ps at FF
   against the plan's aim of 40, because the tree is balanced at SS
   (`runs/slice-clock-tree.rst`). Hold at FF still has +15.6 ps.
-- The hand-off SPEF is the router's own extraction, not sign-off's. On
-  the slice its net capacitance is 14% higher at the median than sign-off's
-  (`runs/handoff.rst`).
+- The lane's Liberty views were written on the router's own extraction of
+  the lane, which has 15% more net capacitance at the median than the
+  hand-off SPEF. The hand-off SPEF of both levels is now sign-off's
+  extraction (`runs/handoff.rst`).
+- The read-back of the base hand-off folder finds +7.2 ps of hold at FF on
+  the output `stat_lane_busy[5]`, where sign-off finds +53.1 ps, because
+  the router's timer takes the late arrival of an output delay's reference
+  register in a hold check (`runs/handoff.rst`).
 - The functional timing models keep arcs on `scan_out`, which the
   functional constraints false-path, because the model writer leaves out
   exceptions with `-through` and `-to`. They are pessimistic there.
