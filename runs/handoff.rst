@@ -290,7 +290,9 @@ Fix
 ``flow/handoff/extract.tcl`` now runs in OpenROAD and reads the routed DEF
 with the kit's technology, cell and SRAM LEF files and, for the slice, the
 lane's abstract. It takes the via resistances from the platform's wire
-script, in ohms, and fails if it finds fewer than eight. It then extracts
+script, in ohms, and fails if it finds fewer than eight (seen to fail,
+with exit status 1 and no SPEF, on a copy of the platform whose wire script
+had its via lines taken out). It then extracts
 with the same rules and model as sign-off. The netlist is written from the
 router's database by ``flow/handoff/netlist.tcl`` as before. The lane's
 hand-off SPEF is extracted the same way from its own DEF.
