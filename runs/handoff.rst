@@ -345,11 +345,20 @@ at 20 MB, and with the lane's SPEF against the slice's).
      - 1.135 (1.023 to 1.429)
      - 0.984 (0.973 to 0.994)
      - 1.000 (1.000 to 1.000)
+   * - all, lane
+     - 33,560
+     - 1.154 (1.050 to 1.442)
+     - 0.980 (0.970 to 0.990)
+     - 1.000 (1.000 to 1.000)
 
-A net takes the first class that fits it. The ceded revision's router
-figures come from the router's extraction of its database, run the way the
+A net takes the first class that fits it. The lane's row compares with
+``signoff run signoff/lane.toml --only parasitics -j 4 --out
+build/spef-signoff-lane``, and its router figures are those of the lane's
+views' SPEF, which the old hand-off script reproduced to the sixth digit.
+The ceded revision's router figures come from the router's extraction of its database, run the way the
 old script ran it, since no ceded folder had been built with it. The fixed
-SPEF files of both revisions differ from sign-off's only in the date line.
+SPEF files of both revisions and of the lane differ from sign-off's only in
+the date line.
 
 Since the models are written on the folder's SPEF, they moved with it. The
 slice's ``clk_core`` insertion delay in the functional models is now 610.3
@@ -452,8 +461,8 @@ clock arrival (446.6 ps, with the 5% late derate) and OpenSTA its early one
 (390.2 ps). From the same folder files, OpenSTA reads +54.3 ps at that port
 and sign-off +53.1 ps. So the read-back is pessimistic here by about
 46 ps, and how much of that the chip sees depends on its timer. In the ceded
-folder the port paths are not the worst at FF, and they were not examined
-further.
+folder the same port reads +26.7 ps in the router's timer and +73.8 ps in
+OpenSTA and in sign-off, so it is not the worst path there.
 
 With the router's extraction, the same base folder read +35.9 ps of setup
 at SS and +11.3 ps of hold at FF in both modes (``make handoff-read-back``
@@ -462,7 +471,6 @@ on a copy of the old folder, ``build/handoff-router-base``).
 Not checked
 -----------
 
-No lane sign-off was run here, so the lane's hand-off SPEF is compared only
-with the lane's own views' SPEF (above), not with a sign-off run of the
-lane. The functional models still carry the ``scan_out`` arcs noted above.
+Only the parasitics group of the lane's sign-off ran here, not its timing.
+The functional models still carry the ``scan_out`` arcs noted above.
 The chip's own timer was not run on the folders.
