@@ -59,8 +59,8 @@ three SPEF files of a level hold one extraction.
 The SPEF files are the extraction that sign-off times the slice with. They
 are extracted from the routed DEF with OpenRCX, the platform's
 ``rcx_patterns.rules`` and the kit's via resistances, as sign-off does, and
-the files of both levels equal sign-off's net for net. The slice's timing models
-were written on them. The lane's Liberty views are an exception, since the
+the files of both levels equal sign-off's net for net. The slice's timing
+models were written on them. The lane's Liberty views are an exception, since the
 lane's own flow wrote them on the router's extraction, which gives the
 lane's nets about 15% more capacitance at the median. Timed with those
 views, the lane's arcs are slightly slower than its SPEF would make them.
