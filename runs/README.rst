@@ -273,6 +273,25 @@ figures before and after.
      -
      - SPEF equal to sign-off's (router's: 14% more capacitance)
      - ``handoff.rst``
+   * - die check, release 1.0's base revision (commit fb4348f)
+     - routed, ``make die-layout``
+     -
+     -
+     -
+     -
+     -
+     - 24,619 shapes up to 23 nm outside the die, check failed
+     - ``die-check.rst``
+   * - base revision with the core one row below the north edge, ceded
+       revision made again (commit ab261f5)
+     - routed, sign-off's timing groups and ``make die-checks``
+     - +16.7 / +16.7
+     - 0
+     - +10.6 / +9.7
+     - 0
+     - 0 (router)
+     - nothing outside the die on any level
+     - ``die-check.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
