@@ -468,6 +468,45 @@ With the router's extraction, the same base folder read +35.9 ps of setup
 at SS and +11.3 ps of hold at FF in both modes (``make handoff-read-back``
 on a copy of the old folder, ``build/handoff-router-base``).
 
+Release 1.1 layouts
+-------------------
+
+After the base revision was laid out again with its core one row below
+the north edge and the ceded revision made again from it (commit
+``ab261f5``, ``die-check.rst``), ``make handoff`` built and read back both
+folders with 222 PASS lines and no FAIL, both abstracts inside their boxes.
+Sign-off's figures come from its timing groups on the same layouts
+(``signoff run ... --only timing``). Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - mode
+     - setup at SS, hand-off / sign-off
+     - hold at FF, hand-off / sign-off
+   * - base
+     - func
+     - +16.5 / +16.7
+     - +10.6 / +10.6
+   * - base
+     - shift
+     - +173.5 / +173.3
+     - +10.6 / +10.6
+   * - ceded
+     - func
+     - +16.6 / +16.7
+     - +9.8 / +9.7
+   * - ceded
+     - shift
+     - +157.6 / +157.8
+     - +9.8 / +9.7
+
+Every pair agrees within 0.2 ps. The worst hold path in all four is an
+ingress data input into ``u_ingress.capture_beat`` (``ing_data[39]``), an
+input path whose budget both timers read alike, so the status output's
+difference described above is not the worst path in either folder.
+
 Not checked
 -----------
 
