@@ -369,6 +369,37 @@ lane flow's own, written on the router's extraction of the lane, which
 reads 15% more capacitance at the median than the lane's hand-off SPEF now
 does. They are left as they are, because sign-off of the slice reads them.
 
+``make handoff-lane-views-compare`` measures what that costs. It writes the
+lane's SS and FF views again in the same way, on the lane's hand-off SPEF,
+and compares them arc by arc with the lane's own views at the first table
+entry (smallest slew and load). Run on the release 1.1 build, views on
+sign-off's extraction minus the lane's own, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - SS, median (range)
+     - FF, median (range)
+   * - clock to output, 72 outputs
+     - -3.0 (-5.2 to -0.1)
+     - -0.6 (-1.6 to +0.8)
+   * - setup, 182 inputs
+     - +0.2 (-2.0 to +3.9)
+     - -0.3 (-1.3 to +1.7)
+   * - hold, 182 inputs
+     - +0.1 (-3.7 to +1.9)
+     - +0.4 (-1.7 to +1.2)
+   * - clock tree path, latest
+     - +0.2
+     - +1.1
+
+So the lane's own views are pessimistic for setup at SS by up to 5 ps at
+its outputs, and at FF they differ by less than 2 ps on every arc, in
+either direction. The slice's hold at the lane's pins keeps more than that
+(flat timing across the hierarchy, ``flat-timing.rst``). The comparison was
+seen to fail on an empty file and on a view cut short.
+
 ``make handoff`` passed with the new scripts: both folders, 218 PASS lines
 and no FAIL over the 18 read-back sessions.
 

@@ -153,3 +153,23 @@ handoff-compare-%:
 	@test -n "$(HANDOFF_SIGNOFF)" || { echo "handoff-compare: set HANDOFF_SIGNOFF to a sign-off run's folder"; exit 1; }
 	python3 flow/handoff/compare_spef.py $(HANDOFF_BUILD)/$*/tpmi_slice_ss.spef $(HANDOFF_SIGNOFF)/parasitics/SS.spef \
 	  $(HANDOFF_FINAL_$*)/tpmi_slice.def
+
+# The lane's own Liberty views against views written the same way on the
+# hand-off SPEF, arc by arc, at SS and FF
+HANDOFF_VIEWS_COMPARE := $(HANDOFF_BUILD)/lane-views-on-spef
+
+.PHONY: handoff-lane-views-compare
+handoff-lane-views-compare: $(HANDOFF_LANE)/tpmi_lane.spef $(LANE_VIEWS)/tpmi_lane_ss.lib
+	rm -rf $(HANDOFF_VIEWS_COMPARE) && mkdir -p $(HANDOFF_VIEWS_COMPARE)
+	@status=0; \
+	for corner in SS FF; do \
+	  tag=$$(tr A-Z a-z <<< $$corner); \
+	  LANE_DB=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(abspath $(HANDOFF_VIEWS_COMPARE)) \
+	    LANE_CORNER=$$corner LANE_SPEF=$(abspath $(HANDOFF_LANE))/tpmi_lane.spef \
+	    $(call run_layout_script,flow/lane/views_on_spef.tcl) > $(HANDOFF_VIEWS_COMPARE)/$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_VIEWS_COMPARE)/$$corner.log; status=1; continue; }; \
+	  echo "$$corner:"; \
+	  python3 flow/lane/compare_views.py $(LANE_VIEWS)/tpmi_lane_$$tag.lib $(HANDOFF_VIEWS_COMPARE)/tpmi_lane_$$tag.lib \
+	    | tee $(HANDOFF_VIEWS_COMPARE)/compare_$$tag.txt || status=1; \
+	done; \
+	exit $$status
