@@ -248,12 +248,18 @@ README's status table.
      - serious
      - The change (``eco/ceded.tcl``) routes again every net with a wire or
        via above the new edge or within 1 um below it, every net of a moved
-       pin and every net of a moved cell (8,438 nets). The rows stop one row
+       pin and every net of a moved cell (7,282 nets in release 1.1). The rows stop one row
        below the new edge, so that no rail or cell pin reaches past it, and
        the grid's pins are cut at the die's edges. No shape may lie outside
-       the die.
+       the die. Since release 1.1 the base revision follows the same rules:
+       its core stops one row below the north edge, and one grid script
+       cuts both revisions' straps and supply pins at the die.
      - ``make ceded-checks`` (``ceded-die``: DEF, database and GDS inside
        the die), seen to fail on the base revision (M9 pins, the top row
        and grid vias 9 to 23 nm past its edges) and on a DEF with one wire
        pushed past the edge (``runs/ceded-checks.rst``); the ceded
-       revision's whole sign-off run in ``make signoff``
+       revision's whole sign-off run in ``make signoff``. ``make
+       die-checks``, a step of ``make signoff``, runs the same check on the
+       lane and both revisions, and ``make handoff`` holds each abstract's
+       pins and obstructions inside its box; both were seen to fail on
+       release 1.0's base revision (``runs/die-check.rst``)
