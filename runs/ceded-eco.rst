@@ -98,3 +98,52 @@ each on an M9 strap of its net. The picture of the routed revision is
 
 Not run here: the whole sign-off of the revision, its frozen, equivalence
 and lane checks, and DRC and LVS. They run in ``make signoff``.
+
+Release 1.1
+-----------
+
+The base revision was laid out again for release 1.1 with its core one row
+below the north edge (``die-check.rst``), and the same change made the
+ceded revision from it. The change now runs the floorplan's grid-edge
+script in place of its own cutting, and its core, like the base's, stops
+one row below the edge. Run on the base revision of commit ``ab261f5``,
+four threads:
+
+.. code-block:: text
+
+   cede 16.2 um, north edge from 267.3 to 251.1 um
+   band: 4401 cells to place again, 1065 taps in the ceded rows
+   north pins: 98
+   nets to route again: 7282
+   grid shapes cut at the die's edge: 158
+   band cells placed again, each at most 29.862 um from its old place
+   Number of violations = 0
+
+``make ceded-netlist-diff`` compares the two routed DEFs by instance name,
+master and place (fill and taps left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 1.0
+     - release 1.1
+   * - buffers added by the repair
+     - 13 (10 BUFx2, 1 BUFx3, 2 HB1xp67)
+     - 4 (4 BUFx2)
+   * - buffers resized
+     - 12
+     - 4
+   * - cells removed
+     - 0
+     - 0
+   * - cells moved
+     - 5,277
+     - 4,401
+
+The comparison gives release 1.0's figures above again when run on the 1.0
+layouts. The band holds fewer cells than in 1.0, since the base revision's
+repairs put 1,403 fewer hold buffers into the top. ``make ceded-checks``
+passed every step, the equivalence proof included, and sign-off's timing
+groups read setup +16.7 ps at SS and hold +9.7 ps at FF (func and shift)
+on the ceded revision, against +16.7 and +10.6 ps on the base.
