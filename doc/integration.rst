@@ -90,13 +90,14 @@ Outline and placement
      - 2.91 to 1
      - 3.10 to 1
    * - rows
-     - 325, from 179.55 to 267.3 um
+     - 324, from 179.55 to 267.03 um
      - 264, from 179.55 to 250.83 um
 
 The slice is meant to be placed in R0, with the lanes along its south
 part, since its pins are laid out for their edges. Its origin is the
-south-west corner of the die, and its rows lie only above the lanes. The ceded revision has no row in its top 0.27 um, so
-that no rail or cell pin reaches past its north edge.
+south-west corner of the die, and its rows lie only above the lanes.
+Neither revision has a row in its top 0.27 um, so that no rail or cell pin
+reaches past its north edge.
 
 Pins
 ----
@@ -160,21 +161,22 @@ Clocks
      - TT
      - FF
    * - ``clk_core``, 1.0 GHz
-     - 588.5 to 662.8
-     - 440.6 to 511.0
-     - 350.0 to 435.8
+     - 595.4 to 690.4
+     - 447.8 to 545.1
+     - 359.0 to 469.2
    * - ``clk_ing``, 737.28 MHz
-     - 270.6 to 313.2
-     - 213.4 to 257.0
-     - 178.3 to 225.5
+     - 269.9 to 304.2
+     - 220.3 to 248.5
+     - 188.3 to 218.0
 
 The ceded revision's figures lie within 3 ps of these (its read-back prints
 them). The mean arrival at the slice's registers, which the port budgets
-count from, is 664.5, 497.6 and 401.5 ps for ``clk_core`` and 332.6, 260.4
-and 221.1 ps for ``clk_ing`` at SS, TT and FF. The chip should balance its
-own registers that talk to the slice against these arrivals. The two clocks
-are asynchronous to each other. Skew at the slice's registers was 72 ps and
-the clock slew 46.5 ps at TT at sign-off.
+count from, is 672.8, 506.4 and 409.8 ps for ``clk_core`` and 327.7, 256.9
+and 218.5 ps for ``clk_ing`` at SS, TT and FF in the base revision, and
+within 2 ps of these in the ceded one. The chip should balance its own
+registers that talk to the slice against these arrivals. The two clocks
+are asynchronous to each other. Skew at the slice's registers was 94 ps and
+the clock slew 54.6 ps at TT at sign-off.
 
 Ports and budgets
 -----------------
@@ -300,12 +302,38 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 13 buffers added (10 BUFx2, 1 BUFx3, 2 HB1xp67) and 12 buffers
-       resized; proved equal to the base revision's
+     - 4 buffers added (BUFx2) and 4 buffers resized; proved equal to the
+       base revision's
    * - top cells
-     - 5,276 cells of the ceded band placed again below it
+     - 4,401 cells of the ceded band placed again below it
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
      - setup +36.6 ps at SS, hold +15.2 ps at FF in the functional mode
        (release run)
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 changes no port, pin, outline, lane or function. What the chip
+sees differently:
+
+- Nothing of either revision reaches past its die any more. In 1.0 the
+  base revision's top row, its rails and the via stacks on them, and the M9
+  supply pins ended up to 23 nm beyond the north and south edges, inside
+  the neighbour's area. The base revision's core now stops one row below
+  its north edge, and the M9 pins end at the south edge and 9 nm above the
+  top row's rail (267.039 um), so each supply pin is 0.27 um shorter than
+  in 1.0. Bump sites are unchanged.
+- The base revision was laid out again from that core, so its netlist,
+  DEF, GDS, abstract and models are new. The ceded revision was made again
+  from it by the same engineering change. The latest clock insertion delay
+  in the models rose by up to 34 ps against 1.0's folder (see Clocks),
+  and the SDC's port budgets moved with the mean arrivals.
+- The SPEF of both levels is now sign-off's extraction (OpenRCX on the
+  routed DEF), where 1.0 shipped the router's own, with about 14% more
+  capacitance at the median. The slice's timing models are written on it.
+  The lane's Liberty views are the same files as in 1.0.
+- The hand-off folder's files, read together, give the same worst slack
+  as sign-off within 0.2 ps in both modes and both revisions
+  (``runs/handoff.rst``).
