@@ -259,6 +259,62 @@ class SliceTest(unittest.TestCase):
         with self.assertRaises(model.TimingHazard):
             self.burst(data=1)
 
+    def held(self, beats, delay=0):
+        """UE 5 on lane 2 slot 0 and UE 6 on slot 1. UE 5 ends a continuing
+        occasion at cycle 1506, UE 6 sends a two-beat occasion right behind
+        it, and UE 5 follows with the given beats at its pace, the fifth at
+        72 ns after its last beat unless delayed."""
+        dut = model.Slice()
+        entries = 0x82 << 8 | 0x92 << 16
+        dut.beat(300_000, config_tag(1),
+                 header(model.OP_WRITE, 17, 1) | entries << 128)
+        dut.strobe(600_000)
+        last = 263 << 7 | 1 << 6 | 1 << model.TAG_LAST
+        for cycle in (700, 1500):
+            dut.beat(model.ingress_time(cycle),
+                     5 << 16 | 1 << model.TAG_FIRST, 1)
+            dut.beat(model.ingress_time(cycle + 6), 5 << 16 | last, 1)
+        dut.beat(model.ingress_time(1507), 6 << 16 | 1 << model.TAG_FIRST, 1)
+        dut.beat(model.ingress_time(1513), 6 << 16 | last, 1)
+        fifth = model.ingress_cycle(model.ingress_time(1506)
+                                    + model.HOLD_CLEAR_PS) + delay
+        for number, index in enumerate(beats):
+            prb, pair = divmod(index, 2)
+            tag = (5 << 16 | prb << 7 | pair << 6
+                   | (index == 0) << model.TAG_FIRST
+                   | (index == 527) << model.TAG_LAST)
+            dut.beat(model.ingress_time(fifth + 6 * (number - 4)), tag, 1)
+        return dut
+
+    def test_held_first_beat(self):
+        # the sixth beat at 80 ns, the next first beat at 88 ns
+        dut = self.held([0, 1, 2, 3, 4, 527, 0])
+        self.assertEqual(dut.counters[model.REG_COUNT_TAP_DROP], 1)
+        self.assertEqual(dut.counters[model.REG_COUNT_RESULT_DROP], 0)
+        self.assertIsNone(dut.lanes[2].open)
+        self.assertTrue(dut.lanes[2].slots[0].clear_pending)
+        self.assertEqual(len([word for word in dut.words if not word >> 63]),
+                         4)
+
+    def test_held_last_beat(self):
+        dut = self.held([0, 1, 2, 3, 4, 5, 527])
+        self.assertEqual(dut.counters[model.REG_COUNT_TAP_DROP], 1)
+        self.assertEqual(dut.lanes[2].open.rows, 12)
+        self.assertTrue(dut.lanes[2].slots[0].clear_pending)
+        dut.busy_check(model.ingress_time(3000), 2 << 1 | 1)
+        with self.assertRaises(ValueError):
+            dut.busy_check(model.ingress_time(3000), 2 << 1)
+
+    def test_held_too_early(self):
+        # the fifth beat 8 ns too soon may find the short occasion's rows
+        with self.assertRaises(model.TimingHazard):
+            self.held([0, 1, 2, 3, 4, 5, 527], delay=-6)
+
+    def test_held_too_late(self):
+        # the ninth beat at 105 ns may meet the lane taking rows again
+        with self.assertRaises(model.TimingHazard):
+            self.held(list(range(8)) + [527])
+
 
 class CaseFileTest(unittest.TestCase):
 

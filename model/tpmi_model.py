@@ -40,6 +40,21 @@ LANE_LOOP_CYCLES = 11
 BURST_QUIET_PS = 200_000
 BURST_ARRIVAL_SPREAD_PS = 3_000
 
+# A lane that starts a two-beat occasion right behind a continuing one holds
+# the next first row until the scorer has finished the continuing one.
+# Counted from the continuing occasion's last beat at the port, the short
+# occasion's rows have left the row FIFO by about 50 ns and no row behind
+# them starts before about 120 ns. The model takes beats after HOLD_CLEAR_PS
+# as finding room and beats before HOLD_LEAST_PS as finding the tap full,
+# each 20 ns inside those figures. The lane has drained the tap and its FIFO
+# by HOLD_DRAIN_PS.
+HOLD_FOLLOW_PS = 20_000
+HOLD_CLEAR_PS = 72_000
+HOLD_LEAST_PS = 100_000
+HOLD_DRAIN_PS = 1_000_000
+HOLD_KEPT_BEATS = (TAP_ROWS + LANE_FIFO_ROWS) // 2
+BUSY_SETTLE_PS = 1_000_000
+
 # Registers
 REG_ID = 0
 REG_PHASE_GAIN = 1
@@ -101,6 +116,7 @@ SLICE_BEAT = 1
 SLICE_STROBE = 2
 SLICE_CORE_RESET = 3
 SLICE_INGRESS_RESET = 4
+SLICE_BUSY_CHECK = 5
 SLICE_END = 255
 
 LANE_CHANGE_SETTLE_CYCLES = 8
@@ -643,6 +659,9 @@ class Slice:
         self.packet = None
         self.open = {}
         self.owner = [None] * LANES
+        self.lane_starts = {}
+        self.lane_ends = {}
+        self.holds = {}
         self.reads = []
         for lane in self.lanes:
             lane.reset()
@@ -654,6 +673,9 @@ class Slice:
         self.packet = None
         self.open = {}
         self.owner = [None] * LANES
+        self.lane_starts = {}
+        self.lane_ends = {}
+        self.holds = {}
         for lane in self.lanes:
             lane.abort()
 
@@ -821,10 +843,15 @@ class Slice:
         lane_index, slot = self.open[ue]
         lane = self.lanes[lane_index]
         self._track_burst(lane_index, slot, fast, first or last, data)
+        held = self._held_beat(lane_index, fast)
+        if held:
+            self._count(REG_COUNT_TAP_DROP, FLAG_TAP_DROP)
+            lane.clear(1 << slot)
 
         # the lane takes both rows
         dropped = lane.dropped
-        for half in range(2):
+        word = None
+        for half in range(2 * (not held)):
             samples = unpack_samples(data >> (96 * (1 - half)))
             row = Row(ue, samples, slot, prb, 2 * pair + half,
                       first=first and half == 0, last=last and half == 1)
@@ -834,6 +861,7 @@ class Slice:
                 self.last_output = self.time
         if lane.dropped != dropped:
             self._count(REG_COUNT_RESULT_DROP, FLAG_RESULT_DROP)
+        self._note_beat(lane_index, first, last, word)
 
         if last:
             del self.open[ue]
@@ -914,6 +942,79 @@ class Slice:
             self.tap_drop_slack += most - least
             self.lanes[lane_index].clear(1 << burst["slot"])
 
+    # holds behind a short occasion
+
+    def _note_beat(self, lane_index, first, last, word):
+        """Follow occasion starts and ends at a lane, and open a hold when
+        an occasion of exactly two beats starts right after a continuing
+        occasion that itself started on a quiet lane."""
+        if word is not None:
+            self.lane_ends[lane_index] = {
+                "time": self.time, "continuing": not word & 1,
+                "quiet": self.lane_starts[lane_index]["quiet"]}
+        if first:
+            previous = self.lane_beats[lane_index][1]
+            self.lane_starts[lane_index] = {
+                "time": self.time, "beats": 0,
+                "quiet": previous is None
+                or self.time - previous >= BUSY_SETTLE_PS,
+                "after": self.lane_ends.pop(lane_index, None)}
+        start = self.lane_starts.get(lane_index)
+        if start is None:
+            return
+        start["beats"] += 1
+        after = start["after"]
+        if not last or after is None or start["beats"] != 2:
+            return
+        if after["continuing"] and after["quiet"] \
+                and start["time"] - after["time"] <= HOLD_FOLLOW_PS \
+                and self.time - start["time"] <= HOLD_FOLLOW_PS:
+            self.holds[lane_index] = {"from": after["time"], "beats": 0,
+                                      "previous": self.time}
+
+    def _held_beat(self, lane_index, fast):
+        """Tell whether the tap certainly drops this beat while its lane
+        holds a first row. The first beats behind the short occasion fill
+        the tap and the row FIFO, and every later beat before the hold ends
+        is dropped. Any other outcome depends on timing that the model
+        leaves open."""
+        hold = self.holds.get(lane_index)
+        if hold is None:
+            return False
+        since = self.time - hold["from"]
+        if since >= HOLD_DRAIN_PS:
+            del self.holds[lane_index]
+            return False
+        if since >= HOLD_LEAST_PS or fast:
+            raise TimingHazard("beat for lane %d while it drains a hold"
+                               % lane_index)
+        hold["beats"] += 1
+        spacing = ingress_cycle(self.time) - ingress_cycle(hold["previous"])
+        hold["previous"] = self.time
+        if hold["beats"] > HOLD_KEPT_BEATS:
+            return True
+        if spacing < UE_BEAT_SPACING_CYCLES \
+                or (hold["beats"] > HOLD_KEPT_BEATS - 2
+                    and since < HOLD_CLEAR_PS):
+            raise TimingHazard("beat %d behind a short occasion may or may"
+                               " not find room" % hold["beats"])
+        return False
+
+    def busy_check(self, time_ps, payload):
+        """A lane's busy bit, stated in the case, against the model's open
+        occasion of that lane."""
+        self._close_bursts(time_ps)
+        self.time = time_ps
+        lane_index = (payload >> 1) & 0x7
+        previous = self.lane_beats.get(lane_index)
+        if previous is not None and time_ps - previous[0] < BUSY_SETTLE_PS:
+            raise TimingHazard("busy check of lane %d too soon after a beat"
+                               % lane_index)
+        busy = self.lanes[lane_index].open is not None
+        if busy != bool(payload & 1):
+            raise ValueError("lane %d busy is %d at %d ps, the case says %d"
+                             % (lane_index, busy, time_ps, payload & 1))
+
     # events
 
     def beat(self, time_ps, tag, data):
@@ -991,6 +1092,8 @@ class Slice:
                 self.core_reset(time_ps, payload & 0xFFFFFFFF)
             elif kind == SLICE_INGRESS_RESET:
                 self.ingress_reset(time_ps, payload & 0xFFFFFFFF)
+            elif kind == SLICE_BUSY_CHECK:
+                self.busy_check(time_ps, payload)
             elif kind == SLICE_END:
                 self._close_bursts(time_ps, final=True)
                 break
