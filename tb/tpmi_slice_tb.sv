@@ -21,6 +21,7 @@ module tpmi_slice_tb;
   localparam logic [7:0] EVENT_STROBE = 8'd2;
   localparam logic [7:0] EVENT_CORE_RESET = 8'd3;
   localparam logic [7:0] EVENT_ING_RESET = 8'd4;
+  localparam logic [7:0] EVENT_BUSY_CHECK = 8'd5;
   localparam logic [7:0] EVENT_END = 8'd255;
 
   // registers
@@ -436,6 +437,9 @@ module tpmi_slice_tb;
   longint core_reset_length [$];
   longint ing_reset_time [$];
   longint ing_reset_length [$];
+  longint busy_check_time [$];
+  int     busy_check_lane [$];
+  bit     busy_check_value [$];
 
   task automatic split_events();
     logic [7:0]   kind;
@@ -464,6 +468,11 @@ module tpmi_slice_tb;
           ing_reset_time.push_back(longint'(time_ps));
           ing_reset_length.push_back(longint'(payload[31:0]));
         end
+        EVENT_BUSY_CHECK: begin
+          busy_check_time.push_back(longint'(time_ps));
+          busy_check_lane.push_back(int'(payload[3:1]));
+          busy_check_value.push_back(payload[0]);
+        end
         default:
           fail($sformatf("event %0d has unknown kind %0d", i, kind));
       endcase
@@ -476,6 +485,16 @@ module tpmi_slice_tb;
       rst_core_n = 1'b0;
       wait_until_ps(core_reset_time[i] + core_reset_length[i]);
       rst_core_n = 1'b1;
+    end
+  endtask
+
+  // A lane's stat_lane_busy bit at a time that the case names, long after the lane's last beat
+  task automatic check_busy_bits();
+    for (int i = 0; i < busy_check_time.size(); i++) begin
+      wait_until_ps(busy_check_time[i]);
+      if (stat_lane_busy[busy_check_lane[i]] !== busy_check_value[i])
+        fail($sformatf("stat_lane_busy %02h, lane %0d should be %0s", stat_lane_busy,
+                       busy_check_lane[i], busy_check_value[i] ? "busy" : "idle"));
     end
   endtask
 
@@ -633,6 +652,7 @@ module tpmi_slice_tb;
     fork
       replay_core_resets();
       replay_ing_resets();
+      check_busy_bits();
     join_none
 
     wait_until_ps(end_ps);
