@@ -471,6 +471,10 @@ class SliceCase:
     def end(self, time_ps):
         self.events.append((time_ps, model.SLICE_END, 0))
 
+    def busy_check(self, time_ps, lane, busy):
+        self.events.append((time_ps, model.SLICE_BUSY_CHECK,
+                            lane << 1 | int(busy)))
+
     def occasion(self, ue, time_ps, spacing=model.UE_BEAT_SPACING_CYCLES,
                  beats=(0, BEATS), samples=None, indices=None):
         """Place beats [from, to) of an occasion of ue, or the beats of the
@@ -747,7 +751,8 @@ def slice_handover():
 def slice_sparse():
     case = SliceCase("sparse")
     case.write(300 * NS, model.REG_MAP_FIRST,
-               map_registers({45: (1, 3), 22: (6, 2)}))
+               map_registers({45: (1, 3), 22: (6, 2), 37: (4, 5), 50: (4, 0),
+                              51: (4, 2)}))
     case.write(310 * NS, model.REG_FILTER_WEIGHT, [128])
     case.strobe(700 * NS)
 
@@ -788,10 +793,57 @@ def slice_sparse():
     done = case.occasion(22, done + 300 * NS, indices=range(112, BEATS),
                          samples=samples)
     done = case.occasion(22, done)
-
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+
+    # Lane 4 drops the first beat of one occasion of UE 37 and, later, the
+    # last beat of another.
+    done = case.occasion(37, done + 1000 * NS, indices=HELD_PATTERN)
+    done = held_occasions(case, 37, 50, done + 1000 * NS,
+                          list(range(5)) + [BEATS - 1])
+    paced = case.last_cycle[37] + model.UE_BEAT_SPACING_CYCLES
+    opening = case.occasion(37, model.ingress_time(paced), indices=[0])
+    case.busy_check(opening + 1200 * NS, 4, False)
+    done = case.occasion(37, opening + 1300 * NS,
+                         indices=list(range(1, 16)) + [BEATS - 1])
+    done = case.occasion(37, done + 1000 * NS, indices=HELD_PATTERN)
+
+    done = held_occasions(case, 37, 51, done + 1000 * NS,
+                          list(range(6)) + [BEATS - 1])
+    case.busy_check(done + 1200 * NS, 4, True)
+    done = case.occasion(37, done + 1300 * NS, indices=HELD_PATTERN)
+    case.busy_check(done + 1200 * NS, 4, False)
+
+    done = case.read(done + 1300 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
+
+
+# Group 0 and group 32, closed in the last two beats
+HELD_PATTERN = list(range(16)) + [BEATS - 1]
+
+
+def held_occasions(case, ue, short_ue, time_ps, indices):
+    """A continuing occasion of ue, a two-beat occasion of short_ue right
+    behind it on the same lane, then ue's occasion of the given beats, whose
+    first row the lane holds until the scorer has finished the continuing
+    one.
+
+    The short occasion's rows have left the row FIFO by about 50 ns after
+    ue's last beat at the port (10 ns to the lane, at most 24 cycles between
+    occasions and 13 for four rows), and since the short occasion cannot end
+    before the scorer has scored group 32 and written back the continuing
+    occasion's scores, no row behind it starts before about 120 ns. ue's
+    fifth beat arrives after 72 ns, so six beats fill the tap and the FIFO's
+    12 rows, and every later beat up to 100 ns finds the tap full and is
+    dropped, with at least 20 ns to spare on either side."""
+    case.occasion(ue, time_ps, indices=HELD_PATTERN)
+    last = case.last_cycle[ue]
+    case.occasion(short_ue, model.ingress_time(last + 1),
+                  indices=[0, BEATS - 1])
+    fifth = model.ingress_cycle(model.ingress_time(last)
+                                + model.HOLD_CLEAR_PS)
+    return case.occasion(ue, model.ingress_time(
+        fifth - 4 * model.UE_BEAT_SPACING_CYCLES), indices=indices)
 
 
 def slice_backlog():
