@@ -503,9 +503,11 @@ interface allows. An occasion of only a few PRBs ends before the scorer has
 finished the occasion before it, and the next first row then waits for the
 scorer, up to about 60 cycles. At the upstream pace the tap can overflow
 during that wait, and the beats it drops are counted, flagged and clear
-their slot. The reference model follows the tap only through bursts of zero
-rows, whose outcome does not depend on which beats are lost, so the test
-cases keep short occasions far enough apart.
+their slot. The reference model follows the tap through bursts of zero
+rows, whose outcome does not depend on which beats are lost, and through
+one such wait behind a two-beat occasion, where the test cases place the
+lost beats well inside the wait. Elsewhere they keep short occasions far
+enough apart.
 
 The channel stores are read once a group, at the group's first row, into a
 reference register, and written once a group after its closing row. Each
