@@ -650,6 +650,22 @@ def slice_adjacent():
     done = case.occasion(6, after)
     done = case.occasion(13, done + 100 * NS)
 
+    # With the hysteresis far above any score difference, every continuing
+    # occasion keeps its slot's stored precoder, so each result shows which
+    # precoder the scorer read back as current. UE 6 follows UE 5 on lane 2
+    # 20 to 79 ingress cycles after UE 5's last beat, so that its state read
+    # at the start meets the scorer's read of UE 5's state word.
+    done = case.write(done + 300 * NS, model.REG_HYSTERESIS, [0xFFFF])
+    case.strobe(done + 300 * NS)
+    done += 600 * NS
+    pattern = list(range(14)) + [BEATS - 1]
+    for delay in range(20, 80):
+        case.occasion(5, done, indices=pattern)
+        done = case.occasion(6, model.ingress_time(case.last_cycle[5]
+                                                   + delay),
+                             indices=pattern)
+        done += 200 * NS
+
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
