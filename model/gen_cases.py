@@ -652,17 +652,23 @@ def slice_adjacent():
 
     # With the hysteresis far above any score difference, every continuing
     # occasion keeps its slot's stored precoder, so each result shows which
-    # precoder the scorer read back as current. UE 6 follows UE 5 on lane 2
-    # 20 to 79 ingress cycles after UE 5's last beat, so that its state read
-    # at the start meets the scorer's read of UE 5's state word.
+    # precoder the scorer read back as current. UE 10 joins UE 9 on lane 4
+    # and follows it 20 to 79 ingress cycles after UE 9's last beat, so that
+    # its state read at the start meets the scorer's read of UE 9's state
+    # word.
+    entries[10] = (4, 5)
     done = case.write(done + 300 * NS, model.REG_HYSTERESIS, [0xFFFF])
+    done = case.write(done + 10 * NS, model.REG_MAP_FIRST,
+                      map_registers(entries))
     case.strobe(done + 300 * NS)
-    done += 600 * NS
+    done = case.occasion(10, done + 600 * NS,
+                         indices=list(range(16)) + [BEATS - 1])
+    done += 200 * NS
     pattern = list(range(14)) + [BEATS - 1]
     for delay in range(20, 80):
-        case.occasion(5, done, indices=pattern)
-        done = case.occasion(6, model.ingress_time(case.last_cycle[5]
-                                                   + delay),
+        case.occasion(9, done, indices=pattern)
+        done = case.occasion(10, model.ingress_time(case.last_cycle[9]
+                                                    + delay),
                              indices=pattern)
         done += 200 * NS
 
