@@ -12,9 +12,9 @@ Two revisions exist. The base revision is the signed-off layout. The ceded
 revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
-the same lanes and, but for 13 buffers and 12 resized buffers, the same
+the same lanes and, but for 4 buffers added and 4 resized, the same
 netlist. Figures marked "release run" come from the clean-checkout ``make
-signoff`` of release 1.0 (commit ``f3c84dc``), in which every level and
+signoff`` of release 1.1 (commit ``3d4dbf9``), in which every level and
 both revisions passed sign-off.
 
 Hand-off folder
@@ -261,7 +261,8 @@ revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
 net. The static drop at sign-off was 8.2 mV (1.17%) in each revision
 (release run), within the slice's share of 2.4%. The slice draws about
-329 mW in the sign-off workload, 313 mW of it in the lanes.
+329 mW in the sign-off workload (328.5 mW in the base revision, 328.6 mW in
+the ceded one), 313 mW of it in the lanes.
 
 Routing over the slice
 ----------------------
@@ -309,8 +310,8 @@ What changed between the revisions
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +36.6 ps at SS, hold +15.2 ps at FF in the functional mode
-       (release run)
+     - setup +16.7 ps at SS in both revisions, hold at FF +9.7 ps against
+       the base's +10.6 ps in both modes (release run)
 
 Changes from release 1.0 to 1.1
 -------------------------------

@@ -243,8 +243,9 @@ empty, and its engineering change now runs the same grid script.
 The cost is one row of 777.6 um, 210 um2 or 0.3% of the strip's rows (324
 rows in place of 325). The 156 M9 straps and the supply pins on them are
 cut at the south edge and end 9 nm above the top row at the north, so each
-supply pin is 0.27 um shorter than in 1.0. The drop that sign-off reads from the bump array is given
-with the run's figures in the README. The placement is redone from the new
+supply pin is 0.27 um shorter than in 1.0. The static drop at sign-off is
+unchanged, 1.17% (8.2 mV) in the release run of 1.1 as in 1.0. The
+placement is redone from the new
 core, so the tree and the repairs come out differently: sign-off's setup
 slack at SS went from +37.9 to +16.7 ps, for the same constraints and tree
 settings (the timing run of ``runs/die-check.rst``).

@@ -292,6 +292,15 @@ figures before and after.
      - 0 (router)
      - nothing outside the die on any level
      - ``die-check.rst``
+   * - make signoff, clean checkout, commit 3d4dbf9 (release 1.1)
+     - lane, base slice and ceded slice SIGNOFF PASS with ``--release``
+     - +30.5 / +16.7 / +16.7
+     - 0
+     - +8.5 / +10.6 / +9.7
+     - 0
+     - 0
+     - 207,852 and 195,255 um2 dies, nothing outside any die
+     - ``make-signoff.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

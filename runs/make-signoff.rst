@@ -319,3 +319,114 @@ of the ceded revision: setup +48.6 ps out of the lanes at SS, hold +11.1 ps
 over the flat slice at FF. The record check compared every
 revision's figures with ``runs/signoff.csv``, which the run left unchanged.
 The DRC deck, as in every run, covers a fifth of the die's windows.
+
+Release run, commit ``3d4dbf9`` (release 1.1)
+---------------------------------------------
+
+``make signoff SLICE_SIGNOFF_JOBS=10`` in a fresh clone, with ``build/``
+linked to an empty folder and an empty ``HOME``. Every sign-off run used
+``--release``, and every step passed in 122 minutes. The slice runs
+compared their figures with the record that commit ``aec700d`` wrote from
+runs of the checks whose figures moved (placement, routing, power, slack,
+bench), beside a lane run that passed whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 18
+   * - lane-signoff (lane to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 927
+   * - lane-routed-check, lane-final-views, lane-clock-report
+     - passed
+     - 15
+   * - four-state, scan-shift-lane
+     - passed
+     - 2
+   * - slice-check
+     - passed
+     - 39
+   * - slice-signoff (base revision to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 3,220
+   * - scan-shift-slice, flat-timing
+     - passed
+     - 34
+   * - eco-ceded (the engineering change)
+     - passed
+     - 96
+   * - die-checks (lane and both revisions)
+     - passed
+     - 58
+   * - ceded-checks
+     - passed
+     - 52
+   * - ceded-signoff (whole run)
+     - passed, SIGNOFF PASS
+     - 2,582
+   * - scan-shift-ceded, flat-timing-ceded
+     - passed
+     - 46
+   * - handoff (both folders, abstracts inside their boxes, read back)
+     - passed
+     - 248
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2713 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS slice: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS slice_ceded: 32 passed; not applicable: antenna, faults
+    PASS lef/outside: 7624 pin shapes and 2791072 obstructions of tpmi_slice within its 777.6 x 267.3 um box
+    PASS lef/outside: 7364 pin shapes and 2646001 obstructions of tpmi_slice within its 777.6 x 251.1 um box
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - ceded revision
+   * - setup at SS
+     - +16.7 ps
+     - +16.7 ps
+   * - hold at FF, func and shift
+     - +10.6 ps
+     - +9.7 ps
+   * - port skew at SS
+     - 28.8 ps
+     - 27.5 ps
+   * - clock skew, clock slew at TT
+     - 94 ps, 54.6 ps
+     - 93 ps, 54.8 ps
+   * - static drop
+     - 1.17% (8.2 mV)
+     - 1.17% (8.2 mV)
+   * - power in the workload
+     - 328.5 mW
+     - 328.6 mW
+   * - DRC markers outside the stock rules, LVS
+     - 0, clean
+     - 0, clean
+   * - cells placed in the top
+     - 47,785
+     - 47,789 (4 added, 4 resized, 4,401 moved)
+   * - coverage, lines and branches
+     - 98.7%, 97.5%
+     - 98.7%, 97.5%
+   * - mutants, all and control
+     - 86.7%, 85%
+     - 86.7%, 85%
+   * - hand-off read-back, worst setup at SS and hold at FF
+     - +16.5 ps, +10.6 ps
+     - +16.6 ps, +9.8 ps
+
+The lane gave release 1.0's figures again. Every slice figure equals the
+record runs' and the working build's. The surviving mutants are 10, 11, 12,
+21, 103, 104 and 106, as in 1.0. The DRC deck, as in every run, covers a
+fifth of the die's windows.

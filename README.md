@@ -11,11 +11,12 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.1 candidate.** This commit is the one that the clean-checkout
-`make signoff` of release 1.1 builds; its result goes into
-`runs/make-signoff.rst` and here. Until then the figures below come from
-the record runs of this commit's layouts (`runs/signoff.csv`). Release 1.0
-was commit `f3c84dc`. Two revisions are handed off. The base revision is
+**Release 1.1 is commit `3d4dbf9`.** The clean-checkout `make signoff`
+run of that commit gave SIGNOFF PASS at lane level, for the base slice and
+for the ceded slice, all three with `--release`, and every project check
+of the run passed (`runs/make-signoff.rst`, "Release run, commit
+3d4dbf9"). Later commits change only documents, records and pictures.
+Release 1.0 was commit `f3c84dc`. Two revisions are handed off. The base revision is
 777.6 x 267.3 um. The ceded revision gives its north 16.2 um to the
 neighbouring slice (777.6 x 251.1 um) and is made as an engineering change
 on the base revision's routed database (`eco/`). `doc/integration.rst`
@@ -48,9 +49,10 @@ next occasion reads (design review finding DR-02).
 
 ## Targets and results
 
-Figures come from the record runs of this commit's layouts (sign-off's
-timing, placement, routing and power groups; `runs/signoff.csv`), until the
-release run replaces them, unless the last column names another run. The lane
+Figures come from the release run, the clean-checkout `make signoff` of
+commit `3d4dbf9` (`runs/make-signoff.rst`; recorded in `runs/signoff.csv`),
+unless the last column names another run. The lane is release 1.0's,
+unchanged, and gave the same figures. The lane
 is release 1.0's, unchanged. Slack is the
 worst over both modes and every corner unless a corner is named.
 
@@ -61,7 +63,7 @@ worst over both modes and every corner unless a corner is named.
 | hold | 0, aim 10 ps at FF for the slice | +26.5 ps at SS, +8.5 ps at FF | +10.6 ps at FF | +9.7 ps at FF (func and shift) | release run |
 | port skew at SS | 50 ps | 7.5 ps | 28.8 ps | 27.5 ps | release run |
 | clock slew at TT | 60 ps | 32.4 ps | 54.6 ps | 54.8 ps | release run |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | in the release run | in the release run | release run |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.17% (8.2 mV) | 1.17% (8.2 mV) | release run |
 | DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
 | LVS | clean | pass | pass | pass | release run |
 | die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release run |
@@ -77,7 +79,7 @@ worst over both modes and every corner unless a corner is named.
 | lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
 | shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
 | coverage | 90% lines and branches | 97.9% / 96.4% | 98.7% / 97.5% | 98.7% / 97.5% | release run |
-| mutants | 85% of 30, 70% of 20 in control | 90% / 90% | 86.7% / 80% | 86.7% / 80% | release run |
+| mutants | 85% of 30, 70% of 20 in control | 90% / 90% | 86.7% / 85% | 86.7% / 85% | release run |
 | scan chains | every chain shifts | 4 chains | 40 chains, 0 faults | 40 chains, 0 faults | `make signoff` |
 | flat timing across the hierarchy | no miss | | setup +16.9 ps, hold +23.5 ps at the lane boundary | setup +17.1 ps, hold +23.5 ps at the lane boundary | `make signoff` |
 | hand-off folders | build and read back | | built, every read-back check passed | built, every read-back check passed | `make handoff` |
@@ -99,7 +101,7 @@ levels with nothing outside any die, the ceded revision as an engineering
 change on the base revision's database with its own sign-off
 configuration, frozen table and checks, the hand-off folders of both
 revisions with sign-off's parasitics and their read-back, the integration
-notes, release 1.0 (`f3c84dc`) and release 1.1. `signoff/pending` is empty.
+notes, release 1.0 (`f3c84dc`) and release 1.1 (`3d4dbf9`). `signoff/pending` is empty.
 
 Open:
 
@@ -136,8 +138,8 @@ Open:
   keeps 20 ns inside both ends of the measured window. A last beat and the
   next first beat both lost, and a first row taken in the cycle a tap's
   clear reaches the lane, are not exercised.
-- Mutants that survive the slice bench (no test added yet): 10, 11, 12, 21,
-  103, 104 and 106, as in 1.0, and 108, drawn for the first time.
+- Mutants that survive the slice bench in the release run (no test added
+  yet): 10, 11, 12, 21, 103, 104 and 106, as in 1.0.
 - The stall run (results dropped while the results queue is full) runs as
   an extra bench in the coverage and mutant checks, not in the bench check.
 
