@@ -498,16 +498,93 @@ for a repeated slot, its state passes straight from the accumulators to
 the new occasion. The scorer and the score write-back of the previous
 occasion then run alongside the new occasion's first group.
 
-The 24-cycle bound holds for full-band occasions, which is all the
-interface allows. An occasion of only a few PRBs ends before the scorer has
-finished the occasion before it, and the next first row then waits for the
-scorer, up to about 60 cycles. At the upstream pace the tap can overflow
-during that wait, and the beats it drops are counted, flagged and clear
+Scorer occupancy
+^^^^^^^^^^^^^^^^
+
+The scorer takes jobs in order from a four-entry queue and runs one at a
+time. A group job reads each of the four streams back from its channel
+store (a read, a wait and a capture cycle) and scores the ``Q = 16``
+precoders four a cycle, then drains its pipeline for 3 cycles, and the
+scorer spends one cycle taking each job. An end job reads the stored
+precoder (3 cycles), reads and smooths the ``Q / 2`` score words (4 cycles
+a word), drains (3), ranks the ``Q`` sums one a cycle, decides and issues
+the result (3), and writes the ``Q / 2`` score words and the state word.
+A new slot reads nothing back. Counting the cycle in which each job is
+taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - cycles
+   * - group, ``G``
+     - ``1 + 4 (3 + Q / 4) + 3 = 32``
+   * - end of a continuing occasion, ``E``
+     - ``2 + 3 + 4 (Q / 2) + 3 + Q + 3 + Q / 2 + 1 = 68``
+   * - end of a new occasion, ``E``
+     - ``2 + Q + 3 + Q / 2 + 1 = 30``
+
+A score read that meets a reference read or a filter write on its store
+waits a cycle. Counted from the start of an occasion's last row, the filter
+pushes the group 32 job at cycle 8, the scorer takes it at cycle 9, and the
+occasion pushes its end job at cycle 14, once the loop has drained. The
+scorer is done at ``9 + G + E``, cycle 109 for a continuing slot and 71
+for a new one. A full-band occasion keeps the scorer busy for
+``33 G + E = 1,124`` of its 3,872 cycles, about 29%. Its groups close at
+least 32 rows (117 cycles) apart, so a group job never waits behind
+another, and the scorer has finished an occasion long before the next
+full-band occasion can end. With the occasions that the interface allows,
+no row ever waits for the scorer.
+
+Waiting for the scorer
+^^^^^^^^^^^^^^^^^^^^^^
+
+An occasion ends only after the scorer has finished the occasion before
+it. When beats are lost, upstream or at a tap, a short occasion can reach
+its last row earlier. It then waits in the lane after its loop has drained,
+and the next first row waits at the head of the row FIFO. If the scorer
+takes a group job at cycle ``tc + 9``, after that group's closing row
+started at ``tc``, and then runs ``n`` group jobs and the end job back to
+back, the held first row starts at
+
+``tc + 9 + n G + E + 10 = tc + 19 + 32 n + E``,
+
+or 2 cycles earlier when its slot is new or repeats, because the state
+store is then not read. Behind the short occasion's last row the first row
+waits ``11 + W + 10`` cycles, where 11 cycles drain the loop and 10 end the
+occasion and load the next state, as between any two occasions, and ``W``
+is the time by which the scorer finishes after the loop has drained.
+
+For example, in the slice test case ``sparse`` a continuing occasion
+closes group 0 and, one beat later, group 32 (``n = 2``, its last row at
+``tc + 9``). A two-beat occasion of a new slot follows at once, its last
+row at ``tc + 39``. The scorer is done at ``tc + 141``, and the held first
+row starts at ``tc + 151``, 112 cycles after the short occasion's last row
+(``W = 91``). With group 32 alone pending (``n = 1``) the first row starts
+119 cycles after the continuing occasion's last row and 89 after the short
+one's (``W = 68``). A short occasion holds the next first row when its
+last row starts less than ``9 + n G + E - 11`` cycles after ``tc``, so
+below about 20 rows for ``n = 1`` at the upstream pace. A simulator run of
+the ``sparse`` case with lane 4's signals logged gave these cycles exactly
+at both of its held first rows, and its ``workload`` run gave ``E`` and the
+1,124 cycles of a full-band occasion on lane 0.
+
+At the upstream pace the tap and the row FIFO fill with 12 rows during that
+wait, and the beats that follow are dropped, counted and flagged and clear
 their slot. The reference model follows the tap through bursts of zero
 rows, whose outcome does not depend on which beats are lost, and through
 one such wait behind a two-beat occasion, where the test cases place the
 lost beats well inside the wait. Elsewhere they keep short occasions far
 enough apart.
+
+The four-entry queue limits how far the scorer can fall behind. Closing
+rows can follow each other every 8 cycles when the rows between them are
+lost, while each group job takes 32. An occasion that closes five or more
+groups in a row with the beats between them lost, at the upstream pace,
+overflows the queue, and the lane then gives wrong scores or no result at
+all. This was seen in lane testbench runs of scratch cases, which are not
+committed. The occasions that the interface allows close their groups at
+least 117 cycles apart and never come near it.
 
 The channel stores are read once a group, at the group's first row, into a
 reference register, and written once a group after its closing row. Each

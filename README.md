@@ -132,12 +132,18 @@ Open:
 - Beats that upstream never sends, or that the ingress buffer loses with an
   ingress clock faster than stated, clear no slot, so upstream must send
   every closing beat of a slot's first occasion.
-- The lost-beat bench cases rest on a wait for the scorer that the bench
-  measured at about 110 cycles behind a continuing occasion, where the
-  specification's "Lane timing" says up to about 60. The reference model
-  keeps 20 ns inside both ends of the measured window. A last beat and the
-  next first beat both lost, and a first row taken in the cycle a tap's
-  clear reaches the lane, are not exercised.
+- A last beat and the next first beat both lost, and a first row taken in
+  the cycle a tap's clear reaches the lane, are not exercised. The held
+  first rows of the lost-beat cases wait 112 cycles behind a two-beat
+  occasion, as the specification's "Lane timing" derives, and the
+  reference model keeps 20 ns inside both ends of that window.
+- The scorer's four-entry job queue overflows when an occasion closes five
+  or more groups in a row with the beats between them lost, and the lane
+  then gives wrong scores or no result, where the interface's "Lost beats"
+  promises the reference model's result. Full-band occasions close groups
+  at least 117 cycles apart and never reach it, so the requirements hold.
+  The frozen RTL is unchanged, and no committed case sends such an
+  occasion.
 - Mutants that survive the slice bench in the release run (no test added
   yet): 10, 11, 12, 21, 103, 104 and 106, as in 1.0.
 - The stall run (results dropped while the results queue is full) runs as
