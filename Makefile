@@ -304,4 +304,5 @@ include eco/eco.mk
 include flow/handoff/handoff.mk
 include flow/die/die.mk
 include flow/ceded/checks.mk
+include flow/analysis/analysis.mk
 include ci.mk
