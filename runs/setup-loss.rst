@@ -70,8 +70,12 @@ endpoints, on estimated wires before routing and on the router's own
 extraction after it. The placement stage is timed with ideal clocks, as
 its repair saw it. The router's timer and OpenSTA agree on the 1.0 build
 within 1.5 ps for setup and 0.5 ps for hold on ``res_ready``. The sign-off
-command's slack group was started on both builds but had not finished
-when this record was written, so its figures are not given here.
+command's slack group (``signoff run signoff/slice.toml --only slack``,
+36 of 36 items passed on each) gives the same worst figures to the
+hundredth of a picosecond::
+
+    1.0 build: figures: period_ns=1 setup_slack_ns=0.003149 hold_slack_ns=0.015325
+    1.1 build: figures: period_ns=1 setup_slack_ns=0.006032 hold_slack_ns=0.016873
 
 Worst paths at SS
 -----------------
