@@ -1,6 +1,7 @@
 # Baize-TPMI build
 
 include tools/tools.mk
+include tools/extract.mk
 
 .DEFAULT_GOAL := lane-place
 
@@ -20,6 +21,11 @@ define stamp
 @{ sha256sum $(2); echo '$(3)'; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
+
+# Sign-off's parasitics of a routed DEF, one extraction for every corner
+# $(call extract_layout,DEF,LEFS,SPEF)
+extract_layout = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_DEF=$(abspath $(1)) EXTRACT_LEFS="$(2)" \
+  EXTRACT_SPEF=$(abspath $(3)) $(call extract_script,flow/extract.tcl) > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
 
 # ---------------------------------------------------------------- lane
 
@@ -165,24 +171,27 @@ $(LANE_STAMPS)/finish: $(LANE_RESULTS)/5_route.odb FORCE
 $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/finish
 	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(LANE_BUILD)/finish.log 2>&1 || { tail -20 $(LANE_BUILD)/finish.log; exit 1; }
 
-# timing of each stage, one corner a session
+# timing of each stage, one corner a session, the finished lane in each mode
 LANE_REPORTS := $(LANE_BUILD)/reports
 LANE_STAGE_CORNERS := SS FF
 lane_stage_db = $(LANE_RESULTS)/$(if $(filter cts,$(1)),4_cts,$(if $(filter global_route,$(1)),5_1_grt,6_final)).odb
-lane_stage_wires = $(if $(filter cts,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,extracted))
+lane_stage_wires = $(if $(filter cts,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,$(CURDIR)/$(LANE_FINAL)/tpmi_lane.spef))
+lane_stage_modes = $(if $(filter finish,$(1)),func shift,func)
 
-$(LANE_REPORTS)/%/summary.txt: $(LANE_STAMPS)/% flow/lane/report_stage.tcl flow/lane/corner.tcl $(LANE_SDC)
+$(LANE_REPORTS)/%/summary.txt: $(LANE_STAMPS)/% flow/lane/report_stage.tcl flow/lane/corner.tcl $(LANE_SDC) $(LANE_SHIFT_SDC)
 	@mkdir -p $(@D)
-	for corner in $(LANE_STAGE_CORNERS); do \
-	  LANE_DB=$(CURDIR)/$(call lane_stage_db,$*) LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_REPORTS=$(CURDIR)/$(@D) \
-	    LANE_CORNER=$$corner LANE_WIRES=$(call lane_stage_wires,$*) \
-	    $(LANE_LOCK) $(call run_layout_script,flow/lane/report_stage.tcl) > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	for mode in $(call lane_stage_modes,$*); do \
+	  for corner in $(LANE_STAGE_CORNERS); do \
+	    tag=$$corner; test $$mode = func || tag=$${mode}_$$corner; \
+	    LANE_DB=$(CURDIR)/$(call lane_stage_db,$*) LANE_SDC=$(CURDIR)/constraints/lane_$$mode.sdc LANE_REPORTS=$(CURDIR)/$(@D) \
+	      LANE_CORNER=$$corner LANE_TAG=$$tag LANE_WIRES=$(call lane_stage_wires,$*) \
+	      $(LANE_LOCK) $(call run_layout_script,flow/lane/report_stage.tcl) > $(@D)/$$tag.log 2>&1 || { tail -20 $(@D)/$$tag.log; exit 1; }; \
+	  done; \
 	done
-	cat $(foreach corner,$(LANE_STAGE_CORNERS),$(@D)/summary_$(corner).txt) > $@
+	cat $(foreach mode,$(call lane_stage_modes,$*),$(foreach corner,$(LANE_STAGE_CORNERS),$(@D)/summary_$(if $(filter func,$(mode)),,$(mode)_)$(corner).txt)) > $@
 
 $(LANE_REPORTS)/cts/summary.txt: $(LANE_RESULTS)/4_cts.odb
 $(LANE_REPORTS)/global_route/summary.txt: $(LANE_RESULTS)/5_1_grt.odb
-$(LANE_REPORTS)/finish/summary.txt: $(LANE_RESULTS)/6_final.gds
 
 .PHONY: lane-cts lane-grt lane-route
 lane-cts: $(LANE_REPORTS)/cts/summary.txt
@@ -204,6 +213,17 @@ $(LANE_FINAL)/tpmi_lane.def: $(LANE_RESULTS)/6_final.gds
 	cp $< $(@D)/tpmi_lane.gds
 	cp $(LANE_RESULTS)/6_final.def $@
 
+# sign-off's parasitics of the routed lane, which the flow's timing of it reads
+LANE_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+$(LANE_STAMPS)/extract: $(LANE_FINAL)/tpmi_lane.def FORCE
+	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.def flow/extract.tcl tools/extract.mk,$(LANE_MACRO_LEFS))
+
+$(LANE_FINAL)/tpmi_lane.spef: $(LANE_STAMPS)/extract
+	$(call extract_layout,$(LANE_FINAL)/tpmi_lane.def,$(LANE_MACRO_LEFS),$@)
+
+$(LANE_REPORTS)/finish/summary.txt: $(LANE_FINAL)/tpmi_lane.spef
+
 .PHONY: lane-final
 lane-final: $(LANE_FINAL)/tpmi_lane.def $(LANE_REPORTS)/finish/summary.txt
 	@cat $(LANE_REPORTS)/finish/summary.txt
@@ -224,10 +244,10 @@ lane-routed-check: $(LANE_FINAL)/tpmi_lane.def
 LANE_CLOCK_REPORTS := $(LANE_REPORTS)/clock
 
 .PHONY: lane-clock-report
-lane-clock-report: $(LANE_FINAL)/tpmi_lane.def
+lane-clock-report: $(LANE_FINAL)/tpmi_lane.spef
 	@mkdir -p $(LANE_CLOCK_REPORTS)
 	@for corner in SS FF; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_DATABASE=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb CLOCK_PARASITICS=extracted \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_DATABASE=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb CLOCK_PARASITICS=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.spef \
 	    CLOCK_CORNER=$$corner CLOCK_SDC=$(CURDIR)/$(LANE_SDC) CLOCK_REPORT=$(CURDIR)/$(LANE_CLOCK_REPORTS)/clock_final_$$corner.txt \
 	    CLOCK_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" \
 	    $(call run_layout_script,flow/clock_report.tcl) > $(LANE_CLOCK_REPORTS)/clock_final_$$corner.log 2>&1 \
@@ -235,14 +255,15 @@ lane-clock-report: $(LANE_FINAL)/tpmi_lane.def
 	  cat $(LANE_CLOCK_REPORTS)/clock_final_$$corner.txt; \
 	done
 
-# views of the routed lane for the slice, one corner a session, with extracted wires and the real tree
-$(LANE_STAMPS)/final_views: $(LANE_FINAL)/tpmi_lane.def FORCE
-	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_SDC) flow/lane/final_views.tcl flow/lane/corner.tcl,$(LANE_CORNERS))
+# views of the routed lane for the slice, one corner a session, on sign-off's parasitics and the real tree
+$(LANE_STAMPS)/final_views: $(LANE_FINAL)/tpmi_lane.spef FORCE
+	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_FINAL)/tpmi_lane.spef $(LANE_SDC) flow/lane/final_views.tcl flow/lane/corner.tcl,$(LANE_CORNERS))
 
 $(LANE_VIEWS)/tpmi_lane_ss.lib: $(LANE_STAMPS)/final_views
 	@mkdir -p $(@D)
 	for corner in $(LANE_CORNERS); do \
-	  LANE_DB=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) LANE_CORNER=$$corner \
+	  LANE_DB=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb LANE_SPEF=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.spef \
+	    LANE_SDC=$(CURDIR)/$(LANE_SDC) LANE_VIEWS=$(CURDIR)/$(@D) LANE_CORNER=$$corner \
 	    $(LANE_LOCK) $(call run_layout_script,flow/lane/final_views.tcl) > $(@D)/final_$$corner.log 2>&1 || { tail -20 $(@D)/final_$$corner.log; exit 1; }; \
 	done
 
@@ -305,4 +326,5 @@ include flow/handoff/handoff.mk
 include flow/die/die.mk
 include flow/ceded/checks.mk
 include flow/analysis/analysis.mk
+include tools/probe-routed-repair.mk
 include ci.mk

@@ -67,17 +67,18 @@ scan-shift-slice: $(SCAN_MODELS)/cells.f $(SCAN_SLICE_NETLIST) $(SCAN_LANE_NETLI
 	$(call scan_shift,slice,tpmi_slice,$(SCAN_SLICE_NETLIST) $(SCAN_LANE_NETLIST))
 
 # flat timing
-# A routed netlist's SPEF lies beside it. Placed netlists are timed without parasitics.
+# Routed netlists are timed on sign-off's parasitics of their final DEF,
+# placed netlists without parasitics.
 FLAT_BUILD := build/flat-timing
 FLAT_LANE_NETLIST ?= $(SCAN_LANE_NETLIST)
 FLAT_SLICE_NETLIST ?= $(SCAN_SLICE_NETLIST)
-FLAT_LANE_SPEF ?= $(wildcard $(FLAT_LANE_NETLIST:.v=.spef))
-FLAT_SLICE_SPEF ?= $(wildcard $(FLAT_SLICE_NETLIST:.v=.spef))
+FLAT_LANE_SPEF ?= $(if $(wildcard $(SCAN_LANE_LAYOUT)/6_final.v),$(LANE_FINAL)/tpmi_lane.spef)
+FLAT_SLICE_SPEF ?= $(if $(wildcard $(SCAN_SLICE_LAYOUT)/6_final.v),$(SLICE_FINAL)/tpmi_slice.spef)
 FLAT_SDC_DIR ?= constraints
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
-flat-timing: $(FLAT_LANE_NETLIST) $(FLAT_SLICE_NETLIST)
+flat-timing: $(FLAT_LANE_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_LANE_SPEF)
 	@mkdir -p $(FLAT_BUILD)
 	@sha256sum $(FLAT_SLICE_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_LANE_SPEF) > $(FLAT_BUILD)/inputs.txt
 	@status=0; \

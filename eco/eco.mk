@@ -29,7 +29,8 @@ $(ECO_BUILD)/1_outline.odb: $(ECO_BUILD)/3_route.odb
 
 # repair on extracted wires and fill, into the finishing stage of the flow
 $(ECO_STAMPS)/repair: $(ECO_BUILD)/3_route.odb FORCE
-	$(call stamp,$@,$(ECO_BUILD)/3_route.odb $(ECO_LOAD_FILES) eco/repair.tcl $(SLICE_ROUTE_ECO),$(SLICE_THREADS))
+	$(call stamp,$@,$(ECO_BUILD)/3_route.odb $(ECO_LOAD_FILES) eco/repair.tcl $(SLICE_ROUTE_ECO) flow/slice/signoff_repair.tcl \
+	  flow/extract.tcl tools/extract.mk,$(SLICE_THREADS))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/repair
 	mkdir -p $(ECO_RESULTS)
@@ -46,8 +47,9 @@ $(ECO_FINAL)/tpmi_slice.def: $(ECO_RESULTS)/6_1_fill.odb $(SLICE_LANE_GDS)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/tpmi_slice.odb
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/tpmi_slice.gds
 	cp $(ECO_RESULTS)/6_final.def $@
-	$(call slice_stage_timing,$(ECO_FINAL)/tpmi_slice.odb,extracted,final,ceded)
-	$(call slice_clock_report,$(ECO_FINAL)/tpmi_slice.odb,extracted,final,ceded)
+	$(call extract_layout,$@,$(abspath $(SLICE_LANE_LEF)),$(ECO_FINAL)/tpmi_slice.spef)
+	$(call slice_stage_timing,$(ECO_FINAL)/tpmi_slice.odb,$(abspath $(ECO_FINAL))/tpmi_slice.spef,final,ceded,func shift)
+	$(call slice_clock_report,$(ECO_FINAL)/tpmi_slice.odb,$(abspath $(ECO_FINAL))/tpmi_slice.spef,final,ceded)
 
 .PHONY: eco-ceded
 eco-ceded: $(ECO_FINAL)/tpmi_slice.def
@@ -70,4 +72,5 @@ scan-shift-ceded: $(ECO_FINAL)/tpmi_slice.def
 	$(MAKE) --no-print-directory scan-shift-slice SCAN_SLICE_LAYOUT=$(ECO_RESULTS) SCAN_BUILD=build/scan-ceded
 
 flat-timing-ceded: $(ECO_FINAL)/tpmi_slice.def
-	$(MAKE) --no-print-directory flat-timing SCAN_SLICE_LAYOUT=$(ECO_RESULTS) FLAT_BUILD=build/flat-timing-ceded
+	$(MAKE) --no-print-directory flat-timing SCAN_SLICE_LAYOUT=$(ECO_RESULTS) FLAT_SLICE_SPEF=$(ECO_FINAL)/tpmi_slice.spef \
+	  FLAT_BUILD=build/flat-timing-ceded

@@ -17,12 +17,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(CLOCK_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(CLOCK_REPORT).spef
-  read_spef $::env(CLOCK_REPORT).spef
-} else {
+if {$::env(CLOCK_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_PARASITICS)
 }
 
 set block [ord::get_db_block]
@@ -66,7 +64,7 @@ proc summary {values} {
 }
 
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "corner $corner, $::env(CLOCK_PARASITICS) parasitics, clock arrivals at register clock pins (ps, rising edge, late)"
+puts $report "corner $corner, [expr {$::env(CLOCK_PARASITICS) eq "placement" ? "estimated" : "sign-off's"}] parasitics, clock arrivals at register clock pins (ps, rising edge, late)"
 if {[llength $lanes]} {
   puts $report "lane insertion from its timing view: [format %.1f $lane_delay] ps"
 }
@@ -109,6 +107,62 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set difference [expr {$free_count && $gated_count ? [format %.1f [expr {$gated_mean - $free_mean}]] : "-"}]
     puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8s %8s %10s" $region $count [expr {$high - $low}] \
       $free_low $free_high $gated_low $gated_high $difference $lane_pin $lane_total]
+  }
+}
+
+# clk_core insertion by part at the slice
+# Arrivals at the root's output, the region drivers' outputs, the clock
+# gates' inputs and outputs, and the top's register pins, each min / mean /
+# max. The lanes' part is their published insertion behind their pins.
+proc late_arrival {pins} {
+  lmap pin $pins {get_property $pin arrival_max_rise}
+}
+if {[llength $lanes]} {
+  set parts {}
+  lappend parts [list "root output" [late_arrival [get_pins clk_core_root/Y]]]
+  set region_pins [lmap net [lsort [lmap net [$block getNets] {
+    expr {[regexp {^clk_core_spine(_[01]){3}_net$} [$net getName]] ? [$net getName] : [continue]}
+  }]] {
+    set driver [[$block findNet $net] getFirstOutput]
+    get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  }]
+  lappend parts [list "region drivers" [late_arrival $region_pins]]
+  set gate_inputs {}
+  set gate_outputs {}
+  set nets [list [$block findNet clk_core]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend gate_inputs [get_pins "[$inst getName]/CLK"]
+          lappend gate_outputs [get_pins "[$inst getName]/GCLK"]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  lappend parts [list "clock gate inputs" [late_arrival $gate_inputs]]
+  lappend parts [list "clock gate outputs" [late_arrival $gate_outputs]]
+  set top_registers {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_register_clock == 1"] {
+    if {[get_property [get_property $pin instance] ref_name] ne "tpmi_lane"} {
+      lappend top_registers $pin
+    }
+  }
+  lappend parts [list "top registers" [late_arrival $top_registers]]
+  set lane_pins [lmap lane $lanes {get_pins [lindex $lane 2]/clk_core}]
+  lappend parts [list "lane pins" [late_arrival $lane_pins]]
+  lappend parts [list "lane registers" [lmap time [late_arrival $lane_pins] {expr {$time + $lane_delay}}]]
+  puts $report "clk_core insertion by part (ps): count min mean max"
+  foreach part $parts {
+    lassign [summary [lindex $part 1]] count low mean high
+    puts $report [format "  %-20s %6d %8.1f %8.1f %8.1f" [lindex $part 0] $count $low $mean $high]
   }
 }
 

@@ -38,9 +38,9 @@ setup-loss-final: $(foreach name,$(SETUP_LOSS_NAMES),$(SETUP_LOSS_OUT)/$(name)/f
 define setup_loss_rules
 $(SETUP_LOSS_OUT)/$(1)/tpmi_slice.spef: $(call setup_loss_folder,$(1))/slice/final/tpmi_slice.def
 	mkdir -p $$(@D)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_LEFS=$(call setup_loss_folder,$(1))/lane/views/tpmi_lane.lef \
-	  HANDOFF_DEF=$$< HANDOFF_SPEF=$$(abspath $$@) \
-	  $$(call handoff_extract_script,flow/handoff/extract.tcl) > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_LEFS=$(call setup_loss_folder,$(1))/lane/views/tpmi_lane.lef \
+	  EXTRACT_DEF=$$< EXTRACT_SPEF=$$(abspath $$@) \
+	  $$(call extract_script,flow/extract.tcl) > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 
 # The routed layout's worst 300 paths a group, from which the tables take
 # the ten worst and the other layout's endpoints.

@@ -2,7 +2,7 @@
 
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_STAMPS := $(HANDOFF_BUILD)/stamps
-HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/netlist.tcl flow/handoff/extract.tcl \
+HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/netlist.tcl flow/extract.tcl \
   flow/handoff/constraints.tcl flow/handoff/timing_model.tcl flow/handoff/read_back.tcl \
   flow/slice/write_abstract.tcl flow/slice/check_abstract.py flow/die/lef_die.py
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
@@ -36,15 +36,15 @@ HANDOFF_LANE_VIEWS := $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LA
 
 $(HANDOFF_STAMPS)/lane: FORCE
 	@$(call handoff_inputs,$(LANE_FINAL)/tpmi_lane.odb $(HANDOFF_LANE_VIEWS),make lane-final lane-final-views)
-	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_FINAL)/tpmi_lane.def flow/handoff/netlist.tcl flow/handoff/extract.tcl,)
+	$(call stamp,$@,$(LANE_FINAL)/tpmi_lane.odb $(LANE_FINAL)/tpmi_lane.def flow/handoff/netlist.tcl flow/extract.tcl,)
 
 $(HANDOFF_LANE)/tpmi_lane.spef: $(HANDOFF_STAMPS)/lane
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/tpmi_lane.v
 	$(HANDOFF_ENV) HANDOFF_DATABASE=$(abspath $(LANE_FINAL))/tpmi_lane.odb HANDOFF_NETLIST=$(abspath $(@D))/tpmi_lane.v \
 	  $(call slice_pnr_script,flow/handoff/netlist.tcl) > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
-	$(HANDOFF_ENV) HANDOFF_DEF=$(abspath $(LANE_FINAL))/tpmi_lane.def HANDOFF_LEFS="$(HANDOFF_LEFS_lane)" HANDOFF_SPEF=$(abspath $@) \
-	  $(call handoff_extract_script,flow/handoff/extract.tcl) > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
+	$(HANDOFF_ENV) EXTRACT_DEF=$(abspath $(LANE_FINAL))/tpmi_lane.def EXTRACT_LEFS="$(HANDOFF_LEFS_lane)" EXTRACT_SPEF=$(abspath $@) \
+	  $(call extract_script,flow/extract.tcl) > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
 
 # read-back
 # Each level of a folder is read in sessions of one corner, the slice in
@@ -104,8 +104,8 @@ define handoff_folder
 	# sign-off uses at every corner, so the three SPEF files are one extraction.
 	$(HANDOFF_ENV) HANDOFF_DATABASE=$(2)/tpmi_slice.odb HANDOFF_NETLIST=$(3)/tpmi_slice.v \
 	  $(call slice_pnr_script,flow/handoff/netlist.tcl) > $(4)/netlist.log 2>&1 || { tail -5 $(4)/netlist.log; exit 1; }
-	$(HANDOFF_ENV) HANDOFF_DEF=$(2)/tpmi_slice.def HANDOFF_LEFS="$(HANDOFF_LEFS_slice)" HANDOFF_SPEF=$(3)/tpmi_slice_ss.spef \
-	  $(call handoff_extract_script,flow/handoff/extract.tcl) > $(4)/extract.log 2>&1 || { tail -5 $(4)/extract.log; exit 1; }
+	$(HANDOFF_ENV) EXTRACT_DEF=$(2)/tpmi_slice.def EXTRACT_LEFS="$(HANDOFF_LEFS_slice)" EXTRACT_SPEF=$(3)/tpmi_slice_ss.spef \
+	  $(call extract_script,flow/extract.tcl) > $(4)/extract.log 2>&1 || { tail -5 $(4)/extract.log; exit 1; }
 	cp $(3)/tpmi_slice_ss.spef $(3)/tpmi_slice_tt.spef
 	cp $(3)/tpmi_slice_ss.spef $(3)/tpmi_slice_ff.spef
 

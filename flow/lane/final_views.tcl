@@ -1,4 +1,4 @@
-# Views of the routed lane at one corner: Liberty from extracted wires and the real tree, and the LEF at SS
+# Views of the routed lane at one corner: Liberty on sign-off's parasitics and the real tree, and the LEF at SS
 
 source [file join [file dirname [info script]] corner.tcl]
 set corner $::env(LANE_CORNER)
@@ -15,17 +15,12 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+read_spef $::env(LANE_SPEF)
 set ::clock_tree_built 1
 read_sdc $views/lane_func_final_views.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-
-# The timer takes extracted wires only through a SPEF.
 set tag [string tolower $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $views/tpmi_lane_$tag.spef
-read_spef $views/tpmi_lane_$tag.spef
 
 write_timing_model -library_name tpmi_lane_$tag -cell_name tpmi_lane $views/tpmi_lane_$tag.lib
 report_clock_latency > $views/tpmi_lane_${tag}_latency.rpt

@@ -165,24 +165,37 @@ SLICE_LATE_FILES := flow/slice/config.mk tools/slice-tools.mk constraints/slice_
 SLICE_ORFS_REVISION = $(call SLICE_ORFS,$(1)) SLICE_CORNERS=1 SLICE_LANE_LIB_FAST=$(abspath $(SLICE_LANE_LIB_FAST)) \
   SLICE_LANE_GDS=$(abspath $(SLICE_LANE_GDS))
 
-# One stage's timing at the three corners, each in a session of its own.
-# $(call slice_stage_timing,DATABASE,PARASITICS,NAME,REVISION)
+# One stage's timing at the three corners, each in a session of its own,
+# and in shift mode at SS and FF where MODES names it.
+# $(call slice_stage_timing,DATABASE,PARASITICS,NAME,REVISION[,MODES])
 define slice_stage_timing
-	for corner in SS TT FF; do \
-	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; TT) lib=$(SLICE_LANE_LIB_TYPICAL);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
-	  $(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(1) SLICE_PARASITICS=$(2) SLICE_CORNER=$$corner \
-	    SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_REPORTS)/$(4)/$(3)_$$corner.txt \
-	    $(call slice_pnr_script,flow/slice/stage_timing.tcl) > $(SLICE_REPORTS)/$(4)/$(3)_$$corner.log 2>&1 \
-	    || { tail -5 $(SLICE_REPORTS)/$(4)/$(3)_$$corner.log; exit 1; }; \
-	  head -3 $(SLICE_REPORTS)/$(4)/$(3)_$$corner.txt; \
+	for mode in $(or $(5),func); do \
+	  corners="SS TT FF"; test $$mode = func || corners="SS FF"; \
+	  for corner in $$corners; do \
+	    case $$corner in SS) lib=$(SLICE_LANE_LIB);; TT) lib=$(SLICE_LANE_LIB_TYPICAL);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
+	    name=$(3)_$$corner; test $$mode = func || name=$(3)_$${mode}_$$corner; \
+	    $(SLICE_SCRIPT_ENV) SLICE_DATABASE=$(1) SLICE_PARASITICS=$(2) SLICE_CORNER=$$corner SLICE_MODE=$$mode \
+	      SLICE_LANE_LIB_CORNER=$(abspath $$lib) SLICE_REPORT=$(SLICE_REPORTS)/$(4)/$$name.txt \
+	      $(call slice_pnr_script,flow/slice/stage_timing.tcl) > $(SLICE_REPORTS)/$(4)/$$name.log 2>&1 \
+	      || { tail -5 $(SLICE_REPORTS)/$(4)/$$name.log; exit 1; }; \
+	    head -3 $(SLICE_REPORTS)/$(4)/$$name.txt; \
+	  done; \
 	done
 endef
 
-# Clock tree figures of one stage at SS and FF, each in a session of its own.
+# Sign-off's parasitics of a routed stage, from its database by way of a DEF
+# $(call slice_extract,DATABASE,SPEF)
+define slice_extract
+	SLICE_DATABASE=$(1) SLICE_DEF=$(2:.spef=.def) $(call slice_pnr_script,flow/slice/write_def.tcl) > $(2:.spef=.def).log 2>&1 \
+	  || { tail -5 $(2:.spef=.def).log; exit 1; }
+	$(call extract_layout,$(2:.spef=.def),$(abspath $(SLICE_LANE_LEF)),$(2))
+endef
+
+# Clock tree figures of one stage at the three corners, each in a session of its own.
 # $(call slice_clock_report,DATABASE,PARASITICS,NAME,REVISION)
 define slice_clock_report
-	for corner in SS FF; do \
-	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
+	for corner in SS TT FF; do \
+	  case $$corner in SS) lib=$(SLICE_LANE_LIB);; TT) lib=$(SLICE_LANE_LIB_TYPICAL);; FF) lib=$(SLICE_LANE_LIB_FAST);; esac; \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_DATABASE=$(1) CLOCK_PARASITICS=$(2) CLOCK_CORNER=$$corner \
 	    CLOCK_LIBS=$(abspath $$lib) CLOCK_SDC=$(CURDIR)/constraints/slice_func.sdc \
 	    CLOCK_REPORT=$(SLICE_REPORTS)/$(4)/clock_$(3)_$$corner.txt \
@@ -230,16 +243,18 @@ $(call SLICE_RESULTS,$(1))/5_1_grt.odb: $(SLICE_STAMPS)/$(1)_grt
 	$$(call slice_stage_timing,$$@,global_routing,grt,$(1))
 
 $(SLICE_STAMPS)/$(1)_route: $(call SLICE_RESULTS,$(1))/5_1_grt.odb FORCE
-	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_1_grt.odb $(SLICE_ROUTE_ECO) $(SLICE_LATE_FILES),)
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_1_grt.odb $(SLICE_ROUTE_ECO) flow/slice/signoff_repair.tcl flow/extract.tcl tools/extract.mk $(SLICE_LATE_FILES),)
 
 $(call SLICE_RESULTS,$(1))/5_route.odb: $(SLICE_STAMPS)/$(1)_route
 	$(call SLICE_ORFS_REVISION,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E 'Number of violations|Total wire length' $(SLICE_BUILD)/orfs/logs/asap7/slice/$(1)/5_2_route.log | tail -3
-	$$(call slice_stage_timing,$$@,extracted,route,$(1))
+	grep -E '^sign-off parasitics' $(SLICE_BUILD)/orfs/logs/asap7/slice/$(1)/5_2_route.log
+	$$(call slice_extract,$$@,$(SLICE_REPORTS)/$(1)/route.spef)
+	$$(call slice_stage_timing,$$@,$(SLICE_REPORTS)/$(1)/route.spef,route,$(1))
 
 # The GDS holds the lane's own layout, which the lane's flow writes.
 $(SLICE_STAMPS)/$(1)_final: $(call SLICE_RESULTS,$(1))/5_route.odb $(SLICE_LANE_GDS) FORCE
-	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_route.odb flow/slice/final_layers.tcl $(SLICE_LANE_GDS) $(SLICE_LATE_FILES),)
+	$$(call stamp,$$@,$(call SLICE_RESULTS,$(1))/5_route.odb flow/slice/final_layers.tcl flow/slice/stage_timing.tcl flow/clock_report.tcl $(SLICE_LANE_GDS) $(SLICE_LATE_FILES),)
 
 $(2)/tpmi_slice.def: $(SLICE_STAMPS)/$(1)_final
 	$(call SLICE_ORFS_REVISION,$(1)) do-finish
@@ -248,8 +263,9 @@ $(2)/tpmi_slice.def: $(SLICE_STAMPS)/$(1)_final
 	cp $(call SLICE_RESULTS,$(1))/6_final.odb $(2)/tpmi_slice.odb
 	cp $(call SLICE_RESULTS,$(1))/6_final.gds $(2)/tpmi_slice.gds
 	cp $(call SLICE_RESULTS,$(1))/6_final.def $$@
-	$$(call slice_stage_timing,$(2)/tpmi_slice.odb,extracted,final,$(1))
-	$$(call slice_clock_report,$(2)/tpmi_slice.odb,extracted,final,$(1))
+	$$(call extract_layout,$$@,$(abspath $(SLICE_LANE_LEF)),$(2)/tpmi_slice.spef)
+	$$(call slice_stage_timing,$(2)/tpmi_slice.odb,$(abspath $(2))/tpmi_slice.spef,final,$(1),func shift)
+	$$(call slice_clock_report,$(2)/tpmi_slice.odb,$(abspath $(2))/tpmi_slice.spef,final,$(1))
 endef
 
 $(eval $(call slice_revision_rules,base,$(SLICE_FINAL)))

@@ -1,4 +1,4 @@
-# Functional timing of a slice stage at one corner, clocks propagated
+# Timing of a slice stage in one mode at one corner, clocks propagated
 
 set corner $::env(SLICE_CORNER)
 foreach threshold {RVT LVT SLVT} {
@@ -15,11 +15,7 @@ proc stage_parasitics {} {
   switch $::env(SLICE_PARASITICS) {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted {
-      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-      write_spef $::env(SLICE_REPORT).spef
-      read_spef $::env(SLICE_REPORT).spef
-    }
+    default { read_spef $::env(SLICE_PARASITICS) }
   }
 }
 if {$::env(SLICE_PARASITICS) eq "global_routing"} {
@@ -28,14 +24,19 @@ if {$::env(SLICE_PARASITICS) eq "global_routing"} {
 stage_parasitics
 
 # The constraints follow the tree, as at sign-off: scan held off, port
-# delays from the mean arrival. Wires are estimated again after set_load.
+# delays from the mean arrival. The wires come first, because the register
+# that the port budgets count from is chosen when the constraints are read.
+# Estimates are made again after set_load.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
+set mode [expr {[info exists ::env(SLICE_MODE)] ? $::env(SLICE_MODE) : "func"}]
+read_sdc $::env(PROJECT_ROOT)/constraints/slice_$mode.sdc
 set_propagated_clock [all_clocks]
-stage_parasitics
+if {$::env(SLICE_PARASITICS) in {placement global_routing}} {
+  stage_parasitics
+}
 
 set report [open $::env(SLICE_REPORT) w]
-puts $report "corner $corner, $::env(SLICE_PARASITICS) parasitics"
+puts $report "corner $corner, mode $mode, [expr {[file exists $::env(SLICE_PARASITICS)] ? "sign-off's" : $::env(SLICE_PARASITICS)}] parasitics"
 foreach {check side} {setup max hold min} {
   puts $report [format "%s wns %.1f tns %.1f" $check [expr {1e12 * [sta::worst_slack_cmd $side]}] \
     [expr {1e12 * [sta::total_negative_slack_cmd $side]}]]

@@ -1,14 +1,14 @@
-# Parasitics of a routed layout for the hand-off folder, read from its DEF as sign-off reads it
+# Sign-off's parasitics of a routed layout, read from its DEF as sign-off reads it
 
 set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach threshold {R L SL SRAM} {
   read_lef $lef_dir/asap7sc7p5t_28_${threshold}_1x_220121a.lef
 }
-foreach lef $::env(HANDOFF_LEFS) {
+foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }
-read_def $::env(HANDOFF_DEF)
+read_def $::env(EXTRACT_DEF)
 
 # via resistance
 # The technology LEF gives the cut layers no resistance, and the extraction
@@ -29,4 +29,4 @@ if {$vias < 8} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(HANDOFF_SPEF)
+write_spef $::env(EXTRACT_SPEF)

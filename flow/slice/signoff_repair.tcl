@@ -1,0 +1,110 @@
+# Repair on sign-off's parasitics, behind the router's own repair
+#
+# The router's repair times its own extraction, which reads about 14% more
+# capacitance than sign-off's on the same wires, so its hold slack is
+# optimistic by a few picoseconds. Here the routed layout is extracted as
+# sign-off extracts it, every corner is timed on that, and ends under the
+# margins are repaired once more: new and resized cells are legalised with
+# the rest locked, only the nets whose pins changed or moved are routed
+# again, and the layout is extracted and timed anew. The caller gives the
+# extraction with the constraints read on it (signoff_constraints SPEF),
+# the margins and the route options.
+
+set block [ord::get_db_block]
+set repair_passes 3
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+
+for {set pass 0} {1} {incr pass} {
+  set spef $::signoff_repair_dir/signoff_repair_$pass.spef
+  signoff_constraints $spef
+  set setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]]}]
+  set hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]]}]
+  puts [format "sign-off parasitics after pass %d: setup %.1f ps, hold %.1f ps (aims %.1f and %.1f)" \
+    $pass $setup $hold $::signoff_setup_aim $::signoff_hold_margin]
+  if {$setup >= $::signoff_setup_aim && $hold >= $::signoff_hold_margin} break
+  if {$pass == $repair_passes} {
+    puts "sign-off parasitics: margins still missed after $repair_passes passes"
+    break
+  }
+
+  # cells and nets before
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+
+  if {$setup < $::signoff_setup_aim} {
+    repair_timing -setup -setup_margin $::signoff_setup_aim -hold_margin $::signoff_hold_margin -skip_cell_moves
+  }
+  # Hold first with the setup aim kept, which pads short paths only, then
+  # whatever still misses with the routed repair's setup margin.
+  foreach setup_margin [list $::signoff_setup_aim $::signoff_setup_margin] {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::signoff_hold_margin} {
+      repair_timing -hold -hold_margin $::signoff_hold_margin -setup_margin $setup_margin -skip_cell_moves
+    }
+  }
+
+  # New and resized cells find free sites, every other cell stays.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets whose pins changed or moved
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  # The repair also takes the wires off nets that it changes and then
+  # restores, which leaves their pins as they were.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set changed $name $net
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "sign-off parasitics pass [expr {$pass + 1}]: [dict size $changed] nets to route again"
+  global_route -end_incremental
+  if {![dict size $changed]} {
+    puts "sign-off parasitics: the repair changed nothing, margins still missed"
+    break
+  }
+  detailed_route {*}$::signoff_route_args
+}
