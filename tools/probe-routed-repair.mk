@@ -11,10 +11,10 @@ PROBE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROBE_RESULTS=$(PROBE_RES
 PROBE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROBE_HOME)/config.mk \
   PROBE_HOME=$(PROBE_HOME) PROBE_WORK=$(PROBE_WORK) PROBE_NETLIST=$(PROBE_BUILD)/synth/gcd.v $(FLOW_TOOL_VARS)
 PROBE_PNR = $(PROBE_ENV) $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
-PROBE_RCX = $(PROBE_ENV) openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(CURDIR)/flow/handoff/extract.tcl
+PROBE_RCX = $(PROBE_ENV) openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(CURDIR)/flow/extract.tcl
 
 # OpenROAD's extraction of a DEF: $(call probe_extract,DEF,SPEF,LOG)
-probe_extract = HANDOFF_DEF=$(1) HANDOFF_LEFS= HANDOFF_SPEF=$(2) $(PROBE_RCX) > $(3) 2>&1
+probe_extract = EXTRACT_DEF=$(1) EXTRACT_LEFS= EXTRACT_SPEF=$(2) $(PROBE_RCX) > $(3) 2>&1
 
 .PHONY: probe-routed-repair probe-layout
 probe-layout:
@@ -33,7 +33,7 @@ probe-layout:
 # The second pass asks for 50 ps of hold at FF, where the routed repair left
 # about 37 ps, so that it inserts buffers on a routed layout.
 PROBE_HOLD_MARGIN := 50
-PROBE_SCRIPT_ENV = PROBE_HOME=$(PROBE_HOME) PROBE_EXTRACT=$(CURDIR)/flow/handoff/extract.tcl PROBE_HOLD_MARGIN=$(PROBE_HOLD_MARGIN)
+PROBE_SCRIPT_ENV = PROBE_HOME=$(PROBE_HOME) PROBE_EXTRACT=$(CURDIR)/flow/extract.tcl PROBE_HOLD_MARGIN=$(PROBE_HOLD_MARGIN)
 
 probe-routed-repair: probe-layout
 	$(PROBE_SCRIPT_ENV) PROBE_DB=$(PROBE_RESULTS)/5_2_route.odb $(PROBE_PNR) $(PROBE_HOME)/routed_repair.tcl \

@@ -27,11 +27,3 @@ endef
 define slice_pnr_script
 	$(SLICE_PNR_TOOL) -no_init -threads $(SLICE_THREADS) -exit $(1)
 endef
-
-# The hand-off parasitics come from OpenROAD's extractor, the one that
-# sign-off runs. laypnr's own extractor, on the same DEF, rules and via
-# resistances, gave the slice 14% more capacitance at the median and 1.5%
-# less resistance, under each of its engine versions and settings tried.
-define handoff_extract_script
-	openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit $(1)
-endef

@@ -100,9 +100,9 @@ proc scale_spef {source target factor} {
 
 # OpenROAD's extraction of a DEF, as sign-off runs it
 proc signoff_spef {def spef} {
-  set ::env(HANDOFF_DEF) $def
-  set ::env(HANDOFF_SPEF) $spef
-  set ::env(HANDOFF_LEFS) {}
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) {}
   exec openroad -no_init -no_splash -threads 4 -exit $::env(PROBE_EXTRACT) > [file rootname $spef]_rcx.log 2>@1
   return [spef_caps $spef]
 }
