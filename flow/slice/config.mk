@@ -51,7 +51,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_HOME)/cts_repair.tcl
 export SLICE_SDC = $(PROJECT_ROOT)/constraints/slice_func.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # Both corners from the tree on, so that hold is repaired at FF while setup
 # is kept at SS. Earlier stages stay on the slow corner alone.
@@ -62,7 +62,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LANE_LIB_FAST)
 endif
 
 # routing
+# Hold is repaired behind the tree and on extracted wires, not at global
+# route, whose estimates put the clock 100 ps late at SS.
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_HOME)/route_capacity.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_HOME)/route_repair.tcl
 
 # finish

@@ -67,6 +67,32 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer -net_name port_net]
 }
 
+# tree cells kept from repair
+# The repair sizes every cell for slack and area, and its threshold swaps of
+# tree cells moved whole regions by up to 30 ps after the balance. Every
+# buffer, inverter and gate of the trees stays as it is from here on.
+set tree_cells {}
+set nets [lmap name $clock_ports {[$block findBTerm $name] getNet}]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      lappend tree_cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+set_dont_touch [get_cells $tree_cells]
+puts "tree cells kept from repair: [llength $tree_cells]"
+
 estimate_parasitics -placement
 
 repair_timing_helper
