@@ -19,7 +19,8 @@ export ADDITIONAL_LIBS = $(SLICE_LANE_LIB)
 
 # floorplan
 export DIE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION) die)
-export CORE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION) core)
+SLICE_CORE_SPARE_ROWS ?= 1
+export CORE_AREA := $(shell tclsh $(SLICE_HOME)/outline.tcl $(SLICE_LANE_LEF) $(SLICE_REVISION) core $(SLICE_CORE_SPARE_ROWS))
 export FOOTPRINT_TCL = $(SLICE_HOME)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_HOME)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_HOME)/lanes.tcl

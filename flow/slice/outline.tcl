@@ -2,7 +2,7 @@
 #
 # Sourced by the floorplan hooks, the bump and drop scripts and the target
 # check. Run by tclsh, it prints the die or the core of the revision named:
-#   tclsh outline.tcl LANE.lef base|ceded die|core
+#   tclsh outline.tcl LANE.lef base|ceded die|core [SPARE_ROWS]
 
 proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
@@ -93,15 +93,19 @@ proc bump_sites {outline revision} {
 }
 
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
-  lassign $argv lef revision area
+  lassign $argv lef revision area spare_rows
   set outline [slice_outline {*}[lane_size_from_lef $lef]]
   set height [revision_height $outline $revision]
 
   # The core leaves the top row empty, because the rails and the cells'
-  # supply pins reach half a rail past a row's edge.
+  # supply pins reach half a rail past a row's edge. A layout with the core
+  # a row lower leaves two.
+  if {$spare_rows eq ""} {
+    set spare_rows 1
+  }
   switch $area {
     die {}
-    core {set height [expr {$height - [dict get $outline row_height]}]}
+    core {set height [expr {$height - $spare_rows * [dict get $outline row_height]}]}
     default {error "outline.tcl: name die or core, not '$area'"}
   }
   puts [format "0 0 %.3f %.3f" [dict get $outline die_width] $height]
