@@ -15,33 +15,33 @@ lane,wire_length_um,176991
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
-slice,cell_area_um2,8447.7
+slice,cell_area_um2,8130.16
 slice,core_area_um2,68024.4
 slice,die_area_um2,207852
 slice,excepted_endpoints,5270
 slice,exceptions,18
-slice,hold_slack_ns,0.010602
+slice,hold_slack_ns,0.012033
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,328.511
-slice,setup_slack_ns,0.016721
+slice,power_mw,328.091
+slice,setup_slack_ns,0.038829
 slice,synth_cells,32698
 slice,timed_endpoints,61107
-slice,wire_length_um,818865
+slice,wire_length_um,807050
 slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729
 slice_ceded,bench_traffic_start_ns,814
-slice_ceded,cell_area_um2,8447.84
+slice_ceded,cell_area_um2,8130.71
 slice_ceded,core_area_um2,55427.3
 slice_ceded,die_area_um2,195255
 slice_ceded,excepted_endpoints,5270
 slice_ceded,exceptions,18
-slice_ceded,hold_slack_ns,0.009662
+slice_ceded,hold_slack_ns,0.012047
 slice_ceded,max_delays_ns,1
 slice_ceded,period_ns,1
-slice_ceded,power_mw,328.615
-slice_ceded,setup_slack_ns,0.016723
+slice_ceded,power_mw,328.157
+slice_ceded,setup_slack_ns,0.045488
 slice_ceded,synth_cells,32698
 slice_ceded,timed_endpoints,61107
-slice_ceded,wire_length_um,824817
+slice_ceded,wire_length_um,807170
