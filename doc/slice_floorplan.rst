@@ -542,44 +542,71 @@ limit at TT.
 
 **Balance.** The builder meets the lanes and gates only roughly, and each
 region ends at a latency of its own. After the tree stage has given the tree
-its wire rules, a balancing pass works down from the region drivers: a clock
-net whose registers are all earlier than the clock's latest register by more
-than 10 ps gets a buffer behind its driver, round by round and level by
-level, and a lane pin that is early by more than half a buffer (about 30 ps)
-gets one of its own. ``clk_ing`` is balanced the same way from its root.
-About 170 buffers go in this way.
+its wire rules, a balancing pass (``flow/slice/clock_balance.tcl``) works
+down the nets below the region drivers with the arrivals of both corners in
+one session. The lanes can only be made later, so the latest lane register
+(pin plus published insertion) sets the target at each corner. A net whose
+sinks all end late at SS has its driver changed to the faster cell of its
+kind that brings it nearest the target. A net whose sinks are all early
+gets a buffer behind its driver, and the buffer's size and threshold are
+chosen by trying each: the size sets the delay, and the threshold sets its
+share at FF, since an RVT buffer adds about 0.4 of its SS delay at FF and an
+SLVT one about 0.65. The choice must not end past the SS target by more
+than 4 ps and counts the FF distance half. A lane pin gets buffers of its
+own in the same way. About 90 buffers go in for ``clk_core`` and 30 for
+``clk_ing``, and about 14 drivers are changed. The tree's cells are then
+kept from timing repair, whose sizing of every cell had moved whole regions
+by up to 30 ps after the balance.
 
-The result on the routed base revision (``flow/clock_report.tcl``, run by
-make after the tree and at the end, one corner a session):
+The result on the routed base revision (``flow/clock_report.tcl`` on
+sign-off's parasitics, run by make after the tree and at the end, one corner
+a session). Release 1.1 was balanced at SS alone to the latest register and
+padded with one buffer size; its figures come from the same report on 1.1's
+layout built again:
 
 .. list-table:: Routed base revision, ``clk_core`` at the top's registers (ps)
    :header-rows: 1
 
    * - corner
-     - insertion, mean
-     - skew, whole clock
+     - insertion, min / mean / max
      - skew in a region, worst
-     - gated against free, worst region mean
-     - lane pin plus insertion, against region mean
+     - 1.1, insertion
+     - 1.1, skew in a region
    * - SS
-     - 709
-     - 52
-     - 40 (region 1)
-     - 7
-     - -16 to +3
+     - 683 / 699 / 731
+     - 42.8 (region 0)
+     - 682 / 707 / 776
+     - 69.7
+   * - TT
+     - 505 / 526 / 571
+     - 46.4 (region 1)
+     - 511 / 534 / 611
+     - 74.1
    * - FF
-     - 429
-     - 62
-     - 48 (region 1)
-     - 17
-     - -15 to -6
+     - 400 / 426 / 483
+     - 59.9 (region 1)
+     - 401 / 434 / 517
+     - 79.8
 
-The tree is balanced at SS, where setup is timed. At FF the gate and the
-short wires of a gated branch weigh more against the long wires of the
-spine, so gated branches come out 5 to 17 ps later than the free flops of
-their region, and the regions' worst skew rises from 40 to 48 ps. The whole
-insertion is about 100 ps longer than the builder's own tree of the first
-pass, because every branch now waits for the latest one.
+At SS the insertion splits as 126 ps from the pin to the root's output (the
+pin's wire runs 180 um up the middle channel, where there are no rows for a
+repeater), 257 ps along the spine to the region drivers (383 ps mean), 253
+ps through the region trees to the clock gates' inputs (636 ps), 16 ps in a
+gate, and 48 ps of leaves. The lane pins are reached at 454 ps and the
+lanes' registers at 716 ps, 261 ps of published insertion later, and the
+top's registers are balanced to them. What the lanes' match does not need
+is the part below the lane pins' level in the top's trees that ends past the
+latest lane register; it was about 45 ps in 1.1 (max 776 against 730) and is
+under 7 ps here.
+
+The regions still spread by up to 60 ps at FF, against an aim of 40 ps.
+The branches that end late at FF are gated ones whose registers lie far
+apart (the taps' head and waiting gates, the results queue's entry gates):
+their wires, whose delay is the same at every corner, make up a larger share
+of their insertion at FF, where the cells are about twice as fast. Padding
+can only make a branch later, and a faster driver gains about four times as
+much at SS as at FF. Cloning those gates, so that each clocks a compact
+group, was not tried.
 
 Timing repair
 -------------
@@ -587,18 +614,23 @@ Timing repair
 The implementation flow repairs setup at SS and hold at SS and FF in one
 session from the tree on. Its constraints leave ``scan_en`` and
 ``scan_mode`` free and keep the hold checks of the scan pins, so that the
-repair sees the shift paths as well. The margins are 10 ps for setup and
-20 ps for hold. Every input pin drives a single buffer and every
-output pin is driven by one. The scan stitch joins the scan pins after the
-flow has buffered the ports, so the buffers of those pins are added after
-the tree.
+repair sees the shift paths as well. Behind the tree the margins are 10 ps
+for setup and 10 ps for hold. At global route only slew and setup are
+repaired: the global route's wire estimate puts the top's clock about 100
+ps late at SS, and its hold repair padded the ``res_ready`` paths into the
+results queue with buffers that the routed layout did not need and that
+cost their setup (``runs/setup-loss.rst``). Every input pin drives a single
+buffer and every output pin is driven by one. The scan stitch joins the
+scan pins after the flow has buffered the ports, so the buffers of those
+pins are added after the tree.
 
-The detailed routing stage ends with a last repair on extracted wires
-(``tools/``), with 5 ps of setup and 12 ps of hold margin, which routes the
-nets it changed again. On the routed base revision it found two hold
-endpoints under the margin (the worst at -8.7 ps, ``sym_strobe`` into
-``u_config.strobe_in``) and mended them with one buffer and one resized
-cell.
+The detailed routing stage ends with the router's repair on its own
+extraction, 5 ps of setup and 12 ps of hold margin, and then a repair on
+sign-off's parasitics, which extracts the layout as sign-off does, times
+both corners on it, and repairs and routes again while setup is under 40 ps
+or hold under 12 ps (``runs/flow-timing.rst``). Both read the constraints
+on sign-off's parasitics first, so that the port budgets count from the
+register that sign-off chooses.
 
 Routing
 -------

@@ -375,11 +375,89 @@ layout  corner  region  skew  earliest branch (min)                             
 1.1     FF      0       59.2  ``free`` (413.2, 34 regs)                                            ``u_ingress.u_beat_gate.u_icg`` (472.4, 47 regs)               428.2
 ======  ======  ======  ====  ===================================================================  =============================================================  =========
 
+What 1.2 changes, and the core a row lower
+------------------------------------------
+
+Three changes of the flow act on these paths, each tried on the base
+revision built from 1.1's commit with sign-off's extraction in the flow
+(``runs/flow-timing.rst``), each routed and timed on sign-off's parasitics:
+
+.. list-table:: Setup at SS on sign-off's parasitics, base revision
+   :header-rows: 1
+
+   * - flow
+     - setup at SS
+     - hold at FF
+     - hold buffers in the top
+   * - 1.1's scripts, sign-off's extraction in the flow
+     - +12.4 ps
+     - +13.2 ps
+     - 5,176
+   * - hold repaired behind the tree at 10 ps and on extracted wires, not
+       at global route
+     - +15.1 ps
+     - +12.4 ps
+     - 2,667
+   * - and a repair on sign-off's parasitics to 40 ps of setup
+     - +25.7 ps
+     - +12.4 ps
+     - 2,672
+   * - and hold buffers taken off the ends under 40 ps before hold is
+       repaired again (not kept; the flow's own check on sign-off's
+       parasitics)
+     - +11.4 ps
+     - +12.4 ps
+     -
+   * - and the tree balanced at both corners to the latest lane (release)
+     - +38.8 ps
+     - +12.1 ps
+     - 1,983
+
+Taking the hold at global route out stopped the worst padding, but the
+tree stage still padded the count bits, and the routed repairs need those
+buffers: with them taken off, hold at FF fell to -4.4 ps, and repairing it
+again put them back at the D pins. What moved the worst path most was the
+clock: balanced to the latest lane, the top's insertion at SS fell from 746
+to 699 ps at the mean (the 1.1 balance in the same flow padded everything
+up to one late gated branch), and the 5% derate on the clock paths that the
+reference and capture registers do not share costs every port path about a
+tenth of that insertion. The worst setup path of the release is still ``res_ready`` into
+the results queue (``count[2]``, +38.8 ps), ahead of the router's bus
+(``u_router.bus_beat``) at about +39 ps.
+
+With the same flow and the core one row lower (``SLICE_CORE_SPARE_ROWS=2``,
+two empty rows at the top, 323 rows), the base revision read:
+
+.. list-table:: Base revision, 1.2's flow, on sign-off's parasitics
+   :header-rows: 1
+
+   * - core
+     - setup at SS
+     - hold at FF
+     - hold buffers
+     - worst skew in a region, SS / FF
+   * - 324 rows (release)
+     - +38.8 ps
+     - +12.1 ps
+     - 1,983
+     - 42.8 / 59.9 ps
+   * - 323 rows, one row lower
+     - +45.2 ps
+     - +12.4 ps
+     - 1,926
+     - 42.9 / 68.1 ps
+
+The setup spread over one row is 6.4 ps, where 1.0 to 1.1 recorded 21.2 ps
+(+37.9 and +16.7), and both layouts meet the aim of +37.9 ps. In the layout
+a row lower the worst path is also a ``res_ready`` path. The lower layout
+was built by ``make slice-final SLICE_CORE_SPARE_ROWS=2`` in a build folder
+of its own and timed by the flow's final report (one corner a session, on
+sign-off's parasitics); the sign-off command was not run on it.
+
 Not checked
 -----------
 
-The fixes proposed from this record (a smaller hold margin or no hold
-repair on the ``res_ready`` endpoints at global route, balancing at both
-corners) have not been tried on a layout. The release layouts themselves
-were not available, so the +37.9 and +16.7 ps of the records could not be
-traced path by path.
+The release layouts of 1.0 and 1.1 themselves were not available, so the
++37.9 and +16.7 ps of their records could not be traced path by path. The
+core a row higher than the release's (no empty row) was not laid out,
+because it puts the top row's rails past the die.
