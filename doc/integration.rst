@@ -161,22 +161,22 @@ Clocks
      - TT
      - FF
    * - ``clk_core``, 1.0 GHz
-     - 595.4 to 690.4
-     - 447.8 to 545.1
-     - 359.0 to 469.2
+     - 586.3 to 689.0
+     - 442.6 to 522.6
+     - 356.6 to 447.0
    * - ``clk_ing``, 737.28 MHz
-     - 269.9 to 304.2
-     - 220.3 to 248.5
-     - 188.3 to 218.0
+     - 247.2 to 288.0
+     - 204.3 to 239.0
+     - 178.5 to 211.5
 
-The ceded revision's figures lie within 3 ps of these (its read-back prints
-them). The mean arrival at the slice's registers, which the port budgets
-count from, is 672.8, 506.4 and 409.8 ps for ``clk_core`` and 327.7, 256.9
-and 218.5 ps for ``clk_ing`` at SS, TT and FF in the base revision, and
-within 2 ps of these in the ceded one. The chip should balance its own
+The ceded revision's figures lie within 1.1 ps of these (its read-back
+prints them). The mean arrival at the slice's registers, which the port budgets
+count from, is 654.3, 492.3 and 398.7 ps for ``clk_core`` and 307.4, 243.4
+and 208.7 ps for ``clk_ing`` at SS, TT and FF in the base revision, and
+within 1 ps of these in the ceded one. The chip should balance its own
 registers that talk to the slice against these arrivals. The two clocks
-are asynchronous to each other. Skew at the slice's registers was 94 ps and
-the clock slew 54.6 ps at TT at sign-off.
+are asynchronous to each other. Skew at the slice's registers was 77 ps and
+the clock slew 59.8 ps at TT at sign-off (base revision, release run).
 
 Ports and budgets
 -----------------
@@ -261,7 +261,7 @@ revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
 net. The static drop at sign-off was 8.2 mV (1.17%) in each revision
 (release run), within the slice's share of 2.4%. The slice draws about
-329 mW in the sign-off workload (328.5 mW in the base revision, 328.6 mW in
+328 mW in the sign-off workload (328.1 mW in the base revision, 328.2 mW in
 the ceded one), 313 mW of it in the lanes.
 
 Routing over the slice
@@ -303,15 +303,38 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 4 buffers added (BUFx2) and 4 buffers resized; proved equal to the
-       base revision's
+     - 11 buffers added (6 BUFx2, 1 BUFx3, 4 HB1xp67) and 22 buffers
+       resized; proved equal to the base revision's
    * - top cells
-     - 4,401 cells of the ceded band placed again below it
+     - 3,485 cells of the ceded band placed again below it
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +16.7 ps at SS in both revisions, hold at FF +9.7 ps against
-       the base's +10.6 ps in both modes (release run)
+     - setup +45.5 ps at SS against the base's +38.8 ps, hold at FF +12.0 ps
+       against the base's +12.0 ps in both modes (release run)
+
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 changes no port, pin, outline, lane or function. What the chip
+sees differently:
+
+- Both revisions were laid out again with a top clock tree balanced at SS
+  and FF together and with the hold repair moved from global route to the
+  routed layout, so their netlists, DEF, GDS, abstracts and models are new.
+  The latest clock insertion at the slice's registers is shorter
+  (``clk_core`` 689.0 ps at SS against 690.4, 447.0 ps at FF against
+  469.2), and the mean arrival that the port budgets count from is earlier
+  (``clk_core`` 654.3 ps at SS against 672.8, ``clk_ing`` 307.4 ps against
+  327.7). The chip should balance its registers that talk to the slice
+  against the new figures above.
+- The lane's Liberty views are now written on sign-off's extraction of the
+  lane, as its SPEF already was. Their arcs moved by less than 2 ps at
+  FF, and at SS the clock-to-output arcs are up to 5.2 ps faster and the
+  setup and hold constraints within 4 ps.
+- Setup at SS is +38.8 ps in the base revision and +45.5 ps in the ceded
+  one, and hold at FF +12.0 ps in both, in both modes (release run),
+  against +16.7 ps and +10.6 / +9.7 ps in 1.1.
 
 Changes from release 1.0 to 1.1
 -------------------------------

@@ -301,6 +301,54 @@ figures before and after.
      - 0
      - 207,852 and 195,255 um2 dies, nothing outside any die
      - ``make-signoff.rst``
+   * - 1.0 and 1.1 base layouts built again from their commits (f3c84dc,
+       3d4dbf9), sign-off's slack group
+     - routed
+     - +3.1 / +6.0
+     - 0
+     - +15.3 / +16.9
+     -
+     -
+     - neither reproduces its release record
+     - ``setup-loss.rst``
+   * - 1.1's scripts with sign-off's extraction in the flow, then hold
+       repair moved off global route, then a repair on sign-off's
+       parasitics (base revision)
+     - routed, flow's final report
+     - +12.4, +15.1, +25.7
+     - 0
+     - +13.2, +12.4, +12.4
+     -
+     -
+     - 5,176, 2,667 and 2,672 hold buffers
+     - ``setup-loss.rst``, ``flow-timing.rst``
+   * - top tree balanced at SS and FF, three attempts (base revision)
+     - clock tree, two routed
+     - +23.2 and +38.8 (routed)
+     - 0
+     - +12.6 and +12.1
+     -
+     -
+     - region skew SS / FF 28.1 / 52.5 and 42.8 / 59.9 ps
+     - ``slice-clock-tree.rst``
+   * - base revision with the core one row lower (323 rows)
+     - routed, flow's final report
+     - +45.2
+     - 0
+     - +12.4
+     -
+     -
+     - setup spread 6.4 ps over one row
+     - ``setup-loss.rst``
+   * - make signoff, clean checkout, commit 63bec8a (release 1.2)
+     - lane, base slice and ceded slice SIGNOFF PASS with ``--release``
+     - +30.5 / +38.8 / +45.5
+     - 0
+     - +8.5 / +12.0 / +12.0
+     - 0
+     - 0
+     - 207,852 and 195,255 um2 dies, nothing outside any die
+     - ``make-signoff.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -311,4 +359,6 @@ Other records: ``lane-views.rst`` (the lane's timing views),
 bad inputs each was seen to fail on), ``slice-floorplan-ir.rst`` (the IR
 run at the floorplan), ``scan-shift.rst`` and ``flat-timing.rst`` (the
 project's own checks), ``handoff.rst`` (the hand-off folder and its
-read-back). ``signoff.csv`` holds the recorded sign-off figures.
+read-back), ``flow-timing.rst`` (the flow's timing on sign-off's
+parasitics, against sign-off). ``signoff.csv`` holds the recorded sign-off
+figures.

@@ -147,3 +147,34 @@ repairs put 1,403 fewer hold buffers into the top. ``make ceded-checks``
 passed every step, the equivalence proof included, and sign-off's timing
 groups read setup +16.7 ps at SS and hold +9.7 ps at FF (func and shift)
 on the ceded revision, against +16.7 and +10.6 ps on the base.
+
+Release 1.2
+-----------
+
+The base revision was laid out again for release 1.2 (a top tree balanced
+at both corners, hold repaired behind the tree and on the routed layout),
+and the same change made the ceded revision from it. The change's repair
+now ends as the base revision's does, with a check on sign-off's
+parasitics and a second pass where setup is under 40 ps or hold under
+12 ps (``runs/flow-timing.rst``). Release run, commit ``63bec8a``:
+
+.. code-block:: text
+
+   cede 16.2 um, north edge from 267.3 to 251.1 um
+   band: 3483 cells to place again, 1065 taps in the ceded rows
+   north pins: 98
+   nets to route again: 6138
+   grid shapes cut at the die's edge: 158
+   band cells placed again, each at most 24.3 um from its old place
+   Number of violations = 0
+   sign-off parasitics after pass 0: setup 23.3 ps, hold 12.1 ps (aims 40.0 and 12.0)
+   sign-off parasitics pass 1: 22 nets to route again
+   sign-off parasitics after pass 1: setup 43.2 ps, hold 12.1 ps (aims 40.0 and 12.0)
+
+``make ceded-netlist-diff`` against the base revision: 11 buffers added
+(6 BUFx2, 1 BUFx3, 4 HB1xp67), 22 resized, none removed, 3,485 cells
+moved. The frozen table passed, the equivalence proof is equal, and
+``make ceded-checks`` and ``make die-checks`` passed. The second pass
+gained 19.9 ps of setup on the ceded revision and routed 22 nets again,
+where the router's repair had stopped at +23.3 ps. Sign-off read setup +45.5 ps at SS and hold +12.0 ps at FF (func and shift)
+on the ceded revision, against +38.8 and +12.0 ps on the base.

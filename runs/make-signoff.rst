@@ -430,3 +430,121 @@ The lane gave release 1.0's figures again. Every slice figure equals the
 record runs' and the working build's. The surviving mutants are 10, 11, 12,
 21, 103, 104 and 106, as in 1.0. The DRC deck, as in every run, covers a
 fifth of the die's windows.
+
+Release run, commit ``63bec8a`` (release 1.2)
+---------------------------------------------
+
+``make signoff SLICE_SIGNOFF_JOBS=10`` in a fresh clone, with ``build/``
+linked to an empty folder and an empty ``HOME``. Every sign-off run used
+``--release``, and every step passed in 138 minutes. The slice runs
+compared their figures with the record that commit ``63bec8a`` itself
+carries, written from runs of the checks whose figures moved (placement,
+routing, power, slack, levels) on a working build of the same scripts,
+beside a lane run that passed whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 21
+   * - lane-signoff (lane to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 1,028
+   * - lane-routed-check, lane-final-views, lane-clock-report
+     - passed
+     - 25
+   * - four-state, scan-shift-lane
+     - passed
+     - 2
+   * - slice-check
+     - passed
+     - 45
+   * - slice-signoff (base revision to GDS, whole run)
+     - passed, SIGNOFF PASS
+     - 3,827
+   * - scan-shift-slice, flat-timing
+     - passed
+     - 61
+   * - eco-ceded (the engineering change)
+     - passed
+     - 286
+   * - die-checks (lane and both revisions)
+     - passed
+     - 92
+   * - ceded-checks
+     - passed
+     - 73
+   * - ceded-signoff (whole run)
+     - passed, SIGNOFF PASS
+     - 2,505
+   * - scan-shift-ceded, flat-timing-ceded
+     - passed
+     - 50
+   * - handoff (both folders, abstracts inside their boxes, read back)
+     - passed
+     - 257
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 3090 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS slice: 31 passed; not applicable: frozen, antenna, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS slice_ceded: 32 passed; not applicable: antenna, faults
+    PASS lef/outside: 7624 pin shapes and 2717705 obstructions of tpmi_slice within its 777.6 x 267.3 um box
+    PASS lef/outside: 7364 pin shapes and 2559276 obstructions of tpmi_slice within its 777.6 x 251.1 um box
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - ceded revision
+   * - setup at SS
+     - +38.8 ps
+     - +45.5 ps
+   * - hold at FF, func and shift
+     - +12.0 ps
+     - +12.0 ps
+   * - port skew at SS, func
+     - 17.1 ps
+     - 17.2 ps
+   * - clock skew, clock slew at TT
+     - 77 ps, 59.8 ps
+     - 77 ps, 59.8 ps
+   * - static drop
+     - 1.17% (8.2 mV)
+     - 1.17% (8.2 mV)
+   * - power in the workload, the top's clock
+     - 328.1 mW, 5.38 mW
+     - 328.2 mW, 5.39 mW
+   * - DRC markers outside the stock rules, LVS
+     - 0, clean
+     - 0, clean
+   * - cells placed in the top
+     - 43,992
+     - 44,003 (11 added, 22 resized, 3,485 moved)
+   * - coverage, lines and branches
+     - 98.7%, 97.5%
+     - 98.7%, 97.5%
+   * - mutants, all and control
+     - 86.7%, 85%
+     - 86.7%, 85%
+   * - hand-off read-back, worst setup at SS and hold at FF
+     - +40.1 ps, +12.1 ps
+     - +43.2 ps, +12.1 ps
+
+The lane gave release 1.0's figures again. Every slice figure equals the
+record runs' and the working build's, and the flow's own final reports of
+this run equal those of the working build to the tenth of a picosecond.
+The hand-off read-back picks its reference registers with all three
+corners loaded, so its setup at SS reads 1.3 ps more than sign-off's in
+the base revision and 2.3 ps less in the ceded one; hold agrees within
+0.1 ps.
+The surviving mutants are 10, 11, 12, 21, 103, 104 and 106, as in 1.0. The
+DRC deck, as in every run, covers a fifth of the die's windows.

@@ -11,31 +11,38 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.1 is commit `3d4dbf9`.** The clean-checkout `make signoff`
+**Release 1.2 is commit `63bec8a`.** The clean-checkout `make signoff`
 run of that commit gave SIGNOFF PASS at lane level, for the base slice and
 for the ceded slice, all three with `--release`, and every project check
 of the run passed (`runs/make-signoff.rst`, "Release run, commit
-3d4dbf9"). Later commits change only documents, records and pictures.
-Release 1.0 was commit `f3c84dc`. Two revisions are handed off. The base revision is
-777.6 x 267.3 um. The ceded revision gives its north 16.2 um to the
-neighbouring slice (777.6 x 251.1 um) and is made as an engineering change
-on the base revision's routed database (`eco/`). `doc/integration.rst`
-tells the chip how to use either.
+63bec8a"). Later commits change only documents, records and pictures.
+Release 1.1 was commit `3d4dbf9` and release 1.0 commit `f3c84dc`. Two
+revisions are handed off. The base revision is 777.6 x 267.3 um. The ceded
+revision gives its north 16.2 um to the neighbouring slice (777.6 x 251.1
+um) and is made as an engineering change on the base revision's routed
+database (`eco/`). `doc/integration.rst` tells the chip how to use either.
 
-Release 1.1 changes, against 1.0:
+Release 1.2 changes, against 1.1 (no port, pin, outline, lane layout or
+function changed):
 
-- Nothing of either revision lies outside its die. The base revision's
-  core stops one row below its north edge and its grid is cut at the die,
-  so its top row's cells and rails and its M9 pins no longer reach 9 to
-  23 nm past its edges. It was laid out again from that core, and the
-  ceded revision made again from it by the same engineering change. A die
-  check runs on the lane, both revisions and each hand-off abstract in
-  `make signoff`; it fails on 1.0's base revision (`runs/die-check.rst`).
-- The hand-off SPEF is sign-off's extraction, where 1.0 shipped the
-  router's own with 14% more capacitance, and the hand-off folder read
-  together gives sign-off's worst slack within 0.2 ps (`runs/handoff.rst`).
-- The slice bench drops a slot's first beat at a tap in one occasion and
-  its last beat in another, and checks what follows (`tb/README.rst`).
+- The flow times what sign-off times. Every routed layout is extracted as
+  sign-off extracts it, and the lane's views, the stage timing and clock
+  reports of both levels, flat timing and the slice's last repair read
+  that SPEF. The constraints are read after the wires, so that the port
+  budgets count from the register that sign-off chooses. The last repair
+  checks its result on sign-off's parasitics and repairs and routes again
+  where hold is under 12 ps or setup under 40 ps. The flow's final reports
+  now agree with sign-off within 2 ps (`runs/flow-timing.rst`).
+- Hold is repaired behind the tree and on the routed layout, not at global
+  route, and the top's clock tree is balanced at SS and FF together to the
+  latest lane, with the tree's cells kept from timing repair. Setup at SS
+  went from +16.7 ps (1.1; +6.0 ps in 1.1 built again here) to +38.8 ps in
+  the base revision and +45.5 ps in the ceded one, and the top has 1,983
+  hold buffers where 1.1 had 3,327. The cause of 1.1's setup loss is in
+  `runs/setup-loss.rst`.
+- The specification's "Lane timing" gives the scorer's occupancy and the
+  wait of a held first row as the design has them (112 cycles in the
+  bench's case, where the text said about 60).
 
 ## RTL freeze
 
@@ -50,45 +57,51 @@ next occasion reads (design review finding DR-02).
 ## Targets and results
 
 Figures come from the release run, the clean-checkout `make signoff` of
-commit `3d4dbf9` (`runs/make-signoff.rst`; recorded in `runs/signoff.csv`),
-unless the last column names another run. The lane is release 1.0's,
-unchanged, and gave the same figures. The lane
-is release 1.0's, unchanged. Slack is the
-worst over both modes and every corner unless a corner is named.
+commit `63bec8a` (`runs/make-signoff.rst`; recorded in `runs/signoff.csv`),
+unless the last column names another run. The lane's layout is release
+1.0's, unchanged, and gave the same figures; its Liberty views were written
+again on sign-off's parasitics. Slack is the worst over both modes and
+every corner unless a corner is named.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
 | sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | release run |
-| setup | 1.0 ns | +30.5 ps at SS | +16.7 ps at SS | +16.7 ps at SS | release run |
-| hold | 0, aim 10 ps at FF for the slice | +26.5 ps at SS, +8.5 ps at FF | +10.6 ps at FF | +9.7 ps at FF (func and shift) | release run |
-| port skew at SS | 50 ps | 7.5 ps | 28.8 ps | 27.5 ps | release run |
-| clock slew at TT | 60 ps | 32.4 ps | 54.6 ps | 54.8 ps | release run |
+| setup | 1.0 ns, aim at least +37.9 ps at SS for the slice | +30.5 ps at SS | +38.8 ps at SS | +45.5 ps at SS | release run |
+| hold | 0, aim 10 ps at FF for the slice | +26.5 ps at SS, +8.5 ps at FF | +12.0 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | release run |
+| flow's own timing against sign-off's | aim within 2 ps | equal | within 0.2 ps (final report), 1.3 ps (repair's check) | within 1.8 ps (final report), 2.3 ps (repair's check) | `runs/flow-timing.rst` |
+| port skew at SS, func | 50 ps | 7.5 ps | 17.1 ps | 17.2 ps | release run |
+| clock slew at TT | 60 ps | 32.4 ps | 59.8 ps | 59.8 ps | release run |
 | static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.17% (8.2 mV) | 1.17% (8.2 mV) | release run |
 | DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
 | LVS | clean | pass | pass | pass | release run |
+| power in the workload | not to rise (1.1: 328.5 and 328.6 mW) | 39.1 mW | 328.1 mW, top's clock 5.38 mW | 328.2 mW, top's clock 5.39 mW | release run |
 | die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release run |
 | ceded die height | at most 94% of the base's | | | 93.94% (cede of 60 rows, 16.2 um) | release run, `make ceded-checks` |
 | lane utilization, routed | 54 +/- 1% | 53.94% | | | `make lane-routed-check` |
 | channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
 | M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | abstract check in `make handoff` |
-| SLVT share | at most 32% a level | 9.5% | 1.1% (placed) | 5.1% (routed) | routed lane, `make slice-check`, `make ceded-checks` |
+| SLVT share | at most 32% a level | 9.5% | 1.6% (placed) | 4.4% (routed) | routed lane, `make slice-check`, `make ceded-checks` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
 | full-band occasion, lane capacity | 1,056 to 4,224 cycles | 3,850 cycles | | | lane bench, `capacity` |
-| cells against the planned size | lane 28,000, top 32,000 | 27,027 synthesized | 32,698 synthesized, 47,785 placed in the top (sign-off count) | 47,789 placed in the top | release run |
-| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 4 buffers added, 4 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
+| cells against the planned size | lane 28,000, top 32,000 | 27,027 synthesized | 32,790 synthesized, 43,992 placed in the top (sign-off count) | 44,003 placed in the top | release run |
+| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 11 buffers added (6 BUFx2, 1 BUFx3, 4 HB1xp67), 22 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
 | lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
 | shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
 | coverage | 90% lines and branches | 97.9% / 96.4% | 98.7% / 97.5% | 98.7% / 97.5% | release run |
 | mutants | 85% of 30, 70% of 20 in control | 90% / 90% | 86.7% / 85% | 86.7% / 85% | release run |
 | scan chains | every chain shifts | 4 chains | 40 chains, 0 faults | 40 chains, 0 faults | `make signoff` |
-| flat timing across the hierarchy | no miss | | setup +16.9 ps, hold +23.5 ps at the lane boundary | setup +17.1 ps, hold +23.5 ps at the lane boundary | `make signoff` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +111.7 ps at SS, hold +11.8 ps at FF at the lane boundary | setup +111.0 ps at SS, hold +11.8 ps at FF at the lane boundary | `make signoff` |
 | hand-off folders | build and read back | | built, every read-back check passed | built, every read-back check passed | `make handoff` |
-| skew in a clock region of the top | aim 40 ps | | 46.5 ps at SS, 55.7 ps at FF | 47.8 ps at SS, 55.3 ps at FF | clock reports of `make slice-final` and `make eco-ceded` |
-| hold buffers in the top | aim a few thousand | | 3,327 | 3,327 (the change added 4 BUFx2) | clock reports of `make slice-final` and `make eco-ceded` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 42.8 ps at SS, 59.9 ps at FF | 44.7 ps at SS, 60.3 ps at FF | clock reports of `make slice-final` and `make eco-ceded` |
+| top's clock insertion, min / mean / max | | | 683 / 699 / 731 ps at SS, 400 / 426 / 483 ps at FF | 682 / 699 / 730 ps at SS, 400 / 426 / 483 ps at FF | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 1,983 | 1,983 (the change added none) | clock reports of `make slice-final` and `make eco-ceded` |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
-include the lanes as their own sign-off runs give them.
+include the lanes as their own sign-off runs give them. The base
+revision's clock slew at TT, 59.8 ps at a register of lane 1's tap (its
+waiting gate's branch), leaves 0.2 ps to the limit; its cause was not
+traced.
 
 ## What is closed and what is open
 
@@ -96,36 +109,44 @@ Closed: the specification and interface, the bit-exact reference model, the
 RTL of both levels (frozen), the lane and slice benches with lost first and
 last beats at a tap, coverage and mutants, synthesis, the outlines at 54%,
 pin plans, power grids and bump arrays derived by make from each revision's
-floorplan, scan, the designed top clock tree, routing and GDS of both
-levels with nothing outside any die, the ceded revision as an engineering
-change on the base revision's database with its own sign-off
+floorplan, scan, the designed top clock tree balanced at SS and FF, routing
+and GDS of both levels with nothing outside any die, the flow's timing of
+every routed layout on sign-off's parasitics, the ceded revision as an
+engineering change on the base revision's database with its own sign-off
 configuration, frozen table and checks, the hand-off folders of both
 revisions with sign-off's parasitics and their read-back, the integration
-notes, release 1.0 (`f3c84dc`) and release 1.1 (`3d4dbf9`). `signoff/pending` is empty.
+notes, release 1.0 (`f3c84dc`), release 1.1 (`3d4dbf9`) and release 1.2
+(`63bec8a`). `signoff/pending` is empty. Setup at SS (at least 1.0's +37.9
+ps), hold at FF (at least 10 ps) and the top's hold buffers (at most 4,000)
+meet the aims set for 1.2.
 
 Open:
 
-- Hold at FF of the ceded revision is +9.7 ps against the plan's aim of at
-  least 10 ps (the limit is 0), at ingress data inputs into the capture
-  register. The flow's last repair, which the engineering change reuses,
-  times the router's own extraction, which reads about 14% more
-  capacitance than sign-off's, so it saw these paths above its 12 ps
-  margin (`runs/handoff.rst`).
-- The base revision laid out again from its new core came out with less
-  setup slack (+16.7 ps against 1.0's +37.9 at SS) and more skew than 1.0:
-  up to 47.8 ps at SS and 55.7 ps at FF in one clock region of the top in
-  either revision,
-  against the plan's aim of 40 ps, with the same tree scripts and settings
-  (`runs/die-check.rst`). It has 1,403 fewer hold buffers.
-- The lane's Liberty views were written on the router's own extraction of
-  the lane. Written on sign-off's, the lane's arcs differ by less than 2 ps
-  at FF and are up to 5.2 ps faster from clock to output at SS
-  (`make handoff-lane-views-compare`, `runs/handoff.rst`). Flat timing
-  across the hierarchy reads the flow's own extraction too.
+- Skew in a clock region of the top misses the aim of 40 ps: 42.8 ps at SS
+  and 59.9 ps at FF in the base revision, 44.7 and 60.3 ps in the ceded
+  one. Three balances were tried (`runs/slice-clock-tree.rst`). One that
+  meets it at SS (28.1 ps) lengthens the insertion by 40 ps and costs 15
+  ps of setup. At FF the late branches are gated ones whose registers lie
+  far apart, and their wires, which are as slow at FF as at SS, cannot be
+  padded away. Cloning those gates was not tried.
+- The slice's repair check in the ceded revision reads setup 2.3 ps under
+  sign-off's figure, against the aim of 2 ps. That session loads both
+  corners and chooses one reference register for the port budgets, where
+  sign-off chooses one a corner. The final reports, one corner a session,
+  agree within 1.8 ps (`runs/flow-timing.rst`), and the hand-off read-back
+  differs by the same 2.3 ps for the same reason.
+- The clock slew at TT is 59.8 ps in both revisions, 0.2 ps under the
+  limit, at a register behind lane 1's tap waiting gate (it was 54.6 ps in
+  1.1). Its cause was not traced.
+- 1.0's and 1.1's release layouts do not rebuild on this machine: the same
+  commits give other hold-buffer counts and +3.1 and +6.0 ps of setup
+  where their records read +37.9 and +16.7 ps (`runs/setup-loss.rst`).
+  A build repeats exactly on one machine. Release 1.2's figures come from
+  its own release run.
 - The router's timer reads the reference register of an output delay late
   in a hold check, so a chip timer that does the same reads less hold at
   the status outputs than sign-off (46 ps less in 1.0's base folder;
-  not the worst path in either 1.1 folder).
+  not the worst path in the 1.1 or 1.2 folders).
 - The functional timing models keep arcs on `scan_out`, which the
   functional constraints false-path, because the model writer leaves out
   exceptions with `-through` and `-to`. They are pessimistic there.
@@ -167,9 +188,12 @@ platform. `build/` holds every output.
 | `make handoff`, `make handoff-base`, `make handoff-ceded` | each revision's hand-off folder in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC), read back in both modes at every corner |
 | `make handoff-lane-views-compare` | the lane's own Liberty views against views written on sign-off's extraction, arc by arc |
 | `make slice-abstract` | the base revision's LEF abstract, held to the M7 reservation |
-| `make lane-clock-report` | the routed lane's clock figures at SS and FF (the slice's are written by `make slice-final` and `make eco-ceded`) |
+| `make lane-clock-report` | the routed lane's clock figures at SS and FF (the slice's, at SS, TT and FF with the insertion by part, are written by `make slice-final` and `make eco-ceded`) |
 | `make signoff` | every level and both revisions from a clean checkout, their sign-off runs with `--release` and the project's own checks, every step run and listed in `build/signoff/steps.txt`; `SLICE_SIGNOFF_JOBS` sets the slice runs' jobs |
 | `make pictures`, `make pictures-routed`, `make pictures-ceded` | the layout pictures in `runs/` |
+| `make setup-loss SETUP_LOSS_LAYOUTS="A=FOLDER B=FOLDER"` | worst paths of two routed base layouts on sign-off's parasitics, and the same endpoints at every stage |
+| `make probe-routed-repair` | the small case that shows what the router's routed repair does with parasitics (`tools/README.rst`) |
+| `make slice-final SLICE_CORE_SPARE_ROWS=2` | the base revision with its core a row lower, for a layout in a build folder of its own |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 A release run compares its figures with `runs/signoff.csv` and cannot
