@@ -46,12 +46,12 @@
       "+case=basic",
       "+case=capacity",
       "+case=slots",
-      "+case=config_midway",
+      "+case=closing_burst",
       "+case=abort_and_restart",
       "+case=faint",
       "+case=abort_tail",
       "+case=store_timing",
-      "+case=basic +taken=slow",
+      "+case=lost_groups +taken=slow",
       "+case=slots +gaps=random +first_gap=150 +seed=2",
       "+case=abort_and_restart +taken=slow +gaps=random +first_gap=150 +seed=4",
       "+case=config_midway +taken=slow +gaps=random +first_gap=150 +seed=5"

@@ -898,11 +898,128 @@ def slice_backlog():
     return case
 
 
+# Closing rows in a row
+
+def closing_beat(group):
+    """The beat that holds a group's closing row: pair 1 of PRB 8g + 7."""
+    return 16 * group + 15
+
+
+def closing_only(groups):
+    """Beats of a full-band occasion in which the given groups keep only
+    their closing beats. The first beat always stays."""
+    lost = {beat for group in groups
+            for beat in range(16 * group, closing_beat(group))}
+    return [beat for beat in range(BEATS) if beat == 0 or beat not in lost]
+
+
+# The first beat and every group's closing beat, the last one included
+CLOSING_BEATS = closing_only(range(model.GROUPS))
+
+# Upstream sends a UE one beat per 8 ns, and the lane case offers the beat's
+# two rows back to back.
+LANE_BEAT_CYCLES = 8
+
+# A closing-only occasion that follows another one ends only once the scorer
+# has finished the first, several hundred cycles after its own last row, and
+# the lane bench wants every row taken within 200 cycles of being offered.
+LANE_BURST_SETTLE_CYCLES = 1000
+
+
+def send_beats(case, rows, beats):
+    """Rows of the given beats of an occasion at the upstream pace."""
+    for beat in beats:
+        case.send(rows[2 * beat:2 * beat + 2], 0,
+                  first_gap=LANE_BEAT_CYCLES - 2)
+
+
+def lane_lost_groups():
+    case = LaneCase("lost_groups")
+    case.start()
+
+    # UE 12's second occasion keeps only the closing beats of groups 10 to
+    # 17, so nine closing rows follow each other at the upstream pace, and
+    # the occasions after it carry the smoothed scores on.
+    case.occasion(12, 1, FULL_BAND, gap=0)
+    send_beats(case, case.rows(12, 1, FULL_BAND), closing_only(range(10, 18)))
+    case.occasion(12, 1, FULL_BAND, gap=0)
+    case.occasion(12, 1, FULL_BAND, gap=0)
+
+    # The same at the end of UE 40's band, where the end job follows seven
+    # group jobs.
+    case.occasion(40, 4, FULL_BAND, gap=0)
+    send_beats(case, case.rows(40, 4, FULL_BAND), closing_only(range(26, 33)))
+    case.occasion(40, 4, FULL_BAND, gap=0)
+    case.end()
+    return case
+
+
+def lane_closing_burst():
+    case = LaneCase("closing_burst")
+    case.start(model.Config(16, 4, 32, 128, 0x100))
+    case.occasion(21, 0, FULL_BAND, gap=0)
+    case.occasion(33, 3, FULL_BAND, gap=0)
+
+    # Two occasions of slot 0 that send only their first and closing beats,
+    # back to back, and then two of slot 0 and slot 3. Each is followed by a
+    # full band, once the scorer has caught up.
+    send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS)
+    send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS)
+    case.occasion(21, 0, FULL_BAND, gap=0,
+                  first_gap=LANE_BURST_SETTLE_CYCLES)
+    send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS)
+    send_beats(case, case.rows(33, 3, FULL_BAND), CLOSING_BEATS)
+    case.occasion(33, 3, FULL_BAND, gap=0,
+                  first_gap=LANE_BURST_SETTLE_CYCLES)
+    case.occasion(21, 0, FULL_BAND, gap=0)
+    case.end()
+    return case
+
+
+def slice_lost_groups():
+    case = SliceCase("lost_groups")
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({14: (2, 1), 27: (5, 0), 48: (5, 6)}))
+    case.write(310 * NS, model.REG_FILTER_WEIGHT, [128])
+    case.strobe(700 * NS)
+
+    # UE 14's second occasion keeps only the closing beats of groups 10 to
+    # 17, sent at the upstream pace.
+    done = case.occasion(14, 1000 * NS)
+    done = case.occasion(14, done, indices=closing_only(range(10, 18)))
+    lane_2_end = case.occasion(14, done)
+
+    # UE 27 and UE 48 share lane 5 and send only their first and closing
+    # beats. A continuing closing beat takes the lane 9 cycles, longer than
+    # the pace, so one such occasion at the pace leaves about three beats in
+    # the tap and the row FIFO. The occasion behind it starts 100 ns later
+    # and comes at 8 ingress cycles a beat, which the lane keeps up with, so
+    # no beat is lost at the tap while the group jobs of both wait for the
+    # scorer.
+    follow = 100 * NS
+    slow = model.UE_BEAT_SPACING_CYCLES + 2
+    done = case.occasion(27, 1000 * NS)
+    done = case.occasion(48, done)
+    for second in (27, 48):
+        done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
+        done = case.occasion(second, done + follow, spacing=slow,
+                             indices=CLOSING_BEATS)
+
+    # a full band of each once the scorer has caught up
+    done = case.occasion(48, done + 2500 * NS)
+    done = case.occasion(27, done)
+
+    done = case.read(max(done, lane_2_end) + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
               lane_abort_and_restart, lane_faint, lane_abort_tail,
-              lane_store_timing]
+              lane_store_timing, lane_lost_groups, lane_closing_burst]
 SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
-               slice_handover, slice_sparse, slice_backlog]
+               slice_handover, slice_sparse, slice_backlog,
+               slice_lost_groups]
 
 
 def lane_cycles(records):

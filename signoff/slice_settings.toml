@@ -19,11 +19,12 @@ gds = "build/lane/final/tpmi_lane.gds"
 lib = { slow = "build/lane/views/tpmi_lane_ss.lib", typical = "build/lane/views/tpmi_lane_tt.lib", fast = "build/lane/views/tpmi_lane_ff.lib" }
 
 # The results queue full: res_ready held low for 20 us of the workload, so
-# that results are dropped and counted. Twelve runs fill the design's list.
+# that results are dropped and counted. Closing rows in a row, which load the
+# lane scorer's job queue. Twelve runs fill the design's list.
 [[extra_bench]]
 top = "tpmi_slice_tb"
 files = ["tb/tpmi_slice_tb.sv"]
-plusargs = ["+case=workload +ready=stall"]
+plusargs = ["+case=workload +ready=stall", "+case=lost_groups +ready=random"]
 
 # modes
 [[mode]]
