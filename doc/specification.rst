@@ -533,8 +533,8 @@ for a new one. A full-band occasion keeps the scorer busy for
 ``33 G + E = 1,124`` of its 3,872 cycles, about 29%. Its groups close at
 least 32 rows (117 cycles) apart, so a group job never waits behind
 another, and the scorer has finished an occasion long before the next
-full-band occasion can end. With the occasions that the interface allows,
-no row ever waits for the scorer.
+full-band occasion can end. With full-band occasions no row ever waits
+for the scorer.
 
 Waiting for the scorer
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -577,14 +577,85 @@ one such wait behind a two-beat occasion, where the test cases place the
 lost beats well inside the wait. Elsewhere they keep short occasions far
 enough apart.
 
-The four-entry queue limits how far the scorer can fall behind. Closing
-rows can follow each other every 8 cycles when the rows between them are
-lost, while each group job takes 32. An occasion that closes five or more
-groups in a row with the beats between them lost, at the upstream pace,
-overflows the queue, and the lane then gives wrong scores or no result at
-all. This was seen in lane testbench runs of scratch cases, which are not
-committed. The occasions that the interface allows close their groups at
-least 117 cycles apart and never come near it.
+How far the scorer can fall behind depends on how closely closing rows can
+follow each other. A group's closing row is the second row of its closing
+beat (pair 1 of PRB ``8g + 7``), so a beat brings at most one closing row.
+When upstream loses every other beat, an occasion is its first beat and
+its 33 closing beats, the last of which closes group 32, and the next
+occasion for the lane may start in the next ingress cycle. Closing rows
+then come 33 in a row, with one first beat between occasions, for as long
+as upstream keeps it up.
+
+Upstream sends a UE a beat every 6 ingress cycles (8.14 ns) at most, so
+the closing rows reach the lane 8 or 9 cycles apart. The lane cannot close
+groups faster than that either. It starts a closing row at least 8 cycles
+after the one before, while the filter blends the previous group, and in a
+continuing occasion a closing beat whose group has had no other row also
+waits for the reference reads of streams 0 and 1. A run of such beats takes
+9 cycles a beat, a little slower than the pace, and leaves about one more
+beat in the tap every ten beats. A backlog in the tap and the row FIFO (12
+rows, or 6 beats) goes no faster, so closing rows are never closer than 8
+cycles.
+
+Each closing row pushes a group job, and each group job holds the scorer
+for 32 cycles, so the scorer falls behind by about three jobs in every four
+closing rows. Take two closing-only occasions, A and B, back to back.
+
+.. list-table:: Closing-only occasions back to back, cycles from A's first group job
+   :header-rows: 1
+
+   * - event
+     - cycle
+     - jobs taken
+     - jobs waiting
+   * - A's last group job
+     - 288
+     - 9
+     - 24
+   * - A's end job
+     - 294
+     - 10
+     - 24
+   * - B's first group job
+     - 318
+     - 10
+     - 25
+   * - B's last group job
+     - 606
+     - 19
+     - 48 (A's last 14 group jobs, its end job and B's 33)
+   * - A finished, so B can end
+     - 1,125
+     - 34
+     - 33
+
+The cycles are those of a Verilator run of ``lane/closing_burst`` with the
+scorer's pushes logged, and the jobs taken are counted as if the scorer
+kept every job. No more than about 50 jobs (48 in this run) can wait while
+no beat is lost at a tap. B can end only when the scorer has finished A, so the next first
+row waits at the head of the row FIFO for about 500 cycles. Within 50 ns
+its first 6 beats fill the tap and the FIFO, and the tap drops the beats
+after them and clears their slot, so that occasion adds at most 5 closing
+rows while B waits. When A and B are the same slot, each of groups 14 to 32
+is closed by B while A's job for that group still waits. Two jobs for one
+channel store address then wait at once, and B writes the group before A's
+job reads it back.
+
+Lost beats at a tap can also join occasions. When the dropped beats include
+an occasion's last beat and the next first beat for the lane, the lane
+takes the second occasion's rows as the rest of the first (interface,
+"Lost beats"). A joined occasion can close more than 33 groups and one
+group twice. A run of continuing closing beats keeps the tap full, since
+the lane takes them slower than the pace, so the joins can go on.
+The waiting jobs then have no fixed bound and grow by about one job every
+12 cycles for as long as the joined occasion lasts.
+
+The four-entry queue of release 1.2 overflows at the seventh closing row in
+a row, in an occasion that keeps only the closing beats of six groups after
+a whole one. The lane then gives wrong scores or no result, and the
+scorer's queue assertion fires (``runs/scorer-queue.rst``). Full-band
+occasions close their groups at least 117 cycles apart and never come near
+it.
 
 The channel stores are read once a group, at the group's first row, into a
 reference register, and written once a group after its closing row. Each
