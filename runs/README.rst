@@ -360,5 +360,6 @@ bad inputs each was seen to fail on), ``slice-floorplan-ir.rst`` (the IR
 run at the floorplan), ``scan-shift.rst`` and ``flat-timing.rst`` (the
 project's own checks), ``handoff.rst`` (the hand-off folder and its
 read-back), ``flow-timing.rst`` (the flow's timing on sign-off's
-parasitics, against sign-off). ``signoff.csv`` holds the recorded sign-off
+parasitics, against sign-off), ``scorer-queue.rst`` (the closing-row cases
+on release 1.2's RTL). ``signoff.csv`` holds the recorded sign-off
 figures.

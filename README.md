@@ -158,13 +158,14 @@ Open:
   first rows of the lost-beat cases wait 112 cycles behind a two-beat
   occasion, as the specification's "Lane timing" derives, and the
   reference model keeps 20 ns inside both ends of that window.
-- The scorer's four-entry job queue overflows when an occasion closes five
-  or more groups in a row with the beats between them lost, and the lane
-  then gives wrong scores or no result, where the interface's "Lost beats"
-  promises the reference model's result. Full-band occasions close groups
-  at least 117 cycles apart and never reach it, so the requirements hold.
-  The frozen RTL is unchanged, and no committed case sends such an
-  occasion.
+- The scorer's four-entry job queue overflows at the seventh closing row
+  in a row, as when an occasion keeps only the closing beats of six groups
+  after a whole one, and the lane then gives wrong scores or no result,
+  where the interface's "Lost beats" promises the reference model's result.
+  Full-band occasions close groups at least 117 cycles apart and never
+  reach it, so the requirements hold. The frozen RTL is unchanged. The cases
+  ``lane/lost_groups``, ``lane/closing_burst`` and ``slice/lost_groups``
+  send such occasions and fail on it (``runs/scorer-queue.rst``).
 - Mutants that survive the slice bench in the release run (no test added
   yet): 10, 11, 12, 21, 103, 104 and 106, as in 1.0.
 - The stall run (results dropped while the results queue is full) runs as
