@@ -580,11 +580,11 @@ enough apart.
 How far the scorer can fall behind depends on how closely closing rows can
 follow each other. A group's closing row is the second row of its closing
 beat (pair 1 of PRB ``8g + 7``), so a beat brings at most one closing row.
-When upstream loses every other beat, an occasion is its first beat and
-its 33 closing beats, the last of which closes group 32, and the next
-occasion for the lane may start in the next ingress cycle. Closing rows
-then come 33 in a row, with one first beat between occasions, for as long
-as upstream keeps it up.
+When upstream loses every beat but the first and the closing ones, an
+occasion is its first beat and its 33 closing beats, the last of which
+closes group 32, and the next occasion for the lane may start in the next
+ingress cycle. Closing rows then come 33 in a row, with one first beat
+between occasions, for as long as upstream keeps it up.
 
 Upstream sends a UE a beat every 6 ingress cycles (8.14 ns) at most, so
 the closing rows reach the lane 8 or 9 cycles apart. The lane cannot close

@@ -945,8 +945,8 @@ def lane_lost_groups():
     case.occasion(12, 1, FULL_BAND, gap=0)
     case.occasion(12, 1, FULL_BAND, gap=0)
 
-    # The same at the end of UE 40's band, where the end job follows seven
-    # group jobs.
+    # The same at the end of UE 40's band, where eight closing rows in a row
+    # end the occasion and its end job follows their group jobs.
     case.occasion(40, 4, FULL_BAND, gap=0)
     send_beats(case, case.rows(40, 4, FULL_BAND), closing_only(range(26, 33)))
     case.occasion(40, 4, FULL_BAND, gap=0)
