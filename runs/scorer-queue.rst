@@ -140,9 +140,34 @@ bound: a continuing closing-only beat takes the lane 9 cycles, and two
 such occasions back to back leave 48 jobs waiting when the pushes are
 replayed against a scorer that keeps every job. With slot 0 twice in a
 row, the second occasion also writes groups 14 to 32 before the first
-occasion's jobs have read them back. A scorer that keeps every job still
-gives the wrong scores there unless each group is read before it is
-written again, and ``closing_burst`` checks that too.
+occasion's jobs have read them back.
+
+A deeper queue alone does not mend that. On a scratch copy of the RTL
+whose queue had 128 entries and 8-bit pointers (never committed, run with
+``bench.py --rtl``), ``lane/lost_groups +taken=slow`` passed and the
+assertion stayed quiet, but ``lane/closing_burst`` still failed results
+2 to 5 and 8, and ``slice/lost_groups`` UE 27's results from its
+same-slot pair on (lines 5, 6, 8 and 11 of its expected words). These are
+the first occasion of each same-slot pair, which scored groups that the
+second had already rewritten, and the later occasions of that slot, which
+carry its smoothed scores on. The pairs of two slots gave the right words,
+and the slice read no tap drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2's RTL
+     - scratch RTL with a 128-entry queue
+   * - ``lane/lost_groups``
+     - assertion at 5,269 ns, 3 results wrong, 1 extra
+     - pass
+   * - ``lane/closing_burst``
+     - assertion at 7,907 ns, 3 results wrong, then no result
+     - 9 of 9 results, 5 wrong (slot 0 from its same-slot pair on)
+   * - ``slice/lost_groups``
+     - assertion at 6,670 ns, 8 words wrong, 2 extra
+     - 18 of 18 words, 4 wrong (UE 27 from its same-slot pair on)
 
 Existing runs
 ~~~~~~~~~~~~~
@@ -158,6 +183,7 @@ scratch copy of the branch, passed the design and left the bench open on
 the two lane runs named in ``signoff/pending``. Its coverage and mutant
 groups stop at the first failing run before they start, on both levels.
 
-Not run: the cases on an RTL that keeps every job, gate-level runs, the
-slice case with other ``res_ready`` patterns, and coverage and mutants with
-the new runs passing.
+Not run: the cases on an RTL that scores every group before it is
+rewritten (none exists yet), gate-level runs, the slice case with other
+``res_ready`` patterns, and coverage and mutants with the new runs
+passing.
