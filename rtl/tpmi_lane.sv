@@ -47,6 +47,7 @@ module tpmi_lane
   logic [2:0]   head_slot;
   logic         head_clear;
   logic         head_allowed;
+  logic         occasion_allows;
   logic         head_discard;
   logic         tail_has_last;
   logic [95:0]  data_row;
@@ -75,6 +76,8 @@ module tpmi_lane
   logic         end_push;
   logic         end_empty;
   logic         end_busy;
+  logic         write_unsafe;
+  logic         closing_next;
   logic [2:0]   end_slot;
   logic [5:0]   end_ue;
   logic         end_new;
@@ -99,7 +102,7 @@ module tpmi_lane
   logic [7:0]   write_addr;
   logic [63:0]  write_data;
   logic         group_push;
-  logic [7:0]   group_addr;
+  logic [5:0]   group_index;
   logic         group_first;
   logic         blend_idle;
   logic         no_group_yet;
@@ -195,7 +198,7 @@ module tpmi_lane
     .head_last      (head_last),
     .head_slot      (head_slot),
     .head_clear     (head_clear),
-    .head_allowed   (head_allowed),
+    .head_allowed   (occasion_allows),
     .head_discard   (head_discard),
     .start_cfg      (start_cfg),
     .start_symbol   (start_symbol),
@@ -234,6 +237,10 @@ module tpmi_lane
     .abandon_drop   (abandon_drop),
     .busy           (stat_busy)
   );
+
+  // A closing row would overwrite a group of the same slot that the scorer has yet to read back.
+  assign closing_next = occasion_allows && head_stream == 2'd3 && head_prb[2:0] == 3'd7;
+  assign head_allowed = occasion_allows && !(closing_next && write_unsafe);
 
   // tracking loop
   tpmi_lane_tracker u_tracker (
@@ -352,7 +359,7 @@ module tpmi_lane
     .write_addr    (write_addr),
     .write_data    (write_data),
     .job_push      (group_push),
-    .job_addr      (group_addr),
+    .job_group     (group_index),
     .job_first     (group_first),
     .blend_idle    (blend_idle),
     .no_group_yet  (no_group_yet)
@@ -363,12 +370,17 @@ module tpmi_lane
     .clk             (clk_core),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
+    .occasion_start  (occasion_start),
+    .slot_base       (slot_base),
     .group_push      (group_push),
-    .group_addr      (group_addr),
+    .group_index     (group_index),
     .group_first     (group_first),
     .end_push        (end_push),
     .end_empty       (end_empty),
     .end_busy        (end_busy),
+    .write_closing   (closing_next),
+    .write_group     (head_prb[8:3]),
+    .write_unsafe    (write_unsafe),
     .end_slot        (end_slot),
     .end_ue          (end_ue),
     .end_new         (end_new),

@@ -32,7 +32,7 @@ module tpmi_lane_filter
 
   // scorer jobs
   output logic                          job_push,
-  output logic [7:0]                    job_addr,
+  output logic [5:0]                    job_group,
   output logic                          job_first,
 
   output logic                          blend_idle,
@@ -178,7 +178,7 @@ module tpmi_lane_filter
 
   // the group goes to the scorer with its last stream's write
   assign job_push = weigh_valid && weigh_stream == 2'd3;
-  assign job_addr = weigh_addr;
+  assign job_group = group;
   assign job_first = no_group_yet;
 
   always_ff @(posedge clk) begin

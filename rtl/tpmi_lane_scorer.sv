@@ -1,19 +1,31 @@
 // Precoder scorer. For each written group it reads the four streams back from the channel stores and adds
 // |x|^2 of the 16 precoders, four a cycle, to the occasion's sums. At the occasion's end it blends the sums
 // into the slot's smoothed scores, ranks them, applies hysteresis to the stored choice, issues the result
-// word and writes the scores and the state word back. Jobs wait in a short queue in the order they came.
-module tpmi_lane_scorer (
+// word and writes the scores and the state word back. Group jobs wait as one pending bit a group and are taken
+// lowest first, so a burst of closing rows loses no job. When an occasion ends, its groups still pending move
+// aside and go ahead of its end job, and the next occasion's groups collect behind it. A closing row of the same
+// slot waits while its group is still to be read back.
+module tpmi_lane_scorer
+  import tpmi_pkg::*;
+(
   input  logic        clk,
   input  logic        reset_n,
   input  logic        scan_en,
 
   // jobs
+  input  logic        occasion_start,
+  input  logic [7:0]  slot_base,
   input  logic        group_push,
-  input  logic [7:0]  group_addr,
+  input  logic [5:0]  group_index,
   input  logic        group_first,
   input  logic        end_push,
   input  logic        end_empty,
   output logic        end_busy,
+
+  // channel groups not yet read back
+  input  logic        write_closing,
+  input  logic [5:0]  write_group,
+  output logic        write_unsafe,
 
   // the occasion that ended
   input  logic [2:0]  end_slot,
@@ -45,7 +57,6 @@ module tpmi_lane_scorer (
   output logic [63:0] result_word
 );
 
-  localparam int QUEUE_DEPTH = 4;
   localparam int SCORE_BITS = 28;
 
   typedef enum logic [4:0] {
@@ -72,19 +83,26 @@ module tpmi_lane_scorer (
     END_WRITE_STATE
   } step_t;
 
-  typedef struct packed {
-    logic       is_end;
-    logic       flag;
-    logic [7:0] addr;
-  } job_t;
-
-  step_t      step;
-  job_t       queue [QUEUE_DEPTH];
-  logic [2:0] queue_write;
-  logic [2:0] queue_read;
-  logic       queue_empty;
-  job_t       job;
-  logic       job_flag;
+  step_t             step;
+  logic [GROUPS-1:0] pending;
+  logic              pending_first;
+  logic [GROUPS-1:0] pending_left;
+  logic [GROUPS-1:0] ended;
+  logic              ended_first;
+  logic [7:0]        ended_base;
+  logic              end_waiting;
+  logic              end_waiting_empty;
+  logic              ended_groups;
+  logic              take_ended;
+  logic              job_ended;
+  logic [5:0]        job_group;
+  logic              job_reading;
+  logic              write_waiting;
+  logic              take_end;
+  logic              take_group;
+  logic [GROUPS-1:0] candidates;
+  logic [5:0]        next_group;
+  logic              job_flag;
   logic [1:0] stream;
   logic [1:0] cophase;
   logic [3:0] index;
@@ -137,17 +155,91 @@ module tpmi_lane_scorer (
   logic [11:0]           chosen_field;
   logic [11:0]           runner_field;
 
-  // job queue
-  assign queue_empty = queue_write == queue_read;
-  assign job = queue[queue_read[1:0]];
+  // jobs: the ended occasion's groups, then its end job, then the open occasion's groups
+  assign ended_groups = ended != '0;
+  assign take_ended = step == IDLE && ended_groups;
+  assign take_end = step == IDLE && !ended_groups && end_waiting;
+  assign take_group = step == IDLE && !ended_groups && !end_waiting && pending != '0;
+  assign candidates = ended_groups ? ended : pending;
+
+  // A closing row that waits for an ended group has it scored next, so it waits at most one job.
+  assign write_waiting = write_closing && ended_base == slot_base && write_group < 6'(GROUPS) && ended[write_group];
+
+  always_comb begin
+    next_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--)
+      if (candidates[g])
+        next_group = 6'(g);
+    if (write_waiting)
+      next_group = write_group;
+  end
+
+  always_comb begin
+    pending_left = pending;
+    if (take_group)
+      pending_left[next_group] = 1'b0;
+  end
+
+  // An occasion that starts finds only the groups of an abandoned one, which no end job will use.
+  always_ff @(posedge clk) begin
+    if (!reset_n || occasion_start || end_push) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_left;
+      if (group_push)
+        pending[group_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || end_push)
+      pending_first <= 1'b0;
+    else if (group_push && group_first)
+      pending_first <= 1'b1;
+    else if (take_group)
+      pending_first <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      ended <= '0;
+    else if (end_push)
+      ended <= pending_left;
+    else if (take_ended)
+      ended[next_group] <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_push) begin
+      ended_first <= pending_first && !take_group;
+      ended_base <= slot_base;
+    end else if (take_ended) begin
+      ended_first <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_write <= '0;
-    end else if (group_push || end_push) begin
-      queue_write <= queue_write + 3'd1;
+      end_waiting <= 1'b0;
+    end else if (end_push) begin
+      end_waiting <= 1'b1;
+      end_waiting_empty <= end_empty;
+    end else if (take_end) begin
+      end_waiting <= 1'b0;
     end
   end
+
+  // The group that the scorer is reading and those of the ended occasion are still in the channel store.
+  always_ff @(posedge clk) begin
+    if (step == IDLE) begin
+      job_ended <= ended_groups;
+      job_group <= next_group;
+    end
+  end
+
+  assign job_reading = step inside {GROUP_READ, GROUP_WAIT, GROUP_CAPTURE, GROUP_SCORE};
+  assign write_unsafe = ended_base == slot_base && write_group < 6'(GROUPS)
+                        && (ended[write_group] || (job_ended && job_reading && job_group == write_group));
 
   bit reset_seen = 1'b0;
 
@@ -156,16 +248,10 @@ module tpmi_lane_scorer (
       reset_seen <= 1'b1;
   end
 
-  // Groups come at least a hundred cycles apart and an occasion waits for the last end job.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
-                   (group_push || end_push) |-> queue_write - queue_read != 3'(QUEUE_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (group_push)
-      queue[queue_write[1:0]] <= '{is_end: 1'b0, flag: group_first, addr: group_addr};
-    else if (end_push)
-      queue[queue_write[1:0]] <= '{is_end: 1'b1, flag: end_empty, addr: 8'd0};
-  end
+                   group_push |-> group_index < 6'(GROUPS) && !pending[group_index]);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+                   end_push |-> !end_busy && !ended_groups && !group_push);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -180,14 +266,13 @@ module tpmi_lane_scorer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       step <= IDLE;
-      queue_read <= '0;
     end else begin
       case (step)
         IDLE: begin
-          if (!queue_empty) begin
-            queue_read <= queue_read + 3'd1;
-            step <= job.is_end ? END_START : GROUP_READ;
-          end
+          if (take_end)
+            step <= END_START;
+          else if (take_ended || take_group)
+            step <= GROUP_READ;
         end
 
         GROUP_READ:
@@ -266,7 +351,7 @@ module tpmi_lane_scorer (
   always_ff @(posedge clk) begin
     case (step)
       IDLE: begin
-        job_flag <= job.flag;
+        job_flag <= ended_groups ? ended_first : end_waiting ? end_waiting_empty : pending_first;
         stream <= '0;
         cophase <= '0;
         index <= '0;
@@ -299,7 +384,7 @@ module tpmi_lane_scorer (
 
   always_ff @(posedge clk) begin
     if (step == IDLE)
-      score_addr <= job.addr;
+      score_addr <= (ended_groups ? ended_base : slot_base) + 8'(next_group);
   end
 
   always_comb begin
