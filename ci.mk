@@ -34,11 +34,13 @@ early-slice: lane-views
 
 include pictures.mk
 include scan.mk
+include tools/build-record.mk
 
 # Whole sign-off of both levels from a clean checkout, with the project's own
 # checks beside it: four-state start, scan shift through every chain, flat
 # timing across the hierarchy, the floorplan targets of both levels and the
-# routed lane's targets with its measured utilization.
+# routed lane's targets with its measured utilization. The build record comes
+# last, so that it digests every output of the run.
 .PHONY: four-state signoff
 
 four-state:
@@ -50,7 +52,7 @@ four-state:
 # The sign-off runs are release runs: every check, nothing open.
 SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-routed-check lane-final-views lane-clock-report four-state scan-shift-lane \
   slice-check slice-signoff scan-shift-slice flat-timing \
-  eco-ceded die-checks ceded-checks ceded-signoff scan-shift-ceded flat-timing-ceded handoff
+  eco-ceded die-checks ceded-checks ceded-signoff scan-shift-ceded flat-timing-ceded handoff build-record
 
 signoff:
 	@mkdir -p build/signoff
