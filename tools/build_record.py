@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Build record of a build folder (machine, tool versions, stage digests), and the comparison of two.
 
-usage: build_record.py write --build build --out build/signoff/build-record.txt [--threads TEXT] [--kit DIR]
+usage: build_record.py write --build build --out build/signoff/build-record.txt [--threads TEXT] [--kit DIR] [--note TEXT]
        build_record.py compare A B [--only PREFIX,...]     (A and B are records or build folders)
 """
 
@@ -281,10 +281,12 @@ def write(args):
             return 2
         absent[stage] = reason
 
-    lines = ["Build record",
+    lines = ["Build record, written by tools/build_record.py",
              f"date: {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S UTC')}",
              f"build: {os.path.realpath(args.build)}"]
     lines += commit_lines(args.checkout)
+    if args.note:
+        lines.append(f"note: {args.note}")
     if args.threads:
         lines.append(f"threads: {args.threads}")
     lines += machine_lines()
@@ -364,7 +366,7 @@ def compare(args):
 
     # machine and tools, where both sides are records
     if header_a and header_b:
-        skipped = ("date:", "build:", "Build record", "Stage outputs")
+        skipped = ("date:", "build:", "note:", "Build record", "Stage outputs")
         keys_a = {line.split(":", 1)[0]: line for line in header_a if not line.startswith(skipped)}
         keys_b = {line.split(":", 1)[0]: line for line in header_b if not line.startswith(skipped)}
         for key in list(keys_a) + [key for key in keys_b if key not in keys_a]:
@@ -425,6 +427,7 @@ def main():
     writer.add_argument("--out", default="build/signoff/build-record.txt")
     writer.add_argument("--checkout", default=".")
     writer.add_argument("--threads", default="")
+    writer.add_argument("--note", default="", help="what the build is, where the writing checkout is not its own")
     writer.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     writer.add_argument("--absent", action="append", default=[], metavar="STAGE=REASON[;STAGE=REASON]")
     comparer = commands.add_parser("compare")
