@@ -8,6 +8,56 @@ clone with ``build/`` linked to an empty folder and an empty ``HOME``, with
 ``make signoff SLICE_SIGNOFF_JOBS=11`` (the slice's DRC windows run one a
 job). ``build/signoff/steps.txt`` lists each step's result and time.
 
+Build record
+------------
+
+The last step, ``build-record``, writes ``build/signoff/build-record.txt``
+so that a rebuild elsewhere can be compared with the run stage by stage.
+The record holds:
+
+- the date, the commit of the checkout (full hash and ``git describe``) and
+  whether its tree is clean, and the thread counts that the flow pins
+- the machine: CPU model, logical cores, memory, kernel and OS release,
+  and one digest over the platform's files
+- the version of every tool, each from its own version command (the
+  synthesis, router, simulator, equivalence checker and sign-off command,
+  OpenROAD, sta, Yosys, KLayout, Verilator, Icarus, the C compiler, make and
+  Python), listed in ``tools/README.rst``
+- the sha256 of each stage's main output, in flow order: the lane's
+  synthesized netlist, floorplan, global placement (database and DEF),
+  placement, clock tree, global route and route databases, its final
+  database, DEF, GDS, SPEF and netlist, its LEF and Liberty views and its
+  scan shift; the same for the base slice, with its flat timing; the ceded
+  revision's floorplan, the four databases of the engineering change and
+  its final files, scan shift and flat timing; and every file of the
+  hand-off folders, the slice's LEF and Liberty views of each revision
+  among them
+
+GDS and SPEF carry the time they were written, so the record digests them
+with it cleared (the dates of the BGNLIB and BGNSTR records, the
+``*DATE`` line). The flat timing reports name the clone's absolute path to
+its SPEF, which the record writes as ``build/``. Each hand-off folder's
+``SHA256SUMS`` is left out, since it sums the dated files. The databases,
+DEF, netlists, Liberty, LEF and SDC carry no date and are digested as they
+stand. The step fails when a stage output is missing, and for no other
+reason. A tool that is not found is written as such. A stage that a build
+leaves out on purpose is named with its reason in ``BUILD_RECORD_ABSENT``
+(for example ``BUILD_RECORD_ABSENT="handoff.ceded=no ceded revision"``) and
+written as absent, which no stage of ``make signoff`` is.
+
+Two records, two build folders, or one of each are compared with::
+
+    make build-record-compare BUILD_RECORD_A=tools/release-1.2-build-record.txt BUILD_RECORD_B=build
+
+Where both sides are records, the machine and tool lines that differ come
+first. Each stage is then printed as the same, differing (with the files
+and the first 12 digits of both digests) or with files missing on one
+side, and the last lines give the first stage that differs and the list of
+those that do. The target fails when a stage differs or an output is
+missing on either side. ``BUILD_RECORD_ONLY=lane,slice.final`` limits the
+comparison to those stages, for a rebuild of part of the flow. Release
+1.2's record and what it was compared with are in ``runs/build-record.rst``.
+
 First run, commit ``a1bf1a7``
 -----------------------------
 
