@@ -18,10 +18,10 @@ The 1.2 release run was made on the machine that wrote this record. Each
 of the 8,878 files of its build folder was created on this machine's own
 disk between 05:10 and 07:28 UTC on 24 December 2026, inside the machine's
 present boot (02:49 UTC), and the folder lies on no shared file system, so
-no file was brought in from another machine. The run's 39 sessions of the
-flow report 4 threads (``ORD-0030``), as the flow pins them. Its outputs carry
-the versions of the tools that the record reads now: the header of the
-synthesized netlist, the router's DEF, LEF and Liberty headers, the
+no file was brought in from another machine. Each of the run's 39
+sessions of the flow reports 4 threads in its log, as the flow pins them.
+Its outputs carry the versions of the tools that the record reads now: the
+header of the synthesized netlist, the router's DEF, LEF and Liberty headers, the
 equivalence checker's report, sign-off's reports (1.6d), the SPEF header
 (OpenROAD 26Q2) and the bench's build log (Verilator 5.046). The simulator
 stamps no output, so its version at the time of the run is not known from
