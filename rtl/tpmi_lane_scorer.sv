@@ -3,8 +3,8 @@
 // into the slot's smoothed scores, ranks them, applies hysteresis to the stored choice, issues the result
 // word and writes the scores and the state word back. Group jobs wait as one pending bit a group and are taken
 // lowest first, so a burst of closing rows loses no job. When an occasion ends, its groups still pending move
-// aside and go ahead of its end job, and the next occasion's groups collect behind it. A closing row of the same
-// slot waits while its group is still to be read back.
+// aside and go ahead of its end job, and the next occasion's groups collect behind it. A closing row waits while
+// the scorer has still to read back the group that it would overwrite.
 module tpmi_lane_scorer
   import tpmi_pkg::*;
 (
@@ -94,10 +94,11 @@ module tpmi_lane_scorer
   logic              end_waiting_empty;
   logic              ended_groups;
   logic              take_ended;
-  logic              job_ended;
-  logic [5:0]        job_group;
   logic              job_reading;
-  logic              write_waiting;
+  logic              same_slot;
+  logic              write_known;
+  logic              wait_ended;
+  logic              wait_pending;
   logic              take_end;
   logic              take_group;
   logic [GROUPS-1:0] candidates;
@@ -162,15 +163,18 @@ module tpmi_lane_scorer
   assign take_group = step == IDLE && !ended_groups && !end_waiting && pending != '0;
   assign candidates = ended_groups ? ended : pending;
 
-  // A closing row that waits for an ended group has it scored next, so it waits at most one job.
-  assign write_waiting = write_closing && ended_base == slot_base && write_group < 6'(GROUPS) && ended[write_group];
+  // A closing row that waits for its group has it scored next, once the jobs ahead of it allow.
+  assign same_slot = ended_base == slot_base;
+  assign write_known = write_closing && write_group < 6'(GROUPS);
+  assign wait_ended = write_known && same_slot && ended[write_group];
+  assign wait_pending = write_known && pending[write_group];
 
   always_comb begin
     next_group = '0;
     for (int g = GROUPS - 1; g >= 0; g--)
       if (candidates[g])
         next_group = 6'(g);
-    if (write_waiting)
+    if (ended_groups ? wait_ended : wait_pending)
       next_group = write_group;
   end
 
@@ -229,17 +233,11 @@ module tpmi_lane_scorer
     end
   end
 
-  // The group that the scorer is reading and those of the ended occasion are still in the channel store.
-  always_ff @(posedge clk) begin
-    if (step == IDLE) begin
-      job_ended <= ended_groups;
-      job_group <= next_group;
-    end
-  end
-
+  // Waiting groups and the one being read are still needed in the channel store.
   assign job_reading = step inside {GROUP_READ, GROUP_WAIT, GROUP_CAPTURE, GROUP_SCORE};
-  assign write_unsafe = ended_base == slot_base && write_group < 6'(GROUPS)
-                        && (ended[write_group] || (job_ended && job_reading && job_group == write_group));
+  assign write_unsafe = write_group < 6'(GROUPS)
+                        && ((same_slot && ended[write_group]) || pending[write_group]
+                            || (job_reading && score_addr == slot_base + 8'(write_group)));
 
   bit reset_seen = 1'b0;
 
