@@ -434,6 +434,16 @@ depends on timing, and the outcome is as follows.
   reached the lane. The lane then abandons its open occasion as under
   Resets, so no slot is left with a group that it has not written.
 
+The lane scores every group that it writes, however closely the closing
+beats follow each other when the beats between them are lost. A closing
+beat that would overwrite a group that the lane has still to score, in the
+slot's occasion that has just ended or in an occasion joined by lost beats,
+waits in the lane until that group is scored, about 32 ns. Behind a short
+occasion of the same slot, such waits can fill the tap at the upstream
+pace, and the beats that then find it full are dropped as above. Release
+1.2's lane could lose a group's score, or its result, once seven or more
+closing beats came in a row with the beats between them lost.
+
 A lane starts at most three rows in any 11 cycles, and its tap and row FIFO
 hold 12 rows. A burst of ``B`` beats that reaches an idle lane over ``T``
 ns at the port therefore loses at least ``B - ceil((12 + 3 ceil((T + 3) /

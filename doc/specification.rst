@@ -25,6 +25,13 @@ through the sign-off command from a clean checkout. A later change of any
 file under ``rtl/`` needs a reason from a sign-off or run report, a design
 review finding or a failing test, and its commit names that reason.
 
+Release 1.3 changes the lane's scorer job store (``tpmi_lane_scorer``,
+with a port each in ``tpmi_lane_filter`` and ``tpmi_lane``). The reason is
+a failing test: the cases ``lane/lost_groups``, ``lane/closing_burst`` and
+``slice/lost_groups`` fail on release 1.2's RTL, whose four-entry job queue
+overflows (``runs/scorer-queue.rst``). The lane of release 1.3 is release
+1.2's routed lane with this change made on its layout.
+
 Clocks, modes and resets
 ------------------------
 
@@ -501,8 +508,8 @@ occasion then run alongside the new occasion's first group.
 Scorer occupancy
 ^^^^^^^^^^^^^^^^
 
-The scorer takes jobs in order from a four-entry queue and runs one at a
-time. A group job reads each of the four streams back from its channel
+The scorer runs one job at a time, in the order in which the jobs came
+(see "Job store" below). A group job reads each of the four streams back from its channel
 store (a read, a wait and a capture cycle) and scores the ``Q = 16``
 precoders four a cycle, then drains its pipeline for 3 cycles, and the
 scorer spends one cycle taking each job. An end job reads the stored
@@ -656,6 +663,47 @@ a whole one. The lane then gives wrong scores or no result, and the
 scorer's queue assertion fires (``runs/scorer-queue.rst``). Full-band
 occasions close their groups at least 117 cycles apart and never come near
 it.
+
+Job store
+^^^^^^^^^
+
+Since release 1.3 a group job waits as a pending bit of its group, one bit
+for each of the 33 groups, and the scorer takes the lowest pending group
+first, which is the order in which the groups closed. When an occasion
+pushes its end job, the groups it still has pending move to a second set of
+33 bits. The scorer empties that set before it takes the end job, and the
+next occasion's groups collect in the first set behind it. So no job is
+ever lost, the jobs are taken in the order of a first-in first-out queue,
+and a case that never filled release 1.2's queue runs to the same cycle.
+
+A job reads its group back from the channel store when the scorer takes
+it, so the group must not be written again before that. A closing row
+therefore waits at the head of the row FIFO while the scorer still has a
+job for the group that the row will write: one of the ended occasion's, if
+the new occasion is of the same slot, one of its own occasion's (only in
+an occasion joined by lost beats, which can close a group twice), or the
+job that the scorer is reading, matched by its channel address. The scorer
+takes the waited-for group next, as soon as the jobs that must go before it
+allow. Each write is then read back before the next write of its group, so
+the scores follow the rows that reached the lane whatever their timing,
+and at most 33 jobs wait in each set.
+
+In the two closing-only occasions above, when B is of the same slot as A,
+each of B's closing rows for groups 14 to 32 waits until the scorer has
+read A's job for that group, about one group job (32 cycles) a row. At the
+upstream pace the tap and the row FIFO then fill, and the beats that follow
+are dropped, counted and flagged and clear their slot, as under "Waiting
+for the scorer". Which beats are lost depends on timing, so the test cases
+give such a B its closing beats no faster than the scorer reads A's groups.
+An occasion that starts drops the pending groups of an abandoned occasion,
+which no end job would use, and the next occasion's first group reloads the
+sums in any case.
+
+The store takes 66 pending bits, the two sets' first-group flags, the
+ended set's channel base, and the end job's flag, against the 40 bits and
+two pointers of the queue it replaces. Synthesis of the lane grew from
+27,032 to 27,409 cells (1.4%) and from 4,691 to 4,723 registers, and its
+cell area by 55.9 um2 (0.8%).
 
 The channel stores are read once a group, at the group's first row, into a
 reference register, and written once a group after its closing row. Each
