@@ -14,6 +14,7 @@
 
 namespace eval slice_clock_balance {
   source [file join [file dirname [info script]] lane_insertion.tcl]
+  source [file join [file dirname [info script]] clock_cells.tcl]
   set lane_delay [dict create slow [lane_insertion [lindex $::env(ADDITIONAL_LIBS) 0]] \
     fast [lane_insertion $::env(SLICE_LANE_LIB_FAST)]]
   set scenes {slow fast}
@@ -158,6 +159,7 @@ namespace eval slice_clock_balance {
     if {[llength [get_cells -quiet $name]] != 1} {
       error "clock balance: inserted buffer $name not found"
     }
+    join_sink_region [[ord::get_db_block] findInst $name]
     set best_miss [miss $late]
     set best_size ""
     set best_shift {0 0}

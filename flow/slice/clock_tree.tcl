@@ -207,4 +207,8 @@ namespace eval slice_clock_tree {
   }
   clock_tree_synthesis -clk_nets $gated_nets {*}$::env(SLICE_TREE_ARGS)
   clock_tree_synthesis -clk_nets [concat [lmap net $region_nets {$net getName}] [list [$ingress_net getName]]] {*}$::env(SLICE_TREE_ARGS)
+
+  # tree cells into their sinks' regions
+  source [file join [file dirname [info script]] clock_cells.tcl]
+  puts "tree cells joined to their sinks' regions: [join_tree_regions [concat $region_nets [list $ingress_net]]]"
 }
