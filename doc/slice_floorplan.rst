@@ -558,7 +558,7 @@ own in the same way. About 90 buffers go in for ``clk_core`` and 30 for
 kept from timing repair, whose sizing of every cell had moved whole regions
 by up to 30 ps after the balance.
 
-The result on the routed base revision (``flow/clock_report.tcl`` on
+The result of release 1.2 on the routed base revision (``flow/clock_report.tcl`` on
 sign-off's parasitics, run by make after the tree and at the end, one corner
 a session). Release 1.1 was balanced at SS alone to the latest register and
 padded with one buffer size; its figures come from the same report on 1.1's
@@ -599,14 +599,22 @@ is the part below the lane pins' level in the top's trees that ends past the
 latest lane register; it was about 45 ps in 1.1 (max 776 against 730) and is
 under 7 ps here.
 
-The regions still spread by up to 60 ps at FF, against an aim of 40 ps.
-The branches that end late at FF are gated ones whose registers lie far
-apart (the taps' head and waiting gates, the results queue's entry gates):
-their wires, whose delay is the same at every corner, make up a larger share
-of their insertion at FF, where the cells are about twice as fast. Padding
-can only make a branch later, and a faster driver gains about four times as
-much at SS as at FF. Cloning those gates, so that each clocks a compact
-group, was not tried.
+**Tree cells in the bands.** The tap bands are placement regions, and the
+tree builder and the legalizer place a cell that a region does not list
+outside it. Left so, the gated trees' buffers stood at the band's ends over
+lanes 0, 1 and 7, where the ingress and results regions lie on top of the
+band, up to 50 um from their flops. A leaf wire of 86 um under lane 1's
+waiting gate then reached its flops with a 59.8 ps edge at TT in release
+1.2, against the limit of 60. Since release 1.3 every tree cell joins the
+region that holds at least half of its sinks and stands at the centre of
+their pins (``flow/slice/clock_cells.tcl``), after the tree builder and for
+each buffer that the balance inserts. The worst clock pin of the routed base
+revision is then at 30.8 ps at TT, on a region-tree leaf, and the worst
+region spreads by 28.7 ps at SS and 40.9 ps at FF (region 0), against the
+aim of 40. With the shorter gated leaves the gated branches of the end
+regions land with their free flops, and hold repair needs about 1,430
+buffers instead of about 1,980. The figures before and after are in the
+run records (top clock tree, release 1.3).
 
 Timing repair
 -------------

@@ -301,6 +301,15 @@ figures before and after.
      - 0
      - 207,852 and 195,255 um2 dies, nothing outside any die
      - ``make-signoff.rst``
+   * - tree cells in their sinks' regions (1.3), base and ceded
+     - routed, sign-off timing, power and IR checks
+     - +44.5 / +43.3
+     - 0
+     - +12.2 / +12.2
+     -
+     -
+     - clock slew at TT 30.8 / 30.9 ps, region skew SS / FF 28.7 / 40.9 ps (base)
+     - ``slice-clock-tree.rst``
    * - 1.0 and 1.1 base layouts built again from their commits (f3c84dc,
        3d4dbf9), sign-off's slack group
      - routed
@@ -349,6 +358,15 @@ figures before and after.
      - 0
      - 207,852 and 195,255 um2 dies, nothing outside any die
      - ``make-signoff.rst``
+   * - tree cells in their sinks' regions (1.3), base and ceded
+     - routed, sign-off timing, power and IR checks
+     - +44.5 / +43.3
+     - 0
+     - +12.2 / +12.2
+     -
+     -
+     - clock slew at TT 30.8 / 30.9 ps, region skew SS / FF 28.7 / 40.9 ps (base)
+     - ``slice-clock-tree.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

@@ -215,3 +215,219 @@ in 1.2. Port skew at SS and clock slew at TT are the sign-off command's
 and clock slew 59.8 ps against 54.6 (limit 60), at
 ``g_tap[1].u_tap.waiting[62]``, behind the tap's waiting gate. The slew
 leaves 0.2 ps to the limit, and its cause was not traced.
+
+Release 1.3: tree buffers outside the tap bands, and the clock slew
+--------------------------------------------------------------------
+
+Sign-off's clock slew at TT was 59.8 ps in both 1.2 revisions against a
+limit of 60, at ``g_tap[1].u_tap.waiting[62]``. Traced on the 1.2 base
+layout with its sign-off parasitics at TT, the pin sits on
+``clknet_leaf_4__15114_``, one of eight leaves under lane 1's waiting gate.
+The leaf's 30 flops lie within 11.3 by 7.8 um around (138.2, 187.9), and
+the gate stands among them, but the leaf's driver, the balance buffer
+``clk_balance7272`` (BUFx12f, LVT), stood at (96.2, 188.2), over the
+channel west of the tap band and 42 um from its flops. Its wire was 85.8 um
+long. The buffer's own output switched in 25.9 ps, so the wire made the
+rest:
+
+.. code-block:: text
+
+   g_tap[1].u_tap.waiting[62]$_DFF_P_/CLK  59.8  net clknet_leaf_4__15114_ driver clk_balance7272
+     BUFx12f_ASAP7_75t_L at (96.2,188.2) drv_slew 25.9 loads 30 sinks centroid (138.2,187.9)
+     span 11.3 x 7.8 wire 85.8 um
+
+The same held for every gated tree over lanes 0, 1 and 7. Their buffers
+stood at the two ends of the band (x of 3 to 4 and 92 to 93 um over lane 0,
+96 to 101 and 189 to 191 um over lane 1, 684 and 772 um over lane 7), with
+leaf wires of 45 to 90 um and leaf slews of 25 to 60 ps at the flops. Over
+lanes 2 to 6 they stood in the row just above the band, with leaf wires of
+28 to 44 um and slews of 14 to 22 ps.
+
+Each tap band is a placement region (``flow/slice/regions.tcl``) whose
+members are the tap's and result stage's cells. The tree builder and the
+legalizer place a cell that a region does not list outside that region, so
+the builder's buffers left the band. Over lanes 2 to 6 the nearest free
+rows are just above it. Over lanes 0, 1 and 7 the ingress and results
+regions lie on top of the band, so the buffers went sideways to the band's
+ends. They were already there in the tree stage's database, before the
+balance. Note that the regions' own comment, which says that other cells
+and later buffers may use their room, does not hold for this legalizer.
+
+The long wire was there in 1.1 as well. What 1.2 changed is the buffer at
+its end: the balance now chooses each padding buffer's size and threshold
+for its delay, and puts it behind the driver, at the band's end, so the
+chosen cell drives the whole leaf wire. On the 1.2 layout, with the wires
+as routed, the pin reads 58.3 ps with an SLVT BUFx12f in place of
+``clk_balance7272`` (1.1 padded with a copy of the driver), 62.5 ps with an
+RVT one, and still 55.4 ps with a BUFx24. The choice of cell is worth about
+1.5 ps and the wire the rest. 1.1's layout was not built again here, so its
+54.6 ps was not traced further.
+
+Fix
+~~~
+
+``flow/slice/clock_cells.tcl`` puts every tree cell into the region that
+holds at least half of its sinks and moves it to the centre of the sinks'
+pins, leaves first, so that a buffer that drives buffers follows them. The
+tree script runs it on the whole ``clk_core`` and ``clk_ing`` trees after
+the tree builder (555 cells in the base revision), and the balance runs it
+on each buffer it inserts. The legalizer then keeps each cell inside its
+band next to its flops. The cause was not the spread of the gated branches,
+whose gates already stood at their flops' centre, so no gate was cloned.
+
+A first attempt joined the regions without moving the cells. They stayed at
+the band's ends, just inside it, and the slew came to 48.6 ps on a 77.7 um
+leaf wire (the same net). Moving them to their sinks gave the figures
+below.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Before is release 1.2: the sign-off figures of its release run, and the
+clock rows of ``flow/clock_report.tcl`` on sign-off's parasitics, which the
+1.2 layout built again here from commit ``da6af93`` (lane copied from the
+release build) gave to the tenth of a picosecond. After is the layout of
+the fix's commit, built twice with the same figures, and its ceded
+revision from ``make eco-ceded``. Sign-off figures after come from
+``signoff run --only timing,placement,grid,routing,power,ir,goals`` on the
+base revision and ``--only timing,placement,grid,routing,power,ir,frozen``
+on the ceded one, every check run passing. The goals check failed only
+because it wants the bench's throughput, which that run did not measure.
+
+.. list-table:: Routed slice, 1.2 against the fix
+   :header-rows: 1
+
+   * - figure
+     - 1.2 base
+     - fix, base
+     - 1.2 ceded
+     - fix, ceded
+     - limit or aim
+   * - clock slew at TT, sign-off (ps)
+     - 59.8
+     - 30.8
+     - 59.8
+     - 30.9
+     - 60, and 55 asked
+   * - its pin
+     - ``g_tap[1]`` waiting
+     - ``g_result_stage[1]`` ``result_taken``
+     - ``g_tap[1]`` waiting
+     - ``u_router.table_slot[18][0]``
+     -
+   * - worst skew in a region, SS (ps)
+     - 42.8 (region 0)
+     - 28.7 (region 3)
+     - 44.7
+     - 28.5 (region 3)
+     - 40
+   * - the same, TT (ps)
+     - 46.4 (region 1)
+     - 31.4 (region 2)
+     - 48.2
+     - 36.1 (region 0)
+     - 40
+   * - the same, FF (ps)
+     - 59.9 (region 1)
+     - 40.9 (region 0)
+     - 60.3
+     - 47.5 (region 0)
+     - 40
+   * - ``clk_core`` insertion at the top's registers, SS (min / mean / max, ps)
+     - 682.6 / 698.9 / 730.6
+     - 681.4 / 700.3 / 714.9
+     - 682.2 / 698.8 / 730.1
+     - 681.6 / 700.4 / 714.9
+     -
+   * - the same at FF (ps)
+     - 400.2 / 425.6 / 483.0
+     - 404.4 / 423.5 / 450.1
+     - 400.2 / 425.5 / 482.6
+     - 404.4 / 423.6 / 457.1
+     -
+   * - hold buffers in the top
+     - 1,983
+     - 1,431
+     - 1,983
+     - 1,510
+     - at most 4,000
+   * - setup at SS, sign-off (ps)
+     - +38.8
+     - +44.5
+     - +45.5
+     - +43.3
+     - at least +37.9
+   * - hold at FF, sign-off (ps)
+     - +12.0
+     - +12.2
+     - +12.0
+     - +12.2
+     - at least +10
+   * - port skew, functional mode at SS, ``clk_core`` (ps)
+     - 17.1
+     - 12.8
+     - 17.2
+     - 12.7
+     - 50
+   * - clock power of the top, sign-off (mW)
+     - 5.38
+     - 5.26
+     - 5.39
+     - 5.27
+     - not to rise
+   * - power of the top without the lanes (mW)
+     - 15.52
+     - 15.44
+     - 15.59
+     - 15.52
+     -
+   * - cells placed in the top (sign-off)
+     - 43,992
+     - 43,344
+     - 44,003
+     - 43,432
+     -
+   * - static IR drop, VDD (sign-off, %)
+     - 1.17
+     - 1.17
+     - 1.17
+     - 1.17
+     - 2.4
+
+The worst clock pins after the fix are no longer under gates. On the base
+revision at TT (sign-off's parasitics, traced as above) the worst nets are
+region-tree leaves of 4 to 39 flops:
+
+.. code-block:: text
+
+   clknet_leaf_8_clk_core_spine_0_0_1_net    30.8  BUFx10 SLVT   loads 4   wire 80.7 um
+   clknet_leaf_44_clk_core_spine_0_1_0_net   29.4  BUFx3 SLVT    loads 18  wire 18.0 um
+   clknet_leaf_43_clk_core_spine_0_1_1_net   29.3  BUFx8 SLVT    loads 27  wire 66.4 um
+   clknet_leaf_51_clk_core_spine_0_1_0_net   28.8  BUFx3 SLVT    loads 17  wire 23.6 um
+   clknet_leaf_28_clk_core_spine_0_1_1_net   28.5  BUFx8 SLVT    loads 39  wire 51.7 um
+
+The first of these has sinks in two regions and so joins none. It still
+ends 29 ps under the limit.
+
+The shorter gated leaves also bring the gated branches of lanes 0, 1 and 7
+back to the rest of their regions, so the balance padded less and sped up
+one driver instead of 14, and hold repair needed 552 fewer buffers. The
+region skew at FF is 40.9 ps in the base revision, 0.9 ps over the aim, and
+47.5 ps in the ceded one, both in region 0 (the parser and the elastic
+buffer's read side over lane 0). The engineering change re-routes the clock
+nets of the cells it moves out of the ceded band, and region 0's latest
+gated register at FF moved from 450.1 to 457.1 ps. That was not traced
+further.
+
+Not run for this change: DRC, LVS, antennas, the bench, gate-level
+simulation, equivalence and the rest of the logic checks, and the scan
+shift and flat timing scripts. The change moves tree cells and adds none
+of its own, and the top's netlist differs from 1.2's only in the tree's
+padding buffers and the hold buffers. The goals check of the base run
+failed only for want of the bench's figure, as said above. The project's
+die and ceded checks passed on both revisions (``make die-checks``,
+``make ceded-checks``): nothing outside either die, no region member outside
+its region, SLVT at 5.3% of the ceded top's cells, the ceded top proved
+equal to the base one, and the ceded drop within 2.4%. The sign-off power
+and IR figures take the lane's power from the 1.2 release run's lane
+sign-off report, copied with the lane, since the lane is unchanged.
