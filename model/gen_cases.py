@@ -976,6 +976,19 @@ def lane_closing_burst():
     return case
 
 
+# When UE 27 follows itself, each of its closing rows for a group that the
+# scorer has still to read back from the first occasion waits for that read,
+# and the scorer takes that group next. Once the second occasion has caught
+# up, the lane takes one closing beat per group job (32 cycles), three times
+# slower than the pace, and six beats in the tap and the row FIFO would fill
+# in about 100 ns. It catches up near group 15, so its beats up to group
+# 17's closing beat come at 8 ingress cycles and the rest every 30 ingress
+# cycles (40.7 ns), 8.7 ns a beat more than the scorer needs, which drains
+# the backlog of the first few waits.
+SAME_SLOT_FAST_BEATS = 19
+SAME_SLOT_SPACING_CYCLES = 30
+
+
 def slice_lost_groups():
     case = SliceCase("lost_groups")
     case.write(300 * NS, model.REG_MAP_FIRST,
@@ -991,19 +1004,22 @@ def slice_lost_groups():
 
     # UE 27 and UE 48 share lane 5 and send only their first and closing
     # beats. A continuing closing beat takes the lane 9 cycles, longer than
-    # the pace, so one such occasion at the pace leaves about three beats in
-    # the tap and the row FIFO. The occasion behind it starts 100 ns later
-    # and comes at 8 ingress cycles a beat, which the lane keeps up with, so
-    # no beat is lost at the tap while the group jobs of both wait for the
-    # scorer.
+    # the pace, so one such occasion at the pace leaves a few beats in the
+    # tap and the row FIFO. The occasion behind it starts 100 ns later at 8
+    # ingress cycles a beat. For UE 48, a slot of its own, the lane keeps up
+    # with that while the group jobs of both occasions wait for the scorer.
     follow = 100 * NS
-    slow = model.UE_BEAT_SPACING_CYCLES + 2
+    paced = model.UE_BEAT_SPACING_CYCLES + 2
     done = case.occasion(27, 1000 * NS)
     done = case.occasion(48, done)
-    for second in (27, 48):
-        done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
-        done = case.occasion(second, done + follow, spacing=slow,
-                             indices=CLOSING_BEATS)
+    done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
+    done = case.occasion(27, done + follow, spacing=paced,
+                         indices=CLOSING_BEATS[:SAME_SLOT_FAST_BEATS])
+    done = case.occasion(27, done, spacing=SAME_SLOT_SPACING_CYCLES,
+                         indices=CLOSING_BEATS[SAME_SLOT_FAST_BEATS:])
+    done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
+    done = case.occasion(48, done + follow, spacing=paced,
+                         indices=CLOSING_BEATS)
 
     # a full band of each once the scorer has caught up
     done = case.occasion(48, done + 2500 * NS)
