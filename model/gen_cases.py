@@ -926,11 +926,12 @@ LANE_BEAT_CYCLES = 8
 LANE_BURST_SETTLE_CYCLES = 1000
 
 
-def send_beats(case, rows, beats):
-    """Rows of the given beats of an occasion at the upstream pace."""
-    for beat in beats:
+def send_beats(case, rows, beats, first_gap=LANE_BEAT_CYCLES - 2):
+    """Rows of the given beats of an occasion at the upstream pace, the
+    first beat after first_gap idle cycles."""
+    for index, beat in enumerate(beats):
         case.send(rows[2 * beat:2 * beat + 2], 0,
-                  first_gap=LANE_BEAT_CYCLES - 2)
+                  first_gap=first_gap if index == 0 else LANE_BEAT_CYCLES - 2)
 
 
 def lane_lost_groups():
@@ -972,6 +973,33 @@ def lane_closing_burst():
     case.occasion(33, 3, FULL_BAND, gap=0,
                   first_gap=LANE_BURST_SETTLE_CYCLES)
     case.occasion(21, 0, FULL_BAND, gap=0)
+
+    # A closing-only occasion of slot 0, then one of the same slot whose
+    # first closing rows are of high groups that the scorer has yet to read
+    # back. Each such row waits until the scorer has taken its group ahead
+    # of the lower ones. The first time the second beat closes group 32,
+    # the second time beats close groups 28 to 32.
+    for high in ([32], range(28, 33)):
+        send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS,
+                   first_gap=LANE_BURST_SETTLE_CYCLES)
+        send_beats(case, case.rows(21, 0, FULL_BAND),
+                   [0] + [closing_beat(group) for group in high])
+    case.occasion(21, 0, FULL_BAND, gap=0,
+                  first_gap=LANE_BURST_SETTLE_CYCLES)
+
+    # Slot 3 closes groups 0 to 9 while the scorer is still busy with a
+    # closing-only occasion of slot 0, so their jobs are still pending when
+    # a new first row of slot 3 abandons the occasion 16 rows after its
+    # last closing row. Those jobs must be dropped, or they would add to the
+    # sums of the next occasion of slot 3.
+    send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS,
+               first_gap=LANE_BURST_SETTLE_CYCLES)
+    abandoned = [0] + [closing_beat(group) for group in range(10)] \
+        + list(range(160, 168))
+    send_beats(case, case.rows(33, 3, FULL_BAND), abandoned)
+    case.occasion(33, 3, FULL_BAND, gap=0)
+    case.occasion(21, 0, FULL_BAND, gap=0)
+    case.occasion(33, 3, FULL_BAND, gap=0)
     case.end()
     return case
 
