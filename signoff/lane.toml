@@ -15,6 +15,13 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# Two runs that the closing-row cases pushed out of the design's list of
+# twelve. Coverage and mutants run them, the bench check and a release do not.
+[[extra_bench]]
+top = "tpmi_lane_tb"
+files = ["tb/tpmi_lane_tb.sv"]
+plusargs = ["+case=config_midway", "+case=basic +taken=slow"]
+
 # modes
 [[mode]]
 name = "func"
