@@ -955,6 +955,12 @@ def lane_lost_groups():
     return case
 
 
+# The first beat, the closing beats of groups 0 to 9 and the 8 beats of PRBs
+# 80 to 83, whose 16 rows let a new first row abandon the occasion
+ABANDONED_BEATS = [0] + [closing_beat(group) for group in range(10)] \
+    + list(range(160, 168))
+
+
 def lane_closing_burst():
     case = LaneCase("closing_burst")
     case.start(model.Config(16, 4, 32, 128, 0x100))
@@ -994,9 +1000,7 @@ def lane_closing_burst():
     # sums of the next occasion of slot 3.
     send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS,
                first_gap=LANE_BURST_SETTLE_CYCLES)
-    abandoned = [0] + [closing_beat(group) for group in range(10)] \
-        + list(range(160, 168))
-    send_beats(case, case.rows(33, 3, FULL_BAND), abandoned)
+    send_beats(case, case.rows(33, 3, FULL_BAND), ABANDONED_BEATS)
     case.occasion(33, 3, FULL_BAND, gap=0)
     case.occasion(21, 0, FULL_BAND, gap=0)
     case.occasion(33, 3, FULL_BAND, gap=0)
@@ -1020,7 +1024,8 @@ SAME_SLOT_SPACING_CYCLES = 30
 def slice_lost_groups():
     case = SliceCase("lost_groups")
     case.write(300 * NS, model.REG_MAP_FIRST,
-               map_registers({14: (2, 1), 27: (5, 0), 48: (5, 6)}))
+               map_registers({14: (2, 1), 27: (5, 0), 48: (5, 6),
+                              5: (6, 2)}))
     case.write(310 * NS, model.REG_FILTER_WEIGHT, [128])
     case.strobe(700 * NS)
 
@@ -1029,6 +1034,24 @@ def slice_lost_groups():
     done = case.occasion(14, 1000 * NS)
     done = case.occasion(14, done, indices=closing_only(range(10, 18)))
     lane_2_end = case.occasion(14, done)
+
+    # UE 5 on lane 6 closes groups 0 to 9 at the pace, so the scorer falls
+    # behind, and then abandons the occasion with a two-beat one. The scorer
+    # can still be on a job of the abandoned occasion when the short one
+    # ends, and the short one's first group job must then start its sums
+    # afresh. The short occasion comes one ingress cycle later each round,
+    # 9 to 32 cycles after the last beat, which moves its end across the
+    # whole of a group job. Each round first rewrites groups 0 to 7 from
+    # whole PRBs, because a closing beat alone blends in a small group and
+    # the scores would fade below the result's fields within a few rounds.
+    done = case.occasion(5, 1000 * NS)
+    for delay in range(8, 32):
+        done = case.occasion(5, done + 300 * NS,
+                             indices=list(range(128)) + [BEATS - 1])
+        done = case.occasion(5, done + 300 * NS, indices=ABANDONED_BEATS)
+        done = case.occasion(5, done + model.ingress_time(delay),
+                             indices=[0, BEATS - 1])
+    lane_6_end = done
 
     # UE 27 and UE 48 share lane 5 and send only their first and closing
     # beats. A continuing closing beat takes the lane 9 cycles, longer than
@@ -1053,7 +1076,8 @@ def slice_lost_groups():
     done = case.occasion(48, done + 2500 * NS)
     done = case.occasion(27, done)
 
-    done = case.read(max(done, lane_2_end) + 600 * NS, model.REG_STATUS, 7)
+    done = case.read(max(done, lane_2_end, lane_6_end) + 600 * NS,
+                     model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
 
