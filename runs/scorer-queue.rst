@@ -423,7 +423,10 @@ scorer's text. In this run its mutants 103 and 106 are caught, and 105,
 name.
 
 With both slice runs passing, the two slice rows left ``signoff/pending``,
-which is now empty.
+which is now empty. The sign-off command's design and bench groups
+(``--only design,bench -j 4``, each level with its own ``--out``) then
+passed at both levels, with ``bench_occasion_cycles`` 3850 and
+``bench_rows_per_us`` 1474.6.
 
 Not run: gate-level runs, the whole sign-off command on either level,
 mutant draws with other seeds (the first draw already held six mutants in
