@@ -926,11 +926,12 @@ LANE_BEAT_CYCLES = 8
 LANE_BURST_SETTLE_CYCLES = 1000
 
 
-def send_beats(case, rows, beats):
-    """Rows of the given beats of an occasion at the upstream pace."""
-    for beat in beats:
+def send_beats(case, rows, beats, first_gap=LANE_BEAT_CYCLES - 2):
+    """Rows of the given beats of an occasion at the upstream pace, the
+    first beat after first_gap idle cycles."""
+    for index, beat in enumerate(beats):
         case.send(rows[2 * beat:2 * beat + 2], 0,
-                  first_gap=LANE_BEAT_CYCLES - 2)
+                  first_gap=first_gap if index == 0 else LANE_BEAT_CYCLES - 2)
 
 
 def lane_lost_groups():
@@ -954,6 +955,12 @@ def lane_lost_groups():
     return case
 
 
+# The first beat, the closing beats of groups 0 to 9 and the 8 beats of PRBs
+# 80 to 83, whose 16 rows let a new first row abandon the occasion
+ABANDONED_BEATS = [0] + [closing_beat(group) for group in range(10)] \
+    + list(range(160, 168))
+
+
 def lane_closing_burst():
     case = LaneCase("closing_burst")
     case.start(model.Config(16, 4, 32, 128, 0x100))
@@ -972,14 +979,53 @@ def lane_closing_burst():
     case.occasion(33, 3, FULL_BAND, gap=0,
                   first_gap=LANE_BURST_SETTLE_CYCLES)
     case.occasion(21, 0, FULL_BAND, gap=0)
+
+    # A closing-only occasion of slot 0, then one of the same slot whose
+    # first closing rows are of high groups that the scorer has yet to read
+    # back. Each such row waits until the scorer has taken its group ahead
+    # of the lower ones. The first time the second beat closes group 32,
+    # the second time beats close groups 28 to 32.
+    for high in ([32], range(28, 33)):
+        send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS,
+                   first_gap=LANE_BURST_SETTLE_CYCLES)
+        send_beats(case, case.rows(21, 0, FULL_BAND),
+                   [0] + [closing_beat(group) for group in high])
+    case.occasion(21, 0, FULL_BAND, gap=0,
+                  first_gap=LANE_BURST_SETTLE_CYCLES)
+
+    # Slot 3 closes groups 0 to 9 while the scorer is still busy with a
+    # closing-only occasion of slot 0, so their jobs are still pending when
+    # a new first row of slot 3 abandons the occasion 16 rows after its
+    # last closing row. Those jobs must be dropped, or they would add to the
+    # sums of the next occasion of slot 3.
+    send_beats(case, case.rows(21, 0, FULL_BAND), CLOSING_BEATS,
+               first_gap=LANE_BURST_SETTLE_CYCLES)
+    send_beats(case, case.rows(33, 3, FULL_BAND), ABANDONED_BEATS)
+    case.occasion(33, 3, FULL_BAND, gap=0)
+    case.occasion(21, 0, FULL_BAND, gap=0)
+    case.occasion(33, 3, FULL_BAND, gap=0)
     case.end()
     return case
+
+
+# When UE 27 follows itself, each of its closing rows for a group that the
+# scorer has still to read back from the first occasion waits for that read,
+# and the scorer takes that group next. Once the second occasion has caught
+# up, the lane takes one closing beat per group job (32 cycles), three times
+# slower than the pace, and six beats in the tap and the row FIFO would fill
+# in about 100 ns. It catches up near group 15, so its beats up to group
+# 17's closing beat come at 8 ingress cycles and the rest every 30 ingress
+# cycles (40.7 ns), 8.7 ns a beat more than the scorer needs, which drains
+# the backlog of the first few waits.
+SAME_SLOT_FAST_BEATS = 19
+SAME_SLOT_SPACING_CYCLES = 30
 
 
 def slice_lost_groups():
     case = SliceCase("lost_groups")
     case.write(300 * NS, model.REG_MAP_FIRST,
-               map_registers({14: (2, 1), 27: (5, 0), 48: (5, 6)}))
+               map_registers({14: (2, 1), 27: (5, 0), 48: (5, 6),
+                              5: (6, 2)}))
     case.write(310 * NS, model.REG_FILTER_WEIGHT, [128])
     case.strobe(700 * NS)
 
@@ -989,27 +1035,49 @@ def slice_lost_groups():
     done = case.occasion(14, done, indices=closing_only(range(10, 18)))
     lane_2_end = case.occasion(14, done)
 
+    # UE 5 on lane 6 closes groups 0 to 9 at the pace, so the scorer falls
+    # behind, and then abandons the occasion with a two-beat one. The scorer
+    # can still be on a job of the abandoned occasion when the short one
+    # ends, and the short one's first group job must then start its sums
+    # afresh. The short occasion comes one ingress cycle later each round,
+    # 9 to 32 cycles after the last beat, which moves its end across the
+    # whole of a group job. Each round first rewrites groups 0 to 7 from
+    # whole PRBs, because a closing beat alone blends in a small group and
+    # the scores would fade below the result's fields within a few rounds.
+    done = case.occasion(5, 1000 * NS)
+    for delay in range(8, 32):
+        done = case.occasion(5, done + 300 * NS,
+                             indices=list(range(128)) + [BEATS - 1])
+        done = case.occasion(5, done + 300 * NS, indices=ABANDONED_BEATS)
+        done = case.occasion(5, done + model.ingress_time(delay),
+                             indices=[0, BEATS - 1])
+    lane_6_end = done
+
     # UE 27 and UE 48 share lane 5 and send only their first and closing
     # beats. A continuing closing beat takes the lane 9 cycles, longer than
-    # the pace, so one such occasion at the pace leaves about three beats in
-    # the tap and the row FIFO. The occasion behind it starts 100 ns later
-    # and comes at 8 ingress cycles a beat, which the lane keeps up with, so
-    # no beat is lost at the tap while the group jobs of both wait for the
-    # scorer.
+    # the pace, so one such occasion at the pace leaves a few beats in the
+    # tap and the row FIFO. The occasion behind it starts 100 ns later at 8
+    # ingress cycles a beat. For UE 48, a slot of its own, the lane keeps up
+    # with that while the group jobs of both occasions wait for the scorer.
     follow = 100 * NS
-    slow = model.UE_BEAT_SPACING_CYCLES + 2
+    paced = model.UE_BEAT_SPACING_CYCLES + 2
     done = case.occasion(27, 1000 * NS)
     done = case.occasion(48, done)
-    for second in (27, 48):
-        done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
-        done = case.occasion(second, done + follow, spacing=slow,
-                             indices=CLOSING_BEATS)
+    done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
+    done = case.occasion(27, done + follow, spacing=paced,
+                         indices=CLOSING_BEATS[:SAME_SLOT_FAST_BEATS])
+    done = case.occasion(27, done, spacing=SAME_SLOT_SPACING_CYCLES,
+                         indices=CLOSING_BEATS[SAME_SLOT_FAST_BEATS:])
+    done = case.occasion(27, done + 2500 * NS, indices=CLOSING_BEATS)
+    done = case.occasion(48, done + follow, spacing=paced,
+                         indices=CLOSING_BEATS)
 
     # a full band of each once the scorer has caught up
     done = case.occasion(48, done + 2500 * NS)
     done = case.occasion(27, done)
 
-    done = case.read(max(done, lane_2_end) + 600 * NS, model.REG_STATUS, 7)
+    done = case.read(max(done, lane_2_end, lane_6_end) + 600 * NS,
+                     model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
 
