@@ -178,6 +178,39 @@ class LaneTest(unittest.TestCase):
         self.assertEqual(lane.dropped, 1)
 
 
+class LaneCaseTest(unittest.TestCase):
+
+    def records(self, clear_before):
+        """Two occasions of UE 4 in slot 1, with a clear of slot 1 in the
+        record right before or right after the second one's first row."""
+        band = [(prb, stream, ((100, 20),) * 4) for prb in (0, 263)
+                for stream in range(4)]
+        rows = []
+        for index, (prb, stream, samples) in enumerate(band):
+            row = model.Row(4, samples, 1, prb, stream, first=index == 0,
+                            last=index == len(band) - 1)
+            rows.append((model.LANE_ROW, 0, row.pack()))
+        clear = (model.LANE_CLEAR, 0, 1 << 1)
+        second = rows[:1] + [clear] + rows[1:]
+        if clear_before:
+            second = [clear] + rows
+        return rows + [(model.LANE_DRAIN, 0, 0)] + second
+
+    def test_clear_next_to_first_row(self):
+        # a clear in the cycle before a first row reaches it, one in the
+        # cycle after it waits for the slot's next first row
+        self.assertEqual([word & 1 for word in
+                          model.run_lane(self.records(True))], [1, 1])
+        self.assertEqual([word & 1 for word in
+                          model.run_lane(self.records(False))], [1, 0])
+
+    def test_strobe_before_first_row(self):
+        records = self.records(True)
+        records[9] = (model.LANE_STROBE, 0, 0)
+        with self.assertRaises(model.TimingHazard):
+            model.run_lane(records)
+
+
 class SliceTest(unittest.TestCase):
 
     def test_write_commit_read(self):
@@ -304,6 +337,28 @@ class SliceTest(unittest.TestCase):
         dut.busy_check(model.ingress_time(3000), 2 << 1 | 1)
         with self.assertRaises(ValueError):
             dut.busy_check(model.ingress_time(3000), 2 << 1)
+
+    def test_held_last_and_next_first(self):
+        # UE 5's last beat at 88 ns and UE 6's first beat one ingress cycle
+        # later are both dropped, and UE 6's other beats join UE 5's
+        # occasion, which ends with UE 5's result
+        dut = self.held([0, 1, 2, 3, 4, 5, 527])
+        first = model.ingress_cycle(model.ingress_time(1506)
+                                    + model.HOLD_CLEAR_PS) + 13
+        dut.beat(model.ingress_time(first), 6 << 16 | 1 << model.TAG_FIRST, 1)
+        self.assertEqual(dut.counters[model.REG_COUNT_TAP_DROP], 2)
+        self.assertTrue(dut.lanes[2].slots[1].clear_pending)
+        results = len([word for word in dut.words if not word >> 63])
+        last = 263 << 7 | 1 << 6 | 1 << model.TAG_LAST
+        dut.beat(model.ingress_time(first + 1000), 6 << 16 | 1 << 7, 1)
+        dut.beat(model.ingress_time(first + 1006), 6 << 16 | last, 1)
+        words = [word for word in dut.words if not word >> 63]
+        self.assertEqual(len(words), results + 1)
+        self.assertEqual(words[-1] >> 57 & 0x3F, 5)
+        self.assertEqual(words[-1] & 1, 0)
+        self.assertEqual(dut.counters[model.REG_COUNT_RESULT_DROP], 0)
+        self.assertTrue(dut.lanes[2].slots[0].clear_pending)
+        self.assertTrue(dut.lanes[2].slots[1].clear_pending)
 
     def test_held_too_early(self):
         # the fifth beat 8 ns too soon may find the short occasion's rows

@@ -557,20 +557,23 @@ def run_lane(records):
             row = Row.unpack(payload)
             if row.first and since_change is not None \
                     and since_change < LANE_CHANGE_SETTLE_CYCLES:
-                raise TimingHazard("first row %d cycles after a configuration,"
-                                   " clear or strobe" % since_change)
+                raise TimingHazard("first row %d cycles after a configuration"
+                                   " or strobe" % since_change)
             if row.first:
                 since_change = None
             word = lane.accept(row)
             if word is not None:
                 results.append(word)
                 settled = False
-        elif kind in (LANE_CONFIG, LANE_CLEAR, LANE_STROBE):
+        elif kind == LANE_CLEAR:
+            # A clear is exact to the cycle, and the bench offers a row only
+            # after the clear's own cycle, so it always reaches the next
+            # first row and never one that was taken before it.
+            lane.clear(payload & 0x7F)
+        elif kind in (LANE_CONFIG, LANE_STROBE):
             since_change = 0
             if kind == LANE_CONFIG:
                 lane.configure(config_from_payload(payload))
-            elif kind == LANE_CLEAR:
-                lane.clear(payload & 0x7F)
             else:
                 lane.strobe()
         elif kind == LANE_ABORT:
