@@ -361,6 +361,37 @@ def lane_store_timing():
     return case
 
 
+# Clears next to a first row
+
+def clear_edges(case, ue, slot):
+    """Clears one cycle on either side of a first row of a slot that has
+    history. The drain leaves the row FIFO empty, so a first row offered
+    right after a clear is taken in the next cycle, and a clear offered
+    right after a first row comes in the cycle after its take. These are
+    the two cycles next to the one in which a tap's clear reaches the lane,
+    since a tap pulses a clear one cycle after the marked row is taken and
+    its next first row comes one cycle later at the earliest."""
+    case.drain()
+    case.add(model.LANE_CLEAR, 0, 1 << slot)
+    case.occasion(ue, slot, SHORT_BAND, gap=0)
+
+    rows = case.rows(ue, slot, EDGE_BAND)
+    case.drain()
+    case.send(rows[:1], gap=0)
+    case.add(model.LANE_CLEAR, 0, 1 << slot)
+    case.send(rows[1:], gap=0)
+    case.occasion(ue, slot, SHORT_BAND, gap=0)
+
+
+def lane_basic_clears():
+    case = lane_basic()
+    case.name = "basic_clears"
+    case.records.pop()
+    clear_edges(case, 17, 2)
+    case.end()
+    return case
+
+
 # Slice cases
 
 def map_byte(lane, slot):
@@ -898,11 +929,158 @@ def slice_backlog():
     return case
 
 
+# A last beat and the next first beat both lost
+
+def slice_lost_pair():
+    case = SliceCase("lost_pair")
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({37: (4, 5), 51: (4, 2), 50: (4, 0)}))
+    case.strobe(700 * NS)
+    done = case.occasion(37, 1000 * NS, indices=HELD_PATTERN)
+
+    # UE 37's occasion loses its last beat behind the short occasion of
+    # UE 51, and UE 50's first beat, sent in the next ingress cycle, finds
+    # the tap still full. Lane 4 then takes UE 50's other beats as the rest
+    # of UE 37's occasion and gives one result for both, with UE 37's UE.
+    done = held_occasions(case, 37, 51, done + 1000 * NS,
+                          list(range(6)) + [BEATS - 1])
+    opening = case.occasion(50, model.ingress_time(case.last_cycle[37] + 1),
+                            indices=[0])
+    case.busy_check(opening + 1100 * NS, 4, True)
+    done = case.occasion(50, opening + 1200 * NS,
+                         indices=list(range(1, 16)) + [BEATS - 1])
+    case.busy_check(done + 1200 * NS, 4, False)
+
+    # both slots were cleared, so both UEs start new
+    done = case.occasion(37, done + 1300 * NS, indices=HELD_PATTERN)
+    done = case.occasion(50, done + 1000 * NS, indices=HELD_PATTERN)
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+# Results stalled on every lane
+
+def slice_stall():
+    case = SliceCase("stall")
+    plan = [(6, 0), (19, 1), (27, 2), (35, 3), (42, 4), (53, 5), (58, 6),
+            (63, 0)]
+    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(plan)}
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+
+    # Eight rounds, one short occasion on every lane in each, a microsecond
+    # apart. A bench that holds res_ready low from 1 us after the first
+    # beat until 2 us before the last stalls rounds 1 to 5, so the results
+    # queue fills to its almost-full mark, every lane then holds a result,
+    # and the later results of every lane are dropped and counted.
+    ues = [ue for ue, _ in plan]
+    opening = list(range(32)) + [BEATS - 1]
+    start = 1000 * NS
+    for number in range(8):
+        indices = opening if number == 0 else HELD_PATTERN
+        cycle = model.ingress_cycle(start + number * 1000 * NS)
+        for offset, ue in enumerate(ues):
+            done = case.occasion(ue, model.ingress_time(cycle + offset),
+                                 spacing=model.LANES, indices=indices)
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+# Channel store reads that meet the filter's writes
+
+def store_retries(case, plan, time_ps):
+    """Each UE of plan (UE, lane) sends a new occasion that writes groups 0,
+    1 and 32, then continuing occasions of group 0, one beat of group 1 and
+    the last beat. The group 1 beat, pair 0 or pair 1, comes 6 to 40
+    ingress cycles after group 0's closing beat, so that its first row's
+    read of the stored group 1 moves across the filter's writes of group 0
+    to each of the four stores about a cycle at a time."""
+    opening = list(range(32)) + [BEATS - 1]
+    done = time_ps
+    for offset, (ue, _) in enumerate(plan):
+        done = max(done, case.occasion(ue, time_ps + offset * 2 * NS,
+                                       indices=opening))
+    for pair in (0, 1):
+        for delay in range(6, 41):
+            start = done + 300 * NS
+            for offset, (ue, _) in enumerate(plan):
+                cycle = model.ingress_cycle(start) + offset
+                case.occasion(ue, model.ingress_time(cycle),
+                              indices=range(16))
+                case.occasion(ue, model.ingress_time(case.last_cycle[ue]
+                                                     + delay),
+                              indices=[16 + pair])
+                done = max(done, case.occasion(ue, 0, indices=[BEATS - 1]))
+    return done
+
+
+def slice_retries():
+    case = SliceCase("retries")
+    plan = [(8, 3), (24, 4), (13, 0), (46, 7)]
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({ue: (lane, 1) for ue, lane in plan}))
+    case.strobe(700 * NS)
+    done = store_retries(case, plan, 1000 * NS)
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+# Cases run one after another
+
+# 10,000 ingress cycles are 13,563 ns exactly, so a case moved by a multiple
+# of them keeps its beats on their ingress cycles and its strobes on whole
+# nanoseconds.
+JOIN_CYCLES = 10_000
+
+
+def joined_case(name, parts):
+    """The given slice cases one after another, with a core reset 1 us after
+    each part's end record. Each later part is moved to start well after the
+    reset, which returns the slice to its state after power-up but for the
+    channel stores, which no new occasion reads, so every part must give
+    its own words again."""
+    case = SliceCase(name)
+    expected = []
+    end = None
+    for part in parts:
+        events = part.sorted_events()
+        cycles = 0
+        if end is not None:
+            reset_end = case.core_reset(end + 1000 * NS)
+            while events[0][1] + model.ingress_time(cycles) \
+                    < reset_end + 2 * model.RESET_QUIET_PS:
+                cycles += JOIN_CYCLES
+        shift = model.ingress_time(cycles)
+        for kind, time_ps, payload in events[:-1]:
+            case.events.append((time_ps + shift, kind, payload))
+        case.strobes.extend(strobe + shift for strobe in part.strobes)
+        expected.extend(part.expect())
+        end = events[-1][1] + shift
+    case.end(end)
+    if case.expect() != expected:
+        raise ValueError("slice/%s does not repeat the words of its parts"
+                         % name)
+    return case
+
+
+def slice_series():
+    return joined_case("series", [slice_config(), slice_handover(),
+                                  slice_resets(), slice_retries()])
+
+
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
               lane_abort_and_restart, lane_faint, lane_abort_tail,
               lane_store_timing]
 SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
                slice_handover, slice_sparse, slice_backlog]
+
+# cases for the lost-beat combinations, the exact clear, the stall and
+# the joined runs
+LANE_CASES += [lane_basic_clears]
+SLICE_CASES += [slice_lost_pair, slice_stall, slice_series]
 
 
 def lane_cycles(records):
