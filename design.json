@@ -73,10 +73,10 @@
       "+case=workload +ready=always",
       "+case=adjacent +ready=toggle",
       "+case=backlog +ready=always",
-      "+case=config +ready=random",
-      "+case=resets +ready=random",
-      "+case=handover +ready=random",
+      "+case=series +ready=random",
       "+case=sparse +ready=toggle",
+      "+case=lost_pair +ready=random",
+      "+case=stall +ready=stall",
       "+case=hold_ready +ready=toggle",
       "+case=overflow +ready=random",
       "+case=reset_core +ready=random",

@@ -18,8 +18,9 @@ lef = "build/lane/views/tpmi_lane.lef"
 gds = "build/lane/final/tpmi_lane.gds"
 lib = { slow = "build/lane/views/tpmi_lane_ss.lib", typical = "build/lane/views/tpmi_lane_tt.lib", fast = "build/lane/views/tpmi_lane_ff.lib" }
 
-# The results queue full: res_ready held low for 20 us of the workload, so
-# that results are dropped and counted. Twelve runs fill the design's list.
+# The workload with res_ready held low for 20 us of it, beside the stall
+# case of the design's list, which drops results on every lane. Twelve runs
+# fill that list.
 [[extra_bench]]
 top = "tpmi_slice_tb"
 files = ["tb/tpmi_slice_tb.sv"]
