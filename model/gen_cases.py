@@ -937,6 +937,7 @@ def slice_lost_pair():
                map_registers({37: (4, 5), 51: (4, 2), 50: (4, 0)}))
     case.strobe(700 * NS)
     done = case.occasion(37, 1000 * NS, indices=HELD_PATTERN)
+    done = case.occasion(50, done + 1000 * NS, indices=HELD_PATTERN)
 
     # UE 37's occasion loses its last beat behind the short occasion of
     # UE 51, and UE 50's first beat, sent in the next ingress cycle, finds
@@ -951,7 +952,7 @@ def slice_lost_pair():
                          indices=list(range(1, 16)) + [BEATS - 1])
     case.busy_check(done + 1200 * NS, 4, False)
 
-    # both slots were cleared, so both UEs start new
+    # both slots were cleared, so both UEs start new again
     done = case.occasion(37, done + 1300 * NS, indices=HELD_PATTERN)
     done = case.occasion(50, done + 1000 * NS, indices=HELD_PATTERN)
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
