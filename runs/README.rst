@@ -360,5 +360,6 @@ bad inputs each was seen to fail on), ``slice-floorplan-ir.rst`` (the IR
 run at the floorplan), ``scan-shift.rst`` and ``flat-timing.rst`` (the
 project's own checks), ``handoff.rst`` (the hand-off folder and its
 read-back), ``flow-timing.rst`` (the flow's timing on sign-off's
-parasitics, against sign-off). ``signoff.csv`` holds the recorded sign-off
+parasitics, against sign-off), ``bench-open-items.rst`` (the slice bench's
+surviving mutants, lost-beat combinations and stall run). ``signoff.csv`` holds the recorded sign-off
 figures.

@@ -1,0 +1,254 @@
+Slice bench open items
+======================
+
+Since release 1.0 the slice bench had left seven mutants alive, had never
+dropped an occasion's last beat together with the next first beat, had
+never put a first row next to a tap's clear, and ran its stall run only in
+the coverage and mutant checks. This record covers the work on those items.
+The RTL and the locked bench files (``tb/*.sv``, ``tb/models/`` and the
+earlier case files) are unchanged. Every earlier ``.hex`` file regenerates
+byte for byte, and the model's unit tests pass (27 tests).
+
+Commands
+--------
+
+The mutants and coverage were run as CI runs them, before and after the
+change, each into its own folder::
+
+    signoff run signoff/slice.toml --only coverage,mutants -j 4 --out build/signoff/slice-function-before
+    signoff run signoff/lane.toml --only coverage,mutants -j 4 --out build/signoff/lane-function-before
+    signoff run signoff/slice.toml --only lock,design,bench -j 4 --out build/signoff/slice-bench
+    signoff run signoff/lane.toml --only lock,design,bench -j 4 --out build/signoff/lane-bench
+    signoff run signoff/slice.toml --only coverage,mutants -j 4 --out build/signoff/slice-function
+    signoff run signoff/lane.toml --only coverage,mutants -j 4 --out build/signoff/lane-function
+
+The slice's bench check was run again after the last change to the
+lost_pair case, and its coverage and mutant run twice (see "The mutant
+figures").
+
+New cases were first tried against each survivor with the mutant check's own
+simulation binary, which reads the case files when it runs::
+
+    build/signoff/slice-function-before/mutants/bench0/obj/bench +case=stall +ready=stall +period_ns=1 +signoff_mutant=10
+
+The mutant numbers below are those of the run before the change. The draw
+follows each expression's text, so a change to the lane's RTL on another
+branch can renumber them, and each mutant is named here by its file, line
+and change as well.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no case saw it
+     - test and result
+   * - 10
+     - ``tpmi_lane_result.sv:21``, ``~taken`` inverted in ``waiting``, in
+       ``u_lane3``. A result that becomes ready while the last one waits
+       replaces it without a ``result_drop`` pulse, and one that becomes
+       ready in the cycle the last one is taken is lost and counted.
+     - Only a stalled results queue makes a lane hold a second result, and
+       the workload's stall run dropped 3 results in all, none of which
+       met the mutant in lane 3.
+     - ``slice/stall`` with ``+ready=stall`` stalls five rounds of results
+       on every lane. Killed: ``word 8000000a0000000a ..., expected
+       8000000a0000000b``, ``59 of 71 expected words matched, 11 results
+       dropped`` (COUNT_RESULT_DROP one short of the results left out).
+   * - 11
+     - ``tpmi_lane_channel.sv:95``, bit 0 of the stream index inverted in
+       ``retry_addr[s]``, in ``u_lane4``: a channel store read retried after
+       meeting a filter write takes the address of the other stream of its
+       pair.
+     - The mutant lies in an odd stream's logic. A row of an odd stream
+       always follows the even row of the same beat, which has just read
+       the same group (or holds it with it), so both retry addresses are
+       equal whenever the retry happens. No input can show it.
+     - Stays a survivor, as equivalent. The same change on an even stream
+       is not equivalent: on scratch copies of the RTL, stream 0 failed the
+       adjacent case, and stream 2 passed every case until the new sweep of
+       reads across the filter's writes (tried first as a case of its own
+       on lanes 3 and 4, now the last part of the series case), which gave
+       ``11e600600a2fc2a4`` where ``11e600600a2e82a8`` was expected.
+       Streams 1 and 3 passed every case.
+   * - 12
+     - ``tpmi_slice.sv:252``, ``urgent_seen`` stuck at 0: a long read is
+       never held off for a waiting lane result.
+     - Without the urgent bit a lane result waits behind at most the 32
+       words of one read, and the bus then takes it. Only the order of
+       results and readback words changes, which the interface leaves free.
+       A result would be lost only if the lane's next one came within that
+       wait, while a lane's next first row waits for the scorer to finish
+       the occasion before (specification, "Lane timing"), about 90 cycles
+       or more after its last row.
+     - Stays a survivor. A scratch case that sent a 32-word read at 32
+       offsets around a lane result followed by a two-beat occasion on the
+       same lane passed on the mutant with ``res_ready`` always, toggling
+       and random, and was not committed.
+   * - 21
+     - ``tpmi_top_result_stage.sv:54``, ``RESULT_TAKEN_HOLDOFF`` 3 read as
+       2 in the stage of lane 3: the stage may take the lane's next result
+       one cycle earlier.
+     - The lane lowers ``result_valid`` in the second cycle after the
+       pulse, so a stage that waits two cycles never takes a word twice,
+       and the lane's own rule (nothing taken in the two cycles after a
+       pulse) still holds. Only the cycle at which a later word leaves
+       changes, which the interface does not fix.
+     - Stays a survivor, as not observable in what the interface states.
+   * - 103
+     - ``tpmi_lane_tracker.sv:166``, the reset condition of
+       ``since_stream`` inverted, in ``u_lane3``: the cycles since each
+       stream's last row read saturated, so neither the stream spacing
+       nor the stream part of ``prefetch_safe`` ever waits.
+     - In the slice a lane's rows come from its tap, which always sends a
+       beat's even row and then its odd row. Two rows of one stream are
+       therefore at least two row starts, four cycles, apart, and both
+       conditions (three and four cycles) hold already. A prefetch for
+       group ``g`` waits for ``since_close`` of eight cycles as well.
+     - Stays a survivor, as not observable at the slice's ports. The lane
+       bench, which can send rows of one stream back to back, is where it
+       could be seen, and the lane's own mutant draw is separate.
+   * - 104
+     - ``tpmi_lane_tracker.sv:152``, ``since_stream[s] >= R + 2`` stuck at
+       1 in ``prefetch_safe``, in ``u_lane3``
+     - as for 103
+     - Stays a survivor, as for 103.
+   * - 106
+     - ``tpmi_lane_channel.sv:67``, the test for a group already loaded
+       stuck at 0 in ``primary``, in ``u_lane4``: every row reads its
+       group's stored channel again.
+     - The stored group changes only after its closing row, and upstream
+       sends the rows of an occasion in PRB order, so a second read returns
+       the data already held. Extra reads only move other reads by a cycle,
+       which the reference register absorbs.
+     - Stays a survivor, as not observable with rows in PRB order. A lost
+       last and first beat (``slice/lost_pair``) would let a group's rows
+       come again after its closing row only if the held occasion closed a
+       group before the drop, which six kept beats cannot.
+
+Note on 106: the reference model correlates each row against the group as
+stored at that row, while the lane holds the group as read at the group's
+first row. They would differ only where a group's rows come after its own
+closing row within one occasion, which no case and no interface-conforming
+stimulus produces. This is not changed here.
+
+The mutant figures
+------------------
+
+No RTL changed, so both runs drew the same mutants. The figures are the
+check's own, by the design's own bench alone, which is what binds at a
+release. The slice's figures after the change come from its second run.
+
+The first slice run after the change read 80% in control. Its mutant 108,
+``tpmi_lane_scorer.sv:484``, ``step == END_DECIDE`` stuck at 1 in the
+logic of ``u_lane5.u_scorer.runner``, was left undecided when its proof
+ran out of time (``pdr`` still running at 47 s, with the machine's load
+near 11). The run before the change had proved that mutant equivalent and
+redrawn it, and it is: ``runner`` is read only in the result word at
+``END_RESULT``, which follows ``END_DECIDE`` at once, so a register loaded
+in every cycle holds the same value there. The second run proved it again,
+redrew it (``score_grant`` inverted in the same scorer, caught by the
+backlog case) and gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - slice before
+     - slice after
+     - lane before
+     - lane after
+   * - mutants, all
+     - 85% of 30
+     - 86.7% (4 survive)
+     - 90.0% (3 survive)
+     - 90.0%
+     - 90.0%
+   * - mutants, control
+     - 70% of 20
+     - 85.0% (3 survive)
+     - 85.0% (3 survive)
+     - 90.0%
+     - 90.0%
+   * - lines
+     - 90%
+     - 98.7%
+     - 99.0%
+     - 97.9%
+     - 97.9%
+   * - branches
+     - 90%
+     - 97.5%
+     - 98.0%
+     - 96.4%
+     - 96.4%
+
+The lane's survivors (1, 10, 18, 96 and 99 of its own draw) are the same
+before and after, and were not worked on here.
+
+A last beat and the next first beat
+-----------------------------------
+
+``slice/lost_pair`` drops UE 37's last beat and UE 50's first beat at lane
+4's tap while the lane holds a first row behind a two-beat occasion, the
+hold that the sparse case uses. The model needed no change for the outcome:
+it already takes the later rows as the rest of the open occasion, with that
+occasion's UE and slot, and clears both slots. A unit test holds it. The run
+passed in the bench check, with one continuing result of UE 37 for both
+occasions (``4bd401200dca00dc``), COUNT_TAP_DROP 2, no dropped result and
+both UEs new afterwards. UE 50 sends an occasion of its own first, so that
+the clear of its slot shows. On a scratch copy of the tap that marked a
+waiting beat only with the slot of its first drop, UE 50's next occasion
+continued: ``65fc006003f5000c`` where ``65f6006004000001`` was expected.
+
+A first row in the cycle of a tap's clear
+-----------------------------------------
+
+This cannot happen. The tap pulses a slot's clear in the cycle after the
+marked beat's first row is taken, and in that cycle it can offer only the
+same beat's second row, so the nearest first row is taken one cycle after
+the clear. A random run of the tap alone on a scratch bench (2,000,000
+cycles, not committed) took 176,430 first rows, 18,183 of them one cycle
+after a clear and none in the cycle of one. What the tap relies on is the
+lane's rule that a clear reaches every first row taken in its cycle or
+later and none taken before. ``lane/basic_clears`` checks the two cycles on
+either side: a clear in the cycle before a first row makes its occasion new,
+and a clear in the cycle after a first row leaves the occasion continuing and
+makes the next one new. For this the model now accepts a first row right
+after a clear, which it used to refuse as timing-dependent, because the lane
+bench can only put a clear before or after a row's take. The run
+``+case=basic_clears +taken=slow`` replaces ``+case=basic +taken=slow``,
+whose content it keeps. On a scratch copy of the lane that took
+``cfg_clear`` into its row FIFO a cycle early, the case gave
+``2218000000000001`` where ``238004203ff8ffe6`` was expected, while basic,
+slots and abort_tail passed on it.
+
+The stall run
+-------------
+
+The bench check runs each entry of the design's run list, which holds at
+most twelve, and the list was full. The config, handover and resets cases,
+which all ran with ``+ready=random``, now run one after another in the
+series case, each after a core reset and moved by whole multiples of 10,000
+ingress cycles, and the generator refuses the series unless the model gives
+the words of its parts again. That made room for ``+case=stall
++ready=stall`` and ``+case=lost_pair +ready=random``. The stall case sends
+one short occasion on every lane in each of eight rounds, and the bench
+stalls rounds 1 to 5: 11 results were dropped and counted in the bench
+check. The workload's stall run stays in the configuration as an extra
+bench. The slice's twelve runs took 13.1 s of simulation in the last bench
+check (the series run 5.1 s), within the 40 s that the bench may take. The
+lane's bench check passed with ``basic_clears`` in its list.
+
+Not run
+-------
+
+Gate-level simulation and the rest of sign-off were not run on the new run
+lists. The four-state simulator was not run on the new cases. The three
+cases that left the run list (config, handover, resets) were run alone once
+in Verilator and passed, as did the workload's stall run. The scratch copies of the RTL, the tap
+bench and the urgent-read case are not committed.

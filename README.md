@@ -107,18 +107,19 @@ traced.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of both levels (frozen), the lane and slice benches with lost first and
-last beats at a tap, coverage and mutants, synthesis, the outlines at 54%,
-pin plans, power grids and bump arrays derived by make from each revision's
-floorplan, scan, the designed top clock tree balanced at SS and FF, routing
-and GDS of both levels with nothing outside any die, the flow's timing of
-every routed layout on sign-off's parasitics, the ceded revision as an
-engineering change on the base revision's database with its own sign-off
-configuration, frozen table and checks, the hand-off folders of both
-revisions with sign-off's parasitics and their read-back, the integration
-notes, release 1.0 (`f3c84dc`), release 1.1 (`3d4dbf9`) and release 1.2
-(`63bec8a`). `signoff/pending` is empty. Setup at SS (at least 1.0's +37.9
-ps), hold at FF (at least 10 ps) and the top's hold buffers (at most 4,000)
-meet the aims set for 1.2.
+last beats at a tap (one of each, and a last beat with the next first
+beat), the stall run in the bench check, coverage and mutants, synthesis,
+the outlines at 54%, pin plans, power grids and bump arrays derived by make
+from each revision's floorplan, scan, the designed top clock tree balanced
+at SS and FF, routing and GDS of both levels with nothing outside any die,
+the flow's timing of every routed layout on sign-off's parasitics, the
+ceded revision as an engineering change on the base revision's database
+with its own sign-off configuration, frozen table and checks, the hand-off
+folders of both revisions with sign-off's parasitics and their read-back,
+the integration notes, release 1.0 (`f3c84dc`), release 1.1 (`3d4dbf9`) and
+release 1.2 (`63bec8a`). `signoff/pending` is empty. Setup at SS (at least
+1.0's +37.9 ps), hold at FF (at least 10 ps) and the top's hold buffers (at
+most 4,000) meet the aims set for 1.2.
 
 Open:
 
@@ -153,10 +154,8 @@ Open:
 - Beats that upstream never sends, or that the ingress buffer loses with an
   ingress clock faster than stated, clear no slot, so upstream must send
   every closing beat of a slot's first occasion.
-- A last beat and the next first beat both lost, and a first row taken in
-  the cycle a tap's clear reaches the lane, are not exercised. The held
-  first rows of the lost-beat cases wait 112 cycles behind a two-beat
-  occasion, as the specification's "Lane timing" derives, and the
+- The held first rows of the lost-beat cases wait 112 cycles behind a
+  two-beat occasion, as the specification's "Lane timing" derives, and the
   reference model keeps 20 ns inside both ends of that window.
 - The scorer's four-entry job queue overflows when an occasion closes five
   or more groups in a row with the beats between them lost, and the lane
@@ -165,10 +164,22 @@ Open:
   at least 117 cycles apart and never reach it, so the requirements hold.
   The frozen RTL is unchanged, and no committed case sends such an
   occasion.
-- Mutants that survive the slice bench in the release run (no test added
-  yet): 10, 11, 12, 21, 103, 104 and 106, as in 1.0.
-- The stall run (results dropped while the results queue is full) runs as
-  an extra bench in the coverage and mutant checks, not in the bench check.
+- Six mutants survive the slice bench after the work on its open items
+  (`runs/bench-open-items.rst`), each for a stated reason: 11 (a retried
+  channel store read of an odd stream takes its pair's address, which is
+  always the same), 12 (the urgent bit, which only reorders results and
+  readback words), 21 (the result stage's hold-off one cycle shorter,
+  which changes only when a word leaves), 103 and 104 (stream spacing that
+  the tap's order of rows always keeps) and 106 (a second read of a loaded
+  group, which returns the same data while rows come in PRB order).
+  Mutant 10 is killed by the stall case. The slice's coverage and mutant
+  run then gave 90% of 30 and 85% of 20 in control, lines 99.0% and
+  branches 98.0%; the lane's figures did not move.
+- A first row is never taken in the cycle in which its tap's clear reaches
+  the lane, because the tap offers the marked beat's second row in that
+  cycle. The lane bench checks a clear in the cycle on either side of a
+  first row (`basic_clears`), and neither bench can put one into the cycle
+  of a take.
 
 ## Building and testing
 
