@@ -43,7 +43,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=basic",
+      "+case=basic_clears +taken=slow",
       "+case=capacity",
       "+case=slots",
       "+case=closing_burst",

@@ -379,5 +379,6 @@ run at the floorplan), ``scan-shift.rst`` and ``flat-timing.rst`` (the
 project's own checks), ``handoff.rst`` (the hand-off folder and its
 read-back), ``flow-timing.rst`` (the flow's timing on sign-off's
 parasitics, against sign-off), ``scorer-queue.rst`` (the closing-row cases
-on release 1.2's RTL). ``signoff.csv`` holds the recorded sign-off
-figures.
+on release 1.2's RTL and on the changed scorer), ``bench-open-items.rst``
+(the slice bench's surviving mutants, lost-beat combinations and stall
+run). ``signoff.csv`` holds the recorded sign-off figures.

@@ -20,7 +20,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[extra_bench]]
 top = "tpmi_lane_tb"
 files = ["tb/tpmi_lane_tb.sv"]
-plusargs = ["+case=config_midway", "+case=basic +taken=slow"]
+plusargs = ["+case=config_midway", "+case=basic"]
 
 # modes
 [[mode]]
