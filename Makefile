@@ -38,8 +38,13 @@ LANE_LOCK = flock $(LANE_BUILD)/.lock
 LANE_SDC := constraints/lane_func.sdc
 LANE_SHIFT_SDC := constraints/lane_shift.sdc
 LANE_RTL_TOP ?= rtl/tpmi_lane.sv
-LANE_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv rtl/tpmi_sram_256x64.sv \
+LANE_ECO_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv rtl/tpmi_sram_256x64.sv \
   rtl/tpmi_sram_128x64.sv $(sort $(wildcard rtl/tpmi_lane_*.sv)) $(LANE_RTL_TOP)
+
+# The layout flow rebuilds release 1.2's lane, on which the scorer's job change is made
+# (eco/lane/lane.mk). It reads release 1.2's copies of the files that the change touches.
+LANE_BASE_RTL := eco/lane/base_rtl
+LANE_RTL ?= $(foreach file,$(LANE_ECO_RTL),$(or $(wildcard $(LANE_BASE_RTL)/$(notdir $(file))),$(file)))
 
 # synthesis
 LANE_NETLIST := $(LANE_BUILD)/synth/tpmi_lane.v
@@ -174,7 +179,7 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/finish
 # timing of each stage, one corner a session, the finished lane in each mode
 LANE_REPORTS := $(LANE_BUILD)/reports
 LANE_STAGE_CORNERS := SS FF
-lane_stage_db = $(LANE_RESULTS)/$(if $(filter cts,$(1)),4_cts,$(if $(filter global_route,$(1)),5_1_grt,6_final)).odb
+lane_stage_db = $(if $(filter cts,$(1)),$(LANE_RESULTS)/4_cts.odb,$(if $(filter global_route,$(1)),$(LANE_RESULTS)/5_1_grt.odb,$(LANE_FINAL)/tpmi_lane.odb))
 lane_stage_wires = $(if $(filter cts,$(1)),placement,$(if $(filter global_route,$(1)),global_routing,$(CURDIR)/$(LANE_FINAL)/tpmi_lane.spef))
 lane_stage_modes = $(if $(filter finish,$(1)),func shift,func)
 
@@ -206,12 +211,8 @@ lane-route: $(LANE_RESULTS)/5_route.odb
 # the lane's final files, where sign-off and the slice read them
 LANE_FINAL := $(LANE_BUILD)/final
 
-# The slice's make include keeps its own rule for the GDS, which only reports it missing, so the DEF stands for all three here.
-$(LANE_FINAL)/tpmi_lane.def: $(LANE_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(LANE_RESULTS)/6_final.odb $(@D)/tpmi_lane.odb
-	cp $< $(@D)/tpmi_lane.gds
-	cp $(LANE_RESULTS)/6_final.def $@
+# They are the changed lane's, made by eco/lane/lane.mk. The slice's make include keeps its own rule for
+# the GDS, which only reports it missing, so the DEF stands for all three.
 
 # sign-off's parasitics of the routed lane, which the flow's timing of it reads
 LANE_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
@@ -276,7 +277,7 @@ lane-final-views: $(LANE_VIEWS)/tpmi_lane_ss.lib
 LANE_SIGNOFF_FLAGS ?=
 
 .PHONY: lane-signoff
-lane-signoff: $(LANE_FINAL)/tpmi_lane.def $(LANE_NETLIST)
+lane-signoff: $(LANE_FINAL)/tpmi_lane.def $(LANE_ECO_NETLIST)
 	@while [ -e build/signoff.lock ]; do echo "lane-signoff: waiting for the run of process $$(cat build/signoff.lock)"; sleep 60; done
 	echo $$$$ > build/signoff.lock; status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j 4 $(SIGNOFF_RELEASE) $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \
@@ -321,6 +322,7 @@ lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 
 # The slice's targets live in its own make include.
 include flow/slice/slice.mk
+include eco/lane/lane.mk
 include eco/eco.mk
 include flow/handoff/handoff.mk
 include flow/die/die.mk

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Instances of two routed DEFs compared by name, master and place, physical cells left out.
 
-usage: netlist_diff.py BASE.def CHANGED.def
+usage: netlist_diff.py [--list FILE] BASE.def CHANGED.def
+
+With --list, every added, removed, resized and moved instance is written to
+FILE, one a line with its master.
 """
 
 import collections
@@ -50,10 +53,15 @@ def short(master):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    listing = None
+    if arguments[:1] == ["--list"] and len(arguments) > 1:
+        listing = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    base = logical(components(sys.argv[1]))
-    changed = logical(components(sys.argv[2]))
+    base = logical(components(arguments[0]))
+    changed = logical(components(arguments[1]))
     added = sorted(set(changed) - set(base))
     removed = sorted(set(base) - set(changed))
     common = set(base) & set(changed)
@@ -66,6 +74,16 @@ def main():
     print(f"removed: {len(removed)}")
     print(f"resized: {len(resized)}")
     print(f"moved: {len(moved)}")
+    flops_added = sum(1 for name in added if short(changed[name][0]).startswith(("SDF", "DFF")))
+    flops_removed = sum(1 for name in removed if short(base[name][0]).startswith(("SDF", "DFF")))
+    print(f"flops: {flops_added} added, {flops_removed} removed")
+    print(f"added and removed against the base's instances: {100.0 * (len(added) + len(removed)) / len(base):.2f}%")
+    if listing:
+        with open(listing, "w") as out:
+            out.writelines(f"added {name} {changed[name][0]}\n" for name in added)
+            out.writelines(f"removed {name} {base[name][0]}\n" for name in removed)
+            out.writelines(f"resized {name} {base[name][0]} {changed[name][0]}\n" for name in resized)
+            out.writelines(f"moved {name} {changed[name][0]}\n" for name in moved)
     others = [name for name in added if not BUFFER.match(short(changed[name][0]))]
     others += [name for name in resized
                if not (BUFFER.match(short(base[name][0])) and BUFFER.match(short(changed[name][0])))
