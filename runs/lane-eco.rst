@@ -1,0 +1,242 @@
+Scorer job change on the routed lane
+====================================
+
+The scorer's four-entry job queue becomes one pending bit a group and one
+pending end job, the filter gains the group's index as an output, and the
+scorer gets ``slot_base``. The RTL change touches the scorer, the filter, the
+occasion and the lane top. We made it as an engineering change on release
+1.2's routed lane, not as a new layout. ``make lane-eco`` does the whole
+change, and ``make lane-eco-check`` runs the checks below. Every figure here
+comes from the runs of branch ``wip-eco`` on 24 December, at four threads.
+
+Release 1.2's lane rebuilt
+--------------------------
+
+The layout flow reads release 1.2's copies of the four changed files
+(``eco/lane/base_rtl``), so it still rebuilds release 1.2's lane while
+``rtl/`` holds the change. ``make lane-base-check`` compares the rebuild with
+the release run's files (``eco/lane/release-1.2.sha256``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, rebuild and release run
+   * - routed DEF (``base/final/tpmi_lane.def``)
+     - ``158a0e8732f3566765642485634384f2a1eb04e9d1d0fccb9a5c841ead5142b3``
+   * - synthesized netlist (``synth/tpmi_lane.v``)
+     - ``01397d3e3be4745240c03a6fbdff20501a9093a26b40f52cd4a598c857ca74aa``
+   * - netlist written from the routed database (``base/final/tpmi_lane.v``)
+     - ``3cf17574dc519ca32fbf7fde1acf5505775368b7caa92d86c1ad4cec3d77f0a7``
+
+All three are equal to the release run's. The rebuild timed +30.5 ps of
+setup at SS and +8.5 ps of hold at FF on sign-off's parasitics, as release
+1.2 did. Its SPEF and GDS differ from the release run's in their bytes, so
+they are not part of the comparison.
+
+How the change is made
+----------------------
+
+The changed RTL is synthesized alone with the lane's own script (27,273
+cells and 4,723 registers, against 27,032 and 4,691). ``eco/lane/patch.py``
+then compares the endpoints of both synthesized netlists by name: register
+D pins, clock gate enables, memory inputs and output ports. Each net is
+simulated on 40,960 random values of the cut points (ports, register and
+memory outputs), the same values in both netlists. An endpoint whose
+signature differs, or whose routed cone reads a removed register, is
+changed. The changed netlist's cone of each changed or new endpoint is
+copied into the routed database, and stops where it meets a routed net with
+the same signature. Routed cells that feed only changed or removed endpoints
+are taken out.
+
+Random values miss changes that show only in a rare state, and two nets can
+share a signature without being equal. We saw both: ``u_occasion.slot_valid[5]``
+changes only for one slot and a new wait condition, and a reused net in the
+cone of ``u_scorer.ended_base[0]`` carried another function. So each round's
+patched netlist is proved register by register against the changed
+synthesized netlist, and every endpoint that differs joins the next round
+with its whole cone copied. The third round was proved equal:
+
+.. code-block:: text
+
+   patch round 1   changed endpoints: 75    paired comparison: 46 endpoints differ
+   patch round 2   changed endpoints: 98    paired comparison: 2 endpoints differ
+   patch round 3   changed endpoints: 100   paired comparison: EQUIVALENT
+
+``flow/lane/eco_patch.tcl`` applies the patch on the routed database. The 46
+removed flops leave their chains, through the hold buffers and inverter
+pairs that repair put on them. The 78 new flops are the lane's scan flop
+(SDFH for DFFHQN). Each takes the leaf clock of the nearest routed flop on
+the same clock (all are on the ungated ``clk_core``), at most two to a leaf,
+and a scan enable leaf with room under 32 pins. Each joins the shortest
+chain behind its nearest flop. New cells start at the mean place of the
+cells they connect to, and are legalised with every other cell locked.
+They are then repaired on placement wires to a 40 ps aim, with every cell
+of release 1.2 set dont_touch (placement estimate -328.2 ps before, +35.2 ps
+after), and legalised again. The nets whose pins changed or moved are
+routed again incrementally.
+
+The last repair is the slice's (``tools/lane-route-eco.tcl``). It runs the
+router's routed repair with no margin, then up to three passes on sign-off's
+parasitics with aims of 30 ps setup and 8 ps hold, all with release 1.2's
+cells dont_touch. The first pass already met both aims, so no pass routed
+anything again:
+
+.. code-block:: text
+
+   sign-off parasitics after pass 0: setup 36.5 ps, hold 10.8 ps (aims 30.0 and 8.0)
+
+Two earlier tries show why the repair is held so tightly. With a hold
+margin of 8 ps, the routed repair put 423 hold buffers on unchanged paths,
+since its own extraction reads release 1.2's lane at +6.6 ps of hold. The
+placement repair without dont_touch resized 10,680 cells of the lane. A
+first layout of the change also put all new flops on one clock leaf, one
+scan enable leaf and one chain. Sign-off then failed clock slew (94.7 ps on
+``u_scorer.pending[32]/CLK``, limit 60) and SE slew (0.403 ns, limit 0.32),
+and the routed check failed chain balance (33 flops apart) and utilization
+(55.06%). The leaf and chain rules above cleared all four.
+
+Size of the change
+------------------
+
+``make lane-eco-diff`` compares the changed lane's DEF with release 1.2's by
+instance name, master and place (fill and taps left out). It writes every
+instance to ``build/lane/reports/eco/netlist_diff_list.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - instances, release 1.2 / changed
+     - 30,630 / 31,942
+   * - added
+     - 1,768, of them 78 flops, 1,131 copied from the changed netlist and
+       about 560 buffers of the repairs
+   * - removed
+     - 456, of them 46 flops
+   * - resized
+     - 0
+   * - moved
+     - 36 unchanged cells, by a few sites
+   * - nets routed again
+     - 2,873 by the patch, none by the last repair
+
+Added and removed cells come to 7.3% of the lane's 30,630 cells, well over
+the 2% that an engineering change is expected to take (added alone, 5.8%).
+The change itself is small (+241 cells in synthesis). Most of the patch is
+the cones copied whole after the proof rounds, and the buffers that the
+placement repair puts on copied cones, which were sized for synthesis'
+estimates. We did not find what moves the 36 unchanged cells, which are
+LOCKED around every legalisation. They move already in the patch stage.
+
+Equivalence
+-----------
+
+``make lane-eco-equivalence`` proves the change in two steps, and both pass
+(exit 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - result
+   * - netlist from the changed lane's final database (scan outputs off,
+       ``scan_en`` held at 0) against the changed synthesized netlist,
+       register by register
+     - EQUIVALENT, mode strict
+   * - the changed synthesized netlist against the changed RTL, as the
+       lane's own check compares them
+     - EQUIVALENT, mode replace
+
+A direct comparison of the routed netlist with the RTL reference ended
+INCONCLUSIVE after its 900 s budget, so we use the two steps. The
+register-by-register job runs with the control rule off. The scan chains
+make every flop a reader of its chain neighbour, which the synthesized
+netlist lacks, and the checker counts that as a hazard.
+
+Sign-off's own ``equiv`` check compares the layout with files.synth and
+leaves 110 registers undecided (``u_filter.write_data``,
+``u_occasion.drift``, ``u_tracker.angle_phi``,
+``u_tracker.g_port[1].u_derotator.i_sin``, ``u_tracker.tag_slope``,
+``u_tracker.update``). None of them is in the patch. Their logic is release
+1.2's, which the resynthesis builds differently, and most of it is
+arithmetic. The register-by-register proof above covers them. Listing them
+under ``[[retimed]]`` left the same 110 undecided, so that entry was taken
+out again, and the miss stands in ``signoff/pending``.
+
+Lane targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.2
+     - changed lane
+   * - setup at SS, func (sign-off's parasitics)
+     - +30.5 ps
+     - +36.5 ps
+   * - hold at FF, func
+     - +8.5 ps
+     - +10.8 ps
+   * - setup at FF, func
+     - +287.6 ps
+     - +287.0 ps
+   * - hold at SS, func
+     - +26.5 ps
+     - +27.0 ps
+   * - hold at SS and FF, shift
+     - +26.5 / +8.5 ps
+     - +27.0 / +10.8 ps
+   * - routed utilization (54 ± 1%)
+     - 53.94%, 7,753.7 um2
+     - 54.70%, 7,863.5 um2
+   * - scan chains
+     - 1,172, 1,173, 1,173, 1,173
+     - 1,181, 1,181, 1,181, 1,180
+   * - scan enable tree, widest leaf
+     - 24 pins
+     - 32 pins (limit 32)
+   * - abstract: size, 258 pins, 12 obstruction shapes
+     - 
+     - equal to release 1.2's (``make lane-eco-lef``)
+
+``make lane-routed-check`` passes every floorplan and scan target. The LEF
+comparison was seen to fail on a copy with one pin shape moved and on one
+with pin directions changed.
+
+Sign-off
+--------
+
+``make lane-signoff LANE_SIGNOFF_FLAGS=--record`` on the final layout (17
+minutes, ``-j 4``) ended:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 757 s
+           error registers: 110 of 4723 registers' next states are undecided: u_filter.write_data[40], ...
+   SIGNOFF FAIL lane (not signed off): 27 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them slack (+0.034 ns setup, +0.0118 ns
+hold), clocks, electrical, ir, drc, lvs, rtl, gatesim, bench, coverage and
+mutants. That run also had the ``[[retimed]]`` entry, which changed
+nothing. With the miss in ``signoff/pending`` the verdict is SIGNOFF OPEN,
+not PASS, so the changed lane is not signed off. The run renewed the lane's
+row in ``runs/signoff.csv``, and that change was not kept, since the run
+failed. A second attempt would copy the changed synthesis' cones for these
+110 endpoints too, so that sign-off compares like with like. Their
+arithmetic cones are large, and the routed utilization of 54.70% leaves
+about 43 um2 under the 55% bar.
+
+What was not run
+----------------
+
+The slice was not laid out again on the changed lane's views, and its
+sign-off, scan shift simulation, flat timing, hand-off and die checks were
+not run on them. The lane's scan shift simulation (``make scan-shift-lane``)
+reads the release flow's ``6_final.v``, which is release 1.2's lane, and was
+not pointed at the changed lane. There is no separate sign-off configuration
+with a ``[frozen]`` table for the change. The CI targets ``lane-gpl-check``,
+``lane-equivalence`` and ``early-lane`` still run on release 1.2's placed
+lane and RTL copies.
