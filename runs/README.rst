@@ -367,7 +367,7 @@ figures before and after.
      -
      - clock slew at TT 30.8 / 30.9 ps, region skew SS / FF 28.7 / 40.9 ps (base)
      - ``slice-clock-tree.rst``
-   * - lane, scorer job change (RTL of wip-rtl f9248cd) on release 1.2's routed lane
+   * - lane, scorer job change (RTL of f9248cd) on release 1.2's routed lane
      - GDS, whole lane sign-off FAIL on equiv alone (110 undecided registers)
      - +36.5
      - 0
@@ -375,6 +375,15 @@ figures before and after.
      - 0
      - 0
      - utilization 54.70%, 1,768 cells added and 456 removed
+     - ``lane-eco.rst``
+   * - lane, scorer job change (RTL of eb7303f) on release 1.2's routed lane
+     - GDS, whole lane sign-off FAIL on record, equiv open (68 undecided registers)
+     - +33.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - utilization 54.87%, 2,514 cells added and 915 removed
      - ``lane-eco.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's

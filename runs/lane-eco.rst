@@ -6,8 +6,11 @@ pending end job, the filter gains the group's index as an output, and the
 scorer gets ``slot_base``. The RTL change touches the scorer, the filter, the
 occasion and the lane top. We made it as an engineering change on release
 1.2's routed lane, not as a new layout. ``make lane-eco`` does the whole
-change, and ``make lane-eco-check`` runs the checks below. Every figure here
-comes from the runs of branch ``wip-eco`` on 24 December, at four threads.
+change, and ``make lane-eco-check`` runs the checks below. The figures
+below come from the RTL of commit ``eb7303f`` (a closing row also waits while
+its own occasion's job for that group waits), at four threads. An earlier
+run on the first version of the change (``f9248cd``) is summed up at the
+end.
 
 Release 1.2's lane rebuilt
 --------------------------
@@ -37,7 +40,7 @@ they are not part of the comparison.
 How the change is made
 ----------------------
 
-The changed RTL is synthesized alone with the lane's own script (27,273
+The changed RTL is synthesized alone with the lane's own script (27,409
 cells and 4,723 registers, against 27,032 and 4,691). ``eco/lane/patch.py``
 then compares the endpoints of both synthesized netlists by name: register
 D pins, clock gate enables, memory inputs and output ports. Each net is
@@ -55,13 +58,24 @@ changes only for one slot and a new wait condition, and a reused net in the
 cone of ``u_scorer.ended_base[0]`` carried another function. So each round's
 patched netlist is proved register by register against the changed
 synthesized netlist, and every endpoint that differs joins the next round
-with its whole cone copied. The third round was proved equal:
+with its whole cone copied. The fourth round was proved equal:
 
 .. code-block:: text
 
-   patch round 1   changed endpoints: 75    paired comparison: 46 endpoints differ
-   patch round 2   changed endpoints: 98    paired comparison: 2 endpoints differ
-   patch round 3   changed endpoints: 100   paired comparison: EQUIVALENT
+   patch round 1   paired comparison: 86 endpoints differ
+   patch round 2   paired comparison: 118 endpoints differ
+   patch round 3   paired comparison: 28 endpoints differ
+   patch round 4   paired comparison: EQUIVALENT
+   endpoints compared by name: 5101, unchanged 4888
+   changed endpoints: 213, 231 of them or of the new registers named by a proof
+   new registers: 78
+   removed registers: 46
+   cells copied from the changed netlist: 1754
+   routed cells removed besides registers: 869
+
+The change reaches further than the scorer: the tracker's clock gate
+enable, ``u_tracker.tag_slope`` (72 bits), the channel store's addresses and
+the row input's head PRB are among the changed endpoints.
 
 ``flow/lane/eco_patch.tcl`` applies the patch on the routed database. The 46
 removed flops leave their chains, through the hold buffers and inverter
@@ -72,7 +86,7 @@ and a scan enable leaf with room under 32 pins. Each joins the shortest
 chain behind its nearest flop. New cells start at the mean place of the
 cells they connect to, and are legalised with every other cell locked.
 They are then repaired on placement wires to a 40 ps aim, with every cell
-of release 1.2 set dont_touch (placement estimate -328.2 ps before, +35.2 ps
+of release 1.2 set dont_touch (placement estimate -405.9 ps before, +41.7 ps
 after), and legalised again. The nets whose pins changed or moved are
 routed again incrementally.
 
@@ -84,7 +98,7 @@ anything again:
 
 .. code-block:: text
 
-   sign-off parasitics after pass 0: setup 36.5 ps, hold 10.8 ps (aims 30.0 and 8.0)
+   sign-off parasitics after pass 0: setup 33.3 ps, hold 10.8 ps (aims 30.0 and 8.0)
 
 Two earlier tries show why the repair is held so tightly. With a hold
 margin of 8 ps, the routed repair put 423 hold buffers on unchanged paths,
@@ -109,26 +123,26 @@ instance to ``build/lane/reports/eco/netlist_diff_list.txt``.
    * - item
      - count
    * - instances, release 1.2 / changed
-     - 30,630 / 31,942
+     - 30,630 / 32,229
    * - added
-     - 1,768, of them 78 flops, 1,131 copied from the changed netlist and
-       about 560 buffers of the repairs
+     - 2,514, of them 78 flops, 1,754 copied from the changed netlist and
+       the rest buffers of the repairs
    * - removed
-     - 456, of them 46 flops
+     - 915, of them 46 flops
    * - resized
      - 0
    * - moved
-     - 36 unchanged cells, by a few sites
+     - 72 unchanged cells
    * - nets routed again
-     - 2,873 by the patch, none by the last repair
+     - 3,898 by the patch, none by the last repair
 
-Added and removed cells come to 7.3% of the lane's 30,630 cells, well over
-the 2% that an engineering change is expected to take (added alone, 5.8%).
-The change itself is small (+241 cells in synthesis). Most of the patch is
+Added and removed cells come to 11.2% of the lane's 30,630 cells, far over
+the 2% that an engineering change is expected to take (added alone, 8.2%).
+The change itself is small (+377 cells in synthesis). Most of the patch is
 the cones copied whole after the proof rounds, and the buffers that the
 placement repair puts on copied cones, which were sized for synthesis'
-estimates. We did not find what moves the 36 unchanged cells, which are
-LOCKED around every legalisation. They move already in the patch stage.
+estimates. We did not find what moves the unchanged cells, which are LOCKED
+around every legalisation. They move already in the patch stage.
 
 Equivalence
 -----------
@@ -155,15 +169,9 @@ register-by-register job runs with the control rule off. The scan chains
 make every flop a reader of its chain neighbour, which the synthesized
 netlist lacks, and the checker counts that as a hazard.
 
-Sign-off's own ``equiv`` check compares the layout with files.synth and
-leaves 110 registers undecided (``u_filter.write_data``,
-``u_occasion.drift``, ``u_tracker.angle_phi``,
-``u_tracker.g_port[1].u_derotator.i_sin``, ``u_tracker.tag_slope``,
-``u_tracker.update``). None of them is in the patch. Their logic is release
-1.2's, which the resynthesis builds differently, and most of it is
-arithmetic. The register-by-register proof above covers them. Listing them
-under ``[[retimed]]`` left the same 110 undecided, so that entry was taken
-out again, and the miss stands in ``signoff/pending``.
+Sign-off's own ``equiv`` check compares the layout with files.synth. On
+the run of ``f9248cd`` it left 110 registers of unchanged logic undecided
+(see below).
 
 Lane targets
 ------------
@@ -176,22 +184,22 @@ Lane targets
      - changed lane
    * - setup at SS, func (sign-off's parasitics)
      - +30.5 ps
-     - +36.5 ps
+     - +33.3 ps
    * - hold at FF, func
      - +8.5 ps
-     - +10.8 ps
+     - +9.9 ps
    * - setup at FF, func
      - +287.6 ps
-     - +287.0 ps
+     - +285.6 ps
    * - hold at SS, func
      - +26.5 ps
-     - +27.0 ps
+     - +27.3 ps
    * - hold at SS and FF, shift
      - +26.5 / +8.5 ps
-     - +27.0 / +10.8 ps
+     - +27.3 / +9.9 ps
    * - routed utilization (54 ± 1%)
      - 53.94%, 7,753.7 um2
-     - 54.70%, 7,863.5 um2
+     - 54.87%, 7,888.2 um2
    * - scan chains
      - 1,172, 1,173, 1,173, 1,173
      - 1,181, 1,181, 1,181, 1,180
@@ -209,8 +217,45 @@ with pin directions changed.
 Sign-off
 --------
 
-``make lane-signoff LANE_SIGNOFF_FLAGS=--record`` on the final layout (17
-minutes, ``-j 4``) ended:
+``make lane-signoff`` on the final layout (``-j 4``, 21 minutes) ended:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 970 s
+           error registers: 68 of 4723 registers' next states are undecided: u_filter.write_data[48], ...
+   FAIL  record       13 of 15 items passed, 0 s
+           fail cell_area_um2: 4664.5, recorded as 4530 (within 90.6)
+           fail wire_length_um: 2.0421e+05, recorded as 1.7699e+05 (within 3.54e+03)
+   SIGNOFF FAIL lane (not signed off): 27 passed; failed: record; open: equiv; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, among them slack, clocks, electrical, ir, drc,
+lvs, rtl, gatesim, bench, coverage and mutants. The changed lane is not
+signed off.
+
+The record check compares with release 1.2's recorded figures, which the
+change moves (cell area +3.0%, wire length +15.4%). Renewing them takes a
+run with ``LANE_SIGNOFF_FLAGS=--record``, which was not made on this
+layout.
+
+The 68 undecided registers (``u_filter.write_data``, ``u_occasion.drift``
+and ``rate_step``, ``u_scorer.smoothed``, ``u_tracker.angle_phi`` and
+``update``) are none of them in the patch. Their logic is release 1.2's,
+which the resynthesis builds differently, and most of it is arithmetic.
+The register-by-register proof covers them, and the miss stands in
+``signoff/pending``. A next attempt would copy the changed synthesis' cones
+for these endpoints too, so that sign-off compares like with like. The
+routed utilization of 54.87% leaves about 18 um2 under the 55% bar for
+that.
+
+Earlier run on ``f9248cd``
+--------------------------
+
+The first version of the change took three patch rounds (75, 98 and 100
+changed endpoints), added 1,768 cells and removed 456 (7.3% of the lane),
+and ended at +36.5 ps of setup and +10.8 ps of hold, 54.70% utilization,
+with both equivalence steps passed. Its whole lane sign-off
+(``make lane-signoff LANE_SIGNOFF_FLAGS=--record``, 17 minutes) failed on
+equiv alone:
 
 .. code-block:: text
 
@@ -218,16 +263,13 @@ minutes, ``-j 4``) ended:
            error registers: 110 of 4723 registers' next states are undecided: u_filter.write_data[40], ...
    SIGNOFF FAIL lane (not signed off): 27 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every other check passed, among them slack (+0.034 ns setup, +0.0118 ns
-hold), clocks, electrical, ir, drc, lvs, rtl, gatesim, bench, coverage and
-mutants. That run also had the ``[[retimed]]`` entry, which changed
-nothing. With the miss in ``signoff/pending`` the verdict is SIGNOFF OPEN,
-not PASS, so the changed lane is not signed off. The run renewed the lane's
-row in ``runs/signoff.csv``, and that change was not kept, since the run
-failed. A second attempt would copy the changed synthesis' cones for these
-110 endpoints too, so that sign-off compares like with like. Their
-arithmetic cones are large, and the routed utilization of 54.70% leaves
-about 43 um2 under the 55% bar.
+The 110 registers (``u_filter.write_data``, ``u_occasion.drift``,
+``u_tracker.angle_phi``, ``u_tracker.g_port[1].u_derotator.i_sin``,
+``u_tracker.tag_slope``, ``u_tracker.update``) were none of them in that
+patch. Their logic was release 1.2's, which the resynthesis builds
+differently. Listing them under ``[[retimed]]`` left the same 110 undecided,
+so that entry was taken out again. The run's renewal of ``runs/signoff.csv``
+was not kept.
 
 What was not run
 ----------------
