@@ -13,8 +13,12 @@ import sys
 def endpoint(point):
     if point.endswith(":data"):
         return point[: -len(":data")] + "/D"
+    if point.endswith(":input"):
+        # a clock gate's enable
+        return point[: -len(":input")] + "/ENA"
     if ":" in point:
-        raise SystemExit(f"lane_eco_differences: unread point {point}")
+        print(f"lane_eco_differences: unread point {point}")
+        sys.exit(2)
     if "." in point:
         instance, pin = point.rsplit(".", 1)
         return f"{instance}/{pin}"
