@@ -291,6 +291,8 @@ def main():
     # Endpoints that a proof found different are patched with their whole cone,
     # since a reused net in it may carry another function.
     whole_cones = []
+    forced = {(name, "ENA") if pin == "D" and changed.instances.get(name, ("",))[0].startswith("ICG") else (name, pin)
+              for name, pin in forced}
     for key in sorted(forced):
         if key[0] in new_registers:
             whole_cones.append(changed.net(key[0], "D"))
