@@ -438,7 +438,8 @@ The lane scores every group that it writes, however closely the closing
 beats follow each other when the beats between them are lost. A closing
 beat that would overwrite a group that the lane has still to score, in the
 slot's occasion that has just ended or in an occasion joined by lost beats,
-waits in the lane until that group is scored, about 32 ns. Behind a short
+waits in the lane until that group has been read back, at most about
+60 ns (the job in progress and the group's own read). Behind a short
 occasion of the same slot, such waits can fill the tap at the upstream
 pace, and the beats that then find it full are dropped as above. Release
 1.2's lane could lose a group's score, or its result, once seven or more

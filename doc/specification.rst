@@ -684,7 +684,11 @@ the new occasion is of the same slot, one of its own occasion's (only in
 an occasion joined by lost beats, which can close a group twice), or the
 job that the scorer is reading, matched by its channel address. The scorer
 takes the waited-for group next, as soon as the jobs that must go before it
-allow. Each write is then read back before the next write of its group, so
+allow. Behind a job in progress the row waits for the rest of that job and
+the 1 + 28 cycles of its own group's take and read, about 60 cycles; the
+longest hold in ``lane/closing_burst`` is 58 cycles and the longest wait of
+an offered row there 51 cycles, against the lane bench's limit of 200. A
+row that follows the scorer group by group waits 26 cycles a group. Each write is then read back before the next write of its group, so
 the scores follow the rows that reached the lane whatever their timing,
 and at most 33 jobs wait in each set.
 
