@@ -12,6 +12,9 @@
 
 set block [ord::get_db_block]
 set repair_passes 3
+if {![info exists ::signoff_hold_target]} {
+  set ::signoff_hold_target $::signoff_hold_margin
+}
 
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {
@@ -48,12 +51,15 @@ for {set pass 0} {1} {incr pass} {
   if {$setup < $::signoff_setup_aim} {
     repair_timing -setup -setup_margin $::signoff_setup_aim -hold_margin $::signoff_hold_margin -skip_cell_moves
   }
-  # Hold first with the setup aim kept, which pads short paths only, then
-  # whatever still misses with the routed repair's setup margin.
-  foreach setup_margin [list $::signoff_setup_aim $::signoff_setup_margin] {
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::signoff_hold_margin} {
-      repair_timing -hold -hold_margin $::signoff_hold_margin -setup_margin $setup_margin -skip_cell_moves
-    }
+  # Hold first with the setup aim kept, which pads short paths only. Only a
+  # real hold miss may then trade setup down to the routed repair's margin:
+  # in the ceded revision that trade for 0.6 ps of hold margin cost 32 ps of
+  # setup on the results queue's count.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::signoff_hold_margin} {
+    repair_timing -hold -hold_margin $::signoff_hold_margin -setup_margin $::signoff_setup_aim -skip_cell_moves
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::signoff_hold_target} {
+    repair_timing -hold -hold_margin $::signoff_hold_margin -setup_margin $::signoff_setup_margin -skip_cell_moves
   }
 
   # New and resized cells find free sites, every other cell stays.
