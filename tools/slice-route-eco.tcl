@@ -15,6 +15,7 @@
 
 set ::signoff_setup_margin 5
 set ::signoff_hold_margin 12
+set ::signoff_hold_target 10
 set ::signoff_setup_aim 40
 set ::project_root [file normalize [file join [file dirname [info script]] ..]]
 set ::signoff_sdc $::project_root/constraints/slice_func.sdc
