@@ -96,6 +96,39 @@ $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_STAMPS)/eco_repair
 	@grep -E '^sign-off parasitics' $(LANE_ECO)/repair/repair.log
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_1_fill.sdc $(@D)/
 
+# The changed lane's synthesized netlist of record, which sign-off reads: release
+# 1.2's synthesized netlist with the same patch at netlist level. Sign-off's
+# proof of the layout against a fresh synthesis of the changed RTL leaves
+# unchanged arithmetic undecided, since the two syntheses build it differently.
+LANE_ECO_RECORD := $(LANE_ECO)/synth_patched/tpmi_lane.v
+
+$(LANE_ECO)/patch.tcl: $(LANE_ECO)/patch/1_patch.odb ;
+
+$(LANE_STAMPS)/eco_synth_patched: $(LANE_NETLIST) $(LANE_ECO)/patch.tcl FORCE
+	$(call stamp,$@,$(LANE_NETLIST) $(LANE_ECO_NETLIST) $(LANE_BASE)/final/tpmi_lane.v $(LANE_ECO)/patch.tcl \
+	  eco/lane/patch_netlist.py eco/lane/netlist.py,)
+
+$(LANE_ECO_RECORD): $(LANE_STAMPS)/eco_synth_patched
+	@mkdir -p $(@D)
+	python3 eco/lane/patch_netlist.py $(LANE_NETLIST) $(LANE_ECO_NETLIST) $(LANE_BASE)/final/tpmi_lane.v $(LANE_ECO)/patch.tcl $@ \
+	  $(LANE_ECO_LEFS) > $(@D)/patch.log || { cat $(@D)/patch.log; exit 1; }
+	@cat $(@D)/patch.log
+
+# Its proof against the changed RTL, as the lane's own check compares them. Most
+# of its logic is release 1.2's synthesis, whose stages guide the search.
+LANE_ECO_RECORD_EQUIV := $(LANE_REAL)/eco-record-equivalence
+
+.PHONY: lane-eco-record lane-eco-record-equivalence
+lane-eco-record: $(LANE_ECO_RECORD)
+
+lane-eco-record-equivalence: $(LANE_ECO_RECORD)
+	rm -rf $(LANE_ECO_RECORD_EQUIV) && mkdir -p $(LANE_ECO_RECORD_EQUIV)/in
+	$(call reference_lane,$(LANE_ECO_RECORD_EQUIV)/in/ref.v,$(LANE_ECO_RTL)) > $(LANE_ECO_RECORD_EQUIV)/reference.log 2>&1
+	tclsh flow/lane/drop_scan_out.tcl $(LANE_ECO_RECORD) $(LANE_ECO_RECORD_EQUIV)/in/placed.v
+	cp -r $(LANE_BUILD)/synth/stages $(LANE_ECO_RECORD_EQUIV)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LANE_REF_LIBS)))|' tools/lane_equivalence.yaml > $(LANE_ECO_RECORD_EQUIV)/lane.yaml
+	$(call check_equivalence,$(LANE_ECO_RECORD_EQUIV)/lane.yaml,$(LANE_ECO_RECORD_EQUIV))
+
 # The changed lane's final files are the lane's final files.
 $(LANE_FINAL)/tpmi_lane.def: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds > $(LANE_ECO)/finish.log 2>&1 || { tail -20 $(LANE_ECO)/finish.log; exit 1; }
@@ -142,4 +175,4 @@ lane-eco-lef: $(LANE_VIEWS)/tpmi_lane_ss.lib $(LANE_BASE)/views/tpmi_lane.lef
 	@mkdir -p $(LANE_ECO_CHECKS)
 	python3 eco/lane/compare_lef.py $(LANE_BASE)/views/tpmi_lane.lef $(LANE_VIEWS)/tpmi_lane.lef | tee $(LANE_ECO_CHECKS)/lef_compare.txt
 
-lane-eco-check: lane-base-check lane-eco-equivalence lane-eco-diff lane-eco-lef lane-routed-check
+lane-eco-check: lane-base-check lane-eco-equivalence lane-eco-record-equivalence lane-eco-diff lane-eco-lef lane-routed-check
