@@ -3,19 +3,20 @@
 include tools/scan-tools.mk
 
 SCAN_BUILD := build/scan
-SCAN_LANE_LAYOUT := build/lane/orfs/results/asap7/lane/base
 SCAN_SLICE_LAYOUT := build/slice/orfs/results/asap7/slice/base
 
 .PHONY: scan-shift-lane scan-shift-slice flat-timing
 
 # netlists
-# The routed netlists once the layouts have reached GDS, else netlists written from the placed databases.
-SCAN_LANE_NETLIST ?= $(or $(wildcard $(SCAN_LANE_LAYOUT)/6_final.v),$(SCAN_BUILD)/placed/tpmi_lane.v)
+# The lane's is written from its final database, which holds the scorer's job change on release 1.2's
+# routed lane (eco/lane/lane.mk). The slice's is its routed netlist once it has reached GDS, else one
+# written from its placed database.
+SCAN_LANE_NETLIST ?= $(SCAN_BUILD)/final/tpmi_lane.v
 SCAN_SLICE_NETLIST ?= $(or $(wildcard $(SCAN_SLICE_LAYOUT)/6_final.v),$(SCAN_BUILD)/placed/tpmi_slice.v)
 
-$(SCAN_BUILD)/placed/tpmi_lane.v: $(SCAN_LANE_LAYOUT)/3_place.odb scripts/write_netlist.tcl
+$(SCAN_BUILD)/final/tpmi_lane.v: $(LANE_FINAL)/tpmi_lane.def scripts/write_netlist.tcl
 	mkdir -p $(@D)
-	$(call write_scan_netlist,$(abspath $<),$(abspath $@)) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	$(call write_scan_netlist,$(abspath $(LANE_FINAL)/tpmi_lane.odb),$(abspath $@)) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(SCAN_BUILD)/placed/tpmi_slice.v: $(SCAN_SLICE_LAYOUT)/3_place.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
@@ -72,7 +73,7 @@ scan-shift-slice: $(SCAN_MODELS)/cells.f $(SCAN_SLICE_NETLIST) $(SCAN_LANE_NETLI
 FLAT_BUILD := build/flat-timing
 FLAT_LANE_NETLIST ?= $(SCAN_LANE_NETLIST)
 FLAT_SLICE_NETLIST ?= $(SCAN_SLICE_NETLIST)
-FLAT_LANE_SPEF ?= $(if $(wildcard $(SCAN_LANE_LAYOUT)/6_final.v),$(LANE_FINAL)/tpmi_lane.spef)
+FLAT_LANE_SPEF ?= $(LANE_FINAL)/tpmi_lane.spef
 FLAT_SLICE_SPEF ?= $(if $(wildcard $(SCAN_SLICE_LAYOUT)/6_final.v),$(SLICE_FINAL)/tpmi_slice.spef)
 FLAT_SDC_DIR ?= constraints
 FLAT_MODES := func shift
