@@ -1,17 +1,11 @@
 #!/usr/bin/env python3
-"""The changed lane's synthesized netlist of record: release 1.2's synthesized
-netlist with the routed lane's patch applied at netlist level.
+"""The changed lane's synthesized netlist of record: release 1.2's synthesized netlist with the routed lane's patch.
 
 usage: patch_netlist.py BASE_SYNTH.v CHANGED_SYNTH.v ROUTED.v PATCH.tcl OUT.v LEF...
 
-The patch is the one that eco/lane/patch.py wrote for the routed lane. Its
-removed registers and cells leave, its copied cones and new registers come
-in under the names that the layout gives them, and its changed endpoints
-take their new nets. Nets that the patch takes from the routed lane are
-mapped back to release 1.2's synthesized netlist: by name where that netlist
-has the net, else through the routed buffers to the register, memory or port
-that drives them. Scan stays as synthesis left it, and no buffer, size or
-place of the layout is copied.
+Nets that the patch takes from the routed lane are found in release 1.2's
+netlist by name, else through the routed buffers to the register, memory or
+port behind them.
 """
 
 import re
