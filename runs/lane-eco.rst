@@ -241,11 +241,93 @@ The 68 undecided registers (``u_filter.write_data``, ``u_occasion.drift``
 and ``rate_step``, ``u_scorer.smoothed``, ``u_tracker.angle_phi`` and
 ``update``) are none of them in the patch. Their logic is release 1.2's,
 which the resynthesis builds differently, and most of it is arithmetic.
-The register-by-register proof covers them, and the miss stands in
-``signoff/pending``. A next attempt would copy the changed synthesis' cones
-for these endpoints too, so that sign-off compares like with like. The
-routed utilization of 54.87% leaves about 18 um2 under the 55% bar for
-that.
+The next section removes that miss without touching the layout.
+
+Synthesized netlist of record
+-----------------------------
+
+Sign-off's ``files.synth`` was the changed RTL synthesized afresh, so its
+equiv check compared two different builds of the same arithmetic. After an
+engineering change the synthesized netlist of record is the patched one, so
+we now apply the same patch to release 1.2's synthesized netlist.
+``eco/lane/patch_netlist.py`` reads the patch that the layout got
+(``build/lane/eco/patch.tcl``) and writes
+``build/lane/eco/synth_patched/tpmi_lane.v`` (``make lane-eco-record``).
+Removed registers and cells leave, the copied cones and new registers come
+in under the layout's names, and the changed endpoints take their new nets.
+Nets that the patch takes from the routed lane are found in release 1.2's
+netlist by name, or through the routed buffers to the register or port
+behind them. There are no scan, buffers, sizes or places from the layout in
+it:
+
+.. code-block:: text
+
+   removed registers: 46
+   removed cells of synthesis: 837 of 869 in the routed patch
+   cells without loads swept: 10
+   copied cells: 1754
+   new registers: 78
+   changed endpoints: 213
+   cells: 27971, flops: 4723, clock gates: 19
+
+Its sha256 is ``d9e236df99ff751707c0d8c2bed6a3588b278ca10d01c3b8566eb12eec2d0a62``.
+The other 32 removed cells are buffers that the layout added. ``signoff/lane.toml``
+now names this netlist as ``files.synth``. ``make lane-eco-record-equivalence``
+proves it against the changed RTL as the lane's own check does (mode
+replace, release 1.2's synthesis stages as hints). It passed:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+The same target on a copy with one copied AND2 turned into an OR2 ended
+NOT-EQUIVALENT (exit 1) and named that cell.
+
+``signoff run signoff/lane.toml --only rtl,equiv,gatesim,size -j 4 --out
+build/signoff/lane-equiv`` then gave the results below. The first run
+failed equiv only because the ``lane:equiv:registers`` row in
+``signoff/pending`` no longer matched a miss ("nothing fails under the
+pending row"). We removed the row and ran the checks again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``files.synth`` from a fresh synthesis (``make lane-signoff``)
+     - patched netlist of record
+   * - equiv
+     - OPEN, 68 of 4,723 registers undecided, 970 s
+     - PASS, 6 of 6 items, 32 s
+   * - rtl
+     - PASS, 7 of 7 items, 1,011 s
+     - PASS, 7 of 7 items, 336 s
+   * - gatesim
+     - PASS, 24 of 24 items
+     - PASS, 24 of 24 items
+   * - size (``synth_cells``)
+     - PASS, 27,404
+     - PASS, 27,966
+
+In both runs the rtl check notes that 666 of its 14,611 compare points
+(``u_filter.write_data`` and others) rest on 20,000 random cycles rather
+than on a proof. The proof above covers the whole netlist.
+
+Scan shift
+----------
+
+``make scan-shift-lane`` now reads a netlist written from the changed
+lane's final database (``build/scan/final/tpmi_lane.v``), not release 1.2's
+``6_final.v``. Flat timing takes the same netlist, which now matches the
+lane's SPEF. The run passed:
+
+.. code-block:: text
+
+   tpmi_lane: 4723 scan flops, 0 on no chain
+   chain 0: 1181 flops, 1205 inversions
+   chain 1: 1181 flops, 1215 inversions
+   chain 2: 1181 flops, 1207 inversions
+   chain 3: 1180 flops, 1192 inversions
+   SCAN PASS: 4 chains over 1437 cycles
 
 Earlier run on ``f9248cd``
 --------------------------
@@ -276,9 +358,10 @@ What was not run
 
 The slice was not laid out again on the changed lane's views, and its
 sign-off, scan shift simulation, flat timing, hand-off and die checks were
-not run on them. The lane's scan shift simulation (``make scan-shift-lane``)
-reads the release flow's ``6_final.v``, which is release 1.2's lane, and was
-not pointed at the changed lane. There is no separate sign-off configuration
-with a ``[frozen]`` table for the change. The CI targets ``lane-gpl-check``,
+not run on them. With the patched ``files.synth``, only sign-off's rtl,
+equiv, gatesim and size checks were run. The whole lane sign-off was not
+run again, so its record check still fails on release 1.2's recorded
+figures. Flat timing was not run on the changed lane's netlist. There is no
+separate sign-off configuration with a ``[frozen]`` table for the change. The CI targets ``lane-gpl-check``,
 ``lane-equivalence`` and ``early-lane`` still run on release 1.2's placed
 lane and RTL copies.
