@@ -277,7 +277,7 @@ lane-final-views: $(LANE_VIEWS)/tpmi_lane_ss.lib
 LANE_SIGNOFF_FLAGS ?=
 
 .PHONY: lane-signoff
-lane-signoff: $(LANE_FINAL)/tpmi_lane.def $(LANE_ECO_RECORD)
+lane-signoff: $(LANE_FINAL)/tpmi_lane.def
 	@while [ -e build/signoff.lock ]; do echo "lane-signoff: waiting for the run of process $$(cat build/signoff.lock)"; sleep 60; done
 	echo $$$$ > build/signoff.lock; status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j 4 $(SIGNOFF_RELEASE) $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \

@@ -176,3 +176,6 @@ lane-eco-lef: $(LANE_VIEWS)/tpmi_lane_ss.lib $(LANE_BASE)/views/tpmi_lane.lef
 	python3 eco/lane/compare_lef.py $(LANE_BASE)/views/tpmi_lane.lef $(LANE_VIEWS)/tpmi_lane.lef | tee $(LANE_ECO_CHECKS)/lef_compare.txt
 
 lane-eco-check: lane-base-check lane-eco-equivalence lane-eco-record-equivalence lane-eco-diff lane-eco-lef lane-routed-check
+
+# Sign-off reads the netlist of record, which this file defines after the lane's rules.
+lane-signoff: $(LANE_ECO_RECORD)
