@@ -313,6 +313,37 @@ What changed between the revisions
      - setup +45.5 ps at SS against the base's +38.8 ps, hold at FF +12.0 ps
        against the base's +12.0 ps in both modes (release run)
 
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 is not yet released: the figures here come from the runs of
+its work without ``--release``, and the hand-off folders and their models
+will be written by its release run. What the chip will see differently:
+
+- Function. The lanes' scorer no longer loses group jobs when an
+  occasion's closing beats follow each other with the beats between them
+  lost (interface, "Lost beats"). A closing beat that would overwrite a
+  channel group that the lane has still to score waits in the lane, at
+  most about 60 ns, and behind a short occasion of the same slot at the
+  upstream pace such waits can fill the tap and drop beats, with the
+  documented outcome. Nothing changes for full-band occasions, and every
+  earlier test case gives the same words.
+- The lane is release 1.2's routed lane with the change made on its
+  layout. Its LEF is unchanged (pins, size and obstructions), so the
+  slice's floorplan and pin plan stand. Its Liberty views are new, written
+  on sign-off's extraction of the changed lane, one corner a session.
+- Scan. Each lane chain now has 1,180 or 1,181 flops (1,172 or 1,173 in
+  1.2). The top's chains are unchanged, so a load still takes 2,087 shift
+  cycles.
+- Clocks. The top's tree cells now stand inside their sinks' regions. The
+  clock slew at TT fell from 59.8 ps to 30.1 ps in the base revision and
+  38.0 ps in the ceded one (sign-off's clock check). In the flow's clock
+  reports on sign-off's parasitics, ``clk_core`` reaches the slice's
+  registers between 684.3 and 712.7 ps at SS (mean 696.5) against 682.6
+  to 730.6 ps (mean 698.9) in 1.2, and between 401.2 and 455.8 ps at FF
+  against 400.2 to 483.0. The chip should take the final figures from
+  release 1.3's models.
+
 Changes from release 1.1 to 1.2
 -------------------------------
 

@@ -1,47 +1,47 @@
 name,figure,value
 lane,bench_occasion_cycles,3850
-lane,cell_area_um2,4530.01
+lane,cell_area_um2,4664.52
 lane,core_area_um2,14375.3
 lane,die_area_um2,15117.1
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.008464
+lane,hold_slack_ns,0.009941
 lane,period_ns,1
-lane,power_mw,39.0715
-lane,setup_slack_ns,0.030514
-lane,synth_cells,27027
-lane,timed_endpoints,19684
-lane,wire_length_um,176991
+lane,power_mw,39.2354
+lane,setup_slack_ns,0.034224
+lane,synth_cells,27966
+lane,timed_endpoints,19812
+lane,wire_length_um,204208
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
-slice,cell_area_um2,8130.16
+slice,cell_area_um2,8036.42
 slice,core_area_um2,68024.4
 slice,die_area_um2,207852
 slice,excepted_endpoints,5270
 slice,exceptions,18
-slice,hold_slack_ns,0.012033
+slice,hold_slack_ns,0.013328
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,328.091
-slice,setup_slack_ns,0.038829
+slice,power_mw,328.991
+slice,setup_slack_ns,0.041989
 slice,synth_cells,32698
 slice,timed_endpoints,61107
-slice,wire_length_um,807050
+slice,wire_length_um,792915
 slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729
 slice_ceded,bench_traffic_start_ns,814
-slice_ceded,cell_area_um2,8130.71
+slice_ceded,cell_area_um2,8040.83
 slice_ceded,core_area_um2,55427.3
 slice_ceded,die_area_um2,195255
 slice_ceded,excepted_endpoints,5270
 slice_ceded,exceptions,18
-slice_ceded,hold_slack_ns,0.012047
+slice_ceded,hold_slack_ns,0.011639
 slice_ceded,max_delays_ns,1
 slice_ceded,period_ns,1
-slice_ceded,power_mw,328.157
-slice_ceded,setup_slack_ns,0.045488
+slice_ceded,power_mw,329.084
+slice_ceded,setup_slack_ns,0.043292
 slice_ceded,synth_cells,32698
 slice_ceded,timed_endpoints,61107
-slice_ceded,wire_length_um,807170
+slice_ceded,wire_length_um,799290

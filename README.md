@@ -44,6 +44,68 @@ function changed):
   wait of a held first row as the design has them (112 cycles in the
   bench's case, where the text said about 60).
 
+## Release 1.3, in progress
+
+Release 1.3 makes a functional change of the lane on its signed-off layout
+and closes open items of 1.2. The work up to this commit is landed, and
+its figures come from runs without `--release` (`runs/signoff.csv` and the
+records named below). The clean-checkout release run of 1.3 has not been
+made yet, so 1.2 stays the signed-off release.
+
+- **Lane scorer.** The scorer's four-entry job queue overflowed when
+  closing rows came in a row with the beats between them lost (seven or
+  more), and the lane then gave wrong scores or no result. The new cases
+  `lane/lost_groups`, `lane/closing_burst` and `slice/lost_groups` fail on
+  release 1.2's RTL (`runs/scorer-queue.rst`). Group jobs now wait as one
+  pending bit a group, with the ended occasion's groups ahead of its end
+  job, and a closing row waits while the scorer has still to read back the
+  group it would overwrite (specification, "Job store"; interface, "Lost
+  beats"). Synthesis grew by 377 cells (1.4%) and 32 registers. Every
+  existing case passes unchanged and the new ones pass.
+- **The change on the routed lane.** Release 1.2's lane is rebuilt from a
+  committed copy of its RTL and shown equal to the release run by digest,
+  and the change is made as a stage on that routed database (`eco/lane/`,
+  `runs/lane-eco.rst`). The patch adds 2,514 cells (78 registers) and
+  removes 915 (46 registers), with no cell resized, 72 unchanged cells
+  moved and 3,898 nets routed again: 11.2% of the lane's 30,630 cells,
+  far over the 2% guide, because each changed endpoint's logic is copied
+  whole from the new synthesis. The patched netlist is proved equal to the
+  changed RTL, and the lane's pins and abstract are unchanged.
+- **Top clock slew.** The 59.8 ps at TT came from tree buffers placed
+  outside the tap bands' regions, at the end of an 86 um leaf wire. Every
+  tree cell now joins its sinks' region at their centre
+  (`runs/slice-clock-tree.rst`, 1.3).
+- **Bench.** Mutant 10 is killed by a stall case, the stall run and a
+  last beat lost with the next first beat are in the bench check, and a
+  clear next to a first row is checked (`runs/bench-open-items.rst`).
+- **Build record.** `make signoff` ends with a record of the machine, the
+  tools' versions and a digest of each stage's output (`runs/build-record.rst`).
+
+Figures of the 1.3 work, from runs without `--release` on the layouts of
+this commit (lane: a whole sign-off run with `--record`; slices: sign-off
+runs of placement, routing, power, slack, levels, goals, clocks,
+electrical and bench with `--record`, and the ceded frozen table; base
+slice also grid, IR, DRC and LVS; `make lane-eco-check`, scan shift, flat
+timing, die and ceded checks), against release 1.2's release run:
+
+| figure | 1.2 lane / base / ceded | 1.3 work lane / base / ceded |
+|---|---|---|
+| sign-off verdict | PASS / PASS / PASS (release) | lane SIGNOFF PASS (not a release run); slices: every check run passed |
+| setup at SS | +30.5 / +38.8 / +45.5 ps | +34.2 / +42.0 / +43.3 ps |
+| hold at FF | +8.5 / +12.0 / +12.0 ps | +9.9 / +13.3 / +11.6 ps |
+| clock slew at TT (limit 60, asked 55) | 32.4 / 59.8 / 59.8 ps | lane unchanged / 30.1 / 38.0 ps |
+| port skew at SS, func | 7.5 / 17.1 / 17.2 ps | 12.5 / 11.8 ps (slices) |
+| skew in a clock region at SS / FF (aim 40) | 42.8 / 59.9 ps base, 44.7 / 60.3 ceded | 28.2 / 43.4 ps base, 29.4 / 45.2 ceded (flow's clock reports) |
+| hold buffers in the top (aim 4,000) | 1,983 / 1,983 | 1,464 / 1,530 |
+| power in the workload | 39.1 / 328.1 / 328.2 mW | 39.2 / 329.0 / 329.1 mW |
+| lane utilization, routed (54 +/- 1%) | 53.94% | 54.87% |
+| lane scan chains | 1,172 or 1,173 flops | 1,180 or 1,181 flops, every chain shifts |
+| flat timing at the lane boundary, base | setup +111.7 ps at SS, hold +11.8 ps at FF | setup +143.7 ps at SS, hold +23.9 ps at FF (over the whole flat slice +33.2 ps setup, inside a lane, and +10.8 ps hold) |
+
+The slices' power rose by 0.9 mW. The lane's own run gives 39.24 mW
+against 39.1, which is the change's cells and their repair buffers (0.14
+mW a lane, 1.1 mW for eight), and the top's clock fell with the slew fix.
+
 ## RTL freeze
 
 The RTL is frozen as it stands at commit `6d93ca2`. A later change of any
@@ -119,26 +181,43 @@ folders of both revisions with sign-off's parasitics and their read-back,
 the integration notes, release 1.0 (`f3c84dc`), release 1.1 (`3d4dbf9`) and
 release 1.2 (`63bec8a`). `signoff/pending` is empty. Setup at SS (at least
 1.0's +37.9 ps), hold at FF (at least 10 ps) and the top's hold buffers (at
-most 4,000) meet the aims set for 1.2.
+most 4,000) meet the aims set for 1.2. Of the 1.3 work: the scorer's job
+store with the cases that failed on 1.2 and pass now, the change made on
+1.2's routed lane with the lane's sign-off passing, the patched netlist
+proved equal to the changed RTL, the lane's pins and abstract unchanged,
+both slices rebuilt on the changed lane with every 1.2 target kept, the
+clock slew at TT at 30.1 and 38.0 ps (asked 55), the bench's open items
+with a test each, and the build record.
 
 Open:
 
-- Skew in a clock region of the top misses the aim of 40 ps: 42.8 ps at SS
-  and 59.9 ps at FF in the base revision, 44.7 and 60.3 ps in the ceded
-  one. Three balances were tried (`runs/slice-clock-tree.rst`). One that
-  meets it at SS (28.1 ps) lengthens the insertion by 40 ps and costs 15
-  ps of setup. At FF the late branches are gated ones whose registers lie
-  far apart, and their wires, which are as slow at FF as at SS, cannot be
-  padded away. Cloning those gates was not tried.
+- Release 1.3 has no release run yet. Its work is landed up to this
+  commit with the figures above, from runs without `--release`; the
+  clean-checkout `make signoff` of the commit to be named release 1.3, the
+  hand-off folders on the changed lane and the ceded revision's DRC and
+  LVS on the changed lane are still to come (the base revision's drc, lvs,
+  grid and IR checks passed).
+- The lane change adds 2,514 cells and removes 915, 11.2% of the lane,
+  against the guide of about 2%, because each endpoint whose logic changed
+  has its whole logic copied from the changed RTL's synthesis; the closing
+  row's hold feeds the tracking loop's start, so many endpoints change. 72
+  unchanged cells moved in legalisation although they were locked, for a
+  reason not found (`runs/lane-eco.rst`).
+- Skew in a clock region of the top misses the aim of 40 ps at FF: 43.4 ps
+  in the base revision and 45.2 ps in the ceded one on the changed lane
+  (28.2 and 29.4 ps at SS), after the 1.3 slew fix took 1.2's 59.9 and
+  60.3 ps down. 1.2's three balances are in `runs/slice-clock-tree.rst`.
+  Gates were not cloned, since the slew's cause was not their spread.
+- The ceded revision's hold at FF is +11.6 ps, above the 10 ps aim but
+  under the repair's 12 ps margin: the only repair left would trade setup
+  at the results queue's count (a trade that took setup to +9.4 ps before
+  the last repair was changed in 1.3).
 - The slice's repair check in the ceded revision reads setup 2.3 ps under
   sign-off's figure, against the aim of 2 ps. That session loads both
   corners and chooses one reference register for the port budgets, where
   sign-off chooses one a corner. The final reports, one corner a session,
   agree within 1.8 ps (`runs/flow-timing.rst`), and the hand-off read-back
   differs by the same 2.3 ps for the same reason.
-- The clock slew at TT is 59.8 ps in both revisions, 0.2 ps under the
-  limit, at a register behind lane 1's tap waiting gate (it was 54.6 ps in
-  1.1). Its cause was not traced.
 - 1.0's and 1.1's release layouts do not rebuild on this machine: the same
   commits give other hold-buffer counts and +3.1 and +6.0 ps of setup
   where their records read +37.9 and +16.7 ps (`runs/setup-loss.rst`).
@@ -157,6 +236,15 @@ Open:
 - The held first rows of the lost-beat cases wait 112 cycles behind a
   two-beat occasion, as the specification's "Lane timing" derives, and the
   reference model keeps 20 ns inside both ends of that window.
+- The lane's 12-run bench list has no room for plain `+case=basic` and
+  `+case=config_midway`: they run as an extra bench in the coverage and
+  mutant checks, which a release does not run, and `+case=basic
+  +taken=slow` runs nowhere now (`tb/README.rst`). The slice's config,
+  handover and resets cases run inside the series case.
+- A same-slot occasion that closes groups right behind another at the
+  upstream pace waits at its closing rows, and its later beats can then be
+  dropped at the tap; which ones depends on timing, so no case sends that
+  and the reference model would refuse it (specification, "Job store").
 - Six mutants survive the slice bench after the work on its open items
   (`runs/bench-open-items.rst`), each for a stated reason: 11 (a retried
   channel store read of an odd stream takes its pair's address, which is
@@ -165,9 +253,16 @@ Open:
   which changes only when a word leaves), 103 and 104 (stream spacing that
   the tap's order of rows always keeps) and 106 (a second read of a loaded
   group, which returns the same data while rows come in PRB order).
-  Mutant 10 is killed by the stall case. The slice's coverage and mutant
-  run then gave 90% of 30 and 85% of 20 in control, lines 99.0% and
-  branches 98.0%; the lane's figures did not move.
+  Mutant 10 is killed by the stall case. The scorer change moved the
+  draw: on this commit's RTL the slice's survivors are 11, 12 and 21 (as
+  above), 104 and 105 (the two stream-spacing terms), 107 (the loaded-group
+  test) and 109 (`step == END_DECIDE` stuck at 1 in a lane scorer's
+  runner-up, proved equivalent in one run and left undecided under load in
+  another). By the design's own bench the slice reaches 90% of 30 and 75%
+  of 20 in control (bars 85% and 70%), lines 98.9% and branches 98.0%; the
+  lane 90% and 85%, lines 98.5% and branches 97.1%, with survivors 1, 10,
+  18, 97 and 100, none in the changed lines (CI's function checks on
+  commit `9476974`).
 - A first row is never taken in the cycle in which its tap's clear reaches
   the lane, because the tap offers the marked beat's second row in that
   cycle. The lane bench checks a clear in the cycle on either side of a
