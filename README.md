@@ -81,8 +81,9 @@ made yet, so 1.2 stays the signed-off release.
 - **Build record.** `make signoff` ends with a record of the machine, the
   tools' versions and a digest of each stage's output (`runs/build-record.rst`).
 
-Figures of the 1.3 work, from runs without `--release` on the layouts of
-this commit (lane: a whole sign-off run with `--record`; slices: sign-off
+Figures of the 1.3 work, from runs without `--release` on the layouts that
+commit `8e3b450` builds (later commits change documents and the list of
+`make signoff` steps only) (lane: a whole sign-off run with `--record`; slices: sign-off
 runs of placement, routing, power, slack, levels, goals, clocks,
 electrical and bench with `--record`, and the ceded frozen table; base
 slice also grid, IR, DRC and LVS; `make lane-eco-check`, scan shift, flat
