@@ -141,8 +141,37 @@ the 2% that an engineering change is expected to take (added alone, 8.2%).
 The change itself is small (+377 cells in synthesis). Most of the patch is
 the cones copied whole after the proof rounds, and the buffers that the
 placement repair puts on copied cones, which were sized for synthesis'
-estimates. We did not find what moves the unchanged cells, which are LOCKED
-around every legalisation. They move already in the patch stage.
+estimates.
+
+The 72 moved cells stay in their rows: 55 moved by one site (0.054 um),
+13 by two, 3 by three and one by six (0.324 um). They are not moved by the
+legalisations, which lock every unchanged cell. ``make
+lane-eco-moved-probe`` runs a copy of the patch stage that counts the moved
+cells after each step (``eco/lane/moved_probe.py`` writes the copy). We ran
+it on the build of commit ``8e3b450`` with the last round's patch:
+
+.. code-block:: text
+
+   PROBE start: 0 unchanged cells moved
+   PROBE after_removal: 0 unchanged cells moved
+   PROBE after_new_cells_placed: 0 unchanged cells moved
+   PROBE after_chains: 0 unchanged cells moved
+   PROBE after_first_legalisation: 0 unchanged cells moved
+   PROBE after_repair_design: 0 unchanged cells moved
+   PROBE after_repair_timing: 57 unchanged cells moved
+   PROBE after_second_legalisation: 57 unchanged cells moved
+
+The placement repair puts its buffers and larger cells in place as it
+goes, and shifts unchanged neighbours along the row to make room.
+dont_touch keeps a cell's master and nets, not its place, and the cells
+are PLACED, not LOCKED, while the repair runs. The other 15 moves come
+from the last repair on the routed lane (12 hold buffers and 13 cells
+resized among the new ones), where the unchanged cells are also only
+dont_touch; one cell moved in both. Locking the unchanged cells during
+both repairs as well would keep them in place. That is not done in 1.3,
+whose layout is signed off with these moves, and stays for the next
+change. The probe's own failure path was seen once: on the repair stage's
+script, which lacks the patch's steps, it stops with "step not found".
 
 Equivalence
 -----------

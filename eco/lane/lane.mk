@@ -179,3 +179,19 @@ lane-eco-check: lane-base-check lane-eco-equivalence lane-eco-record-equivalence
 
 # Sign-off reads the netlist of record, which this file defines after the lane's rules.
 lane-signoff: $(LANE_ECO_RECORD)
+
+# Probe: which step of the patch moves cells of release 1.2's lane. A copy of
+# the patch stage reports them after each step and stops before routing; the
+# last round's patch is used, as the stage used it.
+LANE_ECO_PROBE := $(LANE_REAL)/eco-moved-probe
+
+.PHONY: lane-eco-moved-probe
+lane-eco-moved-probe: $(LANE_ECO)/patch/1_patch.odb
+	rm -rf $(LANE_ECO_PROBE) && mkdir -p $(LANE_ECO_PROBE)/out
+	python3 eco/lane/moved_probe.py flow/lane/eco_patch.tcl $(LANE_ECO_PROBE)/probe.tcl
+	$(LANE_ECO_ENV) ECO_DATABASE=$(CURDIR)/$(LANE_BASE)/final/tpmi_lane.odb ECO_PATCH=$(CURDIR)/$(LANE_ECO)/patch.tcl \
+	  ECO_OUT=$(LANE_ECO_PROBE)/out $(call run_layout_script,$(LANE_ECO_PROBE)/probe.tcl) > $(LANE_ECO_PROBE)/probe.log 2>&1 \
+	  || { tail -20 $(LANE_ECO_PROBE)/probe.log; exit 1; }
+	grep '^PROBE' $(LANE_ECO_PROBE)/probe.log > $(LANE_ECO_PROBE)/moved.txt
+	grep -c '^PROBE after_second_legalisation' $(LANE_ECO_PROBE)/moved.txt
+	grep '^PROBE [a-z]' $(LANE_ECO_PROBE)/moved.txt
