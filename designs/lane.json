@@ -43,7 +43,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=basic_clears +taken=slow",
+      "+case=series +taken=slow",
       "+case=capacity",
       "+case=slots",
       "+case=closing_burst",

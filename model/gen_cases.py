@@ -392,6 +392,25 @@ def lane_basic_clears():
     return case
 
 
+def lane_series():
+    """basic_clears, then config_midway after its own reset, in one run. The
+    design's bench list holds twelve runs, and config_midway with rows back
+    to back (no pauses) had lost its place there, although only it takes a
+    next occasion's first row with a new configuration while an occasion
+    still runs. The reset returns the lane to its state after power-up but
+    for the channel and state stores, which the second part's new slot never
+    reads, so each part must give its own words again."""
+    first = lane_basic_clears()
+    second = lane_config_midway()
+    case = LaneCase("series")
+    case.records = first.records[:-1]
+    case.drain()
+    case.records += second.records
+    if case.expect() != first.expect() + second.expect():
+        raise ValueError("lane/series does not repeat the words of its parts")
+    return case
+
+
 # Slice cases
 
 def map_byte(lane, slot):
@@ -1265,7 +1284,7 @@ SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
 
 # cases for the lost-beat combinations, the exact clear, the stall and
 # the joined runs
-LANE_CASES += [lane_basic_clears]
+LANE_CASES += [lane_basic_clears, lane_series]
 SLICE_CASES += [slice_lost_pair, slice_stall, slice_series]
 
 

@@ -244,6 +244,56 @@ bench. The slice's twelve runs took 13.1 s of simulation in the last bench
 check (the series run 5.1 s), within the 40 s that the bench may take. The
 lane's bench check passed with ``basic_clears`` in its list.
 
+Mutants of a release list
+-------------------------
+
+A release runs the design's twelve runs alone, without the extra bench.
+The lane's release run of commit ``524de65`` gave 85% of the 20 control
+mutants (17 caught), where release 1.2 gave 90%. The new survivor, 92,
+is ``step == IDLE`` stuck at 1 where the occasion control takes its
+constants (rtl/tpmi_lane_occasion.sv, line 235), so that the configuration
+it runs with follows the newest first row in the row FIFO. The RTL there is
+release 1.2's; the draw moved with the changed files. Only ``config_midway``
+without pauses writes a next occasion's first row with a new
+configuration while an occasion runs, and that run had left the list for
+the closing-row cases. With the mutant bench of that release run, mutant
+92 fails ``+case=config_midway`` (2 errors, with and without late taking)
+and passes basic, basic_clears and capacity.
+
+The lane's first run is now ``+case=series +taken=slow``: ``basic_clears``,
+a drain, and ``config_midway`` from its own reset. On the same mutant bench,
+of mutants 0 to 101 the series run catches every one that ``basic_clears``
+catches, and 89, 92 and 101 besides. The lane's coverage and mutant checks
+run without the extra bench, as a release runs them
+(``signoff run`` on a copy of ``signoff/lane.toml`` without
+``[[extra_bench]]``, ``--only coverage,mutants -j 4``), gave lines 98.5%,
+branches 97.1%, mutants 90% of 30 and 90% of 20 in control, with survivors
+1, 10, 18 (all) and 97, 100 (control), each with its reason in
+the list below.
+
+The lane's survivors, read from the RTL (no mutant was simulated beyond
+the checks named here):
+
+- 1 (``state_read`` also set where an occasion starts without reading its
+  slot's state): the read's data is never captured on that path, and the
+  read only keeps the scorer off the state store for that one cycle
+  (``scorer_state_grant`` yields to the occasion), so the scorer's access
+  comes a cycle later. No port shows a cycle's delay of the scorer.
+- 10 (bit 0 of the derotator's sum stuck at 1 in ``value > 2047``): a
+  number is over 2047 exactly when it is 2048 or more, which bit 0 does not
+  decide, so the mutant is equivalent. The checker did not prove it.
+- 18 (the scorer's ``x_valid`` and ``power_valid`` not reset): both take
+  ``step == GROUP_SCORE`` and ``x_valid`` in the cycle after the reset, and
+  ``step`` is reset, so they differ from the design only during the reset.
+- 97 (a filter sum's clock gate always open for stream 2, beat 1): the
+  register then takes ``total + 0`` in the cycles without a beat or clear,
+  so its value is the same; the gate saves power only.
+- 100 (the channel store's score read not held off by a group write of the
+  same stream): the scorer would then be answered from the write's address.
+  No case makes the scorer ask for a stream in the cycle that the filter
+  writes it, or none where that shows. A case that does is still missing;
+  this is an open weakness of the lane bench.
+
 Not run
 -------
 

@@ -17,6 +17,7 @@ model = ["tb/models/fakeram7_128x64.v"]
 
 # Two runs that the closing-row cases pushed out of the design's list of
 # twelve. Coverage and mutants run them, the bench check and a release do not.
+# config_midway also runs, with late taking, inside the list's series case.
 [[extra_bench]]
 top = "tpmi_lane_tb"
 files = ["tb/tpmi_lane_tb.sv"]
