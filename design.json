@@ -72,7 +72,7 @@
     "plusargs": [
       "+case=workload +ready=always",
       "+case=adjacent +ready=toggle",
-      "+case=backlog +ready=always",
+      "+case=backlog_groups +ready=always",
       "+case=series +ready=random",
       "+case=sparse +ready=toggle",
       "+case=lost_pair +ready=random",

@@ -1275,6 +1275,14 @@ def slice_series():
                                   slice_resets(), slice_retries()])
 
 
+def slice_backlog_groups():
+    """backlog, then lost_groups after a core reset, in one run. The
+    design's list holds twelve runs and lost_groups had no place in it, so a
+    release, which runs the list alone, never sent the closing rows in a
+    row at the slice's ports."""
+    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups()])
+
+
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
               lane_abort_and_restart, lane_faint, lane_abort_tail,
               lane_store_timing, lane_lost_groups, lane_closing_burst]
@@ -1285,7 +1293,8 @@ SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
 # cases for the lost-beat combinations, the exact clear, the stall and
 # the joined runs
 LANE_CASES += [lane_basic_clears, lane_series]
-SLICE_CASES += [slice_lost_pair, slice_stall, slice_series]
+SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
+                slice_backlog_groups]
 
 
 def lane_cycles(records):

@@ -2,6 +2,13 @@
 
 design = "design.json"
 
+# The slice is large and its sign-off runs beside other jobs: each tool gets
+# twice its time. A mutant whose proof of no effect takes longer than its
+# time counts as a survivor, and one (a lane scorer's runner-up register
+# loaded in every cycle) was proved in one run and left undecided in
+# another under load.
+patience = 2
+
 # memories inside the lanes, with the project's true-write models
 [[macro]]
 name = "fakeram_256x64"
