@@ -271,6 +271,27 @@ branches 97.1%, mutants 90% of 30 and 90% of 20 in control, with survivors
 1, 10, 18 (all) and 97, 100 (control), each with its reason in
 the list below.
 
+The slice had the same gap. Its release list of ``524de65`` gave 90% of
+30 and 75% of the 20 control mutants (release run of that commit), where
+1.2 gave 86.7% and 85%. Two control mutants made the difference. Mutant
+100 (``!take_group`` inverted in ``ended_first <= pending_first &&
+!take_group``, lane 6's scorer, in the lines of the 1.3 change) is caught
+only by ``lost_groups``, which ran in the extra bench alone. Mutant 109
+(lane 5's runner-up register loaded in every cycle) changes no output; a
+run that proves this in time draws another mutant in its place, and under
+the load of the release run the proof ran out of its time, so it counted as
+a survivor. ``lost_groups`` now runs in the list after the backlog case
+(``backlog_groups``, with ``+ready=always``), and the slice's sign-off
+gets twice the tools' time (``patience = 2`` in the slice's settings). On
+the mutant bench of a run without the extra bench, mutant 100 fails
+``backlog_groups`` (12 errors) and passes backlog alone. The slice's
+coverage and mutant checks without the extra bench (``--only
+coverage,mutants -j 6``, on commit ``80927a6``'s files, before the
+patience setting) gave lines 98.9%, branches 98.0%, 90% of 30 and 85% of 20
+in control: 100 caught by ``backlog_groups``, 109 proved and replaced by
+another that the stall case catches, survivors 11, 12, 21 (all) and 104,
+105, 107 (control) with the reasons above.
+
 The lane's survivors, read from the RTL (no mutant was simulated beyond
 the checks named here):
 
