@@ -23,6 +23,12 @@ top = "tpmi_lane_tb"
 files = ["tb/tpmi_lane_tb.sv"]
 plusargs = ["+case=config_midway", "+case=basic"]
 
+# Power is judged on release 1.2's workload, the basic case with late
+# taking, so that it does not move with the order of the bench list and
+# compares with 1.2's figure.
+[power]
+workload = "+case=basic +taken=slow"
+
 # modes
 [[mode]]
 name = "func"
