@@ -136,18 +136,25 @@ step "link" {
 }
 
 # parasitics
-# An output that drives nothing has no wire, so no parasitics to read.
+# An output that drives nothing has no wire, so no parasitics to read. An
+# output pin with no net at all (a full adder's unused sum, as the lane's
+# change left two) has none either; the timer gives its net as NULL.
 step "SPEF" {
   read_spef $folder/${top}_$tag.spef
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set bare {}
   set unloaded 0
+  set netless 0
   foreach name [lmap line [regexp -all -inline -line {^\s+\S+$} $annotation] {string trim $line}] {
     set driver [get_pins -quiet $name]
     if {![llength $driver]} {
       set driver [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $driver]
+    if {[llength $driver] && $net eq "NULL"} {
+      incr netless
+      continue
+    }
     if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
       lappend bare $name
@@ -160,7 +167,7 @@ step "SPEF" {
   } elseif {[llength $bare]} {
     report FAIL "SPEF: [llength $bare] loaded drivers without parasitics, the first [lindex $bare 0]"
   } else {
-    report PASS "SPEF: ${top}_$tag.spef on every loaded driver ($unloaded outputs drive nothing)"
+    report PASS "SPEF: ${top}_$tag.spef on every loaded driver ($unloaded outputs drive nothing, $netless have no net)"
   }
 }
 
