@@ -12,10 +12,10 @@ Two revisions exist. The base revision is the signed-off layout. The ceded
 revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
-the same lanes and, but for 4 buffers added and 4 resized, the same
+the same lanes and, but for 79 buffers added and 21 resized, the same
 netlist. Figures marked "release run" come from the clean-checkout ``make
-signoff`` of release 1.1 (commit ``3d4dbf9``), in which every level and
-both revisions passed sign-off.
+signoff`` of release 1.3 (commit ``82da187``), in which every level and
+both revisions passed sign-off, unless a section names another run.
 
 Hand-off folder
 ---------------
@@ -161,22 +161,23 @@ Clocks
      - TT
      - FF
    * - ``clk_core``, 1.0 GHz
-     - 586.3 to 689.0
-     - 442.6 to 522.6
-     - 356.6 to 447.0
+     - 589.9 to 674.7
+     - 444.7 to 505.8
+     - 354.7 to 421.1
    * - ``clk_ing``, 737.28 MHz
-     - 247.2 to 288.0
-     - 204.3 to 239.0
-     - 178.5 to 211.5
+     - 273.2 to 304.3
+     - 216.9 to 243.7
+     - 182.4 to 209.8
 
-The ceded revision's figures lie within 1.1 ps of these (its read-back
+The ceded revision's figures lie within 1.8 ps of these (its read-back
 prints them). The mean arrival at the slice's registers, which the port budgets
-count from, is 654.3, 492.3 and 398.7 ps for ``clk_core`` and 307.4, 243.4
-and 208.7 ps for ``clk_ing`` at SS, TT and FF in the base revision, and
-within 1 ps of these in the ceded one. The chip should balance its own
+count from, is 651.7, 491.1 and 397.6 ps for ``clk_core`` and 327.7, 252.5
+and 210.9 ps for ``clk_ing`` at SS, TT and FF in the base revision, and
+within 0.5 ps of these in the ceded one. The chip should balance its own
 registers that talk to the slice against these arrivals. The two clocks
-are asynchronous to each other. Skew at the slice's registers was 77 ps and
-the clock slew 59.8 ps at TT at sign-off (base revision, release run).
+are asynchronous to each other. Skew at the slice's registers was 51.9 ps
+and the clock slew 30.1 ps at TT at sign-off (base revision; 54.3 and 38.0
+ps in the ceded one).
 
 Ports and budgets
 -----------------
@@ -239,7 +240,7 @@ from the trace of the ceded revision's netlist (``make scan-shift-ceded``):
      - flops
    * - 0 to 31 (``u_laneN`` chain ``k`` is chain 4N + k)
      - ``clk_core``
-     - 1,172 or 1,173
+     - 1,180 or 1,181
    * - 32 to 37
      - ``clk_core``
      - 2,087
@@ -259,10 +260,10 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.2 mV (1.17%) in each revision
+net. The static drop at sign-off was 8.2 mV (1.18%) in each revision
 (release run), within the slice's share of 2.4%. The slice draws about
-328 mW in the sign-off workload (328.1 mW in the base revision, 328.2 mW in
-the ceded one), 313 mW of it in the lanes.
+330 mW in the sign-off workload (330.06 mW in the base revision, 330.15 mW
+in the ceded one), 314.9 mW of it in the lanes.
 
 Routing over the slice
 ----------------------
@@ -303,22 +304,22 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 11 buffers added (6 BUFx2, 1 BUFx3, 4 HB1xp67) and 22 buffers
+     - 79 buffers added (7 BUFx2, 1 BUFx3, 70 HB1xp67, 1 HB2xp67) and 21
        resized; proved equal to the base revision's
    * - top cells
-     - 3,485 cells of the ceded band placed again below it
+     - 4,673 cells moved, those of the ceded band placed again below it
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +45.5 ps at SS against the base's +38.8 ps, hold at FF +12.0 ps
-       against the base's +12.0 ps in both modes (release run)
+     - setup +43.3 ps at SS against the base's +42.0 ps, hold at FF +11.6 ps
+       against the base's +13.3 ps in both modes (release run)
 
 Changes from release 1.2 to 1.3
 -------------------------------
 
-Release 1.3 is not yet released: the figures here come from the runs of
-its work without ``--release``, and the hand-off folders and their models
-will be written by its release run. What the chip will see differently:
+Release 1.3 is commit ``82da187``. Its ports, pins, outlines, floorplans,
+pin plans, power grids and bumps are those of 1.2. What the chip sees
+differently:
 
 - Function. The lanes' scorer no longer loses group jobs when an
   occasion's closing beats follow each other with the beats between them
@@ -328,21 +329,27 @@ will be written by its release run. What the chip will see differently:
   upstream pace such waits can fill the tap and drop beats, with the
   documented outcome. Nothing changes for full-band occasions, and every
   earlier test case gives the same words.
-- The lane is release 1.2's routed lane with the change made on its
-  layout. Its LEF is unchanged (pins, size and obstructions), so the
-  slice's floorplan and pin plan stand. Its Liberty views are new, written
-  on sign-off's extraction of the changed lane, one corner a session.
-- Scan. Each lane chain now has 1,180 or 1,181 flops (1,172 or 1,173 in
-  1.2). The top's chains are unchanged, so a load still takes 2,087 shift
-  cycles.
+- Lane views. The lane is release 1.2's routed lane with the change made on
+  its layout. Its LEF has the same size, pins and obstructions, so the
+  slice's floorplan and pin plan stand. Its netlist, GDS, SPEF and Liberty
+  views are new; the views are written on sign-off's extraction of the
+  changed lane, one corner a session. The lane's own clock insertion at its
+  registers is 218.5 to 265.2 ps at SS, 155.5 to 190.1 at TT and 117.7 to
+  148.0 at FF (read-back of the lane's models).
+- Scan. Each lane chain has 1,180 or 1,181 flops (1,172 or 1,173 in 1.2).
+  The top's chains are unchanged, so a load still takes 2,087 shift cycles.
 - Clocks. The top's tree cells now stand inside their sinks' regions. The
   clock slew at TT fell from 59.8 ps to 30.1 ps in the base revision and
-  38.0 ps in the ceded one (sign-off's clock check). In the flow's clock
-  reports on sign-off's parasitics, ``clk_core`` reaches the slice's
-  registers between 684.3 and 712.7 ps at SS (mean 696.5) against 682.6
-  to 730.6 ps (mean 698.9) in 1.2, and between 401.2 and 455.8 ps at FF
-  against 400.2 to 483.0. The chip should take the final figures from
-  release 1.3's models.
+  38.0 ps in the ceded one. In the models, ``clk_core``'s latest insertion
+  is 674.7 ps at SS and 421.1 ps at FF (689.0 and 447.0 in 1.2), and its
+  mean arrival 651.7 and 397.6 ps (654.3 and 398.7). ``clk_ing`` arrives
+  later: mean 327.7 ps at SS and 210.9 ps at FF (307.4 and 208.7 in 1.2),
+  latest 304.3 and 209.8 ps (288.0 and 211.5). The chip should balance its
+  registers that talk to the slice against the figures in "Clocks" above.
+- Timing. Setup at SS is +42.0 ps in the base revision and +43.3 ps in the
+  ceded one, hold at FF +13.3 and +11.6 ps, in both modes (release run),
+  against +38.8 / +45.5 and +12.0 ps in 1.2.
+- Power. The slice draws 330.1 mW in the base revision and 330.1 mW in the ceded one in the sign-off workload (328.1 and 328.2 in 1.2). Each lane draws 39.37 mW on release 1.2's workload (39.07), from the change's cells; the top's clock draws 5.03 mW (5.38).
 
 Changes from release 1.1 to 1.2
 -------------------------------

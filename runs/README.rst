@@ -385,6 +385,26 @@ figures before and after.
      - 0
      - utilization 54.87%, 2,514 cells added and 915 removed
      - ``lane-eco.rst``
+   * - make signoff, clean checkout, commit 524de65 (1.3 attempt)
+     - every sign-off SIGNOFF PASS with ``--release``; hand-off read-back
+       and build record failed (two output pins without a net)
+     - +34.2 / +42.0 / +43.3
+     - 0
+     - +9.9 / +13.3 / +11.6
+     - 0
+     - 0
+     - control mutants 85 / 75 / 80% on the release lists
+     - ``make-signoff.rst``
+   * - make signoff, clean checkout, commit 82da187 (release 1.3)
+     - lane, base slice and ceded slice SIGNOFF PASS with ``--release``,
+       every step passed
+     - +34.2 / +42.0 / +43.3
+     - 0
+     - +9.9 / +13.3 / +11.6
+     - 0
+     - 0
+     - clock slew at TT 51.0 / 30.1 / 38.0 ps, power 39.37 / 330.06 / 330.15 mW
+     - ``make-signoff.rst``, ``change-1.3.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -399,4 +419,5 @@ read-back), ``flow-timing.rst`` (the flow's timing on sign-off's
 parasitics, against sign-off), ``scorer-queue.rst`` (the closing-row cases
 on release 1.2's RTL and on the changed scorer), ``bench-open-items.rst``
 (the slice bench's surviving mutants, lost-beat combinations and stall
-run). ``signoff.csv`` holds the recorded sign-off figures.
+run, and the release lists' mutants), ``change-1.3.rst`` (release 1.3's
+engineering change record). ``signoff.csv`` holds the recorded sign-off figures.

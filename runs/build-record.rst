@@ -200,11 +200,25 @@ ceded.views             handoff/ceded/tpmi_slice_func_ss.lib  raw    7      b542
 handoff.ceded           handoff/ceded/tpmi_slice.gds          gds    16     b6938d5a58472d3e
 ======================  ====================================  =====  =====  ================
 
+Release 1.3's record
+--------------------
+
+The release run of 1.3 (commit ``82da187``, ``make-signoff.rst``) ended
+with the build record step, which passed (37 stages, 106 files, none absent on purpose, 25 s). Its record is kept
+as ``tools/release-1.3-build-record.txt``. The run was made on the same
+machine as 1.2's (same CPU model, 15 logical cores, 47.2 GiB, kernel and
+platform digest), so again no stage can be named at which another machine
+first differs.
+
+``make build-record-compare`` of release 1.2's record against 1.3's gives
+the lane's synthesis, floorplan, global placement, placement, clock tree,
+global route and route as the same: the lane change starts from 1.2's
+lane, rebuilt equal. The first stage that differs is ``lane.final``, the
+change's own, and every later stage differs with it. The four stages of
+the change (its synthesis, patch, repair and netlist of record) are missing
+in 1.2's record, which had none. The record of the first clean run of 1.3 (commit ``524de65``, with the read-back fix applied afterwards) and the release run's have the same digests at every one of the 37 stages: the build repeated exactly on this machine.
+
 What was not run
 ----------------
 
-No ``make signoff`` has run with the build record as its last step, so the
-step has not yet timed itself inside a release run. It took 18 seconds on
-the release run's build folder. No build on another machine was compared.
-The ceded revision, scan shift, flat timing and the hand-off folders were
-not rebuilt, so their digests are checked against no second build.
+No build on another machine was compared.

@@ -382,15 +382,21 @@ differently. Listing them under ``[[retimed]]`` left the same 110 undecided,
 so that entry was taken out again. The run's renewal of ``runs/signoff.csv``
 was not kept.
 
-What was not run
-----------------
+Later runs
+----------
 
-The slice was not laid out again on the changed lane's views, and its
-sign-off, scan shift simulation, flat timing, hand-off and die checks were
-not run on them. With the patched ``files.synth``, only sign-off's rtl,
-equiv, gatesim and size checks were run. The whole lane sign-off was not
-run again, so its record check still fails on release 1.2's recorded
-figures. Flat timing was not run on the changed lane's netlist. There is no
-separate sign-off configuration with a ``[frozen]`` table for the change. The CI targets ``lane-gpl-check``,
-``lane-equivalence`` and ``early-lane`` still run on release 1.2's placed
-lane and RTL copies.
+The gaps that this record listed at first were closed afterwards: the whole
+lane sign-off ran on the changed lane with ``--record`` and passed, the
+slice's two revisions were built on the changed lane's views with scan
+shift, flat timing, hand-off and die checks, and the ``lane-eco-check``
+target replaced ``lane-routed-check`` in ``make signoff``. The release run
+of 1.3 (commit ``82da187``, ``make-signoff.rst``) repeats the rebuild of
+release 1.2's lane, the patch and the repair from a clean checkout; its
+``lane-eco-check`` output equals the figures above (2,514 added, 915
+removed, 0 resized, 72 moved, 3,898 nets routed again, the LEF equal), and
+the lane gave SIGNOFF PASS with ``--release`` at +34.2 ps of setup at SS
+and +9.9 ps of hold at FF. ``change-1.3.rst`` gathers the change's record.
+
+The CI targets ``lane-gpl-check``, ``lane-equivalence`` and ``early-lane``
+still run on release 1.2's placed lane and RTL copies, since the change was
+made after placement.

@@ -598,3 +598,188 @@ the base revision and 2.3 ps less in the ceded one; hold agrees within
 0.1 ps.
 The surviving mutants are 10, 11, 12, 21, 103, 104 and 106, as in 1.0. The
 DRC deck, as in every run, covers a fifth of the die's windows.
+
+
+Release attempts of 1.3
+-----------------------
+
+Two clean-checkout runs came before the release run of 1.3. Both used
+``make signoff SLICE_SIGNOFF_JOBS=10`` in a fresh clone with ``build/``
+linked to an empty folder and an empty ``HOME``.
+
+Commit ``524de65``. Every step ran; all passed but the last two:
+
+.. code-block:: text
+
+   lane-signoff passed 1309 s      SIGNOFF PASS lane: 29 passed
+   slice-signoff passed 3732 s     SIGNOFF PASS slice: 31 passed
+   ceded-signoff passed 2917 s     SIGNOFF PASS slice_ceded: 32 passed
+   handoff failed 156 s
+   build-record failed 18 s
+
+The hand-off read-back of the lane printed four warnings in its SPEF step
+(``[WARNING STA-0106] NULL stands for nothing``) and failed on them: two
+full adders that the lane change copied in leave their unused sum output
+without a net, and the step asked the timer for the loads of that missing
+net. The build record then failed, since the hand-off folders were not
+written. The read-back now counts an output with no net as driving
+nothing (commit ``82da187``); rerun on that build, ``make handoff`` and
+``make build-record`` passed. The run also showed that the release bench
+lists, which a release runs without the extra bench, caught fewer control
+mutants than release 1.2 (lane 85%, base slice 75%, ceded slice 80%, against
+90%, 85% and 85%), which the series and backlog_groups cases and the
+slice's longer tool time answer (``bench-open-items.rst``). Every figure of
+its layouts equals the release run's below.
+
+Commit ``80927a6``. It ran beside the end of the run above and a
+non-release DRC and LVS run of the ceded revision, and the kernel's
+out-of-memory killer ended its base slice sign-off (14 GB) when three
+sign-off runs shared the machine's 47 GB. We stopped the run; its lane sign-off had
+passed with 90% of mutants and 90% in control. Release runs are made one at
+a time since.
+
+
+Release run, commit ``82da187`` (release 1.3)
+---------------------------------------------
+
+``make signoff SLICE_SIGNOFF_JOBS=10`` in a fresh clone, with ``build/``
+linked to an empty folder and an empty ``HOME``, with no other sign-off run
+on the machine (a hand-off rerun of the attempt above shared its first
+five minutes).
+Every sign-off run used ``--release``, and every step passed in 152
+minutes. The lane's steps build release 1.2's lane from its RTL copies and
+make the change on it (``lane-signoff`` includes both). The slice runs
+compared their figures with ``runs/signoff.csv`` as that commit carries it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 20
+   * - lane-signoff
+     - passed
+     - 1,501
+   * - lane-eco-check
+     - passed
+     - 138
+   * - lane-final-views
+     - passed
+     - 1
+   * - lane-clock-report
+     - passed
+     - 4
+   * - four-state
+     - passed
+     - 1
+   * - scan-shift-lane
+     - passed
+     - 3
+   * - slice-check
+     - passed
+     - 48
+   * - slice-signoff
+     - passed
+     - 3,524
+   * - scan-shift-slice
+     - passed
+     - 5
+   * - flat-timing
+     - passed
+     - 50
+   * - eco-ceded
+     - passed
+     - 455
+   * - die-checks
+     - passed
+     - 75
+   * - ceded-checks
+     - passed
+     - 66
+   * - ceded-signoff
+     - passed
+     - 2,801
+   * - scan-shift-ceded
+     - passed
+     - 7
+   * - flat-timing-ceded
+     - passed
+     - 50
+   * - handoff
+     - passed
+     - 320
+   * - build-record
+     - passed
+     - 25
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slice: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS slice_ceded: 32 passed; not applicable: antenna, faults
+    PASS lef/outside: 7624 pin shapes and 2680966 obstructions of tpmi_slice within its 777.6 x 267.3 um box
+    PASS lef/outside: 320 pin shapes and 12 obstructions of tpmi_lane within its 86.94 x 173.88 um box
+    PASS lef/outside: 7364 pin shapes and 2532122 obstructions of tpmi_slice within its 777.6 x 251.1 um box
+    PASS lef/outside: 320 pin shapes and 12 obstructions of tpmi_lane within its 86.94 x 173.88 um box
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - base revision
+     - ceded revision
+   * - setup at SS
+     - +34.2 ps
+     - +42.0 ps
+     - +43.3 ps
+   * - hold at FF, func and shift
+     - +9.9 ps
+     - +13.3 ps
+     - +11.6 ps
+   * - port skew at SS, func
+     - 9.3 ps
+     - 12.5 ps
+     - 11.8 ps
+   * - clock skew, clock slew at TT
+     - 34.0 ps, 51.0 ps
+     - 51.9 ps, 30.1 ps
+     - 54.3 ps, 38.0 ps
+   * - static drop
+     - 0.55%
+     - 1.18% (8.2 mV)
+     - 1.18% (8.2 mV)
+   * - power in the workload, clock
+     - 39.37 mW, 1.49 mW
+     - 330.06 mW, top's clock 5.03 mW
+     - 330.15 mW, top's clock 5.05 mW
+   * - DRC markers outside the stock rules, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - cells placed
+     - 32,224
+     - 42,962 in the top
+     - 43,041 in the top (79 added, 21 resized, 4,673 moved)
+   * - coverage, lines and branches
+     - 98.5%, 97.1%
+     - 98.9%, 98.0%
+     - 98.9%, 98.0%
+   * - mutants, all and control
+     - 90%, 90%
+     - 90%, 85%
+     - 90%, 85%
+   * - hand-off read-back, worst setup at SS and hold at FF
+     -
+     - +40.5 ps, +12.4 ps
+     - +42.0 ps, +11.1 ps
+
+The layouts' figures equal those of the attempt on ``524de65`` above, and
+its build record has the same digests as that run's at every one of the 37 stages (``make build-record-compare``). The hand-off read-back picks its reference registers with
+all three corners loaded, so its setup at SS reads 1.5 ps under sign-off's
+in the base revision and 1.3 ps in the ceded one, and hold at FF 0.9 and
+0.5 ps under. The DRC deck, as in every run, covers a fifth of the die's
+windows.

@@ -11,16 +11,60 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.2 is commit `63bec8a`.** The clean-checkout `make signoff`
+**Release 1.3 is commit `82da187`.** The clean-checkout `make signoff`
 run of that commit gave SIGNOFF PASS at lane level, for the base slice and
-for the ceded slice, all three with `--release`, and every project check
-of the run passed (`runs/make-signoff.rst`, "Release run, commit
-63bec8a"). Later commits change only documents, records and pictures.
-Release 1.1 was commit `3d4dbf9` and release 1.0 commit `f3c84dc`. Two
-revisions are handed off. The base revision is 777.6 x 267.3 um. The ceded
-revision gives its north 16.2 um to the neighbouring slice (777.6 x 251.1
-um) and is made as an engineering change on the base revision's routed
-database (`eco/`). `doc/integration.rst` tells the chip how to use either.
+for the ceded slice, all three with `--release`, every project check of the
+run passed, and `signoff lock` passes (`runs/make-signoff.rst`, "Release
+run, commit 82da187"). Later commits change only documents, records and
+pictures. Release 1.2 was commit `63bec8a`, release 1.1 `3d4dbf9` and
+release 1.0 `f3c84dc`. Two revisions are handed off. The base revision is
+777.6 x 267.3 um. The ceded revision gives its north 16.2 um to the
+neighbouring slice (777.6 x 251.1 um) and is made as an engineering change
+on the base revision's routed database (`eco/`). `doc/integration.rst`
+tells the chip how to use either; its section "Changes from release 1.2 to
+1.3" says what changed for the chip.
+
+Release 1.3 changes, against 1.2 (no port, pin, outline or floorplan
+changed; `runs/change-1.3.rst` is the engineering change record):
+
+- **Lane scorer.** The scorer's four-entry job queue overflowed when
+  closing rows came in a row with the beats between them lost (seven or
+  more), and the lane then gave wrong scores or no result. The cases
+  `lane/lost_groups`, `lane/closing_burst` and `slice/lost_groups` fail on
+  release 1.2's RTL (`runs/scorer-queue.rst`) and pass on 1.3's. Group
+  jobs now wait as one pending bit a group, with the ended occasion's
+  groups ahead of its end job, and a closing row waits while the scorer
+  has still to read back the group it would overwrite (specification, "Job
+  store"; interface, "Lost beats"). Synthesis grew by 377 cells (1.4%) and
+  32 registers. Every earlier case passes unchanged.
+- **The change on the routed lane.** Release 1.2's lane is rebuilt from a
+  committed copy of its RTL and shown equal to 1.2's by digest, and the
+  change is made as a stage on that routed database (`eco/lane/`,
+  `runs/lane-eco.rst`): 2,514 cells added (78 flops) and 915 removed (46
+  flops), none resized, 72 unchanged cells shifted along their rows by the
+  repairs, 3,898 nets routed again. That is 11.2% of the lane's 30,630
+  cells, far over the 2% guide, because each changed endpoint's logic is
+  copied whole from the new synthesis. The patched netlist is proved equal
+  to the changed RTL, and the lane's pins and abstract are unchanged.
+- **Top clock slew.** The 59.8 ps at TT came from tree buffers placed
+  outside the tap bands' regions, at the end of an 86 um leaf wire. Every
+  tree cell now joins its sinks' region at their centre: 30.1 ps in the
+  base revision and 38.0 ps in the ceded one (`runs/slice-clock-tree.rst`).
+- **Bench.** Mutant 10 is killed by a stall case, the stall run and a last
+  beat lost with the next first beat are in the bench check, clears next
+  to a first row are checked, and the release lists run the configuration
+  case with rows back to back (`lane/series`) and the closing rows at the
+  slice's ports (`slice/backlog_groups`) (`runs/bench-open-items.rst`).
+- **Sign-off settings.** The lane's power is judged on release 1.2's
+  workload run, named in `signoff/lane.toml`, and the slice's sign-off
+  gives its tools twice their time (`patience = 2`), since a mutant's
+  proof of no effect ran out of time under load. The hand-off read-back
+  counts an output pin with no net (two unused full-adder sums that the
+  change copied in) as driving nothing, where it had failed the first
+  clean run on warnings.
+- **Build record.** `make signoff` ends with a record of the machine, the
+  tools' versions and a digest of each stage's output
+  (`runs/build-record.rst`).
 
 Release 1.2 changes, against 1.1 (no port, pin, outline, lane layout or
 function changed):
@@ -44,190 +88,130 @@ function changed):
   wait of a held first row as the design has them (112 cycles in the
   bench's case, where the text said about 60).
 
-## Release 1.3, in progress
-
-Release 1.3 makes a functional change of the lane on its signed-off layout
-and closes open items of 1.2. The work up to this commit is landed, and
-its figures come from runs without `--release` (`runs/signoff.csv` and the
-records named below). The clean-checkout release run of 1.3 has not been
-made yet, so 1.2 stays the signed-off release.
-
-- **Lane scorer.** The scorer's four-entry job queue overflowed when
-  closing rows came in a row with the beats between them lost (seven or
-  more), and the lane then gave wrong scores or no result. The new cases
-  `lane/lost_groups`, `lane/closing_burst` and `slice/lost_groups` fail on
-  release 1.2's RTL (`runs/scorer-queue.rst`). Group jobs now wait as one
-  pending bit a group, with the ended occasion's groups ahead of its end
-  job, and a closing row waits while the scorer has still to read back the
-  group it would overwrite (specification, "Job store"; interface, "Lost
-  beats"). Synthesis grew by 377 cells (1.4%) and 32 registers. Every
-  existing case passes unchanged and the new ones pass.
-- **The change on the routed lane.** Release 1.2's lane is rebuilt from a
-  committed copy of its RTL and shown equal to the release run by digest,
-  and the change is made as a stage on that routed database (`eco/lane/`,
-  `runs/lane-eco.rst`). The patch adds 2,514 cells (78 registers) and
-  removes 915 (46 registers), with no cell resized, 72 unchanged cells
-  moved and 3,898 nets routed again: 11.2% of the lane's 30,630 cells,
-  far over the 2% guide, because each changed endpoint's logic is copied
-  whole from the new synthesis. The patched netlist is proved equal to the
-  changed RTL, and the lane's pins and abstract are unchanged.
-- **Top clock slew.** The 59.8 ps at TT came from tree buffers placed
-  outside the tap bands' regions, at the end of an 86 um leaf wire. Every
-  tree cell now joins its sinks' region at their centre
-  (`runs/slice-clock-tree.rst`, 1.3).
-- **Bench.** Mutant 10 is killed by a stall case, the stall run and a
-  last beat lost with the next first beat are in the bench check, and a
-  clear next to a first row is checked (`runs/bench-open-items.rst`).
-- **Build record.** `make signoff` ends with a record of the machine, the
-  tools' versions and a digest of each stage's output (`runs/build-record.rst`).
-
-Figures of the 1.3 work, from runs without `--release` on the layouts that
-commit `8e3b450` builds (later commits change documents and the list of
-`make signoff` steps only) (lane: a whole sign-off run with `--record`; slices: sign-off
-runs of placement, routing, power, slack, levels, goals, clocks,
-electrical and bench with `--record`, and the ceded frozen table; base
-slice also grid, IR, DRC and LVS; `make lane-eco-check`, scan shift, flat
-timing, die and ceded checks), against release 1.2's release run:
-
-| figure | 1.2 lane / base / ceded | 1.3 work lane / base / ceded |
-|---|---|---|
-| sign-off verdict | PASS / PASS / PASS (release) | lane SIGNOFF PASS (not a release run); slices: every check run passed |
-| setup at SS | +30.5 / +38.8 / +45.5 ps | +34.2 / +42.0 / +43.3 ps |
-| hold at FF | +8.5 / +12.0 / +12.0 ps | +9.9 / +13.3 / +11.6 ps |
-| clock slew at TT (limit 60, asked 55) | 32.4 / 59.8 / 59.8 ps | lane unchanged / 30.1 / 38.0 ps |
-| port skew at SS, func | 7.5 / 17.1 / 17.2 ps | 12.5 / 11.8 ps (slices) |
-| skew in a clock region at SS / FF (aim 40) | 42.8 / 59.9 ps base, 44.7 / 60.3 ceded | 28.2 / 43.4 ps base, 29.4 / 45.2 ceded (flow's clock reports) |
-| hold buffers in the top (aim 4,000) | 1,983 / 1,983 | 1,464 / 1,530 |
-| power in the workload | 39.1 / 328.1 / 328.2 mW | 39.2 / 329.0 / 329.1 mW |
-| lane utilization, routed (54 +/- 1%) | 53.94% | 54.87% |
-| lane scan chains | 1,172 or 1,173 flops | 1,180 or 1,181 flops, every chain shifts |
-| flat timing at the lane boundary, base | setup +111.7 ps at SS, hold +11.8 ps at FF | setup +143.7 ps at SS, hold +23.9 ps at FF (over the whole flat slice +33.2 ps setup, inside a lane, and +10.8 ps hold) |
-
-The slices' power rose by 0.9 mW. The lane's own run gives 39.24 mW
-against 39.1, which is the change's cells and their repair buffers (0.14
-mW a lane, 1.1 mW for eight), and the top's clock fell with the slew fix.
-
 ## RTL freeze
 
 The RTL is frozen as it stands at commit `6d93ca2`. A later change of any
 file under `rtl/` needs a reason from a sign-off or run report, a design
 review finding or a failing test, named in its commit (specification, "RTL
-freeze"). One change has been made since, in the top's tap (commit
-`c7fb625`): a beat dropped at a full tap clears its slot, because a slot's
+freeze"). Two changes have been made since. In the top's tap (commit
+`c7fb625`), a beat dropped at a full tap clears its slot, because a slot's
 first occasion could otherwise leave a channel group unwritten that the
-next occasion reads (design review finding DR-02).
+next occasion reads (design review finding DR-02). In the lane's scorer,
+filter and top (commits `925bcef` and `eb7303f`, release 1.3), the job
+store, for the failing runs of `lane/lost_groups`, `lane/closing_burst` and
+`slice/lost_groups` on release 1.2's RTL.
 
 ## Targets and results
 
 Figures come from the release run, the clean-checkout `make signoff` of
-commit `63bec8a` (`runs/make-signoff.rst`; recorded in `runs/signoff.csv`),
-unless the last column names another run. The lane's layout is release
-1.0's, unchanged, and gave the same figures; its Liberty views were written
-again on sign-off's parasitics. Slack is the worst over both modes and
-every corner unless a corner is named.
+commit `82da187` (`runs/make-signoff.rst`), unless the last column names
+another run. Slack is the worst over both modes and every corner unless a
+corner is named. Release 1.2's figures are in `runs/change-1.3.rst`.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
 | sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | release run |
-| setup | 1.0 ns, aim at least +37.9 ps at SS for the slice | +30.5 ps at SS | +38.8 ps at SS | +45.5 ps at SS | release run |
-| hold | 0, aim 10 ps at FF for the slice | +26.5 ps at SS, +8.5 ps at FF | +12.0 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | release run |
-| flow's own timing against sign-off's | aim within 2 ps | equal | within 0.2 ps (final report), 1.3 ps (repair's check) | within 1.8 ps (final report), 2.3 ps (repair's check) | `runs/flow-timing.rst` |
-| port skew at SS, func | 50 ps | 7.5 ps | 17.1 ps | 17.2 ps | release run |
-| clock slew at TT | 60 ps | 32.4 ps | 59.8 ps | 59.8 ps | release run |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.17% (8.2 mV) | 1.17% (8.2 mV) | release run |
+| setup | 1.0 ns; no lower than 1.2's +30.5 ps (lane), at least +37.9 ps at SS (slice) | +34.2 ps at SS | +42.0 ps at SS | +43.3 ps at SS | release run |
+| hold | 0; no lower than 1.2's +8.5 ps (lane), aim 10 ps at FF (slice) | +27.2 ps at SS, +9.9 ps at FF | +13.3 ps at FF (func and shift) | +11.6 ps at FF (func and shift) | release run |
+| flow's own timing against sign-off's | aim within 2 ps | within 0.9 ps (repair's check) | within 1.3 ps (final report), 1.5 ps (repair's check) | within 0.4 ps (final report), 1.3 ps (repair's check) | flow reports of the release run |
+| port skew at SS, func | 50 ps | 9.3 ps | 12.5 ps | 11.8 ps | release run |
+| clock slew at TT | 60 ps; 55 ps asked for the slice | 51.0 ps | 30.1 ps | 38.0 ps | release run |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.18% (8.2 mV) | 1.18% (8.2 mV) | release run |
 | DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
 | LVS | clean | pass | pass | pass | release run |
-| power in the workload | not to rise (1.1: 328.5 and 328.6 mW) | 39.1 mW | 328.1 mW, top's clock 5.38 mW | 328.2 mW, top's clock 5.39 mW | release run |
+| power in the workload | a rise only by the change's own cells (1.2: 39.07, 328.09 and 328.16 mW) | 39.37 mW | 330.06 mW, top's clock 5.03 mW | 330.15 mW, top's clock 5.05 mW | release run |
 | die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release run |
 | ceded die height | at most 94% of the base's | | | 93.94% (cede of 60 rows, 16.2 um) | release run, `make ceded-checks` |
-| lane utilization, routed | 54 +/- 1% | 53.94% | | | `make lane-routed-check` |
+| lane utilization, routed | 54 +/- 1% | 54.87% | | | `make lane-eco-check` |
+| lane pins and abstract | unchanged from 1.2 | size, 258 pins and 12 obstruction shapes equal | | | `make lane-eco-check` |
 | channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
-| M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | abstract check in `make handoff` |
-| SLVT share | at most 32% a level | 9.5% | 1.6% (placed) | 4.4% (routed) | routed lane, `make slice-check`, `make ceded-checks` |
+| M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check`, `make ceded-checks`, `make handoff` |
+| SLVT share | at most 32% a level | 13.1% (9.5% in 1.2) | 1.1% (placed) | 5.5% (routed) | lane's DEF, `make slice-check`, `make ceded-checks` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
 | full-band occasion, lane capacity | 1,056 to 4,224 cycles | 3,850 cycles | | | lane bench, `capacity` |
-| cells against the planned size | lane 28,000, top 32,000 | 27,027 synthesized | 32,790 synthesized, 43,992 placed in the top (sign-off count) | 44,003 placed in the top | release run |
-| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 11 buffers added (6 BUFx2, 1 BUFx3, 4 HB1xp67), 22 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
+| cells against the planned size | lane 28,000, top 32,000 | 27,409 synthesized from the changed RTL, 27,966 in the patched netlist of record | 32,718 synthesized, 42,962 placed in the top (sign-off count) | 43,041 placed in the top | release run |
+| lane change | about 2% of the lane's cells | 2,514 added, 915 removed (11.2%), 0 resized, 72 moved, 3,898 nets routed again; proved equal | | | `make lane-eco-check` |
+| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 79 buffers added (7 BUFx2, 1 BUFx3, 70 HB1xp67, 1 HB2xp67), 21 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
 | lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
 | shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
-| coverage | 90% lines and branches | 97.9% / 96.4% | 98.7% / 97.5% | 98.7% / 97.5% | release run |
-| mutants | 85% of 30, 70% of 20 in control | 90% / 90% | 86.7% / 85% | 86.7% / 85% | release run |
-| scan chains | every chain shifts | 4 chains | 40 chains, 0 faults | 40 chains, 0 faults | `make signoff` |
-| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +111.7 ps at SS, hold +11.8 ps at FF at the lane boundary | setup +111.0 ps at SS, hold +11.8 ps at FF at the lane boundary | `make signoff` |
+| coverage | 90% lines and branches | 98.5% / 97.1% | 98.9% / 98.0% | 98.9% / 98.0% | release run |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.2's | 90% / 90% (survivors 1, 10, 18, 97, 100) | 90% / 85% (survivors 11, 12, 21 (all); 104, 105, 107 (control)) | 90% / 85% (survivors 11, 12, 21 (all); 104, 105, 107 (control)) | release run |
+| scan chains | every chain shifts | 4 chains of 1,180 or 1,181 | 40 chains, 0 faults | 40 chains, 0 faults | `make signoff` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +143.7 ps at SS, hold +23.9 ps at FF at the lane boundary | setup +156.4 ps at SS, hold +23.9 ps at FF at the lane boundary | `make signoff` |
 | hand-off folders | build and read back | | built, every read-back check passed | built, every read-back check passed | `make handoff` |
-| skew in a clock region of the top | aim 40 ps at SS and FF | | 42.8 ps at SS, 59.9 ps at FF | 44.7 ps at SS, 60.3 ps at FF | clock reports of `make slice-final` and `make eco-ceded` |
-| top's clock insertion, min / mean / max | | | 683 / 699 / 731 ps at SS, 400 / 426 / 483 ps at FF | 682 / 699 / 730 ps at SS, 400 / 426 / 483 ps at FF | clock reports |
-| hold buffers in the top | aim at most 4,000 | | 1,983 | 1,983 (the change added none) | clock reports of `make slice-final` and `make eco-ceded` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 28.2 ps at SS, 43.4 ps at FF | 29.4 ps at SS, 45.2 ps at FF | clock reports of `make slice-final` and `make eco-ceded` |
+| top's clock insertion, min / mean / max | | | 684.3 / 696.5 / 712.7 ps at SS, 401.2 / 424.5 / 455.8 ps at FF | 682.8 / 697.0 / 712.7 ps at SS, 401.2 / 424.8 / 457.6 ps at FF | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 1,464 | 1,530 (66 more than the base) | clock reports of `make slice-final` and `make eco-ceded` |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
-include the lanes as their own sign-off runs give them. The base
-revision's clock slew at TT, 59.8 ps at a register of lane 1's tap (its
-waiting gate's branch), leaves 0.2 ps to the limit; its cause was not
-traced.
+include the lanes as their own sign-off runs give them. The lane's power rose from 39.07 to 39.37 mW on the same workload run (+0.30 mW): clock +0.12, combinational +0.11, sequential +0.07 and leakage +0.02 mW, from the change's cells and its 15% more wire; the SRAMs are unchanged. The slices count each lane at 39.37 mW, so 2.4 mW of their rise is the lanes'; the top's own power is 15.11 mW in the base revision against 15.51 in 1.2, where the clock slew fix took the top's clock from 5.38 to 5.03 mW.
 
 ## What is closed and what is open
 
+Figures here come from the release run of commit `82da187` unless another
+run is named.
+
 Closed: the specification and interface, the bit-exact reference model, the
-RTL of both levels (frozen), the lane and slice benches with lost first and
-last beats at a tap (one of each, and a last beat with the next first
-beat), the stall run in the bench check, coverage and mutants, synthesis,
-the outlines at 54%, pin plans, power grids and bump arrays derived by make
-from each revision's floorplan, scan, the designed top clock tree balanced
-at SS and FF, routing and GDS of both levels with nothing outside any die,
-the flow's timing of every routed layout on sign-off's parasitics, the
-ceded revision as an engineering change on the base revision's database
-with its own sign-off configuration, frozen table and checks, the hand-off
-folders of both revisions with sign-off's parasitics and their read-back,
-the integration notes, release 1.0 (`f3c84dc`), release 1.1 (`3d4dbf9`) and
-release 1.2 (`63bec8a`). `signoff/pending` is empty. Setup at SS (at least
-1.0's +37.9 ps), hold at FF (at least 10 ps) and the top's hold buffers (at
-most 4,000) meet the aims set for 1.2. Of the 1.3 work: the scorer's job
-store with the cases that failed on 1.2 and pass now, the change made on
-1.2's routed lane with the lane's sign-off passing, the patched netlist
-proved equal to the changed RTL, the lane's pins and abstract unchanged,
-both slices rebuilt on the changed lane with every 1.2 target kept, the
-clock slew at TT at 30.1 and 38.0 ps (asked 55), the bench's open items
-with a test each, and the build record.
+RTL of both levels (frozen, with the two changes named under "RTL freeze"),
+the lane and slice benches with lost first and last beats at a tap (one of
+each, and a last beat with the next first beat), the stall run and the
+closing rows in a row in the release lists, coverage and mutants at or
+above release 1.2's figures, synthesis, the outlines at 54%, pin plans,
+power grids and bump arrays derived by make from each revision's
+floorplan, scan, the designed top clock tree balanced at SS and FF, routing
+and GDS of both levels with nothing outside any die, the flow's timing of
+every routed layout on sign-off's parasitics, the ceded revision as an
+engineering change on the base revision's database with its own sign-off
+configuration, frozen table and checks, the hand-off folders of both
+revisions with sign-off's parasitics and their read-back, the integration
+notes, releases 1.0 (`f3c84dc`), 1.1 (`3d4dbf9`), 1.2 (`63bec8a`) and 1.3
+(`82da187`). `signoff/pending` is empty and `signoff lock` passes. Of
+release 1.3: the scorer's job store with the cases that failed on 1.2 and
+pass now; the change made on 1.2's routed lane, rebuilt equal to 1.2 first,
+with the patched netlist proved equal to the changed RTL, the netlist
+difference listed, the lane's pins and abstract unchanged and the lane's
+sign-off passing at +34.2 ps of setup and +9.9 ps of hold (1.2: +30.5 and
++8.5); both slices rebuilt on the changed lane with every 1.2 target kept
+(setup at SS +42.0 and +43.3 ps, hold at FF +13.3 and +11.6 ps, 1,464 and
+1,530 hold buffers); the clock slew at TT at 30.1 and 38.0 ps (asked 55);
+the bench's open items with a test each; and the build record.
 
 Open:
 
-- Release 1.3 has no release run yet. Its work is landed up to this
-  commit with the figures above, from runs without `--release`; the
-  clean-checkout `make signoff` of the commit to be named release 1.3, the
-  hand-off folders on the changed lane and the ceded revision's DRC and
-  LVS on the changed lane are still to come (the base revision's drc, lvs,
-  grid and IR checks passed).
 - The lane change adds 2,514 cells and removes 915, 11.2% of the lane,
   against the guide of about 2%, because each endpoint whose logic changed
   has its whole logic copied from the changed RTL's synthesis; the closing
   row's hold feeds the tracking loop's start, so many endpoints change. 72
-  unchanged cells moved in legalisation although they were locked, for a
-  reason not found (`runs/lane-eco.rst`).
+  unchanged cells were shifted by one to six sites along their rows: the
+  placement repair (57) and the routed repair (15) make room for their new
+  cells and leave the unchanged ones only dont_touch, not locked
+  (`runs/lane-eco.rst`, found with `make lane-eco-moved-probe`). Locking
+  them through the repairs is left for the next change.
+- The lane's clock slew at TT rose from 32.4 to 51.0 ps (limit 60), at the
+  new flop `u_scorer.pending[8]`: two new flops hang on a leaf whose
+  buffer and other sinks lie about 50 um away, and the leaf's wire is now
+  99.7 um (`runs/change-1.3.rst`). The lane's clock skew rose from 21.9 to
+  34.0 ps and its SLVT share from 9.5% to 13.1%, both within their limits.
 - Skew in a clock region of the top misses the aim of 40 ps at FF: 43.4 ps
-  in the base revision and 45.2 ps in the ceded one on the changed lane
-  (28.2 and 29.4 ps at SS), after the 1.3 slew fix took 1.2's 59.9 and
-  60.3 ps down. 1.2's three balances are in `runs/slice-clock-tree.rst`.
-  Gates were not cloned, since the slew's cause was not their spread.
+  in the base revision and 45.2 ps in the ceded one (28.2 and 29.4 ps at
+  SS), after the 1.3 slew fix took 1.2's 59.9 and 60.3 ps down. 1.2's three
+  balances are in `runs/slice-clock-tree.rst`. Gates were not cloned, since
+  the slew's cause was not their spread.
 - The ceded revision's hold at FF is +11.6 ps, above the 10 ps aim but
   under the repair's 12 ps margin: the only repair left would trade setup
   at the results queue's count (a trade that took setup to +9.4 ps before
   the last repair was changed in 1.3).
-- The slice's repair check in the ceded revision reads setup 2.3 ps under
-  sign-off's figure, against the aim of 2 ps. That session loads both
-  corners and chooses one reference register for the port budgets, where
-  sign-off chooses one a corner. The final reports, one corner a session,
-  agree within 1.8 ps (`runs/flow-timing.rst`), and the hand-off read-back
-  differs by the same 2.3 ps for the same reason.
 - 1.0's and 1.1's release layouts do not rebuild on this machine: the same
   commits give other hold-buffer counts and +3.1 and +6.0 ps of setup
   where their records read +37.9 and +16.7 ps (`runs/setup-loss.rst`).
-  A build repeats exactly on one machine. Release 1.2's figures come from
-  its own release run.
+  A build repeats exactly on one machine: release 1.2's lane rebuilds here
+  equal to its release run, and 1.3's clean runs of `524de65` and `82da187` have
+  the same digests at every stage (`runs/build-record.rst`).
 - The router's timer reads the reference register of an output delay late
   in a hold check, so a chip timer that does the same reads less hold at
   the status outputs than sign-off (46 ps less in 1.0's base folder;
-  not the worst path in the 1.1 or 1.2 folders).
+  not the worst path in the 1.1 to 1.3 folders).
 - The functional timing models keep arcs on `scan_out`, which the
   functional constraints false-path, because the model writer leaves out
   exceptions with `-through` and `-to`. They are pessimistic there.
@@ -237,38 +221,38 @@ Open:
 - The held first rows of the lost-beat cases wait 112 cycles behind a
   two-beat occasion, as the specification's "Lane timing" derives, and the
   reference model keeps 20 ns inside both ends of that window.
-- The lane's 12-run bench list has no room for plain `+case=basic` and
-  `+case=config_midway`: they run as an extra bench in the coverage and
-  mutant checks, which a release does not run, and `+case=basic
-  +taken=slow` runs nowhere now (`tb/README.rst`). The slice's config,
-  handover and resets cases run inside the series case.
+- The benches hold twelve runs each. Plain `+case=basic` runs only in the
+  lane's extra bench, which a release does not run, and `+case=basic
+  +taken=slow` runs as the lane's power workload only; the lane's first run
+  replays basic, the clears and the configuration case in one (`series`).
+  The slice's config, handover and resets cases run inside its series case,
+  and lost_groups after the backlog case; the locked slice bench holds
+  32,768 records, so the series could not take it (`tb/README.rst`).
 - A same-slot occasion that closes groups right behind another at the
   upstream pace waits at its closing rows, and its later beats can then be
   dropped at the tap; which ones depends on timing, so no case sends that
   and the reference model would refuse it (specification, "Job store").
-- Six mutants survive the slice bench after the work on its open items
-  (`runs/bench-open-items.rst`), each for a stated reason: 11 (a retried
-  channel store read of an odd stream takes its pair's address, which is
-  always the same), 12 (the urgent bit, which only reorders results and
-  readback words), 21 (the result stage's hold-off one cycle shorter,
-  which changes only when a word leaves), 103 and 104 (stream spacing that
-  the tap's order of rows always keeps) and 106 (a second read of a loaded
-  group, which returns the same data while rows come in PRB order).
-  Mutant 10 is killed by the stall case. The scorer change moved the
-  draw: on this commit's RTL the slice's survivors are 11, 12 and 21 (as
-  above), 104 and 105 (the two stream-spacing terms), 107 (the loaded-group
-  test) and 109 (`step == END_DECIDE` stuck at 1 in a lane scorer's
-  runner-up, proved equivalent in one run and left undecided under load in
-  another). By the design's own bench the slice reaches 90% of 30 and 75%
-  of 20 in control (bars 85% and 70%), lines 98.9% and branches 98.0%; the
-  lane 90% and 85%, lines 98.5% and branches 97.1%, with survivors 1, 10,
-  18, 97 and 100, none in the changed lines (CI's function checks on
-  commit `9476974`).
+- Surviving mutants, each with its reason (`runs/bench-open-items.rst`):
+  in the slices, 11 (a retried channel store read of an odd stream takes
+  its pair's address, which is always the same), 12 (the urgent bit, which
+  only reorders results and readback words), 21 (the result stage's
+  hold-off one cycle shorter, which changes only when a word leaves), 104
+  and 105 (stream spacing that the tap's order of rows always keeps) and
+  107 (a second read of a loaded group, which returns the same data while
+  rows come in PRB order); in the lane, 1 (a state read that keeps the
+  scorer off the state store for one cycle), 10 (equivalent: bit 0 does
+  not decide whether a number is over 2047), 18 (registers that differ only
+  during the reset), 97 (a clock gate opened more often, with the same
+  values) and 100 (a score read beside a write of the same stream, which
+  no case reaches: a better test is still missing). Mutant 10 of 1.2's
+  slice draw is killed by the stall case.
 - A first row is never taken in the cycle in which its tap's clear reaches
   the lane, because the tap offers the marked beat's second row in that
   cycle. The lane bench checks a clear in the cycle on either side of a
-  first row (`basic_clears`), and neither bench can put one into the cycle
-  of a take.
+  first row (`basic_clears`, inside `series`), and neither bench can put
+  one into the cycle of a take.
+- The hand-off folders were built and read back on this machine only; no
+  chip team's tools have read them.
 
 ## Building and testing
 
@@ -280,7 +264,10 @@ platform. `build/` holds every output.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, both benches, coverage and mutants, the lane through global placement with its equivalence proof, early constraint checks of both levels, floorplan targets |
-| `make lane-final`, `make slice-final` | each level to GDS (base revision) |
+| `make lane-final`, `make slice-final` | each level to GDS (base revision); the lane's final layout is the change on release 1.2's rebuilt lane |
+| `make lane-eco`, `make lane-eco-check` | the lane change on release 1.2's routed lane, and its checks: the rebuild equal to 1.2, equivalence, the netlist difference, the abstract against 1.2's, the lane's targets |
+| `make lane-eco-moved-probe` | a copy of the patch stage that counts the unchanged cells moved after each step |
+| `python3 scripts/figure_table.py BEFORE AFTER` | sign-off figures of each level from two build folders, before and after |
 | `make eco-ceded` | the ceded revision from the base revision's routed database into `build/eco` |
 | `make ceded-checks` | the ceded revision against the base: lane files, shapes outside the die, targets and pins, power sources and drop, equivalence of the top netlists, the netlist difference |
 | `make die-checks` | no shape outside the die, in the DEF, database and GDS of the lane and both revisions |
