@@ -51,7 +51,7 @@
       "+case=faint",
       "+case=abort_tail",
       "+case=store_timing",
-      "+case=lost_groups +taken=slow",
+      "+case=lost_groups_readback +taken=slow",
       "+case=slots +gaps=random +first_gap=150 +seed=2",
       "+case=abort_and_restart +taken=slow +gaps=random +first_gap=150 +seed=4",
       "+case=config_midway +taken=slow +gaps=random +first_gap=150 +seed=5"

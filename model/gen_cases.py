@@ -1283,6 +1283,61 @@ def slice_backlog_groups():
     return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups()])
 
 
+# Score reads across the filter's writes
+
+# The scorer takes a group job 9 cycles after the group's closing row starts
+# and reads stream s back 1 + 7s cycles later, and the filter writes stream s
+# of a group 5 + s cycles after its closing row starts. A closing row of
+# group 1 that starts 5 + 6s cycles after group 0's therefore writes stream s
+# in the cycle in which the scorer asks for group 0's stream s (11, 17 and 23
+# cycles for streams 1 to 3), and that read must wait a cycle. The offsets
+# cover those cycles with room on either side.
+READBACK_OFFSETS = range(32)
+READBACK_SLOTS = ((3, 1), (28, 4), (45, 6))
+
+# A pause that empties the row FIFO, so that a closing beat offered after it
+# starts as soon as it is taken
+READBACK_SETTLE_CYCLES = 40
+
+
+def lane_readback_sweep():
+    """New occasions of PRBs 0 to 7, the closing beat of group 1 and the
+    last beat. Group 1's closing beat is offered 0 to 31 cycles after group
+    0's has been taken, for three UEs in turn at each offset. A clear before
+    each occasion keeps it new, so its scores are the plain sums, which the
+    whole group 0 dominates, and a stream of group 0 that the scorer loses
+    or takes from another address shows in the result."""
+    case = LaneCase("readback_sweep")
+    case.start()
+    for offset in READBACK_OFFSETS:
+        for ue, slot in READBACK_SLOTS:
+            rows = case.rows(ue, slot, FULL_BAND)
+            case.clear(1 << slot)
+            case.send(rows[:30], 0)
+            case.send(rows[30:32], 0, first_gap=READBACK_SETTLE_CYCLES)
+            case.send(rows[62:64], 0, first_gap=offset)
+            case.send(rows[-2:], 0, first_gap=LANE_BEAT_CYCLES - 2)
+    case.end()
+    return case
+
+
+def lane_lost_groups_readback():
+    """lost_groups, then readback_sweep after its own reset, in one run, in
+    the place of lost_groups in the design's list of twelve runs. The reset
+    leaves only the channel and state stores, which the sweep's new slots
+    never read, so each part must give its own words again."""
+    first = lane_lost_groups()
+    second = lane_readback_sweep()
+    case = LaneCase("lost_groups_readback")
+    case.records = first.records[:-1]
+    case.drain()
+    case.records += second.records
+    if case.expect() != first.expect() + second.expect():
+        raise ValueError("lane/lost_groups_readback does not repeat the words"
+                         " of its parts")
+    return case
+
+
 LANE_CASES = [lane_basic, lane_capacity, lane_slots, lane_config_midway,
               lane_abort_and_restart, lane_faint, lane_abort_tail,
               lane_store_timing, lane_lost_groups, lane_closing_burst]
@@ -1295,6 +1350,9 @@ SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
 LANE_CASES += [lane_basic_clears, lane_series]
 SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
                 slice_backlog_groups]
+
+# the scorer's reads across the filter's writes
+LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
 
 
 def lane_cycles(records):

@@ -311,9 +311,10 @@ the checks named here):
   so its value is the same; the gate saves power only.
 - 100 (the channel store's score read not held off by a group write of the
   same stream): the scorer would then be answered from the write's address.
-  No case makes the scorer ask for a stream in the cycle that the filter
-  writes it, or none where that shows. A case that does is still missing;
-  this is an open weakness of the lane bench.
+  No case of release 1.3 made the scorer ask for stream 1 in the cycle that
+  the filter writes it. Since release 1.4 ``lane/lost_groups_readback``
+  does, and catches it (record "Lane mutant 100"); the lane's control
+  survivors are then 97 alone.
 
 Not run
 -------
