@@ -38,13 +38,8 @@ LANE_LOCK = flock $(LANE_BUILD)/.lock
 LANE_SDC := constraints/lane_func.sdc
 LANE_SHIFT_SDC := constraints/lane_shift.sdc
 LANE_RTL_TOP ?= rtl/tpmi_lane.sv
-LANE_ECO_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv rtl/tpmi_sram_256x64.sv \
+LANE_RTL ?= rtl/tpmi_pkg.sv rtl/tpmi_sync.sv rtl/tpmi_clock_gate.sv rtl/tpmi_sram_256x64.sv \
   rtl/tpmi_sram_128x64.sv $(sort $(wildcard rtl/tpmi_lane_*.sv)) $(LANE_RTL_TOP)
-
-# The layout flow rebuilds release 1.2's lane, on which the scorer's job change is made
-# (eco/lane/lane.mk). It reads release 1.2's copies of the files that the change touches.
-LANE_BASE_RTL := eco/lane/base_rtl
-LANE_RTL ?= $(foreach file,$(LANE_ECO_RTL),$(or $(wildcard $(LANE_BASE_RTL)/$(notdir $(file))),$(file)))
 
 # synthesis
 LANE_NETLIST := $(LANE_BUILD)/synth/tpmi_lane.v
@@ -92,7 +87,8 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
 	$(LANE_FLOW) do-1_synth do-floorplan > $(LANE_BUILD)/floorplan.log 2>&1 || { tail -20 $(LANE_BUILD)/floorplan.log; exit 1; }
 
 $(LANE_STAMPS)/global_place: $(LANE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/2_floorplan.odb flow/lane/config.mk flow/lane/scan_stitch.tcl,)
+	$(call stamp,$@,$(LANE_RESULTS)/2_floorplan.odb flow/lane/config.mk flow/lane/global_place.tcl flow/lane/scan_stitch.tcl \
+	  flow/lane/spares.tcl flow/spares/spares.tcl,)
 
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_STAMPS)/global_place
 	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(LANE_BUILD)/global_place.log 2>&1 || { tail -20 $(LANE_BUILD)/global_place.log; exit 1; }
@@ -106,7 +102,8 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
 LANE_PLACE_REPORTS := $(LANE_BUILD)/reports/place
 
 $(LANE_STAMPS)/place_report: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl flow/lane/check_targets.tcl signoff/lane.limits.toml,)
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/lane/report_place.tcl flow/lane/corner.tcl flow/lane/check_targets.tcl \
+	  flow/spares/check_spares.tcl signoff/lane.limits.toml,)
 
 $(LANE_PLACE_REPORTS)/summary.txt: $(LANE_STAMPS)/place_report
 	@mkdir -p $(@D)
@@ -211,8 +208,13 @@ lane-route: $(LANE_RESULTS)/5_route.odb
 # the lane's final files, where sign-off and the slice read them
 LANE_FINAL := $(LANE_BUILD)/final
 
-# They are the changed lane's, made by eco/lane/lane.mk. The slice's make include keeps its own rule for
-# the GDS, which only reports it missing, so the DEF stands for all three.
+# The slice's make include keeps its own rule for the GDS, which only reports it missing, so the DEF
+# stands for all three.
+$(LANE_FINAL)/tpmi_lane.def: $(LANE_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.odb $(@D)/tpmi_lane.odb
+	cp $< $(@D)/tpmi_lane.gds
+	cp $(LANE_RESULTS)/6_final.def $@
 
 # sign-off's parasitics of the routed lane, which the flow's timing of it reads
 LANE_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
@@ -272,6 +274,34 @@ $(LANE_VIEWS)/tpmi_lane_ss.lib: $(LANE_STAMPS)/final_views
 lane-final-views: $(LANE_VIEWS)/tpmi_lane_ss.lib
 	@ls $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tpmi_lane_$(corner).lib)
 
+# The routed lane's abstract keeps release 1.3's size, pins and obstructions, on which the slice's
+# floorplan and pin plan stand.
+LANE_REFERENCE_LEF := flow/lane/reference/tpmi_lane_1.3.lef
+
+.PHONY: lane-lef-check
+lane-lef-check: $(LANE_VIEWS)/tpmi_lane_ss.lib
+	@mkdir -p $(LANE_ROUTED_CHECKS)
+	python3 flow/lane/compare_lef.py $(LANE_REFERENCE_LEF) $(LANE_VIEWS)/tpmi_lane.lef | tee $(LANE_ROUTED_CHECKS)/lef_compare.txt
+
+# The routed netlist, spare cells included, against the RTL
+LANE_FINAL_EQUIV := $(LANE_REAL)/final-equivalence
+
+.PHONY: lane-final-equivalence
+lane-final-equivalence: $(LANE_FINAL)/tpmi_lane.def $(LANE_NETLIST)
+	rm -rf $(LANE_FINAL_EQUIV) && mkdir -p $(LANE_FINAL_EQUIV)/in
+	$(call reference_lane,$(LANE_FINAL_EQUIV)/in/ref.v,$(LANE_RTL)) > $(LANE_FINAL_EQUIV)/reference.log 2>&1
+	LANE_DB=$(CURDIR)/$(LANE_FINAL)/tpmi_lane.odb LANE_NETLIST_OUT=$(LANE_FINAL_EQUIV)/in/routed_full.v \
+	  $(call run_layout_script,flow/lane/write_netlist.tcl) > $(LANE_FINAL_EQUIV)/netlist.log 2>&1
+	tclsh flow/lane/drop_scan_out.tcl $(LANE_FINAL_EQUIV)/in/routed_full.v $(LANE_FINAL_EQUIV)/in/placed.v
+	rm $(LANE_FINAL_EQUIV)/in/routed_full.v
+	cp -r $(LANE_BUILD)/synth/stages $(LANE_FINAL_EQUIV)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LANE_REF_LIBS)))|' tools/lane_equivalence.yaml > $(LANE_FINAL_EQUIV)/lane.yaml
+	$(call check_equivalence,$(LANE_FINAL_EQUIV)/lane.yaml,$(LANE_FINAL_EQUIV))
+
+# The routed lane's own checks in make signoff
+.PHONY: lane-check
+lane-check: lane-lef-check lane-final-equivalence lane-routed-check
+
 # Whole sign-off of the routed lane. build/signoff.lock holds the run's process id while it goes.
 # LANE_SIGNOFF_FLAGS=--record renews the lane's row in runs/signoff.csv.
 LANE_SIGNOFF_FLAGS ?=
@@ -322,7 +352,6 @@ lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 
 # The slice's targets live in its own make include.
 include flow/slice/slice.mk
-include eco/lane/lane.mk
 include eco/eco.mk
 include flow/handoff/handoff.mk
 include flow/die/die.mk

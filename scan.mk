@@ -9,7 +9,7 @@ SCAN_SLICE_LAYOUT := build/slice/orfs/results/asap7/slice/base
 
 # netlists
 # The lane's is written from its final database, which holds the scorer's job change on release 1.2's
-# routed lane (eco/lane/lane.mk). The slice's is its routed netlist once it has reached GDS, else one
+# routed lane. The slice's is its routed netlist once it has reached GDS, else one
 # written from its placed database.
 SCAN_LANE_NETLIST ?= $(SCAN_BUILD)/final/tpmi_lane.v
 SCAN_SLICE_NETLIST ?= $(or $(wildcard $(SCAN_SLICE_LAYOUT)/6_final.v),$(SCAN_BUILD)/placed/tpmi_slice.v)

@@ -234,9 +234,12 @@ class Tracer:
                 chains[start] = f"{start} ends on {end}"
             else:
                 chains[start] = {"flops": flops, "inversions": inversions, "end": end, "blocks": blocks}
+        # Spare flops stay off the chains by the floorplan's plan until a change puts them to use.
         scan_flops = {name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
-        chains["unchained"] = sorted(scan_flops - on_chain)
+        spares = {name for name in scan_flops - on_chain if name.startswith("spare_")}
+        chains["unchained"] = sorted(scan_flops - on_chain - spares)
         chains["scan flops"] = len(scan_flops)
+        chains["spare flops"] = len(spares)
         self.chains[module_name] = chains
         return chains
 
@@ -258,7 +261,8 @@ def main():
 
     for name in sorted(tracer.chains):
         chains = tracer.chains[name]
-        print(f"{name}: {chains['scan flops']} scan flops, {len(chains['unchained'])} on no chain")
+        print(f"{name}: {chains['scan flops']} scan flops, {len(chains['unchained'])} on no chain, "
+              f"{chains['spare flops']} spare flops off the chains")
         for flop in chains["unchained"][:10]:
             print(f"  FAIL {name}: {flop} is on no chain")
         faults += len(chains["unchained"])

@@ -2,7 +2,7 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [files]
-synth = "build/lane/eco/synth_patched/tpmi_lane.v"
+synth = "build/lane/synth/tpmi_lane.v"
 def = "build/lane/final/tpmi_lane.def"
 gds = "build/lane/final/tpmi_lane.gds"
 

@@ -263,6 +263,7 @@ proc driven_ports {net} {
 set flops {}
 set plain 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master_name [[$inst getMaster] getName]
   if {[string match SDFH* $master_name]} { lappend flops $inst }
   if {[regexp {^(DFF|DLL|DHL|SDFL)} $master_name]} { incr plain }
@@ -313,7 +314,7 @@ foreach load $enable_loads {
 }
 set expected 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL"} { incr expected }
+  if {[$inst findITerm SE] ne "NULL" && ![string match spare_* [$inst getName]]} { incr expected }
 }
 set widest 0
 set pending [list [[$block findBTerm scan_en] getNet]]
@@ -328,6 +329,14 @@ while {[llength $pending]} {
 }
 verdict [expr {$enable_pins == $expected && $inverted_pins == 0 && $other_loads == 0 && $widest <= 32}] scan_enable_tree \
   "$enable_pins of $expected SE pins on the tree, $inverted_pins inverted, $other_loads other loads, widest net $widest"
+
+# spare modules, as the lane floorplan document plans them
+source [file join [file dirname [info script]] .. spares spares.tcl]
+source [file join [file dirname [info script]] .. spares check_spares.tcl]
+foreach result [check_spares $block 18 25.0 clk_core] {
+  lassign $result name ok detail
+  verdict $ok $name $detail
+}
 
 if {$failures} {
   puts "FAIL $failures targets missed"

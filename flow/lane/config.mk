@@ -41,7 +41,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lane/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lane/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/lane/repair.tcl
 export SKIP_REPORT_METRICS = 1
 
