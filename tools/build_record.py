@@ -16,7 +16,6 @@ import subprocess
 import sys
 
 LANE = "lane/orfs/results/asap7/lane/base"
-LANE_CHANGE = "lane/orfs/results/asap7/lane/eco"
 SLICE = "slice/orfs/results/asap7/slice/base"
 CEDED_FLOORPLAN = "slice/orfs/results/asap7/slice/ceded"
 CEDED = "eco/orfs/results/asap7/slice/ceded"
@@ -38,12 +37,8 @@ STAGES = [
     ("lane.clock_tree", [f"{LANE}/4_cts.odb"]),
     ("lane.global_route", [f"{LANE}/5_1_grt.odb"]),
     ("lane.route", [f"{LANE}/5_route.odb"]),
-    ("lane.change_synthesis", ["lane/eco/synth/tpmi_lane.v"]),
-    ("lane.change_patch", ["lane/eco/patch.tcl", "lane/eco/patch/1_patch.odb"]),
-    ("lane.change_repair", [f"{LANE_CHANGE}/6_1_fill.odb"]),
-    ("lane.netlist_of_record", ["lane/eco/synth_patched/tpmi_lane.v"]),
     ("lane.final", ["lane/final/tpmi_lane.odb", "lane/final/tpmi_lane.def", "lane/final/tpmi_lane.gds",
-                    "lane/final/tpmi_lane.spef", f"{LANE_CHANGE}/6_final.v"]),
+                    "lane/final/tpmi_lane.spef", f"{LANE}/6_final.v"]),
     ("lane.views", ["lane/views/tpmi_lane.lef"] + [f"lane/views/tpmi_lane_{corner}.lib" for corner in ("ss", "tt", "ff")]),
     ("lane.scan", ["scan/lane/chains.txt", "scan/lane/shift.log"]),
     ("slice.synthesis", ["slice/synth/tpmi_slice.v"]),

@@ -23,8 +23,5 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 LANE_TREE_VARS = "CTS_ARGS=-root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 25 -max_slew 50"
 
-# The changed lane's last repair, in the router's own routed repair
-LANE_ROUTE_ECO := $(CURDIR)/tools/lane-route-eco.tcl
-
 # equivalence: $(call check_equivalence,JOB_FILE,WORK_DIR)
 check_equivalence = cd $(2) && $(EQUIV_EXE) --config $(notdir $(1))
