@@ -435,7 +435,7 @@ if {$revision eq "base"} {
   set plain {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
+    if {[$master isBlock] || ![$master isSequential] || [string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [$master getName]]} {
       dict set scan_flops [$inst getName] [clock_domain [$inst findITerm CLK]]
     } elseif {![string match ICG* [$master getName]]} {
@@ -535,6 +535,19 @@ if {$revision eq "base"} {
   }
   verdict scan/lanes [expr {![llength $lane_faults]}] \
     [expr {[llength $lane_faults] ? [lrange $lane_faults 0 4] : "each lane's chains on scan_in and scan_out\[4L+3:4L\]"}]
+}
+
+# spare modules, as the slice floorplan document plans them
+# A floorplan has none yet.
+if {[file rootname [file tail $::env(SLICE_DATABASE)]] eq "2_floorplan"} {
+  puts "NOTE spares: none before global placement"
+} else {
+  source [file join [file dirname [info script]] .. spares spares.tcl]
+  source [file join [file dirname [info script]] .. spares check_spares.tcl]
+  foreach result [check_spares $block 90 25.0 clk_core $::spare_module_top] {
+    lassign $result name ok detail
+    verdict spares/[string map {spare_ {}} $name] $ok $detail
+  }
 }
 
 puts "$::passed passed, $::failed failed"

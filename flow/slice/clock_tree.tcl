@@ -81,7 +81,7 @@ namespace eval slice_clock_tree {
   # branch is short and lies in one region where it can.
   set gate_count 0
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set xs {}
     set ys {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -201,7 +201,7 @@ namespace eval slice_clock_tree {
   # and balance the gated branches against the free registers.
   set gated_nets {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
   }

@@ -32,7 +32,7 @@ export PDN_TCL = $(SLICE_HOME)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_HOME)/grid_edges.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(SLICE_HOME)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_HOME)/global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SLICE_HOME)/place_repair.tcl
 export PLACE_DENSITY = 0.30
 export MIN_ROUTING_LAYER = M2

@@ -54,6 +54,7 @@ proc insert_spares {points clock_name {module ""}} {
     set bottom [expr {round($y * $micron)}]
     set cursor $left
     set row 0
+    set module_insts {}
     foreach {role master} $cells {
       if {$row == 0 && $cursor - $left > $width / 2} {
         set row 1
@@ -79,6 +80,20 @@ proc insert_spares {points clock_name {module ""}} {
       }
       if {![string match SDFH* [$master getName]]} {
         $inst setDoNotTouch 1
+      }
+      lappend module_insts $inst
+    }
+
+    # A module whose centre lies in a placement region joins that region's group, since the
+    # legalizer keeps every other cell out of a region.
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} continue
+      foreach box [$region getBoundaries] {
+        if {[$box xMin] <= round($x * $micron) && round($x * $micron) < [$box xMax]
+            && [$box yMin] <= $bottom && $bottom < [$box yMax]} {
+          foreach inst $module_insts { $group addInst $inst }
+        }
       }
     }
     $low setDoNotTouch 1
