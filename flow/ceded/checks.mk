@@ -4,7 +4,7 @@
 CEDED_FINAL ?= build/eco/final
 CEDED_LAYOUT = $(patsubst build/%,%,$(patsubst $(CURDIR)/%,%,$(CEDED_FINAL)))
 CEDED_CHECKS := build/ceded-checks
-CEDED_STEPS := ceded-lanes ceded-die ceded-targets ceded-equivalence ceded-netlist-diff
+CEDED_STEPS := ceded-lanes ceded-die ceded-targets ceded-equivalence ceded-netlist-diff ceded-spares
 
 .PHONY: ceded-checks $(CEDED_STEPS)
 
@@ -77,3 +77,9 @@ ceded-netlist-diff:
 	$(ceded_inputs)
 	mkdir -p $(CEDED_CHECKS)
 	python3 eco/netlist_diff.py $(SLICE_FINAL)/tpmi_slice.def $(CEDED_FINAL)/tpmi_slice.def | tee $(CEDED_CHECKS)/netlist_diff.txt
+
+# the spare cells that the change placed again below the new edge
+ceded-spares:
+	$(ceded_inputs)
+	mkdir -p $(CEDED_CHECKS)
+	python3 flow/ceded/spares_moved.py $(SLICE_FINAL)/tpmi_slice.def $(CEDED_FINAL)/tpmi_slice.def | tee $(CEDED_CHECKS)/spares_moved.txt
