@@ -4,7 +4,7 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_STAMPS := $(HANDOFF_BUILD)/stamps
 HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/netlist.tcl flow/extract.tcl \
   flow/handoff/constraints.tcl flow/handoff/timing_model.tcl flow/handoff/read_back.tcl \
-  flow/slice/write_abstract.tcl flow/slice/check_abstract.py flow/die/lef_die.py
+  flow/slice/write_abstract.tcl flow/slice/check_abstract.py flow/die/lef_die.py flow/handoff/spare_list.py
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 # Physical views that the extraction reads beside the kit's cells, as
@@ -133,6 +133,10 @@ define handoff_folder
 	# lane
 	cp $(HANDOFF_LANE_VIEWS) $(HANDOFF_LANE)/tpmi_lane.v $(3)/
 	for corner in ss tt ff; do cp $(HANDOFF_LANE)/tpmi_lane.spef $(3)/tpmi_lane_$$corner.spef; done
+
+	# spare cells of both levels, for the chip's metal-only changes
+	python3 flow/handoff/spare_list.py $(2)/tpmi_slice.def $(3)/tpmi_slice_spares.csv | tee $(4)/spares.txt
+	python3 flow/handoff/spare_list.py $(LANE_FINAL)/tpmi_lane.def $(3)/tpmi_lane_spares.csv | tee -a $(4)/spares.txt
 
 	# both abstracts, pins and obstructions inside their boxes
 	python3 flow/die/lef_die.py $(3)/tpmi_slice.lef $(3)/tpmi_lane.lef | tee $(4)/abstract_die.txt
