@@ -23,7 +23,7 @@ CEDED = "eco/orfs/results/asap7/slice/ceded"
 HANDOFF_LANE_FILES = ["tpmi_lane.gds", "tpmi_lane.lef", "tpmi_lane.v"] + \
     [f"tpmi_lane_{corner}.{kind}" for corner in ("ss", "tt", "ff") for kind in ("lib", "spef")] + \
     ["tpmi_slice.gds", "tpmi_slice.v"] + [f"tpmi_slice_{corner}.spef" for corner in ("ss", "tt", "ff")] + \
-    ["tpmi_slice_func.sdc", "tpmi_slice_shift.sdc"]
+    ["tpmi_slice_func.sdc", "tpmi_slice_shift.sdc", "tpmi_lane_spares.csv", "tpmi_slice_spares.csv"]
 SLICE_VIEW_FILES = ["tpmi_slice.lef"] + \
     [f"tpmi_slice_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("ss", "tt", "ff")]
 FLAT_REPORTS = [f"{mode}_{corner}.txt" for mode in ("func", "shift") for corner in ("SS", "FF")]
