@@ -252,6 +252,129 @@ register arrival of 254 ps at SS, 177 ps at TT and 134 ps at FF, 22 ps of
 skew and at most 32 ps of clock slew at TT. The routed views publish this
 tree.
 
+Spare cells
+-----------
+
+The lane carries 18 spare modules, so that a fault found after the base
+layers are made can be mended by a change of metal and vias alone. A module
+is 25 cells of the RVT library, 3.09 um2, laid in two rows of about 5.8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - role names
+     - use in a late fix
+   * - 2 ``SDFHx1``
+     - ``flop_0``, ``flop_1``
+     - a new state bit (a sticky flag, a delayed enable)
+   * - 1 ``ICGx1``, 1 ``BUFx4``
+     - ``icg``, ``clkbuf``
+     - a new gated branch or a clock repeater
+   * - 2 ``BUFx2``, 3 ``INVx1``
+     - ``buf_*``, ``inv_*``
+     - polarity, and a stronger driver for a long patch wire
+   * - 3 ``NAND2x1``, 3 ``NOR2x1``
+     - ``nand2_*``, ``nor2_*``
+     - one more term in an enable or a select
+   * - 2 ``AOI21x1``, 2 ``OAI21x1``, 1 ``AOI22x1``, 1 ``OAI22x1``
+     - ``aoi21_*``, ``oai21_*``, ``aoi22``, ``oai22``
+     - a two-way select, a term with a bypass
+   * - 1 ``XOR2x1``, 1 ``XNOR2x1``
+     - ``xor2``, ``xnor2``
+     - a parity or compare bit
+   * - 1 ``TIELOx1``, 1 ``TIEHIx1``
+     - ``tielo``, ``tiehi``
+     - the module's inputs, and a constant for a patch
+
+Every instance is named ``spare_NN_ROLE`` with NN the module's number.
+Every input of the module sits on the net ``spare_NN_lo`` from its own tie-low
+cell, so every output is steady and unconnected. The tie-high cell is left
+unconnected for a patch that needs a constant one.
+
+Size of a late fix
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's scorer change, counted as the smallest gate-level patch
+(the gates whose function changed, found by the metal-only change flow's
+patch step on 1.2's synthesized netlist against 1.3's), is 652 cells of
+the changed netlist and 78 new flops over 90 compare points: 12 register
+inputs that changed and 78 new registers, where 46 old ones fell away. The
+change as made copied whole cones and added 2,514 cells. Either way it is a
+new function, not a fix, and after tapeout it would have been a base-layer
+revision whatever the spares: it needs twice the lane's spare flops and
+about twice its spare gates, all in the scorer. The two rehearsals of the metal-only change flow
+(``eco/metal/rehearsals``) are the size we plan for, a few gates and a flop
+each. The lane's (one more term in the two state-store enables) took six
+spare cells (four NAND2, a NOR2 and an OAI21) 11 to 20 um from the logic
+they serve, and the top's (a status bit held until the next strobe) took
+four (an AOI21, a NAND2, an inverter and a flop) 2 to 20 um away. Late fixes of that kind come mostly as one more term in an
+enable or a select, an inverted condition, or a flag that must be held, so
+the module leans to two-input gates, AOI/OAI and a flop or two. With 18
+modules the lane holds 36 flops and 378 logic cells, enough for about ten such
+fixes in different places of the lane, or one fix of about 20 gates in one
+place, drawn from three or four neighbouring modules.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+A spare helps only if it sits close to the logic it mends. At the slow
+corner an ``INVx1`` drives about 6.4 ps a fF (Liberty tables, SS), and a
+signal wire on this platform costs 0.173 fF and 0.032 kohm a um, so 25 um of
+patch wire cost about 30 ps from an x1 gate and about half that from the
+module's ``BUFx2``. The lane's worst paths have about 30 ps of slack at SS,
+so 25 um (Manhattan) is the most a patch wire should run, and the modules are
+spread so that every standard cell of the lane lies within 25 um of a
+module's centre.
+
+The centres form a checkerboard with a pitch of 22 um across the
+standard-cell area (``flow/lane/spares.tcl``). Points that fell on an SRAM are
+dropped and those at the die's edge are pulled in, which leaves 18 modules.
+Between the SRAM columns the two lower columns of centres stand at 22 and
+66 um and the middle one at 42.5 um, so that the hold buffers along the west
+SRAMs' pins (about 20 um from the column) stay in reach once the legalizer has
+shifted the modules. The modules take 55.6 um2, 1.21% of the lane's other
+standard cells (4,595 um2), inside the 1 to 2% that we aim at, and the
+routed lane's utilization is 54.78% with them. The farthest standard cell
+is 24.2 um from a module centre.
+
+Flops on the tree, off the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops' clock pins are on ``clk_core``, and the tree builder serves
+them like any other flop, so a fix that uses one needs no clock wiring: only
+its D and QN are wired, and its clock arrives with the skew of its
+neighbours. The cost is 36 more clock pins on the tree: the spare flops
+draw 43.5 uW at the workload (sign-off's power of each instance), and
+the leaves that reach them add some wire and buffers. The whole lane reads
+39.32 mW against release 1.3's 39.37, since its new tree has shorter
+leaves.
+The other choice, the clock pin tied off, saves that power but makes every
+use of a spare flop a clock change in metal, on a leaf whose skew and hold
+were signed off without it.
+
+The spare flops' SE and SI are tied low and they are on no scan chain,
+so the chains keep their 1,180 and 1,181 flops and the scan test time is
+unchanged. A spare flop that a fix puts to use is then not scanned. A fix
+can stitch it into its chain in metal as well (its SI from the chain's
+neighbour, its QN to the next SI), at the price of new scan patterns.
+The clock gate and the clock buffer are tied off, since a new gated branch
+is a clock change in any case.
+
+Kept through the flow
+~~~~~~~~~~~~~~~~~~~~~
+
+The modules are created after the first global placement, behind the scan
+stitching (``flow/lane/global_place.tcl``), at their centres, and detailed
+placement legalizes them with the rest. Every spare cell but the flops, and
+every tie net, is don't-touch, so that no repair, buffer removal or resizing
+takes or changes them. The flops cannot be don't-touch, because the tree
+builder stops on a don't-touch sink, and no repair touches them, since a flop
+with a constant D and an open output is on no timing path. The spares are in
+the netlist of record and in the hand-off netlists, and they count in cells,
+utilization, SLVT (none of them is SLVT), power and drop. The routed check
+holds them to this plan (see Checks).
+
 Timing at placement
 -------------------
 
@@ -289,7 +412,10 @@ targets:
 - every flop a scan flop, four chains from ``scan_in`` to ``scan_out`` that
   hold every scan flop and differ by at most two flops,
 - every SE pin on the ``scan_en`` tree, through buffers only, no net of the
-  tree loaded with more than 32 pins.
+  tree loaded with more than 32 pins,
+- 18 complete spare modules of the right masters, every spare input on its
+  module's tie net (a flop's clock on the clock tree), and every standard
+  cell within 25 um (Manhattan) of a module's centre.
 
 ``make lane-gpl-check`` runs it at global placement, ``make lane-place`` at
 detailed placement and ``make lane-routed-check`` on the final database. The

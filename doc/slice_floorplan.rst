@@ -504,6 +504,73 @@ the hold repair, like any other short path. A lockup latch would cost a kit
 latch on the allowed list and a place fixed before the tree exists, for no
 gain in shift timing at 100 MHz.
 
+Spare cells
+-----------
+
+The top carries 90 spare modules for metal-only changes, built as the lane's
+are (lane floorplan document, "Spare cells"): the same naming, ties and
+clocking, placed after the first global placement behind the scan stitching
+(``flow/slice/global_place.tcl``, ``flow/slice/spares.tcl``). The top's module
+is smaller than the lane's, with 15 cells and 1.73 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - role names
+   * - 1 ``SDFHx1``
+     - ``flop_0``
+   * - 1 ``ICGx1``, 1 ``BUFx4``
+     - ``icg``, ``clkbuf``
+   * - 1 ``BUFx2``, 2 ``INVx1``
+     - ``buf_0``, ``inv_0``, ``inv_1``
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``
+     - ``nand2_*``, ``nor2_*``
+   * - 1 ``AOI21x1``, 1 ``OAI21x1``, 1 ``XOR2x1``
+     - ``aoi21_0``, ``oai21_0``, ``xor2``
+   * - 1 ``TIELOx1``, 1 ``TIEHIx1``
+     - ``tielo``, ``tiehi``
+
+Reach against area
+~~~~~~~~~~~~~~~~~~
+
+The top's logic is spread thinly along a strip 777.6 um long and 87 um
+high, so the two aims of the plan disagree here. Release 1.3's top had
+8,036 um2 of standard cells, so 1 to 2% is 80 to 160 um2, 26 to 51 of the
+lane's modules. Every top cell within 25 um of a module, on the other hand,
+takes about 90 module sites: a greedy cover of 1.3's placement needed 98
+and the best regular pattern 86 of its points, 90 with none left out. At the
+lane's 3.09 um2 that is 278 um2, 3.4%.
+
+We keep the reach and meet the area by the module's size: a module of one
+cell of each kind (one flop, no XNOR2, AOI22 or OAI22) at each of the 90
+sites takes 156.2 um2, 1.93% of the top's other standard cells
+(8,106.2 um2 in the routed base revision). The reach matters more than the
+depth of a module: a patch wire of 25 um costs about 30 ps at SS from an x1
+gate, while a fix that needs two flops or three NAND2s in one place takes
+them from the next module, 26 to 36 um away, which only the rare large fix
+pays. The top holds 90 spare flops and 1,080 logic cells in all.
+
+The centres stand in four rows across the strip, 26 um apart (y = 183,
+209, 235 and 261 um), 36 um apart within a row, with the rows offset by
+half of that, so that every point of the strip lies within 24 um of a
+centre whatever the placement. A first pattern left out the four points
+that no cell of release 1.3's top was nearest to, and the new placement put
+a few buffers there, 32.7 um from a module. A module whose centre lies in one of the placement regions (the
+lanes' port bands, the ingress and the results regions) joins that region's
+group, because the legalizer keeps every other cell out of a region: on a
+first run without that, modules were pushed up to 33 um from their points
+and the farthest cell stood 51.8 um from a module. In the routed base
+revision the farthest top cell is 23.2 um from a module centre.
+
+The spare flops are on ``clk_core`` and join the region tree of the lane
+region they stand in, like every other register of the strip. A fix in the
+``clk_ing`` domain (the elastic buffer's write side, at the west end) must
+move a spare flop's clock to a ``clk_ing`` leaf in metal. The north row lies
+in the strip that the ceded revision gives up: its change places those
+modules again below the new edge, with the other cells of the band (see
+the ceded revision's record).
+
 Clock trees
 -----------
 
@@ -680,6 +747,9 @@ targets (``flow/slice/check_targets.tcl``):
 - SLVT at most 32% of the cells
 - every scan chain, followed pin by pin from its ``scan_in`` to its
   ``scan_out``, within one domain, with each synchronizer's stages in order
+- from global placement on, 90 complete spare modules of the right masters,
+  every spare input on its module's tie net (a flop's clock on the clock
+  tree), and every top cell within 25 um (Manhattan) of a module's centre
 
 It prints a line for each target and ends with the count passed and failed.
 The target then checks both revisions' power sources (see Bump array), and
