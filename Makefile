@@ -353,6 +353,7 @@ lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 # The slice's targets live in its own make include.
 include flow/slice/slice.mk
 include eco/eco.mk
+include eco/metal/patch.mk
 include flow/handoff/handoff.mk
 include flow/die/die.mk
 include flow/ceded/checks.mk
