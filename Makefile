@@ -354,6 +354,7 @@ lane-equivalence: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_NETLIST)
 include flow/slice/slice.mk
 include eco/eco.mk
 include eco/metal/patch.mk
+include eco/metal/metal.mk
 include flow/handoff/handoff.mk
 include flow/die/die.mk
 include flow/ceded/checks.mk

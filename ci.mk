@@ -50,7 +50,8 @@ four-state:
 # not hide the others; build/signoff/steps.txt lists each step's result and
 # the target fails if any step did.
 # The sign-off runs are release runs: every check, nothing open.
-SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-check lane-final-views lane-clock-report four-state scan-shift-lane \
+SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-check lane-final-views lane-clock-report metal-patch-check metal-eco-lane \
+  four-state scan-shift-lane \
   slice-check slice-signoff scan-shift-slice flat-timing \
   eco-ceded die-checks ceded-checks ceded-signoff scan-shift-ceded flat-timing-ceded handoff build-record
 
