@@ -15,19 +15,19 @@ lane,wire_length_um,181368
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
-slice,cell_area_um2,8036.42
+slice,cell_area_um2,8262.34
 slice,core_area_um2,68024.4
 slice,die_area_um2,207852
 slice,excepted_endpoints,5270
 slice,exceptions,18
-slice,hold_slack_ns,0.013328
+slice,hold_slack_ns,0.012027
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,328.991
-slice,setup_slack_ns,0.041989
-slice,synth_cells,32698
+slice,power_mw,330.424
+slice,setup_slack_ns,0.044094
+slice,synth_cells,32888
 slice,timed_endpoints,61107
-slice,wire_length_um,792915
+slice,wire_length_um,794876
 slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729
