@@ -48,6 +48,10 @@ would. The folder's files are:
      - parasitics of both levels
    * - ``tpmi_lane.lef``, ``tpmi_lane_{ss,tt,ff}.lib``, ``tpmi_lane.gds``
      - the lane's views, the same files in both revisions
+   * - ``tpmi_slice_spares.csv``, ``tpmi_lane_spares.csv``
+     - the spare cells of the top and of one lane (the same in all eight):
+       instance, module, role, master, lower-left corner in um,
+       orientation, and whether it is free or used
    * - ``SHA256SUMS``
      - checksums
 
@@ -313,6 +317,35 @@ What changed between the revisions
    * - timing
      - setup +43.3 ps at SS against the base's +42.0 ps, hold at FF +11.6 ps
        against the base's +13.3 ps in both modes (release run)
+
+Changes from release 1.3 to 1.4
+-------------------------------
+
+Release 1.4 is not released yet. The figures here come from runs without
+``--release`` on this machine (``runs/change-1.4.rst`` names each), and the
+section will take the release run's figures once it has passed. The ports,
+pins, outlines, floorplans, pin plans, power grids, bumps and the function
+are those of 1.3. What the chip sees differently:
+
+- Spare cells. Each lane holds 18 spare modules (450 cells) and the top 90
+  (1,350 cells), every module's inputs on its own tie-low net and its
+  outputs open, its flops' clocks on ``clk_core``'s tree and off the scan
+  chains. The hand-off folder lists every spare with its place
+  (``tpmi_slice_spares.csv``, ``tpmi_lane_spares.csv``), so that a metal-only
+  change of the chip can use them. A lane's spares lie in the lane's own
+  coordinates; add the lane instance's origin (``u_lane0`` at 5.184,
+  5.13 um, the others 97.2 um apart in x). The spares are in both
+  netlists, and the ceded revision has moved the 22 modules of the top's
+  north row below its edge.
+- Lane views. The lane is laid out again from 1.3's RTL. Its LEF has the
+  same size, pins and obstructions; its netlist, GDS, SPEF and Liberty views
+  are new. Each lane chain still has 1,180 or 1,181 flops.
+- Timing. Setup at SS is +44.1 ps in the base revision and hold at FF
+  +12.0 ps (base revision's sign-off); the ceded revision's flow reports
+  +40.5 and +12.5 ps on sign-off's parasitics.
+- Power. The base revision draws 330.42 mW in the sign-off workload (330.06
+  in 1.3); the top's clock draws 5.67 mW (5.03) and its spare cells 0.11 mW,
+  and each lane 39.32 mW (39.37).
 
 Changes from release 1.2 to 1.3
 -------------------------------

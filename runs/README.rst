@@ -405,6 +405,53 @@ figures before and after.
      - 0
      - clock slew at TT 51.0 / 30.1 / 38.0 ps, power 39.37 / 330.06 / 330.15 mW
      - ``make-signoff.rst``, ``change-1.3.rst``
+   * - lane laid out again with 18 spare modules (1.4 candidate), whole
+       sign-off with ``--record``
+     - routed, SIGNOFF PASS without ``--release``
+     - +34.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - utilization 54.78%, 450 spare cells, clock slew 34.3 ps
+     - ``spare-cells.rst``
+   * - top with 86 spare modules, modules free of the regions
+     - routed base revision
+     - +44.3
+     - 0
+     - +13.1
+     - not read
+     - 0
+     - farthest top cell 51.8 um from a module, check failed
+     - ``spare-cells.rst``
+   * - top with 86 spare modules in their regions' groups
+     - routed base revision
+     - +60.4
+     - 0
+     - +12.1
+     - 1 track
+     - 0
+     - farthest top cell 32.7 um from a module, check failed
+     - ``spare-cells.rst``
+   * - top with 90 spare modules, whole lattice, base slice sign-off with
+       ``--record``
+     - routed, SIGNOFF PASS without ``--release``
+     - +44.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 1,350 spare cells, 1.93% of the top's cells, 1,120 hold buffers
+     - ``spare-cells.rst``, ``change-1.4.rst``
+   * - metal-only rehearsals, lane and top
+     - routed changes of connections only
+     - +34.1 / +43.9
+     - 0
+     - +11.4 / +12.0
+     - 0
+     - 0
+     - 6 and 4 spares, 18 and 11 nets routed again, base layers unchanged
+     - ``metal-eco.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -420,4 +467,7 @@ parasitics, against sign-off), ``scorer-queue.rst`` (the closing-row cases
 on release 1.2's RTL and on the changed scorer), ``bench-open-items.rst``
 (the slice bench's surviving mutants, lost-beat combinations and stall
 run, and the release lists' mutants), ``change-1.3.rst`` (release 1.3's
-engineering change record). ``signoff.csv`` holds the recorded sign-off figures.
+engineering change record), ``lane-mutant-100.rst`` (the case that catches
+the lane's mutant 100), ``spare-cells.rst``, ``metal-eco.rst`` and
+``change-1.4.rst`` (release 1.4's spare cells, metal-only change flow and
+change record). ``signoff.csv`` holds the recorded sign-off figures.
