@@ -24,6 +24,43 @@ on the base revision's routed database (`eco/`). `doc/integration.rst`
 tells the chip how to use either; its section "Changes from release 1.2 to
 1.3" says what changed for the chip.
 
+**Release 1.4 is under way and not yet released.** It puts spare cells
+into the lane and the top and adds a metal-only change flow proved on two
+rehearsals. The figures below come from runs without `--release` on this
+machine, on the files of the commits that name them (`runs/spare-cells.rst`,
+`runs/metal-eco.rst`, `runs/lane-mutant-100.rst`); no clean-checkout
+`make signoff` of 1.4 has run yet, so release 1.3 stays the signed-off
+release until one passes.
+
+- **Lane.** Laid out again from release 1.3's RTL (no file under `rtl/`
+  changed) with 18 spare modules of 25 cells, 450 cells and 55.6 um2, 1.21%
+  of the lane's other standard cells, every cell within 24.2 um of a module
+  (lane floorplan document, "Spare cells"). Whole sign-off SIGNOFF PASS
+  without `--release`, record renewed: setup +34.2 ps at SS, hold +11.3 ps
+  at FF, clock slew 34.3 ps at TT (1.3: 51.0), utilization 54.78%, SLVT
+  10.4%, power 39.32 mW, of which the spares draw 43.5 uW. Its abstract
+  equals 1.3's (`make lane-lef-check`) and its routed netlist is proved equal
+  to the RTL (`make lane-final-equivalence`). 1.3's patch flow on 1.2's lane
+  is retired.
+- **Top.** 90 spare modules of 15 cells, 156.2 um2, 1.93% of the top's other
+  cells, every top cell within 23.2 um of a module (slice floorplan
+  document, "Spare cells"). The base revision's flow reports +46.3 ps of
+  setup at SS and +12.0 ps of hold at FF on sign-off's parasitics with 1,120
+  hold buffers, the ceded revision +40.5 and +12.5 ps with 1,283. The ceded
+  change places the north row's 22 modules again below the new edge
+  (`make ceded-checks`, step `ceded-spares`). The hand-off folders list both
+  levels' spares (`tpmi_slice_spares.csv`, `tpmi_lane_spares.csv`).
+- **Metal-only change flow** (`eco/metal/`, `runs/metal-eco.rst`). The lane
+  rehearsal used 6 spares 11 to 20 um from their logic and routed 18 nets
+  again, with every instance unchanged, an XOR area of 0 on every base
+  layer, setup and hold unchanged within 0.1 ps, the patched netlist proved
+  equal to the changed RTL, and DRC and LVS passing; `make signoff` runs it.
+  The top rehearsal used 4 spares, a flop among them, and routed 11 nets;
+  setup at SS fell from +46.3 to +43.9 ps. Every check was seen to fail on a
+  resized, a moved and a new cell and a shape on a base layer.
+- **Lane mutant 100** is caught by a new case, `lane/lost_groups_readback`,
+  which takes `lost_groups`' place in the lane's list.
+
 Release 1.3 changes, against 1.2 (no port, pin, outline or floorplan
 changed; `runs/change-1.3.rst` is the engineering change record):
 
@@ -106,7 +143,10 @@ store, for the failing runs of `lane/lost_groups`, `lane/closing_burst` and
 Figures come from the release run, the clean-checkout `make signoff` of
 commit `82da187` (`runs/make-signoff.rst`), unless the last column names
 another run. Slack is the worst over both modes and every corner unless a
-corner is named. Release 1.2's figures are in `runs/change-1.3.rst`.
+corner is named. Release 1.2's figures are in `runs/change-1.3.rst`. The
+`lane-eco` targets named below belong to release 1.3's commit; 1.4's work
+retired them with the patch flow on 1.2's lane, and its own figures are in
+`runs/change-1.4.rst`.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
@@ -177,7 +217,41 @@ sign-off passing at +34.2 ps of setup and +9.9 ps of hold (1.2: +30.5 and
 1,530 hold buffers); the clock slew at TT at 30.1 and 38.0 ps (asked 55);
 the bench's open items with a test each; and the build record.
 
-Open:
+Release 1.4 work, not yet released (runs without `--release`, see the
+section above):
+
+- Closed there: spare modules in the lane and in both revisions of the top,
+  held by the targets checks; the lane laid out again with its abstract
+  equal to 1.3's and its sign-off passing; the metal-only change flow with
+  both rehearsals passing its layout and netlist checks, each check seen to
+  fail on a bad input; the spare lists in the hand-off folders; lane mutant
+  100 caught. These answer three of 1.3's open items below: the lane change's
+  size (the lane is no longer a change on 1.2's layout), the lane's clock
+  slew (34.3 ps at TT) and mutant 100.
+- Open there: the clean-checkout release run, and with it the build record
+  against 1.3's, the change record with release figures and the
+  integration notes' section for 1.4. The top rehearsal's DRC and LVS by the
+  sign-off command have not run (the top's DRC alone takes about 40
+  minutes, and this session's machine time went to the slices' sign-off).
+  The base slice's whole sign-off passed without `--release`
+  (SIGNOFF PASS, 30 passed, record renewed). The ceded slice's whole run
+  (without `--release`, with `--record`) fails `electrical`: the ceded
+  change's hold repair put a new hold buffer, `hold11023` (HB1xp67), 86 um
+  from the scan input it feeds (`g_tap[1].u_tap.row_data[14]`), outside the
+  crowded port band of lane 1, whose region keeps non-members out, and its
+  wire's slew at SS is 0.51 ns against 0.32. The repair's new buffers must
+  join their sinks' region group, as the spare modules do; that fix is not
+  made. The run's DRC had not finished when this work had to land, and the
+  ceded row of `runs/signoff.csv` still holds 1.3's figures. Its own checks
+  (`make ceded-checks`) all pass. Region skew in the top, aim 40 ps: 47.5 ps at SS and 53.9 ps
+  at FF in the base revision, 57.8 and 57.5 ps in the ceded one (flow's
+  clock report), against 1.3's 28.2 and 43.4 ps. Without the spare flops,
+  which are the earliest sinks of four regions, SS reads 32.6 and 32.5 ps;
+  at FF a late gated branch (`u_router`'s bus gate) decides it, and no
+  balance was tried (`runs/change-1.4.rst`, "Region skew"). A spare flop that a fix uses is off
+  the scan chains unless the fix stitches it in metal.
+
+Open (release 1.3):
 
 - The lane change adds 2,514 cells and removes 915, 11.2% of the lane,
   against the guide of about 2%, because each endpoint whose logic changed
@@ -264,12 +338,14 @@ platform. `build/` holds every output.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, both benches, coverage and mutants, the lane through global placement with its equivalence proof, early constraint checks of both levels, floorplan targets |
-| `make lane-final`, `make slice-final` | each level to GDS (base revision); the lane's final layout is the change on release 1.2's rebuilt lane |
-| `make lane-eco`, `make lane-eco-check` | the lane change on release 1.2's routed lane, and its checks: the rebuild equal to 1.2, equivalence, the netlist difference, the abstract against 1.2's, the lane's targets |
-| `make lane-eco-moved-probe` | a copy of the patch stage that counts the unchanged cells moved after each step |
+| `make lane-final`, `make slice-final` | each level to GDS (base revision), spare modules included |
+| `make lane-check` | the routed lane's checks: abstract against release 1.3's (`lane-lef-check`), routed netlist against the RTL (`lane-final-equivalence`), targets and spares (`lane-routed-check`) |
+| `make metal-patch-check [METAL_LEVEL=slice]` | the metal-only change's netlist side on the lane's (or the top's) rehearsal: the smallest patch on spare cells, its proof against the changed RTL, and the same proof failing on a wrong connection |
+| `make metal-eco-lane`, `make metal-eco-top` | the rehearsal's patch applied to the routed layout and routed, then the checks of instances, base layers, nets, timing and, by the sign-off command, DRC and LVS (`runs/metal-eco.rst`) |
+| `make metal-eco-faults [METAL_LEVEL=slice]` | each layout check run on a resized, moved and new cell and a base-layer shape, passing only if each fails |
 | `python3 scripts/figure_table.py BEFORE AFTER` | sign-off figures of each level from two build folders, before and after |
 | `make eco-ceded` | the ceded revision from the base revision's routed database into `build/eco` |
-| `make ceded-checks` | the ceded revision against the base: lane files, shapes outside the die, targets and pins, power sources and drop, equivalence of the top netlists, the netlist difference |
+| `make ceded-checks` | the ceded revision against the base: lane files, shapes outside the die, targets and pins, power sources and drop, equivalence of the top netlists, the netlist difference, the spare cells kept and those placed again |
 | `make die-checks` | no shape outside the die, in the DEF, database and GDS of the lane and both revisions |
 | `make lane-signoff`, `make slice-signoff`, `make ceded-signoff` | the whole sign-off run of each level and revision |
 | `make handoff`, `make handoff-base`, `make handoff-ceded` | each revision's hand-off folder in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC), read back in both modes at every corner |
