@@ -22,6 +22,68 @@ proc net_pins {net} {
   }]
 }
 
+# Move each cell to the middle of its output's sink pins and add it to the
+# group of the region that holds most of them. A cell that drives another
+# of the list goes after it, so a chain of hold cells ends by its sink.
+proc place_by_sinks {cells} {
+  set done [dict create]
+  set moved 0
+  for {set round 0} {$round < [llength $cells] && [dict size $done] < [llength $cells]} {incr round} {
+    foreach inst $cells {
+      if {[dict exists $done $inst]} continue
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        dict set done $inst 1
+        continue
+      }
+      set sinks [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      set waiting 0
+      foreach iterm $sinks {
+        set sink [$iterm getInst]
+        if {[lsearch -exact $cells $sink] >= 0 && ![dict exists $done $sink]} {
+          set waiting 1
+        }
+      }
+      if {$waiting && $round < [llength $cells] - 1} continue
+      dict set done $inst 1
+      if {![llength $sinks]} continue
+      set xs {}
+      set ys {}
+      set counts [dict create]
+      foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend xs $x
+        lappend ys $y
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr counts $group
+        }
+      }
+      set best ""
+      set best_count 0
+      dict for {group count} $counts {
+        if {$count > $best_count} {
+          set best $group
+          set best_count $count
+        }
+      }
+      if {$best ne "" && 2 * $best_count >= [llength $sinks] && [$inst getGroup] eq "NULL"} {
+        $best addInst $inst
+      }
+      set master [$inst getMaster]
+      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 for {set pass 0} {1} {incr pass} {
   set spef $::signoff_repair_dir/signoff_repair_$pass.spef
   signoff_constraints $spef
@@ -51,6 +113,10 @@ for {set pass 0} {1} {incr pass} {
   if {$setup < $::signoff_setup_aim} {
     repair_timing -setup -setup_margin $::signoff_setup_aim -hold_margin $::signoff_hold_margin -skip_cell_moves
   }
+  set cells_before_hold [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before_hold [$inst getName] 1
+  }
   # Hold first with the setup aim kept, which pads short paths only. Only a
   # real hold miss may then trade setup down to the routed repair's margin:
   # in the ceded revision that trade for 0.6 ps of hold margin cost 32 ps of
@@ -61,6 +127,16 @@ for {set pass 0} {1} {incr pass} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::signoff_hold_target} {
     repair_timing -hold -hold_margin $::signoff_hold_margin -setup_margin $::signoff_setup_margin -skip_cell_moves
   }
+
+  # The hold repair leaves a new buffer by the driver of the path, where its
+  # weak output then drives the whole wire: in the ceded revision a buffer
+  # put in a scan link of 86 um reached 0.51 ns of slew at SS. Each new hold
+  # cell therefore moves to its sinks and joins the placement region that
+  # holds them, which would otherwise keep it out.
+  set hold_cells [lmap inst [$block getInsts] {
+    expr {[dict exists $cells_before_hold [$inst getName]] ? [continue] : $inst}
+  }]
+  puts "sign-off parasitics pass [expr {$pass + 1}]: [place_by_sinks $hold_cells] new hold cells moved to their sinks"
 
   # New and resized cells find free sites, every other cell stays.
   set locked {}
