@@ -32,16 +32,16 @@ slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729
 slice_ceded,bench_traffic_start_ns,814
-slice_ceded,cell_area_um2,8040.83
+slice_ceded,cell_area_um2,8272.52
 slice_ceded,core_area_um2,55427.3
 slice_ceded,die_area_um2,195255
 slice_ceded,excepted_endpoints,5270
 slice_ceded,exceptions,18
-slice_ceded,hold_slack_ns,0.011639
+slice_ceded,hold_slack_ns,0.012486
 slice_ceded,max_delays_ns,1
 slice_ceded,period_ns,1
-slice_ceded,power_mw,329.084
-slice_ceded,setup_slack_ns,0.043292
-slice_ceded,synth_cells,32698
+slice_ceded,power_mw,330.503
+slice_ceded,setup_slack_ns,0.040453
+slice_ceded,synth_cells,32888
 slice_ceded,timed_endpoints,61107
 slice_ceded,wire_length_um,799290
