@@ -112,10 +112,17 @@ Rehearsals
      - equivalent (both steps)
    * - DRC, LVS
      - pass, pass
-     - not run (see Not run)
+     - pass (422 of 2,106 windows, 4,622 s), pass (561 s)
 
-The top's worst setup at SS fell by 2.4 ps. The worst path of the changed
-layout was not read, so whether it runs through the patch is open.
+The top's worst setup at SS fell by 2.4 ps, and the patch is not on that
+path. Read from the timing reports' paths of both layouts
+(``build/eco/metal/top_sticky/timing/{base,changed}/summary_SS.txt.paths``),
+the worst path is the same in both, ``res_ready`` into
+``u_results_queue.count[3]``, with every cell and wire delay equal; only
+its input delay starts 2.4 ps later (clock network delay 698.5 against
+700.9 ps), since the constraints count the port budgets from the register
+nearest the mean clock arrival and that register's arrival differs in the
+changed layout. The next ten endpoints move by the same 2.4 ps.
 
 Checks on a bad input
 ---------------------
@@ -144,16 +151,24 @@ timing one with ``setup at SS misses by 456.1 ps on the changed layout
 (base 46.3 ps)``; the target itself ends in FAIL, as it must when a fault
 run is left out.
 
-Not run
--------
+Decks of the top rehearsal
+--------------------------
 
-The top rehearsal's DRC and LVS by the sign-off command did not run on
-this build: the top's DRC takes about 40 minutes alone, and it cannot share
-the machine with a whole sign-off of a slice, which ran in that time. An
-earlier layout-side trial on a hand-written top patch (a spare NAND2 and
-inverter that keep the function) passed LVS in 679 s; its DRC was stopped
-unfinished. The base revision's whole sign-off passed DRC and LVS on the
-layout before the change.
+``make metal-eco-top`` ran again with the decks on commit ``4c7b5a7``'s
+files (the changed layout and the base revision's layout as above; the
+instance, base-layer, net and timing checks passed again). The sign-off
+command's DRC and LVS in the rehearsal's own folder
+(``build/eco/metal/top_sticky/checks/decks.txt``)::
+
+    PASS  lvs          7 of 7 items passed, 561 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  drc          3 of 3 items passed, 4622 s
+            note: the deck ran on 422 of the die's 2106 windows; --seed draws others
+    SIGNOFF PARTIAL slice_metal_rehearsal (not signed off): 2 passed; not run: ...
+
+The DRC ran beside a sign-off run of the slice and took 77 minutes. The
+fault run of the top (``make metal-eco-faults METAL_LEVEL=slice``) still
+leaves the decks' fault out; the lane's fault run covers it.
 
 Weaknesses
 ----------
