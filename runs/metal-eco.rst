@@ -145,7 +145,7 @@ The resized and new faults also fail the base-layer XOR. A wrong connection
 in the patch fails the netlist proof in both rehearsals (``spare_12_nand2_2``
 pin A moved to another net in the lane, ``spare_28_aoi21_0`` pin A1 in the
 top: NOT-EQUIVALENT). On the top the faults were planted without the decks
-fault, which the lane's run covers. There every other check failed on its
+fault, which only the lane's run plants. There every other check failed on its
 fault, naming it (``build/eco/metal/top_sticky/faults/summary.txt``), the
 timing one with ``setup at SS misses by 456.1 ps on the changed layout
 (base 46.3 ps)``; the target itself ends in FAIL, as it must when a fault
@@ -168,7 +168,8 @@ command's DRC and LVS in the rehearsal's own folder
 
 The DRC ran beside a sign-off run of the slice and took 77 minutes. The
 fault run of the top (``make metal-eco-faults METAL_LEVEL=slice``) still
-leaves the decks' fault out; the lane's fault run covers it.
+leaves the decks' fault out: the decks were seen to fail on a fault only in
+the lane's fault run, and not on the top.
 
 Weaknesses
 ----------
