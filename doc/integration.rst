@@ -12,9 +12,9 @@ Two revisions exist. The base revision is the signed-off layout. The ceded
 revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
-the same lanes and, but for 79 buffers added and 21 resized, the same
+the same lanes and, but for 182 buffers added and 56 resized, the same
 netlist. Figures marked "release run" come from the clean-checkout ``make
-signoff`` of release 1.3 (commit ``82da187``), in which every level and
+signoff`` of release 1.4 (commit ``09e8ecc``), in which every level and
 both revisions passed sign-off, unless a section names another run.
 
 Hand-off folder
@@ -165,23 +165,25 @@ Clocks
      - TT
      - FF
    * - ``clk_core``, 1.0 GHz
-     - 589.9 to 674.7
-     - 444.7 to 505.8
-     - 354.7 to 421.1
+     - 584.0 to 689.0
+     - 437.5 to 512.1
+     - 348.3 to 427.4
    * - ``clk_ing``, 737.28 MHz
-     - 273.2 to 304.3
-     - 216.9 to 243.7
-     - 182.4 to 209.8
+     - 276.4 to 311.0
+     - 217.8 to 247.4
+     - 177.4 to 212.3
 
-The ceded revision's figures lie within 1.8 ps of these (its read-back
-prints them). The mean arrival at the slice's registers, which the port budgets
-count from, is 651.7, 491.1 and 397.6 ps for ``clk_core`` and 327.7, 252.5
-and 210.9 ps for ``clk_ing`` at SS, TT and FF in the base revision, and
-within 0.5 ps of these in the ceded one. The chip should balance its own
-registers that talk to the slice against these arrivals. The two clocks
-are asynchronous to each other. Skew at the slice's registers was 51.9 ps
-and the clock slew 30.1 ps at TT at sign-off (base revision; 54.3 and 38.0
-ps in the ceded one).
+The ceded revision's latest paths lie within 3.2 ps of these; its earliest
+``clk_core`` path is 10.1 ps earlier at SS (573.9 ps), 7.7 at TT and 5.2 at
+FF, and its ``clk_ing`` paths lie within 0.2 ps (its read-back prints them;
+release 1.4's models). The mean arrival at the slice's registers, which the
+port budgets count from, is 654.8, 492.6 and 398.6 ps for ``clk_core`` and
+332.6, 254.7 and 212.2 ps for ``clk_ing`` at SS, TT and FF in the base
+revision, and within 0.4 ps of these in the ceded one. The chip should
+balance its own registers that talk to the slice against these arrivals.
+The two clocks are asynchronous to each other. Skew at the slice's
+registers was 67.0 ps and the clock slew 30.3 ps at TT at sign-off (base
+revision; 75.8 and 30.4 ps in the ceded one; release 1.4's run).
 
 Ports and budgets
 -----------------
@@ -264,10 +266,10 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.2 mV (1.18%) in each revision
+net. The static drop at sign-off was 8.3 mV (1.18%) in each revision
 (release run), within the slice's share of 2.4%. The slice draws about
-330 mW in the sign-off workload (330.06 mW in the base revision, 330.15 mW
-in the ceded one), 314.9 mW of it in the lanes.
+330 mW in the sign-off workload (330.42 mW in the base revision, 330.50 mW
+in the ceded one), 314.6 mW of it in the lanes.
 
 Routing over the slice
 ----------------------
@@ -308,44 +310,58 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 79 buffers added (7 BUFx2, 1 BUFx3, 70 HB1xp67, 1 HB2xp67) and 21
+     - 182 buffers added (13 BUFx2, 3 BUFx3, 164 HB1xp67, 2 HB2xp67) and 56
        resized; proved equal to the base revision's
    * - top cells
-     - 4,673 cells moved, those of the ceded band placed again below it
+     - 4,601 cells moved, those of the ceded band placed again below it,
+       the 22 spare modules of the north row among them
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +43.3 ps at SS against the base's +42.0 ps, hold at FF +11.6 ps
-       against the base's +13.3 ps in both modes (release run)
+     - setup +40.5 ps at SS against the base's +44.1 ps, hold at FF +12.5 ps
+       against the base's +12.0 ps in both modes (release run)
 
 Changes from release 1.3 to 1.4
 -------------------------------
 
-Release 1.4 is not released yet. The figures here come from runs without
-``--release`` on this machine (``runs/change-1.4.rst`` names each), and the
-section will take the release run's figures once it has passed. The ports,
-pins, outlines, floorplans, pin plans, power grids, bumps and the function
-are those of 1.3. What the chip sees differently:
+Release 1.4 is commit ``09e8ecc``; the figures here come from its release
+run (``runs/change-1.4.rst`` sets 1.3's beside them). The ports, pins,
+outlines, floorplans, pin plans, power grids, bumps and the function are
+those of 1.3. What the chip sees differently:
 
-- Spare cells. Each lane holds 18 spare modules (450 cells) and the top 90
-  (1,350 cells), every module's inputs on its own tie-low net and its
-  outputs open, its flops' clocks on ``clk_core``'s tree and off the scan
-  chains. The hand-off folder lists every spare with its place
-  (``tpmi_slice_spares.csv``, ``tpmi_lane_spares.csv``), so that a metal-only
-  change of the chip can use them. A lane's spares lie in the lane's own
-  coordinates; add the lane instance's origin (``u_lane0`` at 5.184,
-  5.13 um, the others 97.2 um apart in x). The spares are in both
-  netlists, and the ceded revision has moved the 22 modules of the top's
-  north row below its edge.
+- Spare cells. Each lane holds 18 spare modules of 25 cells (450 cells):
+  scan flops, a clock gate, a clock buffer, inverters, NAND, NOR, AOI, OAI,
+  XOR, buffers and tie cells. The top holds 90 modules of 15 cells (1,350
+  cells), one of each kind. Every module's inputs sit on its own tie-low
+  net and its outputs are open; its flops are clocked by ``clk_core``'s tree
+  and are off the scan chains. The hand-off folder lists every spare with
+  its module, role, master, place, orientation and state (``tpmi_slice_spares.csv``,
+  ``tpmi_lane_spares.csv``), so that a metal-only change of the chip can
+  use them: lift a spare's input off its tie net and route it, and take its
+  output. A lane's spares lie in the lane's own coordinates; add the lane
+  instance's origin (``u_lane0`` at 5.184, 5.13 um, the others 97.2 um
+  apart in x). The spares are in both netlists and count in every figure.
+  The ceded revision has placed the 22 modules of the top's north row
+  again, 10.8 to 12.9 um lower, below its edge; its list gives their new
+  places.
 - Lane views. The lane is laid out again from 1.3's RTL. Its LEF has the
-  same size, pins and obstructions; its netlist, GDS, SPEF and Liberty views
-  are new. Each lane chain still has 1,180 or 1,181 flops.
-- Timing. Setup at SS is +44.1 ps in the base revision and hold at FF
-  +12.0 ps (base revision's sign-off); the ceded revision's flow reports
-  +40.5 and +12.5 ps on sign-off's parasitics.
-- Power. The base revision draws 330.42 mW in the sign-off workload (330.06
-  in 1.3); the top's clock draws 5.67 mW (5.03) and its spare cells 0.11 mW,
-  and each lane 39.32 mW (39.37).
+  same size, pins and obstructions, so the slice's floorplan and pin plan
+  stand; its netlist, GDS, SPEF and Liberty views are new. Each lane chain
+  still has 1,180 or 1,181 flops, so a load still takes 2,087 shift
+  cycles at the top.
+- Clocks. The top's tree is new. In the models, ``clk_core``'s latest
+  insertion is 689.0 ps at SS and 427.4 ps at FF (674.7 and 421.1 in 1.3)
+  and its mean arrival 654.8 and 398.6 ps (651.7 and 397.6); ``clk_ing``'s
+  latest is 311.0 and 212.3 ps (304.3 and 209.8) and its mean 332.6 and
+  212.2 ps (327.7 and 210.9). The chip should balance its registers that
+  talk to the slice against the figures in "Clocks" above.
+- Timing. Setup at SS is +44.1 ps in the base revision and +40.5 ps in
+  the ceded one, hold at FF +12.0 and +12.5 ps, in both modes (release
+  run), against +42.0 / +43.3 and +13.3 / +11.6 ps in 1.3.
+- Power. The slice draws 330.42 mW in the base revision and 330.50 mW
+  in the ceded one in the sign-off workload (330.06 and 330.15 in 1.3).
+  Each lane draws 39.32 mW (39.37), of which its spares 0.04 mW; the top's
+  clock draws 5.67 mW (5.03) and the top's spares 0.11 mW.
 
 Changes from release 1.2 to 1.3
 -------------------------------

@@ -452,6 +452,44 @@ figures before and after.
      - 0
      - 6 and 4 spares, 18 and 11 nets routed again, base layers unchanged
      - ``metal-eco.rst``
+   * - ceded revision with spares, whole sign-off with ``--record``
+     - routed, stopped in DRC
+     - +40.5
+     - 0
+     - +12.5
+     - 0
+     - not finished
+     - ``electrical`` failed: a hold buffer 86 um from its scan input, 0.51 ns slew
+     - ``change-1.4.rst``
+   * - ceded revision, hold cells moved to their sinks, sign-off with
+       ``--record`` on the moved groups
+     - routed, eleven groups passed
+     - +40.5
+     - 0
+     - +12.5
+     - 0
+     - not run
+     - ``electrical`` passed, record renewed
+     - ``change-1.4.rst``
+   * - top rehearsal's DRC and LVS by the sign-off command
+     - routed change of connections only
+     - +43.9
+     - 0
+     - +12.0
+     - 0
+     - 0 (422 of 2,106 windows)
+     - LVS pass
+     - ``metal-eco.rst``
+   * - release 1.4, clean-checkout ``make signoff`` of ``09e8ecc``,
+       every step passed
+     - routed, SIGNOFF PASS with ``--release`` at lane, base and ceded
+     - +34.2 / +44.1 / +40.5
+     - 0
+     - +11.3 / +12.0 / +12.5
+     - 0
+     - 0
+     - clock slew at TT 34.3 / 30.3 / 30.4 ps, power 39.32 / 330.42 / 330.50 mW
+     - ``make-signoff.rst``, ``change-1.4.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

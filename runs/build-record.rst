@@ -218,6 +218,35 @@ change's own, and every later stage differs with it. The four stages of
 the change (its synthesis, patch, repair and netlist of record) are missing
 in 1.2's record, which had none. The record of the first clean run of 1.3 (commit ``524de65``, with the read-back fix applied afterwards) and the release run's have the same digests at every one of the 37 stages: the build repeated exactly on this machine.
 
+Release 1.4's record
+--------------------
+
+The release run of 1.4 (commit ``09e8ecc``, ``make-signoff.rst``) ended
+with the build record step, which passed (28 s). Its record is kept as
+``tools/release-1.4-build-record.txt``. The run was made on the same
+machine as 1.3's: the CPU model, 15 logical cores, 47.2 GiB, kernel, OS,
+the platform's digest and every tool's version are equal in the two
+records, so no stage can be named at which another machine first differs.
+
+``make build-record-compare`` of release 1.3's record against 1.4's build
+names ``lane.synthesis`` as the first stage that differs, and 33 of 37
+stages differ. That stage is not alike in the two: 1.3's lane was release
+1.2's lane rebuilt from a copy of 1.2's RTL, with the change made on it,
+while 1.4's lane is laid out from 1.3's RTL. 1.4's ``lane.synthesis`` has
+the digest of 1.3's ``lane.change_synthesis`` (``a12361c3...``), the
+synthesis of the same RTL, which repeated exactly. Every later stage
+differs, since 1.3's lane layout was 1.2's and 1.4's is new with its
+spares; the slice's synthesis differs too, since it reads the lane's new
+timing views. The four stages of 1.3's change are missing in 1.4's record,
+and the two spare lists of each hand-off folder are missing in 1.3's.
+
+The build that recorded the figures before the release (``build/`` of
+the runs without ``--release``) has the release run's digests at every
+stage from the lane's synthesis to the ceded revision's scan, the lane's
+hand-off and the base revision's hand-off; it differs only in the ceded
+revision's flat timing and hand-off, which that build had not made again
+after the last repair's change.
+
 What was not run
 ----------------
 

@@ -783,3 +783,163 @@ all three corners loaded, so its setup at SS reads 1.5 ps under sign-off's
 in the base revision and 1.3 ps in the ceded one, and hold at FF 0.9 and
 0.5 ps under. The DRC deck, as in every run, covers a fifth of the die's
 windows.
+
+
+Release run, commit ``09e8ecc`` (release 1.4)
+---------------------------------------------
+
+``make signoff SLICE_SIGNOFF_JOBS=10`` in a fresh clone, with ``build/``
+linked to an empty folder and an empty ``HOME``, with no other sign-off run
+on the machine; the top rehearsal's DRC (``make metal-eco-top``, its own
+folder) shared its first 56 minutes. Every sign-off run used
+``--release``, and every step passed in 148 minutes. The lane's steps lay
+the lane out from its RTL with its spares and check it against 1.3's
+abstract and its RTL (``lane-check``), then run the lane's metal-only
+rehearsal and its checks (``metal-patch-check``, ``metal-eco-lane``). The
+slice runs compared their figures with ``runs/signoff.csv`` as that commit
+carries it. ``signoff lock`` in the clone passed afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - lane-gpl-check
+     - passed
+     - 21
+   * - lane-signoff
+     - passed
+     - 979
+   * - lane-check
+     - passed
+     - 37
+   * - lane-final-views
+     - passed
+     - 0
+   * - lane-clock-report
+     - passed
+     - 5
+   * - metal-patch-check
+     - passed
+     - 115
+   * - metal-eco-lane
+     - passed
+     - 420
+   * - four-state
+     - passed
+     - 1
+   * - scan-shift-lane
+     - passed
+     - 2
+   * - slice-check
+     - passed
+     - 37
+   * - slice-signoff
+     - passed
+     - 3,389
+   * - scan-shift-slice
+     - passed
+     - 3
+   * - flat-timing
+     - passed
+     - 40
+   * - eco-ceded
+     - passed
+     - 268
+   * - die-checks
+     - passed
+     - 64
+   * - ceded-checks
+     - passed
+     - 65
+   * - ceded-signoff
+     - passed
+     - 2,973
+   * - scan-shift-ceded
+     - passed
+     - 6
+   * - flat-timing-ceded
+     - passed
+     - 55
+   * - handoff
+     - passed
+     - 354
+   * - build-record
+     - passed
+     - 28
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PARTIAL lane_metal_rehearsal (not signed off): 2 passed; not run: lock, design, bench, ...
+    SIGNOFF PASS slice: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS slice_ceded: 32 passed; not applicable: antenna, faults
+    LOCK PASS
+
+The rehearsal's line is its DRC and LVS (``--only drc,lvs``), both passed.
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - base revision
+     - ceded revision
+   * - setup at SS
+     - +34.2 ps
+     - +44.1 ps
+     - +40.5 ps
+   * - hold at FF, func and shift
+     - +11.3 ps
+     - +12.0 ps
+     - +12.5 ps
+   * - port skew at SS, func
+     - 9.7 ps
+     - 19.3 ps
+     - 18.8 ps
+   * - clock skew, clock slew at TT
+     - 39.7 ps, 34.3 ps
+     - 67.0 ps, 30.3 ps
+     - 75.8 ps, 30.4 ps
+   * - static drop
+     - 0.55%
+     - 1.18% (8.3 mV)
+     - 1.18% (8.3 mV)
+   * - power in the workload, clock
+     - 39.32 mW, 1.47 mW
+     - 330.42 mW, top's clock 5.67 mW
+     - 330.50 mW, top's clock 5.68 mW
+   * - DRC markers outside the stock rules, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - cells placed
+     - 31,459 (450 spares)
+     - 44,434 in the top (1,350 spares)
+     - 44,616 in the top (182 added, 56 resized, 4,601 moved)
+   * - coverage, lines and branches
+     - 98.5%, 97.1%
+     - 98.9%, 98.0%
+     - 98.9%, 98.0%
+   * - mutants, all and control
+     - 90%, 95%
+     - 90%, 85%
+     - 90%, 80%
+   * - hand-off read-back, worst setup at SS and hold at FF
+     -
+     - +45.0 ps, +12.0 ps
+     - +41.7 ps, +12.5 ps
+   * - metal-only rehearsal of the lane
+     - 6 spares, 18 nets, setup +34.1 to +34.1 ps, hold +11.3 to +11.4 ps, XOR 0, proved equal, DRC and LVS pass
+     -
+     -
+
+The lane's and the base revision's layouts have the digests of the builds
+that recorded their figures before the release (``build-record.rst``,
+"Release 1.4's record"). The ceded control draw caught 80% against 1.3's
+85%, with a new mutant 109 that survived (README, "What is closed and
+what is open"). The hand-off read-back times each corner in a run of its
+own; its setup at SS reads 0.9 ps above sign-off's in the base revision
+and 1.2 ps in the ceded one, and hold at FF equals it. The DRC deck, as in
+every run, covers a fifth of the die's windows.

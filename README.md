@@ -11,55 +11,57 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.3 is commit `82da187`.** The clean-checkout `make signoff`
+**Release 1.4 is commit `09e8ecc`.** The clean-checkout `make signoff`
 run of that commit gave SIGNOFF PASS at lane level, for the base slice and
 for the ceded slice, all three with `--release`, every project check of the
 run passed, and `signoff lock` passes (`runs/make-signoff.rst`, "Release
-run, commit 82da187"). Later commits change only documents, records and
-pictures. Release 1.2 was commit `63bec8a`, release 1.1 `3d4dbf9` and
-release 1.0 `f3c84dc`. Two revisions are handed off. The base revision is
-777.6 x 267.3 um. The ceded revision gives its north 16.2 um to the
-neighbouring slice (777.6 x 251.1 um) and is made as an engineering change
-on the base revision's routed database (`eco/`). `doc/integration.rst`
-tells the chip how to use either; its section "Changes from release 1.2 to
-1.3" says what changed for the chip.
+run, commit 09e8ecc"). Later commits change only documents, records and
+pictures. Release 1.3 was commit `82da187`, release 1.2 `63bec8a`, release
+1.1 `3d4dbf9` and release 1.0 `f3c84dc`. Two revisions are handed off. The
+base revision is 777.6 x 267.3 um. The ceded revision gives its north
+16.2 um to the neighbouring slice (777.6 x 251.1 um) and is made as an
+engineering change on the base revision's routed database (`eco/`).
+`doc/integration.rst` tells the chip how to use either; its section
+"Changes from release 1.3 to 1.4" says what changed for the chip.
 
-**Release 1.4 is under way and not yet released.** It puts spare cells
-into the lane and the top and adds a metal-only change flow proved on two
-rehearsals. The figures below come from runs without `--release` on this
-machine, on the files of the commits that name them (`runs/spare-cells.rst`,
-`runs/metal-eco.rst`, `runs/lane-mutant-100.rst`); no clean-checkout
-`make signoff` of 1.4 has run yet, so release 1.3 stays the signed-off
-release until one passes.
+Release 1.4 changes, against 1.3 (no port, pin, outline, floorplan or
+function changed, and no file under `rtl/`; `runs/change-1.4.rst` is the
+change record with 1.3's figures beside 1.4's):
 
-- **Lane.** Laid out again from release 1.3's RTL (no file under `rtl/`
-  changed) with 18 spare modules of 25 cells, 450 cells and 55.6 um2, 1.21%
-  of the lane's other standard cells, every cell within 24.2 um of a module
-  (lane floorplan document, "Spare cells"). Whole sign-off SIGNOFF PASS
-  without `--release`, record renewed: setup +34.2 ps at SS, hold +11.3 ps
-  at FF, clock slew 34.3 ps at TT (1.3: 51.0), utilization 54.78%, SLVT
-  10.4%, power 39.32 mW, of which the spares draw 43.5 uW. Its abstract
-  equals 1.3's (`make lane-lef-check`) and its routed netlist is proved equal
-  to the RTL (`make lane-final-equivalence`). 1.3's patch flow on 1.2's lane
-  is retired.
-- **Top.** 90 spare modules of 15 cells, 156.2 um2, 1.93% of the top's other
-  cells, every top cell within 23.2 um of a module (slice floorplan
-  document, "Spare cells"). The base revision's flow reports +46.3 ps of
-  setup at SS and +12.0 ps of hold at FF on sign-off's parasitics with 1,120
-  hold buffers, the ceded revision +40.5 and +12.5 ps with 1,283. The ceded
-  change places the north row's 22 modules again below the new edge
-  (`make ceded-checks`, step `ceded-spares`). The hand-off folders list both
-  levels' spares (`tpmi_slice_spares.csv`, `tpmi_lane_spares.csv`).
-- **Metal-only change flow** (`eco/metal/`, `runs/metal-eco.rst`). The lane
-  rehearsal used 6 spares 11 to 20 um from their logic and routed 18 nets
-  again, with every instance unchanged, an XOR area of 0 on every base
-  layer, setup and hold unchanged within 0.1 ps, the patched netlist proved
-  equal to the changed RTL, and DRC and LVS passing; `make signoff` runs it.
-  The top rehearsal used 4 spares, a flop among them, and routed 11 nets;
-  setup at SS fell from +46.3 to +43.9 ps. Every check was seen to fail on a
-  resized, a moved and a new cell and a shape on a base layer.
-- **Lane mutant 100** is caught by a new case, `lane/lost_groups_readback`,
-  which takes `lost_groups`' place in the lane's list.
+- **Spare cells.** Both levels carry spare modules for metal-only changes,
+  as the floorplan documents plan them ("Spare cells"): the lane 18 modules
+  of 25 cells (450 cells, 55.6 um2, 1.21% of its other standard cells,
+  every cell within 24.2 um of a module), the top 90 modules of 15 cells
+  (1,350 cells, 156.2 um2, 1.93%, every top cell within 23.2 um). Their
+  inputs are tied low, their flops clocked by `clk_core` and off the scan
+  chains; they are kept through every repair and are in the netlists of
+  record, the hand-off netlists and every count (`runs/spare-cells.rst`).
+  The ceded change places the north row's 22 modules again below its new
+  edge. The hand-off folders list every spare with its place.
+- **The lane laid out again** from 1.3's RTL with the spares placed by the
+  flow, where 1.3's lane was 1.2's layout with the scorer change patched
+  in. Its abstract equals 1.3's (`make lane-lef-check`), its routed netlist
+  is proved equal to the RTL (`make lane-final-equivalence`), and it answers
+  1.3's lane items: utilization 54.78% (54.87), clock slew at TT 34.3 ps
+  (51.0), SLVT 10.4% (13.1%). 1.3's patch flow on 1.2's lane is retired.
+- **Metal-only change flow** (`eco/metal/`, `runs/metal-eco.rst`): from a
+  changed RTL and a signed-off routed database of either level, the
+  smallest gate-level patch, mapped onto the nearest free spares of the
+  right function, connections only, routed, and checked: instances equal
+  to the base's, an XOR of every base layer, the patched netlist proved
+  equal to the changed RTL, setup and hold on sign-off's parasitics, DRC
+  and LVS by the sign-off command. Each check was seen to fail on a
+  resized, a moved and a new cell and a shape on a base layer. The lane
+  rehearsal (one more term in an enable) used 6 spares and routed 18 nets;
+  the top rehearsal (a sticky status bit, a new flop) used 4 and routed 11;
+  both passed every check. `make signoff` runs the lane's.
+- **The last repair's hold cells sit by their sinks.** A hold buffer that
+  the repair left by its driver drove 86 um of scan wire in the ceded
+  revision; each new hold cell now moves to its sinks and joins their
+  placement region (`runs/change-1.4.rst`, "A hold buffer far from its
+  sink").
+- **Lane mutant 100** is caught by a new case, `lane/lost_groups_readback`
+  (`runs/lane-mutant-100.rst`).
 
 Release 1.3 changes, against 1.2 (no port, pin, outline or floorplan
 changed; `runs/change-1.3.rst` is the engineering change record):
@@ -141,55 +143,61 @@ store, for the failing runs of `lane/lost_groups`, `lane/closing_burst` and
 ## Targets and results
 
 Figures come from the release run, the clean-checkout `make signoff` of
-commit `82da187` (`runs/make-signoff.rst`), unless the last column names
+commit `09e8ecc` (`runs/make-signoff.rst`), unless the last column names
 another run. Slack is the worst over both modes and every corner unless a
-corner is named. Release 1.2's figures are in `runs/change-1.3.rst`. The
-`lane-eco` targets named below belong to release 1.3's commit; 1.4's work
-retired them with the patch flow on 1.2's lane, and its own figures are in
-`runs/change-1.4.rst`.
+corner is named. Release 1.3's figures are beside 1.4's in
+`runs/change-1.4.rst`, and 1.2's in `runs/change-1.3.rst`.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
 | sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | release run |
-| setup | 1.0 ns; no lower than 1.2's +30.5 ps (lane), at least +37.9 ps at SS (slice) | +34.2 ps at SS | +42.0 ps at SS | +43.3 ps at SS | release run |
-| hold | 0; no lower than 1.2's +8.5 ps (lane), aim 10 ps at FF (slice) | +27.2 ps at SS, +9.9 ps at FF | +13.3 ps at FF (func and shift) | +11.6 ps at FF (func and shift) | release run |
-| flow's own timing against sign-off's | aim within 2 ps | within 0.9 ps (repair's check) | within 1.3 ps (final report), 1.5 ps (repair's check) | within 0.4 ps (final report), 1.3 ps (repair's check) | flow reports of the release run |
-| port skew at SS, func | 50 ps | 9.3 ps | 12.5 ps | 11.8 ps | release run |
-| clock slew at TT | 60 ps; 55 ps asked for the slice | 51.0 ps | 30.1 ps | 38.0 ps | release run |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.18% (8.2 mV) | 1.18% (8.2 mV) | release run |
+| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +34.2 ps at SS | +44.1 ps at SS | +40.5 ps at SS | release run |
+| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +18.9 ps at SS, +11.3 ps at FF | +12.0 ps at FF (func and shift) | +12.5 ps at FF (func and shift) | release run |
+| flow's own timing against sign-off's | aim within 2 ps | within 0.1 ps (the metal-only flow's timing of the base lane) | setup at SS 2.2 ps high in the final report (+46.3 against +44.1): the same path, `res_ready` into the results queue's count, its input delay counted from a register that arrives 2.2 ps later in sign-off's run (700.7 against 698.5 ps); hold within 0.1 ps | within 0.1 ps (final report) | flow reports of the release run |
+| port skew at SS, func | 50 ps | 9.7 ps | 19.3 ps | 18.8 ps | release run |
+| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 34.3 ps | 30.3 ps | 30.4 ps | release run |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.18% (8.3 mV) | 1.18% (8.3 mV) | release run |
 | DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
 | LVS | clean | pass | pass | pass | release run |
-| power in the workload | a rise only by the change's own cells (1.2: 39.07, 328.09 and 328.16 mW) | 39.37 mW | 330.06 mW, top's clock 5.03 mW | 330.15 mW, top's clock 5.05 mW | release run |
+| power in the workload | a rise only by the change's own cells (1.3: 39.37, 330.06 and 330.15 mW) | 39.32 mW, of which the spares 43.5 uW | 330.42 mW, top's clock 5.67 mW, top's spares 0.11 mW | 330.50 mW, top's clock 5.68 mW | release run |
 | die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release run |
 | ceded die height | at most 94% of the base's | | | 93.94% (cede of 60 rows, 16.2 um) | release run, `make ceded-checks` |
-| lane utilization, routed | 54 +/- 1% | 54.87% | | | `make lane-eco-check` |
-| lane pins and abstract | unchanged from 1.2 | size, 258 pins and 12 obstruction shapes equal | | | `make lane-eco-check` |
+| lane utilization, routed | 54 +/- 1% | 54.78% | | | `make lane-check` |
+| lane pins and abstract | equal to 1.3's | size, 258 pins and 12 obstruction shapes equal | | | `make lane-check` (`lane-lef-check`) |
+| lane netlist of record | equal to the RTL | proved equal, spares included | | | `make lane-check` (`lane-final-equivalence`) |
+| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells, 55.6 um2 (1.21%), farthest cell 24.2 um | 90 modules, 1,350 cells, 156.2 um2 (1.93%), farthest cell 23.2 um | 90 modules (22 placed again), 1.92%, farthest cell 22.2 um | `make lane-check`, flow's targets checks, `make ceded-checks` |
 | channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
 | M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check`, `make ceded-checks`, `make handoff` |
-| SLVT share | at most 32% a level | 13.1% (9.5% in 1.2) | 1.1% (placed) | 5.5% (routed) | lane's DEF, `make slice-check`, `make ceded-checks` |
+| SLVT share | at most 32% a level | 10.4% (13.1% in 1.3) | 0.9% (placed) | 4.7% (routed) | lane's DEF, `make slice-check`, `make ceded-checks` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
 | full-band occasion, lane capacity | 1,056 to 4,224 cycles | 3,850 cycles | | | lane bench, `capacity` |
-| cells against the planned size | lane 28,000, top 32,000 | 27,409 synthesized from the changed RTL, 27,966 in the patched netlist of record | 32,718 synthesized, 42,962 placed in the top (sign-off count) | 43,041 placed in the top | release run |
-| lane change | about 2% of the lane's cells | 2,514 added, 915 removed (11.2%), 0 resized, 72 moved, 3,898 nets routed again; proved equal | | | `make lane-eco-check` |
-| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 79 buffers added (7 BUFx2, 1 BUFx3, 70 HB1xp67, 1 HB2xp67), 21 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
+| cells against the planned size | lane 28,000, top 32,000 | 27,404 in the netlist of record, 31,459 placed with taps and spares | 32,888 synthesized, 44,434 placed in the top (sign-off count) | 44,616 placed in the top | release run |
+| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 182 buffers added (13 BUFx2, 3 BUFx3, 164 HB1xp67, 2 HB2xp67), 56 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
 | lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
 | shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
 | coverage | 90% lines and branches | 98.5% / 97.1% | 98.9% / 98.0% | 98.9% / 98.0% | release run |
-| mutants | 85% of 30, 70% of 20 in control; not below 1.2's | 90% / 90% (survivors 1, 10, 18, 97, 100) | 90% / 85% (survivors 11, 12, 21 (all); 104, 105, 107 (control)) | 90% / 85% (survivors 11, 12, 21 (all); 104, 105, 107 (control)) | release run |
-| scan chains | every chain shifts | 4 chains of 1,180 or 1,181 | 40 chains, 0 faults | 40 chains, 0 faults | `make signoff` |
-| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +143.7 ps at SS, hold +23.9 ps at FF at the lane boundary | setup +156.4 ps at SS, hold +23.9 ps at FF at the lane boundary | `make signoff` |
-| hand-off folders | build and read back | | built, every read-back check passed | built, every read-back check passed | `make handoff` |
-| skew in a clock region of the top | aim 40 ps at SS and FF | | 28.2 ps at SS, 43.4 ps at FF | 29.4 ps at SS, 45.2 ps at FF | clock reports of `make slice-final` and `make eco-ceded` |
-| top's clock insertion, min / mean / max | | | 684.3 / 696.5 / 712.7 ps at SS, 401.2 / 424.5 / 455.8 ps at FF | 682.8 / 697.0 / 712.7 ps at SS, 401.2 / 424.8 / 457.6 ps at FF | clock reports |
-| hold buffers in the top | aim at most 4,000 | | 1,464 | 1,530 (66 more than the base) | clock reports of `make slice-final` and `make eco-ceded` |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% (survivors 1, 10, 18, 97) | 90% / 85% (survivors 11, 12, 21 (all); 104, 105, 107 (control)) | 90% / 80% (survivors 11, 12, 21 (all); 104, 105, 107, 109 (control)) | release run |
+| scan chains | every chain shifts | 4 chains of 1,180 or 1,181; 36 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | `make signoff` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +147.4 ps at SS, hold +20.0 ps at FF at the lane boundary | setup +147.0 ps at SS, hold +20.4 ps at FF at the lane boundary | `make signoff` |
+| hand-off folders | build and read back | | built, every read-back check passed; setup +45.0 ps at SS, hold +12.0 ps at FF on the models' read-back; spare list | built, every read-back check passed; +41.7 ps, +12.5 ps; spare list | `make handoff` |
+| metal-only change flow | every check passes; each seen to fail on a bad input | rehearsal: 6 spares, 18 nets, every check passed | rehearsal: 4 spares, 11 nets, every check passed (run of its own) | | `make metal-eco-lane` in the release run; `make metal-eco-top`, `runs/metal-eco.rst` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 47.5 ps at SS, 53.9 ps at FF | 57.8 ps at SS, 57.5 ps at FF | clock reports of the release run's flow |
+| top's clock insertion, min / mean / max | | | 673.3 / 699.4 / 720.8 ps at SS, 390.2 / 425.4 / 462.4 ps at FF | 663.0 / 699.8 / 720.8 ps at SS, 384.7 / 425.7 / 465.7 ps at FF | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 1,120 | 1,283 (163 more than the base) | clock reports of the release run's flow |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
-include the lanes as their own sign-off runs give them. The lane's power rose from 39.07 to 39.37 mW on the same workload run (+0.30 mW): clock +0.12, combinational +0.11, sequential +0.07 and leakage +0.02 mW, from the change's cells and its 15% more wire; the SRAMs are unchanged. The slices count each lane at 39.37 mW, so 2.4 mW of their rise is the lanes'; the top's own power is 15.11 mW in the base revision against 15.51 in 1.2, where the clock slew fix took the top's clock from 5.38 to 5.03 mW.
+include the lanes as their own sign-off runs give them. Against 1.3, the
+lane draws 0.05 mW less (39.32 against 39.37 mW) from its new layout, of
+which the spares draw 43.5 uW, their flops' clock pins; the base slice
+draws 0.37 mW more: its eight lanes 0.40 mW less, the top's spares 0.11 mW
+and the top's clock 0.64 mW more (5.03 to 5.67 mW), for a tree that also
+reaches the 90 spare flops along the strip's north rows; how much of that
+rise the spares cause was not separated from the rest of the new tree.
 
 ## What is closed and what is open
 
-Figures here come from the release run of commit `82da187` unless another
+Figures here come from the release run of commit `09e8ecc` unless another
 run is named.
 
 Closed: the specification and interface, the bit-exact reference model, the
@@ -197,7 +205,8 @@ RTL of both levels (frozen, with the two changes named under "RTL freeze"),
 the lane and slice benches with lost first and last beats at a tap (one of
 each, and a last beat with the next first beat), the stall run and the
 closing rows in a row in the release lists, coverage and mutants at or
-above release 1.2's figures, synthesis, the outlines at 54%, pin plans,
+above release 1.3's figures but for the ceded slice's control draw (below),
+synthesis, the outlines at 54%, pin plans,
 power grids and bump arrays derived by make from each revision's
 floorplan, scan, the designed top clock tree balanced at SS and FF, routing
 and GDS of both levels with nothing outside any die, the flow's timing of
@@ -205,87 +214,80 @@ every routed layout on sign-off's parasitics, the ceded revision as an
 engineering change on the base revision's database with its own sign-off
 configuration, frozen table and checks, the hand-off folders of both
 revisions with sign-off's parasitics and their read-back, the integration
-notes, releases 1.0 (`f3c84dc`), 1.1 (`3d4dbf9`), 1.2 (`63bec8a`) and 1.3
-(`82da187`). `signoff/pending` is empty and `signoff lock` passes. Of
-release 1.3: the scorer's job store with the cases that failed on 1.2 and
-pass now; the change made on 1.2's routed lane, rebuilt equal to 1.2 first,
-with the patched netlist proved equal to the changed RTL, the netlist
-difference listed, the lane's pins and abstract unchanged and the lane's
-sign-off passing at +34.2 ps of setup and +9.9 ps of hold (1.2: +30.5 and
-+8.5); both slices rebuilt on the changed lane with every 1.2 target kept
-(setup at SS +42.0 and +43.3 ps, hold at FF +13.3 and +11.6 ps, 1,464 and
-1,530 hold buffers); the clock slew at TT at 30.1 and 38.0 ps (asked 55);
-the bench's open items with a test each; and the build record.
+notes, releases 1.0 (`f3c84dc`), 1.1 (`3d4dbf9`), 1.2 (`63bec8a`), 1.3
+(`82da187`) and 1.4 (`09e8ecc`). `signoff/pending` is empty and `signoff
+lock` passes. Of release 1.4: spare modules in the lane and both revisions
+of the top as the floorplan documents plan them, within 1 to 2% of each
+level's standard-cell area and 25 um of every cell, held by the targets
+checks and listed with their places in the hand-off folders; the lane laid
+out again from 1.3's RTL with its abstract equal to 1.3's, its routed
+netlist proved equal to the RTL and every 1.3 lane target kept (setup
++34.2 ps, hold +11.3 ps, clock slew at TT 34.3 ps, utilization 54.78%);
+both slices on that lane with every 1.3 target kept (setup at SS +44.1 and
++40.5 ps, hold at FF +12.0 and +12.5 ps, 1,120 and 1,283 hold
+buffers, clock slew at TT 30.3 and 30.4 ps); the metal-only change
+flow with both rehearsals passing every check, base layers unchanged, and
+every check seen to fail on a resized, a moved and a new cell and a
+base-layer shape; the last repair's hold cells placed by their sinks; lane
+mutant 100 caught. 1.3's open items on the lane change's size, the lane's
+clock slew, the ceded revision's hold under the repair's 12 ps margin and
+mutant 100 are closed by this work.
 
-Release 1.4 work, not yet released (runs without `--release`, see the
-section above):
+Open:
 
-- Closed there: spare modules in the lane and in both revisions of the top,
-  held by the targets checks; the lane laid out again with its abstract
-  equal to 1.3's and its sign-off passing; the metal-only change flow with
-  both rehearsals passing its layout and netlist checks, each check seen to
-  fail on a bad input; the spare lists in the hand-off folders; lane mutant
-  100 caught. These answer three of 1.3's open items below: the lane change's
-  size (the lane is no longer a change on 1.2's layout), the lane's clock
-  slew (34.3 ps at TT) and mutant 100.
-- Open there: the clean-checkout release run, and with it the build record
-  against 1.3's, the change record with release figures and the
-  integration notes' section for 1.4. The top rehearsal's DRC and LVS by the
-  sign-off command have not run (the top's DRC alone takes about 40
-  minutes, and this session's machine time went to the slices' sign-off).
-  The base slice's whole sign-off passed without `--release`
-  (SIGNOFF PASS, 30 passed, record renewed). The ceded slice's whole run
-  (without `--release`, with `--record`) fails `electrical`: the ceded
-  change's hold repair put a new hold buffer, `hold11023` (HB1xp67), 86 um
-  from the scan input it feeds (`g_tap[1].u_tap.row_data[14]`), outside the
-  crowded port band of lane 1, whose region keeps non-members out, and its
-  wire's slew at SS is 0.51 ns against 0.32. The repair's new buffers must
-  join their sinks' region group, as the spare modules do; that fix is not
-  made. The run's DRC had not finished when this work had to land, and the
-  ceded row of `runs/signoff.csv` still holds 1.3's figures. Its own checks
-  (`make ceded-checks`) all pass. Region skew in the top, aim 40 ps: 47.5 ps at SS and 53.9 ps
-  at FF in the base revision, 57.8 and 57.5 ps in the ceded one (flow's
-  clock report), against 1.3's 28.2 and 43.4 ps. Without the spare flops,
-  which are the earliest sinks of four regions, SS reads 32.6 and 32.5 ps;
-  at FF a late gated branch (`u_router`'s bus gate) decides it, and no
-  balance was tried (`runs/change-1.4.rst`, "Region skew"). A spare flop that a fix uses is off
-  the scan chains unless the fix stitches it in metal.
-
-Open (release 1.3):
-
-- The lane change adds 2,514 cells and removes 915, 11.2% of the lane,
-  against the guide of about 2%, because each endpoint whose logic changed
-  has its whole logic copied from the changed RTL's synthesis; the closing
-  row's hold feeds the tracking loop's start, so many endpoints change. 72
-  unchanged cells were shifted by one to six sites along their rows: the
-  placement repair (57) and the routed repair (15) make room for their new
-  cells and leave the unchanged ones only dont_touch, not locked
-  (`runs/lane-eco.rst`, found with `make lane-eco-moved-probe`). Locking
-  them through the repairs is left for the next change.
-- The lane's clock slew at TT rose from 32.4 to 51.0 ps (limit 60), at the
-  new flop `u_scorer.pending[8]`: two new flops hang on a leaf whose
-  buffer and other sinks lie about 50 um away, and the leaf's wire is now
-  99.7 um (`runs/change-1.3.rst`). The lane's clock skew rose from 21.9 to
-  34.0 ps and its SLVT share from 9.5% to 13.1%, both within their limits.
-- Skew in a clock region of the top misses the aim of 40 ps at FF: 43.4 ps
-  in the base revision and 45.2 ps in the ceded one (28.2 and 29.4 ps at
-  SS), after the 1.3 slew fix took 1.2's 59.9 and 60.3 ps down. 1.2's three
-  balances are in `runs/slice-clock-tree.rst`. Gates were not cloned, since
-  the slew's cause was not their spread.
-- The ceded revision's hold at FF is +11.6 ps, above the 10 ps aim but
-  under the repair's 12 ps margin: the only repair left would trade setup
-  at the results queue's count (a trade that took setup to +9.4 ps before
-  the last repair was changed in 1.3).
+- Skew in a clock region of the top misses the aim of 40 ps: 47.5 ps at SS
+  and 53.9 ps at FF in the base revision, 57.8 and 57.5 ps in the ceded one
+  (1.3: 28.2 / 43.4 and 29.4 / 45.2). The spare flops are the earliest
+  sinks of four regions at SS; without them SS reads 32.6 and 32.5 ps
+  (`runs/change-1.4.rst`, "Region skew"). At FF a late gated branch
+  (`u_router`'s bus gate) decides region 2. Why the tree reaches the north
+  rows' spares early was not traced, and no balance was tried in 1.4;
+  1.2's three attempts are in `runs/slice-clock-tree.rst`.
+- The top's clock power rose from 5.03 to 5.67 mW. 0.11 mW is the spares'
+  own; how much of the rest their 90 flops on the tree cause was not
+  separated from the new tree.
+- The base revision's final flow report reads setup at SS 2.2 ps above
+  sign-off (aim 2 ps): on the same path, sign-off counts the input delay
+  from a register 2.2 ps later.
+- The metal-only change flow's weaknesses (`runs/metal-eco.rst`,
+  "Weaknesses"): compare points that look equal after random patterns are
+  not proved when the patch is built, so a change seen only in a rare state
+  makes the patched netlist's proof fail and the flow stop; the patch
+  copies the changed netlist's gates above the cut, which may take more
+  spares than needed; a new register behind a clock gate is not handled;
+  spares are assigned greedily by distance; the sign-off command checks DRC
+  in windows (422 of the top's 2,106 in the top rehearsal); a router stop
+  on a pin without access is not retried. The top's fault run plants no
+  fault for the decks; only the lane's does.
+- A spare flop that a fix uses stays off the scan chains unless the fix
+  stitches it in metal, and a spare flop's clock is `clk_core`'s.
+- The ceded slice's control draw caught 80% of its mutants (limit 70%)
+  against 1.3's 85%: it drew a new mutant 109, which survived, where 1.3's
+  draw and the base slice's had another that the bench catches. Mutant 109
+  loads the scorer's `runner` register in every cycle instead of only in
+  the decision step. By reading the RTL, `runner` is read only in the
+  result step, which always follows the decision step by one cycle, when
+  both designs have loaded the same value, so no functional case can tell
+  them apart; sign-off did not prove it equivalent at the slice level, and
+  that reading is not a proof. No test was added for it.
 - 1.0's and 1.1's release layouts do not rebuild on this machine: the same
   commits give other hold-buffer counts and +3.1 and +6.0 ps of setup
   where their records read +37.9 and +16.7 ps (`runs/setup-loss.rst`).
   A build repeats exactly on one machine: release 1.2's lane rebuilds here
   equal to its release run, and 1.3's clean runs of `524de65` and `82da187` have
   the same digests at every stage (`runs/build-record.rst`).
+  Release 1.4's run was made on the same machine as 1.3's (CPU, cores,
+  memory, kernel, OS, kit digest and every tool's version equal). Compared
+  with 1.3's record, the first stage whose digest differs is
+  `lane.synthesis`, since 1.3's lane started from a copy of 1.2's RTL; 1.4's
+  lane synthesis has the digest of 1.3's synthesis of its own RTL (its
+  change's synthesis). Every later stage differs: 1.3's lane layout was
+  1.2's, laid out from 1.2's netlist, and 1.4's is laid out anew with its
+  spares (`runs/build-record.rst`, "Release 1.4's record").
 - The router's timer reads the reference register of an output delay late
   in a hold check, so a chip timer that does the same reads less hold at
   the status outputs than sign-off (46 ps less in 1.0's base folder;
-  not the worst path in the 1.1 to 1.3 folders).
+  not the worst path in the 1.1 to 1.3 folders; not read in 1.4's).
 - The functional timing models keep arcs on `scan_out`, which the
   functional constraints false-path, because the model writer leaves out
   exceptions with `-through` and `-to`. They are pessimistic there.
@@ -316,10 +318,9 @@ Open (release 1.3):
   rows come in PRB order); in the lane, 1 (a state read that keeps the
   scorer off the state store for one cycle), 10 (equivalent: bit 0 does
   not decide whether a number is over 2047), 18 (registers that differ only
-  during the reset), 97 (a clock gate opened more often, with the same
-  values) and 100 (a score read beside a write of the same stream, which
-  no case reaches: a better test is still missing). Mutant 10 of 1.2's
-  slice draw is killed by the stall case.
+  during the reset) and 97 (a clock gate opened more often, with the same
+  values); in the ceded slice's draw also 109 (above). Mutant 10 of 1.2's slice draw is killed by the stall case, and
+  the lane's mutant 100 by `lane/lost_groups_readback`.
 - A first row is never taken in the cycle in which its tap's clear reaches
   the lane, because the tap offers the marked beat's second row in that
   cycle. The lane bench checks a clear in the cycle on either side of a
