@@ -165,7 +165,7 @@ A beat is taken on each rising edge of ``clk_ing`` at which ``ing_valid`` is
      -
      - reserved, sent as 0
 
-A channel beat holds two rows: ``ing_data[191:96]`` is receive stream
+Bits 21:0 of a configuration beat's tag are ignored. A channel beat holds two rows: ``ing_data[191:96]`` is receive stream
 2 x pair and ``ing_data[95:0]`` is stream 2 x pair + 1. In a row, UE port
 ``p`` (0 to 3) is in bits ``24p+23:24p``, with I in the upper 12 bits and Q
 in the lower 12, both two's complement.
@@ -205,7 +205,7 @@ A packet starts with a beat whose tag has kind 1 and start 1. The header is
      - ``10`` write, ``11`` read; other values make the packet bad
    * - 29:24
      -
-     - reserved
+     - reserved, ignored
    * - 23:16
      - register
      - first register, 0 to 31
@@ -214,11 +214,11 @@ A packet starts with a beat whose tag has kind 1 and start 1. The header is
      - number of registers, 1 to 32
    * - 7:0
      -
-     - reserved
+     - reserved, ignored
 
 A packet whose length is 0, or whose first register plus length exceeds 32,
-is bad. A bad packet is dropped whole, sets the bad-packet flag and counts
-as a lost packet.
+is bad. A bad packet is dropped whole, sets the bad-packet flag (STATUS bit
+7, not bit 1) and counts as a lost packet.
 
 A write carries one 32-bit payload word a register. The first beat holds
 words 0 to 4, word ``k`` in ``ing_data[159-32k:128-32k]``. Each further beat
@@ -236,10 +236,11 @@ Rules that decide the outcome where packets meet:
   still open at a strobe has no effect at that strobe. Two complete writes
   of one register before a strobe: the later one is committed.
 - A packet is complete when its last beat reaches the parser. The parser
-  sees a beat about 10 ns after it was taken at the port; a strobe in that
+  sees a beat at most 10 ns after it was taken at the port; a strobe in that
   time may find the packet not yet complete.
 - A beat of kind 1 with start 0 while no packet is open is dropped and sets
-  the bad-packet flag. A start beat while a packet is open ends the open
+  the bad-packet flag, and is not counted. The continuation beats of a bad
+  packet are such beats. A start beat while a packet is open ends the open
   packet as lost (counted, nothing of it is kept) and begins the new one.
 - Writes to read-only registers (ID, STATUS, the counters) are ignored.
 - A read returns committed values, never shadows, staged words or pending
@@ -251,12 +252,16 @@ Rules that decide the outcome where packets meet:
 - A read of ``L`` words needs ``L`` free entries in the 32-word readback
   buffer. If they are not free, the whole read is dropped, counted and
   flagged. Nothing of it is returned.
+- Channel beats may come between a packet's beats, and the packet stays
+  open.
+- Reads are answered in the order in which they are parsed.
 - Configuration beats never change channel processing until a strobe.
 
 Registers
 ---------
 
-All registers are 32 bits. Unused bits read 0.
+All registers are 32 bits. Unused bits read 0. ``kp``, ``ks``, ``kr`` and
+``w`` are unsigned.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +351,8 @@ Counters saturate at 0xFFFF. Counters and flags are cleared only by the core
 reset.
 
 In MAPn, UE ``4n + i`` uses byte ``i`` (bits ``8i+7:8i``): bit 7 valid,
-bits 6:4 slot (0 to 6), bit 3 reserved, bits 2:0 lane. An entry with slot 7
+bits 6:4 slot (0 to 6), bit 3 reserved (not stored, reads 0), bits 2:0
+lane. An entry with slot 7
 is taken as not valid.
 
 .. list-table:: STATUS flags
@@ -394,7 +400,9 @@ next occasion.
   beat whose lane is occupied by another UE is dropped and counted as a
   conflict, and the rest of its occasion is dropped as unmapped.
 - A first beat of a UE that already has an open occasion closes the old
-  occasion and opens the new one. The old occasion gives no result. Its lane
+  occasion and opens the new one. The old occasion is closed even when the
+  new first beat is dropped as unmapped or as a conflict. The old occasion
+  gives no result. Its lane
   abandons it when that lane next receives a first row, and counts it then
   as a dropped result.
 
@@ -445,11 +453,12 @@ pace, and the beats that then find it full are dropped as above. Release
 1.2's lane could lose a group's score, or its result, once seven or more
 closing beats came in a row with the beats between them lost.
 
-A lane starts at most three rows in any 11 cycles, and its tap and row FIFO
+A lane starts at most three rows in any 11 cycles (10 with
+``PORTS_PER_CYCLE`` = 4), and its tap and row FIFO
 hold 12 rows. A burst of ``B`` beats that reaches an idle lane over ``T``
 ns at the port therefore loses at least ``B - ceil((12 + 3 ceil((T + 3) /
-11)) / 2)`` beats, where 3 ns covers the spread of arrival times through the
-ingress buffer. It loses at most ``B - 2``, because the empty tap takes the
+11)) / 2)`` beats (10 in place of 11 with ``PORTS_PER_CYCLE`` = 4), where
+3 ns covers the spread of arrival times through the ingress buffer. It loses at most ``B - 2``, because the empty tap takes the
 first two. For example, 48 beats in consecutive ingress cycles (63.7 ns)
 lose 31 to 46 beats.
 
@@ -475,9 +484,9 @@ A word is transferred on each rising edge of ``clk_core`` at which
    * - 62:57
      - UE
    * - 56:53
-     - chosen precoder (TPMI 0 to 15)
+     - chosen precoder, the specification's index ``i`` (0 to 15)
    * - 52:49
-     - runner-up precoder
+     - runner-up precoder, index ``i``
    * - 48:37
      - chosen precoder's smoothed score, bits 26:15
    * - 36:25
@@ -488,6 +497,14 @@ A word is transferred on each rising edge of ``clk_core`` at which
      - tracked slope, bits 15:4
    * - 0
      - first: the slot had no history at this occasion
+
+The precoder fields carry the specification's index ``i`` ("Scorer"), the
+vector ``[1, u, v, v u]`` with ``u = j^(i mod 4)`` and ``v = j^(i div 4)``.
+TS 38.211, Table 6.3.1.5-3 (one layer, four antenna ports, transform
+precoding disabled), numbers the same vectors as TPMI ``12 + 4 (i mod 4) +
+i div 4``. Index 0 to 3 are TPMI 12, 16, 20 and 24, index 4 is TPMI 13, and
+index 15 is TPMI 27. The table's TPMI 0 to 11 are other precoders, which the
+slice does not score.
 
 .. list-table:: Readback (bit 63 = 1)
    :header-rows: 1
@@ -502,7 +519,9 @@ A word is transferred on each rising edge of ``clk_core`` at which
      - committed value
 
 One result leaves for each occasion that reaches its last beat, unless the
-lane had to drop it. Results of one UE leave in the order of its occasions.
+lane had to drop it. A lane drops a result only when its previous result
+has not yet left the lane. With whole occasions this needs ``res_ready``
+low. Results of one UE leave in the order of its occasions.
 Results of different lanes, and results against readback words, have no
 fixed order. The words of one read leave in address order.
 
@@ -511,20 +530,30 @@ Resets
 
 Both resets are asynchronous at the pins and active low. Each must be held
 low for at least 40 ns. Either reset may be asserted at any time,
-alone or with the other.
+alone or with the other. Both clocks must run at their stated frequencies
+while either reset is low. Each pin passes a three-flop synchronizer in its
+own clock domain before it acts, so the rules below hold from a few cycles
+after the pin falls, as each item gives.
 
 - While ``rst_core_n`` is low, ``res_valid`` is 0, ``stat_flags`` and
   ``stat_lane_busy`` are 0, ``res_ready`` is ignored and no beat is taken.
-  Committed configuration returns to the reset values, the map to all
-  invalid, and every slot loses its history. After ``rst_core_n`` rises, the
-  first beat can be taken 100 ns later at the latest.
-- While ``rst_ing_n`` is low, no beat is taken. At its assertion the core
-  side flushes the stream: a packet in progress is counted as lost, every
-  open occasion is closed, and each lane abandons its open occasion without
-  a result and without changing the slot's history. Committed
-  configuration, the map, counters and results already queued are kept.
-  After ``rst_ing_n`` rises, the first beat can be taken 100 ns later at the
-  latest.
+  The outputs clear three to four ``clk_core`` cycles after the pin falls,
+  and a word can still be taken until then. Beats stop being taken three to
+  four ``clk_ing`` cycles after that, once the ingress side sees the reset,
+  and the beats taken in the meantime are discarded. Committed configuration
+  returns to the reset values, the map to all invalid, pending writes are
+  discarded, and every slot loses its history. After ``rst_core_n`` rises,
+  the first beat can be taken 100 ns later at the latest.
+- While ``rst_ing_n`` is low, no beat is taken from the third or fourth
+  ``clk_ing`` edge after the pin falls. A beat taken at the first edge can
+  still be processed, and if it completes a write, that write stays
+  pending. At its assertion the core side flushes the stream: a packet in
+  progress is counted as lost, every open occasion is closed, and each lane
+  abandons its open occasion without a result and without writing its state
+  word or scores. Groups that it has already closed stay written.
+  Committed configuration, the map, complete pending writes, counters and
+  results already queued are kept. After ``rst_ing_n`` rises, the first
+  beat can be taken 100 ns later at the latest.
 
 A beat presented before that time may be lost. SRAM contents are never
 reset and never read before being written for a slot.

@@ -337,7 +337,7 @@ Occasion start
 
 At the first row of an occasion, accepted at ``row_ready``, the lane
 latches ``kp``, ``ks``, ``kr``, ``w`` and the hysteresis, the UE, and its
-12-bit symbol count ``n`` (strobes since reset, modulo 4096). A slot whose
+12-bit symbol count ``n`` (strobes since the core reset, modulo 4096). A slot whose
 clear pulse has come since its previous occasion start is made not valid.
 The occasion is "new" if the slot is not valid, else "continuing".
 
@@ -414,7 +414,7 @@ phase ``u = j^(i mod 4)`` and cross-polarization co-phase
 the other. For each written group, and each stream ``s``:
 ``x = c'0 + u c'1 + v (c'2 + u c'3)``, and the group adds
 ``|x|^2 = xI^2 + xQ^2`` to each precoder's occasion sum. The sums are 28
-bits and are cleared at the occasion start.
+bits, wrap modulo 2^28 and are cleared at the occasion start.
 
 At the end of the occasion, after its last row:
 
