@@ -230,6 +230,20 @@ foreach net {VDD VSS} {
   verdict $ok grid_$net [expr {$ok ? "every shape joined" : $message}]
 }
 
+# threshold mix, against the specification's limit of 32% SLVT at each level
+set cells 0
+set super_low 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr super_low
+  }
+}
+set share [expr {$cells ? 100.0 * $super_low / $cells : 0.0}]
+verdict [expr {$cells > 0 && $share <= 32.0}] cells/slvt [format "%d of %d cells SLVT, %.1f%%, limit 32%%" $super_low $cells $share]
+
 # scan: every flop a scan flop, exactly four chains from scan_in to scan_out, balanced
 # Loads of a net through buffers and inverters, each with the number of inversions on its way
 proc through_buffers {net {inverted 0}} {
