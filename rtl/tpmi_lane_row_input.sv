@@ -1,4 +1,7 @@
-// Row FIFO behind row_ready, with the configuration snapshot taken at an occasion's first row
+// Row FIFO behind row_ready. Every entry keeps the configuration, symbol count and UE seen when its row
+// was taken, and the head's copy is what the occasion loads at a first row. Several first rows can wait in
+// the FIFO behind an occasion that waits for the scorer, so a single snapshot would give the head the values
+// of a later first row.
 module tpmi_lane_row_input (
   input  logic         clk,
   input  logic         reset_n,
@@ -31,7 +34,7 @@ module tpmi_lane_row_input (
   output logic [95:0]  data_row,
   input  logic         data_pop,
 
-  // snapshot at the latest first row
+  // snapshot of the head row, taken with it
   output logic [47:0]  start_cfg,
   output logic [11:0]  start_symbol,
   output logic [5:0]   start_ue
@@ -43,6 +46,9 @@ module tpmi_lane_row_input (
   logic [DEPTH-1:0] entry_capture;
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] entry_clear;
+  logic [DEPTH-1:0] snapshot_capture;
+  logic [DEPTH-1:0] snapshot_clk;
+  logic [65:0]  snapshot [DEPTH];
   logic [3:0]   write_pointer;
   logic [3:0]   start_pointer;
   logic [3:0]   data_pointer;
@@ -171,13 +177,26 @@ module tpmi_lane_row_input (
       entry_clear[write_pointer[2:0]] <= |((clear_pending | clear_pulse) & slot_mask);
   end
 
-  // snapshot
-  always_ff @(posedge clk) begin
-    if (take_first) begin
-      start_cfg <= cfg_word;
-      start_symbol <= symbol_count;
-      start_ue <= port_ue;
-    end
+  // Snapshots are written only for first rows, in the cycle after the take, like the clear bit above.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_snapshot
+    logic [65:0] stored;
+
+    assign snapshot_capture[i] = take_first && write_pointer[2:0] == 3'(i);
+
+    tpmi_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (snapshot_capture[i]),
+      .rst_n    (reset_n),
+      .scan_en  (scan_en),
+      .gated_clk(snapshot_clk[i])
+    );
+
+    always_ff @(posedge snapshot_clk[i])
+      stored <= {cfg_word, symbol_count, port_ue};
+
+    assign snapshot[i] = stored;
   end
+
+  assign {start_cfg, start_symbol, start_ue} = snapshot[start_pointer[2:0]];
 
 endmodule
