@@ -393,20 +393,23 @@ def lane_basic_clears():
 
 
 def lane_series():
-    """basic_clears, then config_midway after its own reset, in one run. The
-    design's bench list holds twelve runs, and config_midway with rows back
-    to back (no pauses) had lost its place there, although only it takes a
-    next occasion's first row with a new configuration while an occasion
-    still runs. The reset returns the lane to its state after power-up but
-    for the channel and state stores, which the second part's new slot never
-    reads, so each part must give its own words again."""
-    first = lane_basic_clears()
-    second = lane_config_midway()
+    """basic_clears, config_midway and held_starts, each after its own
+    reset, in one run. The design's bench list holds twelve runs.
+    config_midway with rows back to back (no pauses) had lost its place
+    there, although only it takes a next occasion's first row with a new
+    configuration while an occasion still runs, and held_starts checks the
+    results of first rows taken while another waits in the row FIFO. The
+    reset returns the lane to its state after power-up but for the channel
+    and state stores, which no part reads before it has written them, so
+    each part must give its own words again."""
+    parts = [lane_basic_clears(), lane_config_midway(), lane_held_starts()]
     case = LaneCase("series")
-    case.records = first.records[:-1]
-    case.drain()
-    case.records += second.records
-    if case.expect() != first.expect() + second.expect():
+    for part in parts:
+        if case.records:
+            case.records.pop()
+            case.drain()
+        case.records += part.records
+    if case.expect() != [word for part in parts for word in part.expect()]:
         raise ValueError("lane/series does not repeat the words of its parts")
     return case
 
@@ -1058,6 +1061,87 @@ def lane_closing_burst():
     return case
 
 
+# First rows that wait behind a held occasion
+
+# The first beat and the closing beats of groups 0 and 32. The two-beat
+# occasion right behind it ends only once the scorer has finished this one,
+# so the first row of the next two-beat occasion waits at the head of the
+# row FIFO while the first row of the one after it is taken.
+WAITING_BEATS = [0, closing_beat(0), BEATS - 1]
+HELD_UES = {0: 10, 1: 20, 2: 30, 3: 40}
+
+
+def held_starts(case, slots, changes=None):
+    """Slot 0's waiting occasion, then two-beat occasions of the given
+    slots, each first beat right after the last beat before it. changes maps
+    the number of one of them to a step taken after its first beat."""
+    changes = changes or {}
+    send_beats(case, case.rows(HELD_UES[0], 0, FULL_BAND), WAITING_BEATS,
+               first_gap=LANE_BURST_SETTLE_CYCLES)
+    for number, slot in enumerate(slots):
+        rows = case.rows(HELD_UES[slot], slot, FULL_BAND)
+        send_beats(case, rows, [0], first_gap=0)
+        if number in changes:
+            changes[number]()
+        send_beats(case, rows, [BEATS - 1])
+
+
+def changes_after(case):
+    case.configure(model.Config(40, 12, 96, 160, 0x20))
+    for _ in range(3):
+        case.strobe()
+    case.clear(1 << 2)
+
+
+def lane_held_starts():
+    case = LaneCase("held_starts")
+    case.start()
+
+    # new slots, a different UE each
+    held_starts(case, [1, 2, 3])
+
+    # The two-beat occasions wrote only group 32, so the slots start new
+    # again. Their first occasions then write groups 0 to 5 and 32, and the
+    # second ones give them a phase rate, so that the symbol count at a
+    # start moves the predicted phase.
+    case.clear(0xF)
+    for _ in range(2):
+        for slot, ue in HELD_UES.items():
+            case.strobe()
+            case.occasion(ue, slot, SHORT_BAND, gap=0,
+                          first_gap=LANE_BURST_SETTLE_CYCLES)
+
+    # continuing slots, one of them twice in the FIFO
+    held_starts(case, [1, 2, 1, 3])
+
+    # A new configuration, three strobes and a clear of slot 2 after slot
+    # 2's first row, while that row waits behind slot 1's occasion. They
+    # apply from slot 3's occasion on, and the clear only to slot 2's next
+    # occasion.
+    held_starts(case, [1, 2, 3, 2], changes={1: lambda: changes_after(case)})
+    case.end()
+    return case
+
+
+def slice_held_starts():
+    case = SliceCase("held_starts")
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({0: (3, 0), 1: (3, 1), 2: (3, 2)}))
+    case.strobe(700 * NS)
+
+    # UE 0's occasion of three beats, then two-beat occasions of UE 1 and
+    # UE 2, each first beat in the ingress cycle after the last beat before
+    # it. UE 2's first row is taken while UE 1's still waits in lane 3's row
+    # FIFO behind the end of UE 0's occasion. Nothing is lost, and every
+    # result must keep its own UE.
+    done = case.occasion(0, 1000 * NS, indices=WAITING_BEATS)
+    for ue in (1, 2):
+        done = case.occasion(ue, done, indices=[0, BEATS - 1])
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 # When UE 27 follows itself, each of its closing rows for a group that the
 # scorer has still to read back from the first occasion waits for that read,
 # and the scorer takes that group next. Once the second occasion has caught
@@ -1276,11 +1360,13 @@ def slice_series():
 
 
 def slice_backlog_groups():
-    """backlog, then lost_groups after a core reset, in one run. The
-    design's list holds twelve runs and lost_groups had no place in it, so a
-    release, which runs the list alone, never sent the closing rows in a
-    row at the slice's ports."""
-    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups()])
+    """backlog, lost_groups and held_starts, each after a core reset, in one
+    run. The design's list holds twelve runs and neither of the later two
+    had a place in it, so a release, which runs the list alone, would never
+    send the closing rows in a row or two first rows into one lane's row
+    FIFO at the slice's ports."""
+    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups(),
+                                          slice_held_starts()])
 
 
 # Score reads across the filter's writes
@@ -1353,6 +1439,10 @@ SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
 
 # the scorer's reads across the filter's writes
 LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
+
+# first rows that wait behind an occasion held for the scorer
+LANE_CASES += [lane_held_starts]
+SLICE_CASES += [slice_held_starts]
 
 
 def lane_cycles(records):
