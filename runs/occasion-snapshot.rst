@@ -43,8 +43,10 @@ changed, and the lane's ports are as before.
      - flop to flop
      - 8-to-1 select on the start pointer, then the occasion's load enable
 
-So the lane gains 462 flops and 8 clock gates. These figures are counted
-from the RTL; no synthesis was run for this change.
+So the lane gains 462 flops and 8 clock gates. The flops were counted on
+Yosys's elaboration of the row FIFO alone (``proc; flatten; stat``), which
+gives eight 66-bit registers where release 1.4 had registers of 48, 12 and
+6 bits. No synthesis was run for this change.
 
 Cases
 -----
@@ -92,7 +94,11 @@ slice run gave UE 1's result labelled UE 2 and then UE 2's own word::
     ERROR 71953410 ps: 94 of 96 expected words matched, 0 results dropped
     BENCH FAIL (3 errors)
 
-STATUS and every counter read 0 in that run, as expected. On the mended RTL
+The four-state simulator ran ``+case=held_starts`` alone at lane level
+through ``bench.py --sim poppy`` and gave the same 8 wrong words on release
+1.4's RTL, and a pass on the mended RTL.
+
+STATUS and every counter read 0 in the slice run, as expected. On the mended RTL
 both runs pass (``case series: 31 of 31 results, 0 drops, 44417 cycles``
 and ``96 words received, 8027 channel beats``).
 
@@ -157,6 +163,6 @@ Not checked
 -----------
 
 No synthesis, timing or equivalence run was made for this change, so the
-flop count above is read from the RTL and the added select's slack is not
-measured. The four-state check (``tools/sim/four_state.py``) passes on the
+flop count above comes from elaboration and the added select's slack is
+not measured. The four-state check (``tools/sim/four_state.py``) passes on the
 mended RTL for both levels.
