@@ -1,7 +1,7 @@
-// Row FIFO behind row_ready. Every entry keeps the configuration, symbol count and UE seen when its row
-// was taken, and the head's copy is what the occasion loads at a first row. Several first rows can wait in
-// the FIFO behind an occasion that waits for the scorer, so a single snapshot would give the head the values
-// of a later first row.
+// Row FIFO behind row_ready. Every first row keeps the configuration, symbol count and UE seen when it
+// was taken, beside its entry, and the head's copy is what the occasion loads at a first row. Several
+// first rows can wait in the FIFO behind an occasion that waits for the scorer, so a single snapshot
+// would give the head the values of a later first row.
 module tpmi_lane_row_input (
   input  logic         clk,
   input  logic         reset_n,
@@ -46,9 +46,9 @@ module tpmi_lane_row_input (
   logic [DEPTH-1:0] entry_capture;
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] entry_clear;
-  logic [DEPTH-1:0] snapshot_capture;
-  logic [DEPTH-1:0] snapshot_clk;
-  logic [65:0]  snapshot [DEPTH];
+  logic [DEPTH/2-1:0] snapshot_capture;
+  logic [DEPTH/2-1:0] snapshot_clk;
+  logic [65:0]  snapshot [DEPTH/2];
   logic [3:0]   write_pointer;
   logic [3:0]   start_pointer;
   logic [3:0]   data_pointer;
@@ -178,10 +178,12 @@ module tpmi_lane_row_input (
   end
 
   // Snapshots are written only for first rows, in the cycle after the take, like the clear bit above.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_snapshot
+  // A first row is always followed by the second row of its beat, so two first rows never share a pair
+  // of entries and one snapshot a pair serves.
+  for (genvar i = 0; i < DEPTH / 2; i++) begin : g_snapshot
     logic [65:0] stored;
 
-    assign snapshot_capture[i] = take_first && write_pointer[2:0] == 3'(i);
+    assign snapshot_capture[i] = take_first && write_pointer[2:1] == 2'(i);
 
     tpmi_clock_gate u_gate (
       .clk      (clk),
@@ -197,6 +199,6 @@ module tpmi_lane_row_input (
     assign snapshot[i] = stored;
   end
 
-  assign {start_cfg, start_symbol, start_ue} = snapshot[start_pointer[2:0]];
+  assign {start_cfg, start_symbol, start_ue} = snapshot[start_pointer[2:1]];
 
 endmodule
