@@ -78,6 +78,7 @@ module tpmi_lane
   logic         end_busy;
   logic         write_unsafe;
   logic         closing_next;
+  logic         group_writing;
   logic [2:0]   end_slot;
   logic [5:0]   end_ue;
   logic         end_new;
@@ -240,7 +241,12 @@ module tpmi_lane
 
   // A closing row would overwrite a group of the same slot that the scorer has yet to read back.
   assign closing_next = occasion_allows && head_stream == 2'd3 && head_prb[2:0] == 3'd7;
-  assign head_allowed = occasion_allows && !(closing_next && write_unsafe);
+
+  // A row of the group that the filter is writing waits until the last stream is written and the job pushed.
+  // Only an occasion joined by lost beats has such rows, and they must read the new value back, and a
+  // second closing row must not write before the scorer has the first write's job.
+  assign group_writing = !blend_idle && head_prb[8:3] == group_index;
+  assign head_allowed = occasion_allows && !(closing_next && write_unsafe) && !group_writing;
 
   // tracking loop
   tpmi_lane_tracker u_tracker (
@@ -291,6 +297,7 @@ module tpmi_lane
     .prefetch_hold   (prefetch_hold),
     .write_request   (write_request),
     .write_addr      (write_addr),
+    .write_group     (group_index),
     .score_request   (score_request),
     .score_stream    (score_stream),
     .score_addr      (score_addr),

@@ -1,7 +1,8 @@
 // Channel store ports and the per-stream reference registers. Each of the four stores is read into its
 // reference register when a row of a new group arrives on its stream, written by the filter after a group
 // closes, and read back for the scorer in cycles that neither needs. A read that meets a filter write on its
-// port goes one cycle later, which the reference register still absorbs.
+// port goes one cycle later, which the reference register still absorbs. A filter write to the group that a
+// reference register holds marks it stale, so that a later row of that group reads the written value.
 module tpmi_lane_channel (
   input  logic         clk,
   input  logic         reset_n,
@@ -25,6 +26,7 @@ module tpmi_lane_channel (
   // filter writes
   input  logic [3:0]   write_request,
   input  logic [7:0]   write_addr,
+  input  logic [5:0]   write_group,
 
   // scorer read-back
   input  logic         score_request,
@@ -47,6 +49,7 @@ module tpmi_lane_channel (
   logic [3:0] primary;
   logic [3:0] prefetch_need;
   logic [3:0] prefetch;
+  logic [3:0] stale;
   logic [3:0] ref_read;
   logic [3:0] score_read;
   logic [3:0] retry;
@@ -68,6 +71,7 @@ module tpmi_lane_channel (
     assign prefetch_need[s] = s < 3 && head_closing && !new_slot
                               && !(loaded_valid[s] && loaded_group[s] == head_group);
     assign prefetch[s] = prefetch_need[s] && prefetch_safe[s] && !retry[s];
+    assign stale[s] = write_request[s] && loaded_group[s] == write_group;
     assign ref_read[s] = !write_request[s] && (retry[s] || primary[s] || prefetch[s]);
     assign score_read[s] = score_request && score_stream == 2'(s) && !write_request[s]
                            && !retry[s] && !primary[s] && !prefetch[s];
@@ -114,6 +118,8 @@ module tpmi_lane_channel (
         loaded_valid[s] <= 1'b0;
       else if (primary[s] || prefetch[s])
         loaded_valid[s] <= 1'b1;
+      else if (stale[s])
+        loaded_valid[s] <= 1'b0;
       if (primary[s])
         loaded_group[s] <= row_group;
       else if (prefetch[s])
