@@ -1321,18 +1321,69 @@ def lane_readback_sweep():
     return case
 
 
+# Occasions joined by lost beats
+
+# A continuing occasion sends its beats up to the closing beat of group g and
+# loses the rest, its last beat among them. The UE's next occasion loses its
+# first beat and starts again 0 to 5 beats before that closing beat (the
+# pair-1 beat of PRB 8g + 7 down to the pair-0 beat of PRB 8g + 5), so the
+# lane takes it as the rest of the first and closes group g twice, a few
+# rows apart. The rows of group g between the two closes must correlate
+# against the first write, the second write must blend into it, and the
+# scorer must read the first write back before the second. Every occasion
+# keeps only groups 0, 1 and 30 to 32, so that the case fits beside the
+# others in one run, and the slot's first occasion writes all of them.
+JOINED_BAND = list(range(16)) + list(range(240, model.PRBS))
+JOINED_CUTS = range(6)
+JOINED_SLOTS = ((23, 2, 0), (58, 5, 31))
+JOINED_CONFIG = model.Config(16, 4, 32, 255, 0x100)
+
+
+def joined_rows(case, ue, slot, group, cut):
+    """Rows of the first occasion up to group's closing beat, then those of
+    the next occasion from cut beats before that beat to its last."""
+    closing = JOINED_BAND.index(8 * group + 7) * 2 + 1
+    first = case.rows(ue, slot, JOINED_BAND)[:2 * closing + 2]
+    second = case.rows(ue, slot, JOINED_BAND)[2 * (closing - cut):]
+    return first + second
+
+
+def lane_joined_groups():
+    case = LaneCase("joined_groups")
+    case.start(JOINED_CONFIG)
+    for ue, slot, group in JOINED_SLOTS:
+        case.occasion(ue, slot, JOINED_BAND, gap=0)
+
+    # at the upstream pace, then once more with the closest cut at the rate
+    # that row_ready allows
+    for cut in JOINED_CUTS:
+        for ue, slot, group in JOINED_SLOTS:
+            rows = joined_rows(case, ue, slot, group, cut)
+            send_beats(case, rows, range(len(rows) // 2))
+    for ue, slot, group in JOINED_SLOTS:
+        case.send(joined_rows(case, ue, slot, group, 0), 0)
+    for ue, slot, group in JOINED_SLOTS:
+        case.occasion(ue, slot, JOINED_BAND, gap=0)
+    case.end()
+    return case
+
+
 def lane_lost_groups_readback():
-    """lost_groups, then readback_sweep after its own reset, in one run, in
-    the place of lost_groups in the design's list of twelve runs. The reset
-    leaves only the channel and state stores, which the sweep's new slots
-    never read, so each part must give its own words again."""
-    first = lane_lost_groups()
-    second = lane_readback_sweep()
+    """lost_groups, then readback_sweep and joined_groups, each after its own
+    reset, in one run, in the place of lost_groups in the design's list of
+    twelve runs. The reset leaves only the channel and state stores, which
+    the later parts' new slots never read, so each part must give its own
+    words again."""
+    parts = [lane_lost_groups(), lane_readback_sweep(), lane_joined_groups()]
     case = LaneCase("lost_groups_readback")
-    case.records = first.records[:-1]
-    case.drain()
-    case.records += second.records
-    if case.expect() != first.expect() + second.expect():
+    expected = []
+    for part in parts:
+        if case.records:
+            case.drain()
+        case.records += part.records[:-1]
+        expected += part.expect()
+    case.records.append(parts[-1].records[-1])
+    if case.expect() != expected:
         raise ValueError("lane/lost_groups_readback does not repeat the words"
                          " of its parts")
     return case
@@ -1353,6 +1404,9 @@ SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
 
 # the scorer's reads across the filter's writes
 LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
+
+# groups closed twice in an occasion joined by lost beats
+LANE_CASES += [lane_joined_groups]
 
 
 def lane_cycles(records):
