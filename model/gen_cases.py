@@ -1275,6 +1275,39 @@ def slice_series():
                                   slice_resets(), slice_retries()])
 
 
+# At the slice, UE 23's joined occasions close group 10 twice (channel store
+# address 76 of lane 2) and UE 58's close group 29 twice, over the full band
+# at the upstream pace. Upstream never sends the lost beats, so nothing is
+# dropped or cleared in the slice, and both slots continue throughout.
+SLICE_JOINED = ((23, 2, 2, 10), (58, 5, 5, 29))
+
+
+def slice_joined_groups():
+    case = SliceCase("joined_groups")
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({ue: (lane, slot)
+                              for ue, lane, slot, group in SLICE_JOINED}))
+    case.write(310 * NS, model.REG_FILTER_WEIGHT, [255])
+    case.strobe(700 * NS)
+
+    start = 1000 * NS
+    for ue, lane, slot, group in SLICE_JOINED:
+        done = case.occasion(ue, start)
+    for cut in JOINED_CUTS:
+        start = done + 300 * NS
+        for ue, lane, slot, group in SLICE_JOINED:
+            closing = closing_beat(group)
+            case.occasion(ue, start, indices=range(closing + 1))
+            done = case.occasion(ue, start,
+                                 indices=range(closing - cut, BEATS))
+    start = done + 300 * NS
+    for ue, lane, slot, group in SLICE_JOINED:
+        done = case.occasion(ue, start)
+    done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 def slice_backlog_groups():
     """backlog, then lost_groups after a core reset, in one run. The
     design's list holds twelve runs and lost_groups had no place in it, so a
@@ -1407,6 +1440,7 @@ LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
 
 # groups closed twice in an occasion joined by lost beats
 LANE_CASES += [lane_joined_groups]
+SLICE_CASES += [slice_joined_groups]
 
 
 def lane_cycles(records):
