@@ -1309,11 +1309,13 @@ def slice_joined_groups():
 
 
 def slice_backlog_groups():
-    """backlog, then lost_groups after a core reset, in one run. The
-    design's list holds twelve runs and lost_groups had no place in it, so a
-    release, which runs the list alone, never sent the closing rows in a
-    row at the slice's ports."""
-    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups()])
+    """backlog, then lost_groups and joined_groups, each after a core reset,
+    in one run. The design's list holds twelve runs and neither later part
+    had a place in it, so a release, which runs the list alone, never sent
+    the closing rows in a row or the joined occasions at the slice's
+    ports."""
+    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups(),
+                                          slice_joined_groups()])
 
 
 # Score reads across the filter's writes
