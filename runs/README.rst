@@ -508,4 +508,5 @@ run, and the release lists' mutants), ``change-1.3.rst`` (release 1.3's
 engineering change record), ``lane-mutant-100.rst`` (the case that catches
 the lane's mutant 100), ``spare-cells.rst``, ``metal-eco.rst`` and
 ``change-1.4.rst`` (release 1.4's spare cells, metal-only change flow and
-change record). ``signoff.csv`` holds the recorded sign-off figures.
+change record), ``joined-groups.rst`` (groups closed twice in an occasion
+joined by lost beats). ``signoff.csv`` holds the recorded sign-off figures.
