@@ -242,9 +242,9 @@ module tpmi_lane
   // A closing row would overwrite a group of the same slot that the scorer has yet to read back.
   assign closing_next = occasion_allows && head_stream == 2'd3 && head_prb[2:0] == 3'd7;
 
-  // A row of the group that the filter is writing waits until the last stream is written and the job pushed.
-  // Only an occasion joined by lost beats has such rows, and they must read the new value back, and a
-  // second closing row must not write before the scorer has the first write's job.
+  // A row of the group that the filter is writing waits until the filter is idle. Only an occasion joined by
+  // lost beats has such rows. They must read the written group back, and a second closing row must not
+  // write before the first write's job is pending at the scorer.
   assign group_writing = !blend_idle && head_prb[8:3] == group_index;
   assign head_allowed = occasion_allows && !(closing_next && write_unsafe) && !group_writing;
 
