@@ -46,6 +46,13 @@ that group and stream reads the store again, and a second closing row
 prefetches streams 0 to 2 as it does for a group that had no other row.
 Both reads come after the write.
 
+A scratch copy that counted these waits, never committed, saw 14 in the
+lane's list, all in the joined part of ``lost_groups_readback``, the
+longest 8 cycles, and 6 on each of lanes 2 and 5 in the slice's
+``backlog_groups``, the longest 4 cycles at the upstream pace. No other run
+of the lane's list, nor the slice's ``workload``, ``sparse`` or
+``lost_pair``, waited this way.
+
 No flop was added. The logic is a 6-bit compare of the head row's group (a
 flop) with the filter's group register, beside the existing
 ``write_unsafe`` term of ``head_allowed``, and a 6-bit compare a stream of
