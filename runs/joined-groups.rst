@@ -139,7 +139,10 @@ Lists and checks
      -
      - 12 of 12
 
-The lock check fails until the locked copy of ``slice/backlog_groups`` is
-renewed from this change. Slice coverage and mutants, gate-level
+The lock check covers every locked file at each level, so from the change
+that puts ``slice/joined_groups`` into ``backlog_groups`` it fails at the
+lane as well (``2 of 60 locked files are missing or changed``), with only
+those two files named, until their locked copies are renewed. Before that
+change the lane's lock passed. Slice coverage and mutants, gate-level
 simulation, synthesis, equivalence and layout were not run on the mended
 RTL, so its cell count and timing are not measured here.
