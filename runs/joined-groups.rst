@@ -8,8 +8,7 @@ of group ``g`` (pair 1 of PRB ``8g + 7``) and the next one starts a few
 beats before it, the lane closes group ``g``, takes more rows of it and
 closes it again a few rows later. By the reference model those rows
 correlate against the group's first write, and the second write blends
-into it. Release 1.4's lane gave other words whenever the second part
-started less than 16 beats before the cut.
+into it. Release 1.4's lane gave other words for such occasions.
 
 Cause
 -----
@@ -28,7 +27,7 @@ Two faults met in such an occasion.
   the push cycle found neither and wrote the group before the scorer had
   read the first write back. A scratch copy of release 1.4's lane that
   printed such starts saw one in the lane case below (group 31 of slot 5,
-  cut 0), and rows of the group starting during its blend in every join.
+  cut 0), and rows of the group that started during its blend in the joins.
 
 Fix
 ---
@@ -39,9 +38,8 @@ cycles (``group_writing`` in ``tpmi_lane.sv``, held off ``head_allowed``).
 The filter writes stream ``s`` of the group 5 + s cycles after the closing
 row starts and pushes the job with the write of stream 3 at cycle 8, so the
 row starts at cycle 9 or later, when the job is pending and
-``write_unsafe`` takes over. Each filter write
-to the group that a reference register holds also clears its
-``loaded_valid`` (``stale`` in ``tpmi_lane_channel.sv``), so the next row of
+``write_unsafe`` takes over. Each filter write to the group that a
+reference register holds also clears its ``loaded_valid`` (``stale`` in ``tpmi_lane_channel.sv``), so the next row of
 that group and stream reads the store again, and a second closing row
 prefetches streams 0 to 2 as it does for a group that had no other row.
 Both reads come after the write.
@@ -55,8 +53,8 @@ of the lane's list, nor the slice's ``workload``, ``sparse`` or
 
 No flop was added. The logic is a 6-bit compare of the head row's group (a
 flop) with the filter's group register, beside the existing
-``write_unsafe`` term of ``head_allowed``, and a 6-bit compare a stream of
-two flops into ``loaded_valid``. Full-band occasions never have a row of a
+``write_unsafe`` term of ``head_allowed``, and for each stream a 6-bit
+compare of two flops into ``loaded_valid``. Full-band occasions never have a row of a
 group after its closing row, so their timing does not change.
 
 Cases
