@@ -393,23 +393,20 @@ def lane_basic_clears():
 
 
 def lane_series():
-    """basic_clears, config_midway and held_starts, each after its own
-    reset, in one run. The design's bench list holds twelve runs.
-    config_midway with rows back to back (no pauses) had lost its place
-    there, although only it takes a next occasion's first row with a new
-    configuration while an occasion still runs, and held_starts checks the
-    results of first rows taken while another waits in the row FIFO. The
-    reset returns the lane to its state after power-up but for the channel
-    and state stores, which no part reads before it has written them, so
-    each part must give its own words again."""
-    parts = [lane_basic_clears(), lane_config_midway(), lane_held_starts()]
+    """basic_clears, then config_midway after its own reset, in one run. The
+    design's bench list holds twelve runs, and config_midway with rows back
+    to back (no pauses) had lost its place there, although only it takes a
+    next occasion's first row with a new configuration while an occasion
+    still runs. The reset returns the lane to its state after power-up but
+    for the channel and state stores, which the second part's new slot never
+    reads, so each part must give its own words again."""
+    first = lane_basic_clears()
+    second = lane_config_midway()
     case = LaneCase("series")
-    for part in parts:
-        if case.records:
-            case.records.pop()
-            case.drain()
-        case.records += part.records
-    if case.expect() != [word for part in parts for word in part.expect()]:
+    case.records = first.records[:-1]
+    case.drain()
+    case.records += second.records
+    if case.expect() != first.expect() + second.expect():
         raise ValueError("lane/series does not repeat the words of its parts")
     return case
 
@@ -1359,14 +1356,56 @@ def slice_series():
                                   slice_resets(), slice_retries()])
 
 
+# At the slice, UE 23's joined occasions close group 10 twice (channel store
+# address 76 of lane 2) and UE 58's close group 29 twice, over the full band
+# at the upstream pace. Upstream never sends the lost beats, so nothing is
+# dropped or cleared in the slice, and both slots continue throughout.
+SLICE_JOINED = ((23, 2, 2, 10), (58, 5, 5, 29))
+
+
+def slice_joined_groups():
+    case = SliceCase("joined_groups")
+    case.write(300 * NS, model.REG_MAP_FIRST,
+               map_registers({ue: (lane, slot)
+                              for ue, lane, slot, group in SLICE_JOINED}))
+    case.write(310 * NS, model.REG_FILTER_WEIGHT, [255])
+    case.strobe(700 * NS)
+
+    start = 1000 * NS
+    for ue, lane, slot, group in SLICE_JOINED:
+        done = case.occasion(ue, start)
+    for cut in JOINED_CUTS:
+        start = done + 300 * NS
+        for ue, lane, slot, group in SLICE_JOINED:
+            closing = closing_beat(group)
+            case.occasion(ue, start, indices=range(closing + 1))
+            done = case.occasion(ue, start,
+                                 indices=range(closing - cut, BEATS))
+    start = done + 300 * NS
+    for ue, lane, slot, group in SLICE_JOINED:
+        done = case.occasion(ue, start)
+    done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 def slice_backlog_groups():
-    """backlog, lost_groups and held_starts, each after a core reset, in one
-    run. The design's list holds twelve runs and neither of the later two
-    had a place in it, so a release, which runs the list alone, would never
-    send the closing rows in a row or two first rows into one lane's row
-    FIFO at the slice's ports."""
-    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups(),
-                                          slice_held_starts()])
+    """backlog, then lost_groups after a core reset, in one run. The design's
+    list holds twelve runs and lost_groups had no place in it, so a release,
+    which runs the list alone, never sent the closing rows in a row at the
+    slice's ports."""
+    return joined_case("backlog_groups", [slice_backlog(), slice_lost_groups()])
+
+
+def slice_backlog_joined():
+    """backlog_groups' two parts, then held_starts and joined_groups, each
+    after a core reset, in one run, in the place of backlog_groups in the
+    design's list of twelve runs. Neither later part had a place of its own,
+    so a release would never send two first rows into one lane's row FIFO
+    or the joined occasions at the slice's ports."""
+    return joined_case("backlog_joined", [slice_backlog(), slice_lost_groups(),
+                                          slice_held_starts(),
+                                          slice_joined_groups()])
 
 
 # Score reads across the filter's writes
@@ -1407,18 +1446,70 @@ def lane_readback_sweep():
     return case
 
 
+# Occasions joined by lost beats
+
+# A continuing occasion sends its beats up to the closing beat of group g and
+# loses the rest, its last beat among them. The UE's next occasion loses its
+# first beat and starts again 0 to 5 beats before that closing beat (the
+# pair-1 beat of PRB 8g + 7 down to the pair-0 beat of PRB 8g + 5), so the
+# lane takes it as the rest of the first and closes group g twice, a few
+# rows apart. The rows of group g between the two closes must correlate
+# against the first write, the second write must blend into it, and the
+# scorer must read the first write back before the second. Every occasion
+# keeps only groups 0, 1 and 30 to 32, so that the case fits beside the
+# others in one run, and the slot's first occasion writes all of them.
+JOINED_BAND = list(range(16)) + list(range(240, model.PRBS))
+JOINED_CUTS = range(6)
+JOINED_SLOTS = ((23, 2, 0), (58, 5, 31))
+JOINED_CONFIG = model.Config(16, 4, 32, 255, 0x100)
+
+
+def joined_rows(case, ue, slot, group, cut):
+    """Rows of the first occasion up to group's closing beat, then those of
+    the next occasion from cut beats before that beat to its last."""
+    closing = JOINED_BAND.index(8 * group + 7) * 2 + 1
+    first = case.rows(ue, slot, JOINED_BAND)[:2 * closing + 2]
+    second = case.rows(ue, slot, JOINED_BAND)[2 * (closing - cut):]
+    return first + second
+
+
+def lane_joined_groups():
+    case = LaneCase("joined_groups")
+    case.start(JOINED_CONFIG)
+    for ue, slot, group in JOINED_SLOTS:
+        case.occasion(ue, slot, JOINED_BAND, gap=0)
+
+    # at the upstream pace, then once more with the closest cut at the rate
+    # that row_ready allows
+    for cut in JOINED_CUTS:
+        for ue, slot, group in JOINED_SLOTS:
+            rows = joined_rows(case, ue, slot, group, cut)
+            send_beats(case, rows, range(len(rows) // 2))
+    for ue, slot, group in JOINED_SLOTS:
+        case.send(joined_rows(case, ue, slot, group, 0), 0)
+    for ue, slot, group in JOINED_SLOTS:
+        case.occasion(ue, slot, JOINED_BAND, gap=0)
+    case.end()
+    return case
+
+
 def lane_lost_groups_readback():
-    """lost_groups, then readback_sweep after its own reset, in one run, in
-    the place of lost_groups in the design's list of twelve runs. The reset
-    leaves only the channel and state stores, which the sweep's new slots
-    never read, so each part must give its own words again."""
-    first = lane_lost_groups()
-    second = lane_readback_sweep()
+    """lost_groups, then readback_sweep, joined_groups and held_starts, each
+    after its own reset, in one run, in the place of lost_groups in the
+    design's list of twelve runs. The reset leaves only the channel and
+    state stores, which the later parts' new slots never read, so each part
+    must give its own words again."""
+    parts = [lane_lost_groups(), lane_readback_sweep(), lane_joined_groups(),
+             lane_held_starts()]
     case = LaneCase("lost_groups_readback")
-    case.records = first.records[:-1]
-    case.drain()
-    case.records += second.records
-    if case.expect() != first.expect() + second.expect():
+    expected = []
+    for part in parts:
+        if case.records:
+            case.drain()
+        case.records += part.records[:-1]
+        expected += part.expect()
+    case.records.append(parts[-1].records[-1])
+    if case.expect() != expected:
         raise ValueError("lane/lost_groups_readback does not repeat the words"
                          " of its parts")
     return case
@@ -1440,9 +1531,10 @@ SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
 # the scorer's reads across the filter's writes
 LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
 
-# first rows that wait behind an occasion held for the scorer
-LANE_CASES += [lane_held_starts]
-SLICE_CASES += [slice_held_starts]
+# first rows that wait behind an occasion held for the scorer, and groups
+# closed twice in an occasion joined by lost beats
+LANE_CASES += [lane_held_starts, lane_joined_groups]
+SLICE_CASES += [slice_held_starts, slice_joined_groups, slice_backlog_joined]
 
 
 def lane_cycles(records):
