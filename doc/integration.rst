@@ -32,8 +32,8 @@ would. The folder's files are:
    * - ``tpmi_slice.gds``
      - merged layout, lanes included
    * - ``tpmi_slice.lef``
-     - abstract for placement and routing, with the pins and the real shapes
-       of every layer as obstructions
+     - abstract for placement and routing: the pins, and obstructions that
+       cover M1 to M9 but for the pins and the reserved M7 tracks
    * - ``tpmi_slice_func_{ss,tt,ff}.lib``
      - timing models in the functional mode
    * - ``tpmi_slice_shift_{ss,tt,ff}.lib``
@@ -277,10 +277,15 @@ Routing over the slice
 The slice routes on M1 to M7, and M8 and M9 carry its power. The chip may
 route over it only on M7, and only on the reserved tracks: every third M7
 track, counted from the first M7 track at x = 0.016 um, that is x = 0.144 +
-0.192 k um, 4,050 tracks, running the full height of the die. The abstract
-leaves all of them free, and ``flow/slice/check_abstract.py`` checks that in
-both revisions' LEFs. No chip wire may cross the slice on M1 to M6 or on
-the unreserved M7 tracks.
+0.192 k um, 4,050 tracks, running the full height of the die. No chip wire
+may cross the slice on M1 to M6, on the unreserved M7 tracks or on M8 and
+M9, whose straps the chip reaches only through the bumps. The abstract
+therefore covers each of M1 to M9 with obstructions over the whole die,
+leaving open only each pin grown by its layer's spacing and, on M7, each
+reserved track with its spacing on either side (a gap of 0.096 um centred
+on the track). ``flow/slice/check_abstract.py`` fails both revisions' LEFs
+on any other free space on these layers, on an obstruction over a pin or a
+reserved track.
 
 Keep-outs
 ---------

@@ -4,7 +4,7 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_STAMPS := $(HANDOFF_BUILD)/stamps
 HANDOFF_SCRIPTS := flow/handoff/handoff.mk flow/handoff/libraries.tcl flow/handoff/netlist.tcl flow/extract.tcl \
   flow/handoff/constraints.tcl flow/handoff/timing_model.tcl flow/handoff/read_back.tcl \
-  flow/slice/write_abstract.tcl flow/slice/check_abstract.py flow/die/lef_die.py flow/handoff/spare_list.py
+  flow/slice/write_abstract.tcl flow/slice/cover_abstract.py flow/slice/check_abstract.py flow/die/lef_die.py flow/handoff/spare_list.py
 HANDOFF_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 # Physical views that the extraction reads beside the kit's cells, as
@@ -96,7 +96,8 @@ define handoff_folder
 	cp $(2)/tpmi_slice.gds $(3)/
 	SLICE_DATABASE=$(2)/tpmi_slice.odb SLICE_ABSTRACT=$(3)/tpmi_slice.lef \
 	  $(call slice_pnr_script,flow/slice/write_abstract.tcl) > $(4)/abstract.log 2>&1 || { tail -5 $(4)/abstract.log; exit 1; }
-	python3 flow/slice/check_abstract.py $(3)/tpmi_slice.lef $(2)/tpmi_slice.def | tee $(4)/abstract_check.txt
+	python3 flow/slice/cover_abstract.py $(3)/tpmi_slice.lef $(2)/tpmi_slice.def $(SLICE_TECH_LEF) > $(4)/abstract_cover.txt
+	python3 flow/slice/check_abstract.py $(3)/tpmi_slice.lef $(2)/tpmi_slice.def $(SLICE_TECH_LEF) | tee $(4)/abstract_check.txt
 
 	# netlist and parasitics
 	# The parasitics are extracted from the DEF that sign-off reads, with its

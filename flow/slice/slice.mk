@@ -292,9 +292,10 @@ slice-signoff: $(SLICE_FINAL)/tpmi_slice.def
 	$(SIGNOFF) run signoff/slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SLICE_SIGNOFF_FLAGS) --out build/signoff/slice || status=$$?; \
 	rm -f $(SLICE_SIGNOFF_LOCK); exit $$status
 
-# The slice's LEF abstract for the chip, held to the M7 reservation: every
-# reserved track must be free of obstructions in it.
+# The slice's LEF abstract for the chip: cover obstructions on M1 to M9 that
+# leave only the pins and the reserved M7 tracks open.
 SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
+SLICE_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_FINAL)/tpmi_slice.def
@@ -302,4 +303,5 @@ slice-abstract: $(SLICE_FINAL)/tpmi_slice.def
 	SLICE_DATABASE=$(abspath $(SLICE_FINAL))/tpmi_slice.odb SLICE_ABSTRACT=$(SLICE_ABSTRACT)/tpmi_slice.lef \
 	  $(call slice_pnr_script,flow/slice/write_abstract.tcl) > $(SLICE_ABSTRACT)/write.log 2>&1 \
 	  || { tail -5 $(SLICE_ABSTRACT)/write.log; exit 1; }
-	python3 flow/slice/check_abstract.py $(SLICE_ABSTRACT)/tpmi_slice.lef $(SLICE_FINAL)/tpmi_slice.def
+	python3 flow/slice/cover_abstract.py $(SLICE_ABSTRACT)/tpmi_slice.lef $(SLICE_FINAL)/tpmi_slice.def $(SLICE_TECH_LEF)
+	python3 flow/slice/check_abstract.py $(SLICE_ABSTRACT)/tpmi_slice.lef $(SLICE_FINAL)/tpmi_slice.def $(SLICE_TECH_LEF)
