@@ -49,8 +49,10 @@ four-state:
 # Each step runs whatever the steps before it gave, so that one miss does
 # not hide the others; build/signoff/steps.txt lists each step's result and
 # the target fails if any step did.
-# The sign-off runs are release runs: every check, nothing open.
-SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-check lane-final-views lane-clock-report metal-patch-check metal-eco-lane \
+# The sign-off runs are release runs: every check, nothing open. The
+# metal-only change rehearsals patch copies of release 1.4's RTL, so they
+# run at that release's commit and not here.
+SIGNOFF_STEPS := lane-gpl-check lane-signoff lane-check lane-final-views lane-clock-report \
   four-state scan-shift-lane \
   slice-check slice-signoff scan-shift-slice flat-timing \
   eco-ceded die-checks ceded-checks ceded-signoff scan-shift-ceded flat-timing-ceded handoff build-record

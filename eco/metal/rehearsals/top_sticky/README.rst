@@ -10,3 +10,7 @@ which the patch takes from a spare flop, and the port register keeps its
 place. The top's status block gets the registered strobe as a new input,
 which is why the top file is copied as well. The flow reads these files in
 place of those of the same name in ``rtl/``.
+
+The copy is of release 1.4's RTL (commit ``09e8ecc``), against that release's
+routed layout. The rehearsal runs at that commit, and ``make signoff`` no
+longer runs it, since the RTL has changed since.
