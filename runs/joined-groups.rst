@@ -47,7 +47,7 @@ Both reads come after the write.
 A scratch copy that counted these waits, never committed, saw 14 in the
 lane's list, all in the joined part of ``lost_groups_readback``, the
 longest 8 cycles, and 6 on each of lanes 2 and 5 in the slice's
-``backlog_groups``, the longest 4 cycles at the upstream pace. No other run
+joined part, the longest 4 cycles at the upstream pace. No other run
 of the lane's list, nor the slice's ``workload``, ``sparse`` or
 ``lost_pair``, waited this way.
 
@@ -61,10 +61,12 @@ Cases
 -----
 
 ``lane/joined_groups`` runs as the third part of
-``lane/lost_groups_readback`` (13,471 records, 121 results) and
-``slice/joined_groups`` as the third part of ``slice/backlog_groups``
-(16,531 records). ``tb/README.rst`` and ``tests/cases/README.rst`` describe
-them. Neither list of twelve runs changed.
+``lane/lost_groups_readback`` (with ``held_starts`` as its fourth, 15,342
+records, 143 results) and ``slice/joined_groups`` as the fourth part of
+``slice/backlog_joined`` (16,544 records), which holds the locked
+``backlog_groups`` case's two parts first and takes its place in the
+slice's list. ``tb/README.rst`` and ``tests/cases/README.rst`` describe
+them. Both lists keep twelve runs.
 
 Runs on release 1.4's RTL (``git archive 09e8ecc rtl``) and on the mended
 RTL, in Verilator through ``tools/sim/bench.py``:
@@ -137,10 +139,9 @@ Lists and checks
      -
      - 12 of 12
 
-The lock check covers every locked file at each level, so from the change
-that puts ``slice/joined_groups`` into ``backlog_groups`` it fails at the
-lane as well (``2 of 60 locked files are missing or changed``), with only
-those two files named, until their locked copies are renewed. Before that
-change the lane's lock passed. Slice coverage and mutants, gate-level
+While ``slice/joined_groups`` sat inside the locked ``backlog_groups``
+case, the lock check failed at both levels (``2 of 60 locked files are
+missing or changed``). In ``backlog_joined`` the locked files are
+unchanged and ``signoff lock`` passes. Slice coverage and mutants, gate-level
 simulation, synthesis, equivalence and layout were not run on the mended
 RTL, so its cell count and timing are not measured here.
