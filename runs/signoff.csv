@@ -1,17 +1,17 @@
 name,figure,value
 lane,bench_occasion_cycles,3850
-lane,cell_area_um2,4650.44
+lane,cell_area_um2,4743.36
 lane,core_area_um2,14375.3
 lane,die_area_um2,15117.1
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.011347
+lane,hold_slack_ns,0.009813
 lane,period_ns,1
-lane,power_mw,39.32
-lane,setup_slack_ns,0.034198
-lane,synth_cells,27404
-lane,timed_endpoints,19812
-lane,wire_length_um,181368
+lane,power_mw,39.1159
+lane,setup_slack_ns,0.032288
+lane,synth_cells,27704
+lane,timed_endpoints,20612
+lane,wire_length_um,179094
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
