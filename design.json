@@ -24,9 +24,11 @@
     "rtl/tpmi_top_distribution.sv",
     "rtl/tpmi_top_ingress.sv",
     "rtl/tpmi_top_parser.sv",
+    "rtl/tpmi_top_order_fences.sv",
     "rtl/tpmi_top_readback.sv",
     "rtl/tpmi_top_reset_bypass.sv",
     "rtl/tpmi_top_reset.sv",
+    "rtl/tpmi_top_result_order.sv",
     "rtl/tpmi_top_result_stage.sv",
     "rtl/tpmi_top_results_queue.sv",
     "rtl/tpmi_top_router.sv",

@@ -79,6 +79,21 @@ module tpmi_slice
   logic [LANES-1:0]       urgent;
   logic                   urgent_seen;
 
+  // order of each UE's results across lanes
+  logic                   move_valid;
+  logic [2:0]             move_from;
+  logic [2:0]             move_to;
+  logic                   order_full;
+  logic [LANES-1:0]       hold_last;
+  logic [4:0]             lasts_taken [LANES];
+  logic [1:0]             lasts_held [LANES];
+  logic [4:0]             settled [LANES];
+  logic [4:0]             word_number [LANES];
+  logic [LANES-1:0]       word_known;
+  logic [LANES-1:0]       pop_ok;
+  logic [LANES-1:0]       fence_hold;
+  logic [LANES-1:0]       result_hold;
+
   // lane ports
   logic [LANES-1:0]       lane_reset_n;
   logic [LANES-1:0]       lane_strobe;
@@ -213,7 +228,11 @@ module tpmi_slice
     .bus_valid    (bus_valid[0]),
     .bus_beat     (bus_beat[0]),
     .unmapped_drop(unmapped_drop),
-    .conflict_drop(conflict_drop)
+    .conflict_drop(conflict_drop),
+    .order_full   (order_full),
+    .move_valid   (move_valid),
+    .move_from    (move_from),
+    .move_to      (move_to)
   );
 
   for (genvar s = 1; s < LANES/2; s++) begin : g_beat_stage
@@ -241,7 +260,10 @@ module tpmi_slice
       .row_data (row_data[l]),
       .row_ready(row_ready[l]),
       .tap_drop (lane_tap_drops[l]),
-      .slot_clear(tap_clears[SLOTS*l +: SLOTS])
+      .slot_clear(tap_clears[SLOTS*l +: SLOTS]),
+      .hold_last(hold_last[l]),
+      .lasts_taken(lasts_taken[l]),
+      .lasts_held(lasts_held[l])
     );
   end
 
@@ -297,11 +319,51 @@ module tpmi_slice
       .result_taken(result_taken[l]),
       .result_drop (result_drop[l]),
       .stat_busy   (stat_busy[l]),
+      .hold        (result_hold[l]),
       .urgent      (urgent[l]),
       .drop_seen   (lane_result_drops[l]),
       .busy_seen   (lane_busy[l])
     );
+
+    tpmi_top_result_order u_order (
+      .clk         (clk_core),
+      .reset_n     (core_reset_n),
+      .flush       (flush),
+      .row_valid   (row_valid[l]),
+      .row_ready   (row_ready[l]),
+      .row_ue      (row_data[l][117:112]),
+      .row_first   (row_data[l][FEED_FIRST]),
+      .row_last    (row_data[l][FEED_LAST]),
+      .lasts_taken (lasts_taken[l]),
+      .lasts_held  (lasts_held[l]),
+      .hold_last   (hold_last[l]),
+      .result_valid(result_valid[l]),
+      .result_ue   (result_data[l][62:57]),
+      .result_taken(result_taken[l]),
+      .result_drop (result_drop[l]),
+      .pop_ok      (pop_ok[l]),
+      .fence_hold  (fence_hold[l]),
+      .settled     (settled[l]),
+      .word_number (word_number[l]),
+      .word_known  (word_known[l]),
+      .hold        (result_hold[l])
+    );
   end
+
+  tpmi_top_order_fences u_order_fences (
+    .clk        (clk_core),
+    .reset_n    (core_reset_n),
+    .move_valid (move_valid),
+    .move_from  (move_from),
+    .move_to    (move_to),
+    .full       (order_full),
+    .lasts_taken(lasts_taken),
+    .settled    (settled),
+    .word_number(word_number),
+    .word_known (word_known),
+    .pop_ok     (pop_ok),
+    .fence_hold (fence_hold)
+  );
 
   tpmi_top_results_queue u_results_queue (
     .clk        (clk_core),

@@ -3,6 +3,7 @@
 // empty slot and pulses result_taken. After a pulse the lane still shows the old
 // result for two cycles, so the stage takes nothing until that has passed. A
 // result that waits 16 cycles raises the urgent bit that holds off readback.
+// A result held for its UE's order waits without raising it.
 module tpmi_top_result_stage
   import tpmi_pkg::*;
 (
@@ -19,6 +20,7 @@ module tpmi_top_result_stage
   output logic                   result_taken,
   input  logic                   result_drop,
   input  logic                   stat_busy,
+  input  logic                   hold,
   output logic                   urgent,
   output logic                   drop_seen,
   output logic                   busy_seen
@@ -32,7 +34,7 @@ module tpmi_top_result_stage
   logic       word_clk;
 
   assign blocked = holdoff != 2'd0;
-  assign take = result_valid & ~blocked & ~stop & ~in_valid;
+  assign take = result_valid & ~blocked & ~stop & ~in_valid & ~hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -55,12 +57,12 @@ module tpmi_top_result_stage
       end else if (blocked) begin
         holdoff <= holdoff - 1'b1;
       end
-      if (take || blocked || !result_valid) begin
+      if (take || blocked || hold || !result_valid) begin
         wait_cycles <= '0;
       end else if (wait_cycles != 5'(URGENT_WAIT_CYCLES)) begin
         wait_cycles <= wait_cycles + 1'b1;
       end
-      urgent <= result_valid && !take && !blocked && wait_cycles >= 5'(URGENT_WAIT_CYCLES - 1);
+      urgent <= result_valid && !take && !blocked && !hold && wait_cycles >= 5'(URGENT_WAIT_CYCLES - 1);
     end
   end
 

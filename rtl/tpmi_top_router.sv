@@ -3,6 +3,8 @@
 // map byte and table entry, registered beside the beat, and takes the entry
 // just written when the UE repeats. The next cycle opens, continues or closes
 // the occasion, checks lane occupancy, and drives the beat bus or drops the beat.
+// The table keeps each UE's last lane, and a first beat that takes the UE to
+// another lane is reported as a move, for the result bus to keep its order.
 module tpmi_top_router
   import tpmi_pkg::*;
 (
@@ -18,7 +20,11 @@ module tpmi_top_router
   output logic                       bus_valid,
   output logic [BUS_BEAT_BITS-1:0]   bus_beat,
   output logic                       unmapped_drop,
-  output logic                       conflict_drop
+  output logic                       conflict_drop,
+  input  logic                       order_full,
+  output logic                       move_valid,
+  output logic [2:0]                 move_from,
+  output logic [2:0]                 move_to
 );
 
   logic [TAG_BITS-1:0] tag;
@@ -28,12 +34,14 @@ module tpmi_top_router
   logic                last;
 
   logic [UES-1:0]   table_open;
+  logic [UES-1:0]   table_seen;
   logic [2:0]       table_lane [UES];
   logic [2:0]       table_slot [UES];
   logic [LANES-1:0] lane_busy;
 
   logic [6:0] lookup_map;
   logic       lookup_open;
+  logic       lookup_seen;
   logic [2:0] lookup_lane;
   logic [2:0] lookup_slot;
   logic       lookup_clk;
@@ -42,6 +50,7 @@ module tpmi_top_router
   logic       map_valid;
   logic [2:0] map_lane;
   logic [2:0] map_slot;
+  logic       moving;
   logic       conflict;
   logic       accept;
   logic       forward;
@@ -73,10 +82,12 @@ module tpmi_top_router
     lookup_map <= {map[8*next_ue + 4 +: 4], map[8*next_ue +: 3]};
     if (bypass) begin
       lookup_open <= next_open;
-      lookup_lane <= map_lane;
+      lookup_seen <= lookup_seen | accept;
+      lookup_lane <= accept ? map_lane : lookup_lane;
       lookup_slot <= map_slot;
     end else begin
       lookup_open <= table_open[next_ue];
+      lookup_seen <= table_seen[next_ue];
       lookup_lane <= table_lane[next_ue];
       lookup_slot <= table_slot[next_ue];
     end
@@ -86,7 +97,12 @@ module tpmi_top_router
   assign map_valid = lookup_map[6] && lookup_map[5:3] != 3'd7;
   assign map_lane = lookup_map[2:0];
   assign map_slot = lookup_map[5:3];
-  assign conflict = first && map_valid && lane_busy[map_lane] && !(lookup_open && lookup_lane == map_lane);
+  assign moving = lookup_seen && lookup_lane != map_lane;
+
+  // A move also needs a free order fence, and without one it is dropped as a
+  // conflict, so that no result can leave ahead of an older one of its UE.
+  assign conflict = first && map_valid && ((lane_busy[map_lane] && !(lookup_open && lookup_lane == map_lane))
+                                          || (moving && order_full));
   assign accept = first & map_valid & ~conflict;
   assign forward = channel_beat & (accept | (~first & lookup_open));
   assign forward_lane = first ? map_lane : lookup_lane;
@@ -113,8 +129,17 @@ module tpmi_top_router
     end
   end
 
+  // last lane of each UE, kept after its occasion closes
   always_ff @(posedge clk) begin
-    if (table_write && next_open) begin
+    if (!reset_n) begin
+      table_seen <= '0;
+    end else if (table_write && accept) begin
+      table_seen[ue] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write && accept) begin
       table_lane[ue] <= map_lane;
       table_slot[ue] <= map_slot;
     end
@@ -126,8 +151,10 @@ module tpmi_top_router
       bus_valid <= 1'b0;
       unmapped_drop <= 1'b0;
       conflict_drop <= 1'b0;
+      move_valid <= 1'b0;
     end else begin
       bus_valid <= forward;
+      move_valid <= forward & first & moving;
       unmapped_drop <= channel_beat & ~forward & ~conflict;
       conflict_drop <= channel_beat & conflict;
     end
@@ -143,6 +170,8 @@ module tpmi_top_router
 
   always_ff @(posedge bus_clk) begin
     bus_beat <= {forward_lane, forward_slot, ue, tag[TAG_PRB_HI:TAG_PRB_LO], tag[TAG_PAIR], first, last, beat[BEAT_BITS-1:0]};
+    move_from <= lookup_lane;
+    move_to <= map_lane;
   end
 
 endmodule
