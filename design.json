@@ -77,7 +77,7 @@
       "+case=backlog_groups +ready=always",
       "+case=series +ready=random",
       "+case=sparse +ready=toggle",
-      "+case=lost_pair +ready=random",
+      "+case=lost_order +ready=random",
       "+case=stall +ready=stall",
       "+case=hold_ready +ready=toggle",
       "+case=overflow +ready=random",

@@ -521,6 +521,10 @@ class SliceCase:
     def end(self, time_ps):
         self.events.append((time_ps, model.SLICE_END, 0))
 
+    def ready_low(self, time_ps, length_ps):
+        self.events.append((time_ps, model.SLICE_READY_LOW, length_ps))
+        return time_ps + length_ps
+
     def busy_check(self, time_ps, lane, busy):
         self.events.append((time_ps, model.SLICE_BUSY_CHECK,
                             lane << 1 | int(busy)))
@@ -1163,6 +1167,87 @@ def slice_lost_pair():
     return case
 
 
+# Results of one UE on two lanes
+
+# The first beat and the whole of group 32: a short occasion whose result
+# carries scores, so that two of them tell apart
+EDGE_GROUP = [0] + list(range(16 * (model.GROUPS - 1), BEATS))
+EDGE_GROUPS = [0] + list(range(16 * (model.GROUPS - 2), BEATS))
+# Five beats fit in a tap and a row FIFO, behind an occasion whose end waits
+# for the scorer
+EDGE_BEATS = [0] + list(range(BEATS - 4, BEATS))
+
+def slice_order():
+    case = SliceCase("order")
+
+    # UE 1 moves from lane 0 to lane 4 while res_ready is held low. Its
+    # lane 0 result waits in its stage behind the readback words that fill
+    # the results queue, and its next whole occasion, on lane 4, ends while
+    # that result still waits. When res_ready rises, lane 0's result must
+    # leave first.
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers({1: (0, 1)}))
+    case.strobe(700 * NS)
+    case.write(950 * NS, model.REG_MAP_FIRST, map_registers({1: (4, 2)}))
+    case.read(1000 * NS, model.REG_ID, 16)
+    first = model.ingress_time(model.ingress_cycle(1100 * NS))
+    done = case.occasion(1, first)
+    case.strobe(first + 105 * NS)
+    done = case.occasion(1, done)
+    case.ready_low(900 * NS, done + 1500 * NS - 900 * NS)
+
+    # UE 0 and UE 1 on lane 2. UE 0's closing beats keep lane 2's scorer
+    # busy for several hundred nanoseconds, and UE 1's two-beat occasion
+    # behind them ends there. A strobe then moves UE 1 to lane 6, where its
+    # next two-beat occasion ends at once. That result must wait for lane
+    # 2's.
+    start = 13000 * NS
+    case.write(start, model.REG_MAP_FIRST,
+               map_registers({0: (2, 3), 1: (2, 4)}))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST,
+               map_registers({0: (2, 3), 1: (6, 5)}))
+    done = case.occasion(0, start + 700 * NS, spacing=8,
+                         indices=CLOSING_BEATS)
+    first = model.ingress_time(case.last_cycle[0] + 1)
+    done = case.occasion(1, first, indices=EDGE_GROUP)
+    moved = case.strobe(max(first + 105 * NS, done + 30 * NS))
+    done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUPS)
+
+    # UE 20 and UE 21 swap lanes 3 and 7 behind closing beats of their own,
+    # so each one's new result waits for the other lane, and then both move
+    # back with occasions short enough to wait in the lane whole. Each
+    # result must leave after the UE's result before it.
+    start = done + 3000 * NS
+    case.write(start, model.REG_MAP_FIRST,
+               map_registers({20: (3, 0), 21: (7, 6)}))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST,
+               map_registers({20: (7, 1), 21: (3, 2)}))
+    ends = [case.occasion(ue, start + 700 * NS + offset * 2 * NS,
+                          spacing=8, indices=CLOSING_BEATS)
+            for offset, ue in enumerate((20, 21))]
+    moved = case.strobe(max(ends) + 105 * NS)
+    case.write(moved + 40 * NS, model.REG_MAP_FIRST,
+               map_registers({20: (3, 0), 21: (7, 6)}))
+    for offset, ue in enumerate((20, 21)):
+        case.occasion(ue, moved + 25 * NS + offset * 2 * NS,
+                      indices=EDGE_GROUP)
+    moved = case.strobe(moved + 400 * NS)
+    for offset, ue in enumerate((20, 21)):
+        done = case.occasion(ue, moved + 25 * NS + offset * 2 * NS,
+                             indices=EDGE_BEATS)
+
+    done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_lost_order():
+    """lost_pair, then the order case after a core reset, in one run,
+    because the design's list holds twelve runs."""
+    return joined_case("lost_order", [slice_lost_pair(), slice_order()])
+
+
 # Results stalled on every lane
 
 def slice_stall():
@@ -1350,6 +1435,9 @@ SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
 LANE_CASES += [lane_basic_clears, lane_series]
 SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
                 slice_backlog_groups]
+
+# results of one UE on two lanes
+SLICE_CASES += [slice_order, slice_lost_order]
 
 # the scorer's reads across the filter's writes
 LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]

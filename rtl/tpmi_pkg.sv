@@ -84,6 +84,7 @@ package tpmi_pkg;
   localparam int QUEUE_ALMOST_FULL_COUNT = 8;
   localparam int URGENT_WAIT_CYCLES = 16;
   localparam int RESULT_TAKEN_HOLDOFF = 3;
+  localparam int ORDER_BITS = 7;
 
   // beat bus fields, above the 192 data bits
   localparam int BUS_LANE_HI = 215;

@@ -85,12 +85,11 @@ module tpmi_slice
   logic [2:0]             move_to;
   logic                   order_full;
   logic [LANES-1:0]       hold_last;
-  logic [4:0]             lasts_taken [LANES];
+  logic [ORDER_BITS-1:0]  lasts_taken [LANES];
   logic [1:0]             lasts_held [LANES];
-  logic [4:0]             settled [LANES];
-  logic [4:0]             word_number [LANES];
+  logic [ORDER_BITS-1:0]  settled [LANES];
+  logic [ORDER_BITS-1:0]  word_number [LANES];
   logic [LANES-1:0]       word_known;
-  logic [LANES-1:0]       pop_ok;
   logic [LANES-1:0]       fence_hold;
   logic [LANES-1:0]       result_hold;
 
@@ -341,7 +340,6 @@ module tpmi_slice
       .result_ue   (result_data[l][62:57]),
       .result_taken(result_taken[l]),
       .result_drop (result_drop[l]),
-      .pop_ok      (pop_ok[l]),
       .fence_hold  (fence_hold[l]),
       .settled     (settled[l]),
       .word_number (word_number[l]),
@@ -361,7 +359,6 @@ module tpmi_slice
     .settled    (settled),
     .word_number(word_number),
     .word_known (word_known),
-    .pop_ok     (pop_ok),
     .fence_hold (fence_hold)
   );
 

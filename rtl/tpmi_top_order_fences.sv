@@ -2,52 +2,59 @@
 // When a UE's occasion goes to another lane than its last one, a fence takes
 // the old lane's count of last beats as its end and the new lane's count as
 // its start, each in the cycle in which the moving first beat passes that
-// lane's tap. Until the old lane has settled every number up to the end, the
-// new lane keeps every result numbered after the start and settles no number
-// past it, so that no result of the UE can overtake an older one.
+// lane's tap. The new lane holds every result numbered after the start until
+// the old lane has settled every number up to the end, and until every fence
+// into the old lane that stood at that time has gone. No result of the UE can
+// then overtake an older one, through any number of moves.
 module tpmi_top_order_fences
   import tpmi_pkg::*;
 (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             move_valid,
-  input  logic [2:0]       move_from,
-  input  logic [2:0]       move_to,
-  output logic             full,
-  input  logic [4:0]       lasts_taken [LANES],
-  input  logic [4:0]       settled [LANES],
-  input  logic [4:0]       word_number [LANES],
-  input  logic [LANES-1:0] word_known,
-  output logic [LANES-1:0] pop_ok,
-  output logic [LANES-1:0] fence_hold
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  move_valid,
+  input  logic [2:0]            move_from,
+  input  logic [2:0]            move_to,
+  output logic                  full,
+  input  logic [ORDER_BITS-1:0] lasts_taken [LANES],
+  input  logic [ORDER_BITS-1:0] settled [LANES],
+  input  logic [ORDER_BITS-1:0] word_number [LANES],
+  input  logic [LANES-1:0]      word_known,
+  output logic [LANES-1:0]      fence_hold
 );
 
   localparam int FENCES = 8;
   localparam int STAGES = LANES / 2;
 
-  logic [FENCES-1:0] fence_valid;
-  logic [FENCES-1:0] start_known;
-  logic [FENCES-1:0] end_known;
-  logic [2:0]        fence_from [FENCES];
-  logic [2:0]        fence_to [FENCES];
-  logic [4:0]        fence_start [FENCES];
-  logic [4:0]        fence_end [FENCES];
+  logic [FENCES-1:0]     fence_valid;
+  logic [FENCES-1:0]     start_known;
+  logic [FENCES-1:0]     end_known;
+  logic [FENCES-1:0]     passed;
+  logic [2:0]            fence_from [FENCES];
+  logic [2:0]            fence_to [FENCES];
+  logic [ORDER_BITS-1:0] fence_start [FENCES];
+  logic [ORDER_BITS-1:0] fence_end [FENCES];
+  logic [FENCES-1:0]     behind [FENCES];
 
-  logic             stage_valid [STAGES];
-  logic [2:0]       stage_from [STAGES];
-  logic [2:0]       stage_to [STAGES];
-  logic [2:0]       stage_index [STAGES];
-  logic             free_found;
-  logic [2:0]       free_index;
-  logic [3:0]       free_count;
-  logic [FENCES-1:0] reached;
+  logic                  stage_valid [STAGES];
+  logic [2:0]            stage_from [STAGES];
+  logic [2:0]            stage_to [STAGES];
+  logic [2:0]            stage_index [STAGES];
+  logic                  pipe_valid [1:STAGES-1];
+  logic [2:0]            pipe_from [1:STAGES-1];
+  logic [2:0]            pipe_to [1:STAGES-1];
+  logic [2:0]            pipe_index [1:STAGES-1];
+  logic                  free_found;
+  logic [2:0]            free_index;
+  logic [3:0]            free_count;
+  logic [FENCES-1:0]     reached;
 
-  // Numbers wrap at 32 and a fence never spans 16 of them, so a difference
-  // below 16 means at or after.
-  function automatic logic not_before(logic [4:0] number, logic [4:0] mark);
-    logic [4:0] distance;
+  // Every lane keeps its numbers within a quarter of their range of its
+  // oldest one still owed, so a difference below half the range means at or
+  // after.
+  function automatic logic not_before(logic [ORDER_BITS-1:0] number, logic [ORDER_BITS-1:0] mark);
+    logic [ORDER_BITS-1:0] distance;
     distance = number - mark;
-    return !distance[4];
+    return !distance[ORDER_BITS-1];
   endfunction
 
   // allocation
@@ -74,11 +81,6 @@ module tpmi_top_order_fences
   end
 
   // the move follows its first beat along the beat bus, one stage a cycle
-  logic       pipe_valid [1:STAGES-1];
-  logic [2:0] pipe_from [1:STAGES-1];
-  logic [2:0] pipe_to [1:STAGES-1];
-  logic [2:0] pipe_index [1:STAGES-1];
-
   always_comb begin
     stage_valid[0] = move_valid;
     stage_from[0] = move_from;
@@ -112,7 +114,8 @@ module tpmi_top_order_fences
 
   // fences
   for (genvar f = 0; f < FENCES; f++) begin : g_fence
-    assign reached[f] = end_known[f] && not_before(settled[fence_from[f]], fence_end[f]);
+    assign reached[f] = end_known[f] && not_before(settled[fence_from[f]], fence_end[f])
+                        && (behind[f] & fence_valid) == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -120,52 +123,59 @@ module tpmi_top_order_fences
       fence_valid <= '0;
       start_known <= '0;
       end_known <= '0;
+      passed <= '0;
     end else begin
-      for (int f = 0; f < FENCES; f++) begin
-        if (fence_valid[f] && start_known[f] && reached[f]) begin
-          fence_valid[f] <= 1'b0;
-          start_known[f] <= 1'b0;
-          end_known[f] <= 1'b0;
-        end
-      end
       if (move_valid) begin
         fence_valid[free_index] <= 1'b1;
         fence_from[free_index] <= move_from;
         fence_to[free_index] <= move_to;
       end
+
+      // A fence also waits for the fences into its old lane that stand when
+      // it takes its end, because a result held by one of them is older.
       for (int s = 0; s < STAGES; s++) begin
         if (stage_valid[s] && stage_from[s][2:1] == 2'(s)) begin
           fence_end[stage_index[s]] <= lasts_taken[stage_from[s]];
           end_known[stage_index[s]] <= 1'b1;
+          for (int g = 0; g < FENCES; g++)
+            behind[stage_index[s]][g] <= fence_valid[g] && start_known[g] && fence_to[g] == stage_from[s];
         end
         if (stage_valid[s] && stage_to[s][2:1] == 2'(s)) begin
           fence_start[stage_index[s]] <= lasts_taken[stage_to[s]];
           start_known[stage_index[s]] <= 1'b1;
         end
       end
+
+      // A fence goes once it is reached, and no other one waits for it.
+      for (int f = 0; f < FENCES; f++) begin
+        if (fence_valid[f] && start_known[f] && reached[f]) begin
+          fence_valid[f] <= 1'b0;
+          start_known[f] <= 1'b0;
+          end_known[f] <= 1'b0;
+          passed[f] <= 1'b0;
+          for (int g = 0; g < FENCES; g++)
+            behind[g][f] <= 1'b0;
+        end else if (fence_valid[f] && start_known[f] && not_before(settled[fence_to[f]], fence_start[f])) begin
+          passed[f] <= 1'b1;
+        end
+      end
     end
   end
 
-  // lanes held by a fence into them
+  // Once the new lane has settled every number up to the start, any result
+  // it shows is numbered after it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pop_ok <= '0;
       fence_hold <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        logic stop_pop;
         logic stop_word;
-        stop_pop = 1'b0;
         stop_word = 1'b0;
         for (int f = 0; f < FENCES; f++) begin
-          if (fence_valid[f] && start_known[f] && fence_to[f] == 3'(l)) begin
-            if (not_before(settled[l], fence_start[f]))
-              stop_pop = 1'b1;
-            if (word_known[l] && !not_before(fence_start[f], word_number[l]))
-              stop_word = 1'b1;
-          end
+          if (fence_valid[f] && start_known[f] && fence_to[f] == 3'(l) && word_known[l]
+              && (passed[f] || !not_before(fence_start[f], word_number[l])))
+            stop_word = 1'b1;
         end
-        pop_ok[l] <= !stop_pop;
         fence_hold[l] <= stop_word;
       end
     end

@@ -23,7 +23,7 @@ module tpmi_top_tap
   output logic                     tap_drop,
   output logic [SLOTS-1:0]         slot_clear,
   input  logic                     hold_last,
-  output logic [4:0]               lasts_taken,
+  output logic [ORDER_BITS-1:0]    lasts_taken,
   output logic [1:0]               lasts_held
 );
 
