@@ -78,7 +78,7 @@
       "+case=series +ready=random",
       "+case=sparse +ready=toggle",
       "+case=lost_order +ready=random",
-      "+case=stall +ready=stall",
+      "+case=stall_order +ready=stall",
       "+case=hold_ready +ready=toggle",
       "+case=overflow +ready=random",
       "+case=reset_core +ready=random",

@@ -521,10 +521,6 @@ class SliceCase:
     def end(self, time_ps):
         self.events.append((time_ps, model.SLICE_END, 0))
 
-    def ready_low(self, time_ps, length_ps):
-        self.events.append((time_ps, model.SLICE_READY_LOW, length_ps))
-        return time_ps + length_ps
-
     def busy_check(self, time_ps, lane, busy):
         self.events.append((time_ps, model.SLICE_BUSY_CHECK,
                             lane << 1 | int(busy)))
@@ -1180,27 +1176,11 @@ EDGE_BEATS = [0] + list(range(BEATS - 4, BEATS))
 def slice_order():
     case = SliceCase("order")
 
-    # UE 1 moves from lane 0 to lane 4 while res_ready is held low. Its
-    # lane 0 result waits in its stage behind the readback words that fill
-    # the results queue, and its next whole occasion, on lane 4, ends while
-    # that result still waits. When res_ready rises, lane 0's result must
-    # leave first.
-    case.write(300 * NS, model.REG_MAP_FIRST, map_registers({1: (0, 1)}))
-    case.strobe(700 * NS)
-    case.write(950 * NS, model.REG_MAP_FIRST, map_registers({1: (4, 2)}))
-    case.read(1000 * NS, model.REG_ID, 16)
-    first = model.ingress_time(model.ingress_cycle(1100 * NS))
-    done = case.occasion(1, first)
-    case.strobe(first + 105 * NS)
-    done = case.occasion(1, done)
-    case.ready_low(900 * NS, done + 1500 * NS - 900 * NS)
-
     # UE 0 and UE 1 on lane 2. UE 0's closing beats keep lane 2's scorer
-    # busy for several hundred nanoseconds, and UE 1's two-beat occasion
-    # behind them ends there. A strobe then moves UE 1 to lane 6, where its
-    # next two-beat occasion ends at once. That result must wait for lane
-    # 2's.
-    start = 13000 * NS
+    # busy for several hundred nanoseconds, and UE 1's short occasion behind
+    # them ends there. A strobe then moves UE 1 to lane 6, where its next
+    # short occasion ends at once. That result must wait for lane 2's.
+    start = 300 * NS
     case.write(start, model.REG_MAP_FIRST,
                map_registers({0: (2, 3), 1: (2, 4)}))
     case.strobe(start + 400 * NS)
@@ -1250,28 +1230,65 @@ def slice_lost_order():
 
 # Results stalled on every lane
 
-def slice_stall():
-    case = SliceCase("stall")
-    plan = [(6, 0), (19, 1), (27, 2), (35, 3), (42, 4), (53, 5), (58, 6),
-            (63, 0)]
-    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(plan)}
-    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
-    case.strobe(700 * NS)
+STALL_PLAN = [(6, 0), (19, 1), (27, 2), (35, 3), (42, 4), (53, 5), (58, 6),
+              (63, 0)]
 
-    # Eight rounds, one short occasion on every lane in each, a microsecond
-    # apart. A bench that holds res_ready low from 1 us after the first
-    # beat until 2 us before the last stalls rounds 1 to 5, so the results
-    # queue fills to its almost-full mark, every lane then holds a result,
-    # and the later results of every lane are dropped and counted.
-    ues = [ue for ue, _ in plan]
+
+def stall_rounds(case, start):
+    """Eight rounds, one short occasion on every lane in each, a microsecond
+    apart, from start on."""
+    ues = [ue for ue, _ in STALL_PLAN]
     opening = list(range(32)) + [BEATS - 1]
-    start = 1000 * NS
     for number in range(8):
         indices = opening if number == 0 else HELD_PATTERN
         cycle = model.ingress_cycle(start + number * 1000 * NS)
         for offset, ue in enumerate(ues):
             done = case.occasion(ue, model.ingress_time(cycle + offset),
                                  spacing=model.LANES, indices=indices)
+    return done
+
+
+def slice_stall():
+    case = SliceCase("stall")
+    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(STALL_PLAN)}
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+
+    # A bench that holds res_ready low from 1 us after the first beat until
+    # 2 us before the last stalls rounds 1 to 5, so the results queue fills
+    # to its almost-full mark, every lane then holds a result, and the later
+    # results of every lane are dropped and counted.
+    done = stall_rounds(case, 1000 * NS)
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_stall_order():
+    """The stall case behind two whole occasions of UE 1, the first on lane
+    0 and the second on lane 4."""
+    case = SliceCase("stall_order")
+    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(STALL_PLAN)}
+    entries[1] = (0, 1)
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+    entries[1] = (4, 2)
+    case.write(800 * NS, model.REG_MAP_FIRST, map_registers(entries))
+
+    # UE 1's first occasion is the first channel traffic, and a strobe
+    # 105 ns into it moves UE 1 to lane 4 from its next occasion on. The
+    # bench holds res_ready low from 1 us after that first beat, and a read
+    # of the 16 MAP registers then fills the results queue to its almost-full
+    # mark (the bench wants STATUS and the counters read only after a stall),
+    # so UE 1's lane 0 result waits in its stage while the lane 4 one ends.
+    # The stall rounds follow and end the stall, and lane 0's result must
+    # leave first. Lanes 0 and 4 drop every result of the stalled rounds.
+    first = model.ingress_time(model.ingress_cycle(1000 * NS))
+    done = case.occasion(1, first)
+    case.strobe(first + 105 * NS)
+    case.read(first + 1100 * NS, model.REG_MAP_FIRST, 16)
+    done = case.occasion(1, done)
+    done = stall_rounds(case, done + 1000 * NS)
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
@@ -1437,7 +1454,7 @@ SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
                 slice_backlog_groups]
 
 # results of one UE on two lanes
-SLICE_CASES += [slice_order, slice_lost_order]
+SLICE_CASES += [slice_order, slice_lost_order, slice_stall_order]
 
 # the scorer's reads across the filter's writes
 LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
