@@ -48,6 +48,7 @@ module tpmi_top_result_order
   logic [1:0] flight;
 
   logic       open;
+  logic       open_abandoned;
   logic [5:0] open_ue;
   logic [2:0] abandons;
   logic       counted;
@@ -114,6 +115,7 @@ module tpmi_top_result_order
         open <= 1'b0;
       end else if (cross_first) begin
         open <= 1'b1;
+        open_abandoned <= open;
         open_ue <= row_ue;
       end else if (cross_last) begin
         open <= 1'b0;
@@ -146,7 +148,11 @@ module tpmi_top_result_order
       else if (fresh && !skip)
         counted <= 1'b1;
 
-      abandons <= abandons + 3'(cross_first && open && !flush) + 3'(skip) - 3'(result_drop && !drop_pushed);
+      // An abort drops the open occasion with its first row, and the lane
+      // then gives no pulse for the occasion that row abandoned if it has
+      // not given it yet, which is when one is still owed.
+      abandons <= abandons + 3'(cross_first && open && !flush) + 3'(skip) - 3'(result_drop && !drop_pushed)
+                  - 3'(flush && open && open_abandoned && abandons > 3'(result_drop && !drop_pushed));
 
       if (counted && !result_taken)
         word_age <= word_age == 2'd2 ? 2'd2 : word_age + 1'b1;
