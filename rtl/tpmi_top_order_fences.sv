@@ -22,7 +22,7 @@ module tpmi_top_order_fences
   output logic [LANES-1:0]      fence_hold
 );
 
-  localparam int FENCES = 8;
+  localparam int FENCES = 10;
   localparam int STAGES = LANES / 2;
 
   logic [FENCES-1:0]     fence_valid;
@@ -38,13 +38,13 @@ module tpmi_top_order_fences
   logic                  stage_valid [STAGES];
   logic [2:0]            stage_from [STAGES];
   logic [2:0]            stage_to [STAGES];
-  logic [2:0]            stage_index [STAGES];
+  logic [3:0]            stage_index [STAGES];
   logic                  pipe_valid [1:STAGES-1];
   logic [2:0]            pipe_from [1:STAGES-1];
   logic [2:0]            pipe_to [1:STAGES-1];
-  logic [2:0]            pipe_index [1:STAGES-1];
+  logic [3:0]            pipe_index [1:STAGES-1];
   logic                  free_found;
-  logic [2:0]            free_index;
+  logic [3:0]            free_index;
   logic [3:0]            free_count;
   logic [FENCES-1:0]     reached;
 
@@ -65,7 +65,7 @@ module tpmi_top_order_fences
     for (int f = FENCES - 1; f >= 0; f--) begin
       if (!fence_valid[f]) begin
         free_found = 1'b1;
-        free_index = 3'(f);
+        free_index = 4'(f);
         free_count = free_count + 1'b1;
       end
     end
