@@ -1193,9 +1193,12 @@ def slice_order():
     moved = case.strobe(max(first + 105 * NS, done + 30 * NS))
     done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUPS)
 
-    # UE 20 and UE 21 swap lanes 3 and 7 behind closing beats of their own,
-    # so each one's new result waits for the other lane, and then both move
-    # back with occasions short enough to wait in the lane whole. Each
+    # UE 20 on lane 3 sends a short occasion and UE 21 on lane 7 its first
+    # and closing beats. They swap lanes, so that both fences stand at once
+    # and UE 21's new result, from the idle lane 3, must wait for lane 7's
+    # scorer. Both move back once that result has left, with occasions short
+    # enough to wait in the lane whole. Lane 3 holds UE 21's result until
+    # then, and would drop a result of its own that ended meanwhile. Each
     # result must leave after the UE's result before it.
     start = done + 3000 * NS
     case.write(start, model.REG_MAP_FIRST,
@@ -1204,15 +1207,16 @@ def slice_order():
     case.write(start + 500 * NS, model.REG_MAP_FIRST,
                map_registers({20: (7, 1), 21: (3, 2)}))
     ends = [case.occasion(ue, start + 700 * NS + offset * 2 * NS,
-                          spacing=8, indices=CLOSING_BEATS)
-            for offset, ue in enumerate((20, 21))]
+                          spacing=8, indices=indices)
+            for offset, (ue, indices) in enumerate(((20, EDGE_GROUPS),
+                                                    (21, CLOSING_BEATS)))]
     moved = case.strobe(max(ends) + 105 * NS)
     case.write(moved + 40 * NS, model.REG_MAP_FIRST,
                map_registers({20: (3, 0), 21: (7, 6)}))
     for offset, ue in enumerate((20, 21)):
         case.occasion(ue, moved + 25 * NS + offset * 2 * NS,
                       indices=EDGE_GROUP)
-    moved = case.strobe(moved + 400 * NS)
+    moved = case.strobe(moved + 1500 * NS)
     for offset, ue in enumerate((20, 21)):
         done = case.occasion(ue, moved + 25 * NS + offset * 2 * NS,
                              indices=EDGE_BEATS)
@@ -1266,7 +1270,7 @@ def slice_stall():
 
 def slice_stall_order():
     """The stall case behind two whole occasions of UE 1, the first on lane
-    0 and the second on lane 4."""
+    0 and the second on lane 4, and a short one on lane 6."""
     case = SliceCase("stall_order")
     entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(STALL_PLAN)}
     entries[1] = (0, 1)
@@ -1287,7 +1291,14 @@ def slice_stall_order():
     done = case.occasion(1, first)
     case.strobe(first + 105 * NS)
     case.read(first + 1100 * NS, model.REG_MAP_FIRST, 16)
+    entries[1] = (6, 3)
+    case.write(done + 1000 * NS, model.REG_MAP_FIRST, map_registers(entries))
     done = case.occasion(1, done)
+
+    # A third move takes UE 1 on to lane 6 with a short occasion, whose
+    # result must wait for lane 4's, which waits for lane 0's.
+    moved = case.strobe(done + 30 * NS)
+    done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUP)
     done = stall_rounds(case, done + 1000 * NS)
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
