@@ -1180,12 +1180,15 @@ def slice_order():
     # busy for several hundred nanoseconds, and UE 1's short occasion behind
     # them ends there. A strobe then moves UE 1 to lane 6, where its next
     # short occasion ends at once. That result must wait for lane 2's.
+    # UE 30 first sends a short occasion on lane 7, so that lane 6's count
+    # of last beats differs from its neighbour's when UE 1 moves there.
     start = 300 * NS
     case.write(start, model.REG_MAP_FIRST,
-               map_registers({0: (2, 3), 1: (2, 4)}))
+               map_registers({0: (2, 3), 1: (2, 4), 30: (7, 5)}))
     case.strobe(start + 400 * NS)
     case.write(start + 500 * NS, model.REG_MAP_FIRST,
-               map_registers({0: (2, 3), 1: (6, 5)}))
+               map_registers({0: (2, 3), 1: (6, 5), 30: (7, 5)}))
+    case.occasion(30, start + 450 * NS, indices=EDGE_GROUP)
     done = case.occasion(0, start + 700 * NS, spacing=8,
                          indices=CLOSING_BEATS)
     first = model.ingress_time(case.last_cycle[0] + 1)
