@@ -24,9 +24,11 @@
     "rtl/tpmi_top_distribution.sv",
     "rtl/tpmi_top_ingress.sv",
     "rtl/tpmi_top_parser.sv",
+    "rtl/tpmi_top_order_fences.sv",
     "rtl/tpmi_top_readback.sv",
     "rtl/tpmi_top_reset_bypass.sv",
     "rtl/tpmi_top_reset.sv",
+    "rtl/tpmi_top_result_order.sv",
     "rtl/tpmi_top_result_stage.sv",
     "rtl/tpmi_top_results_queue.sv",
     "rtl/tpmi_top_router.sv",
@@ -75,8 +77,8 @@
       "+case=backlog_joined +ready=always",
       "+case=series +ready=random",
       "+case=sparse +ready=toggle",
-      "+case=lost_pair +ready=random",
-      "+case=stall +ready=stall",
+      "+case=lost_order +ready=random",
+      "+case=stall_order +ready=stall",
       "+case=hold_ready +ready=toggle",
       "+case=overflow +ready=random",
       "+case=reset_core +ready=random",

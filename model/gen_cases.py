@@ -1244,30 +1244,146 @@ def slice_lost_pair():
     return case
 
 
+# Results of one UE on two lanes
+
+# The first beat and the whole of group 32: a short occasion whose result
+# carries scores, so that two of them tell apart
+EDGE_GROUP = [0] + list(range(16 * (model.GROUPS - 1), BEATS))
+EDGE_GROUPS = [0] + list(range(16 * (model.GROUPS - 2), BEATS))
+# Five beats fit in a tap and a row FIFO, behind an occasion whose end waits
+# for the scorer
+EDGE_BEATS = [0] + list(range(BEATS - 4, BEATS))
+
+def slice_order():
+    case = SliceCase("order")
+
+    # UE 0 and UE 1 on lane 2. UE 0's closing beats keep lane 2's scorer
+    # busy for several hundred nanoseconds, and UE 1's short occasion behind
+    # them ends there. A strobe then moves UE 1 to lane 6, where its next
+    # short occasion ends at once. That result must wait for lane 2's.
+    # UE 30 first sends a short occasion on lane 7, so that lane 6's count
+    # of last beats differs from its neighbour's when UE 1 moves there.
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST,
+               map_registers({0: (2, 3), 1: (2, 4), 30: (7, 5)}))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST,
+               map_registers({0: (2, 3), 1: (6, 5), 30: (7, 5)}))
+    case.occasion(30, start + 450 * NS, indices=EDGE_GROUP)
+    done = case.occasion(0, start + 700 * NS, spacing=8,
+                         indices=CLOSING_BEATS)
+    first = model.ingress_time(case.last_cycle[0] + 1)
+    done = case.occasion(1, first, indices=EDGE_GROUP)
+    moved = case.strobe(max(first + 105 * NS, done + 30 * NS))
+    done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUPS)
+
+    # UE 20 on lane 3 sends a short occasion and UE 21 on lane 7 its first
+    # and closing beats. They swap lanes, so that both fences stand at once
+    # and UE 21's new result, from the idle lane 3, must wait for lane 7's
+    # scorer. Both move back once that result has left, with occasions short
+    # enough to wait in the lane whole. Lane 3 holds UE 21's result until
+    # then, and would drop a result of its own that ended meanwhile. Each
+    # result must leave after the UE's result before it.
+    start = done + 3000 * NS
+    case.write(start, model.REG_MAP_FIRST,
+               map_registers({20: (3, 0), 21: (7, 6)}))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST,
+               map_registers({20: (7, 1), 21: (3, 2)}))
+    ends = [case.occasion(ue, start + 700 * NS + offset * 2 * NS,
+                          spacing=8, indices=indices)
+            for offset, (ue, indices) in enumerate(((20, EDGE_GROUPS),
+                                                    (21, CLOSING_BEATS)))]
+    moved = case.strobe(max(ends) + 105 * NS)
+    case.write(moved + 40 * NS, model.REG_MAP_FIRST,
+               map_registers({20: (3, 0), 21: (7, 6)}))
+    for offset, ue in enumerate((20, 21)):
+        case.occasion(ue, moved + 25 * NS + offset * 2 * NS,
+                      indices=EDGE_GROUP)
+    moved = case.strobe(moved + 1500 * NS)
+    for offset, ue in enumerate((20, 21)):
+        done = case.occasion(ue, moved + 25 * NS + offset * 2 * NS,
+                             indices=EDGE_BEATS)
+
+    done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_lost_order():
+    """lost_pair, then the order case after a core reset, in one run,
+    because the design's list holds twelve runs."""
+    return joined_case("lost_order", [slice_lost_pair(), slice_order()])
+
+
 # Results stalled on every lane
 
-def slice_stall():
-    case = SliceCase("stall")
-    plan = [(6, 0), (19, 1), (27, 2), (35, 3), (42, 4), (53, 5), (58, 6),
-            (63, 0)]
-    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(plan)}
-    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
-    case.strobe(700 * NS)
+STALL_PLAN = [(6, 0), (19, 1), (27, 2), (35, 3), (42, 4), (53, 5), (58, 6),
+              (63, 0)]
 
-    # Eight rounds, one short occasion on every lane in each, a microsecond
-    # apart. A bench that holds res_ready low from 1 us after the first
-    # beat until 2 us before the last stalls rounds 1 to 5, so the results
-    # queue fills to its almost-full mark, every lane then holds a result,
-    # and the later results of every lane are dropped and counted.
-    ues = [ue for ue, _ in plan]
+
+def stall_rounds(case, start):
+    """Eight rounds, one short occasion on every lane in each, a microsecond
+    apart, from start on."""
+    ues = [ue for ue, _ in STALL_PLAN]
     opening = list(range(32)) + [BEATS - 1]
-    start = 1000 * NS
     for number in range(8):
         indices = opening if number == 0 else HELD_PATTERN
         cycle = model.ingress_cycle(start + number * 1000 * NS)
         for offset, ue in enumerate(ues):
             done = case.occasion(ue, model.ingress_time(cycle + offset),
                                  spacing=model.LANES, indices=indices)
+    return done
+
+
+def slice_stall():
+    case = SliceCase("stall")
+    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(STALL_PLAN)}
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+
+    # A bench that holds res_ready low from 1 us after the first beat until
+    # 2 us before the last stalls rounds 1 to 5, so the results queue fills
+    # to its almost-full mark, every lane then holds a result, and the later
+    # results of every lane are dropped and counted.
+    done = stall_rounds(case, 1000 * NS)
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_stall_order():
+    """The stall case behind two whole occasions of UE 1, the first on lane
+    0 and the second on lane 4, and a short one on lane 6."""
+    case = SliceCase("stall_order")
+    entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(STALL_PLAN)}
+    entries[1] = (0, 1)
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+    entries[1] = (4, 2)
+    case.write(800 * NS, model.REG_MAP_FIRST, map_registers(entries))
+
+    # UE 1's first occasion is the first channel traffic, and a strobe
+    # 105 ns into it moves UE 1 to lane 4 from its next occasion on. The
+    # bench holds res_ready low from 1 us after that first beat, and a read
+    # of the 16 MAP registers then fills the results queue to its almost-full
+    # mark (the bench wants STATUS and the counters read only after a stall),
+    # so UE 1's lane 0 result waits in its stage while the lane 4 one ends.
+    # The stall rounds follow and end the stall, and lane 0's result must
+    # leave first. Lanes 0 and 4 drop every result of the stalled rounds.
+    first = model.ingress_time(model.ingress_cycle(1000 * NS))
+    done = case.occasion(1, first)
+    case.strobe(first + 105 * NS)
+    case.read(first + 1100 * NS, model.REG_MAP_FIRST, 16)
+    entries[1] = (6, 3)
+    case.write(done + 1000 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    done = case.occasion(1, done)
+
+    # A third move takes UE 1 on to lane 6 with a short occasion, whose
+    # result must wait for lane 4's, which waits for lane 0's.
+    moved = case.strobe(done + 30 * NS)
+    done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUP)
+    done = stall_rounds(case, done + 1000 * NS)
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
@@ -1527,6 +1643,9 @@ SLICE_CASES = [slice_workload, slice_config, slice_adjacent, slice_resets,
 LANE_CASES += [lane_basic_clears, lane_series]
 SLICE_CASES += [slice_lost_pair, slice_stall, slice_series,
                 slice_backlog_groups]
+
+# results of one UE on two lanes
+SLICE_CASES += [slice_order, slice_lost_order, slice_stall_order]
 
 # the scorer's reads across the filter's writes
 LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
