@@ -337,8 +337,15 @@ Occasion start
 
 At the first row of an occasion, accepted at ``row_ready``, the lane
 latches ``kp``, ``ks``, ``kr``, ``w`` and the hysteresis, the UE, and its
-12-bit symbol count ``n`` (strobes since the core reset, modulo 4096). A slot whose
-clear pulse has come since its previous occasion start is made not valid.
+12-bit symbol count ``n`` (strobes since the core reset, modulo 4096), as
+they are at that row's own take. The row FIFO keeps these values beside
+each first row, one copy for each pair of its eight entries, since a first
+row is always followed by the second row of its beat. A first row that
+waits in the FIFO behind an occasion that is ending or waiting for the
+scorer therefore starts its occasion with its own values, however many
+first rows are taken behind it. A slot whose clear pulse has come since its
+previous occasion start, up to the take of the first row, is made not
+valid.
 The occasion is "new" if the slot is not valid, else "continuing".
 
 - New: ``theta0 = 0``, ``tau0 = 0``.
@@ -367,7 +374,10 @@ arrive.
 4. Correlation with the stored channel ``r = c[g][s][.]`` of the row's
    group ``g = b / 8``, forced to 0 while the slot is new:
    ``zI = sum over p of (yI rI + yQ rQ)``,
-   ``zQ = sum over p of (yQ rI - yI rQ)``, each exact in 23 bits.
+   ``zQ = sum over p of (yQ rI - yI rQ)``, each exact in 23 bits. The
+   stored channel is the group as written so far, so in an occasion joined
+   by lost beats a row that follows its group's write correlates against
+   the written value.
 5. Phase detector: with ``m = |zI| OR |zQ|`` (bitwise) and ``L`` the index
    of its highest set bit,
 
@@ -400,6 +410,10 @@ and after each group is written. A group is written when its closing row
   8-bit scale,
 - new: ``c' = avg``,
 - continuing: ``c' = c + ((w * (avg - c) + 128) >>> 8)``.
+
+Here ``c`` includes any earlier write of the group in the same occasion. In
+an occasion joined by lost beats a group can close twice, and the second
+write blends into the first.
 
 ``c'`` is written to the channel store and passed to the scorer. If rows
 of a group are lost, its sums hold what arrived. If its closing row is
@@ -502,7 +516,8 @@ Upstream sends a UE one row per 4 ns, and the lane takes one per 3.67 ns.
 Between two occasions the lane may hold the next occasion's first row for
 at most 24 cycles, while the previous occasion's last updates finish and,
 for a repeated slot, its state passes straight from the accumulators to
-the new occasion. The scorer and the score write-back of the previous
+the new occasion. Later rows, first rows among them, are still taken while
+the FIFO has room, and each first row keeps the values of its own take. The scorer and the score write-back of the previous
 occasion then run alongside the new occasion's first group.
 
 Scorer occupancy
@@ -549,7 +564,10 @@ Waiting for the scorer
 An occasion ends only after the scorer has finished the occasion before
 it. When beats are lost, upstream or at a tap, a short occasion can reach
 its last row earlier. It then waits in the lane after its loop has drained,
-and the next first row waits at the head of the row FIFO. If the scorer
+and the next first row waits at the head of the row FIFO. Rows behind it
+are still taken, and every first row among them keeps the UE,
+configuration, symbol count and clear of its own take (see "Occasion
+start"). If the scorer
 takes a group job at cycle ``tc + 9``, after that group's closing row
 started at ``tc``, and then runs ``n`` group jobs and the end job back to
 back, the held first row starts at
@@ -709,9 +727,18 @@ two pointers of the queue it replaces. Synthesis of the lane grew from
 27,032 to 27,409 cells (1.4%) and from 4,691 to 4,723 registers, and its
 cell area by 55.9 um2 (0.8%).
 
-The channel stores are read once a group, at the group's first row, into a
-reference register, and written once a group after its closing row. Each
-sees about one access every 58 cycles at the full rate. The state store is
+The channel stores are read at a group's first row of each stream into a
+reference register, and written once a group after its closing row. A
+write marks its stream's reference register stale if it holds the written
+group, so a later row of that group, which only a joined occasion has,
+reads the store again, and a second closing row prefetches the stale
+streams. Before the filter pushes a group's job, 8 cycles after the group's
+closing row starts, a row of the group that the filter is writing waits at
+the head of the row FIFO until the filter is idle, so it starts at cycle 9
+or later and then finds the job pending. Only an occasion joined by lost
+beats has such a row, so full-band occasions and the slice's sustained
+rate are unchanged. Each store sees about one access every 58 cycles at
+the full rate. The state store is
 read at an occasion's start and read and written at its end.
 
 Memories
