@@ -402,7 +402,10 @@ next occasion.
 - A first beat of a UE that already has an open occasion closes the old
   occasion and opens the new one. The old occasion is closed even when the
   new first beat is dropped as unmapped or as a conflict. The old occasion
-  gives no result. Its lane
+  gives no result.
+- A first beat that moves a UE to another lane while nine earlier moves
+  still wait for their old lanes' results is dropped and counted as a
+  conflict. Its lane
   abandons it when that lane next receives a first row, and counts it then
   as a dropped result.
 
@@ -461,6 +464,11 @@ ns at the port therefore loses at least ``B - ceil((12 + 3 ceil((T + 3) /
 3 ns covers the spread of arrival times through the ingress buffer. It loses at most ``B - 2``, because the empty tap takes the
 first two. For example, 48 beats in consecutive ingress cycles (63.7 ns)
 lose 31 to 46 beats.
+
+A lane that holds a result takes the last rows of at most 30 more
+occasions, and of at most four that wait for their results, until that
+result has left. Later last beats wait in the tap, and the beats that then
+find the tap full are dropped as above.
 
 Beats lost before the taps, in the ingress buffer (only when ``clk_ing``
 runs faster than stated) or never sent by upstream, have the same effect on
@@ -521,8 +529,12 @@ slice does not score.
 One result leaves for each occasion that reaches its last beat, unless the
 lane had to drop it. A lane drops a result only when its previous result
 has not yet left the lane. With whole occasions this needs ``res_ready``
-low. Results of one UE leave in the order of its occasions.
-Results of different lanes, and results against readback words, have no
+low. Results of one UE leave in the order of its occasions, also when a
+map change sends it to another lane: the new lane's result waits until every
+result that the old lane owed from before the change has left or been
+dropped. While it waits, its lane holds no other result, and a result that
+the lane ends meanwhile is dropped and counted. With whole occasions and
+``res_ready`` high this never happens. Results of different lanes, and results against readback words, have no
 fixed order. The words of one read leave in address order.
 
 Resets

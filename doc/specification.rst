@@ -132,6 +132,23 @@ can rise a cycle before the queue is really that full, which only costs
 a cycle of bus time. A beat waits one cycle in its tap before its first row
 is offered to the lane.
 
+A UE's results keep the order of its occasions across lanes. Each tap
+numbers the last beats that it takes, and an order record beside each
+result stage keeps the numbers of its lane's occasions that have ended at
+the row port and wait for their results (at most four), and those of the
+result in the lane's register and of the one last taken. The record gives
+each new result the oldest number waiting, checking its UE, and counts a
+``result_drop`` pulse against an occasion abandoned by a new first row
+before the next number waiting. A number is settled once its result has
+been dropped, never existed, or left the stage three cycles ago. When a
+first beat takes a UE to another lane than its last one, one of ten order
+fences takes the old lane's count as its end and the new lane's as its
+start, each as the beat passes that tap. The new lane's stage then takes
+no result numbered after the start until the old lane has settled up to
+the end and every fence into it that stood then has gone. A held result
+raises no urgent bit. The records and fences take 1,350 flops, and a
+result reaches the bus three cycles later than before.
+
 The strobe, the committed configuration, the per-lane slot clear masks,
 ``abort`` and the core reset reach every lane through pipelines of four
 flops, equal for all lanes.
