@@ -465,10 +465,11 @@ ns at the port therefore loses at least ``B - ceil((12 + 3 ceil((T + 3) /
 first two. For example, 48 beats in consecutive ingress cycles (63.7 ns)
 lose 31 to 46 beats.
 
-A lane that holds a result takes the last rows of at most 30 more
-occasions, and of at most four that wait for their results, until that
-result has left. Later last beats wait in the tap, and the beats that then
-find the tap full are dropped as above.
+A tap holds back a last beat while four earlier occasions of its lane have
+ended and still wait for their results, or while its lane still owes a
+result from 31 occasions before. The beats that then find the tap full are
+dropped as above. Neither happens with whole occasions and ``res_ready``
+high.
 
 Beats lost before the taps, in the ingress buffer (only when ``clk_ing``
 runs faster than stated) or never sent by upstream, have the same effect on
