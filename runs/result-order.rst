@@ -27,7 +27,7 @@ number: every number up to it belongs to a result that has left on the bus
 covers the seven stages), was dropped, or never had a result.
 
 When a first beat takes a UE to another lane than its last one, the router
-reports a move, and one of eight fences takes the old lane's count as its
+reports a move, and one of ten fences takes the old lane's count as its
 end and the new lane's count as its start, each in the cycle in which the
 moving beat passes that lane's tap. Until the old lane has settled up to the
 end, and every fence into the old lane that stood then has gone, the new

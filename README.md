@@ -132,13 +132,21 @@ function changed):
 The RTL is frozen as it stands at commit `6d93ca2`. A later change of any
 file under `rtl/` needs a reason from a sign-off or run report, a design
 review finding or a failing test, named in its commit (specification, "RTL
-freeze"). Two changes have been made since. In the top's tap (commit
+freeze"). Three changes have been made since. In the top's tap (commit
 `c7fb625`), a beat dropped at a full tap clears its slot, because a slot's
 first occasion could otherwise leave a channel group unwritten that the
 next occasion reads (design review finding DR-02). In the lane's scorer,
 filter and top (commits `925bcef` and `eb7303f`, release 1.3), the job
 store, for the failing runs of `lane/lost_groups`, `lane/closing_burst` and
-`slice/lost_groups` on release 1.2's RTL.
+`slice/lost_groups` on release 1.2's RTL. In release 1.5, three mends for
+cases that fail on release 1.4's RTL: the lane's row FIFO keeps each first
+row's own configuration, symbol count and UE (commits `c54b81c` and
+`7984195`, `lane/held_starts` and `slice/held_starts`), the lane's channel
+reads a group again after its write and holds a row of a group being
+written (commit `d4d67dd`, `lane/joined_groups` and
+`slice/joined_groups`), and the top keeps one UE's results in the order of
+its occasions across lanes (commits `6147d89` to `b147def`, `slice/order`
+and the stall_order run).
 
 ## Targets and results
 
