@@ -315,6 +315,42 @@ the checks named here):
   the filter writes it. Since release 1.4 ``lane/lost_groups_readback``
   does, and catches it (record "Lane mutant 100"); the lane's control
   survivors are then 97 alone.
+- 9 (``!retry[s]`` stuck at 1 in the channel's ``prefetch``,
+  ``tpmi_lane_channel.sv:73``): new in the lane's draw on the RTL of the
+  result-order change, whose other survivors are 1, 10, 17 (18 above) and
+  97. The mutant would let a prefetch for the head's closing row fire in
+  the cycle in which a stream's read, having met a filter write, is
+  retried. It is equivalent for any rows at the lane's ports. ``retry[s]``
+  is set only by a primary read, that is by a row of stream ``s`` that
+  started in the cycle before (channel, line 89). That start sets the
+  tracker's ``since_stream[s]`` to 1 (tracker, line 166), and
+  ``prefetch_safe[s]`` needs it at ``R + 2`` = 4 or more (line 152). The
+  only other writes of ``since_stream`` are the reset and ``est_load``,
+  which the occasion control raises in its LOAD step, and no row starts
+  there because ``head_allowed`` is raised in RUN alone. So
+  ``prefetch_safe[s]`` is 0 in every cycle in which ``retry[s]`` is 1, and
+  the term never decides. For streams 0 and 1 the spacing after a close
+  blocks it as well: the write that caused the retry belongs to a close
+  6 + ``s`` cycles earlier, and ``prefetch_safe`` needs 8.
+
+  The reason does not rest on beat pairs. Neither the lane's interface nor
+  the model fixes the order of a lane's rows, so a lane case could send a
+  row of stream 0 or 1 directly before a closing row of another group. With
+  whole beats the retry and a closing row that needs a prefetch on the
+  same stream never meet at all (none did in any run below), but where
+  they do, the stream spacing has already closed the prefetch.
+
+  A proof and a count back this, both on scratch copies of the RTL that
+  are not committed. With ``!(retry[s] && prefetch_safe[s])`` asserted in
+  the channel while ``reset_n`` is 1, the formal tool proved the whole lane
+  by k-induction at depth 8 in 5 s, from a start of zeros, with every
+  input and the memories' read data free and the clock gates modelled as
+  latches. A copy that counted retries ran the twelve runs and the two
+  extra ones, and all passed: 88 retries on stream 0, 21 on stream 1, none
+  on 2 or 3, none in a cycle in which a closing row at the head needed a
+  prefetch on that stream, and no cycle with ``retry[s]`` and
+  ``prefetch_safe[s]`` both set. A copy with the mutant passed the twelve
+  runs, as in the check. Stays a survivor, as equivalent.
 
 Not run
 -------
