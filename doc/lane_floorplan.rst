@@ -354,8 +354,8 @@ use of a spare flop a clock change in metal, on a leaf whose skew and hold
 were signed off without it.
 
 The spare flops' SE and SI are tied low and they are on no scan chain,
-so the chains keep their 1,180 and 1,181 flops and the scan test time is
-unchanged. A spare flop that a fix puts to use is then not scanned. A fix
+so the chains keep their length (1,230 and 1,231 flops since release 1.5)
+and the scan test time is unchanged by the spares. A spare flop that a fix puts to use is then not scanned. A fix
 can stitch it into its chain in metal as well (its SI from the chain's
 neighbour, its QN to the next SI), at the price of new scan patterns.
 The clock gate and the clock buffer are tied off, since a new gated branch

@@ -450,39 +450,39 @@ routed base revision, the stitch reports:
      - changes of region
    * - 32
      - core
-     - 2,087
+     - 2,312
      - 0, 1, 2
      - 16
      - 2
    * - 33
      - core
-     - 2,087
+     - 2,312
      - 2
-     - 49
+     - 65
      - 0
    * - 34
      - core
-     - 2,087
+     - 2,312
      - 2, 3
-     - 28
+     - 9
      - 1
    * - 35
      - core
-     - 2,087
-     - 3
-     - 51
-     - 0
+     - 2,312
+     - 3, 4
+     - 44
+     - 1
    * - 36
      - core
-     - 2,087
-     - 3, 4, 5, 6
-     - 18
-     - 3
+     - 2,312
+     - 4, 5, 6
+     - 12
+     - 2
    * - 37
      - core
-     - 2,087
+     - 2,312
      - 6, 7
-     - 25
+     - 27
      - 1
    * - 38
      - ingress
