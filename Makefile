@@ -327,7 +327,7 @@ lane-gpl-check: $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_DEFS)/3_3_place_gp.def
 	done; \
 	LANE_DB=$(CURDIR)/$< LANE_REPORTS=$(CURDIR)/$(LANE_CHECKS) \
 	  $(call run_layout_script,flow/lane/check_targets.tcl) > $(LANE_CHECKS)/targets.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL)|Error' $(LANE_CHECKS)/targets.log || status=1; \
+	grep -E '^(PASS|FAIL|NOTE)|Error' $(LANE_CHECKS)/targets.log || status=1; \
 	exit $$status
 
 # CI: the netlist at global placement against the RTL

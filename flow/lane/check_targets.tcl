@@ -347,9 +347,15 @@ verdict [expr {$enable_pins == $expected && $inverted_pins == 0 && $other_loads 
 # spare modules, as the lane floorplan document plans them
 source [file join [file dirname [info script]] .. spares spares.tcl]
 source [file join [file dirname [info script]] .. spares check_spares.tcl]
+# The reach is a target of the routed lane. Global placement leaves cells off their rows, so on a placed
+# database it is printed and judged only once the lane is routed.
 foreach result [check_spares $block 18 25.0 clk_core] {
   lassign $result name ok detail
-  verdict $ok $name $detail
+  if {$name eq "spare_reach" && $stage eq "placed"} {
+    puts "NOTE $name: $detail, judged on the routed lane"
+  } else {
+    verdict $ok $name $detail
+  }
 }
 
 if {$failures} {
