@@ -490,6 +490,44 @@ figures before and after.
      - 0
      - clock slew at TT 34.3 / 30.3 / 30.4 ps, power 39.32 / 330.42 / 330.50 mW
      - ``make-signoff.rst``, ``change-1.4.rst``
+   * - lane of release 1.5's RTL, pair snapshot
+     - routed
+     - +31.8
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - utilization 55.42%, over the 55% bound
+     - ``lane-utilization.rst``
+   * - the same with the kit's delay cells for hold, taken back
+     - routed
+     - +36.1
+     - 0
+     - +7.8
+     - 0
+     - not run
+     - utilization 55.12%
+     - ``lane-utilization.rst``
+   * - base slice of release 1.5's lane and 1.4's top RTL, to try the
+       covered abstract
+     - routed
+     - +47.0
+     - 0
+     - +12.2
+     - 0
+     - not run
+     - abstract check passed; failed on 1.4's form
+     - ``slice-abstract-cover.rst``
+   * - release 1.5, sign-off runs without ``--release`` at lane, base and
+       ceded, ``--record``
+     - routed, lane PASS, base FAIL on levels alone, ceded PASS
+     - +32.3 / +64.3 / +43.1
+     - 0
+     - +9.8 / +12.1 / +12.1
+     - 0
+     - 0 / 0 / 0
+     - clock slew at TT 32.2 / 41.2 / 41.3 ps, power 39.12 / 331.56 / 331.70 mW
+     - ``make-signoff.rst``, ``change-1.5.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -509,4 +547,8 @@ engineering change record), ``lane-mutant-100.rst`` (the case that catches
 the lane's mutant 100), ``spare-cells.rst``, ``metal-eco.rst`` and
 ``change-1.4.rst`` (release 1.4's spare cells, metal-only change flow and
 change record), ``joined-groups.rst`` (groups closed twice in an occasion
-joined by lost beats). ``signoff.csv`` holds the recorded sign-off figures.
+joined by lost beats), ``occasion-snapshot.rst`` and ``result-order.rst``
+(release 1.5's other two mends), ``slice-abstract-cover.rst`` (the covered
+abstract), ``lane-utilization.rst`` (the lane's utilization miss) and
+``change-1.5.rst`` (release 1.5's change record). ``signoff.csv`` holds the
+recorded sign-off figures.

@@ -943,3 +943,79 @@ what is open"). The hand-off read-back times each corner in a run of its
 own; its setup at SS reads 0.9 ps above sign-off's in the base revision
 and 1.2 ps in the ceded one, and hold at FF equals it. The DRC deck, as in
 every run, covers a fifth of the die's windows.
+
+Release 1.5 runs
+----------------
+
+Release 1.5's layouts were built once, in the working build of this
+machine, from the design files of commit ``b41349e`` (the lane's from
+``478c90d``, whose lane files differ from ``b41349e``'s only in the
+top's new constant in ``rtl/tpmi_pkg.sv``; the lane's synthesis of both
+gives the same netlist). The steps of ``make signoff`` were run one by one,
+each sign-off run without ``--release`` and with ``--record``, so that
+``runs/signoff.csv`` took the new figures. No clean-checkout run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``lane-final`` (flow), ``lane-check``
+     - flow passed; check failed on utilization (55.42%) alone
+     - about 300, 60
+   * - ``lane-signoff`` (``-j 4``)
+     - SIGNOFF PASS, 28 passed
+     - about 1,300
+   * - ``lane-final-views``, ``lane-clock-report``, ``scan-shift-lane``,
+       ``four-state``
+     - passed
+     - 0, 5, 2, 1
+   * - ``slice-final`` (flow), ``slice-check``
+     - passed
+     - 867, 40
+   * - ``slice-signoff`` (``-j 10``)
+     - SIGNOFF FAIL, 29 passed, ``levels`` failed
+     - 3,983
+   * - ``scan-shift-slice``, ``flat-timing``
+     - passed
+     - 12, 64
+   * - ``eco-ceded``, ``die-checks``, ``ceded-checks``
+     - passed
+     - 500, 95, 86
+   * - lane sign-off again (``-j 12``), on the same layout
+     - SIGNOFF PASS, 28 passed, the same figures
+     - 507
+   * - ``signoff run signoff/slice.toml --only levels``
+     - ``levels`` passed (SIGNOFF PARTIAL)
+     - 16
+   * - ``ceded-signoff`` beside the second base run
+     - killed by the kernel for want of memory after 342 s, all checks
+       until then passed
+     - 342
+   * - ``slice-signoff`` again (``-j 7``, without ``--record``)
+     - stopped after about 3,300 s, 26 checks passed and none failed, to
+       leave the machine to the ceded run
+     - about 3,300
+   * - ``handoff``
+     - passed, both folders built and read back
+     - 423
+   * - ``scan-shift-ceded``, ``flat-timing-ceded``
+     - passed
+     - 12, 70
+   * - ``ceded-signoff`` (``-j 10``)
+     - SIGNOFF PASS, 31 passed
+     - 2,287
+
+The first base run's ``levels`` check failed because the lane's report had
+been written before the top's change added a constant to
+``rtl/tpmi_pkg.sv``, one of the lane's files::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tpmi_lane: build/signoff/lane/report.json says PASS, but changed since: rtl/tpmi_pkg.sv
+
+The lane's run was made again on the unchanged layout, with the same
+figures. The ceded run started beside the second base run was killed when
+the two runs' proofs and tiles together took the machine's 47 GB; the two
+slice-level runs must not share the machine, which the make targets'
+lock keeps, and the direct call bypassed it.

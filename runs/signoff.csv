@@ -15,33 +15,33 @@ lane,wire_length_um,179094
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
-slice,cell_area_um2,8262.34
+slice,cell_area_um2,9666.32
 slice,core_area_um2,68024.4
 slice,die_area_um2,207852
-slice,excepted_endpoints,5270
+slice,excepted_endpoints,7904
 slice,exceptions,18
-slice,hold_slack_ns,0.012027
+slice,hold_slack_ns,0.012054
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,330.424
-slice,setup_slack_ns,0.044094
-slice,synth_cells,32888
-slice,timed_endpoints,61107
-slice,wire_length_um,794876
+slice,power_mw,331.559
+slice,setup_slack_ns,0.064331
+slice,synth_cells,41167
+slice,timed_endpoints,66508
+slice,wire_length_um,942089
 slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729
 slice_ceded,bench_traffic_start_ns,814
-slice_ceded,cell_area_um2,8272.52
+slice_ceded,cell_area_um2,9670.13
 slice_ceded,core_area_um2,55427.3
 slice_ceded,die_area_um2,195255
-slice_ceded,excepted_endpoints,5270
+slice_ceded,excepted_endpoints,7904
 slice_ceded,exceptions,18
-slice_ceded,hold_slack_ns,0.012486
+slice_ceded,hold_slack_ns,0.012054
 slice_ceded,max_delays_ns,1
 slice_ceded,period_ns,1
-slice_ceded,power_mw,330.503
-slice_ceded,setup_slack_ns,0.040453
-slice_ceded,synth_cells,32888
-slice_ceded,timed_endpoints,61107
-slice_ceded,wire_length_um,799290
+slice_ceded,power_mw,331.703
+slice_ceded,setup_slack_ns,0.043105
+slice_ceded,synth_cells,41167
+slice_ceded,timed_endpoints,66508
+slice_ceded,wire_length_um,951284
