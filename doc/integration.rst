@@ -12,10 +12,11 @@ Two revisions exist. The base revision is the signed-off layout. The ceded
 revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
-the same lanes and, but for 182 buffers added and 56 resized, the same
-netlist. Figures marked "release run" come from the clean-checkout ``make
-signoff`` of release 1.4 (commit ``09e8ecc``), in which every level and
-both revisions passed sign-off, unless a section names another run.
+the same lanes and, but for 66 buffers added and 43 resized, the same
+netlist. Figures marked "release 1.5 runs" come from the sign-off runs and
+flow reports of release 1.5's layouts, made in one build of commit
+``3210aef``'s files (``runs/change-1.5.rst``), unless a section names
+another run.
 
 Hand-off folder
 ---------------
@@ -165,25 +166,24 @@ Clocks
      - TT
      - FF
    * - ``clk_core``, 1.0 GHz
-     - 584.0 to 689.0
-     - 437.5 to 512.1
-     - 348.3 to 427.4
+     - 579.9 to 677.2
+     - 435.0 to 501.7
+     - 348.3 to 415.9
    * - ``clk_ing``, 737.28 MHz
-     - 276.4 to 311.0
-     - 217.8 to 247.4
-     - 177.4 to 212.3
+     - 288.7 to 318.3
+     - 227.0 to 255.5
+     - 186.0 to 219.7
 
-The ceded revision's latest paths lie within 3.2 ps of these; its earliest
-``clk_core`` path is 10.1 ps earlier at SS (573.9 ps), 7.7 at TT and 5.2 at
-FF, and its ``clk_ing`` paths lie within 0.2 ps (its read-back prints them;
-release 1.4's models). The mean arrival at the slice's registers, which the
-port budgets count from, is 654.8, 492.6 and 398.6 ps for ``clk_core`` and
-332.6, 254.7 and 212.2 ps for ``clk_ing`` at SS, TT and FF in the base
-revision, and within 0.4 ps of these in the ceded one. The chip should
-balance its own registers that talk to the slice against these arrivals.
-The two clocks are asynchronous to each other. Skew at the slice's
-registers was 67.0 ps and the clock slew 30.3 ps at TT at sign-off (base
-revision; 75.8 and 30.4 ps in the ceded one; release 1.4's run).
+The ceded revision's paths lie within 1.6 ps of these, but for its
+earliest ``clk_core`` path at SS (578.3 ps) (its read-back prints them;
+release 1.5's models). The mean arrival at the slice's registers, which the
+port budgets count from, is 649.4, 490.1 and 397.3 ps for ``clk_core`` and
+344.0, 265.6 and 220.5 ps for ``clk_ing`` at SS, TT and FF in the base
+revision, and within 1 ps of these in the ceded one (flow reports on
+sign-off's parasitics). The chip should balance its own registers that
+talk to the slice against these arrivals. The two clocks are asynchronous
+to each other. Skew at the slice's registers was 56.1 ps and the clock slew
+41.2 ps at TT at sign-off (base revision, release 1.5 runs).
 
 Ports and budgets
 -----------------
@@ -236,7 +236,8 @@ Scan
 There are 40 chains. Chains 0 to 31 run through the lanes, four a lane, and
 32 to 39 through the top. Every scan flop has only an inverted output, so a
 chain inverts as often as it has flops and inverters. The chain lengths,
-from the trace of the ceded revision's netlist (``make scan-shift-ceded``):
+from the trace of the base revision's netlist (``make scan-shift-slice``;
+the ceded revision's trace gives the same chains):
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +247,15 @@ from the trace of the ceded revision's netlist (``make scan-shift-ceded``):
      - flops
    * - 0 to 31 (``u_laneN`` chain ``k`` is chain 4N + k)
      - ``clk_core``
-     - 1,180 or 1,181
+     - 1,230 or 1,231
    * - 32 to 37
      - ``clk_core``
-     - 2,087
+     - 2,312
    * - 38 and 39
      - ``clk_ing``
      - 968
 
-A load therefore takes 2,087 shift cycles.
+A load therefore takes 2,312 shift cycles.
 
 Power
 -----
@@ -266,10 +267,11 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.3 mV (1.18%) in each revision
-(release run), within the slice's share of 2.4%. The slice draws about
-330 mW in the sign-off workload (330.42 mW in the base revision, 330.50 mW
-in the ceded one), 314.6 mW of it in the lanes.
+net. The static drop at sign-off was 8.2 mV (1.17%) in the base revision
+and 1.17% (8.2 mV) in the ceded one (release 1.5 runs), within the slice's share
+of 2.4%. The slice draws about 332 mW in the sign-off workload (331.56 mW
+in the base revision, 331.70 mW in the ceded one), 312.9 mW of it in
+the lanes.
 
 Routing over the slice
 ----------------------
@@ -315,16 +317,52 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 182 buffers added (13 BUFx2, 3 BUFx3, 164 HB1xp67, 2 HB2xp67) and 56
+     - 66 buffers added (15 BUFx2, 1 BUFx5, 1 BUFx24, 49 HB1xp67) and 43
        resized; proved equal to the base revision's
    * - top cells
-     - 4,601 cells moved, those of the ceded band placed again below it,
+     - 5,385 cells moved, those of the ceded band placed again below it,
        the 22 spare modules of the north row among them
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +40.5 ps at SS against the base's +44.1 ps, hold at FF +12.5 ps
-       against the base's +12.0 ps in both modes (release run)
+     - setup +43.1 ps at SS against the base's +64.3 ps, hold at FF +12.1 ps
+       against the base's +12.1 ps in both modes (release 1.5 runs)
+
+Changes from release 1.4 to 1.5
+-------------------------------
+
+Release 1.5 mends three faults of the RTL and the slice's abstract. Its
+ports, pins, outlines, floorplans, pin plans, power grids and bumps are
+those of 1.4. The figures come from the release 1.5 runs
+(``runs/change-1.5.rst`` sets 1.4's beside them). What the chip sees
+differently:
+
+- Function. A lane now starts each occasion with its own UE,
+  configuration and symbol count when first rows wait in its row FIFO
+  behind another occasion, where 1.4 could give a result the next
+  occasion's UE. An occasion joined by lost beats that closes a group twice
+  now gives the reference model's result. One UE's results now leave in
+  the order of its occasions also when a map change moves it to another
+  lane (interface, "Results" and "Routing"). A result reaches the results
+  queue three cycles later than in 1.4.
+- Abstract. ``tpmi_slice.lef`` covers M1 to M9 with obstructions but for
+  the pins and the reserved M7 tracks ("Routing over the slice"). A chip
+  router that read 1.4's abstract could route in the gaps between the
+  slice's own wires.
+- Lane views. The lane is laid out again from its new RTL. Its LEF has the
+  same size, pins and obstructions; its netlist, GDS, SPEF and Liberty
+  views are new. Its routed utilization is 55.42%, over the 55% bound of
+  its outline (open in the README).
+- Scan. Each lane chain has 1,230 or 1,231 flops and each of the top's
+  ``clk_core`` chains 2,312, so a load takes 2,312 shift cycles (2,087 in
+  1.4).
+- Clocks. The top's tree is new ("Clocks" above).
+- Timing. Setup at SS is +64.3 ps in the base revision and +43.1 ps in the
+  ceded one, hold at FF +12.1 and +12.1 ps, against +44.1 / +40.5 and
+  +12.0 / +12.5 ps in 1.4.
+- Power. The slice draws 331.56 mW in the base revision and 331.70 mW
+  in the ceded one (330.42 and 330.50 in 1.4). Each lane draws 39.12 mW
+  (39.32), and the top's clock 6.64 mW (5.67).
 
 Changes from release 1.3 to 1.4
 -------------------------------

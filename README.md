@@ -11,18 +11,63 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.4 is commit `09e8ecc`.** The clean-checkout `make signoff`
-run of that commit gave SIGNOFF PASS at lane level, for the base slice and
-for the ceded slice, all three with `--release`, every project check of the
-run passed, and `signoff lock` passes (`runs/make-signoff.rst`, "Release
-run, commit 09e8ecc"). Later commits change only documents, records and
-pictures. Release 1.3 was commit `82da187`, release 1.2 `63bec8a`, release
-1.1 `3d4dbf9` and release 1.0 `f3c84dc`. Two revisions are handed off. The
+**Release 1.5** is the design of commit `b41349e` (later commits change
+only documents, records and pictures). Its sign-off runs, one at each
+level made in one build of those files without `--release` and renewing
+`runs/signoff.csv`, gave SIGNOFF PASS for the lane and for the
+ceded slice. The base slice is not signed off by one run: its whole run
+passed 29 checks and failed `levels` alone, because the top's change had
+touched `rtl/tpmi_pkg.sv` after the lane's run. The lane's run was made
+again on the same layout and passed, and `levels` then passed in a run of
+its own; a second whole run of the base slice was stopped after 26 checks
+had passed, to leave the machine to the ceded run (`runs/make-signoff.rst`,
+"Release 1.5 runs"). No clean-checkout `make signoff` of release 1.5 was
+run, and its sign-off runs did not use `--release`. The lane's routed
+utilization misses its bound (55.42% against 54 +/- 1%), which stands in
+`signoff/pending`. `signoff lock` passes. Release 1.4 was commit
+`09e8ecc`, release 1.3 `82da187`, release 1.2 `63bec8a`, release 1.1
+`3d4dbf9` and release 1.0 `f3c84dc`. Two revisions are handed off. The
 base revision is 777.6 x 267.3 um. The ceded revision gives its north
 16.2 um to the neighbouring slice (777.6 x 251.1 um) and is made as an
 engineering change on the base revision's routed database (`eco/`).
 `doc/integration.rst` tells the chip how to use either; its section
-"Changes from release 1.3 to 1.4" says what changed for the chip.
+"Changes from release 1.4 to 1.5" says what changed for the chip.
+
+Release 1.5 changes, against 1.4 (no port, pin, outline or floorplan
+changed; `runs/change-1.5.rst` is the change record with 1.4's figures
+beside 1.5's). Each mend has a case that fails on release 1.4's RTL and
+passes on 1.5's:
+
+- **A result with the next occasion's UE.** The lane's row FIFO kept one
+  copy of the configuration, symbol count and UE, overwritten by every
+  first row taken, so a first row that waited behind an occasion held for
+  the scorer started with a later first row's values and UE. Each pair of
+  FIFO entries now keeps its own copy (198 flops more). Cases
+  `lane/held_starts` and `slice/held_starts` (`runs/occasion-snapshot.rst`).
+- **A UE's results out of order across lanes.** An order record beside
+  each result stage numbers its lane's occasions, and ten order fences
+  hold a UE's result on its new lane until the old lane has settled every
+  older occasion (1,350 flops in the top; a result reaches the bus three
+  cycles later). Cases `slice/order` and `slice/stall_order`
+  (`runs/result-order.rst`).
+- **A group closed twice in a joined occasion.** A filter write now marks
+  the reference register that holds its group stale, and a row of a group
+  being written waits until the filter is idle, so rows after the first
+  close correlate against it and the scorer reads it back first. Cases
+  `lane/joined_groups` and `slice/joined_groups` (`runs/joined-groups.rst`).
+- **The slice abstract's keep-out.** The LEF now covers M1 to M9 with
+  obstructions but for the pins and the reserved M7 tracks, and
+  `flow/slice/check_abstract.py` fails either revision's LEF on any other
+  free space (`runs/slice-abstract-cover.rst`).
+- **The lane's SLVT share** is a verdict of the lane's targets check
+  (`cells/slvt`, 9.8% routed).
+- The new cases sit inside the lists of twelve runs without changing a
+  locked case: `lost_groups_readback` holds the lane's two, the new
+  composite `backlog_joined` takes `backlog_groups`' place, and
+  `lost_order` and `stall_order` take those of `lost_pair` and `stall`.
+- The metal-only change rehearsals patch copies of release 1.4's RTL, so
+  `make signoff` no longer runs them; they stay in `eco/metal/` and run at
+  commit `09e8ecc`.
 
 Release 1.4 changes, against 1.3 (no port, pin, outline, floorplan or
 function changed, and no file under `rtl/`; `runs/change-1.4.rst` is the
@@ -150,70 +195,68 @@ and the stall_order run).
 
 ## Targets and results
 
-Figures come from the release run, the clean-checkout `make signoff` of
-commit `09e8ecc` (`runs/make-signoff.rst`), unless the last column names
-another run. Slack is the worst over both modes and every corner unless a
-corner is named. Release 1.3's figures are beside 1.4's in
-`runs/change-1.4.rst`, and 1.2's in `runs/change-1.3.rst`.
+Figures come from release 1.5's runs, the sign-off runs and project checks
+of one build of commit `b41349e`'s design files (`runs/make-signoff.rst`,
+"Release 1.5 runs"), unless the last column names another run. Slack is
+the worst over both modes and every corner unless a corner is named.
+Release 1.4's figures are beside 1.5's in `runs/change-1.5.rst`, and
+1.3's in `runs/change-1.4.rst`.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
-| sign-off verdict, `--release` | SIGNOFF PASS | PASS | PASS | PASS | release run |
-| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +34.2 ps at SS | +44.1 ps at SS | +40.5 ps at SS | release run |
-| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +18.9 ps at SS, +11.3 ps at FF | +12.0 ps at FF (func and shift) | +12.5 ps at FF (func and shift) | release run |
-| flow's own timing against sign-off's | aim within 2 ps | within 0.1 ps (the metal-only flow's timing of the base lane) | setup at SS 2.2 ps high in the final report (+46.3 against +44.1): the same path, `res_ready` into the results queue's count, its input delay counted from a register that arrives 2.2 ps later in sign-off's run (700.7 against 698.5 ps); hold within 0.1 ps | within 0.1 ps (final report) | flow reports of the release run |
-| port skew at SS, func | 50 ps | 9.7 ps | 19.3 ps | 18.8 ps | release run |
-| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 34.3 ps | 30.3 ps | 30.4 ps | release run |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.18% (8.3 mV) | 1.18% (8.3 mV) | release run |
-| DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
-| LVS | clean | pass | pass | pass | release run |
-| power in the workload | a rise only by the change's own cells (1.3: 39.37, 330.06 and 330.15 mW) | 39.32 mW, of which the spares 43.5 uW | 330.42 mW, top's clock 5.67 mW, top's spares 0.11 mW | 330.50 mW, top's clock 5.68 mW | release run |
-| die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release run |
-| ceded die height | at most 94% of the base's | | | 93.94% (cede of 60 rows, 16.2 um) | release run, `make ceded-checks` |
-| lane utilization, routed | 54 +/- 1% | 54.78% | | | `make lane-check` |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed, not `--release`) | FAIL on `levels` alone (29 passed); `levels` passed in a run of its own after the lane's run again | PASS (31 passed, not `--release`) | release 1.5 runs |
+| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +32.3 ps at SS (aim missed by 1.9 ps) | +64.3 ps at SS | +43.1 ps at SS | release 1.5 runs |
+| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +14.9 ps at SS, +9.8 ps at FF | +12.1 ps at FF (func and shift) | +12.1 ps at FF (func and shift) | release 1.5 runs |
+| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +64.4 against +64.3 ps, hold at FF +12.1 against +12.1 ps (final report) | setup at SS +42.4 against +43.1 ps, hold at FF +12.1 against +12.1 ps | flow reports |
+| port skew at SS, func | 50 ps | 13.2 ps | 20.8 ps | 20.9 ps | release 1.5 runs |
+| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 32.2 ps | 41.2 ps | 41.3 ps | release 1.5 runs |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.17% (8.2 mV) | 1.17% (8.2 mV) | release 1.5 runs |
+| DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release 1.5 runs |
+| LVS | clean | pass | pass | pass | release 1.5 runs |
+| power in the workload | a rise only by the change's own cells (1.4: 39.32, 330.42 and 330.50 mW) | 39.12 mW | 331.56 mW, top's clock 6.64 mW | 331.70 mW | release 1.5 runs |
+| die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release 1.5 runs |
+| ceded die height | at most 94% of the base's | | | 93.94% (cede of 60 rows, 16.2 um) | `make ceded-checks` |
+| lane utilization, routed | 54 +/- 1% | **55.42%, missed** (`signoff/pending`, `runs/lane-utilization.rst`) | | | `make lane-check` |
 | lane pins and abstract | equal to 1.3's | size, 258 pins and 12 obstruction shapes equal | | | `make lane-check` (`lane-lef-check`) |
 | lane netlist of record | equal to the RTL | proved equal, spares included | | | `make lane-check` (`lane-final-equivalence`) |
-| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells, 55.6 um2 (1.21%), farthest cell 24.2 um | 90 modules, 1,350 cells, 156.2 um2 (1.93%), farthest cell 23.2 um | 90 modules (22 placed again), 1.92%, farthest cell 22.2 um | `make lane-check`, flow's targets checks, `make ceded-checks` |
+| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells, 55.6 um2 (1.19%), farthest cell 24.6 um | 90 modules, 1,350 cells, 156.2 um2 (1.79% placed), farthest cell 23.0 um | 90 modules (22 placed again), 1.64%, farthest cell 22.2 um | `make lane-check`, flow's targets checks, `make ceded-checks` |
 | channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
 | M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check`, `make ceded-checks`, `make handoff` |
-| SLVT share | at most 32% a level | 10.4% (13.1% in 1.3) | 0.9% (placed) | 4.7% (routed) | lane's DEF, `make slice-check`, `make ceded-checks` |
+| abstract keep-out | M1 to M9 covered but for the pins and the reserved M7 tracks | | every layer covered, 0 pins under an obstruction | every layer covered, 0 pins under an obstruction | `make handoff` (`check_abstract.py`) |
+| SLVT share | at most 32% a level | 9.8% routed (`cells/slvt`) | 4.4% (placed) | 7.2% (routed) | `make lane-check`, `make slice-check`, `make ceded-checks` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
 | full-band occasion, lane capacity | 1,056 to 4,224 cycles | 3,850 cycles | | | lane bench, `capacity` |
-| cells against the planned size | lane 28,000, top 32,000 | 27,404 in the netlist of record, 31,459 placed with taps and spares | 32,888 synthesized, 44,434 placed in the top (sign-off count) | 44,616 placed in the top | release run |
-| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 182 buffers added (13 BUFx2, 3 BUFx3, 164 HB1xp67, 2 HB2xp67), 56 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
+| cells against the planned size | lane 28,000, top 32,000 | 27,704 synthesized, 31,770 placed with taps and spares | 41,167 synthesized (1,350 flops of result order among them), 54,420 placed in the slice | | release 1.5 runs |
+| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 66 buffers added (15 BUFx2, 1 BUFx5, 1 BUFx24, 49 HB1xp67), 43 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
 | lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
 | shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
-| coverage | 90% lines and branches | 98.5% / 97.1% | 98.9% / 98.0% | 98.9% / 98.0% | release run |
-| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% (survivors 1, 10, 18, 97) | 90% / 85% (survivors 11, 12, 21 (all); 104, 105, 107 (control)) | 90% / 80% (survivors 11, 12, 21 (all); 104, 105, 107, 109 (control)) | release run |
-| scan chains | every chain shifts | 4 chains of 1,180 or 1,181; 36 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | `make signoff` |
-| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +147.4 ps at SS, hold +20.0 ps at FF at the lane boundary | setup +147.0 ps at SS, hold +20.4 ps at FF at the lane boundary | `make signoff` |
-| hand-off folders | build and read back | | built, every read-back check passed; setup +45.0 ps at SS, hold +12.0 ps at FF on the models' read-back; spare list | built, every read-back check passed; +41.7 ps, +12.5 ps; spare list | `make handoff` |
-| metal-only change flow | every check passes; each seen to fail on a bad input | rehearsal: 6 spares, 18 nets, every check passed | rehearsal: 4 spares, 11 nets, every check passed (run of its own) | | `make metal-eco-lane` in the release run; `make metal-eco-top`, `runs/metal-eco.rst` |
-| skew in a clock region of the top | aim 40 ps at SS and FF | | 47.5 ps at SS, 53.9 ps at FF | 57.8 ps at SS, 57.5 ps at FF | clock reports of the release run's flow |
-| top's clock insertion, min / mean / max | | | 673.3 / 699.4 / 720.8 ps at SS, 390.2 / 425.4 / 462.4 ps at FF | 663.0 / 699.8 / 720.8 ps at SS, 384.7 / 425.7 / 465.7 ps at FF | clock reports |
-| hold buffers in the top | aim at most 4,000 | | 1,120 | 1,283 (163 more than the base) | clock reports of the release run's flow |
+| coverage | 90% lines and branches | 98.5% / 97.1% | 99.0% / 97.8% | 99.0% / 97.8% | release 1.5 runs |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 86.7% / 95% (survivors 1, 9, 10, 17, 97); below 1.3's 90% | 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control)) | 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control)) | release 1.5 runs |
+| scan chains | every chain shifts | 4 chains of 1,230 or 1,231; 36 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | `make scan-shift-lane`, `scan-shift-slice`, `scan-shift-ceded` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +92.2 ps at SS, hold +25.0 ps at FF at the lane boundary | setup +56.3 ps at SS, hold +25.0 ps at FF at the lane boundary | `make flat-timing`, `flat-timing-ceded` |
+| hand-off folders | build and read back | | built, every read-back check passed; setup +65.2 ps at SS, hold +12.1 ps at FF on the models' read-back; spare list | built, every read-back check passed; +42.4 ps, +12.1 ps; spare list | `make handoff` |
+| metal-only change flow | every check passes; each seen to fail on a bad input | release 1.4's rehearsal, at commit `09e8ecc` | release 1.4's rehearsal, at commit `09e8ecc` | | `runs/metal-eco.rst` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 31.5 ps at SS, 45.2 ps at FF | 33.1 ps at SS, 46.2 ps at FF | clock reports of the flow |
+| top's clock insertion, min / mean / max | | | 667.7 / 693.3 / 705.2 ps at SS, 389.7 / 423.9 / 450.3 ps at FF | 666.1 / 693.5 / 706.1 ps at SS, 389.6 / 424.0 / 451.1 ps at FF | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 1,410 | 1,452 | clock reports of the flow |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
-include the lanes as their own sign-off runs give them. Against 1.3, the
-lane draws 0.05 mW less (39.32 against 39.37 mW) from its new layout, of
-which the spares draw 43.5 uW, their flops' clock pins; the base slice
-draws 0.37 mW more: its eight lanes 0.40 mW less, the top's spares 0.11 mW
-and the top's clock 0.64 mW more (5.03 to 5.67 mW), for a tree that also
-reaches the 90 spare flops along the strip's north rows; how much of that
-rise the spares cause was not separated from the rest of the new tree.
+include the lanes as their own sign-off runs give them. Against 1.4, the
+lane draws 0.20 mW less (39.12 against 39.32 mW) with its new layout, and
+the base slice 1.14 mW more: its eight lanes 1.6 mW less and the top 2.7 mW
+more, 0.97 mW of it in the top's clock (5.67 to 6.64 mW), for the 1,350
+flops of the result order and the tree that reaches them.
 
 ## What is closed and what is open
 
-Figures here come from the release run of commit `09e8ecc` unless another
-run is named.
+Figures here come from release 1.5's runs unless another run is named.
 
 Closed: the specification and interface, the bit-exact reference model, the
-RTL of both levels (frozen, with the two changes named under "RTL freeze"),
+RTL of both levels (frozen, with the changes named under "RTL freeze"),
 the lane and slice benches with lost first and last beats at a tap (one of
 each, and a last beat with the next first beat), the stall run and the
-closing rows in a row in the release lists, coverage and mutants at or
-above release 1.3's figures but for the ceded slice's control draw (below),
+closing rows in a row in the release lists, coverage at or above 90%,
 synthesis, the outlines at 54%, pin plans,
 power grids and bump arrays derived by make from each revision's
 floorplan, scan, the designed top clock tree balanced at SS and FF, routing
@@ -222,41 +265,64 @@ every routed layout on sign-off's parasitics, the ceded revision as an
 engineering change on the base revision's database with its own sign-off
 configuration, frozen table and checks, the hand-off folders of both
 revisions with sign-off's parasitics and their read-back, the integration
-notes, releases 1.0 (`f3c84dc`), 1.1 (`3d4dbf9`), 1.2 (`63bec8a`), 1.3
-(`82da187`) and 1.4 (`09e8ecc`). `signoff/pending` is empty and `signoff
-lock` passes. Of release 1.4: spare modules in the lane and both revisions
-of the top as the floorplan documents plan them, within 1 to 2% of each
-level's standard-cell area and 25 um of every cell, held by the targets
-checks and listed with their places in the hand-off folders; the lane laid
-out again from 1.3's RTL with its abstract equal to 1.3's, its routed
-netlist proved equal to the RTL and every 1.3 lane target kept (setup
-+34.2 ps, hold +11.3 ps, clock slew at TT 34.3 ps, utilization 54.78%);
-both slices on that lane with every 1.3 target kept (setup at SS +44.1 and
-+40.5 ps, hold at FF +12.0 and +12.5 ps, 1,120 and 1,283 hold
-buffers, clock slew at TT 30.3 and 30.4 ps); the metal-only change
-flow with both rehearsals passing every check, base layers unchanged, and
-every check seen to fail on a resized, a moved and a new cell and a
-base-layer shape; the last repair's hold cells placed by their sinks; lane
-mutant 100 caught. 1.3's open items on the lane change's size, the lane's
-clock slew, the ceded revision's hold under the repair's 12 ps margin and
-mutant 100 are closed by this work.
+notes, spare modules at both levels, releases 1.0 (`f3c84dc`), 1.1
+(`3d4dbf9`), 1.2 (`63bec8a`), 1.3 (`82da187`) and 1.4 (`09e8ecc`).
+`signoff lock` passes. Of release 1.5: a result that took a later first
+row's UE, configuration and symbol count, a UE's results out of order
+across lanes, and a group closed twice in a joined occasion, each mended
+with cases that fail on release 1.4's RTL and pass on 1.5's; the slice
+abstract covered on M1 to M9 but for the pins and the reserved M7 tracks,
+with its check seen to fail on 1.4's form of the abstract; the lane's
+SLVT verdict; region skew at SS within the aim of 40 ps in both
+revisions (31.5 and 33.1 ps); the base revision's flow report within
+0.1 ps of sign-off.
 
 Open:
 
-- Skew in a clock region of the top misses the aim of 40 ps: 47.5 ps at SS
-  and 53.9 ps at FF in the base revision, 57.8 and 57.5 ps in the ceded one
-  (1.3: 28.2 / 43.4 and 29.4 / 45.2). The spare flops are the earliest
-  sinks of four regions at SS; without them SS reads 32.6 and 32.5 ps
-  (`runs/change-1.4.rst`, "Region skew"). At FF a late gated branch
-  (`u_router`'s bus gate) decides region 2. Why the tree reaches the north
-  rows' spares early was not traced, and no balance was tried in 1.4;
-  1.2's three attempts are in `runs/slice-clock-tree.rst`.
-- The top's clock power rose from 5.03 to 5.67 mW. 0.11 mW is the spares'
-  own; how much of the rest their 90 flops on the tree cause was not
-  separated from the new tree.
-- The base revision's final flow report reads setup at SS 2.2 ps above
-  sign-off (aim 2 ps): on the same path, sign-off counts the input delay
-  from a register 2.2 ps later.
+- Release 1.5 has no clean-checkout `make signoff` run, and its sign-off
+  runs did not use `--release`. The base slice's first whole run failed
+  `levels` only (the lane's report predated the top's edit of
+  `rtl/tpmi_pkg.sv`), and it passed in a run of its
+  own once the lane had been run again. A second whole run was stopped after
+  26 passed checks, so the base slice has no single SIGNOFF PASS in 1.5.
+- The lane's routed utilization is 55.42% against 54 +/- 1%
+  (`lane_utilization` in `signoff/pending`, `runs/lane-utilization.rst`).
+  The first-row snapshots add 198 flops, and the die is within 33 um2 of
+  its locked limit. Hold repair with the kit's delay cells reached 55.12%
+  with hold at FF at +7.8 ps, under 1.2's +8.5, and was taken back.
+- The lane's setup at SS is +32.3 ps, over 1.2's +30.5 but under the aim of
+  1.3's +34.2 ps, and its hold at FF +9.8 ps against the aim of +9.9.
+- The lane's mutants: 86.7% of its draw (limit 85%) against 1.3's 90%. The
+  new draw has mutant 9 (`!retry[s]` stuck at 1 in the channel's
+  prefetch), which a k-induction proof on a scratch copy of the lane shows
+  equivalent, since a retry follows its stream's row start by one cycle and
+  the prefetch then still waits on the stream spacing
+  (`runs/bench-open-items.rst`); the sign-off command did not prove it.
+- The result order's limits (`runs/result-order.rst`): a move that finds
+  all ten fences taken is dropped as a conflict; a tap holds a last beat
+  behind four owed occasions of its lane or a result 31 occasions old, and
+  beats can then be lost there; a held result keeps its lane's register, so
+  a short occasion that ends meanwhile on that lane is dropped; the
+  reference model knows none of these, so no case may reach them. A drop
+  while an abandon pulse is still owed, between two results of one UE, can
+  give a word the wrong number, and an abort withholds an owed abandon that
+  the model counts; neither was seen in a case. The top synthesizes to
+  41,167 cells against the 32,000 planned, 1,350 flops of it for the order.
+- Skew in a clock region of the top at FF misses the aim of 40 ps: 45.2 ps
+  in the base revision and 46.2 ps in the ceded one (region 0; at SS 31.5
+  and 33.1 ps). No balance was tried in 1.5; 1.2's three attempts are in
+  `runs/slice-clock-tree.rst`.
+- The top's clock power rose from 5.67 to 6.64 mW with the result order's
+  flops; it was not split between those flops and the rest of the new
+  tree.
+- The flat timing out of the lanes fell from +147.4 to +92.2 ps (base) and
+  +56.3 ps (ceded) at SS, on the new path from a lane's `result_drop` into
+  the order record; it meets the period with room.
+- The landing check at global placement only prints the lane's spare reach
+  (25.2 um there against 25.0, 24.6 um routed), so a reach that grows is
+  seen first by `make lane-check` on the routed lane.
+- The metal-only change rehearsals run at commit `09e8ecc` only: their RTL
+  copies are release 1.4's, and no rehearsal was made on 1.5's layouts.
 - The metal-only change flow's weaknesses (`runs/metal-eco.rst`,
   "Weaknesses"): compare points that look equal after random patterns are
   not proved when the patch is built, so a change seen only in a rare state
@@ -269,15 +335,10 @@ Open:
   fault for the decks; only the lane's does.
 - A spare flop that a fix uses stays off the scan chains unless the fix
   stitches it in metal, and a spare flop's clock is `clk_core`'s.
-- The ceded slice's control draw caught 80% of its mutants (limit 70%)
-  against 1.3's 85%: it drew a new mutant 109, which survived, where 1.3's
-  draw and the base slice's had another that the bench catches. Mutant 109
-  loads the scorer's `runner` register in every cycle instead of only in
-  the decision step. By reading the RTL, `runner` is read only in the
-  result step, which always follows the decision step by one cycle, when
-  both designs have loaded the same value, so no functional case can tell
-  them apart; sign-off did not prove it equivalent at the slice level, and
-  that reading is not a proof. No test was added for it.
+- Mutant 109 of release 1.4's ceded control draw (the scorer's `runner`
+  loaded every cycle) is not in 1.5's draw, which has the base slice's
+  survivors, so it stands as 1.4 left it: unproved, with a reading that no
+  functional case can tell it apart, and no test.
 - 1.0's and 1.1's release layouts do not rebuild on this machine: the same
   commits give other hold-buffer counts and +3.1 and +6.0 ps of setup
   where their records read +37.9 and +16.7 ps (`runs/setup-loss.rst`).
@@ -348,9 +409,9 @@ platform. `build/` holds every output.
 |---|---|
 | `make ci` | the test command: model tests, both benches, coverage and mutants, the lane through global placement with its equivalence proof, early constraint checks of both levels, floorplan targets |
 | `make lane-final`, `make slice-final` | each level to GDS (base revision), spare modules included |
-| `make lane-check` | the routed lane's checks: abstract against release 1.3's (`lane-lef-check`), routed netlist against the RTL (`lane-final-equivalence`), targets and spares (`lane-routed-check`) |
-| `make metal-patch-check [METAL_LEVEL=slice]` | the metal-only change's netlist side on the lane's (or the top's) rehearsal: the smallest patch on spare cells, its proof against the changed RTL, and the same proof failing on a wrong connection |
-| `make metal-eco-lane`, `make metal-eco-top` | the rehearsal's patch applied to the routed layout and routed, then the checks of instances, base layers, nets, timing and, by the sign-off command, DRC and LVS (`runs/metal-eco.rst`) |
+| `make lane-check` | the routed lane's checks: abstract against release 1.3's (`lane-lef-check`), routed netlist against the RTL (`lane-final-equivalence`), targets, SLVT share and spares (`lane-routed-check`) |
+| `make metal-patch-check [METAL_LEVEL=slice]` | at commit `09e8ecc` only, whose RTL the rehearsals copy: the metal-only change's netlist side on the lane's (or the top's) rehearsal: the smallest patch on spare cells, its proof against the changed RTL, and the same proof failing on a wrong connection |
+| `make metal-eco-lane`, `make metal-eco-top` | at commit `09e8ecc` only: the rehearsal's patch applied to the routed layout and routed, then the checks of instances, base layers, nets, timing and, by the sign-off command, DRC and LVS (`runs/metal-eco.rst`) |
 | `make metal-eco-faults [METAL_LEVEL=slice]` | each layout check run on a resized, moved and new cell and a base-layer shape, passing only if each fails |
 | `python3 scripts/figure_table.py BEFORE AFTER` | sign-off figures of each level from two build folders, before and after |
 | `make eco-ceded` | the ceded revision from the base revision's routed database into `build/eco` |
@@ -359,7 +420,7 @@ platform. `build/` holds every output.
 | `make lane-signoff`, `make slice-signoff`, `make ceded-signoff` | the whole sign-off run of each level and revision |
 | `make handoff`, `make handoff-base`, `make handoff-ceded` | each revision's hand-off folder in `build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, SDC), read back in both modes at every corner |
 | `make handoff-lane-views-compare` | the lane's own Liberty views against views written on sign-off's extraction, arc by arc |
-| `make slice-abstract` | the base revision's LEF abstract, held to the M7 reservation |
+| `make slice-abstract` | the base revision's LEF abstract, covered on M1 to M9 but for the pins and the reserved M7 tracks, and checked |
 | `make lane-clock-report` | the routed lane's clock figures at SS and FF (the slice's, at SS, TT and FF with the insertion by part, are written by `make slice-final` and `make eco-ceded`) |
 | `make signoff` | every level and both revisions from a clean checkout, their sign-off runs with `--release` and the project's own checks, every step run and listed in `build/signoff/steps.txt`, and last the build record; `SLICE_SIGNOFF_JOBS` sets the slice runs' jobs |
 | `make build-record`, `make build-record-compare BUILD_RECORD_A=... BUILD_RECORD_B=...` | the machine, tool versions and stage digests of `build/` in `build/signoff/build-record.txt`; the first stage whose digest differs between two records or build folders (`runs/make-signoff.rst`, "Build record") |
