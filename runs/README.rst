@@ -520,7 +520,7 @@ figures before and after.
      - ``slice-abstract-cover.rst``
    * - release 1.5, sign-off runs without ``--release`` at lane, base and
        ceded, ``--record``
-     - routed, lane PASS, base FAIL on levels alone, ceded PASS
+     - routed, lane PASS, base PASS (its first run failed levels alone), ceded PASS
      - +32.3 / +64.3 / +43.1
      - 0
      - +9.8 / +12.1 / +12.1

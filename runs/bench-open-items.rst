@@ -352,6 +352,73 @@ the checks named here):
   ``prefetch_safe[s]`` both set. A copy with the mutant passed the twelve
   runs, as in the check. Stays a survivor, as equivalent.
 
+Release 1.5's draws
+-------------------
+
+The draws of release 1.5's sign-off runs (README, "Release 1.5 runs")
+renumbered the survivors, since the draw follows the changed files. The
+base and ceded slices left the same six and the lane five. Each is the
+same change as an entry above, read from the sign-off report's survivor
+lines and the RTL at the named line; none was simulated again beyond the
+sign-off runs' own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.5 draw
+     - sign-off's line
+     - entry above
+   * - slice 12 (all)
+     - ``tpmi_lane_channel.sv:99``, bit 0 of a constant inverted in
+       ``retry_addr[s]``, ``u_lane4``
+     - 11
+   * - slice 13 (all)
+     - ``tpmi_slice.sv:273``, ``urgent_seen`` stuck at 0
+     - 12
+   * - slice 23 (all)
+     - ``tpmi_top_result_stage.sv:56``, bit 0 of ``RESULT_TAKEN_HOLDOFF``
+       (3) inverted, stage of lane 3
+     - 21
+   * - slice 105 (control)
+     - ``tpmi_lane_tracker.sv:166``, ``!reset_n || est_load`` inverted for
+       ``since_stream``, ``u_lane3``
+     - 103
+   * - slice 106 (control)
+     - ``tpmi_lane_tracker.sv:152``, ``since_stream[s] >= R + 2`` stuck at
+       1 in ``prefetch_safe``, ``u_lane3``
+     - 104
+   * - slice 108 (control)
+     - ``tpmi_lane_channel.sv:70``, the test for a group already loaded
+       stuck at 0 in ``primary``, ``u_lane4``
+     - 106
+   * - lane 1 (all)
+     - ``tpmi_lane_occasion.sv:145``, ``state_read`` after ``DELTA`` stuck
+       at 1
+     - lane 1 below
+   * - lane 9 (all)
+     - ``tpmi_lane_channel.sv:73``, ``!retry[s]`` stuck at 1 in
+       ``prefetch``
+     - lane 9 below
+   * - lane 10 (all)
+     - ``tpmi_lane_derotator.sv:45``, bit 0 stuck at 1 in ``value > 2047``
+     - lane 10 below
+   * - lane 17 (all)
+     - ``tpmi_lane_scorer.sv:489``, ``reset_n`` stuck at 1 for
+       ``x_valid``
+     - lane 18 below
+   * - lane 97 (control)
+     - ``tpmi_lane_filter.sv:74``, ``clear[2]`` stuck at 1 in a sum's clock
+       gate
+     - lane 97 below
+
+Slice 108 now lies beside release 1.5's stale mark (``stale[s]``, line
+75), which clears ``loaded_valid[s]`` when the filter writes the loaded
+group. A row of a group that has been written therefore reads the stored
+group again in the design as well, and the mutant's extra reads of an
+unwritten group return the data already held, so the reason of entry 106
+stands for rows in any order. Release 1.4's ceded survivor 109 is not in
+1.5's ceded draw.
+
 Not run
 -------
 

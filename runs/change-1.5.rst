@@ -38,9 +38,9 @@ Figures
      - 1.5
    * - verdicts
      - SIGNOFF PASS at lane, base and ceded, ``--release``
-     - lane SIGNOFF PASS; base 29 passed and ``levels`` failed, which then
-       passed in a run of its own after the lane's run again; ceded SIGNOFF
-       PASS (31 passed); none with ``--release``
+     - SIGNOFF PASS at lane (28 passed), base (30 passed, in a second
+       whole run after the first failed ``levels`` alone) and ceded (31
+       passed); none with ``--release``
    * - lane synthesized cells, registers
      - 27,404, 4,723
      - 27,704, 4,921

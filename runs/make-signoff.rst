@@ -1006,6 +1006,11 @@ each sign-off run without ``--release`` and with ``--record``, so that
    * - ``ceded-signoff`` (``-j 10``)
      - SIGNOFF PASS, 31 passed
      - 2,287
+   * - ``slice-signoff`` (``-j 14``, ``--record``), alone on the machine,
+       in a later session on the same build
+     - SIGNOFF PASS, 30 passed, ``levels`` among them; the record's
+       figures unchanged
+     - 2,350
 
 The first base run's ``levels`` check failed because the lane's report had
 been written before the top's change added a constant to
@@ -1015,7 +1020,17 @@ been written before the top's change added a constant to
             fail tpmi_lane: build/signoff/lane/report.json says PASS, but changed since: rtl/tpmi_pkg.sv
 
 The lane's run was made again on the unchanged layout, with the same
-figures. The ceded run started beside the second base run was killed when
+figures. The base slice's whole run was then made alone on the machine
+(``make slice-signoff SLICE_SIGNOFF_FLAGS=--record SLICE_SIGNOFF_JOBS=14``,
+after the flow had found every stage's inputs unchanged) and ended::
+
+    PASS  drc          3 of 3 items passed, 2350 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS slice: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures equal the first run's (setup +64.3 ps at SS, hold +12.1 ps at
+FF, 331.56 mW, 41,167 synthesized cells), so ``runs/signoff.csv`` did not
+change. The ceded run started beside the second base run was killed when
 the two runs' proofs and tiles together took the machine's 47 GB; the two
 slice-level runs must not share the machine, which the make targets'
 lock keeps, and the direct call bypassed it.

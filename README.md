@@ -14,14 +14,12 @@ per 400 MHz carrier.
 **Release 1.5** is the design of commit `b41349e` (later commits change
 only documents, records and pictures). Its sign-off runs, one at each
 level made in one build of those files without `--release` and renewing
-`runs/signoff.csv`, gave SIGNOFF PASS for the lane and for the
-ceded slice. The base slice is not signed off by one run: its whole run
-passed 29 checks and failed `levels` alone, because the top's change had
-touched `rtl/tpmi_pkg.sv` after the lane's run. The lane's run was made
-again on the same layout and passed, and `levels` then passed in a run of
-its own; a second whole run of the base slice was stopped after 26 checks
-had passed, to leave the machine to the ceded run (`runs/make-signoff.rst`,
-"Release 1.5 runs"). No clean-checkout `make signoff` of release 1.5 was
+`runs/signoff.csv`, gave SIGNOFF PASS for the lane, the base slice
+(30 passed, a whole run of its own on the machine) and the ceded slice.
+The base slice's first whole run had failed `levels` alone, because the
+top's change touched `rtl/tpmi_pkg.sv` after the lane's run; the lane's
+run was made again on the same layout before the base slice's passing run
+(`runs/make-signoff.rst`, "Release 1.5 runs"). No clean-checkout `make signoff` of release 1.5 was
 run, and its sign-off runs did not use `--release`. The lane's routed
 utilization misses its bound (55.42% against 54 +/- 1%), which stands in
 `signoff/pending`. `signoff lock` passes. Release 1.4 was commit
@@ -204,7 +202,7 @@ Release 1.4's figures are beside 1.5's in `runs/change-1.5.rst`, and
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed, not `--release`) | FAIL on `levels` alone (29 passed); `levels` passed in a run of its own after the lane's run again | PASS (31 passed, not `--release`) | release 1.5 runs |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed, not `--release`) | PASS (30 passed, not `--release`) | PASS (31 passed, not `--release`) | release 1.5 runs |
 | setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +32.3 ps at SS (aim missed by 1.9 ps) | +64.3 ps at SS | +43.1 ps at SS | release 1.5 runs |
 | hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +14.9 ps at SS, +9.8 ps at FF | +12.1 ps at FF (func and shift) | +12.1 ps at FF (func and shift) | release 1.5 runs |
 | flow's own timing against sign-off's | aim within 2 ps | | setup at SS +64.4 against +64.3 ps, hold at FF +12.1 against +12.1 ps (final report) | setup at SS +42.4 against +43.1 ps, hold at FF +12.1 against +12.1 ps | flow reports |
@@ -280,11 +278,7 @@ revisions (31.5 and 33.1 ps); the base revision's flow report within
 Open:
 
 - Release 1.5 has no clean-checkout `make signoff` run, and its sign-off
-  runs did not use `--release`. The base slice's first whole run failed
-  `levels` only (the lane's report predated the top's edit of
-  `rtl/tpmi_pkg.sv`), and it passed in a run of its
-  own once the lane had been run again. A second whole run was stopped after
-  26 passed checks, so the base slice has no single SIGNOFF PASS in 1.5.
+  runs did not use `--release`.
 - The lane's routed utilization is 55.42% against 54 +/- 1%
   (`lane_utilization` in `signoff/pending`, `runs/lane-utilization.rst`).
   The first-row snapshots add 198 flops, and the die is within 33 um2 of
@@ -377,19 +371,22 @@ Open:
   upstream pace waits at its closing rows, and its later beats can then be
   dropped at the tap; which ones depends on timing, so no case sends that
   and the reference model would refuse it (specification, "Job store").
-- Surviving mutants, each with its reason (`runs/bench-open-items.rst`):
-  in the slices, 11 (a retried channel store read of an odd stream takes
-  its pair's address, which is always the same), 12 (the urgent bit, which
-  only reorders results and readback words), 21 (the result stage's
-  hold-off one cycle shorter, which changes only when a word leaves), 104
-  and 105 (stream spacing that the tap's order of rows always keeps) and
-  107 (a second read of a loaded group, which returns the same data while
-  rows come in PRB order); in the lane, 1 (a state read that keeps the
-  scorer off the state store for one cycle), 10 (equivalent: bit 0 does
-  not decide whether a number is over 2047), 18 (registers that differ only
+- Surviving mutants of release 1.5's draws, each with its reason
+  (`runs/bench-open-items.rst`, which gives their numbers in earlier
+  draws as well): in both slice revisions, 12 (a retried channel store
+  read of an odd stream takes its pair's address, which is always the
+  same), 13 (the urgent bit, which only reorders results and readback
+  words), 23 (the result stage's hold-off one cycle shorter, which changes
+  only when a word leaves), 105 and 106 (stream spacing that the tap's
+  order of rows always keeps) and 108 (a second read of a loaded group,
+  which returns the data that the stored group holds, as a write of the
+  group marks the reference register stale and has it read again anyway);
+  in the lane, 1 (a state read that keeps the scorer off the state store
+  for one cycle), 9 (equivalent, above), 10 (equivalent: bit 0 does not
+  decide whether a number is over 2047), 17 (registers that differ only
   during the reset) and 97 (a clock gate opened more often, with the same
-  values); in the ceded slice's draw also 109 (above). Mutant 10 of 1.2's slice draw is killed by the stall case, and
-  the lane's mutant 100 by `lane/lost_groups_readback`.
+  values). Mutant 10 of 1.2's slice draw is killed by the stall case, and
+  the lane's mutant 100 of 1.3's draw by `lane/lost_groups_readback`.
 - A first row is never taken in the cycle in which its tap's clear reaches
   the lane, because the tap offers the marked beat's second row in that
   cycle. The lane bench checks a clear in the cycle on either side of a
