@@ -16,7 +16,10 @@ the same lanes and, but for 66 buffers added and 43 resized, the same
 netlist. Figures marked "release 1.5 runs" come from the sign-off runs and
 flow reports of release 1.5's layouts, made in one build of commit
 ``3210aef``'s files (``runs/change-1.5.rst``), unless a section names
-another run.
+another run. The release run of commit ``dbf8817`` (``make signoff`` from a
+clean checkout, every sign-off run under ``--release``) rebuilt them with
+the same digests at every stage, the hand-off folders among them, and gave
+SIGNOFF PASS at lane, base and ceded.
 
 Hand-off folder
 ---------------

@@ -528,6 +528,16 @@ figures before and after.
      - 0 / 0 / 0
      - clock slew at TT 32.2 / 41.2 / 41.3 ps, power 39.12 / 331.56 / 331.70 mW
      - ``make-signoff.rst``, ``change-1.5.rst``
+   * - release 1.5, clean-checkout ``make signoff`` of ``dbf8817``, every
+       step passed but ``lane-check`` (utilization 55.42%)
+     - routed, SIGNOFF PASS with ``--release`` at lane, base and ceded
+     - +32.3 / +64.3 / +43.1
+     - 0
+     - +9.8 / +12.1 / +12.1
+     - 0
+     - 0
+     - the working build's digests at all 33 stages; lane mutants 90% (mutant 9 proved)
+     - ``make-signoff.rst``, ``change-1.5.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is

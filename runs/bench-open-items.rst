@@ -350,14 +350,18 @@ the checks named here):
   on 2 or 3, none in a cycle in which a closing row at the head needed a
   prefetch on that stream, and no cycle with ``retry[s]`` and
   ``prefetch_safe[s]`` both set. A copy with the mutant passed the twelve
-  runs, as in the check. Stays a survivor, as equivalent.
+  runs, as in the check. Stays a survivor, as equivalent, in the working
+  build's lane run; in release 1.5's release run (commit ``dbf8817``) the
+  sign-off command proved it equivalent itself and drew another mutant in
+  its place, and the lane's draw read 90%.
 
 Release 1.5's draws
 -------------------
 
 The draws of release 1.5's sign-off runs (README, "Release 1.5 runs")
 renumbered the survivors, since the draw follows the changed files. The
-base and ceded slices left the same six and the lane five. Each is the
+base and ceded slices left the same six, and the lane five in the working
+build's run and four in the release run. Each is the
 same change as an entry above, read from the sign-off report's survivor
 lines and the RTL at the named line; none was simulated again beyond the
 sign-off runs' own checks.
@@ -398,7 +402,8 @@ sign-off runs' own checks.
    * - lane 9 (all)
      - ``tpmi_lane_channel.sv:73``, ``!retry[s]`` stuck at 1 in
        ``prefetch``
-     - lane 9 below
+     - lane 9 below; a survivor in the working build's run, proved
+       equivalent by the sign-off command in the release run
    * - lane 10 (all)
      - ``tpmi_lane_derotator.sv:45``, bit 0 stuck at 1 in ``value > 2047``
      - lane 10 below

@@ -38,9 +38,10 @@ Figures
      - 1.5
    * - verdicts
      - SIGNOFF PASS at lane, base and ceded, ``--release``
-     - SIGNOFF PASS at lane (28 passed), base (30 passed, in a second
-       whole run after the first failed ``levels`` alone) and ceded (31
-       passed); none with ``--release``
+     - SIGNOFF PASS at lane (28 passed), base (30 passed) and ceded (31
+       passed), ``--release``, in the release run of ``dbf8817``; in the
+       working build the base's first whole run had failed ``levels``
+       alone
    * - lane synthesized cells, registers
      - 27,404, 4,723
      - 27,704, 4,921
@@ -103,7 +104,7 @@ Figures
      - 98.5 / 97.1%, 99.0 / 97.8%
    * - mutants, lane and base
      - 90 / 95%, 90 / 85%
-     - 86.7 / 95%, 90 / 85%
+     - 90 / 95% (86.7 / 95% in the working build), 90 / 85%
    * - ceded coverage and mutants
      - 98.9 / 98.0%, 90 / 80%
      - 99.0% / 97.8%, 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control))
@@ -117,4 +118,6 @@ the scorer (``u_scorer.operand[40]`` to ``u_scorer.x_i[2][9]``), whose
 logic did not change, so its 1.9 ps comes from the new placement. The flat
 timing out of the lanes now ends in the order records, on the path from a
 lane's ``result_drop``. The lane's mutant draw changed with its RTL and
-drew mutant 9, which is equivalent (``runs/bench-open-items.rst``).
+drew mutant 9, which is equivalent (``runs/bench-open-items.rst``). The
+working build's lane run left it a survivor (86.7%); the release run's
+sign-off proved it equivalent and redrew it, which gave 90%.

@@ -1034,3 +1034,122 @@ change. The ceded run started beside the second base run was killed when
 the two runs' proofs and tiles together took the machine's 47 GB; the two
 slice-level runs must not share the machine, which the make targets'
 lock keeps, and the direct call bypassed it.
+
+Release run, commit ``dbf8817`` (release 1.5)
+---------------------------------------------
+
+``make signoff SLICE_SIGNOFF_JOBS=10`` in a fresh clone, with ``build/``
+linked to an empty folder and an empty ``HOME``, alone on the machine.
+Every sign-off run used ``--release`` and gave SIGNOFF PASS; every step
+passed but ``lane-check``, which failed on the lane's routed utilization
+alone, the miss listed as ``lane_utilization`` in ``signoff/pending``. The
+steps took 141 minutes. The sign-off runs compared their figures with
+``runs/signoff.csv`` as that commit carries it (``record``: 15, 18 and 19
+items passed). ``signoff lock`` in the working tree passed afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``lane-gpl-check``
+     - passed
+     - 22
+   * - ``lane-signoff``
+     - passed, SIGNOFF PASS (28 passed)
+     - 1,018
+   * - ``lane-check``
+     - failed: ``FAIL utilization: 55.42% routed, 7967.0 um2 of cells,
+       taps and SRAMs in 14375.3 um2 of core``; its other 36 targets
+       passed, ``cells/slvt`` 9.8% and ``spare_reach`` 24.6 um among them
+     - 38
+   * - ``lane-final-views``, ``lane-clock-report``, ``four-state``,
+       ``scan-shift-lane``, ``slice-check``
+     - passed
+     - 0, 4, 1, 2, 53
+   * - ``slice-signoff`` (the base slice's flow to GDS, then its run)
+     - passed, SIGNOFF PASS (30 passed)
+     - 3,881
+   * - ``scan-shift-slice``, ``flat-timing``
+     - passed
+     - 4, 40
+   * - ``eco-ceded``, ``die-checks``, ``ceded-checks``
+     - passed
+     - 347, 59, 69
+   * - ``ceded-signoff``
+     - passed, SIGNOFF PASS (31 passed)
+     - 2,654
+   * - ``scan-shift-ceded``, ``flat-timing-ceded``, ``handoff``,
+       ``build-record``
+     - passed
+     - 5, 37, 217, 20
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - base revision
+     - ceded revision
+   * - setup at SS
+     - +32.3 ps
+     - +64.3 ps
+     - +43.1 ps
+   * - hold at FF, func and shift
+     - +9.8 ps
+     - +12.1 ps
+     - +12.1 ps
+   * - port skew at SS, func
+     - 13.2 ps
+     - 20.8 ps
+     - 20.9 ps
+   * - clock skew, clock slew at TT
+     - 26.2 ps, 32.2 ps
+     - 56.1 ps, 41.2 ps
+     - 57.0 ps, 41.3 ps
+   * - static drop
+     - 0.55%
+     - 1.17% (8.2 mV)
+     - 1.17% (8.2 mV)
+   * - power in the workload, clock
+     - 39.12 mW, 1.44 mW
+     - 331.56 mW, top's clock 6.64 mW
+     - 331.70 mW, top's clock 6.66 mW
+   * - DRC markers outside the stock rules, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - cells placed
+     - 31,770 (450 spares)
+     - 54,420 in the top (1,350 spares)
+     - 54,486 in the top (66 added, 43 resized, 5,363 moved)
+   * - coverage, lines and branches
+     - 98.5%, 97.1%
+     - 99.0%, 97.8%
+     - 99.0%, 97.8%
+   * - mutants, all and control
+     - 90%, 95% (survivors 1, 10, 17; 97)
+     - 90%, 85% (survivors 12, 13, 23; 105, 106, 108)
+     - 90%, 85% (the same)
+   * - flat timing out of the lanes, setup at SS
+     -
+     - +92.2 ps
+     - +56.3 ps
+   * - hand-off read-back, worst setup at SS and hold at FF
+     -
+     - +65.2 ps, +12.1 ps
+     - +42.4 ps, +12.1 ps
+
+The lane's mutant 9 (``!retry[s]`` stuck at 1 in the channel's prefetch),
+which survived the working build's lane run, was proved equivalent by the
+sign-off command in this run and redrawn, so the lane's draw reads 90%,
+as 1.3's did. The build record (``tools/release-1.5-build-record.txt``)
+has the digests of the working build that recorded release 1.5's figures
+at all 33 stages (``make build-record-compare``, "every one of 33 stages
+has the same digests"). Against release 1.4's record, on the same machine
+and with every tool's version equal, the first stage that differs is
+``lane.synthesis``, the change's own, and every later stage differs. The
+DRC deck, as in every run, covers a part of the die's windows: 36 of the
+lane's 162, 422 of the base revision's 2,106 and 406 of the ceded one's
+2,028.

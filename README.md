@@ -12,16 +12,12 @@ per 400 MHz carrier.
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
 **Release 1.5** is the design of commit `b41349e` (later commits change
-only documents, records and pictures). Its sign-off runs, one at each
-level made in one build of those files without `--release` and renewing
-`runs/signoff.csv`, gave SIGNOFF PASS for the lane, the base slice
-(30 passed, a whole run of its own on the machine) and the ceded slice.
-The base slice's first whole run had failed `levels` alone, because the
-top's change touched `rtl/tpmi_pkg.sv` after the lane's run; the lane's
-run was made again on the same layout before the base slice's passing run
-(`runs/make-signoff.rst`, "Release 1.5 runs"). No clean-checkout `make signoff` of release 1.5 was
-run, and its sign-off runs did not use `--release`. The lane's routed
-utilization misses its bound (55.42% against 54 +/- 1%), which stands in
+only documents, records and pictures). Its release run, `make signoff`
+from a clean checkout of commit `dbf8817` with every sign-off run under
+`--release`, gave SIGNOFF PASS for the lane (28 passed), the base slice
+(30 passed) and the ceded slice (31 passed), and passed every other step
+but the lane's targets check, which failed on the lane's routed
+utilization alone (55.42% against 54 +/- 1%); that miss stands in
 `signoff/pending`. `signoff lock` passes. Release 1.4 was commit
 `09e8ecc`, release 1.3 `82da187`, release 1.2 `63bec8a`, release 1.1
 `3d4dbf9` and release 1.0 `f3c84dc`. Two revisions are handed off. The
@@ -195,14 +191,17 @@ and the stall_order run).
 
 Figures come from release 1.5's runs, the sign-off runs and project checks
 of one build of commit `b41349e`'s design files (`runs/make-signoff.rst`,
-"Release 1.5 runs"), unless the last column names another run. Slack is
+"Release 1.5 runs"), unless the last column names another run. The
+release run of commit `dbf8817` rebuilt that build with the same digest at
+every stage and gave the same figures, but for the lane's mutant draw
+(mutant 9 proved equivalent there). Slack is
 the worst over both modes and every corner unless a corner is named.
 Release 1.4's figures are beside 1.5's in `runs/change-1.5.rst`, and
 1.3's in `runs/change-1.4.rst`.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed, not `--release`) | PASS (30 passed, not `--release`) | PASS (31 passed, not `--release`) | release 1.5 runs |
+| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (30 passed) | PASS (31 passed) | release run of `dbf8817`, `--release` |
 | setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +32.3 ps at SS (aim missed by 1.9 ps) | +64.3 ps at SS | +43.1 ps at SS | release 1.5 runs |
 | hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +14.9 ps at SS, +9.8 ps at FF | +12.1 ps at FF (func and shift) | +12.1 ps at FF (func and shift) | release 1.5 runs |
 | flow's own timing against sign-off's | aim within 2 ps | | setup at SS +64.4 against +64.3 ps, hold at FF +12.1 against +12.1 ps (final report) | setup at SS +42.4 against +43.1 ps, hold at FF +12.1 against +12.1 ps | flow reports |
@@ -229,7 +228,7 @@ Release 1.4's figures are beside 1.5's in `runs/change-1.5.rst`, and
 | lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
 | shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
 | coverage | 90% lines and branches | 98.5% / 97.1% | 99.0% / 97.8% | 99.0% / 97.8% | release 1.5 runs |
-| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 86.7% / 95% (survivors 1, 9, 10, 17, 97); below 1.3's 90% | 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control)) | 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control)) | release 1.5 runs |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% (survivors 1, 10, 17 (all); 97 (control)) | 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control)) | 90% / 85% (survivors 12, 13, 23 (all); 105, 106, 108 (control)) | release run of `dbf8817` |
 | scan chains | every chain shifts | 4 chains of 1,230 or 1,231; 36 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | `make scan-shift-lane`, `scan-shift-slice`, `scan-shift-ceded` |
 | flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +92.2 ps at SS, hold +25.0 ps at FF at the lane boundary | setup +56.3 ps at SS, hold +25.0 ps at FF at the lane boundary | `make flat-timing`, `flat-timing-ceded` |
 | hand-off folders | build and read back | | built, every read-back check passed; setup +65.2 ps at SS, hold +12.1 ps at FF on the models' read-back; spare list | built, every read-back check passed; +42.4 ps, +12.1 ps; spare list | `make handoff` |
@@ -248,7 +247,9 @@ flops of the result order and the tree that reaches them.
 
 ## What is closed and what is open
 
-Figures here come from release 1.5's runs unless another run is named.
+Figures here come from release 1.5's runs unless another run is named;
+its release run of commit `dbf8817` gave the same figures and the same
+build digests at every stage (`runs/make-signoff.rst`).
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of both levels (frozen, with the changes named under "RTL freeze"),
@@ -264,7 +265,9 @@ engineering change on the base revision's database with its own sign-off
 configuration, frozen table and checks, the hand-off folders of both
 revisions with sign-off's parasitics and their read-back, the integration
 notes, spare modules at both levels, releases 1.0 (`f3c84dc`), 1.1
-(`3d4dbf9`), 1.2 (`63bec8a`), 1.3 (`82da187`) and 1.4 (`09e8ecc`).
+(`3d4dbf9`), 1.2 (`63bec8a`), 1.3 (`82da187`), 1.4 (`09e8ecc`) and 1.5
+(`dbf8817`, every sign-off run passed under `--release`, the lane's
+utilization the one step that failed).
 `signoff lock` passes. Of release 1.5: a result that took a later first
 row's UE, configuration and symbol count, a UE's results out of order
 across lanes, and a group closed twice in a joined occasion, each mended
@@ -277,8 +280,6 @@ revisions (31.5 and 33.1 ps); the base revision's flow report within
 
 Open:
 
-- Release 1.5 has no clean-checkout `make signoff` run, and its sign-off
-  runs did not use `--release`.
 - The lane's routed utilization is 55.42% against 54 +/- 1%
   (`lane_utilization` in `signoff/pending`, `runs/lane-utilization.rst`).
   The first-row snapshots add 198 flops, and the die is within 33 um2 of
@@ -286,12 +287,6 @@ Open:
   with hold at FF at +7.8 ps, under 1.2's +8.5, and was taken back.
 - The lane's setup at SS is +32.3 ps, over 1.2's +30.5 but under the aim of
   1.3's +34.2 ps, and its hold at FF +9.8 ps against the aim of +9.9.
-- The lane's mutants: 86.7% of its draw (limit 85%) against 1.3's 90%. The
-  new draw has mutant 9 (`!retry[s]` stuck at 1 in the channel's
-  prefetch), which a k-induction proof on a scratch copy of the lane shows
-  equivalent, since a retry follows its stream's row start by one cycle and
-  the prefetch then still waits on the stream spacing
-  (`runs/bench-open-items.rst`); the sign-off command did not prove it.
 - The result order's limits (`runs/result-order.rst`): a move that finds
   all ten fences taken is dropped as a conflict; a tap holds a last beat
   behind four owed occasions of its lane or a result 31 occasions old, and
@@ -382,7 +377,7 @@ Open:
   which returns the data that the stored group holds, as a write of the
   group marks the reference register stale and has it read again anyway);
   in the lane, 1 (a state read that keeps the scorer off the state store
-  for one cycle), 9 (equivalent, above), 10 (equivalent: bit 0 does not
+  for one cycle), 10 (equivalent: bit 0 does not
   decide whether a number is over 2047), 17 (registers that differ only
   during the reset) and 97 (a clock gate opened more often, with the same
   values). Mutant 10 of 1.2's slice draw is killed by the stall case, and
