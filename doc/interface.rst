@@ -402,12 +402,11 @@ next occasion.
 - A first beat of a UE that already has an open occasion closes the old
   occasion and opens the new one. The old occasion is closed even when the
   new first beat is dropped as unmapped or as a conflict. The old occasion
-  gives no result.
+  gives no result. Its lane abandons it when that lane next receives a
+  first row, and counts it then as a dropped result.
 - A first beat that moves a UE to another lane while nine earlier moves
   still wait for their old lanes' results is dropped and counted as a
-  conflict. Its lane
-  abandons it when that lane next receives a first row, and counts it then
-  as a dropped result.
+  conflict.
 
 Lost beats
 ~~~~~~~~~~
