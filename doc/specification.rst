@@ -234,6 +234,10 @@ a lane port is placed beside that lane.
      - out
      - 1
      - one-cycle pulse: an occasion ended without a result
+   * - ``result_lost``
+     - out
+     - 1
+     - one-cycle pulse: a result was dropped because the previous one waited
    * - ``stat_busy``
      - out
      - 1
@@ -284,9 +288,13 @@ A row moves in every cycle in which ``row_valid`` and ``row_ready`` are both
 lowers ``result_valid`` in the second cycle after the pulse, and the top
 takes no word from the lane in the two cycles after a pulse. A result that
 is ready while the previous one is still waiting is dropped, and the lane
-pulses ``result_drop``. ``result_drop`` is also pulsed when the lane
-abandons an open occasion because a new first row arrives. An abort drops
-the open occasion without a pulse, and keeps a result that is waiting.
+pulses ``result_drop`` and, in the cycle after the result was ready,
+``result_lost``. ``result_drop`` is also pulsed when the lane abandons an
+open occasion because a new first row arrives, and may then come a cycle
+late. An abort drops the open occasion without a pulse, and keeps a result
+that is waiting. A new word and the ``result_lost`` pulses therefore come
+in the order of the occasions that ended at the row port, one for each, which
+the top's order record relies on.
 
 At the lane's ports, configuration values, clear pulses and strobes that
 come at least 8 cycles before an occasion's first row is offered apply to

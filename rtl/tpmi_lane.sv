@@ -21,6 +21,7 @@ module tpmi_lane
   output logic [63:0]  result_data,
   input  logic         result_taken,
   output logic         result_drop,
+  output logic         result_lost,
   output logic         stat_busy,
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
@@ -450,7 +451,8 @@ module tpmi_lane
     .taken       (taken_q),
     .result_valid(result_valid),
     .result_data (result_data),
-    .result_drop (result_drop)
+    .result_drop (result_drop),
+    .result_lost (result_lost)
   );
 
   // Scan chains are stitched after placement, so scan_in is unread here.

@@ -1,4 +1,4 @@
-// Result word held for the top until result_taken, and result_drop pulses
+// Result word held for the top until result_taken, and the drop pulses
 module tpmi_lane_result (
   input  logic        clk,
   input  logic        reset_n,
@@ -10,7 +10,8 @@ module tpmi_lane_result (
 
   output logic        result_valid,
   output logic [63:0] result_data,
-  output logic        result_drop
+  output logic        result_drop,
+  output logic        result_lost
 );
 
   logic       waiting;
@@ -40,8 +41,10 @@ module tpmi_lane_result (
     if (!reset_n) begin
       drops_owed <= '0;
       result_drop <= 1'b0;
+      result_lost <= 1'b0;
     end else begin
       result_drop <= drops_total != 2'd0;
+      result_lost <= push_drop;
       drops_owed <= (drops_total != 2'd0) ? drops_total - 2'd1 : 2'd0;
     end
   end

@@ -10,7 +10,7 @@ foreach bus {cfg_phase_gain cfg_slope_gain cfg_rate_gain cfg_weight} {
 }
 for {set bit 0} {$bit < 16} {incr bit} { lappend pin_order "cfg_hysteresis\[$bit\]" }
 for {set bit 0} {$bit < 7} {incr bit} { lappend pin_order "cfg_clear\[$bit\]" }
-lappend pin_order result_valid result_taken result_drop
+lappend pin_order result_valid result_taken result_drop result_lost
 for {set bit 0} {$bit < 64} {incr bit} { lappend pin_order "result_data\[$bit\]" }
 lappend pin_order stat_busy
 foreach bit {0 1 2 3} { lappend pin_order "scan_out\[$bit\]" }
