@@ -24,7 +24,8 @@
     "rtl/tpmi_top_distribution.sv",
     "rtl/tpmi_top_ingress.sv",
     "rtl/tpmi_top_parser.sv",
-    "rtl/tpmi_top_order_fences.sv",
+    "rtl/tpmi_top_order_runs.sv",
+    "rtl/tpmi_top_order_stage.sv",
     "rtl/tpmi_top_readback.sv",
     "rtl/tpmi_top_reset_bypass.sv",
     "rtl/tpmi_top_reset.sv",

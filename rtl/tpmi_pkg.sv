@@ -77,16 +77,22 @@ package tpmi_pkg;
   localparam int BUFFER_ENTRIES = 8;
   localparam int BUFFER_POINTER_BITS = 4;
   localparam int BEAT_ENTRY_BITS = TAG_BITS + BEAT_BITS;
-  localparam int BUS_BEAT_BITS = 216;
+  localparam int BUS_BEAT_BITS = 221;
   localparam int READBACK_WORDS = 32;
   localparam int READ_REQUESTS = 16;
   localparam int QUEUE_ENTRIES = 16;
   localparam int QUEUE_ALMOST_FULL_COUNT = 8;
   localparam int URGENT_WAIT_CYCLES = 16;
   localparam int RESULT_TAKEN_HOLDOFF = 3;
-  localparam int ORDER_BITS = 7;
+  localparam int ORDER_TAGS = 16;
+  localparam int ORDER_TAG_BITS = 4;
+  localparam int ORDER_GEN_BITS = 4;
+  localparam int HOLD_ENTRIES = 2;
 
   // beat bus fields, above the 192 data bits
+  localparam int BUS_FENCED = 220;
+  localparam int BUS_GEN_HI = 219;
+  localparam int BUS_GEN_LO = 216;
   localparam int BUS_LANE_HI = 215;
   localparam int BUS_LANE_LO = 213;
   localparam int BUS_SLOT_HI = 212;

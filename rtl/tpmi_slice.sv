@@ -80,18 +80,29 @@ module tpmi_slice
   logic                   urgent_seen;
 
   // order of each UE's results across lanes
-  logic                   move_valid;
-  logic [2:0]             move_from;
-  logic [2:0]             move_to;
-  logic                   order_full;
-  logic [LANES-1:0]       hold_last;
-  logic [ORDER_BITS-1:0]  lasts_taken [LANES];
-  logic [1:0]             lasts_held [LANES];
-  logic [ORDER_BITS-1:0]  settled [LANES];
-  logic [ORDER_BITS-1:0]  word_number [LANES];
-  logic [LANES-1:0]       word_known;
-  logic [LANES-1:0]       fence_hold;
-  logic [LANES-1:0]       result_hold;
+  logic                      alloc_valid;
+  logic [5:0]                alloc_ue;
+  logic                      alloc_move;
+  logic [ORDER_GEN_BITS-1:0] alloc_gen;
+  logic                      alloc_fenced;
+  logic                      query_valid [LANES/2+1];
+  logic [5:0]                query_ue [LANES/2+1];
+  logic [ORDER_GEN_BITS-1:0] query_gen [LANES/2+1];
+  logic                      query_found [LANES/2+1];
+  logic                      event_valid [LANES/2+1];
+  logic [5:0]                event_ue [LANES/2+1];
+  logic [ORDER_GEN_BITS-1:0] event_gen [LANES/2+1];
+  logic                      answer_valid [1:LANES/2+1];
+  logic [5:0]                answer_ue [1:LANES/2+1];
+  logic [ORDER_GEN_BITS-1:0] answer_gen [1:LANES/2+1];
+  logic                      answer_found [1:LANES/2+1];
+  logic [LANES-1:0]          found;
+  logic [LANES-1:0]          beat_taken;
+  logic [LANES-1:0]          word_known;
+  logic [ORDER_TAG_BITS-1:0] word_tag [LANES];
+  logic [ORDER_TAGS-1:0]     fenced [LANES];
+  logic [LANES-1:0]          left_valid;
+  logic [ORDER_TAG_BITS-1:0] left_tag [LANES];
 
   // lane ports
   logic [LANES-1:0]       lane_reset_n;
@@ -112,6 +123,7 @@ module tpmi_slice
   logic [RESULT_BITS-1:0] result_data [LANES];
   logic [LANES-1:0]       result_taken;
   logic [LANES-1:0]       result_drop;
+  logic [LANES-1:0]       result_lost;
   logic [LANES-1:0]       stat_busy;
   logic [LANES-1:0]       lane_tap_drops;
   logic [LANES-1:0]       lane_result_drops;
@@ -228,11 +240,72 @@ module tpmi_slice
     .bus_beat     (bus_beat[0]),
     .unmapped_drop(unmapped_drop),
     .conflict_drop(conflict_drop),
-    .order_full   (order_full),
-    .move_valid   (move_valid),
-    .move_from    (move_from),
-    .move_to      (move_to)
+    .alloc_valid  (alloc_valid),
+    .alloc_ue     (alloc_ue),
+    .alloc_move   (alloc_move),
+    .alloc_gen    (alloc_gen),
+    .alloc_fenced (alloc_fenced)
   );
+
+  tpmi_top_order_runs u_order_runs (
+    .clk         (clk_core),
+    .reset_n     (core_reset_n),
+    .alloc_valid (alloc_valid),
+    .alloc_ue    (alloc_ue),
+    .alloc_move  (alloc_move),
+    .alloc_gen   (alloc_gen),
+    .alloc_fenced(alloc_fenced),
+    .query_valid (query_valid[0]),
+    .query_ue    (query_ue[0]),
+    .query_gen   (query_gen[0]),
+    .event_valid (event_valid[0]),
+    .event_ue    (event_ue[0]),
+    .event_gen   (event_gen[0]),
+    .answer_valid(answer_valid[1]),
+    .answer_ue   (answer_ue[1]),
+    .answer_gen  (answer_gen[1]),
+    .answer_found(answer_found[1])
+  );
+
+  // Questions travel east beside the beat bus, one register for every two
+  // lanes, and come back west as answers.
+  assign query_found[0] = 1'b0;
+
+  for (genvar s = 1; s <= LANES/2; s++) begin : g_order_stage
+    tpmi_top_order_stage u_order_stage (
+      .clk             (clk_core),
+      .reset_n         (core_reset_n),
+      .in_query_valid  (query_valid[s-1]),
+      .in_query_ue     (query_ue[s-1]),
+      .in_query_gen    (query_gen[s-1]),
+      .in_found        (query_found[s-1]),
+      .found_here      (found[2*s-1 -: 2]),
+      .in_event_valid  (event_valid[s-1]),
+      .in_event_ue     (event_ue[s-1]),
+      .in_event_gen    (event_gen[s-1]),
+      .out_query_valid (query_valid[s]),
+      .out_query_ue    (query_ue[s]),
+      .out_query_gen   (query_gen[s]),
+      .out_found       (query_found[s]),
+      .out_event_valid (event_valid[s]),
+      .out_event_ue    (event_ue[s]),
+      .out_event_gen   (event_gen[s]),
+      .in_answer_valid (answer_valid[s+1]),
+      .in_answer_ue    (answer_ue[s+1]),
+      .in_answer_gen   (answer_gen[s+1]),
+      .in_answer_found (answer_found[s+1]),
+      .out_answer_valid(answer_valid[s]),
+      .out_answer_ue   (answer_ue[s]),
+      .out_answer_gen  (answer_gen[s]),
+      .out_answer_found(answer_found[s])
+    );
+  end
+
+  // the east end turns the question round
+  assign answer_valid[LANES/2+1] = query_valid[LANES/2];
+  assign answer_ue[LANES/2+1] = query_ue[LANES/2];
+  assign answer_gen[LANES/2+1] = query_gen[LANES/2];
+  assign answer_found[LANES/2+1] = query_found[LANES/2];
 
   for (genvar s = 1; s < LANES/2; s++) begin : g_beat_stage
     tpmi_top_beat_stage #(.FIRST_LANE(2*s)) u_beat_stage (
@@ -260,9 +333,7 @@ module tpmi_slice
       .row_ready(row_ready[l]),
       .tap_drop (lane_tap_drops[l]),
       .slot_clear(tap_clears[SLOTS*l +: SLOTS]),
-      .hold_last(hold_last[l]),
-      .lasts_taken(lasts_taken[l]),
-      .lasts_held(lasts_held[l])
+      .beat_taken(beat_taken[l])
     );
   end
 
@@ -318,7 +389,11 @@ module tpmi_slice
       .result_taken(result_taken[l]),
       .result_drop (result_drop[l]),
       .stat_busy   (stat_busy[l]),
-      .hold        (result_hold[l]),
+      .word_known  (word_known[l]),
+      .word_tag    (word_tag[l]),
+      .fenced      (fenced[l]),
+      .left_valid  (left_valid[l]),
+      .left_tag    (left_tag[l]),
       .urgent      (urgent[l]),
       .drop_seen   (lane_result_drops[l]),
       .busy_seen   (lane_busy[l])
@@ -328,39 +403,30 @@ module tpmi_slice
       .clk         (clk_core),
       .reset_n     (core_reset_n),
       .flush       (flush),
+      .beat_taken  (beat_taken[l]),
+      .bus_beat    (bus_beat[l/2]),
       .row_valid   (row_valid[l]),
       .row_ready   (row_ready[l]),
-      .row_ue      (row_data[l][117:112]),
       .row_first   (row_data[l][FEED_FIRST]),
       .row_last    (row_data[l][FEED_LAST]),
-      .lasts_taken (lasts_taken[l]),
-      .lasts_held  (lasts_held[l]),
-      .hold_last   (hold_last[l]),
       .result_valid(result_valid[l]),
       .result_ue   (result_data[l][62:57]),
       .result_taken(result_taken[l]),
-      .result_drop (result_drop[l]),
-      .fence_hold  (fence_hold[l]),
-      .settled     (settled[l]),
-      .word_number (word_number[l]),
+      .result_lost (result_lost[l]),
+      .left_valid  (left_valid[l]),
+      .left_tag    (left_tag[l]),
       .word_known  (word_known[l]),
-      .hold        (result_hold[l])
+      .word_tag    (word_tag[l]),
+      .fenced      (fenced[l]),
+      .query_valid (query_valid[l/2]),
+      .query_ue    (query_ue[l/2]),
+      .query_gen   (query_gen[l/2]),
+      .found       (found[l]),
+      .event_valid (event_valid[l/2]),
+      .event_ue    (event_ue[l/2]),
+      .event_gen   (event_gen[l/2])
     );
   end
-
-  tpmi_top_order_fences u_order_fences (
-    .clk        (clk_core),
-    .reset_n    (core_reset_n),
-    .move_valid (move_valid),
-    .move_from  (move_from),
-    .move_to    (move_to),
-    .full       (order_full),
-    .lasts_taken(lasts_taken),
-    .settled    (settled),
-    .word_number(word_number),
-    .word_known (word_known),
-    .fence_hold (fence_hold)
-  );
 
   tpmi_top_results_queue u_results_queue (
     .clk        (clk_core),
@@ -416,6 +482,7 @@ module tpmi_slice
     .result_data   (result_data[0]),
     .result_taken  (result_taken[0]),
     .result_drop   (result_drop[0]),
+    .result_lost   (result_lost[0]),
     .stat_busy     (stat_busy[0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
@@ -440,6 +507,7 @@ module tpmi_slice
     .result_data   (result_data[1]),
     .result_taken  (result_taken[1]),
     .result_drop   (result_drop[1]),
+    .result_lost   (result_lost[1]),
     .stat_busy     (stat_busy[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
@@ -464,6 +532,7 @@ module tpmi_slice
     .result_data   (result_data[2]),
     .result_taken  (result_taken[2]),
     .result_drop   (result_drop[2]),
+    .result_lost   (result_lost[2]),
     .stat_busy     (stat_busy[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
@@ -488,6 +557,7 @@ module tpmi_slice
     .result_data   (result_data[3]),
     .result_taken  (result_taken[3]),
     .result_drop   (result_drop[3]),
+    .result_lost   (result_lost[3]),
     .stat_busy     (stat_busy[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
@@ -512,6 +582,7 @@ module tpmi_slice
     .result_data   (result_data[4]),
     .result_taken  (result_taken[4]),
     .result_drop   (result_drop[4]),
+    .result_lost   (result_lost[4]),
     .stat_busy     (stat_busy[4]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
@@ -536,6 +607,7 @@ module tpmi_slice
     .result_data   (result_data[5]),
     .result_taken  (result_taken[5]),
     .result_drop   (result_drop[5]),
+    .result_lost   (result_lost[5]),
     .stat_busy     (stat_busy[5]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:20]),
@@ -560,6 +632,7 @@ module tpmi_slice
     .result_data   (result_data[6]),
     .result_taken  (result_taken[6]),
     .result_drop   (result_drop[6]),
+    .result_lost   (result_lost[6]),
     .stat_busy     (stat_busy[6]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[27:24]),
@@ -584,6 +657,7 @@ module tpmi_slice
     .result_data   (result_data[7]),
     .result_taken  (result_taken[7]),
     .result_drop   (result_drop[7]),
+    .result_lost   (result_lost[7]),
     .stat_busy     (stat_busy[7]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:28]),

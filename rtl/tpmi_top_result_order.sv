@@ -1,199 +1,256 @@
 // Order record of one lane, beside its result stage.
-// Every last beat that the lane's tap takes gets the next number of that lane.
-// An occasion that ends at the row port is due a push, and the record keeps
-// its number from then until the lane's result for it has left on the bus or
-// been dropped. From that the record tells how far the lane has settled and
-// which number the result in the lane's register carries, and the order fences
-// hold results that would overtake an older one of their UE.
+// Every first beat that the tap takes gets a free tag, which keeps the
+// occasion's UE, run and fenced mark until the occasion is settled: abandoned,
+// dropped by the lane, or its result on the bus. Occasions that end at the row
+// port wait in order for the lane's next word or result_lost pulse, so each word
+// is known by its tag. The runs module asks whether a run still has a tag here,
+// and tells us when a run becomes its UE's oldest, which lifts the fence.
 module tpmi_top_result_order
   import tpmi_pkg::*;
 (
-  input  logic       clk,
-  input  logic       reset_n,
-  input  logic       flush,
-  input  logic       row_valid,
-  input  logic       row_ready,
-  input  logic [5:0] row_ue,
-  input  logic       row_first,
-  input  logic       row_last,
-  input  logic [ORDER_BITS-1:0] lasts_taken,
-  input  logic [1:0] lasts_held,
-  output logic       hold_last,
-  input  logic       result_valid,
-  input  logic [5:0] result_ue,
-  input  logic       result_taken,
-  input  logic       result_drop,
-  input  logic       fence_hold,
-  output logic [ORDER_BITS-1:0] settled,
-  output logic [ORDER_BITS-1:0] word_number,
-  output logic       word_known,
-  output logic       hold
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      flush,
+  input  logic                      beat_taken,
+  input  logic [BUS_BEAT_BITS-1:0]  bus_beat,
+  input  logic                      row_valid,
+  input  logic                      row_ready,
+  input  logic                      row_first,
+  input  logic                      row_last,
+  input  logic                      result_valid,
+  input  logic [5:0]                result_ue,
+  input  logic                      result_taken,
+  input  logic                      result_lost,
+  input  logic                      left_valid,
+  input  logic [ORDER_TAG_BITS-1:0] left_tag,
+  output logic                      word_known,
+  output logic [ORDER_TAG_BITS-1:0] word_tag,
+  output logic [ORDER_TAGS-1:0]     fenced,
+  input  logic                      query_valid,
+  input  logic [5:0]                query_ue,
+  input  logic [ORDER_GEN_BITS-1:0] query_gen,
+  output logic                      found,
+  input  logic                      event_valid,
+  input  logic [5:0]                event_ue,
+  input  logic [ORDER_GEN_BITS-1:0] event_gen
 );
 
-  localparam int DEPTH = 4;
-  localparam int FLIGHT_CYCLES = 3;
-  localparam int LAG_LIMIT = 31;
+  localparam int FLIGHT_CYCLES = 8;
 
-  // occasions due a push, oldest at the head
-  logic [ORDER_BITS-1:0] due_number [DEPTH];
-  logic [5:0] due_ue [DEPTH];
-  logic [1:0] due_head;
-  logic [2:0] due_count;
+  // tags
+  logic [ORDER_TAGS-1:0]     used;
+  logic [5:0]                tag_ue [ORDER_TAGS];
+  logic [ORDER_GEN_BITS-1:0] tag_gen [ORDER_TAGS];
 
-  // the result in the lane's register, and the one last taken
-  logic       held_valid;
-  logic [ORDER_BITS-1:0] held_number;
-  logic       bus_valid;
-  logic [ORDER_BITS-1:0] bus_number;
-  logic [1:0] flight;
+  // first beats in the tap, oldest first
+  logic [ORDER_TAG_BITS-1:0] tap_tag [2];
+  logic [1:0]                tap_count;
 
-  logic       open;
-  logic       open_abandoned;
-  logic [5:0] open_ue;
-  logic [2:0] abandons;
-  logic       counted;
-  logic       taken_before;
-  logic [1:0] word_age;
+  // the occasion open at the row port
+  logic                      open;
+  logic [ORDER_TAG_BITS-1:0] open_tag;
 
-  logic       cross_first;
-  logic       cross_last;
-  logic       ended;
-  logic [ORDER_BITS-1:0] crossing_number;
-  logic [1:0] due_tail;
-  logic       fresh;
-  logic       match;
-  logic       skip;
-  logic       drop_pushed;
-  logic       drop_due;
-  logic [2:0] pushed;
-  logic [ORDER_BITS-1:0] settled_now;
-  logic [ORDER_BITS-1:0] lag;
+  // occasions due a word or a result_lost pulse, oldest at the head
+  logic [ORDER_TAG_BITS-1:0] due_tag [ORDER_TAGS];
+  logic [ORDER_TAG_BITS-1:0] due_head;
+  logic [ORDER_TAG_BITS:0]   due_count;
 
+  // words on their way along the bus
+  logic                      flight_valid [FLIGHT_CYCLES];
+  logic [5:0]                flight_ue [FLIGHT_CYCLES];
+  logic [ORDER_GEN_BITS-1:0] flight_gen [FLIGHT_CYCLES];
+
+  logic                      counted;
+  logic                      taken_before;
+  logic                      intake;
+  logic                      cross_first;
+  logic                      cross_last;
+  logic                      fresh;
+  logic                      free_found;
+  logic [ORDER_TAG_BITS-1:0] free_tag;
+  logic [ORDER_TAG_BITS-1:0] opened_tag;
+  logic [ORDER_TAG_BITS-1:0] lost_tag;
+  logic [1:0]                tap_count_next;
+  logic [ORDER_TAGS-1:0]     settle;
+  logic [ORDER_TAGS-1:0]     lifted;
+  logic                      intake_lifted;
+  logic [ORDER_TAG_BITS:0]   popped;
+  logic [ORDER_TAG_BITS:0]   due_count_next;
+
+  assign intake = beat_taken & bus_beat[BUS_FIRST];
   assign cross_first = row_valid & row_ready & row_first;
   assign cross_last = row_valid & row_ready & row_last;
-  assign ended = cross_last & open;
-  assign due_tail = due_head + due_count[1:0];
 
-  // The crossing last row belongs to the oldest last beat still in the tap.
-  assign crossing_number = lasts_taken - ORDER_BITS'(lasts_held) + ORDER_BITS'(1);
-
-  // A new word shows from the second cycle after a taken pulse, and belongs
-  // to the oldest occasion due. A word of another UE means that a drop pulse
-  // counted for an abandoned occasion was that occasion's drop, so it leaves
-  // the record and the abandon is owed again.
+  // A new word shows from the second cycle after a taken pulse, and is the
+  // oldest occasion due.
   assign fresh = result_valid & ~counted & ~result_taken & ~taken_before;
-  assign match = fresh & (due_count != 3'd0) & (due_ue[due_head] == result_ue);
-  assign skip = fresh & (due_count != 3'd0) & (due_ue[due_head] != result_ue);
+  assign lost_tag = due_tag[due_head + ORDER_TAG_BITS'(fresh)];
+  assign popped = (ORDER_TAG_BITS + 1)'(fresh) + (ORDER_TAG_BITS + 1)'(result_lost);
+  assign due_count_next = due_count + (ORDER_TAG_BITS + 1)'(cross_last && open) - popped;
 
-  // A drop pulse goes to an abandoned occasion first, because one that is
-  // owed may come late, and otherwise to the next occasion due.
-  assign drop_pushed = result_drop & (abandons == 3'd0);
-  assign drop_due = drop_pushed & (due_count > 3'(match | skip));
-  assign pushed = 3'(match | skip) + 3'(drop_due);
+  always_comb begin
+    free_found = 1'b0;
+    free_tag = '0;
+    for (int t = ORDER_TAGS - 1; t >= 0; t--) begin
+      if (!used[t]) begin
+        free_found = 1'b1;
+        free_tag = ORDER_TAG_BITS'(t);
+      end
+    end
+  end
+
+  // the crossing first row is the oldest first beat in the tap
+  assign opened_tag = tap_tag[0];
+
+  // tags settled in this cycle
+  always_comb begin
+    settle = '0;
+    if (cross_first && open)
+      settle[open_tag] = 1'b1;
+    if (result_lost)
+      settle[lost_tag] = 1'b1;
+    if (left_valid)
+      settle[left_tag] = 1'b1;
+    if (flush) begin
+      for (int i = 0; i < 2; i++) begin
+        if (2'(i) < tap_count)
+          settle[tap_tag[i]] = 1'b1;
+      end
+      if (cross_first)
+        settle[opened_tag] = 1'b1;
+      else if (open && !cross_last)
+        settle[open_tag] = 1'b1;
+    end
+  end
+
+  // a run that becomes its UE's oldest lifts its fence
+  always_comb begin
+    for (int t = 0; t < ORDER_TAGS; t++)
+      lifted[t] = event_valid && tag_ue[t] == event_ue && tag_gen[t] == event_gen;
+  end
+
+  assign intake_lifted = event_valid && bus_beat[BUS_UE_HI:BUS_UE_LO] == event_ue
+                         && bus_beat[BUS_GEN_HI:BUS_GEN_LO] == event_gen;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      used <= '0;
+      fenced <= '0;
+    end else begin
+      for (int t = 0; t < ORDER_TAGS; t++) begin
+        if (intake && free_tag == ORDER_TAG_BITS'(t)) begin
+          used[t] <= 1'b1;
+          fenced[t] <= bus_beat[BUS_FENCED] & ~intake_lifted;
+        end else begin
+          used[t] <= used[t] & ~settle[t];
+          fenced[t] <= fenced[t] & ~lifted[t];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake) begin
+      tag_ue[free_tag] <= bus_beat[BUS_UE_HI:BUS_UE_LO];
+      tag_gen[free_tag] <= bus_beat[BUS_GEN_HI:BUS_GEN_LO];
+    end
+  end
+
+  // tap, row port and due queue
+  assign tap_count_next = tap_count + 2'(intake) - 2'(cross_first);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tap_count <= '0;
+      open <= 1'b0;
       due_head <= '0;
       due_count <= '0;
-      held_valid <= 1'b0;
-      bus_valid <= 1'b0;
-      flight <= '0;
-      open <= 1'b0;
-      abandons <= '0;
-      counted <= 1'b0;
-      taken_before <= 1'b0;
-      word_age <= '0;
     end else begin
-      taken_before <= result_taken;
-
-      // occasions at the row port
-      if (ended) begin
-        due_number[due_tail] <= crossing_number;
-        due_ue[due_tail] <= open_ue;
-      end
-      if (flush) begin
+      tap_count <= flush ? 2'd0 : tap_count_next;
+      if (flush)
         open <= 1'b0;
-      end else if (cross_first) begin
+      else if (cross_first)
         open <= 1'b1;
-        open_abandoned <= open;
-        open_ue <= row_ue;
-      end else if (cross_last) begin
+      else if (cross_last)
         open <= 1'b0;
-      end
-      due_head <= due_head + 2'(pushed);
-      due_count <= due_count + 3'(ended) - pushed;
-
-      // the lane's register and the bus
-      if (match) begin
-        held_valid <= 1'b1;
-        held_number <= due_number[due_head];
-      end else if (result_taken) begin
-        held_valid <= 1'b0;
-      end
-
-      // A taken word needs up to seven cycles to pass the last stage. The
-      // flight time and the register stages through the fences cover that.
-      if (result_taken && held_valid) begin
-        bus_valid <= 1'b1;
-        bus_number <= held_number;
-        flight <= 2'(FLIGHT_CYCLES);
-      end else if (flight != 2'd0) begin
-        flight <= flight - 1'b1;
-      end else begin
-        bus_valid <= 1'b0;
-      end
-
-      if (result_taken)
-        counted <= 1'b0;
-      else if (fresh && !skip)
-        counted <= 1'b1;
-
-      // An abort drops the open occasion with its first row, and the lane
-      // then gives no pulse for the occasion that row abandoned if it has
-      // not given it yet, which is when one is still owed.
-      abandons <= abandons + 3'(cross_first && open && !flush) + 3'(skip) - 3'(result_drop && !drop_pushed)
-                  - 3'(flush && open && open_abandoned && abandons > 3'(result_drop && !drop_pushed));
-
-      if (counted && !result_taken)
-        word_age <= word_age == 2'd2 ? 2'd2 : word_age + 1'b1;
-      else
-        word_age <= '0;
+      due_head <= due_head + ORDER_TAG_BITS'(popped);
+      due_count <= due_count_next;
     end
-  end
-
-  // A last row waits in the tap while every entry is in use, or while the
-  // lane's numbers run too far ahead of its oldest one still owed, which
-  // keeps every comparison of numbers within half their range.
-  assign lag = lasts_taken - settled_now;
-  assign hold_last = due_count == 3'(DEPTH) || lag >= ORDER_BITS'(LAG_LIMIT);
-
-  // Numbers up to the oldest one still owed are settled.
-  always_comb begin
-    if (bus_valid)
-      settled_now = bus_number - ORDER_BITS'(1);
-    else if (held_valid)
-      settled_now = held_number - ORDER_BITS'(1);
-    else if (due_count != 3'd0)
-      settled_now = due_number[due_head] - ORDER_BITS'(1);
-    else
-      settled_now = lasts_taken - ORDER_BITS'(lasts_held);
   end
 
   always_ff @(posedge clk) begin
+    if (cross_first)
+      open_tag <= opened_tag;
+    if (cross_last && open)
+      due_tag[due_head + ORDER_TAG_BITS'(due_count)] <= open_tag;
+    if (cross_first) begin
+      tap_tag[0] <= (tap_count == 2'd2) ? tap_tag[1] : free_tag;
+    end else if (intake && tap_count == 2'd0) begin
+      tap_tag[0] <= free_tag;
+    end
+    if (intake && tap_count_next == 2'd2)
+      tap_tag[1] <= free_tag;
+  end
+
+  // the lane's word
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      settled <= '0;
-      word_number <= '0;
+      counted <= 1'b0;
+      taken_before <= 1'b0;
       word_known <= 1'b0;
     end else begin
-      settled <= settled_now;
-      word_number <= held_number;
-      word_known <= held_valid;
+      taken_before <= result_taken;
+      if (result_taken)
+        counted <= 1'b0;
+      else if (fresh)
+        counted <= 1'b1;
+      if (fresh)
+        word_known <= 1'b1;
+      else if (result_taken)
+        word_known <= 1'b0;
     end
   end
 
-  // The stage waits two cycles after a new word is matched, until the fences
-  // have judged its number.
-  assign hold = word_age != 2'd2 || fence_hold;
+  always_ff @(posedge clk) begin
+    if (fresh)
+      word_tag <= due_tag[due_head];
+  end
+
+  // A word that left keeps its run asked for until it has passed every stage
+  // east of its own.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int f = 0; f < FLIGHT_CYCLES; f++)
+        flight_valid[f] <= 1'b0;
+    end else begin
+      flight_valid[0] <= left_valid;
+      for (int f = 1; f < FLIGHT_CYCLES; f++)
+        flight_valid[f] <= flight_valid[f-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_ue[0] <= tag_ue[left_tag];
+    flight_gen[0] <= tag_gen[left_tag];
+    for (int f = 1; f < FLIGHT_CYCLES; f++) begin
+      flight_ue[f] <= flight_ue[f-1];
+      flight_gen[f] <= flight_gen[f-1];
+    end
+  end
+
+  // question from the runs module
+  always_comb begin
+    found = 1'b0;
+    for (int t = 0; t < ORDER_TAGS; t++) begin
+      if (used[t] && tag_ue[t] == query_ue && tag_gen[t] == query_gen)
+        found = 1'b1;
+    end
+    for (int f = 0; f < FLIGHT_CYCLES; f++) begin
+      if (flight_valid[f] && flight_ue[f] == query_ue && flight_gen[f] == query_gen)
+        found = 1'b1;
+    end
+    found = found & query_valid;
+  end
 
   bit reset_seen = 1'b0;
 
@@ -202,7 +259,12 @@ module tpmi_top_result_order
       reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(ended && due_count == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(result_taken && held_valid && bus_valid && flight > 2'd1));
+  // Tags and entries are sized for what a lane can hold, so these never fire.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(intake && !free_found));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(intake && tap_count == 2'd2 && !cross_first));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(cross_first && tap_count == 2'd0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !((fresh || result_lost) && due_count == '0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(fresh && result_lost && due_count < 2));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(fresh && tag_ue[due_tag[due_head]] != result_ue));
 
 endmodule

@@ -3,8 +3,8 @@
 // map byte and table entry, registered beside the beat, and takes the entry
 // just written when the UE repeats. The next cycle opens, continues or closes
 // the occasion, checks lane occupancy, and drives the beat bus or drops the beat.
-// The table keeps each UE's last lane, and a first beat that takes the UE to
-// another lane is reported as a move, for the result bus to keep its order.
+// The table keeps each UE's last lane. A first beat that takes the UE to
+// another lane starts a new order run, and every first beat carries its run.
 module tpmi_top_router
   import tpmi_pkg::*;
 (
@@ -21,10 +21,11 @@ module tpmi_top_router
   output logic [BUS_BEAT_BITS-1:0]   bus_beat,
   output logic                       unmapped_drop,
   output logic                       conflict_drop,
-  input  logic                       order_full,
-  output logic                       move_valid,
-  output logic [2:0]                 move_from,
-  output logic [2:0]                 move_to
+  output logic                       alloc_valid,
+  output logic [5:0]                 alloc_ue,
+  output logic                       alloc_move,
+  input  logic [ORDER_GEN_BITS-1:0]  alloc_gen,
+  input  logic                       alloc_fenced
 );
 
   logic [TAG_BITS-1:0] tag;
@@ -99,10 +100,7 @@ module tpmi_top_router
   assign map_slot = lookup_map[5:3];
   assign moving = lookup_seen && lookup_lane != map_lane;
 
-  // A move also needs a free order fence, and without one it is dropped as a
-  // conflict, so that no result can leave ahead of an older one of its UE.
-  assign conflict = first && map_valid && ((lane_busy[map_lane] && !(lookup_open && lookup_lane == map_lane))
-                                          || (moving && order_full));
+  assign conflict = first && map_valid && lane_busy[map_lane] && !(lookup_open && lookup_lane == map_lane);
   assign accept = first & map_valid & ~conflict;
   assign forward = channel_beat & (accept | (~first & lookup_open));
   assign forward_lane = first ? map_lane : lookup_lane;
@@ -111,6 +109,11 @@ module tpmi_top_router
   assign table_write = channel_beat & (first | (last & lookup_open));
   assign next_open = accept & ~last;
   assign release_old = table_write & lookup_open;
+
+  // order run of a first beat that goes on
+  assign alloc_valid = channel_beat & accept;
+  assign alloc_ue = ue;
+  assign alloc_move = moving;
 
   // table and lane occupancy
   always_ff @(posedge clk) begin
@@ -151,10 +154,8 @@ module tpmi_top_router
       bus_valid <= 1'b0;
       unmapped_drop <= 1'b0;
       conflict_drop <= 1'b0;
-      move_valid <= 1'b0;
     end else begin
       bus_valid <= forward;
-      move_valid <= forward & first & moving;
       unmapped_drop <= channel_beat & ~forward & ~conflict;
       conflict_drop <= channel_beat & conflict;
     end
@@ -169,9 +170,8 @@ module tpmi_top_router
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_beat <= {forward_lane, forward_slot, ue, tag[TAG_PRB_HI:TAG_PRB_LO], tag[TAG_PAIR], first, last, beat[BEAT_BITS-1:0]};
-    move_from <= lookup_lane;
-    move_to <= map_lane;
+    bus_beat <= {alloc_fenced, alloc_gen, forward_lane, forward_slot, ue, tag[TAG_PRB_HI:TAG_PRB_LO], tag[TAG_PAIR], first, last,
+                 beat[BEAT_BITS-1:0]};
   end
 
 endmodule

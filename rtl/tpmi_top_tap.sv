@@ -4,8 +4,6 @@
 // beat goes first. A beat is taken only while two rows are free, else dropped.
 // A dropped beat marks its slot on the waiting beat, and once that beat's first
 // row has been taken the slot is cleared, so that its next occasion starts new.
-// The tap counts the last beats it takes, and holds a last row back from the
-// lane while the lane's order record is full.
 module tpmi_top_tap
   import tpmi_pkg::*;
 #(
@@ -22,9 +20,7 @@ module tpmi_top_tap
   input  logic                     row_ready,
   output logic                     tap_drop,
   output logic [SLOTS-1:0]         slot_clear,
-  input  logic                     hold_last,
-  output logic [ORDER_BITS-1:0]    lasts_taken,
-  output logic [1:0]               lasts_held
+  output logic                     beat_taken
 );
 
   logic                     arrive;
@@ -57,7 +53,7 @@ module tpmi_top_tap
 
   // moves
   assign head_free = ~row_valid | take;
-  assign head_from_second = head_free & second_valid & ~(second_last & hold_last);
+  assign head_from_second = head_free & second_valid;
   assign head_from_waiting = head_free & ~second_valid & waiting_valid;
 
   always_ff @(posedge clk) begin
@@ -74,17 +70,7 @@ module tpmi_top_tap
     end
   end
 
-  // last beats taken, and those not yet passed to the lane
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lasts_taken <= '0;
-    end else if (accept && bus_beat[BUS_LAST]) begin
-      lasts_taken <= lasts_taken + 1'b1;
-    end
-  end
-
-  assign lasts_held = {1'b0, waiting_valid & waiting[BUS_LAST]}
-                    + {1'b0, (second_valid & second_last) | (row_valid & row_data[0])};
+  assign beat_taken = accept;
 
   // slots to clear after a drop
   // A drop always finds the waiting beat full, so its slot is marked there. The
