@@ -404,9 +404,6 @@ next occasion.
   new first beat is dropped as unmapped or as a conflict. The old occasion
   gives no result. Its lane abandons it when that lane next receives a
   first row, and counts it then as a dropped result.
-- A first beat that moves a UE to another lane while nine earlier moves
-  still wait for their old lanes' results is dropped and counted as a
-  conflict.
 
 Lost beats
 ~~~~~~~~~~
@@ -463,12 +460,6 @@ ns at the port therefore loses at least ``B - ceil((12 + 3 ceil((T + 3) /
 3 ns covers the spread of arrival times through the ingress buffer. It loses at most ``B - 2``, because the empty tap takes the
 first two. For example, 48 beats in consecutive ingress cycles (63.7 ns)
 lose 31 to 46 beats.
-
-A tap holds back a last beat while four earlier occasions of its lane have
-ended and still wait for their results, or while its lane still owes a
-result from 31 occasions before. The beats that then find the tap full are
-dropped as above. Neither happens with whole occasions and ``res_ready``
-high.
 
 Beats lost before the taps, in the ingress buffer (only when ``clk_ing``
 runs faster than stated) or never sent by upstream, have the same effect on
@@ -530,12 +521,19 @@ One result leaves for each occasion that reaches its last beat, unless the
 lane had to drop it. A lane drops a result only when its previous result
 has not yet left the lane. With whole occasions this needs ``res_ready``
 low. Results of one UE leave in the order of its occasions, also when a
-map change sends it to another lane: the new lane's result waits until every
-result that the old lane owed from before the change has left or been
-dropped. While it waits, its lane holds no other result, and a result that
-the lane ends meanwhile is dropped and counted. With whole occasions and
-``res_ready`` high this never happens. Results of different lanes, and results against readback words, have no
-fixed order. The words of one read leave in address order.
+map change sends it to another lane: a result waits until every earlier
+result of its UE has left or been dropped. It waits beside its lane, which
+meanwhile takes on its next result, and results of other UEs pass it. There
+is room for four waiting results beside each lane. A fifth waits in the lane,
+and the lane then drops a result that it ends meanwhile, as above. That
+needs one UE to end five occasions on its new lane before its old lane has
+settled its last one, so short occasions or ``res_ready`` low. A result of a
+UE that has moved waits up to about 80 ns even when its old lane owes
+nothing. A UE that moves fifteen times while its oldest result still waits
+stays in the order run of its fifteenth lane, and two of its later results
+on different lanes can then leave in either order. Results of different
+UEs, and results against readback words, have no fixed order. The words of
+one read leave in address order.
 
 Resets
 ------

@@ -132,22 +132,40 @@ can rise a cycle before the queue is really that full, which only costs
 a cycle of bus time. A beat waits one cycle in its tap before its first row
 is offered to the lane.
 
-A UE's results keep the order of its occasions across lanes. Each tap
-numbers the last beats that it takes, and an order record beside each
-result stage keeps the numbers of its lane's occasions that have ended at
-the row port and wait for their results (at most four), and those of the
-result in the lane's register and of the one last taken. The record gives
-each new result the oldest number waiting, checking its UE, and counts a
-``result_drop`` pulse against an occasion abandoned by a new first row
-before the next number waiting. A number is settled once its result has
-been dropped, never existed, or left the stage three cycles ago. When a
-first beat takes a UE to another lane than its last one, one of ten order
-fences takes the old lane's count as its end and the new lane's as its
-start, each as the beat passes that tap. The new lane's stage then takes
-no result numbered after the start until the old lane has settled up to
-the end and every fence into it that stood then has gone. A held result
-raises no urgent bit. The records and fences take 1,350 flops, and a
-result reaches the bus three cycles later than before.
+A UE's results keep the order of its occasions across lanes. We split each
+UE's occasions into runs, one for each stay on a lane. Beside the router, a
+runs module keeps every UE's current run and its oldest run that is not yet
+settled (16 numbers, 512 flops). A first beat that takes the UE to another
+lane than its last one opens the next run, and every first beat carries its
+run on the beat bus, marked fenced when the run is not the UE's oldest. A UE
+that would need a seventeenth run stays in its current one.
+
+An order record beside each result stage gives every first beat that its
+tap takes one of 16 tags, which keeps the occasion's UE, run and fence until
+the occasion is settled: abandoned by the next first row or by an ingress
+reset, dropped by the lane (``result_lost``), or on the bus for eight cycles,
+by which time its word has passed every stage east of its own. Occasions
+that end at the row port wait in order, and the lane's next word or
+``result_lost`` pulse is always the oldest one's, so the record knows the tag
+of the word in the lane's register and checks its UE. No ``result_drop``
+pulse is read, so an abandon whose pulse comes late or not at all cannot be
+taken for another occasion's. Tags count what a lane can hold: two first
+beats in the tap, one open occasion, its register, four hold entries and
+the occasions ended in the lane but not yet pushed, which leaves eight for
+those in the row FIFO, the tracker and the scorer. An assertion in the
+record fires if a first beat finds no free tag.
+
+The runs module asks the records, one UE a cycle, whether that UE's oldest
+run still has a tag. The question travels east beside the beat bus, with one
+register for every two lanes, so it reaches each record after every beat
+routed before it, and the answer comes back west, nine cycles in all. When
+no record has one, the next run becomes the oldest, and the same path tells
+the records, which lift the fence of that run's tags. A fenced word moves
+from the lane's register into one of four hold entries beside the lane, which
+frees the register for the lane's next result, and leaves when its fence
+lifts. A word whose UE has a word held queues behind it, and words of other
+UEs pass. A word that is held raises no urgent bit. A word reaches the bus
+one cycle later than it did before the records.
 
 The strobe, the committed configuration, the per-lane slot clear masks,
 ``abort`` and the core reset reach every lane through pipelines of four

@@ -1,7 +1,7 @@
 // Result bus stage beside one lane.
 // The stage passes the word from the west, or puts a word of its own on the bus
 // in an empty slot. A word whose run is fenced moves from the lane's register
-// into one of two hold entries, so that the lane can offer its next result, and
+// into one of four hold entries, so that the lane can offer its next result, and
 // leaves once the fence lifts. A word of another UE passes the held ones.
 // After a taken pulse the lane still shows the old result for two cycles, so
 // the stage takes nothing until that has passed. A word that could leave but
@@ -41,8 +41,8 @@ module tpmi_top_result_stage
   logic [RESULT_BITS-1:0]    hold_word [HOLD_ENTRIES];
   logic [ORDER_TAG_BITS-1:0] hold_tag [HOLD_ENTRIES];
   logic [HOLD_ENTRIES-1:0]   hold_clk;
-  logic                      hold_head;
-  logic [1:0]                hold_count;
+  logic [HOLD_BITS-1:0]      hold_head;
+  logic [HOLD_BITS:0]        hold_count;
   logic                      same_ue;
   logic                      offered;
   logic                      lane_free;
@@ -61,18 +61,18 @@ module tpmi_top_result_stage
   always_comb begin
     same_ue = 1'b0;
     for (int i = 0; i < HOLD_ENTRIES; i++) begin
-      if (2'(i) < hold_count && hold_word[1'(hold_head + 1'(i))][62:57] == result_data[62:57])
+      if ((HOLD_BITS + 1)'(i) < hold_count && hold_word[HOLD_BITS'(hold_head + HOLD_BITS'(i))][62:57] == result_data[62:57])
         same_ue = 1'b1;
     end
   end
 
   assign offered = result_valid & word_known & ~blocked;
   assign lane_free = ~fenced[word_tag] & ~same_ue;
-  assign head_free = (hold_count != 2'd0) & ~fenced[hold_tag[hold_head]];
+  assign head_free = (hold_count != '0) & ~fenced[hold_tag[hold_head]];
 
   assign send_held = open_slot & head_free;
   assign send_lane = open_slot & ~head_free & offered & lane_free;
-  assign park = offered & ~lane_free & (hold_count != 2'(HOLD_ENTRIES));
+  assign park = offered & ~lane_free & (hold_count != (HOLD_BITS + 1)'(HOLD_ENTRIES));
   assign take = send_lane | park;
 
   assign left_valid = send_held | send_lane;
@@ -89,7 +89,7 @@ module tpmi_top_result_stage
       urgent <= 1'b0;
       drop_seen <= 1'b0;
       busy_seen <= 1'b0;
-      hold_head <= 1'b0;
+      hold_head <= '0;
       hold_count <= '0;
     end else begin
       stop <= almost_full;
@@ -108,8 +108,8 @@ module tpmi_top_result_stage
         wait_cycles <= wait_cycles + 1'b1;
       end
       urgent <= ready_word && !left_valid && wait_cycles >= 5'(URGENT_WAIT_CYCLES - 1);
-      hold_head <= hold_head ^ send_held;
-      hold_count <= hold_count + 2'(park) - 2'(send_held);
+      hold_head <= hold_head + HOLD_BITS'(send_held);
+      hold_count <= hold_count + (HOLD_BITS + 1)'(park) - (HOLD_BITS + 1)'(send_held);
     end
   end
 
@@ -117,7 +117,7 @@ module tpmi_top_result_stage
   for (genvar i = 0; i < HOLD_ENTRIES; i++) begin : g_hold
     tpmi_clock_gate u_gate (
       .clk      (clk),
-      .enable   (park && 1'(hold_head + hold_count[0]) == 1'(i)),
+      .enable   (park && HOLD_BITS'(hold_head + HOLD_BITS'(hold_count)) == HOLD_BITS'(i)),
       .rst_n    (reset_n),
       .scan_en  (scan_en),
       .gated_clk(hold_clk[i])
