@@ -1278,12 +1278,11 @@ def slice_order():
     done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUPS)
 
     # UE 20 on lane 3 sends a short occasion and UE 21 on lane 7 its first
-    # and closing beats. They swap lanes, so that both fences stand at once
-    # and UE 21's new result, from the idle lane 3, must wait for lane 7's
-    # scorer. Both move back once that result has left, with occasions short
-    # enough to wait in the lane whole. Lane 3 holds UE 21's result until
-    # then, and would drop a result of its own that ended meanwhile. Each
-    # result must leave after the UE's result before it.
+    # and closing beats. They swap lanes, so that both UEs wait for their old
+    # lanes at once and UE 21's new result, from the idle lane 3, must wait
+    # for lane 7's scorer. Both move back once that result has left, with
+    # occasions short enough to wait in the lane whole. Each result must
+    # leave after the UE's result before it.
     start = done + 3000 * NS
     case.write(start, model.REG_MAP_FIRST,
                map_registers({20: (3, 0), 21: (7, 6)}))
