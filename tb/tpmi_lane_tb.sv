@@ -44,7 +44,6 @@ module tpmi_lane_tb;
   logic [63:0]  result_data;
   logic         result_taken;
   logic         result_drop;
-  logic         result_lost;
   logic         stat_busy;
   logic         scan_en;
   logic [3:0]   scan_in;
@@ -68,7 +67,6 @@ module tpmi_lane_tb;
     .result_data   (result_data),
     .result_taken  (result_taken),
     .result_drop   (result_drop),
-    .result_lost   (result_lost),
     .stat_busy     (stat_busy),
     .scan_en       (scan_en),
     .scan_in       (scan_in),

@@ -24,7 +24,6 @@ module tpmi_lane_tb_xstart;
   logic [63:0]  result_data;
   logic         result_taken;
   logic         result_drop;
-  logic         result_lost;
   logic         stat_busy;
   logic         scan_en;
   logic [3:0]   scan_in;
@@ -48,7 +47,6 @@ module tpmi_lane_tb_xstart;
     .result_data   (result_data),
     .result_taken  (result_taken),
     .result_drop   (result_drop),
-    .result_lost   (result_lost),
     .stat_busy     (stat_busy),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
@@ -158,11 +156,11 @@ module tpmi_lane_tb_xstart;
 
     pulse = 1'b0;
     if (checking) begin
-      if ($isunknown({row_ready, result_valid, result_drop, result_lost, stat_busy})) begin
+      if ($isunknown({row_ready, result_valid, result_drop, stat_busy})) begin
         errors++;
         if (errors <= 10)
-          $display("ERROR %t: control output unknown: row_ready %b result_valid %b result_drop %b result_lost %b stat_busy %b",
-                   $realtime, row_ready, result_valid, result_drop, result_lost, stat_busy);
+          $display("ERROR %t: control output unknown: row_ready %b result_valid %b result_drop %b stat_busy %b",
+                   $realtime, row_ready, result_valid, result_drop, stat_busy);
       end
       if (result_valid === 1'b1 && $isunknown(result_data)) begin
         errors++;
