@@ -28,7 +28,6 @@ COMMIT_MARGIN_PS = 200_000
 RESET_MIN_PS = 40_000
 RESET_QUIET_PS = 100_000
 RESULT_DRAIN_PS = 2_000_000
-RESULT_SETTLE_PS = 1_000_000
 COUNT_SETTLE_PS = 500_000
 READ_SNAPSHOT_PS = 50_000
 READBACK_DEPTH = 32
@@ -54,6 +53,13 @@ HOLD_LEAST_PS = 100_000
 HOLD_DRAIN_PS = 1_000_000
 HOLD_KEPT_BEATS = (TAP_ROWS + LANE_FIFO_ROWS) // 2
 BUSY_SETTLE_PS = 1_000_000
+
+# An ingress reset may meet beats still on their way to the lanes. A beat
+# taken INGRESS_REACH_PS or more before the reset has reached its lane's row
+# FIFO, so an occasion that it ends completes. A nearer beat may or may not
+# reach the lane before the abort, so it may be no last beat or closing beat,
+# and a first beat among them may or may not abandon its lane's occasion.
+INGRESS_REACH_PS = 40_000
 
 # Registers
 REG_ID = 0
@@ -633,7 +639,10 @@ class Slice:
         self.config_beat_times = []
         self.first_beat_times = []
         self.last_beat_time = None
+        self.beat_lane = None
         self.last_occasion_end = None
+        self.recent_beats = collections.deque()
+        self.result_drop_times = []
         self.last_output = None
         self.last_count = None
         self.last_status_read = None
@@ -666,6 +675,7 @@ class Slice:
         self.lane_ends = {}
         self.holds = {}
         self.reads = []
+        self.uncertain = set()
         for lane in self.lanes:
             lane.reset()
             lane.configure(self.config)
@@ -776,6 +786,11 @@ class Slice:
 
     def _read(self, first_register, length):
         registers = range(first_register, first_register + length)
+        for register in registers:
+            if register in self.uncertain:
+                raise TimingHazard("read of register %d, which counts a drop"
+                                   " that an ingress reset may have met"
+                                   % register)
         if any(register in STATUS_REGISTERS for register in registers):
             if self.last_count is not None \
                     and self.time - self.last_count < COUNT_SETTLE_PS:
@@ -845,6 +860,7 @@ class Slice:
             return
         lane_index, slot = self.open[ue]
         lane = self.lanes[lane_index]
+        self.beat_lane = lane_index
         self._track_burst(lane_index, slot, fast, first or last, data)
         held = self._held_beat(lane_index, fast)
         if held:
@@ -863,6 +879,8 @@ class Slice:
                 self.words.append(word)
                 self.last_output = self.time
         if lane.dropped != dropped:
+            self.result_drop_times.append(
+                (self.time, bool(self.flags >> FLAG_RESULT_DROP & 1)))
             self._count(REG_COUNT_RESULT_DROP, FLAG_RESULT_DROP)
         self._note_beat(lane_index, first, last, word)
 
@@ -1026,6 +1044,7 @@ class Slice:
         configuration = (tag >> TAG_KIND) & 1
         fast = self._check_beat_timing((tag >> 16) & 0x3F, not configuration)
         self.last_beat_time = time_ps
+        self.beat_lane = None
         if configuration:
             if self.strobe_times \
                     and time_ps - self.strobe_times[-1] < GUARD_AFTER_PS:
@@ -1034,6 +1053,10 @@ class Slice:
             self._config_beat(tag, data)
         else:
             self._channel_beat(tag, data, fast)
+        self.recent_beats.append((time_ps, configuration, tag,
+                                  self.beat_lane))
+        while time_ps - self.recent_beats[0][0] >= RESET_QUIET_PS:
+            self.recent_beats.popleft()
 
     def strobe(self, time_ps):
         self._close_bursts(time_ps)
@@ -1059,13 +1082,44 @@ class Slice:
         self._core_reset()
 
     def ingress_reset(self, time_ps, length_ps):
-        self._check_reset(time_ps, length_ps)
+        self._check_reset(time_ps, length_ps, ingress=True)
         if self.last_occasion_end is not None \
-                and time_ps - self.last_occasion_end < RESULT_SETTLE_PS:
-            raise TimingHazard("ingress reset while a result is computed")
+                and time_ps - self.last_occasion_end < INGRESS_REACH_PS:
+            raise TimingHazard("ingress reset while a last beat is on its"
+                               " way")
+        for when, flagged in self.result_drop_times:
+            if time_ps - when < INGRESS_REACH_PS:
+                self.uncertain.add(REG_COUNT_RESULT_DROP)
+                if not flagged:
+                    self.uncertain.add(REG_STATUS)
         self._flush()
 
-    def _check_reset(self, time_ps, length_ps):
+    def _check_beats_reached(self, time_ps):
+        """Beats that an ingress reset meets on their way: channel beats
+        alone, a closing beat only as the last beat of an occasion that has
+        reached its lane, and near the reset nothing that ends or closes
+        anything."""
+        for when, configuration, tag, lane_index in self.recent_beats:
+            if time_ps - when >= RESET_QUIET_PS:
+                continue
+            if configuration:
+                raise TimingHazard("configuration beat %d ps before an"
+                                   " ingress reset" % (time_ps - when))
+            hold = self.holds.get(lane_index)
+            if lane_index in self.bursts or (
+                    hold and time_ps - hold["from"] < HOLD_DRAIN_PS):
+                raise TimingHazard("ingress reset behind a beat that waits"
+                                   " in a full tap")
+            prb = (tag >> 7) & 0x1FF
+            pair = (tag >> 6) & 1
+            last = (tag >> TAG_LAST) & 1
+            closing = pair == 1 and prb % 8 == 7
+            reached = time_ps - when >= INGRESS_REACH_PS
+            if (closing and not last) or ((closing or last) and not reached):
+                raise TimingHazard("closing or last beat %d ps before an"
+                                   " ingress reset" % (time_ps - when))
+
+    def _check_reset(self, time_ps, length_ps, ingress=False):
         self._close_bursts(time_ps)
         if self.bursts:
             raise TimingHazard("reset right after a burst")
@@ -1074,8 +1128,10 @@ class Slice:
             raise TimingHazard("reset of %d ps" % length_ps)
         if self.last_beat_time is not None \
                 and time_ps - self.last_beat_time < RESET_QUIET_PS:
-            raise TimingHazard("beat %d ps before a reset"
-                               % (time_ps - self.last_beat_time))
+            if not ingress:
+                raise TimingHazard("beat %d ps before a reset"
+                                   % (time_ps - self.last_beat_time))
+            self._check_beats_reached(time_ps)
         self.quiet_until = max(self.quiet_until,
                                time_ps + length_ps + RESET_QUIET_PS)
 
