@@ -1388,6 +1388,186 @@ def slice_stall_order():
     return case
 
 
+# Order kept without dropping anything
+
+def paced_beats(case, ue, time_ps, indices, spacing_ps):
+    """Beats of one occasion of ue, spacing_ps apart from time_ps on (each
+    moved to its ingress cycle), and the time of the cycle after the last."""
+    samples = case.channel(ue).occasion(case.symbols_before(time_ps))
+    for number, index in enumerate(indices):
+        done = case.occasion(ue, time_ps + number * spacing_ps,
+                             indices=[index], samples=samples)
+    return done
+
+
+TWO_BEATS = [0, BEATS - 1]
+
+
+def slice_order_held():
+    """UE 1's move from lane 1 to lane 5 waits behind a closing-only
+    occasion of lane 1. Lane 5 holds UE 1's result meanwhile, and UE 2's
+    short occasion on lane 5 ends while it waits. Every result must leave,
+    UE 1's two in order, and none may be dropped."""
+    case = SliceCase("order_held")
+    home = {0: (1, 1), 1: (1, 2), 2: (5, 1)}
+    away = {0: (1, 1), 1: (5, 3), 2: (5, 1)}
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    paced_beats(case, 0, start + 700 * NS, CLOSING_BEATS, 10 * NS)
+    first = model.ingress_time(case.last_cycle[0] + 1)
+    case.occasion(1, first, indices=TWO_BEATS)
+    moved = case.strobe(first + 105 * NS)
+    case.occasion(1, moved + 25 * NS, indices=TWO_BEATS)
+    done = case.occasion(2, moved + 200 * NS, indices=TWO_BEATS)
+
+    done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+# Offsets of the ingress reset from UE 2's second first beat, in ps, across
+# the time in which that beat is on its way to lane 6. Release 1.5 lost the
+# order at about one offset in five from 21 to 26 ns, and which ones moved
+# with the phase of the two clocks at each step, so the steps are short.
+ORDER_RESET_OFFSETS = range(19_000, 28_001, 250)
+
+
+def slice_order_reset():
+    """UE 1 moves from lane 2 to lane 6 while its lane 2 result waits for
+    lane 2's scorer, and an ingress reset meets UE 2's first beat on lane 6,
+    which abandons an open occasion of UE 2, at each offset. UE 1's lane 6
+    result must still wait for its lane 2 one."""
+    case = SliceCase("order_reset")
+    home = {0: (2, 1), 1: (2, 2), 2: (6, 1)}
+    away = {0: (2, 1), 1: (6, 3), 2: (6, 1)}
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+
+    # An occasion of UE 2 abandoned well before the first reset sets STATUS
+    # bit 6 for certain. Whether the reset finds UE 2's later abandons
+    # counted depends on timing, so COUNT_RESULT_DROP is not read.
+    case.occasion(2, start + 700 * NS, indices=[0])
+    done = case.occasion(2, start + 1700 * NS, indices=TWO_BEATS)
+
+    start = done + 1000 * NS
+    for offset in ORDER_RESET_OFFSETS:
+        case.write(start, model.REG_MAP_FIRST, map_registers(home))
+        case.strobe(start + 250 * NS)
+        case.write(start + 300 * NS, model.REG_MAP_FIRST,
+                   map_registers(away))
+        paced_beats(case, 0, start + 350 * NS, CLOSING_BEATS, 10 * NS)
+        first = model.ingress_time(case.last_cycle[0] + 1)
+        case.occasion(1, first, indices=TWO_BEATS)
+        moved = case.strobe(first + 105 * NS)
+        case.occasion(1, moved + 25 * NS, indices=TWO_BEATS)
+        samples = case.channel(2).occasion(case.symbols_before(moved))
+        case.occasion(2, model.ingress_time(case.last_cycle[1] + 1),
+                      indices=[0, 1, 2], samples=samples)
+        case.occasion(2, 0, indices=[0])
+        reset = model.ingress_time(case.last_cycle[2]) + offset
+        case.ingress_reset(reset)
+        start = reset + 1200 * NS
+
+    done = case.read(start, model.REG_STATUS, 4)
+    case.end(done + 1500 * NS)
+    return case
+
+
+def slice_lost_order_kept():
+    """lost_order's two parts, then order_held and order_reset, each after a
+    core reset, in one run, in the place of lost_order in the design's list
+    of twelve runs."""
+    return joined_case("lost_order_kept", [slice_lost_pair(), slice_order(),
+                                           slice_order_held(),
+                                           slice_order_reset()])
+
+
+# UE 40 opens the traffic of a stalled case on lane 0 and ends it about
+# 4 us after the case's own last beat, so that the bench's stall runs from
+# 1 us after its first beat to about 2 us after the case's last one.
+STALL_OPENER = 40
+STALL_TAIL_PS = 3850 * NS
+
+
+def stalled_case(name, entries):
+    case = SliceCase(name)
+    entries = dict(entries)
+    entries[STALL_OPENER] = (0, 0)
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+    first = model.ingress_time(model.ingress_cycle(1000 * NS))
+    case.occasion(STALL_OPENER, first, indices=EDGE_GROUP)
+
+    # The bench adds the stall's drops to every STATUS and COUNT_RESULT_DROP
+    # word, so the read that fills the results queue takes the map.
+    case.read(first + 1100 * NS, model.REG_MAP_FIRST, 16)
+    return case, first + 1500 * NS
+
+
+def end_stalled_case(case, done):
+    done = case.occasion(STALL_OPENER, done + STALL_TAIL_PS,
+                         indices=EDGE_GROUP)
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+ORDER_MOVES = 12
+
+
+def slice_order_moves():
+    """Twelve UEs each move to the next lane while every old lane holds a
+    result at the stalled port, so that twelve moves wait at once. No first
+    beat may be dropped."""
+    home = {ue: (ue % model.LANES, 1 + ue // model.LANES)
+            for ue in range(ORDER_MOVES)}
+    away = {ue: ((ue + 1) % model.LANES, 3 + ue // model.LANES)
+            for ue in range(ORDER_MOVES)}
+    case, start = stalled_case("order_moves", home)
+    away[STALL_OPENER] = (0, 0)
+    case.write(start - 300 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    # one UE at a time on each lane, the second UE of a lane right behind
+    # the first one's last beat
+    done = start
+    for moved in (False, True):
+        if moved:
+            start = case.strobe(done + 1000 * NS) + 25 * NS
+        cycle = model.ingress_cycle(start)
+        lane_ues = {}
+        for ue in range(ORDER_MOVES):
+            lane = (away if moved else home)[ue][0]
+            lane_ues.setdefault(lane, []).append(ue)
+        leaders = [ues[0] for ues in lane_ues.values()]
+        for offset, ue in enumerate(sorted(leaders)):
+            done = max(done, case.occasion(
+                ue, model.ingress_time(cycle + offset), indices=TWO_BEATS))
+        for ues in lane_ues.values():
+            for before, ue in zip(ues, ues[1:]):
+                done = max(done, case.occasion(
+                    ue, model.ingress_time(case.last_cycle[before] + 1),
+                    indices=TWO_BEATS))
+    return end_stalled_case(case, done)
+
+
+ORDER_TAP_OCCASIONS = 33
+
+
+def slice_order_taps():
+    """UE 5 sends 33 whole occasions back to back on lane 3 while the port
+    is stalled. Lane 3 keeps the first result and drops the others, and no
+    beat may be lost at its tap."""
+    case, start = stalled_case("order_taps", {5: (3, 4)})
+    done = start
+    for number in range(ORDER_TAP_OCCASIONS):
+        done = case.occasion(5, done)
+    return end_stalled_case(case, done)
+
+
 # Channel store reads that meet the filter's writes
 
 def store_retries(case, plan, time_ps):
@@ -1653,6 +1833,11 @@ LANE_CASES += [lane_readback_sweep, lane_lost_groups_readback]
 # closed twice in an occasion joined by lost beats
 LANE_CASES += [lane_held_starts, lane_joined_groups]
 SLICE_CASES += [slice_held_starts, slice_joined_groups, slice_backlog_joined]
+
+# order kept without a dropped beat, occasion or result, and across an
+# ingress reset
+SLICE_CASES += [slice_order_held, slice_order_reset, slice_lost_order_kept,
+                slice_order_moves, slice_order_taps]
 
 
 def lane_cycles(records):
