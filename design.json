@@ -78,7 +78,7 @@
       "+case=backlog_joined +ready=always",
       "+case=series +ready=random",
       "+case=sparse +ready=toggle",
-      "+case=lost_order +ready=random",
+      "+case=lost_order_kept +ready=random",
       "+case=stall_order +ready=stall",
       "+case=hold_ready +ready=toggle",
       "+case=overflow +ready=random",
