@@ -21,8 +21,11 @@ foreach vt {R L SL} {
   read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# The platform's own bars, plus DFFHQx4, which has no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}
+# The platform bars its smallest cells (xp) to ease congestion, but the lane's routing uses a fifth
+# of its tracks. Without them there is no AOI or OAI gate of three terms, so the mapper built AO and
+# OA gates with inverters, 2,400 of them behind flop outputs. Only the delay cells stay barred, and
+# DFFHQx4, which has no scan twin. The layout's repairs keep the platform's list.
+set_dont_use {*x1p*_ASAP7* HB*xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}
 
 # Registers keep their names and polarity, so that sign-off and the equivalence checker can pair them.
 set_register_policy keep
