@@ -68,7 +68,7 @@ The die is 15,117 um2, within the sign-off goal of 15,150 um2. It lost
 that the east column moved 2.70 um west with the core's east edge, so the
 columns now stand 51.3 um apart instead of 54.0. The half-density bands in
 front of their pin edges keep their 6 um, and 34.3 um of full density stays
-between them. The 256 pins take 73.44 um of the 86.94 um north edge. They
+between them. The 257 pins take 73.73 um of the 86.94 um north edge. They
 moved 1.392 um west, which keeps them centred to the nearest M5 track, in
 the same order. The grid is written from the core by pitch, so it has fewer
 straps (64 M6 supply pin shapes instead of 66).
@@ -136,7 +136,7 @@ because the detailed placer refuses fixed cells under a blockage.
 Pins
 ----
 
-All 256 signal and clock pins stand on the north edge, on M5, six tracks
+All 257 signal and clock pins stand on the north edge, on M5, six tracks
 (0.288 um) apart and centred on the edge. From west to east:
 
 .. list-table::
@@ -147,27 +147,27 @@ All 256 signal and clock pins stand on the north edge, on M5, six tracks
      - x of the first pin (um)
    * - scan inputs
      - ``scan_in[0]`` to ``scan_in[3]``, ``scan_en``
-     - 6.732
+     - 6.588
    * - row feed
      - ``row_valid``, ``row_ready``, ``row_data[0]`` to ``row_data[117]``
-     - 8.172
+     - 8.028
    * - clock and reset
      - ``clk_core``, ``rst_core_n``
-     - 42.732
+     - 42.588
    * - strobe and abort
      - ``sym_strobe``, ``abort``
-     - 43.308
+     - 43.164
    * - configuration
      - ``cfg_phase_gain``, ``cfg_slope_gain``, ``cfg_rate_gain``,
        ``cfg_weight`` (bit 0 first), ``cfg_hysteresis``, ``cfg_clear``
-     - 43.884
+     - 43.740
    * - result
-     - ``result_valid``, ``result_taken``, ``result_drop``,
+     - ``result_valid``, ``result_taken``, ``result_drop``, ``result_lost``,
        ``result_data[0]`` to ``result_data[63]``
-     - 59.724
+     - 59.580
    * - status and scan outputs
      - ``stat_busy``, ``scan_out[0]`` to ``scan_out[3]``
-     - 79.020
+     - 79.164
 
 The clock enters in the middle of the edge, so the tree reaches both columns
 alike. ``pins.tcl`` writes this order and stops if the netlist's ports differ
