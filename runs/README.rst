@@ -538,6 +538,24 @@ figures before and after.
      - 0
      - the working build's digests at all 33 stages; lane mutants 90% (mutant 9 proved)
      - ``make-signoff.rst``, ``change-1.5.rst``
+   * - lane after release 1.5, synthesis at high effort (tried)
+     - routed
+     - +27.3
+     - 0
+     - +9.1
+     - 0
+     - 0 (router)
+     - utilization 55.01%
+     - ``lane-utilization.rst``
+   * - lane after release 1.5, smallest logic cells freed in synthesis
+     - routed, lane SIGNOFF PASS with ``--record``
+     - +37.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - utilization 53.77%, clock slew at TT 34.9 ps, power 38.74 mW
+     - ``lane-utilization.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
