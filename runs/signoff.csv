@@ -1,17 +1,17 @@
 name,figure,value
 lane,bench_occasion_cycles,3850
-lane,cell_area_um2,4743.36
+lane,cell_area_um2,4496.25
 lane,core_area_um2,14375.3
 lane,die_area_um2,15117.1
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.009813
+lane,hold_slack_ns,0.009514
 lane,period_ns,1
-lane,power_mw,39.1159
-lane,setup_slack_ns,0.032288
-lane,synth_cells,27704
-lane,timed_endpoints,20612
-lane,wire_length_um,179094
+lane,power_mw,38.652
+lane,setup_slack_ns,0.05166
+lane,synth_cells,29060
+lane,timed_endpoints,20618
+lane,wire_length_um,172591
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
