@@ -143,8 +143,8 @@ that would need a seventeenth run stays in its current one.
 An order record beside each result stage gives every first beat that its
 tap takes one of 16 tags, which keeps the occasion's UE, run and fence until
 the occasion is settled: abandoned by the next first row or by an ingress
-reset, dropped by the lane (``result_lost``), or on the bus for eight cycles,
-by which time its word has passed every stage east of its own. Occasions
+reset, dropped by the lane (``result_lost``), or its word put on the bus.
+Occasions
 that end at the row port wait in order, and the lane's next word or
 ``result_lost`` pulse is always the oldest one's, so the record knows the tag
 of the word in the lane's register and checks its UE. No ``result_drop``
@@ -159,8 +159,12 @@ The runs module asks the records, one UE a cycle, whether that UE's oldest
 run still has a tag. The question travels east beside the beat bus, with one
 register for every two lanes, so it reaches each record after every beat
 routed before it, and the answer comes back west, nine cycles in all. When
-no record has one, the next run becomes the oldest, and the same path tells
-the records, which lift the fence of that run's tags. A fenced word moves
+no record has one, the next run becomes the oldest, and the next message
+on the same path tells the records, which lift the fence of that run's
+tags. A word that settles its tag by leaving still has to pass the stages
+east of its own, at most seven cycles. The next run's word cannot follow it
+sooner than eleven cycles later (the rest of the question's way, the
+answer, the news and the fence), so it never overtakes. A fenced word moves
 from the lane's register into one of four hold entries beside the lane, which
 frees the register for the lane's next result, and leaves when its fence
 lifts. A word whose UE has a word held queues behind it, and words of other

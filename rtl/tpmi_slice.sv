@@ -85,13 +85,11 @@ module tpmi_slice
   logic                      alloc_move;
   logic [ORDER_GEN_BITS-1:0] alloc_gen;
   logic                      alloc_fenced;
-  logic                      query_valid [LANES/2+1];
-  logic [5:0]                query_ue [LANES/2+1];
-  logic [ORDER_GEN_BITS-1:0] query_gen [LANES/2+1];
-  logic                      query_found [LANES/2+1];
-  logic                      event_valid [LANES/2+1];
-  logic [5:0]                event_ue [LANES/2+1];
-  logic [ORDER_GEN_BITS-1:0] event_gen [LANES/2+1];
+  logic                      message_valid [LANES/2+1];
+  logic                      message_lift [LANES/2+1];
+  logic [5:0]                message_ue [LANES/2+1];
+  logic [ORDER_GEN_BITS-1:0] message_gen [LANES/2+1];
+  logic                      message_found [LANES/2+1];
   logic                      answer_valid [1:LANES/2+1];
   logic [5:0]                answer_ue [1:LANES/2+1];
   logic [ORDER_GEN_BITS-1:0] answer_gen [1:LANES/2+1];
@@ -255,41 +253,35 @@ module tpmi_slice
     .alloc_move  (alloc_move),
     .alloc_gen   (alloc_gen),
     .alloc_fenced(alloc_fenced),
-    .query_valid (query_valid[0]),
-    .query_ue    (query_ue[0]),
-    .query_gen   (query_gen[0]),
-    .event_valid (event_valid[0]),
-    .event_ue    (event_ue[0]),
-    .event_gen   (event_gen[0]),
+    .message_valid(message_valid[0]),
+    .message_lift (message_lift[0]),
+    .message_ue   (message_ue[0]),
+    .message_gen  (message_gen[0]),
     .answer_valid(answer_valid[1]),
     .answer_ue   (answer_ue[1]),
     .answer_gen  (answer_gen[1]),
     .answer_found(answer_found[1])
   );
 
-  // Questions travel east beside the beat bus, one register for every two
-  // lanes, and come back west as answers.
-  assign query_found[0] = 1'b0;
+  // Messages travel east beside the beat bus, one register for every two
+  // lanes, and questions come back west as answers.
+  assign message_found[0] = 1'b0;
 
   for (genvar s = 1; s <= LANES/2; s++) begin : g_order_stage
     tpmi_top_order_stage u_order_stage (
       .clk             (clk_core),
       .reset_n         (core_reset_n),
-      .in_query_valid  (query_valid[s-1]),
-      .in_query_ue     (query_ue[s-1]),
-      .in_query_gen    (query_gen[s-1]),
-      .in_found        (query_found[s-1]),
+      .in_valid        (message_valid[s-1]),
+      .in_lift         (message_lift[s-1]),
+      .in_ue           (message_ue[s-1]),
+      .in_gen          (message_gen[s-1]),
+      .in_found        (message_found[s-1]),
       .found_here      (found[2*s-1 -: 2]),
-      .in_event_valid  (event_valid[s-1]),
-      .in_event_ue     (event_ue[s-1]),
-      .in_event_gen    (event_gen[s-1]),
-      .out_query_valid (query_valid[s]),
-      .out_query_ue    (query_ue[s]),
-      .out_query_gen   (query_gen[s]),
-      .out_found       (query_found[s]),
-      .out_event_valid (event_valid[s]),
-      .out_event_ue    (event_ue[s]),
-      .out_event_gen   (event_gen[s]),
+      .out_valid       (message_valid[s]),
+      .out_lift        (message_lift[s]),
+      .out_ue          (message_ue[s]),
+      .out_gen         (message_gen[s]),
+      .out_found       (message_found[s]),
       .in_answer_valid (answer_valid[s+1]),
       .in_answer_ue    (answer_ue[s+1]),
       .in_answer_gen   (answer_gen[s+1]),
@@ -301,11 +293,11 @@ module tpmi_slice
     );
   end
 
-  // the east end turns the question round
-  assign answer_valid[LANES/2+1] = query_valid[LANES/2];
-  assign answer_ue[LANES/2+1] = query_ue[LANES/2];
-  assign answer_gen[LANES/2+1] = query_gen[LANES/2];
-  assign answer_found[LANES/2+1] = query_found[LANES/2];
+  // the east end turns a question round
+  assign answer_valid[LANES/2+1] = message_valid[LANES/2] & ~message_lift[LANES/2];
+  assign answer_ue[LANES/2+1] = message_ue[LANES/2];
+  assign answer_gen[LANES/2+1] = message_gen[LANES/2];
+  assign answer_found[LANES/2+1] = message_found[LANES/2];
 
   for (genvar s = 1; s < LANES/2; s++) begin : g_beat_stage
     tpmi_top_beat_stage #(.FIRST_LANE(2*s)) u_beat_stage (
@@ -418,13 +410,11 @@ module tpmi_slice
       .word_known  (word_known[l]),
       .word_tag    (word_tag[l]),
       .fenced      (fenced[l]),
-      .query_valid (query_valid[l/2]),
-      .query_ue    (query_ue[l/2]),
-      .query_gen   (query_gen[l/2]),
-      .found       (found[l]),
-      .event_valid (event_valid[l/2]),
-      .event_ue    (event_ue[l/2]),
-      .event_gen   (event_gen[l/2])
+      .message_valid(message_valid[l/2]),
+      .message_lift (message_lift[l/2]),
+      .message_ue   (message_ue[l/2]),
+      .message_gen  (message_gen[l/2]),
+      .found        (found[l])
     );
   end
 

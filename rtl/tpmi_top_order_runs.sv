@@ -3,7 +3,8 @@
 // carries its run number to the tap. A result may leave only when its run is its
 // UE's oldest one, so a run that is not is marked fenced. We ask the lane records
 // in turn whether each UE's oldest run still has an occasion, and once none has
-// one, the next run becomes the oldest and the records are told.
+// one, the next run becomes the oldest and the records are told. A question and
+// that news share one message a cycle, and the news goes first.
 module tpmi_top_order_runs
   import tpmi_pkg::*;
 (
@@ -14,12 +15,10 @@ module tpmi_top_order_runs
   input  logic                      alloc_move,
   output logic [ORDER_GEN_BITS-1:0] alloc_gen,
   output logic                      alloc_fenced,
-  output logic                      query_valid,
-  output logic [5:0]                query_ue,
-  output logic [ORDER_GEN_BITS-1:0] query_gen,
-  output logic                      event_valid,
-  output logic [5:0]                event_ue,
-  output logic [ORDER_GEN_BITS-1:0] event_gen,
+  output logic                      message_valid,
+  output logic                      message_lift,
+  output logic [5:0]                message_ue,
+  output logic [ORDER_GEN_BITS-1:0] message_gen,
   input  logic                      answer_valid,
   input  logic [5:0]                answer_ue,
   input  logic [ORDER_GEN_BITS-1:0] answer_gen,
@@ -56,24 +55,22 @@ module tpmi_top_order_runs
     end
   end
 
-  // one UE asked each cycle
+  // one UE asked each cycle, unless a run became the oldest
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan <= '0;
-      query_valid <= 1'b0;
-      event_valid <= 1'b0;
+      message_valid <= 1'b0;
+      message_lift <= 1'b0;
     end else begin
-      scan <= scan + 1'b1;
-      query_valid <= current[scan] != oldest[scan];
-      event_valid <= advance;
+      scan <= scan + 6'(!advance);
+      message_valid <= advance || current[scan] != oldest[scan];
+      message_lift <= advance;
     end
   end
 
   always_ff @(posedge clk) begin
-    query_ue <= scan;
-    query_gen <= oldest[scan];
-    event_ue <= answer_ue;
-    event_gen <= answer_gen + 1'b1;
+    message_ue <= advance ? answer_ue : scan;
+    message_gen <= advance ? answer_gen + 1'b1 : oldest[scan];
   end
 
   bit reset_seen = 1'b0;

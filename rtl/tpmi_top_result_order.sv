@@ -26,16 +26,12 @@ module tpmi_top_result_order
   output logic                      word_known,
   output logic [ORDER_TAG_BITS-1:0] word_tag,
   output logic [ORDER_TAGS-1:0]     fenced,
-  input  logic                      query_valid,
-  input  logic [5:0]                query_ue,
-  input  logic [ORDER_GEN_BITS-1:0] query_gen,
-  output logic                      found,
-  input  logic                      event_valid,
-  input  logic [5:0]                event_ue,
-  input  logic [ORDER_GEN_BITS-1:0] event_gen
+  input  logic                      message_valid,
+  input  logic                      message_lift,
+  input  logic [5:0]                message_ue,
+  input  logic [ORDER_GEN_BITS-1:0] message_gen,
+  output logic                      found
 );
-
-  localparam int FLIGHT_CYCLES = 8;
 
   // tags
   logic [ORDER_TAGS-1:0]     used;
@@ -55,11 +51,6 @@ module tpmi_top_result_order
   logic [ORDER_TAG_BITS-1:0] due_head;
   logic [ORDER_TAG_BITS:0]   due_count;
 
-  // words on their way along the bus
-  logic                      flight_valid [FLIGHT_CYCLES];
-  logic [5:0]                flight_ue [FLIGHT_CYCLES];
-  logic [ORDER_GEN_BITS-1:0] flight_gen [FLIGHT_CYCLES];
-
   logic                      counted;
   logic                      taken_before;
   logic                      intake;
@@ -72,6 +63,7 @@ module tpmi_top_result_order
   logic [ORDER_TAG_BITS-1:0] lost_tag;
   logic [1:0]                tap_count_next;
   logic [ORDER_TAGS-1:0]     settle;
+  logic [ORDER_TAGS-1:0]     match;
   logic [ORDER_TAGS-1:0]     lifted;
   logic                      intake_lifted;
   logic [ORDER_TAG_BITS:0]   popped;
@@ -123,14 +115,17 @@ module tpmi_top_result_order
     end
   end
 
-  // a run that becomes its UE's oldest lifts its fence
+  // The runs module's message names a run. A question asks whether it has a
+  // tag here, and news that it became its UE's oldest lifts its fence.
   always_comb begin
     for (int t = 0; t < ORDER_TAGS; t++)
-      lifted[t] = event_valid && tag_ue[t] == event_ue && tag_gen[t] == event_gen;
+      match[t] = used[t] && tag_ue[t] == message_ue && tag_gen[t] == message_gen;
   end
 
-  assign intake_lifted = event_valid && bus_beat[BUS_UE_HI:BUS_UE_LO] == event_ue
-                         && bus_beat[BUS_GEN_HI:BUS_GEN_LO] == event_gen;
+  assign found = message_valid & ~message_lift & (|match);
+  assign lifted = (message_valid & message_lift) ? match : '0;
+  assign intake_lifted = message_valid && message_lift && bus_beat[BUS_UE_HI:BUS_UE_LO] == message_ue
+                         && bus_beat[BUS_GEN_HI:BUS_GEN_LO] == message_gen;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -214,42 +209,6 @@ module tpmi_top_result_order
   always_ff @(posedge clk) begin
     if (fresh)
       word_tag <= due_tag[due_head];
-  end
-
-  // A word that left keeps its run asked for until it has passed every stage
-  // east of its own.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int f = 0; f < FLIGHT_CYCLES; f++)
-        flight_valid[f] <= 1'b0;
-    end else begin
-      flight_valid[0] <= left_valid;
-      for (int f = 1; f < FLIGHT_CYCLES; f++)
-        flight_valid[f] <= flight_valid[f-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flight_ue[0] <= tag_ue[left_tag];
-    flight_gen[0] <= tag_gen[left_tag];
-    for (int f = 1; f < FLIGHT_CYCLES; f++) begin
-      flight_ue[f] <= flight_ue[f-1];
-      flight_gen[f] <= flight_gen[f-1];
-    end
-  end
-
-  // question from the runs module
-  always_comb begin
-    found = 1'b0;
-    for (int t = 0; t < ORDER_TAGS; t++) begin
-      if (used[t] && tag_ue[t] == query_ue && tag_gen[t] == query_gen)
-        found = 1'b1;
-    end
-    for (int f = 0; f < FLIGHT_CYCLES; f++) begin
-      if (flight_valid[f] && flight_ue[f] == query_ue && flight_gen[f] == query_gen)
-        found = 1'b1;
-    end
-    found = found & query_valid;
   end
 
   bit reset_seen = 1'b0;
