@@ -524,9 +524,9 @@ low. Results of one UE leave in the order of its occasions, also when a
 map change sends it to another lane: a result waits until every earlier
 result of its UE has left or been dropped. It waits beside its lane, which
 meanwhile takes on its next result, and results of other UEs pass it. There
-is room for four waiting results beside each lane. A fifth waits in the lane,
+is room for two waiting results beside each lane. A third waits in the lane,
 and the lane then drops a result that it ends meanwhile, as above. That
-needs one UE to end five occasions on its new lane before its old lane has
+needs one UE to end three occasions on its new lane before its old lane has
 settled its last one, so short occasions or ``res_ready`` low. A result of a
 UE that has moved waits up to about 80 ns even when its old lane owes
 nothing. A UE that moves fifteen times while its oldest result still waits

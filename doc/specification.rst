@@ -150,8 +150,8 @@ that end at the row port wait in order, and the lane's next word or
 of the word in the lane's register and checks its UE. No ``result_drop``
 pulse is read, so an abandon whose pulse comes late or not at all cannot be
 taken for another occasion's. Tags count what a lane can hold: two first
-beats in the tap, one open occasion, its register, four hold entries and
-the occasions ended in the lane but not yet pushed, which leaves eight for
+beats in the tap, one open occasion, its register, two hold entries and
+the occasions ended in the lane but not yet pushed, which leaves ten for
 those in the row FIFO, the tracker and the scorer. An assertion in the
 record fires if a first beat finds no free tag.
 
@@ -165,7 +165,7 @@ tags. A word that settles its tag by leaving still has to pass the stages
 east of its own, at most seven cycles. The next run's word cannot follow it
 sooner than eleven cycles later (the rest of the question's way, the
 answer, the news and the fence), so it never overtakes. A fenced word moves
-from the lane's register into one of four hold entries beside the lane, which
+from the lane's register into one of two hold entries beside the lane, which
 frees the register for the lane's next result, and leaves when its fence
 lifts. A word whose UE has a word held queues behind it, and words of other
 UEs pass. A word that is held raises no urgent bit. A word reaches the bus

@@ -87,8 +87,8 @@ package tpmi_pkg;
   localparam int ORDER_TAGS = 16;
   localparam int ORDER_TAG_BITS = 4;
   localparam int ORDER_GEN_BITS = 4;
-  localparam int HOLD_ENTRIES = 4;
-  localparam int HOLD_BITS = 2;
+  localparam int HOLD_ENTRIES = 2;
+  localparam int HOLD_BITS = 1;
 
   // beat bus fields, above the 192 data bits
   localparam int BUS_FENCED = 220;

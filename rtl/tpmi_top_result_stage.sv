@@ -1,7 +1,7 @@
 // Result bus stage beside one lane.
 // The stage passes the word from the west, or puts a word of its own on the bus
 // in an empty slot. A word whose run is fenced moves from the lane's register
-// into one of four hold entries, so that the lane can offer its next result, and
+// into one of two hold entries, so that the lane can offer its next result, and
 // leaves once the fence lifts. A word of another UE passes the held ones.
 // After a taken pulse the lane still shows the old result for two cycles, so
 // the stage takes nothing until that has passed. A word that could leave but

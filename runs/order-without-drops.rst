@@ -46,11 +46,11 @@ run number, a new run at each move, and a record gives the occasion a tag
 from the tap to the bus. A runs module beside the router asks all records
 at once, one UE a cycle, whether a UE's oldest run still has a tag, and
 lifts the next run's fence when none has. A fenced word waits in one of
-four hold entries beside its lane, not in the lane's register, and words of
+two hold entries beside its lane, not in the lane's register, and words of
 other UEs pass it. Nothing holds a last row in a tap, and no move is ever
 a conflict. What is bounded: 16 tags a lane, which cover what a lane can
-hold (an assertion fires otherwise); four hold entries a lane, so a lane
-drops a result only when one UE ends five occasions on its new lane before
+hold (an assertion fires otherwise); two hold entries a lane, so a lane
+drops a result only when one UE ends three occasions on its new lane before
 its old lane settles, which needs short occasions or a stall; 16 run
 numbers a UE, so a UE that moves fifteen times while its oldest result
 waits stays in its last run, and two of its later results can then leave
