@@ -22,9 +22,10 @@ proc net_pins {net} {
   }]
 }
 
-# Move each cell to the middle of its output's sink pins and add it to the
-# group of the region that holds most of them. A cell that drives another
-# of the list goes after it, so a chain of hold cells ends by its sink.
+# Move each cell to the middle of its output's sink pins, slice pins among
+# them, and add it to the group of the region that holds most of them. A
+# cell that drives another of the list goes after it, so a chain of hold
+# cells ends by its sink.
 proc place_by_sinks {cells} {
   set done [dict create]
   set moved 0
@@ -46,9 +47,17 @@ proc place_by_sinks {cells} {
       }
       if {$waiting && $round < [llength $cells] - 1} continue
       dict set done $inst 1
-      if {![llength $sinks]} continue
+      set ports [[$output getNet] getBTerms]
+      if {![llength $sinks] && ![llength $ports]} continue
       set xs {}
       set ys {}
+      # A hold cell on an output pin's net would otherwise drive the whole
+      # wire to the pin: one at res_data[14] reached 0.36 ns of slew at SS.
+      foreach bterm $ports {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
       set counts [dict create]
       foreach iterm $sinks {
         set box [[$iterm getInst] getBBox]
