@@ -424,6 +424,50 @@ unwritten group return the data already held, so the reason of entry 106
 stands for rows in any order. Release 1.4's ceded survivor 109 is not in
 1.5's ceded draw.
 
+Release 1.6's slice draw follows the new order logic. Three of its
+survivors are entries above, read from the survivor lines of the run of
+``signoff run signoff/slice.toml --only coverage,mutants`` on the final
+RTL, and three are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.6 draw
+     - sign-off's line
+     - entry above, or reason
+   * - slice 4 (all)
+     - ``tpmi_top_order_runs.sv:48``, ``oldest[u] <= '0`` stuck at 0
+     - new: the reset value is 0 already, so the mutant changes nothing; the
+       proof was not decided within its time
+   * - slice 8 (all)
+     - ``tpmi_top_result_order.sv:136``, ``free_tag == t`` inverted in the
+       fenced bits of lane 5's record
+     - new: the draw names one tag's comparison without saying which. The
+       record takes the lowest free tag, and a tag high enough is taken only
+       while that many of the lane's occasions are unsettled at once, which
+       no case reaches; a low tag's inversion fails ``order_held``. Not
+       killed, and no case was written for it
+   * - slice 14 (all)
+     - ``tpmi_lane_channel.sv:99``, bit 0 of a constant inverted in
+       ``retry_addr[s]``, ``u_lane4``
+     - 11
+   * - slice 15 (all)
+     - ``tpmi_slice.sv:336``, ``urgent_seen`` stuck at 0
+     - 12
+   * - slice 98 (control)
+     - ``tpmi_top_result_stage.sv:80``, the lane word's term stuck at 0 in
+       ``ready_word``, stage of lane 3
+     - new, of entry 12's kind: a lane word then raises no urgent bit, which
+       only delays it behind readback words
+   * - slice 108 (control)
+     - ``tpmi_lane_tracker.sv:166``, ``!reset_n || est_load`` inverted for
+       ``since_stream``, ``u_lane3``
+     - 103
+   * - slice 109 (control)
+     - ``tpmi_lane_tracker.sv:152``, ``since_stream[s] >= R + 2`` stuck at
+       1 in ``prefetch_safe``, ``u_lane3``
+     - 104
+
 Not run
 -------
 
