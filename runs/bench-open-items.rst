@@ -442,11 +442,11 @@ RTL, and three are new.
    * - slice 8 (all)
      - ``tpmi_top_result_order.sv:136``, ``free_tag == t`` inverted in the
        fenced bits of lane 5's record
-     - new: the draw names one tag's comparison without saying which. The
-       record takes the lowest free tag, and a tag high enough is taken only
-       while that many of the lane's occasions are unsettled at once, which
-       no case reaches; a low tag's inversion fails ``order_held``. Not
-       killed, and no case was written for it
+     - new: the draw names one tag's comparison without saying which, and
+       which one was not traced. The record takes the lowest free tag, so a
+       high tag is taken only while that many of the lane's occasions are
+       unsettled at once, which may be why no case sees it. Not killed, and
+       no case was written for it
    * - slice 14 (all)
      - ``tpmi_lane_channel.sv:99``, bit 0 of a constant inverted in
        ``retry_addr[s]``, ``u_lane4``
