@@ -253,12 +253,12 @@ the ceded revision's trace gives the same chains):
      - 1,230 or 1,231
    * - 32 to 37
      - ``clk_core``
-     - 2,312
+     - 2,773 (chain 37: 2,772)
    * - 38 and 39
      - ``clk_ing``
      - 968
 
-A load therefore takes 2,312 shift cycles.
+A load therefore takes 2,773 shift cycles.
 
 Power
 -----

@@ -171,7 +171,7 @@ function changed):
 The RTL is frozen as it stands at commit `6d93ca2`. A later change of any
 file under `rtl/` needs a reason from a sign-off or run report, a design
 review finding or a failing test, named in its commit (specification, "RTL
-freeze"). Three changes have been made since. In the top's tap (commit
+freeze"). Four changes have been made since. In the top's tap (commit
 `c7fb625`), a beat dropped at a full tap clears its slot, because a slot's
 first occasion could otherwise leave a channel group unwritten that the
 next occasion reads (design review finding DR-02). In the lane's scorer,
@@ -185,7 +185,10 @@ reads a group again after its write and holds a row of a group being
 written (commit `d4d67dd`, `lane/joined_groups` and
 `slice/joined_groups`), and the top keeps one UE's results in the order of
 its occasions across lanes (commits `6147d89` to `b147def`, `slice/order`
-and the stall_order run).
+and the stall_order run). In release 1.6, the top's result order
+without drops and the lane's `result_lost` output (commits `728923b` to
+`457c844`), for the failing runs of `slice/order_held`, `slice/order_moves`,
+`slice/order_taps` and `slice/order_reset` on release 1.5's RTL.
 
 ## Targets and results
 
