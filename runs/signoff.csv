@@ -32,16 +32,16 @@ slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729
 slice_ceded,bench_traffic_start_ns,814
-slice_ceded,cell_area_um2,9670.13
+slice_ceded,cell_area_um2,11363.4
 slice_ceded,core_area_um2,55427.3
 slice_ceded,die_area_um2,195255
-slice_ceded,excepted_endpoints,7904
+slice_ceded,excepted_endpoints,9964
 slice_ceded,exceptions,18
-slice_ceded,hold_slack_ns,0.012054
+slice_ceded,hold_slack_ns,0.011952
 slice_ceded,max_delays_ns,1
 slice_ceded,period_ns,1
-slice_ceded,power_mw,331.703
-slice_ceded,setup_slack_ns,0.043105
-slice_ceded,synth_cells,41167
-slice_ceded,timed_endpoints,66508
-slice_ceded,wire_length_um,951284
+slice_ceded,power_mw,331.759
+slice_ceded,setup_slack_ns,0.043603
+slice_ceded,synth_cells,49628
+slice_ceded,timed_endpoints,77599
+slice_ceded,wire_length_um,1.11384e+06
