@@ -12,14 +12,12 @@ Two revisions exist. The base revision is the signed-off layout. The ceded
 revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
-the same lanes and, but for 66 buffers added and 43 resized, the same
-netlist. Figures marked "release 1.5 runs" come from the sign-off runs and
-flow reports of release 1.5's layouts, made in one build of commit
-``3210aef``'s files (``runs/change-1.5.rst``), unless a section names
-another run. The release run of commit ``dbf8817`` (``make signoff`` from a
-clean checkout, every sign-off run under ``--release``) rebuilt them with
-the same digests at every stage, the hand-off folders among them, and gave
-SIGNOFF PASS at lane, base and ceded.
+the same lanes and, but for 16 buffers added and 39 resized, the same netlist. Figures
+marked "release 1.6 runs" come from the sign-off runs and flow reports of
+release 1.6's layouts, made in one build of commit ``d6bf9a0``'s files
+(``runs/change-1.6.rst``), unless a section names another run. Those runs
+gave SIGNOFF PASS at lane, base and ceded. No clean-checkout release run
+was made for 1.6.
 
 Hand-off folder
 ---------------
@@ -169,24 +167,24 @@ Clocks
      - TT
      - FF
    * - ``clk_core``, 1.0 GHz
-     - 579.9 to 677.2
-     - 435.0 to 501.7
-     - 348.3 to 415.9
+     - 576.6 to 670.6
+     - 431.3 to 505.6
+     - 343.6 to 415.0
    * - ``clk_ing``, 737.28 MHz
-     - 288.7 to 318.3
-     - 227.0 to 255.5
-     - 186.0 to 219.7
+     - 259.5 to 289.9
+     - 206.4 to 231.2
+     - 168.4 to 197.7
 
-The ceded revision's paths lie within 1.6 ps of these, but for its
-earliest ``clk_core`` path at SS (578.3 ps) (its read-back prints them;
-release 1.5's models). The mean arrival at the slice's registers, which the
-port budgets count from, is 649.4, 490.1 and 397.3 ps for ``clk_core`` and
-344.0, 265.6 and 220.5 ps for ``clk_ing`` at SS, TT and FF in the base
-revision, and within 1 ps of these in the ceded one (flow reports on
-sign-off's parasitics). The chip should balance its own registers that
-talk to the slice against these arrivals. The two clocks are asynchronous
-to each other. Skew at the slice's registers was 56.1 ps and the clock slew
-41.2 ps at TT at sign-off (base revision, release 1.5 runs).
+The ceded revision's paths lie within 1.7 ps of these (its read-back
+prints them; release 1.6's models). The mean arrival at the slice's
+registers, which the port budgets count from, is 649.0, 490.4 and 398.1 ps
+for ``clk_core`` and 312.2, 240.1 and 198.9 ps for ``clk_ing`` at SS, TT
+and FF in the base revision, and within 1 ps of these in the ceded one
+(flow reports on sign-off's parasitics). The chip should balance its own
+registers that talk to the slice against these arrivals. The two clocks
+are asynchronous to each other. Skew at the slice's ``clk_core`` registers
+is 56.9 ps at TT (flow's clock report), and the clock slew 55.0 ps at TT at
+sign-off (base revision, release 1.6 runs).
 
 Ports and budgets
 -----------------
@@ -270,10 +268,10 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.2 mV (1.17%) in the base revision
-and 1.17% (8.2 mV) in the ceded one (release 1.5 runs), within the slice's share
+net. The static drop at sign-off was 8.1 mV (1.16%) in the base revision
+and 1.16% (8.1 mV) in the ceded one (release 1.6 runs), within the slice's share
 of 2.4%. The slice draws about 332 mW in the sign-off workload (331.56 mW
-in the base revision, 331.70 mW in the ceded one), 312.9 mW of it in
+in the base revision, 331.76 mW in the ceded one), 309.2 mW of it in
 the lanes.
 
 Routing over the slice
@@ -320,16 +318,49 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 66 buffers added (15 BUFx2, 1 BUFx5, 1 BUFx24, 49 HB1xp67) and 43
-       resized; proved equal to the base revision's
+     - 16 buffers added (9 BUFx2, 1 BUFx12f, 6 HB1xp67) and 39 resized;
+       proved equal to the base revision's
    * - top cells
-     - 5,385 cells moved, those of the ceded band placed again below it,
+     - 7,050 cells moved, those of the ceded band placed again below it,
        the 22 spare modules of the north row among them
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +43.1 ps at SS against the base's +64.3 ps, hold at FF +12.1 ps
-       against the base's +12.1 ps in both modes (release 1.5 runs)
+     - setup +43.6 ps at SS against the base's +50.5 ps, hold at FF
+       +12.0 ps against the base's +12.0 ps in both modes (release 1.6
+       runs)
+
+Changes from release 1.5 to 1.6
+-------------------------------
+
+Release 1.6 mends the result order and the lane's utilization. Its ports,
+pins, outlines, floorplans, pin plans, power grids and bumps are those of
+1.5. The figures come from the release 1.6 runs (``runs/change-1.6.rst``
+sets 1.5's beside them). What the chip sees differently:
+
+- Function. Keeping one UE's results in order no longer costs a beat, an
+  occasion or another UE's result: no move is dropped as a conflict, no
+  tap holds a beat for the order, and a result that waits for its UE's
+  older one waits beside its lane while the lane and other UEs go on
+  (interface, "Routing", "Lost beats" and "Results"). An ingress reset no
+  longer lets a result overtake an older one of its UE. A result reaches
+  the results queue two cycles earlier than in 1.5, and a result of a UE
+  that has just moved can wait up to about 80 ns longer.
+- Lane views. The lane has one more output pin, ``result_lost``, in its
+  result group, and every lane pin stands 0.144 um further west. The lane
+  is laid out again; its netlist, GDS, SPEF, LEF and Liberty views are new.
+  Its routed utilization is 53.70%.
+- Scan. Each of the top's ``clk_core`` chains has 2,773 flops (one 2,772),
+  so a load takes 2,773 shift cycles (2,312 in 1.5). The lane chains are
+  unchanged in length.
+- Clocks. The top's tree is built again for the new flops ("Clocks"
+  above).
+- Timing. Setup at SS is +50.5 ps in the base revision and
+  +43.6 ps in the ceded one, hold at FF +12.0 and +12.0
+  ps, against +64.3 / +43.1 and +12.1 / +12.1 ps in 1.5.
+- Power. The slice draws 331.56 mW in the base revision and
+  331.76 mW in the ceded one (331.56 and 331.70 in 1.5). Each lane
+  draws 38.65 mW (39.12).
 
 Changes from release 1.4 to 1.5
 -------------------------------

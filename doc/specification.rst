@@ -144,8 +144,7 @@ An order record beside each result stage gives every first beat that its
 tap takes one of 16 tags, which keeps the occasion's UE, run and fence until
 the occasion is settled: abandoned by the next first row or by an ingress
 reset, dropped by the lane (``result_lost``), or its word put on the bus.
-Occasions
-that end at the row port wait in order, and the lane's next word or
+Occasions that end at the row port wait in order, and the lane's next word or
 ``result_lost`` pulse is always the oldest one's, so the record knows the tag
 of the word in the lane's register and checks its UE. No ``result_drop``
 pulse is read, so an abandon whose pulse comes late or not at all cannot be
@@ -168,8 +167,9 @@ answer, the news and the fence), so it never overtakes. A fenced word moves
 from the lane's register into one of two hold entries beside the lane, which
 frees the register for the lane's next result, and leaves when its fence
 lifts. A word whose UE has a word held queues behind it, and words of other
-UEs pass. A word that is held raises no urgent bit. A word reaches the bus
-one cycle later than it did before the records.
+UEs pass. A word that is held raises no urgent bit. The record needs a
+cycle to know a new word's tag, so a word reaches the bus a cycle later
+than the lane's register alone would allow.
 
 The strobe, the committed configuration, the per-lane slot clear masks,
 ``abort`` and the core reset reach every lane through pipelines of four

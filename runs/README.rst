@@ -556,6 +556,42 @@ figures before and after.
      - 0
      - utilization 53.77%, clock slew at TT 34.9 ps, power 38.74 mW
      - ``lane-utilization.rst``
+   * - release 1.6, first form of the top (56,774 cells), base slice
+     - routed, sign-off FAIL on ``size`` alone, stopped
+     - +65.1 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - not run
+     - top cells over sign-off's 54,000
+     - ``make-signoff.rst``, ``order-without-drops.rst``
+   * - release 1.6, second form (52,199 cells), base slice
+     - global route failed
+     -
+     -
+     -
+     - 604
+     -
+     - congestion in the bands of lanes 0 and 1
+     - ``make-signoff.rst``
+   * - release 1.6, third form (49,636 cells), base slice
+     - routed, sign-off FAIL on slew (0.364 ns at SS), stopped
+     -
+     - 0
+     -
+     - 0
+     - not run
+     - a hold cell on ``res_data[14]``'s net by its driver
+     - ``make-signoff.rst``
+   * - release 1.6, sign-off runs with ``--record`` at lane, base and ceded
+     - routed, lane and base SIGNOFF PASS; ceded SIGNOFF PASS
+     - +51.7 lane, +50.5 base, +43.6 ceded
+     - 0
+     - +9.5 lane, +12.0 base, +12.0 ceded
+     - 0
+     - 0
+     - lane 53.70%; top 49,628 cells, 11,362 um2
+     - ``make-signoff.rst``, ``change-1.6.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -577,6 +613,8 @@ the lane's mutant 100), ``spare-cells.rst``, ``metal-eco.rst`` and
 change record), ``joined-groups.rst`` (groups closed twice in an occasion
 joined by lost beats), ``occasion-snapshot.rst`` and ``result-order.rst``
 (release 1.5's other two mends), ``slice-abstract-cover.rst`` (the covered
-abstract), ``lane-utilization.rst`` (the lane's utilization miss) and
+abstract), ``lane-utilization.rst`` (the lane's utilization miss and its
+mend), ``order-without-drops.rst`` and ``change-1.6.rst`` (release 1.6's
+order mend and change record) and
 ``change-1.5.rst`` (release 1.5's change record). ``signoff.csv`` holds the
 recorded sign-off figures.

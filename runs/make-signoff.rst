@@ -1153,3 +1153,82 @@ and with every tool's version equal, the first stage that differs is
 DRC deck, as in every run, covers a part of the die's windows: 36 of the
 lane's 162, 422 of the base revision's 2,106 and 406 of the ceded one's
 2,028.
+
+Release 1.6 runs
+----------------
+
+Release 1.6's layouts were built in the working build of this machine, from
+the design files of commit ``d6bf9a0`` (the lane's from ``cca0ffb``; the
+only lane file that changed after it is ``rtl/tpmi_pkg.sv``, whose new
+constants the lane does not use, and the lane's synthesis of both gives the
+same netlist, so the layout stages were not redone). The steps were run
+one by one, each sign-off run without ``--release`` and with ``--record``,
+so that ``runs/signoff.csv`` took the new figures. No clean-checkout run
+was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``lane-final`` (flow), ``lane-final-views``, ``lane-check``
+     - passed: utilization 53.70%, the abstract equal to the new
+       reference, the routed netlist proved equal to the RTL
+     - about 400, 60, 180
+   * - ``lane-signoff`` (``-j 4``, ``--record``)
+     - SIGNOFF PASS, 28 passed
+     - about 1,100
+   * - ``make signoff`` with ``--record`` in the flags of every sign-off
+     - stopped: the sign-off command refuses ``--record`` beside
+       ``--release`` ("CI and releases compare figures with the record;
+       write it in a run of your own"), so the steps went on one by one
+     - 2
+   * - slice flow and ``slice-signoff`` on the first form of the top (56,774
+       cells)
+     - routed; sign-off failed ``size``: "56774 cells (at most 54000),
+       buffers and ties aside"; stopped
+     - about 2,400 and 30
+   * - slice flow on the second form (52,199 cells, no flight list, one
+       message path)
+     - global route failed: "Routing congestion too high", 604 overflows
+       in the bands of lanes 0 and 1 where they meet the ingress region
+     - about 700
+   * - slice flow and ``slice-signoff`` on the third form (49,636 cells, two
+       hold entries)
+     - routed; sign-off failed ``electrical``: "slew/func/SS: 1 pins over;
+       worst hold14687/Y 0.3637 ns (at most 0.32)", a hold cell left by its
+       driver on an output pin's net; stopped
+     - about 2,000 and 280
+   * - lane sign-off again (``-j 4``, ``--record``), after the constants
+       in ``rtl/tpmi_pkg.sv`` changed
+     - SIGNOFF PASS, 28 passed, the same figures
+     - about 1,100
+   * - slice flow from the route stage with the last repair's move of hold
+       cells to pins, ``slice-signoff`` (``-j 12``, ``--record``)
+     - SIGNOFF PASS, 30 passed
+     - about 700 and 3,130
+   * - ``scan-shift-slice``, ``flat-timing``, ``four-state``
+     - passed
+     - 8, 52, 1
+   * - ``eco-ceded``, ``die-checks``, ``ceded-checks``
+     - passed
+     - about 800 in all
+   * - ``scan-shift-ceded``, ``flat-timing-ceded``
+     - passed
+     - about 70
+   * - ``ceded-signoff`` (``-j 12``) started beside ``scan-shift-ceded``
+     - stopped by make at once: both made the slice's synthesis stamp, and
+       one moved the other's file (``mv: cannot stat
+       .../stamps/synth.new``)
+     - 0
+   * - ``handoff``
+     - passed, both folders built and read back
+     - 335
+   * - ``ceded-signoff`` (``-j 14``, ``--record``), alone
+     - SIGNOFF PASS, 31 passed
+     - 2,596 (DRC, the last check)
+
+``make ci`` in a clean clone of commit ``2b34ce4`` (``CI_JOBS=8``, an
+empty ``HOME``, beside the base slice's sign-off run) printed "ci: every
+landing check passed".

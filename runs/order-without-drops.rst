@@ -5,7 +5,7 @@ Release 1.5 kept one UE's results in the order of its occasions with
 resources that could run out, and met that by dropping data. Three cases
 showed it, with ``res_ready`` high or low, and a fourth showed an ingress
 reset letting a result overtake. Release 1.6 replaces the mechanism. The
-specification ("Top", the paragraphs on order runs) describes the new one.
+specification ("Data flow", the paragraphs on order runs) describes the new one.
 
 Causes in release 1.5
 ---------------------
