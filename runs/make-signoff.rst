@@ -1231,4 +1231,6 @@ was made.
 
 ``make ci`` in a clean clone of commit ``2b34ce4`` (``CI_JOBS=8``, an
 empty ``HOME``, beside the base slice's sign-off run) printed "ci: every
-landing check passed".
+landing check passed", and so did a second run in a clean clone of
+``d86773e``, whose later commits change only this record (``CI_JOBS=15``,
+alone on the machine, 22 minutes).
