@@ -411,8 +411,9 @@ Lost beats
 Each lane's tap holds two beats on their way into the lane. At the upstream
 pace, and with full-band occasions, the lane empties its tap faster than
 beats arrive, so no beat is lost there. When a UE sends faster than the
-pace, or short occasions follow each other, a beat can reach its tap while
-the tap holds more than two rows. That beat is dropped whole, counts once
+pace, or short occasions follow each other, or the tap holds back a last row
+for the order of results ("Results"), a beat can reach its tap while the tap
+holds more than two rows. That beat is dropped whole, counts once
 in COUNT_TAP_DROP and sets STATUS bit 5. Which beats of a burst are dropped
 depends on timing, and the outcome is as follows.
 
@@ -521,19 +522,23 @@ One result leaves for each occasion that reaches its last beat, unless the
 lane had to drop it. A lane drops a result only when its previous result
 has not yet left the lane. With whole occasions this needs ``res_ready``
 low. Results of one UE leave in the order of its occasions, also when a
-map change sends it to another lane: a result waits until every earlier
-result of its UE has left or been dropped. It waits beside its lane, which
-meanwhile takes on its next result, and results of other UEs pass it. There
-is room for two waiting results beside each lane. A third waits in the lane,
-and the lane then drops a result that it ends meanwhile, as above. That
-needs one UE to end three occasions on its new lane before its old lane has
-settled its last one, so short occasions or ``res_ready`` low. A result of a
-UE that has moved waits up to about 80 ns even when its old lane owes
-nothing. A UE that moves fifteen times while its oldest result still waits
-stays in the order run of its fifteenth lane, and two of its later results
-on different lanes can then leave in either order. Results of different
-UEs, and results against readback words, have no fixed order. The words of
-one read leave in address order.
+map change sends it to another lane, however often it moves: a result waits
+until every earlier result of its UE has left or been dropped. It waits
+beside its lane, which meanwhile takes on its next result, and results of
+other UEs pass it. There is room for two waiting results beside each lane,
+and a third waits in the lane's register. While it does, the lane's tap
+holds back the last row of the lane's next occasion until a waiting result
+has left, so that the lane never has to drop a result for the order. The
+tap holds nothing back while the results queue has eight or fewer free
+entries, which needs ``res_ready`` low, and the lane then drops as above.
+Holding back a last row takes short occasions, or whole occasions right
+after ``res_ready`` was low, and a beat that meanwhile finds the tap full is
+dropped ("Lost beats"). A result of a UE that has moved waits up to about
+80 ns even when its old lane owes nothing, and up to about 150 ns while a
+UE that has moved sixteen times or more with a result waiting has its order
+runs renumbered. Results of different UEs, and
+results against readback words, have no fixed order. The words of one read
+leave in address order.
 
 Resets
 ------

@@ -135,10 +135,9 @@ is offered to the lane.
 A UE's results keep the order of its occasions across lanes. We split each
 UE's occasions into runs, one for each stay on a lane. Beside the router, a
 runs module keeps every UE's current run and its oldest run that is not yet
-settled (16 numbers, 512 flops). A first beat that takes the UE to another
+settled (64 numbers, 768 flops). A first beat that takes the UE to another
 lane than its last one opens the next run, and every first beat carries its
-run on the beat bus, marked fenced when the run is not the UE's oldest. A UE
-that would need a seventeenth run stays in its current one.
+run on the beat bus, marked fenced when the run is not the UE's oldest.
 
 An order record beside each result stage gives every first beat that its
 tap takes one of 16 tags, which keeps the occasion's UE, run and fence until
@@ -170,6 +169,39 @@ lifts. A word whose UE has a word held queues behind it, and words of other
 UEs pass. A word that is held raises no urgent bit. The record needs a
 cycle to know a new word's tag, so a word reaches the bus a cycle later
 than the lane's register alone would allow.
+
+How many fenced words can end on one lane while their UEs' older results
+wait depends on the moved UEs and on the old lanes' backlog, so the hold
+entries alone cannot take them all. The record counts the words that have
+crossed the row port as ended occasions and wait for the order, fenced or
+parked, whether still due, in the register or held. While there are more
+than two, the register holds one that cannot move, and the lane's next
+result would be dropped, so the record holds back the next last row at the
+tap until a waiting word has left. Two last rows are at least four rows
+apart, and the hold follows a crossing two cycles later. The hold is off while the
+results queue's almost-full flag is up, because the waiting words may then
+wait as long as ``res_ready`` stays low, and the lane drops as the interface
+allows. A held last row keeps the beats behind it in the tap, which drops
+any beat that then finds it full, as for any other wait of the lane.
+
+A run whose occasions were all dropped or abandoned keeps its number until
+the oldest run passes it, and with ``res_ready`` low the oldest run may wait
+as long as the scheduler likes. A UE that keeps moving meanwhile would use up
+the numbers. So when an answer shows a UE's runs spanning 16 numbers or
+more, the runs module sweeps that UE. It asks about each of its runs below
+the current one, newest first, and renumbers every live one to the highest
+free number below those already placed, which a renumber message tells the
+records. The lowest one placed becomes the oldest and is lifted, which frees
+every number below it. The answers come back in the order of the
+questions, and every number between the one answered and the next target is
+empty by then, so a renumber never merges two live runs. A sweep of ``n``
+runs takes about ``n + 12`` cycles of the message path, in which the scan
+waits. A UE keeps a live run only for a result that the slice still holds
+(at most three a lane in the register and the hold entries) or an occasion
+in a lane's pipeline, which leaves the lane within about 2 us, and a move
+needs 120 ns between its first beats (the guard window). A UE therefore has
+at most about 41 live runs, and a sweep leaves at least 22 numbers free. An
+assertion in the runs module fires if a move finds none.
 
 The strobe, the committed configuration, the per-lane slot clear masks,
 ``abort`` and the core reset reach every lane through pipelines of four

@@ -77,7 +77,7 @@ package tpmi_pkg;
   localparam int BUFFER_ENTRIES = 8;
   localparam int BUFFER_POINTER_BITS = 4;
   localparam int BEAT_ENTRY_BITS = TAG_BITS + BEAT_BITS;
-  localparam int BUS_BEAT_BITS = 221;
+  localparam int BUS_BEAT_BITS = 223;
   localparam int READBACK_WORDS = 32;
   localparam int READ_REQUESTS = 16;
   localparam int QUEUE_ENTRIES = 16;
@@ -86,13 +86,20 @@ package tpmi_pkg;
   localparam int RESULT_TAKEN_HOLDOFF = 3;
   localparam int ORDER_TAGS = 16;
   localparam int ORDER_TAG_BITS = 4;
-  localparam int ORDER_GEN_BITS = 4;
+  localparam int ORDER_GEN_BITS = 6;
+  localparam int ORDER_SWEEP_SPAN = 16;
   localparam int HOLD_ENTRIES = 2;
   localparam int HOLD_BITS = 1;
 
+  // order messages
+  localparam logic [1:0] ORDER_ASK = 2'd0;
+  localparam logic [1:0] ORDER_SWEEP = 2'd1;
+  localparam logic [1:0] ORDER_LIFT = 2'd2;
+  localparam logic [1:0] ORDER_RENUMBER = 2'd3;
+
   // beat bus fields, above the 192 data bits
-  localparam int BUS_FENCED = 220;
-  localparam int BUS_GEN_HI = 219;
+  localparam int BUS_FENCED = 222;
+  localparam int BUS_GEN_HI = 221;
   localparam int BUS_GEN_LO = 216;
   localparam int BUS_LANE_HI = 215;
   localparam int BUS_LANE_LO = 213;

@@ -86,11 +86,13 @@ module tpmi_slice
   logic [ORDER_GEN_BITS-1:0] alloc_gen;
   logic                      alloc_fenced;
   logic                      message_valid [LANES/2+1];
-  logic                      message_lift [LANES/2+1];
+  logic [1:0]                message_kind [LANES/2+1];
   logic [5:0]                message_ue [LANES/2+1];
   logic [ORDER_GEN_BITS-1:0] message_gen [LANES/2+1];
+  logic [ORDER_GEN_BITS-1:0] message_to [LANES/2+1];
   logic                      message_found [LANES/2+1];
   logic                      answer_valid [1:LANES/2+1];
+  logic                      answer_sweep [1:LANES/2+1];
   logic [5:0]                answer_ue [1:LANES/2+1];
   logic [ORDER_GEN_BITS-1:0] answer_gen [1:LANES/2+1];
   logic                      answer_found [1:LANES/2+1];
@@ -101,6 +103,8 @@ module tpmi_slice
   logic [ORDER_TAGS-1:0]     fenced [LANES];
   logic [LANES-1:0]          left_valid;
   logic [ORDER_TAG_BITS-1:0] left_tag [LANES];
+  logic [HOLD_BITS:0]        held_free [LANES];
+  logic [LANES-1:0]          hold_last;
 
   // lane ports
   logic [LANES-1:0]       lane_reset_n;
@@ -248,16 +252,19 @@ module tpmi_slice
   tpmi_top_order_runs u_order_runs (
     .clk         (clk_core),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_ue    (alloc_ue),
     .alloc_move  (alloc_move),
     .alloc_gen   (alloc_gen),
     .alloc_fenced(alloc_fenced),
     .message_valid(message_valid[0]),
-    .message_lift (message_lift[0]),
+    .message_kind (message_kind[0]),
     .message_ue   (message_ue[0]),
     .message_gen  (message_gen[0]),
+    .message_to   (message_to[0]),
     .answer_valid(answer_valid[1]),
+    .answer_sweep(answer_sweep[1]),
     .answer_ue   (answer_ue[1]),
     .answer_gen  (answer_gen[1]),
     .answer_found(answer_found[1])
@@ -272,21 +279,25 @@ module tpmi_slice
       .clk             (clk_core),
       .reset_n         (core_reset_n),
       .in_valid        (message_valid[s-1]),
-      .in_lift         (message_lift[s-1]),
+      .in_kind         (message_kind[s-1]),
       .in_ue           (message_ue[s-1]),
       .in_gen          (message_gen[s-1]),
+      .in_to           (message_to[s-1]),
       .in_found        (message_found[s-1]),
       .found_here      (found[2*s-1 -: 2]),
       .out_valid       (message_valid[s]),
-      .out_lift        (message_lift[s]),
+      .out_kind        (message_kind[s]),
       .out_ue          (message_ue[s]),
       .out_gen         (message_gen[s]),
+      .out_to          (message_to[s]),
       .out_found       (message_found[s]),
       .in_answer_valid (answer_valid[s+1]),
+      .in_answer_sweep (answer_sweep[s+1]),
       .in_answer_ue    (answer_ue[s+1]),
       .in_answer_gen   (answer_gen[s+1]),
       .in_answer_found (answer_found[s+1]),
       .out_answer_valid(answer_valid[s]),
+      .out_answer_sweep(answer_sweep[s]),
       .out_answer_ue   (answer_ue[s]),
       .out_answer_gen  (answer_gen[s]),
       .out_answer_found(answer_found[s])
@@ -294,7 +305,9 @@ module tpmi_slice
   end
 
   // the east end turns a question round
-  assign answer_valid[LANES/2+1] = message_valid[LANES/2] & ~message_lift[LANES/2];
+  assign answer_valid[LANES/2+1] = message_valid[LANES/2]
+                                   && (message_kind[LANES/2] == ORDER_ASK || message_kind[LANES/2] == ORDER_SWEEP);
+  assign answer_sweep[LANES/2+1] = message_kind[LANES/2] == ORDER_SWEEP;
   assign answer_ue[LANES/2+1] = message_ue[LANES/2];
   assign answer_gen[LANES/2+1] = message_gen[LANES/2];
   assign answer_found[LANES/2+1] = message_found[LANES/2];
@@ -323,6 +336,7 @@ module tpmi_slice
       .row_valid(row_valid[l]),
       .row_data (row_data[l]),
       .row_ready(row_ready[l]),
+      .hold_last(hold_last[l]),
       .tap_drop (lane_tap_drops[l]),
       .slot_clear(tap_clears[SLOTS*l +: SLOTS]),
       .beat_taken(beat_taken[l])
@@ -386,6 +400,7 @@ module tpmi_slice
       .fenced      (fenced[l]),
       .left_valid  (left_valid[l]),
       .left_tag    (left_tag[l]),
+      .held_free   (held_free[l]),
       .urgent      (urgent[l]),
       .drop_seen   (lane_result_drops[l]),
       .busy_seen   (lane_busy[l])
@@ -394,7 +409,9 @@ module tpmi_slice
     tpmi_top_result_order u_order (
       .clk         (clk_core),
       .reset_n     (core_reset_n),
+      .scan_en     (scan_en),
       .flush       (flush),
+      .almost_full (almost_full),
       .beat_taken  (beat_taken[l]),
       .bus_beat    (bus_beat[l/2]),
       .row_valid   (row_valid[l]),
@@ -407,13 +424,16 @@ module tpmi_slice
       .result_lost (result_lost[l]),
       .left_valid  (left_valid[l]),
       .left_tag    (left_tag[l]),
+      .held_free   (held_free[l]),
       .word_known  (word_known[l]),
       .word_tag    (word_tag[l]),
       .fenced      (fenced[l]),
+      .hold_last   (hold_last[l]),
       .message_valid(message_valid[l/2]),
-      .message_lift (message_lift[l/2]),
+      .message_kind (message_kind[l/2]),
       .message_ue   (message_ue[l/2]),
       .message_gen  (message_gen[l/2]),
+      .message_to   (message_to[l/2]),
       .found        (found[l])
     );
   end

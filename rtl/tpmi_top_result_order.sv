@@ -4,13 +4,18 @@
 // dropped by the lane, or its result on the bus. Occasions that end at the row
 // port wait in order for the lane's next word or result_lost pulse, so each word
 // is known by its tag. The runs module asks whether a run still has a tag here,
-// and tells us when a run becomes its UE's oldest, which lifts the fence.
+// tells us when a run becomes its UE's oldest, which lifts the fence, and
+// renumbers runs to free numbers. While more results that wait for the order
+// have ended than the hold entries can take, the tap holds back the lane's next
+// last row, so that the lane never has to drop a result for the order.
 module tpmi_top_result_order
   import tpmi_pkg::*;
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      scan_en,
   input  logic                      flush,
+  input  logic                      almost_full,
   input  logic                      beat_taken,
   input  logic [BUS_BEAT_BITS-1:0]  bus_beat,
   input  logic                      row_valid,
@@ -23,18 +28,22 @@ module tpmi_top_result_order
   input  logic                      result_lost,
   input  logic                      left_valid,
   input  logic [ORDER_TAG_BITS-1:0] left_tag,
+  input  logic [HOLD_BITS:0]        held_free,
   output logic                      word_known,
   output logic [ORDER_TAG_BITS-1:0] word_tag,
   output logic [ORDER_TAGS-1:0]     fenced,
+  output logic                      hold_last,
   input  logic                      message_valid,
-  input  logic                      message_lift,
+  input  logic [1:0]                message_kind,
   input  logic [5:0]                message_ue,
   input  logic [ORDER_GEN_BITS-1:0] message_gen,
+  input  logic [ORDER_GEN_BITS-1:0] message_to,
   output logic                      found
 );
 
   // tags
   logic [ORDER_TAGS-1:0]     used;
+  logic [ORDER_TAGS-1:0]     ended;
   logic [5:0]                tag_ue [ORDER_TAGS];
   logic [ORDER_GEN_BITS-1:0] tag_gen [ORDER_TAGS];
 
@@ -68,6 +77,9 @@ module tpmi_top_result_order
   logic                      intake_lifted;
   logic [ORDER_TAG_BITS:0]   popped;
   logic [ORDER_TAG_BITS:0]   due_count_next;
+  logic [ORDER_TAGS-1:0]     waiting;
+  logic [2:0]                waiting_count;
+  logic                      stop;
 
   assign intake = beat_taken & bus_beat[BUS_FIRST];
   assign cross_first = row_valid & row_ready & row_first;
@@ -116,38 +128,96 @@ module tpmi_top_result_order
   end
 
   // The runs module's message names a run. A question asks whether it has a
-  // tag here, and news that it became its UE's oldest lifts its fence.
+  // tag here, news that it became its UE's oldest lifts its fence, and a
+  // renumber gives its tags another number.
   always_comb begin
     for (int t = 0; t < ORDER_TAGS; t++)
       match[t] = used[t] && tag_ue[t] == message_ue && tag_gen[t] == message_gen;
   end
 
-  assign found = message_valid & ~message_lift & (|match);
-  assign lifted = (message_valid & message_lift) ? match : '0;
-  assign intake_lifted = message_valid && message_lift && bus_beat[BUS_UE_HI:BUS_UE_LO] == message_ue
+  assign found = message_valid && (message_kind == ORDER_ASK || message_kind == ORDER_SWEEP) && (|match);
+  assign lifted = (message_valid && message_kind == ORDER_LIFT) ? match : '0;
+  assign intake_lifted = message_valid && message_kind == ORDER_LIFT && bus_beat[BUS_UE_HI:BUS_UE_LO] == message_ue
                          && bus_beat[BUS_GEN_HI:BUS_GEN_LO] == message_gen;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used <= '0;
       fenced <= '0;
+      ended <= '0;
     end else begin
       for (int t = 0; t < ORDER_TAGS; t++) begin
         if (intake && free_tag == ORDER_TAG_BITS'(t)) begin
           used[t] <= 1'b1;
           fenced[t] <= bus_beat[BUS_FENCED] & ~intake_lifted;
+          ended[t] <= 1'b0;
         end else begin
           used[t] <= used[t] & ~settle[t];
           fenced[t] <= fenced[t] & ~lifted[t];
+          ended[t] <= (ended[t] | (cross_last && open && open_tag == ORDER_TAG_BITS'(t))) & ~settle[t];
         end
       end
     end
   end
 
+  // tag registers behind their own clock gates
+  for (genvar t = 0; t < ORDER_TAGS; t++) begin : g_tag
+    logic                      taken_here;
+    logic                      renumbered;
+    logic                      ue_clk;
+    logic                      gen_clk;
+    logic [5:0]                ue;
+    logic [ORDER_GEN_BITS-1:0] gen;
+
+    assign taken_here = intake && free_tag == ORDER_TAG_BITS'(t);
+    assign renumbered = message_valid && message_kind == ORDER_RENUMBER && match[t];
+
+    tpmi_clock_gate u_ue_gate (
+      .clk      (clk),
+      .enable   (taken_here),
+      .rst_n    (reset_n),
+      .scan_en  (scan_en),
+      .gated_clk(ue_clk)
+    );
+
+    tpmi_clock_gate u_gen_gate (
+      .clk      (clk),
+      .enable   (taken_here | renumbered),
+      .rst_n    (reset_n),
+      .scan_en  (scan_en),
+      .gated_clk(gen_clk)
+    );
+
+    always_ff @(posedge ue_clk)
+      ue <= bus_beat[BUS_UE_HI:BUS_UE_LO];
+
+    always_ff @(posedge gen_clk)
+      gen <= taken_here ? bus_beat[BUS_GEN_HI:BUS_GEN_LO] : message_to;
+
+    assign tag_ue[t] = ue;
+    assign tag_gen[t] = gen;
+  end
+
+  // Results that have ended and wait for the order: fenced ones, still due, in
+  // the lane's register or held, and held ones whose fence has lifted. With
+  // more of them than hold entries, one sits in the register, and the lane's
+  // next result would be dropped, so no last row may cross. With the results
+  // queue stopped, the lane may drop.
+  assign waiting = used & ended & fenced;
+
+  always_comb begin
+    waiting_count = 3'(held_free);
+    for (int t = 0; t < ORDER_TAGS; t++)
+      waiting_count = waiting_count + 3'(waiting[t] && waiting_count <= 3'(HOLD_ENTRIES));
+  end
+
   always_ff @(posedge clk) begin
-    if (intake) begin
-      tag_ue[free_tag] <= bus_beat[BUS_UE_HI:BUS_UE_LO];
-      tag_gen[free_tag] <= bus_beat[BUS_GEN_HI:BUS_GEN_LO];
+    if (!reset_n) begin
+      stop <= 1'b0;
+      hold_last <= 1'b0;
+    end else begin
+      stop <= almost_full;
+      hold_last <= !stop && waiting_count > 3'(HOLD_ENTRIES);
     end
   end
 
@@ -176,8 +246,6 @@ module tpmi_top_result_order
   always_ff @(posedge clk) begin
     if (cross_first)
       open_tag <= opened_tag;
-    if (cross_last && open)
-      due_tag[due_head + ORDER_TAG_BITS'(due_count)] <= open_tag;
     if (cross_first) begin
       tap_tag[0] <= (tap_count == 2'd2) ? tap_tag[1] : free_tag;
     end else if (intake && tap_count == 2'd0) begin
@@ -185,6 +253,25 @@ module tpmi_top_result_order
     end
     if (intake && tap_count_next == 2'd2)
       tap_tag[1] <= free_tag;
+  end
+
+  // due queue entries
+  for (genvar i = 0; i < ORDER_TAGS; i++) begin : g_due
+    logic                      due_clk;
+    logic [ORDER_TAG_BITS-1:0] tag;
+
+    tpmi_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (cross_last && open && ORDER_TAG_BITS'(due_head + ORDER_TAG_BITS'(due_count)) == ORDER_TAG_BITS'(i)),
+      .rst_n    (reset_n),
+      .scan_en  (scan_en),
+      .gated_clk(due_clk)
+    );
+
+    always_ff @(posedge due_clk)
+      tag <= open_tag;
+
+    assign due_tag[i] = tag;
   end
 
   // the lane's word

@@ -27,6 +27,7 @@ module tpmi_top_result_stage
   input  logic [ORDER_TAGS-1:0]     fenced,
   output logic                      left_valid,
   output logic [ORDER_TAG_BITS-1:0] left_tag,
+  output logic [HOLD_BITS:0]        held_free,
   output logic                      urgent,
   output logic                      drop_seen,
   output logic                      busy_seen
@@ -69,6 +70,15 @@ module tpmi_top_result_stage
   assign offered = result_valid & word_known & ~blocked;
   assign lane_free = ~fenced[word_tag] & ~same_ue;
   assign head_free = (hold_count != '0) & ~fenced[hold_tag[hold_head]];
+
+  // held words whose fence has lifted, for the order record's count
+  always_comb begin
+    held_free = '0;
+    for (int i = 0; i < HOLD_ENTRIES; i++) begin
+      if ((HOLD_BITS + 1)'(i) < hold_count && !fenced[hold_tag[HOLD_BITS'(hold_head + HOLD_BITS'(i))]])
+        held_free = held_free + 1'b1;
+    end
+  end
 
   assign send_held = open_slot & head_free;
   assign send_lane = open_slot & ~head_free & offered & lane_free;
