@@ -1478,12 +1478,15 @@ def slice_order_reset():
 
 
 def slice_lost_order_kept():
-    """lost_order's two parts, then order_held and order_reset, each after a
-    core reset, in one run, in the place of lost_order in the design's list
-    of twelve runs."""
+    """lost_order's two parts, then order_held, order_reset,
+    order_full_holds and order_full_holds_more, each after a core reset, in
+    one run, in the place of lost_order in the design's list of twelve
+    runs."""
     return joined_case("lost_order_kept", [slice_lost_pair(), slice_order(),
                                            slice_order_held(),
-                                           slice_order_reset()])
+                                           slice_order_reset(),
+                                           slice_order_full_holds(),
+                                           slice_order_full_holds_more()])
 
 
 # UE 40 opens the traffic of a stalled case on lane 0 and ends it about
@@ -1566,6 +1569,171 @@ def slice_order_taps():
     for number in range(ORDER_TAP_OCCASIONS):
         done = case.occasion(5, done)
     return end_stalled_case(case, done)
+
+
+# A UE that moves many times while its oldest result waits
+
+# UE 0's lanes after its first occasion on lane 3. order_many_moves moves it
+# sixteen times, the last two to lanes 0 and 7. order_many_moves_short moves
+# it 43 times, so that lanes 1, 2, 4, 5 and 6 end more results than they can
+# keep while the port is stalled, lane 3 ends one behind its waiting result,
+# and lanes 0 and 7 end one each.
+MANY_MOVES = [1, 2, 4, 5, 6] * 2 + [1, 2, 4, 5, 0, 7]
+MANY_SHORT_MOVES = [1, 2, 4, 5, 6] * 8 + [3, 0, 7]
+MOVING_UE = 0
+MOVING_SLOT = 1
+
+
+def moving_occasions(case, lanes, time_ps, beats):
+    """UE 0's first occasion on its lane, then a move to each of lanes and an
+    occasion there, the beats of occasion n being beats(n). Each move is a
+    one-register map write and its own strobe, so every occasion starts
+    new. UE 0 turns its co-phase by a quarter before each occasion, so that
+    each result differs from the one before."""
+    channel = case.channel(MOVING_UE)
+    done = time_ps
+    for number, lane in enumerate([None] + lanes):
+        if lane is not None:
+            value = map_registers({MOVING_UE: (lane, MOVING_SLOT)})[0]
+            written = case.write(done, model.REG_MAP_FIRST, [value])
+            done = case.strobe(written + model.COMMIT_MARGIN_PS) \
+                + GUARD_AFTER_PS
+        channel.turn(0.25)
+        done = case.occasion(MOVING_UE, done, indices=beats(number))
+    return done
+
+
+def distinct_results(case, ue):
+    """Refuse a case in which two results of ue are equal. The stall run
+    matches each result with the first equal one that it expects, so equal
+    results would hide a wrong order."""
+    words = [word for word in case.expect() if word >> 57 == ue]
+    if len(set(words)) != len(words):
+        raise ValueError("slice/%s repeats a result of UE %d"
+                         % (case.name, ue))
+    return case
+
+
+def slice_order_many_moves():
+    """UE 0 ends a whole occasion on lane 3 while the port is stalled, then
+    moves sixteen times with a whole occasion on each new lane. Its results
+    must leave in the order of its occasions, lane 0's before lane 7's."""
+    case, start = stalled_case("order_many_moves",
+                               {MOVING_UE: (3, MOVING_SLOT)})
+    done = moving_occasions(case, MANY_MOVES, start, lambda number: None)
+    return distinct_results(end_stalled_case(case, done), MOVING_UE)
+
+
+def short_moving_beats(number):
+    """The first beat, the first number div 4 whole groups and the last
+    beat. Two-beat results of a new slot carry no scores, so the groups
+    make the results differ where the quarter turns repeat."""
+    return [0] + list(range(1, 16 * (number // 4))) + [BEATS - 1]
+
+
+def slice_order_many_moves_short():
+    """The same with short occasions and 43 moves. The lanes that UE 0
+    visits again drop the results that they cannot keep, and the results
+    that leave must keep its order."""
+    case, start = stalled_case("order_many_moves_short",
+                               {MOVING_UE: (3, MOVING_SLOT)})
+    done = moving_occasions(case, MANY_SHORT_MOVES, start,
+                            short_moving_beats)
+    return distinct_results(end_stalled_case(case, done), MOVING_UE)
+
+
+# Moved UEs' results that wait beside their new lane
+
+def short_occasions(case, ues, time_ps, spacing_ps=None):
+    """Two-beat occasions of ues, one after another on their lane, each
+    first beat in the ingress cycle after the last beat before it or
+    spacing_ps after the first beat before it. Returns the time of the last
+    first beat."""
+    for ue in ues:
+        count = len(case.events)
+        case.occasion(ue, time_ps, indices=TWO_BEATS)
+        first = case.events[count][0]
+        if spacing_ps is None:
+            time_ps = model.ingress_time(case.last_cycle[ue] + 1)
+        else:
+            time_ps = first + spacing_ps
+    return first
+
+
+def slice_order_full_holds():
+    """UEs 1, 3 and 4 end two-beat occasions on lane 1 behind UE 0's
+    closing beats and then move to lane 5, where each ends another while its
+    lane 1 result still waits for the scorer. UE 2's two-beat occasion on
+    lane 5 ends after them. All eight results must leave, each UE's in
+    order, and none may be dropped."""
+    case = SliceCase("order_full_holds")
+    moved = [1, 3, 4]
+    home = {0: (1, 1), 1: (1, 2), 3: (1, 3), 4: (1, 4), 2: (5, 1)}
+    away = dict(home)
+    away.update({1: (5, 3), 3: (5, 4), 4: (5, 5)})
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    paced_beats(case, 0, start + 700 * NS, CLOSING_BEATS, 10 * NS)
+    first = short_occasions(case, moved,
+                            model.ingress_time(case.last_cycle[0] + 1))
+    strobe = case.strobe(first + 105 * NS)
+    short_occasions(case, moved, strobe + 25 * NS)
+    done = case.occasion(2, strobe + 400 * NS, indices=TWO_BEATS)
+
+    done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+# Lanes 1 and 2 each end two closing-only occasions, so that the results
+# behind them wait about 1.5 us, and three two-beat occasions of UEs that
+# then move to lane 5. A lane holds no more than three such occasions behind
+# an occasion that waits for the scorer (the tap and the row FIFO take six
+# beats), and lane 5 has seven slots, so six UEs move and UE 2 stays.
+FULL_HOLDS_LANES = {1: (0, 9, [1, 3, 4]), 2: (5, 10, [6, 7, 8])}
+FULL_HOLDS_AWAY = {1: 0, 3: 2, 4: 3, 6: 4, 7: 5, 8: 6}
+FULL_HOLDS_ORDER = [1, 6, 3, 2, 7, 4, 2, 8]
+
+
+def slice_order_full_holds_more():
+    """Six moved UEs end two-beat occasions on lane 5 while their results
+    on lanes 1 and 2 wait for those lanes' scorers, and UE 2, which stays on
+    lane 5, ends two among them. Every result must leave, each UE's in
+    order, and none may be dropped."""
+    case = SliceCase("order_full_holds_more")
+    home = {2: (5, 1)}
+    for lane, (first_ue, second_ue, moved) in FULL_HOLDS_LANES.items():
+        home[first_ue] = (lane, 1)
+        home[second_ue] = (lane, 5)
+        for slot, ue in enumerate(moved, 2):
+            home[ue] = (lane, slot)
+    away = dict(home)
+    away.update({ue: (5, slot) for ue, slot in FULL_HOLDS_AWAY.items()})
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    # both old lanes side by side, a nanosecond apart
+    firsts = []
+    for offset, (first_ue, second_ue, moved) in \
+            enumerate(FULL_HOLDS_LANES.values()):
+        time_ps = start + 700 * NS + offset * NS
+        for ue in (first_ue, second_ue):
+            paced_beats(case, ue, time_ps, CLOSING_BEATS, 10 * NS)
+            time_ps = model.ingress_time(case.last_cycle[ue] + 1)
+        firsts.append(short_occasions(case, moved, time_ps))
+    strobe = case.strobe(max(firsts) + 105 * NS)
+
+    # one occasion at a time on lane 5, so that its own scorer keeps up
+    short_occasions(case, FULL_HOLDS_ORDER, strobe + 25 * NS, 150 * NS)
+    done = model.ingress_time(max(case.last_cycle.values()) + 1)
+    done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
 
 
 # Channel store reads that meet the filter's writes
@@ -1838,6 +2006,11 @@ SLICE_CASES += [slice_held_starts, slice_joined_groups, slice_backlog_joined]
 # ingress reset
 SLICE_CASES += [slice_order_held, slice_order_reset, slice_lost_order_kept,
                 slice_order_moves, slice_order_taps]
+
+# order kept however often a UE moves, and the results of moved UEs that
+# wait beside their new lane with res_ready high
+SLICE_CASES += [slice_order_many_moves, slice_order_many_moves_short,
+                slice_order_full_holds, slice_order_full_holds_more]
 
 
 def lane_cycles(records):
