@@ -27,14 +27,16 @@ lib = { slow = "build/lane/views/tpmi_lane_ss.lib", typical = "build/lane/views/
 
 # The workload with res_ready held low for 20 us of it, beside the stall
 # case of the design's list, and the closing rows in a row that load the
-# lane scorer's jobs. Twelve runs fill the design's list. The two order
-# cases need a stall of their own, and the list's one stall run has its own
-# window, so they run here too (order_taps is 150 us long).
+# lane scorer's jobs. Twelve runs fill the design's list. The four order
+# cases that need a stall of their own run here too, because the list's one
+# stall run has its own window (order_taps is 150 us long).
 [[extra_bench]]
 top = "tpmi_slice_tb"
 files = ["tb/tpmi_slice_tb.sv"]
 plusargs = ["+case=workload +ready=stall", "+case=lost_groups +ready=random",
-            "+case=order_moves +ready=stall", "+case=order_taps +ready=stall"]
+            "+case=order_moves +ready=stall", "+case=order_taps +ready=stall",
+            "+case=order_many_moves +ready=stall",
+            "+case=order_many_moves_short +ready=stall"]
 
 # modes
 [[mode]]
