@@ -1351,9 +1351,15 @@ def slice_stall():
     return case
 
 
+# lanes and slot of UE 0 in stall_order, clear of the stall plan's slots
+STALL_ORDER_MOVES = ([1, 2, 4, 5, 7] * 4)[:17]
+STALL_ORDER_SLOT = 6
+
+
 def slice_stall_order():
     """The stall case behind two whole occasions of UE 1, the first on lane
-    0 and the second on lane 4, and a short one on lane 6."""
+    0 and the second on lane 4, a short one on lane 6, and seventeen moves
+    of UE 0 with two-beat occasions."""
     case = SliceCase("stall_order")
     entries = {ue: (lane, slot) for lane, (ue, slot) in enumerate(STALL_PLAN)}
     entries[1] = (0, 1)
@@ -1382,6 +1388,16 @@ def slice_stall_order():
     # result must wait for lane 4's, which waits for lane 0's.
     moved = case.strobe(done + 30 * NS)
     done = case.occasion(1, moved + 25 * NS, indices=EDGE_GROUP)
+
+    # UE 0 then moves seventeen times over five lanes with two-beat
+    # occasions, so that the lanes drop some of its results and its order
+    # runs span more than sixteen numbers, of which the runs module must free
+    # those of the dropped ones.
+    entries[MOVING_UE] = (3, STALL_ORDER_SLOT)
+    done = case.write(done + 300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    done = case.strobe(done + model.COMMIT_MARGIN_PS) + GUARD_AFTER_PS
+    done = moving_occasions(case, STALL_ORDER_MOVES, done,
+                            lambda number: TWO_BEATS, STALL_ORDER_SLOT)
     done = stall_rounds(case, done + 1000 * NS)
     done = case.read(done + 600 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
@@ -1478,15 +1494,13 @@ def slice_order_reset():
 
 
 def slice_lost_order_kept():
-    """lost_order's two parts, then order_held, order_reset,
-    order_full_holds and order_full_holds_more, each after a core reset, in
-    one run, in the place of lost_order in the design's list of twelve
-    runs."""
+    """lost_order's two parts, then order_held, order_reset and
+    order_full_holds, each after a core reset, in one run, in the place of
+    lost_order in the design's list of twelve runs."""
     return joined_case("lost_order_kept", [slice_lost_pair(), slice_order(),
                                            slice_order_held(),
                                            slice_order_reset(),
-                                           slice_order_full_holds(),
-                                           slice_order_full_holds_more()])
+                                           slice_order_full_holds()])
 
 
 # UE 40 opens the traffic of a stalled case on lane 0 and ends it about
@@ -1584,7 +1598,7 @@ MOVING_UE = 0
 MOVING_SLOT = 1
 
 
-def moving_occasions(case, lanes, time_ps, beats):
+def moving_occasions(case, lanes, time_ps, beats, slot=None):
     """UE 0's first occasion on its lane, then a move to each of lanes and an
     occasion there, the beats of occasion n being beats(n). Each move is a
     one-register map write and its own strobe, so every occasion starts
@@ -1594,7 +1608,7 @@ def moving_occasions(case, lanes, time_ps, beats):
     done = time_ps
     for number, lane in enumerate([None] + lanes):
         if lane is not None:
-            value = map_registers({MOVING_UE: (lane, MOVING_SLOT)})[0]
+            value = map_registers({MOVING_UE: (lane, slot or MOVING_SLOT)})[0]
             written = case.write(done, model.REG_MAP_FIRST, [value])
             done = case.strobe(written + model.COMMIT_MARGIN_PS) \
                 + GUARD_AFTER_PS

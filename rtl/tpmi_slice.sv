@@ -409,7 +409,6 @@ module tpmi_slice
     tpmi_top_result_order u_order (
       .clk         (clk_core),
       .reset_n     (core_reset_n),
-      .scan_en     (scan_en),
       .flush       (flush),
       .almost_full (almost_full),
       .beat_taken  (beat_taken[l]),

@@ -13,7 +13,6 @@ module tpmi_top_result_order
 (
   input  logic                      clk,
   input  logic                      reset_n,
-  input  logic                      scan_en,
   input  logic                      flush,
   input  logic                      almost_full,
   input  logic                      beat_taken,
@@ -78,7 +77,7 @@ module tpmi_top_result_order
   logic [ORDER_TAG_BITS:0]   popped;
   logic [ORDER_TAG_BITS:0]   due_count_next;
   logic [ORDER_TAGS-1:0]     waiting;
-  logic [2:0]                waiting_count;
+  logic [HOLD_BITS+1:0]      waiting_count;
   logic                      stop;
 
   assign intake = beat_taken & bus_beat[BUS_FIRST];
@@ -160,42 +159,15 @@ module tpmi_top_result_order
     end
   end
 
-  // tag registers behind their own clock gates
-  for (genvar t = 0; t < ORDER_TAGS; t++) begin : g_tag
-    logic                      taken_here;
-    logic                      renumbered;
-    logic                      ue_clk;
-    logic                      gen_clk;
-    logic [5:0]                ue;
-    logic [ORDER_GEN_BITS-1:0] gen;
-
-    assign taken_here = intake && free_tag == ORDER_TAG_BITS'(t);
-    assign renumbered = message_valid && message_kind == ORDER_RENUMBER && match[t];
-
-    tpmi_clock_gate u_ue_gate (
-      .clk      (clk),
-      .enable   (taken_here),
-      .rst_n    (reset_n),
-      .scan_en  (scan_en),
-      .gated_clk(ue_clk)
-    );
-
-    tpmi_clock_gate u_gen_gate (
-      .clk      (clk),
-      .enable   (taken_here | renumbered),
-      .rst_n    (reset_n),
-      .scan_en  (scan_en),
-      .gated_clk(gen_clk)
-    );
-
-    always_ff @(posedge ue_clk)
-      ue <= bus_beat[BUS_UE_HI:BUS_UE_LO];
-
-    always_ff @(posedge gen_clk)
-      gen <= taken_here ? bus_beat[BUS_GEN_HI:BUS_GEN_LO] : message_to;
-
-    assign tag_ue[t] = ue;
-    assign tag_gen[t] = gen;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < ORDER_TAGS; t++) begin
+      if (intake && free_tag == ORDER_TAG_BITS'(t)) begin
+        tag_ue[t] <= bus_beat[BUS_UE_HI:BUS_UE_LO];
+        tag_gen[t] <= bus_beat[BUS_GEN_HI:BUS_GEN_LO];
+      end else if (message_valid && message_kind == ORDER_RENUMBER && match[t]) begin
+        tag_gen[t] <= message_to;
+      end
+    end
   end
 
   // Results that have ended and wait for the order: fenced ones, still due, in
@@ -206,9 +178,9 @@ module tpmi_top_result_order
   assign waiting = used & ended & fenced;
 
   always_comb begin
-    waiting_count = 3'(held_free);
+    waiting_count = (HOLD_BITS + 2)'(held_free);
     for (int t = 0; t < ORDER_TAGS; t++)
-      waiting_count = waiting_count + 3'(waiting[t] && waiting_count <= 3'(HOLD_ENTRIES));
+      waiting_count = waiting_count + (HOLD_BITS + 2)'(waiting[t] && waiting_count <= (HOLD_BITS + 2)'(HOLD_ENTRIES));
   end
 
   always_ff @(posedge clk) begin
@@ -217,7 +189,7 @@ module tpmi_top_result_order
       hold_last <= 1'b0;
     end else begin
       stop <= almost_full;
-      hold_last <= !stop && waiting_count > 3'(HOLD_ENTRIES);
+      hold_last <= !stop && waiting_count > (HOLD_BITS + 2)'(HOLD_ENTRIES);
     end
   end
 
@@ -246,6 +218,8 @@ module tpmi_top_result_order
   always_ff @(posedge clk) begin
     if (cross_first)
       open_tag <= opened_tag;
+    if (cross_last && open)
+      due_tag[due_head + ORDER_TAG_BITS'(due_count)] <= open_tag;
     if (cross_first) begin
       tap_tag[0] <= (tap_count == 2'd2) ? tap_tag[1] : free_tag;
     end else if (intake && tap_count == 2'd0) begin
@@ -253,25 +227,6 @@ module tpmi_top_result_order
     end
     if (intake && tap_count_next == 2'd2)
       tap_tag[1] <= free_tag;
-  end
-
-  // due queue entries
-  for (genvar i = 0; i < ORDER_TAGS; i++) begin : g_due
-    logic                      due_clk;
-    logic [ORDER_TAG_BITS-1:0] tag;
-
-    tpmi_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (cross_last && open && ORDER_TAG_BITS'(due_head + ORDER_TAG_BITS'(due_count)) == ORDER_TAG_BITS'(i)),
-      .rst_n    (reset_n),
-      .scan_en  (scan_en),
-      .gated_clk(due_clk)
-    );
-
-    always_ff @(posedge due_clk)
-      tag <= open_tag;
-
-    assign due_tag[i] = tag;
   end
 
   // the lane's word
