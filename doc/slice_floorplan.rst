@@ -619,9 +619,15 @@ gets a buffer behind its driver, and the buffer's size and threshold are
 chosen by trying each: the size sets the delay, and the threshold sets its
 share at FF, since an RVT buffer adds about 0.4 of its SS delay at FF and an
 SLVT one about 0.65. The choice must not end past the SS target by more
-than 4 ps and counts the FF distance half. A lane pin gets buffers of its
-own in the same way. About 90 buffers go in for ``clk_core`` and 30 for
-``clk_ing``, and about 14 drivers are changed. The tree's cells are then
+than 4 ps and counts the FF distance half. No size is taken whose edge at
+the pins it drives is slower than 50 ps at SS on placement estimates,
+unless those pins were as slow before. A small buffer in front of a full
+leaf gives its delay mostly in its edge (a BUFx2 before 24 flops of lane
+0's order record read 55 ps at TT routed in release 1.6), so such a leaf
+now gets a larger buffer, or a chain of them. The same bound holds for a
+driver that is sped up. A lane pin gets buffers of its own in the same
+way. In release 1.6 about 170 buffers go in for ``clk_core`` and 7 for
+``clk_ing``, and no driver is changed. The tree's cells are then
 kept from timing repair, whose sizing of every cell had moved whole regions
 by up to 30 ps after the balance.
 

@@ -20,6 +20,13 @@ namespace eval slice_clock_balance {
   set scenes {slow fast}
   set balance_tolerance 8.0
   set chain_limit 4
+  # A buffer or driver size whose edge at the pins it drives is slower than
+  # this at SS, on placement estimates, is not taken, unless those pins were
+  # as slow before. Without it the pad took a BUFx2 for 45 ps of delay in
+  # front of 24 flops of an order record, whose clock pins then read 55 ps
+  # at TT routed. 50 ps at SS comes to about 35 ps at TT behind a weak cell
+  # and 47 ps at the end of a long leaf wire, where the wire sets the edge.
+  set slew_limit 50.0
   # Sizes and threshold voltages: the higher thresholds slow down more at
   # SS, so the choice of threshold sets the ratio of a buffer's delay at FF
   # to that at SS as the size sets the delay.
@@ -93,6 +100,23 @@ namespace eval slice_clock_balance {
     return $late
   }
 
+  # slowest edge at any of the pins, SS and FF alike
+  proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+  }
+
+  # pins that a clock net drives, or the lone lane pin of a pad in front of it
+  proc load_pins {net sinks} {
+    if {$net eq ""} {
+      return [lmap sink $sinks {lindex $sink 0}]
+    }
+    get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"
+  }
+
   proc refresh {sinks} {
     variable cache
     set cache [dict create]
@@ -149,6 +173,9 @@ namespace eval slice_clock_balance {
       }
     }
     set before [sink_arrival {*}$probe]
+    variable slew_limit
+    set loads [load_pins $net $sinks]
+    set slew_bound [expr {max($slew_limit, [worst_slew $loads])}]
     set buffer [{*}$insert]
 
     # The new buffer's wires count only once estimated.
@@ -165,6 +192,7 @@ namespace eval slice_clock_balance {
     set best_shift {0 0}
     foreach size $buffer_sizes {
       replace_cell [get_cells $name] $size
+      if {[worst_slew $loads] > $slew_bound} continue
       set after [sink_arrival {*}$probe]
       set shift [list [expr {[lindex $after 0] - [lindex $before 0]}] [expr {[lindex $after 1] - [lindex $before 1]}]]
       set candidate [miss [list [expr {[lindex $late 0] + [lindex $shift 0]}] [expr {[lindex $late 1] + [lindex $shift 1]}]]]
@@ -225,6 +253,9 @@ namespace eval slice_clock_balance {
       }
     }
     set before [sink_arrival {*}$probe]
+    variable slew_limit
+    set loads [load_pins $net {}]
+    set slew_bound [expr {max($slew_limit, [worst_slew $loads])}]
     set cost_of {apply {{late target} {
       expr {max(0.0, [lindex $late 0] - [lindex $target 0]) + 0.5 * abs([lindex $late 1] - [lindex $target 1])}
     }}}
@@ -235,6 +266,7 @@ namespace eval slice_clock_balance {
     foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells */${kind}x*] {get_name $lib_cell}]] {
       if {$candidate eq $master || [string match *xp* $candidate] || [string match *x1p* $candidate]} continue
       if {[catch {replace_cell $cell $candidate}]} continue
+      if {[worst_slew $loads] > $slew_bound} continue
       set after [sink_arrival {*}$probe]
       set shift [list [expr {[lindex $after 0] - [lindex $before 0]}] [expr {[lindex $after 1] - [lindex $before 1]}]]
       set cost [{*}$cost_of [list [expr {[lindex $late 0] + [lindex $shift 0]}] [expr {[lindex $late 1] + [lindex $shift 1]}]] $target]
