@@ -592,6 +592,16 @@ figures before and after.
      - 0
      - lane 53.70%; top 49,628 cells, 11,362 um2
      - ``make-signoff.rst``, ``change-1.6.rst``
+   * - after release 1.6, the balance's buffers bound to 50 ps at SS, base
+       from the tree stage and ceded
+     - routed, no sign-off run
+     - +57.2 base, +43.1 ceded (flow)
+     - 0
+     - +12.1 base, +12.1 ceded (flow)
+     - 0
+     - 0 (router)
+     - worst clock pin at TT 47.9 / 47.8 ps (flow's extraction), from 55.0 / 55.2
+     - ``clock-slew-1.7.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -615,6 +625,7 @@ joined by lost beats), ``occasion-snapshot.rst`` and ``result-order.rst``
 (release 1.5's other two mends), ``slice-abstract-cover.rst`` (the covered
 abstract), ``lane-utilization.rst`` (the lane's utilization miss and its
 mend), ``order-without-drops.rst`` and ``change-1.6.rst`` (release 1.6's
-order mend and change record) and
+order mend and change record), ``clock-slew-1.7.rst`` (the top's clock
+slew at TT after 1.6) and
 ``change-1.5.rst`` (release 1.5's change record). ``signoff.csv`` holds the
 recorded sign-off figures.

@@ -334,8 +334,11 @@ Open:
   32.4 ps (limit 51.0). The slices' clock slew at TT is 54.98 ps in the
   base revision and 55.21 ps in the ceded one, against the 55 ps asked for
   the slice (limit 60): the ceded revision misses it by 0.21 ps, worst at
-  the clock pin of a tag register of lane 0's order record, and no repair
-  was tried.
+  the clock pin of a tag register of lane 0's order record. The clock
+  balance had padded that leaf with its weakest buffer. It now bounds the
+  edge of every buffer it sizes, and the flow reads 47.9 ps (base) and
+  47.8 ps (ceded) on layouts built after 1.6, which have no sign-off run
+  yet (`runs/clock-slew-1.7.rst`).
 - The result order's bounds (interface, "Results"): a lane keeps two
   fenced results beside it, so it drops a result for the order when one UE
   ends three occasions on its new lane before its old lane settles (short
