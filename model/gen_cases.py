@@ -1352,7 +1352,7 @@ def slice_stall():
 
 
 # lanes and slot of UE 0 in stall_order, clear of the stall plan's slots
-STALL_ORDER_MOVES = ([1, 2, 4, 5, 7] * 4)[:17]
+STALL_ORDER_MOVES = ([1, 2, 0, 4, 5, 7] * 3)[:17]
 STALL_ORDER_SLOT = 6
 
 
