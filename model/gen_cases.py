@@ -1494,13 +1494,17 @@ def slice_order_reset():
 
 
 def slice_lost_order_kept():
-    """lost_order's two parts, then order_held, order_reset and
-    order_full_holds, each after a core reset, in one run, in the place of
-    lost_order in the design's list of twelve runs."""
-    return joined_case("lost_order_kept", [slice_lost_pair(), slice_order(),
-                                           slice_order_held(),
-                                           slice_order_reset(),
-                                           slice_order_full_holds()])
+    """lost_order's two parts, then order_held, order_reset,
+    order_full_holds and order_sweep, each after a core reset, in one run,
+    in the place of lost_order in the design's list of twelve runs."""
+    parts = [slice_lost_pair(), slice_order(), slice_order_held(),
+             slice_order_reset(), slice_order_full_holds()]
+
+    # order_sweep starts late in its own time, so that it follows the core
+    # reset in order_full_holds' window of 10,000 ingress cycles
+    end = parts[-1].sorted_events()[-1][1]
+    parts.append(slice_order_sweep(end + 1500 * NS))
+    return joined_case("lost_order_kept", parts)
 
 
 # UE 40 opens the traffic of a stalled case on lane 0 and ends it about
@@ -1746,6 +1750,98 @@ def slice_order_full_holds_more():
     short_occasions(case, FULL_HOLDS_ORDER, strobe + 25 * NS, 150 * NS)
     done = model.ingress_time(max(case.last_cycle.values()) + 1)
     done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
+# A sweep of one UE's runs, and a lane whose order record holds six tags
+
+# UE 61 leaves its first beat open on lane 2 and then moves sixteen times
+# between lanes 3 and 4 with a first beat alone, each of which abandons its
+# own first beat there from two moves before. Its runs then span sixteen
+# numbers, of which only the first and the last two are live, and the runs
+# module sweeps it and renumbers its first run to 14. UE 29 moves with it
+# between lanes 6 and 5 at the first thirteen strobes and at the last one,
+# so that at the sweep its run 13, a slow occasion, still waits for the
+# scorer and its run 14, a short one, waits for run 13.
+SWEPT_UE = 61
+SWEPT_LANES = [3, 4] * 8
+SWEPT_SLOT = 6
+PAIRED_UE = 29
+PAIRED_LANES = dict(zip(list(range(13)) + [15], [6, 5] * 7))
+PAIRED_SLOW_MOVE = 12
+# closing beats alone but for group 32, whole, so that the result of a new
+# slot carries scores
+SLOW_SCORED_BEATS = closing_only(range(model.GROUPS - 1))
+
+
+def paired_moves(case, time_ps):
+    """UE 61's sixteen moves with UE 29's fourteen, each a one-register map
+    write of each UE that moves and one strobe, and the time of the cycle
+    after the last beat."""
+    done = case.occasion(SWEPT_UE, time_ps, indices=[0])
+    slow_done = done
+    done = case.occasion(PAIRED_UE, done, indices=TWO_BEATS)
+    for number, lane in enumerate(SWEPT_LANES):
+        moves = {SWEPT_UE: (lane, SWEPT_SLOT)}
+        if number in PAIRED_LANES:
+            moves[PAIRED_UE] = (PAIRED_LANES[number], 1)
+        for ue, entry in moves.items():
+            value = map_registers({ue: entry})[ue // 4]
+            done = case.write(done, model.REG_MAP_FIRST + ue // 4, [value])
+        moved = case.strobe(done + model.COMMIT_MARGIN_PS) + GUARD_AFTER_PS
+        done = case.occasion(SWEPT_UE, moved, indices=[0])
+        if number not in PAIRED_LANES:
+            continue
+        if number == PAIRED_SLOW_MOVE:
+            # the next moves go on while these beats come
+            slow_done = paced_beats(case, PAIRED_UE, done,
+                                    SLOW_SCORED_BEATS, 10 * NS)
+        else:
+            done = case.occasion(PAIRED_UE, done, indices=TWO_BEATS)
+    return max(done, slow_done)
+
+
+def slice_order_sweep(start=300 * NS):
+    """The sweep of UE 61 and UE 29's moves beside it, and then a lane 0
+    that holds six tags: the results of UEs 13 and 7, which moved there and
+    wait for their lane 1 results behind UE 20's closing beats, UE 21's
+    closing beats and short occasions of UEs 22, 23 and 13 behind them.
+    UE 13's second result on lane 0 belongs to its second run. Every result
+    must leave, each UE's in order, and only UE 61's fourteen abandoned
+    first beats may count as dropped results."""
+    case = SliceCase("order_sweep")
+    home = {SWEPT_UE: (2, 1), PAIRED_UE: (5, 1), 20: (1, 1), 13: (1, 2),
+            7: (1, 3), 21: (0, 1), 22: (0, 2), 23: (0, 3), 30: (7, 1)}
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+    done = paired_moves(case, start + 700 * NS)
+
+    # UEs 13 and 7 move from lane 1 to lane 0 behind UE 20's closing beats
+    away = dict(home)
+    away.update({SWEPT_UE: (SWEPT_LANES[-1], SWEPT_SLOT), 13: (0, 4),
+                 7: (0, 5), PAIRED_UE: (5, 1)})
+    case.write(done, model.REG_MAP_FIRST, map_registers(away))
+    paced_beats(case, 20, done + 100 * NS, CLOSING_BEATS, 10 * NS)
+    first = short_occasions(case, [13, 7],
+                            model.ingress_time(case.last_cycle[20] + 1))
+    strobe = case.strobe(first + 105 * NS)
+    short_occasions(case, [13], strobe + 25 * NS)
+    case.occasion(7, model.ingress_time(case.last_cycle[13] + 1),
+                  indices=EDGE_GROUP)
+
+    # Lane 0 takes UE 21's closing beats and three short occasions behind
+    # them while UE 13's and UE 7's results there still wait. UE 30, which
+    # never moves, then sends the last channel beats before the lane 1
+    # results leave, so that a run number loaded from another UE's beat
+    # would leave UE 7's lane 0 result fenced.
+    paced_beats(case, 21, model.ingress_time(case.last_cycle[7] + 1),
+                CLOSING_BEATS, 10 * NS)
+    short_occasions(case, [22, 23, 13, 30],
+                    model.ingress_time(case.last_cycle[21] + 1))
+    done = model.ingress_time(case.last_cycle[30] + 1)
+
+    done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
 
@@ -2025,6 +2121,9 @@ SLICE_CASES += [slice_order_held, slice_order_reset, slice_lost_order_kept,
 # wait beside their new lane with res_ready high
 SLICE_CASES += [slice_order_many_moves, slice_order_many_moves_short,
                 slice_order_full_holds, slice_order_full_holds_more]
+
+# a sweep of a UE's runs, and six tags in one lane's order record
+SLICE_CASES += [slice_order_sweep]
 
 
 def lane_cycles(records):
