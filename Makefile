@@ -307,10 +307,12 @@ lane-check: lane-lef-check lane-final-equivalence lane-routed-check
 LANE_SIGNOFF_FLAGS ?=
 
 .PHONY: lane-signoff
+# jobs of the lane's whole run
+LANE_SIGNOFF_JOBS ?= 4
 lane-signoff: $(LANE_FINAL)/tpmi_lane.def
 	@while [ -e build/signoff.lock ]; do echo "lane-signoff: waiting for the run of process $$(cat build/signoff.lock)"; sleep 60; done
 	echo $$$$ > build/signoff.lock; status=0; \
-	$(SIGNOFF) run signoff/lane.toml -j 4 $(SIGNOFF_RELEASE) $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \
+	$(SIGNOFF) run signoff/lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(LANE_SIGNOFF_FLAGS) --out build/signoff/lane || status=$$?; \
 	rm -f build/signoff.lock; exit $$status
 
 # CI: the flow through global placement, held to the constraints and the floorplan and scan targets
