@@ -107,14 +107,7 @@ lanes 0 and 1, where the ingress wires also come down. The elastic buffer
 and the parser sit over the first two lanes at the west end, next to the
 ingress pins, and the results queue over the last lane, next to the results
 pins. The regions are inclusive, so other cells and later buffers may share
-them, and all of them stay below the top 20 um of the strip. After global
-placement every other top cell in the strip's top 50 um is pressed into the
-30 um below its top 20 um, keeping its order and neighbours
-(``flow/slice/north_clear.tcl``), so that the ceded revision has few cells
-to place again. Release 1.6 left the other cells where the placer put
-them. Release 1.7's top is about 3,000 cells larger, about 8,100 cells
-stood in the ceded band, and placing them below the new edge left the
-ceded revision's router more than 10,000 violations.
+them, and all of them stay below the top 20 um of the strip.
 
 The top holds about 32,300 cells after synthesis and 37,100 at global
 placement (7,310 um2 with taps and repair buffers after placement), so the

@@ -209,7 +209,7 @@ SLICE_TREE_FILES := flow/slice/clock_tree.tcl flow/slice/clock_balance.tcl flow/
   flow/slice/clock_cells.tcl flow/slice/lane_insertion.tcl
 SLICE_PLACE_FILES := flow/slice/config.mk flow/slice/clock_regions.tcl flow/slice/outline.tcl flow/slice/floorplan.tcl flow/slice/pins.tcl \
   flow/slice/scan_swap.tcl flow/slice/lanes.tcl flow/slice/regions.tcl flow/slice/pdn.tcl flow/slice/m7_reserve.tcl \
-  flow/slice/grid_edges.tcl flow/slice/ir.tcl flow/slice/global_place.tcl flow/slice/north_clear.tcl flow/slice/scan_stitch.tcl flow/slice/spares.tcl \
+  flow/slice/grid_edges.tcl flow/slice/ir.tcl flow/slice/global_place.tcl flow/slice/scan_stitch.tcl flow/slice/spares.tcl \
   flow/spares/spares.tcl flow/slice/place_repair.tcl flow/slice/place_timing.tcl constraints/slice_func.sdc tools/slice-tools.mk
 
 # Placement to GDS of one revision, each stage from the database that the
