@@ -1835,10 +1835,16 @@ def slice_order_sweep(start=300 * NS):
     # never moves, then sends the last channel beats before the lane 1
     # results leave, so that a run number loaded from another UE's beat
     # would leave UE 7's lane 0 result fenced.
-    paced_beats(case, 21, model.ingress_time(case.last_cycle[7] + 1),
-                CLOSING_BEATS, 10 * NS)
-    short_occasions(case, [22, 23, 13, 30],
-                    model.ingress_time(case.last_cycle[21] + 1))
+    # UE 13 takes another slot of lane 0 first, since its first occasion
+    # there sent no closing beat and so left the slot's groups unwritten.
+    # A slot on the same lane is no move, so its occasion stays in run 1.
+    time_ps = model.ingress_time(case.last_cycle[7] + 1)
+    again = dict(away)
+    again[13] = (0, 6)
+    case.write(time_ps + 20 * NS, model.REG_MAP_FIRST, map_registers(again))
+    paced_beats(case, 21, time_ps, CLOSING_BEATS, 10 * NS)
+    strobe = case.strobe(model.ingress_time(case.last_cycle[21] + 1))
+    short_occasions(case, [22, 23, 13, 30], strobe + GUARD_AFTER_PS)
     done = model.ingress_time(case.last_cycle[30] + 1)
 
     done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
