@@ -51,16 +51,18 @@ foreach bterm [$block getBTerms] {
 puts "north pins: [llength $north]"
 
 # nets to route again
-# Every net with a wire within 1 um of the new edge or above it, since the
-# pins, the grid's ends and the removed rails lie there, every net of a
-# moved pin and every net of a moved cell.
+# Every net with a wire within 40 um of the new edge or above it, since the
+# pins, the grid's ends, the removed rails and the cells placed again lie
+# there, every net of a moved pin and every net of a moved cell. Release
+# 1.6 took only the nets within 1 um; with release 1.7's 8,100 band cells
+# the router could not close the route through the wires left in place.
 set reroute [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set box [$wire getBBox]
-  if {$box ne "NULL" && [$box yMax] > $new_top - $units} {
+  if {$box ne "NULL" && [$box yMax] > $new_top - round(40.0 * $units)} {
     dict set reroute $net 1
   }
 }
@@ -122,9 +124,14 @@ source $::env(PROJECT_ROOT)/flow/slice/grid_edges.tcl
 write_db $::env(ECO_BUILD)/1_outline.odb
 
 # cells of the band
-# They start in the top row below the edge, above their old place, and the
-# legalizer takes each to the nearest free sites while every other cell is
-# locked.
+# They start below the edge, above their old place and three times as far
+# below the top row as they stood above it, so that the band's cells spread
+# over three times its height. The legalizer takes each to the nearest free
+# sites, and may also shift the cells of the 20 um below the edge, whose
+# nets are then routed again too; every other cell is locked. Started all
+# in the top row with every other cell locked, release 1.7's 8,100 band
+# cells piled up below the edge and left the router more than 10,000
+# violations.
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $::env(PROJECT_ROOT)/flow/slice/route_capacity.tcl
 global_route -start_incremental
@@ -133,15 +140,21 @@ set old_place [dict create]
 foreach inst $moved {
   set location [$inst getLocation]
   dict set old_place $inst $location
-  $inst setLocation [lindex $location 0] [expr {$rows_top - $row_height}]
+  set above [expr {max(0, [lindex $location 1] - $rows_top)}]
+  $inst setLocation [lindex $location 0] [expr {$rows_top - $row_height - ($above / $row_height) * 3 * $row_height}]
 }
 set moving [dict create]
 foreach inst $moved {
   dict set moving $inst 1
 }
 set locked {}
+set free_bottom [expr {$rows_top - round(20.0 * $units)}]
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $inst]} continue
+  if {[[$inst getBBox] yMax] > $free_bottom} {
+    dict set before $inst [$inst getLocation]
+  } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -150,6 +163,17 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set shifted 0
+foreach inst [dict keys $before] {
+  if {[$inst getLocation] ne [dict get $before $inst]} {
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set reroute $net 1 }
+    }
+  }
+}
+puts "cells below the edge shifted: $shifted"
 check_placement -verbose
 
 set distance 0
