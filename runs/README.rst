@@ -30,8 +30,8 @@ figures before and after.
      - ``lane-sizing.rst``
    * - lane, 85 x 170 um outline
      - global placement
-     - 
-     - 
+     -
+     -
      -
      -
      -
@@ -267,7 +267,7 @@ figures before and after.
        extractor (commit 2399f12, release 1.0 layouts)
      - hand-off, read back in both modes at every corner
      - +37.7 / +36.1
-     - 
+     -
      - +7.2 / +15.3
      -
      -
@@ -603,6 +603,44 @@ figures before and after.
      - worst clock pin at TT 47.9 / 47.8 ps (flow's extraction), from 55.0 / 55.2
      - ``clock-slew-1.7.rst``
 
+   * - release 1.7's RTL, base, tap bands 12 um
+     - detailed route stopped
+     -
+     -
+     -
+     - 37 (global), 783 after the route repair
+     - about 600 (router, not converging)
+     - top 52,676 cells synthesized
+     - ``order-any-moves.rst``
+   * - release 1.7's RTL, base, tap bands 14 um
+     - routed
+     - +41.0 (flow)
+     - 0
+     - +12.1 (flow)
+     - 8 (global), 124 after the route repair
+     - 0 (router)
+     - worst clock pin at TT 34.5 ps (flow's extraction)
+     - ``order-any-moves.rst``
+   * - release 1.7's RTL, ceded from the 14 um base
+     - detailed route stopped
+     -
+     -
+     -
+     - 14,432 after placing 8,094 band cells again
+     - more than 10,000 (router, not converging)
+     -
+     - ``order-any-moves.rst``
+   * - release 1.7's RTL, base, top 50 um pressed into 30 um after global
+       placement
+     - global route failed
+     - +1.7 at placement
+     -
+     -
+     - 6,076
+     -
+     -
+     - ``order-any-moves.rst``
+
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
 not ready").
@@ -626,6 +664,7 @@ joined by lost beats), ``occasion-snapshot.rst`` and ``result-order.rst``
 abstract), ``lane-utilization.rst`` (the lane's utilization miss and its
 mend), ``order-without-drops.rst`` and ``change-1.6.rst`` (release 1.6's
 order mend and change record), ``clock-slew-1.7.rst`` (the top's clock
-slew at TT after 1.6) and
+slew at TT after 1.6), ``order-any-moves.rst`` (release 1.7's order mends
+and its layout attempts) and
 ``change-1.5.rst`` (release 1.5's change record). ``signoff.csv`` holds the
 recorded sign-off figures.

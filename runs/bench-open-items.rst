@@ -468,6 +468,50 @@ RTL, and three are new.
        1 in ``prefetch_safe``, ``u_lane3``
      - 104
 
+Release 1.7's draw
+------------------
+
+Release 1.7 changes the runs module, the order records, the result stages,
+the taps and the slice's order wiring, so the draw moved in those files.
+The first run of the mutant check on 1.7's RTL (``signoff run
+signoff/slice.toml --only coverage,mutants`` in the working build) caught
+25 of 30 (all) and 17 of 20 (control), one short of the bar. Three of its
+survivors were in the new logic, and a new part of ``lost_order_kept``,
+``order_sweep`` (``tb/README.rst``), catches each of them: lane 0's tag 5
+run number never written at intake (11), UE 29's oldest number written by
+the end of UE 61's sweep (12) and UE 7's current-number clock gate always
+open (4). The run after it caught 28 of 30 and 17 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.7 draw
+     - sign-off's line
+     - entry above, or reason
+   * - slice 15 (all)
+     - ``tpmi_lane_channel.sv:99``, bit 0 of a constant inverted in
+       ``retry_addr[s]``, ``u_lane4``
+     - 11
+   * - slice 16 (all)
+     - ``tpmi_slice.sv:350``, ``urgent_seen`` stuck at 0
+     - 12
+   * - slice 98 (control)
+     - ``tpmi_top_result_stage.sv:90``, the lane word's term stuck at 0 in
+       ``ready_word``, stage of lane 3
+     - 1.6's 98
+   * - slice 107 (control)
+     - ``tpmi_lane_tracker.sv:166``, ``!reset_n || est_load`` inverted for
+       ``since_stream``, ``u_lane3``
+     - 103
+   * - slice 108 (control)
+     - ``tpmi_lane_tracker.sv:152``, ``since_stream[s] >= R + 2`` stuck at
+       1 in ``prefetch_safe``, ``u_lane3``
+     - 104
+
+The parts that catch 11, 12 and 4 do so by 230 to 340 ns of simulated
+time, so a later change to the timing of lanes 1 or 6 could hide one of
+them again.
+
 Not run
 -------
 
