@@ -175,16 +175,15 @@ Clocks
      - 206.4 to 231.2
      - 168.4 to 197.7
 
-The ceded revision's paths lie within 1.7 ps of these (its read-back
-prints them; release 1.6's models). The mean arrival at the slice's
-registers, which the port budgets count from, is 649.0, 490.4 and 398.1 ps
-for ``clk_core`` and 312.2, 240.1 and 198.9 ps for ``clk_ing`` at SS, TT
-and FF in the base revision, and within 1 ps of these in the ceded one
-(flow reports on sign-off's parasitics). The chip should balance its own
+The table is release 1.6's, from its hand-off models; no hand-off folder
+was built for 1.7. In release 1.7's base revision the mean arrival at the
+slice's registers, which the port budgets count from, is 659.8, 497.6 and
+403.4 ps for ``clk_core`` and 315.4, 243.2 and 202.4 ps for ``clk_ing`` at
+SS, TT and FF (sign-off's figures). The chip should balance its own
 registers that talk to the slice against these arrivals. The two clocks
 are asynchronous to each other. Skew at the slice's ``clk_core`` registers
-is 56.9 ps at TT (flow's clock report), and the clock slew 55.0 ps at TT at
-sign-off (base revision, release 1.6 runs).
+is 41.5 ps at TT (flow's clock report), and the clock slew 34.6 ps at TT at
+sign-off (base revision, release 1.7 runs).
 
 Ports and budgets
 -----------------
@@ -251,12 +250,12 @@ the ceded revision's trace gives the same chains):
      - 1,230 or 1,231
    * - 32 to 37
      - ``clk_core``
-     - 2,773 (chain 37: 2,772)
+     - 2,898 (chain 37: 2,894)
    * - 38 and 39
      - ``clk_ing``
      - 968
 
-A load therefore takes 2,773 shift cycles.
+A load therefore takes 2,898 shift cycles.
 
 Power
 -----
@@ -268,11 +267,11 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.1 mV (1.16%) in the base revision
-and 1.16% (8.1 mV) in the ceded one (release 1.6 runs), within the slice's share
-of 2.4%. The slice draws about 332 mW in the sign-off workload (331.56 mW
-in the base revision, 331.76 mW in the ceded one), 309.2 mW of it in
-the lanes.
+net. The static drop at sign-off was 8.1 mV (1.16%) in release 1.7's base
+revision and 1.16% in release 1.6's ceded one, within the slice's share of
+2.4%. The slice draws about 333 mW in the sign-off workload (332.85 mW in
+release 1.7's base revision, 331.76 mW in release 1.6's ceded one), 309.2
+mW of it in the lanes.
 
 Routing over the slice
 ----------------------
@@ -329,6 +328,40 @@ What changed between the revisions
      - setup +43.6 ps at SS against the base's +50.5 ps, hold at FF
        +12.0 ps against the base's +12.0 ps in both modes (release 1.6
        runs)
+
+Changes from release 1.6 to 1.7
+-------------------------------
+
+Release 1.7 mends the result order and the slice's clock slew. Its ports,
+pins, outlines, pin plans, power grids and bumps are those of 1.6, and the
+lane's layout is 1.6's. The figures come from the release 1.7 runs in the
+working build (``runs/change-1.7.rst`` sets 1.6's beside them). What the
+chip sees differently:
+
+- Function. One UE's results keep their order however often it moves while
+  a result waits, and a lane no longer drops a result for the order while
+  ``res_ready`` is high: a lane's tap holds back an occasion's last row
+  instead while three results beside the lane wait for older ones, and a
+  beat that then finds the tap full is dropped (interface, "Results" and
+  "Lost beats"). A result of a UE that has moved can wait up to about
+  150 ns while the runs module renumbers a UE that has moved sixteen times
+  or more with a result waiting.
+- Placement. The band above each lane that holds its tap, result stage and
+  order record is 14 um tall (12 in 1.6). Nothing else of the floorplan
+  moved.
+- Scan. Each of the top's ``clk_core`` chains has 2,898 flops (one 2,894),
+  so a load takes 2,898 shift cycles (2,773 in 1.6). The lane chains are
+  unchanged in length.
+- Clocks. The top's tree is built again for the new flops, and the clock
+  balance bounds the edge of the buffers that it sizes ("Clocks" above).
+- Timing. Setup at SS is +40.7 ps in the base revision, hold at FF +12.0
+  ps, against +50.5 and +12.0 ps in 1.6. The worst setup path is the
+  ``res_ready`` input into the results queue's count.
+- Power. The base revision draws 332.85 mW (331.56 in 1.6), 23.64 mW of it
+  in the top's own cells (22.35). Each lane draws 38.65 mW, as in 1.6.
+- Ceded revision. Release 1.7 has none yet (README, "What is closed and
+  what is open"); the chip should keep release 1.6's ceded revision until
+  one is made.
 
 Changes from release 1.5 to 1.6
 -------------------------------

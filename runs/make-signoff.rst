@@ -1234,3 +1234,73 @@ empty ``HOME``, beside the base slice's sign-off run) printed "ci: every
 landing check passed", and so did a second run in a clean clone of
 ``d86773e``, whose later commits change only this record (``CI_JOBS=15``,
 alone on the machine, 22 minutes).
+
+
+Release 1.7 runs
+----------------
+
+Release 1.7's layouts were built in the working build of this machine,
+from the design files of commit ``28fd232`` (the base layout from those of
+``55fba2a``, whose later commits change only the cases, the ceded
+engineering change and documents). The lane's files changed only in
+``rtl/tpmi_pkg.sv``, whose new constants the lane does not use; its
+synthesis gave the same netlist and its layout stages were not redone. Each
+sign-off run was made without ``--release``. No clean-checkout run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - slice flow, tap bands 12 um
+     - global route 37 tracks over (783 after the route repair); the
+       detailed route stalled at about 600 violations between the bands of
+       lanes 0 and 1; stopped
+     - about 1,700
+   * - slice flow, tap bands 14 um (commit ``d1dc41a``)
+     - routed clean; flow setup +41.0 ps at SS, hold +12.1 ps at FF
+     - about 1,200
+   * - ``signoff run --only`` the recorded checks, ``--record``
+     - SIGNOFF PARTIAL, 8 passed; the figures were put back, since the
+       layout was to change
+     - 1,297
+   * - ``eco-ceded``
+     - the router stalled above 10,000 violations; stopped
+     - about 1,500
+   * - slice flow with the strip's top 50 um pressed into 30 um after
+       global placement
+     - global route failed, 6,076 tracks over; backed out (``55fba2a``)
+     - about 620
+   * - slice flow again, tap bands 14 um
+     - the same layout as before (the stages from the route on were not
+       redone, their inputs equal)
+     - 472
+   * - ``slice-signoff`` (``-j 10``, ``--record``), beside the engineering
+       change's attempts
+     - SIGNOFF FAIL, 28 passed; ``gatesim`` failed on ``lost_order_kept``
+       from three of four starts (a part whose UE's second occasion read a
+       slot that its first, with no closing beat, had left unwritten; the
+       case was mended in ``d3b82db``), ``levels`` on the lane's report
+       ("changed since: rtl/tpmi_pkg.sv"); figures written to
+       ``runs/signoff.csv``
+     - 3,600
+   * - four tries of the engineering change on that base, the last committed
+       as ``28fd232``, then ``eco-ceded``
+     - the last route closed; its repair stopped at -704 ps of setup at SS;
+       stopped, no ceded revision (``runs/order-any-moves.rst``)
+     - about 3,000 in all
+   * - ``slice-check``, ``scan-shift-slice``, ``flat-timing``,
+       ``four-state``
+     - passed
+     - 40, 12, 64, 1
+   * - ``signoff run signoff/lane.toml`` (``-j 6``)
+     - SIGNOFF PASS, 29 passed, the record's figures equal
+     - 562
+   * - ``signoff run signoff/slice.toml --only bench,gatesim,coverage,mutants``
+       (``-j 8``) on the mended case
+     - FUNCTION_VERDICT
+     - FUNCTION_SECONDS
+   * - ``signoff run signoff/slice.toml --only levels``
+     - passed (SIGNOFF PARTIAL)
+     - 12

@@ -15,19 +15,19 @@ lane,wire_length_um,172591
 slice,bench_rows_per_us,1474.6
 slice,bench_traffic_end_ns,23729
 slice,bench_traffic_start_ns,814
-slice,cell_area_um2,11362.3
+slice,cell_area_um2,12119.5
 slice,core_area_um2,68024.4
 slice,die_area_um2,207852
-slice,excepted_endpoints,9964
+slice,excepted_endpoints,11594
 slice,exceptions,18
-slice,hold_slack_ns,0.011999
+slice,hold_slack_ns,0.012016
 slice,max_delays_ns,1
 slice,period_ns,1
-slice,power_mw,331.563
-slice,setup_slack_ns,0.050488
-slice,synth_cells,49628
-slice,timed_endpoints,77599
-slice,wire_length_um,1.10082e+06
+slice,power_mw,332.854
+slice,setup_slack_ns,0.040659
+slice,synth_cells,52668
+slice,timed_endpoints,80843
+slice,wire_length_um,1.17358e+06
 slice_ceded,aspect,3.09677
 slice_ceded,bench_rows_per_us,1474.6
 slice_ceded,bench_traffic_end_ns,23729

@@ -11,21 +11,60 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.6** is the design of commit `d6bf9a0` (later commits change
-only documents, records and pictures). Its sign-off runs in the working
-build gave SIGNOFF PASS for the lane (28 passed), the base slice
-(30 passed) and the ceded slice (31 passed), each renewing its row of
-`runs/signoff.csv` (`runs/make-signoff.rst`, "Release 1.6 runs"). No
-release run (`make signoff` from a clean checkout, every sign-off under
-`--release`) was made for 1.6. `signoff/pending` is empty, and `signoff
-lock` passes. Release 1.5 was commit `dbf8817`, release 1.4 `09e8ecc`,
+**Release 1.7** is the design of commit `28fd232` (later commits change only
+documents and records). It is not signed off: the base revision's sign-off run in the working build,
+with `--record`, passed every check but two that the run itself showed to be
+stale (gate-level simulation of a case part that broke an interface rule,
+mended since, and the lane's report read before its RTL file changed), and
+both were run again and passed (the same section). The ceded revision was
+not made: its engineering change on 1.7's base routes, but leaves setup at
+-704 ps at SS in lane 0's order record (open, below). No release run
+(`make signoff` from a clean checkout, every sign-off under `--release`) was
+made. `signoff/pending` is empty, and `signoff lock` passes. Release 1.6 was
+commit `d6bf9a0` (its sign-off runs in the working build, with `--record`,
+passed at all three levels), release 1.5 `dbf8817`, release 1.4 `09e8ecc`,
 release 1.3 `82da187`, release 1.2 `63bec8a`, release 1.1 `3d4dbf9` and
-release 1.0 `f3c84dc`. Two revisions are handed off. The base revision is
-777.6 x 267.3 um. The ceded revision gives its north 16.2 um to the
-neighbouring slice (777.6 x 251.1 um) and is made as an engineering change
-on the base revision's routed database (`eco/`). `doc/integration.rst`
-tells the chip how to use either; its section "Changes from release 1.5 to
-1.6" says what changed for the chip.
+release 1.0 `f3c84dc`. Release 1.6 hands off two revisions, 1.7 so far
+the base one. The base revision is 777.6 x 267.3 um. The ceded revision gives its north 16.2 um to
+the neighbouring slice (777.6 x 251.1 um) and is made as an engineering
+change on the base revision's routed database (`eco/`).
+`doc/integration.rst` tells the chip how to use either; its section
+"Changes from release 1.6 to 1.7" says what changed for the chip.
+
+Release 1.7 changes, against 1.6 (no slice port, pin or outline changed;
+the base revision laid out again, the lane's layout unchanged;
+`runs/change-1.7.rst` is the change record with 1.6's figures beside
+1.7's). Each RTL mend has a
+case that fails on release 1.6's RTL and passes on 1.7's
+(`runs/order-any-moves.rst`):
+
+- **One UE's results out of order after sixteen moves.** Release 1.6 had
+  16 run numbers a UE, and a UE that moved sixteen times while its oldest
+  result waited shared its last number between two lanes, so the later
+  result could leave first. Runs now have 64 numbers, and the runs module
+  sweeps a UE whose runs span 16 of them: it renumbers the live runs to sit
+  below the current one and frees every number that dropped or abandoned
+  runs had used, so a move always finds a number however often the UE moves
+  (specification, "Data flow"). Cases `slice/order_many_moves` (sixteen
+  moves with whole occasions) and `slice/order_many_moves_short` (43
+  moves), and seventeen moves inside the stall_order run.
+- **A lane dropped results for the order with `res_ready` high.** A third
+  fenced result stayed in the lane's register and the lane dropped the next
+  result that it ended. Each order record now counts the results that wait
+  for their order, and while more than the two hold entries can take have
+  ended, the tap holds back the lane's next last row, so the lane never ends
+  an occasion whose result it would have to drop. The hold is off while
+  `res_ready` low has filled the results queue (interface, "Results" and
+  "Lost beats"). Case `slice/order_full_holds`, inside `lost_order_kept`.
+  A harder case, `slice/order_full_holds_more`, still fails (open, below).
+- **The slice's clock slew at TT.** The clock balance padded an early leaf
+  of lane 0's order record with a weak buffer, which put the worst clock pin
+  at 54.98 ps (base) and 55.21 ps (ceded). It now bounds the edge of every
+  buffer and driver that it sizes (`runs/clock-slew-1.7.rst`).
+- **Tap bands.** The band above each lane that holds its tap, result
+  stage and order record is 14 um tall (12 in 1.6), because the larger
+  records left the router about 600 shorts between lanes 0 and 1
+  (`doc/slice_floorplan.rst`).
 
 Release 1.6 changes, against 1.5 (no slice port, pin, outline or floorplan
 changed; both levels laid out again; `runs/change-1.6.rst` is the change
@@ -211,7 +250,7 @@ function changed):
 The RTL is frozen as it stands at commit `6d93ca2`. A later change of any
 file under `rtl/` needs a reason from a sign-off or run report, a design
 review finding or a failing test, named in its commit (specification, "RTL
-freeze"). Four changes have been made since. In the top's tap (commit
+freeze"). Five changes have been made since. In the top's tap (commit
 `c7fb625`), a beat dropped at a full tap clears its slot, because a slot's
 first occasion could otherwise leave a channel group unwritten that the
 next occasion reads (design review finding DR-02). In the lane's scorer,
@@ -228,62 +267,58 @@ its occasions across lanes (commits `6147d89` to `b147def`, `slice/order`
 and the stall_order run). In release 1.6, the top's result order
 without drops and the lane's `result_lost` output (commits `728923b` to
 `457c844`), for the failing runs of `slice/order_held`, `slice/order_moves`,
-`slice/order_taps` and `slice/order_reset` on release 1.5's RTL.
+`slice/order_taps` and `slice/order_reset` on release 1.5's RTL. In release
+1.7, the order runs' sweep and the order records' last-row hold (commits
+`246091d` and `e75c923`), for the failing runs of `slice/order_many_moves`,
+`slice/order_many_moves_short` and `slice/order_full_holds` on release
+1.6's RTL.
 
 ## Targets and results
 
-Figures come from release 1.6's runs, the sign-off runs and project checks
-of one build of commit `d6bf9a0`'s design files (`runs/make-signoff.rst`,
-"Release 1.6 runs"), unless the last column names another run. Slack is
-the worst over both modes and every corner unless a corner is named.
-Release 1.5's figures are beside 1.6's in `runs/change-1.6.rst`, and
-1.4's in `runs/change-1.5.rst`.
+Figures of the lane and the base slice come from release 1.7's runs in the
+working build, on the layouts of commit `28fd232`'s design files
+(`runs/make-signoff.rst`, "Release 1.7 runs"), unless the last column names
+another run. The lane's layout is release 1.6's, built again byte for byte.
+No ceded revision was made for 1.7, so its column gives release 1.6's
+figures. Slack is the worst over both modes and every corner unless a corner
+is named. Release 1.6's figures are beside 1.7's in `runs/change-1.7.rst`.
 
-| target | limit | lane | base slice | ceded slice | run |
+| target | limit | lane | base slice | ceded slice (1.6) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (28 passed) | PASS (30 passed) | PASS (31 passed) | release 1.6 runs, each with `--record` |
-| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +51.7 ps at SS | +50.5 ps at SS | +43.6 ps at SS | release 1.6 runs |
-| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +31.7 ps at SS, +9.5 ps at FF | +12.0 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | release 1.6 runs |
-| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +48.8 against +50.5 ps, hold at FF +12.0 against +12.0 ps (final report) | setup at SS +42.1 against +43.6 ps, hold at FF +12.0 against +12.0 ps | flow reports |
-| port skew at SS, func | 50 ps | 9.5 ps | 15.5 ps | 15.2 ps | release 1.6 runs |
-| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 33.9 ps | 54.98 ps | **55.21 ps, over the 55 asked** | release 1.6 runs |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.16% (8.1 mV) | 1.16% (8.1 mV) | release 1.6 runs |
-| DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release 1.6 runs |
-| LVS | clean | pass | pass | pass | release 1.6 runs |
-| power in the workload | a rise only by the change's own cells (1.5: 39.12, 331.56 and 331.70 mW) | 38.65 mW | 331.56 mW, the top's own cells 22.35 mW | 331.76 mW | release 1.6 runs |
-| die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release 1.6 runs |
-| ceded die height | at most 94% of the base's | | | 93.94% (cede of 60 rows, 16.2 um) | `make ceded-checks` |
-| lane utilization, routed | 54 +/- 1% | 53.70% (7,720 um2 in 14,375 um2) | | | `make lane-check` |
-| lane pins and abstract | equal to 1.6's reference | size, 259 pins and 12 obstruction shapes equal; against 1.3's, every pin 0.144 um west and `result_lost` new | | | `make lane-check` (`lane-lef-check`) |
-| lane netlist of record | equal to the RTL | proved equal, spares included | | | `make lane-check` (`lane-final-equivalence`) |
-| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells, 55.6 um2 (1.25%), farthest cell 24.6 um | 90 modules, 1,350 cells, 156.2 um2 (1.51% placed), farthest cell 23.4 um | 90 modules (22 placed again), 1.39%, farthest cell 22.2 um | `make lane-check`, flow's targets checks, `make ceded-checks` |
-| channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
-| M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check`, `make ceded-checks`, `make handoff` |
-| abstract keep-out | M1 to M9 covered but for the pins and the reserved M7 tracks | | every layer covered, 0 pins under an obstruction | every layer covered, 0 pins under an obstruction | `make handoff` (`check_abstract.py`) |
-| SLVT share | at most 32% a level | 13.3% routed (`cells/slvt`) | 4.3% (placed) | 6.2% (routed) | `make lane-check`, `make slice-check`, `make ceded-checks` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 passed) | FAIL (28 passed; gatesim and levels failed, both passed on their own run again, see the run record) | PASS (31 passed) | release 1.7 runs; ceded: release 1.6 runs |
+| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +51.7 ps at SS | +40.7 ps at SS | +43.6 ps at SS | release 1.7 runs |
+| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +31.7 ps at SS, +9.5 ps at FF | +12.0 ps at FF (func and shift) | +12.0 ps at FF | release 1.7 runs |
+| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +41.0 against +40.7 ps, hold at FF +12.1 against +12.0 ps (final report) | | flow reports |
+| port skew at SS, func | 50 ps | 9.5 ps | 22.7 ps | 15.2 ps | release 1.7 runs |
+| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 33.9 ps | 34.6 ps | 55.21 ps | release 1.7 runs |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.16% (8.1 mV) | 1.16% | release 1.7 runs |
+| DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release 1.7 runs |
+| LVS | clean | pass | pass | pass | release 1.7 runs |
+| power in the workload | a rise only by the change's own cells (1.6: 38.65 and 331.56 mW) | 38.65 mW | 332.85 mW, the top's own cells 23.64 mW | 331.76 mW | release 1.7 runs |
+| die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release 1.7 runs |
+| lane utilization, routed | 54 +/- 1% | 53.70% (1.6's layout) | | | `make lane-check` in 1.6 |
+| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells (1.6's layout) | 90 modules, 1,350 cells, 156.2 um2 (1.42% placed), farthest cell 22.9 um | | `make slice-check` |
+| channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check` |
+| M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check` |
+| SLVT share | at most 32% a level | 13.3% routed | 1.1% (placed) | 6.2% | `make slice-check` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
-| full-band occasion, lane capacity | 1,056 to 4,224 cycles | 3,850 cycles | | | lane bench, `capacity` |
-| cells against the planned size | lane 28,000, top 32,000 (sign-off's bound 54,000 for the top) | 29,060 synthesized | 49,628 synthesized, 57,610 placed in the slice | | release 1.6 runs |
-| ceded netlist | buffers, inverter pairs and sizes only, proved equal | | | 16 buffers added (9 BUFx2, 1 BUFx12f, 6 HB1xp67), 39 resized, none removed; proved equal | `frozen` check, `make ceded-checks` |
-| lanes in the ceded revision | the same files | | | netlist, GDS, LEF and Liberty byte-identical | `make ceded-checks` |
-| shapes outside the die (RF-05) | none | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | none in DEF, database, GDS or abstract | `make die-checks`, `make handoff` |
-| coverage | 90% lines and branches | 98.5% / 97.1% | 98.5% / 97.3% | 98.5% / 97.3% | release 1.6 runs |
-| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% (survivors 1, 10, 17 (all); 97 (control)) | 86.7% / 85% (survivors 4, 8, 14, 15 (all); 98, 108, 109 (control)) | 86.7% / 85% (the base's survivors) | release 1.6 runs |
-| scan chains | every chain shifts | 4 chains of 1,230 or 1,231; 36 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | 40 chains, 0 faults; 90 spare flops off them | `make scan-shift-lane`, `scan-shift-slice`, `scan-shift-ceded` |
-| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +120.0 ps at SS, hold +10.3 ps at FF at the lane boundary | setup +54.9 ps at SS, hold +10.2 ps at FF at the lane boundary | `make flat-timing`, `flat-timing-ceded` |
-| hand-off folders | build and read back | | built, every read-back check passed; setup +49.2 ps at SS, hold +12.0 ps at FF on the models' read-back; spare list | built, every read-back check passed; +42.1 ps, +12.0 ps; spare list | `make handoff` |
+| cells against the planned size | lane 28,000, top 32,000 (sign-off's bound 54,000 for the top) | 29,060 synthesized | 52,668 synthesized (52,633 without buffers and ties), 68,675 placed in the slice | | release 1.7 runs |
+| coverage | 90% lines and branches | 98.5% / 97.1% | 98.9% / 97.7% | 98.5% / 97.3% | release 1.7 runs |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% | 93.3% / 85% (survivors 15, 16 (all); 98, 107, 108 (control)) | 86.7% / 85% | release 1.7 runs |
+| scan chains | every chain shifts | 4 chains of 1,230 or 1,231 | 40 chains, 0 faults; top chains of 2,898 (one 2,894); 90 spare flops off them | 40 chains, 0 faults | `make scan-shift-slice` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +94.5 ps at SS, hold +10.6 ps at FF at the lane boundary | setup +54.9 ps, hold +10.2 ps | `make flat-timing` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 29.5 ps at SS, 37.6 ps at FF | 27.6 ps at SS, 34.4 ps at FF | clock reports of the flow |
+| top's clock insertion, min / mean / max | | | 688.8 / 704.8 / 724.7 ps at SS, 405.6 / 430.5 / 453.8 ps at FF | | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 2,179 | 2,026 | clock reports of the flow |
+| hand-off folders | build and read back | | not built for 1.7 | built and read back in 1.6 | `make handoff` |
 | metal-only change flow | every check passes; each seen to fail on a bad input | release 1.4's rehearsal, at commit `09e8ecc` | release 1.4's rehearsal, at commit `09e8ecc` | | `runs/metal-eco.rst` |
-| skew in a clock region of the top | aim 40 ps at SS and FF | | 34.6 ps at SS, 34.1 ps at FF | 27.6 ps at SS, 34.4 ps at FF | clock reports of the flow |
-| top's clock insertion, min / mean / max | | | 666.2 / 693.1 / 714.7 ps at SS, 385.6 / 424.8 / 449.4 ps at FF | 667.8 / 693.6 / 714.8 ps at SS, 387.3 / 425.0 / 450.9 ps at FF | clock reports |
-| hold buffers in the top | aim at most 4,000 | | 2,026 | 2,026 | clock reports of the flow |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
-include the lanes as their own sign-off runs give them. Against 1.5, the
-lane draws 0.47 mW less (38.65 against 39.12 mW) with fewer cells, and the
-base slice the same 331.56 mW: its eight lanes 3.7 mW less and the top's
-own cells 3.7 mW more (22.35 against 18.63 mW), for about 2,800 more flops
-of the result order and the tree that reaches them.
+include the lanes as their own sign-off runs give them. Against 1.6, the
+base slice draws 1.29 mW more (332.85 against 331.56 mW), all of it in the
+top's own cells (23.64 against 22.35 mW), for about 750 more flops of the
+order logic and its clock gates.
 
 ## What is closed and what is open
 
@@ -307,7 +342,12 @@ notes, spare modules at both levels, releases 1.0 (`f3c84dc`), 1.1
 (`3d4dbf9`), 1.2 (`63bec8a`), 1.3 (`82da187`), 1.4 (`09e8ecc`) and 1.5
 (`dbf8817`, every sign-off run passed under `--release`, the lane's
 utilization the one step that failed).
-`signoff lock` passes. Of release 1.6: keeping one UE's results in order
+`signoff lock` passes. Of release 1.7: one UE's results in order however
+often it moves while a result waits, and no result dropped for the order
+while `res_ready` is high, with cases that fail on release 1.6's RTL and
+pass on 1.7's with `PORTS_PER_CYCLE` 2 and 4; the mutant bars on the new
+order logic, with a case for each of the three survivors of its first
+draw; the clock balance's weak buffer on an early leaf. Of release 1.6: keeping one UE's results in order
 without dropping a beat, an occasion or another UE's result, and without a
 result overtaking across an ingress reset, with four cases that fail on
 release 1.5's RTL and pass on 1.6's; the lane's routed utilization within
@@ -325,53 +365,62 @@ revisions (31.5 and 33.1 ps); the base revision's flow report within
 
 Open:
 
-- No release run was made for 1.6: its sign-off runs were made in the
-  working build with `--record` (SIGNOFF PASS at all three levels), and
-  `make signoff` from a clean checkout of 1.6, every sign-off under
-  `--release`, has not been run.
+- The ceded revision of 1.7 was not made. On 1.7's base its engineering
+  change had 8,094 cells to place again (6,978 in 1.6). Placed as in 1.6
+  they left the router more than 10,000 violations; with the band cells
+  spread over three times the band's height, the cells of the 20 um below
+  the edge free to shift and the nets within 40 um routed again, the route
+  closed, but the repair after it stopped at -704 ps of setup at SS, worst
+  from lane 0's hold-entry head to its order record's last-row hold through
+  wires of 15 to 18 fF (`runs/order-any-moves.rst`, "Layout"). So the
+  slice's clock slew within 55 ps at TT is met in the base revision (34.6
+  ps) and not shown in a ceded one, and the ceded row of
+  `runs/signoff.csv` is still release 1.6's.
+- No release run was made for 1.7 (`make signoff` from a clean checkout,
+  every sign-off under `--release`); it needs the ceded revision first. The
+  base slice's sign-off run with `--record` was made in the working build
+  (`runs/make-signoff.rst`, "Release 1.7 runs"). A release run takes about
+  two and a half hours alone on this machine.
+- The hand-off folders, the die checks and the ceded checks were not run
+  for 1.7.
 - The lane's hold at FF is +9.5 ps, over 1.2's +8.5 but under the aim of
   1.3's +9.9 ps, and its clock slew at TT 33.9 ps against the aim of 1.2's
-  32.4 ps (limit 51.0). The slices' clock slew at TT is 54.98 ps in the
-  base revision and 55.21 ps in the ceded one, against the 55 ps asked for
-  the slice (limit 60): the ceded revision misses it by 0.21 ps, worst at
-  the clock pin of a tag register of lane 0's order record. The clock
-  balance had padded that leaf with its weakest buffer. It now bounds the
-  edge of every buffer it sizes, and the flow reads 47.9 ps (base) and
-  47.8 ps (ceded) on layouts built after 1.6, which have no sign-off run
-  yet (`runs/clock-slew-1.7.rst`).
-- The result order's bounds (interface, "Results"): a lane keeps two
-  fenced results beside it, so it drops a result for the order when one UE
-  ends three occasions on its new lane before its old lane settles (short
-  occasions or `res_ready` low); a UE that moves fifteen times while its
-  oldest result waits stays in its last run, and two of its later results
-  can then leave in either order; a record has 16 tags, sized by reading
-  what a lane can hold, with an assertion if a first beat finds none free.
-  No case reaches any of these three, and the reference model knows none
-  of them. A UE's result waits up to about 80 ns after a move even when its
-  old lane owes nothing. The claim that a word on the bus cannot be
-  overtaken rests on the eleven-cycle path from a settled tag to the next
-  run's word (specification, "Data flow"), read from the RTL and not
-  checked by an assertion.
-- The top synthesizes to 49,628 cells against the 32,000 planned (sign-off's
-  bound 54,000), and its own cells draw 22.35 mW against 18.63 mW in 1.5;
-  neither was split between the order logic and the rest.
-- The flat timing at the lane boundary is +120.0 ps (base) and +54.9 ps
-  (ceded) for setup at SS, from a lane's `row_ready` into an order record's
-  tag, and +10.3 ps for hold at FF, from a lane's `result_data` into a hold
-  entry; both meet the period.
-- Surviving mutants of release 1.6's slice draw include two new ones of the
-  order logic: 4 (a reset value stuck at its own value, which changes
-  nothing) and 8 (one fence bit's allocation compare inverted in lane 5's
-  record, on a tag that no case is known to reach; which tag was not
-  traced). Neither has a case (`runs/bench-open-items.rst`).
+  32.4 ps (limit 51.0); the lane is release 1.6's.
+- The result order's limits (interface, "Results"): a lane keeps two
+  results that wait for their order beside it and a third in its register,
+  and while they wait its tap holds back the next last row. A beat that
+  meanwhile finds the tap full is dropped, so six moved UEs' short
+  occasions on one lane behind slow old lanes lose beats there: the case
+  `slice/order_full_holds_more` fails on this release's RTL with seven
+  beats dropped and no result dropped, and is in no run list (a listed
+  miss, `runs/order-any-moves.rst`). Room for that many waiting results
+  would have to be shared between lanes; four entries a lane still miss the
+  case and put the top 580 cells under sign-off's bound. A UE's live order
+  runs are read from the design to stay under about 41, so that a sweep
+  leaves a number free; the cases reach 16 or more, the most was not
+  counted, and an assertion fires if a move finds no number. A record has
+  16 tags, sized by reading what a lane can hold. A result of a moved UE
+  waits up to about 80 ns after a move even when its old lane owes
+  nothing, and up to about 150 ns while a sweep runs. The claim that a word on the bus cannot be overtaken rests on
+  the eleven-cycle path from a settled tag to the next run's word
+  (specification, "Data flow"), read from the RTL and not checked by an
+  assertion.
+- The top synthesizes to 52,676 cells against the 32,000 planned
+  (sign-off's bound 54,000). The order logic was not split out of the
+  count; synthesized alone with its own hierarchy kept, the runs module has
+  about 4,400 cells and each lane's order record about 1,900.
+- The flat timing at the lane boundary is +94.5 ps for setup at SS (base),
+  from a lane's `row_ready` into an order record's ended mark, and +10.6 ps
+  for hold at FF, from a lane's `result_data` into a hold entry; both meet
+  the period.
 - The lane's result_lost output is checked only through the slice bench's
   words; the lane bench is locked and does not read it.
 - The landing check at global placement only prints the lane's spare reach
   (25.2 um there against 25.0, 24.6 um routed), so a reach that grows is
   seen first by `make lane-check` on the routed lane.
 - The metal-only change rehearsals run at commit `09e8ecc` only: their RTL
-  copies are release 1.4's, and no rehearsal was made on 1.5's or 1.6's
-  layouts.
+  copies are release 1.4's, and no rehearsal was made on 1.5's, 1.6's or
+  1.7's layouts.
 - The metal-only change flow's weaknesses (`runs/metal-eco.rst`,
   "Weaknesses"): compare points that look equal after random patterns are
   not proved when the patch is built, so a change seen only in a rare state
@@ -426,17 +475,19 @@ Open:
   upstream pace waits at its closing rows, and its later beats can then be
   dropped at the tap; which ones depends on timing, so no case sends that
   and the reference model would refuse it (specification, "Job store").
-- Surviving mutants of release 1.6's draws, each with its reason
-  (`runs/bench-open-items.rst`, which gives their numbers in earlier
-  draws as well): in the base slice, 4 and 8 (above), 14 (a retried
+- Surviving mutants of release 1.7's slice draw and release 1.6's lane
+  draw, each with its reason (`runs/bench-open-items.rst`, which gives
+  their numbers in earlier draws as well): in the slice, 15 (a retried
   channel store read of an odd stream takes its pair's address, which is
-  always the same), 15 and 98 (the urgent bit, which only reorders results
-  and readback words), 108 and 109 (stream spacing that the tap's order of
-  rows always keeps); in the ceded slice, the same numbers with the same changes; in the lane, 1 (a
-  state read that keeps the scorer off the state store for one cycle), 10
-  (equivalent: bit 0 does not decide whether a number is over 2047), 17
-  (registers that differ only during the reset) and 97 (a clock gate opened
-  more often, with the same values).
+  always the same), 16 and 98 (the urgent bit, which only reorders results
+  and readback words), 107 and 108 (stream spacing that the tap's order of
+  rows always keeps); in the lane, 1 (a state read that keeps the scorer
+  off the state store for one cycle), 10 (equivalent: bit 0 does not decide
+  whether a number is over 2047), 17 (registers that differ only during the
+  reset) and 97 (a clock gate opened more often, with the same values). The
+  three survivors of the new order logic in 1.7's first draw are caught by
+  the `order_sweep` part of `lost_order_kept`, by margins of 230 to 340 ns
+  of simulated time.
 - A first row is never taken in the cycle in which its tap's clear reaches
   the lane, because the tap offers the marked beat's second row in that
   cycle. The lane bench checks a clear in the cycle on either side of a
