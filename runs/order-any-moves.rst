@@ -205,7 +205,19 @@ route stopped by the router when its count fell too slowly:
      - 0
 
 The last one is the engineering change now (``eco/ceded.tcl``). Its
-legalizer moved one cell 74.8 um.
+legalizer moved one cell 74.8 um, and the repair after the route stopped at
+-704 ps of setup at SS, worst from lane 0's hold-entry head to its order
+record's last-row hold. The cause is in the base placement: the regions
+take only cells that keep a hierarchical name, synthesis flattens the
+order records, and the placer put much of their logic at the top of the
+strip. In lane 0 the gates between the hold-entry head (y 191.7 um) and the
+last-row hold (y 192.0 um) stand at y 251.9 to 266.2 um, inside the ceded
+band, so the engineering change moves them. It took some to y 186 to 189
+and others to y 247 to 250, and the path now runs up and down the strip
+several times (wires of 15 to 18 fF). Keeping the records' gates with their
+flops, by keeping the records' hierarchy in synthesis so that the lane
+regions take them, or by a region of their own, would empty most of the
+band; neither was tried.
 
 What was not run
 ----------------

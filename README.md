@@ -372,7 +372,12 @@ Open:
   the edge free to shift and the nets within 40 um routed again, the route
   closed, but the repair after it stopped at -704 ps of setup at SS, worst
   from lane 0's hold-entry head to its order record's last-row hold through
-  wires of 15 to 18 fF (`runs/order-any-moves.rst`, "Layout"). So the
+  wires of 15 to 18 fF (`runs/order-any-moves.rst`, "Layout"). The base
+  placement put those gates at the top of the strip, 60 to 75 um above
+  their flops, because synthesis flattens the order records and the lane
+  regions take only cells that keep a hierarchical name; keeping the
+  records' gates with their flops would empty most of the band, and was
+  not tried. So the
   slice's clock slew within 55 ps at TT is met in the base revision (34.6
   ps) and not shown in a ceded one, and the ceded row of
   `runs/signoff.csv` is still release 1.6's.
