@@ -1299,8 +1299,20 @@ sign-off run was made without ``--release``. No clean-checkout run was made.
      - 562
    * - ``signoff run signoff/slice.toml --only bench,gatesim,coverage,mutants``
        (``-j 8``) on the mended case
-     - FUNCTION_VERDICT
-     - FUNCTION_SECONDS
+     - passed: bench, coverage (98.9% / 97.7%), gatesim (24 of 24),
+       mutants (93.3% all, 85% control, the design's own bench alone)
+     - 1,420
    * - ``signoff run signoff/slice.toml --only levels``
      - passed (SIGNOFF PARTIAL)
      - 12
+   * - two more tries of the engineering change on that base, the band
+       cells spread three times with the zone below the edge locked, and
+       the band moved down by the cede as one block
+     - the first left 64 router violations and -877 ps of setup at SS
+       after the route, the second was stopped with 5,636 violations; neither
+       committed
+     - about 1,200 each
+
+The sign-off verdict of the base slice stands as the whole run's, FAIL
+with 28 passed; the two failed checks passed on their own runs after their
+inputs were mended, and no whole run was made again.

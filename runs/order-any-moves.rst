@@ -203,8 +203,20 @@ route stopped by the router when its count fell too slowly:
      - free within 20 um
      - 2,562
      - 0
+   * - three times as far below as above
+     - within 40 um
+     - locked
+     - 3,296
+     - 64
+   * - the band moved down by the cede, as one block
+     - within 40 um
+     - locked
+     - 5,474
+     - 5,636, stopped
 
-The last one is the engineering change now (``eco/ceded.tcl``). Its
+The fifth one is the engineering change now (``eco/ceded.tcl``), the only
+one whose route closed; the sixth read -877 ps of setup at SS after its
+route. Its
 legalizer moved one cell 74.8 um, and the repair after the route stopped at
 -704 ps of setup at SS, worst from lane 0's hold-entry head to its order
 record's last-row hold. The cause is in the base placement: the regions
