@@ -525,7 +525,7 @@ platform. `build/` holds every output.
 | `make handoff-lane-views-compare` | the lane's own Liberty views against views written on sign-off's extraction, arc by arc |
 | `make slice-abstract` | the base revision's LEF abstract, covered on M1 to M9 but for the pins and the reserved M7 tracks, and checked |
 | `make lane-clock-report` | the routed lane's clock figures at SS and FF (the slice's, at SS, TT and FF with the insertion by part, are written by `make slice-final` and `make eco-ceded`) |
-| `make signoff` | every level and both revisions from a clean checkout, their sign-off runs with `--release` and the project's own checks, every step run and listed in `build/signoff/steps.txt`, and last the build record; `SLICE_SIGNOFF_JOBS` sets the slice runs' jobs |
+| `make signoff` | every level and both revisions from a clean checkout, their sign-off runs with `--release` and the project's own checks, every step run and listed in `build/signoff/steps.txt`, and last the build record; `SLICE_SIGNOFF_JOBS` and `LANE_SIGNOFF_JOBS` set the slice and lane runs' jobs |
 | `make build-record`, `make build-record-compare BUILD_RECORD_A=... BUILD_RECORD_B=...` | the machine, tool versions and stage digests of `build/` in `build/signoff/build-record.txt`; the first stage whose digest differs between two records or build folders (`runs/make-signoff.rst`, "Build record") |
 | `make pictures`, `make pictures-routed`, `make pictures-ceded` | the layout pictures in `runs/` |
 | `make setup-loss SETUP_LOSS_LAYOUTS="A=FOLDER B=FOLDER"` | worst paths of two routed base layouts on sign-off's parasitics, and the same endpoints at every stage |
