@@ -11,23 +11,25 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.7** is the design of commit `28fd232` (later commits change only
-documents and records). It is not signed off: the base revision's sign-off run in the working build,
-with `--record`, passed every check but two that the run itself showed to be
-stale (gate-level simulation of a case part that broke an interface rule,
-mended since, and the lane's report read before its RTL file changed), and
-both were run again and passed (the same section). The ceded revision was
-not made: its engineering change on 1.7's base routes, but leaves setup at
+**Release 1.7** is the design of commit `28fd232` (later commits change
+only documents and records). It is not signed off. The base revision's
+sign-off run in the working build, with `--record`, passed every check but
+two whose inputs the run showed to be stale (gate-level simulation of a
+case part that broke an interface rule, mended since, and the lane's report
+read before its RTL file changed); both then passed on their own runs
+(`runs/make-signoff.rst`, "Release 1.7 runs"). The ceded revision was not
+made: its engineering change on 1.7's base routes, but leaves setup at
 -704 ps at SS in lane 0's order record (open, below). No release run
-(`make signoff` from a clean checkout, every sign-off under `--release`) was
-made. `signoff/pending` is empty, and `signoff lock` passes. Release 1.6 was
+(`make signoff` from a clean checkout, every sign-off under `--release`)
+was made. `make ci` passed in a clean clone of `2479b1b`.
+`signoff/pending` is empty, and `signoff lock` passes. Release 1.6 was
 commit `d6bf9a0` (its sign-off runs in the working build, with `--record`,
 passed at all three levels), release 1.5 `dbf8817`, release 1.4 `09e8ecc`,
 release 1.3 `82da187`, release 1.2 `63bec8a`, release 1.1 `3d4dbf9` and
-release 1.0 `f3c84dc`. Release 1.6 hands off two revisions, 1.7 so far
-the base one. The base revision is 777.6 x 267.3 um. The ceded revision gives its north 16.2 um to
-the neighbouring slice (777.6 x 251.1 um) and is made as an engineering
-change on the base revision's routed database (`eco/`).
+release 1.0 `f3c84dc`. Release 1.6 hands off two revisions, 1.7 so far the
+base one. The base revision is 777.6 x 267.3 um. The ceded revision gives
+its north 16.2 um to the neighbouring slice (777.6 x 251.1 um) and is made
+as an engineering change on the base revision's routed database (`eco/`).
 `doc/integration.rst` tells the chip how to use either; its section
 "Changes from release 1.6 to 1.7" says what changed for the chip.
 
