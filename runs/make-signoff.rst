@@ -1316,3 +1316,8 @@ sign-off run was made without ``--release``. No clean-checkout run was made.
 The sign-off verdict of the base slice stands as the whole run's, FAIL
 with 28 passed; the two failed checks passed on their own runs after their
 inputs were mended, and no whole run was made again.
+
+``make ci`` in a clean clone of commit ``2479b1b`` (``CI_JOBS=8``, an
+empty ``HOME``, beside the last tries of the engineering change and the
+base slice's function checks) printed "ci: every landing check passed" in
+21.5 minutes; the later commits change only the records and the README.
