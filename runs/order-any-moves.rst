@@ -229,7 +229,18 @@ and others to y 247 to 250, and the path now runs up and down the strip
 several times (wires of 15 to 18 fF). Keeping the records' gates with their
 flops, by keeping the records' hierarchy in synthesis so that the lane
 regions take them, or by a region of their own, would empty most of the
-band; neither was tried.
+band.
+
+One trial of that was made after the runs above, in a scratch clone that
+is not committed: synthesis kept ``tpmi_top_result_order``'s hierarchy, so
+that the lane regions took every cell of the records, and the tap bands
+were 20 um tall. The top synthesized to 53,182 cells; the base revision's
+global route left 25 tracks of overflow with 14% less wire demand, the
+detailed route ended clean, and the flow read +39.4 ps of setup at SS and
++12.0 ps of hold at FF on sign-off's parasitics. About 1,900 of the records'
+cells left the ceded band (the flattened cells there fell from 4,249 to
+2,319). Its ceded engineering change was started at the end of the session
+and its outcome is not recorded here. No sign-off run was made on it.
 
 What was not run
 ----------------
