@@ -239,8 +239,12 @@ global route left 25 tracks of overflow with 14% less wire demand, the
 detailed route ended clean, and the flow read +39.4 ps of setup at SS and
 +12.0 ps of hold at FF on sign-off's parasitics. About 1,900 of the records'
 cells left the ceded band (the flattened cells there fell from 4,249 to
-2,319). Its ceded engineering change was started at the end of the session
-and its outcome is not recorded here. No sign-off run was made on it.
+2,319). Its ceded engineering change (``eco/ceded.tcl`` as committed) had
+5,628 cells to place again, the incremental global route left 111 tracks
+of overflow, the route ended clean, and the repair after it read +36.3 ps of
+setup at SS and +12.2 ps of hold after its first round, with no pin over a
+limit; the run was stopped there to end the session. No sign-off run was
+made on either revision of the trial.
 
 What was not run
 ----------------
