@@ -381,8 +381,9 @@ Open:
   the records' hierarchy in synthesis and made the tap bands 20 um tall
   (not committed) routed the base clean at +39.4 ps setup with 53,182 top
   cells, took about 2,500 cells out of the ceded band, and its ceded change
-  routed clean and read +36.3 ps of setup after the route; it is the next
-  step, with both revisions' sign-off and a release run after it. So the
+  routed clean and ended at +11.3 ps of setup at SS and +12.0 ps of hold at
+  FF (flow's report); it is the next step, with both revisions' sign-off
+  and a release run after it. So the
   slice's clock slew within 55 ps at TT is met in the base revision (34.6
   ps) and not shown in a ceded one, and the ceded row of
   `runs/signoff.csv` is still release 1.6's.
