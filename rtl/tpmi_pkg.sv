@@ -88,8 +88,7 @@ package tpmi_pkg;
   localparam int ORDER_TAG_BITS = 4;
   localparam int ORDER_GEN_BITS = 6;
   localparam int ORDER_SWEEP_SPAN = 16;
-  localparam int HOLD_ENTRIES = 2;
-  localparam int HOLD_BITS = 1;
+  localparam int ORDER_VIEW_DELAY = 4;
 
   // order messages
   localparam logic [1:0] ORDER_ASK = 2'd0;

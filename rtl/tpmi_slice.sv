@@ -73,8 +73,11 @@ module tpmi_slice
   // result bus, from the west end through every lane stage
   logic                   readback_valid;
   logic [RESULT_BITS-1:0] readback_word;
-  logic                   chain_valid [LANES+1];
-  logic [RESULT_BITS-1:0] chain_word [LANES+1];
+  logic                      chain_valid [LANES+1];
+  logic [RESULT_BITS-1:0]    chain_word [LANES+1];
+  logic                      chain_fenced [LANES+1];
+  logic [ORDER_GEN_BITS-1:0] chain_gen [LANES+1];
+  logic [2:0]                chain_lane [LANES+1];
   logic                   almost_full;
   logic [LANES-1:0]       urgent;
   logic                   urgent_seen;
@@ -100,11 +103,10 @@ module tpmi_slice
   logic [LANES-1:0]          beat_taken;
   logic [LANES-1:0]          word_known;
   logic [ORDER_TAG_BITS-1:0] word_tag [LANES];
-  logic [ORDER_TAGS-1:0]     fenced [LANES];
+  logic [LANES-1:0]          word_fenced;
+  logic [ORDER_GEN_BITS-1:0] word_gen [LANES];
   logic [LANES-1:0]          left_valid;
   logic [ORDER_TAG_BITS-1:0] left_tag [LANES];
-  logic [HOLD_BITS:0]        held_free [LANES];
-  logic [LANES-1:0]          hold_last;
 
   // lane ports
   logic [LANES-1:0]       lane_reset_n;
@@ -304,13 +306,8 @@ module tpmi_slice
     );
   end
 
-  // the east end turns a question round
-  assign answer_valid[LANES/2+1] = message_valid[LANES/2]
-                                   && (message_kind[LANES/2] == ORDER_ASK || message_kind[LANES/2] == ORDER_SWEEP);
-  assign answer_sweep[LANES/2+1] = message_kind[LANES/2] == ORDER_SWEEP;
-  assign answer_ue[LANES/2+1] = message_ue[LANES/2];
-  assign answer_gen[LANES/2+1] = message_gen[LANES/2];
-  assign answer_found[LANES/2+1] = message_found[LANES/2];
+  // The results queue at the east end turns a question round, after the
+  // words on the result bus have reached it.
 
   for (genvar s = 1; s < LANES/2; s++) begin : g_beat_stage
     tpmi_top_beat_stage #(.FIRST_LANE(2*s)) u_beat_stage (
@@ -336,7 +333,6 @@ module tpmi_slice
       .row_valid(row_valid[l]),
       .row_data (row_data[l]),
       .row_ready(row_ready[l]),
-      .hold_last(hold_last[l]),
       .tap_drop (lane_tap_drops[l]),
       .slot_clear(tap_clears[SLOTS*l +: SLOTS]),
       .beat_taken(beat_taken[l])
@@ -379,17 +375,26 @@ module tpmi_slice
 
   assign chain_valid[0] = readback_valid;
   assign chain_word[0] = readback_word;
+  assign chain_fenced[0] = 1'b0;
+  assign chain_gen[0] = '0;
+  assign chain_lane[0] = '0;
 
   for (genvar l = 0; l < LANES; l++) begin : g_result_stage
-    tpmi_top_result_stage u_result_stage (
+    tpmi_top_result_stage #(.LANE(l)) u_result_stage (
       .clk         (clk_core),
       .reset_n     (core_reset_n),
       .scan_en     (scan_en),
       .almost_full (almost_full),
       .in_valid    (chain_valid[l]),
       .in_word     (chain_word[l]),
+      .in_fenced   (chain_fenced[l]),
+      .in_gen      (chain_gen[l]),
+      .in_lane     (chain_lane[l]),
       .out_valid   (chain_valid[l+1]),
       .out_word    (chain_word[l+1]),
+      .out_fenced  (chain_fenced[l+1]),
+      .out_gen     (chain_gen[l+1]),
+      .out_lane    (chain_lane[l+1]),
       .result_valid(result_valid[l]),
       .result_data (result_data[l]),
       .result_taken(result_taken[l]),
@@ -397,10 +402,10 @@ module tpmi_slice
       .stat_busy   (stat_busy[l]),
       .word_known  (word_known[l]),
       .word_tag    (word_tag[l]),
-      .fenced      (fenced[l]),
+      .word_fenced (word_fenced[l]),
+      .word_gen    (word_gen[l]),
       .left_valid  (left_valid[l]),
       .left_tag    (left_tag[l]),
-      .held_free   (held_free[l]),
       .urgent      (urgent[l]),
       .drop_seen   (lane_result_drops[l]),
       .busy_seen   (lane_busy[l])
@@ -410,7 +415,6 @@ module tpmi_slice
       .clk         (clk_core),
       .reset_n     (core_reset_n),
       .flush       (flush),
-      .almost_full (almost_full),
       .beat_taken  (beat_taken[l]),
       .bus_beat    (bus_beat[l/2]),
       .row_valid   (row_valid[l]),
@@ -423,11 +427,10 @@ module tpmi_slice
       .result_lost (result_lost[l]),
       .left_valid  (left_valid[l]),
       .left_tag    (left_tag[l]),
-      .held_free   (held_free[l]),
       .word_known  (word_known[l]),
       .word_tag    (word_tag[l]),
-      .fenced      (fenced[l]),
-      .hold_last   (hold_last[l]),
+      .word_fenced (word_fenced[l]),
+      .word_gen    (word_gen[l]),
       .message_valid(message_valid[l/2]),
       .message_kind (message_kind[l/2]),
       .message_ue   (message_ue[l/2]),
@@ -441,12 +444,26 @@ module tpmi_slice
     .clk        (clk_core),
     .reset_n    (core_reset_n),
     .scan_en    (scan_en),
-    .in_valid   (chain_valid[LANES]),
-    .in_word    (chain_word[LANES]),
-    .res_valid  (res_valid),
-    .res_data   (res_data),
-    .res_ready  (res_ready),
-    .almost_full(almost_full)
+    .in_valid     (chain_valid[LANES]),
+    .in_word      (chain_word[LANES]),
+    .in_fenced    (chain_fenced[LANES]),
+    .in_gen       (chain_gen[LANES]),
+    .in_lane      (chain_lane[LANES]),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .res_ready    (res_ready),
+    .almost_full  (almost_full),
+    .message_valid(message_valid[LANES/2]),
+    .message_kind (message_kind[LANES/2]),
+    .message_ue   (message_ue[LANES/2]),
+    .message_gen  (message_gen[LANES/2]),
+    .message_to   (message_to[LANES/2]),
+    .message_found(message_found[LANES/2]),
+    .answer_valid (answer_valid[LANES/2+1]),
+    .answer_sweep (answer_sweep[LANES/2+1]),
+    .answer_ue    (answer_ue[LANES/2+1]),
+    .answer_gen   (answer_gen[LANES/2+1]),
+    .answer_found (answer_found[LANES/2+1])
   );
 
   // lanes

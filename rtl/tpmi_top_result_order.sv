@@ -5,16 +5,14 @@
 // port wait in order for the lane's next word or result_lost pulse, so each word
 // is known by its tag. The runs module asks whether a run still has a tag here,
 // tells us when a run becomes its UE's oldest, which lifts the fence, and
-// renumbers runs to free numbers. While more results that wait for the order
-// have ended than the hold entries can take, the tap holds back the lane's next
-// last row, so that the lane never has to drop a result for the order.
+// renumbers runs to free numbers. The lane's word leaves with its run and fence
+// as they stand after this cycle's message.
 module tpmi_top_result_order
   import tpmi_pkg::*;
 (
   input  logic                      clk,
   input  logic                      reset_n,
   input  logic                      flush,
-  input  logic                      almost_full,
   input  logic                      beat_taken,
   input  logic [BUS_BEAT_BITS-1:0]  bus_beat,
   input  logic                      row_valid,
@@ -27,11 +25,10 @@ module tpmi_top_result_order
   input  logic                      result_lost,
   input  logic                      left_valid,
   input  logic [ORDER_TAG_BITS-1:0] left_tag,
-  input  logic [HOLD_BITS:0]        held_free,
   output logic                      word_known,
   output logic [ORDER_TAG_BITS-1:0] word_tag,
-  output logic [ORDER_TAGS-1:0]     fenced,
-  output logic                      hold_last,
+  output logic                      word_fenced,
+  output logic [ORDER_GEN_BITS-1:0] word_gen,
   input  logic                      message_valid,
   input  logic [1:0]                message_kind,
   input  logic [5:0]                message_ue,
@@ -42,7 +39,7 @@ module tpmi_top_result_order
 
   // tags
   logic [ORDER_TAGS-1:0]     used;
-  logic [ORDER_TAGS-1:0]     ended;
+  logic [ORDER_TAGS-1:0]     fenced;
   logic [5:0]                tag_ue [ORDER_TAGS];
   logic [ORDER_GEN_BITS-1:0] tag_gen [ORDER_TAGS];
 
@@ -76,9 +73,6 @@ module tpmi_top_result_order
   logic                      intake_lifted;
   logic [ORDER_TAG_BITS:0]   popped;
   logic [ORDER_TAG_BITS:0]   due_count_next;
-  logic [ORDER_TAGS-1:0]     waiting;
-  logic [HOLD_BITS+1:0]      waiting_count;
-  logic                      stop;
 
   assign intake = beat_taken & bus_beat[BUS_FIRST];
   assign cross_first = row_valid & row_ready & row_first;
@@ -143,17 +137,14 @@ module tpmi_top_result_order
     if (!reset_n) begin
       used <= '0;
       fenced <= '0;
-      ended <= '0;
     end else begin
       for (int t = 0; t < ORDER_TAGS; t++) begin
         if (intake && free_tag == ORDER_TAG_BITS'(t)) begin
           used[t] <= 1'b1;
           fenced[t] <= bus_beat[BUS_FENCED] & ~intake_lifted;
-          ended[t] <= 1'b0;
         end else begin
           used[t] <= used[t] & ~settle[t];
           fenced[t] <= fenced[t] & ~lifted[t];
-          ended[t] <= (ended[t] | (cross_last && open && open_tag == ORDER_TAG_BITS'(t))) & ~settle[t];
         end
       end
     end
@@ -170,28 +161,9 @@ module tpmi_top_result_order
     end
   end
 
-  // Results that have ended and wait for the order: fenced ones, still due, in
-  // the lane's register or held, and held ones whose fence has lifted. With
-  // more of them than hold entries, one sits in the register, and the lane's
-  // next result would be dropped, so no last row may cross. With the results
-  // queue stopped, the lane may drop.
-  assign waiting = used & ended & fenced;
-
-  always_comb begin
-    waiting_count = (HOLD_BITS + 2)'(held_free);
-    for (int t = 0; t < ORDER_TAGS; t++)
-      waiting_count = waiting_count + (HOLD_BITS + 2)'(waiting[t] && waiting_count <= (HOLD_BITS + 2)'(HOLD_ENTRIES));
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stop <= 1'b0;
-      hold_last <= 1'b0;
-    end else begin
-      stop <= almost_full;
-      hold_last <= !stop && waiting_count > (HOLD_BITS + 2)'(HOLD_ENTRIES);
-    end
-  end
+  // the word's run and fence
+  assign word_fenced = fenced[word_tag] & ~lifted[word_tag];
+  assign word_gen = (message_valid && message_kind == ORDER_RENUMBER && match[word_tag]) ? message_to : tag_gen[word_tag];
 
   // tap, row port and due queue
   assign tap_count_next = tap_count + 2'(intake) - 2'(cross_first);

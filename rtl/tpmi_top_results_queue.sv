@@ -1,37 +1,161 @@
 // Results queue at the east end of the result bus.
 // Words from the bus wait in sixteen clock-gated entries, and the output
-// register loads the oldest one, or a bus word straight away when none waits.
-// res_ready only enables that load, because the read pointer already selects the
-// next entry. With eight or fewer entries free the bus is told to stop.
+// register loads a word that may leave, or a bus word straight away when none
+// may. A fenced word waits here until the order messages lift its run, and a
+// word waits behind every older word of its UE from the same lane, and a
+// readback word behind older readback words. The messages arrive
+// ORDER_VIEW_DELAY cycles late, so that a word that left its lane before a
+// message passed the lane's record is always here by then, and the queue turns
+// the questions round with its own answer. With eight or fewer entries free
+// the bus is told to stop.
 module tpmi_top_results_queue
   import tpmi_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   reset_n,
-  input  logic                   scan_en,
-  input  logic                   in_valid,
-  input  logic [RESULT_BITS-1:0] in_word,
-  output logic                   res_valid,
-  output logic [RESULT_BITS-1:0] res_data,
-  input  logic                   res_ready,
-  output logic                   almost_full
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+  input  logic                      in_valid,
+  input  logic [RESULT_BITS-1:0]    in_word,
+  input  logic                      in_fenced,
+  input  logic [ORDER_GEN_BITS-1:0] in_gen,
+  input  logic [2:0]                in_lane,
+  output logic                      res_valid,
+  output logic [RESULT_BITS-1:0]    res_data,
+  input  logic                      res_ready,
+  output logic                      almost_full,
+  input  logic                      message_valid,
+  input  logic [1:0]                message_kind,
+  input  logic [5:0]                message_ue,
+  input  logic [ORDER_GEN_BITS-1:0] message_gen,
+  input  logic [ORDER_GEN_BITS-1:0] message_to,
+  input  logic                      message_found,
+  output logic                      answer_valid,
+  output logic                      answer_sweep,
+  output logic [5:0]                answer_ue,
+  output logic [ORDER_GEN_BITS-1:0] answer_gen,
+  output logic                      answer_found
 );
 
-  logic [RESULT_BITS-1:0]   entry [QUEUE_ENTRIES];
-  logic [QUEUE_ENTRIES-1:0] entry_clk;
-  logic [3:0]               write_pointer;
-  logic [3:0]               read_pointer;
-  logic [4:0]               count;
-  logic [4:0]               count_next;
-  logic                     load;
-  logic                     unload;
-  logic                     bypass;
-  logic                     store;
-  logic                     output_clk;
+  localparam int INDEX_BITS = $clog2(QUEUE_ENTRIES);
+
+  logic [RESULT_BITS-1:0]    entry [QUEUE_ENTRIES];
+  logic [2:0]                entry_lane [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0]  entry_clk;
+  logic [QUEUE_ENTRIES-1:0]  used;
+  logic [QUEUE_ENTRIES-1:0]  fenced;
+  logic [ORDER_GEN_BITS-1:0] gen [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0]  last;
+  logic [QUEUE_ENTRIES-1:0]  behind;
+  logic [INDEX_BITS-1:0]     ahead [QUEUE_ENTRIES];
+  logic [4:0]                count;
+  logic [4:0]                count_next;
+
+  logic [QUEUE_ENTRIES-1:0]  same_key;
+  logic [QUEUE_ENTRIES-1:0]  free_to_go;
+  logic [QUEUE_ENTRIES-1:0]  match;
+  logic                      any_free_to_go;
+  logic [INDEX_BITS-1:0]     go_index;
+  logic [INDEX_BITS-1:0]     store_index;
+  logic [INDEX_BITS-1:0]     last_index;
+  logic                      load;
+  logic                      unload;
+  logic                      bypass;
+  logic                      store;
+  logic                      output_clk;
+
+  // delayed view of the order messages
+  logic                      view_valid [ORDER_VIEW_DELAY+1];
+  logic [1:0]                view_kind [ORDER_VIEW_DELAY+1];
+  logic [5:0]                view_ue [ORDER_VIEW_DELAY+1];
+  logic [ORDER_GEN_BITS-1:0] view_gen [ORDER_VIEW_DELAY+1];
+  logic [ORDER_GEN_BITS-1:0] view_to [ORDER_VIEW_DELAY+1];
+  logic                      view_found [ORDER_VIEW_DELAY+1];
+  logic                      lift;
+  logic                      renumber;
+
+  assign view_valid[0] = message_valid;
+  assign view_kind[0] = message_kind;
+  assign view_ue[0] = message_ue;
+  assign view_gen[0] = message_gen;
+  assign view_to[0] = message_to;
+  assign view_found[0] = message_found;
+
+  for (genvar d = 1; d <= ORDER_VIEW_DELAY; d++) begin : g_view
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        view_valid[d] <= 1'b0;
+      else
+        view_valid[d] <= view_valid[d-1];
+    end
+
+    always_ff @(posedge clk) begin
+      view_kind[d] <= view_kind[d-1];
+      view_ue[d] <= view_ue[d-1];
+      view_gen[d] <= view_gen[d-1];
+      view_to[d] <= view_to[d-1];
+      view_found[d] <= view_found[d-1];
+    end
+  end
+
+  // runs named by the message
+  always_comb begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      match[i] = used[i] && !entry[i][63] && entry[i][62:57] == view_ue[ORDER_VIEW_DELAY]
+                 && gen[i] == view_gen[ORDER_VIEW_DELAY];
+  end
+
+  assign lift = view_valid[ORDER_VIEW_DELAY] && view_kind[ORDER_VIEW_DELAY] == ORDER_LIFT;
+  assign renumber = view_valid[ORDER_VIEW_DELAY] && view_kind[ORDER_VIEW_DELAY] == ORDER_RENUMBER;
+
+  assign answer_valid = view_valid[ORDER_VIEW_DELAY]
+                        && (view_kind[ORDER_VIEW_DELAY] == ORDER_ASK || view_kind[ORDER_VIEW_DELAY] == ORDER_SWEEP);
+  assign answer_sweep = view_kind[ORDER_VIEW_DELAY] == ORDER_SWEEP;
+  assign answer_ue = view_ue[ORDER_VIEW_DELAY];
+  assign answer_gen = view_gen[ORDER_VIEW_DELAY];
+  assign answer_found = view_found[ORDER_VIEW_DELAY] | (|match);
+
+  // Words of one UE from one lane, and readback words, keep their order. Each
+  // entry remembers the youngest older entry of its kind, if any.
+  always_comb begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      same_key[i] = used[i] && entry[i][63:57] == in_word[63:57] && entry_lane[i] == in_lane;
+  end
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      free_to_go[i] = used[i] & ~fenced[i] & ~behind[i];
+  end
+
+  always_comb begin
+    any_free_to_go = 1'b0;
+    go_index = '0;
+    for (int i = QUEUE_ENTRIES - 1; i >= 0; i--) begin
+      if (free_to_go[i]) begin
+        any_free_to_go = 1'b1;
+        go_index = INDEX_BITS'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    store_index = '0;
+    for (int i = QUEUE_ENTRIES - 1; i >= 0; i--) begin
+      if (!used[i])
+        store_index = INDEX_BITS'(i);
+    end
+  end
+
+  always_comb begin
+    last_index = '0;
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (same_key[i] && last[i])
+        last_index = INDEX_BITS'(i);
+    end
+  end
 
   assign load = ~res_valid | res_ready;
-  assign unload = load & (count != 5'd0);
-  assign bypass = load & (count == 5'd0) & in_valid;
+  assign unload = load & any_free_to_go;
+  assign bypass = load & ~any_free_to_go & in_valid & ~in_fenced & ~(|same_key);
   assign store = in_valid & ~bypass;
   assign count_next = count + {4'd0, store} - {4'd0, unload};
 
@@ -40,20 +164,40 @@ module tpmi_top_results_queue
   // gives the wire west a whole cycle.
   assign almost_full = count >= 5'(QUEUE_ALMOST_FULL_COUNT) || (count == 5'(QUEUE_ALMOST_FULL_COUNT - 1) && in_valid);
 
-  // pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      used <= '0;
       count <= '0;
     end else begin
-      if (store) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (unload) begin
-        read_pointer <= read_pointer + 1'b1;
+      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+        if (store && store_index == INDEX_BITS'(i))
+          used[i] <= 1'b1;
+        else if (unload && go_index == INDEX_BITS'(i))
+          used[i] <= 1'b0;
       end
       count <= count_next;
+    end
+  end
+
+  // order state of each entry
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (store && store_index == INDEX_BITS'(i)) begin
+        fenced[i] <= in_fenced;
+        gen[i] <= in_gen;
+        last[i] <= 1'b1;
+        behind[i] <= |(same_key & ~((QUEUE_ENTRIES)'(unload) << go_index));
+        ahead[i] <= last_index;
+      end else begin
+        if (lift && match[i])
+          fenced[i] <= 1'b0;
+        if (renumber && match[i])
+          gen[i] <= view_to[ORDER_VIEW_DELAY];
+        if (store && same_key[i])
+          last[i] <= 1'b0;
+        if (unload && go_index == ahead[i])
+          behind[i] <= 1'b0;
+      end
     end
   end
 
@@ -61,19 +205,22 @@ module tpmi_top_results_queue
   for (genvar i = 0; i < QUEUE_ENTRIES; i++) begin : g_entry
     tpmi_clock_gate u_gate (
       .clk      (clk),
-      .enable   (store && write_pointer == i),
+      .enable   (store && store_index == INDEX_BITS'(i)),
       .rst_n    (reset_n),
       .scan_en  (scan_en),
       .gated_clk(entry_clk[i])
     );
 
     logic [RESULT_BITS-1:0] held;
+    logic [2:0]             lane;
 
     always_ff @(posedge entry_clk[i]) begin
       held <= in_word;
+      lane <= in_lane;
     end
 
     assign entry[i] = held;
+    assign entry_lane[i] = lane;
   end
 
   bit reset_seen = 1'b0;
@@ -84,15 +231,16 @@ module tpmi_top_results_queue
   end
 
   // The stages stop when eight entries are full or about to be, and at most
-  // eight words are then on the bus.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(store && count == 5'(QUEUE_ENTRIES) && !unload));
+  // eight words are then on the bus. A readback word is never fenced.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(store && used == '1));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(in_valid && in_fenced && in_word[63]));
 
   // output register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
     end else if (load) begin
-      res_valid <= (count != 5'd0) | in_valid;
+      res_valid <= any_free_to_go | bypass;
     end
   end
 
@@ -105,7 +253,7 @@ module tpmi_top_results_queue
   );
 
   always_ff @(posedge output_clk) begin
-    res_data <= (count != 5'd0) ? entry[read_pointer] : in_word;
+    res_data <= unload ? entry[go_index] : in_word;
   end
 
 endmodule

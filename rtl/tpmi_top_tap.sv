@@ -18,13 +18,11 @@ module tpmi_top_tap
   output logic                     row_valid,
   output logic [117:0]             row_data,
   input  logic                     row_ready,
-  input  logic                     hold_last,
   output logic                     tap_drop,
   output logic [SLOTS-1:0]         slot_clear,
   output logic                     beat_taken
 );
 
-  logic                     head_valid;
   logic                     arrive;
   logic [2:0]               occupied;
   logic                     accept;
@@ -47,28 +45,25 @@ module tpmi_top_tap
 
   // occupancy
   assign arrive = bus_valid && bus_beat[BUS_LANE_HI:BUS_LANE_LO] == 3'(LANE) && !flush;
-  assign occupied = {2'd0, head_valid} + {2'd0, second_valid} + {1'b0, waiting_valid, 1'b0};
+  assign occupied = {2'd0, row_valid} + {2'd0, second_valid} + {1'b0, waiting_valid, 1'b0};
   assign accept = arrive && occupied <= 3'd2;
   assign take = row_valid & row_ready;
-
-  // The order record may hold back an occasion's last row.
-  assign row_valid = head_valid & ~(hold_last & row_data[FEED_LAST]);
   assign drop = arrive & ~accept;
   assign drop_mask = drop ? SLOTS'(8'b1 << bus_beat[BUS_SLOT_HI:BUS_SLOT_LO]) : '0;
 
   // moves
-  assign head_free = ~head_valid | take;
+  assign head_free = ~row_valid | take;
   assign head_from_second = head_free & second_valid;
   assign head_from_waiting = head_free & ~second_valid & waiting_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin
-      head_valid <= 1'b0;
+      row_valid <= 1'b0;
       second_valid <= 1'b0;
       waiting_valid <= 1'b0;
       tap_drop <= 1'b0;
     end else begin
-      head_valid <= ~head_free | head_from_second | head_from_waiting;
+      row_valid <= ~head_free | head_from_second | head_from_waiting;
       second_valid <= (second_valid & ~head_from_second) | head_from_waiting;
       waiting_valid <= (waiting_valid & ~head_from_waiting) | accept;
       tap_drop <= drop;
