@@ -36,6 +36,10 @@ set_keep_registers
 # reach every reset flop.
 set_keep_hierarchy tpmi_top_reset
 
+# Each lane's order record stays whole, so that its cells keep the lane's
+# name and the placement regions put them beside their lane.
+set_keep_hierarchy tpmi_top_result_order
+
 read_rtl -top tpmi_slice {*}$::env(SLICE_RTL)
 read_sdc -read_dir /opt/signoff $::env(SLICE_SDC)
 
