@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set tap_band [expr {round(14.0 * $units)}]
+set tap_band [expr {round(20.0 * $units)}]
 set region_top [expr {[$die yMax] - round(20.0 * $units)}]
 
 proc guide {name box members} {
