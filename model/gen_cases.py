@@ -1621,14 +1621,16 @@ def moving_occasions(case, lanes, time_ps, beats, slot=None):
     return done
 
 
-def distinct_results(case, ue):
-    """Refuse a case in which two results of ue are equal. The stall run
-    matches each result with the first equal one that it expects, so equal
-    results would hide a wrong order."""
-    words = [word for word in case.expect() if word >> 57 == ue]
-    if len(set(words)) != len(words):
-        raise ValueError("slice/%s repeats a result of UE %d"
-                         % (case.name, ue))
+def distinct_results(case, *ues):
+    """Refuse a case in which two results of one of ues are equal. Equal
+    results would hide a wrong order, and the stall run matches each result
+    with the first equal one that it expects."""
+    expected = case.expect()
+    for ue in ues:
+        words = [word for word in expected if word >> 57 == ue]
+        if len(set(words)) != len(words):
+            raise ValueError("slice/%s repeats a result of UE %d"
+                             % (case.name, ue))
     return case
 
 
@@ -1752,6 +1754,129 @@ def slice_order_full_holds_more():
     done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
     case.end(done + 1500 * NS)
     return case
+
+
+# A last row held at the tap behind results that wait for their order
+
+# Lane 0's scorer works about 800 ns on UE 0's closing beats, so the two-beat
+# results of UEs 1, 3 and 4 there wait that long, and their results on lane 3
+# after the move wait for them. UE 2's two-beat occasion then ends on lane 3
+# while three results wait beside it, and UE 5's whole occasion follows at
+# the pace. Every beat must reach lane 3.
+WAITS_OLD_LANE = 0
+WAITS_LANE = 3
+WAITS_MOVED = [1, 3, 4]
+
+
+def slice_order_waits_short():
+    """UEs 1, 3 and 4 end two-beat occasions on lane 0 behind UE 0's closing
+    beats, move to lane 3 and end one each there. UE 2's two-beat occasion
+    and UE 5's whole occasion follow on lane 3. All nine results must leave,
+    each UE's in order, and no beat or result may be dropped."""
+    case = SliceCase("order_waits_short")
+    home = {0: (WAITS_OLD_LANE, 1), 2: (WAITS_LANE, 1), 5: (WAITS_LANE, 0)}
+    home.update({ue: (WAITS_OLD_LANE, slot)
+                 for slot, ue in enumerate(WAITS_MOVED, 2)})
+    away = dict(home)
+    away.update({ue: (WAITS_LANE, slot)
+                 for slot, ue in enumerate(WAITS_MOVED, 3)})
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    paced_beats(case, 0, start + 700 * NS, CLOSING_BEATS, 10 * NS)
+    first = short_occasions(case, WAITS_MOVED,
+                            model.ingress_time(case.last_cycle[0] + 1))
+
+    # The strobe comes 105 ns after UE 4's first beat, inside the cases'
+    # 110 ns margin but outside the 100 ns guard window that the model
+    # checks, as in order_held, so that the moves act while the lane 0
+    # results have most of their wait ahead.
+    strobe = case.strobe(first + 105 * NS)
+
+    # Two-beat results of a new slot carry little more than the precoders,
+    # so a quarter turn makes each moved UE's two results differ, and a
+    # wrong order shows.
+    for ue in WAITS_MOVED:
+        case.channel(ue).turn(0.25)
+    short_occasions(case, WAITS_MOVED, strobe + 25 * NS)
+    case.occasion(2, strobe + 400 * NS, indices=TWO_BEATS)
+    done = case.occasion(5, model.ingress_time(
+        case.last_cycle[2] + model.UE_BEAT_SPACING_CYCLES))
+
+    done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return distinct_results(case, *WAITS_MOVED)
+
+
+# The same on whole occasions with res_ready low. UEs 1, 3 and 4 end one on
+# each of two lanes while the port is stalled, then one each on lane 7, so
+# that lane 7 holds three results that wait for their order when res_ready
+# rises near the end of UE 2's whole occasion there.
+STALL_WAITS_FIRST = {1: 0, 3: 1, 4: 2}
+STALL_WAITS_SECOND = {1: 4, 3: 5, 4: 6}
+STALL_WAITS_LANE = 7
+STALL_WAITS_LEAD_PS = 30 * NS
+STALL_WAITS_FOLLOW_CYCLES = 4
+# The bench lets res_ready rise this long before the last channel beat
+BENCH_STALL_END_PS = 2000 * NS
+
+
+def slice_order_waits_stall():
+    """UEs 1, 3 and 4 move twice under a stall with whole occasions, the
+    second time all to lane 7. UE 2's whole occasion and UE 5's long one
+    follow there as res_ready rises. No beat may be lost at a tap."""
+    case = SliceCase("order_waits_stall")
+    entries = {ue: (lane, 2) for ue, lane in STALL_WAITS_FIRST.items()}
+    entries.update({2: (STALL_WAITS_LANE, 1), 5: (STALL_WAITS_LANE, 0)})
+    case.write(300 * NS, model.REG_MAP_FIRST, map_registers(entries))
+    case.strobe(700 * NS)
+
+    # The stall starts 1 us after the first channel beat. The read that then
+    # fills the results queue takes the map, because the bench adds the
+    # stall's drops to every STATUS and COUNT_RESULT_DROP word.
+    first = model.ingress_time(model.ingress_cycle(1000 * NS))
+    done = case.wave(list(STALL_WAITS_FIRST), first)
+    case.read(first + 1100 * NS, model.REG_MAP_FIRST, 16)
+
+    # First move. A quarter turn before each occasion keeps a UE's results
+    # apart, as the stall run needs.
+    entries.update({ue: (lane, 3) for ue, lane in STALL_WAITS_SECOND.items()})
+    written = case.write(done + 1000 * NS, model.REG_MAP_FIRST,
+                         map_registers(entries))
+    moved = case.strobe(written + model.COMMIT_MARGIN_PS)
+    for ue in STALL_WAITS_SECOND:
+        case.channel(ue).turn(0.25)
+    done = case.wave(list(STALL_WAITS_SECOND), moved + GUARD_AFTER_PS)
+
+    # second move, all to lane 7, and UE 2 behind them
+    entries.update({ue: (STALL_WAITS_LANE, slot)
+                    for slot, ue in enumerate(STALL_WAITS_SECOND, 3)})
+    written = case.write(done + 1000 * NS, model.REG_MAP_FIRST,
+                         map_registers(entries))
+    done = case.strobe(written + model.COMMIT_MARGIN_PS) + GUARD_AFTER_PS
+    for ue in STALL_WAITS_SECOND:
+        case.channel(ue).turn(0.25)
+        done = case.occasion(ue, done)
+    case.occasion(2, done)
+
+    # The bench's stall ends 2 us before the last channel beat, and a whole
+    # occasion of UE 5 lasts 4.3 us. So UE 5 sends its beats at the pace up
+    # to 2 us after the time at which res_ready is to rise, 30 ns before
+    # UE 2's last beat, and then its last beat.
+    last = case.last_cycle[2]
+    rise = model.ingress_time(last) - STALL_WAITS_LEAD_PS
+    final = model.ingress_cycle(rise + BENCH_STALL_END_PS)
+    kept = (final - last - STALL_WAITS_FOLLOW_CYCLES) \
+        // model.UE_BEAT_SPACING_CYCLES
+    done = case.occasion(5, model.ingress_time(
+        last + STALL_WAITS_FOLLOW_CYCLES),
+        indices=list(range(kept)) + [BEATS - 1])
+
+    done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return distinct_results(case, *STALL_WAITS_FIRST)
 
 
 # A sweep of one UE's runs, and a lane whose order record holds six tags
@@ -2130,6 +2255,9 @@ SLICE_CASES += [slice_order_many_moves, slice_order_many_moves_short,
 
 # a sweep of a UE's runs, and six tags in one lane's order record
 SLICE_CASES += [slice_order_sweep]
+
+# a last row held at the tap behind results that wait for their order
+SLICE_CASES += [slice_order_waits_short, slice_order_waits_stall]
 
 
 def lane_cycles(records):
