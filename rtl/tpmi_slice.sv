@@ -79,6 +79,7 @@ module tpmi_slice
   logic [ORDER_GEN_BITS-1:0] chain_gen [LANES+1];
   logic [2:0]                chain_lane [LANES+1];
   logic                   almost_full;
+  logic                   fenced_full;
   logic [LANES-1:0]       urgent;
   logic                   urgent_seen;
 
@@ -385,6 +386,7 @@ module tpmi_slice
       .reset_n     (core_reset_n),
       .scan_en     (scan_en),
       .almost_full (almost_full),
+      .fenced_full (fenced_full),
       .in_valid    (chain_valid[l]),
       .in_word     (chain_word[l]),
       .in_fenced   (chain_fenced[l]),
@@ -453,6 +455,7 @@ module tpmi_slice
     .res_data     (res_data),
     .res_ready    (res_ready),
     .almost_full  (almost_full),
+    .fenced_full  (fenced_full),
     .message_valid(message_valid[LANES/2]),
     .message_kind (message_kind[LANES/2]),
     .message_ue   (message_ue[LANES/2]),

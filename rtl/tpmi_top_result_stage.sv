@@ -2,7 +2,8 @@
 // The stage passes the word from the west, or puts the lane's word on the bus
 // in an empty slot. The word carries its run and fence, so that a fenced word
 // waits for its order in the results queue and the lane's register is free for
-// its next result. After a taken pulse the lane still shows the old result for
+// its next result. While the queue holds as many fenced words as it takes, a
+// fenced word stays in the register. After a taken pulse the lane still shows the old result for
 // two cycles, so the stage takes nothing until that has passed. A word that
 // waits 16 cycles for a slot raises the urgent bit that holds off readback.
 module tpmi_top_result_stage
@@ -14,6 +15,7 @@ module tpmi_top_result_stage
   input  logic                      reset_n,
   input  logic                      scan_en,
   input  logic                      almost_full,
+  input  logic                      fenced_full,
   input  logic                      in_valid,
   input  logic [RESULT_BITS-1:0]    in_word,
   input  logic                      in_fenced,
@@ -41,6 +43,7 @@ module tpmi_top_result_stage
 );
 
   logic       stop;
+  logic       stop_fenced;
   logic       blocked;
   logic [1:0] holdoff;
   logic [4:0] wait_cycles;
@@ -51,7 +54,7 @@ module tpmi_top_result_stage
 
   assign blocked = holdoff != 2'd0;
   assign open_slot = ~in_valid & ~stop;
-  assign offered = result_valid & word_known & ~blocked;
+  assign offered = result_valid & word_known & ~blocked & ~(word_fenced & stop_fenced);
   assign send = open_slot & offered;
 
   assign left_valid = send;
@@ -60,6 +63,7 @@ module tpmi_top_result_stage
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stop <= 1'b0;
+      stop_fenced <= 1'b0;
       out_valid <= 1'b0;
       result_taken <= 1'b0;
       holdoff <= '0;
@@ -69,6 +73,7 @@ module tpmi_top_result_stage
       busy_seen <= 1'b0;
     end else begin
       stop <= almost_full;
+      stop_fenced <= fenced_full;
       out_valid <= in_valid | send;
       result_taken <= send;
       drop_seen <= result_drop;

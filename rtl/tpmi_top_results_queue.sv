@@ -1,5 +1,5 @@
 // Results queue at the east end of the result bus.
-// Words from the bus wait in sixteen clock-gated entries, and the output
+// Words from the bus wait in 24 clock-gated entries, and the output
 // register loads a word that may leave, or a bus word straight away when none
 // may. A fenced word waits here until the order messages lift its run, and a
 // word waits behind every older word of its UE from the same lane, and a
@@ -7,7 +7,10 @@
 // ORDER_VIEW_DELAY cycles late, so that a word that left its lane before a
 // message passed the lane's record is always here by then, and the queue turns
 // the questions round with its own answer. With eight or fewer entries free
-// the bus is told to stop.
+// the bus is told to stop, and with seven fenced words here the stages hold
+// back their fenced words. Up to eight more can be on their way, so fenced
+// words never fill the sixteen entries that stop the bus, and the older
+// words that they wait for can always come in.
 module tpmi_top_results_queue
   import tpmi_pkg::*;
 (
@@ -23,6 +26,7 @@ module tpmi_top_results_queue
   output logic [RESULT_BITS-1:0]    res_data,
   input  logic                      res_ready,
   output logic                      almost_full,
+  output logic                      fenced_full,
   input  logic                      message_valid,
   input  logic [1:0]                message_kind,
   input  logic [5:0]                message_ue,
@@ -49,6 +53,7 @@ module tpmi_top_results_queue
   logic [INDEX_BITS-1:0]     ahead [QUEUE_ENTRIES];
   logic [4:0]                count;
   logic [4:0]                count_next;
+  logic [4:0]                fenced_count;
 
   logic [QUEUE_ENTRIES-1:0]  same_key;
   logic [QUEUE_ENTRIES-1:0]  free_to_go;
@@ -164,6 +169,14 @@ module tpmi_top_results_queue
   // gives the wire west a whole cycle.
   assign almost_full = count >= 5'(QUEUE_ALMOST_FULL_COUNT) || (count == 5'(QUEUE_ALMOST_FULL_COUNT - 1) && in_valid);
 
+  always_comb begin
+    fenced_count = 5'(in_valid & in_fenced);
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      fenced_count = fenced_count + 5'(used[i] & fenced[i]);
+  end
+
+  assign fenced_full = fenced_count >= 5'(QUEUE_FENCED_STOP_COUNT);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used <= '0;
@@ -230,10 +243,12 @@ module tpmi_top_results_queue
       reset_seen <= 1'b1;
   end
 
-  // The stages stop when eight entries are full or about to be, and at most
-  // eight words are then on the bus. A readback word is never fenced.
+  // The stages stop when eight entries are free or about to be, and at most
+  // eight words are then on the bus. Fenced words alone never stop the bus. A
+  // readback word is never fenced.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(store && used == '1));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(in_valid && in_fenced && in_word[63]));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) fenced_count < 5'(QUEUE_ALMOST_FULL_COUNT));
 
   // output register
   always_ff @(posedge clk) begin
