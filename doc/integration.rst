@@ -339,16 +339,17 @@ working build (``runs/change-1.7.rst`` sets 1.6's beside them). What the
 chip sees differently:
 
 - Function. One UE's results keep their order however often it moves while
-  a result waits, and a lane no longer drops a result for the order while
-  ``res_ready`` is high: a lane's tap holds back an occasion's last row
-  instead while three results beside the lane wait for older ones, and a
-  beat that then finds the tap full is dropped (interface, "Results" and
-  "Lost beats"). A result of a UE that has moved can wait up to about
-  150 ns while the runs module renumbers a UE that has moved sixteen times
-  or more with a result waiting.
+  a result waits. A result that waits for its order waits in the results
+  queue instead of beside its lane, so a lane no longer drops a result for
+  the order while ``res_ready`` is high, and no tap holds a beat for it: at
+  least seven results can wait while the result bus runs (interface,
+  "Results"). The results queue has 24 entries (16 in 1.6). A result of a UE that has moved can wait up to about 150 ns
+  while the runs module renumbers a UE that has moved sixteen times or more
+  with a result waiting.
 - Placement. The band above each lane that holds its tap, result stage and
-  order record is 14 um tall (12 in 1.6). Nothing else of the floorplan
-  moved.
+  order record is 20 um tall (12 in 1.6), and each lane's order record is
+  kept whole in synthesis, so that its cells stand in that band. Nothing
+  else of the floorplan moved.
 - Scan. Each of the top's ``clk_core`` chains has 2,898 flops (one 2,894),
   so a load takes 2,898 shift cycles (2,773 in 1.6). The lane chains are
   unchanged in length.

@@ -411,9 +411,8 @@ Lost beats
 Each lane's tap holds two beats on their way into the lane. At the upstream
 pace, and with full-band occasions, the lane empties its tap faster than
 beats arrive, so no beat is lost there. When a UE sends faster than the
-pace, or short occasions follow each other, or the tap holds back a last row
-for the order of results ("Results"), a beat can reach its tap while the tap
-holds more than two rows. That beat is dropped whole, counts once
+pace, or short occasions follow each other, a beat can reach its tap while
+the tap holds more than two rows. That beat is dropped whole, counts once
 in COUNT_TAP_DROP and sets STATUS bit 5. Which beats of a burst are dropped
 depends on timing, and the outcome is as follows.
 
@@ -523,20 +522,15 @@ lane had to drop it. A lane drops a result only when its previous result
 has not yet left the lane. With whole occasions this needs ``res_ready``
 low. Results of one UE leave in the order of its occasions, also when a
 map change sends it to another lane, however often it moves: a result waits
-until every earlier result of its UE has left or been dropped. It waits
-beside its lane, which meanwhile takes on its next result, and results of
-other UEs pass it. There is room for two waiting results beside each lane,
-and a third waits in the lane's register. While it does, the lane's tap
-holds back the last row of the lane's next occasion until a waiting result
-has left, so that the lane never has to drop a result for the order. The
-tap holds nothing back while the results queue has eight or fewer free
-entries, which needs ``res_ready`` low, and the lane then drops as above.
-Holding back a last row takes short occasions, or whole occasions right
-after ``res_ready`` was low, and a beat that meanwhile finds the tap full is
-dropped ("Lost beats"). A result of a UE that has moved waits up to about
-80 ns even when its old lane owes nothing, and up to about 150 ns while a
-UE that has moved sixteen times or more with a result waiting has its order
-runs renumbered. Results of different UEs, and
+until every earlier result of its UE has left or been dropped. It waits in
+the results queue, so its lane takes on its next result at once, and
+results of other UEs pass it. At least seven results can wait there at
+once. Beyond that a waiting result stays in its lane's register until room
+is made, and only then, or with ``res_ready`` low, can a lane drop a result
+as above. A result of a UE that has moved waits up to about 80 ns
+even when its old lane owes nothing, and up to about 150 ns while a UE that
+has moved sixteen times or more with a result waiting has its order runs
+renumbered. Results of different UEs, and
 results against readback words, have no fixed order. The words of one read
 leave in address order.
 

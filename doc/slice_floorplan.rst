@@ -98,12 +98,13 @@ south edge up to the strip, and the west margin carries the ingress clock and
 reset.
 
 The placer gets regions that follow the data flow (``flow/slice/regions.tcl``).
-Each lane's tap, its result stage and every top cell wired straight to that
-lane's ports stand in a 14 um band just above the lane, so that each path
-across the lane edge is a flop, a short wire and a flop. The band was 12 um
-until release 1.6. Release 1.7's order records hold about 440 more cells a
-lane, and with 12 um the router left about 600 shorts between the bands of
-lanes 0 and 1, where the ingress wires also come down. The elastic buffer
+Each lane's tap, its result stage with its order record, and every top cell
+wired straight to that lane's ports stand in a 20 um band just above the
+lane, so that each path across the lane edge is a flop, a short wire and a
+flop. Synthesis keeps each order record as a module of its own, because the
+regions find a lane's cells by their names, and a flattened record's gates
+would otherwise be placed anywhere in the strip, some of them in the band
+that the ceded revision gives up. The elastic buffer
 and the parser sit over the first two lanes at the west end, next to the
 ingress pins, and the results queue over the last lane, next to the results
 pins. The regions are inclusive, so other cells and later buffers may share

@@ -120,7 +120,7 @@ commit's clear masks at the lane's ``cfg_clear``. It is therefore too late
 for every first row that came before the drop and in time for every one
 after it.
 
-Lane results go east on the result bus to a 16-entry results queue at the
+Lane results go east on the result bus to a 24-entry results queue at the
 east end, which drives ``res_*``. Readback words enter the bus at its west
 end from a 32-word readback FIFO. A lane's word waits for an empty slot on
 the bus. A word that has waited 16 cycles raises an urgent bit, and while
@@ -148,41 +148,59 @@ Occasions that end at the row port wait in order, and the lane's next word or
 of the word in the lane's register and checks its UE. No ``result_drop``
 pulse is read, so an abandon whose pulse comes late or not at all cannot be
 taken for another occasion's. Tags count what a lane can hold: two first
-beats in the tap, one open occasion, its register, two hold entries and
-the occasions ended in the lane but not yet pushed, which leaves ten for
-those in the row FIFO, the tracker and the scorer. An assertion in the
+beats in the tap, one open occasion, its register and the occasions ended
+in the lane but not yet pushed, which leaves twelve for those in the row
+FIFO, the tracker and the scorer. An assertion in the
 record fires if a first beat finds no free tag.
 
 The runs module asks the records, one UE a cycle, whether that UE's oldest
 run still has a tag. The question travels east beside the beat bus, with one
 register for every two lanes, so it reaches each record after every beat
-routed before it, and the answer comes back west, nine cycles in all. When
-no record has one, the next run becomes the oldest, and the next message
-on the same path tells the records, which lift the fence of that run's
-tags. A word that settles its tag by leaving still has to pass the stages
-east of its own, at most seven cycles. The next run's word cannot follow it
-sooner than eleven cycles later (the rest of the question's way, the
-answer, the news and the fence), so it never overtakes. A fenced word moves
-from the lane's register into one of two hold entries beside the lane, which
-frees the register for the lane's next result, and leaves when its fence
-lifts. A word whose UE has a word held queues behind it, and words of other
-UEs pass. A word that is held raises no urgent bit. The record needs a
-cycle to know a new word's tag, so a word reaches the bus a cycle later
-than the lane's register alone would allow.
+routed before it. When no record and no word in the results queue has one,
+the next run becomes the oldest, and the next message on the same path tells
+the records and the queue, which lift the fence of that run's tags and
+words.
 
-How many fenced words can end on one lane while their UEs' older results
-wait depends on the moved UEs and on the old lanes' backlog, so the hold
-entries alone cannot take them all. The record counts the words that have
-crossed the row port as ended occasions and wait for the order, fenced or
-parked, whether still due, in the register or held. While there are more
-than two, the register holds one that cannot move, and the lane's next
-result would be dropped, so the record holds back the next last row at the
-tap until a waiting word has left. Two last rows are at least four rows
-apart, and the hold follows a crossing two cycles later. The hold is off while the
-results queue's almost-full flag is up, because the waiting words may then
-wait as long as ``res_ready`` stays low, and the lane drops as the interface
-allows. A held last row keeps the beats behind it in the tap, which drops
-any beat that then finds it full, as for any other wait of the lane.
+Every word leaves its lane in the first free slot of the result bus,
+fenced or not, with its run, its fence and its lane beside it, so the lane's
+register is free for the next result as soon as the bus has room. The word
+carries its run and fence as the record holds them after that cycle's
+message. The results queue keeps a fenced word until its run is lifted. It
+also keeps the words of one UE from one lane in the order in which they
+arrived, because a word that its lane saw lifted can arrive before the
+queue sees the lift of an older word of the same run, and it keeps the
+readback words in their order. Any other word may leave first. Words of a
+UE from two lanes are of two runs, and the newer run is lifted only after
+the older one has no word left in the queue, so they never overtake.
+
+The queue sees the messages four cycles after they leave the east end of
+the path. A word that leaves lane ``l`` in cycle ``t``, after a message
+passed the lane's record, reaches the queue in cycle ``t + 8 - l``, and
+that message reaches the queue's view in cycle ``t + 9 - floor(l / 2)`` or
+later, so the queue always has the word before the message. A question
+that no longer finds the word's tag therefore finds the word itself, a lift
+or a renumber is never missed, and a message that the word has already
+seen changes nothing when it comes again. The queue turns the question
+round with its own answer, and the answer reaches the runs module 13
+cycles after the question left it. The record needs a cycle to know a new
+word's tag, so a word reaches the bus a cycle later than the lane's
+register alone would allow.
+
+The queue stops the bus while eight or fewer of its 24 entries are free,
+because up to eight words can still be on their way. Fenced words must
+never fill the queue up to that point on their own, or the older words that
+they wait for could not come in. So while seven fenced words are in the
+queue, counting the one arriving, each stage keeps a fenced word in its
+lane's register, and since at most eight more are on their way, fenced
+words hold at most 15 entries. At least seven results can therefore wait
+for their order with ``res_ready`` high, and a lane drops a result only
+when its register holds a word that could not leave, as the interface
+allows. How many wait depends on the moved UEs and on the old lanes'
+backlog. A lane whose old results follow a closing-only occasion can end a
+short occasion every few hundred nanoseconds while they wait, but with
+whole occasions at the pace a lane ends a result only every 3.9 us and a
+result waits less than 1.2 us after its old lane's last row, so at most
+one waits for each lane.
 
 A run whose occasions were all dropped or abandoned keeps its number until
 the oldest run passes it, and with ``res_ready`` low the oldest run may wait
@@ -195,9 +213,10 @@ records. The lowest one placed becomes the oldest and is lifted, which frees
 every number below it. The answers come back in the order of the
 questions, and every number between the one answered and the next target is
 empty by then, so a renumber never merges two live runs. A sweep of ``n``
-runs takes about ``n + 12`` cycles of the message path, in which the scan
+runs takes about ``n + 16`` cycles of the message path, in which the scan
 waits. A UE keeps a live run only for a result that the slice still holds
-(at most three a lane in the register and the hold entries) or an occasion
+(one in each lane's register, and in the results queue its oldest run's
+and at most 15 fenced words) or an occasion
 in a lane's pipeline, which leaves the lane within about 2 us, and a move
 needs 120 ns between its first beats (the guard window). A UE therefore has
 at most about 41 live runs, and a sweep leaves at least 22 numbers free. An
