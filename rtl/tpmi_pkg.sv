@@ -82,14 +82,13 @@ package tpmi_pkg;
   localparam int READ_REQUESTS = 16;
   localparam int QUEUE_ENTRIES = 24;
   localparam int QUEUE_ALMOST_FULL_COUNT = 16;
-  localparam int QUEUE_FENCED_STOP_COUNT = 7;
+  localparam int QUEUE_FENCED_STOP_COUNT = 6;
   localparam int URGENT_WAIT_CYCLES = 16;
   localparam int RESULT_TAKEN_HOLDOFF = 3;
   localparam int ORDER_TAGS = 16;
   localparam int ORDER_TAG_BITS = 4;
   localparam int ORDER_GEN_BITS = 6;
   localparam int ORDER_SWEEP_SPAN = 16;
-  localparam int ORDER_VIEW_DELAY = 4;
 
   // order messages
   localparam logic [1:0] ORDER_ASK = 2'd0;

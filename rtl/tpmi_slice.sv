@@ -89,17 +89,17 @@ module tpmi_slice
   logic                      alloc_move;
   logic [ORDER_GEN_BITS-1:0] alloc_gen;
   logic                      alloc_fenced;
-  logic                      message_valid [LANES/2+1];
-  logic [1:0]                message_kind [LANES/2+1];
-  logic [5:0]                message_ue [LANES/2+1];
-  logic [ORDER_GEN_BITS-1:0] message_gen [LANES/2+1];
-  logic [ORDER_GEN_BITS-1:0] message_to [LANES/2+1];
-  logic                      message_found [LANES/2+1];
-  logic                      answer_valid [1:LANES/2+1];
-  logic                      answer_sweep [1:LANES/2+1];
-  logic [5:0]                answer_ue [1:LANES/2+1];
-  logic [ORDER_GEN_BITS-1:0] answer_gen [1:LANES/2+1];
-  logic                      answer_found [1:LANES/2+1];
+  logic                      message_valid [LANES+1];
+  logic [1:0]                message_kind [LANES+1];
+  logic [5:0]                message_ue [LANES+1];
+  logic [ORDER_GEN_BITS-1:0] message_gen [LANES+1];
+  logic [ORDER_GEN_BITS-1:0] message_to [LANES+1];
+  logic                      message_found [LANES+1];
+  logic                      answer_valid [LANES+1];
+  logic                      answer_sweep [LANES+1];
+  logic [5:0]                answer_ue [LANES+1];
+  logic [ORDER_GEN_BITS-1:0] answer_gen [LANES+1];
+  logic                      answer_found [LANES+1];
   logic [LANES-1:0]          found;
   logic [LANES-1:0]          beat_taken;
   logic [LANES-1:0]          word_known;
@@ -266,44 +266,46 @@ module tpmi_slice
     .message_ue   (message_ue[0]),
     .message_gen  (message_gen[0]),
     .message_to   (message_to[0]),
-    .answer_valid(answer_valid[1]),
-    .answer_sweep(answer_sweep[1]),
-    .answer_ue   (answer_ue[1]),
-    .answer_gen  (answer_gen[1]),
-    .answer_found(answer_found[1])
+    .answer_valid(answer_valid[0]),
+    .answer_sweep(answer_sweep[0]),
+    .answer_ue   (answer_ue[0]),
+    .answer_gen  (answer_gen[0]),
+    .answer_found(answer_found[0])
   );
 
-  // Messages travel east beside the beat bus, one register for every two
-  // lanes, and questions come back west as answers.
+  // Messages travel east with one register a lane, as the result bus does,
+  // so that a message reaches the results queue eight cycles after it left
+  // the runs module, and lane l's record l cycles after. Questions come back
+  // west as answers, with one register for every two lanes.
   assign message_found[0] = 1'b0;
 
-  for (genvar s = 1; s <= LANES/2; s++) begin : g_order_stage
-    tpmi_top_order_stage u_order_stage (
+  for (genvar l = 0; l < LANES; l++) begin : g_order_stage
+    tpmi_top_order_stage #(.ANSWER_REGISTER(l % 2 == 1)) u_order_stage (
       .clk             (clk_core),
       .reset_n         (core_reset_n),
-      .in_valid        (message_valid[s-1]),
-      .in_kind         (message_kind[s-1]),
-      .in_ue           (message_ue[s-1]),
-      .in_gen          (message_gen[s-1]),
-      .in_to           (message_to[s-1]),
-      .in_found        (message_found[s-1]),
-      .found_here      (found[2*s-1 -: 2]),
-      .out_valid       (message_valid[s]),
-      .out_kind        (message_kind[s]),
-      .out_ue          (message_ue[s]),
-      .out_gen         (message_gen[s]),
-      .out_to          (message_to[s]),
-      .out_found       (message_found[s]),
-      .in_answer_valid (answer_valid[s+1]),
-      .in_answer_sweep (answer_sweep[s+1]),
-      .in_answer_ue    (answer_ue[s+1]),
-      .in_answer_gen   (answer_gen[s+1]),
-      .in_answer_found (answer_found[s+1]),
-      .out_answer_valid(answer_valid[s]),
-      .out_answer_sweep(answer_sweep[s]),
-      .out_answer_ue   (answer_ue[s]),
-      .out_answer_gen  (answer_gen[s]),
-      .out_answer_found(answer_found[s])
+      .in_valid        (message_valid[l]),
+      .in_kind         (message_kind[l]),
+      .in_ue           (message_ue[l]),
+      .in_gen          (message_gen[l]),
+      .in_to           (message_to[l]),
+      .in_found        (message_found[l]),
+      .found_here      (found[l]),
+      .out_valid       (message_valid[l+1]),
+      .out_kind        (message_kind[l+1]),
+      .out_ue          (message_ue[l+1]),
+      .out_gen         (message_gen[l+1]),
+      .out_to          (message_to[l+1]),
+      .out_found       (message_found[l+1]),
+      .in_answer_valid (answer_valid[l+1]),
+      .in_answer_sweep (answer_sweep[l+1]),
+      .in_answer_ue    (answer_ue[l+1]),
+      .in_answer_gen   (answer_gen[l+1]),
+      .in_answer_found (answer_found[l+1]),
+      .out_answer_valid(answer_valid[l]),
+      .out_answer_sweep(answer_sweep[l]),
+      .out_answer_ue   (answer_ue[l]),
+      .out_answer_gen  (answer_gen[l]),
+      .out_answer_found(answer_found[l])
     );
   end
 
@@ -433,11 +435,11 @@ module tpmi_slice
       .word_tag    (word_tag[l]),
       .word_fenced (word_fenced[l]),
       .word_gen    (word_gen[l]),
-      .message_valid(message_valid[l/2]),
-      .message_kind (message_kind[l/2]),
-      .message_ue   (message_ue[l/2]),
-      .message_gen  (message_gen[l/2]),
-      .message_to   (message_to[l/2]),
+      .message_valid(message_valid[l]),
+      .message_kind (message_kind[l]),
+      .message_ue   (message_ue[l]),
+      .message_gen  (message_gen[l]),
+      .message_to   (message_to[l]),
       .found        (found[l])
     );
   end
@@ -456,17 +458,17 @@ module tpmi_slice
     .res_ready    (res_ready),
     .almost_full  (almost_full),
     .fenced_full  (fenced_full),
-    .message_valid(message_valid[LANES/2]),
-    .message_kind (message_kind[LANES/2]),
-    .message_ue   (message_ue[LANES/2]),
-    .message_gen  (message_gen[LANES/2]),
-    .message_to   (message_to[LANES/2]),
-    .message_found(message_found[LANES/2]),
-    .answer_valid (answer_valid[LANES/2+1]),
-    .answer_sweep (answer_sweep[LANES/2+1]),
-    .answer_ue    (answer_ue[LANES/2+1]),
-    .answer_gen   (answer_gen[LANES/2+1]),
-    .answer_found (answer_found[LANES/2+1])
+    .message_valid(message_valid[LANES]),
+    .message_kind (message_kind[LANES]),
+    .message_ue   (message_ue[LANES]),
+    .message_gen  (message_gen[LANES]),
+    .message_to   (message_to[LANES]),
+    .message_found(message_found[LANES]),
+    .answer_valid (answer_valid[LANES]),
+    .answer_sweep (answer_sweep[LANES]),
+    .answer_ue    (answer_ue[LANES]),
+    .answer_gen   (answer_gen[LANES]),
+    .answer_found (answer_found[LANES])
   );
 
   // lanes

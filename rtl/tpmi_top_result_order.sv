@@ -6,7 +6,8 @@
 // is known by its tag. The runs module asks whether a run still has a tag here,
 // tells us when a run becomes its UE's oldest, which lifts the fence, and
 // renumbers runs to free numbers. The lane's word leaves with its run and fence
-// as they stand after this cycle's message.
+// as they stand before this cycle's message, which the results queue then sees
+// in the cycle in which the word arrives there.
 module tpmi_top_result_order
   import tpmi_pkg::*;
 (
@@ -162,8 +163,8 @@ module tpmi_top_result_order
   end
 
   // the word's run and fence
-  assign word_fenced = fenced[word_tag] & ~lifted[word_tag];
-  assign word_gen = (message_valid && message_kind == ORDER_RENUMBER && match[word_tag]) ? message_to : tag_gen[word_tag];
+  assign word_fenced = fenced[word_tag];
+  assign word_gen = tag_gen[word_tag];
 
   // tap, row port and due queue
   assign tap_count_next = tap_count + 2'(intake) - 2'(cross_first);

@@ -2,8 +2,8 @@
 // The stage passes the word from the west, or puts the lane's word on the bus
 // in an empty slot. The word carries its run and fence, so that a fenced word
 // waits for its order in the results queue and the lane's register is free for
-// its next result. While the queue holds as many fenced words as it takes, a
-// fenced word stays in the register. After a taken pulse the lane still shows the old result for
+// its next result. While the queue holds its share of fenced words, a fenced
+// word stays in the register. After a taken pulse the lane still shows the old result for
 // two cycles, so the stage takes nothing until that has passed. A word that
 // waits 16 cycles for a slot raises the urgent bit that holds off readback.
 module tpmi_top_result_stage

@@ -3,14 +3,15 @@
 // register loads a word that may leave, or a bus word straight away when none
 // may. A fenced word waits here until the order messages lift its run, and a
 // word waits behind every older word of its UE from the same lane, and a
-// readback word behind older readback words. The messages arrive
-// ORDER_VIEW_DELAY cycles late, so that a word that left its lane before a
-// message passed the lane's record is always here by then, and the queue turns
-// the questions round with its own answer. With eight or fewer entries free
-// the bus is told to stop, and with seven fenced words here the stages hold
-// back their fenced words. Up to eight more can be on their way, so fenced
-// words never fill the sixteen entries that stop the bus, and the older
-// words that they wait for can always come in.
+// readback word behind older readback words. The messages and the words
+// take a cycle a lane, so a word that left lane l in the cycle before a message
+// passed its record arrives here in the cycle before the message, and a message
+// that the record had seen arrives no later than the word. The queue turns the
+// questions round with its own answer. With eight or fewer entries free the
+// bus is told to stop, and with six fenced words here the stages hold back
+// their fenced words. Up to nine more can be on their way, so fenced words
+// never fill the sixteen entries that stop the bus, and the older words that
+// they wait for can always come in.
 module tpmi_top_results_queue
   import tpmi_pkg::*;
 (
@@ -54,6 +55,7 @@ module tpmi_top_results_queue
   logic [4:0]                count;
   logic [4:0]                count_next;
   logic [4:0]                fenced_count;
+  logic                      fenced_seen;
 
   logic [QUEUE_ENTRIES-1:0]  same_key;
   logic [QUEUE_ENTRIES-1:0]  free_to_go;
@@ -68,56 +70,27 @@ module tpmi_top_results_queue
   logic                      store;
   logic                      output_clk;
 
-  // delayed view of the order messages
-  logic                      view_valid [ORDER_VIEW_DELAY+1];
-  logic [1:0]                view_kind [ORDER_VIEW_DELAY+1];
-  logic [5:0]                view_ue [ORDER_VIEW_DELAY+1];
-  logic [ORDER_GEN_BITS-1:0] view_gen [ORDER_VIEW_DELAY+1];
-  logic [ORDER_GEN_BITS-1:0] view_to [ORDER_VIEW_DELAY+1];
-  logic                      view_found [ORDER_VIEW_DELAY+1];
   logic                      lift;
   logic                      renumber;
-
-  assign view_valid[0] = message_valid;
-  assign view_kind[0] = message_kind;
-  assign view_ue[0] = message_ue;
-  assign view_gen[0] = message_gen;
-  assign view_to[0] = message_to;
-  assign view_found[0] = message_found;
-
-  for (genvar d = 1; d <= ORDER_VIEW_DELAY; d++) begin : g_view
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        view_valid[d] <= 1'b0;
-      else
-        view_valid[d] <= view_valid[d-1];
-    end
-
-    always_ff @(posedge clk) begin
-      view_kind[d] <= view_kind[d-1];
-      view_ue[d] <= view_ue[d-1];
-      view_gen[d] <= view_gen[d-1];
-      view_to[d] <= view_to[d-1];
-      view_found[d] <= view_found[d-1];
-    end
-  end
+  logic                      in_match;
 
   // runs named by the message
   always_comb begin
     for (int i = 0; i < QUEUE_ENTRIES; i++)
-      match[i] = used[i] && !entry[i][63] && entry[i][62:57] == view_ue[ORDER_VIEW_DELAY]
-                 && gen[i] == view_gen[ORDER_VIEW_DELAY];
+      match[i] = used[i] && !entry[i][63] && entry[i][62:57] == message_ue
+                 && gen[i] == message_gen;
   end
 
-  assign lift = view_valid[ORDER_VIEW_DELAY] && view_kind[ORDER_VIEW_DELAY] == ORDER_LIFT;
-  assign renumber = view_valid[ORDER_VIEW_DELAY] && view_kind[ORDER_VIEW_DELAY] == ORDER_RENUMBER;
+  assign in_match = !in_word[63] && in_word[62:57] == message_ue && in_gen == message_gen;
+  assign lift = message_valid && message_kind == ORDER_LIFT;
+  assign renumber = message_valid && message_kind == ORDER_RENUMBER;
 
-  assign answer_valid = view_valid[ORDER_VIEW_DELAY]
-                        && (view_kind[ORDER_VIEW_DELAY] == ORDER_ASK || view_kind[ORDER_VIEW_DELAY] == ORDER_SWEEP);
-  assign answer_sweep = view_kind[ORDER_VIEW_DELAY] == ORDER_SWEEP;
-  assign answer_ue = view_ue[ORDER_VIEW_DELAY];
-  assign answer_gen = view_gen[ORDER_VIEW_DELAY];
-  assign answer_found = view_found[ORDER_VIEW_DELAY] | (|match);
+  assign answer_valid = message_valid
+                        && (message_kind == ORDER_ASK || message_kind == ORDER_SWEEP);
+  assign answer_sweep = message_kind == ORDER_SWEEP;
+  assign answer_ue = message_ue;
+  assign answer_gen = message_gen;
+  assign answer_found = message_found | (|match);
 
   // Words of one UE from one lane, and readback words, keep their order. Each
   // entry remembers the youngest older entry of its kind, if any.
@@ -175,7 +148,15 @@ module tpmi_top_results_queue
       fenced_count = fenced_count + 5'(used[i] & fenced[i]);
   end
 
-  assign fenced_full = fenced_count >= 5'(QUEUE_FENCED_STOP_COUNT);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fenced_full <= 1'b0;
+      fenced_seen <= 1'b0;
+    end else begin
+      fenced_full <= fenced_count >= 5'(QUEUE_FENCED_STOP_COUNT);
+      fenced_seen <= fenced_count >= 5'(QUEUE_ALMOST_FULL_COUNT);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -196,8 +177,8 @@ module tpmi_top_results_queue
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_ENTRIES; i++) begin
       if (store && store_index == INDEX_BITS'(i)) begin
-        fenced[i] <= in_fenced;
-        gen[i] <= in_gen;
+        fenced[i] <= in_fenced & ~(lift & in_match);
+        gen[i] <= (renumber && in_match) ? message_to : in_gen;
         last[i] <= 1'b1;
         behind[i] <= |(same_key & ~((QUEUE_ENTRIES)'(unload) << go_index));
         ahead[i] <= last_index;
@@ -205,7 +186,7 @@ module tpmi_top_results_queue
         if (lift && match[i])
           fenced[i] <= 1'b0;
         if (renumber && match[i])
-          gen[i] <= view_to[ORDER_VIEW_DELAY];
+          gen[i] <= message_to;
         if (store && same_key[i])
           last[i] <= 1'b0;
         if (unload && go_index == ahead[i])
@@ -248,7 +229,7 @@ module tpmi_top_results_queue
   // readback word is never fenced.
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(store && used == '1));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(in_valid && in_fenced && in_word[63]));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) fenced_count < 5'(QUEUE_ALMOST_FULL_COUNT));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !fenced_seen);
 
   // output register
   always_ff @(posedge clk) begin
