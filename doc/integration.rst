@@ -342,7 +342,7 @@ chip sees differently:
   a result waits. A result that waits for its order waits in the results
   queue instead of beside its lane, so a lane no longer drops a result for
   the order while ``res_ready`` is high, and no tap holds a beat for it: at
-  least seven results can wait while the result bus runs (interface,
+  least six results can wait while the result bus runs (interface,
   "Results"). The results queue has 24 entries (16 in 1.6). A result of a UE that has moved can wait up to about 150 ns
   while the runs module renumbers a UE that has moved sixteen times or more
   with a result waiting.

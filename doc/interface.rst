@@ -524,7 +524,7 @@ low. Results of one UE leave in the order of its occasions, also when a
 map change sends it to another lane, however often it moves: a result waits
 until every earlier result of its UE has left or been dropped. It waits in
 the results queue, so its lane takes on its next result at once, and
-results of other UEs pass it. At least seven results can wait there at
+results of other UEs pass it. At least six results can wait there at
 once. Beyond that a waiting result stays in its lane's register until room
 is made, and only then, or with ``res_ready`` low, can a lane drop a result
 as above. A result of a UE that has moved waits up to about 80 ns

@@ -155,52 +155,51 @@ record fires if a first beat finds no free tag.
 
 The runs module asks the records, one UE a cycle, whether that UE's oldest
 run still has a tag. The question travels east beside the beat bus, with one
-register for every two lanes, so it reaches each record after every beat
-routed before it. When no record and no word in the results queue has one,
-the next run becomes the oldest, and the next message on the same path tells
-the records and the queue, which lift the fence of that run's tags and
-words.
+register a lane, so it reaches each record after every beat routed before
+it, and lane ``l``'s record ``l`` cycles after it left. When no record and
+no word in the results queue has one, the next run becomes the oldest, and
+the next message on the same path tells the records and the queue, which
+lift the fence of that run's tags and words.
 
 Every word leaves its lane in the first free slot of the result bus,
 fenced or not, with its run, its fence and its lane beside it, so the lane's
-register is free for the next result as soon as the bus has room. The word
-carries its run and fence as the record holds them after that cycle's
-message. The results queue keeps a fenced word until its run is lifted. It
-also keeps the words of one UE from one lane in the order in which they
-arrived, because a word that its lane saw lifted can arrive before the
-queue sees the lift of an older word of the same run, and it keeps the
-readback words in their order. Any other word may leave first. Words of a
-UE from two lanes are of two runs, and the newer run is lifted only after
-the older one has no word left in the queue, so they never overtake.
+register is free for the next result as soon as the bus has room. The
+results queue keeps a fenced word until its run is lifted. It also keeps the
+words of one UE from one lane in the order in which they arrived, and the
+readback words in theirs. Any other word may leave first. Words of a UE from
+two lanes are of two runs, and the newer run is lifted only after the older
+one has no word left in the queue, so they never overtake.
 
-The queue sees the messages four cycles after they leave the east end of
-the path. A word that leaves lane ``l`` in cycle ``t``, after a message
-passed the lane's record, reaches the queue in cycle ``t + 8 - l``, and
-that message reaches the queue's view in cycle ``t + 9 - floor(l / 2)`` or
-later, so the queue always has the word before the message. A question
-that no longer finds the word's tag therefore finds the word itself, a lift
-or a renumber is never missed, and a message that the word has already
-seen changes nothing when it comes again. The queue turns the question
-round with its own answer, and the answer reaches the runs module 13
-cycles after the question left it. The record needs a cycle to know a new
-word's tag, so a word reaches the bus a cycle later than the lane's
-register alone would allow.
+The result bus and the message path both take a cycle a lane, and the queue
+sees a message eight cycles after the runs module sent it. A word that
+leaves lane ``l`` in cycle ``t`` reaches the queue in cycle ``t + 8 - l``,
+and so does a message that the lane's record sees in cycle ``t``. The word
+carries its run and fence as the record held them before that message, and
+the queue applies that message to the arriving word and every later one to
+the stored word. So the queue applies exactly the messages that the record
+had not, and a question that no longer finds the word's tag finds the word
+itself. The queue turns the question round with its own answer, and the
+answer comes back west with one register for every two lanes, 13 cycles
+after the question left. The record needs a cycle to know a new word's tag,
+so a word reaches the bus a cycle later than the lane's register alone
+would allow.
 
 The queue stops the bus while eight or fewer of its 24 entries are free,
 because up to eight words can still be on their way. Fenced words must
 never fill the queue up to that point on their own, or the older words that
-they wait for could not come in. So while seven fenced words are in the
-queue, counting the one arriving, each stage keeps a fenced word in its
-lane's register, and since at most eight more are on their way, fenced
-words hold at most 15 entries. At least seven results can therefore wait
-for their order with ``res_ready`` high, and a lane drops a result only
-when its register holds a word that could not leave, as the interface
-allows. How many wait depends on the moved UEs and on the old lanes'
-backlog. A lane whose old results follow a closing-only occasion can end a
-short occasion every few hundred nanoseconds while they wait, but with
-whole occasions at the pace a lane ends a result only every 3.9 us and a
-result waits less than 1.2 us after its old lane's last row, so at most
-one waits for each lane.
+they wait for could not come in. So from the cycle after six fenced words
+are in the queue, counting the one arriving, each stage keeps a fenced word
+in its lane's register. At most nine more arrive, so fenced words hold at
+most 15 entries, and an assertion in the queue fires if they reach 16. At
+least six results can therefore wait for their order with ``res_ready``
+high, and a lane drops a result only when its register holds a word that
+could not leave, as the interface allows. How many wait depends on the
+moved UEs and on the old lanes' backlog. A lane whose old results follow a
+closing-only occasion can end a short occasion every few hundred
+nanoseconds while they wait, but with whole occasions at the pace a lane
+ends a result only every 3.9 us and a result waits less than 1.2 us after
+its old lane's last row, so at most one waits for each lane, and a lane
+whose word stays in its register has 3.9 us to pass it on.
 
 A run whose occasions were all dropped or abandoned keeps its number until
 the oldest run passes it, and with ``res_ready`` low the oldest run may wait
