@@ -1810,6 +1810,52 @@ def slice_order_waits_short():
     return distinct_results(case, *WAITS_MOVED)
 
 
+# Each moved UE ends two two-beat occasions on lane 3 while its lane 0 result
+# still waits, so that two of its results wait in the results queue at once
+# and the later one must stay behind the earlier. Lane 3 takes an occasion
+# every 120 ns, which its scorer keeps up with. At 150 ns UE 4's second
+# result would arrive after its lane 0 one had left. At 120 ns it arrives
+# after UE 1's pair has left, takes a lower entry than UE 4's first and must
+# still leave after it, so the order does not follow from the entry numbers.
+PAIRS_ORDER = [1, 3, 4, 2, 1, 3, 4]
+PAIRS_SPACING_PS = 120 * NS
+
+
+def slice_order_waits_pairs():
+    """UEs 1, 3 and 4 end two-beat occasions on lane 0 behind UE 0's closing
+    beats, move to lane 3 and end two each there, UE 2 one among them. All
+    eleven results must leave, each UE's in order, and no beat or result may
+    be dropped."""
+    case = SliceCase("order_waits_pairs")
+    home = {0: (WAITS_OLD_LANE, 1), 2: (WAITS_LANE, 1)}
+    home.update({ue: (WAITS_OLD_LANE, slot)
+                 for slot, ue in enumerate(WAITS_MOVED, 2)})
+    away = dict(home)
+    away.update({ue: (WAITS_LANE, slot)
+                 for slot, ue in enumerate(WAITS_MOVED, 3)})
+    start = 300 * NS
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    case.strobe(start + 400 * NS)
+    case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    paced_beats(case, 0, start + 700 * NS, CLOSING_BEATS, 10 * NS)
+    first = short_occasions(case, WAITS_MOVED,
+                            model.ingress_time(case.last_cycle[0] + 1))
+    strobe = case.strobe(first + 105 * NS)
+
+    # a quarter turn before every later occasion of a moved UE
+    time_ps = strobe + 25 * NS
+    for ue in PAIRS_ORDER:
+        if ue in WAITS_MOVED:
+            case.channel(ue).turn(0.25)
+        time_ps = short_occasions(case, [ue], time_ps) + PAIRS_SPACING_PS
+    done = model.ingress_time(max(case.last_cycle.values()) + 1)
+
+    done = case.read(done + 2000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return distinct_results(case, *WAITS_MOVED)
+
+
 # The same on whole occasions with res_ready low. UEs 1, 3 and 4 end one on
 # each of two lanes while the port is stalled, then one each on lane 7, so
 # that lane 7 holds three results that wait for their order when res_ready
@@ -2258,6 +2304,9 @@ SLICE_CASES += [slice_order_sweep]
 
 # a last row held at the tap behind results that wait for their order
 SLICE_CASES += [slice_order_waits_short, slice_order_waits_stall]
+
+# two results of one moved UE from one lane waiting at once
+SLICE_CASES += [slice_order_waits_pairs]
 
 
 def lane_cycles(records):

@@ -30,7 +30,7 @@ lib = { slow = "build/lane/views/tpmi_lane_ss.lib", typical = "build/lane/views/
 # lane scorer's jobs. Twelve runs fill the design's list. The four order
 # cases that need a stall of their own run here too, because the list's one
 # stall run has its own window (order_taps is 150 us long), and so do the
-# three cases in which several results of one lane wait for their order.
+# four cases in which several results of one lane wait for their order.
 [[extra_bench]]
 top = "tpmi_slice_tb"
 files = ["tb/tpmi_slice_tb.sv"]
@@ -40,7 +40,8 @@ plusargs = ["+case=workload +ready=stall", "+case=lost_groups +ready=random",
             "+case=order_many_moves_short +ready=stall",
             "+case=order_full_holds_more +ready=always",
             "+case=order_waits_short +ready=always",
-            "+case=order_waits_stall +ready=stall"]
+            "+case=order_waits_stall +ready=stall",
+            "+case=order_waits_pairs +ready=always"]
 
 # modes
 [[mode]]
