@@ -1,7 +1,7 @@
 // Results queue at the east end of the result bus.
 // Words from the bus wait in 24 clock-gated entries, and the output
-// register loads a word that may leave, or a bus word straight away when none
-// may. A fenced word waits here until the order messages lift its run, and a
+// register loads a word that may leave, or a bus word straight away when the
+// queue is empty. A fenced word waits here until the order messages lift its run, and a
 // word waits behind every older word of its UE from the same lane, and a
 // readback word behind older readback words. The messages and the words
 // take a cycle a lane, so a word that left lane l in the cycle before a message
@@ -133,7 +133,7 @@ module tpmi_top_results_queue
 
   assign load = ~res_valid | res_ready;
   assign unload = load & any_free_to_go;
-  assign bypass = load & ~any_free_to_go & in_valid & ~in_fenced & ~(|same_key);
+  assign bypass = load & (count == 5'd0) & in_valid & ~in_fenced;
   assign store = in_valid & ~bypass;
   assign count_next = count + {4'd0, store} - {4'd0, unload};
 
