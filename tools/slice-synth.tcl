@@ -36,9 +36,12 @@ set_keep_registers
 # reach every reset flop.
 set_keep_hierarchy tpmi_top_reset
 
-# Each lane's order record stays whole, so that its cells keep the lane's
-# name and the placement regions put them beside their lane.
+# Each lane's order record and the results queue stay whole, so that their
+# cells keep their module's name and the placement regions take them: the
+# records' beside their lanes, the queue's over the last lane, all below the
+# band that the ceded revision gives up.
 set_keep_hierarchy tpmi_top_result_order
+set_keep_hierarchy tpmi_top_results_queue
 
 read_rtl -top tpmi_slice {*}$::env(SLICE_RTL)
 read_sdc -read_dir /opt/signoff $::env(SLICE_SDC)
