@@ -126,7 +126,10 @@ write_db $::env(ECO_BUILD)/1_outline.odb
 # cells of the band
 # They start below the edge, above their old place and three times as far
 # below the top row as they stood above it, so that the band's cells spread
-# over three times its height. The legalizer takes each to the nearest free
+# over three times its height. Spare cells start only as far below it as they
+# stood above it, so that each spare module stays whole near its old place:
+# spread with the rest, a module of the north row was legalized 50 um below
+# the edge, and the cells above it lost their spare module's reach. The legalizer takes each to the nearest free
 # sites, and may also shift the cells of the 20 um below the edge, whose
 # nets are then routed again too; every other cell is locked. Started all
 # in the top row with every other cell locked, release 1.7's 8,100 band
@@ -141,7 +144,8 @@ foreach inst $moved {
   set location [$inst getLocation]
   dict set old_place $inst $location
   set above [expr {max(0, [lindex $location 1] - $rows_top)}]
-  $inst setLocation [lindex $location 0] [expr {$rows_top - $row_height - ($above / $row_height) * 3 * $row_height}]
+  set spread [expr {[string match spare_* [$inst getName]] ? 1 : 3}]
+  $inst setLocation [lindex $location 0] [expr {$rows_top - $row_height - ($above / $row_height) * $spread * $row_height}]
 }
 set moving [dict create]
 foreach inst $moved {
