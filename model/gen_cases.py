@@ -1371,17 +1371,23 @@ def slice_stall_order():
     # UE 1's first occasion is the first channel traffic, and a strobe
     # 105 ns into it moves UE 1 to lane 4 from its next occasion on. The
     # bench holds res_ready low from 1 us after that first beat, and a read
-    # of the 16 MAP registers then fills the results queue to its almost-full
-    # mark (the bench wants STATUS and the counters read only after a stall),
-    # so UE 1's lane 0 result waits in its stage while the lane 4 one ends.
-    # The stall rounds follow and end the stall, and lane 0's result must
-    # leave first. Lanes 0 and 4 drop every result of the stalled rounds.
+    # of the 16 MAP registers then fills the results queue to one word below
+    # its almost-full mark (the bench wants STATUS and the counters read only
+    # after a stall). UE 1's lane 0 result reaches the mark, so the lane 4
+    # one waits in its stage. The stall rounds follow and end the stall, and
+    # lane 0's result must leave first. Lanes 0 and 4 drop every result of
+    # the stalled rounds.
     first = model.ingress_time(model.ingress_cycle(1000 * NS))
     done = case.occasion(1, first)
     case.strobe(first + 105 * NS)
     case.read(first + 1100 * NS, model.REG_MAP_FIRST, 16)
     entries[1] = (6, 3)
     case.write(done + 1000 * NS, model.REG_MAP_FIRST, map_registers(entries))
+
+    # The first read's words and UE 1's lane 0 result stop the queue, so a
+    # second read of the map waits in the readback buffer whole until the
+    # stall ends.
+    case.read(done + 1500 * NS, model.REG_MAP_FIRST, 16)
     done = case.occasion(1, done)
 
     # A third move takes UE 1 on to lane 6 with a short occasion, whose
@@ -1495,15 +1501,21 @@ def slice_order_reset():
 
 def slice_lost_order_kept():
     """lost_order's two parts, then order_held, order_reset,
-    order_full_holds and order_sweep, each after a core reset, in one run,
-    in the place of lost_order in the design's list of twelve runs."""
+    order_full_holds, order_sweep, order_waits_short, order_waits_pairs and
+    order_full_holds_more, each after a core reset, in one run, in the place
+    of lost_order in the design's list of twelve runs."""
     parts = [slice_lost_pair(), slice_order(), slice_order_held(),
              slice_order_reset(), slice_order_full_holds()]
 
-    # order_sweep starts late in its own time, so that it follows the core
-    # reset in order_full_holds' window of 10,000 ingress cycles
-    end = parts[-1].sorted_events()[-1][1]
-    parts.append(slice_order_sweep(end + 1500 * NS))
+    # The later parts each start late in their own time, 1.5 us after the
+    # end of the part before, so that they all follow the core resets in
+    # order_full_holds' window of 10,000 ingress cycles. With windows of
+    # their own, the bench's 200 us watchdog would cut short the 20 us that
+    # it waits for missing words, and a failing run would not list them.
+    for build in (slice_order_sweep, slice_order_waits_short,
+                  slice_order_waits_pairs, slice_order_full_holds_more):
+        end = parts[-1].sorted_events()[-1][1]
+        parts.append(build(end + 1500 * NS))
     return joined_case("lost_order_kept", parts)
 
 
@@ -1718,7 +1730,7 @@ FULL_HOLDS_AWAY = {1: 0, 3: 2, 4: 3, 6: 4, 7: 5, 8: 6}
 FULL_HOLDS_ORDER = [1, 6, 3, 2, 7, 4, 2, 8]
 
 
-def slice_order_full_holds_more():
+def slice_order_full_holds_more(start=300 * NS):
     """Six moved UEs end two-beat occasions on lane 5 while their results
     on lanes 1 and 2 wait for those lanes' scorers, and UE 2, which stays on
     lane 5, ends two among them. Every result must leave, each UE's in
@@ -1732,10 +1744,12 @@ def slice_order_full_holds_more():
             home[ue] = (lane, slot)
     away = dict(home)
     away.update({ue: (5, slot) for ue, slot in FULL_HOLDS_AWAY.items()})
-    start = 300 * NS
     case.write(start, model.REG_MAP_FIRST, map_registers(home))
-    case.strobe(start + 400 * NS)
+    strobe = case.strobe(start + 400 * NS)
     case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    # UE 2's later occasions read its slot's group 0, which this one writes
+    case.occasion(2, strobe + GUARD_AFTER_PS, indices=WAITING_BEATS)
 
     # both old lanes side by side, a nanosecond apart
     firsts = []
@@ -1768,7 +1782,7 @@ WAITS_LANE = 3
 WAITS_MOVED = [1, 3, 4]
 
 
-def slice_order_waits_short():
+def slice_order_waits_short(start=300 * NS):
     """UEs 1, 3 and 4 end two-beat occasions on lane 0 behind UE 0's closing
     beats, move to lane 3 and end one each there. UE 2's two-beat occasion
     and UE 5's whole occasion follow on lane 3. All nine results must leave,
@@ -1780,7 +1794,6 @@ def slice_order_waits_short():
     away = dict(home)
     away.update({ue: (WAITS_LANE, slot)
                  for slot, ue in enumerate(WAITS_MOVED, 3)})
-    start = 300 * NS
     case.write(start, model.REG_MAP_FIRST, map_registers(home))
     case.strobe(start + 400 * NS)
     case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
@@ -1819,13 +1832,16 @@ def slice_order_waits_short():
 # still leave after it, so the order does not follow from the entry numbers.
 PAIRS_ORDER = [1, 3, 4, 2, 1, 3, 4]
 PAIRS_SPACING_PS = 120 * NS
+# Before the move UEs 11, 12 and 13 hold lane 3's slots 3, 4 and 5 and write
+# group 0 there, which the moved UEs' second occasions read.
+PAIRS_KEEPERS = [11, 12, 13]
 
 
-def slice_order_waits_pairs():
+def slice_order_waits_pairs(start=300 * NS):
     """UEs 1, 3 and 4 end two-beat occasions on lane 0 behind UE 0's closing
     beats, move to lane 3 and end two each there, UE 2 one among them. All
-    eleven results must leave, each UE's in order, and no beat or result may
-    be dropped."""
+    fourteen results must leave, each UE's in order, and no beat or result
+    may be dropped."""
     case = SliceCase("order_waits_pairs")
     home = {0: (WAITS_OLD_LANE, 1), 2: (WAITS_LANE, 1)}
     home.update({ue: (WAITS_OLD_LANE, slot)
@@ -1833,10 +1849,16 @@ def slice_order_waits_pairs():
     away = dict(home)
     away.update({ue: (WAITS_LANE, slot)
                  for slot, ue in enumerate(WAITS_MOVED, 3)})
-    start = 300 * NS
+    home.update({ue: (WAITS_LANE, slot)
+                 for slot, ue in enumerate(PAIRS_KEEPERS, 3)})
     case.write(start, model.REG_MAP_FIRST, map_registers(home))
-    case.strobe(start + 400 * NS)
+    strobe = case.strobe(start + 400 * NS)
     case.write(start + 500 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    # group 0 of the moved UEs' slots on lane 3
+    time_ps = strobe + GUARD_AFTER_PS
+    for ue in PAIRS_KEEPERS:
+        time_ps = case.occasion(ue, time_ps, indices=WAITING_BEATS)
 
     paced_beats(case, 0, start + 700 * NS, CLOSING_BEATS, 10 * NS)
     first = short_occasions(case, WAITS_MOVED,
@@ -2023,6 +2045,42 @@ def slice_order_sweep(start=300 * NS):
     return case
 
 
+# Run numbers that wrap
+
+# UE 63 moves around the lanes with an occasion on each, 65 in all, so that
+# its run number passes 63 and starts again at 0. Run 63's occasion sends its
+# first beat and the closing beats, so that the wrapped run's result waits
+# for it. Each map write follows the strobe before it, which makes a move
+# about 230 ns. An order tag whose registers start at all ones names UE 63's
+# run 63, so a tag taken without an occasion would keep that result waiting
+# for good.
+WRAP_UE = 63
+WRAP_LANES = list(range(model.LANES)) * 8 + [0]
+WRAP_HELD_RUN = 63
+
+
+def slice_order_wrap(start=300 * NS):
+    """UE 63's runs 0 to 63 and run 0 again, one occasion each. Every result
+    must leave in order, and none may be dropped."""
+    case = SliceCase("order_wrap")
+    register = WRAP_UE // 4
+    channel = case.channel(WRAP_UE)
+    time_ps = start
+    done = start
+    for number, lane in enumerate(WRAP_LANES):
+        value = map_registers({WRAP_UE: (lane, MOVING_SLOT)})[register]
+        written = case.write(time_ps, model.REG_MAP_FIRST + register, [value])
+        strobe = case.strobe(max(written + model.COMMIT_MARGIN_PS, done))
+        time_ps = strobe + GUARD_AFTER_PS
+        beats = CLOSING_BEATS if number == WRAP_HELD_RUN else TWO_BEATS
+        channel.turn(0.25)
+        done = case.occasion(WRAP_UE, time_ps, indices=beats)
+
+    done = case.read(done + 1000 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 # Channel store reads that meet the filter's writes
 
 def store_retries(case, plan, time_ps):
@@ -2148,14 +2206,21 @@ def slice_backlog_groups():
 
 
 def slice_backlog_joined():
-    """backlog_groups' two parts, then held_starts and joined_groups, each
-    after a core reset, in one run, in the place of backlog_groups in the
-    design's list of twelve runs. Neither later part had a place of its own,
-    so a release would never send two first rows into one lane's row FIFO
-    or the joined occasions at the slice's ports."""
-    return joined_case("backlog_joined", [slice_backlog(), slice_lost_groups(),
-                                          slice_held_starts(),
-                                          slice_joined_groups()])
+    """backlog_groups' two parts, then held_starts, joined_groups and
+    order_wrap, each after a core reset, in one run, in the place of
+    backlog_groups in the design's list of twelve runs. Neither of the next
+    two parts had a place of its own, so a release would never send two
+    first rows into one lane's row FIFO or the joined occasions at the
+    slice's ports. order_wrap is here because lost_order_kept has no room
+    left below the bench's watchdog."""
+    parts = [slice_backlog(), slice_lost_groups(), slice_held_starts(),
+             slice_joined_groups()]
+
+    # order_wrap starts late in its own time, so that it follows the core
+    # reset in joined_groups' window of 10,000 ingress cycles
+    end = parts[-1].sorted_events()[-1][1]
+    parts.append(slice_order_wrap(end + 1500 * NS))
+    return joined_case("backlog_joined", parts)
 
 
 # Score reads across the filter's writes
@@ -2307,6 +2372,9 @@ SLICE_CASES += [slice_order_waits_short, slice_order_waits_stall]
 
 # two results of one moved UE from one lane waiting at once
 SLICE_CASES += [slice_order_waits_pairs]
+
+# a UE's run numbers wrapping
+SLICE_CASES += [slice_order_wrap]
 
 
 def lane_cycles(records):
