@@ -250,12 +250,12 @@ the ceded revision's trace gives the same chains):
      - 1,230 or 1,231
    * - 32 to 37
      - ``clk_core``
-     - 2,898 (chain 37: 2,894)
+     - 2,875 (chain 37: 2,871)
    * - 38 and 39
      - ``clk_ing``
      - 968
 
-A load therefore takes 2,898 shift cycles.
+A load therefore takes 2,875 shift cycles.
 
 Power
 -----
@@ -317,52 +317,55 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 16 buffers added (9 BUFx2, 1 BUFx12f, 6 HB1xp67) and 39 resized;
-       proved equal to the base revision's
+     - 79 hold buffers added (76 HB1xp67, 3 HB2xp67) and 30 cells
+       resized; proved equal to the base revision's
    * - top cells
-     - 7,050 cells moved, those of the ceded band placed again below it,
-       the 22 spare modules of the north row among them
+     - 4,772 cells moved: the 4,487 cells of the ceded band placed again
+       below it, the 22 spare modules of the north row among them, and
+       cells of the 20 um below the new edge shifted to make room
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +43.6 ps at SS against the base's +50.5 ps, hold at FF
-       +12.0 ps against the base's +12.0 ps in both modes (release 1.6
-       runs)
+     - setup +41.4 ps at SS against the base's +47.9 ps, hold at FF
+       +12.0 ps against the base's +12.2 ps in both modes
 
 Changes from release 1.6 to 1.7
 -------------------------------
 
 Release 1.7 mends the result order and the slice's clock slew. Its ports,
-pins, outlines, pin plans, power grids and bumps are those of 1.6, and the
-lane's layout is 1.6's. The figures come from the release 1.7 runs in the
-working build (``runs/change-1.7.rst`` sets 1.6's beside them). What the
-chip sees differently:
+pins, outlines, pin plans, power grids and bumps are those of 1.6. The lane
+is laid out again from the same netlist, and its views are 1.6's. The
+figures come from the sign-off runs of commit ``45e5b64``
+(``runs/make-signoff.rst``, "Release 1.7 runs"; ``runs/change-1.7.rst``
+sets 1.6's beside them). What the chip sees differently:
 
 - Function. One UE's results keep their order however often it moves while
   a result waits. A result that waits for its order waits in the results
   queue instead of beside its lane, so a lane no longer drops a result for
   the order while ``res_ready`` is high, and no tap holds a beat for it: at
   least six results can wait while the result bus runs (interface,
-  "Results"). The results queue has 24 entries (16 in 1.6). A result of a UE that has moved can wait up to about 150 ns
-  while the runs module renumbers a UE that has moved sixteen times or more
-  with a result waiting.
+  "Results"). The results queue has 24 entries (16 in 1.6). A result of a
+  UE that has moved can wait up to about 150 ns while the runs module
+  renumbers a UE that has moved sixteen times or more with a result
+  waiting.
 - Placement. The band above each lane that holds its tap, result stage and
-  order record is 20 um tall (12 in 1.6), and each lane's order record is
-  kept whole in synthesis, so that its cells stand in that band. Nothing
-  else of the floorplan moved.
-- Scan. Each of the top's ``clk_core`` chains has 2,898 flops (one 2,894),
-  so a load takes 2,898 shift cycles (2,773 in 1.6). The lane chains are
+  order record is 20 um tall (12 in 1.6), and the order records and the
+  results queue are kept whole in synthesis, so that their cells stand in
+  their regions below the ceded strip. Nothing else of the floorplan moved.
+- Scan. Each of the top's ``clk_core`` chains has 2,875 flops (one 2,871),
+  so a load takes 2,875 shift cycles (2,773 in 1.6). The lane chains are
   unchanged in length.
 - Clocks. The top's tree is built again for the new flops, and the clock
   balance bounds the edge of the buffers that it sizes ("Clocks" above).
-- Timing. Setup at SS is +40.7 ps in the base revision, hold at FF +12.0
-  ps, against +50.5 and +12.0 ps in 1.6. The worst setup path is the
-  ``res_ready`` input into the results queue's count.
-- Power. The base revision draws 332.85 mW (331.56 in 1.6), 23.64 mW of it
-  in the top's own cells (22.35). Each lane draws 38.65 mW, as in 1.6.
-- Ceded revision. Release 1.7 has none yet (README, "What is closed and
-  what is open"); the chip should keep release 1.6's ceded revision until
-  one is made.
+  The worst clock slew at TT is 29.7 ps in the base revision and 37.9 ps
+  in the ceded one (54.98 and 55.21 ps in 1.6).
+- Timing. Setup at SS is +47.9 ps in the base revision and +41.4 ps in the
+  ceded one, hold at FF +12.2 and +12.0 ps, against +50.5 / +43.6 and
+  +12.0 / +12.0 ps in 1.6. The worst setup path is the ``res_ready`` input
+  into the results queue.
+- Power. The slice draws 333.57 mW in the base revision and 333.67 mW in
+  the ceded one (331.56 and 331.76 in 1.6), 24.35 mW of the base's in the
+  top's own cells (22.35). Each lane draws 38.65 mW, as in 1.6.
 
 Changes from release 1.5 to 1.6
 -------------------------------

@@ -640,6 +640,25 @@ figures before and after.
      -
      -
      - ``order-any-moves.rst``
+   * - release 1.7 with the results queue's wait for the order, base
+       (records and queue kept whole, tap bands 20 um)
+     - routed
+     - +47.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0 (router)
+     - clock slew at TT 29.7 ps (sign-off); top 53,562 cells
+     - ``order-queue.rst``
+   * - the same, ceded
+     - routed
+     - +41.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (router)
+     - clock slew at TT 37.9 ps (sign-off); 4,487 band cells placed again
+     - ``order-queue.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -664,7 +683,8 @@ joined by lost beats), ``occasion-snapshot.rst`` and ``result-order.rst``
 abstract), ``lane-utilization.rst`` (the lane's utilization miss and its
 mend), ``order-without-drops.rst`` and ``change-1.6.rst`` (release 1.6's
 order mend and change record), ``clock-slew-1.7.rst`` (the top's clock
-slew at TT after 1.6), ``order-any-moves.rst`` (release 1.7's order mends
-and its layout attempts) and
+slew at TT after 1.6), ``order-any-moves.rst`` (release 1.7's first order
+mends and its layout attempts), ``order-queue.rst`` (results that wait for
+their order, in the results queue) and
 ``change-1.5.rst`` (release 1.5's change record). ``signoff.csv`` holds the
 recorded sign-off figures.

@@ -1,33 +1,43 @@
 Release 1.7: the result order however often a UE moves, and the slice's clock slew
 ==================================================================================
 
-Release 1.7 mends the two order faults of release 1.6 (``runs/order-any-moves.rst``)
-and the clock balance's weak buffer on an early leaf (``runs/clock-slew-1.7.rst``).
-The base revision was laid out again on release 1.6's lane. The ceded
-revision was not made: its engineering change on 1.7's base was tried four
-ways, and the one whose route closed lost about 700 ps of setup. This
-record sets release 1.6's figures (its sign-off runs with ``--record``,
-``runs/make-signoff.rst``, "Release 1.6 runs") beside release 1.7's (the
-runs of ``runs/make-signoff.rst``, "Release 1.7 runs").
+Release 1.7 mends the two order faults of release 1.6
+(``runs/order-any-moves.rst``), the last-row hold that the first RTL of 1.7
+(commit ``28fd232``) put in their place (``runs/order-queue.rst``), and the
+clock balance's weak buffer on an early leaf (``runs/clock-slew-1.7.rst``).
+Both revisions were laid out again, on the lane laid out again from its
+unchanged netlist. This record sets release 1.6's figures (its sign-off
+runs with ``--record``, ``runs/make-signoff.rst``, "Release 1.6 runs")
+beside release 1.7's (commit ``45e5b64``: the working build's runs and the
+release run, ``runs/make-signoff.rst``, "Release 1.7 runs after the results
+queue's mend").
 
 What changed
 ------------
 
 - Top: order runs with 64 numbers and a sweep that renumbers a UE's live
-  runs when they span 16 numbers; each order record counts the results that
-  wait for their order, and the tap holds back a last row while more than
-  the hold entries can take have ended. The runs module's numbers sit
-  behind a clock gate for each UE. The beat bus carries two more bits, the
-  order messages a kind, a target number and, in the answers, a sweep mark.
-- Slice flow: tap bands 14 um tall (12 before); the clock balance bounds
+  runs when they span 16 numbers, behind a clock gate for each UE. Every
+  word leaves its lane with its run, fence and lane, and the results queue
+  (24 entries) keeps the fenced ones until their runs are lifted, keeps
+  one UE's words from one lane in order and stops fenced words at its
+  stages from six on. The order messages take a register a lane. The hold
+  entries beside the lanes are gone. The beat bus carries two more bits,
+  the order messages a kind and a target number, the answers a sweep mark.
+- Synthesis keeps the order records and the results queue whole.
+- Slice flow: tap bands 20 um tall (12 before); the clock balance bounds
   the edge of each buffer and driver that it sizes.
 - Ceded engineering change: band cells start three times as far below the
-  top row as they stood above it, cells of the 20 um below the edge may
-  shift, and nets within 40 um of the edge are routed again.
-- Cases: ``lost_order_kept`` gains ``order_full_holds`` and
-  ``order_sweep``, ``stall_order`` seventeen moves of UE 0, and the extra
-  bench ``order_many_moves`` and ``order_many_moves_short``. No locked case
-  changed. ``order_full_holds_more`` is in no list (a listed miss).
+  top row as they stood above it (spare cells once), cells of the 20 um
+  below the edge may shift, and nets within 40 um of the edge are routed
+  again.
+- Cases: ``order_waits_short``, ``order_waits_stall``, ``order_waits_pairs``
+  and ``order_wrap`` are new, ``lost_order_kept`` gains ``order_full_holds``,
+  ``order_sweep`` and three of them, ``backlog_joined`` gains
+  ``order_wrap``, ``stall_order`` seventeen moves of UE 0 and a second map
+  read, and the extra bench ``order_many_moves``,
+  ``order_many_moves_short``, ``order_full_holds_more``,
+  ``order_waits_short``, ``order_waits_stall`` and ``order_waits_pairs``.
+  No locked case changed.
 - Interface, "Results" and "Lost beats"; specification, "Data flow".
 
 Figures
@@ -41,60 +51,64 @@ Figures
      - 1.7
    * - lane verdict
      - PASS, 28 passed
-     - see the run record (the same layout)
+     - RELEASE_LANE
    * - base slice verdict
      - PASS, 30 passed
-     - FAIL, 28 passed; gatesim (a case part, mended) and levels (the
-       lane's report older than its RTL file) failed and were run again
+     - RELEASE_BASE
    * - ceded slice verdict
      - PASS, 31 passed
-     - not made
-   * - base setup at SS / hold at FF
+     - RELEASE_CEDED
+   * - setup at SS / hold at FF, base
      - +50.5 / +12.0 ps
-     - +40.7 / +12.0 ps
-   * - base clock slew at TT
-     - 54.98 ps
-     - 34.58 ps
-   * - base port skew at SS
-     - 15.5 ps
-     - 22.7 ps
-   * - base power in the workload, the top's own cells
-     - 331.56 mW, 22.35 mW
-     - 332.85 mW, 23.64 mW
-   * - base static IR drop
-     - 1.16%
-     - 1.16%
-   * - top cells, synthesized / placed in the slice
-     - 49,628 / 64,569
-     - 52,668 / 68,675
-   * - top cell area in the slice
-     - 11,362 um2
-     - 12,120 um2
-   * - wire length in the slice
-     - 1,100,820 um
-     - 1,173,580 um
+     - +47.9 / +12.2 ps
+   * - setup at SS / hold at FF, ceded
+     - +43.6 / +12.0 ps
+     - +41.4 / +12.0 ps
+   * - clock slew at TT, base / ceded
+     - 54.98 / 55.21 ps
+     - 29.69 / 37.85 ps
+   * - port skew at SS, base / ceded
+     - 15.5 / 15.2 ps
+     - 15.7 / 15.5 ps
+   * - power in the workload, base / ceded; the top's own cells (base)
+     - 331.56 / 331.76 mW; 22.35 mW
+     - 333.57 / 333.67 mW; 24.35 mW
+   * - static IR drop, base / ceded
+     - 1.16% / 1.16%
+     - 1.16% / 1.16%
+   * - top cells synthesized (sign-off's count)
+     - 49,628
+     - 53,562
+   * - top cell area in the slice, base / ceded
+     - 11,362 / 11,363 um2
+     - 12,048 / 12,053 um2
+   * - wire length in the slice, base / ceded
+     - 1,100,820 / 1,113,840 um
+     - 1,004,660 / 1,014,800 um
    * - timed endpoints
      - 77,599
-     - 80,843
-   * - hold buffers in the top
-     - 2,026
-     - 2,179
-   * - region skew, worst, SS / FF
+     - 80,269
+   * - hold buffers in the top, base / ceded
+     - 2,026 (base)
+     - 1,693 / 1,783
+   * - region skew, worst, SS / FF, base
      - 34.6 / 34.1 ps
-     - 29.5 / 37.6 ps
+     - 30.1 / 34.1 ps
+   * - region skew, worst, SS / FF, ceded
+     - 27.6 / 34.4 ps
+     - 28.0 / 36.3 ps
+   * - ceded band cells placed again
+     - 6,978
+     - 4,487
    * - top scan chains (``clk_core``)
      - 2,773 flops
-     - 2,898 flops
+     - 2,875 flops
    * - mutants, all / control
      - 86.7% / 85%
-     - 93.3% / 85%
+     - RELEASE_MUTANTS
    * - coverage, lines / branches
      - 98.5% / 97.3%
-     - 98.9% / 97.7%
-   * - flat timing at the lane boundary, setup SS / hold FF
+     - RELEASE_COVERAGE
+   * - flat timing at the lane boundary, setup SS / hold FF, base
      - +120.0 / +10.3 ps
-     - +94.5 / +10.6 ps
-
-Not run for 1.7: the ceded revision and everything on it (its sign-off,
-checks, scan shift and flat timing), the hand-off folders, the die checks,
-and a release run from a clean checkout.
+     - +127.0 / +19.5 ps

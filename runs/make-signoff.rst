@@ -1321,3 +1321,67 @@ inputs were mended, and no whole run was made again.
 empty ``HOME``, beside the last tries of the engineering change and the
 base slice's function checks) printed "ci: every landing check passed" in
 21.5 minutes; the later commits change only the records and the README.
+
+Release 1.7 runs after the results queue's mend
+-----------------------------------------------
+
+The RTL changed after the runs above (``runs/order-queue.rst``), so both
+levels and both revisions were laid out again in a new working build on
+this machine, from an empty ``build/``, and then the release run below was
+made from a clean checkout. Every step in the table used the design files
+of commit ``45e5b64`` unless it names another; no sign-off run in it used
+``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - ``lane-final``, ``lane-views``
+     - the lane's netlist equals 1.6's; laid out again
+     - about 300
+   * - ``signoff run signoff/lane.toml`` (``-j 6``, ``--record``)
+     - SIGNOFF PASS, 28 passed, the record's figures equal
+     - about 900
+   * - slice flow on the first queue (16 entries) with lane views from
+       placement
+     - routed; flow setup +51.9 ps at SS, hold +12.2 ps at FF; not kept
+       (the queue's deadlock, ``runs/order-queue.rst``)
+     - about 750
+   * - slice flow on 24 entries, then ``eco-ceded``
+     - global route -118 ps at SS on the stop for fenced words, +40.8 ps
+       after the route repair; the engineering change had 6,849 band cells
+       and stalled at about 1,400 router violations; both stopped for the
+       RTL's next form
+     - about 900 and 600
+   * - ``signoff run --only bench,coverage,mutants`` (``-j 6``) on
+       ``3427626``'s RTL, then ``--only mutants`` on ``c48bd9b``'s
+     - FAIL: mutants 83.3% of 30 (80.0% by the design's own list), 85% of
+       20 in control; the same draw on both
+     - 1,084 and 1,150
+   * - slice flow with the queue kept whole (``c48bd9b``), lane views from
+       the routed lane
+     - routed clean; flow setup +47.5 ps at SS, hold +12.2 ps at FF, 1,693
+       hold buffers, region skew at most 30.1 ps at SS and 34.1 ps at FF
+     - about 1,000
+   * - ``eco-ceded``
+     - 4,487 band cells placed again, routed clean; ``ceded-targets``
+       failed ``spares/reach`` (33.4 um against 25): one spare module was
+       legalized 50 um below the edge
+     - about 400
+   * - ``eco-ceded`` with the spare cells spread once (``34976c1``)
+     - routed clean; flow setup +39.0 ps at SS, hold +12.0 ps at FF,
+       spare reach 22.4 um, 1,783 hold buffers
+     - about 380
+   * - ``signoff run --record --only size,placement,routing,power,ir,slack,clocks,electrical,constrained,exceptions,bench``
+       on each revision (``-j 4``)
+     - SIGNOFF PARTIAL, 11 passed each; base setup +47.9 ps at SS, hold
+       +12.2 ps at FF, clock slew 29.7 ps at TT, 333.57 mW; ceded +41.4 /
+       +12.0 ps, 37.9 ps, 333.67 mW; figures written to
+       ``runs/signoff.csv``
+     - 1,574 and about 1,300
+   * - ``die-checks``, ``ceded-checks``, ``scan-shift-slice``,
+       ``scan-shift-ceded``, ``flat-timing``, ``flat-timing-ceded``
+     - passed
+     - about 600 in all

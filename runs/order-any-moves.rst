@@ -8,6 +8,12 @@ order runs and on words that end while their UEs' older results wait)
 describes the result, and the interface ("Results", "Lost beats") states
 what a user sees.
 
+The hold of a last row at the tap that this record describes, and its
+listed miss ``order_full_holds_more``, belong to the first RTL of release
+1.7 (commit ``28fd232``). Release 1.7 as signed off keeps the waiting
+results in the results queue instead, and the case passes
+(``runs/order-queue.rst``).
+
 Causes in release 1.6
 ---------------------
 
