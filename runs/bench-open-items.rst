@@ -512,6 +512,59 @@ The parts that catch 11, 12 and 4 do so by 230 to 340 ns of simulated
 time, so a later change to the timing of lanes 1 or 6 could hide one of
 them again.
 
+Release 1.7's draw after the results queue's mend
+-------------------------------------------------
+
+The results queue's mend (``runs/order-queue.rst``) moved the draw again.
+The mutant check on its RTL (``signoff run signoff/slice.toml --only
+mutants`` in the working build, on commits ``3427626`` and ``c48bd9b``,
+the same draw) caught 25 of 30 (all), 24 of them by the design's own list,
+and 17 of 20 (control). Survivors of the list alone were 3, 7, 9, 15, 16
+and 17. New parts of the list catch two: ``order_wrap`` in
+``backlog_joined`` catches 7 (lane 5's record taking tag 6 at every
+intake but its own, which from the check's all-ones start leaves a tag
+that names UE 63's run 63), and a second map read in ``stall_order``
+catches 17 (bit 3 of the readback buffer's count stuck at 0, which only a
+read that waits whole in the buffer shows, since the 24-entry queue takes
+a whole 16-word read). A mutant check of the list alone then caught 26 of
+30 and 17 of 20 (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - sign-off's line
+     - reason
+   * - slice 3 (all)
+     - ``tpmi_top_results_queue.sv:181``, ``in_match`` inverted in
+       ``renumber && in_match``
+     - changes a word only if it arrives in the cycle in which the queue
+       sees a renumber of another run; in ``order_sweep`` the one word that
+       does is of the renumber's target run, so nothing changes
+   * - slice 9 (all)
+     - ``tpmi_top_result_stage.sv:64``, reset inverted for lane 6's
+       ``stop_fenced``
+     - the stage then never holds back a fenced word, which shows only
+       once fenced words fill 16 of the queue's entries; no valid case has
+       that many waiting
+   * - slice 15 (all)
+     - ``tpmi_lane_channel.sv:99``, bit 0 of a constant inverted in
+       ``retry_addr[s]``, ``u_lane4``
+     - 11
+   * - slice 16 (all)
+     - ``tpmi_slice.sv:349``, ``urgent_seen`` stuck at 0
+     - 12
+   * - slice 106, 107, 109 (control)
+     - ``tpmi_lane_tracker.sv:166`` and ``:152``, ``tpmi_lane_channel.sv:70``
+     - 103, 104 and 1.5's 108
+
+Four runs of the extra bench (``order_moves``, ``order_taps``,
+``order_many_moves`` and ``order_many_moves_short``) fail from the check's
+all-ones start on the unchanged RTL, because UE 40's opening occasion reads
+a group 0 that its slot never wrote. In those runs every mutant counts as
+caught, so the extra bench's share of the count above is not a real catch
+(mutant 7 had been counted to ``order_many_moves_short``).
+
 Not run
 -------
 
