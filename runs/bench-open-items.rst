@@ -556,7 +556,8 @@ a whole 16-word read). A mutant check of the list alone then caught 26 of
      - 12
    * - slice 106, 107, 109 (control)
      - ``tpmi_lane_tracker.sv:166`` and ``:152``, ``tpmi_lane_channel.sv:70``
-     - 103, 104 and 1.5's 108
+     - the lines of earlier draws' survivors 103, 104 and slice 108
+       above
 
 Four runs of the extra bench (``order_moves``, ``order_taps``,
 ``order_many_moves`` and ``order_many_moves_short``) fail from the check's
