@@ -317,10 +317,10 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 79 hold buffers added (76 HB1xp67, 3 HB2xp67) and 30 cells
+     - 90 hold buffers added (87 HB1xp67, 3 HB2xp67) and 27 cells
        resized; proved equal to the base revision's
    * - top cells
-     - 4,772 cells moved: the 4,487 cells of the ceded band placed again
+     - 4,788 cells moved: the 4,487 cells of the ceded band placed again
        below it, the 22 spare modules of the north row among them, and
        cells of the 20 um below the new edge shifted to make room
    * - power

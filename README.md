@@ -11,34 +11,31 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.7** is the design of commit `28fd232` (later commits change
-only documents and records). It is not signed off. The base revision's
-sign-off run in the working build, with `--record`, passed every check but
-two whose inputs the run showed to be stale (gate-level simulation of a
-case part that broke an interface rule, mended since, and the lane's report
-read before its RTL file changed); both then passed on their own runs
-(`runs/make-signoff.rst`, "Release 1.7 runs"). The ceded revision was not
-made: its engineering change on 1.7's base routes, but leaves setup at
--704 ps at SS in lane 0's order record (open, below). No release run
-(`make signoff` from a clean checkout, every sign-off under `--release`)
-was made. `make ci` passed in a clean clone of `2479b1b`.
+**Release 1.7** is the design of commit `45e5b64` (later commits change
+documents, records and, in `c241e7b`, the floorplan targets' check at
+global placement). It is signed off: `make signoff` from a clean checkout,
+every sign-off run under `--release`, passed every step, with SIGNOFF PASS
+for the lane, the base slice and the ceded slice (`runs/make-signoff.rst`,
+"Release 1.7 runs after the results queue's mend"). Both revisions use the
+same lane, and both hand-off folders were built and read back. The figures
+of `runs/signoff.csv` come from sign-off runs with `--record` in the
+working build on the same design files, whose base layout is byte for byte
+the release run's.
 `signoff/pending` is empty, and `signoff lock` passes. Release 1.6 was
-commit `d6bf9a0` (its sign-off runs in the working build, with `--record`,
-passed at all three levels), release 1.5 `dbf8817`, release 1.4 `09e8ecc`,
-release 1.3 `82da187`, release 1.2 `63bec8a`, release 1.1 `3d4dbf9` and
-release 1.0 `f3c84dc`. Release 1.6 hands off two revisions, 1.7 so far the
-base one. The base revision is 777.6 x 267.3 um. The ceded revision gives
+commit `d6bf9a0`, release 1.5 `dbf8817`, release 1.4 `09e8ecc`, release 1.3
+`82da187`, release 1.2 `63bec8a`, release 1.1 `3d4dbf9` and release 1.0
+`f3c84dc`. The base revision is 777.6 x 267.3 um. The ceded revision gives
 its north 16.2 um to the neighbouring slice (777.6 x 251.1 um) and is made
 as an engineering change on the base revision's routed database (`eco/`).
 `doc/integration.rst` tells the chip how to use either; its section
 "Changes from release 1.6 to 1.7" says what changed for the chip.
 
 Release 1.7 changes, against 1.6 (no slice port, pin or outline changed;
-the base revision laid out again, the lane's layout unchanged;
+both revisions laid out again on a lane built again from the same netlist;
 `runs/change-1.7.rst` is the change record with 1.6's figures beside
-1.7's). Each RTL mend has a
-case that fails on release 1.6's RTL and passes on 1.7's
-(`runs/order-any-moves.rst`):
+1.7's). Each RTL mend has cases that fail on the RTL before it and pass
+after it with `PORTS_PER_CYCLE` 2 and 4 (`runs/order-any-moves.rst`,
+`runs/order-queue.rst`):
 
 - **One UE's results out of order after sixteen moves.** Release 1.6 had
   16 run numbers a UE, and a UE that moved sixteen times while its oldest
@@ -49,24 +46,38 @@ case that fails on release 1.6's RTL and passes on 1.7's
   runs had used, so a move always finds a number however often the UE moves
   (specification, "Data flow"). Cases `slice/order_many_moves` (sixteen
   moves with whole occasions) and `slice/order_many_moves_short` (43
-  moves), and seventeen moves inside the stall_order run.
-- **A lane dropped results for the order with `res_ready` high.** A third
-  fenced result stayed in the lane's register and the lane dropped the next
-  result that it ended. Each order record now counts the results that wait
-  for their order, and while more than the two hold entries can take have
-  ended, the tap holds back the lane's next last row, so the lane never ends
-  an occasion whose result it would have to drop. The hold is off while
-  `res_ready` low has filled the results queue (interface, "Results" and
-  "Lost beats"). Case `slice/order_full_holds`, inside `lost_order_kept`.
-  A harder case, `slice/order_full_holds_more`, still fails (open, below).
+  moves), and seventeen moves inside the stall_order run; they fail on
+  release 1.6's RTL.
+- **Results that wait for their order.** Release 1.6 kept two of them
+  beside each lane, and a third stayed in the lane's register, so the lane
+  dropped its next result with `res_ready` high. The first RTL of 1.7
+  (commit `28fd232`) held back the lane's next last row at the tap instead,
+  and the beats behind it were dropped. Now every word leaves its lane in
+  the first free slot of the result bus with its run and fence, and a
+  fenced word waits in the results queue, which all lanes share (24
+  entries, 16 in 1.6), until its run is lifted. At least six results can
+  wait at once with `res_ready` high and the bus still running; beyond that
+  a fenced word stays in its lane's register, so that fenced words never
+  stop the bus on their own. The order messages take a register a lane,
+  like the result bus, so that the queue applies to each word exactly the
+  messages that its lane's record had not (interface, "Results";
+  specification, "Data flow"). Cases `slice/order_full_holds` (fails on
+  1.6's RTL), `slice/order_waits_short`, `slice/order_waits_stall` and
+  `slice/order_full_holds_more` (fail on `28fd232`), and
+  `slice/order_waits_pairs` (fails with the queue's order bit inverted).
 - **The slice's clock slew at TT.** The clock balance padded an early leaf
   of lane 0's order record with a weak buffer, which put the worst clock pin
   at 54.98 ps (base) and 55.21 ps (ceded). It now bounds the edge of every
   buffer and driver that it sizes (`runs/clock-slew-1.7.rst`).
-- **Tap bands.** The band above each lane that holds its tap, result
-  stage and order record is 14 um tall (12 in 1.6), because the larger
-  records left the router about 600 shorts between lanes 0 and 1
-  (`doc/slice_floorplan.rst`).
+- **Placement of the top.** Synthesis keeps each lane's order record and
+  the results queue whole, so that the placement regions take their gates
+  beside their lanes and over the last lane, below the band that the ceded
+  revision gives up, and the band above each lane is 20 um tall (12 in
+  1.6) (`doc/slice_floorplan.rst`). The ceded revision's engineering change
+  then places 4,487 band cells again (6,978 in 1.6); it spreads them over
+  three times the band's height, lets the cells of the 20 um below the new
+  edge shift and routes every net within 40 um of it again, and keeps each
+  spare module whole (`eco/ceded.tcl`).
 
 Release 1.6 changes, against 1.5 (no slice port, pin, outline or floorplan
 changed; both levels laid out again; `runs/change-1.6.rst` is the change
@@ -273,59 +284,64 @@ without drops and the lane's `result_lost` output (commits `728923b` to
 1.7, the order runs' sweep and the order records' last-row hold (commits
 `246091d` and `e75c923`), for the failing runs of `slice/order_many_moves`,
 `slice/order_many_moves_short` and `slice/order_full_holds` on release
-1.6's RTL.
+1.6's RTL, and then the results queue's wait for the order in place of the
+last-row hold (commits `9580426` to `3abe1bd`), for the failing runs of
+`slice/order_waits_short`, `slice/order_waits_stall` and
+`slice/order_full_holds_more` on the RTL of commit `28fd232`.
 
 ## Targets and results
 
-Figures of the lane and the base slice come from release 1.7's runs in the
-working build, on the layouts of commit `28fd232`'s design files
-(`runs/make-signoff.rst`, "Release 1.7 runs"), unless the last column names
-another run. The lane's layout is release 1.6's, built again byte for byte.
-No ceded revision was made for 1.7, so its column gives release 1.6's
-figures. Slack is the worst over both modes and every corner unless a corner
-is named. Release 1.6's figures are beside 1.7's in `runs/change-1.7.rst`.
+Figures come from the runs of commit `45e5b64`'s design files: the release
+run from a clean checkout (`runs/make-signoff.rst`, "Release 1.7 runs after
+the results queue's mend") for the verdicts, mutants, coverage and the
+checks of `make signoff`, and the working build's sign-off runs with
+`--record`, which laid out the same files, for the figures of
+`runs/signoff.csv`, unless the last column names another run. Slack is the
+worst over both modes and every corner unless a corner is named. Release
+1.6's figures are beside 1.7's in `runs/change-1.7.rst`.
 
-| target | limit | lane | base slice | ceded slice (1.6) | run |
+| target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 passed) | FAIL (28 passed; gatesim and levels failed, both passed on their own run again, see the run record) | PASS (31 passed) | release 1.7 runs; ceded: release 1.6 runs |
-| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +51.7 ps at SS | +40.7 ps at SS | +43.6 ps at SS | release 1.7 runs |
-| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +31.7 ps at SS, +9.5 ps at FF | +12.0 ps at FF (func and shift) | +12.0 ps at FF | release 1.7 runs |
-| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +41.0 against +40.7 ps, hold at FF +12.1 against +12.0 ps (final report) | | flow reports |
-| port skew at SS, func | 50 ps | 9.5 ps | 22.7 ps | 15.2 ps | release 1.7 runs |
-| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 33.9 ps | 34.6 ps | 55.21 ps | release 1.7 runs |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.16% (8.1 mV) | 1.16% | release 1.7 runs |
-| DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release 1.7 runs |
-| LVS | clean | pass | pass | pass | release 1.7 runs |
-| power in the workload | a rise only by the change's own cells (1.6: 38.65 and 331.56 mW) | 38.65 mW | 332.85 mW, the top's own cells 23.64 mW | 331.76 mW | release 1.7 runs |
-| die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | release 1.7 runs |
-| lane utilization, routed | 54 +/- 1% | 53.70% (1.6's layout) | | | `make lane-check` in 1.6 |
-| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells (1.6's layout) | 90 modules, 1,350 cells, 156.2 um2 (1.42% placed), farthest cell 22.9 um | | `make slice-check` |
-| channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check` |
-| M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check` |
-| SLVT share | at most 32% a level | 13.3% routed | 1.1% (placed) | 6.2% | `make slice-check` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 passed) | PASS (31 passed) | PASS (32 passed) | release run |
+| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +51.7 ps at SS | +47.9 ps at SS | +41.4 ps at SS | sign-off, `--record` |
+| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +31.7 ps at SS, +9.5 ps at FF | +12.2 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | sign-off, `--record` |
+| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +47.5 against +47.9 ps, hold at FF +12.2 against +12.2 ps (final report) | setup at SS +39.0 against +41.4 ps, hold at FF +12.0 against +12.0 ps | flow reports |
+| port skew at SS, func | 50 ps | 9.5 ps | 15.7 ps | 15.5 ps | sign-off, `--record` |
+| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 33.9 ps | 29.7 ps | 37.9 ps | sign-off, `--record` |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.16% (8.1 mV) | 1.16% (8.1 mV) | sign-off, `--record` |
+| DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
+| LVS | clean | pass | pass | pass | release run |
+| power in the workload | a rise only by the change's own cells (1.6: 38.65 and 331.56 mW) | 38.65 mW | 333.57 mW, the top's own cells 24.35 mW | 333.67 mW | sign-off, `--record` |
+| die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | sign-off, `--record` |
+| lane utilization, routed | 54 +/- 1% | 53.70% (the same netlist and layout as 1.6's) | | | `make lane-check` |
+| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells | 90 modules, 1,350 cells, 156.2 um2 (1.43% placed), farthest cell 22.7 um | 90 modules, 1,350 cells, 156.2 um2 (1.31%), farthest cell 22.4 um | `make slice-check`, `make ceded-checks` |
+| channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
+| M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check`, `make ceded-checks` |
+| SLVT share | at most 32% a level | 13.3% routed | 4.0% (placed) | 9.0% routed | `make slice-check`, `make ceded-checks` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
-| cells against the planned size | lane 28,000, top 32,000 (sign-off's bound 54,000 for the top) | 29,060 synthesized | 52,668 synthesized (52,633 without buffers and ties), 68,675 placed in the slice | | release 1.7 runs |
-| coverage | 90% lines and branches | 98.5% / 97.1% | 98.9% / 97.7% | 98.5% / 97.3% | release 1.7 runs |
-| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% | 93.3% / 85% (survivors 15, 16 (all); 98, 107, 108 (control)) | 86.7% / 85% | release 1.7 runs |
-| scan chains | every chain shifts | 4 chains of 1,230 or 1,231 | 40 chains, 0 faults; top chains of 2,898 (one 2,894); 90 spare flops off them | 40 chains, 0 faults | `make scan-shift-slice` |
-| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +94.5 ps at SS, hold +10.6 ps at FF at the lane boundary | setup +54.9 ps, hold +10.2 ps | `make flat-timing` |
-| skew in a clock region of the top | aim 40 ps at SS and FF | | 29.5 ps at SS, 37.6 ps at FF | 27.6 ps at SS, 34.4 ps at FF | clock reports of the flow |
-| top's clock insertion, min / mean / max | | | 688.8 / 704.8 / 724.7 ps at SS, 405.6 / 430.5 / 453.8 ps at FF | | clock reports |
-| hold buffers in the top | aim at most 4,000 | | 2,179 | 2,026 | clock reports of the flow |
-| hand-off folders | build and read back | | not built for 1.7 | built and read back in 1.6 | `make handoff` |
+| cells against the planned size | lane 28,000, top 32,000 (sign-off's bound 54,000 for the top) | 29,060 synthesized | 53,562 synthesized (buffers and ties aside; 53,570 in synthesis's own count), 68,279 placed in the slice | 68,369 placed | sign-off, `--record`; ceded netlist diff |
+| coverage | 90% lines and branches | 98.5% / 97.1% | 98.8% / 97.4% | 98.8% / 97.4% | release run |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% | 86.7% / 85% (survivors 3, 9, 15, 16 (all); 106, 107, 109 (control)) | 86.7% / 85% | release run |
+| scan chains | every chain shifts | 4 chains of 1,230 or 1,231 | 40 chains, 0 faults; top chains of 2,875 (one 2,871); 90 spare flops off them | 40 chains, 0 faults | `make scan-shift-slice`, `make scan-shift-ceded` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +127.0 ps at SS, hold +19.5 ps at FF at the lane boundary | setup +128.9 ps, hold +19.1 ps | `make flat-timing`, `make flat-timing-ceded` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 30.1 ps at SS, 34.1 ps at FF | 28.0 ps at SS, 36.3 ps at FF | clock reports of the flow |
+| top's clock insertion, min / mean / max | | | 664.5 / 684.3 / 705.4 ps at SS, 395.4 / 420.1 / 448.1 ps at FF | 662.8 / 685.6 / 706.8 ps at SS, 394.4 / 421.0 / 450.2 ps at FF | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 1,693 | 1,783 | clock reports of the flow |
+| hand-off folders | build and read back | | built and read back | built and read back | `make handoff` in the release run |
 | metal-only change flow | every check passes; each seen to fail on a bad input | release 1.4's rehearsal, at commit `09e8ecc` | release 1.4's rehearsal, at commit `09e8ecc` | | `runs/metal-eco.rst` |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
 include the lanes as their own sign-off runs give them. Against 1.6, the
-base slice draws 1.29 mW more (332.85 against 331.56 mW), all of it in the
-top's own cells (23.64 against 22.35 mW), for about 750 more flops of the
-order logic and its clock gates.
+base slice draws 2.01 mW more (333.57 against 331.56 mW), all of it in the
+top's own cells (24.35 against 22.35 mW), for the order logic, the 24-entry
+results queue and their clock gates.
 
 ## What is closed and what is open
 
-Figures here come from release 1.6's runs unless another run is named
-(`runs/make-signoff.rst`, "Release 1.6 runs").
+Figures here come from release 1.7's runs of commit `45e5b64` unless
+another run is named (`runs/make-signoff.rst`, "Release 1.7 runs after the
+results queue's mend").
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of both levels (frozen, with the changes named under "RTL freeze"),
@@ -345,11 +361,16 @@ notes, spare modules at both levels, releases 1.0 (`f3c84dc`), 1.1
 (`dbf8817`, every sign-off run passed under `--release`, the lane's
 utilization the one step that failed).
 `signoff lock` passes. Of release 1.7: one UE's results in order however
-often it moves while a result waits, and no result dropped for the order
-while `res_ready` is high, with cases that fail on release 1.6's RTL and
-pass on 1.7's with `PORTS_PER_CYCLE` 2 and 4; the mutant bars on the new
-order logic, with a case for each of the three survivors of its first
-draw; the clock balance's weak buffer on an early leaf. Of release 1.6: keeping one UE's results in order
+often it moves while a result waits, with no result dropped for the order
+while `res_ready` is high and no beat held back for it at a tap, with cases
+that fail on release 1.6's RTL or on 1.7's first RTL (`28fd232`) and pass
+with `PORTS_PER_CYCLE` 2 and 4; both revisions laid out again and signed
+off on one lane (release run of `45e5b64`, SIGNOFF PASS at all three
+levels under `--release`); the slice's clock slew at TT within 55 ps
+in both revisions (29.7 ps base, 37.9 ps ceded); skew in every clock region
+of the top within 40 ps at SS and FF in both revisions (30.1 / 34.1 ps
+base, 28.0 / 36.3 ps ceded); the die checks, the ceded checks and the
+hand-off folders of both revisions with their read-back. Of release 1.6: keeping one UE's results in order
 without dropping a beat, an occasion or another UE's result, and without a
 result overtaking across an ingress reset, with four cases that fail on
 release 1.5's RTL and pass on 1.6's; the lane's routed utilization within
@@ -367,63 +388,56 @@ revisions (31.5 and 33.1 ps); the base revision's flow report within
 
 Open:
 
-- The ceded revision of 1.7 was not made. On 1.7's base its engineering
-  change had 8,094 cells to place again (6,978 in 1.6). Placed as in 1.6
-  they left the router more than 10,000 violations; with the band cells
-  spread over three times the band's height, the cells of the 20 um below
-  the edge free to shift and the nets within 40 um routed again, the route
-  closed, but the repair after it stopped at -704 ps of setup at SS, worst
-  from lane 0's hold-entry head to its order record's last-row hold through
-  wires of 15 to 18 fF (`runs/order-any-moves.rst`, "Layout"). The base
-  placement put those gates at the top of the strip, 60 to 75 um above
-  their flops, because synthesis flattens the order records and the lane
-  regions take only cells that keep a hierarchical name. A trial that kept
-  the records' hierarchy in synthesis and made the tap bands 20 um tall
-  (not committed) routed the base clean at +39.4 ps setup with 53,182 top
-  cells, took about 2,500 cells out of the ceded band, and its ceded change
-  routed clean and ended at +11.3 ps of setup at SS and +12.0 ps of hold at
-  FF (flow's report); it is the next step, with both revisions' sign-off
-  and a release run after it. So the
-  slice's clock slew within 55 ps at TT is met in the base revision (34.6
-  ps) and not shown in a ceded one, and the ceded row of
-  `runs/signoff.csv` is still release 1.6's.
-- No release run was made for 1.7 (`make signoff` from a clean checkout,
-  every sign-off under `--release`); it needs the ceded revision first. The
-  base slice's sign-off run with `--record` was made in the working build
-  (`runs/make-signoff.rst`, "Release 1.7 runs"). A release run takes about
-  two and a half hours alone on this machine.
-- The hand-off folders, the die checks and the ceded checks were not run
-  for 1.7.
 - The lane's hold at FF is +9.5 ps, over 1.2's +8.5 but under the aim of
   1.3's +9.9 ps, and its clock slew at TT 33.9 ps against the aim of 1.2's
-  32.4 ps (limit 51.0); the lane is release 1.6's.
-- The result order's limits (interface, "Results"): a lane keeps two
-  results that wait for their order beside it and a third in its register,
-  and while they wait its tap holds back the next last row. A beat that
-  meanwhile finds the tap full is dropped, so six moved UEs' short
-  occasions on one lane behind slow old lanes lose beats there: the case
-  `slice/order_full_holds_more` fails on this release's RTL with seven
-  beats dropped and no result dropped, and is in no run list (a listed
-  miss, `runs/order-any-moves.rst`). Room for that many waiting results
-  would have to be shared between lanes; four entries a lane still miss the
-  case and put the top 580 cells under sign-off's bound. A UE's live order
-  runs are read from the design to stay under about 41, so that a sweep
-  leaves a number free; the cases reach 16 or more, the most was not
-  counted, and an assertion fires if a move finds no number. A record has
-  16 tags, sized by reading what a lane can hold. A result of a moved UE
-  waits up to about 80 ns after a move even when its old lane owes
-  nothing, and up to about 150 ns while a sweep runs. The claim that a word on the bus cannot be overtaken rests on
-  the eleven-cycle path from a settled tag to the next run's word
-  (specification, "Data flow"), read from the RTL and not checked by an
-  assertion.
-- The top synthesizes to 52,676 cells against the 32,000 planned
-  (sign-off's bound 54,000). The order logic was not split out of the
-  count; synthesized alone with its own hierarchy kept, the runs module has
-  about 4,400 cells and each lane's order record about 1,900.
-- The flat timing at the lane boundary is +94.5 ps for setup at SS (base),
-  from a lane's `row_ready` into an order record's ended mark, and +10.6 ps
-  for hold at FF, from a lane's `result_data` into a hold entry; both meet
-  the period.
+  32.4 ps (limit 51.0); the lane's netlist and layout are release 1.6's.
+- The result order's limits (interface, "Results"). At least six results
+  can wait for their order in the results queue with `res_ready` high; a
+  seventh fenced word then stays in its lane's register, and if that lane
+  ends another result meanwhile, the lane drops it (the interface's
+  "previous result has not yet left the lane"). With whole occasions at the
+  pace at most one waits a lane, but short occasions behind a closing-only
+  occasion on the old lane can make more wait; the cases reach seven
+  (`stall_order`) and no case makes a lane drop that way. The stop for
+  fenced words keeps them to 15 of the queue's 24 entries, so that they can
+  never stop the result bus for good; that deadlock, and the claim that the
+  queue applies to each word exactly the order messages that its record
+  had not seen, are shown by reasoning over the registers
+  (`runs/order-queue.rst`) and checked by the cases and by an assertion
+  on the count of fenced words, not proved. A UE's live order runs are
+  read from the design to stay under about 41, so that a sweep leaves a
+  number free; the cases reach 16 or more, the most was not counted, and an
+  assertion fires if a move finds no number. A record has 16 tags, sized by
+  reading what a lane can hold. A result of a moved UE waits up to about
+  80 ns after a move even when its old lane owes nothing, and up to about
+  150 ns while a sweep runs.
+- Mutants of the new order logic that the design's list does not catch
+  (sign-off's draw on this RTL): mutant 3, the results queue applying a
+  renumber to a word that arrives in the cycle of a renumber of another
+  run, which needs a fenced word of another run to arrive in exactly that
+  cycle; mutant 9, lane 6's stage never holding back a fenced word, which
+  shows only once fenced words fill 16 of the queue's entries, which no
+  valid case reaches. Mutants 15 and 16 stand as in earlier releases
+  (`runs/bench-open-items.rst`).
+- Four runs of the extra bench (`order_moves`, `order_taps`,
+  `order_many_moves` and `order_many_moves_short`, all `+ready=stall`)
+  fail from an all-ones start on this RTL, because their opening occasion
+  of UE 40 reads a group 0 that its slot never wrote. The mutant check
+  starts its runs from all ones, so in those four runs every mutant counts
+  as caught; at a release only the design's list counts, whose runs pass
+  from all ones and from random starts.
+- The top synthesizes to 53,562 cells against the 32,000 planned
+  (sign-off's bound 54,000, 438 cells away). The results queue with 24
+  entries took about 1,600 of them; a 16-entry queue cannot keep fenced
+  words from stopping the bus (`runs/order-queue.rst`).
+- The ceded revision's flow report reads +39.0 ps of setup at SS against
+  sign-off's +41.4 ps, 2.4 ps apart where the aim is 2 ps; the base
+  revision's are 0.4 ps apart.
+- Random starts in the simulator (`+verilator+rand+reset+2`) stop some
+  seeds (5 here) at time 3 ns on an order record's assertion, before the
+  reset reaches it: the assertion's guard bit is itself given a random
+  start. Sign-off's gate-level runs from random starts have no assertions
+  and are not affected.
 - The lane's result_lost output is checked only through the slice bench's
   words; the lane bench is locked and does not read it.
 - The landing check at global placement only prints the lane's spare reach
