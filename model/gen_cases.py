@@ -2121,6 +2121,74 @@ def slice_retries():
     return case
 
 
+# One UE's phase rate driven below its range and then read through a frozen
+# loop. Its common phase turns back by 0.3 of a turn a symbol, with the
+# largest rate gain. At the slice each occasion covers groups 0 to 5 and 32,
+# at the lane groups 0 to 2 and 32, enough for the loop to settle.
+RATE_FLOOR_UE = 27
+RATE_FLOOR_ENTRY = (5, 3)
+RATE_FLOOR_FREQUENCY = -0.3
+RATE_FLOOR_GAINS = model.Config(16, 4, 255, 32, 0x20)
+RATE_FLOOR_FROZEN = RATE_FLOOR_GAINS._replace(phase_gain=0)
+RATE_FLOOR_BEATS = list(range(2 * 48)) + list(range(2 * 256, BEATS))
+RATE_FLOOR_LANE_BAND = list(range(24)) + list(range(256, 264))
+RATE_FLOOR_SPAN = 256
+RATE_FLOOR_STROBE_PS = 17 * NS
+
+
+def lane_rate_floor():
+    """slice/rate_floor at the lane's ports: a new occasion, two continuing
+    ones a strobe apart that take omega' below -32768, then a phase gain of
+    0 and an occasion of the first and last PRB 256 strobes later, whose
+    theta_end is the predicted phase."""
+    case = LaneCase("rate_floor")
+    ue, slot = RATE_FLOOR_UE, RATE_FLOOR_ENTRY[1]
+    case.channel(ue).frequency = RATE_FLOOR_FREQUENCY
+    case.start(RATE_FLOOR_GAINS)
+    case.occasion(ue, slot, RATE_FLOOR_LANE_BAND, gap=2)
+    for _ in range(2):
+        case.strobe()
+        case.occasion(ue, slot, RATE_FLOOR_LANE_BAND, gap=2)
+    case.configure(RATE_FLOOR_FROZEN)
+    for _ in range(RATE_FLOOR_SPAN):
+        case.strobe()
+    case.occasion(ue, slot, EDGE_BAND, gap=2)
+    case.end()
+    return case
+
+
+def slice_rate_floor(start=300 * NS):
+    """A new occasion, then two continuing ones a symbol apart, whose phase
+    steps take omega' below -32768, so that it is held at -32768. The phase
+    gain is then set to 0, and an occasion of two beats follows 256 symbols
+    later. Its loop makes no update, so its theta_end is the predicted
+    phase, theta + ((omega * d) >>> 4): one step more in the held omega
+    would move it by d / 16 = 16 steps, one step of the result's bits
+    15:4."""
+    case = SliceCase("rate_floor")
+    ue = RATE_FLOOR_UE
+    case.channel(ue).frequency = RATE_FLOOR_FREQUENCY
+    case.write(start, model.REG_PHASE_GAIN, gain_values(RATE_FLOOR_GAINS))
+    case.write(start + 10 * NS, model.REG_MAP_FIRST,
+               map_registers({ue: RATE_FLOOR_ENTRY}))
+    time_ps = case.strobe(start + 400 * NS) + GUARD_AFTER_PS
+    for _ in range(3):
+        done = case.occasion(ue, time_ps, indices=RATE_FLOOR_BEATS)
+        time_ps = case.strobe(done + 200 * NS) + GUARD_AFTER_PS
+
+    # a phase gain of 0 for the last occasion, committed at the first of
+    # the 255 further strobes, which come 17 ns apart
+    case.write(time_ps, model.REG_PHASE_GAIN,
+               [RATE_FLOOR_FROZEN.phase_gain])
+    strobe = time_ps + model.COMMIT_MARGIN_PS + 100 * NS
+    for _ in range(RATE_FLOOR_SPAN - 1):
+        strobe = case.strobe(strobe) + RATE_FLOOR_STROBE_PS
+    done = case.occasion(ue, strobe + GUARD_AFTER_PS, indices=[0, BEATS - 1])
+    done = case.read(done + 600 * NS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return case
+
+
 # Cases run one after another
 
 # 10,000 ingress cycles are 13,563 ns exactly, so a case moved by a multiple
@@ -2206,20 +2274,23 @@ def slice_backlog_groups():
 
 
 def slice_backlog_joined():
-    """backlog_groups' two parts, then held_starts, joined_groups and
-    order_wrap, each after a core reset, in one run, in the place of
-    backlog_groups in the design's list of twelve runs. Neither of the next
-    two parts had a place of its own, so a release would never send two
-    first rows into one lane's row FIFO or the joined occasions at the
-    slice's ports. order_wrap is here because lost_order_kept has no room
-    left below the bench's watchdog."""
+    """backlog_groups' two parts, then held_starts, joined_groups,
+    order_wrap and rate_floor, each after a core reset, in one run, in the
+    place of backlog_groups in the design's list of twelve runs. Neither of
+    the next two parts had a place of its own, so a release would never send
+    two first rows into one lane's row FIFO or the joined occasions at the
+    slice's ports. order_wrap and rate_floor are here because
+    lost_order_kept has no room left below the bench's watchdog, and series
+    is a locked case."""
     parts = [slice_backlog(), slice_lost_groups(), slice_held_starts(),
              slice_joined_groups()]
 
-    # order_wrap starts late in its own time, so that it follows the core
-    # reset in joined_groups' window of 10,000 ingress cycles
-    end = parts[-1].sorted_events()[-1][1]
-    parts.append(slice_order_wrap(end + 1500 * NS))
+    # order_wrap and rate_floor start late in their own time, each 1.5 us
+    # after the end of the part before, so that they follow the core resets
+    # in joined_groups' window of 10,000 ingress cycles
+    for build in (slice_order_wrap, slice_rate_floor):
+        end = parts[-1].sorted_events()[-1][1]
+        parts.append(build(end + 1500 * NS))
     return joined_case("backlog_joined", parts)
 
 
@@ -2309,13 +2380,13 @@ def lane_joined_groups():
 
 
 def lane_lost_groups_readback():
-    """lost_groups, then readback_sweep, joined_groups and held_starts, each
-    after its own reset, in one run, in the place of lost_groups in the
-    design's list of twelve runs. The reset leaves only the channel and
-    state stores, which the later parts' new slots never read, so each part
-    must give its own words again."""
+    """lost_groups, then readback_sweep, joined_groups, held_starts and
+    rate_floor, each after its own reset, in one run, in the place of
+    lost_groups in the design's list of twelve runs. The reset leaves only
+    the channel and state stores, which the later parts' new slots never
+    read, so each part must give its own words again."""
     parts = [lane_lost_groups(), lane_readback_sweep(), lane_joined_groups(),
-             lane_held_starts()]
+             lane_held_starts(), lane_rate_floor()]
     case = LaneCase("lost_groups_readback")
     expected = []
     for part in parts:
@@ -2375,6 +2446,10 @@ SLICE_CASES += [slice_order_waits_pairs]
 
 # a UE's run numbers wrapping
 SLICE_CASES += [slice_order_wrap]
+
+# the phase rate held at the bottom of its range
+LANE_CASES += [lane_rate_floor]
+SLICE_CASES += [slice_rate_floor]
 
 
 def lane_cycles(records):
