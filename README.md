@@ -12,9 +12,9 @@ per 400 MHz carrier.
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
 **Release 1.7** is the design of commit `45e5b64` (later commits change
-documents, records and, in `c241e7b`, the floorplan targets' check at
-global placement). It is signed off: `make signoff` from a clean checkout,
-every sign-off run under `--release`, passed every step, with SIGNOFF PASS
+documents, records, test cases and, in `c241e7b`, the floorplan targets'
+check at global placement). It is signed off: `make signoff` from a clean
+checkout, every sign-off run under `--release`, passed every step, with SIGNOFF PASS
 for the lane, the base slice and the ceded slice (`runs/make-signoff.rst`,
 "Release 1.7 runs after the results queue's mend"). Both revisions use the
 same lane, and both hand-off folders were built and read back. The figures
@@ -370,7 +370,12 @@ levels under `--release`); the slice's clock slew at TT within 55 ps
 in both revisions (29.7 ps base, 37.9 ps ceded); skew in every clock region
 of the top within 40 ps at SS and FF in both revisions (30.1 / 34.1 ps
 base, 28.0 / 36.3 ps ceded); the die checks, the ceded checks and the
-hand-off folders of both revisions with their read-back. Of release 1.6: keeping one UE's results in order
+hand-off folders of both revisions with their read-back. After release
+1.7, with no RTL change: a phase rate held at the bottom of its range
+(`omega'` at -32768) is read at the ports of both levels by the
+`rate_floor` parts of `backlog_joined` and `lost_groups_readback`, which
+fail on a copy of the RTL that holds it at -32767 and pass on the RTL
+(`tb/README.rst`, "A phase rate held at its floor"). Of release 1.6: keeping one UE's results in order
 without dropping a beat, an occasion or another UE's result, and without a
 result overtaking across an ingress reset, with four cases that fail on
 release 1.5's RTL and pass on 1.6's; the lane's routed utilization within
@@ -440,6 +445,12 @@ Open:
   and are not affected.
 - The lane's result_lost output is checked only through the slice bench's
   words; the lane bench is locked and does not read it.
+- The slice's twelve runs took 49 s in all in the bench check with the
+  `rate_floor` part (`make bench-slice CI_JOBS=8` on this machine; 45 s
+  there before it), over the 40 s beyond which the sign-off command notes
+  that gate-level simulation and the mutant check run slowly. The check
+  passes with that note. Gate-level simulation has not been run on the
+  `rate_floor` parts.
 - The landing check at global placement only prints the lane's spare reach
   (25.2 um there against 25.0, 24.6 um routed), so a reach that grows is
   seen first by `make lane-check` on the routed lane.
