@@ -445,11 +445,12 @@ Open:
   and are not affected.
 - The lane's result_lost output is checked only through the slice bench's
   words; the lane bench is locked and does not read it.
-- The slice's twelve runs took 49 s in all in the bench check with the
-  `rate_floor` part (`make bench-slice CI_JOBS=8` on this machine; 45 s
-  there before it), over the 40 s beyond which the sign-off command notes
-  that gate-level simulation and the mutant check run slowly. The check
-  passes with that note. Gate-level simulation has not been run on the
+- The slice's twelve runs took 49 s in all in one bench check with the
+  `rate_floor` part (`make bench-slice CI_JOBS=8` on this machine) and 45 s
+  in another (`.ci/run` on a clean clone of commit `29a083f`, 15 jobs);
+  one check before the part gave 45 s. That is over the 40 s beyond which
+  the sign-off command notes that gate-level simulation and the mutant
+  check run slowly. The check passes with that note. Gate-level simulation has not been run on the
   `rate_floor` parts.
 - The landing check at global placement only prints the lane's spare reach
   (25.2 um there against 25.0, 24.6 um routed), so a reach that grows is
