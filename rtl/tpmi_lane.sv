@@ -1,6 +1,8 @@
 // Hardened lane of the precoder selector. It takes one UE occasion at a time for up to seven slots, tracks
 // phase and slope row by row, filters the channel into its stores and scores the 16 precoders, and offers
-// one result word per occasion. Every port is registered on the lane side.
+// one result word per occasion. A result that it ends while the word before is still in its register waits
+// for the register while result_keep is set, and is dropped otherwise. Every port is registered on the lane
+// side.
 module tpmi_lane
   import tpmi_pkg::*;
 (
@@ -20,6 +22,7 @@ module tpmi_lane
   output logic         result_valid,
   output logic [63:0]  result_data,
   input  logic         result_taken,
+  input  logic         result_keep,
   output logic         result_drop,
   output logic         result_lost,
   output logic         stat_busy,
@@ -38,6 +41,7 @@ module tpmi_lane
   logic         strobe_q;
   logic         abort_q;
   logic         taken_q;
+  logic         keep_q;
 
   // row FIFO
   logic         head_valid;
@@ -122,6 +126,7 @@ module tpmi_lane
   logic [63:0]  scorer_state_data;
   logic         scorer_state_grant;
   logic         result_push;
+  logic         result_waiting;
   logic [63:0]  result_word;
   logic [3:0]   chan_read;
   logic [3:0]   chan_write;
@@ -147,6 +152,7 @@ module tpmi_lane
       strobe_q <= 1'b0;
       abort_q <= 1'b0;
       taken_q <= 1'b0;
+      keep_q <= 1'b0;
     end else begin
       row_offered <= row_valid;
       ready_seen <= row_ready;
@@ -154,6 +160,7 @@ module tpmi_lane
       strobe_q <= sym_strobe;
       abort_q <= abort;
       taken_q <= result_taken;
+      keep_q <= result_keep;
     end
   end
 
@@ -409,6 +416,7 @@ module tpmi_lane
     .state_write_data(scorer_state_data),
     .state_grant     (scorer_state_grant),
     .state_read_data (state_data),
+    .result_hold     (result_waiting & keep_q),
     .result_push     (result_push),
     .result_word     (result_word)
   );
@@ -452,7 +460,8 @@ module tpmi_lane
     .result_valid(result_valid),
     .result_data (result_data),
     .result_drop (result_drop),
-    .result_lost (result_lost)
+    .result_lost (result_lost),
+    .waiting     (result_waiting)
   );
 
   // Scan chains are stitched after placement, so scan_in is unread here.

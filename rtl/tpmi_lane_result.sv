@@ -1,4 +1,5 @@
-// Result word held for the top until result_taken, and the drop pulses
+// Result word held for the top until result_taken, and the drop pulses. The scorer holds a word that it
+// ends while this one waits, unless keep is low; a push while the word waits is then dropped.
 module tpmi_lane_result (
   input  logic        clk,
   input  logic        reset_n,
@@ -11,10 +12,10 @@ module tpmi_lane_result (
   output logic        result_valid,
   output logic [63:0] result_data,
   output logic        result_drop,
-  output logic        result_lost
+  output logic        result_lost,
+  output logic        waiting
 );
 
-  logic       waiting;
   logic       push_drop;
   logic [1:0] drops_owed;
   logic [1:0] drops_total;

@@ -4,7 +4,8 @@
 // word and writes the scores and the state word back. Group jobs wait as one pending bit a group and are taken
 // lowest first, so a burst of closing rows loses no job. When an occasion ends, its groups still pending move
 // aside and go ahead of its end job, and the next occasion's groups collect behind it. A closing row waits while
-// the scorer has still to read back the group that it would overwrite.
+// the scorer has still to read back the group that it would overwrite. A result word that the lane's register
+// cannot take yet waits here while result_hold is set.
 module tpmi_lane_scorer
   import tpmi_pkg::*;
 (
@@ -53,6 +54,7 @@ module tpmi_lane_scorer
   input  logic        state_grant,
   input  logic [63:0] state_read_data,
 
+  input  logic        result_hold,
   output logic        result_push,
   output logic [63:0] result_word
 );
@@ -332,7 +334,8 @@ module tpmi_lane_scorer
           step <= END_RESULT;
 
         END_RESULT:
-          step <= END_WRITE;
+          if (!result_hold)
+            step <= END_WRITE;
 
         END_WRITE:
           if (state_grant && index[2:0] == 3'd7)
@@ -577,7 +580,7 @@ module tpmi_lane_scorer
   assign keep_second = switch_choice || current == best_index;
 
   // result
-  assign result_push = step == END_RESULT;
+  assign result_push = step == END_RESULT && !result_hold;
   assign result_word = {1'b0, end_ue, chosen, runner, chosen_field, runner_field, end_theta[15:4],
                         end_tau[15:4], end_new};
 

@@ -80,6 +80,7 @@ module tpmi_slice
   logic [2:0]                chain_lane [LANES+1];
   logic                   almost_full;
   logic                   fenced_full;
+  logic                   port_held;
   logic [LANES-1:0]       urgent;
   logic                   urgent_seen;
 
@@ -127,6 +128,7 @@ module tpmi_slice
   logic [LANES-1:0]       result_valid;
   logic [RESULT_BITS-1:0] result_data [LANES];
   logic [LANES-1:0]       result_taken;
+  logic [LANES-1:0]       result_keep;
   logic [LANES-1:0]       result_drop;
   logic [LANES-1:0]       result_lost;
   logic [LANES-1:0]       stat_busy;
@@ -336,14 +338,16 @@ module tpmi_slice
       .row_valid(row_valid[l]),
       .row_data (row_data[l]),
       .row_ready(row_ready[l]),
+      .commit_clear(lane_clear[SLOTS*l +: SLOTS]),
       .tap_drop (lane_tap_drops[l]),
       .slot_clear(tap_clears[SLOTS*l +: SLOTS]),
       .beat_taken(beat_taken[l])
     );
   end
 
-  // A slot is cleared by a map commit or by a beat dropped at its lane's tap.
-  assign slot_clears = lane_clear | tap_clears;
+  // A slot is cleared by a map commit or by a beat dropped at its lane's tap,
+  // both through the tap.
+  assign slot_clears = tap_clears;
 
   // readback and the result bus
   always_ff @(posedge clk_core) begin
@@ -389,6 +393,7 @@ module tpmi_slice
       .scan_en     (scan_en),
       .almost_full (almost_full),
       .fenced_full (fenced_full),
+      .port_held   (port_held),
       .in_valid    (chain_valid[l]),
       .in_word     (chain_word[l]),
       .in_fenced   (chain_fenced[l]),
@@ -402,6 +407,7 @@ module tpmi_slice
       .result_valid(result_valid[l]),
       .result_data (result_data[l]),
       .result_taken(result_taken[l]),
+      .result_keep (result_keep[l]),
       .result_drop (result_drop[l]),
       .stat_busy   (stat_busy[l]),
       .word_known  (word_known[l]),
@@ -458,6 +464,7 @@ module tpmi_slice
     .res_ready    (res_ready),
     .almost_full  (almost_full),
     .fenced_full  (fenced_full),
+    .port_held    (port_held),
     .message_valid(message_valid[LANES]),
     .message_kind (message_kind[LANES]),
     .message_ue   (message_ue[LANES]),
@@ -512,6 +519,7 @@ module tpmi_slice
     .result_valid  (result_valid[0]),
     .result_data   (result_data[0]),
     .result_taken  (result_taken[0]),
+    .result_keep   (result_keep[0]),
     .result_drop   (result_drop[0]),
     .result_lost   (result_lost[0]),
     .stat_busy     (stat_busy[0]),
@@ -537,6 +545,7 @@ module tpmi_slice
     .result_valid  (result_valid[1]),
     .result_data   (result_data[1]),
     .result_taken  (result_taken[1]),
+    .result_keep   (result_keep[1]),
     .result_drop   (result_drop[1]),
     .result_lost   (result_lost[1]),
     .stat_busy     (stat_busy[1]),
@@ -562,6 +571,7 @@ module tpmi_slice
     .result_valid  (result_valid[2]),
     .result_data   (result_data[2]),
     .result_taken  (result_taken[2]),
+    .result_keep   (result_keep[2]),
     .result_drop   (result_drop[2]),
     .result_lost   (result_lost[2]),
     .stat_busy     (stat_busy[2]),
@@ -587,6 +597,7 @@ module tpmi_slice
     .result_valid  (result_valid[3]),
     .result_data   (result_data[3]),
     .result_taken  (result_taken[3]),
+    .result_keep   (result_keep[3]),
     .result_drop   (result_drop[3]),
     .result_lost   (result_lost[3]),
     .stat_busy     (stat_busy[3]),
@@ -612,6 +623,7 @@ module tpmi_slice
     .result_valid  (result_valid[4]),
     .result_data   (result_data[4]),
     .result_taken  (result_taken[4]),
+    .result_keep   (result_keep[4]),
     .result_drop   (result_drop[4]),
     .result_lost   (result_lost[4]),
     .stat_busy     (stat_busy[4]),
@@ -637,6 +649,7 @@ module tpmi_slice
     .result_valid  (result_valid[5]),
     .result_data   (result_data[5]),
     .result_taken  (result_taken[5]),
+    .result_keep   (result_keep[5]),
     .result_drop   (result_drop[5]),
     .result_lost   (result_lost[5]),
     .stat_busy     (stat_busy[5]),
@@ -662,6 +675,7 @@ module tpmi_slice
     .result_valid  (result_valid[6]),
     .result_data   (result_data[6]),
     .result_taken  (result_taken[6]),
+    .result_keep   (result_keep[6]),
     .result_drop   (result_drop[6]),
     .result_lost   (result_lost[6]),
     .stat_busy     (stat_busy[6]),
@@ -687,6 +701,7 @@ module tpmi_slice
     .result_valid  (result_valid[7]),
     .result_data   (result_data[7]),
     .result_taken  (result_taken[7]),
+    .result_keep   (result_keep[7]),
     .result_drop   (result_drop[7]),
     .result_lost   (result_lost[7]),
     .stat_busy     (stat_busy[7]),

@@ -1,7 +1,9 @@
 // Reset, strobe, abort, configuration and clear masks to the lanes.
 // Every signal passes four flops on its way to every lane: one shared stage,
 // one per half, one per pair and one per lane, the last placed beside its lane.
-// The lanes therefore see each change in the same cycle.
+// The lanes therefore see each change in the same cycle. The clear masks take
+// their fourth flop in each lane's tap, which holds a commit's clear behind
+// the beats that it holds.
 module tpmi_top_distribution
   import tpmi_pkg::*;
 (
@@ -93,7 +95,6 @@ module tpmi_top_distribution
       clear_shared <= '0;
       clear_half <= '0;
       clear_pair <= '0;
-      lane_clear <= '0;
     end else begin
       pulse_shared <= {abort, strobe};
       for (int h = 0; h < 2; h++) begin
@@ -108,8 +109,9 @@ module tpmi_top_distribution
       clear_shared <= clear_valid ? clear_masks : '0;
       clear_half <= clear_shared;
       clear_pair <= clear_half;
-      lane_clear <= clear_pair;
     end
   end
+
+  assign lane_clear = clear_pair;
 
 endmodule

@@ -3,7 +3,9 @@
 // in an empty slot. The word carries its run and fence, so that a fenced word
 // waits for its order in the results queue and the lane's register is free for
 // its next result. While the queue holds its share of fenced words, a fenced
-// word stays in the register. After a taken pulse the lane still shows the old result for
+// word stays in the register. result_keep tells the lane to hold a result that
+// it ends meanwhile rather than drop it, unless res_ready has just held a word
+// back at the port. After a taken pulse the lane still shows the old result for
 // two cycles, so the stage takes nothing until that has passed. A word that
 // waits 16 cycles for a slot raises the urgent bit that holds off readback.
 module tpmi_top_result_stage
@@ -16,6 +18,7 @@ module tpmi_top_result_stage
   input  logic                      scan_en,
   input  logic                      almost_full,
   input  logic                      fenced_full,
+  input  logic                      port_held,
   input  logic                      in_valid,
   input  logic [RESULT_BITS-1:0]    in_word,
   input  logic                      in_fenced,
@@ -29,6 +32,7 @@ module tpmi_top_result_stage
   input  logic                      result_valid,
   input  logic [RESULT_BITS-1:0]    result_data,
   output logic                      result_taken,
+  output logic                      result_keep,
   input  logic                      result_drop,
   input  logic                      stat_busy,
   input  logic                      word_known,
@@ -66,6 +70,7 @@ module tpmi_top_result_stage
       stop_fenced <= 1'b0;
       out_valid <= 1'b0;
       result_taken <= 1'b0;
+      result_keep <= 1'b1;
       holdoff <= '0;
       wait_cycles <= '0;
       urgent <= 1'b0;
@@ -76,6 +81,7 @@ module tpmi_top_result_stage
       stop_fenced <= fenced_full;
       out_valid <= in_valid | send;
       result_taken <= send;
+      result_keep <= ~port_held;
       drop_seen <= result_drop;
       busy_seen <= stat_busy;
       if (send) begin

@@ -11,7 +11,8 @@
 // bus is told to stop, and with six fenced words here the stages hold back
 // their fenced words. Up to nine more can be on their way, so fenced words
 // never fill the sixteen entries that stop the bus, and the older words that
-// they wait for can always come in.
+// they wait for can always come in. port_held tells the stages that res_ready
+// held a word back in the cycle before; only then may a lane drop a result.
 module tpmi_top_results_queue
   import tpmi_pkg::*;
 (
@@ -28,6 +29,7 @@ module tpmi_top_results_queue
   input  logic                      res_ready,
   output logic                      almost_full,
   output logic                      fenced_full,
+  output logic                      port_held,
   input  logic                      message_valid,
   input  logic [1:0]                message_kind,
   input  logic [5:0]                message_ue,
@@ -230,6 +232,13 @@ module tpmi_top_results_queue
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(store && used == '1));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(in_valid && in_fenced && in_word[63]));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !fenced_seen);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      port_held <= 1'b0;
+    else
+      port_held <= res_valid & ~res_ready;
+  end
 
   // output register
   always_ff @(posedge clk) begin

@@ -4,6 +4,8 @@
 // beat goes first. A beat is taken only while two rows are free, else dropped.
 // A dropped beat marks its slot on the waiting beat, and once that beat's first
 // row has been taken the slot is cleared, so that its next occasion starts new.
+// A map commit's clear is held in the same way behind the beats that the tap
+// holds when it comes, since they came before the strobe.
 module tpmi_top_tap
   import tpmi_pkg::*;
 #(
@@ -18,6 +20,7 @@ module tpmi_top_tap
   output logic                     row_valid,
   output logic [117:0]             row_data,
   input  logic                     row_ready,
+  input  logic [SLOTS-1:0]         commit_clear,
   output logic                     tap_drop,
   output logic [SLOTS-1:0]         slot_clear,
   output logic                     beat_taken
@@ -42,6 +45,11 @@ module tpmi_top_tap
   logic [SLOTS-1:0]         drop_mask;
   logic [SLOTS-1:0]         waiting_mask;
   logic [SLOTS-1:0]         head_mask;
+  logic [SLOTS-1:0]         waiting_commit;
+  logic [SLOTS-1:0]         head_commit;
+  logic                     head_first_row;
+  logic                     commit_on_waiting;
+  logic                     commit_on_head;
 
   // occupancy
   assign arrive = bus_valid && bus_beat[BUS_LANE_HI:BUS_LANE_LO] == 3'(LANE) && !flush;
@@ -76,13 +84,39 @@ module tpmi_top_tap
   // A drop always finds the waiting beat full, so its slot is marked there. The
   // clear leaves in the cycle after that beat's first row is taken, which is too
   // late for every first row ahead of it and in time for every one behind it.
+  // A commit's clear is marked on the youngest beat held when it comes, on the
+  // head row if that is a beat's first row not yet taken, and otherwise leaves
+  // at once. A beat taken in the clear's own cycle counts as after it. An
+  // ingress reset empties the tap, and a commit's clear then leaves at once.
+  assign head_first_row = row_valid & ~row_data[2];
+  assign commit_on_waiting = waiting_valid;
+  assign commit_on_head = ~waiting_valid & head_first_row & ~take;
+
   always_ff @(posedge clk) begin
-    if (!reset_n || flush) begin
+    if (!reset_n) begin
       waiting_mask <= '0;
+      waiting_commit <= '0;
+      head_commit <= '0;
       slot_clear <= '0;
+    end else if (flush) begin
+      waiting_mask <= '0;
+      waiting_commit <= '0;
+      head_commit <= '0;
+      slot_clear <= waiting_commit | head_commit | commit_clear;
     end else begin
       waiting_mask <= (accept | head_from_waiting) ? '0 : waiting_mask | drop_mask;
-      slot_clear <= take ? head_mask : '0;
+      if (accept | head_from_waiting)
+        waiting_commit <= '0;
+      else if (commit_on_waiting)
+        waiting_commit <= waiting_commit | commit_clear;
+      if (head_from_waiting)
+        head_commit <= waiting_commit | (commit_on_waiting ? commit_clear : '0);
+      else if (head_from_second)
+        head_commit <= '0;
+      else if (commit_on_head)
+        head_commit <= head_commit | commit_clear;
+      slot_clear <= (take ? head_mask | head_commit : '0)
+                    | ((commit_on_waiting | commit_on_head) ? '0 : commit_clear);
     end
   end
 

@@ -54,6 +54,7 @@ module scan_shift_tb;
     .result_valid(),
     .result_data(),
     .result_taken(1'b0),
+    .result_keep(1'b0),
     .result_drop(),
     .stat_busy(),
     .scan_en(1'b1),

@@ -14,6 +14,10 @@ lappend pin_order result_valid result_taken result_drop result_lost
 for {set bit 0} {$bit < 64} {incr bit} { lappend pin_order "result_data\[$bit\]" }
 lappend pin_order stat_busy
 foreach bit {0 1 2 3} { lappend pin_order "scan_out\[$bit\]" }
+# result_keep, the last pin added, goes one pitch east of the others, so that
+# each of them keeps its place.
+set placed_count [llength $pin_order]
+lappend pin_order result_keep
 
 # Every port must be in the list exactly once.
 set block [ord::get_db_block]
@@ -33,7 +37,7 @@ set die_top [expr {[$die yMax] / double($micron)}]
 set pin_pitch 0.288
 set track_offset 0.012
 set track_pitch 0.048
-set first [expr {($die_width - ([llength $pin_order] - 1) * $pin_pitch) / 2.0}]
+set first [expr {($die_width - ($placed_count - 1) * $pin_pitch) / 2.0}]
 set first [expr {$track_offset + round(($first - $track_offset) / $track_pitch) * $track_pitch}]
 
 set index 0
