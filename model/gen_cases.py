@@ -2081,6 +2081,89 @@ def slice_order_wrap(start=300 * NS):
     return case
 
 
+# More results that wait for their order than the results queue keeps.
+# On each old lane A0 and A1, UE 10k's and UE 10k+1's closing-only occasions
+# give the scorer about 2 us of group jobs. UE 10k+5's closing-only occasion
+# and the two-beat occasions of UEs 10k+2 to 10k+4 follow, and those three
+# UEs then move to lanes B0 to B5, where each ends a closing-only occasion of
+# its new slot and a two-beat one while its lane A result still waits, and
+# UE 40+j ends a two-beat occasion behind them. Twelve results then wait for
+# their order at once, six more than the queue's stop for fenced words lets
+# in, with res_ready high throughout and no beat lost.
+ROOM_OLD_LANES = [0, 1]
+ROOM_NEW_LANES = [2, 3, 4, 5, 6, 7]
+ROOM_MOVED = [2, 3, 4, 12, 13, 14]
+# UE 0's and UE 10's results leave the port about 1.12 us after t0, the
+# first beat of UE 0's closing-only occasion, in a simulator run of this
+# case with PORTS_PER_CYCLE 2; UE 5 and UE 15 start 40 ns later.
+ROOM_SECOND_PS = 1164 * NS
+ROOM_SETTLE_PS = 3000 * NS
+
+
+def slice_order_waits_room(start=300 * NS):
+    """Six UEs move from lanes 0 and 1 to lanes 2 to 7 while their lane 0
+    and lane 1 results wait behind about 2 us of the scorer's work, and each
+    ends two occasions on its new lane, where another UE ends one behind
+    them. All 27 results of the move must leave, each UE's in order, and
+    none may be dropped, with res_ready high throughout."""
+    case = SliceCase("order_waits_room")
+    home = {}
+    for k, lane in enumerate(ROOM_OLD_LANES):
+        for slot in range(6):
+            home[10 * k + slot] = (lane, slot)
+    for j, lane in enumerate(ROOM_NEW_LANES):
+        home[40 + j] = (lane, 0)
+    away = dict(home)
+    away.update({ue: (lane, 1) for ue, lane in zip(ROOM_MOVED, ROOM_NEW_LANES)})
+    case.write(start, model.REG_MAP_FIRST, map_registers(home))
+    strobe = case.strobe(start + 400 * NS)
+
+    # every closing beat of the first occasions of the slots that the
+    # two-beat occasions read, one UE at a time on each lane, each after the
+    # result before it has left
+    time_ps = strobe + GUARD_AFTER_PS
+    ends = []
+    for k in range(len(ROOM_OLD_LANES)):
+        done = time_ps
+        for ue in (10 * k + 2, 10 * k + 3, 10 * k + 4):
+            done = case.occasion(ue, done, indices=CLOSING_BEATS)
+            done += ROOM_SETTLE_PS // 2
+        ends.append(done)
+    for j in range(len(ROOM_NEW_LANES)):
+        ends.append(case.occasion(40 + j, time_ps, indices=CLOSING_BEATS))
+
+    # the moves, left pending
+    t0 = max(ends) + ROOM_SETTLE_PS // 2
+    case.write(t0 - 600 * NS, model.REG_MAP_FIRST, map_registers(away))
+
+    # the old lanes' backlog
+    for k in range(len(ROOM_OLD_LANES)):
+        done = case.occasion(10 * k, t0, indices=CLOSING_BEATS)
+        case.occasion(10 * k + 1, done, indices=CLOSING_BEATS)
+    firsts = []
+    for k in range(len(ROOM_OLD_LANES)):
+        done = case.occasion(10 * k + 5, t0 + ROOM_SECOND_PS,
+                             indices=CLOSING_BEATS)
+        firsts.append(short_occasions(
+            case, [10 * k + 2, 10 * k + 3, 10 * k + 4], done))
+    strobe = case.strobe(max(firsts) + 105 * NS)
+
+    # Two-beat results of a new slot carry little more than the precoders,
+    # so a quarter turn makes each moved UE's results differ.
+    for ue in ROOM_MOVED:
+        case.channel(ue).turn(0.25)
+    for j, ue in enumerate(ROOM_MOVED):
+        done = case.occasion(ue, strobe + 30 * NS, indices=CLOSING_BEATS)
+        case.occasion(ue, done, indices=TWO_BEATS)
+        case.occasion(40 + j, model.ingress_time(case.last_cycle[ue] + 1),
+                      indices=TWO_BEATS)
+
+    done = model.ingress_time(max(case.last_cycle.values()) + 1)
+    done = case.read(done + ROOM_SETTLE_PS, model.REG_STATUS, 7)
+    case.end(done + 1500 * NS)
+    return distinct_results(case, *ROOM_MOVED)
+
+
 # Channel store reads that meet the filter's writes
 
 def store_retries(case, plan, time_ps):
@@ -2275,20 +2358,21 @@ def slice_backlog_groups():
 
 def slice_backlog_joined():
     """backlog_groups' two parts, then held_starts, joined_groups,
-    order_wrap and rate_floor, each after a core reset, in one run, in the
-    place of backlog_groups in the design's list of twelve runs. Neither of
-    the next two parts had a place of its own, so a release would never send
-    two first rows into one lane's row FIFO or the joined occasions at the
-    slice's ports. order_wrap and rate_floor are here because
+    order_wrap, rate_floor and order_waits_room, each after a core reset, in
+    one run, in the place of backlog_groups in the design's list of twelve
+    runs. Neither of the next two parts had a place of its own, so a release
+    would never send two first rows into one lane's row FIFO or the joined
+    occasions at the slice's ports. The last three are here because
     lost_order_kept has no room left below the bench's watchdog, and series
-    is a locked case."""
+    is a locked case; order_waits_room needs res_ready high throughout,
+    which this run keeps."""
     parts = [slice_backlog(), slice_lost_groups(), slice_held_starts(),
              slice_joined_groups()]
 
-    # order_wrap and rate_floor start late in their own time, each 1.5 us
-    # after the end of the part before, so that they follow the core resets
-    # in joined_groups' window of 10,000 ingress cycles
-    for build in (slice_order_wrap, slice_rate_floor):
+    # order_wrap, rate_floor and order_waits_room start late in their own
+    # time, each 1.5 us after the end of the part before, so that they follow
+    # the core resets in joined_groups' window of 10,000 ingress cycles
+    for build in (slice_order_wrap, slice_rate_floor, slice_order_waits_room):
         end = parts[-1].sorted_events()[-1][1]
         parts.append(build(end + 1500 * NS))
     return joined_case("backlog_joined", parts)
@@ -2450,6 +2534,9 @@ SLICE_CASES += [slice_order_wrap]
 # the phase rate held at the bottom of its range
 LANE_CASES += [lane_rate_floor]
 SLICE_CASES += [slice_rate_floor]
+
+# more results waiting for their order than the results queue keeps
+SLICE_CASES += [slice_order_waits_room]
 
 
 def lane_cycles(records):

@@ -403,7 +403,7 @@ class CaseFileTest(unittest.TestCase):
                     self.assertEqual(run(events), expected)
                     self.assertEqual(slacks.get(name, 0), slack)
                 checked += 1
-        self.assertEqual(checked, 50)
+        self.assertEqual(checked, 51)
 
 
 if __name__ == "__main__":
