@@ -274,9 +274,9 @@ $(LANE_VIEWS)/tpmi_lane_ss.lib: $(LANE_STAMPS)/final_views
 lane-final-views: $(LANE_VIEWS)/tpmi_lane_ss.lib
 	@ls $(LANE_VIEWS)/tpmi_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/tpmi_lane_$(corner).lib)
 
-# The routed lane's abstract keeps release 1.6's size, pins and obstructions, on which the slice's
+# The routed lane's abstract keeps release 1.8's size, pins and obstructions, on which the slice's
 # floorplan and pin plan stand.
-LANE_REFERENCE_LEF := flow/lane/reference/tpmi_lane_1.6.lef
+LANE_REFERENCE_LEF := flow/lane/reference/tpmi_lane_1.8.lef
 
 .PHONY: lane-lef-check
 lane-lef-check: $(LANE_VIEWS)/tpmi_lane_ss.lib
