@@ -4,8 +4,8 @@
 // beat goes first. A beat is taken only while two rows are free, else dropped.
 // A dropped beat marks its slot on the waiting beat, and once that beat's first
 // row has been taken the slot is cleared, so that its next occasion starts new.
-// A map commit's clear is held in the same way behind the beats that the tap
-// holds when it comes, since they came before the strobe.
+// A map commit's clear is marked in the same way on the youngest beat that the
+// tap holds when it comes, since that beat came before the strobe.
 module tpmi_top_tap
   import tpmi_pkg::*;
 #(
@@ -45,11 +45,9 @@ module tpmi_top_tap
   logic [SLOTS-1:0]         drop_mask;
   logic [SLOTS-1:0]         waiting_mask;
   logic [SLOTS-1:0]         head_mask;
-  logic [SLOTS-1:0]         waiting_commit;
-  logic [SLOTS-1:0]         head_commit;
-  logic                     head_first_row;
   logic                     commit_on_waiting;
   logic                     commit_on_head;
+  logic [SLOTS-1:0]         waiting_commit;
 
   // occupancy
   assign arrive = bus_valid && bus_beat[BUS_LANE_HI:BUS_LANE_LO] == 3'(LANE) && !flush;
@@ -80,42 +78,39 @@ module tpmi_top_tap
 
   assign beat_taken = accept;
 
-  // slots to clear after a drop
+  // slots to clear after a drop or a commit
   // A drop always finds the waiting beat full, so its slot is marked there. The
   // clear leaves in the cycle after that beat's first row is taken, which is too
   // late for every first row ahead of it and in time for every one behind it.
-  // A commit's clear is marked on the youngest beat held when it comes, on the
-  // head row if that is a beat's first row not yet taken, and otherwise leaves
-  // at once. A beat taken in the clear's own cycle counts as after it. An
-  // ingress reset empties the tap, and a commit's clear then leaves at once.
-  assign head_first_row = row_valid & ~row_data[2];
+  // A commit's clear is marked on the waiting beat if there is one, else on the
+  // head row if that is a beat's first row not yet taken, and else leaves at
+  // once; a beat taken in its own cycle counts as after it. A mark is kept only
+  // while its beat's first row waits, and an ingress reset, which empties the
+  // tap, lets every mark leave at once.
   assign commit_on_waiting = waiting_valid;
-  assign commit_on_head = ~waiting_valid & head_first_row & ~take;
+  assign commit_on_head = ~waiting_valid & row_valid & ~row_data[2] & ~take;
+  assign waiting_commit = commit_on_waiting ? commit_clear : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       waiting_mask <= '0;
-      waiting_commit <= '0;
-      head_commit <= '0;
+      head_mask <= '0;
       slot_clear <= '0;
     end else if (flush) begin
       waiting_mask <= '0;
-      waiting_commit <= '0;
-      head_commit <= '0;
-      slot_clear <= waiting_commit | head_commit | commit_clear;
+      head_mask <= '0;
+      slot_clear <= waiting_mask | head_mask | commit_clear;
     end else begin
-      waiting_mask <= (accept | head_from_waiting) ? '0 : waiting_mask | drop_mask;
-      if (accept | head_from_waiting)
-        waiting_commit <= '0;
-      else if (commit_on_waiting)
-        waiting_commit <= waiting_commit | commit_clear;
-      if (head_from_waiting)
-        head_commit <= waiting_commit | (commit_on_waiting ? commit_clear : '0);
-      else if (head_from_second)
-        head_commit <= '0;
+      waiting_mask <= (accept | head_from_waiting) ? '0 : waiting_mask | drop_mask | waiting_commit;
+      if (head_from_second)
+        head_mask <= '0;
+      else if (head_from_waiting)
+        head_mask <= waiting_mask | drop_mask | waiting_commit;
       else if (commit_on_head)
-        head_commit <= head_commit | commit_clear;
-      slot_clear <= (take ? head_mask | head_commit : '0)
+        head_mask <= head_mask | commit_clear;
+      else if (take)
+        head_mask <= '0;
+      slot_clear <= (take ? head_mask : '0)
                     | ((commit_on_waiting | commit_on_head) ? '0 : commit_clear);
     end
   end
@@ -146,7 +141,6 @@ module tpmi_top_tap
       row_data[3:2] <= {row_data[3], 1'b1};
       row_data[1] <= 1'b0;
       row_data[0] <= second_last;
-      head_mask <= '0;
     end else begin
       row_data[117:112] <= waiting[BUS_UE_HI:BUS_UE_LO];
       row_data[111:16] <= waiting[BEAT_BITS-1:ROW_BITS];
@@ -155,7 +149,6 @@ module tpmi_top_tap
       row_data[3:2] <= {waiting[BUS_PAIR], 1'b0};
       row_data[1] <= waiting[BUS_FIRST];
       row_data[0] <= 1'b0;
-      head_mask <= waiting_mask | drop_mask;
     end
   end
 
