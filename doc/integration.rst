@@ -341,10 +341,11 @@ sets 1.6's beside them). What the chip sees differently:
 
 - Function. One UE's results keep their order however often it moves while
   a result waits. A result that waits for its order waits in the results
-  queue instead of beside its lane, so a lane no longer drops a result for
-  the order while ``res_ready`` is high, and no tap holds a beat for it: at
-  least six results can wait while the result bus runs (interface,
-  "Results"). The results queue has 24 entries (16 in 1.6). A result of a
+  queue instead of beside its lane, and no tap holds a beat for it. Six such
+  results can wait there while the result bus runs; a further one stayed in
+  its lane's register, and a lane that ended another result meanwhile
+  dropped it even with ``res_ready`` high (mended in 1.8). The results
+  queue has 24 entries (16 in 1.6). A result of a
   UE that has moved can wait up to about 150 ns while the runs module
   renumbers a UE that has moved sixteen times or more with a result
   waiting.

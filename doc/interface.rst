@@ -382,8 +382,10 @@ Map commit and slot clearing
 
 At a strobe that commits MAP registers, every UE whose entry changes marks
 its old (lane, slot) and its new (lane, slot) for clearing, where valid.
-Each lane then forgets a marked slot's history at that slot's next occasion:
-its first result has the ``first`` bit set, exactly as after reset. A beat
+Each lane then forgets a marked slot's history at that slot's next occasion
+whose first beat arrives after the strobe, also where an occasion whose
+first beat came before the strobe still waits in the lane's tap: its first
+result has the ``first`` bit set, exactly as after reset. A beat
 dropped at a lane's tap clears its slot in the same way (below).
 
 Routing
@@ -412,7 +414,8 @@ Each lane's tap holds two beats on their way into the lane. At the upstream
 pace, and with full-band occasions, the lane empties its tap faster than
 beats arrive, so no beat is lost there. When a UE sends faster than the
 pace, or short occasions follow each other, a beat can reach its tap while
-the tap holds more than two rows. That beat is dropped whole, counts once
+the tap holds more than two rows. So can short occasions sent to a lane
+that holds a result for its register ("Results"). That beat is dropped whole, counts once
 in COUNT_TAP_DROP and sets STATUS bit 5. Which beats of a burst are dropped
 depends on timing, and the outcome is as follows.
 
@@ -437,9 +440,10 @@ depends on timing, and the outcome is as follows.
   both dropped, the lane takes the second occasion's rows as the rest of the
   first and gives one result for both, with the first occasion's UE. Both
   slots are cleared.
-- An ingress reset empties the taps, and with them a clear that has not yet
-  reached the lane. The lane then abandons its open occasion as under
-  Resets, so no slot is left with a group that it has not written.
+- An ingress reset empties the taps, and a clear that a tap held for one of
+  its beats then reaches the lane at once. The lane abandons its open
+  occasion as under Resets, so no slot is left with a group that it has not
+  written.
 
 The lane scores every group that it writes, however closely the closing
 beats follow each other when the beats between them are lost. A closing
@@ -518,16 +522,21 @@ slice does not score.
      - committed value
 
 One result leaves for each occasion that reaches its last beat, unless the
-lane had to drop it. A lane drops a result only when its previous result
-has not yet left the lane. With whole occasions this needs ``res_ready``
-low. Results of one UE leave in the order of its occasions, also when a
+lane had to drop it. A lane drops a result only when it ends one while its
+previous result has not yet left the lane and ``res_ready`` holds back a
+word at the port (as the lane sees it, three ``clk_core`` cycles later).
+With ``res_ready`` high no result is dropped. Results of one UE leave in
+the order of its occasions, also when a
 map change sends it to another lane, however often it moves: a result waits
 until every earlier result of its UE has left or been dropped. It waits in
 the results queue, so its lane takes on its next result at once, and
-results of other UEs pass it. At least six results can wait there at
-once. Beyond that a waiting result stays in its lane's register until room
-is made, and only then, or with ``res_ready`` low, can a lane drop a result
-as above. A result of a UE that has moved waits up to about 80 ns
+results of other UEs pass it. Six results can wait there at once, with
+those on their way to it. Beyond that a waiting result stays in its lane's
+register until room is made, and a result that the lane ends meanwhile
+waits in the lane, whose scorer then waits too. With whole occasions at
+the upstream pace that never happens, since a lane ends a result only every
+3.9 us. With short occasions behind it, the lane's tap can then fill and
+drop beats (see "Lost beats"). A result of a UE that has moved waits up to about 80 ns
 even when its old lane owes nothing, and up to about 150 ns while a UE that
 has moved sixteen times or more with a result waiting has its order runs
 renumbered. Results of different UEs, and

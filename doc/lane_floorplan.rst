@@ -136,8 +136,10 @@ because the detailed placer refuses fixed cells under a blockage.
 Pins
 ----
 
-All 257 signal and clock pins stand on the north edge, on M5, six tracks
-(0.288 um) apart and centred on the edge. From west to east:
+All 258 signal and clock pins stand on the north edge, on M5, six tracks
+(0.288 um) apart. The first 257 are centred on the edge, and
+``result_keep``, added in release 1.8, stands one pitch east of them, so
+that they kept their places. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,9 @@ All 257 signal and clock pins stand on the north edge, on M5, six tracks
    * - status and scan outputs
      - ``stat_busy``, ``scan_out[0]`` to ``scan_out[3]``
      - 79.164
+   * - result keep
+     - ``result_keep``
+     - 80.592
 
 The clock enters in the middle of the edge, so the tree reaches both columns
 alike. ``pins.tcl`` writes this order and stops if the netlist's ports differ
@@ -333,7 +338,8 @@ dropped and those at the die's edge are pulled in, which leaves 18 modules.
 Between the SRAM columns the two lower columns of centres stand at 22 and
 66 um and the middle one at 42.5 um, so that the hold buffers along the west
 SRAMs' pins (about 20 um from the column) stay in reach once the legalizer has
-shifted the modules. The modules take 55.6 um2, 1.21% of the lane's other
+shifted the modules. The legalizer moves the module at (22, 48) about 2.7 um
+east, so the middle centre above it stands at 41 um. The modules take 55.6 um2, 1.21% of the lane's other
 standard cells (4,595 um2), inside the 1 to 2% that we aim at, and the
 routed lane's utilization is 54.78% with them. The farthest standard cell
 is 24.2 um from a module centre.

@@ -115,10 +115,15 @@ holding register (two beats) and feeds the lane one row at a time. A beat
 that finds fewer than two free rows in the tap is dropped and counted, and
 its slot is cleared. A drop always finds the tap's waiting beat full, so the
 tap marks that beat with the slot, and pulses the slot's clear in the cycle
-after the marked beat's first row is taken. The pulse is ORed with the map
-commit's clear masks at the lane's ``cfg_clear``. It is therefore too late
+after the marked beat's first row is taken. It is therefore too late
 for every first row that came before the drop and in time for every one
-after it.
+after it. A map commit's clear masks go through each tap and share those
+marks: the tap marks them on its waiting beat if it holds one, else on its
+head row if that is a beat's first row not yet taken, so they act after
+every first row that came before the strobe, also one that waits in the
+tap behind an occasion that waits for the scorer, and before every later
+one. With no such row held they leave in the next cycle. An ingress reset
+empties the tap, and every clear that it held then leaves at once.
 
 Lane results go east on the result bus to a 24-entry results queue at the
 east end, which drives ``res_*``. Readback words enter the bus at its west
@@ -190,16 +195,26 @@ never fill the queue up to that point on their own, or the older words that
 they wait for could not come in. So from the cycle after six fenced words
 are in the queue, counting the one arriving, each stage keeps a fenced word
 in its lane's register. At most nine more arrive, so fenced words hold at
-most 15 entries, and an assertion in the queue fires if they reach 16. At
-least six results can therefore wait for their order with ``res_ready``
-high, and a lane drops a result only when its register holds a word that
-could not leave, as the interface allows. How many wait depends on the
-moved UEs and on the old lanes' backlog. A lane whose old results follow a
-closing-only occasion can end a short occasion every few hundred
-nanoseconds while they wait, but with whole occasions at the pace a lane
-ends a result only every 3.9 us and a result waits less than 1.2 us after
-its old lane's last row, so at most one waits for each lane, and a lane
-whose word stays in its register has 3.9 us to pass it on.
+most 15 entries, and an assertion in the queue fires if they reach 16.
+How many results wait for their order depends on the moved UEs and on the
+old lanes' backlog: a MAP write can move up to 64 UEs at one strobe, an old
+lane with closing-only occasions ahead holds their results for about 2 us,
+and a new lane can end a result every 100 ns meanwhile. So a word that
+stays in its lane's register must not cost the lane's next result: with
+``res_ready`` high the lane holds that result in its scorer, and the jobs
+behind it wait, until the register is free (lane partition interface,
+``result_keep``). The wait ends. A fenced word waits for an older occasion
+of its UE, which started earlier, and a lane's results come in the order of
+its occasions, so following the waits back always ends at the oldest
+result still in the slice, which is never fenced and never behind another
+result in its lane, and with ``res_ready`` high it leaves. A scorer waits
+only where more than six results wait for their order and a lane ends
+another result meanwhile. With whole occasions at the pace a lane ends a
+result only every 3.9 us and a result waits less than 1.2 us after its old
+lane's last row, so at most one waits for each lane, a word in a register
+leaves long before its lane's next result, and no scorer waits. With short
+occasions behind a held result, the lane's row FIFO and tap can fill, and
+the tap drops beats as the interface's "Lost beats" says.
 
 A run whose occasions were all dropped or abandoned keeps its number until
 the oldest run passes it, and with ``res_ready`` low the oldest run may wait
@@ -216,14 +231,16 @@ runs takes about ``n + 16`` cycles of the message path, in which the scan
 waits. A UE keeps a live run only for a result that the slice still holds
 (one in each lane's register, and in the results queue its oldest run's
 and at most 15 fenced words) or an occasion
-in a lane's pipeline, which leaves the lane within about 2 us, and a move
+in a lane's pipeline, which leaves the lane within about 2 us unless a
+lane's scorer holds a result for its register (above), and a move
 needs 120 ns between its first beats (the guard window). A UE therefore has
 at most about 41 live runs, and a sweep leaves at least 22 numbers free. An
 assertion in the runs module fires if a move finds none.
 
 The strobe, the committed configuration, the per-lane slot clear masks,
 ``abort`` and the core reset reach every lane through pipelines of four
-flops, equal for all lanes.
+flops, equal for all lanes; the clear masks take their fourth flop in the
+lane's tap, which holds them behind its beats as above.
 
 Lane partition interface
 ------------------------
@@ -302,6 +319,10 @@ a lane port is placed beside that lane.
      - in
      - 1
      - one-cycle pulse: the top has taken the result
+   * - ``result_keep``
+     - in
+     - 1
+     - level: a result that is ready while the previous one waits waits too
    * - ``result_drop``
      - out
      - 1
@@ -359,9 +380,14 @@ A row moves in every cycle in which ``row_valid`` and ``row_ready`` are both
 ``result_valid`` stays 1 until the top pulses ``result_taken``. The lane
 lowers ``result_valid`` in the second cycle after the pulse, and the top
 takes no word from the lane in the two cycles after a pulse. A result that
-is ready while the previous one is still waiting is dropped, and the lane
-pulses ``result_drop`` and, in the cycle after the result was ready,
-``result_lost``. ``result_drop`` is also pulsed when the lane abandons an
+is ready while the previous one is still waiting waits in the scorer as
+long as ``result_keep`` is 1, and with it every job behind it, so the
+next occasion ends no earlier. Once ``result_keep`` is 0 such a result is
+dropped, and the lane pulses ``result_drop`` and, in the cycle after the
+result was ready, ``result_lost``. Each result stage sets ``result_keep``
+to 1 unless the results queue saw a word held back at the port with
+``res_ready`` low in the cycle before, so with ``res_ready`` high a lane
+never drops a result for a full register. ``result_drop`` is also pulsed when the lane abandons an
 open occasion because a new first row arrives, and may then come a cycle
 late. An abort drops the open occasion without a pulse, and keeps a result
 that is waiting. A new word and the ``result_lost`` pulses therefore come
