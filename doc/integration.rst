@@ -12,7 +12,7 @@ Two revisions exist. The base revision is the signed-off layout. The ceded
 revision is the base revision with a full-width strip of 16.2 um taken from
 its north edge for the neighbouring slice, made as an engineering change on
 the base revision's routed database (``eco/``). Both have the same ports,
-the same lanes and, but for 16 buffers added and 39 resized, the same netlist. Figures
+the same lanes and, but for 111 buffers added and 35 cells resized, the same netlist. Figures
 marked "release 1.6 runs" come from the sign-off runs and flow reports of
 release 1.6's layouts, made in one build of commit ``d6bf9a0``'s files
 (``runs/change-1.6.rst``), unless a section names another run. Those runs
@@ -175,15 +175,15 @@ Clocks
      - 206.4 to 231.2
      - 168.4 to 197.7
 
-The table is release 1.6's, from its hand-off models; no hand-off folder
-was built for 1.7. In release 1.7's base revision the mean arrival at the
-slice's registers, which the port budgets count from, is 659.8, 497.6 and
-403.4 ps for ``clk_core`` and 315.4, 243.2 and 202.4 ps for ``clk_ing`` at
-SS, TT and FF (sign-off's figures). The chip should balance its own
-registers that talk to the slice against these arrivals. The two clocks
-are asynchronous to each other. Skew at the slice's ``clk_core`` registers
-is 41.5 ps at TT (flow's clock report), and the clock slew 34.6 ps at TT at
-sign-off (base revision, release 1.7 runs).
+The table is release 1.6's, from its hand-off models; it was not read
+again from later models. In release 1.8's base revision the mean arrival at
+the slice's registers, which the port budgets count from, is 663.2, 501.3
+and 407.1 ps for ``clk_core`` and 289.6, 227.4 and 193.8 ps for
+``clk_ing`` at SS, TT and FF (sign-off's figures). The chip should balance
+its own registers that talk to the slice against these arrivals. The two
+clocks are asynchronous to each other. Skew at the slice's ``clk_core``
+registers is 37.4 ps at TT (flow's clock report), and the clock slew
+33.1 ps at TT at sign-off (base revision, release 1.8 runs).
 
 Ports and budgets
 -----------------
@@ -250,12 +250,12 @@ the ceded revision's trace gives the same chains):
      - 1,230 or 1,231
    * - 32 to 37
      - ``clk_core``
-     - 2,875 (chain 37: 2,871)
+     - 2,867 (chain 37: 2,864)
    * - 38 and 39
      - ``clk_ing``
      - 968
 
-A load therefore takes 2,875 shift cycles.
+A load therefore takes 2,867 shift cycles.
 
 Power
 -----
@@ -267,11 +267,11 @@ a 40 um pitch, VDD and VSS in a checkerboard with VDD at the first site,
 the first column at x = 28.8 um and the first row at y = 13.65 um. The base
 revision has 19 columns and 7 rows (67 VDD, 66 VSS), and the ceded revision
 loses the top row (57 and 57). Each pad covers two M9 straps of its own
-net. The static drop at sign-off was 8.1 mV (1.16%) in release 1.7's base
-revision and 1.16% in release 1.6's ceded one, within the slice's share of
-2.4%. The slice draws about 333 mW in the sign-off workload (332.85 mW in
-release 1.7's base revision, 331.76 mW in release 1.6's ceded one), 309.2
-mW of it in the lanes.
+net. The static drop at sign-off was 8.2 mV (1.17%) in release 1.8's base
+revision and 1.17% in its ceded one, within the slice's share of 2.4%. The
+slice draws about 334 mW in the sign-off workload (334.10 mW in release
+1.8's base revision, 334.17 mW in its ceded one), 310.3 mW of it in the
+lanes.
 
 Routing over the slice
 ----------------------
@@ -317,17 +317,56 @@ What changed between the revisions
    * - lanes
      - the same netlist, GDS, LEF and Liberty, in the same places
    * - top netlist
-     - 90 hold buffers added (87 HB1xp67, 3 HB2xp67) and 27 cells
+     - 111 buffers added (101 HB1xp67, 9 HB2xp67 and a BUFx2) and 35 cells
        resized; proved equal to the base revision's
    * - top cells
-     - 4,788 cells moved: the 4,487 cells of the ceded band placed again
+     - 4,804 cells moved: the 4,514 cells of the ceded band placed again
        below it, the 22 spare modules of the north row among them, and
        cells of the 20 um below the new edge shifted to make room
    * - power
      - grid, bumps and supply pins end at the new edge; one bump row fewer
    * - timing
-     - setup +41.4 ps at SS against the base's +47.9 ps, hold at FF
+     - setup +41.7 ps at SS against the base's +40.5 ps, hold at FF
        +12.0 ps against the base's +12.2 ps in both modes
+
+Changes from release 1.7 to 1.8
+-------------------------------
+
+Release 1.8 mends the loss of a result once six results wait for their
+order, and a map commit's clear that reached a first row still held in a
+tap. Its slice ports, pins, outlines, pin plans, power grids and bumps are
+those of 1.7. Both levels are laid out again. The figures come from the
+sign-off runs of commit ``c35dfa4``'s design files (``runs/make-signoff.rst``,
+"Release 1.8 runs"; ``runs/change-1.8.rst`` sets 1.7's beside them). What
+the chip sees differently:
+
+- Function. With ``res_ready`` high no result is dropped, however many
+  results wait for their order: beyond the six that the results queue
+  keeps, a lane holds a result that it ends while its register is full.
+  A lane drops a result only while ``res_ready`` holds a word back at the
+  port (interface, "Results"). A held result holds the lane's next
+  occasion too, and with short occasions behind it the lane's tap can drop
+  beats as "Lost beats" says; with whole occasions at the pace no result is
+  held. An occasion whose first beat came before a strobe, outside the
+  guard window, keeps its slot's history even when it waits in the tap
+  until after the strobe, and an ingress reset no longer loses a slot's
+  clear that a tap held (interface, "Map commit and slot clearing", "Lost
+  beats").
+- Lane views. The lane has one more input pin, ``result_keep``, one pin
+  pitch east of ``scan_out[3]``; every other lane pin, the size and the
+  obstructions are 1.7's. The lane's netlist, GDS, SPEF, LEF and Liberty
+  views are new. Its routed utilization is 54.11%.
+- Scan. Each of the top's ``clk_core`` chains has 2,867 flops (one 2,864),
+  so a load takes 2,867 shift cycles (2,875 in 1.7). The lane chains are
+  unchanged in length.
+- Timing. Setup at SS is +40.5 ps in the base revision and +41.7 ps in the
+  ceded one, hold at FF +12.2 and +12.0 ps, against +47.9 / +41.4 and
+  +12.2 / +12.0 ps in 1.7. The worst setup path is the ``res_ready`` input
+  into the results queue. The lane's setup at SS is +39.9 ps (+51.7 in 1.7)
+  and its hold at FF +11.6 ps (+9.5).
+- Power. The slice draws 334.10 mW in the base revision and 334.17 mW in
+  the ceded one (333.57 and 333.67 in 1.7), 23.84 mW of the base's in the
+  top's own cells (24.35). Each lane draws 38.78 mW (38.65).
 
 Changes from release 1.6 to 1.7
 -------------------------------

@@ -659,6 +659,25 @@ figures before and after.
      - 0 (router)
      - clock slew at TT 37.9 ps (sign-off); 4,487 band cells placed again
      - ``order-queue.rst``
+   * - release 1.8 (results kept in their lane, commit clears behind the
+       tap's beats), base
+     - routed
+     - +40.5 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0 (router)
+     - clock slew at TT 33.1 ps (sign-off); top 53,798 cells
+     - ``order-room.rst``
+   * - the same, ceded
+     - routed
+     - +41.7 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (router)
+     - clock slew at TT 37.7 ps (sign-off); 4,514 band cells placed again
+     - ``order-room.rst``
 
 The slice rows from the tree to the routed row were run on the RTL before the tap's
 second-row fix (commit "Tap: hold a beat's second row while the lane is
@@ -685,6 +704,8 @@ mend), ``order-without-drops.rst`` and ``change-1.6.rst`` (release 1.6's
 order mend and change record), ``clock-slew-1.7.rst`` (the top's clock
 slew at TT after 1.6), ``order-any-moves.rst`` (release 1.7's first order
 mends and its layout attempts), ``order-queue.rst`` (results that wait for
-their order, in the results queue) and
+their order, in the results queue), ``order-room.rst`` and
+``change-1.8.rst`` (release 1.8's mend of results dropped beyond the
+queue's room, and its change record) and
 ``change-1.5.rst`` (release 1.5's change record). ``signoff.csv`` holds the
 recorded sign-off figures.
