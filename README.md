@@ -11,24 +11,60 @@ per 400 MHz carrier.
 
 ![Routed slice, base revision: eight lanes along the south edge, the top in the strip above](runs/slice-routed.png)
 
-**Release 1.7** is the design of commit `45e5b64` (later commits change
-documents, records, test cases and, in `c241e7b`, the floorplan targets'
-check at global placement). It is signed off: `make signoff` from a clean
-checkout, every sign-off run under `--release`, passed every step, with SIGNOFF PASS
-for the lane, the base slice and the ceded slice (`runs/make-signoff.rst`,
-"Release 1.7 runs after the results queue's mend"). Both revisions use the
-same lane, and both hand-off folders were built and read back. The figures
-of `runs/signoff.csv` come from sign-off runs with `--record` in the
-working build on the same design files, whose base layout is byte for byte
-the release run's.
-`signoff/pending` is empty, and `signoff lock` passes. Release 1.6 was
-commit `d6bf9a0`, release 1.5 `dbf8817`, release 1.4 `09e8ecc`, release 1.3
-`82da187`, release 1.2 `63bec8a`, release 1.1 `3d4dbf9` and release 1.0
-`f3c84dc`. The base revision is 777.6 x 267.3 um. The ceded revision gives
-its north 16.2 um to the neighbouring slice (777.6 x 251.1 um) and is made
-as an engineering change on the base revision's routed database (`eco/`).
-`doc/integration.rst` tells the chip how to use either; its section
-"Changes from release 1.6 to 1.7" says what changed for the chip.
+**Release 1.8** is the design of commit `5de61d3` (later commits change
+documents and records only). It is signed off: `make signoff` from a clean
+checkout, every sign-off run under `--release`, passed every step, with SIGNOFF PASS for the lane (29 passed), the base slice (31 passed) and the ceded slice (32 passed)
+(`runs/make-signoff.rst`, "Release 1.8 runs"). Both revisions use the same
+lane, and both hand-off folders were built and read back. The figures of
+`runs/signoff.csv` come from sign-off runs with `--record` on the layouts of
+a first clean-checkout run of commit `c35dfa4`, whose design files are the
+release's. `signoff/pending` is empty, and `signoff lock` passes. Release
+1.7 was commit `45e5b64`, release 1.6 `d6bf9a0`, release 1.5 `dbf8817`,
+release 1.4 `09e8ecc`, release 1.3 `82da187`, release 1.2 `63bec8a`,
+release 1.1 `3d4dbf9` and release 1.0 `f3c84dc`. The base revision is
+777.6 x 267.3 um. The ceded revision gives its north 16.2 um to the
+neighbouring slice (777.6 x 251.1 um) and is made as an engineering change
+on the base revision's routed database (`eco/`). `doc/integration.rst`
+tells the chip how to use either; its section "Changes from release 1.7 to
+1.8" says what changed for the chip.
+
+Release 1.8 changes, against 1.7 (no slice port, pin or outline changed;
+the lane has one more input pin, `result_keep`, and every other lane pin
+keeps its place; both levels laid out again; `runs/change-1.8.rst` is the
+change record with 1.7's figures beside 1.8's). Each RTL mend has a case
+that fails on the RTL before it and passes after it with `PORTS_PER_CYCLE`
+2 and 4 (`runs/order-room.rst`):
+
+- **A result dropped with `res_ready` high once six wait for their
+  order.** Release 1.7 let six fenced words into the results queue and kept
+  the next one in its lane's register, and the lane dropped the next
+  result that it ended meanwhile. Now the results queue tells every result
+  stage when `res_ready` has held a word back at the port, each stage
+  drives the lane's new input `result_keep`, and a lane that ends a result
+  while its register is full holds it in its scorer, with the jobs behind
+  it, unless `res_ready` has just held a word back. With `res_ready` high
+  no result is dropped, however many UEs move and however long their old
+  lanes' backlog (interface, "Results"; specification, "Data flow").
+- **A map commit's clear on a first row held in the tap.** A commit's clear
+  reached the lane while the first row of an occasion whose beat had come
+  before the strobe still waited in the tap behind an occasion that waited
+  for the scorer, and that occasion started new. The clear masks now take
+  their fourth flop in each tap, which marks them on the beats that it
+  holds, as it marks a dropped beat's clear; an ingress reset lets every
+  mark leave at once (interface, "Map commit and slot clearing", "Lost
+  beats"; specification, "Data flow").
+- Case `slice/order_waits_room`, twelve results waiting for their order at
+  once with `res_ready` at 1, runs last in `backlog_joined` in the design's
+  list. It fails on release 1.7's RTL (six dropped results, and two
+  results that start new) and passes on 1.8's.
+- **The lane's spare reach.** One spare module's centre moved 1.5 um west,
+  so that every lane cell stays within 25 um of a module
+  (`flow/lane/spares.tcl`).
+- **The lane's abstract reference.** `make lane-lef-check` now holds the
+  lane to release 1.8's abstract (`flow/lane/reference/tpmi_lane_1.8.lef`),
+  which against 1.6's differs only by the pin `result_keep`. Release 1.6's
+  reference stays in the tree, outside the build and CI; it is the one that
+  `make lane-lef-check` reads at commits up to `3d9b6d5`.
 
 Release 1.7 changes, against 1.6 (no slice port, pin or outline changed;
 both revisions laid out again on a lane built again from the same netlist;
@@ -263,7 +299,7 @@ function changed):
 The RTL is frozen as it stands at commit `6d93ca2`. A later change of any
 file under `rtl/` needs a reason from a sign-off or run report, a design
 review finding or a failing test, named in its commit (specification, "RTL
-freeze"). Five changes have been made since. In the top's tap (commit
+freeze"). Six changes have been made since. In the top's tap (commit
 `c7fb625`), a beat dropped at a full tap clears its slot, because a slot's
 first occasion could otherwise leave a channel group unwritten that the
 next occasion reads (design review finding DR-02). In the lane's scorer,
@@ -287,61 +323,67 @@ without drops and the lane's `result_lost` output (commits `728923b` to
 1.6's RTL, and then the results queue's wait for the order in place of the
 last-row hold (commits `9580426` to `3abe1bd`), for the failing runs of
 `slice/order_waits_short`, `slice/order_waits_stall` and
-`slice/order_full_holds_more` on the RTL of commit `28fd232`.
+`slice/order_full_holds_more` on the RTL of commit `28fd232`. In release
+1.8, the lane's `result_keep` input with its scorer's hold, the results
+queue's `port_held`, and the taps' marks for a map commit's clear (commits
+`4c7bd6a` and `c35dfa4`), for the failing runs of
+`slice/order_waits_room` and `backlog_joined` on release 1.7's RTL.
 
 ## Targets and results
 
-Figures come from the runs of commit `45e5b64`'s design files: the release
-run from a clean checkout (`runs/make-signoff.rst`, "Release 1.7 runs after
-the results queue's mend") for the verdicts, mutants, coverage and the
-checks of `make signoff`, and the working build's sign-off runs with
-`--record`, which laid out the same files, for the figures of
-`runs/signoff.csv`, unless the last column names another run. Slack is the
-worst over both modes and every corner unless a corner is named. Release
-1.6's figures are beside 1.7's in `runs/change-1.7.rst`.
+Figures come from the runs of commit `5de61d3`'s design files, which are
+those of `c35dfa4`: the release run from a clean checkout
+(`runs/make-signoff.rst`, "Release 1.8 runs") for the verdicts, mutants,
+coverage and the checks of `make signoff`, and the sign-off runs with
+`--record` on the layouts of a first clean-checkout run of `c35dfa4` for
+the figures of `runs/signoff.csv`, unless the last column names another
+run. Slack is the worst over both modes and every corner unless a corner
+is named. Release 1.7's figures are beside 1.8's in `runs/change-1.8.rst`.
 
 | target | limit | lane | base slice | ceded slice | run |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (29 passed) | PASS (31 passed) | PASS (32 passed) | release run |
-| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +51.7 ps at SS | +47.9 ps at SS | +41.4 ps at SS | sign-off, `--record` |
-| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +31.7 ps at SS, +9.5 ps at FF | +12.2 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | sign-off, `--record` |
-| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +47.5 against +47.9 ps, hold at FF +12.2 against +12.2 ps (final report) | setup at SS +39.0 against +41.4 ps, hold at FF +12.0 against +12.0 ps | flow reports |
-| port skew at SS, func | 50 ps | 9.5 ps | 15.7 ps | 15.5 ps | sign-off, `--record` |
-| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 33.9 ps | 29.7 ps | 37.9 ps | sign-off, `--record` |
-| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.16% (8.1 mV) | 1.16% (8.1 mV) | sign-off, `--record` |
+| setup | 1.0 ns; at least 1.2's +30.5 ps, aim 1.3's +34.2 (lane); at least +37.9 ps at SS (slice) | +39.9 ps at SS | +40.5 ps at SS | +41.7 ps at SS | sign-off, `--record` |
+| hold | 0; at least +8.5 ps, aim 1.3's +9.9 (lane); aim 10 ps at FF (slice) | +30.5 ps at SS, +11.6 ps at FF | +12.2 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | sign-off, `--record` |
+| flow's own timing against sign-off's | aim within 2 ps | | setup at SS +31.6 against +40.5 ps, hold at FF +12.1 against +12.2 ps (final report) | setup at SS +33.7 against +41.7 ps, hold at FF +12.0 against +12.0 ps | flow reports |
+| port skew at SS, func | 50 ps | 12.4 ps | 21.3 ps | 22.3 ps | sign-off, `--record` |
+| clock slew at TT | 60 ps; at most 51.0 ps, aim 1.2's 32.4 (lane); 55 ps asked for the slice | 33.3 ps | 33.1 ps | 37.7 ps | sign-off, `--record` |
+| static IR drop | lane 0.6%, slice 2.4% | 0.55% | 1.17% (8.2 mV) | 1.17% (8.2 mV) | sign-off, `--record` |
 | DRC, the kit's deck | no marker outside the stock rules | 0 | 0 | 0 | release run |
 | LVS | clean | pass | pass | pass | release run |
-| power in the workload | a rise only by the change's own cells (1.6: 38.65 and 331.56 mW) | 38.65 mW | 333.57 mW, the top's own cells 24.35 mW | 333.67 mW | sign-off, `--record` |
+| power in the workload | a rise only by the change's own cells (1.7: 38.65 and 333.57 mW) | 38.78 mW | 334.10 mW, the top's own cells 23.84 mW | 334.17 mW | sign-off, `--record` |
 | die | lane at most 15,150 um2, about 1:2; slice at most 208,500 um2, about 3:1 | 86.94 x 173.88 um, 15,117 um2 | 777.6 x 267.3 um, 207,852 um2, 2.909 | 777.6 x 251.1 um, 195,255 um2, 3.097 | sign-off, `--record` |
-| lane utilization, routed | 54 +/- 1% | 53.70% (the same netlist and layout as 1.6's) | | | `make lane-check` |
-| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells | 90 modules, 1,350 cells, 156.2 um2 (1.43% placed), farthest cell 22.7 um | 90 modules, 1,350 cells, 156.2 um2 (1.31%), farthest cell 22.4 um | `make slice-check`, `make ceded-checks` |
+| lane utilization, routed | 54 +/- 1% | 54.11% | | | `make lane-check` |
+| spare cells | about 1 to 2% of the level's standard-cell area; a module within about 25 um of every cell | 18 modules, 450 cells, 1.24% routed, farthest cell 24.6 um | 90 modules, 1,350 cells, 156.2 um2 (1.43% placed), farthest cell 22.5 um | 90 modules, 1,350 cells, 156.2 um2 (1.32%), farthest cell 22.5 um | `make lane-check`, `make slice-check`, `make ceded-checks` |
 | channels between lanes | at most 12 um | | 10.26 um | 10.26 um | `make slice-check`, `make ceded-checks` |
 | M7 reservation | one track in three free | | 4,050 of 4,050 | 4,050 of 4,050 | `make slice-check`, `make ceded-checks` |
-| SLVT share | at most 32% a level | 13.3% routed | 4.0% (placed) | 9.0% routed | `make slice-check`, `make ceded-checks` |
+| SLVT share | at most 32% a level | 16.6% routed | 3.9% (placed) | 9.4% routed | `make lane-check`, `make slice-check`, `make ceded-checks` |
 | sustained ingress rate | at least 1,474 rows/us, no drop | | 1,474.6 rows/us | 1,474.6 rows/us | slice bench, `workload` |
-| cells against the planned size | lane 28,000, top 32,000 (sign-off's bound 54,000 for the top) | 29,060 synthesized | 53,562 synthesized (buffers and ties aside; 53,570 in synthesis's own count), 68,279 placed in the slice | 68,369 placed | sign-off, `--record`; ceded netlist diff |
-| coverage | 90% lines and branches | 98.5% / 97.1% | 98.8% / 97.4% | 98.8% / 97.4% | release run |
-| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 90% / 95% | 86.7% / 85% (survivors 3, 9, 15, 16 (all); 106, 107, 109 (control)) | 86.7% / 85% | release run |
-| scan chains | every chain shifts | 4 chains of 1,230 or 1,231 | 40 chains, 0 faults; top chains of 2,875 (one 2,871); 90 spare flops off them | 40 chains, 0 faults | `make scan-shift-slice`, `make scan-shift-ceded` |
-| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +127.0 ps at SS, hold +19.5 ps at FF at the lane boundary | setup +128.9 ps, hold +19.1 ps | `make flat-timing`, `make flat-timing-ceded` |
-| skew in a clock region of the top | aim 40 ps at SS and FF | | 30.1 ps at SS, 34.1 ps at FF | 28.0 ps at SS, 36.3 ps at FF | clock reports of the flow |
-| top's clock insertion, min / mean / max | | | 664.5 / 684.3 / 705.4 ps at SS, 395.4 / 420.1 / 448.1 ps at FF | 662.8 / 685.6 / 706.8 ps at SS, 394.4 / 421.0 / 450.2 ps at FF | clock reports |
-| hold buffers in the top | aim at most 4,000 | | 1,693 | 1,783 | clock reports of the flow |
+| cells against the planned size | lane 28,000, top 32,000 (sign-off's bound 54,000 for the top) | 29,526 synthesized | 53,798 synthesized (buffers and ties aside; 53,816 in synthesis's own count), 67,902 placed in the slice | 68,013 placed | sign-off, `--record` |
+| coverage | 90% lines and branches | 98.8% / 97.1% | 99.0% / 97.6% | 99.0% / 97.6% | release run |
+| mutants | 85% of 30, 70% of 20 in control; not below 1.3's | 86.7% / 95% (survivors 1, 10, 17, 18 (all); 97 (control)) | 86.7% / 85% (survivors 3, 9, 15, 16 (all); 106, 107, 109 (control)) | 86.7% / 85% (survivors 3, 9, 15, 16 (all); 106, 107, 109 (control)) | release run |
+| scan chains | every chain shifts | 4 chains of 1,230 or 1,231 | 40 chains, 0 faults; top chains of 2,867 (one 2,864); 90 spare flops off them | 40 chains, 0 faults | `make scan-shift-slice`, `make scan-shift-ceded` |
+| flat timing across the hierarchy, on sign-off's parasitics | no miss | | setup +154.4 ps at SS, hold +12.6 ps at FF at the lane boundary | setup +153.8 ps, hold +12.7 ps | `make flat-timing`, `make flat-timing-ceded` |
+| skew in a clock region of the top | aim 40 ps at SS and FF | | 22.6 ps at SS, 31.6 ps at FF | 27.5 ps at SS, 30.3 ps at FF | clock reports of the flow |
+| top's clock insertion, min / mean / max | | | 696.7 / 708.1 / 720.2 ps at SS, 404.4 / 434.3 / 454.2 ps at FF | 694.2 / 709.4 / 723.4 ps at SS, 404.4 / 435.2 / 453.4 ps at FF | clock reports |
+| hold buffers in the top | aim at most 4,000 | | 1,770 | 1,880 | clock reports of the flow |
 | hand-off folders | build and read back | | built and read back | built and read back | `make handoff` in the release run |
 | metal-only change flow | every check passes; each seen to fail on a bad input | release 1.4's rehearsal, at commit `09e8ecc` | release 1.4's rehearsal, at commit `09e8ecc` | | `runs/metal-eco.rst` |
 
 The SRAMs have only a typical timing view and no layout, so every figure
 that involves an SRAM path is an estimate. The slice's power and drop
-include the lanes as their own sign-off runs give them. Against 1.6, the
-base slice draws 2.01 mW more (333.57 against 331.56 mW), all of it in the
-top's own cells (24.35 against 22.35 mW), for the order logic, the 24-entry
-results queue and their clock gates.
+include the lanes as their own sign-off runs give them. Against 1.7, each
+lane draws 0.13 mW more (38.78 against 38.65 mW) and the top's own cells
+0.51 mW less (23.84 against 24.35 mW): the clear masks' last flop stage,
+56 flops, is gone from the distribution, and the taps' and result stages'
+new logic is small. The lane synthesizes to 29,526 cells against 1.7's
+29,060, and its setup at SS went from +51.7 to +39.9 ps; where the 466
+cells went was not traced.
 
 ## What is closed and what is open
 
-Figures here come from release 1.7's runs of commit `45e5b64` unless
-another run is named (`runs/make-signoff.rst`, "Release 1.7 runs after the
-results queue's mend").
+Figures here come from release 1.8's runs of commit `5de61d3` unless
+another run is named (`runs/make-signoff.rst`, "Release 1.8 runs").
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of both levels (frozen, with the changes named under "RTL freeze"),
@@ -357,12 +399,26 @@ engineering change on the base revision's database with its own sign-off
 configuration, frozen table and checks, the hand-off folders of both
 revisions with sign-off's parasitics and their read-back, the integration
 notes, spare modules at both levels, releases 1.0 (`f3c84dc`), 1.1
-(`3d4dbf9`), 1.2 (`63bec8a`), 1.3 (`82da187`), 1.4 (`09e8ecc`) and 1.5
+(`3d4dbf9`), 1.2 (`63bec8a`), 1.3 (`82da187`), 1.4 (`09e8ecc`), 1.5
 (`dbf8817`, every sign-off run passed under `--release`, the lane's
-utilization the one step that failed).
-`signoff lock` passes. Of release 1.7: one UE's results in order however
-often it moves while a result waits, with no result dropped for the order
-while `res_ready` is high and no beat held back for it at a tap, with cases
+utilization the one step that failed), 1.6 (`d6bf9a0`) and 1.7
+(`45e5b64`).
+`signoff lock` passes. Of release 1.8: no result dropped while `res_ready`
+is high, however many results wait for their order (a lane holds a result
+that it ends while its register is full), and a map commit's clear that
+acts after every first row that came before the strobe, also one held in
+the tap, with `slice/order_waits_room` in `backlog_joined`, which fails on
+release 1.7's RTL and passes with `PORTS_PER_CYCLE` 2 and 4; both
+revisions laid out again on one lane with the new pin (release run of
+`5de61d3`, SIGNOFF PASS at all three levels under `--release`); the lane's hold at FF (+11.6 ps against the aim of
+1.3's +9.9); the lane's spare reach (24.6 um); skew in every clock region
+of the top within 40 ps at SS and FF in both revisions (22.6 / 31.6 ps
+base, 27.5 / 30.3 ps ceded); gate-level simulation of every run of the
+design's list, the `rate_floor` and `order_waits_room` parts among them,
+by sign-off's gatesim. Of release 1.7: one UE's results in order however
+often it moves while a result waits, with no beat held back for it at a
+tap (a seventh fenced word could still make a lane drop a result with
+`res_ready` high, mended in 1.8), with cases
 that fail on release 1.6's RTL or on 1.7's first RTL (`28fd232`) and pass
 with `PORTS_PER_CYCLE` 2 and 4; both revisions laid out again and signed
 off on one lane (release run of `45e5b64`, SIGNOFF PASS at all three
@@ -393,29 +449,39 @@ revisions (31.5 and 33.1 ps); the base revision's flow report within
 
 Open:
 
-- The lane's hold at FF is +9.5 ps, over 1.2's +8.5 but under the aim of
-  1.3's +9.9 ps, and its clock slew at TT 33.9 ps against the aim of 1.2's
-  32.4 ps (limit 51.0); the lane's netlist and layout are release 1.6's.
-- The result order's limits (interface, "Results"). At least six results
-  can wait for their order in the results queue with `res_ready` high; a
-  seventh fenced word then stays in its lane's register, and if that lane
-  ends another result meanwhile, the lane drops it (the interface's
-  "previous result has not yet left the lane"). With whole occasions at the
-  pace at most one waits a lane, but short occasions behind a closing-only
-  occasion on the old lane can make more wait; the cases reach seven
-  (`stall_order`) and no case makes a lane drop that way. The stop for
-  fenced words keeps them to 15 of the queue's 24 entries, so that they can
-  never stop the result bus for good; that deadlock, and the claim that the
-  queue applies to each word exactly the order messages that its record
-  had not seen, are shown by reasoning over the registers
-  (`runs/order-queue.rst`) and checked by the cases and by an assertion
-  on the count of fenced words, not proved. A UE's live order runs are
-  read from the design to stay under about 41, so that a sweep leaves a
-  number free; the cases reach 16 or more, the most was not counted, and an
+- The lane's clock slew at TT is 33.3 ps against the aim of 1.2's 32.4 ps
+  (limit 51.0).
+- The lane's own list catches 86.7% of its mutants (26 of 30; 95% in
+  control), under 1.3's 90%: mutant 18 (the scorer's `chosen_field[6]` set
+  in every cycle but the decision's) changes a result only while the
+  scorer holds it for a full register, which needs `result_keep` at 1, and
+  the locked lane bench leaves that input unconnected (0). On a scratch copy
+  of the RTL with that change, never committed, the slice's
+  `backlog_joined` and `order_waits_room` fail (`word 5190082003f8e004
+  ..., expected 5190002003f8e004`); no lane-level run can reach it.
+- How the result order holds is shown by reasoning over the registers, not
+  proved: that a scorer's hold for a full register always ends (every wait
+  leads back to the oldest result in the slice, which is never fenced), that
+  the stop for fenced words keeps them to 15 of the queue's 24 entries so
+  that they never stop the result bus for good, and that the queue applies
+  to each word exactly the order messages that its record had not seen
+  (`runs/order-room.rst`, `runs/order-queue.rst`). The cases and an
+  assertion on the count of fenced words check them. A UE's live order
+  runs are read from the design to stay under about 41 while no scorer
+  holds a result, so that a sweep leaves a number free; a hold lengthens
+  the wait, the cases reach 16 or more, the most was not counted, and an
   assertion fires if a move finds no number. A record has 16 tags, sized by
   reading what a lane can hold. A result of a moved UE waits up to about
   80 ns after a move even when its old lane owes nothing, and up to about
   150 ns while a sweep runs.
+- While a lane's scorer holds a result for its register, the lane's next
+  occasion cannot end, and with short occasions behind it the tap can fill
+  and drop beats, with the effects that the interface's "Lost beats" gives
+  (a lost last beat abandons its occasion and counts a dropped result).
+  That needs more than six results waiting for their order and short
+  occasions; with whole occasions at the pace no scorer holds a result. No
+  case sends it, and the reference model does not predict which beats are
+  lost there.
 - Mutants of the new order logic that the design's list does not catch
   (sign-off's draw on this RTL): mutant 3, the results queue applying a
   renumber to a word that arrives in the cycle of a renumber of another
@@ -431,33 +497,34 @@ Open:
   starts its runs from all ones, so in those four runs every mutant counts
   as caught; at a release only the design's list counts, whose runs pass
   from all ones and from random starts.
-- The top synthesizes to 53,562 cells against the 32,000 planned
-  (sign-off's bound 54,000, 438 cells away). The results queue with 24
+- The top synthesizes to 53,798 cells against the 32,000 planned
+  (sign-off's bound 54,000, 202 cells away). The results queue with 24
   entries took about 1,600 of them; a 16-entry queue cannot keep fenced
   words from stopping the bus (`runs/order-queue.rst`).
-- The ceded revision's flow report reads +39.0 ps of setup at SS against
-  sign-off's +41.4 ps, 2.4 ps apart where the aim is 2 ps; the base
-  revision's are 0.4 ps apart.
+- The flow's final reports read less setup at SS than sign-off: +31.6 ps
+  against +40.5 ps in the base revision and +33.7 ps against
+  +41.7 ps in the ceded one, where the aim is 2 ps. Both read the
+  worst path from `res_ready` into the results queue's `behind` flops, where
+  the flow times `u_results_queue.behind[9]` at +31.6 ps and sign-off at
+  +44.3 ps; the cause was not found.
 - Random starts in the simulator (`+verilator+rand+reset+2`) stop some
   seeds (5 here) at time 3 ns on an order record's assertion, before the
   reset reaches it: the assertion's guard bit is itself given a random
   start. Sign-off's gate-level runs from random starts have no assertions
   and are not affected.
-- The lane's result_lost output is checked only through the slice bench's
-  words; the lane bench is locked and does not read it.
-- The slice's twelve runs took 49 s in all in one bench check with the
-  `rate_floor` part (`make bench-slice CI_JOBS=8` on this machine) and 45 s
-  in another (`.ci/run` on a clean clone of commit `29a083f`, 15 jobs);
-  one check before the part gave 45 s. That is over the 40 s beyond which
-  the sign-off command notes that gate-level simulation and the mutant
-  check run slowly. The check passes with that note. Gate-level simulation has not been run on the
-  `rate_floor` parts.
+- The lane's `result_lost` output and its `result_keep` input are checked
+  only through the slice bench; the lane bench is locked, does not read the
+  one and leaves the other at 0.
+- The slice's twelve runs took 57 s in all in the release run's bench
+  check, over the 40 s beyond which the sign-off command notes that
+  gate-level simulation and the mutant check run slowly. The check passes
+  with that note.
 - The landing check at global placement only prints the lane's spare reach
-  (25.2 um there against 25.0, 24.6 um routed), so a reach that grows is
+  (23.5 um there against 25.0, 24.6 um routed), so a reach that grows is
   seen first by `make lane-check` on the routed lane.
 - The metal-only change rehearsals run at commit `09e8ecc` only: their RTL
-  copies are release 1.4's, and no rehearsal was made on 1.5's, 1.6's or
-  1.7's layouts.
+  copies are release 1.4's, and no rehearsal was made on the layouts of
+  1.5 to 1.8.
 - The metal-only change flow's weaknesses (`runs/metal-eco.rst`,
   "Weaknesses"): compare points that look equal after random patterns are
   not proved when the patch is built, so a change seen only in a rare state
@@ -512,8 +579,8 @@ Open:
   upstream pace waits at its closing rows, and its later beats can then be
   dropped at the tap; which ones depends on timing, so no case sends that
   and the reference model would refuse it (specification, "Job store").
-- Surviving mutants of release 1.7's slice draw and release 1.6's lane
-  draw, each with its reason (`runs/bench-open-items.rst`, which gives
+- Surviving mutants of release 1.8's slice draw (the same as 1.7's) and
+  the lane's, but for the lane's 18 (above), each with its reason (`runs/bench-open-items.rst`, which gives
   their numbers in earlier draws as well): in the slice, 15 (a retried
   channel store read of an odd stream takes its pair's address, which is
   always the same), 16 and 98 (the urgent bit, which only reorders results
@@ -527,7 +594,8 @@ Open:
   of simulated time.
 - A first row is never taken in the cycle in which its tap's clear reaches
   the lane, because the tap offers the marked beat's second row in that
-  cycle. The lane bench checks a clear in the cycle on either side of a
+  cycle, or, for a map commit's clear that no beat holds, has no first row
+  at its head then. The lane bench checks a clear in the cycle on either side of a
   first row (`basic_clears`, inside `series`), and neither bench can put
   one into the cycle of a take.
 - The hand-off folders were built and read back on this machine only; no
